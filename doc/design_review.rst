@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed against the requirements and the locked limits
+before any design work, by reading and arithmetic with concrete failing
+cases, and reviewed a second time on the same basis. Every finding below
+was fixed in the specification before the RTL was written, unless the row
+says otherwise. The last column names the test or run that covers it.
+Test runs are those of the testbench (Pilotfish-RTC verification plan);
+layout runs are recorded in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The code-phase word k held the 16 chips before c[-k], so every
+       coarse lag correlated one chip late and a target at range 0 peaked
+       in slot 254.
+     - high
+     - Word k bit j is c[(-k - j) mod 255], the chip of lag k + j at
+       sample 0; a lane loads bits 7:0 with lag k's chip newest.
+     - run ``lags``: targets at delay 0 and 254, candidate list read back
+       and a lane's report, both against the model; model self-test of
+       the table
+   * - DR2
+     - Loading a lane's new state when its sums moved let samples 0 and 1
+       use the old chips, which shifted the whole period by two chips.
+     - high
+     - Each stage switches as the first-sample flag passes it; code state,
+       coarse window and isolation enables switch at the operand stage.
+     - run ``lags``: an integer crossing of the delay inside a dwell and a
+       hand-over at a boundary, bit-exact
+   * - DR3
+     - Assigning at the boundary where the old dwell ended lost a period
+       per dwell: 1,381.25 cycles per hypothesis at 12 lanes, a goal figure
+       of 1.0156.
+     - high
+     - The next hypothesis is taken at the boundary that starts the last
+       period, before the lane's slot, which stages its first lag.
+     - run ``workload``: FIGURE hypothesis_cycles over two whole dwells in
+       steady state, goal hypothesis_rate at most 1.0
+   * - DR4
+     - A ring reset just before the core sampled the request made the core
+       execute a frame never sent; a core reset after the acknowledge made
+       the ring latch 0 as a good read.
+     - high
+     - The held frame and the response word have no reset; only request
+       and acknowledge are reset; a taken access completes once, any
+       other returns not ready.
+     - runs ``reset_core`` and ``reset_ring``: each reset alone with a
+       write and a read in flight, and an access in the first cycle after
+       the reset ends
+   * - DR5
+     - An asynchronous core reset dropped ``m_axis_tvalid`` 0.24 ns before
+       an edge, outside the 3.9 ns output budget, and the receiver could
+       take the next header as sums.
+     - medium
+     - Output registers are cleared at a clock edge by the synchronized
+       reset, and every beat carries a beat type.
+     - run ``reset_core``: a core reset with the second beat stalled by
+       TREADY; the next beat seen is a header
+   * - DR6
+     - A fill takes over 256 cycles, so a POLY write while running mixed
+       old and new words; at power-up random SRAM words locked lanes.
+     - medium
+     - Fill after every core reset and every POLY or SEED write; those
+       writes are locked while enabled; an enable waits for the fill.
+     - run ``registers``: POLY write rejected while enabled, enable during
+       a fill; gate-level runs from random and all-ones memories
+   * - DR7
+     - Inferred clock gates with the test enable tied low stopped the ring
+       frame register in scan shift.
+     - medium
+     - Every gate is sg13g2_slgcp_1 with its test enable on ``scan_en``.
+     - floorplan and scan check in CI (every gate's test enable reaches
+       ``scan_en``); scan shift simulation after routing
+   * - DR8
+     - A 60 um report channel less two halos left 14,800 um2 for
+       ``report_out``, which needs over 15,700.
+     - medium
+     - A channel of about 100 um without soft blockage; a 10 um halo on
+       the dwell store's pinless top edge.
+     - first placement: picture and congestion map in runs/
+   * - DR9
+     - By the plan's counts 538 of 4,670 flip-flops stayed ungated, 88.5%
+       against 90%.
+     - medium
+     - The register file's banks are gated by write, count or access, the
+       ring frame by shift and update.
+     - clock-gating coverage script on the synthesized netlist
+   * - DR10
+     - SRAM data and address hold of about 1.03 ns at the slow corner
+       against 0.33 ns from a flip-flop fails there by about 0.7 ns.
+     - medium
+     - About 10,500 um2 of delay cells are counted in the outline, and
+       hold is repaired at both corners.
+     - outline derivation (Pilotfish-RTC floorplan); hold at slow and fast
+       after the clock tree with the SRAM input paths listed
+   * - DR11
+     - The flip-flop estimate left out distribution copies and operand
+       registers, 14% low.
+     - low
+     - Unit table corrected; the first synthesis sets the outline.
+     - first synthesis cell count by unit (runs/)
+   * - DR12
+     - 0.214 ns written for the 0.2143 ns setup uncertainty fails the limit.
+     - low
+     - The SDC states 0.2143 ns.
+     - sign-off sdc check (early run in CI)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR1
+     - With two cells above threshold in every sweep the candidate list
+       and hypothesis queue fill after about 37 ms, and no rule said what
+       a full list does with the next candidate.
+     - medium
+     - A candidate that finds the list full is dropped and counted; a
+       candidate is expanded only when the queue has room for all its
+       hypotheses; all counts are taken at the period boundary.
+     - run ``backpressure`` with both queues preloaded near full;
+       model self-test of the drop rules
+   * - SR2
+     - A reset asserted asynchronously reached the 66 output registers
+       inside their setup window while the skid register cleared, so a
+       mixed beat could be taken.
+     - high
+     - Both resets are synchronized on assertion as well as release, so
+       every register is cleared at a clock edge.
+     - reset crossing check of the sign-off (synchronizer scheme), and
+       recovery and removal slack; run ``reset_core`` with a stalled beat
+   * - SR3
+     - An asynchronous clear of SRAM address and enable registers could
+       move the pins inside the macros' hold window and disturb the cos/sin
+       table, which nothing reloads.
+     - high
+     - The same synchronous assertion; the interface states which memory
+       contents survive a core reset.
+     - run ``reset_core``: the cos/sin table is read back after a reset in
+       mid-traffic
+   * - SR4
+     - 32-bit I and Q sums filled the second beat and left no room for
+       the beat type.
+     - medium
+     - Each sum is reported as 28 bits, saturated, and the beat type takes
+       bits 63:56 of both beats.
+     - every run's beat compare against the model
+   * - SR5
+     - A core reset of three cycles between two ring edges cleared the
+       acknowledge while the request stayed high, so the core executed the
+       same access twice.
+     - high
+     - After a core reset the core answers a request already raised with
+       not ready, without executing it, and takes requests only after it
+       has seen the request low.
+     - run ``reset_core``: a short core reset with a write in flight

@@ -1,0 +1,344 @@
+Pilotfish-RTC specification
+===========================
+
+Pilotfish-RTC is the range-tracking correlator of one receive channel of a
+77 GHz long-range radar. It correlates the decimated sample stream against
+the transmitted 255-chip maximum-length code, finds range cells with a
+coarse sweep, and tracks range-rate hypotheses on fine lanes. It is hardened
+as one flat macro on IHP SG13G2, closed at 140 MHz, and the chip places four
+copies, one for each receive channel. The block holds about 31,000 standard
+cells and six single-port SRAMs. Ports, registers and report formats are in
+the interface description (Pilotfish-RTC interface). The floorplan is in
+Pilotfish-RTC floorplan.
+
+Data flow
+---------
+
+Samples enter on the west edge, reports leave on the east edge, and the
+register ring arrives on the north edge. One period is 255 valid samples,
+and one range cell is one chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``sample_in``
+     - port register, period alignment and sync-error detection, regional
+       copies of the sample bus
+   * - ``code_gen``
+     - the LFSR and the fill of the code-phase table
+   * - ``coarse_bank``
+     - 16 lags over two periods, magnitude, threshold and candidate writes
+   * - ``scheduler``
+     - expands candidates into hypotheses
+   * - ``fine_lane`` (``LANES`` of them)
+     - lags k and k + 1 of one hypothesis, one period at a time
+   * - ``period_proc``
+     - one slot for each lane and period: interpolation, derotation, dwell
+       accumulation, delay advance, next-lag load, lane assignment, reports
+   * - ``report_out``
+     - report buffer read side and the report stream
+   * - ``reg_file``
+     - registers, counters and table windows
+   * - ``ring_if``
+     - the frame register in the ``ring_clk`` domain and the handshake
+
+``LANES`` is a parameter of the top, 12 by default and accepted from 8 to
+16. It sets the block's size most. With hypotheses queued, one hypothesis
+completes every 255 x dwell / ``LANES`` cycles, 1,360 at a dwell of 64
+periods and 12 lanes.
+
+Function
+--------
+
+This section is the reference for the bit-exact model. Periods are counted
+from period 0, which starts at the first strobe after the engine is
+enabled. A *boundary* b is the start of period b. Within a period, samples
+are numbered n = 0 to 254 by valid sample. I and Q of a sample are signed
+8-bit values.
+
+Code
+~~~~
+
+The code c[0] to c[254] comes from a degree-8 LFSR. SEED gives the first
+eight chips, c[i] = SEED[i] for i = 0 to 7, and each later chip is
+
+  c[n] = XOR over i = 1 to 8 of (POLY[i-1] AND c[n-i])
+
+The reset POLY (0xB8) gives c[n] = c[n-4] ^ c[n-5] ^ c[n-6] ^ c[n-8],
+which is of maximal length. Chip 1 means +1 and chip 0 means -1. Lag k
+needs chip c[(n - k) mod 255] at sample n.
+
+Word k of the code-phase table (k = 0 to 255) holds bit j = c[(-k - j) mod
+255] for j = 0 to 15, so bit j is the chip of lag k + j at sample 0, and
+word 255 equals word 0.
+
+A lag generator holds a state s[0..W-1] (W = 8 for a lane, 16 for the
+coarse window) that is loaded from a table word at sample 0 and stepped
+after every valid sample:
+
+  s'[0] = XOR over i = 1 to 8 of (POLY[i-1] AND s[i-1]), s'[j] = s[j-1]
+
+Bit j of the state is the chip of lag k + j. For a polynomial of maximal
+length this equals c[(n - k - j) mod 255] at every sample. The block follows
+the stepping rule for any POLY, and so does the model.
+
+Coarse bank
+~~~~~~~~~~~
+
+With COARSE_EN set, the coarse bank sweeps in groups of 16 lags, each over
+two periods. Group g (0 to 15) covers lags 16g to 16g + 15. Group 0 of the
+first sweep starts at boundary 0, and each group starts where the last
+ended, so a sweep takes 32 periods (8,160 cycles without gaps). Sweep s
+group g therefore covers periods 32s + 2g and 32s + 2g + 1.
+
+At the group's first sample the 16-bit window is loaded from table word
+16g, and it steps after every valid sample of both periods. Lag 16g + j
+accumulates
+
+  I_j = sum over the 510 samples of (window[j] ? +I : -I), and likewise Q_j
+
+in 17-bit registers (at most 510 x 128). At the boundary that ends the
+group the 32 sums move to a snapshot and the next group starts.
+
+During the period after that boundary the snapshot is judged in order of
+j. For each lag 16g + j below 255, with a = |I_j| and b = |Q_j|,
+
+  magnitude = max(a, b) + (min(a, b) >> 1)
+
+and a magnitude above THRESHOLD (strictly) makes a candidate {sweep tag,
+magnitude, lag} with the sweep tag equal to s mod 128. Lag 255 is lag 0
+again and never becomes a candidate. SWEEPS counts and IRQ_STATUS.SWEEP is
+set when group 15 ends.
+
+Candidate list and scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The candidate list and the hypothesis queue are circular queues of 256
+words, each with a head and a count. Let Cb and Hb be their counts at
+boundary b. Everything that the block does during period b is judged
+against these two figures, so that a word written in period b is seen from
+boundary b + 1 on and a word freed in period b is free from boundary b + 1
+on.
+
+- Coarse writes in period b find room for 256 - Cb candidates, less those
+  already written in that period. A candidate without room is dropped and
+  counted.
+- The scheduler expands, in order from the head, at most min(Cb, 16)
+  candidates in period b. With T the number of bits set in TEMPLATE_MASK, a
+  candidate is expanded only if the hypothesis queue has room for all T of
+  its hypotheses, that is while 256 - Hb, less the hypotheses already
+  written in the period, is at least T. The first candidate that does not
+  fit stops expansion for that period and stays at the head. With T = 0 a
+  candidate is removed and gives nothing.
+- Expansion writes, for each set bit t of TEMPLATE_MASK in increasing t,
+  one hypothesis {step = TEMPLATE t bits 31:16, rate = TEMPLATE t bits
+  15:0, delay = lag x 2^24} at the tail of the queue.
+
+Lane assignment
+~~~~~~~~~~~~~~~
+
+A lane in LANE_MASK is in one of three states at each boundary: idle,
+starting (it holds a hypothesis that begins at the next boundary), or
+tracking period m (0 to N - 1) of its hypothesis, where N = 64 (DWELL + 1).
+
+At boundary b a lane needs a hypothesis when it is idle, or when it is
+tracking and period b is the last of its dwell (m = N - 1). Lanes that need
+one are served in increasing lane number from the head of the hypothesis
+queue, while fewer than Hb have been taken at that boundary. A lane taken
+as idle starts its hypothesis at boundary b + 1, so it idles for exactly
+one period. A lane taken in its last period starts the new hypothesis at
+boundary b + 1, directly after the old one, with no idle period. A tracking
+lane whose last period finds the queue empty becomes idle at boundary b + 1
+and asks again there. The hypothesis index in the report is the queue word
+that the lane took.
+
+A hypothesis that starts at boundary s tracks periods s to s + N - 1 and is
+reported during period s + N.
+
+Lanes
+~~~~~
+
+In period s + m a lane of hypothesis H = {D, R, S} (delay, rate, step)
+uses
+
+  delay_m = (D + m R) mod (255 x 2^24), advanced one period at a time
+  k_m = delay_m >> 24, f_m = (delay_m >> 16) AND 0xFF
+
+Its 8-bit state is loaded at sample 0 from bits 7:0 of table word k_m and
+stepped after every valid sample. The lane accumulates, in 16-bit
+registers,
+
+  A = sum over 255 samples of (s[0] ? +x : -x) for lag k_m
+  B = sum over 255 samples of (s[1] ? +x : -x) for lag k_m + 1
+
+for x = I and x = Q. Lag k_m + 1 of k_m = 254 is lag 0, which word 254
+already gives in its bit 1. A lane that is idle or starting accumulates
+nothing, and its adder inputs are held at zero.
+
+The delay advance adds R, sign-extended to 32 bits, to delay_m; a result
+at or above 255 x 2^24 is reduced by 255 x 2^24 and a negative result is
+raised by it. Delays from candidates and from software lie below
+255 x 2^24.
+
+Period processor
+~~~~~~~~~~~~~~~~
+
+The lane sums of period s + m are folded during period s + m + 1 in the
+lane's slot. For each of I and Q,
+
+  X = A + ((f_m (B - A) + 128) >>> 8)
+
+The phase of period m is phase_m = (m S) mod 2^16, kept as a running sum,
+and its upper byte p = phase_m >> 8 selects word p of the cos/sin table,
+with cos = bits 11:0 and sin = bits 27:16 read as signed Q1.10. Then
+
+  I' = (X_I cos + X_Q sin + 512) >>> 10
+  Q' = (X_Q cos - X_I sin + 512) >>> 10
+
+and the dwell sums SI and SQ (32-bit, wrapping) add I' and Q'. Shifts are
+arithmetic, so each >>> rounds toward minus infinity after the offset is
+added. After period N - 1 is folded, the report {final delay = delay_N, N,
+lane, index, SI, SQ} is written to the report buffer, with each sum
+saturated to 28 bits.
+
+Reports written in one period are written in increasing lane number, which
+is the order of the slots.
+
+Disabling
+~~~~~~~~~
+
+Clearing ENABLE or a sync error ends the run at once. Dwells in flight give
+no report, both queues are emptied, and every lane becomes idle. A report
+due in the period of the disable may or may not be written, so a test
+judges only the reports of dwells that ended in earlier periods. A new
+enable waits for the next strobe and starts again from period 0, sweep 0.
+
+Timing
+------
+
+Sample path
+~~~~~~~~~~~
+
+A sample passes four registers from the port to the accumulator: the port
+register, one distribution stage, the operand stage (sign chosen by the
+chip, and the isolation of idle lanes and lags) and the accumulator itself.
+The latency is 4 cycles, fixed. The strobe travels down the same stages as
+a first-sample flag. A lane's new code state, the coarse window and the
+isolation enables take effect at the operand stage with the period's first
+sample, and the sums move to the result registers as that sample enters the
+accumulator, so lag 0 is range zero whatever the depth.
+
+The sample bus reaches 16 lags and 2 x ``LANES`` lane accumulator pairs
+through regional copies in the distribution stage, each copy driving at
+most one lane or four coarse lags. The copies of idle lanes and of a stopped
+coarse bank are not clocked.
+
+Slots
+~~~~~
+
+The period processor starts a new lane every 12 cycles, so 16 lanes take
+192 of the 255 cycles of a period. A slot starts after the sums of the
+previous period have reached the lane's result registers and ends before
+the next period's first sample reaches the lane's operand stage. Within its
+slot the processor reads the lane's dwell-store words, the cos/sin word and
+the code-phase word for the lag of the period after next, and writes the
+dwell store and, at the end of a dwell, two report words. Every memory read
+goes straight into a capture register at the macro's pins, because the
+slow-corner access time is about 5.2 ns of the 7.142 ns period.
+
+Lookahead
+~~~~~~~~~
+
+A lane tracks period p with lag k(p). At the boundary its sums move to its
+result registers and the state staged for k(p + 1) becomes current in the
+same cycle. During period p + 1 the slot folds the result of period p (with
+f and phase of period p), computes delay(p + 2), reads the code-phase table
+at k(p + 2) and stages it. A hypothesis taken at the boundary that starts
+the last period of the old dwell is therefore written into the lane's
+staged dwell-store words before the lane's slot, and that slot stages the
+new hypothesis's first lag.
+
+The dwell store holds four words for each lane (64 words for 16 lanes): the
+sums, the current hypothesis, the counters and the staged hypothesis.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (7.142 ns) and ``ring_clk`` (50 ns) are unrelated in functional
+mode. The ring hands a frame to ``reg_file`` with a level handshake through
+a two-stage synchronizer in each direction, and the frame is held stable by
+the protocol while the request is synchronized. The held frame and the
+response word have no reset. The core also passes a ready flag to the ring,
+so that a request raised while the core is in reset ends with not ready.
+
+Both resets are active low and are synchronized to their own clock on both
+edges, so that assertion is as clean as release. Every core register, and in
+particular every register that drives an SRAM pin or an ``m_axis`` port, is
+then cleared at a clock edge. A reset arriving in mid-access can neither
+disturb a stored word nor send a beat whose bits are partly cleared.
+``test_mode`` bypasses both synchronizers.
+
+Clock gates are placed at unit and lane level through ``clock_gate``, and
+synthesis adds register-bank gates below them. Every gate is sg13g2_slgcp_1
+with its test enable on ``scan_en``. The configuration, counter and
+table-access banks of ``reg_file`` are gated by write, count or access, and
+the frame register of ``ring_if`` by ``ring_shift`` and ``ring_update``.
+Idle lags and lanes are gated, and their adder inputs are isolated by an
+enable register in each lane. At least 90% of the flip-flops stand behind a
+clock gate; only synchronizers and the enable registers of the gates stay
+free.
+
+Full scan uses eight chains of balanced length, stitched by placement. In
+scan shift both clocks run at 40 ns from the tester, in phase. The
+``ring_clk`` flip-flops sit at the tail of one chain behind a lockup latch
+(sg13g2_dllrq_1). No chain ends on a synchronizer's first stage.
+
+Memories
+--------
+
+All six memories are the kit's single-port macros behind wrappers. BIST
+pins are tied inactive, A_DLY is tied to 1 and the bit masks are tied on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Users
+   * - ``u_code_table``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - code-phase table
+     - code_gen (fill), coarse_bank, period_proc, ring
+   * - ``u_cand_list``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - candidate list
+     - coarse_bank, scheduler, ring
+   * - ``u_hyp_table``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - hypothesis queue
+     - scheduler, period_proc, ring
+   * - ``u_trig_table``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - cos/sin table
+     - period_proc, ring
+   * - ``u_dwell_store``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - four words for each lane
+     - period_proc, ring
+   * - ``u_report_buf``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - report queue
+     - period_proc, report_out, ring
+
+Power
+-----
+
+Power is measured at the typical corner with the activity of each workload
+simulated on the routed netlist. Idle (samples streaming, engine disabled)
+must stay within 15% of full load, and tracking (coarse bank off, a
+quarter of the lanes busy) within 40%. At least 90% of the flip-flops stand
+behind clock gates, and idle lags and lanes are neither clocked nor follow
+the sample bus at their adder inputs.
