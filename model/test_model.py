@@ -1,0 +1,257 @@
+import cases
+import pilotfish as pf
+
+
+def trig_all():
+    return [cases.trig_word(index) for index in range(256)]
+
+
+def periods(stimulus, count):
+    return [stimulus.period() for _ in range(count)]
+
+
+def test_lfsr_gives_255_chips():
+    chips = pf.code_chips(0xB8, 0x01)
+    assert len(chips) == 255
+    assert sum(chips) == 128
+
+    extended = list(chips)
+    for n in range(255, 2 * 255):
+        extended.append(extended[n - 4] ^ extended[n - 5] ^ extended[n - 6]
+                        ^ extended[n - 8])
+    assert extended[255:] == chips
+    for shift in range(1, 255):
+        assert extended[shift:shift + 255] != chips
+
+
+def test_code_table_words():
+    chips = pf.code_chips(0xB8, 0x01)
+    table = pf.code_table(0xB8, 0x01)
+    assert table[255] == table[0]
+    for k in range(256):
+        for j in range(16):
+            assert (table[k] >> j) & 1 == chips[(-k - j) % 255]
+
+    # word 0 starts with c[0] and then runs backwards through the code
+    assert table[0] & 1 == 1
+    assert (table[0] >> 1) & 1 == chips[254]
+    assert (table[1] >> 0) & 1 == chips[254]
+
+
+def test_lane_state_follows_the_lag():
+    chips = pf.code_chips(0xB8, 0x01)
+    table = pf.code_table(0xB8, 0x01)
+    source = pf.ChipSource(0xB8)
+    for k in (0, 1, 9, 128, 253, 254, 255):
+        history = source.history(table[k] & 0xFF, 8, 255)
+        assert history[7:262] == [chips[(n - k) % 255] for n in range(255)]
+        assert history[6:261] == [chips[(n - k - 1) % 255] for n in range(255)]
+
+
+def test_stepping_rule_for_any_poly():
+    # 0x03 is not of maximal length, so the rule and the code differ
+    source = pf.ChipSource(0x03)
+    state = [(0xB5C3 >> j) & 1 for j in range(16)]
+    history = source.history(0xB5C3, 16, 510)
+    for n in range(510):
+        assert [history[15 + n - j] for j in range(16)] == state
+        state = [state[0] ^ state[1]] + state[:-1]
+
+
+def test_targets_at_0_and_254_peak_in_their_lags():
+    stimulus = pf.Stimulus()
+    stimulus.add_target(0, 36, -22)
+    stimulus.add_target(254, -28, 30)
+    stimulus.set_noise(2, 0x0BADC0DE)
+    config = {"coarse": True, "threshold": 8000, "templates": [0x0000, 0, 0, 0],
+              "template_mask": 0x1, "lane_mask": 0x1, "trig": trig_all()}
+    result = pf.run(config, periods(stimulus, 70))
+
+    head, count = result.cand_queue
+    written = [word for word in result.candidates if word is not None]
+    assert [word & 0xFF for word in written] == [0, 254, 0, 254, 0]
+    assert [word >> 25 for word in written] == [0, 0, 1, 1, 2]
+
+    # the lane from candidate 0 sits on the peak, so I is 255 x 36 a period
+    report = result.reports[0]
+    assert report.final_delay == 0
+    assert report.index == 0
+    assert 64 * 255 * 36 * 0.97 < report.si < 64 * 255 * 36 * 1.03
+    assert -64 * 255 * 22 * 1.03 < report.sq < -64 * 255 * 22 * 0.97
+
+
+def test_interpolation_rounding():
+    assert pf.interpolate(100, 200, 128) == 150
+    assert pf.interpolate(-100, -201, 128) == -150
+    assert pf.interpolate(0, -1, 128) == 0
+    assert pf.interpolate(0, -1, 129) == -1
+    assert pf.interpolate(10, 20, 0) == 10
+    assert pf.interpolate(10, 20, 255) == 20
+    assert pf.interpolate(-32640, 32640, 255) == 32385
+
+
+def test_derotation_rounding():
+    one = 0x400
+    assert pf.derotate(-3, 7, one) == (-3, 7)
+    assert pf.derotate(100, -37, (one << 16)) == (-37, -100)
+
+    # 45 degrees, 724 in Q1.10
+    word = 724 << 16 | 724
+    assert pf.derotate(100, -37, word) == (45, -97)
+
+    # minus 1 and minus 724 as 12-bit fields
+    word = (-724 & 0xFFF) << 16 | (-1024 & 0xFFF)
+    assert pf.derotate(5, 3, word) == (-7, 1)
+
+    assert cases.trig_word(0) == 0x0000_0400
+    assert cases.trig_word(64) == 0x0400_0000
+    assert cases.trig_word(128) == 0x0000_0C00
+
+
+def test_delay_advance_wraps():
+    top = pf.DELAY_MODULUS
+    assert pf.advance_delay(top - 1, 1) == 0
+    assert pf.advance_delay(0, 0xFFFF) == top - 1
+    assert pf.advance_delay(top - 0x100, 0x7FFF) == 0x7EFF
+    assert pf.advance_delay(0x10, 0x8000) == top + 0x10 - 0x8000
+
+
+def test_lanes_wrap_at_254_and_0():
+    stimulus = pf.Stimulus()
+    stimulus.add_target(0, 30, 0)
+    hypotheses = [
+        pf.hypothesis_word(0xFEF80000, 0x7000, 0),
+        pf.hypothesis_word(0x00040000, 0x9000, 0),
+    ]
+    config = {"lane_mask": 0x3, "trig": {0: 0x400}, "hypotheses": hypotheses}
+    result = pf.run(config, periods(stimulus, 66))
+    positive, negative = result.reports
+    assert positive.final_delay == 0x00140000
+    assert negative.final_delay == 0xFEE80000
+
+    # both lanes spend the dwell on or beside the peak at lag 0
+    assert positive.si > 64 * 255 * 30 * 0.9
+    assert negative.si > 64 * 255 * 30 * 0.9
+
+
+def workload_result(count):
+    stimulus = pf.Stimulus()
+    for delay, amplitude_i, amplitude_q in ((9, 40, -24), (23, -30, 36),
+                                            (37, 28, 30)):
+        stimulus.add_target(delay, amplitude_i, amplitude_q)
+    stimulus.set_noise(3, 0x2545F491)
+    templates = [cases.template(rate, step) for rate, step in
+                 ((0x0400, 0x10), (-0x0400, -0x10), (0x2000, 0x28), (-0x2000, 0))]
+    config = {"coarse": True, "threshold": 9000, "templates": templates,
+              "template_mask": 0xF, "trig": trig_all()}
+    return pf.run(config, periods(stimulus, count))
+
+
+def test_throughput_1360_cycles():
+    result = workload_result(203)
+    reports = result.reports
+    first = next(number for number, report in enumerate(reports)
+                 if report.period >= 70)
+    last = first + 24
+    assert reports[last].lane == reports[first].lane
+    cycles = 255 * (reports[last].period - reports[first].period)
+    assert cycles / (last - first) == 1360
+
+
+def test_seamless_hand_over():
+    result = workload_result(203)
+    for lane in result.lanes:
+        starts = [period for period, _ in lane.dwells]
+        assert len(starts) >= 3
+        assert all(later - earlier == 64 for earlier, later in zip(starts, starts[1:]))
+
+    # a lane taken while idle starts one period later
+    assert [lane.dwells[0][0] for lane in result.lanes] == [5] * 4 + [7] * 4 + [9] * 4
+
+
+def test_dry_queue_leaves_the_lane_idle_until_a_hypothesis_arrives():
+    stimulus = pf.Stimulus()
+    block = pf.Pilotfish()
+    block.trig_table[0] = 0x400
+    block.hyp_table[0] = pf.hypothesis_word(10 << 24, 0, 0)
+    block.hyp_count = 1
+    block.lane_mask = 0x1
+    block.ring_write(pf.CONTROL, pf.ENABLE)
+    for _ in range(70):
+        block.feed(*stimulus.period())
+    lane = block.lane[0]
+    assert lane.state == pf.Lane.IDLE
+    assert [report.period for report in block.delivered] == [65]
+
+    # a word that the scheduler would have queued in period 69
+    block.hyp_table[1] = pf.hypothesis_word(20 << 24, 0, 0)
+    block.hyp_count = 1
+    block.feed(*stimulus.period())
+    assert lane.state == pf.Lane.STARTING
+    block.feed(*stimulus.period())
+    assert lane.state == pf.Lane.TRACKING
+    assert lane.dwells == [(1, 0), (71, 1)]
+
+
+def full_queues(stimulus_periods, template_mask, hyp_count, cand_count):
+    config = {
+        "coarse": True, "threshold": 0, "lane_mask": 0,
+        "template_mask": template_mask, "templates": [0x1, 0x2, 0x3, 0x4],
+        "hypotheses": [pf.hypothesis_word(0, 0, 0)] * hyp_count,
+        "candidates": [pf.candidate_word(0, 1, 100)] * cand_count,
+        "trig": {0: 0x400},
+    }
+    stimulus = pf.Stimulus()
+    stimulus.set_noise(4, 0x12345678)
+    return pf.run(config, periods(stimulus, stimulus_periods))
+
+
+def test_candidate_dropped_when_the_list_is_full():
+    result = full_queues(3, 0xF, 256, 255)
+    assert result.cand_queue == (0, 256)
+    assert result.counters["cand_drops"] == 15
+    assert result.candidates[255] & 0xFF < 16
+
+
+def test_candidate_waits_for_room_for_all_its_hypotheses():
+    result = full_queues(2, 0xF, 254, 3)
+    assert result.cand_queue == (0, 3)
+    assert result.hyp_queue == (0, 254)
+
+    result = full_queues(2, 0x3, 254, 3)
+    assert result.cand_queue == (1, 2)
+    assert result.hyp_queue == (0, 256)
+
+    result = full_queues(1, 0x0, 0, 20)
+    assert result.cand_queue == (16, 4)
+    assert result.hyp_queue == (0, 0)
+
+
+def test_report_dropped_with_fewer_than_two_free_words():
+    block = pf.Pilotfish()
+    block.set_ready(False)
+    for number in range(130):
+        block._write_report(pf.Report(1, 0, number % 12, number, 0, 64, 0, 0))
+    assert block.reports == 129
+    assert block.report_drops == 1
+    assert block.register(pf.REPORT_QUEUE) == 256 << 8 | 2
+    block.set_ready(True)
+    assert [report.index for report in block.delivered] == list(range(129))
+    assert block.register(pf.REPORT_QUEUE) == 2
+
+
+def test_report_fields_saturate():
+    report = pf.Report(1, 65, 11, 0x7F, 0xFE123456, 2048, 1 << 30, -(1 << 30))
+    assert report.header == 0xA5FE123456800B7F
+    assert report.sums == 0x5A8000000_7FFFFFF
+
+
+def test_generated_cases_are_up_to_date():
+    stale = []
+    for program in cases.build():
+        for suffix, text in (("prog", program.program_text()),
+                             ("exp", program.expected_text())):
+            path = cases.CASE_DIR / ("%s.%s.hex" % (program.name, suffix))
+            if not path.exists() or path.read_text() != text:
+                stale.append(path.name)
+    assert not stale, "run python3 model/cases.py: %s" % ", ".join(stale)
