@@ -1,0 +1,1 @@
+tb/pilotfish_tb.sv
