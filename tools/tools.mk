@@ -1,0 +1,20 @@
+# synthesis, layout and equivalence tools with their command lines
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+EQUIVALENCE := eqcheck
+
+# $(call synthesize,FILELIST,OUTDIR)
+synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2)
+
+# $(call layout,SCRIPT)
+layout = $(LAYOUT) -exit $(1)
+
+# $(call prove,FILELIST,NETLIST,HINTS,OUTDIR)
+prove = sh tools/eqcheck.sh $(1) $(2) $(3) $(4) $(THREADS)
+
+# files that synthesis writes beside the netlist for the equivalence proof
+SYNTH_HINTS = hints
+
+# scripts behind the calls above, for the stage hashes
+SYNTH_SCRIPTS := tools/synth.tcl
+PROOF_SCRIPTS := tools/eqcheck.sh tools/drop_port.py
