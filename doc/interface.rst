@@ -282,7 +282,8 @@ high, is ignored. When the access ends, at the first edge with
    * - 45:32
      - address of the access
    * - 31:0
-     - read data; for a write, the data written
+     - read data; for a write, the data written; zero when not ready; no
+       meaning when rejected
 
 An access ends within 8 ``ring_clk`` cycles of its update while ``clk``
 runs and the core is out of reset. The host waits that long with

@@ -1,0 +1,10 @@
+source flow/settings.tcl
+source flow/open.tcl
+open_stage 5_grid
+
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+save_stage 6_place

@@ -1,0 +1,101 @@
+set design pilotfish
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# libraries
+# The platform's views come first, as sign-off reads them. Memories that the platform lacks come from
+# the kit.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_masters {
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+proc view_of {kind name} {
+    foreach folder [list $::platform/$kind $::kit/sg13g2_sram/$kind] {
+        if {[file exists $folder/$name]} { return $folder/$name }
+    }
+    error "settings: no $kind view $name"
+}
+set sram_lefs [lmap master $sram_masters {view_of lef $master.lef}]
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+    lappend slow_libs [view_of lib ${master}_slow_1p08V_125C.lib]
+}
+set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_antennanp}
+set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
+set synth_dir [expr {[info exists ::env(SYNTH_BUILD)] ? $::env(SYNTH_BUILD) : "build/synth"}]
+
+# floorplan
+# The outline is derived in the floorplan chapter of the documentation and frozen with the RTL.
+set site CoreSite
+set core_width 1600.32
+set core_height 1065.96
+set core_margin {3.78 3.78 4.80 4.80}
+set target_utilization 0.56
+# about two lanes of RTL change either way
+set utilization_tolerance 0.03
+set hold_padding_area 10500
+set track_pitch {Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42} Metal4 {0.48 0.42}
+                 Metal5 {0.48 0.42} TopMetal1 {2.28 2.28} TopMetal2 {4.0 4.0}}
+
+# macros
+# Each entry is the wrapper instance, the corner or edge it keeps to, and its orientation.
+set macro_plan {
+    u_cand_list   {north_west R0}
+    u_code_table  {north_after_cand_list R0}
+    u_report_buf  {north_east R0}
+    u_dwell_store {below_report_channel R0}
+    u_hyp_table   {south_west MX}
+    u_trig_table  {south_east MX}
+}
+set macro_gap 20.0
+set report_channel 100.0
+set pin_halo 20.0
+set side_halo 10.0
+set narrow_gap 60.0
+
+# pins
+set pin_sides {
+    west  {clk rst_n s_axis_tdata* s_axis_tvalid period_strobe}
+    east  {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tready}
+    north {ring_clk ring_rst_n ring_in ring_shift ring_update ring_out status* irq}
+    south {scan_en test_mode scan_in* scan_out*}
+}
+set pin_layers {horizontal Metal3 vertical Metal2}
+set west_pin_span {380.0 680.0}
+
+# scan
+set scan_chains 8
+set scan_map {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
+set clock_gate_master sg13g2_slgcp_1
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+
+# power grid
+set supply_nets {VDD VSS}
+set rail_width 0.44
+set macro_strap_layer Metal5
+set top_strap_layer TopMetal1
+set top_strap_width 4.0
+set top_strap_pitch 75.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# placement
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal3 Metal5}
+set top_signal_layer Metal5
+set top_supply_layer TopMetal1
+set place_density 0.62
+set place_seed 1
