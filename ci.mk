@@ -1,0 +1,14 @@
+# continuous integration: model and own-check tests, case files, the sign-off bench and mutants,
+# and the flow through placement with its proof, early sign-off and floorplan check
+.PHONY: ci test-python cases-check signoff-ci
+
+test-python:
+	$(PYTHON) -m pytest -q model tests
+
+cases-check:
+	$(PYTHON) model/cases.py --check
+
+signoff-ci:
+	signoff run signoff/pilotfish.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+
+ci: test-python cases-check signoff-ci ci-flow
