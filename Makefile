@@ -84,3 +84,4 @@ test-flow:
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(HASH_DIR) $(BUILD)/equivalence
+include ci.mk
