@@ -333,6 +333,55 @@ pins are tied inactive, A_DLY is tied to 1 and the bit masks are tied on.
      - report queue
      - period_proc, report_out, ring
 
+Budgets
+-------
+
+Every budget below is taken at the slow corner (1.08 V, 125 C) with 5%
+on-chip variation on cells and nets and the setup uncertainty of 3% of the
+period (0.2143 ns on ``clk``). Port budgets count from the mean clock
+arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Budget
+   * - SRAM read to capture register
+     - 7.142 - 5.46 (5.2 ns access, derated) - 0.2143 - about 0.1 setup
+     - about 1.1 ns for wire and clock skew, so no logic follows a
+       macro output
+   * - input port to first register
+     - 7.142 - 3.2 - 0.2143
+     - about 3.7 ns
+   * - output register to ``m_axis``
+     - 7.142 - 3.9 - 0.2143
+     - about 3.0 ns, from a register next to the pin
+   * - output register to ``status`` and ``irq``
+     - 7.142 - 2.9 - 0.2143
+     - about 4.0 ns
+   * - ring ports
+     - 50 - 20 - 1.5
+     - about 28 ns
+   * - accumulator, 17-bit add of an isolated operand
+     - one cycle, enables from a register in the lane or lag group
+     - about 6.9 ns
+   * - hold into SRAM data and address inputs
+     - about 1.03 ns hold required against about 0.33 ns from a register
+     - about 0.75 ns of padding on each of about 320 pins, about 650
+       delay cells (10,500 um2, counted in the outline); hold is repaired
+       at the slow and the fast corner
+   * - period processor
+     - 12 cycles a lane
+     - 192 of 255 cycles at 16 lanes
+
+The sums are sized to the worst case: a lane period sum reaches 255 x 128
+= 32,640 (16 bits signed), a coarse sum 510 x 128 = 65,280 (17 bits), a
+coarse magnitude 65,280 + 32,640 = 97,920 (17 bits unsigned), and a dwell
+sum of 2,048 derotated periods stays within 32 bits. The report carries 28
+bits of each sum, which hold a dwell of 2,048 periods with a proper
+cos/sin table.
+
 Power
 -----
 
