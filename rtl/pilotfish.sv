@@ -1,5 +1,5 @@
 module pilotfish #(
-    parameter int LANES = 12
+    parameter int LANES = 16
 ) (
     input  logic        clk,
     input  logic        rst_n,

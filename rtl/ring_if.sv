@@ -20,6 +20,7 @@ module ring_if (
     logic        ready_sync;
     logic        open;
     logic        accept;
+    logic        refuse;
     logic        answer;
 
     sync_2ff u_ack_sync (
@@ -40,6 +41,10 @@ module ring_if (
     assign accept = ring_update & ~ring_shift & ~open & (frame[47] ^ frame[46]);
     assign answer = request & ~ring_shift & (ack_sync | ~ready_sync);
 
+    // The ready flag lags the core by its synchronizer. A request is refused while it reads low,
+    // so that a core just out of reset never executes an access that the ring answers not ready.
+    assign refuse = accept & ~ready_sync;
+
     clock_gate u_frame_gate (
         .clk         (ring_clk),
         .rst_n       (rst_n),
@@ -57,6 +62,8 @@ module ring_if (
             frame <= {response[33:32], request_frame[45:32], response[31:0]};
         else if (answer)
             frame <= {2'b10, request_frame[45:32], 32'd0};
+        else if (refuse)
+            frame <= {2'b10, frame[45:32], 32'd0};
         else if (accept)
             frame[47:46] <= 2'b00;
     end
@@ -64,7 +71,7 @@ module ring_if (
     always_ff @(posedge frame_clk or negedge rst_n) begin
         if (!rst_n)
             request <= 1'b0;
-        else if (accept)
+        else if (accept && !refuse)
             request <= 1'b1;
         else if (answer)
             request <= 1'b0;
