@@ -587,7 +587,10 @@ clock after its reset input rises, and takes its inputs from the third.
        with not ready. The ring keeps running
    * - ``rst_n`` rises
      - the core starts a table fill; a report cut in mid-transfer is not
-       resumed, so the receiver sees a header beat where it expected sums
+       resumed, so the receiver sees a header beat where it expected sums.
+       The ring learns that the core is ready through a synchronizer, and
+       until then (at most three ``ring_clk`` cycles) it refuses an update
+       with not ready and without passing it to the core
    * - ``ring_rst_n`` low
      - ``ring_shift`` and ``ring_update`` are ignored and the frame register
        reads not ready (0b10 in bits 47:46, zeros below). The core keeps its

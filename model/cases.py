@@ -26,6 +26,8 @@ WAIT_FILL = 0x03
 WRITE_START = 0x04
 COLLECT = 0x05
 READ_START = 0x06
+PRELOAD = 0x07
+UPDATE = 0x08
 CODE = 0x10
 TARGET = 0x11
 NOISE = 0x12
@@ -50,6 +52,8 @@ RING_NS = 50.0
 RING_ACCESS = round(113 * RING_NS / CLK_NS)
 RING_LEAD = round(49 * RING_NS / CLK_NS)
 RING_TAIL = round(64 * RING_NS / CLK_NS)
+RING_SHIFT = round(48 * RING_NS / CLK_NS)
+RING_PULSE = round(1.5 * RING_NS / CLK_NS)
 FILL_CYCLES = 300
 MID_PERIOD = 128
 
@@ -113,6 +117,7 @@ class Program:
         self.filling = True
         self.stall_count = None
         self.cut = False
+        self.loaded = None
 
     def emit(self, op, arg=0, data=0, note=""):
         if arg >> 24 or data >> 32 or data < 0:
@@ -180,11 +185,14 @@ class Program:
         self.cycles += RING_ACCESS
         self._after_access(address, status)
 
-    def read(self, address, note=None):
+    def read(self, address, note=None, frame_data=None):
         self._check_access(address, False)
         status, value = self.block.ring_read(address)
         note = note or "read %s" % name_of(address)
-        if status == DONE:
+        if frame_data is not None:
+            # the data field of a read request carries no meaning, so the read is not compared
+            self.emit(READ, status << 16 | address, frame_data, note)
+        elif status == DONE:
             if value is None:
                 raise CaseError("%s holds no known value" % name_of(address))
             self.emit(READ, 1 << 20 | status << 16 | address, value, note)
@@ -208,6 +216,49 @@ class Program:
         self.emit(READ_START, 1 << 20 | status << 16 | address, value,
                   "read %s in flight" % name_of(address))
         self.cycles += RING_LEAD
+
+    def preload(self, address, data=0, write=True):
+        # the outcome is fixed at the update, so the frame is completed there
+        if self.loaded is not None:
+            raise CaseError("a request is already loaded")
+        self.loaded = (len(self.lines), address, data, write)
+        self.emit(PRELOAD, note="%s %s loaded" % ("write" if write else "read",
+                                                  name_of(address)))
+        self.cycles += RING_SHIFT
+
+    def idle_update(self):
+        # an update over the no-op frame that an access leaves behind changes nothing
+        if self.loaded is not None:
+            raise CaseError("a request is loaded")
+        self.emit(UPDATE, note="update over the idle frame")
+        self.cycles += RING_PULSE
+
+    def update(self, status=None, refused=False):
+        # a refused request never reaches the core and answers not ready
+        if self.loaded is None:
+            raise CaseError("update without a loaded request")
+        line, address, data, write = self.loaded
+        self.loaded = None
+        self._check_access(address, write)
+        if refused:
+            if not write:
+                raise CaseError("only a refused write is modelled")
+            nominal = NOT_READY
+            arg = 1 << 22 | NOT_READY << 16 | address
+        elif write:
+            nominal = self.block.ring_write(address, data)
+            arg = 1 << 22 | (DONE if nominal is ANY else nominal) << 16 | address
+        else:
+            nominal, data = self.block.ring_read(address)
+            if data is None:
+                raise CaseError("%s holds no known value" % name_of(address))
+            arg = 1 << 20 | nominal << 16 | address
+        status = nominal if status is None else status
+        word, note = self.lines[line]
+        self.lines[line] = (PRELOAD << 56 | arg << 32 | data, note)
+        self.emit(UPDATE, status << 16 | address, 0, "update, status %d" % status)
+        self.cycles += RING_PULSE
+        self._after_access(address, status)
 
     def collect(self, any_status=False):
         self.emit(COLLECT, (1 << 21) if any_status else 0, 0,
@@ -310,6 +361,31 @@ class Program:
         self.stream_left -= 1
         return True
 
+    def pass_periods(self, periods):
+        # periods that the engine never sees, such as those of a fill after an enable
+        for _ in range(periods):
+            if not self.stream_left:
+                raise CaseError("passing periods past the end of the stream")
+            if self.stream_period in self.strobe_errors:
+                raise CaseError("strobe error in a passed period")
+            self.stimulus.period()
+            self.stream_period += 1
+            self.stream_fed += 1
+            self.stream_left -= 1
+
+    def fill_ends_in(self, period):
+        # the fill must end well inside the period, away from both strobes
+        end = self.cycles + FILL_CYCLES - self.stream_start - PERIOD * period
+        if not PERIOD // 4 < end < 3 * PERIOD // 4:
+            raise CaseError("fill ends %d cycles into period %d" % (end, period))
+
+    def disable_in_period(self):
+        # software disable in the middle of the period reached by wait_into_period
+        if not self._event_period():
+            raise CaseError("disable outside a stream")
+        self.block.cut()
+        self.write(CONTROL, 0, "write control, disable")
+
     # receiver
 
     def tready(self, level):
@@ -397,16 +473,16 @@ class Program:
         return "\n".join(lines) + "\n"
 
 
-def steady_window(program):
-    # earliest two whole dwells in which every report ends a handed-over dwell
+def steady_window(program, dwells=2):
+    # earliest whole dwells in which every report ends a handed-over dwell
     reports = program.block.delivered
     dwell_periods = program.block.dwell_periods
-    span = 2 * len(program.block.active)
+    span = dwells * len(program.block.active)
     ends = {(report.lane, report.period) for report in reports}
     for first in range(len(reports) - span):
         last = first + span
         if (reports[last].lane != reports[first].lane
-                or reports[last].period != reports[first].period + 2 * dwell_periods):
+                or reports[last].period != reports[first].period + dwells * dwell_periods):
             continue
         if all((reports[r].lane, reports[r].period - dwell_periods) in ends
                for r in range(first + 1, last + 1)):
@@ -414,16 +490,18 @@ def steady_window(program):
     raise CaseError("no steady window in the run")
 
 
+WORKLOAD_TARGETS = [(9, 40, -24), (23, -30, 36), (37, 28, 30), (51, -24, -20)]
+
+
 def workload():
     # full load
     # coarse sweep, every lane, dwell of 64 periods, four templates
-    # three targets in groups 0 to 2 keep the hypothesis queue filled
+    # four targets in groups 0 to 3 give 16 hypotheses a sweep, so the queue never runs dry
     # goal figure over two whole dwells once every lane hands over
     p = Program("workload")
     p.code(0xB8, 0x01)
-    p.target(9, 40, -24)
-    p.target(23, -30, 36)
-    p.target(37, 28, 30)
+    for delay, amplitude_i, amplitude_q in WORKLOAD_TARGETS:
+        p.target(delay, amplitude_i, amplitude_q)
     p.noise(3, 0x2545F491)
     p.wait_fill()
     p.read(CAPABILITY)
@@ -438,7 +516,7 @@ def workload():
     p.write(CONTROL, ENABLE | COARSE_EN)
     p.wait_fill()
 
-    p.stream(203)
+    p.stream(204)
     first, last = steady_window(p)
     p.wait_reports(last + 1)
     p.figure(first, last)
@@ -455,8 +533,8 @@ def workload():
 
 def tracking():
     # tracking only
-    # coarse bank off, lanes 0, 4 and 8 in the mask, dwell of 64 periods
-    # nine hypotheses preloaded from word 250, so the queue wraps
+    # coarse bank off, every fourth lane in the mask, dwell of 64 periods
+    # three hypotheses a lane preloaded from word 250, so the queue wraps
     # three dwells on each lane, handed over at the boundary
     p = Program("tracking")
     p.code(0xB8, 0x01)
@@ -477,10 +555,15 @@ def tracking():
         (delay_word(29.9), 0x7FFF, 0x0010),
         (delay_word(100.0), -0x8000, -0x0010),
         (delay_word(12.0), 0x0000, 0x0000),
+        (delay_word(200.0), 0x0100, 0x0018),
+        (delay_word(99.5), -0x0100, -0x0018),
+        (delay_word(30.5), 0x4000, 0x0004),
     ]
+    lanes = range(0, p.block.lanes, 4)
+    hypotheses = hypotheses[:3 * len(lanes)]
     p.load_trig(trig_indices([step for _, _, step in hypotheses], 64))
     p.preload_hypotheses(250, hypotheses)
-    p.write(LANE_MASK, 0x111)
+    p.write(LANE_MASK, sum(1 << lane for lane in lanes))
     p.write(CONTROL, ENABLE)
     p.wait_fill()
 
@@ -719,11 +802,13 @@ def backpressure():
     # queue register, drop counter and interrupt read while full
     # tready high, the kept reports drain in order
     # first and last kept report read back from the buffer
+    # both queues preloaded near full over the words that this run left in the tables
+    # the sweep finds the list full and drops, a candidate waits until four hypotheses fit
+    # software disable in mid-stream empties both queues, the dwells in flight give no report
     p = Program("backpressure")
     p.code(0xB8, 0x01)
-    p.target(9, 40, -24)
-    p.target(23, -30, 36)
-    p.target(37, 28, 30)
+    for delay, amplitude_i, amplitude_q in WORKLOAD_TARGETS:
+        p.target(delay, amplitude_i, amplitude_q)
     p.noise(3, 0x13579BDF)
     p.tready(0)
     p.wait_fill()
@@ -738,7 +823,7 @@ def backpressure():
     p.write(CONTROL, ENABLE | COARSE_EN)
     p.wait_fill()
 
-    p.stream(715)
+    p.stream(590)
     p.wait_stream()
     for address in (REPORT_QUEUE, REPORTS, REPORT_DROPS, STATUS, IRQ_STATUS):
         p.read(address)
@@ -754,6 +839,29 @@ def backpressure():
     p.read_wide(REPORT_BUFFER, 1)
     p.read_wide(REPORT_BUFFER, 254)
     p.read_wide(REPORT_BUFFER, 255)
+
+    # near-full queues
+    p.write(IRQ_STATUS, 0x3F)
+    p.write(LANE_MASK, 0x000F)
+    p.cand_before = list(p.block.cand_list)
+    p.hyp_before = list(p.block.hyp_table)
+    p.write(HYP_QUEUE, 244 << 8 | 0)
+    p.write(CAND_QUEUE, 256 << 8 | 0)
+    p.write(CONTROL, ENABLE | COARSE_EN)
+    p.wait_fill()
+    p.stream(74, feed=71)
+    p.wait_into_period(71, RING_LEAD)
+    p.disable_in_period()
+    p.wait_stream()
+    p.check_count()
+    for address in (CONTROL, STATUS, CAND_QUEUE, HYP_QUEUE, CAND_DROPS, IRQ_STATUS):
+        p.read(address)
+    for word in range(256):
+        if p.block.cand_list[word] != p.cand_before[word]:
+            p.read(table_address(CAND_LIST, word))
+    for word in range(256):
+        if p.block.hyp_table[word] != p.hyp_before[word] and p.block.hyp_table[word] is not None:
+            p.read_wide(HYP_TABLE, word)
     p.end()
     return p
 
@@ -762,8 +870,8 @@ def gaps():
     # valid gaps on about one cycle in six, strobe noise on gap cycles
     # sweep and lanes bit-exact through two dwells
     # misplaced strobe in a quiet period, sync error disables
-    # control, status and interrupt read after the error
-    # re-enabled without the sweep, then a missing strobe
+    # control, status and interrupt read after the error, templates kept
+    # re-enabled without the sweep, aligned again, then a missing strobe
     p = Program("gaps")
     p.code(0xB8, 0x01)
     p.target(12, 30, 30)
@@ -782,19 +890,26 @@ def gaps():
     p.write(CONTROL, ENABLE | COARSE_EN)
     p.wait_fill()
 
+    # the last request before the error is a read whose data field holds another value
     error_period = 139
+    p.read(TEMPLATE0 + 1, "read template1, data field set", frame_data=0xFFFFFFFF)
     p.strobe_error(error_period, "misplaced", 100)
     p.stream(error_period + 2)
     p.wait_stream()
     p.wait_reports()
-    for address in (CONTROL, STATUS, IRQ_STATUS, CAND_QUEUE, HYP_QUEUE):
+    for address in (CONTROL, STATUS, IRQ_STATUS, CAND_QUEUE, HYP_QUEUE, TEMPLATE0,
+                    TEMPLATE0 + 1):
         p.read(address)
     p.write(IRQ_STATUS, 0x3F)
 
     p.write(CONTROL, ENABLE)
     p.wait_fill()
-    p.strobe_error(5, "missing")
-    p.stream(7)
+    p.stream(3)
+    p.wait_stream()
+    for address in (STATUS, PERIODS):
+        p.read(address)
+    p.strobe_error(2, "missing")
+    p.stream(4)
     p.wait_stream()
     for address in (CONTROL, STATUS, IRQ_STATUS):
         p.read(address)
@@ -810,10 +925,13 @@ def reset_core_setup(p):
 
 
 def reset_core():
+    # a write updated in the first ring cycle after a core reset is refused
+    # enable updated during the fill after a core reset
+    # the engine waits for the fill and starts at the next strobe
     # core reset with the sums beat of a report stalled
     # a write right after the reset ends, then read back
     # core reset with a read in flight, outcome open
-    # two reports, then a core reset with a register write in flight
+    # two reports, then a short core reset with a register write in flight
     # the beat after the cut is the next run's header
     # registers at reset values, cos/sin words kept
     p = Program("reset_core")
@@ -825,6 +943,39 @@ def reset_core():
     p.read(CAPABILITY)
     kept = trig_indices([0x0010], 64) + [100, 200]
     p.load_trig(kept)
+
+    # a write updated in the first ring cycle after a core reset is refused and changes nothing
+    p.preload(IRQ_ENABLE, 0x3F)
+    p.core_reset(20)
+    p.wait(2, "core out of reset")
+    p.update(status=NOT_READY, refused=True)
+    p.collect()
+    p.wait_fill()
+    p.read(IRQ_ENABLE)
+
+    # enable taken once the ring has seen the core ready, while the table fills
+    # the table holds another code before the reset
+    p.write(POLY, 0x8E)
+    p.write(SEED, 0x5A)
+    p.wait_fill()
+    p.stream(40, feed=4)
+    p.wait_into_period(4, RING_SHIFT)
+    p.preload(CONTROL, ENABLE | COARSE_EN)
+    p.core_reset(4)
+    p.fill_ends_in(5)
+    p.wait(35, "ring sees the core ready")
+    p.update()
+    p.collect()
+    p.wait_fill()
+
+    # the fill ends in period 5, so the run starts at period 6
+    p.pass_periods(1)
+    p.wait_stream()
+    for address in (PERIODS, SWEEPS, CONTROL, STATUS):
+        p.read(address)
+    p.write(CONTROL, 0)
+    for word in (0, 16, 128, 240, 255):
+        p.read(table_address(CODE_TABLE, word))
 
     # stalled sums
     reset_core_setup(p)
@@ -851,13 +1002,14 @@ def reset_core():
     p.wait_fill()
     p.wait_stream()
 
-    # write in flight after two reports
+    # write in flight after two reports, a short reset between two ring edges
+    # the core finds the request still raised, so it answers not ready
     reset_core_setup(p)
     p.stream(76, feed=74)
     p.wait_into_period(74, RING_LEAD)
-    p.write_start(IRQ_ENABLE, 0x3F)
-    p.core_reset(20)
-    p.collect(any_status=True)
+    p.write_start(IRQ_ENABLE, 0x3F, status=NOT_READY)
+    p.core_reset(3)
+    p.collect()
     p.wait_fill()
     p.wait_stream()
 
@@ -874,6 +1026,7 @@ def reset_ring():
     # ring reset with a write in flight, the core still takes the write
     # ring reset with a read in flight
     # both answer not ready, the next access works
+    # an update over the idle no-op frame changes nothing
     # the core runs on, its reports after the resets stay bit-exact
     p = Program("reset_ring")
     p.code(0xB8, 0x01)
@@ -903,6 +1056,7 @@ def reset_ring():
     p.collect()
     p.read(CAPABILITY)
     p.write(IRQ_ENABLE, 0x02)
+    p.idle_update()
     p.read(IRQ_ENABLE)
     p.wait_stream()
     p.wait_reports()
@@ -912,12 +1066,51 @@ def reset_ring():
     return p
 
 
+def long_dwell(lanes):
+    # full load with a dwell of 2,048 periods, for a build at the given LANES
+    # figure over one whole dwell of every lane once all have handed over
+    p = Program("long_lanes%d" % lanes, lanes)
+    p.code(0xB8, 0x01)
+    for delay, amplitude_i, amplitude_q in WORKLOAD_TARGETS:
+        p.target(delay, amplitude_i, amplitude_q)
+    p.noise(3, 0x2545F491)
+    p.wait_fill()
+    p.read(CAPABILITY)
+
+    templates = [(0x0010, 0x0004), (-0x0010, 0x0000), (0x0100, 0x0001),
+                 (-0x0100, -0x0001)]
+    p.write(DWELL, 31)
+    p.load_trig(trig_indices([step for _, step in templates], p.block.dwell_periods))
+    for number, (rate, step) in enumerate(templates):
+        p.write(TEMPLATE0 + number, template(rate, step))
+    p.write(TEMPLATE_MASK, 0xF)
+    p.write(THRESHOLD, 9000)
+    p.write(CONTROL, ENABLE | COARSE_EN)
+    p.wait_fill()
+
+    p.stream(2 * p.block.dwell_periods + 16)
+    first, last = steady_window(p, dwells=1)
+    p.wait_reports(last + 1)
+    p.figure(first, last)
+    p.wait_stream()
+    p.wait_reports()
+    for address in (REPORTS, SWEEPS, PERIODS, CAND_DROPS, REPORT_DROPS,
+                    CAND_QUEUE, HYP_QUEUE, STATUS):
+        p.read(address)
+    p.end()
+    return p
+
+
 SCENARIOS = [workload, tracking, idle, registers, lags, backpressure, gaps,
              reset_core, reset_ring]
 
+# cases for builds at another LANES, outside the sign-off runs
+LONG_SCENARIOS = [lambda: long_dwell(8), lambda: long_dwell(16)]
 
-def build():
-    return [scenario() for scenario in SCENARIOS]
+
+def build(long=True):
+    scenarios = SCENARIOS + (LONG_SCENARIOS if long else [])
+    return [scenario() for scenario in scenarios]
 
 
 def main():

@@ -1,7 +1,7 @@
 from dataclasses import dataclass, field
 from itertools import compress
 
-LANES = 12
+LANES = 16
 PERIOD = 255
 DELAY_MODULUS = 255 << 24
 QUEUE_DEPTH = 256

@@ -1,3 +1,5 @@
+import pytest
+
 import cases
 import pilotfish as pf
 
@@ -134,39 +136,46 @@ def test_lanes_wrap_at_254_and_0():
     assert negative.si > 64 * 255 * 30 * 0.9
 
 
-def workload_result(count):
+def workload_result(count, lanes):
     stimulus = pf.Stimulus()
-    for delay, amplitude_i, amplitude_q in ((9, 40, -24), (23, -30, 36),
-                                            (37, 28, 30)):
+    for delay, amplitude_i, amplitude_q in cases.WORKLOAD_TARGETS:
         stimulus.add_target(delay, amplitude_i, amplitude_q)
     stimulus.set_noise(3, 0x2545F491)
     templates = [cases.template(rate, step) for rate, step in
                  ((0x0400, 0x10), (-0x0400, -0x10), (0x2000, 0x28), (-0x2000, 0))]
     config = {"coarse": True, "threshold": 9000, "templates": templates,
               "template_mask": 0xF, "trig": trig_all()}
-    return pf.run(config, periods(stimulus, count))
+    return pf.run(config, periods(stimulus, count), lanes=lanes)
 
 
-def test_throughput_1360_cycles():
-    result = workload_result(203)
+LANE_COUNTS = sorted({8, 12, pf.LANES})
+
+
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_throughput_of_every_lane(lanes):
+    # two whole dwells of every lane take 2 x 64 periods
+    result = workload_result(210, lanes)
     reports = result.reports
     first = next(number for number, report in enumerate(reports)
                  if report.period >= 70)
-    last = first + 24
+    last = first + 2 * lanes
     assert reports[last].lane == reports[first].lane
     cycles = 255 * (reports[last].period - reports[first].period)
-    assert cycles / (last - first) == 1360
+    assert cycles == 255 * 2 * 64
+    assert round(cycles / (last - first)) == round(255 * 64 / lanes)
 
 
-def test_seamless_hand_over():
-    result = workload_result(203)
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_seamless_hand_over(lanes):
+    result = workload_result(210, lanes)
     for lane in result.lanes:
         starts = [period for period, _ in lane.dwells]
         assert len(starts) >= 3
         assert all(later - earlier == 64 for earlier, later in zip(starts, starts[1:]))
 
-    # a lane taken while idle starts one period later
-    assert [lane.dwells[0][0] for lane in result.lanes] == [5] * 4 + [7] * 4 + [9] * 4
+    # one candidate from each target, judged in periods 2, 4, 6 and 8, four hypotheses each;
+    # a lane taken while idle starts one period after it was taken
+    assert [lane.dwells[0][0] for lane in result.lanes] == [5 + 2 * (n // 4) for n in range(lanes)]
 
 
 def test_dry_queue_leaves_the_lane_idle_until_a_hypothesis_arrives():

@@ -37,7 +37,12 @@ module pilotfish_tb;
   logic irq;
   logic [7:0] scan_out;
 
+  // BENCH_LANES is defined only by the build of the long cases, never in the sign-off runs
+`ifdef BENCH_LANES
+  pilotfish #(.LANES(`BENCH_LANES)) dut (
+`else
   pilotfish dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .s_axis_tdata  (s_axis_tdata),
@@ -375,6 +380,7 @@ module pilotfish_tb;
   int ring_expected_status = 1;
   bit ring_compare_data = 1'b0;
   bit ring_in_flight = 1'b0;
+  bit ring_loaded = 1'b0;
 
   task automatic ring_frame(input bit [47:0] request, output bit [47:0] response);
     for (int b = 47; b >= 0; b--) begin
@@ -388,20 +394,34 @@ module pilotfish_tb;
     ring_shift = 1'b0;
   endtask
 
-  task automatic ring_start(bit [1:0] operation, bit [23:0] arg, bit [31:0] data);
+  task automatic ring_load(bit [1:0] operation, bit [23:0] arg, bit [31:0] data);
     bit [47:0] old_frame;
     if (ring_in_flight) fail("ring access started while another is in flight");
+    if (ring_loaded) fail("ring request loaded over another that was never updated");
     ring_request = {operation, arg[13:0], data};
     ring_expected_status = int'(arg[17:16]);
     ring_compare_data = operation == RING_WRITE || arg[20];
     ring_frame(ring_request, old_frame);
     if (ring_leftover_known && old_frame !== ring_leftover)
       fail($sformatf("idle frame register held %012h, expected %012h", old_frame, ring_leftover));
+    ring_leftover_known = 1'b0;
+    ring_loaded = 1'b1;
+  endtask
+
+  // the pulse starts at once, not at a falling ring_clk edge, so that a program can place it
+  // on the first ring_clk edge after a clk event
+  task automatic ring_pulse();
     ring_update = 1'b1;
+    @(posedge ring_clk);
     @(negedge ring_clk);
     ring_update = 1'b0;
     ring_in_flight = 1'b1;
-    ring_leftover_known = 1'b0;
+    ring_loaded = 1'b0;
+  endtask
+
+  task automatic ring_start(bit [1:0] operation, bit [23:0] arg, bit [31:0] data);
+    ring_load(operation, arg, data);
+    ring_pulse();
   endtask
 
   task automatic ring_collect(bit any_status, output bit [31:0] value);
@@ -422,6 +442,9 @@ module pilotfish_tb;
     end else if (!any_status && got != ring_expected_status) begin
       fail($sformatf("ring status %0d, expected %0d: response %012h, request %012h",
                      got, ring_expected_status, response, ring_request));
+    end else if (got == 2) begin
+      if (response[31:0] != 32'd0)
+        fail($sformatf("not-ready response %012h carries data (request %012h)", response, ring_request));
     end else if (got == 1) begin
       if (response[45:32] != ring_request[45:32])
         fail($sformatf("ring response address %04h, request %04h", response[45:32], ring_request[45:32]));
@@ -590,6 +613,21 @@ module pilotfish_tb;
         8'h04: ring_start(RING_WRITE, arg, data);
         8'h05: ring_collect(arg[21], value);
         8'h06: ring_start(RING_READ, arg, data);
+        8'h07: ring_load(arg[22] ? RING_WRITE : RING_READ, arg, data);
+        8'h08: begin
+          if (ring_loaded) begin
+            ring_pulse();
+            ring_expected_status = int'(arg[17:16]);
+          end else begin
+            // over the idle frame the pulse is no operation, and the next access checks
+            // that the frame register did not change
+            if (ring_in_flight || !ring_leftover_known) abort_run("UPDATE over an unknown frame");
+            ring_update = 1'b1;
+            @(posedge ring_clk);
+            @(negedge ring_clk);
+            ring_update = 1'b0;
+          end
+        end
         8'h10: make_code(arg[7:0], arg[15:8]);
         8'h11: begin
           if (target_count >= 4) abort_run("more than four targets");
@@ -654,6 +692,7 @@ module pilotfish_tb;
     if (skip_left != 0) fail($sformatf("%0d skipped reports never arrived", skip_left));
     if (cut_pending) fail("no header arrived after EXPECT_CUT");
     if (ring_in_flight) fail("ring access never collected");
+    if (ring_loaded) fail("ring request loaded but never updated");
     note($sformatf("%0d beats, %0d reports received", beats_received, reports_received));
   endtask
 
