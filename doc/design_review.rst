@@ -74,8 +74,9 @@ First review
      - medium
      - Fill after every core reset and every POLY or SEED write; those
        writes are locked while enabled; an enable waits for the fill.
-     - run ``registers``: POLY write rejected while enabled, enable during
-       a fill; gate-level runs from random and all-ones memories
+     - run ``registers``: POLY write rejected while enabled; run
+       ``reset_core``: enable written during the fill after a core reset;
+       gate-level runs from random and all-ones memories
    * - DR7
      - Inferred clock gates with the test enable tied low stopped the ring
        frame register in scan shift.
@@ -172,4 +173,6 @@ Second review
      - After a core reset the core answers a request already raised with
        not ready, without executing it, and takes requests only after it
        has seen the request low.
-     - run ``reset_core``: a short core reset with a write in flight
+     - run ``reset_core``: a short core reset with a write in flight, and
+       a write updated in the first ring cycle after a core reset, which
+       is refused without effect
