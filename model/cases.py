@@ -746,6 +746,7 @@ def registers():
 
 def lags():
     # targets at delay 0 and 254, found by the sweep
+    # a third target at lag 12 of group 6, whose coarse sums show in the candidate word
     # lag 255 of group 15 is lag 0 and gives no candidate
     # candidate list read through the window after the run
     # preloaded delays wrap 254 to 0 and 0 to 254 within the dwell
@@ -756,6 +757,7 @@ def lags():
     p.code(0xB8, 0x01)
     p.target(0, 36, -22)
     p.target(254, -28, 30)
+    p.target(108, 30, 26)
     p.noise(2, 0x0BADC0DE)
     p.wait_fill()
     p.read(CAPABILITY)
