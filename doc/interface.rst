@@ -192,8 +192,9 @@ sample (misplaced) or a chip-0 sample without it (missing) is a sync error.
 The error clears CONTROL.ENABLE, sets IRQ_STATUS.SYNC_ERROR and disables
 the engine as a software disable does (see Disabling the engine).
 
-The sample is in the accumulators exactly 4 cycles after the edge that
-takes it at the port. Range cell 0 is therefore the sample that carries the
+A sample passes exactly four registers, so it is in the accumulators after
+the fourth rising edge of ``clk``, counting the edge that takes it into the
+port register. Range cell 0 is therefore the sample that carries the
 strobe, whatever gaps follow.
 
 Report stream

@@ -315,7 +315,8 @@ module pilotfish_tb;
     held_data = m_axis_tdata;
     held_last = m_axis_tlast;
 
-    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) receive_beat(m_axis_tdata, m_axis_tlast);
+    // outputs from a random start mean nothing until the power-on reset has acted
+    if (outputs_armed && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) receive_beat(m_axis_tdata, m_axis_tlast);
   end
 
   function automatic void receive_beat(bit [63:0] beat, bit last);
