@@ -41,6 +41,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The reset synchronizers keep the form of their test_mode mux. Built freely, the ring reset's mux
+# took a consensus term (ring_rst_n and the synchronized reset) that test_mode held at 0 does not
+# cut, so the raw reset reached the ring registers past the synchronizer.
+set_dont_touch {u_reset_core u_reset_ring}
+
 # register-bank gates below the instantiated ones
 set_clock_gating -cells sg13g2_slgcp_1
 

@@ -12,6 +12,9 @@ layout = $(LAYOUT) -exit $(1)
 # $(call prove,FILELIST,NETLIST,HINTS,OUTDIR)
 prove = sh tools/eqcheck.sh $(1) $(2) $(3) $(4) $(THREADS)
 
+# options of the layout tool's own, sourced by every layout stage
+export LAYOUT_HOOKS := tools/layout.tcl
+
 # files that synthesis writes beside the netlist for the equivalence proof
 SYNTH_HINTS = hints
 

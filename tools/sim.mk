@@ -1,0 +1,15 @@
+# simulator and its command lines
+SIMULATOR := poppy
+
+# $(call simulate_gates,TOP,FILES,PLUSARGS)
+# four states from an unknown start, so that a broken chain shows as X at its scan output
+simulate_gates = $(SIMULATOR) sim -nospecify -DFUNCTIONAL --top $(1) $(2) $(3)
+
+# $(call simulate_workload,TOP,FILES,PLUSARGS)
+# The netlist starts from zeros in two states. In four states the core leaves reset while the ring
+# domain is still unknown, and the X that its request synchronizer passes on never clears.
+simulate_workload = $(SIMULATOR) sim -nospecify -DFUNCTIONAL --two-state=0 --two-state-module pilotfish --top $(1) $(2) $(3)
+
+# $(call simulate_rtl,TOP,FILES)
+# four states from an unknown start, so that a register left out of reset shows as X
+simulate_rtl = $(SIMULATOR) sim -DFUNCTIONAL --top $(1) $(2)
