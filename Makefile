@@ -14,7 +14,7 @@ export FLOW_THREADS := $(THREADS)
 export QT_QPA_PLATFORM := offscreen
 export XDG_RUNTIME_DIR ?= /tmp/runtime-$(shell id -u)
 
-.PHONY: synth floorplan place check-flow check-floorplan equivalence early ci-flow pictures test-flow clean-flow FORCE
+.PHONY: synth floorplan place cts groute route signoff handoff check-flow check-floorplan equivalence early ci-flow pictures pictures-routed test-flow clean-flow FORCE
 
 # A stage reruns when the content of an input changes: each input has a hash file that is only
 # rewritten when the hash differs, and stages depend on the hash files.
@@ -25,8 +25,8 @@ hashes = $(addprefix $(HASH_DIR)/,$(addsuffix .sha,$(1)))
 
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null | \
     while read -r file; do [ -n "$$file" ] && { [ -e "$$file" ] && echo "$$file" || echo "$(dir $(RTL_LIST))$$file"; }; done)
-CONSTRAINTS := constraints/clocks.sdc constraints/ports.sdc constraints/flow.sdc
-FLOW_COMMON := flow/settings.tcl flow/open.tcl
+CONSTRAINTS := constraints/clocks.sdc constraints/drivers.sdc constraints/ports.sdc constraints/flow.sdc
+FLOW_COMMON := flow/settings.tcl flow/open.tcl $(LAYOUT_HOOKS)
 
 # synthesis
 $(SYNTH_DIR)/pilotfish.v: $(call hashes,$(SYNTH_SCRIPTS) tools/tools.mk flow/settings.tcl $(CONSTRAINTS) $(RTL_LIST) $(RTL_FILES))
@@ -47,6 +47,10 @@ $(eval $(call stage,4_scan_swap,scan_swap,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call stage,5_grid,grid,$(FLOW_DIR)/4_scan_swap.odb))
 $(eval $(call stage,6_place,place,$(FLOW_DIR)/5_grid.odb))
 $(eval $(call stage,7_stitch,stitch,$(FLOW_DIR)/6_place.odb))
+$(eval $(call stage,8_cts,cts,$(FLOW_DIR)/7_stitch.odb flow/reports.tcl))
+$(eval $(call stage,9_groute,groute,$(FLOW_DIR)/8_cts.odb flow/reports.tcl))
+$(eval $(call stage,10_route,route,$(FLOW_DIR)/9_groute.odb flow/reports.tcl))
+$(eval $(call stage,11_final,final,$(FLOW_DIR)/10_route.odb flow/reports.tcl))
 $(FLOW_DIR)/scan_swap.def: $(FLOW_DIR)/4_scan_swap.odb ;
 $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v: $(FLOW_DIR)/7_stitch.odb ;
 
@@ -56,6 +60,44 @@ $(FLOW_DIR)/check.rpt: $(call hashes,flow/check.tcl $(FLOW_COMMON) $(CONSTRAINTS
 	$(call layout,flow/check.tcl) > $(FLOW_DIR)/check.log 2>&1 || { grep 'check: FAIL' $(FLOW_DIR)/check.log; tail -5 $(FLOW_DIR)/check.log; rm -f $@; exit 1; }
 check-flow: $(FLOW_DIR)/check.rpt
 place: $(FLOW_DIR)/check.rpt
+cts: $(FLOW_DIR)/8_cts.odb
+groute: $(FLOW_DIR)/9_groute.odb
+
+# final database, DEF and netlist, then the GDS with the cells' and memories' own layouts
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_nominal.spef $(FLOW_DIR)/final_fast.spef: $(FLOW_DIR)/11_final.odb ;
+$(FLOW_DIR)/final.gds: $(call hashes,flow/gds.py flow/settings.tcl $(FLOW_DIR)/final.def)
+	klayout -zz -r flow/gds.py -rd def_path=$(FLOW_DIR)/final.def -rd gds_path=$@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
+route: $(FLOW_DIR)/final.gds
+
+# feed points of the static IR check, where the chip's TopMetal2 straps cross the block's TopMetal1
+CHIP_STRAP_PITCH := 150
+signoff/pilotfish.power.toml: scripts/power_sources.py $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def $(CHIP_STRAP_PITCH) $@
+
+# Whole sign-off: every stage to the GDS, the sign-off command, then the project's own checks. The
+# own checks run even where the command fails, and either failure fails the target.
+OWN_CHECKS ?= scan-flush gating reset-xcheck isolation latency clock-report power
+signoff: $(FLOW_DIR)/final.gds signoff/pilotfish.power.toml
+	status=0; \
+	signoff run signoff/pilotfish.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+# views for the chip: GDS, LEF, Liberty at the slow and the fast corner, the scan netlist, SPEF of
+# each corner and the SDC
+HANDOFF_DIR := $(BUILD)/handoff
+handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/11_final.odb
+	@mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	    ABSTRACT_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/abstract.tcl) > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	        || { tail -5 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/pilotfish.gds
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/pilotfish.v
+	cp $(FLOW_DIR)/final_slow.spef $(HANDOFF_DIR)/pilotfish_slow.spef
+	cp $(FLOW_DIR)/final_nominal.spef $(HANDOFF_DIR)/pilotfish_typical.spef
+	cp $(FLOW_DIR)/final_fast.spef $(HANDOFF_DIR)/pilotfish_fast.spef
+	@ls $(HANDOFF_DIR)
 
 # floorplan and scan targets of the placed design
 $(FLOW_DIR)/check_floorplan.ok: $(call hashes,scripts/check_floorplan.py $(FLOW_COMMON) $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_swap.def)
@@ -78,6 +120,8 @@ ci-flow: place equivalence early check-floorplan
 # layout and congestion pictures for the run records
 pictures: $(FLOW_DIR)/placed.def
 	openroad -exit scripts/pictures.tcl
+pictures-routed: $(FLOW_DIR)/final.def
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PREFIX=routed_ PICTURE_ROUTED=1 openroad -exit scripts/pictures.tcl
 
 test-flow:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
@@ -85,3 +129,4 @@ test-flow:
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(HASH_DIR) $(BUILD)/equivalence
 include ci.mk
+include scripts/checks.mk

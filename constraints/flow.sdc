@@ -1,4 +1,5 @@
 source constraints/clocks.sdc
+source constraints/drivers.sdc
 source constraints/ports.sdc
 
 # test controls

@@ -5,4 +5,5 @@ set_case_analysis 0 [get_ports scan_en]
 # test_mode only bypasses the reset synchronizers for the tester
 set_case_analysis 0 [get_ports test_mode]
 
+source constraints/drivers.sdc
 source constraints/ports.sdc

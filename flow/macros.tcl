@@ -52,7 +52,7 @@ foreach {wrapper plan} $macro_plan {
         }
         below_report_channel {
             lassign [dict get $placed u_report_buf] above_x above_y
-            set x [expr {$core_urx - $width}]
+            set x [expr {$core_urx - $width - $dwell_store_east_gap}]
             set y [expr {$above_y - $report_channel - $height}]
         }
         south_west {
@@ -92,6 +92,10 @@ foreach {wrapper box} $placed {
     if {abs($y + $height - $core_ury) < 0.01} { set top 0 }
     if {abs($x - $core_llx) < 0.01} { set left 0 }
     if {abs($x + $width - $core_urx) < 0.01} { set right 0 }
+
+    # A strip narrower than a narrow gap between a macro and the core edge is kept for wires alone.
+    if {$x - $core_llx > 0.01 && $x - $core_llx < $narrow_gap} { set left [expr {$x - $core_llx}] }
+    if {$core_urx - $x - $width > 0.01 && $core_urx - $x - $width < $narrow_gap} { set right [expr {$core_urx - $x - $width}] }
     set halo [list [expr {$x - $left}] [expr {$y - $bottom}] [expr {$x + $width + $right}] [expr {$y + $height + $top}]]
     create_blockage -region $halo
     dict set halos $wrapper $halo
@@ -119,5 +123,13 @@ foreach first $wrappers {
         puts "macros: soft blockage between $first and $second at $region"
     }
 }
+
+# The register file's paths to all six memories cross the mouth of the report channel west of the
+# dwell store. Global routing overflowed there at full density, so the cells are thinned out.
+lassign [dict get $halos u_code_table] - north_bottom code_east -
+lassign [dict get $halos u_dwell_store] dwell_west dwell_bottom - -
+set crossroad [list $code_east $dwell_bottom $dwell_west $north_bottom]
+create_blockage -region $crossroad -max_density $crossroad_density
+puts "macros: density held to $crossroad_density% at $crossroad"
 
 save_stage 2_macros

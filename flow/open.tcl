@@ -1,6 +1,26 @@
+# options that only the layout tool in use knows
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+} else {
+    proc tool_options {command} {
+        return {}
+    }
+}
+
 proc read_libraries {} {
     foreach lib $::slow_libs {
         read_liberty $lib
+    }
+}
+
+# Both timing corners, from the clock tree on, so that hold is repaired at slow and fast at once.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
     }
 }
 
@@ -12,11 +32,19 @@ proc read_physical_libraries {} {
     }
 }
 
-# Opens the checkpoint of an earlier stage with its timing views and constraints.
-proc open_stage {name} {
+# Opens the checkpoint of an earlier stage with its timing views and constraints. Stages after the
+# clock tree set ::clock_tree_built first, so that the port delays count from the mean arrival.
+proc open_stage {name {corners slow}} {
     read_db $::build_dir/$name.odb
-    read_libraries
+    if {$corners eq "both"} {
+        read_corner_libraries
+    } else {
+        read_libraries
+    }
     read_sdc $::flow_sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     set_thread_count $::threads
 }

@@ -4,7 +4,8 @@ set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}
 
 # libraries
 # The platform's views come first, as sign-off reads them. Memories that the platform lacks come from
-# the kit.
+# the kit. Memory Liberty always comes from the kit, because the platform's copies of the 256x64 and
+# 64x64 views give A_DOUT a max_capacitance of 6.4e-14 pF (64 fF written in farads).
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $platform/lef/sg13g2_tech.lef
@@ -16,15 +17,24 @@ set sram_masters {
     RM_IHPSG13_1P_64x64_c2_bm_bist
 }
 proc view_of {kind name} {
-    foreach folder [list $::platform/$kind $::kit/sg13g2_sram/$kind] {
+    set folders [list $::platform/$kind $::kit/sg13g2_sram/$kind]
+    if {$kind eq "lib"} {
+        set folders [lreverse $folders]
+    }
+    foreach folder $folders {
         if {[file exists $folder/$name]} { return $folder/$name }
     }
     error "settings: no $kind view $name"
 }
 set sram_lefs [lmap master $sram_masters {view_of lef $master.lef}]
+set sram_gds [lmap master $sram_masters {view_of gds $master.gds}]
+set cell_gds $platform/gds/sg13g2_stdcell.gds
+set layer_map $platform/sg13g2.map
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
     lappend slow_libs [view_of lib ${master}_slow_1p08V_125C.lib]
+    lappend fast_libs [view_of lib ${master}_fast_1p32V_m55C.lib]
 }
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_antennanp}
 set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
@@ -33,8 +43,8 @@ set synth_dir [expr {[info exists ::env(SYNTH_BUILD)] ? $::env(SYNTH_BUILD) : "b
 # floorplan
 # The outline is derived in the floorplan chapter of the documentation and frozen with the RTL.
 set site CoreSite
-set core_width 1600.32
-set core_height 1065.96
+set core_width 1665.12
+set core_height 1111.32
 set core_margin {3.78 3.78 4.80 4.80}
 set target_utilization 0.56
 # about two lanes of RTL change either way
@@ -55,9 +65,13 @@ set macro_plan {
 }
 set macro_gap 20.0
 set report_channel 100.0
+# The dwell store stands off the east edge, so that wires between the report channel and the south
+# of the core can pass it on both ends. Flush with the edge, both ends overflowed at global route.
+set dwell_store_east_gap 40.0
 set pin_halo 20.0
 set side_halo 10.0
 set narrow_gap 60.0
+set crossroad_density 55
 
 # pins
 set pin_sides {
@@ -99,3 +113,33 @@ set top_signal_layer Metal5
 set top_supply_layer TopMetal1
 set place_density 0.62
 set place_seed 1
+
+# clock tree
+set port_buffer sg13g2_buf_4
+# The fanout limit of the cells' Liberty (8) holds on clock nets too.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_fanout 8
+set clock_max_skew 0.15
+set small_clock_buffer sg13g2_buf_4
+set ring_delay_buffer sg13g2_buf_2
+set ring_delay_tolerance 0.05
+set ring_delay_limit 24
+set hold_margin 0.1
+set hold_buffer sg13g2_dlygate4sd3_1
+
+# routing
+# Capacity kept back on each layer. Metal2 holds the cell pins and fills first, so it gives most.
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# extraction
+# Sign-off extracts once with the kit's rules and scales the capacitance by corner.
+set capacitance_scale {slow 1.12 fast 0.88}
+
+# hand-off
+# The views are timed without a driving cell on the inputs, since the chip's own drivers time them.
+set abstract_sdc constraints/abstract.sdc

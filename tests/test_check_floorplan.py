@@ -14,14 +14,14 @@ ROOT = Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "scripts" / "check_floorplan.py"
 SETTINGS = ROOT / "flow" / "settings.tcl"
 
-# die 1609.92 x 1073.52 um, core from (4.80, 3.78); positions as the macro stage places them
+# die 1674.72 x 1118.88 um, core from (4.80, 3.78); positions as the macro stage places them
 MACROS = [
-    ("u_cand_list.u_sram", "RM_IHPSG13_1P_256x32_c2_bm_bist", 4800, 950960, "N"),
-    ("u_code_table.u_sram", "RM_IHPSG13_1P_256x16_c2_bm_bist", 441440, 950960, "N"),
-    ("u_report_buf.u_sram", "RM_IHPSG13_1P_256x64_c2_bm_bist", 820640, 950960, "N"),
-    ("u_dwell_store.u_sram", "RM_IHPSG13_1P_64x64_c2_bm_bist", 820640, 786600, "N"),
+    ("u_cand_list.u_sram", "RM_IHPSG13_1P_256x32_c2_bm_bist", 4800, 996320, "N"),
+    ("u_code_table.u_sram", "RM_IHPSG13_1P_256x16_c2_bm_bist", 441440, 996320, "N"),
+    ("u_report_buf.u_sram", "RM_IHPSG13_1P_256x64_c2_bm_bist", 885440, 996320, "N"),
+    ("u_dwell_store.u_sram", "RM_IHPSG13_1P_64x64_c2_bm_bist", 845440, 831960, "N"),
     ("u_hyp_table.u_sram", "RM_IHPSG13_1P_256x64_c2_bm_bist", 4800, 3780, "FS"),
-    ("u_trig_table.u_sram", "RM_IHPSG13_1P_256x32_c2_bm_bist", 1188480, 3780, "FS"),
+    ("u_trig_table.u_sram", "RM_IHPSG13_1P_256x32_c2_bm_bist", 1253280, 3780, "FS"),
 ]
 
 needs_tools = pytest.mark.skipif(
@@ -45,8 +45,8 @@ def write_def(path, orientations=None, cells=()):
                 'BUSBITCHARS "[]" ;',
                 "DESIGN pilotfish ;",
                 "UNITS DISTANCE MICRONS 1000 ;",
-                "DIEAREA ( 0 0 ) ( 1609920 1073520 ) ;",
-                "ROW ROW_0 CoreSite 4800 3780 N DO 3334 BY 1 STEP 480 0 ;",
+                "DIEAREA ( 0 0 ) ( 1674720 1118880 ) ;",
+                "ROW ROW_0 CoreSite 4800 3780 N DO 3469 BY 1 STEP 480 0 ;",
                 f"COMPONENTS {len(components)} ;",
                 *components,
                 "END COMPONENTS",
@@ -82,7 +82,7 @@ def test_rotated_macro_fails(tmp_path):
 def test_cell_in_halo_fails(tmp_path):
     layout = tmp_path / "halo.def"
     # 10 um below the pin edge of the report buffer, inside its 20 um halo
-    write_def(layout, cells=[("stray", 1000000, 940960)])
+    write_def(layout, cells=[("stray", 1000000, 986320)])
     status, output = run_check(layout)
     assert status == 1
     assert "FAIL keep-outs: 1 cells inside a macro halo ['stray in the halo of u_report_buf.u_sram']" in output

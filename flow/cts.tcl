@@ -1,0 +1,124 @@
+source flow/settings.tcl
+source flow/open.tcl
+source flow/reports.tcl
+open_stage 7_stitch both
+
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+estimate_parasitics -placement
+
+# Every port that switches meets a buffer, which sign-off asks for. The stitch step has just moved
+# the scan outputs to their chains, so the buffers go in here. buffer_ports passed over ring_rst_n
+# once, so an input still bare gets its buffer by hand. The buffers are kept out of later repairs,
+# which would otherwise merge them into the logic behind.
+buffer_ports -buffer_cell $port_buffer
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk} || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {[llength [$net getITerms]] == 1 && [is_buffer [lindex [$net getITerms] 0]]} continue
+    set name [regsub -all {[][]} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}port_buffer -net_name ${name}port
+}
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getName] in {clk ring_clk} || [$bterm getSigType] in {POWER GROUND}} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+}
+detailed_placement
+
+# The memories leave the tree while it is built. Balanced with the registers, their clock pins came
+# up to 130 ps after their capture registers.
+set memory_clocks {}
+dict for {wrapper inst} [sram_instances] {
+    set pin [$inst findITerm A_CLK]
+    dict set memory_clocks $wrapper $pin
+    $pin disconnect
+}
+
+# clock trees
+# The unit and lane gates sit on the root net, so the tree reaches them first and balances the
+# registers behind them against the free ones. The skew bound keeps the builder from spending skew on
+# timing, which would move the port registers away from the mean arrival.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_fanout {*}[tool_options clock_tree_synthesis]
+
+# Each memory clock joins the net that clocks the gate of its capture registers, or the first net
+# above it with room under the fanout limit, so it leads them by at least the gate delay.
+proc load_count {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr loads }
+    }
+    return $loads
+}
+dict for {wrapper pin} $memory_clocks {
+    set gate [[block] findInst $wrapper.u_capture_gate.u_cell]
+    if {$gate eq "NULL"} {
+        error "cts: no capture gate in $wrapper"
+    }
+    set net [[$gate findITerm CLK] getNet]
+    while {[load_count $net] >= $clock_fanout} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            error "cts: no clock net with room for the clock of $wrapper"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    $pin connect $net
+    puts "cts: $wrapper clocked from [$net getName]"
+}
+
+# A clock port that still drives registers directly, as a small clock may, gets one buffer.
+foreach port {clk ring_clk} {
+    set net [[[block] findBTerm $port] getNet]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK GATE_N}} { incr registers }
+    }
+    if {$registers} {
+        insert_buffer -net [$net getName] -buffer_cell $small_clock_buffer \
+            -buffer_name ${port}_root_buffer -net_name ${port}_root
+        puts "cts: $registers registers on the $port port got a root buffer"
+    }
+}
+
+# In scan shift both clocks come from the tester in phase, and the ring tree is half as deep as the
+# core tree, so paths from the ring flops to the core missed hold by up to 0.29 ns. The ring tree is
+# delayed at its root until its mean arrival meets the core tree's.
+estimate_parasitics -placement
+set core_mean [mean_arrival clk slow]
+set root [[[block] findBTerm ring_clk] getNet]
+for {set count 0} {$count < $ring_delay_limit} {incr count} {
+    set lag [expr {$core_mean - [mean_arrival ring_clk slow]}]
+    if {$lag < $ring_delay_tolerance} break
+    insert_buffer -net [$root getName] -buffer_cell $ring_delay_buffer \
+        -buffer_name ring_clk_delay -net_name ring_clk_delay
+    estimate_parasitics -placement
+}
+puts [format "cts: %d buffers at the ring_clk root, ring tree %.3f ns before the core tree" $count $lag]
+
+# port budgets from the mean arrival of the tree
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# limits, then setup and hold at both corners
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage 8_cts
+
+check_port_buffers
+check_scan_enable_tree
+check_memory_clocks
+report_port_registers cts
+report_stage_timing cts
