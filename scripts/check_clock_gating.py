@@ -93,7 +93,8 @@ def main():
     if percent < arguments.min_percent:
         print(f"FAIL: clock-gating coverage {percent:.2f}% is below {arguments.min_percent}%")
         failed = True
-    print("FAIL" if failed else "PASS")
+    print(f"GATING {'FAIL' if failed else 'PASS'}: {arguments.netlist}: {percent:.2f}% of {flops} flip-flops "
+          f"behind {gates} clock gates, {len(bad_gates)} bad test enables")
     return 1 if failed else 0
 
 

@@ -44,7 +44,7 @@ def _cell_facts(body):
         facts["ff_clock"] = clocked.group(1).strip() if clocked else None
     if re.search(r"\blatch\s*\([^)]*\)\s*\{", body):
         facts["latch"] = True
-    for match in re.finditer(r"\bpin\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", body):
+    for match in re.finditer(r"\b(?:pin|bus)\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", body):
         pin_body = _group_body(body, match.end() - 1)
         direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
         if not direction:
@@ -151,8 +151,10 @@ class Netlist:
                 nets = self._expression(tokens[index + 3:end])
                 if len(nets) == 1:
                     pins[pin] = nets[0]
-                elif nets:
-                    raise CheckError(f"bus on pin {pin}")
+                else:
+                    # macro buses are listed most significant bit first, down to bit 0
+                    for bit, net in enumerate(reversed(nets)):
+                        pins[f"{pin}[{bit}]"] = net
                 index = end
             index += 1
         return pins
@@ -203,7 +205,7 @@ def drivers(netlist, cells):
         if facts is None:
             raise CheckError(f"cell {cell} of {name} is not in the Liberty files")
         for pin, net in pins.items():
-            if pin in facts["outputs"]:
+            if pin.split("[")[0] in facts["outputs"]:
                 found[netlist.find(net)] = (name, pin)
     return found
 

@@ -1,0 +1,280 @@
+Pilotfish-RTC own checks
+========================
+
+Pilotfish-RTC is scanned in eight chains, gated at unit and lane level, and
+takes every sample through a fixed four-register path to its accumulators.
+Its power is specified as ratios between three workloads. These properties
+lie outside what the sign-off command measures, so the project checks them
+with its own scripts on the netlists and the layout. Each script prints one
+line that starts with the check's name and PASS or FAIL, followed by its
+figure, and exits non-zero on a miss. A missing file, a crash, a time-out or
+a line that cannot be read is a failure.
+
+The checks read the routed netlist, layout and parasitics once the final
+stage has written them, and the placed and scan-stitched ones before that.
+Any of them can be set on the make command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make variable
+     - Default
+     - Content
+   * - ``CHECK_SYNTH``
+     - ``build/synth/pilotfish.v``
+     - synthesized netlist
+   * - ``CHECK_NETLIST``
+     - ``build/flow/final.v``, else ``placed.v``
+     - routed or stitched netlist
+   * - ``CHECK_DEF``
+     - ``build/flow/final.def``, else ``placed.def``
+     - layout of that netlist
+   * - ``CHECK_SPEF``
+     - ``build/flow/final_nominal.spef`` if present
+     - typical parasitics for power. Without them, parasitics are
+       estimated from placement
+   * - ``CHECK_SLOW_SPEF``
+     - ``build/flow/final_slow.spef`` if present
+     - slow parasitics for the clock tree figures
+   * - ``CHECK_CHAINS``
+     - ``build/flow/chains.txt``
+     - chain list written by the stitch step
+   * - ``CHECK_DIR``
+     - ``build/checks``
+     - dumps, reports and logs
+
+``LANES`` is never assumed. The scripts find the lanes in the netlist or in
+its dump, and the case programs carry the lane mask.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Limit
+     - Run time
+   * - ``scan-flush``
+     - every chain shifts a pattern through in exactly its length
+     - eight chains, lengths within one flop
+     - 3 s
+   * - ``gating``
+     - flip-flops behind a clock gate, and each gate's test enable
+     - at least 90%, every test enable from ``scan_en``
+     - 5 s
+   * - ``isolation``
+     - clock edges and operand changes of idle lanes and lags
+     - none while samples stream
+     - 16 min
+   * - ``latency``
+     - edges from the port register to every accumulator
+     - four registers, fixed
+     - 31 min
+   * - ``clock-report``
+     - utilization, insertion delay and skew of each clock
+     - budgets derived below
+     - 30 s
+   * - ``power``
+     - standard-cell power of the three workloads
+     - idle at most 15% and tracking at most 40% of full load
+     - 39 min
+
+Run times are those on the routed netlist of 16 lanes, and most of each is
+the simulation of its workloads (the full-load run takes about 30 minutes).
+``isolation``, ``latency`` and ``power`` share the three simulations, which
+run side by side under ``make -j``. ``make -j4 checks`` runs all six in
+about 40 minutes. Make deletes each dump once it has been read, except the
+dump of the full-load run (about 7 GB). ``make test-checks`` runs the tests
+of the scripts.
+
+Scan shift
+----------
+
+The chains are stitched in placement and listed by the stitch step. The
+scan testbench (``tests/scan_flush_tb.sv``) holds ``scan_en`` and
+``test_mode`` high and both resets released, and runs ``clk`` and
+``ring_clk`` in phase at 40 ns, as the tester does. It drives a marker
+(0111110) and then 0011 repeated into all eight scan inputs, and prints
+every scan output after each edge. The netlist runs in four states with the
+kit's cell models, so a chain that is open shows X or a constant at its
+output.
+
+``scripts/check_scan_flush.py`` finds, for each chain, the delay after which
+the scan output repeats the input bit for bit. The delay plus one must equal
+the listed length, and the listed lengths must differ by at most one flop.
+The ``ring_clk`` flip-flops at the tail of their chain sit behind the
+lockup latch, which adds no cycle.
+
+Clock gating
+------------
+
+``scripts/check_clock_gating.py`` traces the clock pin of every flip-flop
+through buffers and inverters. A flip-flop counts as gated when the trace
+ends on a clock gate. Every gate must take its test enable straight from
+``scan_en``. The check runs on the synthesized and on the stitched netlist.
+Memory macros with bus pins are read bit by bit.
+
+Idle isolation
+--------------
+
+Idle lanes and lags must neither be clocked nor follow the sample bus at
+their adder inputs (Pilotfish-RTC specification, Power). The idle and
+tracking runs of the testbench are simulated on the netlist, and a wrapper
+(``tests/activity_dump.sv``) dumps every net and cell pin of the design. The
+streaming window runs from the first rise of ``s_axis_tvalid`` to its last
+fall.
+
+``scripts/check_isolation.py`` reads from the run's program whether the
+engine and the coarse bank are enabled and which lanes are in LANE_MASK.
+Within the window it counts, for each lane, the rising edges on the clock
+pins of its flip-flops and gates, the edges of its copy of the sample bus,
+and the value changes of its operand registers (``op_early``, ``op_late``
+and the carries) and of its copy. It counts the same for the 16 lags of
+the coarse bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Idle (passes when)
+     - Busy (passes when)
+   * - lane
+     - no clock edge, no operand or copy change
+     - clock edges and operand changes seen
+   * - coarse lags
+     - no clock edge, no operand or copy change
+     - clock edges and changes on every lag
+
+The busy condition guards against a dump in which nothing can be seen. The
+sample bus must also toggle within the window.
+
+Sample latency
+--------------
+
+A sample passes the port register, the distribution copy, the operand stage
+and the accumulator (Pilotfish-RTC specification, Sample path). It is
+therefore in the accumulator three edges after the edge at which the port
+register takes it, and the fourth register holds it. The check is run on
+the full-load dump, where every lane and lag accumulates.
+
+``scripts/check_latency.py`` samples ``s_axis_tdata`` and
+``s_axis_tvalid`` at each rising edge of ``clk`` and the accumulators after
+it. For each accumulator (I and Q of both lags of each lane, and I and Q of
+each coarse lag) and each delay d from 1 to 8 edges, it tests whether every
+step of the accumulator equals plus or minus the I or Q byte taken d edges
+earlier, or restarts at that value. Exactly one delay must hold for every
+step, and it must be three edges for every accumulator. Reading stops once
+every accumulator has made 1,000 steps.
+
+Clock tree
+----------
+
+``scripts/clock_report.tcl`` reads the layout with the slow libraries, the
+slow parasitics and the functional constraints, and propagates the clocks.
+It reports the utilization of the core and, for each clock, the late
+arrival of the clock at every flip-flop clock pin. The insertion delay is
+the latest of these arrivals and the skew is the latest less the earliest.
+Memory clock pins are left out, because the tree makes each of them lead
+its capture registers on purpose (Floorplan, Clock tree). Skew at the port
+registers is judged by the sign-off command and is not repeated here.
+``scripts/check_clock_report.py`` holds the figures to the budgets below. A
+clock whose port net still drives more than four sinks has no tree, and
+fails.
+
+The setup uncertainty of each clock is 3% of its period and the hold
+uncertainty is 50 ps. The hold figure covers the jitter of the source
+alone, so the rest of the setup uncertainty is left for the skew of the
+tree. The clock network also carries the 5% derate of on-chip variation on
+the launch and on the capture branch, which can cost up to 10% of the
+insertion delay on a path. That cost is held to the skew budget as well, so
+the insertion delay may reach ten times the skew budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Setup uncertainty (ps)
+     - Skew budget (ps)
+     - Insertion budget (ns)
+   * - ``clk``
+     - 7.142
+     - 214
+     - 164
+     - 1.64
+   * - ``ring_clk``
+     - 50
+     - 1,500
+     - 1,450
+     - 14.5
+
+The skew budget of ``clk`` leaves room for the 0.15 ns bound with which the
+tree is built. The utilization counts cells and macros, without fill, decap
+and tap cells, and is reported against the 56% starting utilization, which
+the floorplan check holds at the scan swap.
+
+Power
+-----
+
+Power is measured at the typical corner with the activity of each workload
+simulated on the netlist (Pilotfish-RTC specification, Power). The
+workload, tracking and idle runs of the testbench are the full-load,
+tracking and idle workloads. Each dump is cut to its streaming window by
+``scripts/activity_window.py``. ``scripts/power.tcl`` reads the layout, the
+typical libraries of the cells and the memories, the parasitics, and the
+cut dump, and reports the power of the design and of the six memories.
+
+``scripts/check_power.py`` takes the standard-cell power as the total less
+the macros. Idle must stay within 15% and tracking within 40% of full load.
+At least 95% of the pins must take their activity from the dump, so that a
+dump of the wrong scope fails. Macro figures rest on the typical-only power
+model of the SRAMs and are estimates. Until the layout is routed, the
+parasitics are estimated from placement and the report says so.
+
+Failing inputs
+--------------
+
+Each script has been seen to fail on a bad input. The tests in
+``tests/test_checks.py`` build small logs, dumps and reports for this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen in
+   * - scan shift
+     - one chain open, one chain a flop short, a shift log cut short; on
+       the placed netlist with the scan input of one flop of chain 5 tied
+       low, chain 5 shifted nothing
+     - tests, manual run
+   * - clock gating
+     - coverage below 90%, a test enable tied low, an unknown cell
+     - ``tests/test_check_clock_gating.py``
+   * - idle isolation
+     - an idle lane whose gate and operand toggle
+     - tests
+   * - sample latency
+     - accumulators one stage later than the port register allows
+     - tests
+   * - clock tree
+     - skew or insertion delay over budget, a clock port without a tree, a
+       report cut short; the placed layout, which has no tree yet
+     - tests, manual run
+   * - power
+     - idle at 20% of full load, sparse activity, a report cut short
+     - tests
+   * - streaming window
+     - a dump in which ``s_axis_tvalid`` never rises
+     - tests
+
+What is not checked
+-------------------
+
+- The simulations have no delays, so glitches are not counted in power.
+- The workloads start the netlist from zeros in two states. A start from
+  unknown values is left to the sign-off gate-level runs.
+- Skew and insertion delay at the fast corner.
+- The shift mode's own clocks, which come from the tester.

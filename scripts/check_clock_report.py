@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Clock tree figures of a layout: utilization, insertion delay and skew of each clock, held to budgets."""
+
+import argparse
+import re
+import sys
+
+from netlist import CheckError
+
+NUMBER = r"(-?\d+(?:\.\d+)?)"
+CLOCK = re.compile(rf"^CLOCK (\S+) period {NUMBER} port_sinks (-?\d+) registers (\d+)(?: earliest {NUMBER} latest {NUMBER})?$", re.M)
+
+
+def parse(path):
+    with open(path) as handle:
+        text = handle.read()
+    if "CLOCK END" not in text:
+        raise CheckError(f"{path}: the report did not finish")
+    utilization = re.search(rf"^UTILIZATION {NUMBER}$", text, re.M)
+    if not utilization:
+        raise CheckError(f"{path}: no utilization")
+    clocks = {}
+    for match in CLOCK.finditer(text):
+        name, period, sinks, registers, earliest, latest = match.groups()
+        if int(registers) == 0 or earliest is None:
+            raise CheckError(f"{path}: no register clocked by {name}")
+        clocks[name] = {
+            "period": float(period),
+            "port_sinks": int(sinks),
+            "registers": int(registers),
+            "earliest": float(earliest),
+            "latest": float(latest),
+        }
+    if not clocks:
+        raise CheckError(f"{path}: no clocks")
+    return float(utilization.group(1)), clocks
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report")
+    parser.add_argument("--setup-percent", type=float, default=3.0, help="setup uncertainty, percent of the period")
+    parser.add_argument("--hold-ns", type=float, default=0.05, help="hold uncertainty")
+    parser.add_argument("--derate", type=float, default=0.05, help="on-chip variation of the clock network")
+    parser.add_argument("--starting-utilization", type=float, default=56.0)
+    parser.add_argument("--root-sinks", type=int, default=4, help="most sinks on a clock port net with a built tree")
+    arguments = parser.parse_args()
+
+    try:
+        utilization, clocks = parse(arguments.report)
+    except (CheckError, OSError, ValueError) as error:
+        print(f"CLOCKS FAIL: {error}")
+        return 1
+
+    failed = False
+    print(f"utilization {utilization:.2f}% (starting target {arguments.starting_utilization:.0f}%)")
+    print(f"{'clock':<10} {'period':>7} {'registers':>9} {'insertion':>16} {'budget':>7} {'skew':>6} {'budget':>7}")
+    for name, figures in clocks.items():
+        period = figures["period"]
+        skew_budget = period * arguments.setup_percent / 100.0 - arguments.hold_ns
+        insertion_budget = skew_budget / (2 * arguments.derate)
+        skew = figures["latest"] - figures["earliest"]
+        figures["skew"] = skew
+        notes = []
+        if figures["port_sinks"] > arguments.root_sinks:
+            notes.append(f"no clock tree ({figures['port_sinks']} sinks on the port net)")
+        if figures["latest"] > insertion_budget:
+            notes.append("insertion over budget")
+        if skew > skew_budget:
+            notes.append("skew over budget")
+        failed |= bool(notes)
+        print(f"{name:<10} {period:>7.3f} {figures['registers']:>9} {figures['earliest']:>7.3f} to {figures['latest']:>6.3f} "
+              f"{insertion_budget:>7.3f} {skew:>6.3f} {skew_budget:>7.3f}{'  FAIL: ' + ', '.join(notes) if notes else ''}")
+    summary = ", ".join(f"{name} skew {f['skew']:.3f} ns insertion {f['latest']:.3f} ns" for name, f in clocks.items())
+    print(f"CLOCKS {'FAIL' if failed else 'PASS'}: utilization {utilization:.2f}%, {summary}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+"""Sample latency from the port register to every lane and lag accumulator, from a netlist dump."""
+
+import argparse
+import re
+import sys
+
+from netlist import CheckError
+from vcd import Dump
+
+LANE_ACCUMULATOR = re.compile(r"gen_lane\[(\d+)\]\.u_lane\.acc_(early|late)_([iq])\[(\d+)\]")
+LAG_ACCUMULATOR = re.compile(r"u_coarse_bank\.acc_([iq])\[(\d+)\]")
+LANE_BITS = 16
+LAG_BITS = 17
+LONGEST = 8
+
+
+def registers_of(dump, scope):
+    prefix = scope + "."
+    names = {}
+    bits = {}
+    for variable in dump.variables:
+        if variable.name != "Q" or not variable.scope.startswith(prefix):
+            continue
+        instance = variable.scope[len(prefix):].split("$")[0]
+        lane = LANE_ACCUMULATOR.fullmatch(instance)
+        lag = LAG_ACCUMULATOR.fullmatch(instance)
+        if lane:
+            key = (f"lane {lane.group(1)}", f"{lane.group(2)} {lane.group(3).upper()}", lane.group(3), LANE_BITS)
+            bit = int(lane.group(4))
+        elif lag:
+            index = int(lag.group(2))
+            key = (f"lag {index // LAG_BITS}", lag.group(1).upper(), lag.group(1), LAG_BITS)
+            bit = index % LAG_BITS
+        else:
+            continue
+        register = names.setdefault(key, len(names))
+        bits.setdefault(variable.code, []).append((register, bit))
+    if not names:
+        raise CheckError(f"{dump.path}: no accumulator registers under {scope}")
+    return [key for key, _ in sorted(names.items(), key=lambda item: item[1])], bits
+
+
+def sample_edges(dump, scope, bits, count, enough):
+    clock = dump.find(scope, "clk").code
+    valid = dump.find(scope, "s_axis_tvalid").code
+    data = dump.find(scope, "s_axis_tdata").code
+    values = [0] * count
+    sample = 0
+    level = 0
+    edge = False
+    started = False
+    edges = []
+    steps = [0] * count
+    short = count
+    for line in dump.lines():
+        first = line[0]
+        if first == "#":
+            if edge and started:
+                snapshot = tuple(values)
+                if edges:
+                    previous = edges[-1][2]
+                    for register in range(count):
+                        if snapshot[register] != previous[register]:
+                            steps[register] += 1
+                            if steps[register] == enough:
+                                short -= 1
+                edges.append((sample, level, snapshot))
+                # the dump of a long run holds far more steps than the judgement needs
+                if short == 0:
+                    break
+            edge = False
+            continue
+        if first == "$":
+            continue
+        if first == "b" or first == "B":
+            value, code = line[1:].split()
+            if code == data:
+                sample = int(value, 2) if set(value) <= {"0", "1"} else -1
+            continue
+        code = line[1:-1]
+        if code == clock:
+            edge = first == "1"
+        elif code == valid:
+            level = 1 if first == "1" else 0
+            started |= level == 1
+        else:
+            found = bits.get(code)
+            if found:
+                for register, bit in found:
+                    if first == "1":
+                        values[register] |= 1 << bit
+                    else:
+                        values[register] &= ~(1 << bit)
+    if not edges:
+        raise CheckError(f"{dump.path}: no clock edges while samples stream")
+    return edges
+
+
+def signed_byte(value):
+    return value - 256 if value >= 128 else value
+
+
+def delays(edges, register, part, width):
+    modulus = 1 << width
+    shift = 0 if part == "i" else 8
+    changed = 0
+    matched = [0] * (LONGEST + 1)
+    for index in range(1, len(edges)):
+        now = edges[index][2][register]
+        before = edges[index - 1][2][register]
+        if now == before:
+            continue
+        changed += 1
+        step = (now - before) % modulus
+        for delay in range(1, LONGEST + 1):
+            if index < delay:
+                continue
+            word, valid, _ = edges[index - delay]
+            if not valid or word < 0:
+                continue
+            value = signed_byte((word >> shift) & 0xFF)
+            plus = value % modulus
+            minus = -value % modulus
+            if step in (plus, minus) or now in (plus, minus):
+                matched[delay] += 1
+    return changed, [delay for delay in range(1, LONGEST + 1) if changed and matched[delay] == changed]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("dump")
+    parser.add_argument("--scope", default="activity_dump.bench.dut")
+    parser.add_argument("--registers", type=int, default=4, help="registers from the pins to the accumulator")
+    parser.add_argument("--least-changes", type=int, default=100)
+    parser.add_argument("--enough", type=int, default=1000, help="steps of every register after which reading stops")
+    arguments = parser.parse_args()
+
+    try:
+        dump = Dump(arguments.dump)
+        keys, bits = registers_of(dump, arguments.scope)
+        edges = sample_edges(dump, arguments.scope, bits, len(keys), arguments.enough)
+    except (CheckError, OSError, ValueError) as error:
+        print(f"LATENCY FAIL: {error}")
+        return 1
+
+    wanted = arguments.registers - 1
+    failed = False
+    units = {}
+    for register, (unit, name, part, width) in enumerate(keys):
+        changed, found = delays(edges, register, part, width)
+        good = changed >= arguments.least_changes and found == [wanted]
+        failed |= not good
+        units.setdefault(unit, []).append((name, changed, found, good))
+    print(f"{len(edges)} clock edges read from the first sample on; a sample taken by the port register "
+          f"at edge n must be in the accumulator at edge n + {wanted}")
+    print(f"{'unit':<8} {'register':<9} {'steps':>6} {'edges after port':>17}")
+    for unit in sorted(units, key=lambda text: (text.split()[0], int(text.split()[1]))):
+        for name, changed, found, good in units[unit]:
+            shown = ",".join(str(delay) for delay in found) or "none"
+            print(f"{unit:<8} {name:<9} {changed:>6} {shown:>17}{'' if good else '  FAIL'}")
+    lanes = sum(1 for unit in units if unit.startswith("lane"))
+    lags = sum(1 for unit in units if unit.startswith("lag"))
+    if lanes == 0 or lags == 0:
+        print("lanes or lags missing from the dump")
+        failed = True
+    verdict = "FAIL" if failed else "PASS"
+    print(f"LATENCY {verdict}: {lanes} lanes and {lags} lags, "
+          f"{'fixed at ' + str(arguments.registers) if not failed else 'not fixed at ' + str(arguments.registers)} "
+          f"registers from the port pins to the accumulator")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,102 @@
+CHECK_DIR ?= $(BUILD)/checks
+latest = $(firstword $(wildcard $(FLOW_DIR)/$(1)) $(FLOW_DIR)/$(2))
+CHECK_NETLIST ?= $(call latest,final.v,placed.v)
+CHECK_DEF ?= $(call latest,final.def,placed.def)
+CHECK_SPEF ?= $(wildcard $(FLOW_DIR)/final_nominal.spef)
+CHECK_SLOW_SPEF ?= $(wildcard $(FLOW_DIR)/final_slow.spef)
+CHECK_CHAINS ?= $(FLOW_DIR)/chains.txt
+CHECK_SYNTH ?= $(SYNTH_DIR)/pilotfish.v
+CHECK_TIMEOUT ?= 5400
+
+include tools/sim.mk
+
+.PHONY: checks scan-flush gating isolation latency clock-report power reset-xcheck test-checks
+
+# kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_SIZES := 256x16 256x32 256x64 64x64
+SRAM_MODELS := $(foreach size,$(SRAM_SIZES),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+TYPICAL_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach size,$(SRAM_SIZES),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+GATE_FILES = $(CHECK_NETLIST) $(SRAM_MODELS) $(CELL_MODELS)
+WORKLOADS := workload tracking idle
+
+checks: scan-flush gating reset-xcheck isolation latency clock-report power
+
+# scan shift through every chain
+$(CHECK_DIR)/scan_flush.log: tests/scan_flush_tb.sv scripts/check_scan_flush.py $(CHECK_NETLIST) $(CHECK_CHAINS)
+	@mkdir -p $(CHECK_DIR)
+	cycles=$$(awk '$$2 > longest { longest = $$2 } END { print longest + 40 }' $(CHECK_CHAINS)); \
+	timeout 600 $(call simulate_gates,scan_flush_tb,tests/scan_flush_tb.sv $(GATE_FILES),+cycles=$$cycles) \
+	    > $(CHECK_DIR)/scan_flush.sim.log 2>&1 || { tail -5 $(CHECK_DIR)/scan_flush.sim.log; exit 1; }
+	$(PYTHON) scripts/check_scan_flush.py $(CHECK_DIR)/scan_flush.sim.log --chains $(CHECK_CHAINS) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+scan-flush: $(CHECK_DIR)/scan_flush.log
+
+# clock-gating coverage and test enables, after synthesis and after layout
+gating: scripts/check_clock_gating.py scripts/netlist.py $(CHECK_SYNTH) $(CHECK_NETLIST)
+	$(PYTHON) scripts/check_clock_gating.py $(CHECK_SYNTH) --top pilotfish $(addprefix --lib ,$(TYPICAL_LIBS))
+	$(PYTHON) scripts/check_clock_gating.py $(CHECK_NETLIST) --top pilotfish $(addprefix --lib ,$(TYPICAL_LIBS))
+
+# workload dumps of the netlist
+$(CHECK_DIR)/%.vcd: tests/activity_dump.sv tb/pilotfish_tb.sv tests/cases/%.prog.hex tests/cases/%.exp.hex $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	timeout $(CHECK_TIMEOUT) $(call simulate_workload,activity_dump,tests/activity_dump.sv tb/pilotfish_tb.sv $(GATE_FILES),+test=$* +period_ns=7.142 +dump=$@) \
+	    > $(CHECK_DIR)/$*.sim.log 2>&1 || { rm -f $@; tail -5 $(CHECK_DIR)/$*.sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(CHECK_DIR)/$*.sim.log || { rm -f $@; tail -5 $(CHECK_DIR)/$*.sim.log; exit 1; }
+
+# idle lanes and lags
+$(CHECK_DIR)/isolation_%.log: $(CHECK_DIR)/%.vcd scripts/check_isolation.py scripts/program.py scripts/vcd.py
+	$(PYTHON) scripts/check_isolation.py $< --program tests/cases/$*.prog.hex --name $* > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+isolation: $(CHECK_DIR)/isolation_idle.log $(CHECK_DIR)/isolation_tracking.log
+
+# sample latency to the accumulators
+$(CHECK_DIR)/latency.log: $(CHECK_DIR)/workload.vcd scripts/check_latency.py scripts/vcd.py
+	$(PYTHON) scripts/check_latency.py $< > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+latency: $(CHECK_DIR)/latency.log
+
+# clock tree figures of the layout
+$(CHECK_DIR)/clock.log: scripts/clock_report.tcl scripts/check_clock_report.py $(CHECK_DEF) $(CHECK_SLOW_SPEF)
+	@mkdir -p $(CHECK_DIR)
+	CLOCK_DEF=$(CHECK_DEF) CLOCK_SPEF=$(CHECK_SLOW_SPEF) timeout 900 openroad -no_init -exit scripts/clock_report.tcl \
+	    > $(CHECK_DIR)/clock.rpt 2>&1 || { tail -5 $(CHECK_DIR)/clock.rpt; exit 1; }
+	$(PYTHON) scripts/check_clock_report.py $(CHECK_DIR)/clock.rpt > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+clock-report: $(CHECK_DIR)/clock.log
+
+# power of each workload over its streaming window, typical corner
+$(CHECK_DIR)/%.window.vcd: $(CHECK_DIR)/%.vcd scripts/activity_window.py scripts/vcd.py
+	$(PYTHON) scripts/activity_window.py $< $@ --scope activity_dump.bench.dut > $(CHECK_DIR)/$*.window.log || { cat $(CHECK_DIR)/$*.window.log; rm -f $@; exit 1; }
+
+$(CHECK_DIR)/%.power.rpt: $(CHECK_DIR)/%.window.vcd scripts/power.tcl $(CHECK_DEF) $(CHECK_SPEF)
+	POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_VCD=$< POWER_SCOPE=activity_dump/bench/dut \
+	    timeout 1800 openroad -no_init -exit scripts/power.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	@mv $@.new $@
+
+$(CHECK_DIR)/power.log: $(foreach name,$(WORKLOADS),$(CHECK_DIR)/$(name).power.rpt) scripts/check_power.py
+	$(PYTHON) scripts/check_power.py --full $(CHECK_DIR)/workload.power.rpt --tracking $(CHECK_DIR)/tracking.power.rpt \
+	    --idle $(CHECK_DIR)/idle.power.rpt $(if $(CHECK_SPEF),,--estimated-parasitics) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+power: $(CHECK_DIR)/power.log
+
+test-checks:
+	$(PYTHON) -m pytest -q tests/test_check_clock_gating.py tests/test_checks.py
+
+# no control output unknown after reset, four states from an unknown start
+$(CHECK_DIR)/reset_xcheck.log: tests/reset_xcheck_tb.sv $(RTL_LIST) $(RTL_FILES)
+	@mkdir -p $(CHECK_DIR)
+	timeout 600 $(call simulate_rtl,reset_xcheck_tb,-f $(RTL_LIST) tests/reset_xcheck_tb.sv $(SRAM_MODELS) $(CELL_MODELS)) \
+	    > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	@grep -q '^XCHECK PASS' $@.new || { tail -5 $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+reset-xcheck: $(CHECK_DIR)/reset_xcheck.log

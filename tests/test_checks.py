@@ -1,0 +1,327 @@
+import os
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+SCRIPTS = ROOT / "scripts"
+KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
+CELLS = KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+SRAM = KIT / "sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib"
+DUT = "activity_dump.bench.dut"
+
+
+def run(script, *arguments):
+    return subprocess.run([sys.executable, str(SCRIPTS / script), *map(str, arguments)], capture_output=True, text=True)
+
+
+# scan flush
+
+def shift_log(lengths, cycles, broken=None):
+    marker = "0111110"
+    inputs = [marker[cycle] if cycle < 7 else ("1" if (cycle - 7) % 4 >= 2 else "0") for cycle in range(cycles)]
+    lines = []
+    for cycle in range(cycles):
+        bits = []
+        for chain, length in enumerate(lengths):
+            source = cycle + 1 - length
+            bit = inputs[source] if source >= 0 else "x"
+            if chain == broken:
+                bit = "0"
+            bits.append(bit)
+        lines.append(f"SHIFT {cycle} {inputs[cycle]} {''.join(reversed(bits))}")
+    return "\n".join(lines + ["SHIFT END"]) + "\n"
+
+
+def chain_list(lengths):
+    return "".join(f"{chain} {length} " + " ".join(f"c{chain}_{index}" for index in range(length)) + "\n"
+                   for chain, length in enumerate(lengths))
+
+
+def test_scan_flush_passes(tmp_path):
+    lengths = [20, 20, 20, 19, 19, 19, 19, 19]
+    (tmp_path / "chains.txt").write_text(chain_list(lengths))
+    (tmp_path / "shift.log").write_text(shift_log(lengths, 60))
+    result = run("check_scan_flush.py", tmp_path / "shift.log", "--chains", tmp_path / "chains.txt")
+    assert result.returncode == 0, result.stdout
+    assert "SCAN PASS" in result.stdout
+
+
+def test_scan_flush_broken_chain(tmp_path):
+    lengths = [20] * 8
+    (tmp_path / "chains.txt").write_text(chain_list(lengths))
+    (tmp_path / "shift.log").write_text(shift_log(lengths, 60, broken=5))
+    result = run("check_scan_flush.py", tmp_path / "shift.log", "--chains", tmp_path / "chains.txt")
+    assert result.returncode == 1
+    assert "SCAN FAIL" in result.stdout
+
+
+def test_scan_flush_short_chain(tmp_path):
+    (tmp_path / "chains.txt").write_text(chain_list([20] * 8))
+    (tmp_path / "shift.log").write_text(shift_log([20, 20, 19, 20, 20, 20, 20, 20], 60))
+    result = run("check_scan_flush.py", tmp_path / "shift.log", "--chains", tmp_path / "chains.txt")
+    assert result.returncode == 1
+
+
+def test_scan_flush_unfinished(tmp_path):
+    lengths = [20] * 8
+    (tmp_path / "chains.txt").write_text(chain_list(lengths))
+    (tmp_path / "shift.log").write_text(shift_log(lengths, 60).replace("SHIFT END\n", ""))
+    result = run("check_scan_flush.py", tmp_path / "shift.log", "--chains", tmp_path / "chains.txt")
+    assert result.returncode == 1
+    assert "did not finish" in result.stdout
+
+
+# clock gating with macro buses
+
+def test_gating_reads_macro_buses(tmp_path):
+    address = ", ".join("d" for _ in range(6))
+    data = ", ".join("d" for _ in range(64))
+    text = "\n".join([
+        "module top (clk, scan_en, d);", "input clk;", "input scan_en;", "input d;", "wire gclk;",
+        "sg13g2_slgcp_1 u_gate (.CLK(clk), .GATE(d), .SCE(scan_en), .GCLK(gclk));",
+        *[f"sg13g2_dfrbp_1 u_flop_{index} (.CLK(gclk), .D(d), .RESET_B(d), .Q(), .Q_N());" for index in range(9)],
+        f"RM_IHPSG13_1P_64x64_c2_bm_bist u_sram (.A_CLK(gclk), .A_ADDR({{{address}}}), .A_DIN({{{data}}}), .A_DOUT());",
+        "endmodule", ""])
+    (tmp_path / "net.v").write_text(text)
+    result = run("check_clock_gating.py", tmp_path / "net.v", "--top", "top", "--lib", CELLS, "--lib", SRAM)
+    assert result.returncode == 0, result.stdout
+    assert "GATING PASS" in result.stdout
+
+
+# dumps
+
+class DumpWriter:
+    def __init__(self):
+        self.variables = []
+        self.events = {}
+
+    def variable(self, scope, name, width=1):
+        code = f"v{len(self.variables)}"
+        self.variables.append((scope, name, width, code))
+        return code
+
+    def change(self, time, code, value):
+        self.events.setdefault(time, []).append((code, value))
+
+    def text(self):
+        lines = ["$timescale 1 ps $end"]
+        tree = {}
+        for scope, name, width, code in self.variables:
+            tree.setdefault(scope, []).append((name, width, code))
+        for scope, entries in tree.items():
+            parts = scope.split(".")
+            lines += [f"$scope module {part} $end" for part in parts]
+            for name, width, code in entries:
+                shown = name if width == 1 else f"{name} [{width - 1}:0]"
+                lines.append(f"$var wire {width} {code} {shown} $end")
+            lines += ["$upscope $end"] * len(parts)
+        lines.append("$enddefinitions $end")
+        widths = {code: width for _, _, width, code in self.variables}
+        for time in sorted(self.events):
+            lines.append(f"#{time}")
+            for code, value in self.events[time]:
+                lines.append(f"{value}{code}" if widths[code] == 1 else f"b{value:b} {code}")
+        return "\n".join(lines) + "\n"
+
+
+PERIOD = 1000
+
+
+def stream_dump(cycles, first, last, lane_flop=None):
+    writer = DumpWriter()
+    clock = writer.variable(DUT, "clk")
+    valid = writer.variable(DUT, "s_axis_tvalid")
+    data = writer.variable(DUT, "s_axis_tdata", 16)
+    gate = writer.variable(f"{DUT}.gen_lane[0].u_lane.u_lane_gate.u_cell", "GCLK")
+    writer.variable(f"{DUT}.gen_lane[0].u_lane.u_lane_gate.u_cell", "CLK")
+    operand = writer.variable(f"{DUT}.gen_lane[0].u_lane.op_early_i[0]$_DFF_PP0_", "Q")
+    writer.variable(f"{DUT}.gen_lane[0].u_lane.op_early_i[0]$_DFF_PP0_", "CLK")
+    for cycle in range(cycles):
+        writer.change(cycle * PERIOD, clock, 1)
+        writer.change(cycle * PERIOD + PERIOD // 2, clock, 0)
+        if cycle == first:
+            writer.change(cycle * PERIOD + PERIOD // 2, valid, 1)
+        if cycle == last:
+            writer.change(cycle * PERIOD + PERIOD // 2, valid, 0)
+        writer.change(cycle * PERIOD + PERIOD // 2, data, (cycle * 37) & 0xFFFF)
+        if lane_flop is not None and first < cycle < last and cycle % 3 == 0:
+            writer.change(cycle * PERIOD, gate, 1)
+            writer.change(cycle * PERIOD, operand, cycle % 2)
+    return writer.text()
+
+
+def test_window_cut(tmp_path):
+    (tmp_path / "run.vcd").write_text(stream_dump(40, 10, 30))
+    result = run("activity_window.py", tmp_path / "run.vcd", tmp_path / "window.vcd", "--scope", DUT)
+    assert result.returncode == 0, result.stdout
+    text = (tmp_path / "window.vcd").read_text()
+    times = [int(line[1:]) for line in text.splitlines() if line.startswith("#")]
+    assert times[0] == 10 * PERIOD + PERIOD // 2
+    assert times[-1] == 30 * PERIOD + PERIOD // 2
+
+
+def test_window_without_stream(tmp_path):
+    (tmp_path / "run.vcd").write_text(stream_dump(40, 100, 100))
+    result = run("activity_window.py", tmp_path / "run.vcd", tmp_path / "window.vcd", "--scope", DUT)
+    assert result.returncode == 1
+    assert "WINDOW FAIL" in result.stdout
+
+
+def idle_program(tmp_path):
+    path = tmp_path / "idle.prog.hex"
+    path.write_text("// generated for the test\n0211000100000000 // read control\n0000000000000000 // end\n")
+    return path
+
+
+def test_isolation_quiet_lane(tmp_path):
+    (tmp_path / "run.vcd").write_text(stream_dump(40, 10, 30))
+    result = run("check_isolation.py", tmp_path / "run.vcd", "--program", idle_program(tmp_path), "--name", "idle")
+    assert result.returncode == 0, result.stdout
+    assert "ISOLATION PASS" in result.stdout
+
+
+def test_isolation_clocked_lane(tmp_path):
+    (tmp_path / "run.vcd").write_text(stream_dump(40, 10, 30, lane_flop=True))
+    result = run("check_isolation.py", tmp_path / "run.vcd", "--program", idle_program(tmp_path), "--name", "idle")
+    assert result.returncode == 1
+    assert "ISOLATION FAIL" in result.stdout
+
+
+# latency
+
+def latency_dump(delay, cycles=400):
+    writer = DumpWriter()
+    clock = writer.variable(DUT, "clk")
+    valid = writer.variable(DUT, "s_axis_tvalid")
+    data = writer.variable(DUT, "s_axis_tdata", 16)
+    registers = []
+    for name, width in (("gen_lane[0].u_lane.acc_early_i", 16), ("u_coarse_bank.acc_i", 17)):
+        registers.append([writer.variable(f"{DUT}.{name}[{bit}]$_DFF_PP0_", "Q") for bit in range(width)])
+    samples = [((cycle * 73 + 11) % 251) & 0xFF for cycle in range(cycles)]
+    sums = [0, 0]
+    for cycle in range(cycles):
+        time = cycle * PERIOD
+        writer.change(time, clock, 1)
+        if cycle >= delay + 1:
+            value = samples[cycle - delay]
+            value = value - 256 if value >= 128 else value
+            for index, bits in enumerate(registers):
+                width = len(bits)
+                before = sums[index]
+                sums[index] = (sums[index] + (value if cycle % 2 else -value)) % (1 << width)
+                for bit in range(width):
+                    if (before ^ sums[index]) >> bit & 1:
+                        writer.change(time, bits[bit], sums[index] >> bit & 1)
+        writer.change(time + PERIOD // 2, clock, 0)
+        if cycle == 0:
+            writer.change(time + PERIOD // 2, valid, 1)
+        writer.change(time + PERIOD // 2, data, samples[cycle + 1] if cycle + 1 < cycles else 0)
+    return writer.text()
+
+
+def test_latency_fixed(tmp_path):
+    (tmp_path / "run.vcd").write_text(latency_dump(3))
+    result = run("check_latency.py", tmp_path / "run.vcd", "--least-changes", 50)
+    assert result.returncode == 0, result.stdout
+    assert "LATENCY PASS" in result.stdout
+
+
+def test_latency_one_stage_more(tmp_path):
+    (tmp_path / "run.vcd").write_text(latency_dump(4))
+    result = run("check_latency.py", tmp_path / "run.vcd", "--least-changes", 50)
+    assert result.returncode == 1
+    assert "LATENCY FAIL" in result.stdout
+
+
+# clock tree figures
+
+def clock_text(insertion=1.2, skew=0.1, sinks=1, finished=True):
+    text = "UTILIZATION 57.10\n"
+    text += f"CLOCK clk period 7.142000 port_sinks {sinks} registers 7000 earliest {insertion - skew:.4f} latest {insertion:.4f}\n"
+    text += "CLOCK ring_clk period 50.000000 port_sinks 1 registers 100 earliest 0.7000 latest 0.8000\n"
+    return text + ("CLOCK END\n" if finished else "")
+
+
+def test_clock_report_within_budget(tmp_path):
+    (tmp_path / "clock.rpt").write_text(clock_text())
+    result = run("check_clock_report.py", tmp_path / "clock.rpt")
+    assert result.returncode == 0, result.stdout
+    assert "CLOCKS PASS" in result.stdout
+
+
+def test_clock_report_skew_over_budget(tmp_path):
+    (tmp_path / "clock.rpt").write_text(clock_text(skew=0.2))
+    result = run("check_clock_report.py", tmp_path / "clock.rpt")
+    assert result.returncode == 1
+    assert "skew over budget" in result.stdout
+
+
+def test_clock_report_without_tree(tmp_path):
+    (tmp_path / "clock.rpt").write_text(clock_text(sinks=92))
+    result = run("check_clock_report.py", tmp_path / "clock.rpt")
+    assert result.returncode == 1
+    assert "no clock tree" in result.stdout
+
+
+def test_clock_report_insertion_over_budget(tmp_path):
+    (tmp_path / "clock.rpt").write_text(clock_text(insertion=1.7))
+    result = run("check_clock_report.py", tmp_path / "clock.rpt")
+    assert result.returncode == 1
+    assert "insertion over budget" in result.stdout
+
+
+def test_clock_report_cut_short(tmp_path):
+    (tmp_path / "clock.rpt").write_text(clock_text(finished=False))
+    result = run("check_clock_report.py", tmp_path / "clock.rpt")
+    assert result.returncode == 1
+
+
+# power
+
+def power_text(cells_watts, macro_watts=2e-4, annotated=980, finished=True):
+    lines = [f"Annotated {annotated} pin activities.", "PINS 1000", "POWER design",
+             "Group                    Internal    Switching      Leakage        Total",
+             f"Sequential           1.0e-04 1.0e-05 1.0e-06 {cells_watts / 2:e}  50.0%",
+             f"Combinational        1.0e-04 1.0e-05 1.0e-06 {cells_watts / 4:e}  25.0%",
+             f"Clock                1.0e-04 1.0e-05 1.0e-06 {cells_watts / 4:e}  25.0%",
+             f"Macro                1.0e-04 0.0e+00 1.0e-06 {macro_watts:e}  10.0%",
+             "Pad                  0.0e+00 0.0e+00 0.0e+00 0.0e+00   0.0%",
+             f"Total                1.0e-04 1.0e-05 1.0e-06 {cells_watts + macro_watts:e} 100.0%",
+             "POWER macros", f" 1.0e-04 0.0e+00 1.0e-06 {macro_watts:e} u_sram"]
+    if finished:
+        lines.append("POWER END")
+    return "\n".join(lines) + "\n"
+
+
+def power_run(tmp_path, full, tracking, idle, annotated=980, idle_finished=True):
+    arguments = []
+    for name, watts in (("full", full), ("tracking", tracking), ("idle", idle)):
+        path = tmp_path / f"{name}.rpt"
+        path.write_text(power_text(watts, annotated=annotated, finished=idle_finished or name != "idle"))
+        arguments += [f"--{name}", path]
+    return run("check_power.py", *arguments)
+
+
+def test_power_ratios_met(tmp_path):
+    result = power_run(tmp_path, 10e-3, 3.5e-3, 1.2e-3)
+    assert result.returncode == 0, result.stdout
+    assert "POWER PASS" in result.stdout
+
+
+def test_power_idle_too_high(tmp_path):
+    result = power_run(tmp_path, 10e-3, 3.5e-3, 2.0e-3)
+    assert result.returncode == 1
+    assert "idle / full load 20.0%" in result.stdout
+
+
+def test_power_sparse_activity(tmp_path):
+    result = power_run(tmp_path, 10e-3, 3.5e-3, 1.2e-3, annotated=10)
+    assert result.returncode == 1
+    assert "activity too sparse" in result.stdout
+
+
+def test_power_report_cut_short(tmp_path):
+    result = power_run(tmp_path, 10e-3, 3.5e-3, 1.2e-3, idle_finished=False)
+    assert result.returncode == 1
+    assert "did not finish" in result.stdout
