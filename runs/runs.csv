@@ -4,3 +4,11 @@ place_01,placed,0.617,0.000,-0.495,,,610170,first RTL; kit technology LEF; sign-
 place_02,placed,-0.058,-0.064,-0.477,,,612971,platform views; scan_en at half the period in the flow constraints
 place_03,placed,0.890,0.000,-0.461,0,,610468,scan_en and test_mode at 0 ns in the flow constraints
 check_01,placed,,,,,,,check step on a copy with an unmatched constraint and a turned macro; failed as it should
+place_04,placed,0.917,0.000,-0.449,,,683706,LANES = 16; outline 1665.12 x 1111.32 um re-derived and frozen; report channel holds report_out
+route_01,groute,1.194,0.000,0.100,147,,,first global route at 16 lanes; overflow at both ends of the dwell store flush with the east edge
+cts_01,cts,0.603,0.000,0.100,,,,memories taken off the tree and hung on their capture gates' clock nets; port buffers; ring tree delayed to the core tree
+route_01,routed,0.662,0.000,0.062,6,0,723730,dwell store 40 um off the east edge; density 55% west of the channel mouth; extracted slow and fast
+check_02,cts,,,,,,,tree and final checks on copies with a bare port, a tight fanout limit and no straps; each failed as it should
+signoff_01,signoff,0.652,0.000,0.034,6,0,723730,first whole run; failed gatesim (power-up beats at the bench) and exceptions (constraints edited during the run); no record yet
+signoff_02,signoff,0.652,0.000,0.034,6,0,723730,whole run with --record; every check passed but for a pending row that nothing failed under
+signoff_03,signoff,0.652,0.000,0.034,6,0,723730,whole run on the same layout with the pending list empty; SIGNOFF PASS, figures held to runs/signoff.csv
