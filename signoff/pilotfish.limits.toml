@@ -86,3 +86,8 @@ load_ff = 30.0
 figure = "hypothesis_rate"
 value = "bench_hypothesis_cycles * bench_lanes / (255.0 * bench_dwell_periods)"
 max = 1.0
+
+# outline frozen with the RTL: a 3:2 rectangle at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1874000
