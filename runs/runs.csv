@@ -12,3 +12,4 @@ check_02,cts,,,,,,,tree and final checks on copies with a bare port, a tight fan
 signoff_01,signoff,0.652,0.000,0.034,6,0,723730,first whole run; failed gatesim (power-up beats at the bench) and exceptions (constraints edited during the run); no record yet
 signoff_02,signoff,0.652,0.000,0.034,6,0,723730,whole run with --record; every check passed but for a pending row that nothing failed under
 signoff_03,signoff,0.652,0.000,0.034,6,0,723730,whole run on the same layout with the pending list empty; SIGNOFF PASS, figures held to runs/signoff.csv
+cts_02,routed,0.662,0.000,0.062,,0,,clk insertion 1.657 ns read by stage; four tree changes (no buf_4; gates split by place; builder gate copies; tree evened by skew) gave 1.657 to 1.864 ns; tree kept as built

@@ -1,0 +1,69 @@
+Insertion delay of clk
+======================
+
+The own clock-report check holds the ``clk`` insertion delay to 1.643 ns at the slow corner, ten times
+the skew budget derived in Pilotfish-RTC own checks (Clock tree). The routed layout of commit ``2bb5d0b``
+(flow at 8 threads, the frozen outline) gives 1.657 ns, 14 ps over. This record reads the tree and
+tries four changes at the tree stage, each rerun from the tree stage to the extracted final database.
+
+The deepest branch
+------------------
+
+The latest register is ``u_period_proc.report_wdata[23]``. Its clock passes eight stages, read from
+the final database with the slow parasitics::
+
+   clkbuf_0_clk                      sg13g2_buf_16  (   4.8,  646.4)  0.161 ns  fanout 1
+   clkbuf_1_0__f_clk                 sg13g2_buf_16  ( 818.4,  514.1)  0.365 ns  fanout 3
+   clkbuf_leaf_0_clk                 sg13g2_buf_16  (1051.2,  529.2)  0.547 ns  fanout 3
+   u_period_proc.u_proc_gate.u_cell  sg13g2_slgcp_1 (1149.1,  676.6)  0.783 ns  fanout 1
+   clkbuf_0__00322_                  sg13g2_buf_16  (1141.0,  669.1)  1.001 ns  fanout 5
+   clkbuf_2_2_0__00322_              sg13g2_buf_16  (1216.8,  774.9)  1.193 ns  fanout 4
+   clkbuf_4_10__f__00322_            sg13g2_buf_4   (1161.1,  752.2)  1.442 ns  fanout 7
+   clkbuf_leaf_59__00322_            sg13g2_buf_4   (1105.9,  767.3)  1.656 ns  fanout 5
+
+The root buffer stands at the pin on the west edge and drives one buffer at the middle of the core,
+814 um east. The period processor's clock gate is reached after three stages, which is as early as
+any gate in the tree. Below it, 827 registers need four levels under the fanout limit of 8, because
+the tree builder puts a single buffer after each gate (sg13g2_slgcp_1 is weak). The gate's
+registers spread from x = 467 to 1,517 um (10% to 90%: 972 to 1,405 um), since the period processor
+reaches the lanes and four of the memories, so its branch takes 0.874 ns against 0.700 ns below the
+coarse bank's gate with 1,107 registers in a 400 um wide area. Every other branch is padded to
+this one: the ring interface's gates reach their registers at 1.643 ns with their gates at 1.27 ns.
+
+Changes tried
+-------------
+
+==================================================  =========  ======  ========  ========  ========  ========
+Tree stage                                          Insertion  Skew    Setup     Hold      Setup     Hold
+                                                    (ns)       (ns)    slow      slow      fast      fast
+==================================================  =========  ======  ========  ========  ========  ========
+as built (sg13g2_buf_4, _8, _16)                    1.657      0.136   +0.662    +0.201    +2.292    +0.062
+no sg13g2_buf_4 in the tree                         1.704      0.139   +0.830    +0.242    +2.300    +0.068
+gates over 512 registers split by place             1.864      0.222   +0.407    +0.226    +2.218    +0.057
+the builder's own gate copies allowed               1.657      0.136   +0.662    +0.201    +2.292    +0.062
+tree evened out after the build, judged by skew     1.693      0.174   +0.349    +0.230    +2.229    +0.063
+==================================================  =========  ======  ========  ========  ========  ========
+
+Insertion and skew are the clock-report check's, slacks the final stage's own timing with the
+extracted parasitics (ns).
+
+- Without sg13g2_buf_4 the slow stages under the gate became sg13g2_buf_8, but their larger inputs
+  slowed the stages above, and the tree came 47 ps later.
+- The period processor's gate and the two coarse bank gates were copied before the tree was built,
+  each copy with at most 512 registers (three levels) split by place. The builder still put four
+  levels under each copy and reached the copies later (1.07 ns against 0.78 ns), so every branch
+  was padded to 1.86 ns and the skew rose over its budget.
+- The builder's option that copies clock gates made no copy, and the tree is the same.
+- Evening out the built tree by skew moved the latest register 36 ps later.
+
+Result
+------
+
+The tree stays as built. The insertion delay is set by the depth that the period processor's 827
+registers need below one gate at the fanout limit, after three stages to cross half the core from
+the west edge. A shorter tree needs that gate's registers held closer together in placement, or
+the gate split in the RTL with the tree builder reaching the parts as early as the whole, neither of
+which was tried here. The miss stays in signoff/pending with its figure. Timing is met with the tree
+as built, and the hold and setup figures above include its full insertion delay.
+
+Not checked: the fast corner's insertion delay, which the budget does not cover.
