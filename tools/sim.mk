@@ -10,6 +10,6 @@ simulate_gates = $(SIMULATOR) sim -nospecify -DFUNCTIONAL --top $(1) $(2) $(3)
 # domain is still unknown, and the X that its request synchronizer passes on never clears.
 simulate_workload = $(SIMULATOR) sim -nospecify -DFUNCTIONAL --two-state=0 --two-state-module pilotfish --top $(1) $(2) $(3)
 
-# $(call simulate_rtl,TOP,FILES)
+# $(call simulate_rtl,TOP,FILES[,PLUSARGS])
 # four states from an unknown start, so that a register left out of reset shows as X
-simulate_rtl = $(SIMULATOR) sim -DFUNCTIONAL --top $(1) $(2)
+simulate_rtl = $(SIMULATOR) sim -DFUNCTIONAL --top $(1) $(2) $(3)
