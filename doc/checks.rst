@@ -68,6 +68,11 @@ Checks
      - clock edges and operand changes of idle lanes and lags
      - none while samples stream
      - 16 min
+   * - ``idle-clock``
+     - gate enables, gated clock edges and operand changes of idle lanes
+       and lags, on the RTL
+     - none in the idle and tracking tests, and both tests pass
+     - 5 s
    * - ``latency``
      - edges from the port register to every accumulator
      - four registers, fixed
@@ -83,6 +88,7 @@ Checks
 
 Run times are those on the routed netlist of 16 lanes, and most of each is
 the simulation of its workloads (the full-load run takes about 30 minutes).
+``idle-clock`` runs on the RTL that ``RTL_LIST`` names, in seconds.
 ``isolation``, ``latency`` and ``power`` share the three simulations, which
 run side by side under ``make -j``. ``make -j4 checks`` runs all six in
 about 40 minutes. Make deletes each dump once it has been read, except the
@@ -149,6 +155,19 @@ the coarse bank.
 
 The busy condition guards against a dump in which nothing can be seen. The
 sample bus must also toggle within the window.
+
+Idle clocking on the RTL
+------------------------
+
+``tests/idle_clock_tb.sv`` checks the same property on the RTL, where it
+can look at every gate cell, gated clock and operand register of the lanes
+and the coarse bank in every cycle of the idle and tracking tests. Its
+rules are given in Pilotfish-RTC verification (Idle clocking check). Because
+it takes seconds, it can run with every change of the RTL, and it needs no
+netlist. ``make idle-clock-mutants`` runs it on copies of the RTL that each
+carry one power-only survivor of the sign-off mutant draw
+(``scripts/mutate.py``), and fails unless every copy fails the check and an
+unchanged copy passes.
 
 Sample latency
 --------------
@@ -256,6 +275,10 @@ Each script has been seen to fail on a bad input. The tests in
    * - idle isolation
      - an idle lane whose gate and operand toggle
      - tests
+   * - idle clocking on the RTL
+     - the gate reset term inverted in one lane gate and in one copy gate,
+       and a stage strobe in every slot, each in a copy of the RTL
+     - ``make idle-clock-mutants``, ``tests/test_mutate.py``
    * - sample latency
      - accumulators one stage later than the port register allows
      - tests

@@ -100,3 +100,28 @@ $(CHECK_DIR)/reset_xcheck.log: tests/reset_xcheck_tb.sv $(RTL_LIST) $(RTL_FILES)
 	@mv $@.new $@
 	@tail -1 $@
 reset-xcheck: $(CHECK_DIR)/reset_xcheck.log
+
+.PHONY: idle-clock idle-clock-mutants
+
+# idle lanes and lags on the RTL, every gate cell and operand register in every cycle
+IDLE_CLOCK_RUNS := idle tracking
+$(CHECK_DIR)/idle_clock.log: tests/idle_clock_tb.sv tb/pilotfish_tb.sv $(RTL_LIST) $(RTL_FILES) \
+    $(foreach run,$(IDLE_CLOCK_RUNS),tests/cases/$(run).prog.hex tests/cases/$(run).exp.hex)
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $@.new
+	status=0; \
+	for run in $(IDLE_CLOCK_RUNS); do \
+	    log=$(CHECK_DIR)/idle_clock_$$run.sim.log; \
+	    timeout 600 $(call simulate_rtl,idle_clock_tb,-f $(RTL_LIST) tests/idle_clock_tb.sv tb/pilotfish_tb.sv $(SRAM_MODELS) $(CELL_MODELS),+test=$$run +period_ns=7.142) \
+	        > $$log 2>&1 || status=1; \
+	    grep -q '^BENCH PASS' $$log || { echo "$$run: no BENCH PASS in $$log" >> $@.new; status=1; }; \
+	    grep -E "^IDLE CLOCK ERROR|^$$run: |^IDLE CLOCK (PASS|FAIL)" $$log >> $@.new || { echo "$$run: no verdict in $$log" >> $@.new; status=1; }; \
+	    grep -q '^IDLE CLOCK PASS' $$log || status=1; \
+	done; \
+	cat $@.new; \
+	[ $$status = 0 ] && mv $@.new $@
+idle-clock: $(CHECK_DIR)/idle_clock.log
+
+# the check must fail on each power-only survivor of the mutant draw
+idle-clock-mutants: scripts/mutate.py
+	$(PYTHON) scripts/mutate.py --scratch $(BUILD)/idle_clock_mutants
