@@ -1,4 +1,5 @@
-THREADS ?= 8
+# Layout runs repeat exactly only at a fixed thread count.
+override THREADS := 8
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
@@ -14,7 +15,7 @@ export FLOW_THREADS := $(THREADS)
 export QT_QPA_PLATFORM := offscreen
 export XDG_RUNTIME_DIR ?= /tmp/runtime-$(shell id -u)
 
-.PHONY: synth floorplan place cts groute route signoff handoff check-flow check-floorplan equivalence early ci-flow pictures pictures-routed test-flow clean-flow FORCE
+.PHONY: synth floorplan place cts groute route signoff handoff handoff-readback check-flow check-floorplan equivalence early ci-flow pictures pictures-routed test-flow clean-flow FORCE
 
 # A stage reruns when the content of an input changes: each input has a hash file that is only
 # rewritten when the hash differs, and stages depend on the hash files.
@@ -74,30 +75,69 @@ CHIP_STRAP_PITCH := 150
 signoff/pilotfish.power.toml: scripts/power_sources.py $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def $(CHIP_STRAP_PITCH) $@
 
-# Whole sign-off: every stage to the GDS, the sign-off command, then the project's own checks. The
-# own checks run even where the command fails, and either failure fails the target.
-OWN_CHECKS ?= scan-flush gating reset-xcheck isolation latency clock-report power
+# Whole sign-off: every stage to the GDS, then the sign-off command and the project's own checks side
+# by side. Either failure fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+OWN_CHECKS ?= scan-flush gating reset-xcheck idle-clock isolation latency clock-report power
+OWN_CHECK_JOBS ?= 4
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/final.gds signoff/pilotfish.power.toml
-	status=0; \
-	signoff run signoff/pilotfish.toml || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	@mkdir -p $(BUILD)
+	status=0; start=$$(date +%s); \
+	signoff run signoff/pilotfish.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & command=$$!; \
+	$(MAKE) -k -j$(OWN_CHECK_JOBS) $(OWN_CHECKS) > $(BUILD)/own_checks.log 2>&1 || status=1; \
+	wait $$command || status=1; \
+	tail -n 60 $(BUILD)/own_checks.log; \
+	tail -n 50 $(BUILD)/signoff.log; \
+	echo "own checks and sign-off took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-# views for the chip: GDS, LEF, Liberty at the slow and the fast corner, the scan netlist, SPEF of
-# each corner and the SDC
+# Views for the chip, from the signed-off database as it stands. Nothing is rebuilt here, because a
+# rebuilt layout would not be the one that passed sign-off.
 HANDOFF_DIR := $(BUILD)/handoff
-handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/11_final.odb
-	@mkdir -p $(HANDOFF_DIR)
+HANDOFF_INPUTS := $(addprefix $(FLOW_DIR)/,11_final.odb final.gds final.v final_slow.spef final_nominal.spef \
+    final_fast.spef chains.txt)
+HANDOFF_MODES := func shift
+handoff:
+	@for file in $(HANDOFF_INPUTS); do [ -f $$file ] || { echo "handoff: $$file is missing"; exit 1; }; done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/logs
 	for corner in slow fast; do \
-	    ABSTRACT_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/abstract.tcl) > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	        || { tail -5 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	    ABSTRACT_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/abstract.tcl) > $(HANDOFF_DIR)/logs/$$corner.log 2>&1 \
+	        || { tail -5 $(HANDOFF_DIR)/logs/$$corner.log; exit 1; }; \
 	done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/pilotfish.gds
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/pilotfish.v
+	$(PYTHON) scripts/scan_chains.py write $(FLOW_DIR)/chains.txt $(HANDOFF_DIR)/pilotfish_chains.txt
 	cp $(FLOW_DIR)/final_slow.spef $(HANDOFF_DIR)/pilotfish_slow.spef
 	cp $(FLOW_DIR)/final_nominal.spef $(HANDOFF_DIR)/pilotfish_typical.spef
 	cp $(FLOW_DIR)/final_fast.spef $(HANDOFF_DIR)/pilotfish_fast.spef
-	@ls $(HANDOFF_DIR)
+	for mode in $(HANDOFF_MODES); do cp constraints/handoff_$$mode.sdc $(HANDOFF_DIR)/pilotfish_$$mode.sdc; done
+	@ls -l $(HANDOFF_DIR)
+
+# Every view read back once, as the chip reads it: the port timing of a scratch top built from the LEF
+# and Liberty against the block's own, one corner a session, then the GDS, LEF, Liberty and scan
+# netlist. All checks run, and any failure fails the target.
+READBACK_DIR := $(HANDOFF_DIR)/readback
+handoff-readback:
+	@for view in pilotfish.lef pilotfish_slow.lib pilotfish_fast.lib pilotfish.v pilotfish_chains.txt; do \
+	    [ -f $(HANDOFF_DIR)/$$view ] || { echo "handoff-readback: $(HANDOFF_DIR)/$$view is missing, run make handoff"; exit 1; }; \
+	done
+	rm -rf $(READBACK_DIR)
+	mkdir -p $(READBACK_DIR)
+	status=0; \
+	for mode in $(HANDOFF_MODES); do for corner in slow fast; do for side in own block top; do \
+	    READBACK_SIDE=$$side READBACK_MODE=$$mode READBACK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	        $(call layout,scripts/readback.tcl) > $(READBACK_DIR)/$${side}_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(READBACK_DIR)/$${side}_$${mode}_$$corner.log; status=1; }; \
+	done; done; done; \
+	[ $$status = 0 ] && $(PYTHON) scripts/readback.py timing $(READBACK_DIR) --modes $(HANDOFF_MODES) | tee $(READBACK_DIR)/timing.rpt \
+	    && grep -q '^PORT TIMING PASS' $(READBACK_DIR)/timing.rpt || status=1; \
+	$(PYTHON) scripts/readback.py views $(HANDOFF_DIR) | tee $(READBACK_DIR)/views.rpt; \
+	grep -q '^VIEWS PASS' $(READBACK_DIR)/views.rpt || status=1; \
+	$(PYTHON) scripts/scan_chains.py check $(HANDOFF_DIR)/pilotfish.v --chains $(FLOW_DIR)/chains.txt \
+	    --list $(HANDOFF_DIR)/pilotfish_chains.txt $(addprefix --lib ,$(TYPICAL_LIBS)) | tee $(READBACK_DIR)/scan.rpt; \
+	grep -q '^SCAN NETLIST PASS' $(READBACK_DIR)/scan.rpt || status=1; \
+	exit $$status
 
 # floorplan and scan targets of the placed design
 $(FLOW_DIR)/check_floorplan.ok: $(call hashes,scripts/check_floorplan.py $(FLOW_COMMON) $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan_swap.def)

@@ -1,9 +1,4 @@
+# The timing models take their arcs from the clocks alone. Port delays, driving cells, case analysis
+# and the reset exceptions belong to the chip's SDC of each mode, and are left out here so that every
+# input keeps its setup and hold arcs (the resets included) and one model serves both modes.
 source constraints/clocks.sdc
-
-# Scan is off in functional operation, and the reset synchronizers are in the path.
-set_case_analysis 0 [get_ports scan_en]
-# test_mode only bypasses the reset synchronizers for the tester
-set_case_analysis 0 [get_ports test_mode]
-
-# No driving cell here: the chip's own drivers time the inputs of the views.
-source constraints/ports.sdc

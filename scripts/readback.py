@@ -1,0 +1,310 @@
+#!/usr/bin/env python3
+"""Read the hand-off views back: port timing of the scratch top against the block, GDS, LEF and Liberty."""
+
+import argparse
+import collections
+import re
+import sys
+
+import klayout.db as kdb
+
+CLOCKS = ("clk", "ring_clk")
+SLACK_TOLERANCE = 0.010
+# The fast corner's clock-to-output and minimum period must be well below the slow corner's. A model
+# written with both corners loaded carries slow figures in the fast view.
+FAST_TO_SLOW_LIMIT = 0.8
+PIN_CLEARANCE = 1.0
+
+
+class Findings:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, good, message):
+        print(f"{'ok  ' if good else 'FAIL'} {message}")
+        self.failures += not good
+
+
+def netlist_ports(path, top):
+    with open(path) as handle:
+        text = handle.read()
+    module = re.search(rf"\bmodule\s+{top}\b(.*?)\bendmodule\b", text, re.S)
+    if not module:
+        raise ValueError(f"module {top} not found in {path}")
+    ports = {}
+    pattern = r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([\w$]+)\s*;"
+    for direction, high, low, name in re.findall(pattern, module.group(1), re.M):
+        if high:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                ports[f"{name}[{bit}]"] = direction
+        else:
+            ports[name] = direction
+    return ports
+
+
+# lef
+
+def read_lef(path):
+    macro = {"name": None, "size": None, "pins": {}, "obstructions": collections.defaultdict(list)}
+    pin = None
+    layer = None
+    in_obstruction = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro["name"] = words[1]
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = {"direction": None, "use": None, "shapes": []}
+                macro["pins"][words[1]] = pin
+            elif words[0] == "OBS":
+                in_obstruction = True
+                pin = None
+            elif words[0] == "DIRECTION" and pin is not None:
+                pin["direction"] = words[1].lower()
+            elif words[0] == "USE" and pin is not None:
+                pin["use"] = words[1]
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT":
+                box = tuple(float(value) for value in words[1:5])
+                if in_obstruction:
+                    macro["obstructions"][layer].append(box)
+                elif pin is not None:
+                    pin["shapes"].append((layer, box))
+            elif words[0] == "END" and len(words) == 1 and in_obstruction:
+                in_obstruction = False
+    return macro
+
+
+def region(boxes):
+    shapes = kdb.Region()
+    for left, bottom, right, top in boxes:
+        shapes.insert(kdb.Box(round(left * 1000), round(bottom * 1000), round(right * 1000), round(top * 1000)))
+    return shapes.merged()
+
+
+def check_lef(findings, path, ports):
+    macro = read_lef(path)
+    width, height = macro["size"] or (0.0, 0.0)
+    findings.check(macro["name"] == "pilotfish" and width > 0, f"LEF macro {macro['name']}, {width} x {height} um")
+
+    signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    findings.check(set(signals) == set(ports),
+                   f"LEF has {len(signals)} signal pins, the netlist {len(ports)} ports"
+                   + "".join(f"; {name} only in the {side}" for name, side in
+                             [(name, "LEF") for name in sorted(set(signals) - set(ports))[:3]]
+                             + [(name, "netlist") for name in sorted(set(ports) - set(signals))[:3]]))
+    wrong = []
+    for name, pin in sorted(signals.items()):
+        layers = {layer for layer, _ in pin["shapes"]}
+        expected = None
+        for layer, (left, bottom, right, top) in pin["shapes"]:
+            if left == 0 or right == width:
+                expected = "Metal3"
+            elif bottom == 0 or top == height:
+                expected = "Metal2"
+        if len(layers) != 1 or expected not in layers or pin["direction"] != ports.get(name):
+            wrong.append(f"{name} ({', '.join(sorted(layers)) or 'no layer'}, {pin['direction']})")
+    findings.check(not wrong, f"every signal pin on the edge, Metal3 west and east, Metal2 north and south, "
+                   f"direction as in the netlist{': ' + ', '.join(wrong[:4]) if wrong else ''}")
+
+    for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        pin = macro["pins"].get(supply)
+        layers = {layer for layer, _ in pin["shapes"]} if pin else set()
+        findings.check(pin is not None and pin["use"] == use and layers == {"TopMetal1"},
+                       f"{supply} pin, USE {pin['use'] if pin else 'missing'}, "
+                       f"{len(pin['shapes']) if pin else 0} shapes on {', '.join(sorted(layers)) or 'no layer'}")
+
+    outline = region([(0.0, 0.0, width, height)])
+    for layer in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"):
+        blocked = region(macro["obstructions"].get(layer, []))
+        pins = region([box for pin in macro["pins"].values() for shape_layer, box in pin["shapes"] if shape_layer == layer])
+        open_area = (outline - blocked) - pins.sized(round(PIN_CLEARANCE * 1000))
+        findings.check(layer in macro["obstructions"] and open_area.is_empty() and (blocked - outline).is_empty(),
+                       f"{layer} obstruction covers the outline but for {PIN_CLEARANCE} um round its pins "
+                       f"({open_area.area() / 1e6:.3f} um2 open elsewhere)")
+
+    supplies = region([box for name in ("VDD", "VSS") for shape_layer, box in macro["pins"].get(name, {"shapes": []})["shapes"]
+                       if shape_layer == "TopMetal1"])
+    covered = supplies & region(macro["obstructions"].get("TopMetal1", []))
+    findings.check(not supplies.is_empty() and covered.is_empty(),
+                   f"VDD and VSS pins open on TopMetal1 ({covered.area() / 1e6:.3f} um2 under obstructions)")
+    return macro
+
+
+# gds
+
+def check_gds(findings, path, macro, netlist_path):
+    layout = kdb.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    findings.check(len(tops) == 1 and tops[0].name == macro["name"],
+                   f"GDS top cells {[cell.name for cell in tops]}")
+    if not tops:
+        return
+    top = tops[0]
+    box = top.dbbox()
+    width, height = macro["size"]
+    findings.check(abs(box.left) < 1e-3 and abs(box.bottom) < 1e-3 and abs(box.right - width) < 1e-3
+                   and abs(box.top - height) < 1e-3,
+                   f"GDS bounding box {box} against the LEF outline 0 0 {width} {height}")
+
+    with open(netlist_path) as handle:
+        expected = collections.Counter(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", handle.read(), re.M))
+    placed = collections.Counter()
+    empty = set()
+    for instance in top.each_inst():
+        cell = layout.cell(instance.cell_index)
+        if cell.name.startswith("RM_IHPSG13_"):
+            placed[cell.name] += 1
+        if cell.bbox().empty():
+            empty.add(cell.name)
+    findings.check(placed == expected and sum(placed.values()) == 6,
+                   f"GDS places {sum(placed.values())} SRAMs ({', '.join(f'{name} x{count}' for name, count in sorted(placed.items()))}), "
+                   f"the netlist {sum(expected.values())}")
+    findings.check(not empty, f"every placed cell has its layout{': empty ' + ', '.join(sorted(empty)[:4]) if empty else ''}")
+
+
+# liberty
+
+def read_model(path):
+    with open(path) as handle:
+        text = handle.read()
+    library = re.search(r"\blibrary\s*\(\s*\"?([\w$]+)", text)
+    cell = re.search(r"\bcell\s*\(\s*\"?([\w$]+)", text)
+    pins = {}
+    for chunk in re.split(r"\n\s*pin\s*\(\s*\"", text)[1:]:
+        name = chunk.split('"', 1)[0]
+        direction = re.search(r"direction\s*:\s*(\w+)", chunk)
+        arcs = []
+        for body in re.split(r"\btiming\s*\(\s*\)\s*\{", chunk)[1:]:
+            related = re.search(r"related_pin\s*:\s*\"([^\"]+)\"", body)
+            kind = re.search(r"timing_type\s*:\s*(\w+)", body)
+            first = re.search(r"(?:cell_rise|rise_constraint)\s*\([^)]*\)\s*\{\s*values\s*\(\s*\"([-\d.e]+)", body)
+            arcs.append({"related": related.group(1) if related else None,
+                         "type": kind.group(1) if kind else None,
+                         "early": "sdf_cond" in body,
+                         "rise": float(first.group(1)) if first else None})
+        pins[name] = {"direction": direction.group(1) if direction else None,
+                      "capacitance": re.search(r"\bcapacitance\s*:", chunk) is not None,
+                      "clock": re.search(r"\bclock\s*:\s*true", chunk) is not None,
+                      "arcs": arcs}
+    return {"library": library.group(1) if library else None, "cell": cell.group(1) if cell else None, "pins": pins}
+
+
+def check_model(findings, path, corner, ports):
+    model = read_model(path)
+    findings.check(model["library"] == f"pilotfish_{corner}" and model["cell"] == "pilotfish",
+                   f"{corner} model: library {model['library']}, cell {model['cell']}")
+    pins = model["pins"]
+    findings.check(set(pins) == set(ports), f"{corner} model has {len(pins)} pins, the netlist {len(ports)} ports")
+    missing = []
+    for name, pin in sorted(pins.items()):
+        kinds = {(arc["type"], arc["related"]) for arc in pin["arcs"]}
+        if not pin["capacitance"]:
+            missing.append(f"{name} capacitance")
+        if name in CLOCKS:
+            if not pin["clock"]:
+                missing.append(f"{name} clock")
+        elif pin["direction"] == "input":
+            if not any(kind == "setup_rising" and related in CLOCKS for kind, related in kinds):
+                missing.append(f"{name} setup")
+            if not any(kind == "hold_rising" and related in CLOCKS for kind, related in kinds):
+                missing.append(f"{name} hold")
+        elif not any(kind == "rising_edge" and related in CLOCKS for kind, related in kinds):
+            missing.append(f"{name} clock-to-output")
+    findings.check(not missing, f"{corner} model: setup and hold of every input, clock-to-output of every output, "
+                   f"capacitance of every pin{': missing ' + ', '.join(missing[:5]) if missing else ''}")
+    return model
+
+
+def corner_figures(model):
+    """Late clock-to-output of each output and the minimum period of each clock, at the first table entry."""
+    found = {}
+    for name, pin in model["pins"].items():
+        late = [arc["rise"] for arc in pin["arcs"]
+                if arc["type"] in ("rising_edge", "minimum_period") and not arc["early"] and arc["rise"] is not None]
+        if late:
+            found[name] = max(late)
+    return found
+
+
+def views(arguments):
+    findings = Findings()
+    handoff = arguments.handoff
+    ports = netlist_ports(f"{handoff}/pilotfish.v", "pilotfish")
+    macro = check_lef(findings, f"{handoff}/pilotfish.lef", ports)
+    check_gds(findings, f"{handoff}/pilotfish.gds", macro, f"{handoff}/pilotfish.v")
+    slow = corner_figures(check_model(findings, f"{handoff}/pilotfish_slow.lib", "slow", ports))
+    fast = corner_figures(check_model(findings, f"{handoff}/pilotfish_fast.lib", "fast", ports))
+    ratios = {name: fast[name] / slow[name] for name in slow if name in fast and slow[name] > 0}
+    worst = max(ratios, key=ratios.get) if ratios else None
+    findings.check(bool(ratios) and len(ratios) == len(slow) and ratios[worst] <= FAST_TO_SLOW_LIMIT,
+                   f"fast clock-to-output and minimum period below {FAST_TO_SLOW_LIMIT} of the slow ones at "
+                   f"{len(ratios)} pins"
+                   + (f", highest {ratios[worst]:.2f} at {worst} ({fast[worst]:.3f} against {slow[worst]:.3f} ns)" if worst else ""))
+    print(f"VIEWS {'PASS' if not findings.failures else 'FAIL'}: {findings.failures} failed")
+    return 0 if not findings.failures else 1
+
+
+# timing
+
+def read_slacks(path):
+    slacks = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 3:
+                slacks[(words[0], words[1])] = None if words[2] == "none" else (float(words[2]), " ".join(words[3:]))
+    if not slacks:
+        raise ValueError(f"{path}: no slacks")
+    return slacks
+
+
+def timing(arguments):
+    findings = Findings()
+    print(f"{'mode':<6}{'corner':<7}{'group':<18}{'check':<7}{'own':>9}{'block':>9}{'top':>9}{'top-block':>11}")
+    for mode in arguments.modes:
+        for corner in ("slow", "fast"):
+            sides = {side: read_slacks(f"{arguments.directory}/{side}_{mode}_{corner}.txt") for side in ("own", "block", "top")}
+            for key in sides["block"]:
+                values = {side: sides[side].get(key) for side in sides}
+                block, top = values["block"], values["top"]
+                cells = "".join(f"{values[side][0]:>9.3f}" if values[side] else f"{'none':>9}" for side in sides)
+                if block is None or top is None:
+                    good = block is None and top is None
+                    difference = ""
+                else:
+                    delta = top[0] - block[0]
+                    good = abs(delta) <= SLACK_TOLERANCE and top[0] >= 0
+                    difference = f"{delta:>+11.4f}"
+                print(f"{mode:<6}{corner:<7}{key[0]:<18}{key[1]:<7}{cells}{difference}{'' if good else '  FAIL'}")
+                findings.failures += not good
+    print(f"PORT TIMING {'PASS' if not findings.failures else 'FAIL'}: top within {SLACK_TOLERANCE} ns of the block "
+          f"and met, {findings.failures} rows failed")
+    return 0 if not findings.failures else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    timing_parser = commands.add_parser("timing", help="port slacks of the top against the block")
+    timing_parser.add_argument("directory")
+    timing_parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    views_parser = commands.add_parser("views", help="GDS, LEF and Liberty")
+    views_parser.add_argument("handoff")
+    arguments = parser.parse_args()
+    try:
+        return timing(arguments) if arguments.command == "timing" else views(arguments)
+    except (OSError, ValueError, KeyError, AttributeError) as error:
+        print(f"FAIL: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
