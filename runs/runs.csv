@@ -13,3 +13,4 @@ signoff_01,signoff,0.652,0.000,0.034,6,0,723730,first whole run; failed gatesim 
 signoff_02,signoff,0.652,0.000,0.034,6,0,723730,whole run with --record; every check passed but for a pending row that nothing failed under
 signoff_03,signoff,0.652,0.000,0.034,6,0,723730,whole run on the same layout with the pending list empty; SIGNOFF PASS, figures held to runs/signoff.csv
 cts_02,routed,0.662,0.000,0.062,,0,,clk insertion 1.657 ns read by stage; four tree changes (no buf_4; gates split by place; builder gate copies; tree evened by skew) gave 1.657 to 1.864 ns; tree kept as built
+handoff_01,handoff,,,,,,,views written and read back: scratch top within 0.01 ns of the block's port slacks at slow and fast; LEF, GDS, Liberty and chain list checked
