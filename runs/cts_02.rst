@@ -4,7 +4,7 @@ Insertion delay of clk
 The own clock-report check holds the ``clk`` insertion delay to 1.643 ns at the slow corner, ten times
 the skew budget derived in Pilotfish-RTC own checks (Clock tree). The routed layout of commit ``2bb5d0b``
 (flow at 8 threads, the frozen outline) gives 1.657 ns, 14 ps over. This record reads the tree and
-tries four changes at the tree stage, each rerun from the tree stage to the extracted final database.
+tries five changes at the tree stage, each rerun from the tree stage to the extracted final database.
 
 The deepest branch
 ------------------
@@ -55,6 +55,10 @@ extracted parasitics (ns).
   was padded to 1.86 ns and the skew rose over its budget.
 - The builder's option that copies clock gates made no copy, and the tree is the same.
 - Evening out the built tree by skew moved the latest register 36 ps later.
+- The period processor's gate, moved to the centre of the core before the tree was built so that the
+  tree could reach it from the first branch point, went back to (1149.1, 676.6). The tree builder
+  places the gates itself (the stitch step leaves this one at (942.7, 585.9)), and the tree and the
+  final database came out bit for bit the same.
 
 Result
 ------
