@@ -95,6 +95,18 @@ about 40 minutes. Make deletes each dump once it has been read, except the
 dump of the full-load run (about 7 GB). ``make test-checks`` runs the tests
 of the scripts.
 
+Figures for integration
+-----------------------
+
+Two targets report figures for the chip team without a limit. ``clock-figures``
+gives the earliest, mean and latest clock arrival at the flip-flops and the
+skew of each clock at the slow and at the fast corner, one corner in each
+session, with the parasitics of that corner. ``shift-phase`` gives the worst
+hold and setup slack between the two clock domains in the scan-shift
+constraints at the slow and the fast corner, which bounds the phase offset
+that the chip may add between ``clk`` and ``ring_clk`` in scan shift. Each
+fails when its report lacks a clock, a corner or one of the four paths.
+
 Scan shift
 ----------
 

@@ -1,110 +1,758 @@
-Integration
-===========
+Pilotfish-RTC integration
+=========================
 
-Pilotfish-RTC is delivered as one hard macro, ``pilotfish``, of 1,674.72 x 1,118.88 um on IHP
-SG13G2. The chip places four copies, one for each receive channel. Every copy is the same GDS and
-the same set of views. The ports and their timing are specified in the interface document, and the
-outline, pin spans and grid in the floorplan chapter.
+Pilotfish-RTC is the range-tracking correlator of one receive channel. It is delivered as one flat
+hard macro, ``pilotfish``, on IHP SG13G2, with a 140 MHz core clock ``clk``, a 20 MHz register-ring
+clock ``ring_clk``, six of the kit's single-port SRAMs and eight scan chains. The chip places four
+copies, one for each receive channel, and every copy is the same GDS with the same views.
+
+The figures in this chapter come from the routed layout that passed the whole sign-off in run
+signoff_04 (SIGNOFF PASS, 30 checks passed) and from the project's own checks of that run, unless a
+table names another source. Ports, registers and the report format are specified in Pilotfish-RTC
+interface, and the derivation of the outline, macros and grid is in Floorplan.
 
 Views
 -----
 
-``make handoff`` writes the views of the routed macro into ``build/handoff``:
+``make handoff`` writes the views of the routed macro into ``build/handoff``. It takes them from the
+signed-off database as it stands and rebuilds nothing, so it stops if any file of the final stage is
+missing. The layout tool's log of each session is kept in ``logs``.
 
 ==========================  ==================================================================
 File                        Content
 ==========================  ==================================================================
 pilotfish.gds               layout, with the cells and SRAMs merged in
-pilotfish.lef               abstract: outline, pins, obstructions
-pilotfish_slow.lib          timing model at slow_1p08V_125C
-pilotfish_fast.lib          timing model at fast_1p32V_m40C
-pilotfish.v                 netlist with scan chains
+pilotfish.lef               abstract: outline, signal pins, VDD and VSS, obstructions
+pilotfish_slow.lib          timing model at slow_1p08V_125C (library ``pilotfish_slow``)
+pilotfish_fast.lib          timing model at fast_1p32V_m40C (library ``pilotfish_fast``)
+pilotfish.v                 netlist with the scan chains stitched
+pilotfish_chains.txt        scan-in port, scan-out port and length of each chain
 pilotfish_slow.spef         parasitics at the slow corner (maximum capacitance)
 pilotfish_typical.spef      parasitics at the typical corner
 pilotfish_fast.spef         parasitics at the fast corner (minimum capacitance)
-pilotfish.sdc               the functional constraints of the block, written flat
+pilotfish_func.sdc          constraints of functional mode, flat
+pilotfish_shift.sdc         constraints of scan shift, flat
 ==========================  ==================================================================
 
+The abstract has the 120 signal pins on the layers of the pin table below, and VDD and VSS as the
+TopMetal1 straps. Metal1 to TopMetal1 are obstructed over the whole outline, less a notch at each
+signal pin that is one spacing of its layer wider than the pin along the edge, and less the VDD and
+VSS pin shapes on TopMetal1. The layout tool's own
+obstructions follow the block's wiring and leave up to 28% of a layer open between its shapes, so
+they are replaced when the abstract is written.
+
 Each timing model is written in a session that holds only its own corner, so that neither view
-takes delays from the other. The models are written from constraints without a driving cell on the
-inputs, so that the chip's own drivers time the inputs at the top and no driver delay is counted
-twice. The slow and fast models carry the block's clock tree delay in their arcs. The SRAMs are timed
-by the kit's Liberty views, which are characterized and not estimated.
+takes delays from the other. The models are written from the clock definitions alone, without port
+delays, driving cells, case analysis or the reset exceptions. Every input therefore has a setup and
+a hold arc against ``clk`` or ``ring_clk`` (the resets, ``scan_en`` and ``test_mode`` included), every
+output has a clock-to-output arc, and one model serves both modes. The setup and hold arcs include
+the block's clock tree and its derates of 0.95 and 1.05. The clock-to-output arcs include the tree
+but no derate, and take the chip's derates like any cell. The clock pins carry the tree's least and
+greatest insertion delay as clock tree path arcs. The SRAMs are timed by the kit's Liberty views,
+which are characterized and not estimated.
 
-Outline and layers
-------------------
+``pilotfish_chains.txt`` begins with the line ``# chain scan_in scan_out flops`` and then has one line
+for each chain, such as ``3 scan_in[3] scan_out[3] 884``. The flops are counted from the scan input
+to the scan output, which is the number of shift cycles. The lockup latch ahead of the ``ring_clk``
+flops is not counted, since it adds no shift cycle.
 
-The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its supply grid.
-TopMetal2 is free over the whole block for the chip's grid and wiring. No chip signal may be
-routed over the block on TopMetal1 or below.
+Each constraint file is complete in itself and sources no other file. The clocks are defined on the
+block's clock pins. The port delays count from virtual clocks, ``clk_io`` and ``ring_clk_io``, which
+stand for the chip's registers on the other side of the ports. The chip gives them the latency of
+its own tree at those registers at each corner, early and late, which is the arrival that the
+block's registers are balanced to. The functional file sets ``scan_en`` and ``test_mode`` to 0, bounds
+the crossings between the two clocks and the paths from both resets, and has no hold relation
+across them. The shift file runs both clocks at 40 ns in phase and sets ``scan_en`` and ``test_mode``
+to 1. Both give every input the driver sg13g2_buf_4 and every output a load of 30 fF.
 
-Pins
-----
+Note that a model cannot leave its internal clock latency out of a path, and that its arcs cover
+both modes. The chip therefore reads the two functional paths that are bounded without clock latency
+more pessimistically than the block does. The one port path between the two clocks, from the
+``ring_clk`` flops at the tail of chain 3 to ``scan_out[3]``, loses about 1.6 ns. ``rst_n`` loses about
+2.8 ns, since its arc also holds the reset bypass of scan shift.
 
-==========  ===================================================  =============  =========
-Edge        Ports                                                Span (um)      Layer
-==========  ===================================================  =============  =========
-West        clk, rst_n, s_axis_tdata, s_axis_tvalid,             380 to 680     Metal3
-            period_strobe
-East        m_axis_tdata, m_axis_tvalid, m_axis_tlast,           906 to 986     Metal3
-            m_axis_tready
-North       ring_clk, ring_rst_n, ring_in, ring_shift,           688 to 875     Metal2
-            ring_update, ring_out, status, irq
-South       scan_en, test_mode, scan_in, scan_out                799 to 1243    Metal2
-==========  ===================================================  =============  =========
+``make handoff-readback`` reads every view back once into ``build/handoff/readback``. A scratch top
+with one copy of the macro and its ports wired straight to the top's is timed from the LEF and the
+Liberty of one corner in each session, with the constraint file of each mode, and its worst port
+paths are compared with those of the routed block under the same file. The GDS, the LEF, both
+models and the scan netlist are checked as well, and any failure fails the target.
 
-Spans are measured along the edge from the south-west corner of the die. Every port other than the
-two clocks meets a buffer (sg13g2_buf_4) next to its pin. Outputs are specified for a load of 30 fF
-and inputs for a driver of sg13g2_buf_4.
+Outline and pins
+----------------
 
-Power pins
-----------
+==============================  ====================================================
+Die, the outline of the LEF     1,674.72 x 1,118.88 um (1,873,811 um2)
+Core                            1,665.12 x 1,111.32 um, from (4.80, 3.78) um
+Signal routing                  Metal2 to Metal5, with the cells' own Metal1
+Supply grid                     Metal1 rails, Metal5 over the SRAMs, TopMetal1 straps
+Free to the chip                TopMetal2
+==============================  ====================================================
 
-VDD and VSS are the TopMetal1 straps of the block grid, 4 um wide, one strap of each net every
-75.6 um, running over the full height of the die. The chip must join them from its TopMetal2 grid,
-with a via array on every strap. The block's static IR figure assumes horizontal TopMetal2 straps
-every 150 um or closer, and the drop of the chip's own grid comes on top of it. The limit of 3% per
-rail is shared between the block and the chip, so the chip's part is 3% less the block's figure in
-the sign-off report.
+Every signal pin lies on the die edge and is 0.72 um deep and 0.20 um wide. Positions are pin
+centres, measured along the edge from the south-west corner of the die (x on the south and north
+edges, y on the west and east edges), in the signoff_04 layout. The bits of a bus are not in order
+along the edge, so a bus is given by its span and each bit's place is in the LEF.
+
+.. list-table:: Pins of the signoff_04 layout
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Port
+     - Pins
+     - Position (um)
+   * - West
+     - Metal3
+     - ``s_axis_tdata[15:0]``
+     - 16
+     - 472.08 to 507.36
+   * -
+     -
+     - ``rst_n``
+     - 1
+     - 603.96
+   * -
+     -
+     - ``clk``
+     - 1
+     - 630.00
+   * -
+     -
+     - ``period_strobe``
+     - 1
+     - 678.72
+   * -
+     -
+     - ``s_axis_tvalid``
+     - 1
+     - 679.56
+   * - East
+     - Metal3
+     - ``m_axis_tdata[63:0]``
+     - 64
+     - 909.72 to 965.16
+   * -
+     -
+     - ``m_axis_tlast``
+     - 1
+     - 935.76
+   * -
+     -
+     - ``m_axis_tready``
+     - 1
+     - 940.80
+   * -
+     -
+     - ``m_axis_tvalid``
+     - 1
+     - 941.64
+   * - North
+     - Metal2
+     - ``status[7:0]``
+     - 8
+     - 688.32 to 874.56
+   * -
+     -
+     - ``irq``
+     - 1
+     - 717.12
+   * -
+     -
+     - ``ring_rst_n``
+     - 1
+     - 803.52
+   * -
+     -
+     - ``ring_shift``
+     - 1
+     - 815.04
+   * -
+     -
+     - ``ring_in``
+     - 1
+     - 829.44
+   * -
+     -
+     - ``ring_out``
+     - 1
+     - 830.40
+   * -
+     -
+     - ``ring_update``
+     - 1
+     - 832.32
+   * -
+     -
+     - ``ring_clk``
+     - 1
+     - 838.08
+   * - South
+     - Metal2
+     - ``test_mode``
+     - 1
+     - 799.68
+   * -
+     -
+     - ``scan_in[0]``
+     - 1
+     - 800.64
+   * -
+     -
+     - ``scan_out[7:0]``
+     - 8
+     - 880.32 to 888.96
+   * -
+     -
+     - ``scan_en``
+     - 1
+     - 904.32
+   * -
+     -
+     - ``scan_in[7:1]``
+     - 7
+     - 1,230.72 to 1,243.20
+
+The spans are therefore 472.08 to 679.56 um on the west edge (20 pins), 909.72 to 965.16 um on the
+east edge (67 pins, packed at 0.84 um), 688.32 to 874.56 um on the north edge (17 pins) and 799.68
+to 1,243.20 um on the south edge (18 pins). Every port other than the two clocks meets a buffer
+(sg13g2_buf_4) next to its pin inside the block.
+
+Keep-out
+--------
+
+The block's cells, signal wiring and supply grid fill Metal1 to TopMetal1 over the whole outline,
+and the abstract closes these layers except the pin notches and the supply pins (see Views). The
+cells, the Metal1 rails and the Metal5 straps end at least 4.72 um inside the west and east edges and
+3.78 um inside the south and north edges, so only the signal pins, wires near the pins and the
+TopMetal1 straps lie in that margin. The straps run over the full height and end on the south and
+north edges. The chip must keep the following areas clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Layers
+     - Requirement
+     - Reason
+   * - over the outline
+     - Metal1 to TopMetal1
+     - no cell, wire, via, supply strap or fill of the chip's own
+     - the block uses these layers everywhere, and the abstract does not show where its shapes lie
+   * - over the outline
+     - TopMetal2
+     - free to the chip, and carries the chip's supply straps (see Supply)
+     - the block has no shape above TopMetal1
+   * - band of 1.64 um outside the south and north edges
+     - TopMetal1
+     - no shape, except a strap of the same net in line with a block strap
+     - the block's 4 um straps end on these edges, and 1.64 um is the TopMetal1 spacing
+   * - band of 20 um outside each pin span, over the length of the span
+     - Metal2 to Metal4
+     - no macro, placement blockage or supply strap of the chip
+     - each pin is reached only from outside on its own layer, so its wire leaves straight and then
+       turns. The 67 east pins need 67 x 0.48 / 2 = 16.1 um to turn onto Metal2 and Metal4
+
+Standard cells of the chip need no halo and may abut the outline, because the nearest device of the
+block stands 3.78 um inside it. Metal fill over the block is left to the chip and must be generated
+on the merged layout, never from the abstract. Sign-off ran its DRC without the density rules, so
+the block's density is not checked.
+
+Supply
+------
+
+VDD and VSS are the vertical TopMetal1 straps of the block grid, which the LEF gives as the supply
+pins. Each VDD strap stands 37.8 um east of a VSS strap, so the two nets alternate at half the pitch.
+
+.. list-table:: Supply straps of the signoff_04 layout
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres from the west edge (um)
+     - Extent (um)
+   * - VSS
+     - 22
+     - 4.0
+     - 75.6
+     - 42.6 to 1,630.2
+     - full height, 0 to 1,118.88
+   * - VDD
+     - 22
+     - 4.0
+     - 75.6
+     - 80.4 to 1,668.0
+     - full height, 0 to 1,118.88
+   * - VDD
+     - 1
+     - 4.0
+     -
+     - 428.64
+     - 989.73 to 1,115.32
+   * - VSS
+     - 2
+     - 4.0
+     -
+     - 435.48 and 1,648.44
+     - 990.14 to 1,115.73 and 827.19 to 904.05
+
+The three short straps come from the SRAM grids and are pins as well. The first VSS strap lies half a
+pitch (37.8 um) east of the core edge.
+
+The chip joins the straps from horizontal TopMetal2 straps of its own grid, with a TopVia2 array
+wherever a TopMetal2 strap crosses a TopMetal1 strap of its net. The static IR figure of sign-off
+assumes TopMetal2 straps of each net every 150 um (``CHIP_STRAP_PITCH`` in the Makefile), the first
+75 um above the south edge, and takes each crossing as an ideal feed point. That gives 7 feed points
+on each full-height strap (at 75, 225, 375, 525, 675, 825 and 975 um) and one on each short strap, or
+155 on VDD and 156 on VSS. The feed list is written from the routed layout before every sign-off run.
+
+.. list-table:: Static IR drop at the power of the workload run, signoff_04
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Worst place (um)
+   * - VDD
+     - 0.051% (0.616 mV)
+     - at the ``clk`` root buffer, (10.8, 649.65)
+   * - VSS
+     - 0.040% (0.484 mV)
+     - (669.77, 336.67)
+
+The limit of 3% per rail is shared between the block and the chip, so the chip's grid may drop up to
+3% less these figures from the supply to the feed points. A TopMetal2 pitch above 150 um or a
+missing via array lengthens the current paths in TopMetal1, and these figures do not cover it.
+
+A copy at full load draws about 60.8 mW at the typical corner (57.53 mW of standard cells and an
+estimated 3.27 mW of SRAMs, see Power), which is 50.7 mA at 1.20 V, or about 203 mA for four copies.
 
 Clocks
 ------
 
-======  ============  ==========================================================
-Clock   Period (ns)   Use
-======  ============  ==========================================================
-clk     7.142         core, 140 MHz, functional mode
-ring    50            register ring, asynchronous to ``clk``
-both    40            scan shift, from the tester in phase
-======  ============  ==========================================================
+.. list-table::
+   :header-rows: 1
 
-Each copy has its own clock trees. The mean insertion delay of the registers, from the pin, is
-about 1.56 ns at the slow corner, 1.01 ns at the typical corner and 0.69 ns at the fast corner for
-``clk``, and the ``ring_clk`` tree is delayed at its root to the same mean. The chip's clock tree must
-balance each copy's ``clk`` pin against the timing model's latency. In scan shift the two clock pins
-of a copy must see the same tester edge, because the paths from the ring flops into the core are
-timed in phase. With the trees balanced they keep about 0.4 ns of hold margin, so an offset of
-0.4 ns between the pins, ``ring_clk`` first, uses it up.
+   * - Clock
+     - Mode
+     - Period (ns)
+     - Source
+   * - ``clk``
+     - functional
+     - 7.142 (140 MHz)
+     - the chip's core clock
+   * - ``ring_clk``
+     - functional
+     - 50 (20 MHz)
+     - the chip's register-ring clock, asynchronous to ``clk``
+   * - both
+     - scan shift
+     - 40 (25 MHz)
+     - the tester, in phase
 
-Port budgets count from the mean clock arrival at the block's registers, as the interface document
-specifies. The registers on port paths lie within 0.1 ns of that mean at every corner.
+Each copy has its own tree behind each clock pin, and the pin drives one root buffer, so every
+clock pin is one load on the chip's tree. The table gives the arrival of each clock at the flip-flop clock
+pins, measured from the clock pin, for balancing the chip's tree. It was measured on the signoff_04
+layout by ``make clock-figures``, one corner in each session. The slow corner is slow_1p08V_125C with
+the slow parasitics and the fast corner fast_1p32V_m40C with the fast parasitics. The arrivals are
+late arrivals under the functional constraints and carry their 5% derate, so the nominal delays are
+the figures divided by 1.05. The SRAM clock pins are left out, because each leads its capture
+registers on purpose (Floorplan, Clock tree).
 
-Resets and test
----------------
+.. list-table:: Clock arrival at the registers, signoff_04 layout (ns)
+   :header-rows: 1
 
-``rst_n`` and ``ring_rst_n`` may be asserted and released at any time. Each is synchronized to its
-own clock inside the block on both edges. ``test_mode`` must be held low in functional mode, since it
-bypasses both synchronizers. ``scan_en`` and ``test_mode`` are static in functional mode and switch
-only at the tester's 40 ns. Each copy has eight scan chains of 884 or 885 flops, from ``scan_in[i]``
-to ``scan_out[i]``, and the chain that holds the ``ring_clk`` flops has them at its tail behind a
-lockup latch.
+   * - Clock
+     - Corner
+     - Registers
+     - Earliest
+     - Mean
+     - Latest
+     - Skew
+   * - ``clk``
+     - slow
+     - 6,970
+     - 1.521
+     - 1.578
+     - 1.657
+     - 0.136
+   * - ``clk``
+     - fast
+     - 6,970
+     - 0.628
+     - 0.662
+     - 0.698
+     - 0.070
+   * - ``ring_clk``
+     - slow
+     - 103
+     - 1.609
+     - 1.626
+     - 1.643
+     - 0.033
+   * - ``ring_clk``
+     - fast
+     - 103
+     - 0.664
+     - 0.669
+     - 0.675
+     - 0.012
 
-Four copies
------------
+The port budgets count from the mean arrival at the registers on port paths, which the chip's
+registers on the other side of each port must be balanced to. Sign-off measured it in signoff_04 over
+those registers alone, with every one of them within 0.049 ns (``clk``) and 0.016 ns (``ring_clk``)
+of the mean. The timing models carry this latency.
 
-Every copy has its own sample input, report output, ring ports, status outputs and scan ports, and
-its own clock trees and reset synchronizers behind its ``clk``, ``ring_clk``, ``rst_n`` and
-``ring_rst_n`` pins, so the copies can share the chip's clock and reset nets. The same views serve
-all four copies. A copy may be placed mirrored, which moves its pin edges with it. Copies placed
-on the same 75.6 um strap pitch keep their TopMetal1 straps under one TopMetal2 via pattern of the
-chip grid.
+.. list-table:: Mean clock arrival at the port registers, signoff_04 (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 1.552
+     - 1.003
+     - 0.688
+   * - ``ring_clk``
+     - 1.558
+     - 0.976
+     - 0.650
+
+The own clock-tree check of signoff_04 holds the ``clk`` insertion delay to 1.643 ns at the slow corner
+and misses it by 14 ps (1.657 ns). The miss is on the project's pending list, and every timing check
+of sign-off passed with the tree as built.
+
+Scan-shift phase
+~~~~~~~~~~~~~~~~
+
+In scan shift both clocks come from the tester in phase, and the paths between the two domains are
+timed like any other. The ``ring_clk`` tree is delayed at its root so that its mean arrival
+matches that of ``clk`` (table above), so the two pins of a copy must see the same tester edge. The
+hold slack of the paths between the domains bounds the offset that the chip may add between them.
+It is read from the routed layout in the scan-shift constraints by ``make shift-phase``, one corner
+in each session, and includes the hold uncertainty of 0.05 ns.
+
+.. list-table:: Hold slack between the domains in scan shift, signoff_04 layout (ns)
+   :header-rows: 1
+
+   * - Path
+     - Slow
+     - Fast
+     - Used up by
+   * - ``ring_clk`` flops to ``clk`` flops
+     - +0.530
+     - +0.171
+     - ``ring_clk`` arriving before ``clk``
+   * - ``clk`` flops to ``ring_clk`` flops
+     - +0.351
+     - +0.109
+     - ``clk`` arriving before ``ring_clk``
+
+At the pins of each copy, ``ring_clk`` must therefore lead ``clk`` by no more than 0.17 ns and lag it by
+no more than 0.10 ns. The fast corner binds. In functional mode the two clocks are unrelated and need
+no phase relation.
+
+Resets
+------
+
+Both resets are active low and are synchronized to their own clock inside the block, on assertion
+as well as on release. They may therefore switch at any time with respect to the clocks, and the
+chip gives them no timing. Neither domain resets the other, so the four copies can share the chip's
+reset nets as well as its clock nets. The behaviour is specified in Pilotfish-RTC interface (Reset
+behaviour).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Asserted
+     - Released
+     - The chip must
+   * - ``rst_n``
+     - every core register is cleared at the second rising ``clk`` edge after the fall. Samples
+       are ignored, ``m_axis_tvalid``, ``status`` and ``irq`` are low, and open ring accesses end
+       with not ready
+     - the core leaves reset at the second rising edge after the rise and takes its inputs from
+       the third. It then fills the code-phase table (about 280 cycles), and the ring refuses
+       updates with not ready for at most three ``ring_clk`` cycles
+     - keep ``clk`` running and hold ``rst_n`` low over at least three rising ``clk`` edges
+   * - ``ring_rst_n``
+     - ``ring_shift`` and ``ring_update`` are ignored and the frame reads not ready. The core keeps
+       its configuration and keeps running
+     - the ring takes ``ring_shift`` and ``ring_update`` from the third rising ``ring_clk`` edge
+     - keep ``ring_clk`` running and hold ``ring_rst_n`` low over at least three rising
+       ``ring_clk`` edges
+
+The third edge covers a reset edge that comes too close to a clock edge for the first synchronizer
+stage. The output registers hold unknown values at power-up until the synchronized reset reaches
+them. The chip must hold both resets low from power-up with both clocks running, and must ignore
+``m_axis_tvalid``, ``status``, ``irq`` and ``ring_out`` until each reset has acted. A core reset cuts a
+report in transfer, so the receiver can see a header beat (type 0xA5) where it expected sums (0x5A)
+and must take up the stream again at the beat type.
+
+``test_mode`` must be held low in functional mode, because it bypasses both synchronizers. In scan
+shift it is high and the tester drives both resets directly.
+
+Port budgets
+------------
+
+Each port is timed against a virtual clock that stands for the chip's registers on the other side
+of it, balanced to the mean arrival above. An input delay is the time from that clock edge to the
+signal at the pin. An output delay is the time that the chip needs from the pin to its capturing
+register, setup included. A minimum of zero asks the chip to launch no input before the edge and
+lets an output change at once after it. Inputs are timed with a sg13g2_buf_4 driver and outputs with
+a load of 30 fF, so the chip's wire and first gate on each output must stay within that load. The
+block's share is derived in Pilotfish-RTC specification (Budgets) with 5% on-chip variation and the
+setup uncertainty of each clock (0.2143 ns on ``clk``, 1.5 ns on ``ring_clk``, 1.2 ns in scan shift).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay, max and min (ns)
+     - Output delay, max and min (ns)
+     - Left to the block (ns)
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``period_strobe``
+     - west
+     - ``clk``
+     - 3.2, 0
+     -
+     - about 3.7 to the first register
+   * - ``m_axis_tready``
+     - east
+     - ``clk``
+     - 3.9, 0
+     -
+     - about 3.0
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - east
+     - ``clk``
+     -
+     - 3.9, 0
+     - about 3.0, from a register next to the pin
+   * - ``status``, ``irq``
+     - north
+     - ``clk``
+     -
+     - 2.9, 0
+     - about 4.0
+   * - ``ring_in``, ``ring_shift``, ``ring_update``
+     - north
+     - ``ring_clk``
+     - 20, 0
+     -
+     - about 28.5
+   * - ``ring_out``
+     - north
+     - ``ring_clk``
+     -
+     - 20, 0
+     - about 28.5
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - south
+     - ``clk``
+     - 3.571, 0
+     - 3.571, 0
+     - about 3.4
+   * - every port in scan shift
+     -
+     - tester, 40 ns
+     - 20, 0
+     - 20, 0
+     - about 18.8
+
+``rst_n`` and ``ring_rst_n`` are asynchronous. Inside the block the wire from each pin to its first
+synchronizer stage is held within one period of its clock. ``scan_en`` and ``test_mode`` are static in
+functional mode and change only while the clocks run at the tester's 40 ns, and the block times their
+trees for one core period from the clock edge.
+
+Sign-off met every budget in signoff_04 at the slow, typical and fast corner in both modes. The worst
+output setup slack was +1.539 ns (``m_axis_tdata[1]``, slow) and the worst output hold slack +0.167 ns
+(``status[0]``, fast).
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring runs on ``ring_clk`` alone. At each rising edge with ``ring_shift`` high the 48-bit frame
+shifts by one bit, with ``ring_in`` entering bit 0 and ``ring_out`` showing bit 47, so frames travel
+most significant bit first. The frame formats and status codes are in Pilotfish-RTC interface
+(Register ring).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of one access
+     - ``ring_clk`` cycles
+   * - shift the request in, ``ring_shift`` high
+     - 48
+   * - update, ``ring_update`` high and ``ring_shift`` low
+     - 1
+   * - wait with ``ring_shift`` low
+     - 8
+   * - shift the response out while the next request goes in
+     - 48
+
+One access thus takes 57 cycles, or 2.85 us at 20 MHz. It ends within the 8 cycles only while ``clk``
+runs and the core is out of reset, and otherwise answers not ready. The frame crosses into the core
+through a handshake with a two-stage synchronizer in each direction, so ``ring_clk`` needs no relation
+to ``clk`` in functional mode.
+
+Scan
+----
+
+Every one of the 7,073 flip-flops is a scan flop on one of eight chains, and chain n runs from
+``scan_in[n]`` to ``scan_out[n]`` on the south edge. The own scan-flush check of signoff_04 shifted a
+pattern through every chain of the routed netlist in exactly its length.
+
+.. list-table:: Scan chains, signoff_04
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops (shift cycles)
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 885
+   * - 1 to 7
+     - ``scan_in[1]`` to ``scan_in[7]``
+     - ``scan_out[1]`` to ``scan_out[7]``
+     - 884 each
+
+Chain 3 ends with the 103 ``ring_clk`` flops, behind a lockup latch (sg13g2_dllrq_1, open while
+``clk`` is low) that adds no shift cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional mode
+     - Scan shift
+   * - ``scan_en``
+     - low
+     - high, selects the scan data of every flop and opens every clock gate
+   * - ``test_mode``
+     - low
+     - high, bypasses both reset synchronizers
+   * - ``rst_n``, ``ring_rst_n``
+     - from the chip's reset
+     - held high by the tester
+   * - ``clk``, ``ring_clk``
+     - 7.142 and 50 ns, unrelated
+     - 40 ns, in phase within the offsets of Scan-shift phase
+
+Loading the longest chain takes 885 cycles, or 35.4 us at 25 MHz. The scan ports of a copy take half
+the shift period on each side (Port budgets).
+
+Power
+-----
+
+Power is measured at the typical corner (typ_1p20V_25C) with the activity of each workload simulated
+on the routed netlist. Each dump is cut to its streaming window, from the first rise of
+``s_axis_tvalid`` to its last fall. The figures are those of the own power check of signoff_04.
+
+.. list-table:: Power at the typical corner, own power check of signoff_04
+   :header-rows: 1
+
+   * - Workload
+     - Activity
+     - Window (us)
+     - Standard cells (mW)
+     - Clock network, within the cells (mW)
+     - SRAMs, estimate (mW)
+     - Cells against full load
+   * - full load
+     - coarse sweep on, all 16 lanes tracking, dwell 64, four templates, the hypothesis queue never
+       empty
+     - 371.5
+     - 57.53
+     - 14.28
+     - 3.27
+     - 100%
+   * - tracking
+     - coarse bank off, every fourth lane (4 of 16) tracking three hypotheses, dwell 64
+     - 353.3
+     - 20.14
+     - 6.07
+     - 2.08
+     - 35.0% (limit 40%)
+   * - idle
+     - samples streaming, engine never enabled
+     - 36.4
+     - 1.72
+     - 1.49
+     - 0.25
+     - 3.0% (limit 15%)
+
+The SRAM power rests on the kit's power model of the macros, which exists at the typical corner
+only, so the SRAM figures and every total that includes them are estimates. The simulations have no
+cell delays, so glitch power is not counted.
+
+The sign-off command reported 44.54 mW for the workload run in signoff_04 (typical corner, functional
+mode), of which 2.40 mW in the SRAMs. It is lower than the own full-load figure because sign-off
+averages the whole run of 560.1 us, with the configuration through the ring before the first sample
+and the drain of the reports after the last, and counts the SRAMs in its total, while the own check
+averages the 371.5 us of streaming alone and reports the standard cells apart from the SRAMs. Both
+annotate every pin of the block, so the scope of the activity is the same.
+
+Sample latency and range zero
+-----------------------------
+
+A sample passes exactly four registers from the pins to the accumulators: the port register, one
+distribution copy, the operand stage and the accumulator. It is in the accumulators after the fourth
+rising ``clk`` edge, counting the edge that takes it into the port register, which is 28.6 ns at
+140 MHz. ``period_strobe`` travels down the same stages as a first-sample flag, so range cell 0 is the
+sample that carries the strobe at the pins, whatever the gaps in ``s_axis_tvalid`` (Pilotfish-RTC
+specification, Sample path).
+
+The block therefore adds no offset to the range. A range-zero calibration of the chip covers only its
+own path from the start of the transmitted code to the strobe at the block's pins.
+
+The own latency check of signoff_04 read the full-load run of the routed netlist over 3,821 clock
+edges. Each of the 96 accumulators (I and Q of the 16 coarse lags and of both lags of the 16 lanes)
+stepped exactly three edges after the edge at which the port register took the sample, which is four
+registers.
+
+Placing four copies
+-------------------
+
+The block recommends one row of four copies from west to east, all in orientation R0, at the same
+height and at a pitch of 1,738.80 um.
+
+==========  ======================================  ============
+Copy        Origin, relative to copy 0 (um)         Orientation
+==========  ======================================  ============
+0           0, 0                                    R0
+1           1,738.80, 0                             R0
+2           3,477.60, 0                             R0
+3           5,216.40, 0                             R0
+==========  ======================================  ============
+
+The row is 6,891.12 x 1,118.88 um, with a gap of 64.08 um between neighbours. The reasons are these.
+
+- The east edge of each copy (reports) faces the west edge of the next (samples). Every channel
+  keeps the block's data flow from west to east, with its sample source on the west side of its copy
+  and its report sink on the east side.
+- The ring ports and status outputs of all four copies lie along one straight north side, and all 32
+  scan chains along one straight south side, so the host's ring and the tester reach every copy with
+  short wires of equal length. Stacking copies north over south would put the ring pins of one copy
+  against the scan pins of the next.
+- The pitch is 23 strap pitches (23 x 75.6 um), the smallest multiple of 75.6 um above the width.
+  The TopMetal1 straps of every copy then lie on one 75.6 um grid (VSS at 42.6 um and VDD at 80.4 um
+  from the west edge of copy 0, and every 75.6 um after), so the chip's TopVia2 pattern and any
+  TopMetal1 straps of its own in the gaps follow one grid.
+- The gap holds the 20 um keep-out bands in front of the east span of one copy and the west span of
+  the next. The 67 report signals of one copy and the 20 west-edge signals of the next, turned onto
+  Metal2 and Metal4 at 0.48 um pitch, need 87 x 0.48 / 2 = 20.9 um, and the rest of the gap is left
+  for the chip's buffers and the branches of its clock and reset trees.
+- At one height the feed points of all four copies lie at the same place, so one set of TopMetal2
+  straps of each net every 150 um, the first 75 um above the south edge of the row, feeds every copy
+  as the IR figure assumes.
+
+A copy may also be placed mirrored about its vertical axis, and its pins move with it. Its straps
+keep the same alternation of VDD and VSS, because the two nets are half a pitch apart, and they stay
+on the grid of copy 0 when the origin of the mirrored copy lies 1.92 um west of a multiple of 75.6 um.

@@ -8,7 +8,8 @@ import sys
 from netlist import CheckError
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
-CLOCK = re.compile(rf"^CLOCK (\S+) period {NUMBER} port_sinks (-?\d+) registers (\d+)(?: earliest {NUMBER} latest {NUMBER})?$", re.M)
+CLOCK = re.compile(rf"^CLOCK (\S+) period {NUMBER} port_sinks (-?\d+) registers (\d+)"
+                   rf"(?: earliest {NUMBER}(?: mean {NUMBER})? latest {NUMBER})?$", re.M)
 
 
 def parse(path):
@@ -19,9 +20,10 @@ def parse(path):
     utilization = re.search(rf"^UTILIZATION {NUMBER}$", text, re.M)
     if not utilization:
         raise CheckError(f"{path}: no utilization")
+    corner = re.search(r"^CORNER (\S+)$", text, re.M)
     clocks = {}
     for match in CLOCK.finditer(text):
-        name, period, sinks, registers, earliest, latest = match.groups()
+        name, period, sinks, registers, earliest, mean, latest = match.groups()
         if int(registers) == 0 or earliest is None:
             raise CheckError(f"{path}: no register clocked by {name}")
         clocks[name] = {
@@ -29,11 +31,28 @@ def parse(path):
             "port_sinks": int(sinks),
             "registers": int(registers),
             "earliest": float(earliest),
+            "mean": None if mean is None else float(mean),
             "latest": float(latest),
         }
     if not clocks:
         raise CheckError(f"{path}: no clocks")
-    return float(utilization.group(1)), clocks
+    return float(utilization.group(1)), corner.group(1) if corner else "slow", clocks
+
+
+def arrival_figures(path, expected_corner):
+    """Arrival figures of one corner for the chip's tree, without budgets."""
+    _, corner, clocks = parse(path)
+    if expected_corner and corner != expected_corner:
+        raise CheckError(f"{path}: the report is of the {corner} corner, not {expected_corner}")
+    print(f"{corner} corner, late arrival at the register clock pins (ns)")
+    print(f"{'clock':<10} {'registers':>9} {'earliest':>9} {'mean':>7} {'latest':>7} {'skew':>6}")
+    for name, figure in clocks.items():
+        if figure["mean"] is None:
+            raise CheckError(f"{path}: no mean arrival of {name}")
+        print(f"{name:<10} {figure['registers']:>9} {figure['earliest']:>9.3f} {figure['mean']:>7.3f} "
+              f"{figure['latest']:>7.3f} {figure['latest'] - figure['earliest']:>6.3f}")
+    summary = ", ".join(f"{name} {f['earliest']:.3f} / {f['mean']:.3f} / {f['latest']:.3f} ns" for name, f in clocks.items())
+    print(f"CLOCK FIGURES {corner}: {summary}")
 
 
 def main():
@@ -44,10 +63,22 @@ def main():
     parser.add_argument("--derate", type=float, default=0.05, help="on-chip variation of the clock network")
     parser.add_argument("--starting-utilization", type=float, default=56.0)
     parser.add_argument("--root-sinks", type=int, default=4, help="most sinks on a clock port net with a built tree")
+    parser.add_argument("--figures", action="store_true", help="print the arrival figures only, no budgets")
+    parser.add_argument("--corner", choices=("slow", "fast"), help="corner that the report must be of")
     arguments = parser.parse_args()
 
+    if arguments.figures:
+        try:
+            arrival_figures(arguments.report, arguments.corner)
+        except (CheckError, OSError, ValueError) as error:
+            print(f"CLOCK FIGURES FAIL: {error}")
+            return 1
+        return 0
+
     try:
-        utilization, clocks = parse(arguments.report)
+        utilization, corner, clocks = parse(arguments.report)
+        if corner != "slow":
+            raise CheckError(f"{arguments.report}: the budgets hold at the slow corner, and the report is of the {corner} corner")
     except (CheckError, OSError, ValueError) as error:
         print(f"CLOCKS FAIL: {error}")
         return 1

@@ -23,7 +23,7 @@ TYPICAL_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 GATE_FILES = $(CHECK_NETLIST) $(SRAM_MODELS) $(CELL_MODELS)
 WORKLOADS := workload tracking idle
 
-checks: scan-flush gating reset-xcheck isolation latency clock-report power
+checks: scan-flush gating reset-xcheck idle-clock isolation latency clock-report power
 
 # scan shift through every chain
 $(CHECK_DIR)/scan_flush.log: tests/scan_flush_tb.sv scripts/check_scan_flush.py $(CHECK_NETLIST) $(CHECK_CHAINS)
@@ -65,12 +65,34 @@ latency: $(CHECK_DIR)/latency.log
 # clock tree figures of the layout
 $(CHECK_DIR)/clock.log: scripts/clock_report.tcl scripts/check_clock_report.py $(CHECK_DEF) $(CHECK_SLOW_SPEF)
 	@mkdir -p $(CHECK_DIR)
-	CLOCK_DEF=$(CHECK_DEF) CLOCK_SPEF=$(CHECK_SLOW_SPEF) timeout 900 openroad -no_init -exit scripts/clock_report.tcl \
+	CLOCK_DEF=$(CHECK_DEF) CLOCK_SPEF=$(CHECK_SLOW_SPEF) timeout 900 $(call layout,scripts/clock_report.tcl) \
 	    > $(CHECK_DIR)/clock.rpt 2>&1 || { tail -5 $(CHECK_DIR)/clock.rpt; exit 1; }
 	$(PYTHON) scripts/check_clock_report.py $(CHECK_DIR)/clock.rpt > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 clock-report: $(CHECK_DIR)/clock.log
+
+# clock arrivals at slow and fast for the chip's tree, one corner a session
+.PHONY: clock-figures shift-phase
+CLOCK_CORNERS := slow fast
+$(CHECK_DIR)/clock_%.rpt: scripts/clock_report.tcl scripts/check_clock_report.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final_%.spef
+	@mkdir -p $(CHECK_DIR)
+	CLOCK_CORNER=$* CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SPEF=$(FLOW_DIR)/final_$*.spef timeout 900 $(call layout,scripts/clock_report.tcl) \
+	    > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	$(PYTHON) scripts/check_clock_report.py $@.new --figures --corner $* > $(CHECK_DIR)/clock_$*.log || { cat $(CHECK_DIR)/clock_$*.log; exit 1; }
+	@mv $@.new $@
+	@cat $(CHECK_DIR)/clock_$*.log
+clock-figures: $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(corner).rpt)
+
+# hold and setup between the two clock domains in scan shift, for the chip's phase budget
+$(CHECK_DIR)/shift_phase_%.rpt: scripts/shift_phase.tcl $(CHECK_DEF) $(FLOW_DIR)/final_%.spef constraints/shift.sdc
+	@mkdir -p $(CHECK_DIR)
+	PHASE_CORNER=$* PHASE_DEF=$(CHECK_DEF) PHASE_SPEF=$(FLOW_DIR)/final_$*.spef timeout 900 $(call layout,scripts/shift_phase.tcl) \
+	    > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	@[ $$(grep -c '^PHASE' $@.new) = 4 ] || { echo "shift phase: expected four paths in $@.new"; exit 1; }
+	@mv $@.new $@
+	@grep '^PHASE' $@
+shift-phase: $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/shift_phase_$(corner).rpt)
 
 # power of each workload over its streaming window, typical corner
 $(CHECK_DIR)/%.window.vcd: $(CHECK_DIR)/%.vcd scripts/activity_window.py scripts/vcd.py

@@ -1,8 +1,17 @@
 source flow/settings.tcl
 source flow/open.tcl
 
+# One corner a session, so that no arrival takes the other corner's delays. The SPEF must be of the
+# same corner (final_slow.spef or final_fast.spef).
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+if {$corner ni {slow fast}} {
+    error "clock_report: CLOCK_CORNER is $corner, not slow or fast"
+}
+
 read_physical_libraries
-read_libraries
+foreach lib [set ${corner}_libs] {
+    read_liberty $lib
+}
 read_def $::env(CLOCK_DEF)
 read_sdc constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -24,8 +33,9 @@ foreach inst [$block getInsts] {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 puts [format "UTILIZATION %.2f" [expr {100.0 * $used / $core_area}]]
+puts "CORNER $corner"
 
-# Latency at every flip-flop clock pin, late arrival at the slow corner. Memory clock pins are left
+# Latency at every flip-flop clock pin, late arrival at the corner read. Memory clock pins are left
 # out because the tree makes them lead their capture registers on purpose.
 # The timing is updated first, because a pin property read before that crashes the tool.
 report_tns
@@ -36,11 +46,13 @@ foreach clock [all_clocks] {
     set earliest ""
     set latest ""
     set count 0
+    set total 0.0
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] is_memory]} continue
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq ""} continue
         incr count
+        set total [expr {$total + $arrival}]
         if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival; set first [get_full_name $pin] }
         if {$latest eq "" || $arrival > $latest} { set latest $arrival; set last [get_full_name $pin] }
     }
@@ -48,7 +60,8 @@ foreach clock [all_clocks] {
         puts "CLOCK $name period [get_property $clock period] port_sinks $sinks registers 0"
         continue
     }
-    puts "CLOCK $name period [get_property $clock period] port_sinks $sinks registers $count earliest $earliest latest $latest"
+    set mean [format %.6f [expr {$total / $count}]]
+    puts "CLOCK $name period [get_property $clock period] port_sinks $sinks registers $count earliest $earliest mean $mean latest $latest"
     puts "  earliest at $first"
     puts "  latest at $last"
 }

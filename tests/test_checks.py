@@ -277,6 +277,45 @@ def test_clock_report_cut_short(tmp_path):
     assert result.returncode == 1
 
 
+# clock figures of one corner
+
+def corner_text(corner, mean=True):
+    text = f"UTILIZATION 57.10\nCORNER {corner}\n"
+    for name, registers, earliest, latest in (("clk", 7000, 0.62, 0.70), ("ring_clk", 100, 0.66, 0.68)):
+        middle = f" mean {(earliest + latest) / 2:.4f}" if mean else ""
+        text += (f"CLOCK {name} period 7.142000 port_sinks 1 registers {registers} "
+                 f"earliest {earliest:.4f}{middle} latest {latest:.4f}\n")
+    return text + "CLOCK END\n"
+
+
+def test_clock_figures_fast(tmp_path):
+    (tmp_path / "clock_fast.rpt").write_text(corner_text("fast"))
+    result = run("check_clock_report.py", tmp_path / "clock_fast.rpt", "--figures", "--corner", "fast")
+    assert result.returncode == 0, result.stdout
+    assert "CLOCK FIGURES fast: clk 0.620 / 0.660 / 0.700 ns" in result.stdout
+
+
+def test_clock_figures_wrong_corner(tmp_path):
+    (tmp_path / "clock_fast.rpt").write_text(corner_text("slow"))
+    result = run("check_clock_report.py", tmp_path / "clock_fast.rpt", "--figures", "--corner", "fast")
+    assert result.returncode == 1
+    assert "not fast" in result.stdout
+
+
+def test_clock_figures_without_mean(tmp_path):
+    (tmp_path / "clock_slow.rpt").write_text(corner_text("slow", mean=False))
+    result = run("check_clock_report.py", tmp_path / "clock_slow.rpt", "--figures", "--corner", "slow")
+    assert result.returncode == 1
+    assert "no mean arrival" in result.stdout
+
+
+def test_clock_budgets_refuse_fast_report(tmp_path):
+    (tmp_path / "clock.rpt").write_text(corner_text("fast"))
+    result = run("check_clock_report.py", tmp_path / "clock.rpt")
+    assert result.returncode == 1
+    assert "slow corner" in result.stdout
+
+
 # power
 
 def power_text(cells_watts, macro_watts=2e-4, annotated=980, finished=True):
