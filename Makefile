@@ -77,7 +77,7 @@ signoff/pilotfish.power.toml: scripts/power_sources.py $(FLOW_DIR)/final.def
 
 # Whole sign-off: every stage to the GDS, then the sign-off command and the project's own checks side
 # by side. Either failure fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-OWN_CHECKS ?= scan-flush gating reset-xcheck idle-clock isolation latency clock-report power
+OWN_CHECKS ?= scan-flush gating reset-xcheck idle-clock isolation latency clock-report power clock-figures shift-phase
 OWN_CHECK_JOBS ?= 4
 SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/final.gds signoff/pilotfish.power.toml
