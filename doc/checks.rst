@@ -67,7 +67,7 @@ Checks
    * - ``isolation``
      - clock edges and operand changes of idle lanes and lags
      - none while samples stream
-     - 16 min
+     - 4 min
    * - ``idle-clock``
      - gate enables, gated clock edges and operand changes of idle lanes
        and lags, on the RTL
@@ -76,22 +76,23 @@ Checks
    * - ``latency``
      - edges from the port register to every accumulator
      - four registers, fixed
-     - 31 min
+     - 9 min
    * - ``clock-report``
      - utilization, insertion delay and skew of each clock
      - budgets derived below
-     - 30 s
+     - 7 s
    * - ``power``
      - standard-cell power of the three workloads
      - idle at most 15% and tracking at most 40% of full load
-     - 39 min
+     - 13 min
 
-Run times are those on the routed netlist of 16 lanes, and most of each is
-the simulation of its workloads (the full-load run takes about 30 minutes).
-``idle-clock`` runs on the RTL that ``RTL_LIST`` names, in seconds.
-``isolation``, ``latency`` and ``power`` share the three simulations, which
-run side by side under ``make -j``. ``make -j4 checks`` runs all six in
-about 40 minutes. Make deletes each dump once it has been read, except the
+Run times are those of run signoff_05 on the routed netlist of 16 lanes,
+with the checks under ``make -j4`` beside the sign-off command, and most of
+each is the simulation of its workloads (the full-load run took 8.5
+minutes). ``idle-clock`` runs on the RTL that ``RTL_LIST`` names, in
+seconds. ``isolation``, ``latency`` and ``power`` share the three
+simulations. All own checks ended 12.5 minutes after the final netlist was
+written, and the sign-off command 16 minutes after. Make deletes each dump once it has been read, except the
 dump of the full-load run (about 7 GB). ``make test-checks`` runs the tests
 of the scripts.
 

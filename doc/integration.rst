@@ -7,7 +7,7 @@ clock ``ring_clk``, six of the kit's single-port SRAMs and eight scan chains. Th
 copies, one for each receive channel, and every copy is the same GDS with the same views.
 
 The figures in this chapter come from the routed layout that passed the whole sign-off in run
-signoff_04 (SIGNOFF PASS, 30 checks passed) and from the project's own checks of that run, unless a
+signoff_05 (SIGNOFF PASS, 30 checks passed) and from the project's own checks of that run, unless a
 table names another source. Ports, registers and the report format are specified in Pilotfish-RTC
 interface, and the derivation of the outline, macros and grid is in Floorplan.
 
@@ -90,10 +90,10 @@ Free to the chip                TopMetal2
 
 Every signal pin lies on the die edge and is 0.72 um deep and 0.20 um wide. Positions are pin
 centres, measured along the edge from the south-west corner of the die (x on the south and north
-edges, y on the west and east edges), in the signoff_04 layout. The bits of a bus are not in order
+edges, y on the west and east edges), in the signoff_05 layout. The bits of a bus are not in order
 along the edge, so a bus is given by its span and each bit's place is in the LEF.
 
-.. list-table:: Pins of the signoff_04 layout
+.. list-table:: Pins of the signoff_05 layout
    :header-rows: 1
 
    * - Edge
@@ -263,7 +263,7 @@ Supply
 VDD and VSS are the vertical TopMetal1 straps of the block grid, which the LEF gives as the supply
 pins. Each VDD strap stands 37.8 um east of a VSS strap, so the two nets alternate at half the pitch.
 
-.. list-table:: Supply straps of the signoff_04 layout
+.. list-table:: Supply straps of the signoff_05 layout
    :header-rows: 1
 
    * - Net
@@ -307,7 +307,7 @@ assumes TopMetal2 straps of each net every 150 um (``CHIP_STRAP_PITCH`` in the M
 on each full-height strap (at 75, 225, 375, 525, 675, 825 and 975 um) and one on each short strap, or
 155 on VDD and 156 on VSS. The feed list is written from the routed layout before every sign-off run.
 
-.. list-table:: Static IR drop at the power of the workload run, signoff_04
+.. list-table:: Static IR drop at the power of the workload run, signoff_05
    :header-rows: 1
 
    * - Rail
@@ -352,14 +352,14 @@ Clocks
 
 Each copy has its own tree behind each clock pin, and the pin drives one root buffer, so every
 clock pin is one load on the chip's tree. The table gives the arrival of each clock at the flip-flop clock
-pins, measured from the clock pin, for balancing the chip's tree. It was measured on the signoff_04
+pins, measured from the clock pin, for balancing the chip's tree. It was measured on the signoff_05
 layout by ``make clock-figures``, one corner in each session. The slow corner is slow_1p08V_125C with
 the slow parasitics and the fast corner fast_1p32V_m40C with the fast parasitics. The arrivals are
 late arrivals under the functional constraints and carry their 5% derate, so the nominal delays are
 the figures divided by 1.05. The SRAM clock pins are left out, because each leads its capture
 registers on purpose (Floorplan, Clock tree).
 
-.. list-table:: Clock arrival at the registers, signoff_04 layout (ns)
+.. list-table:: Clock arrival at the registers, signoff_05 layout (ns)
    :header-rows: 1
 
    * - Clock
@@ -372,14 +372,14 @@ registers on purpose (Floorplan, Clock tree).
    * - ``clk``
      - slow
      - 6,970
-     - 1.521
-     - 1.578
-     - 1.657
+     - 1.520
+     - 1.577
+     - 1.656
      - 0.136
    * - ``clk``
      - fast
      - 6,970
-     - 0.628
+     - 0.627
      - 0.662
      - 0.698
      - 0.070
@@ -393,17 +393,17 @@ registers on purpose (Floorplan, Clock tree).
    * - ``ring_clk``
      - fast
      - 103
-     - 0.664
+     - 0.663
      - 0.669
      - 0.675
      - 0.012
 
 The port budgets count from the mean arrival at the registers on port paths, which the chip's
-registers on the other side of each port must be balanced to. Sign-off measured it in signoff_04 over
+registers on the other side of each port must be balanced to. Sign-off measured it in signoff_05 over
 those registers alone, with every one of them within 0.049 ns (``clk``) and 0.016 ns (``ring_clk``)
 of the mean. The timing models carry this latency.
 
-.. list-table:: Mean clock arrival at the port registers, signoff_04 (ns)
+.. list-table:: Mean clock arrival at the port registers, signoff_05 (ns)
    :header-rows: 1
 
    * - Clock
@@ -419,8 +419,8 @@ of the mean. The timing models carry this latency.
      - 0.976
      - 0.650
 
-The own clock-tree check of signoff_04 holds the ``clk`` insertion delay to 1.643 ns at the slow corner
-and misses it by 14 ps (1.657 ns). The miss is on the project's pending list, and every timing check
+The own clock-tree check of signoff_05 holds the ``clk`` insertion delay to 1.643 ns at the slow corner
+and misses it by 13 ps (1.656 ns). The miss is on the project's pending list, and every timing check
 of sign-off passed with the tree as built.
 
 Scan-shift phase
@@ -433,7 +433,7 @@ hold slack of the paths between the domains bounds the offset that the chip may 
 It is read from the routed layout in the scan-shift constraints by ``make shift-phase``, one corner
 in each session, and includes the hold uncertainty of 0.05 ns.
 
-.. list-table:: Hold slack between the domains in scan shift, signoff_04 layout (ns)
+.. list-table:: Hold slack between the domains in scan shift, signoff_05 layout (ns)
    :header-rows: 1
 
    * - Path
@@ -569,7 +569,7 @@ synchronizer stage is held within one period of its clock. ``scan_en`` and ``tes
 functional mode and change only while the clocks run at the tester's 40 ns, and the block times their
 trees for one core period from the clock edge.
 
-Sign-off met every budget in signoff_04 at the slow, typical and fast corner in both modes. The worst
+Sign-off met every budget in signoff_05 at the slow, typical and fast corner in both modes. The worst
 output setup slack was +1.539 ns (``m_axis_tdata[1]``, slow) and the worst output hold slack +0.167 ns
 (``status[0]``, fast).
 
@@ -604,10 +604,10 @@ Scan
 ----
 
 Every one of the 7,073 flip-flops is a scan flop on one of eight chains, and chain n runs from
-``scan_in[n]`` to ``scan_out[n]`` on the south edge. The own scan-flush check of signoff_04 shifted a
+``scan_in[n]`` to ``scan_out[n]`` on the south edge. The own scan-flush check of signoff_05 shifted a
 pattern through every chain of the routed netlist in exactly its length.
 
-.. list-table:: Scan chains, signoff_04
+.. list-table:: Scan chains, signoff_05
    :header-rows: 1
 
    * - Chain
@@ -653,9 +653,9 @@ Power
 
 Power is measured at the typical corner (typ_1p20V_25C) with the activity of each workload simulated
 on the routed netlist. Each dump is cut to its streaming window, from the first rise of
-``s_axis_tvalid`` to its last fall. The figures are those of the own power check of signoff_04.
+``s_axis_tvalid`` to its last fall. The figures are those of the own power check of signoff_05.
 
-.. list-table:: Power at the typical corner, own power check of signoff_04
+.. list-table:: Power at the typical corner, own power check of signoff_05
    :header-rows: 1
 
    * - Workload
@@ -692,12 +692,14 @@ The SRAM power rests on the kit's power model of the macros, which exists at the
 only, so the SRAM figures and every total that includes them are estimates. The simulations have no
 cell delays, so glitch power is not counted.
 
-The sign-off command reported 44.54 mW for the workload run in signoff_04 (typical corner, functional
+The sign-off command reported 44.54 mW for the workload run in signoff_05 (typical corner, functional
 mode), of which 2.40 mW in the SRAMs. It is lower than the own full-load figure because sign-off
 averages the whole run of 560.1 us, with the configuration through the ring before the first sample
 and the drain of the reports after the last, and counts the SRAMs in its total, while the own check
 averages the 371.5 us of streaming alone and reports the standard cells apart from the SRAMs. Both
-annotate every pin of the block, so the scope of the activity is the same.
+annotate every pin of the block, so the scope of the activity is the same. The own power script run
+on the whole dump, without the window, gives 45.07 mW, of which 2.39 mW in the SRAMs, within 1.2% of
+sign-off's figure (run signoff_05).
 
 Sample latency and range zero
 -----------------------------
@@ -712,7 +714,7 @@ specification, Sample path).
 The block therefore adds no offset to the range. A range-zero calibration of the chip covers only its
 own path from the start of the transmitted code to the strobe at the block's pins.
 
-The own latency check of signoff_04 read the full-load run of the routed netlist over 3,821 clock
+The own latency check of signoff_05 read the full-load run of the routed netlist over 3,821 clock
 edges. Each of the 96 accumulators (I and Q of the 16 coarse lags and of both lags of the 16 lanes)
 stepped exactly three edges after the edge at which the port register took the sample, which is four
 registers.

@@ -14,3 +14,6 @@ signoff_02,signoff,0.652,0.000,0.034,6,0,723730,whole run with --record; every c
 signoff_03,signoff,0.652,0.000,0.034,6,0,723730,whole run on the same layout with the pending list empty; SIGNOFF PASS, figures held to runs/signoff.csv
 cts_02,routed,0.662,0.000,0.062,,0,,clk insertion 1.657 ns read by stage; four tree changes (no buf_4; gates split by place; builder gate copies; tree evened by skew) gave 1.657 to 1.864 ns; tree kept as built
 handoff_01,handoff,,,,,,,views written and read back: scratch top within 0.01 ns of the block's port slacks at slow and fast; LEF, GDS, Liberty and chain list checked
+signoff_04,signoff,0.652,0.000,0.034,6,0,723730,make signoff from an empty build on a work tree of 2bb5d0b; SIGNOFF PASS with the die-area goal; own checks all pass but clk insertion; 15 min 42 s
+signoff_05,signoff,0.652,0.000,0.034,6,0,723730,make signoff --record from an empty build on a clean clone of cfd9829; SIGNOFF PASS, 29 checks; ten own checks, all pass but clk insertion 1.656 ns (pending); 16 min 33 s
+handoff_02,handoff,,,,,,,views of signoff_05 written and read back; all checks pass
