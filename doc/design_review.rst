@@ -83,21 +83,22 @@ First review
      - medium
      - Every gate is sg13g2_slgcp_1 with its test enable on ``scan_en``.
      - floorplan and scan check in CI (every gate's test enable reaches
-       ``scan_en``); scan shift simulation after routing
+       ``scan_en``); scan flush of the routed netlist, run signoff_05
    * - DR8
      - A 60 um report channel less two halos left 14,800 um2 for
        ``report_out``, which needs over 15,700.
      - medium
      - A channel of about 100 um without soft blockage; a 10 um halo on
        the dwell store's pinless top edge.
-     - first placement: picture and congestion map in runs/
+     - placement at 16 lanes (run place_04) and routing (run route_01)
    * - DR9
      - By the plan's counts 538 of 4,670 flip-flops stayed ungated, 88.5%
        against 90%.
      - medium
      - The register file's banks are gated by write, count or access, the
        ring frame by shift and update.
-     - clock-gating coverage script on the synthesized netlist
+     - clock-gating check on the synthesized and routed netlists, 99.63%
+       (run signoff_05)
    * - DR10
      - SRAM data and address hold of about 1.03 ns at the slow corner
        against 0.33 ns from a flip-flop fails there by about 0.7 ns.
@@ -105,7 +106,9 @@ First review
      - About 10,500 um2 of delay cells are counted in the outline, and
        hold is repaired at both corners.
      - outline derivation (Pilotfish-RTC floorplan); hold at slow and fast
-       after the clock tree with the SRAM input paths listed
+       after the clock tree with the SRAM input paths listed (run cts_01);
+       sign-off hold +0.204 ns slow, into ``u_cand_list`` A_DIN (run
+       signoff_05)
    * - DR11
      - The flip-flop estimate left out distribution copies and operand
        registers, 14% low.

@@ -3,55 +3,61 @@
 Pilotfish-RTC is the range-tracking correlator of one receive channel of a
 77 GHz long-range radar. It correlates the decimated sample stream against a
 255-chip maximum-length code, sweeps 16 coarse lags at a time for range
-cells above a threshold, and tracks range-rate hypotheses on `LANES` fine
-lanes, each folded once a period by a shared period processor that
-interpolates, derotates and accumulates over a dwell. It is hardened as one
-flat macro on IHP SG13G2 at 140 MHz, with six single-port SRAMs, and the
-chip places four copies.
+cells above a threshold, and tracks range-rate hypotheses on 16 fine lanes,
+each folded once a period by a shared period processor that interpolates,
+derotates and accumulates over a dwell. It is hardened as one flat macro on
+IHP SG13G2 at 140 MHz, with six single-port SRAMs, and the chip places four
+copies.
 
 ![routed layout](doc/images/layout.png)
 
-The routed macro passes the whole sign-off run (SIGNOFF PASS, run
-signoff_03 in runs/, on the layout of commit `01610bc`). One target of the
-project's own checks is open: the `clk` insertion delay is 14 ps over its
-derived budget, and it stands in [signoff/pending](signoff/pending).
-
 ## Targets and results
 
-`LANES` = 16. Figures come from the whole sign-off runs signoff_02 and
-signoff_03 and from the own checks on the routed netlist (commits `01610bc`
-and `4e88007`).
+Every figure below comes from run signoff_05 in [runs/](runs/), one
+`make signoff` from an empty build on a clean checkout of commit
+`cfd9829`, unless the row names another run. That run gave SIGNOFF PASS
+with the die-area goal, and every own check passed but the `clk` insertion
+delay, which stands in [signoff/pending](signoff/pending).
 
-| Target | Specification | Measured |
-| --- | --- | --- |
-| Function, bit-exact against the model | all runs pass, RTL and netlists | 9 of 9 on RTL, 18 of 18 gate-level |
-| Throughput goal | at most 1.0 | 1.000 (1,020 cycles, 16 lanes, dwell 64) |
-| Synthesized cells | about 31,000, at most 62,000 | 28,963 |
-| Setup, slow corner, OCV | met | +0.652 ns |
-| Hold, slow and fast, both modes | met | +0.204, +0.070, shift +0.034 ns |
-| Outline, starting utilization | 56%, about 3:2 | 55.9%; die 1,674.72 x 1,118.88 um (1,873,811 um2) |
-| Static IR drop | at most 3% per rail | VDD 0.051%, VSS 0.040% |
-| DRC, LVS | clean | 0 markers, 0 faults |
-| Clock gating | at least 90% of flops | 99.63% |
-| Idle power (estimate, typical SRAM model) | at most 15% of full load | 3.0% (1.715 of 57.52 mW) |
-| Tracking power (estimate) | at most 40% of full load | 35.0% (20.13 mW) |
-| Latency, sample to accumulator | at most 4 cycles | 4 registers, fixed |
-| Idle lags and lanes | not clocked, adder inputs still | 0 clock edges, 0 operand changes |
-| Scan | eight balanced chains | 8 chains of 884 and 885, flushed |
-| Coverage | 90% lines and branches | 99.0%, 98.2% |
-| Mutants | 85% of 30, 70% of 20 | 93%, 85% |
-| clk insertion delay (own budget) | at most 1.643 ns | 1.657 ns, open |
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Function, bit-exact against the model | every run passes, RTL and netlists | 9 of 9 on RTL, 18 of 18 gate-level | signoff_05 |
+| Throughput goal | at most 1.0 | 1.000 (1,020 cycles, 16 lanes, dwell 64) | signoff_05 |
+| Synthesized cells | about 31,000, at most 62,000 | 28,963 | signoff_05 |
+| Die area goal (frozen outline) | at most 1,874,000 um2 | 1,873,811 um2 (1,674.72 x 1,118.88 um) | signoff_05 |
+| Starting utilization, aspect | 56%, about 3:2 | 55.9%, 1.50 | place_04 |
+| Setup, slow corner, OCV | met | func +0.652 ns, shift +13.183 ns | signoff_05 |
+| Hold, every corner, both modes | met | func +0.204 slow, +0.123 typical, +0.070 fast; shift +0.034 fast | signoff_05 |
+| Static IR drop | at most 3% per rail | VDD 0.051%, VSS 0.040% | signoff_05 |
+| DRC, LVS | clean | 0 markers, 0 faults | signoff_05 |
+| Clock gating | at least 90% of flops | 99.63% of 7,073 | signoff_05 |
+| Full-load power (estimate) | measured, typical corner | 57.53 mW of standard cells, 3.27 mW of SRAMs | signoff_05 |
+| Idle power (estimate) | at most 15% of full load | 3.0% (1.72 mW) | signoff_05 |
+| Tracking power (estimate) | at most 40% of full load | 35.0% (20.14 mW) | signoff_05 |
+| Latency, sample to accumulator | at most 4 cycles | 4 registers, fixed, on all 96 accumulators | signoff_05 |
+| Idle lags and lanes | not clocked, adder inputs still | 0 edges and 0 operand changes, netlist and RTL | signoff_05 |
+| Scan | eight chains | 8 chains of 884 and 885 flops, flushed | signoff_05 |
+| Coverage | 90% of lines and branches | 99.0%, 98.2% | signoff_05 |
+| Mutants | 85% of 30, 70% of 20 | 90% (27), 85% (17) | signoff_05 |
+| `clk` insertion delay (own budget) | at most 1.643 ns, slow | 1.656 ns, open | signoff_05, cts_02 |
 
-Not checked: metal density (left to the chip's fill) and the inside of the
-kit's SRAMs. Flat timing across a hierarchy does not apply, since the
-block is flat.
+The power figures rest on the kit's typical-only SRAM power model and are
+estimates. The sign-off command's own power figure of the same workload,
+44.54 mW, averages the whole run with the SRAMs included, and the
+integration notes set the two side by side. Not checked: metal density
+(left to the chip's fill) and the inside of the kit's SRAMs.
 
 ## Closed and open
 
-Closed: specification and interface, reference model, RTL at full size,
-testbench, constraints by mode, the flow to GDS with hand-off views, and
-the whole sign-off. The RTL is frozen at commit `195c7f2`. Open items stand
-in [signoff/pending](signoff/pending).
+Closed: specification and interface, reference model, RTL at full size
+(frozen at commit `195c7f2`), testbench, constraints by mode, the flow to
+GDS, the whole sign-off with the die-area goal, the own checks, and the
+hand-off views with their read-back (run handoff_02).
+
+Open: the `clk` insertion delay is 13 ps over the budget that the own
+checks derive from the skew budget. The period processor's clock gate
+drives 827 registers four levels deep, and five changes to the tree did not
+shorten it (run cts_02). Every timing check passes with the tree as built.
 
 ## Building and testing
 
@@ -61,15 +67,21 @@ The test command, which CI runs, is
 
 It runs the model's self-test and the tests of the project's own checks,
 verifies that the bench case files match the model, runs the sign-off
-command on the bench, coverage and mutants, and takes the design through
-placement, the equivalence proof, the early sign-off run and the floorplan
-check. `make signoff` rebuilds everything to GDS and runs the whole
-sign-off and the own checks; `make handoff` writes the views for the chip.
+command on the bench, coverage and mutants, runs the idle clocking check on
+the RTL with its mutants, and takes the design through placement, the
+equivalence proof, the early sign-off run and the floorplan check.
+
+`make signoff` rebuilds everything to GDS and runs the whole sign-off and
+the own checks side by side (about 16 minutes from an empty build).
+`make handoff` then writes the views for the chip into `build/handoff`
+(GDS, LEF, Liberty at slow and fast, scan netlist and chain list, SPEF at
+three corners, SDC of both modes), and `make handoff-readback` reads each
+back as a chip would.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
-kit under `$PDK_ROOT`, the OpenROAD flow platform under `$FLOW_HOME`, and
-the synthesis, layout, simulation and equivalence tools listed in
-[tools/README.rst](tools/README.rst).
+kit under `$PDK_ROOT`, the OpenROAD flow platform under `$FLOW_HOME`,
+OpenROAD and KLayout, and the synthesis, layout, simulation and
+equivalence tools listed in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
@@ -80,3 +92,4 @@ the synthesis, layout, simulation and equivalence tools listed in
 - [doc/design_review.rst](doc/design_review.rst): review findings and their coverage
 - [doc/checks.rst](doc/checks.rst): the project's own checks
 - [doc/integration.rst](doc/integration.rst): integration notes
+- [runs/](runs/): run records, with runs.csv and the recorded sign-off figures
