@@ -69,4 +69,7 @@ read response (``u_reg_file.response[11]``), which collects the read data of all
 
 .. image:: route_01_layout.png
 
-The whole flow from synthesis to the GDS takes about 90 s on 14 threads.
+The whole flow from synthesis to the GDS takes about 90 s on 14 threads. This run was made with the
+thread count set to 14 on the command line. The Makefile now pins 8 threads for every layout step,
+and the flow at 8 threads gave the same slacks and the same routed picture, byte for byte (runs
+cts_02 and signoff_05), in 40 s from an empty build.
