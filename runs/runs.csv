@@ -17,3 +17,4 @@ handoff_01,handoff,,,,,,,views written and read back: scratch top within 0.01 ns
 signoff_04,signoff,0.652,0.000,0.034,6,0,723730,make signoff from an empty build on a work tree of 2bb5d0b; SIGNOFF PASS with the die-area goal; own checks all pass but clk insertion; 15 min 42 s
 signoff_05,signoff,0.652,0.000,0.034,6,0,723730,make signoff --record from an empty build on a clean clone of cfd9829; SIGNOFF PASS, 29 checks; ten own checks, all pass but clk insertion 1.656 ns (pending); 16 min 33 s
 handoff_02,handoff,,,,,,,views of signoff_05 written and read back; all checks pass
+release_01,signoff,0.652,0.000,0.034,6,0,723730,signoff --release on 3f5f444 with the build of signoff_05; SIGNOFF PASS, 30 checks, release bars

@@ -59,6 +59,13 @@ checks derive from the skew budget. The period processor's clock gate
 drives 827 registers four levels deep, and five changes to the tree did not
 shorten it (run cts_02). Every timing check passes with the tree as built.
 
+## Release
+
+Release 1.0 is commit `3f5f444` (tag `v1.0`). Its release run, release_01,
+passed `signoff run signoff/pilotfish.toml --release` with 30 checks on the
+build of signoff_05, and the hand-off views of that build are listed in run
+handoff_02. The `clk` insertion delay stays open against the own budget.
+
 ## Building and testing
 
 The test command, which CI runs, is
