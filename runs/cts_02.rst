@@ -44,8 +44,9 @@ the builder's own gate copies allowed               1.657      0.136   +0.662   
 tree evened out after the build, judged by skew     1.693      0.174   +0.349    +0.230    +2.229    +0.063
 ==================================================  =========  ======  ========  ========  ========  ========
 
-Insertion and skew are the clock-report check's, slacks the final stage's own timing with the
-extracted parasitics (ns).
+Insertion and skew are the clock-report check's, slacks the final stage's own timing of functional
+mode with the extracted parasitics (ns). The variants were not timed in scan shift. For the tree as
+built, sign-off gives every mode and corner in run signoff_05.
 
 - Without sg13g2_buf_4 the slow stages under the gate became sg13g2_buf_8, but their larger inputs
   slowed the stages above, and the tree came 47 ps later.
