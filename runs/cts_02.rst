@@ -4,7 +4,7 @@ Insertion delay of clk
 The own clock-report check holds the ``clk`` insertion delay to 1.643 ns at the slow corner, ten times
 the skew budget derived in Pilotfish-RTC own checks (Clock tree). The routed layout of commit ``2bb5d0b``
 (flow at 8 threads, the frozen outline) gives 1.657 ns, 14 ps over. This record reads the tree and
-tries five changes at the tree stage, each rerun from the tree stage to the extracted final database.
+tries seven changes at the tree stage, each rerun from the tree stage to the extracted final database.
 
 The deepest branch
 ------------------
@@ -42,10 +42,13 @@ no sg13g2_buf_4 in the tree                         1.704      0.139   +0.830   
 gates over 512 registers split by place             1.864      0.222   +0.407    +0.226    +2.218    +0.057
 the builder's own gate copies allowed               1.657      0.136   +0.662    +0.201    +2.292    +0.062
 tree evened out after the build, judged by skew     1.693      0.174   +0.349    +0.230    +2.229    +0.063
+the builder's rule (double spacing) on every level  1.649      0.131   +0.567    +0.207    +2.282    +0.046
+double width and spacing above the leaves           1.720      0.159   +0.758    +0.199    +2.216    +0.056
 ==================================================  =========  ======  ========  ========  ========  ========
 
 Insertion and skew are the clock-report check's, slacks the final stage's own timing of functional
-mode with the extracted parasitics (ns). The variants were not timed in scan shift. For the tree as
+mode with the extracted parasitics (ns). The last two rows were measured after the clock report
+moved to the layout tool, which reads the tree as built at 1.656 ns, 1 ps under the first reading. The variants were not timed in scan shift. For the tree as
 built, sign-off gives every mode and corner in run signoff_05.
 
 - Without sg13g2_buf_4 the slow stages under the gate became sg13g2_buf_8, but their larger inputs
@@ -56,6 +59,12 @@ built, sign-off gives every mode and corner in run signoff_05.
   was padded to 1.86 ns and the skew rose over its budget.
 - The builder's option that copies clock gates made no copy, and the tree is the same.
 - Evening out the built tree by skew moved the latest register 36 ps later.
+- The extracted tree comes about 60 ps later than the builder's own estimate (1.597 ns), which
+  points at the clock wires. The builder's non-default rule (double spacing) on every level above
+  the registers, in place of the upper half, took 7 ps off, still 6 ps over the budget, and cost
+  16 ps of fast-corner hold. A rule of double width and spacing on the nets above the leaves, set
+  after the tree was built, came 64 ps later, because the wider wires add capacitance that the
+  tree was not sized for.
 - The period processor's gate, moved to the centre of the core before the tree was built so that the
   tree could reach it from the first branch point, went back to (1149.1, 676.6). The tree builder
   places the gates itself (the stitch step leaves this one at (942.7, 585.9)), and the tree and the
@@ -64,11 +73,12 @@ built, sign-off gives every mode and corner in run signoff_05.
 Result
 ------
 
-The tree stays as built. The insertion delay is set by the depth that the period processor's 827
+The tree stays as built. The builder's rule on every level comes closest, but it misses the budget
+as well and gives up fast-corner hold, so it is not taken. The insertion delay is set by the depth that the period processor's 827
 registers need below one gate at the fanout limit, after three stages to cross half the core from
 the west edge. A shorter tree needs that gate's registers held closer together in placement, or
 the gate split in the RTL with the tree builder reaching the parts as early as the whole, neither of
 which was tried here. The miss stays in signoff/pending with its figure. Timing is met with the tree
 as built, and the hold and setup figures above include its full insertion delay.
 
-Not checked: the fast corner's insertion delay, which the budget does not cover.
+The fast corner's insertion delay (0.698 ns for the tree as built, run signoff_05) has no budget.

@@ -56,8 +56,8 @@ hand-off views with their read-back (run handoff_02).
 
 Open: the `clk` insertion delay is 13 ps over the budget that the own
 checks derive from the skew budget. The period processor's clock gate
-drives 827 registers four levels deep, and five changes to the tree did not
-shorten it (run cts_02). Every timing check passes with the tree as built.
+drives 827 registers four levels deep. Of seven changes to the tree, the best
+came 7 ps shorter and still missed (run cts_02). Every timing check passes with the tree as built.
 
 ## Release
 
