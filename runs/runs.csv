@@ -18,4 +18,4 @@ signoff_04,signoff,0.652,0.000,0.034,6,0,723730,make signoff from an empty build
 signoff_05,signoff,0.652,0.000,0.034,6,0,723730,make signoff --record from an empty build on a clean clone of cfd9829; SIGNOFF PASS, 29 checks; ten own checks, all pass but clk insertion 1.656 ns (pending); 16 min 33 s
 handoff_02,handoff,,,,,,,views of signoff_05 written and read back; all checks pass
 release_01,signoff,0.652,0.000,0.034,6,0,723730,signoff --release on 3f5f444 with the build of signoff_05; SIGNOFF PASS, 30 checks, release bars
-cts_03,routed,0.567,0.000,0.046,,0,,clock nets with the builder's rule on every level: clk insertion 1.649 ns; double width and spacing above the leaves: 1.720 ns; neither taken
+cts_02,routed,0.567,0.000,0.046,,0,,clock nets with the builder's rule on every level: clk insertion 1.649 ns; double width and spacing above the leaves: 1.720 ns; neither taken
