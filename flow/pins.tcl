@@ -37,8 +37,14 @@ set regions [dict create \
     north "top:[expr {$code_east + $margin}]-[expr {$report_west - $margin}]" \
     south "bottom:[expr {$hyp_east + $margin}]-[expr {$trig_west - $margin}]"]
 
+# The clock pin faces the middle of the core, where the trunk of its tree ends. At 630 um its root
+# wire turned 130 um south on the way.
+set clock_y [expr {([$die yMin] + [$die yMax]) / 2}]
+place_pin -pin_name clk -layer [dict get $pin_layers horizontal] -location [list 0 [microns $clock_y]] \
+    -pin_size {0.2 0.72} -force_to_die_boundary
+
 foreach {side patterns} $pin_sides {
-    set names [ports_of $patterns]
+    set names [lsearch -all -inline -exact -not [ports_of $patterns] clk]
     set_io_pin_constraint -pin_names $names -region [dict get $regions $side]
     puts "pins: [llength $names] on the $side edge at [dict get $regions $side]"
 }
