@@ -76,7 +76,7 @@ Checks
    * - ``latency``
      - edges from the port register to every accumulator
      - four registers, fixed
-     - 9 min
+     - 10 min
    * - ``clock-report``
      - utilization, insertion delay and skew of each clock
      - budgets derived below
@@ -84,15 +84,15 @@ Checks
    * - ``power``
      - standard-cell power of the three workloads
      - idle at most 15% and tracking at most 40% of full load
-     - 13 min
+     - 14 min
 
-Run times are those of run signoff_05 on the routed netlist of 16 lanes,
+Run times are those of run signoff_06 on the routed netlist of 16 lanes,
 with the checks under ``make -j4`` beside the sign-off command, and most of
-each is the simulation of its workloads (the full-load run took 8.5
+each is the simulation of its workloads (the full-load run took 9.6
 minutes). ``idle-clock`` runs on the RTL that ``RTL_LIST`` names, in
 seconds. ``isolation``, ``latency`` and ``power`` share the three
-simulations. All own checks ended 12.5 minutes after the final netlist was
-written, and the sign-off command 16 minutes after. Make deletes each dump once it has been read, except the
+simulations. All own checks ended 14 minutes after the final netlist was
+written, and the sign-off command 16.5 minutes after. Make deletes each dump once it has been read, except the
 dump of the full-load run (about 7 GB). ``make test-checks`` runs the tests
 of the scripts.
 

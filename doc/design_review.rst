@@ -83,7 +83,7 @@ First review
      - medium
      - Every gate is sg13g2_slgcp_1 with its test enable on ``scan_en``.
      - floorplan and scan check in CI (every gate's test enable reaches
-       ``scan_en``); scan flush of the routed netlist, run signoff_05
+       ``scan_en``); scan flush of the routed netlist, run signoff_06
    * - DR8
      - A 60 um report channel less two halos left 14,800 um2 for
        ``report_out``, which needs over 15,700.
@@ -98,7 +98,7 @@ First review
      - The register file's banks are gated by write, count or access, the
        ring frame by shift and update.
      - clock-gating check on the synthesized and routed netlists, 99.63%
-       (run signoff_05)
+       (run signoff_06)
    * - DR10
      - SRAM data and address hold of about 1.03 ns at the slow corner
        against 0.33 ns from a flip-flop fails there by about 0.7 ns.
@@ -107,8 +107,8 @@ First review
        hold is repaired at both corners.
      - outline derivation (Pilotfish-RTC floorplan); hold at slow and fast
        after the clock tree with the SRAM input paths listed (run cts_01);
-       sign-off hold +0.204 ns slow, into ``u_cand_list`` A_DIN (run
-       signoff_05)
+       sign-off hold +0.239 ns slow, into ``u_cand_list`` A_DIN (run
+       signoff_06)
    * - DR11
      - The flip-flop estimate left out distribution copies and operand
        registers, 14% low.

@@ -117,7 +117,9 @@ South  scan_en, test_mode, scan_in, scan_out                799.28 to 1243.28
 
 The east span is the mouth of the report channel, the north span is the gap between the code-phase
 table and the report buffer (with the register file and ring interface below it), and the south span
-is the gap between the two south tables. Horizontal pins are on Metal3 and vertical pins on Metal2,
+is the gap between the two south tables. ``clk`` is placed alone at the middle of the west edge
+(559.44 um), opposite the middle of the core where the trunk of its tree ends, and the pin placer
+places the other ports in their spans. Horizontal pins are on Metal3 and vertical pins on Metal2,
 at least two tracks apart. Every port other than the two clocks meets a buffer (sg13g2_buf_4) next to
 its pin, which the later repairs keep.
 
@@ -151,7 +153,8 @@ Clock tree
 
 ``clk`` and ``ring_clk`` each get a buffer tree of sg13g2_buf_4, _8 and _16. Every clock net drives
 at most 8 pins, the fanout limit of the cells' Liberty, and the tree is built with a skew bound of
-0.15 ns. The unit and lane clock gates sit on the root net, so the tree reaches them first and then
+0.15 ns. Every clock net above the registers is routed with the tree builder's non-default rule
+(double spacing), which keeps the coupling capacitance of the long upper wires low. The unit and lane clock gates sit on the root net, so the tree reaches them first and then
 balances the registers behind them against the free ones.
 
 The memories are left out while the tree is built. Each memory clock pin then joins the net that

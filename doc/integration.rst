@@ -7,7 +7,7 @@ clock ``ring_clk``, six of the kit's single-port SRAMs and eight scan chains. Th
 copies, one for each receive channel, and every copy is the same GDS with the same views.
 
 The figures in this chapter come from the routed layout that passed the whole sign-off in run
-signoff_05 (SIGNOFF PASS, 30 checks passed) and from the project's own checks of that run, unless a
+signoff_06 (SIGNOFF PASS, 30 checks passed) and from the project's own checks of that run, unless a
 table names another source. Ports, registers and the report format are specified in Pilotfish-RTC
 interface, and the derivation of the outline, macros and grid is in Floorplan.
 
@@ -68,8 +68,9 @@ to 1. Both give every input the driver sg13g2_buf_4 and every output a load of 3
 Note that a model cannot leave its internal clock latency out of a path, and that its arcs cover
 both modes. The chip therefore reads the two functional paths that are bounded without clock latency
 more pessimistically than the block does. The one port path between the two clocks, from the
-``ring_clk`` flops at the tail of chain 3 to ``scan_out[3]``, loses about 1.6 ns. ``rst_n`` loses about
-2.8 ns, since its arc also holds the reset bypass of scan shift.
+``ring_clk`` flops at the tail of chain 3 to ``scan_out[3]``, lost about 1.6 ns in run handoff_01.
+``rst_n`` lost about 2.8 ns there, since its arc also holds the reset bypass of scan shift. Both are
+left out of the readback's port groups.
 
 ``make handoff-readback`` reads every view back once into ``build/handoff/readback``. A scratch top
 with one copy of the macro and its ports wired straight to the top's is timed from the LEF and the
@@ -90,10 +91,10 @@ Free to the chip                TopMetal2
 
 Every signal pin lies on the die edge and is 0.72 um deep and 0.20 um wide. Positions are pin
 centres, measured along the edge from the south-west corner of the die (x on the south and north
-edges, y on the west and east edges), in the signoff_05 layout. The bits of a bus are not in order
+edges, y on the west and east edges), in the signoff_06 layout. The bits of a bus are not in order
 along the edge, so a bus is given by its span and each bit's place is in the LEF.
 
-.. list-table:: Pins of the signoff_05 layout
+.. list-table:: Pins of the signoff_06 layout
    :header-rows: 1
 
    * - Edge
@@ -105,17 +106,17 @@ along the edge, so a bus is given by its span and each bit's place is in the LEF
      - Metal3
      - ``s_axis_tdata[15:0]``
      - 16
-     - 472.08 to 507.36
-   * -
-     -
-     - ``rst_n``
-     - 1
-     - 603.96
+     - 467.04 to 504.00
    * -
      -
      - ``clk``
      - 1
-     - 630.00
+     - 559.44
+   * -
+     -
+     - ``rst_n``
+     - 1
+     - 598.92
    * -
      -
      - ``period_strobe``
@@ -150,22 +151,22 @@ along the edge, so a bus is given by its span and each bit's place is in the LEF
      - Metal2
      - ``status[7:0]``
      - 8
-     - 688.32 to 874.56
+     - 688.32 to 872.64
    * -
      -
      - ``irq``
      - 1
-     - 717.12
+     - 718.08
    * -
      -
      - ``ring_rst_n``
      - 1
-     - 803.52
+     - 802.56
    * -
      -
      - ``ring_shift``
      - 1
-     - 815.04
+     - 816.00
    * -
      -
      - ``ring_in``
@@ -175,17 +176,17 @@ along the edge, so a bus is given by its span and each bit's place is in the LEF
      -
      - ``ring_out``
      - 1
-     - 830.40
+     - 832.32
    * -
      -
      - ``ring_update``
      - 1
-     - 832.32
+     - 834.24
    * -
      -
      - ``ring_clk``
      - 1
-     - 838.08
+     - 840.00
    * - South
      - Metal2
      - ``test_mode``
@@ -200,20 +201,20 @@ along the edge, so a bus is given by its span and each bit's place is in the LEF
      -
      - ``scan_out[7:0]``
      - 8
-     - 880.32 to 888.96
+     - 878.40 to 888.96
    * -
      -
      - ``scan_en``
      - 1
-     - 904.32
+     - 902.40
    * -
      -
      - ``scan_in[7:1]``
      - 7
      - 1,230.72 to 1,243.20
 
-The spans are therefore 472.08 to 679.56 um on the west edge (20 pins), 909.72 to 965.16 um on the
-east edge (67 pins, packed at 0.84 um), 688.32 to 874.56 um on the north edge (17 pins) and 799.68
+The spans are therefore 467.04 to 679.56 um on the west edge (20 pins), 909.72 to 965.16 um on the
+east edge (67 pins, packed at 0.84 um), 688.32 to 872.64 um on the north edge (17 pins) and 799.68
 to 1,243.20 um on the south edge (18 pins). Every port other than the two clocks meets a buffer
 (sg13g2_buf_4) next to its pin inside the block.
 
@@ -263,7 +264,7 @@ Supply
 VDD and VSS are the vertical TopMetal1 straps of the block grid, which the LEF gives as the supply
 pins. Each VDD strap stands 37.8 um east of a VSS strap, so the two nets alternate at half the pitch.
 
-.. list-table:: Supply straps of the signoff_05 layout
+.. list-table:: Supply straps of the signoff_06 layout
    :header-rows: 1
 
    * - Net
@@ -307,25 +308,25 @@ assumes TopMetal2 straps of each net every 150 um (``CHIP_STRAP_PITCH`` in the M
 on each full-height strap (at 75, 225, 375, 525, 675, 825 and 975 um) and one on each short strap, or
 155 on VDD and 156 on VSS. The feed list is written from the routed layout before every sign-off run.
 
-.. list-table:: Static IR drop at the power of the workload run, signoff_05
+.. list-table:: Static IR drop at the power of the workload run, signoff_06
    :header-rows: 1
 
    * - Rail
      - Drop
      - Worst place (um)
    * - VDD
-     - 0.051% (0.616 mV)
-     - at the ``clk`` root buffer, (10.8, 649.65)
+     - 0.074% (0.884 mV)
+     - at the ``clk`` root buffer, (10.8, 453.09)
    * - VSS
-     - 0.040% (0.484 mV)
-     - (669.77, 336.67)
+     - 0.055% (0.656 mV)
+     - at the ``clk`` root buffer, (10.8, 450.21)
 
 The limit of 3% per rail is shared between the block and the chip, so the chip's grid may drop up to
 3% less these figures from the supply to the feed points. A TopMetal2 pitch above 150 um or a
 missing via array lengthens the current paths in TopMetal1, and these figures do not cover it.
 
-A copy at full load draws about 60.8 mW at the typical corner (57.53 mW of standard cells and an
-estimated 3.27 mW of SRAMs, see Power), which is 50.7 mA at 1.20 V, or about 203 mA for four copies.
+A copy at full load draws about 59.7 mW at the typical corner (56.39 mW of standard cells and an
+estimated 3.27 mW of SRAMs, see Power), which is 49.7 mA at 1.20 V, or about 199 mA for four copies.
 
 Clocks
 ------
@@ -352,14 +353,14 @@ Clocks
 
 Each copy has its own tree behind each clock pin, and the pin drives one root buffer, so every
 clock pin is one load on the chip's tree. The table gives the arrival of each clock at the flip-flop clock
-pins, measured from the clock pin, for balancing the chip's tree. It was measured on the signoff_05
+pins, measured from the clock pin, for balancing the chip's tree. It was measured on the signoff_06
 layout by ``make clock-figures``, one corner in each session. The slow corner is slow_1p08V_125C with
 the slow parasitics and the fast corner fast_1p32V_m40C with the fast parasitics. The arrivals are
 late arrivals under the functional constraints and carry their 5% derate, so the nominal delays are
 the figures divided by 1.05. The SRAM clock pins are left out, because each leads its capture
 registers on purpose (Floorplan, Clock tree).
 
-.. list-table:: Clock arrival at the registers, signoff_05 layout (ns)
+.. list-table:: Clock arrival at the registers, signoff_06 layout (ns)
    :header-rows: 1
 
    * - Clock
@@ -372,38 +373,38 @@ registers on purpose (Floorplan, Clock tree).
    * - ``clk``
      - slow
      - 6,970
-     - 1.520
-     - 1.577
-     - 1.656
-     - 0.136
+     - 1.450
+     - 1.518
+     - 1.595
+     - 0.144
    * - ``clk``
      - fast
      - 6,970
-     - 0.627
-     - 0.662
-     - 0.698
+     - 0.597
+     - 0.635
+     - 0.667
      - 0.070
    * - ``ring_clk``
      - slow
      - 103
-     - 1.609
-     - 1.626
-     - 1.643
-     - 0.033
+     - 1.622
+     - 1.657
+     - 1.699
+     - 0.076
    * - ``ring_clk``
      - fast
      - 103
-     - 0.663
      - 0.669
-     - 0.675
-     - 0.012
+     - 0.688
+     - 0.702
+     - 0.033
 
 The port budgets count from the mean arrival at the registers on port paths, which the chip's
-registers on the other side of each port must be balanced to. Sign-off measured it in signoff_05 over
-those registers alone, with every one of them within 0.049 ns (``clk``) and 0.016 ns (``ring_clk``)
+registers on the other side of each port must be balanced to. Sign-off measured it in signoff_06 over
+those registers alone, with every one of them within 0.060 ns (``clk``) and 0.035 ns (``ring_clk``)
 of the mean. The timing models carry this latency.
 
-.. list-table:: Mean clock arrival at the port registers, signoff_05 (ns)
+.. list-table:: Mean clock arrival at the port registers, signoff_06 (ns)
    :header-rows: 1
 
    * - Clock
@@ -411,17 +412,16 @@ of the mean. The timing models carry this latency.
      - Typical
      - Fast
    * - ``clk``
-     - 1.552
-     - 1.003
-     - 0.688
+     - 1.500
+     - 0.973
+     - 0.666
    * - ``ring_clk``
-     - 1.558
-     - 0.976
-     - 0.650
+     - 1.586
+     - 0.998
+     - 0.668
 
-The own clock-tree check of signoff_05 holds the ``clk`` insertion delay to 1.643 ns at the slow corner
-and misses it by 13 ps (1.656 ns). The miss is on the project's pending list, and every timing check
-of sign-off passed with the tree as built.
+The own clock-tree check of signoff_06 holds the ``clk`` insertion delay to 1.643 ns and its skew to
+0.164 ns at the slow corner, and passed with 1.595 ns and 0.144 ns.
 
 Scan-shift phase
 ~~~~~~~~~~~~~~~~
@@ -433,7 +433,7 @@ hold slack of the paths between the domains bounds the offset that the chip may 
 It is read from the routed layout in the scan-shift constraints by ``make shift-phase``, one corner
 in each session, and includes the hold uncertainty of 0.05 ns.
 
-.. list-table:: Hold slack between the domains in scan shift, signoff_05 layout (ns)
+.. list-table:: Hold slack between the domains in scan shift, signoff_06 layout (ns)
    :header-rows: 1
 
    * - Path
@@ -441,16 +441,16 @@ in each session, and includes the hold uncertainty of 0.05 ns.
      - Fast
      - Used up by
    * - ``ring_clk`` flops to ``clk`` flops
-     - +0.530
-     - +0.171
+     - +0.603
+     - +0.221
      - ``ring_clk`` arriving before ``clk``
    * - ``clk`` flops to ``ring_clk`` flops
-     - +0.351
-     - +0.109
+     - +0.304
+     - +0.085
      - ``clk`` arriving before ``ring_clk``
 
-At the pins of each copy, ``ring_clk`` must therefore lead ``clk`` by no more than 0.17 ns and lag it by
-no more than 0.10 ns. The fast corner binds. In functional mode the two clocks are unrelated and need
+At the pins of each copy, ``ring_clk`` must therefore lead ``clk`` by no more than 0.22 ns and lag it by
+no more than 0.08 ns. The fast corner binds. In functional mode the two clocks are unrelated and need
 no phase relation.
 
 Resets
@@ -569,9 +569,9 @@ synchronizer stage is held within one period of its clock. ``scan_en`` and ``tes
 functional mode and change only while the clocks run at the tester's 40 ns, and the block times their
 trees for one core period from the clock edge.
 
-Sign-off met every budget in signoff_05 at the slow, typical and fast corner in both modes. The worst
-output setup slack was +1.539 ns (``m_axis_tdata[1]``, slow) and the worst output hold slack +0.167 ns
-(``status[0]``, fast).
+Sign-off met every budget in signoff_06 at the slow, typical and fast corner in both modes. The worst
+output setup slack was +1.827 ns (``scan_out[6]``, slow) and the worst output hold slack +0.120 ns
+(``status[2]``, fast).
 
 Register ring
 ~~~~~~~~~~~~~
@@ -604,10 +604,10 @@ Scan
 ----
 
 Every one of the 7,073 flip-flops is a scan flop on one of eight chains, and chain n runs from
-``scan_in[n]`` to ``scan_out[n]`` on the south edge. The own scan-flush check of signoff_05 shifted a
+``scan_in[n]`` to ``scan_out[n]`` on the south edge. The own scan-flush check of signoff_06 shifted a
 pattern through every chain of the routed netlist in exactly its length.
 
-.. list-table:: Scan chains, signoff_05
+.. list-table:: Scan chains, signoff_06
    :header-rows: 1
 
    * - Chain
@@ -653,9 +653,9 @@ Power
 
 Power is measured at the typical corner (typ_1p20V_25C) with the activity of each workload simulated
 on the routed netlist. Each dump is cut to its streaming window, from the first rise of
-``s_axis_tvalid`` to its last fall. The figures are those of the own power check of signoff_05.
+``s_axis_tvalid`` to its last fall. The figures are those of the own power check of signoff_06.
 
-.. list-table:: Power at the typical corner, own power check of signoff_05
+.. list-table:: Power at the typical corner, own power check of signoff_06
    :header-rows: 1
 
    * - Workload
@@ -669,37 +669,37 @@ on the routed netlist. Each dump is cut to its streaming window, from the first 
      - coarse sweep on, all 16 lanes tracking, dwell 64, four templates, the hypothesis queue never
        empty
      - 371.5
-     - 57.53
-     - 14.28
+     - 56.39
+     - 13.14
      - 3.27
      - 100%
    * - tracking
      - coarse bank off, every fourth lane (4 of 16) tracking three hypotheses, dwell 64
      - 353.3
-     - 20.14
-     - 6.07
+     - 19.77
+     - 5.68
      - 2.08
-     - 35.0% (limit 40%)
+     - 35.1% (limit 40%)
    * - idle
      - samples streaming, engine never enabled
      - 36.4
-     - 1.72
-     - 1.49
+     - 1.41
+     - 1.18
      - 0.25
-     - 3.0% (limit 15%)
+     - 2.5% (limit 15%)
 
 The SRAM power rests on the kit's power model of the macros, which exists at the typical corner
 only, so the SRAM figures and every total that includes them are estimates. The simulations have no
 cell delays, so glitch power is not counted.
 
-The sign-off command reported 44.54 mW for the workload run in signoff_05 (typical corner, functional
+The sign-off command reported 43.60 mW for the workload run in signoff_06 (typical corner, functional
 mode), of which 2.40 mW in the SRAMs. It is lower than the own full-load figure because sign-off
 averages the whole run of 560.1 us, with the configuration through the ring before the first sample
 and the drain of the reports after the last, and counts the SRAMs in its total, while the own check
 averages the 371.5 us of streaming alone and reports the standard cells apart from the SRAMs. Both
 annotate every pin of the block, so the scope of the activity is the same. The own power script run
-on the whole dump, without the window, gives 45.07 mW, of which 2.39 mW in the SRAMs, within 1.2% of
-sign-off's figure (run signoff_05).
+on the whole dump, without the window, gives 44.12 mW, of which 2.39 mW in the SRAMs, within 1.2% of
+sign-off's figure (run signoff_06).
 
 Sample latency and range zero
 -----------------------------
@@ -714,7 +714,7 @@ specification, Sample path).
 The block therefore adds no offset to the range. A range-zero calibration of the chip covers only its
 own path from the start of the transmitted code to the strobe at the block's pins.
 
-The own latency check of signoff_05 read the full-load run of the routed netlist over 3,821 clock
+The own latency check of signoff_06 read the full-load run of the routed netlist over 3,821 clock
 edges. Each of the 96 accumulators (I and Q of the 16 coarse lags and of both lags of the 16 lanes)
 stepped exactly three edges after the edge at which the port register took the sample, which is four
 registers.

@@ -13,58 +13,50 @@ copies.
 
 ## Targets and results
 
-Every figure below comes from run signoff_05 in [runs/](runs/), one
+Every figure below comes from run signoff_06 in [runs/](runs/), one
 `make signoff` from an empty build on a clean checkout of commit
-`cfd9829`, unless the row names another run. That run gave SIGNOFF PASS
-with the die-area goal, and every own check passed but the `clk` insertion
-delay, which stands in [signoff/pending](signoff/pending).
+`aaaa9f3`, unless the row names another run. That run gave SIGNOFF PASS
+with the die-area goal, and every own check passed.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Function, bit-exact against the model | every run passes, RTL and netlists | 9 of 9 on RTL, 18 of 18 gate-level | signoff_05 |
-| Throughput goal | at most 1.0 | 1.000 (1,020 cycles, 16 lanes, dwell 64) | signoff_05 |
-| Synthesized cells | about 31,000, at most 62,000 | 28,963 | signoff_05 |
-| Die area goal (frozen outline) | at most 1,874,000 um2 | 1,873,811 um2 (1,674.72 x 1,118.88 um) | signoff_05 |
+| Function, bit-exact against the model | every run passes, RTL and netlists | 9 of 9 on RTL, 18 of 18 gate-level | signoff_06 |
+| Throughput goal | at most 1.0 | 1.000 (1,020 cycles, 16 lanes, dwell 64) | signoff_06 |
+| Synthesized cells | about 31,000, at most 62,000 | 28,963 | signoff_06 |
+| Die area goal (frozen outline) | at most 1,874,000 um2 | 1,873,811 um2 (1,674.72 x 1,118.88 um) | signoff_06 |
 | Starting utilization, aspect | 56%, about 3:2 | 55.9%, 1.50 | place_04 |
-| Setup, slow corner, OCV | met | func +0.652 ns, shift +13.183 ns | signoff_05 |
-| Hold, every corner, both modes | met | func +0.204 slow, +0.123 typical, +0.070 fast; shift +0.034 fast | signoff_05 |
-| Static IR drop | at most 3% per rail | VDD 0.051%, VSS 0.040% | signoff_05 |
-| DRC, LVS | clean | 0 markers, 0 faults | signoff_05 |
-| Clock gating | at least 90% of flops | 99.63% of 7,073 | signoff_05 |
-| Full-load power (estimate) | measured, typical corner | 57.53 mW of standard cells, 3.27 mW of SRAMs | signoff_05 |
-| Idle power (estimate) | at most 15% of full load | 3.0% (1.72 mW) | signoff_05 |
-| Tracking power (estimate) | at most 40% of full load | 35.0% (20.14 mW) | signoff_05 |
-| Latency, sample to accumulator | at most 4 cycles | 4 registers, fixed, on all 96 accumulators | signoff_05 |
-| Idle lags and lanes | not clocked, adder inputs still | 0 edges and 0 operand changes, netlist and RTL | signoff_05 |
-| Scan | eight chains | 8 chains of 884 and 885 flops, flushed | signoff_05 |
-| Coverage | 90% of lines and branches | 99.0%, 98.2% | signoff_05 |
-| Mutants | 85% of 30, 70% of 20 | 90% (27), 85% (17) | signoff_05 |
-| `clk` insertion delay (own budget) | at most 1.643 ns, slow | 1.656 ns, open | signoff_05, cts_02 |
+| Setup, slow corner, OCV | met | func +0.742 ns, shift +13.502 ns | signoff_06 |
+| Hold, every corner, both modes | met | func +0.239 slow, +0.146 typical, +0.072 fast; shift +0.044 fast | signoff_06 |
+| Static IR drop | at most 3% per rail | VDD 0.074%, VSS 0.055% | signoff_06 |
+| DRC, LVS | clean | 0 markers, 0 faults | signoff_06 |
+| Clock gating | at least 90% of flops | 99.63% of 7,073 | signoff_06 |
+| Full-load power (estimate) | measured, typical corner | 56.39 mW of standard cells, 3.27 mW of SRAMs | signoff_06 |
+| Idle power (estimate) | at most 15% of full load | 2.5% (1.41 mW) | signoff_06 |
+| Tracking power (estimate) | at most 40% of full load | 35.1% (19.77 mW) | signoff_06 |
+| Latency, sample to accumulator | at most 4 cycles | 4 registers, fixed, on all 96 accumulators | signoff_06 |
+| Idle lags and lanes | not clocked, adder inputs still | 0 edges and 0 operand changes, netlist and RTL | signoff_06 |
+| Scan | eight chains | 8 chains of 884 and 885 flops, flushed | signoff_06 |
+| Coverage | 90% of lines and branches | 99.0%, 98.2% | signoff_06 |
+| Mutants | 85% of 30, 70% of 20 | 90% (27), 85% (17) | signoff_06 |
+| `clk` insertion delay and skew (own budgets) | at most 1.643 ns and 0.164 ns, slow | 1.595 ns, 0.144 ns | signoff_06, cts_03 |
 
 The power figures rest on the kit's typical-only SRAM power model and are
 estimates. The sign-off command's own power figure of the same workload,
-44.54 mW, averages the whole run with the SRAMs included, and the
-integration notes set the two side by side. Not checked: metal density
-(left to the chip's fill) and the inside of the kit's SRAMs.
+43.60 mW, averages the whole run with the SRAMs included, and run
+signoff_06 sets the two side by side. Not checked: metal density (left to
+the chip's fill) and the inside of the kit's SRAMs.
 
 ## Closed and open
 
 Closed: specification and interface, reference model, RTL at full size
 (frozen at commit `195c7f2`), testbench, constraints by mode, the flow to
-GDS, the whole sign-off with the die-area goal, the own checks, and the
-hand-off views with their read-back (run handoff_02).
+GDS, the whole sign-off with the die-area goal, every own check, and the
+hand-off views with their read-back (run handoff_03). The pending list is
+empty.
 
-Open: the `clk` insertion delay is 13 ps over the budget that the own
-checks derive from the skew budget. The period processor's clock gate
-drives 827 registers four levels deep. Of seven changes to the tree, the best
-came 7 ps shorter and still missed (run cts_02). Every timing check passes with the tree as built.
-
-## Release
-
-Release 1.0 is commit `3f5f444` (tag `v1.0`). Its release run, release_01,
-passed `signoff run signoff/pilotfish.toml --release` with 30 checks on the
-build of signoff_05, and the hand-off views of that build are listed in run
-handoff_02. The `clk` insertion delay stays open against the own budget.
+The `clk` insertion delay was the last open item. It was 13 ps over its
+budget until the clock pin moved opposite the middle of the core and every
+level of the tree took the wider routing rule (runs cts_02 and cts_03).
 
 ## Building and testing
 
@@ -79,7 +71,7 @@ the RTL with its mutants, and takes the design through placement, the
 equivalence proof, the early sign-off run and the floorplan check.
 
 `make signoff` rebuilds everything to GDS and runs the whole sign-off and
-the own checks side by side (about 16 minutes from an empty build).
+the own checks side by side (about 17 minutes from an empty build).
 `make handoff` then writes the views for the chip into `build/handoff`
 (GDS, LEF, Liberty at slow and fast, scan netlist and chain list, SPEF at
 three corners, SDC of both modes), and `make handoff-readback` reads each
