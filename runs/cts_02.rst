@@ -78,7 +78,8 @@ as well and gives up fast-corner hold, so it is not taken. The insertion delay i
 registers need below one gate at the fanout limit, after three stages to cross half the core from
 the west edge. A shorter tree needs that gate's registers held closer together in placement, or
 the gate split in the RTL with the tree builder reaching the parts as early as the whole, neither of
-which was tried here. The miss stays in signoff/pending with its figure. Timing is met with the tree
+which was tried here. The miss stays in signoff/pending with its figure. Run cts_03 later closed it with two changes
+outside the tree builder's choices, the clock pin's place and the clock routing rule. Timing is met with the tree
 as built, and the hold and setup figures above include its full insertion delay.
 
 The fast corner's insertion delay (0.698 ns for the tree as built, run signoff_05) has no budget.

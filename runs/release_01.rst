@@ -1,10 +1,13 @@
-Release 1.0
-===========
+Release run of the first tree
+=============================
 
-Release 1.0 is commit ``3f5f444``. The release run is ``signoff run signoff/pilotfish.toml --release``
-in the clean clone of run signoff_05, moved forward to ``3f5f444``. The commits between ``cfd9829`` and
-``3f5f444`` change documents, run records and the pending list alone, so every layout stage was up to
-date (``make route`` rebuilt nothing) and the run read the build of signoff_05. It took 5 min 37 s::
+This run made commit ``3f5f444`` a release candidate, which the clock tree change of run cts_03 then
+replaced. Release 1.0 is the commit of run release_02.
+
+The release run is ``signoff run signoff/pilotfish.toml --release`` in the clean clone of run
+signoff_05, moved forward to ``3f5f444``. The commits between ``cfd9829`` and ``3f5f444`` change
+documents, run records and the pending list alone, so every layout stage was up to date (``make
+route`` rebuilt nothing) and the run read the build of signoff_05. It took 5 min 37 s::
 
    PASS  drc          3 of 3 items passed, 332 s
    PASS  goals        2 of 2 items passed, 0 s

@@ -22,3 +22,4 @@ cts_02,routed,0.567,0.000,0.046,,0,,clock nets with the builder's rule on every 
 cts_03,routed,0.733,0.000,0.078,5,0,,clk pin at the middle of the west edge and the tree's rule on every level: clk insertion 1.595 ns and skew 0.144 ns, within budget
 signoff_06,signoff,0.742,0.000,0.044,5,0,723347,make signoff --record from an empty build on a clean clone of aaaa9f3; SIGNOFF PASS, 29 checks; every own check passes; 17 min 19 s
 handoff_03,handoff,,,,,,,views of signoff_06 written and read back; all checks pass
+release_02,signoff,0.742,0.000,0.044,5,0,723347,signoff --release on 3bb9c99 with the build of signoff_06; SIGNOFF PASS, 30 checks, release bars; release 1.0

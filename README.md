@@ -58,6 +58,13 @@ The `clk` insertion delay was the last open item. It was 13 ps over its
 budget until the clock pin moved opposite the middle of the core and every
 level of the tree took the wider routing rule (runs cts_02 and cts_03).
 
+## Release
+
+Release 1.0 is commit `3bb9c99` (tag `v1.0`). Its release run, release_02,
+passed `signoff run signoff/pilotfish.toml --release` with 30 checks on the
+build of signoff_06, and the hand-off views of that build are listed in run
+handoff_03.
+
 ## Building and testing
 
 The test command, which CI runs, is
