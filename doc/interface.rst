@@ -335,8 +335,9 @@ filled. Reads are always accepted.
    * - 0x0000
      - CAPABILITY
      - read only
-     - 0x5046_01xx
-     - 7:0 ``LANES``, 15:8 version (0x01), 31:16 0x5046
+     - 0x5046_02xx
+     - 7:0 ``LANES``, 15:8 version (0x02; release 1.0 reads 0x01), 31:16
+       0x5046
    * - 0x0001
      - CONTROL
      - read, write
@@ -434,6 +435,12 @@ filled. Reads are always accepted.
      - read, write clears
      - 0
      - 23:0 periods started since the engine began running, saturating
+   * - 0x0017
+     - IRQ_COALESCE
+     - read, write
+     - 0x0001
+     - 7:0 COUNT, 15:8 TIMEOUT; see Report interrupt coalescing. Release
+       1.0 rejects this address
 
 Unused bits read 0 and are ignored on write. ``irq`` is high while any bit
 is set in both IRQ_STATUS and IRQ_ENABLE. IRQ_STATUS bits are set by the
@@ -447,7 +454,9 @@ events below and stay set until software clears them.
    * - SYNC_ERROR
      - a misplaced or missing strobe disables the engine
    * - REPORT
-     - a report is written into the report buffer
+     - enough reports have been written into the report buffer, or the
+       first of them has waited long enough (see Report interrupt
+       coalescing); at the reset value of IRQ_COALESCE, every report
    * - CAND_DROP
      - a candidate is dropped because the candidate list is full
    * - REPORT_DROP
@@ -456,6 +465,57 @@ events below and stay set until software clears them.
      - a coarse sweep of 16 groups completes
    * - FILL_DONE
      - a code-phase table fill completes
+
+Report interrupt coalescing
+---------------------------
+
+At the throughput goal a copy writes a report every 1,020 cycles, so
+IRQ_STATUS.REPORT would be set about 137,000 times a second. IRQ_COALESCE
+lets software set REPORT once for a batch of reports (COUNT), or once the
+first report of a batch has waited a number of code periods (TIMEOUT). At
+its reset value (COUNT 1, TIMEOUT 0) REPORT is set by every report, exactly
+as in release 1.0. A COUNT of 0 acts as 1, and a TIMEOUT of 0 turns the
+timeout off. The register is never locked, so the rate can be changed while
+the engine runs.
+
+Coalescing keeps two internal counters, which software cannot read and
+which are independent of REPORTS and REPORT_DROPS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Width
+     - Counts
+     - Cleared by
+   * - pending reports (P)
+     - 8 bits, saturating at 255
+     - reports written into the report buffer
+     - a write of 1 to IRQ_STATUS.REPORT, a core reset
+   * - elapsed periods (E)
+     - 8 bits, saturating at 255
+     - periods that start while P is not 0
+     - a write of 1 to IRQ_STATUS.REPORT, a core reset
+
+The counters and REPORT change at the same rising edge of ``clk``. For the
+edge that ends a cycle, let P' and E' be the counters after it, and COUNT',
+TIMEOUT' and ENABLE' the register fields after it, so that a write of
+IRQ_COALESCE or CONTROL in that cycle, or a sync error, counts at once:
+
+* P' is P plus one for a report written in the cycle, starting from 0 if
+  the cycle clears REPORT.
+* E' is 0 if the cycle clears REPORT. Otherwise E' is E plus one if a
+  period starts in the cycle and P is not 0, so a period that starts in the
+  cycle of the first report is not counted.
+* REPORT is set if P' is not 0 and at least one of these holds: P' is at
+  least COUNT' (at least 1), TIMEOUT' is not 0 and E' is at least TIMEOUT',
+  or ENABLE' is 0.
+
+With the engine disabled, reports that are counted set REPORT at once, so
+the last reports before a disable or a sync error are never held back by a
+timeout that no period will end. REPORT, once set, stays set until
+software clears it, whatever the counters do. ``irq`` follows REPORT and
+IRQ_ENABLE.REPORT one cycle later, as for every other bit.
 
 Status bits
 -----------
@@ -584,8 +644,9 @@ clock after its reset input rises, and takes its inputs from the third.
      - Outcome
    * - ``rst_n`` low
      - samples are ignored, ``m_axis_tvalid``, ``status`` and ``irq`` are
-       low, every register returns to its reset value, ring accesses end
-       with not ready. The ring keeps running
+       low, every register returns to its reset value (IRQ_COALESCE to
+       0x0001, and both coalescing counters to 0), ring accesses end with
+       not ready. The ring keeps running
    * - ``rst_n`` rises
      - the core starts a table fill; a report cut in mid-transfer is not
        resumed, so the receiver sees a header beat where it expected sums.
@@ -595,7 +656,8 @@ clock after its reset input rises, and takes its inputs from the third.
    * - ``ring_rst_n`` low
      - ``ring_shift`` and ``ring_update`` are ignored and the frame register
        reads not ready (0b10 in bits 47:46, zeros below). The core keeps its
-       configuration and keeps running. An access that the core had
+       configuration, IRQ_COALESCE and the coalescing counters included,
+       and keeps running. An access that the core had
        already taken completes in the core; the ring reports nothing for it
    * - ``ring_rst_n`` rises
      - the ring takes ``ring_shift`` and ``ring_update`` from the third
@@ -631,3 +693,23 @@ Concurrent requests
      - the write wins
    * - IRQ_STATUS clear and event in one cycle
      - the event wins
+   * - clear of IRQ_STATUS.REPORT and a report in one cycle
+     - the report is the first of a new batch (P' = 1); REPORT is set
+       again only if COUNT' is 0 or 1, or the engine is disabled
+   * - period start in the cycle of the first report of a batch
+     - not counted towards TIMEOUT
+   * - write of IRQ_COALESCE while reports are counted or the timeout runs
+     - P and E are kept and compared with the new fields at that edge;
+       REPORT is set at the write if they already reach them
+   * - COUNT written below the reports already counted
+     - REPORT is set at the write
+   * - TIMEOUT written to 0 while the timeout runs
+     - the timeout stops; REPORT waits for COUNT
+   * - report dropped because the report buffer is full
+     - not counted by P; REPORT_DROP is set as before
+   * - engine disabled by software or by a sync error with reports counted
+     - REPORT is set at the edge that clears ENABLE
+   * - report written after the engine was disabled (a write already begun)
+     - counted, and REPORT is set at once
+   * - P or E at 255
+     - holds at 255 until REPORT is cleared
