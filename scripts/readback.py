@@ -3,10 +3,14 @@
 
 import argparse
 import collections
+import math
 import re
 import sys
+from pathlib import Path
 
 import klayout.db as kdb
+
+import lef_antenna
 
 CLOCKS = ("clk", "ring_clk")
 SLACK_TOLERANCE = 0.010
@@ -14,6 +18,10 @@ SLACK_TOLERANCE = 0.010
 # written with both corners loaded carries slow figures in the fast view.
 FAST_TO_SLOW_LIMIT = 0.8
 PIN_CLEARANCE = 1.0
+# The scratch top's wire into this pin is twice as long as the kit's cumulative ratio allows.
+ANTENNA_PIN = "s_axis_tvalid"
+ANTENNA_OVERSHOOT = 2.0
+SPEF_CORNERS = ("slow", "typical", "fast")
 
 
 class Findings:
@@ -59,7 +67,7 @@ def read_lef(path):
             elif words[0] == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
-                pin = {"direction": None, "use": None, "shapes": []}
+                pin = {"direction": None, "use": None, "shapes": [], "gate": []}
                 macro["pins"][words[1]] = pin
             elif words[0] == "OBS":
                 in_obstruction = True
@@ -68,6 +76,8 @@ def read_lef(path):
                 pin["direction"] = words[1].lower()
             elif words[0] == "USE" and pin is not None:
                 pin["use"] = words[1]
+            elif words[0] == "ANTENNAGATEAREA" and pin is not None:
+                pin["gate"].append(float(words[1]))
             elif words[0] == "LAYER":
                 layer = words[1]
             elif words[0] == "RECT":
@@ -290,6 +300,108 @@ def timing(arguments):
     return 0 if not findings.failures else 1
 
 
+# antenna
+
+def antenna_top(arguments):
+    """Scratch top with one long wire into one input of the block, and a copy of the LEF without antenna data."""
+    handoff, out_dir = Path(arguments.handoff), Path(arguments.directory)
+    out_dir.mkdir(parents=True, exist_ok=True)
+    macro = read_lef(handoff / "pilotfish.lef")
+    pin = macro["pins"].get(ANTENNA_PIN)
+    if pin is None or not pin["shapes"]:
+        raise ValueError(f"no pin {ANTENNA_PIN} in the LEF")
+    layer, (left, bottom, right, top) = pin["shapes"][0]
+    if left != 0:
+        raise ValueError(f"{ANTENNA_PIN} is not on the west edge")
+    if not pin["gate"]:
+        raise ValueError(f"{ANTENNA_PIN} has no ANTENNAGATEAREA in the LEF")
+    gate = max(pin["gate"])
+    rules = lef_antenna.read_kit([arguments.tech])["layers"][layer]
+    if not rules["cumulative_ratio"] or not rules["width"]:
+        raise ValueError(f"{layer} has no ANTENNACUMAREARATIO or WIDTH in {arguments.tech}")
+
+    # wire from the west edge of the top to the block, which stands on the site grid, and rows for
+    # the diode beside it
+    site_width, row_height = 480, 3780
+    length = ANTENNA_OVERSHOOT * rules["cumulative_ratio"] * gate / rules["width"]
+    block_x = math.ceil(length * 1000 / site_width) * site_width
+    width, height = (round(value * 1000) for value in macro["size"])
+    pin_y = round((bottom + top) / 2 * 1000)
+    pin_x = block_x + round((left + right) / 2 * 1000)
+    first_row = (pin_y // row_height - 10) * row_height
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN antenna_top ;",
+             "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {block_x + width} {height} ) ;"]
+    for index in range(20):
+        lines.append(f"ROW row_{index} CoreSite 0 {first_row + index * row_height} {'FS' if index % 2 else 'N'} "
+                     f"DO {(block_x - 10000) // site_width} BY 1 STEP {site_width} 0 ;")
+    lines += ["COMPONENTS 1 ;", f"- u_block pilotfish + FIXED ( {block_x} 0 ) N ;", "END COMPONENTS",
+              "PINS 1 ;", f"- far_end + NET far_end + DIRECTION INPUT + USE SIGNAL + LAYER {layer} ( -100 -100 ) "
+              f"( 100 100 ) + FIXED ( 100 {pin_y} ) N ;", "END PINS",
+              "NETS 1 ;", f"- far_end ( PIN far_end ) ( u_block {ANTENNA_PIN} ) + USE SIGNAL",
+              f"  + ROUTED {layer} ( 100 {pin_y} ) ( {pin_x} * ) ;", "END NETS", "END DESIGN"]
+    (out_dir / "antenna_top.def").write_text("\n".join(lines) + "\n")
+
+    text = (handoff / "pilotfish.lef").read_text()
+    bare = [line for line in text.splitlines(keepends=True) if not line.lstrip().startswith("ANTENNA")]
+    (out_dir / "pilotfish_bare.lef").write_text("".join(bare))
+    wire = (pin_x - 100) / 1000
+    print(f"antenna top: {wire:.2f} um of {layer} into {ANTENNA_PIN} (gate area {gate} um2), ratio "
+          f"{wire * rules['width'] / gate:.1f} against {rules['cumulative_ratio']:g}")
+    return 0
+
+
+def read_outcomes(path):
+    outcomes = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 2 or not words[1].isdigit():
+                raise ValueError(f"{path}: unread line {line.strip()!r}")
+            outcomes[words[0]] = int(words[1])
+    return outcomes
+
+
+def antenna(arguments):
+    findings = Findings()
+    data = read_outcomes(f"{arguments.directory}/antenna_data.txt")
+    bare = read_outcomes(f"{arguments.directory}/antenna_bare.txt")
+    findings.check(data.get("check", 0) >= 1, f"with the LEF's antenna data the wire breaks the rule "
+                   f"({data.get('check', 'no')} violations)")
+    findings.check(data.get("repair", 0) >= 1 and data.get("recheck") == 0,
+                   f"repair adds {data.get('repair', 'no')} diodes, then {data.get('recheck', 'no')} violations")
+    findings.check(bare.get("check") == 0, f"without antenna data the same wire passes "
+                   f"({bare.get('check', 'no')} violations)")
+    print(f"ANTENNA {'PASS' if not findings.failures else 'FAIL'}: {findings.failures} failed")
+    return 0 if not findings.failures else 1
+
+
+# parasitics
+
+def spef(arguments):
+    findings = Findings()
+    print(f"{'mode':<6}{'corner':<9}{'item':<18}{'check':<13}{'routed':>10}{'netlist':>10}{'difference':>12}")
+    for mode in arguments.modes:
+        for corner in SPEF_CORNERS:
+            sides = {side: read_slacks(f"{arguments.directory}/spef_{side}_{mode}_{corner}.txt")
+                     for side in ("routed", "netlist")}
+            keys = list(sides["routed"]) + [key for key in sides["netlist"] if key not in sides["routed"]]
+            for key in keys:
+                values = [sides[side].get(key) for side in ("routed", "netlist")]
+                digits = 0 if key[0] == "parasitics" else 3
+                cells = "".join(f"{value[0]:>10.{digits}f}" if value else f"{'none':>10}" for value in values)
+                if None in values:
+                    good, difference = False, ""
+                else:
+                    delta = values[1][0] - values[0][0]
+                    good = abs(delta) <= SLACK_TOLERANCE
+                    difference = f"{delta:>+12.4f}"
+                print(f"{mode:<6}{corner:<9}{key[0]:<18}{key[1]:<13}{cells}{difference}{'' if good else '  FAIL'}")
+                findings.failures += not good
+    print(f"SPEF TIMING {'PASS' if not findings.failures else 'FAIL'}: netlist and SPEF within {SLACK_TOLERANCE} ns "
+          f"of the routed database, {findings.failures} rows failed")
+    return 0 if not findings.failures else 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -298,9 +410,19 @@ def main():
     timing_parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     views_parser = commands.add_parser("views", help="GDS, LEF and Liberty")
     views_parser.add_argument("handoff")
+    top_parser = commands.add_parser("antenna-top", help="scratch top and bare LEF for the antenna read-back")
+    top_parser.add_argument("handoff")
+    top_parser.add_argument("directory")
+    top_parser.add_argument("--tech", required=True)
+    antenna_parser = commands.add_parser("antenna", help="outcomes of the antenna read-back")
+    antenna_parser.add_argument("directory")
+    spef_parser = commands.add_parser("spef", help="slacks of the hand-off netlist and SPEF against the routed database")
+    spef_parser.add_argument("directory")
+    spef_parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     arguments = parser.parse_args()
+    actions = {"timing": timing, "views": views, "antenna-top": antenna_top, "antenna": antenna, "spef": spef}
     try:
-        return timing(arguments) if arguments.command == "timing" else views(arguments)
+        return actions[arguments.command](arguments)
     except (OSError, ValueError, KeyError, AttributeError) as error:
         print(f"FAIL: {error}")
         return 1
