@@ -91,39 +91,49 @@ signoff: $(FLOW_DIR)/final.gds signoff/pilotfish.power.toml
 	echo "own checks and sign-off took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-# Views for the chip, from the signed-off database as it stands. Nothing is rebuilt here, because a
-# rebuilt layout would not be the one that passed sign-off.
+# Views for the chip, from the signed-off database as it stands: release 1.1's ECO layout, or with
+# HANDOFF_FROM=build/flow release 1.0's. Nothing is rebuilt here, because a rebuilt layout would not be
+# the one that passed sign-off.
+HANDOFF_FROM ?= $(ECO_DIR)
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_INPUTS := $(addprefix $(FLOW_DIR)/,11_final.odb final.gds final.v final_slow.spef final_nominal.spef \
+HANDOFF_INPUTS := $(addprefix $(HANDOFF_FROM)/,11_final.odb final.gds final.v final_slow.spef final_nominal.spef \
     final_fast.spef chains.txt)
 HANDOFF_MODES := func shift
 handoff:
-	@for file in $(HANDOFF_INPUTS); do [ -f $$file ] || { echo "handoff: $$file is missing"; exit 1; }; done
+	@for file in $(HANDOFF_INPUTS) $(HANDOFF_FROM)/final.def; do [ -f $$file ] || { echo "handoff: $$file is missing"; exit 1; }; done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/logs
 	for corner in slow fast; do \
-	    ABSTRACT_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/abstract.tcl) > $(HANDOFF_DIR)/logs/$$corner.log 2>&1 \
+	    ABSTRACT_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FLOW_BUILD=$(HANDOFF_FROM) $(call layout,flow/abstract.tcl) > $(HANDOFF_DIR)/logs/$$corner.log 2>&1 \
 	        || { tail -5 $(HANDOFF_DIR)/logs/$$corner.log; exit 1; }; \
 	done
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/pilotfish.gds
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/pilotfish.v
-	$(PYTHON) scripts/scan_chains.py write $(FLOW_DIR)/chains.txt $(HANDOFF_DIR)/pilotfish_chains.txt
-	cp $(FLOW_DIR)/final_slow.spef $(HANDOFF_DIR)/pilotfish_slow.spef
-	cp $(FLOW_DIR)/final_nominal.spef $(HANDOFF_DIR)/pilotfish_typical.spef
-	cp $(FLOW_DIR)/final_fast.spef $(HANDOFF_DIR)/pilotfish_fast.spef
+	lef=$(FLOW_HOME)/platforms/ihp-sg13g2/lef; \
+	$(PYTHON) scripts/lef_antenna.py $(HANDOFF_DIR)/pilotfish.lef --def $(HANDOFF_FROM)/final.def \
+	    --lef $$lef/sg13g2_tech.lef --lef $$lef/sg13g2_stdcell.lef --macro-folder $$lef --macro-folder $(KIT)/sg13g2_sram/lef \
+	    > $(HANDOFF_DIR)/logs/antenna.log || { cat $(HANDOFF_DIR)/logs/antenna.log; exit 1; }
+	@cat $(HANDOFF_DIR)/logs/antenna.log
+	cp $(HANDOFF_FROM)/final.gds $(HANDOFF_DIR)/pilotfish.gds
+	cp $(HANDOFF_FROM)/final.v $(HANDOFF_DIR)/pilotfish.v
+	$(PYTHON) scripts/scan_chains.py write $(HANDOFF_FROM)/chains.txt $(HANDOFF_DIR)/pilotfish_chains.txt
+	cp $(HANDOFF_FROM)/final_slow.spef $(HANDOFF_DIR)/pilotfish_slow.spef
+	cp $(HANDOFF_FROM)/final_nominal.spef $(HANDOFF_DIR)/pilotfish_typical.spef
+	cp $(HANDOFF_FROM)/final_fast.spef $(HANDOFF_DIR)/pilotfish_fast.spef
 	for mode in $(HANDOFF_MODES); do cp constraints/handoff_$$mode.sdc $(HANDOFF_DIR)/pilotfish_$$mode.sdc; done
 	@ls -l $(HANDOFF_DIR)
 
 # Every view read back once, as the chip reads it: the port timing of a scratch top built from the LEF
-# and Liberty against the block's own, one corner a session, then the GDS, LEF, Liberty and scan
-# netlist. All checks run, and any failure fails the target.
+# and Liberty against the block's own, one corner a session, the slacks of the netlist with each
+# corner's SPEF against the routed database, the LEF's antenna data on one long wire of a scratch top,
+# the pin places against the floorplan chapter, then the GDS, LEF, Liberty and scan netlist. All
+# checks run, and any failure fails the target.
 READBACK_DIR := $(HANDOFF_DIR)/readback
 handoff-readback:
-	@for view in pilotfish.lef pilotfish_slow.lib pilotfish_fast.lib pilotfish.v pilotfish_chains.txt; do \
+	@for view in pilotfish.lef pilotfish_slow.lib pilotfish_fast.lib pilotfish.v pilotfish_chains.txt \
+	    pilotfish_slow.spef pilotfish_typical.spef pilotfish_fast.spef $(foreach mode,$(HANDOFF_MODES),pilotfish_$(mode).sdc); do \
 	    [ -f $(HANDOFF_DIR)/$$view ] || { echo "handoff-readback: $(HANDOFF_DIR)/$$view is missing, run make handoff"; exit 1; }; \
 	done
 	rm -rf $(READBACK_DIR)
-	mkdir -p $(READBACK_DIR)
+	mkdir -p $(READBACK_DIR)/antenna
 	status=0; \
 	for mode in $(HANDOFF_MODES); do for corner in slow fast; do for side in own block top; do \
 	    READBACK_SIDE=$$side READBACK_MODE=$$mode READBACK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -132,9 +142,28 @@ handoff-readback:
 	done; done; done; \
 	[ $$status = 0 ] && $(PYTHON) scripts/readback.py timing $(READBACK_DIR) --modes $(HANDOFF_MODES) | tee $(READBACK_DIR)/timing.rpt \
 	    && grep -q '^PORT TIMING PASS' $(READBACK_DIR)/timing.rpt || status=1; \
+	for mode in $(HANDOFF_MODES); do for corner in slow typical fast; do for side in routed netlist; do \
+	    READBACK_SIDE=$$side READBACK_MODE=$$mode READBACK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	        $(call layout,scripts/spef_readback.tcl) > $(READBACK_DIR)/spef_$${side}_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(READBACK_DIR)/spef_$${side}_$${mode}_$$corner.log; status=1; }; \
+	done; done; done; \
+	$(PYTHON) scripts/readback.py spef $(READBACK_DIR) --modes $(HANDOFF_MODES) | tee $(READBACK_DIR)/spef.rpt; \
+	grep -q '^SPEF TIMING PASS' $(READBACK_DIR)/spef.rpt || status=1; \
+	lef=$(FLOW_HOME)/platforms/ihp-sg13g2/lef; \
+	$(PYTHON) scripts/readback.py antenna-top $(HANDOFF_DIR) $(READBACK_DIR)/antenna --tech $$lef/sg13g2_tech.lef || status=1; \
+	for case in data bare; do \
+	    ANTENNA_CASE=$$case ANTENNA_DIR=$(READBACK_DIR)/antenna HANDOFF_DIR=$(HANDOFF_DIR) \
+	        $(call layout,scripts/antenna_top.tcl) > $(READBACK_DIR)/antenna/$$case.log 2>&1 \
+	        || { tail -5 $(READBACK_DIR)/antenna/$$case.log; status=1; }; \
+	done; \
+	$(PYTHON) scripts/readback.py antenna $(READBACK_DIR)/antenna | tee $(READBACK_DIR)/antenna.rpt; \
+	grep -q '^ANTENNA PASS' $(READBACK_DIR)/antenna.rpt || status=1; \
+	$(PYTHON) scripts/check_pins.py $(HANDOFF_DIR)/pilotfish.lef --doc doc/floorplan.rst --tech $$lef/sg13g2_tech.lef \
+	    | tee $(READBACK_DIR)/pins.rpt; \
+	grep -q '^PIN PLACES PASS' $(READBACK_DIR)/pins.rpt || status=1; \
 	$(PYTHON) scripts/readback.py views $(HANDOFF_DIR) | tee $(READBACK_DIR)/views.rpt; \
 	grep -q '^VIEWS PASS' $(READBACK_DIR)/views.rpt || status=1; \
-	$(PYTHON) scripts/scan_chains.py check $(HANDOFF_DIR)/pilotfish.v --chains $(FLOW_DIR)/chains.txt \
+	$(PYTHON) scripts/scan_chains.py check $(HANDOFF_DIR)/pilotfish.v --chains $(HANDOFF_FROM)/chains.txt \
 	    --list $(HANDOFF_DIR)/pilotfish_chains.txt $(addprefix --lib ,$(TYPICAL_LIBS)) | tee $(READBACK_DIR)/scan.rpt; \
 	grep -q '^SCAN NETLIST PASS' $(READBACK_DIR)/scan.rpt || status=1; \
 	exit $$status
@@ -169,4 +198,5 @@ test-flow:
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(HASH_DIR) $(BUILD)/equivalence
 include ci.mk
+include eco/eco.mk
 include scripts/checks.mk
