@@ -7,6 +7,10 @@ CHECK_SLOW_SPEF ?= $(wildcard $(FLOW_DIR)/final_slow.spef)
 CHECK_CHAINS ?= $(FLOW_DIR)/chains.txt
 CHECK_SYNTH ?= $(SYNTH_DIR)/pilotfish.v
 CHECK_TIMEOUT ?= 5400
+CHECK_FLOW_DIR ?= $(FLOW_DIR)
+CHECK_TB ?= tb/pilotfish_tb.sv
+CHECK_CASES ?= tests/cases
+CHECK_PLUSARGS ?=
 
 include tools/sim.mk
 
@@ -42,15 +46,15 @@ gating: scripts/check_clock_gating.py scripts/netlist.py $(CHECK_SYNTH) $(CHECK_
 	$(PYTHON) scripts/check_clock_gating.py $(CHECK_NETLIST) --top pilotfish $(addprefix --lib ,$(TYPICAL_LIBS))
 
 # workload dumps of the netlist
-$(CHECK_DIR)/%.vcd: tests/activity_dump.sv tb/pilotfish_tb.sv tests/cases/%.prog.hex tests/cases/%.exp.hex $(CHECK_NETLIST)
+$(CHECK_DIR)/%.vcd: tests/activity_dump.sv $(CHECK_TB) $(CHECK_CASES)/%.prog.hex $(CHECK_CASES)/%.exp.hex $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)
-	timeout $(CHECK_TIMEOUT) $(call simulate_workload,activity_dump,tests/activity_dump.sv tb/pilotfish_tb.sv $(GATE_FILES),+test=$* +period_ns=7.142 +dump=$@) \
+	timeout $(CHECK_TIMEOUT) $(call simulate_workload,activity_dump,tests/activity_dump.sv $(CHECK_TB) $(GATE_FILES),+test=$* +period_ns=7.142 +dump=$@ $(CHECK_PLUSARGS)) \
 	    > $(CHECK_DIR)/$*.sim.log 2>&1 || { rm -f $@; tail -5 $(CHECK_DIR)/$*.sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(CHECK_DIR)/$*.sim.log || { rm -f $@; tail -5 $(CHECK_DIR)/$*.sim.log; exit 1; }
 
 # idle lanes and lags
 $(CHECK_DIR)/isolation_%.log: $(CHECK_DIR)/%.vcd scripts/check_isolation.py scripts/program.py scripts/vcd.py
-	$(PYTHON) scripts/check_isolation.py $< --program tests/cases/$*.prog.hex --name $* > $@.new || { cat $@.new; exit 1; }
+	$(PYTHON) scripts/check_isolation.py $< --program $(CHECK_CASES)/$*.prog.hex --name $* > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 isolation: $(CHECK_DIR)/isolation_idle.log $(CHECK_DIR)/isolation_tracking.log
@@ -75,9 +79,9 @@ clock-report: $(CHECK_DIR)/clock.log
 # clock arrivals at slow and fast for the chip's tree, one corner a session
 .PHONY: clock-figures shift-phase
 CLOCK_CORNERS := slow fast
-$(CHECK_DIR)/clock_%.rpt: scripts/clock_report.tcl scripts/check_clock_report.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final_%.spef
+$(CHECK_DIR)/clock_%.rpt: scripts/clock_report.tcl scripts/check_clock_report.py $(CHECK_FLOW_DIR)/final.def $(CHECK_FLOW_DIR)/final_%.spef
 	@mkdir -p $(CHECK_DIR)
-	CLOCK_CORNER=$* CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SPEF=$(FLOW_DIR)/final_$*.spef timeout 900 $(call layout,scripts/clock_report.tcl) \
+	CLOCK_CORNER=$* CLOCK_DEF=$(CHECK_FLOW_DIR)/final.def CLOCK_SPEF=$(CHECK_FLOW_DIR)/final_$*.spef timeout 900 $(call layout,scripts/clock_report.tcl) \
 	    > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
 	$(PYTHON) scripts/check_clock_report.py $@.new --figures --corner $* > $(CHECK_DIR)/clock_$*.log || { cat $(CHECK_DIR)/clock_$*.log; exit 1; }
 	@mv $@.new $@
@@ -85,9 +89,9 @@ $(CHECK_DIR)/clock_%.rpt: scripts/clock_report.tcl scripts/check_clock_report.py
 clock-figures: $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(corner).rpt)
 
 # hold and setup between the two clock domains in scan shift, for the chip's phase budget
-$(CHECK_DIR)/shift_phase_%.rpt: scripts/shift_phase.tcl $(CHECK_DEF) $(FLOW_DIR)/final_%.spef constraints/shift.sdc
+$(CHECK_DIR)/shift_phase_%.rpt: scripts/shift_phase.tcl $(CHECK_DEF) $(CHECK_FLOW_DIR)/final_%.spef constraints/shift.sdc
 	@mkdir -p $(CHECK_DIR)
-	PHASE_CORNER=$* PHASE_DEF=$(CHECK_DEF) PHASE_SPEF=$(FLOW_DIR)/final_$*.spef timeout 900 $(call layout,scripts/shift_phase.tcl) \
+	PHASE_CORNER=$* PHASE_DEF=$(CHECK_DEF) PHASE_SPEF=$(CHECK_FLOW_DIR)/final_$*.spef timeout 900 $(call layout,scripts/shift_phase.tcl) \
 	    > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
 	@[ $$(grep -c '^PHASE' $@.new) = 4 ] || { echo "shift phase: expected four paths in $@.new"; exit 1; }
 	@mv $@.new $@
@@ -127,14 +131,14 @@ reset-xcheck: $(CHECK_DIR)/reset_xcheck.log
 
 # idle lanes and lags on the RTL, every gate cell and operand register in every cycle
 IDLE_CLOCK_RUNS := idle tracking
-$(CHECK_DIR)/idle_clock.log: tests/idle_clock_tb.sv tb/pilotfish_tb.sv $(RTL_LIST) $(RTL_FILES) \
-    $(foreach run,$(IDLE_CLOCK_RUNS),tests/cases/$(run).prog.hex tests/cases/$(run).exp.hex)
+$(CHECK_DIR)/idle_clock.log: tests/idle_clock_tb.sv $(CHECK_TB) $(RTL_LIST) $(RTL_FILES) \
+    $(foreach run,$(IDLE_CLOCK_RUNS),$(CHECK_CASES)/$(run).prog.hex $(CHECK_CASES)/$(run).exp.hex)
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $@.new
 	status=0; \
 	for run in $(IDLE_CLOCK_RUNS); do \
 	    log=$(CHECK_DIR)/idle_clock_$$run.sim.log; \
-	    timeout 600 $(call simulate_rtl,idle_clock_tb,-f $(RTL_LIST) tests/idle_clock_tb.sv tb/pilotfish_tb.sv $(SRAM_MODELS) $(CELL_MODELS),+test=$$run +period_ns=7.142) \
+	    timeout 600 $(call simulate_rtl,idle_clock_tb,-f $(RTL_LIST) tests/idle_clock_tb.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=$$run +period_ns=7.142 $(CHECK_PLUSARGS)) \
 	        > $$log 2>&1 || status=1; \
 	    grep -q '^BENCH PASS' $$log || { echo "$$run: no BENCH PASS in $$log" >> $@.new; status=1; }; \
 	    grep -E "^IDLE CLOCK ERROR|^$$run: |^IDLE CLOCK (PASS|FAIL)" $$log >> $@.new || { echo "$$run: no verdict in $$log" >> $@.new; status=1; }; \

@@ -1,0 +1,14 @@
+# ECO on the routed release-1.0 database
+
+# An ECO repairs hold on extracted wires, and with the flow's margin of 0.1 ns it would buffer kept
+# paths that signed off at 0.07 ns. It only keeps new paths clear of the 0.05 ns by which extraction
+# moved them.
+set eco_hold_margin 0.05
+
+# Extraction read the new paths 0.6 ns slower than their global routes (the flow saw the same on
+# release 1.0), so repair before detailed routing aims that far above zero. Kept paths start above
+# 1.3 ns there and are not touched by it.
+set eco_setup_margin 0.7
+
+# repair may spend more area on the few new paths than the flow's default allows
+set eco_area_per_period 20
