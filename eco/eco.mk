@@ -39,21 +39,22 @@ eco-plan: $(ECO_DIR)/plan.tcl
 
 # layout stages on the routed release-1.0 database, each from the checkpoint of the one before
 ECO_ENV = FLOW_BUILD=$(ECO_DIR) ECO_PLAN=$(ECO_DIR)/plan.tcl ECO_CHAINS_IN=$(FLOW_DIR)/chains.txt \
-    ECO_CHAINS_OUT=$(ECO_DIR)/chains.txt ECO_CHANGES="$(ECO_DIR)/logic_changes.txt"
-$(ECO_DIR)/e1_logic.odb: $(call hashes,flow/eco_logic.tcl $(FLOW_COMMON) flow/eco_settings.tcl $(CONSTRAINTS) $(ECO_DIR)/plan.tcl $(FLOW_DIR)/11_final.odb $(FLOW_DIR)/chains.txt)
+    ECO_CHAINS_OUT=$(ECO_DIR)/chains.txt ECO_CHANGES="$(ECO_DIR)/logic_changes.txt" \
+    ECO_KEPT_NETS=$(ECO_DIR)/kept_nets.txt
+$(ECO_DIR)/e1_logic.odb: $(call hashes,flow/eco_logic.tcl $(FLOW_COMMON) flow/eco_settings.tcl flow/eco_keep.tcl $(CONSTRAINTS) $(ECO_DIR)/plan.tcl $(FLOW_DIR)/11_final.odb $(FLOW_DIR)/chains.txt)
 	@mkdir -p $(ECO_DIR)
 	$(ECO_ENV) ECO_IN=$(FLOW_DIR)/11_final.odb ECO_OUT=$@ $(call layout,flow/eco_logic.tcl) > $(ECO_DIR)/e1_logic.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/e1_logic.log; exit 1; }
-$(ECO_DIR)/logic_changes.txt $(ECO_DIR)/chains.txt: $(ECO_DIR)/e1_logic.odb ;
+$(ECO_DIR)/logic_changes.txt $(ECO_DIR)/chains.txt $(ECO_DIR)/kept_nets.txt: $(ECO_DIR)/e1_logic.odb ;
 
-$(ECO_DIR)/e3_route.odb: $(call hashes,flow/eco_route.tcl flow/reports.tcl $(FLOW_COMMON) flow/eco_settings.tcl $(CONSTRAINTS) $(ECO_DIR)/e1_logic.odb)
+$(ECO_DIR)/e3_route.odb: $(call hashes,flow/eco_route.tcl flow/reports.tcl $(FLOW_COMMON) flow/eco_settings.tcl flow/eco_keep.tcl $(CONSTRAINTS) $(ECO_DIR)/e1_logic.odb)
 	$(ECO_ENV) ECO_IN=$(ECO_DIR)/e1_logic.odb $(call layout,flow/eco_route.tcl) > $(ECO_DIR)/e3_route.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/e3_route.log; exit 1; }
 
-$(ECO_DIR)/10_route.odb: $(call hashes,flow/eco_timing.tcl flow/reports.tcl $(FLOW_COMMON) flow/eco_settings.tcl $(CONSTRAINTS) $(ECO_DIR)/e3_route.odb)
+$(ECO_DIR)/10_route.odb: $(call hashes,flow/eco_timing.tcl flow/reports.tcl $(FLOW_COMMON) flow/eco_settings.tcl flow/eco_keep.tcl $(CONSTRAINTS) $(ECO_DIR)/e3_route.odb)
 	$(ECO_ENV) $(call layout,flow/eco_timing.tcl) > $(ECO_DIR)/e4_timing.log 2>&1 || { tail -20 $(ECO_DIR)/e4_timing.log; exit 1; }
 
-$(ECO_DIR)/11_final.odb: $(call hashes,flow/eco_final.tcl flow/reports.tcl $(FLOW_COMMON) flow/eco_settings.tcl $(CONSTRAINTS) $(ECO_DIR)/10_route.odb)
+$(ECO_DIR)/11_final.odb: $(call hashes,flow/eco_final.tcl flow/reports.tcl $(FLOW_COMMON) flow/eco_settings.tcl flow/eco_keep.tcl $(CONSTRAINTS) $(ECO_DIR)/10_route.odb)
 	$(ECO_ENV) $(call layout,flow/eco_final.tcl) > $(ECO_DIR)/11_final.log 2>&1 || { tail -20 $(ECO_DIR)/11_final.log; exit 1; }
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final_slow.spef $(ECO_DIR)/final_nominal.spef $(ECO_DIR)/final_fast.spef: $(ECO_DIR)/11_final.odb ;
 eco: $(ECO_DIR)/11_final.odb

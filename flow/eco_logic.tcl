@@ -16,6 +16,11 @@ source $::env(ECO_PLAN)
 # The routed database holds fill cells in every free site.
 remove_fillers
 
+set start_nets {}
+foreach net [[block] getNets] {
+    dict set start_nets [$net getName] 1
+}
+
 proc escaped {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
@@ -604,6 +609,15 @@ foreach name [dict keys $touched] {
         lappend touched_nets $name
     }
 }
+set handle [open $::env(ECO_KEPT_NETS) w]
+foreach net [[block] getNets] {
+    set name [$net getName]
+    if {[dict exists $start_nets $name] && ![dict exists $touched $name]} {
+        puts $handle $name
+    }
+}
+close $handle
+
 set handle [open $::env(ECO_CHANGES) w]
 foreach item $removed {
     puts $handle "removed [lindex $item 0] [lindex $item 1]"

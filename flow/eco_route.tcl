@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/open.tcl
 source flow/eco_settings.tcl
+source flow/eco_keep.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
 read_db $::env(ECO_IN)
@@ -74,9 +75,11 @@ proc unlock {kept} {
 }
 
 set kept [lock_kept]
+set old_nets [keep_old_nets]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
+release_old_nets $old_nets
 unlock $kept
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -84,10 +87,12 @@ report_stage_timing eco_groute_before_repair
 
 global_route -start_incremental
 set kept [lock_kept]
+set old_nets [keep_old_nets]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
+release_old_nets $old_nets
 unlock $kept
 global_route -end_incremental
 estimate_parasitics -global_routing

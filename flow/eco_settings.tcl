@@ -12,3 +12,11 @@ set eco_setup_margin 0.7
 
 # repair may spend more area on the few new paths than the flow's default allows
 set eco_area_per_period 20
+
+# On extracted wires repair may only size, buffer and swap pins, since its other moves gave nothing
+# there, and it aims a little above zero for sign-off's own extraction.
+set eco_extracted_margin 0.1
+
+# slew of the new nets for repair, in ns; the mux of the read response otherwise kept single gates on
+# 0.1 pF wires at over 1 ns
+set eco_max_slew 1.0

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/open.tcl
 source flow/eco_settings.tcl
+source flow/eco_keep.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
 open_stage e3_route both
@@ -36,10 +37,12 @@ foreach inst [[block] getInsts] {
 }
 global_route -start_incremental
 set_opt_config -area_per_period $eco_area_per_period
+set old_nets [keep_old_nets]
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_extracted_margin -sequence "size,buffer,swap"
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
+release_old_nets $old_nets
 foreach inst $kept {
     $inst setPlacementStatus PLACED
 }
