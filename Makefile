@@ -75,21 +75,36 @@ CHIP_STRAP_PITCH := 150
 signoff/pilotfish.power.toml: scripts/power_sources.py $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def $(CHIP_STRAP_PITCH) $@
 
-# Whole sign-off: every stage to the GDS, then the sign-off command and the project's own checks side
-# by side. Either failure fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+include eco/eco.mk
+
+# Whole sign-off of release 1.1: release 1.0 to its GDS, the ECO on it, then the sign-off command with
+# the ECO's configuration and the project's own checks on the ECO layout, side by side. Either failure
+# fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS ?= scan-flush gating reset-xcheck idle-clock isolation latency clock-report power clock-figures shift-phase
 OWN_CHECK_JOBS ?= 4
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/final.gds signoff/pilotfish.power.toml
+ECO_CHECK_VARS = CHECK_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def \
+    CHECK_SPEF=$(ECO_DIR)/final_nominal.spef CHECK_SLOW_SPEF=$(ECO_DIR)/final_slow.spef CHECK_CHAINS=$(ECO_DIR)/chains.txt \
+    CHECK_SYNTH=$(ECO_DIR)/synth/pilotfish.v CHECK_FLOW_DIR=$(ECO_DIR) CHECK_TB=$(ECO_SRC)/tb/pilotfish_tb.sv \
+    CHECK_CASES=$(ECO_SRC)/tests/cases CHECK_PLUSARGS=+cases=$(ECO_SRC)/tests/cases/ CHECK_RTL_LIST=$(ECO_SRC)/rtl/files.f
+ECO_SIGNOFF_INPUTS = $(ECO_DIR)/final.gds $(ECO_SRC)/ready $(ECO_DIR)/synth/pilotfish.v signoff/pilotfish_eco.power.toml \
+    signoff/pilotfish_eco.frozen.toml
+signoff: $(ECO_SIGNOFF_INPUTS)
 	@mkdir -p $(BUILD)
 	status=0; start=$$(date +%s); \
-	signoff run signoff/pilotfish.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & command=$$!; \
-	$(MAKE) -k -j$(OWN_CHECK_JOBS) $(OWN_CHECKS) > $(BUILD)/own_checks.log 2>&1 || status=1; \
+	signoff run signoff/pilotfish_eco.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & command=$$!; \
+	$(MAKE) -k -j$(OWN_CHECK_JOBS) $(OWN_CHECKS) $(ECO_CHECK_VARS) > $(BUILD)/own_checks.log 2>&1 || status=1; \
 	wait $$command || status=1; \
 	tail -n 60 $(BUILD)/own_checks.log; \
 	tail -n 50 $(BUILD)/signoff.log; \
 	echo "own checks and sign-off took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# release 1.0's configuration on release 1.0's layout, as it was signed off
+.PHONY: signoff-1.0
+signoff-1.0: $(FLOW_DIR)/final.gds signoff/pilotfish.power.toml
+	signoff run signoff/pilotfish.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff_1.0 > $(BUILD)/signoff_1.0.log 2>&1; \
+	status=$$?; tail -n 40 $(BUILD)/signoff_1.0.log; exit $$status
 
 # Views for the chip, from the signed-off database as it stands: release 1.1's ECO layout, or with
 # HANDOFF_FROM=build/flow release 1.0's. Nothing is rebuilt here, because a rebuilt layout would not be
@@ -119,6 +134,7 @@ handoff:
 	cp $(HANDOFF_FROM)/final_nominal.spef $(HANDOFF_DIR)/pilotfish_typical.spef
 	cp $(HANDOFF_FROM)/final_fast.spef $(HANDOFF_DIR)/pilotfish_fast.spef
 	for mode in $(HANDOFF_MODES); do cp constraints/handoff_$$mode.sdc $(HANDOFF_DIR)/pilotfish_$$mode.sdc; done
+	[ $(HANDOFF_FROM) = $(FLOW_DIR) ] || $(PYTHON) scripts/spare_map.py $(HANDOFF_FROM)/final.def $(HANDOFF_DIR)/pilotfish_spares.txt
 	@ls -l $(HANDOFF_DIR)
 
 # Every view read back once, as the chip reads it: the port timing of a scratch top built from the LEF
@@ -198,5 +214,4 @@ test-flow:
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(HASH_DIR) $(BUILD)/equivalence
 include ci.mk
-include eco/eco.mk
 include scripts/checks.mk

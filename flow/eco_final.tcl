@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/open.tcl
 source flow/eco_settings.tcl
+source flow/eco_fill.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
 open_stage 10_route both
@@ -9,6 +10,11 @@ open_stage 10_route both
 filler_placement $fill_cells
 global_connect
 check_placement
+
+# The release carries metal fill; a comparison run leaves it out.
+if {![info exists ::env(ECO_NO_FILL)]} {
+    add_metal_fill
+}
 
 save_stage 11_final
 write_def $build_dir/final.def

@@ -101,7 +101,11 @@ report_stage_timing eco_groute
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement
 
-lassign $signal_layers bottom_layer top_layer
-detailed_route -output_drc $build_dir/eco_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-
-save_stage e3_route
+# A trial that holds the clock wires routes the changed nets in a scratch session instead.
+if {[info exists ::env(ECO_HOLD_DEF)]} {
+    write_def $::env(ECO_HOLD_DEF)
+} else {
+    lassign $signal_layers bottom_layer top_layer
+    detailed_route -output_drc $build_dir/eco_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    save_stage e3_route
+}

@@ -11,6 +11,8 @@ CHECK_FLOW_DIR ?= $(FLOW_DIR)
 CHECK_TB ?= tb/pilotfish_tb.sv
 CHECK_CASES ?= tests/cases
 CHECK_PLUSARGS ?=
+CHECK_RTL_LIST ?= $(RTL_LIST)
+CHECK_RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(CHECK_RTL_LIST) 2>/dev/null)
 
 include tools/sim.mk
 
@@ -118,9 +120,9 @@ test-checks:
 	$(PYTHON) -m pytest -q tests/test_check_clock_gating.py tests/test_checks.py
 
 # no control output unknown after reset, four states from an unknown start
-$(CHECK_DIR)/reset_xcheck.log: tests/reset_xcheck_tb.sv $(RTL_LIST) $(RTL_FILES)
+$(CHECK_DIR)/reset_xcheck.log: tests/reset_xcheck_tb.sv $(CHECK_RTL_LIST) $(CHECK_RTL_FILES)
 	@mkdir -p $(CHECK_DIR)
-	timeout 600 $(call simulate_rtl,reset_xcheck_tb,-f $(RTL_LIST) tests/reset_xcheck_tb.sv $(SRAM_MODELS) $(CELL_MODELS)) \
+	timeout 600 $(call simulate_rtl,reset_xcheck_tb,-f $(CHECK_RTL_LIST) tests/reset_xcheck_tb.sv $(SRAM_MODELS) $(CELL_MODELS)) \
 	    > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
 	@grep -q '^XCHECK PASS' $@.new || { tail -5 $@.new; exit 1; }
 	@mv $@.new $@
@@ -131,14 +133,14 @@ reset-xcheck: $(CHECK_DIR)/reset_xcheck.log
 
 # idle lanes and lags on the RTL, every gate cell and operand register in every cycle
 IDLE_CLOCK_RUNS := idle tracking
-$(CHECK_DIR)/idle_clock.log: tests/idle_clock_tb.sv $(CHECK_TB) $(RTL_LIST) $(RTL_FILES) \
+$(CHECK_DIR)/idle_clock.log: tests/idle_clock_tb.sv $(CHECK_TB) $(CHECK_RTL_LIST) $(CHECK_RTL_FILES) \
     $(foreach run,$(IDLE_CLOCK_RUNS),$(CHECK_CASES)/$(run).prog.hex $(CHECK_CASES)/$(run).exp.hex)
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $@.new
 	status=0; \
 	for run in $(IDLE_CLOCK_RUNS); do \
 	    log=$(CHECK_DIR)/idle_clock_$$run.sim.log; \
-	    timeout 600 $(call simulate_rtl,idle_clock_tb,-f $(RTL_LIST) tests/idle_clock_tb.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=$$run +period_ns=7.142 $(CHECK_PLUSARGS)) \
+	    timeout 600 $(call simulate_rtl,idle_clock_tb,-f $(CHECK_RTL_LIST) tests/idle_clock_tb.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=$$run +period_ns=7.142 $(CHECK_PLUSARGS)) \
 	        > $$log 2>&1 || status=1; \
 	    grep -q '^BENCH PASS' $$log || { echo "$$run: no BENCH PASS in $$log" >> $@.new; status=1; }; \
 	    grep -E "^IDLE CLOCK ERROR|^$$run: |^IDLE CLOCK (PASS|FAIL)" $$log >> $@.new || { echo "$$run: no verdict in $$log" >> $@.new; status=1; }; \
