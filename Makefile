@@ -80,7 +80,7 @@ include eco/eco.mk
 # Whole sign-off of release 1.1: release 1.0 to its GDS, the ECO on it, then the sign-off command with
 # the ECO's configuration and the project's own checks on the ECO layout, side by side. Either failure
 # fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-OWN_CHECKS ?= scan-flush gating reset-xcheck idle-clock isolation latency clock-report power clock-figures shift-phase
+OWN_CHECKS ?= scan-flush gating reset-xcheck idle-clock isolation latency clock-report power clock-figures shift-phase density
 OWN_CHECK_JOBS ?= 4
 SIGNOFF_ARGS ?=
 ECO_CHECK_VARS = CHECK_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DEF=$(ECO_DIR)/final.def \

@@ -179,3 +179,123 @@ Second review
      - run ``reset_core``: a short core reset with a write in flight, and
        a write updated in the first ring cycle after a core reset, which
        is refused without effect
+
+Release 1.1 review
+------------------
+
+Report interrupt coalescing and the ECO that brings it in were reviewed on
+the same basis, from the requirements, the plan and the interface alone.
+Rows whose fix is a sentence of the specification name the place where it
+now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER1
+     - The plan listed only the gate enables for a write of 0x0017 as
+       changed. A CONTROL write that disables the engine with reports
+       counted, a period start that reaches TIMEOUT, or a clear of REPORT
+       would not clock a bank that does not open for them, so REPORT would
+       be set late or P and E would not be cleared.
+     - high
+     - No change of logic: IRQ_STATUS, IRQ_COALESCE, P and E all stand in
+       the count bank, whose gate opens for every register write, every
+       report, drop, sweep, fill and sync error, and every period start,
+       whatever the counters hold. The plan now says so. The configuration
+       bank's enable changes only because a write of 0x0017 is now a
+       register write.
+     - equivalence of the ECO netlist with the patched synthesis and the
+       patched RTL, clock gates proved as enables (sign-off ``equiv``,
+       ``rtl``); runs ``coalesce_timeout`` (software disable, timeout at a
+       period start) and ``coalesce_count`` (sync error) on the RTL and on
+       the ECO netlist (sign-off ``gatesim``)
+   * - ER2
+     - A write of 1 to REPORT while REPORT is clear still clears P and E,
+       so software that acknowledges every bit with 0x3F throws away a
+       batch, whose timeout then never runs.
+     - medium
+     - Kept as specified: a write of 1 to a bit of IRQ_STATUS acknowledges
+       that bit. The interface now states that software writes 1 only to
+       the bits that it read as set.
+     - interface, Report interrupt coalescing; run ``coalesce_count``
+       (clears of REPORT read back)
+   * - ER3
+     - TIMEOUT counts period starts, so a stream that stops with reports
+       counted holds them for as long as it stops.
+     - medium
+     - Kept: the timeout is in code periods, as asked. The interface states
+       that software polls REPORT_QUEUE or disables the engine when it
+       stops the stream.
+     - interface, Report interrupt coalescing
+   * - ER4
+     - A CONTROL write and a sync error in one cycle had no stated outcome,
+       and REPORT depends on ENABLE'.
+     - medium
+     - The sync error wins, as for ENABLE in release 1.0: ENABLE' is 0,
+       SYNC_ERROR is set, and REPORT is set if P' is not 0. Added to
+       Concurrent requests.
+     - interface, Concurrent requests; the same logic for ENABLE as in
+       release 1.0 (sign-off ``equiv`` keeps it); not placed at the ports
+   * - ER5
+     - A report is two words, and the edge that counts it in P was not
+       stated.
+     - low
+     - A report counts at the edge at which REPORTS counts it, one count a
+       report, and a dropped report never counts. Stated in the interface.
+     - runs ``coalesce_meet`` (clear and report in one cycle) and
+       ``coalesce_count`` (dropped reports)
+   * - ER6
+     - The nets-rerouted estimate summed to 4,490 against its bound of
+       4,500, and left out the clock, scan and scan-enable nets.
+     - medium
+     - The estimate was counted again from one list of nets in the plan,
+       and the bound stays, with the measured figure beside it.
+     - sign-off goal ``nets_rerouted`` (run signoff_07)
+   * - ER7
+     - The plan gave no place for about 18,000 um2 of new cells beside a
+       region that routing had filled, so they spread and route across it.
+     - medium
+     - New cells take the free sites around their logic; the figures of
+       the spread, utilization and overflow are measured and recorded.
+     - run eco_01 (placement and routing of the ECO), sign-off
+       ``placement`` and ``routing``
+   * - ER8
+     - The spare cells cited a floorplan section that did not exist, and
+       2.4% did not match the stated cell counts.
+     - medium
+     - Pilotfish-RTC floorplan, Spare cells, gives the mix, pattern and
+       count, against the 35,340 standard cells of the layout before them.
+     - run signoff_07 (SPARES lines of the spare stage)
+   * - ER9
+     - The clock row cited budgets that Budgets does not give.
+     - low
+     - The row cites the derivation in Pilotfish-RTC checks (Clock tree
+       figures).
+     - own clock report (``make clock-report``) on the ECO layout
+   * - ER10
+     - One chain grew from 884 to 916 flops, and the insertion point could
+       fall behind the lockup latch.
+     - low
+     - The new flops are shared out four to a chain (888 and 889), each
+       group inserted at a link where a flop's scan input is the previous
+       flop's output, never at the lockup latch.
+     - own scan flush (``make scan-flush``) on the ECO netlist
+   * - ER11
+     - The timing table left out the event paths into REPORT and charged
+       setup unevenly.
+     - low
+     - Rows added in the plan's chapter on release 1.1.
+     - sign-off ``slack``
+   * - ER12
+     - The interface quoted 1,020 cycles a report, a figure of 16 lanes,
+       and the reviewer took 12 lanes as the default.
+     - low
+     - No change: the block is built with 16 lanes (CAPABILITY reads 16),
+       as Pilotfish-RTC specification states.
+     - run ``workload`` (FIGURE hypothesis_cycles 1020)

@@ -214,3 +214,174 @@ the tail of the chain whose strip holds them, behind a lockup latch (sg13g2_dllr
 high) that is open while the core clock is low. No chain ends on a synchronizer's first stage, which
 is found as a flop that samples an asynchronous reset port or a flop of the other clock. The
 scan enable of every scan flop and every clock gate is connected to scan_en.
+
+Spare cells
+-----------
+
+Release 1.1 carries clusters of spare cells, so that a later logic fix can be made in the metal
+layers alone. The spare stage (``flow/eco_spares.tcl``) adds them to the routed database after the
+logic change has been made and its filler cells removed, and before the route stage wires
+them. Every spare instance is named ``spare_c<cluster>_<kind>_<n>``, such as
+``spare_c12_nand2_0``, and its tie nets ``spare_c12_low_0`` and ``spare_c12_high_0``.
+
+Each cluster holds the same thirteen spare cells and the tie cells that hold their inputs:
+
+================  =====  ===========================================================================
+Cell              Count  Use in a fix
+================  =====  ===========================================================================
+sg13g2_inv_1      2      a polarity turned round, or the inverting half of an AND or OR
+sg13g2_nand2_1    2      a term gated by one more condition
+sg13g2_nor2_1     2      a flag that one more event sets or clears
+sg13g2_a21o_1     1      one more product term in an enable (A1 and A2, or B1)
+sg13g2_o21ai_1    1      a qualified OR, inverted; the kit has no non-inverting o21a
+sg13g2_xor2_1     1      a bit of a compare, or a polarity that another signal selects
+sg13g2_mux2_1     1      a choice between two sources, or a register that holds its value
+sg13g2_buf_2      1      a net that a fix makes longer or loads more
+sg13g2_sdfrbpq_1  2      a missing state or pipeline bit
+sg13g2_tiehi      1      RESET_B of both flops
+sg13g2_tielo      4      every other input
+================  =====  ===========================================================================
+
+The mix covers the control fixes that are most common late in a project: an inverted select, a
+missed condition in an enable, a choice between two sources and a missing register. The two NAND2,
+two NOR2 and two inverters between them give any two-input AND or OR in either polarity. The flop is
+the design's own register, the scan flop with asynchronous reset that 7,001 of the 7,073 registers
+use, so that a new bit resets like its neighbours and can join a scan chain by metal alone.
+
+Every input is tied inside its cluster: RESET_B is held high, so the reset is inactive, and every
+other input is held low, which holds the flops' clocks low and their scan enables inactive. The
+outputs are left open. A tie cell drives at most 8 pins, the fanout limit of the cells' Liberty that
+sign-off applies to every net, so a cluster has one tiehi (2 pins) and four tielo (8, 8, 8 and 6 pins)
+rather than a single pair.
+
+Pattern
+~~~~~~~
+
+The core is divided into equal tiles of about 200 um, 8 columns by 6 rows of 208.14 x 185.22 um, and
+each tile gets one cluster at its centre. A centre inside a keep-out moves to the nearest free point
+of its tile. The keep-outs are the macro halos, the partial blockage at the mouth of the report
+channel, and the port buffers' rows and columns along the die edges with 10 um around them. The
+strips between the macros' halos and the next tile centre therefore keep their clusters, which puts
+clusters in the report channel and in the rows under the north macros.
+
+The cells of a cluster are placed one by one, widest first, in the free sites nearest the point, on
+the rows and on the site grid, and no cell of the design is moved. Where the rows near a point are too
+full to hold the whole cluster within 25 um of it, the point moves in 10 um steps, up to 60 um along
+each axis, to the nearest place that does.
+
+The figures of this section are those of the spare stage on the ECO's database (run signoff_07),
+printed in the SPARES lines of its log. There, 23 of the 48 clusters moved for room, most of them by
+10 to 30 um. The two in the crowded rows below the crossroad and below the dwell store moved by 70
+and 90 um.
+
+Any point of a tile is within (208.14 + 185.22) / 2 = 196.7 um of the tile's centre, measured along
+x and y, which bounds the wire from a register to its nearest cluster. Because the moves loosen that
+bound, the stage measures the distance on the database, from each register's centre to the centre of
+the nearest cluster. The worst of the 7,105 registers is 195.4 um away
+(``gen_lane[7].u_lane.acc_early_i[5]``).
+
+=================================================  =====================================
+Clusters                                           48
+Spare cells, ties included                         864 (18 a cluster)
+Share of the 35,340 standard cells before them     2.44%, filler cells not counted
+Area added                                         12,802 um2 (267 um2 a cluster)
+Cells and macros over the core                     58.95% before, 59.64% after
+Standard cells over the rows (1,472,939 um2)       49.35% before, 50.22% after
+=================================================  =====================================
+
+The spare cells are FIXED and dont_touch, and so are their tie nets, which keeps them out of the
+later repairs. On the spare database, repair_design, repair_timing, repair_tie_fanout and
+detailed_placement left every spare cell where it was with the same connections, and an incremental
+route then wired the tie nets with no violation. The tree builder stops on a dont_touch flop,
+which is why spares are usually added ahead of the clock tree. Here the tree is already
+built, so the flag does no harm. A stage that locks the design's cells around a placement and sets
+them PLACED afterwards must leave the ``spare_`` cells out, because a PLACED spare could then be
+moved.
+
+The ECO's sign-off compares the clock tree with release 1.0's, and counts each spare flop as a new
+sink; the spare flops are therefore named in its frozen exceptions.
+
+The hand-off carries a map of the spare cells, one line a cell with its master, cluster and place,
+written from the final DEF by ``scripts/spare_map.py``.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix takes its cells from the nearest cluster that has them, by the spare map:
+
+1. The dont_touch flag is cleared on each spare cell that the fix uses and on the tie nets of its
+   inputs (``unset_dont_touch``). The database refuses to disconnect a pin of a dont_touch cell
+   or of a dont_touch net.
+2. Each input that the fix uses is disconnected from its tie net. The tie cell stays, with one pin
+   fewer. A fix that needs a constant takes it from the same cluster's ties, never beyond 8 pins on
+   one tie. The tiehi has room for six more, the last tielo for two.
+3. The inputs and the output are connected to the design's nets. A flop's CLK joins a leaf net of
+   the clock tree that drives fewer than 8 pins, its RESET_B the reset net of its neighbours, and its
+   SCE and SCD the ``scan_en`` tree and its chain, if the fix puts it in one.
+4. The flag is set again on the cells and tie nets that are still spare, the metal fill is removed,
+   and the touched nets are routed again incrementally before the fill is made anew.
+
+Such a fix changes the wiring on Metal2 to Metal5, the vias Via1 to Via4, the fill on Metal1 to
+Metal5, and the cells' Metal1 only where a new Via1 lands on a pin. The router also moves neighbouring wires,
+so every mask from Via1 to Metal5 is taken as changed. The wells, Activ, GatPoly, the implants,
+Cont, the cells' own Metal1 away from the pins, TopVia1, TopMetal1 with its straps and fill, TopVia2 and TopMetal2 stay
+as they are.
+
+Metal fill
+----------
+
+The block carries its own metal fill on Metal1 to Metal5 and TopMetal1, so that the chip's fill is
+kept off those layers over the block. TopMetal2 is left to the chip. The final stage of the ECO adds
+the fill after detailed routing and the filler cells (``add_metal_fill`` in ``flow/eco_fill.tcl``),
+with ``density_fill`` and the rules of ``flow/eco_fill.json``. The fill stays inside the core, so
+that the core margin keeps it clear of the wires that the chip brings to the block's edge. The long
+side of each shape runs along the layer's routing direction. The DEF carries the fill in its FILLS
+section, and ``flow/eco_gds.py`` draws it into the top cell of the GDS, where sign-off accepts fill,
+on datatype 22 of each layer.
+
+==========  ==================  ===========  ============
+Layer       Shapes, um          Space to     Space to
+                                fill (um)    metal (um)
+==========  ==================  ===========  ============
+Metal1      5, 3 or 2 by 2      0.6          0.42
+Metal2      5, 3 or 2 by 2      0.6          0.42
+Metal3      2 by 5, 3 or 2      0.6          0.42
+Metal4      5, 3 or 2 by 2      0.6          0.42
+Metal5      2 by 5, 3 or 2      0.6          0.42
+TopMetal1   10 by 5             3.0          4.9
+==========  ==================  ===========  ============
+
+The shapes and spaces lie within the kit's fill rules (MFil and TM1Fil: shapes of at least 2 um, 0.6
+um apart and 0.42 um from other metal). The platform's rules (1.0 um from metal, 1.2 um apart, 2 by 5
+um) left Metal2 to Metal4 under the kit's windowed minimum of 25%, and their Metal1 shape does not fit
+between the rails of a row. Fill beside a clock wire, or on the layer above it, slowed the clock
+tree by 60 ps and took the ``clk`` insertion to 1.661 ns, over its budget of 1.643 ns. Fill therefore
+keeps 1.0 um from clock wires on Metal3 to Metal5 and keeps off their footprint on the layer above,
+which brings the insertion back to within 10 ps of the layout without fill; the vias and Metal2
+stubs down to the sinks are too many to keep fill off them.
+
+The density of the ECO layout was measured over the die outline (layer 189/4) by
+``scripts/density.py`` (run signoff_07). Windows are 800 um square at steps of 400 um, with one more
+row and column flush with the top and right edges, as the kit's deck places them. Without fill the
+layers lie at about 28% (Metal1) and 10 to 17% (Metal2 to Metal5 and TopMetal1), as measured on
+release 1.0.
+
+==========  =========  =====================  ==========  ===========  =====================
+Layer       Outline    Global bound (rule)    Lowest      Highest      Window bounds (rule)
+                                              window      window
+==========  =========  =====================  ==========  ===========  =====================
+Metal1      43.6%      35 to 60% (M1.j, k)    43.1%       43.9%        25 to 75% (M1Fil.h, k)
+Metal2      28.6%      35 to 60% (M2.j, k)    25.0%       28.9%        25 to 75% (M2Fil.h, k)
+Metal3      30.6%      35 to 60% (M3.j, k)    27.0%       30.3%        25 to 75% (M3Fil.h, k)
+Metal4      32.9%      35 to 60% (M4.j, k)    27.2%       32.6%        25 to 75% (M4Fil.h, k)
+Metal5      37.3%      35 to 60% (M5.j, k)    32.2%       37.2%        25 to 75% (M5Fil.h, k)
+TopMetal1   32.9%      25 to 70% (TM1.c, d)   none        none         none
+TopMetal2   0%         25 to 70% (TM2.c, d)   none        none         filled by the chip
+==========  =========  =====================  ==========  ===========  =====================
+
+Every window meets the kit's windowed bounds, and Metal1, Metal5 and TopMetal1 meet their global
+bounds. Metal2 to Metal4 stay under the global minimum of 35% over the outline (28.6%, 30.6% and
+32.9%), because the routing leaves no more room at the fill rules' spaces; this stands open in the
+project's pending list. The kit's deck judges the global minimum over the whole chip, so the chip's
+density there depends on its own area outside the block. Sign-off runs the kit's deck without its
+density rules, which judge a whole chip.

@@ -72,11 +72,199 @@ more pessimistically than the block does. The one port path between the two cloc
 ``rst_n`` lost about 2.8 ns there, since its arc also holds the reset bypass of scan shift. Both are
 left out of the readback's port groups.
 
-``make handoff-readback`` reads every view back once into ``build/handoff/readback``. A scratch top
-with one copy of the macro and its ports wired straight to the top's is timed from the LEF and the
-Liberty of one corner in each session, with the constraint file of each mode, and its worst port
-paths are compared with those of the routed block under the same file. The GDS, the LEF, both
-models and the scan netlist are checked as well, and any failure fails the target.
+Antenna data
+~~~~~~~~~~~~
+
+Every signal pin of the abstract carries the antenna figures of the block's side of its net, so that
+the chip's router can check a net that ends on the block. The figures follow the kit's antenna model
+(OXIDE1), which limits the cumulative ratio of metal area to gate area to 200 on Metal1 to TopMetal2
+and the ratio of cut area to gate area to 20 on each via layer, and which has no side-area rule.
+``make handoff`` computes them from the routed DEF and the kit's cell and SRAM LEF once the abstract
+is written. They replace any antenna statement that the layout tool wrote, so the abstract carries
+the same figures whichever tool writes it.
+
+.. list-table:: Antenna statements of a signal pin
+   :header-rows: 1
+
+   * - Statement
+     - Pins
+     - Value
+   * - ``ANTENNAGATEAREA``, under ``ANTENNAMODEL OXIDE1``
+     - inputs
+     - sum of the gate areas of the cell inputs on the port's net, on the layer of the pin
+   * - ``ANTENNADIFFAREA``
+     - outputs, and any pin whose net holds a diode
+     - sum of the diffusion areas of the cell pins on the port's net (the driving cell's output and
+       any diode), on the layer of the pin
+   * - ``ANTENNAPARTIALMETALAREA``
+     - every signal pin
+     - metal area of the port's routed net inside the block on each metal layer, wires and via
+       pads merged, the pin shape not included
+   * - ``ANTENNAPARTIALCUTAREA``
+     - every signal pin
+     - cut area of the net's vias on each via layer
+
+A cell pin that the kit lists with a gate area at several layers counts once, at its largest entry.
+A pin whose net reaches neither a gate nor a driver inside the block gets no gate or diffusion area.
+The gate area is given on the layer of the pin. Where the block's wire climbs above that layer before
+it reaches the gate, as that of ``clk`` does through Metal5, the chip's check counts the gate from a
+lower layer than the one that joins it, which is on the safe side. The abstract
+carries no side areas, because the kit has no side-area rule, and no cumulative ratios inside the
+block (``ANTENNAMAXAREACAR`` and the like), because these need an antenna analysis of the block's
+nets and not their areas alone.
+
+.. list-table:: Antenna figures of the signoff_06 layout
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Area (um2)
+     - Cell behind the pin
+   * - data and control inputs
+     - 32
+     - gate 0.3146
+     - sg13g2_buf_4
+   * - ``clk`` and ``rst_n``
+     - 2
+     - gate 1.4508
+     - sg13g2_buf_16
+   * - ``test_mode``
+     - 1
+     - gate 0.7254
+     - sg13g2_buf_8
+   * - ``ring_clk``
+     - 1
+     - gate 0.2132
+     - sg13g2_buf_2
+   * - outputs
+     - 84
+     - diffusion 1.4136
+     - sg13g2_buf_4
+
+Every one of the 120 signal pins has a figure and metal area. The metal area of a pin, summed over
+its layers, lies between 0.95 and 25.22 um2 (2.27 um2 for the median pin). The largest is that of
+``clk``, with 21.71 um2 of Metal4 on the way to the root buffer. The gate and diffusion areas that
+the layout tool's own abstract writer gives agree with these at all 120 pins.
+
+``make handoff-readback`` reads every view back once into ``build/handoff/readback``, and any failure
+fails the target. Besides the port timing of the abstract and the checks of the GDS, LEF, models and
+scan netlist, it reads back the parasitics, the antenna data and the pin places.
+
+A scratch top with one copy of the macro and its ports wired straight to the top's is timed from the
+LEF and the Liberty of one corner in each session, with the constraint file of each mode, and its
+worst port paths are compared with those of the routed block under the same file.
+
+Parasitics
+~~~~~~~~~~
+
+The hand-off netlist and SPEF are read the way the chip's timing reads them. A fresh session of the
+layout tool links ``pilotfish.v`` and reads the SPEF of one corner with the Liberty of that corner
+and the constraint file of one mode. Its slacks are compared with those of the routed database with
+the flow's own parasitics, in a session of its own under the same constraint file. The virtual
+clocks take the routed block's mean clock arrival in both sessions.
+
+==========  ==============================  ===========================  ========================
+Corner      Cell Liberty                    SRAM Liberty                 SPEF
+==========  ==============================  ===========================  ========================
+slow        platform, slow_1p08V_125C       kit, slow_1p08V_125C         pilotfish_slow.spef
+typical     platform, typ_1p20V_25C         kit, typ_1p20V_25C           pilotfish_typical.spef
+fast        platform, fast_1p32V_m40C       kit, fast_1p32V_m55C         pilotfish_fast.spef
+==========  ==============================  ===========================  ========================
+
+Each session gives the number of drivers without parasitics, the worst setup and hold slack of the
+block, and the worst setup and hold slack of ten ports, one or two on each interface
+(``s_axis_tdata[0]``, ``period_strobe``, ``m_axis_tready``, ``m_axis_tdata[63]``, ``ring_in``,
+``ring_out``, ``status[0]``, ``irq``, ``scan_in[0]`` and ``scan_out[0]``). A difference above
+0.01 ns in any of the 24 rows of a session, or a missing number, fails.
+
+.. list-table:: Parasitics read-back of the signoff_06 layout (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup
+     - Worst hold
+     - Largest difference, 24 rows
+   * - functional
+     - slow
+     - 0.733
+     - 0.239
+     - 0.0000
+   * - functional
+     - typical
+     - 1.960
+     - 0.146
+     - 0.0000
+   * - functional
+     - fast
+     - 2.344
+     - 0.078
+     - 0.0000
+   * - scan shift
+     - slow
+     - 13.600
+     - 0.239
+     - 0.0000
+   * - scan shift
+     - typical
+     - 15.680
+     - 0.146
+     - 0.0000
+   * - scan shift
+     - fast
+     - 16.803
+     - 0.078
+     - 0.0000
+
+One driver has no parasitics on either side, the output of ``rebuffer151`` (sg13g2_buf_1), whose net
+has no load. The three SPEF files hold the same values and differ only in ``*C_UNIT``, which is
+1.12 PF in the slow file, 1 PF in the typical file and 0.88 PF in the fast file. This is how the
+flow applies its capacitance scale by corner, so a reader that takes the unit without its factor
+times every corner at nominal capacitance. OpenSTA (OpenROAD 26Q2) applies the factor. Run once on
+the netlist side in functional mode, outside the target, it gave the same slacks within 0.0008 ns at
+the slow corner and 0.0001 ns at the fast corner.
+
+Antenna data read-back
+~~~~~~~~~~~~~~~~~~~~~~
+
+The antenna data is read back on a scratch top that holds one copy of the block and one wire on
+Metal3 from a pin of the top into ``s_axis_tvalid``. The wire is twice as long as the rule allows
+with the pin's gate area, 629.54 um for 0.3146 um2, and the checker reads a cumulative ratio of
+405.5 against 200, the block's partial metal included. Three outcomes must occur, and any other
+fails.
+
+=================================  ==================================  ===========================
+Session                            Must give                           signoff_06 layout
+=================================  ==================================  ===========================
+hand-off LEF, ``check_antennas``   a violation                         1 violation
+``repair_antennas`` with           a diode, then no violation after    1 diode (sg13g2_antennanp),
+sg13g2_antennanp, routing, then    routing                             then 0 violations
+``check_antennas``
+copy of the LEF without antenna    no violation, without repair        0 violations
+statements, ``check_antennas``
+=================================  ==================================  ===========================
+
+Pin places
+~~~~~~~~~~
+
+The pins of the LEF are checked against the pin table and pin rules of Floorplan, Pins. Every
+signal pin must be a port of the table and lie on the edge of its row, on Metal3 on the west and
+east edges and Metal2 on the north and south edges, with its centre inside the span of its edge.
+``clk`` must lie at the middle of the west edge, half the die height (559.44 um), and the figure in
+the text must agree with that. Neighbouring pins on an edge must be at least two tracks apart,
+0.84 um on Metal3 and 0.96 um on Metal2. All 120 pins pass.
+
+=====  ====  ==========================  ===================
+Edge   Pins  Centres (um)                Closest neighbours
+=====  ====  ==========================  ===================
+West   20    467.04 to 679.56            0.84 um
+East   67    909.72 to 965.16            0.84 um
+North  15    688.32 to 872.64            1.92 um
+South  18    799.68 to 1,243.20          0.96 um
+=====  ====  ==========================  ===================
+
+A copy of the LEF with ``irq`` moved 200 um east failed, with ``irq`` at 918.08 um outside the north
+span of 688.24 to 875.44 um.
 
 Outline and pins
 ----------------
@@ -254,9 +442,55 @@ north edges. The chip must keep the following areas clear.
        turns. The 67 east pins need 67 x 0.48 / 2 = 16.1 um to turn onto Metal2 and Metal4
 
 Standard cells of the chip need no halo and may abut the outline, because the nearest device of the
-block stands 3.78 um inside it. Metal fill over the block is left to the chip and must be generated
-on the merged layout, never from the abstract. Sign-off ran its DRC without the density rules, so
-the block's density is not checked.
+block stands 3.78 um inside it.
+
+The block carries its own metal fill on Metal1 to Metal5 and TopMetal1, inside its core
+(Pilotfish-RTC floorplan, Metal fill), so the chip's fill stays off those layers over the outline,
+as the table above asks. TopMetal2 over the outline is the chip's: its straps and its TopMetal2
+fill, at the kit's TopMetal2 fill rules (TM2Fil); the block has no TopMetal2 and no TopVia2. The device layers (Activ, GatPoly) are the chip's to
+fill outside the outline only; inside it the cells and filler cells stand. The chip's fill is
+generated on the merged layout, never from the abstract.
+
+.. list-table:: Metal density over the outline, release 1.1 layout (run signoff_07)
+   :header-rows: 1
+
+   * - Layer
+     - Outline
+     - Lowest 800 um window
+     - Kit's bounds
+   * - Metal1
+     - 43.6%
+     - 43.1%
+     - 35 to 60%, window 25 to 75%
+   * - Metal2
+     - 28.6%
+     - 25.0%
+     - 35 to 60%, window 25 to 75%
+   * - Metal3
+     - 30.6%
+     - 27.0%
+     - 35 to 60%, window 25 to 75%
+   * - Metal4
+     - 32.9%
+     - 27.2%
+     - 35 to 60%, window 25 to 75%
+   * - Metal5
+     - 37.3%
+     - 32.2%
+     - 35 to 60%, window 25 to 75%
+   * - TopMetal1
+     - 32.9%
+     - no windowed rule
+     - 25 to 70%
+   * - TopMetal2
+     - 0%
+     - the chip's
+     - 25 to 70%
+
+Every window meets the kit's windowed bounds. Metal2 to Metal4 lie under the global minimum of 35%,
+which the kit's deck judges over the whole chip, so the chip must make up that density outside the
+block's outline. Sign-off ran its DRC without the density rules, which judge a whole chip (TopMetal2
+at 25% among them); the figures above come from the project's own density script.
 
 Supply
 ------

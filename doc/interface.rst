@@ -513,7 +513,12 @@ IRQ_COALESCE or CONTROL in that cycle, or a sync error, counts at once:
 
 With the engine disabled, reports that are counted set REPORT at once, so
 the last reports before a disable or a sync error are never held back by a
-timeout that no period will end. REPORT, once set, stays set until
+timeout that no period will end. A report counts once, at the edge at which
+REPORTS counts it, and a dropped report never counts. The timeout counts code
+periods, so while the sample stream is stopped no period starts and counted
+reports wait; software that stops the stream polls REPORT_QUEUE or disables
+the engine. A write of 1 to REPORT starts a new batch whether REPORT was set
+or not, so software writes 1 only to the IRQ_STATUS bits that it read as set. REPORT, once set, stays set until
 software clears it, whatever the counters do. ``irq`` follows REPORT and
 IRQ_ENABLE.REPORT one cycle later, as for every other bit.
 
@@ -713,3 +718,6 @@ Concurrent requests
      - counted, and REPORT is set at once
    * - P or E at 255
      - holds at 255 until REPORT is cleared
+   * - CONTROL write and sync error in one cycle
+     - the sync error wins: ENABLE' is 0, SYNC_ERROR is set, and REPORT is
+       set if P' is not 0

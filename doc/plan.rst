@@ -382,6 +382,94 @@ sum of 2,048 derotated periods stays within 32 bits. The report carries 28
 bits of each sum, which hold a dwell of 2,048 periods with a proper
 cos/sin table.
 
+Release 1.1
+-----------
+
+Release 1.1 adds IRQ_COALESCE and report interrupt coalescing
+(Pilotfish-RTC interface, Report interrupt coalescing). At its reset value
+the block behaves as release 1.0, apart from CAPABILITY's version field and
+address 0x0017, which answers done. The change is made as an ECO on the
+routed release-1.0 layout. The RTL, model and testbench of release 1.0 and
+the scripts that build its layout stay as they are, the changes to the
+sources are patches in ``eco/patches``, and the ECO stages work on the
+routed database.
+
+The change adds 32 registers (COUNT, TIMEOUT, and the counters P and E) on
+the count bank's clock gate, one word of the read response, and a new
+condition for IRQ_STATUS.REPORT. IRQ_STATUS stands in the same bank, whose
+gate opens for every register write, every report, drop, sweep, fill and
+sync error, and every period start, so every event that can set REPORT or
+clear P and E clocks them. The register inputs whose next state
+changes are listed in ``eco/changes.txt``: the 34 bits of the read
+response, IRQ_STATUS.REPORT, and the enables of the configuration and
+count banks' clock gates, which open for a write of 0x0017. Every other
+register keeps its logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path or figure
+     - Derivation
+     - Budget
+   * - ring write of IRQ_COALESCE, CONTROL or IRQ_STATUS to REPORT
+     - the frame is timed to the core in one ``clk`` period, 7.142 - 0.35
+       setup; the comparisons of P and E with the registers and with the
+       write data run side by side, and the decode of the access selects
+       among them last
+     - about 6.8 ns, of which about 3 ns for the decode as in release 1.0
+   * - report written, period start or sync error to REPORT
+     - register to register in one ``clk`` period, 7.142 - 0.2143 - 0.35
+       setup, the event selecting among comparisons made on the registers
+     - about 6.6 ns
+   * - read response
+     - as in release 1.0, with one more word in the mux, 7.142 - 0.2143 -
+       0.35 setup
+     - about 6.6 ns
+   * - clock of the new registers
+     - the count bank's tree has 13 leaves of at most 8 sinks with 4 free
+       places; new leaves of the same buffer hang in groups of up to 8
+       under one new buffer of the parents' kind on the net above the
+       parents, which keeps the depth of the tree
+     - insertion 1.643 ns and skew 0.164 ns, derived in Pilotfish-RTC
+       checks (Clock tree figures)
+   * - scan
+     - the 32 registers join the eight chains four to a chain, each group
+       at the link of its chain nearest to it and never at the lockup
+       latch
+     - the chains grow from 884 and 885 to 888 and 889 flops
+   * - spare cells
+     - 48 clusters of 18 cells (Pilotfish-RTC floorplan, Spare cells)
+     - 864 cells, 2.4% of the standard cells
+
+The ECO is judged against the start database by sign-off's frozen
+comparison, with the ECO's own targets. The estimates below were made
+from the plan of the cones and the spare pattern, which both exist before
+the layout stages run. The synthesis of the patched RTL gives 883 gates for
+the changed inputs, of which about a tenth reuse nets of the routed
+netlist, and release 1.0 added about 60% of buffers and resized cells to
+its synthesized logic for wire and timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Estimate
+   * - cells moved
+     - 0
+     - no cell of release 1.0 moves
+   * - cells added
+     - 2,600
+     - about 920 cells of the cones and the new registers, up to 600
+       buffers for their wires, up to 10 clock buffers and 864 spare cells
+   * - nets rerouted
+     - 4,500
+     - about 750 nets of removed cells, 1,530 nets driven by new cells,
+       about 30 clock, scan and scan-enable nets that the new registers
+       join, 600 nets of repair, 240 tie nets of the spares, and up to
+       1,300 nets whose wires the router moves to reach the pins of new
+       cells; 4,450 in all
+
 Power
 -----
 

@@ -43,7 +43,7 @@ ECO_ENV = FLOW_BUILD=$(ECO_DIR) ECO_PLAN=$(ECO_DIR)/plan.tcl ECO_CHAINS_IN=$(FLO
     ECO_KEPT_NETS=$(ECO_DIR)/kept_nets.txt
 $(ECO_DIR)/e1_logic.odb: $(call hashes,flow/eco_logic.tcl $(FLOW_COMMON) flow/eco_settings.tcl flow/eco_keep.tcl $(CONSTRAINTS) $(ECO_DIR)/plan.tcl $(FLOW_DIR)/11_final.odb $(FLOW_DIR)/chains.txt)
 	@mkdir -p $(ECO_DIR)
-	$(ECO_ENV) ECO_IN=$(FLOW_DIR)/11_final.odb ECO_OUT=$@ $(call layout,flow/eco_logic.tcl) > $(ECO_DIR)/e1_logic.log 2>&1 \
+	$(ECO_ENV) ECO_LOGIC_CHANGES=$(ECO_DIR)/logic_changes.txt ECO_IN=$(FLOW_DIR)/11_final.odb ECO_OUT=$@ $(call layout,flow/eco_logic.tcl) > $(ECO_DIR)/e1_logic.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/e1_logic.log; exit 1; }
 $(ECO_DIR)/logic_changes.txt $(ECO_DIR)/chains.txt $(ECO_DIR)/kept_nets.txt: $(ECO_DIR)/e1_logic.odb ;
 

@@ -515,7 +515,9 @@ foreach item $choosable {
 }
 puts "ECO inputs moved to a nearer buffered copy: $moved_inputs"
 
-# scan: the new flops join the chain that passes nearest to them, in an order by distance
+# Scan: the chains stay balanced, so the new flops are shared out in equal groups, taken from west
+# to east like the chains' strips. Each group joins its chain at the link nearest to it, in an order
+# by distance.
 proc read_chains {path} {
     set chains {}
     set handle [open $path]
@@ -527,68 +529,81 @@ proc read_chains {path} {
     return $chains
 }
 set chains [read_chains $::env(ECO_CHAINS_IN)]
-set centre_x 0
-set centre_y 0
-foreach flop $new_flops {
-    lassign [centre $flop] x y
-    set centre_x [expr {$centre_x + $x / [llength $new_flops]}]
-    set centre_y [expr {$centre_y + $y / [llength $new_flops]}]
-}
-set best_distance 1e30
-dict for {chain order} $chains {
+set by_x [lmap item [lsort -integer -index 1 [lmap flop $new_flops {list $flop [lindex [centre $flop] 0]}]] {lindex $item 0}]
+set chain_count [dict size $chains]
+set first 0
+foreach chain [lsort -integer [dict keys $chains]] {
+    set size [expr {[llength $by_x] / $chain_count + ($chain < [llength $by_x] % $chain_count)}]
+    set group [lrange $by_x $first [expr {$first + $size - 1}]]
+    incr first $size
+    if {![llength $group]} continue
+    set gx 0
+    set gy 0
+    foreach flop $group {
+        lassign [centre $flop] x y
+        set gx [expr {$gx + $x / [llength $group]}]
+        set gy [expr {$gy + $y / [llength $group]}]
+    }
+
+    # a link of the chain where the next flop's scan input is the previous flop's output
+    set order [dict get $chains $chain]
+    set best_distance 1e30
+    set target -1
     for {set index 1} {$index < [llength $order]} {incr index} {
         set inst [[block] findInst [lindex $order $index]]
-        if {[[$inst findITerm SCD] getNet] eq "NULL"} continue
         set previous [[block] findInst [lindex $order [expr {$index - 1}]]]
+        if {[[$inst findITerm SCD] getNet] eq "NULL"} continue
         if {[[$previous findITerm Q] getNet] ne [[$inst findITerm SCD] getNet]} continue
-        if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
         lassign [centre $inst] x y
-        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
         if {$distance < $best_distance} {
             set best_distance $distance
-            set target [list $chain $index]
+            set target $index
         }
     }
-}
-lassign $target chain index
-set order [dict get $chains $chain]
-set next [[block] findInst [lindex $order $index]]
-set previous [[block] findInst [lindex $order [expr {$index - 1}]]]
-set remaining $new_flops
-set stitched {}
-set from $previous
-while {[llength $remaining]} {
-    lassign [centre $from] fx fy
-    set best_distance 1e30
-    foreach flop $remaining {
-        lassign [centre $flop] x y
-        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $flop
-        }
+    if {$target < 0} {
+        error "eco logic: chain $chain has no link to insert into"
     }
-    lappend stitched $best
-    set remaining [lsearch -all -inline -not -exact $remaining $best]
-    set from $best
+    set next [[block] findInst [lindex $order $target]]
+    set previous [[block] findInst [lindex $order [expr {$target - 1}]]]
+
+    set remaining $group
+    set stitched {}
+    set from $previous
+    while {[llength $remaining]} {
+        lassign [centre $from] fx fy
+        set best_distance 1e30
+        foreach flop $remaining {
+            lassign [centre $flop] x y
+            set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $flop
+            }
+        }
+        lappend stitched $best
+        set remaining [lsearch -all -inline -not -exact $remaining $best]
+        set from $best
+    }
+    set scan_net [[$next findITerm SCD] getNet]
+    dict set touched [$scan_net getName] 1
+    foreach flop $stitched {
+        [$flop findITerm SCD] connect $scan_net
+        set scan_net [[$flop findITerm Q] getNet]
+        [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
+        dict set touched [[[$next findITerm SCE] getNet] getName] 1
+    }
+    [$next findITerm SCD] disconnect
+    [$next findITerm SCD] connect $scan_net
+    dict set chains $chain [concat [lrange $order 0 [expr {$target - 1}]] [lmap flop $stitched {$flop getName}] [lrange $order $target end]]
+    puts [format "ECO scan chain %d grows by %d flops to %d, after %s, %.0f um from the group" $chain [llength $stitched] \
+        [llength [dict get $chains $chain]] [$previous getName] [microns [expr {abs([lindex [centre $previous] 0] - $gx) + abs([lindex [centre $previous] 1] - $gy)}]]]
 }
-set scan_enable [[[block] findBTerm scan_en] getNet]
-set scan_net [[$next findITerm SCD] getNet]
-foreach flop $stitched {
-    [$flop findITerm SCD] connect $scan_net
-    set scan_net [[$flop findITerm Q] getNet]
-    [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
-}
-dict set touched [[[$next findITerm SCD] getNet] getName] 1
-[$next findITerm SCD] disconnect
-[$next findITerm SCD] connect $scan_net
-dict set chains $chain [concat [lrange $order 0 [expr {$index - 1}]] [lmap flop $stitched {$flop getName}] [lrange $order $index end]]
 set handle [open $::env(ECO_CHAINS_OUT) w]
 dict for {number order} $chains {
     puts $handle "$number [llength $order] [join $order { }]"
 }
 close $handle
-puts "ECO scan chain $chain grows by [llength $stitched] flops to [llength [dict get $chains $chain]], after [$previous getName]"
 
 global_connect
 check_placement
@@ -618,7 +633,7 @@ foreach net [[block] getNets] {
 }
 close $handle
 
-set handle [open $::env(ECO_CHANGES) w]
+set handle [open $::env(ECO_LOGIC_CHANGES) w]
 foreach item $removed {
     puts $handle "removed [lindex $item 0] [lindex $item 1]"
 }

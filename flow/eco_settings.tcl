@@ -20,3 +20,8 @@ set eco_extracted_margin 0.1
 # slew of the new nets for repair, in ns; the mux of the read response otherwise kept single gates on
 # 0.1 pF wires at over 1 ns
 set eco_max_slew 1.0
+
+# Space of metal fill from the clock wires on their own layer, in um (the fill rules' 0.42 elsewhere),
+# and the layers whose clock wires keep it; the layer above a clock wire keeps fill off its footprint.
+set eco_clock_fill_space 1.0
+set clock_layers_filled_apart {Metal3 Metal4 Metal5}

@@ -466,7 +466,7 @@ foreach cluster $clusters {
 set handle [open $::env(ECO_SPARE_CHANGES) w]
 foreach cluster $clusters {
     foreach inst [lindex $cluster 3] {
-        puts $handle "spare [$inst getName]"
+        puts $handle "spare [$inst getName] [[$inst getMaster] getName]"
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {

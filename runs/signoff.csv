@@ -16,3 +16,20 @@ pilotfish,setup_slack_ns,0.742132
 pilotfish,synth_cells,28963
 pilotfish,timed_endpoints,43232
 pilotfish,wire_length_um,2.42669e+06
+pilotfish-eco,bench_dwell_periods,64
+pilotfish-eco,bench_hypothesis_cycles,1020
+pilotfish-eco,bench_lanes,16
+pilotfish-eco,cell_area_um2,744980
+pilotfish-eco,core_area_um2,1.85048e+06
+pilotfish-eco,die_area_um2,1.87381e+06
+pilotfish-eco,excepted_endpoints,1158
+pilotfish-eco,exceptions,12
+pilotfish-eco,hold_slack_ns,0.042814
+pilotfish-eco,hypothesis_rate,1
+pilotfish-eco,max_delays_ns,57.142
+pilotfish-eco,period_ns,7.142
+pilotfish-eco,power_mw,43.6328
+pilotfish-eco,setup_slack_ns,0.353481
+pilotfish-eco,synth_cells,29229
+pilotfish-eco,timed_endpoints,43425
+pilotfish-eco,wire_length_um,2.5447e+06

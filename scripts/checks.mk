@@ -153,3 +153,12 @@ idle-clock: $(CHECK_DIR)/idle_clock.log
 # the check must fail on each power-only survivor of the mutant draw
 idle-clock-mutants: scripts/mutate.py
 	$(PYTHON) scripts/mutate.py --scratch $(BUILD)/idle_clock_mutants
+
+# metal density of the layout over its outline, against the kit's bounds
+.PHONY: density
+$(CHECK_DIR)/density.log: scripts/density.py $(CHECK_FLOW_DIR)/final.gds
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/density.py $(CHECK_FLOW_DIR)/final.gds > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+density: $(CHECK_DIR)/density.log

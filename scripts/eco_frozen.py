@@ -9,7 +9,7 @@ GROUPS = [
     ("removed", "cells of the old read-response, REPORT and bank-enable logic, left without loads by the change"),
     ("register", "registers of IRQ_COALESCE and of the coalescing counters, new scan flops on the count bank's clock"),
     ("clock_buffer", "clock buffers added under the count bank's gate for the new registers"),
-    ("spare", "spare cells, added in free sites with their tie cells"),
+    ("spare", "spare flops, added in free sites with their clocks and inputs tied"),
 ]
 
 
@@ -29,6 +29,13 @@ def main():
                 kind = words[0]
                 if kind == "added" and words[1].startswith("eco_clkbuf_"):
                     found["clock_buffer"].append(words[1])
+                elif kind == "spare":
+                    # only a spare flop changes what the comparison sees, as a sink of no clock
+                    if len(words) < 3:
+                        print(f"eco frozen: {path} line {number}: spare without its cell")
+                        return 1
+                    if "dfrb" in words[2]:
+                        found["spare"].append(words[1])
                 elif kind in found:
                     found[kind].append(words[1])
                 elif kind not in ("added", "net", "rewired"):
