@@ -152,14 +152,14 @@ handoff-readback:
 	mkdir -p $(READBACK_DIR)/antenna
 	status=0; \
 	for mode in $(HANDOFF_MODES); do for corner in slow fast; do for side in own block top; do \
-	    READBACK_SIDE=$$side READBACK_MODE=$$mode READBACK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    READBACK_SIDE=$$side READBACK_MODE=$$mode READBACK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FLOW_BUILD=$(HANDOFF_FROM) \
 	        $(call layout,scripts/readback.tcl) > $(READBACK_DIR)/$${side}_$${mode}_$$corner.log 2>&1 \
 	        || { tail -5 $(READBACK_DIR)/$${side}_$${mode}_$$corner.log; status=1; }; \
 	done; done; done; \
 	[ $$status = 0 ] && $(PYTHON) scripts/readback.py timing $(READBACK_DIR) --modes $(HANDOFF_MODES) | tee $(READBACK_DIR)/timing.rpt \
 	    && grep -q '^PORT TIMING PASS' $(READBACK_DIR)/timing.rpt || status=1; \
 	for mode in $(HANDOFF_MODES); do for corner in slow typical fast; do for side in routed netlist; do \
-	    READBACK_SIDE=$$side READBACK_MODE=$$mode READBACK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    READBACK_SIDE=$$side READBACK_MODE=$$mode READBACK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FLOW_BUILD=$(HANDOFF_FROM) \
 	        $(call layout,scripts/spef_readback.tcl) > $(READBACK_DIR)/spef_$${side}_$${mode}_$$corner.log 2>&1 \
 	        || { tail -5 $(READBACK_DIR)/spef_$${side}_$${mode}_$$corner.log; status=1; }; \
 	done; done; done; \
@@ -168,7 +168,7 @@ handoff-readback:
 	lef=$(FLOW_HOME)/platforms/ihp-sg13g2/lef; \
 	$(PYTHON) scripts/readback.py antenna-top $(HANDOFF_DIR) $(READBACK_DIR)/antenna --tech $$lef/sg13g2_tech.lef || status=1; \
 	for case in data bare; do \
-	    ANTENNA_CASE=$$case ANTENNA_DIR=$(READBACK_DIR)/antenna HANDOFF_DIR=$(HANDOFF_DIR) \
+	    ANTENNA_CASE=$$case ANTENNA_DIR=$(READBACK_DIR)/antenna HANDOFF_DIR=$(HANDOFF_DIR) FLOW_BUILD=$(HANDOFF_FROM) \
 	        $(call layout,scripts/antenna_top.tcl) > $(READBACK_DIR)/antenna/$$case.log 2>&1 \
 	        || { tail -5 $(READBACK_DIR)/antenna/$$case.log; status=1; }; \
 	done; \
