@@ -85,6 +85,10 @@ Checks
      - standard-cell power of the three workloads
      - idle at most 15% and tracking at most 40% of full load
      - 14 min
+   * - ``density``
+     - metal density over the outline and in 800 um windows, on the GDS
+     - the kit's bounds on Metal1 to Metal5 and TopMetal1
+     - 1.5 min
 
 Run times are those of run signoff_06 on the routed netlist of 16 lanes,
 with the checks under ``make -j4`` beside the sign-off command, and most of
@@ -95,6 +99,13 @@ simulations. All own checks ended 14 minutes after the final netlist was
 written, and the sign-off command 16.5 minutes after. Make deletes each dump once it has been read, except the
 dump of the full-load run (about 7 GB). ``make test-checks`` runs the tests
 of the scripts.
+
+For release 1.1, ``make signoff`` runs every own check on the ECO layout: the netlist, DEF, SPEF,
+chain list and synthesis of ``build/eco``, the patched bench and case files of ``build/eco/src``,
+and the patched RTL for ``reset-xcheck`` and ``idle-clock`` (the ``CHECK_*`` variables of
+``scripts/checks.mk``). The density check reads each layer's drawing and fill datatypes together,
+and judges TopMetal2 as the chip's; it was seen to fail on the GDS of release 1.0 without fill
+(``tests/test_density.py`` holds its bad inputs).
 
 Figures for integration
 -----------------------

@@ -6,9 +6,11 @@ hard macro, ``pilotfish``, on IHP SG13G2, with a 140 MHz core clock ``clk``, a 2
 clock ``ring_clk``, six of the kit's single-port SRAMs and eight scan chains. The chip places four
 copies, one for each receive channel, and every copy is the same GDS with the same views.
 
-The figures in this chapter come from the routed layout that passed the whole sign-off in run
-signoff_06 (SIGNOFF PASS, 30 checks passed) and from the project's own checks of that run, unless a
-table names another source. Ports, registers and the report format are specified in Pilotfish-RTC
+The figures in this chapter come from the routed layout of release 1.1, which passed the whole
+sign-off of its ECO configuration in run signoff_07 (SIGNOFF PASS, 30 checks passed), and from the
+project's own checks of that run, unless a table names another source. Release 1.1 is release 1.0
+(run signoff_06) with report interrupt coalescing added by an ECO, 864 spare cells and metal fill;
+its pins, outline, grid and clock pins are those of release 1.0. Ports, registers and the report format are specified in Pilotfish-RTC
 interface, and the derivation of the outline, macros and grid is in Floorplan.
 
 Views
@@ -113,7 +115,7 @@ carries no side areas, because the kit has no side-area rule, and no cumulative 
 block (``ANTENNAMAXAREACAR`` and the like), because these need an antenna analysis of the block's
 nets and not their areas alone.
 
-.. list-table:: Antenna figures of the signoff_06 layout
+.. list-table:: Antenna figures of the release 1.1 layout, run handoff_04 (the same gate and diffusion areas as release 1.0)
    :header-rows: 1
 
    * - Pins
@@ -142,7 +144,7 @@ nets and not their areas alone.
      - sg13g2_buf_4
 
 Every one of the 120 signal pins has a figure and metal area. The metal area of a pin, summed over
-its layers, lies between 0.95 and 25.22 um2 (2.27 um2 for the median pin). The largest is that of
+its layers, lay between 0.95 and 25.22 um2 (2.27 um2 for the median pin) in release 1.0. The largest is that of
 ``clk``, with 21.71 um2 of Metal4 on the way to the root buffer. The gate and diffusion areas that
 the layout tool's own abstract writer gives agree with these at all 120 pins.
 
@@ -177,7 +179,7 @@ block, and the worst setup and hold slack of ten ports, one or two on each inter
 ``ring_out``, ``status[0]``, ``irq``, ``scan_in[0]`` and ``scan_out[0]``). A difference above
 0.01 ns in any of the 24 rows of a session, or a missing number, fails.
 
-.. list-table:: Parasitics read-back of the signoff_06 layout (ns)
+.. list-table:: Parasitics read-back of the release 1.1 layout, run handoff_04 (ns)
    :header-rows: 1
 
    * - Mode
@@ -187,37 +189,39 @@ block, and the worst setup and hold slack of ten ports, one or two on each inter
      - Largest difference, 24 rows
    * - functional
      - slow
-     - 0.733
-     - 0.239
+     - 0.281
+     - 0.255
      - 0.0000
    * - functional
      - typical
-     - 1.960
-     - 0.146
+     - 1.958
+     - 0.160
      - 0.0000
    * - functional
      - fast
-     - 2.344
-     - 0.078
+     - 2.343
+     - 0.089
      - 0.0000
    * - scan shift
      - slow
-     - 13.600
-     - 0.239
+     - 13.417
+     - 0.252
      - 0.0000
    * - scan shift
      - typical
-     - 15.680
-     - 0.146
+     - 15.580
+     - 0.153
      - 0.0000
    * - scan shift
      - fast
-     - 16.803
-     - 0.078
+     - 16.755
+     - 0.083
      - 0.0000
 
-One driver has no parasitics on either side, the output of ``rebuffer151`` (sg13g2_buf_1), whose net
-has no load. The three SPEF files hold the same values and differ only in ``*C_UNIT``, which is
+These are the flow's own extraction, which counts the metal fill; sign-off's, which leaves it out,
+gives the figures of the README. 625 drivers have no parasitics on either side: the outputs of the
+624 spare cells, which are left open, and one unloaded buffer of release 1.0 (``rebuffer151``).
+The three SPEF files hold the same values and differ only in ``*C_UNIT``, which is
 1.12 PF in the slow file, 1 PF in the typical file and 0.88 PF in the fast file. This is how the
 flow applies its capacitance scale by corner, so a reader that takes the unit without its factor
 times every corner at nominal capacitance. OpenSTA (OpenROAD 26Q2) applies the factor. Run once on
@@ -234,7 +238,7 @@ with the pin's gate area, 629.54 um for 0.3146 um2, and the checker reads a cumu
 fails.
 
 =================================  ==================================  ===========================
-Session                            Must give                           signoff_06 layout
+Session                            Must give                           release 1.1, handoff_04
 =================================  ==================================  ===========================
 hand-off LEF, ``check_antennas``   a violation                         1 violation
 ``repair_antennas`` with           a diode, then no violation after    1 diode (sg13g2_antennanp),
@@ -279,10 +283,10 @@ Free to the chip                TopMetal2
 
 Every signal pin lies on the die edge and is 0.72 um deep and 0.20 um wide. Positions are pin
 centres, measured along the edge from the south-west corner of the die (x on the south and north
-edges, y on the west and east edges), in the signoff_06 layout. The bits of a bus are not in order
+edges, y on the west and east edges), in the signoff_06 layout, which release 1.1 keeps. The bits of a bus are not in order
 along the edge, so a bus is given by its span and each bit's place is in the LEF.
 
-.. list-table:: Pins of the signoff_06 layout
+.. list-table:: Pins of the signoff_06 layout, kept by release 1.1
    :header-rows: 1
 
    * - Edge
@@ -402,7 +406,7 @@ along the edge, so a bus is given by its span and each bit's place is in the LEF
      - 1,230.72 to 1,243.20
 
 The spans are therefore 467.04 to 679.56 um on the west edge (20 pins), 909.72 to 965.16 um on the
-east edge (67 pins, packed at 0.84 um), 688.32 to 872.64 um on the north edge (17 pins) and 799.68
+east edge (67 pins, packed at 0.84 um), 688.32 to 872.64 um on the north edge (15 pins) and 799.68
 to 1,243.20 um on the south edge (18 pins). Every port other than the two clocks meets a buffer
 (sg13g2_buf_4) next to its pin inside the block.
 
@@ -498,7 +502,7 @@ Supply
 VDD and VSS are the vertical TopMetal1 straps of the block grid, which the LEF gives as the supply
 pins. Each VDD strap stands 37.8 um east of a VSS strap, so the two nets alternate at half the pitch.
 
-.. list-table:: Supply straps of the signoff_06 layout
+.. list-table:: Supply straps of the signoff_06 layout, kept by release 1.1
    :header-rows: 1
 
    * - Net
@@ -542,25 +546,25 @@ assumes TopMetal2 straps of each net every 150 um (``CHIP_STRAP_PITCH`` in the M
 on each full-height strap (at 75, 225, 375, 525, 675, 825 and 975 um) and one on each short strap, or
 155 on VDD and 156 on VSS. The feed list is written from the routed layout before every sign-off run.
 
-.. list-table:: Static IR drop at the power of the workload run, signoff_06
+.. list-table:: Static IR drop at the power of the workload run, signoff_07
    :header-rows: 1
 
    * - Rail
      - Drop
      - Worst place (um)
    * - VDD
-     - 0.074% (0.884 mV)
+     - 0.074% (0.885 mV)
      - at the ``clk`` root buffer, (10.8, 453.09)
    * - VSS
-     - 0.055% (0.656 mV)
+     - 0.052% (0.628 mV)
      - at the ``clk`` root buffer, (10.8, 450.21)
 
 The limit of 3% per rail is shared between the block and the chip, so the chip's grid may drop up to
 3% less these figures from the supply to the feed points. A TopMetal2 pitch above 150 um or a
 missing via array lengthens the current paths in TopMetal1, and these figures do not cover it.
 
-A copy at full load draws about 59.7 mW at the typical corner (56.39 mW of standard cells and an
-estimated 3.27 mW of SRAMs, see Power), which is 49.7 mA at 1.20 V, or about 199 mA for four copies.
+A copy at full load draws about 59.9 mW at the typical corner (56.64 mW of standard cells and an
+estimated 3.27 mW of SRAMs, see Power), which is 49.9 mA at 1.20 V, or about 200 mA for four copies.
 
 Clocks
 ------
@@ -587,14 +591,14 @@ Clocks
 
 Each copy has its own tree behind each clock pin, and the pin drives one root buffer, so every
 clock pin is one load on the chip's tree. The table gives the arrival of each clock at the flip-flop clock
-pins, measured from the clock pin, for balancing the chip's tree. It was measured on the signoff_06
+pins, measured from the clock pin, for balancing the chip's tree. It was measured on the signoff_07
 layout by ``make clock-figures``, one corner in each session. The slow corner is slow_1p08V_125C with
 the slow parasitics and the fast corner fast_1p32V_m40C with the fast parasitics. The arrivals are
 late arrivals under the functional constraints and carry their 5% derate, so the nominal delays are
 the figures divided by 1.05. The SRAM clock pins are left out, because each leads its capture
 registers on purpose (Floorplan, Clock tree).
 
-.. list-table:: Clock arrival at the registers, signoff_06 layout (ns)
+.. list-table:: Clock arrival at the registers, signoff_07 layout (ns)
    :header-rows: 1
 
    * - Clock
@@ -606,39 +610,38 @@ registers on purpose (Floorplan, Clock tree).
      - Skew
    * - ``clk``
      - slow
-     - 6,970
-     - 1.450
-     - 1.518
-     - 1.595
-     - 0.144
+     - 7,002
+     - 1.463
+     - 1.529
+     - 1.610
+     - 0.147
    * - ``clk``
      - fast
-     - 6,970
-     - 0.597
-     - 0.635
-     - 0.667
+     - 7,002
+     - 0.603
+     - 0.638
+     - 0.672
      - 0.070
    * - ``ring_clk``
      - slow
      - 103
-     - 1.622
-     - 1.657
-     - 1.699
-     - 0.076
+     - 1.629
+     - 1.666
+     - 1.712
+     - 0.083
    * - ``ring_clk``
      - fast
      - 103
-     - 0.669
-     - 0.688
-     - 0.702
+     - 0.672
+     - 0.691
+     - 0.705
      - 0.033
 
 The port budgets count from the mean arrival at the registers on port paths, which the chip's
-registers on the other side of each port must be balanced to. Sign-off measured it in signoff_06 over
-those registers alone, with every one of them within 0.060 ns (``clk``) and 0.035 ns (``ring_clk``)
-of the mean. The timing models carry this latency.
+registers on the other side of each port must be balanced to. Sign-off measured it in signoff_07 over
+those registers alone, with every one of them within 0.078 ns of the mean (sign-off's port skew). The timing models carry this latency.
 
-.. list-table:: Mean clock arrival at the port registers, signoff_06 (ns)
+.. list-table:: Mean clock arrival at the port registers, signoff_07 (ns)
    :header-rows: 1
 
    * - Clock
@@ -646,16 +649,18 @@ of the mean. The timing models carry this latency.
      - Typical
      - Fast
    * - ``clk``
-     - 1.500
-     - 0.973
-     - 0.666
-   * - ``ring_clk``
-     - 1.586
-     - 0.998
+     - 1.506
+     - 0.976
      - 0.668
+   * - ``ring_clk``
+     - 1.593
+     - 1.002
+     - 0.670
 
-The own clock-tree check of signoff_06 holds the ``clk`` insertion delay to 1.643 ns and its skew to
-0.164 ns at the slow corner, and passed with 1.595 ns and 0.144 ns.
+The own clock-tree check of signoff_07 holds the ``clk`` insertion delay to 1.643 ns and its skew to
+0.164 ns at the slow corner, and passed with 1.610 ns and 0.147 ns (1.595 ns and 0.144 ns in
+release 1.0). The 32 registers of release 1.1 hang on four new leaf buffers under one new buffer on
+the net above the count bank's parent buffers, so that the tree keeps its depth.
 
 Scan-shift phase
 ~~~~~~~~~~~~~~~~
@@ -667,7 +672,7 @@ hold slack of the paths between the domains bounds the offset that the chip may 
 It is read from the routed layout in the scan-shift constraints by ``make shift-phase``, one corner
 in each session, and includes the hold uncertainty of 0.05 ns.
 
-.. list-table:: Hold slack between the domains in scan shift, signoff_06 layout (ns)
+.. list-table:: Hold slack between the domains in scan shift, signoff_07 layout (ns)
    :header-rows: 1
 
    * - Path
@@ -675,12 +680,12 @@ in each session, and includes the hold uncertainty of 0.05 ns.
      - Fast
      - Used up by
    * - ``ring_clk`` flops to ``clk`` flops
-     - +0.603
+     - +0.605
      - +0.221
      - ``ring_clk`` arriving before ``clk``
    * - ``clk`` flops to ``ring_clk`` flops
-     - +0.304
-     - +0.085
+     - +0.315
+     - +0.088
      - ``clk`` arriving before ``ring_clk``
 
 At the pins of each copy, ``ring_clk`` must therefore lead ``clk`` by no more than 0.22 ns and lag it by
@@ -803,9 +808,9 @@ synchronizer stage is held within one period of its clock. ``scan_en`` and ``tes
 functional mode and change only while the clocks run at the tester's 40 ns, and the block times their
 trees for one core period from the clock edge.
 
-Sign-off met every budget in signoff_06 at the slow, typical and fast corner in both modes. The worst
-output setup slack was +1.827 ns (``scan_out[6]``, slow) and the worst output hold slack +0.120 ns
-(``status[2]``, fast).
+Sign-off met every budget in signoff_07 at the slow, typical and fast corner in both modes, as it
+did in signoff_06, where the worst output setup slack was +1.827 ns (``scan_out[6]``, slow) and the
+worst output hold slack +0.120 ns (``status[2]``, fast).
 
 Register ring
 ~~~~~~~~~~~~~
@@ -837,11 +842,13 @@ to ``clk`` in functional mode.
 Scan
 ----
 
-Every one of the 7,073 flip-flops is a scan flop on one of eight chains, and chain n runs from
-``scan_in[n]`` to ``scan_out[n]`` on the south edge. The own scan-flush check of signoff_06 shifted a
-pattern through every chain of the routed netlist in exactly its length.
+Every one of the 7,105 flip-flops of the design is a scan flop on one of eight chains, and chain n
+runs from ``scan_in[n]`` to ``scan_out[n]`` on the south edge. The 32 registers of release 1.1 joined
+the chains four to a chain. The 96 spare flops are on no chain (Floorplan, Spare cells). The own
+scan-flush check of signoff_07 shifted a pattern through every chain of the routed netlist in
+exactly its length.
 
-.. list-table:: Scan chains, signoff_06
+.. list-table:: Scan chains, signoff_07
    :header-rows: 1
 
    * - Chain
@@ -851,11 +858,11 @@ pattern through every chain of the routed netlist in exactly its length.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 885
+     - 889
    * - 1 to 7
      - ``scan_in[1]`` to ``scan_in[7]``
      - ``scan_out[1]`` to ``scan_out[7]``
-     - 884 each
+     - 888 each
 
 Chain 3 ends with the 103 ``ring_clk`` flops, behind a lockup latch (sg13g2_dllrq_1, open while
 ``clk`` is low) that adds no shift cycle.
@@ -879,7 +886,7 @@ Chain 3 ends with the 103 ``ring_clk`` flops, behind a lockup latch (sg13g2_dllr
      - 7.142 and 50 ns, unrelated
      - 40 ns, in phase within the offsets of Scan-shift phase
 
-Loading the longest chain takes 885 cycles, or 35.4 us at 25 MHz. The scan ports of a copy take half
+Loading the longest chain takes 889 cycles, or 35.6 us at 25 MHz. The scan ports of a copy take half
 the shift period on each side (Port budgets).
 
 Power
@@ -887,9 +894,9 @@ Power
 
 Power is measured at the typical corner (typ_1p20V_25C) with the activity of each workload simulated
 on the routed netlist. Each dump is cut to its streaming window, from the first rise of
-``s_axis_tvalid`` to its last fall. The figures are those of the own power check of signoff_06.
+``s_axis_tvalid`` to its last fall. The figures are those of the own power check of signoff_07.
 
-.. list-table:: Power at the typical corner, own power check of signoff_06
+.. list-table:: Power at the typical corner, own power check of signoff_07
    :header-rows: 1
 
    * - Workload
@@ -903,22 +910,22 @@ on the routed netlist. Each dump is cut to its streaming window, from the first 
      - coarse sweep on, all 16 lanes tracking, dwell 64, four templates, the hypothesis queue never
        empty
      - 371.5
-     - 56.39
-     - 13.14
+     - 56.64
+     - 13.22
      - 3.27
      - 100%
    * - tracking
      - coarse bank off, every fourth lane (4 of 16) tracking three hypotheses, dwell 64
      - 353.3
-     - 19.77
-     - 5.68
+     - 19.87
+     - 5.72
      - 2.08
      - 35.1% (limit 40%)
    * - idle
      - samples streaming, engine never enabled
      - 36.4
-     - 1.41
-     - 1.18
+     - 1.42
+     - 1.19
      - 0.25
      - 2.5% (limit 15%)
 
@@ -926,14 +933,14 @@ The SRAM power rests on the kit's power model of the macros, which exists at the
 only, so the SRAM figures and every total that includes them are estimates. The simulations have no
 cell delays, so glitch power is not counted.
 
-The sign-off command reported 43.60 mW for the workload run in signoff_06 (typical corner, functional
-mode), of which 2.40 mW in the SRAMs. It is lower than the own full-load figure because sign-off
+The sign-off command reported 43.63 mW for the workload run in signoff_07 (typical corner, functional
+mode), of which 2.40 mW in the SRAMs (43.60 mW in signoff_06). It is lower than the own full-load figure because sign-off
 averages the whole run of 560.1 us, with the configuration through the ring before the first sample
 and the drain of the reports after the last, and counts the SRAMs in its total, while the own check
 averages the 371.5 us of streaming alone and reports the standard cells apart from the SRAMs. Both
 annotate every pin of the block, so the scope of the activity is the same. The own power script run
-on the whole dump, without the window, gives 44.12 mW, of which 2.39 mW in the SRAMs, within 1.2% of
-sign-off's figure (run signoff_06).
+on the whole dump of release 1.0, without the window, gave 44.12 mW, of which 2.39 mW in the SRAMs,
+within 1.2% of sign-off's figure (run signoff_06); it was not run again on release 1.1.
 
 Sample latency and range zero
 -----------------------------
@@ -948,7 +955,7 @@ specification, Sample path).
 The block therefore adds no offset to the range. A range-zero calibration of the chip covers only its
 own path from the start of the transmitted code to the strobe at the block's pins.
 
-The own latency check of signoff_06 read the full-load run of the routed netlist over 3,821 clock
+The own latency check of signoff_07 read the full-load run of the routed netlist over 3,821 clock
 edges. Each of the 96 accumulators (I and Q of the 16 coarse lags and of both lags of the 16 lanes)
 stepped exactly three edges after the edge at which the port register took the sample, which is four
 registers.

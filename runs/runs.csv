@@ -23,3 +23,6 @@ cts_03,routed,0.733,0.000,0.078,5,0,,clk pin at the middle of the west edge and 
 signoff_06,signoff,0.742,0.000,0.044,5,0,723347,make signoff --record from an empty build on a clean clone of aaaa9f3; SIGNOFF PASS, 29 checks; every own check passes; 17 min 19 s
 handoff_03,handoff,,,,,,,views of signoff_06 written and read back; all checks pass
 release_02,signoff,0.742,0.000,0.044,5,0,723347,signoff --release on 3bb9c99 with the build of signoff_06; SIGNOFF PASS, 30 checks, release bars; release 1.0
+eco_01,routed,0.575,0.000,0.077,,0,,ECO trials on the routed release-1.0 database: changed inputs by list; reused nets checked by random patterns; REPORT decision restructured; clock leaves under one new parent; held clock wires tried and dropped; fill kept off clock wires; new flops four to a chain
+signoff_07,signoff,0.353,0.000,0.043,,0,744980,make signoff --record from an empty build on a clean clone of c7bce6a; ECO configuration SIGNOFF PASS with 30 checks; own checks pass but density (listed); 19 min 19 s
+handoff_04,handoff,,,,,,,views of signoff_07 on 52bd0ee; SPEF antenna pin view and scan read-backs pass; one port-timing row 13 ps over the 0.01 ns tolerance (listed)
