@@ -19,8 +19,8 @@ handoff_04). The commit adds no input of any stage to the commit of signoff_07 (
 The record check found every main figure within 2% of the rows that signoff_07 wrote into
 ``runs/signoff.csv``, the same rows as the working build's earlier run. The release bars passed with
 the two rows of the project's own checks in ``signoff/pending`` (density and the hand-off
-read-back), which are not rows of the sign-off command. The kit's extra rules ran in signoff_07 and
-passed there.
+read-back), which are not rows of the sign-off command. In signoff_07 the deck ran with its extra
+rules (862 rules) and gave no marker.
 
 Release 1.1 is commit ``52bd0ee``. Release 1.0 stays commit ``3bb9c99`` with runs signoff_06,
 handoff_03 and release_02.
