@@ -27,3 +27,4 @@ eco_01,routed,0.575,0.000,0.077,,0,,ECO trials on the routed release-1.0 databas
 signoff_07,signoff,0.353,0.000,0.043,,0,744980,make signoff --record from an empty build on a clean clone of c7bce6a; ECO configuration SIGNOFF PASS with 30 checks; own checks pass but density (listed); 19 min 19 s
 handoff_04,handoff,,,,,,,views of signoff_07 on 52bd0ee; SPEF antenna pin view and scan read-backs pass; one port-timing row 13 ps over the 0.01 ns tolerance (listed)
 release_03,signoff,0.353,0.000,0.043,,0,744980,signoff --release with the ECO configuration on 52bd0ee with the build of signoff_07; SIGNOFF PASS with 31 checks, record 19 of 19; release 1.1
+signoff_08,signoff,0.742,0.000,0.044,,0,723347,release 1.0 configuration (signoff/pilotfish.toml) on the release 1.0 database of the empty build of signoff_07; SIGNOFF PASS with 30 checks, record 19 of 19; 18 min
