@@ -27,33 +27,59 @@ if {$side in {block own}} {
     read_liberty $handoff_dir/${design}_$corner.lib
 
     # scratch top: one copy with every port wired straight to the top's
-    set buses {}
+    set signals {}
+    set directions {}
+    set bits {}
     foreach mterm [[[ord::get_db] findMaster $design] getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND}} continue
         set name [$mterm getName]
-        set bit -1
-        regexp {^(.*)\[(\d+)\]$} $name -> name bit
-        dict set buses $name direction [string tolower [$mterm getIoType]]
-        dict lappend buses $name bits $bit
+        lappend signals $name
+        if {[regexp {^(.*)\[(\d+)\]$} $name -> name bit]} {
+            dict lappend bits $name $bit
+        }
+        dict set directions $name [string tolower [$mterm getIoType]]
     }
     set declarations {}
     set connections {}
-    dict for {name facts} $buses {
+    dict for {name direction} $directions {
         set range ""
-        if {[lindex [dict get $facts bits] 0] >= 0} {
-            set range "\[[tcl::mathfunc::max {*}[dict get $facts bits]]:0\] "
+        if {[dict exists $bits $name]} {
+            set indices [dict get $bits $name]
+            set high [tcl::mathfunc::max {*}$indices]
+            set low [tcl::mathfunc::min {*}$indices]
+            if {[llength [lsort -unique $indices]] != $high - $low + 1} {
+                error "readback: bus $name of $design has gaps between bits $low and $high"
+            }
+            set range "\[$high:$low\] "
         }
-        lappend declarations "  [dict get $facts direction] $range$name;"
+        lappend declarations "  $direction $range$name;"
         lappend connections "    .$name\($name\)"
     }
     set handle [open $out_dir/readback_top.v w]
-    puts $handle "module readback_top ([join [dict keys $buses] {, }]);"
+    puts $handle "module readback_top ([join [dict keys $directions] {, }]);"
     puts $handle [join $declarations \n]
     puts $handle "  $design u_$design (\n[join $connections ,\n]\n  );"
     puts $handle "endmodule"
     close $handle
     read_verilog $out_dir/readback_top.v
     link_design readback_top
+
+    # A pin left open (a bus declared too narrow leaves its upper bits open) is not timed, and the top
+    # then reads better than the block. Every signal pin must be on the top's port of the same name.
+    set nets {}
+    foreach pin [get_pins -of_objects [get_cells u_$design]] {
+        if {![catch {get_full_name [get_nets -of_objects $pin]} net]} {
+            dict set nets [string range [get_full_name $pin] [string length u_$design/] end] $net
+        }
+    }
+    set unwired [lmap name $signals {
+        if {[dict exists $nets $name] && [dict get $nets $name] eq $name} continue
+        set name
+    }]
+    if {[llength $unwired]} {
+        error "readback: [llength $unwired] of [llength $signals] pins of u_$design are not on the top's port of their name, first [lrange $unwired 0 3]"
+    }
+    puts "readback: [llength $signals] pins of u_$design on the top's ports"
 
     read_sdc $handoff_dir/${design}_$mode.sdc
     set_propagated_clock [get_clocks {clk ring_clk}]
