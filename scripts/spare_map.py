@@ -1,6 +1,8 @@
 """Table of the spare cells in a placed DEF, one line a cell, for a later metal-only fix.
 
 python3 scripts/spare_map.py FINAL.def MAP.txt
+
+A spare that a fix has used is left out: one on a net with any cell outside its own cluster.
 """
 
 import argparse
@@ -28,15 +30,31 @@ def components(text):
     return int(units.group(1)), entries
 
 
+def used_spares(text):
+    """Spare cells that share a net with a cell outside their cluster."""
+    section = re.search(r"^\s*NETS\s+(\d+)\s*;(.*?)^\s*END\s+NETS", text, re.MULTILINE | re.DOTALL)
+    if not section:
+        raise DefError("no NETS section")
+    used = set()
+    for entry in section.group(2).split(";"):
+        names = {name.replace("\\", "") for name in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", entry.split("+")[0])}
+        names.discard("PIN")
+        clusters = {SPARE.fullmatch(name).group(1) if SPARE.fullmatch(name) else None for name in names}
+        if len(clusters) > 1:
+            used |= {name for name in names if SPARE.fullmatch(name)}
+    return used
+
+
 def spares(text):
     scale, entries = components(text)
+    used = used_spares(text)
     found = []
     for entry in entries:
         words = entry.split()
         if len(words) < 3 or words[0] != "-":
             raise DefError(f"cannot read the component '{entry[:60]}'")
         name, cell = words[1].replace("\\", ""), words[2]
-        if not name.startswith("spare_"):
+        if not name.startswith("spare_") or name in used:
             continue
         match = SPARE.fullmatch(name)
         if not match:

@@ -14,13 +14,20 @@ COMPONENTS = [
 ]
 
 
-def write_def(path, components=COMPONENTS, units="UNITS DISTANCE MICRONS 1000 ;"):
+NETS = [
+    "- spare_c0_low_0 ( spare_c0_tielo_0 L_LO ) ( spare_c0_inv_0 A ) + USE SIGNAL",
+    "- u_core.count ( u_core.count_reg Q ) ( PIN count ) + USE SIGNAL",
+]
+
+
+def write_def(path, components=COMPONENTS, units="UNITS DISTANCE MICRONS 1000 ;", nets=NETS):
     body = "\n    ".join(components)
+    net_text = "" if nets is None else f"NETS {len(nets)} ;\n    " + " ;\n    ".join(nets) + " ;\nEND NETS\n"
     path.write_text(
         "VERSION 5.8 ;\nDESIGN pilotfish ;\n"
         f"{units}\n"
         "DIEAREA ( 0 0 ) ( 400000 300000 ) ;\n"
-        f"COMPONENTS {len(components)} ;\n    {body}\nEND COMPONENTS\nEND DESIGN\n"
+        f"COMPONENTS {len(components)} ;\n    {body}\nEND COMPONENTS\n{net_text}END DESIGN\n"
     )
 
 
@@ -78,3 +85,20 @@ def test_map_fails_on_a_bad_def(tmp_path):
     assert run(truncated, tmp_path / "spares.txt").returncode == 1
 
     assert run(tmp_path / "missing.def", tmp_path / "spares.txt").returncode == 1
+
+
+def test_map_leaves_out_a_used_spare(tmp_path):
+    nets = NETS + ["- fix_n0 ( spare_c1_nand2_0 Y ) ( u_core.count_reg D ) + USE SIGNAL"]
+    write_def(tmp_path / "final.def", nets=nets)
+    result = run(tmp_path / "final.def", tmp_path / "spares.txt")
+    assert result.returncode == 0, result.stderr
+    names = [line.split()[0] for line in (tmp_path / "spares.txt").read_text().splitlines()[2:]]
+    assert "spare_c1_nand2_0" not in names
+    assert names == ["spare_c0_inv_0", "spare_c0_tielo_0", "spare_c1_flop_0"]
+
+
+def test_map_fails_without_nets(tmp_path):
+    write_def(tmp_path / "final.def", nets=None)
+    result = run(tmp_path / "final.def", tmp_path / "spares.txt")
+    assert result.returncode == 1
+    assert "no NETS section" in result.stderr
