@@ -491,16 +491,21 @@ which are independent of REPORTS and REPORT_DROPS:
    * - pending reports (P)
      - 8 bits, saturating at 255
      - reports written into the report buffer
-     - a write of 1 to IRQ_STATUS.REPORT, a core reset
+     - a write of 1 to IRQ_STATUS.REPORT while REPORT is set, a core reset
    * - elapsed periods (E)
      - 8 bits, saturating at 255
      - periods that start while P is not 0
-     - a write of 1 to IRQ_STATUS.REPORT, a core reset
+     - a write of 1 to IRQ_STATUS.REPORT while REPORT is set, a core reset
 
 The counters and REPORT change at the same rising edge of ``clk``. For the
 edge that ends a cycle, let P' and E' be the counters after it, and COUNT',
 TIMEOUT' and ENABLE' the register fields after it, so that a write of
 IRQ_COALESCE or CONTROL in that cycle, or a sync error, counts at once:
+
+A cycle clears REPORT if it carries a write of IRQ_STATUS with bit 1 set
+while REPORT is set. A write of 1 to REPORT while REPORT is clear changes
+nothing: not REPORT, not P and not E (release 1.1 cleared P and E at such a
+write; see below).
 
 * P' is P plus one for a report written in the cycle, starting from 0 if
   the cycle clears REPORT.
@@ -517,10 +522,21 @@ timeout that no period will end. A report counts once, at the edge at which
 REPORTS counts it, and a dropped report never counts. The timeout counts code
 periods, so while the sample stream is stopped no period starts and counted
 reports wait; software that stops the stream polls REPORT_QUEUE or disables
-the engine. A write of 1 to REPORT starts a new batch whether REPORT was set
-or not, so software writes 1 only to the IRQ_STATUS bits that it read as set. REPORT, once set, stays set until
-software clears it, whatever the counters do. ``irq`` follows REPORT and
-IRQ_ENABLE.REPORT one cycle later, as for every other bit.
+the engine. REPORT, once set, stays set until software clears it, whatever
+the counters do. ``irq`` follows REPORT and IRQ_ENABLE.REPORT one cycle
+later, as for every other bit.
+
+The acknowledge is idempotent from release 1.2: a host that repeats an
+access whose response it did not read writes 1 to REPORT a second time,
+after the first write has cleared it, and the second write keeps the
+reports counted since the first. In release 1.1 that second write cleared
+P and E, so those reports set REPORT only after COUNT more, or never if
+the stream stopped. Software still writes 1 only to the IRQ_STATUS bits
+that it read as set: a report that sets REPORT between the read and the
+write is cleared with its batch, whatever the release, so a write of all
+ones is not a safe acknowledge. CAPABILITY reads version 0x02 in both
+releases, since the rule for software is the same; the chip's own revision
+identifies release 1.2.
 
 Status bits
 -----------
@@ -701,6 +717,12 @@ Concurrent requests
    * - clear of IRQ_STATUS.REPORT and a report in one cycle
      - the report is the first of a new batch (P' = 1); REPORT is set
        again only if COUNT' is 0 or 1, or the engine is disabled
+   * - write of 1 to IRQ_STATUS.REPORT while REPORT is clear, in any cycle
+       (with a report that reaches COUNT', a period start that brings E'
+       to TIMEOUT', or a sync error)
+     - nothing is cleared: P and E count on, and REPORT is set by that
+       cycle's own rule as if there were no write (release 1.1 cleared P
+       and E)
    * - period start in the cycle of the first report of a batch
      - not counted towards TIMEOUT
    * - write of IRQ_COALESCE while reports are counted or the timeout runs

@@ -470,6 +470,89 @@ its synthesized logic for wire and timing.
        1,300 nets whose wires the router moves to reach the pins of new
        cells; 4,450 in all
 
+Release 1.2
+-----------
+
+Release 1.2 makes the acknowledge of IRQ_STATUS.REPORT idempotent: a write
+of 1 clears REPORT and the counters P and E only while REPORT is set
+(Pilotfish-RTC interface, Report interrupt coalescing). It is the block's
+first metal-only change. The base layers of release 1.1 stay as they are,
+every cell in its place with the filler cells, and the change lies on
+Metal1 to Metal5 and Via1 to Via4. The sources, patches and scripts of
+releases 1.0 and 1.1 stay as they are. The patches of ``eco/respin`` go on
+the copy of the release-1.1 sources, and the stages work on the routed and
+filled release-1.1 database.
+
+In the RTL the clear term gains one factor, the REPORT register. In the
+routed netlist of release 1.1 the term is a nor2 (``eco_g8``) of the
+inverted write data bit 1 and a decode of the write, and a buffer tree
+takes its output to the eight bits of P, the eight bits of E and REPORT's
+own set terms. ``scripts/respin_points.py`` simulates the routed netlist
+and the synthesis of the patched RTL over the same random values, with half
+of the patterns carrying a write of IRQ_STATUS. Seventeen register inputs
+differ, P, E and REPORT, and 116 nets lie in the fan-in of all of them.
+One gate on such a net, or on one load pin of it, with REPORT or its
+inverse, makes every register input match at 16 places, all at the root of
+the term or ahead of it. A gate on the loads of P and E alone would leave
+REPORT's set terms on the old clear, so REPORT would stay clear when a
+repeated acknowledge meets the report that reaches COUNT. The fix file ``eco/respin/fix.txt`` takes the earliest input of the root
+gate: ``eco_g8/A`` is driven by a spare nand2 of the data bit and REPORT,
+so that it carries the inverse of both. The other input of ``eco_g8``, the
+decode, lies on the block's worst path and keeps its timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path or figure
+     - Derivation
+     - Estimate
+   * - ``eco_g8/A`` in release 1.1
+     - request frame bit 1, its inverter and a buffer, slow corner on the
+       flow's extraction
+     - arrival 2.95 ns, slack 2.73 ns
+   * - spare
+     - the cluster with a free nand2 nearest to ``eco_g8``, the data flop
+       and REPORT by the sum of Manhattan distances: cluster 35, at
+       (714.7, 756.0) um
+     - 470 um of new wire in three nets
+   * - nand2 output
+     - 190 um of wire at about 0.2 fF/um and the nor2's 5.4 fF, about
+       43 fF; the slow Liberty gives the nand2_1 0.29 ns rising and
+       0.40 ns falling at that load with a 0.17 ns input slew
+     - arrival about 3.0 ns at ``eco_g8/A``, slack about 2.6 ns
+   * - REPORT and the data flop
+     - 217 um and 61 um more wire on their outputs, about 45 fF and 12 fF
+     - less than 0.2 ns on paths from REPORT, whose worst slack is
+       3.7 ns
+   * - worst path, through ``eco_g8/B``
+     - the nor2's B arc does not depend on the timing of A
+     - unchanged, +0.353 ns at sign-off
+
+The fix is judged against the routed and filled release-1.1 database by
+sign-off's frozen comparison, with its base layers, and these targets,
+estimated from the plan before the stages ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Estimate
+   * - cells added, removed, moved and resized
+     - 0 each
+     - the nand2 is a spare already placed, and no repair is allowed
+       other than by spare buffers or wiring
+   * - nets rerouted
+     - 50
+     - five nets whose pins change (the data bit, REPORT, the new net, the
+       old net of ``eco_g8/A`` and the tie net of the spare's inputs), and
+       a few neighbours that the router moves; release 1.1 moved about one
+       unchanged net for four changed ones
+   * - masks
+     - Metal1 to Metal5, Via1 to Via4
+     - the new wires, and the fill made anew on Metal1 to Metal5;
+       TopVia1, TopMetal1 and every base layer unchanged
+
 Power
 -----
 
