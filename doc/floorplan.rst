@@ -307,25 +307,45 @@ written from the final DEF by ``scripts/spare_map.py``.
 Using a spare
 ~~~~~~~~~~~~~
 
-A fix takes its cells from the nearest cluster that has them, by the spare map:
+A fix takes its cells from the cluster that has them nearest to the pins
+that it joins (the sum of the Manhattan distances to the load and the
+sources), by the spare map. Release 1.2 was the first fix made so, by
+``flow/respin_route.tcl`` on the routed and filled release-1.1 database:
 
-1. The dont_touch flag is cleared on each spare cell that the fix uses and on the tie nets of its
-   inputs (``unset_dont_touch``). The database refuses to disconnect a pin of a dont_touch cell
-   or of a dont_touch net.
-2. Each input that the fix uses is disconnected from its tie net. The tie cell stays, with one pin
-   fewer. A fix that needs a constant takes it from the same cluster's ties, never beyond 8 pins on
-   one tie. The tiehi has room for six more, the last tielo for two.
-3. The inputs and the output are connected to the design's nets. A flop's CLK joins a leaf net of
-   the clock tree that drives fewer than 8 pins, its RESET_B the reset net of its neighbours, and its
-   SCE and SCD the ``scan_en`` tree and its chain, if the fix puts it in one.
-4. The flag is set again on the cells and tie nets that are still spare, the metal fill is removed,
-   and the touched nets are routed again incrementally before the fill is made anew.
+1. The metal fill on Metal1 to Metal5 is taken out of the database first,
+   since the router treats it as an obstruction. TopMetal1 keeps its fill.
+2. The router's incremental window is opened (``global_route
+   -start_incremental``) before any connection changes.
+3. The dont_touch flag is cleared on each spare cell that the fix uses,
+   which then stays a logic cell, and on the tie net of each input that it
+   uses. The database refuses to disconnect a pin of a dont_touch cell or
+   net.
+4. Each input that the fix uses is disconnected from its tie net, and the
+   tie net gets its flag back. The tie cell stays, with one pin fewer. A
+   fix that needs a constant takes it from the same cluster's ties, never
+   beyond 8 pins on one tie. The tiehi has room for six more, the last
+   tielo for two.
+5. The inputs and the output are connected to the design's nets. A flop's
+   CLK joins a leaf net of the clock tree that drives fewer than 8 pins,
+   its RESET_B the reset net of its neighbours, and its SCE and SCD the
+   ``scan_en`` tree and its chain, if the fix puts it in one.
+6. The wires of every net whose pins changed are destroyed, the tie nets
+   and the net that a load pin left included, the window is closed, and
+   the detailed router routes them. Antennas are checked but not repaired,
+   because a diode would be a new cell: a violation stops the stage.
+7. The fill is made anew on Metal1 to Metal5.
 
-Such a fix changes the wiring on Metal2 to Metal5, the vias Via1 to Via4, the fill on Metal1 to
-Metal5, and the cells' Metal1 only where a new Via1 lands on a pin. The router also moves neighbouring wires,
-so every mask from Via1 to Metal5 is taken as changed. The wells, Activ, GatPoly, the implants,
-Cont, the cells' own Metal1 away from the pins, TopVia1, TopMetal1 with its straps and fill, TopVia2 and TopMetal2 stay
-as they are.
+The database net names escape the brackets of a bus bit
+(``u_reg_file.irq_status\[1\]``), and the stage finds a net by either
+form. ``scripts/spare_map.py`` leaves a used spare out of the map, as one
+that shares a net with a cell outside its cluster.
+
+Such a fix changes the wiring on Metal2 to Metal5, the vias Via1 to Via4,
+the fill on Metal1 to Metal5, and the cells' Metal1 only where a new Via1
+lands on a pin. The wells, Activ, GatPoly, the implants, Cont, TopVia1,
+TopMetal1 with its straps and fill, TopVia2 and TopMetal2 stay as they
+are. The masks that release 1.2 changed, by a per-layer XOR of the two
+GDS files, are listed in the README.
 
 Metal fill
 ----------

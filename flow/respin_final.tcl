@@ -1,0 +1,36 @@
+source flow/settings.tcl
+source flow/open.tcl
+source flow/respin_settings.tcl
+source flow/respin_fill.tcl
+source flow/reports.tcl
+set ::clock_tree_built 1
+open_stage r1_route both
+
+# The filler cells of release 1.1 are still in place, so only the metal fill is made anew.
+if {![info exists ::env(RESPIN_NO_FILL)]} {
+    refill_metal
+}
+
+save_stage 11_final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_powered.v
+
+# timing on extracted wires, fill included, with the capacitance spread of the slow and fast corners
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final_nominal.spef
+foreach {corner scale} $capacitance_scale {
+    set source [open $build_dir/final_nominal.spef]
+    set target [open $build_dir/final_$corner.spef w]
+    puts -nonewline $target [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] [read $source]]
+    close $source
+    close $target
+    read_spef -corner $corner $build_dir/final_$corner.spef
+}
+
+check_port_buffers
+check_memory_clocks
+report_port_registers final
+report_stage_timing final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_limits.rpt

@@ -1,0 +1,53 @@
+source flow/settings.tcl
+source flow/open.tcl
+
+# one corner and one mode a session, on the flow's own extraction (metal fill included)
+set corner $::env(TIMING_CORNER)
+set mode $::env(TIMING_MODE)
+set views {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_views {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
+set spefs {slow final_slow.spef typical final_nominal.spef fast final_fast.spef}
+if {![dict exists $views $corner] || $mode ni {func shift}} {
+    error "extracted timing: corner $corner or mode $mode is not known"
+}
+read_physical_libraries
+read_liberty $platform/lib/sg13g2_stdcell_[dict get $views $corner].lib
+foreach master $sram_masters {
+    read_liberty [view_of lib ${master}_[dict get $sram_views $corner].lib]
+}
+read_def $::env(TIMING_DIR)/final.def
+
+# port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+read_spef $::env(TIMING_DIR)/[dict get $spefs $corner]
+set_propagated_clock [all_clocks]
+
+foreach kind {max min} name {setup hold} {
+    set paths [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        error "extracted timing: no $name path"
+    }
+    set path [lindex $paths 0]
+    foreach other $paths {
+        if {[get_property $other slack] < [get_property $path slack]} {
+            set path $other
+        }
+    }
+    puts [format "TIMING %s %s %s %.3f from %s to %s" $mode $corner $name [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# the worst path through each pin that a fix changed
+if {[info exists ::env(TIMING_THROUGH)]} {
+    foreach pin_name [split $::env(TIMING_THROUGH)] {
+        set pin [get_pins $pin_name]
+        foreach kind {max min} name {setup hold} {
+            set paths [find_timing_paths -path_delay $kind -through $pin -group_path_count 1]
+            if {[llength $paths] == 0} {
+                error "extracted timing: no $name path through $pin_name"
+            }
+            puts [format "THROUGH %s %s %s %s %.3f" $mode $corner $name $pin_name [get_property [lindex $paths 0] slack]]
+        }
+    }
+}
