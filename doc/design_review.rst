@@ -299,3 +299,100 @@ now stands.
      - No change: the block is built with 16 lanes (CAPABILITY reads 16),
        as Pilotfish-RTC specification states.
      - run ``workload`` (FIGURE hypothesis_cycles 1020)
+
+Release 1.2 review
+------------------
+
+The idempotent acknowledge and the metal-only fix that brings it in were
+reviewed from the interface, the plan's chapter on release 1.2 and the
+spare map, before the stages ran. The first four rows are the cases that
+the review of the plan found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR1
+     - The clear term has loads beyond P and E: REPORT's own set terms use
+       it too, through the count and timeout comparisons. Gating only the
+       loads of P and E keeps P at 8 when a repeated acknowledge meets the
+       eighth report at COUNT 8, but REPORT's set term still sees the
+       clear and REPORT stays clear, so the batch is lost.
+     - high
+     - The gate goes at the root of the term, ahead of its buffer tree, on
+       the root gate's data input (``eco_g8/A``), so every load sees the
+       gated clear, and the spare nand2 drives one pin. The fix search
+       takes only points in the fan-in of all seventeen changed register
+       inputs and checks the fix on every register input.
+     - sign-off ``equiv`` (ECO netlist against the patched synthesis) and
+       ``rtl``; run ``coalesce_meet`` (a write with REPORT clear meets the
+       report that reaches COUNT) on the RTL and the netlists
+   * - MR2
+     - The fix does not make an acknowledge of all ones safe: a report
+       that sets REPORT between the read of IRQ_STATUS and the write is
+       cleared with its batch. Raising CAPABILITY's version would tell
+       software that it may write all ones.
+     - medium
+     - The interface keeps the rule that software writes 1 only to the
+       bits that it read as set, and CAPABILITY stays 0x02. The
+       integration notes say that the chip's own revision identifies
+       release 1.2.
+     - interface, Report interrupt coalescing; CAPABILITY read as
+       0x5046_02 at the start of every run
+   * - MR3
+     - The clear term lies on the block's worst path, +0.353 ns at the
+       slow corner into IRQ_STATUS.REPORT. A gate on the term's output, or
+       on its decode input, adds a gate and a wire to that path.
+     - high
+     - The gate takes the term's earliest input, the inverted data bit,
+       which arrives about 2 ns before the decode. The changed path was
+       estimated from the spare map and the slow Liberty in the plan, and
+       the spare comes from the cluster along the new wires.
+     - sign-off ``slack``; the slack through ``eco_g8/A`` on the flow's
+       extraction (``make respin-timing``)
+   * - MR4
+     - A case with the engine disabled and REPORT clear cannot tell the
+       two rules apart: with ENABLE' 0 every counted report sets REPORT at
+       once, so P is 0 whenever REPORT is clear, and clearing P and E
+       changes nothing.
+     - medium
+     - The new cases run with the engine enabled. The sync-error case
+       counts four reports with REPORT clear while the engine runs and
+       places the write on the edge of the sync error.
+     - run ``coalesce_count`` (the write meets a sync error), which fails
+       on the release 1.1 RTL (``make respin-bench-1.1``)
+   * - MR5
+     - A repeated acknowledge (ER2) throws away the reports counted since
+       the first write.
+     - medium
+     - A write of 1 clears REPORT, P and E only while REPORT is set.
+     - run ``coalesce_count`` (repeated acknowledge), which fails on the
+       release 1.1 RTL
+   * - MR6
+     - The meetings with a period start and with a sync error cannot be
+       shown to fall on the exact edge at the ports: under the new rule a
+       write one edge early gives the same outcome.
+     - low
+     - No change. A pass shows that the write came no later than the
+       event, and the model's own tests place it on the edge.
+     - model tests of the meetings; listed in the verification plan
+   * - MR7
+     - Fill at the kit's minimums beside a clock wire slows the clock
+       tree: with no keep-off the clk insertion reached 1.666 ns against
+       its budget of 1.643 ns.
+     - high
+     - The fill keeps 1.0 um from clock wires on Metal3 to Metal5 and off
+       their footprint on the layer above, as in release 1.1.
+     - own clock report on the release 1.2 layout
+   * - MR8
+     - A metal-only fix may add no antenna diode, and the new wires run up
+       to 220 um.
+     - medium
+     - The stage checks antennas after routing and stops on any
+       violation. No diode was needed.
+     - the stage's antenna check and sign-off ``antenna``
