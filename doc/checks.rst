@@ -89,6 +89,12 @@ Checks
      - metal density over the outline and in 800 um windows, on the GDS
      - the kit's bounds on Metal1 to Metal5 and TopMetal1
      - 1.5 min
+   * - ``respin-timing``
+     - setup and hold of both modes at the slow, typical and fast corner
+       on the flow's own extraction, which counts the metal fill, and the
+       slack through the pins that a metal-only fix drives
+     - no negative slack, twelve figures
+     - 20 s
 
 Run times are those of run signoff_06 on the routed netlist of 16 lanes,
 with the checks under ``make -j4`` beside the sign-off command, and most of
@@ -106,6 +112,15 @@ and the patched RTL for ``reset-xcheck`` and ``idle-clock`` (the ``CHECK_*`` var
 ``scripts/checks.mk``). The density check reads each layer's drawing and fill datatypes together,
 and judges TopMetal2 as the chip's; it was seen to fail on the GDS of release 1.0 without fill
 (``tests/test_density.py`` holds its bad inputs).
+
+For release 1.2, ``make signoff`` runs the same checks on the respin's layout in ``build/respin``
+and the release 1.2 copy in ``build/respin/src``, and adds ``respin-timing``, since sign-off's
+extraction leaves the floating fill out. CI runs ``respin-bench-1.1``, which runs the release 1.2
+bench over the release 1.1 RTL and passes only if each coalescing run fails there at exactly the
+checks of the new cases and passes on the patched RTL. ``scripts/respin_points.py``, which checks a
+metal-only fix by simulation before the layout stage, and ``scripts/gds_xor.py``, which lists the
+masks that changed, have tests of their own (``tests/test_respin_points.py``,
+``tests/test_gds_xor.py``).
 
 Figures for integration
 -----------------------
@@ -316,6 +331,23 @@ Each script has been seen to fail on a bad input. The tests in
    * - streaming window
      - a dump in which ``s_axis_tvalid`` never rises
      - tests
+   * - extracted timing
+     - a negative slack at one corner (the flow's SDC read without the
+       built tree's port budgets gave hold of -1.068 ns at slow)
+     - manual run, before the port budgets were set
+   * - release 1.2 bench against release 1.1
+     - the patched RTL given as release 1.1, a missing simulator, a wrong
+       list of failing checks
+     - manual runs of ``respin-bench-1.1``
+   * - metal-only fix
+     - a fix that leaves a register input different, netlists that already
+       match; a plan whose spare is of another cell, or whose load pin is
+       on another net, stops the layout stage
+     - ``tests/test_respin_points.py``, manual runs (run respin_01)
+   * - release 1.2 fill
+     - six faults put in by hand (shapes too small, too close, in the
+       clock keep-off, on TopMetal2, a changed TopMetal1 shape)
+     - manual run (run respin_01)
 
 What is not checked
 -------------------

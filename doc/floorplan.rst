@@ -351,57 +351,67 @@ Metal fill
 ----------
 
 The block carries its own metal fill on Metal1 to Metal5 and TopMetal1, so that the chip's fill is
-kept off those layers over the block. TopMetal2 is left to the chip. The final stage of the ECO adds
-the fill after detailed routing and the filler cells (``add_metal_fill`` in ``flow/eco_fill.tcl``),
-with ``density_fill`` and the rules of ``flow/eco_fill.json``. The fill stays inside the core, so
-that the core margin keeps it clear of the wires that the chip brings to the block's edge. The long
-side of each shape runs along the layer's routing direction. The DEF carries the fill in its FILLS
-section, and ``flow/eco_gds.py`` draws it into the top cell of the GDS, where sign-off accepts fill,
-on datatype 22 of each layer.
+kept off those layers over the block. TopMetal2 is left to the chip. The fill stays inside the core,
+so that the core margin keeps it clear of the wires that the chip brings to the block's edge, and the
+long side of each shape runs along the layer's routing direction. The DEF carries the fill in its
+FILLS section, and ``flow/eco_gds.py`` draws it into the top cell of the GDS, where sign-off accepts
+fill, on datatype 22 of each layer.
 
-==========  ==================  ===========  ============
-Layer       Shapes, um          Space to     Space to
-                                fill (um)    metal (um)
-==========  ==================  ===========  ============
-Metal1      5, 3 or 2 by 2      0.6          0.42
-Metal2      5, 3 or 2 by 2      0.6          0.42
-Metal3      2 by 5, 3 or 2      0.6          0.42
-Metal4      5, 3 or 2 by 2      0.6          0.42
-Metal5      2 by 5, 3 or 2      0.6          0.42
-TopMetal1   10 by 5             3.0          4.9
-==========  ==================  ===========  ============
+Release 1.2 makes the fill on Metal1 to Metal5 anew (``refill_metal`` in ``flow/respin_fill.tcl``),
+down to the kit's least shape and space. TopMetal1 keeps the fill of release 1.1 exactly, since
+TopVia1 and TopMetal1 are not part of the respin's masks. ``density_fill`` runs twice: first with the
+shapes of ``flow/respin_fill.json``, largest first, then with single squares of 1 um at 0.42 um in
+what the first pass left open. It adds to the fill that is there and keeps its space from it. The
+stage stops if a shape lies outside 1 to 5 um, off the 5 nm grid or outside the die, if two fill
+shapes stand closer than 0.42 um, if fill enters the clock keep-off, if fill lies on another layer,
+or if TopMetal1's fill differs from release 1.1's.
 
-The shapes and spaces lie within the kit's fill rules (MFil and TM1Fil: shapes of at least 2 um, 0.6
-um apart and 0.42 um from other metal). The platform's rules (1.0 um from metal, 1.2 um apart, 2 by 5
-um) left Metal2 to Metal4 under the kit's windowed minimum of 25%, and their Metal1 shape does not fit
-between the rails of a row. Fill beside a clock wire, or on the layer above it, slowed the clock
-tree by 60 ps and took the ``clk`` insertion to 1.661 ns, over its budget of 1.643 ns. Fill therefore
-keeps 1.0 um from clock wires on Metal3 to Metal5 and keeps off their footprint on the layer above,
-which brings the insertion back to within 10 ps of the layout without fill; the vias and Metal2
-stubs down to the sinks are too many to keep fill off them.
+==========  ===============================================  ===========  ============
+Layer       Shapes, um (first pass, then 1 by 1)               Space to     Space to
+                                                             fill (um)    metal (um)
+==========  ===============================================  ===========  ============
+Metal1      5x5, 5x3, 5x2, 5x1, 3x1, 2x1, 1x1                0.42         0.42
+Metal2      as Metal1                                        0.42         0.42
+Metal3      the same, turned along the vertical direction    0.42         0.42
+Metal4      as Metal1                                        0.42         0.42
+Metal5      as Metal3                                        0.42         0.42
+TopMetal1   10 by 5 (release 1.1)                            3.0          4.9
+==========  ===============================================  ===========  ============
 
-The density of the ECO layout was measured over the die outline (layer 189/4) by
-``scripts/density.py`` (run signoff_07). Windows are 800 um square at steps of 400 um, with one more
+The shapes and spaces lie within the kit's fill rules: MFil.a1 and a2 (1.00 to 5.00 um), MFil.b
+(0.42 um between fill), MFil.c (0.42 um to other metal) and MFil.d (1.0 um to TRANS, which the block
+does not draw). ``density_fill`` pairs the n-th width of a rule with the n-th height, so the rules
+list each shape in full. The release 1.1 rules gave three widths and one height, and so drew only
+shapes of 5 by 2 um there.
+
+Fill beside a clock wire, or over it, slows the clock tree. With no keep-off the fill at the kit's
+minimums took the ``clk`` insertion to 1.666 ns, over its budget of 1.643 ns, and with a keep-off
+of the footprint alone to 1.656 ns. Fill therefore keeps ``respin_clock_fill_space`` (1.0 um) from
+clock wires on Metal3 to Metal5 and keeps off their footprint on the layer above, as in release 1.1.
+That costs 1.3 points of density on Metal3, 4.6 on Metal4 and 5.3 on Metal5, and holds the insertion
+at 1.622 ns, 18 ps above the layout without fill on Metal1 to Metal5 (1.604 ns), with a skew of
+0.146 ns against 0.164 ns. A keep-off of 2.0 um gave 1.615 ns for two more points on each layer.
+The vias and the Metal2 stubs down to the sinks are left out of the keep-off: keeping fill off them
+cost 3.8 points on Metal2 and gained 1 ps. These trials ran on copies of the release 1.1 database
+(run respin_01).
+
+The density of the release 1.2 layout was measured over the die outline (layer 189/4) by
+``scripts/density.py`` (run signoff_09). Windows are 800 um square at steps of 400 um, with one more
 row and column flush with the top and right edges, as the kit's deck places them. Without fill the
-layers lie at about 28% (Metal1) and 10 to 17% (Metal2 to Metal5 and TopMetal1), as measured on
-release 1.0.
+layers lie at about 28% (Metal1) and 10 to 17% (Metal2 to Metal5 and TopMetal1).
 
-==========  =========  =====================  ==========  ===========  =====================
-Layer       Outline    Global bound (rule)    Lowest      Highest      Window bounds (rule)
-                                              window      window
-==========  =========  =====================  ==========  ===========  =====================
-Metal1      43.6%      35 to 60% (M1.j, k)    43.1%       43.9%        25 to 75% (M1Fil.h, k)
-Metal2      28.6%      35 to 60% (M2.j, k)    25.0%       28.9%        25 to 75% (M2Fil.h, k)
-Metal3      30.6%      35 to 60% (M3.j, k)    27.0%       30.3%        25 to 75% (M3Fil.h, k)
-Metal4      32.9%      35 to 60% (M4.j, k)    27.2%       32.6%        25 to 75% (M4Fil.h, k)
-Metal5      37.3%      35 to 60% (M5.j, k)    32.2%       37.2%        25 to 75% (M5Fil.h, k)
-TopMetal1   32.9%      25 to 70% (TM1.c, d)   none        none         none
-TopMetal2   0%         25 to 70% (TM2.c, d)   none        none         filled by the chip
-==========  =========  =====================  ==========  ===========  =====================
+==========  ================  =====================  ==========  ===========  =====================
+Layer       Outline           Global bound (rule)    Lowest      Highest      Window bounds (rule)
+            (release 1.1)                            window      window
+==========  ================  =====================  ==========  ===========  =====================
+Metal1      45.4% (43.6%)     35 to 60% (M1.j, k)    45.3%       45.8%        25 to 75% (M1Fil.h, k)
+Metal2      41.2% (28.6%)     35 to 60% (M2.j, k)    38.2%       42.1%        25 to 75% (M2Fil.h, k)
+Metal3      38.4% (30.6%)     35 to 60% (M3.j, k)    35.1%       38.8%        25 to 75% (M3Fil.h, k)
+Metal4      43.5% (32.9%)     35 to 60% (M4.j, k)    37.9%       43.4%        25 to 75% (M4Fil.h, k)
+Metal5      50.2% (37.3%)     35 to 60% (M5.j, k)    43.4%       50.8%        25 to 75% (M5Fil.h, k)
+TopMetal1   32.9% (32.9%)     25 to 70% (TM1.c, d)   none        none         none
+TopMetal2   0%                25 to 70% (TM2.c, d)   none        none         filled by the chip
+==========  ================  =====================  ==========  ===========  =====================
 
-Every window meets the kit's windowed bounds, and Metal1, Metal5 and TopMetal1 meet their global
-bounds. Metal2 to Metal4 stay under the global minimum of 35% over the outline (28.6%, 30.6% and
-32.9%), because the routing leaves no more room at the fill rules' spaces; this stands open in the
-project's pending list. The kit's deck judges the global minimum over the whole chip, so the chip's
-density there depends on its own area outside the block. Sign-off runs the kit's deck without its
-density rules, which judge a whole chip.
+Every layer of the block meets the kit's global and windowed bounds over its own outline. Sign-off
+runs the kit's deck without its density rules, which judge a whole chip.
