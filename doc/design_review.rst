@@ -220,9 +220,10 @@ now stands.
        so software that acknowledges every bit with 0x3F throws away a
        batch, whose timeout then never runs.
      - medium
-     - Kept as specified: a write of 1 to a bit of IRQ_STATUS acknowledges
-       that bit. The interface now states that software writes 1 only to
-       the bits that it read as set.
+     - Kept as specified in release 1.1: a write of 1 to a bit of
+       IRQ_STATUS acknowledges that bit. The interface now states that
+       software writes 1 only to the bits that it read as set. Release 1.2
+       makes the acknowledge of REPORT idempotent (MR5).
      - interface, Report interrupt coalescing; run ``coalesce_count``
        (clears of REPORT read back)
    * - ER3
