@@ -33,3 +33,20 @@ pilotfish-eco,setup_slack_ns,0.353481
 pilotfish-eco,synth_cells,29229
 pilotfish-eco,timed_endpoints,43425
 pilotfish-eco,wire_length_um,2.5447e+06
+pilotfish-respin,bench_dwell_periods,64
+pilotfish-respin,bench_hypothesis_cycles,1020
+pilotfish-respin,bench_lanes,16
+pilotfish-respin,cell_area_um2,744980
+pilotfish-respin,core_area_um2,1.85048e+06
+pilotfish-respin,die_area_um2,1.87381e+06
+pilotfish-respin,excepted_endpoints,1158
+pilotfish-respin,exceptions,12
+pilotfish-respin,hold_slack_ns,0.042827
+pilotfish-respin,hypothesis_rate,1
+pilotfish-respin,max_delays_ns,57.142
+pilotfish-respin,period_ns,7.142
+pilotfish-respin,power_mw,43.6328
+pilotfish-respin,setup_slack_ns,0.340219
+pilotfish-respin,synth_cells,29237
+pilotfish-respin,timed_endpoints,43425
+pilotfish-respin,wire_length_um,2.54502e+06

@@ -13,80 +13,95 @@ copies.
 
 ## Targets and results
 
-Release 1.1 adds IRQ_COALESCE and report interrupt coalescing, made as an
-ECO on the routed layout of release 1.0 with spare cells and metal fill.
-Every figure below comes from run signoff_07 in [runs/](runs/), one
-`make signoff` from an empty build on a clean checkout of commit
-`c7bce6a`, unless the row names another run. That run gave SIGNOFF PASS of
-the ECO configuration (`signoff/pilotfish_eco.toml`, 30 checks, with the
-frozen comparison, both proofs and the ECO's own goals), and every own check
-passed but metal density, which stands open. The release 1.0 figure stands
-beside each that moved (run signoff_06).
+Release 1.2 makes the acknowledge of IRQ_STATUS.REPORT idempotent, as the
+block's first metal-only change: one spare nand2 of release 1.1 is wired in,
+the touched nets are routed again, and the metal fill is made anew on Metal1
+to Metal5. Every figure below comes from run signoff_09 in [runs/](runs/),
+one `make signoff` from an empty build on a clean checkout of commit
+`4c3f211`, unless the row names another run. That run gave SIGNOFF PASS of
+the respin configuration (`signoff/pilotfish_respin.toml`, 30 checks, with
+the frozen comparison of base layers, both proofs and the fix's own goals),
+and every own check passed. The release 1.1 figure stands beside each that
+moved (run signoff_07).
 
-| Target | Specification | Release 1.1 | Release 1.0 | Run |
+| Target | Specification | Release 1.2 | Release 1.1 | Run |
 | --- | --- | --- | --- | --- |
-| Function, bit-exact against the model | every run passes, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level | 9, 18 | signoff_07 |
-| Throughput goal | at most 1.0 | 1.000 (1,020 cycles, 16 lanes, dwell 64) | | signoff_07 |
-| Synthesized cells | about 31,000, at most 62,000 | 29,229 | 28,963 | signoff_07 |
-| ECO: cells moved, added, removed | 0; at most 2,600 added | 0, 2,344, 748 | | signoff_07 |
-| ECO: nets rerouted | at most 4,500 | 4,123 | | signoff_07 |
-| Spare cells | about 1 to 3% | 864 (2.44%), 48 clusters at 208 x 185 um, worst register 195.4 um away | none | signoff_07 |
-| Die area goal (frozen outline) | at most 1,874,000 um2 | 1,873,811 um2 (1,674.72 x 1,118.88 um) | | signoff_07 |
-| Utilization, cells and macros over the core | 56% at the start | 59.93% | 58.76% | signoff_07 |
-| Setup, slow corner, OCV | met | func +0.353 ns, shift +13.362 ns | +0.742, +13.502 | signoff_07 |
-| Hold, every corner, both modes | met | func +0.235 slow, +0.148 typical, +0.073 fast; shift +0.043 fast | +0.239, +0.146, +0.072; +0.044 | signoff_07 |
-| Static IR drop | at most 3% per rail | VDD 0.074%, VSS 0.052% | 0.074%, 0.055% | signoff_07 |
-| DRC, LVS | clean | 0 markers, 0 faults, with the metal fill | | signoff_07 |
-| Metal density over the outline | kit's bounds | every 800 um window 25 to 44%; Metal2 28.6%, Metal3 30.6%, Metal4 32.9% under the global 35% | not filled | signoff_07 |
-| Clock gating | at least 90% of flops | 99.63% of 7,105 (synthesized) | 99.63% of 7,073 | signoff_07 |
-| Full-load power (estimate) | measured, typical corner | 56.64 mW of standard cells, 3.27 mW of SRAMs | 56.39 mW | signoff_07 |
-| Idle power (estimate) | at most 15% of full load | 2.5% (1.42 mW) | 2.5% | signoff_07 |
-| Tracking power (estimate) | at most 40% of full load | 35.1% (19.87 mW) | 35.1% | signoff_07 |
-| Latency, sample to accumulator | at most 4 cycles | 4 registers, fixed, on all 96 accumulators | | signoff_07 |
-| Idle lags and lanes | not clocked, adder inputs still | 0 edges and 0 operand changes, netlist and RTL | | signoff_07 |
-| Scan | eight chains | 8 chains of 889 and 888 flops, flushed | 885, 884 | signoff_07 |
-| Coverage | 90% of lines and branches | 99.1%, 98.1% | 99.0%, 98.2% | signoff_07 |
-| Mutants | 85% of 30, 70% of 20 | 90% (27), 85% (17) | | signoff_07 |
-| `clk` insertion delay and skew (own budgets) | at most 1.643 ns and 0.164 ns, slow | 1.610 ns, 0.147 ns | 1.595, 0.144 | signoff_07 |
+| Function, bit-exact against the model | every run passes, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level | | signoff_09 |
+| New cases fail on release 1.1 | each coalescing run | 3 of 3 fail at exactly the new checks, pass on 1.2 | | respin_01, CI |
+| Throughput goal | at most 1.0 | 1.000 (1,020 cycles, 16 lanes, dwell 64) | | signoff_09 |
+| Synthesized cells | about 31,000, at most 62,000 | 29,237 | 29,229 | signoff_09 |
+| Fix: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0; one spare used (`spare_c35_nand2_1`) | 2,344, 748, 0, 0 | signoff_09 |
+| Fix: nets rerouted | at most 50 (estimate) | 16 | 4,123 | signoff_09 |
+| Masks changed (XOR with release 1.1) | Metal1 to Metal5, Via1 to Via4 only | Metal1 (fill only), Metal2 to Metal5, Via1 to Via4; base layers, TopVia1 and TopMetal1 unchanged | | signoff_09 |
+| Spare cells | about 1 to 3% | 863 left (2.44% placed), 48 clusters | 864 | handoff_05 |
+| Die area goal (frozen outline) | at most 1,874,000 um2 | 1,873,811 um2 (1,674.72 x 1,118.88 um) | | signoff_09 |
+| Utilization, cells and macros over the core | 56% at the start | 59.93% | | signoff_09 |
+| Setup, slow corner, OCV | met | func +0.340 ns, shift +13.367 ns | +0.353, +13.362 | signoff_09 |
+| Hold, every corner, both modes | met | func +0.235 slow, +0.148 typical, +0.073 fast; shift +0.043 fast | | signoff_09 |
+| Setup and hold on the flow's extraction, fill counted | met | func slow +0.245 / +0.267, fast hold +0.083; shift fast hold +0.061; changed path +2.359 ns | func slow +0.281 | signoff_09 |
+| Static IR drop | at most 3% per rail | VDD 0.074%, VSS 0.052% | | signoff_09 |
+| DRC, LVS | clean | 0 markers, 0 faults, with the metal fill | | signoff_09 |
+| Metal density over the outline | kit's bounds | Metal1 to Metal5 45.4, 41.2, 38.4, 43.5, 50.2%; every 800 um window 35 to 51% | 43.6, 28.6, 30.6, 32.9, 37.3% | signoff_09 |
+| Clock gating | at least 90% of flops | 99.63% of 7,105 (synthesized) | | signoff_09 |
+| Full-load power (estimate) | measured, typical corner | 56.83 mW of standard cells, 3.27 mW of SRAMs | 56.64 mW | signoff_09 |
+| Idle power (estimate) | at most 15% of full load | 2.5% (1.43 mW) | | signoff_09 |
+| Tracking power (estimate) | at most 40% of full load | 35.1% (19.94 mW) | | signoff_09 |
+| Latency, sample to accumulator | at most 4 cycles | 4 registers, fixed, on all 96 accumulators | | signoff_09 |
+| Idle lags and lanes | not clocked, adder inputs still | 0 edges and 0 operand changes, netlist and RTL | | signoff_09 |
+| Scan | eight chains | 8 chains of 889 and 888 flops, flushed | | signoff_09 |
+| Coverage | 90% of lines and branches | 99.1%, 98.1% | | signoff_09 |
+| Mutants | 85% of 30, 70% of 20 | 90% (27), 85% (17) | | signoff_09 |
+| `clk` insertion delay and skew (own budgets) | at most 1.643 ns and 0.164 ns, slow | 1.622 ns, 0.146 ns | 1.610, 0.147 | signoff_09 |
+| Hand-off read-back | every row within 0.01 ns | worst 0.0030 ns (port timing), 0.0000 ns (SPEF) | 0.0131 ns, one row over | handoff_05 |
 
 The power figures rest on the kit's typical-only SRAM power model and are
 estimates. The sign-off command's own power figure of the same workload is
-43.63 mW (43.60 mW in release 1.0); it averages the whole run with the
-SRAMs included. Sign-off's extraction leaves the floating metal fill out:
-a run without fill gave the same setup and hold figures to the picosecond
-(run signoff_07), while the flow's own extraction reads 76 ps less setup
-with fill. Sign-off runs the kit's DRC without its density rules, which
-judge a whole chip (TopMetal2 at 25% among them), so density is measured by
-the project's own script (`make density`). Not checked: the inside of the
-kit's SRAMs, and glitch power.
+43.63 mW, as in release 1.1; it averages the whole run with the SRAMs
+included, and its extraction leaves the floating metal fill out, while the
+flow's own extraction, which the own power and timing checks read, counts
+it. Sign-off runs the kit's DRC without its density rules, which judge a
+whole chip (TopMetal2 at 25% among them), so density is measured by the
+project's own script (`make density`). Not checked: the inside of the kit's
+SRAMs, and glitch power.
+
+The masks, from `make respin-xor` (a per-layer XOR of the release 1.1 and
+release 1.2 GDS of signoff_09's build): Metal1 changed in its fill only
+(datatype 22), and Metal2 to Metal5 and Via1 to Via4 in their drawing and
+fill. Activ, GatPoly, Cont, the wells and implants, Metal1's drawing and
+pins, TopVia1, TopMetal1 and every other layer are unchanged.
 
 ## Closed and open
 
-Closed: the release 1.1 change (interface, model, RTL, testbench and
-design review), the ECO stages with spare cells and metal fill, the whole
-sign-off of the ECO layout, and every own check but two. The release 1.0
-configuration still passes on the release 1.0 database (run signoff_08).
+Closed: the release 1.2 change (interface, model, RTL patch, testbench
+cases that fail on release 1.1, design review), the metal-only stages on
+spare cells, the fill at the kit's minimums, which brings Metal2 to Metal4
+over the kit's global 35%, the hand-off read-back, whose scratch top had
+left half of the pins open, and the whole sign-off of the respin's layout
+with every own check. The release 1.1 configuration still passes on the
+release 1.1 database (run signoff_10) and the release 1.0 configuration on
+the release 1.0 database (run signoff_11), from the same empty build.
 
-Open, in `signoff/pending`:
-
-- density: Metal2 to Metal4 lie at 28.6%, 30.6% and 32.9% of the outline,
-  under the kit's global minimum of 35%, though every window meets its
-  bounds; the routing leaves no more room at the kit's fill spaces.
-- hand-off read-back: the slow timing model reads the worst `clk` output
-  13 ps better than the routed block (run handoff_04), over the 0.01 ns
-  tolerance; its cause was not found.
+Open: nothing is in `signoff/pending`. Weaknesses that stay listed: the
+bench cannot place a write exactly on a period start or a sync error at the
+ports (Pilotfish-RTC verification, Release 1.2 bench), sign-off's draw of
+mutants did not fall on the new term, and the survivors of the draw were
+not argued cycle by cycle for releases 1.1 and 1.2.
 
 ## Release
 
-Release 1.1 is commit `52bd0ee`. Its views were written and read back in
-run handoff_04, and its release run, release_03, ran
-`signoff run signoff/pilotfish_eco.toml --release` on the build of
-signoff_07. Release 1.0 is commit `3bb9c99` (runs signoff_06, handoff_03
-and release_02); no tag is kept in the repository. `make route` on any
-later commit still builds the release 1.0 database unchanged, since its
-RTL and layout scripts are those of 1.0, and `make signoff-1.0` signs it
-off with `signoff/pilotfish.toml`; `make handoff HANDOFF_FROM=build/flow`
-writes its views.
+Release 1.2 is the commit that added the rows of run signoff_09 to
+`runs/signoff.csv`, named in run release_04. Its views were written and read
+back in run handoff_05, and its release run, release_04, ran
+`signoff run signoff/pilotfish_respin.toml --release` on the build of
+signoff_09. Release 1.1 is commit `52bd0ee` (runs signoff_07, handoff_04
+and release_03) and release 1.0 commit `3bb9c99` (runs signoff_06,
+handoff_03 and release_02); no tag is kept in the repository. Any later
+commit still builds both unchanged, since their sources, patches and layout
+scripts are kept as they were: `make signoff-1.0` signs off the release 1.0
+database with `signoff/pilotfish.toml`, and `make signoff-1.1` the release
+1.1 database with `signoff/pilotfish_eco.toml`. `make handoff
+HANDOFF_FROM=build/eco` writes the views of release 1.1, and
+`HANDOFF_FROM=build/flow` those of release 1.0.
 
 ## Building and testing
 
@@ -96,19 +111,23 @@ The test command, which CI runs, is
 
 It runs the model's self-test and the tests of the project's own checks,
 verifies that the bench case files match the model, runs the sign-off
-command on the bench, coverage and mutants of release 1.0 and of the
-patched release 1.1, runs the patched model's tests, runs the idle clocking check on
-the RTL with its mutants, and takes the design through placement, the
-equivalence proof, the early sign-off run and the floorplan check.
+command on the bench, coverage and mutants of release 1.0, of the patched
+release 1.1 and of the patched release 1.2, runs both patched models'
+tests, runs the release 1.2 bench against the release 1.1 RTL, runs the
+idle clocking check on the RTL with its mutants, and takes the design
+through placement, the equivalence proof, the early sign-off run and the
+floorplan check (703 s with an empty HOME on a clean clone of `c480edf`).
 
 `make signoff` rebuilds release 1.0 to GDS, applies the patches of
-`eco/patches` to a copy of the sources, runs the ECO stages on the routed
-database, and runs the whole sign-off of the ECO layout and the own checks
-side by side (about 20 minutes from an empty build).
-`make handoff` then writes the views for the chip into `build/handoff`
-(GDS, LEF, Liberty at slow and fast, scan netlist and chain list, SPEF at
-three corners, SDC of both modes), and `make handoff-readback` reads each
-back as a chip would.
+`eco/patches` to a copy of the sources and runs the release 1.1 ECO on the
+routed database, applies the patches of `eco/respin` to a copy of that,
+plans the metal-only fix (`eco/respin/fix.txt`), runs its stages on the
+routed and filled release 1.1 database, and runs the whole sign-off of the
+respin's layout and the own checks side by side (about 25 minutes from an
+empty build). `make handoff` then writes the views for the chip into
+`build/handoff` (GDS, LEF, Liberty at slow and fast, scan netlist, chain
+list and spare map, SPEF at three corners, SDC of both modes), and
+`make handoff-readback` reads each back as a chip would.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
 kit under `$PDK_ROOT`, the OpenROAD flow platform under `$FLOW_HOME`,
@@ -117,7 +136,7 @@ equivalence tools listed in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with clocking, memories and the release 1.1 change
+- [doc/plan.rst](doc/plan.rst): the specification, with clocking, memories and the release 1.1 and 1.2 changes
 - [doc/interface.rst](doc/interface.rst): ports, register ring, registers, tables and reports
 - [doc/floorplan.rst](doc/floorplan.rst): outline, macros, pins, grid, spare cells and metal fill
 - [doc/verification.rst](doc/verification.rst): testbench and runs
