@@ -6,12 +6,24 @@ hard macro, ``pilotfish``, on IHP SG13G2, with a 140 MHz core clock ``clk``, a 2
 clock ``ring_clk``, six of the kit's single-port SRAMs and eight scan chains. The chip places four
 copies, one for each receive channel, and every copy is the same GDS with the same views.
 
-The figures in this chapter come from the routed layout of release 1.1, which passed the whole
-sign-off of its ECO configuration in run signoff_07 (SIGNOFF PASS, 30 checks passed), and from the
-project's own checks of that run, unless a table names another source. Release 1.1 is release 1.0
-(run signoff_06) with report interrupt coalescing added by an ECO, 864 spare cells and metal fill;
-its pins, outline, grid and clock pins are those of release 1.0. Ports, registers and the report format are specified in Pilotfish-RTC
-interface, and the derivation of the outline, macros and grid is in Floorplan.
+The figures in this chapter come from the routed layout of release 1.2, which passed the whole
+sign-off of its respin configuration in run signoff_09 (SIGNOFF PASS, 30 checks passed), and from
+the project's own checks of that run, unless a table names another source. Its views were written
+and read back in run handoff_05.
+
+Release 1.2 is a metal-only respin of release 1.1 (run signoff_07), which added report interrupt
+coalescing, 864 spare cells and metal fill to release 1.0 (run signoff_06) by an ECO. One spare
+nand2 (``spare_c35_nand2_1``, cluster 35) now gates the clear term of IRQ_STATUS.REPORT, so that a
+write of 1 to REPORT clears REPORT and the coalescing counters only while REPORT is set
+(Pilotfish-RTC interface, Report interrupt coalescing). No cell was added, removed, moved or
+resized, and 16 nets were rerouted. Metal2 to Metal5 and Via1 to Via4 changed, and Metal1 only in
+its fill. The base layers, TopVia1 and TopMetal1 are those of release 1.1, and the pins, outline,
+grid and clock pins are those of release 1.0.
+
+Ports, registers and the report format are specified in Pilotfish-RTC interface, and the derivation
+of the outline, macros and grid is in Floorplan. CAPABILITY reads version 0x02 in release 1.2 as in
+release 1.1, and the chip's own revision identifies release 1.2. Software still writes 1 only to the
+IRQ_STATUS bits that it read as set.
 
 Views
 -----
@@ -29,6 +41,7 @@ pilotfish_slow.lib          timing model at slow_1p08V_125C (library ``pilotfish
 pilotfish_fast.lib          timing model at fast_1p32V_m40C (library ``pilotfish_fast``)
 pilotfish.v                 netlist with the scan chains stitched
 pilotfish_chains.txt        scan-in port, scan-out port and length of each chain
+pilotfish_spares.txt        master, cluster and place of each unused spare cell
 pilotfish_slow.spef         parasitics at the slow corner (maximum capacitance)
 pilotfish_typical.spef      parasitics at the typical corner
 pilotfish_fast.spef         parasitics at the fast corner (minimum capacitance)
@@ -54,9 +67,14 @@ greatest insertion delay as clock tree path arcs. The SRAMs are timed by the kit
 which are characterized and not estimated.
 
 ``pilotfish_chains.txt`` begins with the line ``# chain scan_in scan_out flops`` and then has one line
-for each chain, such as ``3 scan_in[3] scan_out[3] 884``. The flops are counted from the scan input
+for each chain, such as ``3 scan_in[3] scan_out[3] 888``. The flops are counted from the scan input
 to the scan output, which is the number of shift cycles. The lockup latch ahead of the ``ring_clk``
 flops is not counted, since it adds no shift cycle.
+
+``pilotfish_spares.txt`` lists the spare cells that a later fix in the metal layers can use
+(Floorplan, Spare cells). After a comment line and a header it has one line for each cell, with its
+instance, master, cluster and lower-left corner in um. The nand2 that release 1.2 uses is left out,
+so the map holds 863 of the 864 cells, ties included.
 
 Each constraint file is complete in itself and sources no other file. The clocks are defined on the
 block's clock pins. The port delays count from virtual clocks, ``clk_io`` and ``ring_clk_io``, which
@@ -115,7 +133,7 @@ carries no side areas, because the kit has no side-area rule, and no cumulative 
 block (``ANTENNAMAXAREACAR`` and the like), because these need an antenna analysis of the block's
 nets and not their areas alone.
 
-.. list-table:: Antenna figures of the release 1.1 layout, run handoff_04 (the same gate and diffusion areas as release 1.0)
+.. list-table:: Antenna figures of the release 1.2 layout, run handoff_05 (the same gate and diffusion areas as release 1.0)
    :header-rows: 1
 
    * - Pins
@@ -144,7 +162,8 @@ nets and not their areas alone.
      - sg13g2_buf_4
 
 Every one of the 120 signal pins has a figure and metal area. The metal area of a pin, summed over
-its layers, lay between 0.95 and 25.22 um2 (2.27 um2 for the median pin) in release 1.0. The largest is that of
+its layers, lies between 0.95 and 25.22 um2 (2.27 um2 for the median pin) in the LEF of run
+handoff_05, the same figures as in releases 1.0 and 1.1. The largest is that of
 ``clk``, with 21.71 um2 of Metal4 on the way to the root buffer. The gate and diffusion areas that
 the layout tool's own abstract writer gives agree with these at all 120 pins.
 
@@ -154,7 +173,30 @@ scan netlist, it reads back the parasitics, the antenna data and the pin places.
 
 A scratch top with one copy of the macro and its ports wired straight to the top's is timed from the
 LEF and the Liberty of one corner in each session, with the constraint file of each mode, and its
-worst port paths are compared with those of the routed block under the same file.
+worst port paths are compared with those of the routed block under the same file. The top declares
+every bus over its full range, and the read-back stops if any pin of the block is not on the top's
+port of its name. The ports fall into eight groups, the inputs and the outputs of each clock at setup
+and at hold, read at the slow and the fast corner of both modes. A difference above 0.01 ns in any
+of the 32 rows, or a negative slack, fails.
+
+.. list-table:: Port timing read-back of the release 1.2 layout, run handoff_05 (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Largest difference, top against block, 8 rows
+   * - functional
+     - slow
+     - 0.0030 (outputs of ``clk``, setup)
+   * - functional
+     - fast
+     - 0.0019 (outputs of ``clk``, setup)
+   * - scan shift
+     - slow
+     - 0.0029 (outputs of ``clk``, setup)
+   * - scan shift
+     - fast
+     - 0.0018 (outputs of ``clk``, setup)
 
 Parasitics
 ~~~~~~~~~~
@@ -179,7 +221,7 @@ block, and the worst setup and hold slack of ten ports, one or two on each inter
 ``ring_out``, ``status[0]``, ``irq``, ``scan_in[0]`` and ``scan_out[0]``). A difference above
 0.01 ns in any of the 24 rows of a session, or a missing number, fails.
 
-.. list-table:: Parasitics read-back of the release 1.1 layout, run handoff_04 (ns)
+.. list-table:: Parasitics read-back of the release 1.2 layout, run handoff_05 (ns)
    :header-rows: 1
 
    * - Mode
@@ -189,44 +231,45 @@ block, and the worst setup and hold slack of ten ports, one or two on each inter
      - Largest difference, 24 rows
    * - functional
      - slow
-     - 0.281
-     - 0.255
+     - 0.245
+     - 0.267
      - 0.0000
    * - functional
      - typical
-     - 1.958
-     - 0.160
+     - 1.954
+     - 0.167
      - 0.0000
    * - functional
      - fast
-     - 2.343
-     - 0.089
+     - 2.340
+     - 0.096
      - 0.0000
    * - scan shift
      - slow
-     - 13.417
-     - 0.252
+     - 13.389
+     - 0.254
      - 0.0000
    * - scan shift
      - typical
-     - 15.580
-     - 0.153
+     - 15.565
+     - 0.154
      - 0.0000
    * - scan shift
      - fast
-     - 16.755
+     - 16.749
      - 0.083
      - 0.0000
 
 These are the flow's own extraction, which counts the metal fill; sign-off's, which leaves it out,
-gives the figures of the README. 625 drivers have no parasitics on either side: the outputs of the
-624 spare cells, which are left open, and one unloaded buffer of release 1.0 (``rebuffer151``).
+gives the figures of the README. 624 drivers have no parasitics on either side: the outputs of the
+623 spare cells that are still unused, and one unloaded buffer of release 1.0 (``rebuffer151``).
 The three SPEF files hold the same values and differ only in ``*C_UNIT``, which is
 1.12 PF in the slow file, 1 PF in the typical file and 0.88 PF in the fast file. This is how the
 flow applies its capacitance scale by corner, so a reader that takes the unit without its factor
 times every corner at nominal capacitance. OpenSTA (OpenROAD 26Q2) applies the factor. Run once on
-the netlist side in functional mode, outside the target, it gave the same slacks within 0.0008 ns at
-the slow corner and 0.0001 ns at the fast corner.
+the netlist side in functional mode, outside the target and before release 1.2, it gave the same
+slacks within 0.0008 ns at the slow corner and 0.0001 ns at the fast corner. It was not run again on
+the views of release 1.2, whose SPEF files carry the same three units.
 
 Antenna data read-back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -238,7 +281,7 @@ with the pin's gate area, 629.54 um for 0.3146 um2, and the checker reads a cumu
 fails.
 
 =================================  ==================================  ===========================
-Session                            Must give                           release 1.1, handoff_04
+Session                            Must give                           release 1.2, handoff_05
 =================================  ==================================  ===========================
 hand-off LEF, ``check_antennas``   a violation                         1 violation
 ``repair_antennas`` with           a diode, then no violation after    1 diode (sg13g2_antennanp),
@@ -256,7 +299,7 @@ signal pin must be a port of the table and lie on the edge of its row, on Metal3
 east edges and Metal2 on the north and south edges, with its centre inside the span of its edge.
 ``clk`` must lie at the middle of the west edge, half the die height (559.44 um), and the figure in
 the text must agree with that. Neighbouring pins on an edge must be at least two tracks apart,
-0.84 um on Metal3 and 0.96 um on Metal2. All 120 pins pass.
+0.84 um on Metal3 and 0.96 um on Metal2. All 120 pins passed in run handoff_05.
 
 =====  ====  ==========================  ===================
 Edge   Pins  Centres (um)                Closest neighbours
@@ -283,10 +326,11 @@ Free to the chip                TopMetal2
 
 Every signal pin lies on the die edge and is 0.72 um deep and 0.20 um wide. Positions are pin
 centres, measured along the edge from the south-west corner of the die (x on the south and north
-edges, y on the west and east edges), in the signoff_06 layout, which release 1.1 keeps. The bits of a bus are not in order
-along the edge, so a bus is given by its span and each bit's place is in the LEF.
+edges, y on the west and east edges), in the signoff_06 layout, which releases 1.1 and 1.2 keep.
+Sign-off's frozen comparison in run signoff_09 found no pin moved. The bits of a bus are not in
+order along the edge, so a bus is given by its span and each bit's place is in the LEF.
 
-.. list-table:: Pins of the signoff_06 layout, kept by release 1.1
+.. list-table:: Pins of the signoff_06 layout, kept by release 1.2 (signoff_09)
    :header-rows: 1
 
    * - Edge
@@ -455,7 +499,11 @@ fill, at the kit's TopMetal2 fill rules (TM2Fil); the block has no TopMetal2 and
 fill outside the outline only; inside it the cells and filler cells stand. The chip's fill is
 generated on the merged layout, never from the abstract.
 
-.. list-table:: Metal density over the outline, release 1.1 layout (run signoff_07)
+In release 1.2 the fill on Metal1 to Metal5 is made anew, down to the kit's smallest shapes (1 um
+squares at 0.42 um). It keeps 1.0 um from the clock wires on Metal3 to Metal5 and stays off their
+footprint on the layer above. TopMetal1 keeps the fill of release 1.1.
+
+.. list-table:: Metal density over the outline, release 1.2 layout (run signoff_09)
    :header-rows: 1
 
    * - Layer
@@ -463,24 +511,24 @@ generated on the merged layout, never from the abstract.
      - Lowest 800 um window
      - Kit's bounds
    * - Metal1
-     - 43.6%
-     - 43.1%
+     - 45.4%
+     - 45.3%
      - 35 to 60%, window 25 to 75%
    * - Metal2
-     - 28.6%
-     - 25.0%
+     - 41.2%
+     - 38.2%
      - 35 to 60%, window 25 to 75%
    * - Metal3
-     - 30.6%
-     - 27.0%
+     - 38.4%
+     - 35.1%
      - 35 to 60%, window 25 to 75%
    * - Metal4
-     - 32.9%
-     - 27.2%
+     - 43.5%
+     - 37.9%
      - 35 to 60%, window 25 to 75%
    * - Metal5
-     - 37.3%
-     - 32.2%
+     - 50.2%
+     - 43.4%
      - 35 to 60%, window 25 to 75%
    * - TopMetal1
      - 32.9%
@@ -491,10 +539,13 @@ generated on the merged layout, never from the abstract.
      - the chip's
      - 25 to 70%
 
-Every window meets the kit's windowed bounds. Metal2 to Metal4 lie under the global minimum of 35%,
-which the kit's deck judges over the whole chip, so the chip must make up that density outside the
-block's outline. Sign-off ran its DRC without the density rules, which judge a whole chip (TopMetal2
-at 25% among them); the figures above come from the project's own density script.
+Every layer that the block fills meets the kit's global bounds over the outline on its own (35 to
+60% on Metal1 to Metal5, 25 to 70% on TopMetal1), and every window meets the windowed bounds. The
+kit's deck judges the global bounds over the whole die, in which each copy counts with the densities
+above in proportion to its area. The copies bring little margin over the minimum, as little as 3.4
+points on Metal3, so the chip's own area outside the four copies must reach the global bounds by
+itself for the die to meet them. Sign-off ran its DRC without the density rules, which judge a whole
+chip (TopMetal2 at 25% among them). The figures above come from the project's own density script.
 
 Supply
 ------
@@ -502,7 +553,7 @@ Supply
 VDD and VSS are the vertical TopMetal1 straps of the block grid, which the LEF gives as the supply
 pins. Each VDD strap stands 37.8 um east of a VSS strap, so the two nets alternate at half the pitch.
 
-.. list-table:: Supply straps of the signoff_06 layout, kept by release 1.1
+.. list-table:: Supply straps of the signoff_06 layout, kept by release 1.2 (signoff_09)
    :header-rows: 1
 
    * - Net
@@ -546,7 +597,7 @@ assumes TopMetal2 straps of each net every 150 um (``CHIP_STRAP_PITCH`` in the M
 on each full-height strap (at 75, 225, 375, 525, 675, 825 and 975 um) and one on each short strap, or
 155 on VDD and 156 on VSS. The feed list is written from the routed layout before every sign-off run.
 
-.. list-table:: Static IR drop at the power of the workload run, signoff_07
+.. list-table:: Static IR drop at the power of the workload run, signoff_09
    :header-rows: 1
 
    * - Rail
@@ -563,8 +614,8 @@ The limit of 3% per rail is shared between the block and the chip, so the chip's
 3% less these figures from the supply to the feed points. A TopMetal2 pitch above 150 um or a
 missing via array lengthens the current paths in TopMetal1, and these figures do not cover it.
 
-A copy at full load draws about 59.9 mW at the typical corner (56.64 mW of standard cells and an
-estimated 3.27 mW of SRAMs, see Power), which is 49.9 mA at 1.20 V, or about 200 mA for four copies.
+A copy at full load draws about 60.1 mW at the typical corner (56.83 mW of standard cells and an
+estimated 3.27 mW of SRAMs, see Power), which is 50.1 mA at 1.20 V, or about 200 mA for four copies.
 
 Clocks
 ------
@@ -591,14 +642,14 @@ Clocks
 
 Each copy has its own tree behind each clock pin, and the pin drives one root buffer, so every
 clock pin is one load on the chip's tree. The table gives the arrival of each clock at the flip-flop clock
-pins, measured from the clock pin, for balancing the chip's tree. It was measured on the signoff_07
+pins, measured from the clock pin, for balancing the chip's tree. It was measured on the signoff_09
 layout by ``make clock-figures``, one corner in each session. The slow corner is slow_1p08V_125C with
 the slow parasitics and the fast corner fast_1p32V_m40C with the fast parasitics. The arrivals are
 late arrivals under the functional constraints and carry their 5% derate, so the nominal delays are
 the figures divided by 1.05. The SRAM clock pins are left out, because each leads its capture
 registers on purpose (Floorplan, Clock tree).
 
-.. list-table:: Clock arrival at the registers, signoff_07 layout (ns)
+.. list-table:: Clock arrival at the registers, signoff_09 layout (ns)
    :header-rows: 1
 
    * - Clock
@@ -611,37 +662,37 @@ registers on purpose (Floorplan, Clock tree).
    * - ``clk``
      - slow
      - 7,002
-     - 1.463
-     - 1.529
-     - 1.610
-     - 0.147
+     - 1.476
+     - 1.542
+     - 1.622
+     - 0.146
    * - ``clk``
      - fast
      - 7,002
-     - 0.603
-     - 0.638
-     - 0.672
+     - 0.607
+     - 0.643
+     - 0.677
      - 0.070
    * - ``ring_clk``
      - slow
      - 103
-     - 1.629
-     - 1.666
-     - 1.712
+     - 1.633
+     - 1.670
+     - 1.715
      - 0.083
    * - ``ring_clk``
      - fast
      - 103
-     - 0.672
-     - 0.691
-     - 0.705
+     - 0.673
+     - 0.692
+     - 0.707
      - 0.033
 
 The port budgets count from the mean arrival at the registers on port paths, which the chip's
-registers on the other side of each port must be balanced to. Sign-off measured it in signoff_07 over
+registers on the other side of each port must be balanced to. Sign-off measured it in signoff_09 over
 those registers alone, with every one of them within 0.078 ns of the mean (sign-off's port skew). The timing models carry this latency.
 
-.. list-table:: Mean clock arrival at the port registers, signoff_07 (ns)
+.. list-table:: Mean clock arrival at the port registers, signoff_09 (ns)
    :header-rows: 1
 
    * - Clock
@@ -657,10 +708,13 @@ those registers alone, with every one of them within 0.078 ns of the mean (sign-
      - 1.002
      - 0.670
 
-The own clock-tree check of signoff_07 holds the ``clk`` insertion delay to 1.643 ns and its skew to
-0.164 ns at the slow corner, and passed with 1.610 ns and 0.147 ns (1.595 ns and 0.144 ns in
-release 1.0). The 32 registers of release 1.1 hang on four new leaf buffers under one new buffer on
-the net above the count bank's parent buffers, so that the tree keeps its depth.
+The own clock-tree check of signoff_09 holds the ``clk`` insertion delay to 1.643 ns and its skew to
+0.164 ns at the slow corner, and passed with 1.622 ns and 0.146 ns (1.610 ns and 0.147 ns in
+release 1.1). The 32 registers of release 1.1 hang on four new leaf buffers under one new buffer on
+the net above the count bank's parent buffers, so that the tree keeps its depth. Release 1.2 leaves
+the tree as it was, and its insertion rose by 12 ps because of the denser fill beside the clock
+wires. The flow's extraction counts that fill and sign-off's leaves it out, so the mean arrival at
+the port registers did not move.
 
 Scan-shift phase
 ~~~~~~~~~~~~~~~~
@@ -672,7 +726,7 @@ hold slack of the paths between the domains bounds the offset that the chip may 
 It is read from the routed layout in the scan-shift constraints by ``make shift-phase``, one corner
 in each session, and includes the hold uncertainty of 0.05 ns.
 
-.. list-table:: Hold slack between the domains in scan shift, signoff_07 layout (ns)
+.. list-table:: Hold slack between the domains in scan shift, signoff_09 layout (ns)
    :header-rows: 1
 
    * - Path
@@ -680,16 +734,16 @@ in each session, and includes the hold uncertainty of 0.05 ns.
      - Fast
      - Used up by
    * - ``ring_clk`` flops to ``clk`` flops
-     - +0.605
-     - +0.221
+     - +0.596
+     - +0.218
      - ``ring_clk`` arriving before ``clk``
    * - ``clk`` flops to ``ring_clk`` flops
-     - +0.315
-     - +0.088
+     - +0.324
+     - +0.091
      - ``clk`` arriving before ``ring_clk``
 
-At the pins of each copy, ``ring_clk`` must therefore lead ``clk`` by no more than 0.22 ns and lag it by
-no more than 0.08 ns. The fast corner binds. In functional mode the two clocks are unrelated and need
+At the pins of each copy, ``ring_clk`` must therefore lead ``clk`` by no more than 0.21 ns and lag it by
+no more than 0.09 ns. The fast corner binds. In functional mode the two clocks are unrelated and need
 no phase relation.
 
 Resets
@@ -808,9 +862,9 @@ synchronizer stage is held within one period of its clock. ``scan_en`` and ``tes
 functional mode and change only while the clocks run at the tester's 40 ns, and the block times their
 trees for one core period from the clock edge.
 
-Sign-off met every budget in signoff_07 at the slow, typical and fast corner in both modes, as it
-did in signoff_06, where the worst output setup slack was +1.827 ns (``scan_out[6]``, slow) and the
-worst output hold slack +0.120 ns (``status[2]``, fast).
+Sign-off met every budget in signoff_09 at the slow, typical and fast corner in both modes. The
+worst output setup slack was +1.865 ns (``m_axis_tdata[32]``, functional, slow) and the worst output
+hold slack +0.121 ns (``status[2]``, fast).
 
 Register ring
 ~~~~~~~~~~~~~
@@ -844,11 +898,11 @@ Scan
 
 Every one of the 7,105 flip-flops of the design is a scan flop on one of eight chains, and chain n
 runs from ``scan_in[n]`` to ``scan_out[n]`` on the south edge. The 32 registers of release 1.1 joined
-the chains four to a chain. The 96 spare flops are on no chain (Floorplan, Spare cells). The own
-scan-flush check of signoff_07 shifted a pattern through every chain of the routed netlist in
-exactly its length.
+the chains four to a chain, and release 1.2 adds no register. The 96 spare flops are on no chain
+(Floorplan, Spare cells). The own scan-flush check of signoff_09 shifted a pattern through every
+chain of the routed netlist in exactly its length.
 
-.. list-table:: Scan chains, signoff_07
+.. list-table:: Scan chains, signoff_09
    :header-rows: 1
 
    * - Chain
@@ -894,9 +948,9 @@ Power
 
 Power is measured at the typical corner (typ_1p20V_25C) with the activity of each workload simulated
 on the routed netlist. Each dump is cut to its streaming window, from the first rise of
-``s_axis_tvalid`` to its last fall. The figures are those of the own power check of signoff_07.
+``s_axis_tvalid`` to its last fall. The figures are those of the own power check of signoff_09.
 
-.. list-table:: Power at the typical corner, own power check of signoff_07
+.. list-table:: Power at the typical corner, own power check of signoff_09
    :header-rows: 1
 
    * - Workload
@@ -910,22 +964,22 @@ on the routed netlist. Each dump is cut to its streaming window, from the first 
      - coarse sweep on, all 16 lanes tracking, dwell 64, four templates, the hypothesis queue never
        empty
      - 371.5
-     - 56.64
-     - 13.22
+     - 56.83
+     - 13.30
      - 3.27
      - 100%
    * - tracking
      - coarse bank off, every fourth lane (4 of 16) tracking three hypotheses, dwell 64
      - 353.3
-     - 19.87
-     - 5.72
+     - 19.94
+     - 5.75
      - 2.08
      - 35.1% (limit 40%)
    * - idle
      - samples streaming, engine never enabled
      - 36.4
-     - 1.42
-     - 1.19
+     - 1.43
+     - 1.20
      - 0.25
      - 2.5% (limit 15%)
 
@@ -933,14 +987,19 @@ The SRAM power rests on the kit's power model of the macros, which exists at the
 only, so the SRAM figures and every total that includes them are estimates. The simulations have no
 cell delays, so glitch power is not counted.
 
-The sign-off command reported 43.63 mW for the workload run in signoff_07 (typical corner, functional
-mode), of which 2.40 mW in the SRAMs (43.60 mW in signoff_06). It is lower than the own full-load figure because sign-off
-averages the whole run of 560.1 us, with the configuration through the ring before the first sample
-and the drain of the reports after the last, and counts the SRAMs in its total, while the own check
-averages the 371.5 us of streaming alone and reports the standard cells apart from the SRAMs. Both
-annotate every pin of the block, so the scope of the activity is the same. The own power script run
-on the whole dump of release 1.0, without the window, gave 44.12 mW, of which 2.39 mW in the SRAMs,
-within 1.2% of sign-off's figure (run signoff_06); it was not run again on release 1.1.
+The sign-off command reported 43.63 mW for the workload run in signoff_09 (typical corner, functional
+mode), of which 2.40 mW in the SRAMs, the same as in signoff_07. It is lower than the own full-load
+figure because sign-off averages the whole run of 560.1 us, with the configuration through the ring
+before the first sample and the drain of the reports after the last, and counts the SRAMs in its
+total, while the own check averages the 371.5 us of streaming alone and reports the standard cells
+apart from the SRAMs. Both annotate every pin of the block, so the scope of the activity is the same.
+The own power script run on the whole dump of release 1.0, without the window, gave 44.12 mW, of
+which 2.39 mW in the SRAMs, within 1.2% of sign-off's figure (run signoff_06). It was not run again
+on release 1.1 or 1.2.
+
+The own figures of release 1.2 lie 0.19 mW above those of release 1.1 at full load, because the
+flow's extraction, which the own check reads, counts the denser fill. Sign-off's extraction leaves
+the fill out, so its figure did not move.
 
 Sample latency and range zero
 -----------------------------
@@ -955,7 +1014,7 @@ specification, Sample path).
 The block therefore adds no offset to the range. A range-zero calibration of the chip covers only its
 own path from the start of the transmitted code to the strobe at the block's pins.
 
-The own latency check of signoff_07 read the full-load run of the routed netlist over 3,821 clock
+The own latency check of signoff_09 read the full-load run of the routed netlist over 3,821 clock
 edges. Each of the 96 accumulators (I and Q of the 16 coarse lags and of both lags of the 16 lanes)
 stepped exactly three edges after the edge at which the port register took the sample, which is four
 registers.
