@@ -31,3 +31,5 @@ signoff_08,signoff,0.742,0.000,0.044,,0,723347,release 1.0 configuration (signof
 respin_01,routed,0.245,0.000,0.267,,0,,metal-only fix trials on the routed and filled release-1.1 database: fix point by simulation with biased patterns; one spare nand2 on the clear term's data input; fill at the kit's minimums with the clock keep-off; bench against release 1.1
 signoff_09,signoff,0.340,0.000,0.043,,0,744980,make signoff --record from an empty build on a clean clone of 4c3f211; respin configuration SIGNOFF PASS with 30 checks (frozen with base layers; cells added removed moved resized 0; nets rerouted 16); every own check passes; 24 min 33 s
 handoff_05,handoff,,,,,,,views of signoff_09; every port-timing row within 0.01 ns after the scratch top's bus widths were fixed; SPEF antenna pin view and scan read-backs pass
+signoff_10,signoff,0.353,0.000,0.043,,0,744980,release 1.1 configuration (signoff/pilotfish_eco.toml) on the release 1.1 database of the empty build of signoff_09; SIGNOFF PASS with 31 checks, record 19 of 19
+release_04,signoff,0.340,0.000,0.043,,0,744980,signoff --release with the respin configuration on 0f30438 with the build of signoff_09; SIGNOFF PASS with 31 checks, record 19 of 19; release 1.2

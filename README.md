@@ -89,8 +89,8 @@ not argued cycle by cycle for releases 1.1 and 1.2.
 
 ## Release
 
-Release 1.2 is the commit that added the rows of run signoff_09 to
-`runs/signoff.csv`, named in run release_04. Its views were written and read
+Release 1.2 is commit `0f30438`, which added the rows of run signoff_09 to
+`runs/signoff.csv`. Its views were written and read
 back in run handoff_05, and its release run, release_04, ran
 `signoff run signoff/pilotfish_respin.toml --release` on the build of
 signoff_09. Release 1.1 is commit `52bd0ee` (runs signoff_07, handoff_04
