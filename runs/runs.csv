@@ -33,3 +33,4 @@ signoff_09,signoff,0.340,0.000,0.043,,0,744980,make signoff --record from an emp
 handoff_05,handoff,,,,,,,views of signoff_09; every port-timing row within 0.01 ns after the scratch top's bus widths were fixed; SPEF antenna pin view and scan read-backs pass
 signoff_10,signoff,0.353,0.000,0.043,,0,744980,release 1.1 configuration (signoff/pilotfish_eco.toml) on the release 1.1 database of the empty build of signoff_09; SIGNOFF PASS with 31 checks, record 19 of 19
 release_04,signoff,0.340,0.000,0.043,,0,744980,signoff --release with the respin configuration on 0f30438 with the build of signoff_09; SIGNOFF PASS with 31 checks, record 19 of 19; release 1.2
+signoff_11,signoff,0.742,0.000,0.044,,0,723347,release 1.0 configuration (signoff/pilotfish.toml) on the release 1.0 database of the empty build of signoff_09; SIGNOFF PASS with 30 checks, record 19 of 19
