@@ -116,7 +116,7 @@ release 1.1 and of the patched release 1.2, runs both patched models'
 tests, runs the release 1.2 bench against the release 1.1 RTL, runs the
 idle clocking check on the RTL with its mutants, and takes the design
 through placement, the equivalence proof, the early sign-off run and the
-floorplan check (703 s with an empty HOME on a clean clone of `c480edf`).
+floorplan check (581 s with an empty HOME on a clean clone of `af28d07`).
 
 `make signoff` rebuilds release 1.0 to GDS, applies the patches of
 `eco/patches` to a copy of the sources and runs the release 1.1 ECO on the
