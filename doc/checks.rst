@@ -341,8 +341,8 @@ Each script has been seen to fail on a bad input. The tests in
      - manual runs of ``respin-bench-1.1``
    * - metal-only fix
      - a fix that leaves a register input different, netlists that already
-       match; a plan whose spare is of another cell, or whose load pin is
-       on another net, stops the layout stage
+       match; a plan whose spare is of another cell, whose load pin is on
+       another net, or that moves a cell, stops the layout stage
      - ``tests/test_respin_points.py``, manual runs (run respin_01)
    * - release 1.2 fill
      - six faults put in by hand (shapes too small, too close, in the

@@ -52,8 +52,9 @@ incremental window, and the wires of the five touched nets destroyed. Detailed r
 0 violations after four passes (6, 4, 2, 0), 0 antenna violations, and 97,455 cells each in its
 place. The stage stopped as it must on two bad plans: a spare of another cell (``spare_c35_nand2_1
 is sg13g2_nand2_1, the plan expects sg13g2_nor2_1``) and a load pin on another net (``eco_g8/A is
-on net9688, the plan expects net9687``). Its comparison of cells and places was not seen to fail,
-since no plan moves a cell; sign-off's frozen comparison judges the same.
+on net9688, the plan expects net9687``). Its comparison of cells and places stopped it on a plan
+that also moved one buffer by 0.48 um inside the router's window (``rebuffer9861 changed from
+PLACED 635520 865620 R0 sg13g2_buf_1``).
 
 A first whole sign-off of the trial layout (``--out build/signoff_respin_trial``) passed every check
 but ``record``, which needs a run with ``--record``: frozen with base layers 8 of 8, equiv and rtl,
