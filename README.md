@@ -83,9 +83,11 @@ the release 1.0 database (run signoff_11), from the same empty build.
 
 Open: nothing is in `signoff/pending`. Weaknesses that stay listed: the
 bench cannot place a write exactly on a period start or a sync error at the
-ports (Pilotfish-RTC verification, Release 1.2 bench), sign-off's draw of
-mutants did not fall on the new term, and the survivors of the draw were
-not argued cycle by cycle for releases 1.1 and 1.2.
+ports (Pilotfish-RTC verification, Release 1.2 bench), and sign-off's draw
+of mutants did not fall on the new term (the release 1.1 RTL stands in as
+that mutant, and the bench catches it). The six survivors of the draw lie in
+logic that the patches leave unchanged, where the release 1.0 arguments
+hold.
 
 ## Release
 
