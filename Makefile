@@ -75,53 +75,44 @@ CHIP_STRAP_PITCH := 150
 signoff/pilotfish.power.toml: scripts/power_sources.py $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def $(CHIP_STRAP_PITCH) $@
 
-include eco/eco.mk
-include eco/respin/respin.mk
-
-# Whole sign-off of release 1.2: release 1.0 to its GDS, the release-1.1 ECO on it, the metal-only fix on
-# that, then the sign-off command with the respin's configuration and the project's own checks on the
-# respin's layout, side by side. Either failure fails the target. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
-OWN_CHECKS ?= scan-flush gating reset-xcheck idle-clock isolation latency clock-report power clock-figures shift-phase density respin-timing
+# Whole sign-off: the sign-off command and the project's own checks on the layout, side by side.
+# Either failure fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_CONFIG ?= signoff/pilotfish.toml
+OWN_CHECKS ?= scan-flush gating reset-xcheck idle-clock isolation latency clock-report power clock-figures shift-phase
 OWN_CHECK_JOBS ?= 4
 SIGNOFF_ARGS ?=
-check_vars = CHECK_DIR=$(1)/checks CHECK_NETLIST=$(1)/final.v CHECK_DEF=$(1)/final.def \
-    CHECK_SPEF=$(1)/final_nominal.spef CHECK_SLOW_SPEF=$(1)/final_slow.spef CHECK_CHAINS=$(1)/chains.txt \
-    CHECK_SYNTH=$(1)/synth/pilotfish.v CHECK_FLOW_DIR=$(1) CHECK_TB=$(2)/tb/pilotfish_tb.sv \
-    CHECK_CASES=$(2)/tests/cases CHECK_PLUSARGS=+cases=$(2)/tests/cases/ CHECK_RTL_LIST=$(2)/rtl/files.f
-ECO_CHECK_VARS = $(call check_vars,$(ECO_DIR),$(ECO_SRC))
-RESPIN_CHECK_VARS = $(call check_vars,$(RESPIN_DIR),$(RESPIN_SRC))
-RESPIN_SIGNOFF_INPUTS = $(RESPIN_DIR)/final.gds $(RESPIN_DIR)/chains.txt $(RESPIN_SRC)/ready $(RESPIN_DIR)/synth/pilotfish.v \
-    signoff/pilotfish_respin.power.toml
-signoff: $(RESPIN_SIGNOFF_INPUTS)
+signoff: $(FLOW_DIR)/final.gds signoff/pilotfish.power.toml
 	@mkdir -p $(BUILD)
 	status=0; start=$$(date +%s); \
-	signoff run signoff/pilotfish_respin.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & command=$$!; \
-	$(MAKE) -k -j$(OWN_CHECK_JOBS) $(OWN_CHECKS) $(RESPIN_CHECK_VARS) > $(BUILD)/own_checks.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & command=$$!; \
+	$(MAKE) -k -j$(OWN_CHECK_JOBS) $(OWN_CHECKS) > $(BUILD)/own_checks.log 2>&1 || status=1; \
 	wait $$command || status=1; \
 	tail -n 60 $(BUILD)/own_checks.log; \
 	tail -n 50 $(BUILD)/signoff.log; \
 	echo "own checks and sign-off took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-# release 1.1's configuration on release 1.1's layout, as it was signed off
-ECO_SIGNOFF_INPUTS = $(ECO_DIR)/final.gds $(ECO_SRC)/ready $(ECO_DIR)/synth/pilotfish.v signoff/pilotfish_eco.power.toml \
-    signoff/pilotfish_eco.frozen.toml
-.PHONY: signoff-1.1
-signoff-1.1: $(ECO_SIGNOFF_INPUTS)
-	signoff run signoff/pilotfish_eco.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff_1.1 > $(BUILD)/signoff_1.1.log 2>&1; \
-	status=$$?; tail -n 40 $(BUILD)/signoff_1.1.log; exit $$status
+# Releases 1.0, 1.1 and 1.2, rebuilt from release 1.2's commit: an export of that commit into a folder
+# of the build, where its own make signoff rebuilds release 1.0, runs the release-1.1 ECO on it and the
+# release-1.2 metal-only fix on that, and signs off release 1.2 with its own checks. RELEASE_TARGETS may
+# add signoff-1.1 and signoff-1.0, that commit's sign-off of the two earlier releases.
+RELEASE_1_2 := 0f30438
+RELEASE_1_2_DIR := $(BUILD)/release_1.2
+RELEASE_TARGETS ?= signoff
+.PHONY: release-1.2
+release-1.2:
+	git cat-file -e $(RELEASE_1_2)^{commit} || { echo "release-1.2: commit $(RELEASE_1_2) is not in this repository"; exit 1; }
+	rm -rf $(RELEASE_1_2_DIR)
+	mkdir -p $(RELEASE_1_2_DIR)
+	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)
+	status=0; for target in $(RELEASE_TARGETS); do \
+	    $(MAKE) -C $(RELEASE_1_2_DIR) $$target SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(RELEASE_1_2_DIR)/$$target.log 2>&1 || status=1; \
+	    grep -h 'SIGNOFF \(PASS\|FAIL\)' $(RELEASE_1_2_DIR)/$$target.log || echo "$$target: no verdict"; \
+	done; exit $$status
 
-# release 1.0's configuration on release 1.0's layout, as it was signed off
-.PHONY: signoff-1.0
-signoff-1.0: $(FLOW_DIR)/final.gds signoff/pilotfish.power.toml
-	signoff run signoff/pilotfish.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff_1.0 > $(BUILD)/signoff_1.0.log 2>&1; \
-	status=$$?; tail -n 40 $(BUILD)/signoff_1.0.log; exit $$status
-
-# Views for the chip, from the signed-off database as it stands: release 1.2's layout, or with
-# HANDOFF_FROM=build/eco release 1.1's and HANDOFF_FROM=build/flow release 1.0's. Nothing is rebuilt here, because a rebuilt layout would not be
-# the one that passed sign-off.
-HANDOFF_FROM ?= $(RESPIN_DIR)
+# Views for the chip, from the signed-off database as it stands. Nothing is rebuilt here, because a
+# rebuilt layout would not be the one that passed sign-off.
+HANDOFF_FROM ?= $(FLOW_DIR)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_INPUTS := $(addprefix $(HANDOFF_FROM)/,11_final.odb final.gds final.v final_slow.spef final_nominal.spef \
     final_fast.spef chains.txt)

@@ -63,7 +63,10 @@
       "+test=backpressure",
       "+test=gaps",
       "+test=reset_core",
-      "+test=reset_ring"
+      "+test=reset_ring",
+      "+test=coalesce_count",
+      "+test=coalesce_timeout",
+      "+test=coalesce_meet"
     ]
   },
   "spec": "doc/plan.rst",

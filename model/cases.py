@@ -8,8 +8,9 @@ from pilotfish import (
     CAPABILITY, CONTROL, STATUS, POLY, SEED, THRESHOLD, DWELL, LANE_MASK,
     TEMPLATE0, TEMPLATE_MASK, CAND_QUEUE, HYP_QUEUE, REPORT_QUEUE, IRQ_STATUS,
     IRQ_ENABLE, CAND_DROPS, REPORT_DROPS, REPORTS, SWEEPS, PERIODS,
-    ENABLE, COARSE_EN, CODE_TABLE, CAND_LIST, HYP_TABLE, TRIG_TABLE,
-    DWELL_STORE, REPORT_BUFFER, DONE, NOT_READY, ANY, PERIOD,
+    IRQ_COALESCE, REPORT_IRQ, SYNC_ERROR, ENABLE, COARSE_EN, CODE_TABLE, CAND_LIST,
+    HYP_TABLE, TRIG_TABLE, DWELL_STORE, REPORT_BUFFER, DONE, NOT_READY, ANY,
+    PERIOD,
     table_address, hypothesis_word,
 )
 
@@ -40,6 +41,10 @@ TREADY = 0x31
 WAIT_REPORTS = 0x32
 CHECK_COUNT = 0x33
 STALL_SUMS = 0x34
+IRQ = 0x35
+IRQ_HEADER = 0x36
+IRQ_MARK = 0x37
+STREAM_MEET = 0x38
 FIGURE = 0x40
 CORE_RESET = 0x50
 RING_RESET = 0x51
@@ -56,11 +61,12 @@ RING_SHIFT = round(48 * RING_NS / CLK_NS)
 RING_PULSE = round(1.5 * RING_NS / CLK_NS)
 FILL_CYCLES = 300
 MID_PERIOD = 128
+MARK_LIMIT = 2000
 
 # registers whose value a running engine never changes
 STATIC = {CAPABILITY, POLY, SEED, THRESHOLD, DWELL, LANE_MASK, TEMPLATE0,
           TEMPLATE0 + 1, TEMPLATE0 + 2, TEMPLATE0 + 3, TEMPLATE_MASK,
-          IRQ_ENABLE}
+          IRQ_ENABLE, IRQ_COALESCE}
 
 
 class CaseError(Exception):
@@ -294,24 +300,59 @@ class Program:
     # stream
 
     def stream(self, periods, feed=None):
+        self.emit(STREAM, 0, periods, "stream %d periods" % periods)
+        self._open(periods)
+        self.feed(periods if feed is None else feed)
+
+    def _open(self, periods):
         if self.streaming:
             raise CaseError("a stream is still running")
-        self.emit(STREAM, 0, periods, "stream %d periods" % periods)
         self.streaming = True
         self.stream_left = periods
         self.stream_fed = 0
         self.stream_start = self.cycles
         self.stream_end = self.cycles + periods * self.period_cycles
-        self.feed(periods if feed is None else feed)
 
-    def feed(self, periods):
+    def meet(self, periods, event, period=0):
+        # the loaded write executes in the cycle of `event` in period `period` of the stream (a
+        # report number of that period, "start" or "error"), where the testbench places it from
+        # the marks
+        if self.loaded is None or not self.loaded[3]:
+            raise CaseError("a meeting needs a loaded write")
+        if self.period_cycles != PERIOD:
+            raise CaseError("a meeting needs a gapless stream")
+        line, address, data, _ = self.loaded
+        self.loaded = None
+        self._check_access(address, True)
+        outcome = []
+        self._open(periods)
+        self.feed(period)
+        self.feed(1, meet=(event, lambda: outcome.append(self.block.ring_write(address, data))))
+        if not outcome:
+            raise CaseError("the write meets no event")
+        status = DONE if outcome[0] is ANY else outcome[0]
+        word, note = self.lines[line]
+        self.lines[line] = (PRELOAD << 56 | (1 << 22 | status << 16 | address) << 32 | data, note)
+        if event == "start":
+            what = "the start of period %d" % period
+        elif event == "error":
+            what = "the sync error"
+        else:
+            what = "report %d" % event
+        self.emit(STREAM_MEET, status << 16 | address, periods,
+                  "stream %d periods, the write meets %s" % (periods, what))
+        self.cycles += RING_PULSE
+        self._after_access(address, status)
+
+    def feed(self, periods, meet=None):
         if periods > self.stream_left:
             raise CaseError("feeding past the end of the stream")
         for _ in range(periods):
             samples_i, samples_q = self.stimulus.period()
             error = self.strobe_errors.get(self.stream_period)
             before = len(self.block.delivered)
-            self.block.feed(samples_i, samples_q, error)
+            self.block.feed(samples_i, samples_q, error, meet)
+            meet = None
             self._stamp(before, self.stream_fed)
             self.stream_period += 1
             self.stream_fed += 1
@@ -417,6 +458,31 @@ class Program:
     def expect_cut(self):
         self.emit(EXPECT_CUT, 0, len(self.block.delivered),
                   "report %d follows the cut" % len(self.block.delivered))
+
+    # interrupt pin
+
+    def irq_level(self):
+        status = self.block.irq_status
+        if status is None:
+            raise CaseError("irq is not known")
+        return bool(status & self.block.irq_enable)
+
+    def irq(self, steady=False):
+        # steady: no other level since the first sample of the last stream
+        level = self.irq_level()
+        self.emit(IRQ, (2 if steady else 0) | level, 0,
+                  "irq %d%s" % (level, ", steady" if steady else ""))
+
+    def irq_header(self, report):
+        # certain only where REPORT was set by the time the report was written
+        if not (self.block.delivered[report].flagged and self.block.irq_enable & REPORT_IRQ):
+            raise CaseError("irq at the header of report %d is not certain" % report)
+        self.emit(IRQ_HEADER, 0, report, "irq high at the header of report %d" % report)
+
+    def irq_mark(self):
+        # a rise is timed from the first sample of the last stream, a fall from the last update
+        level = self.irq_level()
+        self.emit(IRQ_MARK, level, MARK_LIMIT, "mark the irq %s" % ("rise" if level else "fall"))
 
     def figure(self, first, last):
         dwell_periods = self.block.dwell_periods
@@ -618,8 +684,8 @@ def registers():
         p.read(address)
 
     # unmapped
-    p.read(0x0017)
-    p.write(0x0017, 0x1)
+    p.read(0x0018)
+    p.write(0x0018, 0x1)
     p.read(0x1FFF)
     p.write(0x1FFF, 0x1)
     p.read(pf.TABLE_BASE | 6 << 10)
@@ -636,7 +702,8 @@ def registers():
                            (TEMPLATE0 + 2, 0x0F1E2D3C), (TEMPLATE0 + 3, 0xF0E1D2C3),
                            (TEMPLATE_MASK, 0xFFFFFFFF), (TEMPLATE_MASK, 0x5),
                            (CAND_QUEUE, 0x000100FE), (HYP_QUEUE, 0x000100FD),
-                           (IRQ_ENABLE, 0xFFFFFFFF), (IRQ_ENABLE, 0x15)):
+                           (IRQ_ENABLE, 0xFFFFFFFF), (IRQ_ENABLE, 0x15),
+                           (IRQ_COALESCE, 0xFFFFFFFF), (IRQ_COALESCE, 0x00000A05)):
         p.write(address, value)
         p.read(address)
     p.read(STATUS)
@@ -714,6 +781,8 @@ def registers():
     p.read(CONTROL)
     p.read(POLY)
     p.read(THRESHOLD)
+    p.write(IRQ_COALESCE, 0x0302)
+    p.read(IRQ_COALESCE)
     p.write(CONTROL, 0)
     p.read(CONTROL)
 
@@ -1068,6 +1137,471 @@ def reset_ring():
     return p
 
 
+def clear_report(p):
+    p.write(IRQ_STATUS, REPORT_IRQ, "write irq_status, clear report")
+
+
+def coalesce_count():
+    # full load as in workload, REPORT alone in IRQ_ENABLE, four reports every other period
+    # reset value: every report sets REPORT, seen at the header of the first
+    # COUNT 6 reached inside a group of four, seen at the header of the sixth
+    # COUNT raised while reports are counted, then lowered below them
+    # COUNT 0 acts as 1
+    # acknowledge repeated after four reports: they stay counted, so the second report of the
+    # next group reaches COUNT 6
+    # receiver stalled until reports drop: 129 written and counted, the dropped ones not
+    # sync error with reports counted sets REPORT, its irq rise marked
+    # a write of 1 to REPORT while it is clear, in the cycle of a sync error with four reports
+    # counted: REPORT is set at that edge
+    p = Program("coalesce_count")
+    p.code(0xB8, 0x01)
+    for delay, amplitude_i, amplitude_q in WORKLOAD_TARGETS:
+        p.target(delay, amplitude_i, amplitude_q)
+    p.noise(3, 0x3C6EF372)
+    p.wait_fill()
+    p.read(CAPABILITY)
+    p.read(IRQ_COALESCE)
+
+    templates = [(0x0400, 0x0010), (-0x0400, -0x0010), (0x2000, 0x0028),
+                 (-0x2000, 0x0000)]
+    p.load_trig(trig_indices([step for _, step in templates], 64))
+    for number, (rate, step) in enumerate(templates):
+        p.write(TEMPLATE0 + number, template(rate, step))
+    p.write(TEMPLATE_MASK, 0xF)
+    p.write(THRESHOLD, 9000)
+    p.write(IRQ_ENABLE, REPORT_IRQ)
+    p.write(CONTROL, ENABLE | COARSE_EN)
+    p.wait_fill()
+
+    # reset value
+    p.stream(69)
+    p.wait_stream()
+    p.irq()
+    p.stream(1)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq_header(0)
+    p.irq()
+    p.read(IRQ_STATUS)
+    clear_report(p)
+    p.irq()
+    p.stream(2)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq_header(4)
+    clear_report(p)
+
+    # count above 1
+    p.write(IRQ_COALESCE, 6)
+    p.stream(2)
+    p.wait_stream()
+    p.irq()
+    p.stream(2)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq_header(13)
+    p.irq()
+    p.read(IRQ_STATUS)
+    clear_report(p)
+
+    # count written while reports are counted, first above them, then below
+    p.write(IRQ_COALESCE, 9)
+    p.stream(58)
+    p.wait_stream()
+    p.irq()
+    p.write(IRQ_COALESCE, 5)
+    p.irq()
+    p.stream(2)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq_header(20)
+    clear_report(p)
+    p.write(IRQ_COALESCE, 9)
+    p.stream(2)
+    p.wait_stream()
+    p.irq()
+    p.write(IRQ_COALESCE, 3)
+    p.irq()
+    p.read(IRQ_STATUS)
+    clear_report(p)
+
+    # count 0
+    p.write(IRQ_COALESCE, 0)
+    p.irq()
+    p.stream(2)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq_header(28)
+    clear_report(p)
+
+    # repeated acknowledge, the first above
+    p.write(IRQ_COALESCE, 6)
+    batch = len(p.block.delivered)
+    p.stream(58)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq()
+    clear_report(p)
+    p.irq()
+    p.stream(2)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq_header(batch + 5)
+    p.irq()
+    p.read(IRQ_STATUS)
+    clear_report(p)
+
+    # dropped reports: the buffer and the output stage keep 129
+    p.write(IRQ_COALESCE, 130)
+    p.tready(0)
+    p.stream(570)
+    p.wait_stream()
+    p.irq()
+    for address in (IRQ_STATUS, REPORT_DROPS, REPORTS):
+        p.read(address)
+    p.write(IRQ_COALESCE, 129)
+    p.irq()
+    p.tready(1)
+    p.wait_reports()
+
+    # sync error in a period without reports
+    clear_report(p)
+    p.write(IRQ_COALESCE, 0xFF)
+    p.stream(4)
+    p.wait_stream()
+    p.irq()
+    p.strobe_error(0, "misplaced", 100)
+    p.stream(2)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq()
+    p.irq_mark()
+    for address in (IRQ_STATUS, CONTROL, STATUS):
+        p.read(address)
+
+    # fall of a clear, then a new run with four reports counted
+    p.preload(IRQ_STATUS, REPORT_IRQ | SYNC_ERROR)
+    p.update()
+    p.irq_mark()
+    p.collect()
+    p.write(CONTROL, ENABLE | COARSE_EN)
+    p.stream(70)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq()
+
+    # write of 1 to REPORT while it is clear, in the cycle of a sync error
+    p.strobe_error(0, "misplaced", 100)
+    p.preload(IRQ_STATUS, REPORT_IRQ)
+    p.meet(2, "error")
+    p.collect()
+    p.wait_stream()
+    p.wait_reports()
+    p.irq(steady=True)
+    for address in (IRQ_STATUS, CONTROL, STATUS):
+        p.read(address)
+    p.end()
+    return p
+
+
+def tracking_lanes(p, lanes, dwells, queued):
+    # hypothesis words for `dwells` dwells of each lane, the first `queued` of them queued
+    for number in range(lanes * dwells):
+        rate = 0x0100 if number % 2 == 0 else -0x0100
+        p.write_wide(HYP_TABLE, number, hypothesis_word(delay_word(30.25 + 0.5 * number), rate, 0))
+    p.write(HYP_QUEUE, queued << 8)
+
+
+def coalesce_timeout():
+    # tracking on lanes 0 and 1, two reports every 64 periods from period 65
+    # TIMEOUT 1: the period in which the first report is written is not counted
+    # TIMEOUT written while it runs, above the periods counted and then reached at the write
+    # TIMEOUT written to 0 stops it while the periods are still counted
+    # count and timeout armed together, the timeout first and then the count first
+    # elapsed periods held at 255 over 256 periods
+    # marks: the irq rise of the period start that reaches TIMEOUT 2, in the second period of a
+    # stream, and the irq fall of a clear
+    # a write of 1 to REPORT while it is clear, in the cycle of the period start that reaches
+    # TIMEOUT 2: nothing is cleared, and REPORT is set at that edge
+    # software disable with reports counted
+    p = Program("coalesce_timeout")
+    p.code(0xB8, 0x01)
+    p.target(30, 35, -20)
+    p.noise(3, 0x1B873593)
+    p.wait_fill()
+    p.read(CAPABILITY)
+
+    p.load_trig([0])
+    tracking_lanes(p, 2, 13, 26)
+    p.write(LANE_MASK, 0x3)
+    p.write(IRQ_ENABLE, REPORT_IRQ)
+    p.write(IRQ_COALESCE, 0x01FF)
+    p.write(CONTROL, ENABLE)
+    p.wait_fill()
+
+    # timeout 1
+    p.stream(65)
+    p.wait_stream()
+    p.irq()
+    p.stream(1)
+    p.wait_stream()
+    p.irq()
+    p.read(IRQ_STATUS)
+    p.stream(1)
+    p.wait_stream()
+    p.irq()
+    p.read(IRQ_STATUS)
+    clear_report(p)
+
+    # timeout written while it runs
+    p.write(IRQ_COALESCE, 0x04FF)
+    p.stream(63)
+    p.wait_stream()
+    p.stream(2)
+    p.wait_stream()
+    p.irq()
+    p.write(IRQ_COALESCE, 0x03FF)
+    p.irq()
+    p.stream(1)
+    p.wait_stream()
+    p.irq()
+    clear_report(p)
+
+    # timeout stopped, then reached at the write
+    p.stream(61)
+    p.wait_stream()
+    p.stream(1)
+    p.wait_stream()
+    p.irq()
+    p.write(IRQ_COALESCE, 0x00FF)
+    p.stream(5)
+    p.wait_stream()
+    p.irq()
+    p.write(IRQ_COALESCE, 0x06FF)
+    p.irq()
+    p.read(IRQ_STATUS)
+    clear_report(p)
+
+    # count 3 and timeout 2: the timeout first
+    p.write(IRQ_COALESCE, 0x0203)
+    p.stream(58)
+    p.wait_stream()
+    p.stream(1)
+    p.wait_stream()
+    p.irq()
+    p.stream(1)
+    p.wait_stream()
+    p.irq()
+    clear_report(p)
+
+    # count 2 and timeout 2: the count first, at the second report of the period
+    p.write(IRQ_COALESCE, 0x0202)
+    p.stream(61)
+    p.wait_stream()
+    p.irq()
+    p.stream(1)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq_header(len(p.block.delivered) - 1)
+    p.irq()
+    clear_report(p)
+
+    # elapsed periods saturate
+    p.write(IRQ_COALESCE, 0x00FF)
+    p.stream(64)
+    p.wait_stream()
+    p.stream(256)
+    p.wait_stream()
+    p.irq()
+    p.write(IRQ_COALESCE, 0xFFFF)
+    p.irq()
+    p.read(IRQ_STATUS)
+    clear_report(p)
+
+    # rise at the period start that reaches the timeout, and fall of a clear
+    p.write(IRQ_COALESCE, 0x02FF)
+    p.stream(64)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq()
+    p.stream(2)
+    p.wait_stream()
+    p.irq_mark()
+    p.preload(IRQ_STATUS, REPORT_IRQ)
+    p.update()
+    p.irq_mark()
+    p.collect()
+
+    # write of 1 to REPORT while it is clear, in the cycle of the period start that reaches
+    # the timeout
+    p.stream(62)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq()
+    p.preload(IRQ_STATUS, REPORT_IRQ)
+    p.meet(2, "start", 1)
+    p.collect()
+    p.wait_stream()
+    p.irq(steady=True)
+    p.read(IRQ_STATUS)
+    clear_report(p)
+
+    # software disable
+    p.write(IRQ_COALESCE, 0x00FF)
+    p.stream(65)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq()
+    p.write(CONTROL, 0, "write control, disable")
+    p.irq()
+    for address in (IRQ_STATUS, CONTROL, STATUS):
+        p.read(address)
+    p.end()
+    return p
+
+
+def coalesce_meet():
+    # tracking on lanes 0 and 1, two reports every 64 periods from period 65
+    # marks: the irq fall of a clear after its update edge, the irq rise of lane 1's report
+    # after the first sample of its stream (COUNT 2)
+    # a clear of REPORT in the cycle of lane 1's report, at COUNT 1 (irq stays high) and at
+    # COUNT 2 with REPORT still set (the report starts the next batch, so COUNT 1 written later
+    # sets REPORT)
+    # a write of 1 to REPORT while it is clear, in the cycle of lane 1's report at COUNT 2: the
+    # report reaches COUNT, and REPORT is set at that edge
+    # ring reset alone with a write of IRQ_COALESCE in flight, counters kept
+    # core reset alone with a write of IRQ_COALESCE updated in the first ring cycle after it,
+    # counters cleared
+    p = Program("coalesce_meet")
+    p.code(0xB8, 0x01)
+    p.target(30, 35, -20)
+    p.noise(3, 0x7F4A7C15)
+    p.wait_fill()
+    p.read(CAPABILITY)
+    p.read(IRQ_COALESCE)
+
+    p.load_trig([0])
+    tracking_lanes(p, 2, 7, 12)
+    p.write(LANE_MASK, 0x3)
+    p.write(IRQ_ENABLE, REPORT_IRQ)
+    p.write(CONTROL, ENABLE)
+    p.wait_fill()
+
+    # fall of a clear
+    p.stream(65)
+    p.wait_stream()
+    p.irq()
+    p.stream(1)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq_header(0)
+    p.preload(IRQ_STATUS, REPORT_IRQ)
+    p.update()
+    p.irq_mark()
+    p.collect()
+
+    # rise at lane 1's report
+    p.write(IRQ_COALESCE, 2)
+    p.stream(63)
+    p.wait_stream()
+    p.irq()
+    p.stream(1)
+    p.wait_stream()
+    p.irq_mark()
+    p.wait_reports()
+    p.irq_header(3)
+    clear_report(p)
+    p.irq()
+
+    # clear and report in one cycle, count 1
+    p.write(IRQ_COALESCE, 1)
+    p.stream(63)
+    p.wait_stream()
+    p.preload(IRQ_STATUS, REPORT_IRQ)
+    p.meet(1, 1)
+    p.collect()
+    p.wait_stream()
+    p.irq(steady=True)
+    p.read(IRQ_STATUS)
+
+    # clear and report in one cycle, count 2, with REPORT set since the count 1 case
+    p.write(IRQ_COALESCE, 2)
+    p.irq()
+    p.stream(63)
+    p.wait_stream()
+    p.preload(IRQ_STATUS, REPORT_IRQ)
+    p.meet(1, 1)
+    p.collect()
+    p.wait_stream()
+    p.irq()
+    p.read(IRQ_STATUS)
+    p.write(IRQ_COALESCE, 1)
+    p.irq()
+    clear_report(p)
+
+    # write of 1 to REPORT while it is clear, in the cycle that reaches count 2
+    p.write(IRQ_COALESCE, 2)
+    p.stream(63)
+    p.wait_stream()
+    p.irq()
+    p.preload(IRQ_STATUS, REPORT_IRQ)
+    p.meet(1, 1)
+    p.collect()
+    p.wait_stream()
+    p.wait_reports()
+    p.irq_header(len(p.block.delivered) - 1)
+    p.irq(steady=True)
+    p.read(IRQ_STATUS)
+    clear_report(p)
+
+    # ring reset alone, after two reports and three periods
+    p.write(IRQ_COALESCE, 3)
+    p.stream(64)
+    p.wait_stream()
+    p.stream(3)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq()
+    p.write_start(IRQ_COALESCE, 0x2003, status=NOT_READY)
+    p.ring_reset(4)
+    p.wait(15, "third ring edge")
+    p.collect()
+    p.read(IRQ_COALESCE)
+    p.write(IRQ_COALESCE, 0x03FF)
+    p.irq()
+
+    # core reset alone
+    p.preload(IRQ_COALESCE, 0x0505)
+    p.core_reset(20)
+    p.wait(2, "core out of reset")
+    p.update(status=NOT_READY, refused=True)
+    p.collect()
+    p.wait_fill()
+    for address in (IRQ_COALESCE, IRQ_STATUS):
+        p.read(address)
+    p.irq()
+
+    # both counters start from 0 after the reset: timeout 4 from the next report
+    p.write(LANE_MASK, 0x3)
+    p.write(IRQ_ENABLE, REPORT_IRQ)
+    p.write(HYP_QUEUE, 2 << 8 | 12)
+    p.write(IRQ_COALESCE, 0x04FF)
+    p.write(CONTROL, ENABLE)
+    p.wait_fill()
+    p.stream(65)
+    p.wait_stream()
+    p.stream(4)
+    p.wait_stream()
+    p.irq()
+    p.stream(1)
+    p.wait_stream()
+    p.wait_reports()
+    p.irq()
+    p.write(CONTROL, 0)
+    p.end()
+    return p
+
+
 def long_dwell(lanes):
     # full load with a dwell of 2,048 periods, for a build at the given LANES
     # figure over one whole dwell of every lane once all have handed over
@@ -1104,7 +1638,7 @@ def long_dwell(lanes):
 
 
 SCENARIOS = [workload, tracking, idle, registers, lags, backpressure, gaps,
-             reset_core, reset_ring]
+             reset_core, reset_ring, coalesce_count, coalesce_timeout, coalesce_meet]
 
 # cases for builds at another LANES, outside the sign-off runs
 LONG_SCENARIOS = [lambda: long_dwell(8), lambda: long_dwell(16)]
@@ -1134,7 +1668,7 @@ def main():
             else:
                 path.parent.mkdir(parents=True, exist_ok=True)
                 path.write_text(text)
-        print("%-13s %5d ops %4d reports  about %7d cycles" % (
+        print("%-16s %5d ops %4d reports  about %7d cycles" % (
             program.name, len(program.lines), len(program.block.delivered),
             round(program.cycles)))
 

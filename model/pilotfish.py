@@ -30,6 +30,7 @@ REPORT_DROPS = 0x13
 REPORTS = 0x14
 SWEEPS = 0x15
 PERIODS = 0x16
+IRQ_COALESCE = 0x17
 
 REGISTER_NAMES = {
     CAPABILITY: "capability", CONTROL: "control", STATUS: "status",
@@ -41,6 +42,7 @@ REGISTER_NAMES = {
     IRQ_STATUS: "irq_status", IRQ_ENABLE: "irq_enable",
     CAND_DROPS: "cand_drops", REPORT_DROPS: "report_drops",
     REPORTS: "reports", SWEEPS: "sweeps", PERIODS: "periods",
+    IRQ_COALESCE: "irq_coalesce",
 }
 
 LOCKED = {POLY, SEED, THRESHOLD, DWELL, LANE_MASK, TEMPLATE0, TEMPLATE0 + 1,
@@ -66,6 +68,9 @@ CAND_DROP = 0x04
 REPORT_DROP = 0x08
 SWEEP = 0x10
 FILL_DONE = 0x20
+
+# coalescing counters saturate at this value
+COALESCE_LIMIT = 255
 
 # table windows
 TABLE_BASE = 0x2000
@@ -274,6 +279,7 @@ class Report:
     sq: int
     header: int = 0
     sums: int = 0
+    flagged: bool = False
 
     def __post_init__(self):
         self.header = header_word(self.final_delay, self.dwell_periods,
@@ -376,6 +382,9 @@ class Pilotfish:
         self.reports = 0
         self.sweeps = 0
         self.periods = 0
+        self.irq_coalesce = 0x0001
+        self.pending_reports = 0
+        self.elapsed_periods = 0
         self.staging = None
         self.fetch = None
         self.state = "disabled"
@@ -391,6 +400,38 @@ class Pilotfish:
     def _flag(self, bit):
         if self.irq_status is not None:
             self.irq_status |= bit
+
+    # report interrupt coalescing
+
+    def _coalesce(self):
+        if not self.pending_reports:
+            return
+        count = max(self.irq_coalesce & 0xFF, 1)
+        timeout = self.irq_coalesce >> 8
+        if (self.pending_reports >= count
+                or (timeout and self.elapsed_periods >= timeout)
+                or not self.control & ENABLE):
+            self._flag(REPORT_IRQ)
+
+    def _acknowledge_report(self):
+        # a write of 1 to REPORT starts a new batch only while REPORT is set
+        if self.irq_status is None:
+            if self.pending_reports or self.elapsed_periods:
+                raise ModelError("REPORT acknowledged while IRQ_STATUS is unknown")
+            return
+        if self.irq_status & REPORT_IRQ:
+            self.pending_reports = 0
+            self.elapsed_periods = 0
+
+    def _count_report(self):
+        self.pending_reports = min(self.pending_reports + 1, COALESCE_LIMIT)
+        self._coalesce()
+
+    def _count_period(self):
+        # a period that starts before the first report of a batch is not counted
+        if self.pending_reports:
+            self.elapsed_periods = min(self.elapsed_periods + 1, COALESCE_LIMIT)
+            self._coalesce()
 
     # registers
 
@@ -417,7 +458,7 @@ class Pilotfish:
 
     def register(self, address):
         if address == CAPABILITY:
-            return 0x50460100 | self.lanes
+            return 0x50460200 | self.lanes
         if address == CONTROL:
             return self.control
         if address == STATUS:
@@ -454,6 +495,8 @@ class Pilotfish:
             return self.reports
         if address == SWEEPS:
             return self.sweeps
+        if address == IRQ_COALESCE:
+            return self.irq_coalesce
         return self.periods
 
     def ring_read(self, address):
@@ -495,6 +538,8 @@ class Pilotfish:
         elif address == HYP_QUEUE:
             self.hyp_head, self.hyp_count = self._queue_fields(data)
         elif address == IRQ_STATUS:
+            if data & REPORT_IRQ:
+                self._acknowledge_report()
             if self.irq_status is not None:
                 self.irq_status &= ~data & 0x3F
             elif data & 0x3F == 0x3F:
@@ -511,6 +556,9 @@ class Pilotfish:
             self.sweeps = 0
         elif address == PERIODS:
             self.periods = 0
+        elif address == IRQ_COALESCE:
+            self.irq_coalesce = data & 0xFFFF
+            self._coalesce()
         return DONE
 
     @staticmethod
@@ -622,6 +670,7 @@ class Pilotfish:
         if strict and self.state == "running" and self.period_reports:
             raise ModelError("disable in a period that wrote reports")
         self.control &= ~ENABLE
+        self._coalesce()
         self.state = "disabled"
         self.cand_head = self.cand_count = 0
         self.hyp_head = self.hyp_count = 0
@@ -635,11 +684,19 @@ class Pilotfish:
         self._flag(SYNC_ERROR)
         self.disable(strict=False)
 
-    def feed(self, samples_i, samples_q, strobe_error=None):
+    def feed(self, samples_i, samples_q, strobe_error=None, meet=None):
         """One period of 255 valid samples, whose first carries the strobe.
 
         strobe_error is None, ("missing", 0) or ("misplaced", offset).
+        meet is None or (event, action): action runs in the cycle of the event, and so
+        acts before the event counts. The event is report n of the period (a number),
+        the period start ("start") or the sync error of strobe_error ("error").
         """
+        event, action = meet if meet is not None else (None, None)
+        if meet is not None and not (isinstance(event, int) or event in ("start", "error")):
+            raise ModelError("unknown event %r to meet" % (event,))
+        if meet is not None and (event == "error") != (strobe_error is not None):
+            raise ModelError("only the sync error can be met in a period with a strobe error")
         if self.state == "disabled":
             return
         if self.state == "seeking":
@@ -653,14 +710,15 @@ class Pilotfish:
                 self.hyp_boundary = self.hyp_count
                 self._cut(keep=0, lost_ok=False)
                 self.periods = None
-                self.sync_error()
-                return
-            self._boundary()
-            self._cut(keep=0, lost_ok=False)
+            else:
+                self._boundary()
+                self._cut(keep=0, lost_ok=False)
+            if action is not None:
+                action()
             self.sync_error()
             return
-        self._boundary()
-        self._within()
+        self._boundary(action if event == "start" else None)
+        self._within(meet=meet if isinstance(event, int) else None)
         self._accumulate(samples_i, samples_q)
         self.period += 1
 
@@ -702,11 +760,14 @@ class Pilotfish:
             self.cand_drops = None
             self.irq_status = None
 
-    def _boundary(self):
+    def _boundary(self, action=None):
         period = self.period
         self.period_reports = 0
         if self.periods is not None:
             self.periods = min(self.periods + 1, 0xFFFFFF)
+        if action is not None:
+            action()
+        self._count_period()
         if self.coarse and period > 0 and period % 32 == 0:
             self.sweeps = min(self.sweeps + 1, 0xFFFF)
             self._flag(SWEEP)
@@ -732,9 +793,13 @@ class Pilotfish:
                 self.hyp_head = (self.hyp_head + 1) % QUEUE_DEPTH
                 self.hyp_count -= 1
 
-    def _within(self, dry=False):
+    def _within(self, dry=False, meet=None):
         if not dry:
-            for report in self.pending:
+            if meet is not None and not 0 <= meet[0] < len(self.pending):
+                raise ModelError("no report %d in the period to meet" % meet[0])
+            for number, report in enumerate(self.pending):
+                if meet is not None and number == meet[0]:
+                    meet[1]()
                 self._write_report(report)
             self.pending = []
 
@@ -794,7 +859,8 @@ class Pilotfish:
         self.report_buffer[tail] = report.header
         self.report_buffer[(tail + 1) % REPORT_WORDS] = report.sums
         self.reports = min(self.reports + 1, 0xFFFF)
-        self._flag(REPORT_IRQ)
+        self._count_report()
+        report.flagged = self.irq_status is not None and bool(self.irq_status & REPORT_IRQ)
         self.period_reports += 1
         self.held.append(report)
         self._fetch()

@@ -264,3 +264,402 @@ def test_generated_cases_are_up_to_date():
             if not path.exists() or path.read_text() != text:
                 stale.append(path.name)
     assert not stale, "run python3 model/cases.py: %s" % ", ".join(stale)
+
+
+def report_at(block, number=0):
+    block._write_report(pf.Report(1, 0, number % 16, number, 0, 64, 0, 0))
+
+
+def coalescing(value=None, enable=True):
+    block = pf.Pilotfish()
+    if value is not None:
+        assert block.ring_write(pf.IRQ_COALESCE, value) == pf.DONE
+    if enable:
+        block.control = pf.ENABLE
+        block.state = "running"
+    return block
+
+
+def report_flag(block):
+    return bool(block.irq_status & pf.REPORT_IRQ)
+
+
+def clear_report(block):
+    assert block.ring_write(pf.IRQ_STATUS, pf.REPORT_IRQ) == pf.DONE
+
+
+def period_start(block):
+    block.period_reports = 0
+    block._count_period()
+
+
+def test_coalesce_register():
+    block = pf.Pilotfish()
+    assert block.ring_read(pf.IRQ_COALESCE) == (pf.DONE, 0x0001)
+    assert block.ring_read(pf.CAPABILITY) == (pf.DONE, 0x50460200 | pf.LANES)
+    assert block.ring_read(0x0018) == (pf.REJECTED, 0)
+    assert block.ring_write(0x0018, 1) == pf.REJECTED
+
+    # unused bits, never locked
+    block.ring_write(pf.CONTROL, pf.ENABLE)
+    assert block.ring_write(pf.IRQ_COALESCE, 0xFFFFFFFF) == pf.DONE
+    assert block.register(pf.IRQ_COALESCE) == 0xFFFF
+    block.reset()
+    assert block.register(pf.IRQ_COALESCE) == 0x0001
+
+
+def test_reset_value_flags_every_report():
+    block = coalescing()
+    for number in range(3):
+        report_at(block, number)
+        assert report_flag(block)
+        clear_report(block)
+        assert not report_flag(block)
+
+    # periods alone never flag
+    for _ in range(300):
+        period_start(block)
+    assert not report_flag(block)
+
+
+@pytest.mark.parametrize("count", [0, 1, 2, 5, 255])
+def test_count_flags_at_the_count(count):
+    block = coalescing(count)
+    for number in range(max(count, 1) - 1):
+        report_at(block, number)
+        period_start(block)
+    assert not report_flag(block)
+    report_at(block)
+    assert report_flag(block)
+
+
+def test_timeout_counts_periods_after_the_first_report():
+    block = coalescing(0x03FF)
+    for _ in range(5):
+        period_start(block)
+    assert block.elapsed_periods == 0
+
+    # the period in which the first report is written started before it
+    report_at(block)
+    assert not report_flag(block)
+    period_start(block)
+    period_start(block)
+    assert not report_flag(block)
+    period_start(block)
+    assert report_flag(block)
+
+
+def test_timeout_of_one_waits_for_the_next_period():
+    block = coalescing(0x01FF)
+    period_start(block)
+    report_at(block)
+    report_at(block)
+    assert not report_flag(block)
+    period_start(block)
+    assert report_flag(block)
+
+
+def test_count_and_timeout_race():
+    # timeout first
+    block = coalescing(0x0203)
+    report_at(block)
+    report_at(block)
+    period_start(block)
+    assert not report_flag(block)
+    period_start(block)
+    assert report_flag(block)
+
+    # count first
+    block = coalescing(0x0202)
+    report_at(block)
+    assert not report_flag(block)
+    report_at(block)
+    assert report_flag(block)
+
+    # both reached in one period, the period start first
+    block = coalescing(0x0204)
+    report_at(block)
+    report_at(block)
+    period_start(block)
+    period_start(block)
+    assert report_flag(block)
+
+
+def test_clear_and_report_in_one_cycle():
+    # the report is the first of a new batch
+    for count, flagged in ((0, True), (1, True), (2, False), (3, False)):
+        block = coalescing(count)
+        report_at(block)
+        report_at(block)
+        assert report_flag(block) == (count <= 2)
+        block.irq_status |= pf.REPORT_IRQ
+        clear_report(block)
+        report_at(block)
+        assert report_flag(block) == flagged
+        assert block.pending_reports == 1
+        assert block.elapsed_periods == 0
+
+    # and with the engine disabled
+    block = coalescing(5, enable=False)
+    clear_report(block)
+    report_at(block)
+    assert report_flag(block)
+
+
+def tracking_pair(coalesce):
+    # lanes 0 and 1 each write one report in the period fed after the first 65
+    stimulus = pf.Stimulus()
+    block = pf.Pilotfish()
+    block.trig_table[0] = 0x400
+    for word in range(2):
+        block.hyp_table[word] = pf.hypothesis_word(10 << 24, 0, 0)
+    block.hyp_count = 2
+    block.lane_mask = 0x3
+    block.ring_write(pf.IRQ_COALESCE, coalesce)
+    block.ring_write(pf.CONTROL, pf.ENABLE)
+    for _ in range(65):
+        block.feed(*stimulus.period())
+    assert block.reports == 0
+    return block, stimulus
+
+
+def acknowledge(block):
+    return lambda: block.ring_write(pf.IRQ_STATUS, pf.REPORT_IRQ)
+
+
+def test_clear_and_report_in_one_cycle_through_feed():
+    # lane 0 counts with REPORT set, the clear meets lane 1
+    block, stimulus = tracking_pair(2)
+    block.irq_status |= pf.REPORT_IRQ
+    block.feed(*stimulus.period(), meet=(1, acknowledge(block)))
+    assert block.reports == 2
+    assert block.pending_reports == 1
+    assert not report_flag(block)
+    block.ring_write(pf.IRQ_COALESCE, 1)
+    assert report_flag(block)
+
+    with pytest.raises(pf.ModelError):
+        block.feed(*stimulus.period(), meet=(0, lambda: None))
+
+
+def test_acknowledge_with_report_clear_meets_the_count():
+    block, stimulus = tracking_pair(2)
+    block.feed(*stimulus.period(), meet=(1, acknowledge(block)))
+    assert block.reports == 2
+    assert block.pending_reports == 2
+    assert report_flag(block)
+    assert block.delivered[1].flagged and not block.delivered[0].flagged
+
+
+def test_repeated_acknowledge_keeps_the_batch():
+    block = coalescing(0x0003)
+    for number in range(3):
+        report_at(block, number)
+    assert report_flag(block)
+    clear_report(block)
+    report_at(block, 3)
+    report_at(block, 4)
+    period_start(block)
+
+    # the repeat finds REPORT clear
+    clear_report(block)
+    assert (block.pending_reports, block.elapsed_periods) == (2, 1)
+    assert not report_flag(block)
+    report_at(block, 5)
+    assert report_flag(block)
+
+
+def test_acknowledge_of_every_bit_keeps_the_timeout():
+    block = coalescing(0x02FF)
+    report_at(block)
+    period_start(block)
+    assert block.ring_write(pf.IRQ_STATUS, 0x3F) == pf.DONE
+    assert block.irq_status == 0
+    period_start(block)
+    assert report_flag(block)
+
+
+def test_acknowledge_with_report_clear_meets_the_timeout():
+    block, stimulus = tracking_pair(0x02FF)
+    block.feed(*stimulus.period())
+    block.feed(*stimulus.period())
+    assert (block.pending_reports, block.elapsed_periods) == (2, 1)
+    assert not report_flag(block)
+    block.feed(*stimulus.period(), meet=("start", acknowledge(block)))
+    assert (block.pending_reports, block.elapsed_periods) == (2, 2)
+    assert report_flag(block)
+
+    # with REPORT set the clear wins and the period is not counted
+    block, stimulus = tracking_pair(0x02FF)
+    block.feed(*stimulus.period())
+    block.feed(*stimulus.period())
+    block.irq_status |= pf.REPORT_IRQ
+    block.feed(*stimulus.period(), meet=("start", acknowledge(block)))
+    assert (block.pending_reports, block.elapsed_periods) == (0, 0)
+    assert not report_flag(block)
+
+
+def test_acknowledge_with_report_clear_meets_a_sync_error():
+    for kind, offset in (("misplaced", 100), ("missing", 0)):
+        block, stimulus = tracking_pair(0x00FF)
+        block.feed(*stimulus.period())
+        assert block.pending_reports == 2
+        block.feed(*stimulus.period(), strobe_error=(kind, offset),
+                   meet=("error", acknowledge(block)))
+        assert not block.control & pf.ENABLE
+        assert block.irq_status & pf.SYNC_ERROR
+        assert block.pending_reports == 2
+        assert report_flag(block)
+
+    # with REPORT set the clear empties the batch, so the disable finds nothing to flag
+    block, stimulus = tracking_pair(0x00FF)
+    block.feed(*stimulus.period())
+    block.irq_status |= pf.REPORT_IRQ
+    block.feed(*stimulus.period(), strobe_error=("misplaced", 100),
+               meet=("error", acknowledge(block)))
+    assert block.pending_reports == 0
+    assert not report_flag(block)
+
+
+def test_meet_events():
+    block, stimulus = tracking_pair(0x00FF)
+    with pytest.raises(pf.ModelError):
+        block.feed(*stimulus.period(), meet=("error", lambda: None))
+    with pytest.raises(pf.ModelError):
+        block.feed(*stimulus.period(), strobe_error=("misplaced", 100), meet=(0, lambda: None))
+    with pytest.raises(pf.ModelError):
+        block.feed(*stimulus.period(), strobe_error=("misplaced", 100), meet=("start", lambda: None))
+    with pytest.raises(pf.ModelError):
+        block.feed(*stimulus.period(), meet=("end", lambda: None))
+
+
+def test_acknowledge_with_unknown_status():
+    block = coalescing(0x00FF)
+    block.irq_status = None
+    clear_report(block)
+    report_at(block)
+    with pytest.raises(pf.ModelError):
+        clear_report(block)
+
+
+def test_coalesce_write_keeps_the_counters():
+    block = coalescing(0x0008)
+    for number in range(4):
+        report_at(block, number)
+    period_start(block)
+    period_start(block)
+
+    # fields not reached
+    block.ring_write(pf.IRQ_COALESCE, 0x0305)
+    assert not report_flag(block)
+    assert (block.pending_reports, block.elapsed_periods) == (4, 2)
+
+    # timeout reached at the write
+    block.ring_write(pf.IRQ_COALESCE, 0x0205)
+    assert report_flag(block)
+
+
+def test_count_written_below_the_reports_counted():
+    block = coalescing(0x0010)
+    for number in range(5):
+        report_at(block, number)
+    assert not report_flag(block)
+    block.ring_write(pf.IRQ_COALESCE, 0x0003)
+    assert report_flag(block)
+
+
+def test_timeout_written_to_zero_stops_the_timeout():
+    block = coalescing(0x0304)
+    report_at(block)
+    period_start(block)
+    block.ring_write(pf.IRQ_COALESCE, 0x0004)
+    for _ in range(10):
+        period_start(block)
+    assert not report_flag(block)
+
+    # the periods were still counted
+    assert block.elapsed_periods == 10 + 1
+    for number in range(3):
+        report_at(block, number)
+    assert report_flag(block)
+
+
+def test_dropped_report_is_not_counted():
+    block = coalescing(0x0082)
+    block.set_ready(False)
+    for number in range(131):
+        report_at(block, number)
+    assert block.report_drops == 2
+    assert block.pending_reports == 129
+    assert block.irq_status & pf.REPORT_DROP
+    assert not report_flag(block)
+    block.ring_write(pf.IRQ_COALESCE, 0x0081)
+    assert report_flag(block)
+
+
+def test_disable_flags_the_counted_reports():
+    block = pf.Pilotfish()
+    block.ring_write(pf.IRQ_COALESCE, 0x00FF)
+    block.ring_write(pf.CONTROL, pf.ENABLE)
+    block.state = "running"
+    block.disable()
+    assert not report_flag(block)
+
+    block.ring_write(pf.CONTROL, pf.ENABLE)
+    block.state = "running"
+    report_at(block)
+    period_start(block)
+    assert not report_flag(block)
+    block.ring_write(pf.CONTROL, 0)
+    assert report_flag(block)
+
+    # sync error
+    clear_report(block)
+    block.ring_write(pf.CONTROL, pf.ENABLE)
+    block.state = "running"
+    report_at(block)
+    assert not report_flag(block)
+    block.sync_error()
+    assert report_flag(block)
+    assert block.irq_status & pf.SYNC_ERROR
+
+
+def test_report_after_the_disable_flags_at_once():
+    block = coalescing(0x00FF)
+    block.disable(strict=False)
+    clear_report(block)
+    report_at(block)
+    assert report_flag(block)
+
+
+def test_counters_saturate():
+    block = coalescing(0x00FF)
+    block.set_ready(False)
+    for number in range(300):
+        report_at(block, number)
+        block.held = []
+    assert block.pending_reports == 255
+
+    block = coalescing(0x00FF)
+    report_at(block)
+    for _ in range(300):
+        period_start(block)
+    assert block.elapsed_periods == 255
+    assert not report_flag(block)
+    block.ring_write(pf.IRQ_COALESCE, 0xFFFF)
+    assert report_flag(block)
+
+    # both start again after a clear
+    clear_report(block)
+    assert (block.pending_reports, block.elapsed_periods) == (0, 0)
+
+
+def test_core_reset_clears_the_counters():
+    block = coalescing(0x0505)
+    for number in range(3):
+        report_at(block, number)
+    period_start(block)
+    block.reset()
+    assert (block.pending_reports, block.elapsed_periods) == (0, 0)
+    assert block.register(pf.IRQ_COALESCE) == 0x0001
+    assert block.irq_status == pf.FILL_DONE

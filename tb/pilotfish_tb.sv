@@ -85,11 +85,15 @@ module pilotfish_tb;
   string test_name = "";
   int errors = 0;
   longint cycle = 0;
+  int program_word = -1;
 
+  // a failure names the program word under way, whose comment in the case file tells its case
   function automatic void fail(string text);
     errors++;
-    if (errors <= MESSAGE_LIMIT)
+    if (errors <= MESSAGE_LIMIT && program_word < 0)
       $display("ERROR %s cycle %0d: %s", test_name, cycle, text);
+    else if (errors <= MESSAGE_LIMIT)
+      $display("ERROR %s cycle %0d word %0d: %s", test_name, cycle, program_word, text);
     else if (errors == MESSAGE_LIMIT + 1)
       $display("ERROR %s: further messages suppressed", test_name);
   endfunction
@@ -130,6 +134,7 @@ module pilotfish_tb;
   longint sample_index = 0;
   longint samples_left = 0;
   bit stream_idle = 1'b1;
+  longint stream_first = -1;
 
   function automatic void make_code(bit [7:0] poly, bit [7:0] seed);
     for (int n = 0; n < 255; n++) begin
@@ -194,6 +199,7 @@ module pilotfish_tb;
         valid = int'(gap_state[7:0]) >= gap_threshold;
       end
       if (valid) begin
+        if (stream_first < 0) stream_first = cycle;
         noise_state = xorshift(noise_state);
         s_axis_tdata <= sample_word(sample_index);
         period_strobe <= strobe_at(sample_index);
@@ -295,6 +301,11 @@ module pilotfish_tb;
   bit [63:0] held_data;
   bit held_last;
 
+  // irq one cycle after each header was taken
+  bit header_taken = 1'b0;
+  int header_report = 0;
+  bit irq_at_header [0:DEPTH-1];
+
   always @(posedge clk) begin
     cycle++;
     if (cycle >= WATCHDOG_CYCLES) abort_run("watchdog expired");
@@ -330,6 +341,8 @@ module pilotfish_tb;
       if (header_open) fail($sformatf("beat %0d: header %016h where sums were due", number, beat));
       header_open = 1'b1;
       if (reports_received < DEPTH) header_cycle[reports_received] = cycle;
+      header_taken = 1'b1;
+      header_report = reports_received;
       if (stall_armed) stall_hit = 1'b1;
     end else if (kind == SUMS) begin
       if (!last) fail($sformatf("beat %0d: sums %016h with tlast low", number, beat));
@@ -374,6 +387,23 @@ module pilotfish_tb;
     m_axis_tready <= tready_level;
   end
 
+  // interrupt pin, seen at falling edges
+  bit irq_level = 1'b0;
+  longint irq_rise_cycle = -1;
+  longint irq_fall_cycle = -1;
+
+  always @(negedge clk) begin
+    if (outputs_armed && !$isunknown(irq)) begin
+      if (irq && !irq_level) irq_rise_cycle = cycle;
+      if (!irq && irq_level) irq_fall_cycle = cycle;
+      irq_level = irq;
+    end
+    if (header_taken) begin
+      if (header_report < DEPTH) irq_at_header[header_report] = irq === 1'b1;
+      header_taken = 1'b0;
+    end
+  end
+
   // register ring master
   bit [47:0] ring_leftover = '0;
   bit ring_leftover_known = 1'b1;
@@ -382,6 +412,7 @@ module pilotfish_tb;
   bit ring_compare_data = 1'b0;
   bit ring_in_flight = 1'b0;
   bit ring_loaded = 1'b0;
+  longint update_cycle = -1;
 
   task automatic ring_frame(input bit [47:0] request, output bit [47:0] response);
     for (int b = 47; b >= 0; b--) begin
@@ -414,6 +445,7 @@ module pilotfish_tb;
   task automatic ring_pulse();
     ring_update = 1'b1;
     @(posedge ring_clk);
+    update_cycle = cycle;
     @(negedge ring_clk);
     ring_update = 1'b0;
     ring_in_flight = 1'b1;
@@ -519,6 +551,96 @@ module pilotfish_tb;
     end
   endtask
 
+  function automatic void open_stream(longint periods);
+    stream_idle = 1'b0;
+    stream_first = -1;
+    samples_left += 255 * periods;
+  endfunction
+
+  // interrupt pin
+  // read a little after a falling edge, once the watch has seen it
+  task automatic irq_settle();
+    @(negedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic irq_check(bit level, bit steady);
+    if (steady && stream_first < 0) abort_run("IRQ steady with no stream begun");
+    irq_settle();
+    if (irq_level !== level) fail($sformatf("irq %0b, expected %0b", irq_level, level));
+    if (steady && (level ? irq_fall_cycle : irq_rise_cycle) >= stream_first)
+      fail($sformatf("irq changed at cycle %0d, after the stream began at cycle %0d",
+                     level ? irq_fall_cycle : irq_rise_cycle, stream_first));
+  endtask
+
+  task automatic irq_header_check(int report);
+    if (report >= reports_received || report >= DEPTH)
+      abort_run($sformatf("IRQ_HEADER for report %0d with %0d received", report, reports_received));
+    else if (!irq_at_header[report])
+      fail($sformatf("irq low one cycle after the header of report %0d", report));
+  endtask
+
+  // rise_offset counts from the first sample of a stream to the irq rise of a report,
+  // fall_offset from the ring edge of an update to the irq fall of its clear
+  longint rise_offset = -1;
+  longint fall_offset = -1;
+
+  task automatic irq_mark(bit level, longint limit);
+    longint start = cycle;
+    while (irq_level !== level) begin
+      if (cycle - start > limit) abort_run($sformatf("IRQ_MARK: irq never reached %0b", level));
+      irq_settle();
+    end
+    if (level) begin
+      if (stream_first < 0 || irq_rise_cycle <= stream_first)
+        abort_run("IRQ_MARK: no irq rise since the stream began");
+      rise_offset = irq_rise_cycle - stream_first;
+      note($sformatf("irq rose %0d cycles after the first sample", rise_offset));
+    end else begin
+      if (update_cycle < 0 || irq_fall_cycle <= update_cycle)
+        abort_run("IRQ_MARK: no irq fall since the last update");
+      fall_offset = irq_fall_cycle - update_cycle;
+      note($sformatf("irq fell %0d cycles after the update edge", fall_offset));
+    end
+  endtask
+
+  // clk edges counted up to time t, since the clock first rises half a period after time 0
+  function automatic longint cycle_at(real t);
+    return longint'($floor(t / period_ns + 0.5));
+  endfunction
+
+  // the first sample and the ring edge of the update are placed so that the write lands on the
+  // edge that writes the report timed by the marks, lead cycles after the first sample
+  task automatic stream_meet(longint periods);
+    longint lead;
+    longint target;
+    longint first;
+    real start_time;
+    int edges;
+    if (!ring_loaded) abort_run("STREAM_MEET without a loaded request");
+    if (rise_offset < 0 || fall_offset < 0) abort_run("STREAM_MEET before both IRQ_MARKs");
+    lead = rise_offset - fall_offset;
+    if (lead < 16) abort_run($sformatf("STREAM_MEET: the report comes %0d cycles after the stream", lead));
+    @(posedge ring_clk);
+    start_time = $realtime;
+    edges = 1;
+    while (cycle_at(start_time + RING_PERIOD * edges) - lead < cycle + 2) edges++;
+    target = cycle_at(start_time + RING_PERIOD * edges);
+    first = target - lead;
+
+    while (cycle < first - 1) @(negedge clk);
+    @(posedge clk);
+    open_stream(periods);
+
+    // the update goes up between the two ring edges before the target
+    while ($realtime < start_time + RING_PERIOD * (edges - 1) - 1.0) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_pulse();
+    if (stream_first != first) fail($sformatf("STREAM_MEET: first sample at cycle %0d, planned %0d", stream_first, first));
+    if (update_cycle != target) fail($sformatf("STREAM_MEET: update edge after cycle %0d, planned %0d", update_cycle, target));
+    note($sformatf("update edge after cycle %0d, first sample at cycle %0d", update_cycle, first));
+  endtask
+
   // figures
   longint lanes = 0;
 
@@ -545,12 +667,14 @@ module pilotfish_tb;
 
   // program interpreter
   task automatic load_files();
+    string case_dir;
     string program_path;
     string expected_path;
     int fd;
     if (!$value$plusargs("test=%s", test_name)) abort_run("no +test=NAME given");
-    program_path = {"tests/cases/", test_name, ".prog.hex"};
-    expected_path = {"tests/cases/", test_name, ".exp.hex"};
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases/";
+    program_path = {case_dir, test_name, ".prog.hex"};
+    expected_path = {case_dir, test_name, ".exp.hex"};
     foreach (program_words[i]) program_words[i] = '0;
     foreach (expected_words[i]) expected_words[i] = '0;
     fd = $fopen(program_path, "r");
@@ -595,7 +719,7 @@ module pilotfish_tb;
     repeat (2) @(negedge ring_clk);
     ring_leftover = RING_RESET_FRAME;
     ring_access(RING_READ, 24'h010000, 32'h0, value);
-    if (value[31:8] != 24'h5046_01) fail($sformatf("CAPABILITY reads %08h", value));
+    if (value[31:8] != 24'h5046_02) fail($sformatf("CAPABILITY reads %08h", value));
     lanes = longint'(value[7:0]);
     note($sformatf("CAPABILITY %08h, %0d lanes", value, lanes));
   endtask
@@ -606,6 +730,7 @@ module pilotfish_tb;
       bit [7:0] op = program_words[pc][63:56];
       bit [23:0] arg = program_words[pc][55:32];
       bit [31:0] data = program_words[pc][31:0];
+      program_word = pc;
       case (op)
         8'h00: return;
         8'h01: ring_access(RING_WRITE, arg, data, value);
@@ -657,8 +782,7 @@ module pilotfish_tb;
         end
         8'h20: begin
           @(posedge clk);
-          stream_idle = 1'b0;
-          samples_left += 255 * longint'(data);
+          open_stream(longint'(data));
         end
         8'h21: wait (stream_idle);
         8'h30: repeat (data) @(posedge clk);
@@ -670,6 +794,13 @@ module pilotfish_tb;
         8'h33: if (reports_received != int'(data))
                  fail($sformatf("%0d reports received, expected %0d", reports_received, data));
         8'h34: stall_sums();
+        8'h35: irq_check(arg[0], arg[1]);
+        8'h36: irq_header_check(int'(data));
+        8'h37: irq_mark(arg[0], longint'(data));
+        8'h38: begin
+          stream_meet(longint'(data));
+          ring_expected_status = int'(arg[17:16]);
+        end
         8'h40: print_figure(longint'(arg[11:0]), longint'(data), longint'(arg[23:12]));
         8'h50: core_reset(int'(data));
         8'h51: ring_reset(int'(data));
