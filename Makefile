@@ -72,16 +72,16 @@ route: $(FLOW_DIR)/final.gds
 
 # feed points of the static IR check, where the chip's TopMetal2 straps cross the block's TopMetal1
 CHIP_STRAP_PITCH := 150
-signoff/pilotfish.power.toml: scripts/power_sources.py $(FLOW_DIR)/final.def
+signoff/pilotfish_160.power.toml: scripts/power_sources.py $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def $(CHIP_STRAP_PITCH) $@
 
 # Whole sign-off: the sign-off command and the project's own checks on the layout, side by side.
 # Either failure fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_CONFIG ?= signoff/pilotfish.toml
+SIGNOFF_CONFIG ?= signoff/pilotfish_160.toml
 OWN_CHECKS ?= scan-flush gating reset-xcheck idle-clock isolation latency clock-report power clock-figures shift-phase
 OWN_CHECK_JOBS ?= 4
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/final.gds signoff/pilotfish.power.toml
+signoff: $(FLOW_DIR)/final.gds signoff/pilotfish_160.power.toml
 	@mkdir -p $(BUILD)
 	status=0; start=$$(date +%s); \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & command=$$!; \
@@ -201,7 +201,7 @@ equivalence: $(BUILD)/equivalence/pass
 
 # constraints and placement against the locked limits
 early: $(FLOW_DIR)/placed.def
-	signoff run signoff/pilotfish.toml --early $(FLOW_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def
 
 ci-flow: place equivalence early check-floorplan
 

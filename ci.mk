@@ -9,6 +9,6 @@ cases-check:
 	$(PYTHON) model/cases.py --check
 
 signoff-ci:
-	signoff run signoff/pilotfish.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	signoff run signoff/pilotfish_160.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 ci: test-python cases-check signoff-ci idle-clock idle-clock-mutants ci-flow

@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.142,
-      "target_ns": 7.142
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "ring_clk",

@@ -50,7 +50,7 @@ gating: scripts/check_clock_gating.py scripts/netlist.py $(CHECK_SYNTH) $(CHECK_
 # workload dumps of the netlist
 $(CHECK_DIR)/%.vcd: tests/activity_dump.sv $(CHECK_TB) $(CHECK_CASES)/%.prog.hex $(CHECK_CASES)/%.exp.hex $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)
-	timeout $(CHECK_TIMEOUT) $(call simulate_workload,activity_dump,tests/activity_dump.sv $(CHECK_TB) $(GATE_FILES),+test=$* +period_ns=7.142 +dump=$@ $(CHECK_PLUSARGS)) \
+	timeout $(CHECK_TIMEOUT) $(call simulate_workload,activity_dump,tests/activity_dump.sv $(CHECK_TB) $(GATE_FILES),+test=$* +period_ns=6.25 +dump=$@ $(CHECK_PLUSARGS)) \
 	    > $(CHECK_DIR)/$*.sim.log 2>&1 || { rm -f $@; tail -5 $(CHECK_DIR)/$*.sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(CHECK_DIR)/$*.sim.log || { rm -f $@; tail -5 $(CHECK_DIR)/$*.sim.log; exit 1; }
 
@@ -140,7 +140,7 @@ $(CHECK_DIR)/idle_clock.log: tests/idle_clock_tb.sv $(CHECK_TB) $(CHECK_RTL_LIST
 	status=0; \
 	for run in $(IDLE_CLOCK_RUNS); do \
 	    log=$(CHECK_DIR)/idle_clock_$$run.sim.log; \
-	    timeout 600 $(call simulate_rtl,idle_clock_tb,-f $(CHECK_RTL_LIST) tests/idle_clock_tb.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=$$run +period_ns=7.142 $(CHECK_PLUSARGS)) \
+	    timeout 600 $(call simulate_rtl,idle_clock_tb,-f $(CHECK_RTL_LIST) tests/idle_clock_tb.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=$$run +period_ns=6.25 $(CHECK_PLUSARGS)) \
 	        > $$log 2>&1 || status=1; \
 	    grep -q '^BENCH PASS' $$log || { echo "$$run: no BENCH PASS in $$log" >> $@.new; status=1; }; \
 	    grep -E "^IDLE CLOCK ERROR|^$$run: |^IDLE CLOCK (PASS|FAIL)" $$log >> $@.new || { echo "$$run: no verdict in $$log" >> $@.new; status=1; }; \
