@@ -32,14 +32,19 @@ module period_proc #(
     output logic [7:0]             report_addr,
     output logic [63:0]            report_wdata,
     input  logic [7:0]             report_tail,
-    input  logic [8:0]             report_count,
+    input  logic                   report_room,
     output logic                   report_commit,
     output logic                   report_drop,
     output logic                   tracking,
     output logic                   busy
 );
 
-    logic               proc_clk;
+    logic               proc_enable;
+    logic               slot_clk;
+    logic               data_clk;
+    logic               multiply_clk;
+    logic               request_clk;
+    logic               report_clk;
 
     // slot sequencer: a new lane every 12 cycles, the tail steps overlap the next slot
     logic               slot_on;
@@ -124,12 +129,48 @@ module period_proc #(
     assign tracking = (fold_flag != '0) | (init_flag != '0);
     assign busy = slot_on | report_write | (stage_strobe != '0);
 
-    clock_gate u_proc_gate (
+    // One enable gates five groups of registers, each behind its own gate. Under a single gate the
+    // 827 registers needed four levels of tree below it, which made this unit the latest of the clock.
+    assign proc_enable = running | busy | tracking;
+
+    clock_gate u_slot_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (running | busy | tracking),
+        .enable      (proc_enable),
         .test_enable (test_enable),
-        .gated_clk   (proc_clk)
+        .gated_clk   (slot_clk)
+    );
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (proc_enable),
+        .test_enable (test_enable),
+        .gated_clk   (data_clk)
+    );
+
+    clock_gate u_multiply_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (proc_enable),
+        .test_enable (test_enable),
+        .gated_clk   (multiply_clk)
+    );
+
+    clock_gate u_request_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (proc_enable),
+        .test_enable (test_enable),
+        .gated_clk   (request_clk)
+    );
+
+    clock_gate u_report_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (proc_enable),
+        .test_enable (test_enable),
+        .gated_clk   (report_clk)
     );
 
     assign current = slot_on & (window < 5'(LANES));
@@ -145,7 +186,7 @@ module period_proc #(
         end
     end
 
-    always_ff @(posedge proc_clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_on <= 1'b0;
             window <= '0;
@@ -193,7 +234,7 @@ module period_proc #(
     assign is_needed = lane_enabled & (~is_accumulating | is_last);
     assign is_taken = is_needed & (9'(taken_count) < hyp_level);
 
-    always_ff @(posedge proc_clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
             fold_flag <= '0;
             init_flag <= '0;
@@ -238,7 +279,7 @@ module period_proc #(
     assign step_write = dec_init ? new_hyp[63:48] : cur_step;
     assign rate_write = rate_base;
 
-    always_ff @(posedge proc_clk or negedge rst_n) begin
+    always_ff @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             res_early_i <= '0;
             res_early_q <= '0;
@@ -252,11 +293,43 @@ module period_proc #(
             cur_delay <= '0;
             cur_rate <= '0;
             cur_step <= '0;
-            sum_i <= '0;
-            sum_q <= '0;
             new_hyp <= '0;
             sum_delay <= '0;
             delay_next <= '0;
+        end else begin
+            if (at[0])
+                {res_late_q, res_late_i, res_early_q, res_early_i} <= lane_word;
+            if (at[3]) begin
+                phase <= dwell_rdata[15:0];
+                fraction <= dwell_rdata[23:16];
+                period <= dwell_rdata[34:24];
+                index <= dwell_rdata[42:35];
+                staged_index <= dwell_rdata[50:43];
+            end
+            if (at[4]) begin
+                cur_delay <= dwell_rdata[31:0];
+                cur_rate <= dwell_rdata[47:32];
+                cur_step <= dwell_rdata[63:48];
+            end
+            if (at[6])
+                new_hyp <= dec_init ? dwell_rdata : hyp_rdata;
+            if (at[7])
+                sum_delay <= {1'b0, delay_base} + {{17{rate_base[15]}}, rate_base};
+            if (at[8]) begin
+                if (sum_delay[32])
+                    delay_next <= {8'hfe, sum_delay[23:0]};
+                else if (sum_delay[31:24] == 8'hff)
+                    delay_next <= {8'h00, sum_delay[23:0]};
+                else
+                    delay_next <= sum_delay[31:0];
+            end
+        end
+    end
+
+    always_ff @(posedge multiply_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_i <= '0;
+            sum_q <= '0;
             mul_a <= '0;
             mul_b <= '0;
             part_low <= '0;
@@ -267,21 +340,11 @@ module period_proc #(
             x_q <= '0;
             rotated <= '0;
         end else begin
-            if (at[0])
-                {res_late_q, res_late_i, res_early_q, res_early_i} <= lane_word;
             if (at[3]) begin
-                phase <= dwell_rdata[15:0];
-                fraction <= dwell_rdata[23:16];
-                period <= dwell_rdata[34:24];
-                index <= dwell_rdata[42:35];
-                staged_index <= dwell_rdata[50:43];
                 mul_a <= 17'(signed'(res_late_i)) - 17'(signed'(res_early_i));
                 mul_b <= {4'd0, dwell_rdata[23:16]};
             end
             if (at[4]) begin
-                cur_delay <= dwell_rdata[31:0];
-                cur_rate <= dwell_rdata[47:32];
-                cur_step <= dwell_rdata[63:48];
                 mul_a <= 17'(signed'(res_late_q)) - 17'(signed'(res_early_q));
                 mul_b <= {4'd0, fraction};
             end
@@ -289,25 +352,16 @@ module period_proc #(
                 sum_i <= dwell_rdata[31:0];
                 sum_q <= dwell_rdata[63:32];
             end
-            if (at[6]) begin
-                new_hyp <= dec_init ? dwell_rdata : hyp_rdata;
+            if (at[6])
                 x_i <= 17'(signed'(res_early_i)) + 17'(product >>> 8) + 17'(product[7]);
-            end
             if (at[7]) begin
                 x_q <= 17'(signed'(res_early_q)) + 17'(product >>> 8) + 17'(product[7]);
                 mul_a <= x_i;
                 mul_b <= trig_rdata[11:0];
-                sum_delay <= {1'b0, delay_base} + {{17{rate_base[15]}}, rate_base};
             end
             if (at[8]) begin
                 mul_a <= x_q;
                 mul_b <= trig_rdata[23:12];
-                if (sum_delay[32])
-                    delay_next <= {8'hfe, sum_delay[23:0]};
-                else if (sum_delay[31:24] == 8'hff)
-                    delay_next <= {8'h00, sum_delay[23:0]};
-                else
-                    delay_next <= sum_delay[31:0];
             end
             if (at[9]) begin
                 mul_a <= x_q;
@@ -339,7 +393,7 @@ module period_proc #(
     assign sat_i = (sum_i[31:27] == {5{sum_i[31]}}) ? sum_i[27:0] : {sum_i[31], {27{~sum_i[31]}}};
     assign sat_q = (sum_q[31:27] == {5{sum_q[31]}}) ? sum_q[27:0] : {sum_q[31], {27{~sum_q[31]}}};
 
-    always_ff @(posedge proc_clk or negedge rst_n) begin
+    always_ff @(posedge request_clk or negedge rst_n) begin
         if (!rst_n) begin
             dwell_enable <= 1'b0;
             dwell_write <= 1'b0;
@@ -430,7 +484,7 @@ module period_proc #(
 
     // report words go out in two cycles and are counted only after both, so a disable between
     // them cannot leave half a report in the buffer
-    always_ff @(posedge proc_clk or negedge rst_n) begin
+    always_ff @(posedge report_clk or negedge rst_n) begin
         if (!rst_n) begin
             report_write <= 1'b0;
             report_header <= 1'b0;
@@ -450,7 +504,7 @@ module period_proc #(
             end else if (report_write) begin
                 report_commit <= 1'b1;
             end else if (running && at[15] && dec_final) begin
-                if (report_count <= 9'd254) begin
+                if (report_room) begin
                     report_write <= 1'b1;
                     report_header <= 1'b1;
                     report_addr <= report_tail;

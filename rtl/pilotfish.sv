@@ -88,6 +88,7 @@ module pilotfish #(
     logic [8:0]             hyp_level;
     logic [7:0]             report_head;
     logic [8:0]             report_count;
+    logic                   report_room;
     logic [7:0]             report_tail;
 
     // ring handshake
@@ -328,7 +329,7 @@ module pilotfish #(
         .report_addr   (proc_report_addr),
         .report_wdata  (proc_report_wdata),
         .report_tail   (report_tail),
-        .report_count  (report_count),
+        .report_room   (report_room),
         .report_commit (report_commit),
         .report_drop   (report_drop),
         .tracking      (tracking),
@@ -346,6 +347,7 @@ module pilotfish #(
         .buffer_rdata  (report_rdata),
         .head          (report_head),
         .count         (report_count),
+        .room          (report_room),
         .tail          (report_tail),
         .m_axis_tdata  (m_axis_tdata),
         .m_axis_tvalid (m_axis_tvalid),

@@ -60,6 +60,11 @@ module reg_file #(
     localparam logic [1:0] NOT_READY = 2'b10;
     localparam logic [1:0] REJECTED = 2'b11;
 
+    // source of the response word
+    localparam logic [1:0] PICK_MAIN = 2'd0;
+    localparam logic [1:0] PICK_SIDE = 2'd1;
+    localparam logic [1:0] PICK_ZERO = 2'd2;
+
     typedef enum logic [1:0] {
         IDLE,
         WAIT_TABLES,
@@ -78,7 +83,13 @@ module reg_file #(
     logic          execute;
     logic          respond;
     logic [1:0]    respond_status;
-    logic [31:0]   respond_data;
+    logic [1:0]    respond_pick;
+    logic          candidate_clk;
+    logic          answer_due;
+    logic [1:0]    answer_status;
+    logic [1:0]    answer_pick;
+    logic [31:0]   answer_main;
+    logic [31:0]   answer_side;
 
     logic [1:0]    op;
     logic          is_read;
@@ -232,11 +243,11 @@ module reg_file #(
     always_comb begin
         respond = 1'b0;
         respond_status = DONE;
-        respond_data = is_write ? data : reg_value;
+        respond_pick = PICK_MAIN;
         if (state == IDLE && request_sync && !ring_ack && !armed) begin
             respond = 1'b1;
             respond_status = NOT_READY;
-            respond_data = '0;
+            respond_pick = PICK_ZERO;
         end else if (execute && !is_table) begin
             respond = 1'b1;
             if (!reg_mapped || (is_write && (reg_readonly || reg_locked)))
@@ -247,27 +258,58 @@ module reg_file #(
                 respond_status = REJECTED;
             end else if (is_read && half) begin
                 respond = 1'b1;
-                respond_data = read_hold;
+                respond_pick = PICK_SIDE;
             end else if (is_write && wide && !half) begin
                 respond = 1'b1;
             end
         end else if (state == READ_TABLE && read_wait == 2'd2) begin
             respond = 1'b1;
             if (!table_write)
-                respond_data = table_value[31:0];
+                respond_pick = PICK_SIDE;
         end
+    end
+
+    // The response word is loaded one cycle after the acknowledge rises, from its candidates taken at
+    // the acknowledge's edge, so that the access decode and the read muxes across the die do not share
+    // a cycle. The ring loads the word only once the acknowledge has passed its synchronizer, two ring
+    // clock cycles later, so it reads the same word at the same ring edge.
+    clock_gate u_candidate_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (respond),
+        .test_enable (test_enable),
+        .gated_clk   (candidate_clk)
+    );
+
+    always_ff @(posedge candidate_clk) begin
+        answer_status <= respond_status;
+        answer_main <= is_write ? data : reg_value;
+        answer_side <= (state == READ_TABLE) ? table_value[31:0] : read_hold;
+        answer_pick <= respond_pick;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            answer_due <= 1'b0;
+        else
+            answer_due <= respond;
     end
 
     clock_gate u_response_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (respond),
+        .enable      (answer_due),
         .test_enable (test_enable),
         .gated_clk   (response_clk)
     );
 
-    always_ff @(posedge response_clk)
-        response <= {respond_status, respond_data};
+    always_ff @(posedge response_clk) begin
+        case (answer_pick)
+            PICK_ZERO: response <= {answer_status, 32'd0};
+            PICK_SIDE: response <= {answer_status, answer_side};
+            default:   response <= {answer_status, answer_main};
+        endcase
+    end
 
     clock_gate u_access_gate (
         .clk         (clk),

@@ -9,6 +9,7 @@ module report_out (
     input  logic [63:0] buffer_rdata,
     output logic [7:0]  head,
     output logic [8:0]  count,
+    output logic        room,
     output logic [7:0]  tail,
     output logic [63:0] m_axis_tdata,
     output logic        m_axis_tvalid,
@@ -27,13 +28,30 @@ module report_out (
     logic        pop;
     logic [2:0]  held;
     logic        busy;
+    logic [8:0]  count_next;
+    logic [7:0]  head_next;
 
     assign granted = buffer_read & buffer_grant;
     assign arriving = pending[1];
     assign pop = m_axis_tvalid & m_axis_tready;
-    assign tail = head + count[7:0];
     assign held = 3'(m_axis_tvalid) + 3'(skid_valid) + 3'(buffer_read) + 3'(pending[0]) + 3'(pending[1]);
     assign busy = (count != 9'd0) | commit | (held != 3'd0);
+
+    assign head_next = head + 8'(granted);
+    assign count_next = count - 9'(granted) + (commit ? 9'd2 : 9'd0);
+
+    // The period processor across the die reads the room and the tail of the queue. Both are
+    // registered here from the queue's next state, so that they equal the figures of the current
+    // queue without an adder and a compare on the long wire.
+    always_ff @(posedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            room <= 1'b1;
+            tail <= '0;
+        end else begin
+            room <= count_next <= 9'd254;
+            tail <= head_next + count_next[7:0];
+        end
+    end
 
     clock_gate u_out_gate (
         .clk         (clk),
@@ -56,13 +74,13 @@ module report_out (
             pending <= {pending[0], granted};
             pending_last <= {pending_last[0], buffer_addr[0]};
             if (granted) begin
-                head <= head + 8'd1;
+                head <= head_next;
                 buffer_read <= 1'b0;
             end else if (!buffer_read && count != 9'd0 && held < 3'd2) begin
                 buffer_read <= 1'b1;
                 buffer_addr <= head;
             end
-            count <= count - 9'(granted) + (commit ? 9'd2 : 9'd0);
+            count <= count_next;
         end
     end
 
@@ -73,16 +91,12 @@ module report_out (
             m_axis_tvalid <= 1'b0;
             m_axis_tlast <= 1'b0;
             skid_valid <= 1'b0;
-            skid_data <= '0;
-            skid_last <= 1'b0;
         end else if (!m_axis_tvalid || pop) begin
             if (skid_valid) begin
                 m_axis_tdata <= skid_data;
                 m_axis_tlast <= skid_last;
                 m_axis_tvalid <= 1'b1;
                 skid_valid <= arriving;
-                skid_data <= buffer_rdata;
-                skid_last <= pending_last[1];
             end else begin
                 m_axis_tdata <= buffer_rdata;
                 m_axis_tlast <= pending_last[1];
@@ -90,6 +104,18 @@ module report_out (
             end
         end else if (arriving) begin
             skid_valid <= 1'b1;
+        end
+    end
+
+    // The skid register takes every arriving word, whatever m_axis_tready does. At most two words are
+    // held or in flight, so the skid register is empty whenever a word arrives, and a word it takes
+    // that the output register also takes is never read. m_axis_tready then reaches only the output
+    // register's enables.
+    always_ff @(posedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_data <= '0;
+            skid_last <= 1'b0;
+        end else if (arriving) begin
             skid_data <= buffer_rdata;
             skid_last <= pending_last[1];
         end
