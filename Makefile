@@ -218,3 +218,4 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(HASH_DIR) $(BUILD)/equivalence
 include ci.mk
 include scripts/checks.mk
+include scripts/port_compare.mk

@@ -1,0 +1,217 @@
+import json
+import pathlib
+import re
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import port_compare  # noqa: E402
+
+REFERENCE = ROOT / "tests" / "reference" / "release_1.2"
+WRAPPER = ROOT / "tests" / "port_compare_top.sv"
+COMMIT = "aba3d11"
+
+
+def write_design(path, plusargs, period=6.25):
+    path.write_text(json.dumps({"clocks": [{"port": "clk", "period_ns": period}], "bench": {"plusargs": plusargs}}))
+    return path
+
+
+def log(name, compare="PASS", bench="PASS", status=0, mismatches=()):
+    lines = ["NOTE start", *mismatches, f"BENCH {bench}",
+             f"PORT COMPARE {name}: 10 clk edges, 2 ring_clk edges, 3 output changes, {len(mismatches)} port mismatches"]
+    if compare:
+        lines.append(f"PORT COMPARE {compare} {name}")
+    if status is not None:
+        lines.append(f"simulator exit {status} after 4 s")
+    return "\n".join(lines) + "\n"
+
+
+# renaming
+
+SOURCE = """module top #(parameter int N = 2) (input logic clk, output logic q);
+    // leaf in a comment
+    leaf #(.N(N)) u_leaf (.clk(clk), .q(q));
+    leaf u_other[1:0] (.clk(clk), .q());
+    logic [7:0] leaf_count = 8'hb0;
+    initial $display("leaf %m");
+endmodule
+
+module leaf #(parameter int N = 1) (input logic clk, output logic q);
+    assign q = 1'b0;
+endmodule
+"""
+
+
+def test_declared_names():
+    assert port_compare.declared_names(SOURCE) == ["top", "leaf"]
+
+
+def test_rename_touches_code_only():
+    text = port_compare.rename(SOURCE, {"top", "leaf"}, "reference_")
+    assert "module reference_top" in text
+    assert "module reference_leaf" in text
+    assert "reference_leaf #(.N(N)) u_leaf" in text
+    assert "reference_leaf u_other[1:0]" in text
+    assert "// leaf in a comment" in text
+    assert '"leaf %m"' in text
+    assert "leaf_count = 8'hb0" in text
+
+
+def test_include_is_refused():
+    with pytest.raises(port_compare.CompareError):
+        port_compare.rename('`include "defs.svh"\n' + SOURCE, {"top"}, "x_")
+
+
+def test_reference_resolves_inside_its_copy(tmp_path):
+    names = port_compare.rename_design(REFERENCE / "rtl" / "files.f", REFERENCE, "reference_", tmp_path / "out",
+                                       inside=REFERENCE)
+    assert "pilotfish" in names
+    for path in (tmp_path / "out").glob("*.sv"):
+        text = path.read_text()
+        for match in port_compare.code_tokens(text):
+            assert match.group() not in names, f"{path.name}: {match.group()} left unrenamed"
+    listed = (tmp_path / "out" / "files.f").read_text().split()
+    assert len(listed) == len(list((REFERENCE / "rtl").glob("*.sv")))
+    assert all(pathlib.Path(entry).parent == tmp_path / "out" for entry in listed)
+
+
+def test_source_outside_the_reference_is_refused(tmp_path):
+    (tmp_path / "files.f").write_text(f"{ROOT / 'rtl' / 'pilotfish.sv'}\n")
+    with pytest.raises(port_compare.CompareError, match="outside"):
+        port_compare.rename_design(tmp_path / "files.f", REFERENCE, "reference_", tmp_path / "out", inside=REFERENCE)
+
+
+def test_missing_source_and_options_are_refused(tmp_path):
+    (tmp_path / "files.f").write_text("rtl/absent.sv\n")
+    with pytest.raises(port_compare.CompareError, match="does not exist"):
+        port_compare.list_entries(tmp_path / "files.f", tmp_path)
+    (tmp_path / "files.f").write_text("-v cells.v\n")
+    with pytest.raises(port_compare.CompareError, match="option"):
+        port_compare.list_entries(tmp_path / "files.f", tmp_path)
+
+
+# the reference copy and the wrapper
+
+def test_reference_copy_is_complete():
+    assert "make reference-1.2" in (REFERENCE / "SOURCE").read_text()
+    assert COMMIT in (REFERENCE / "SOURCE").read_text()
+    for path in port_compare.list_entries(REFERENCE / "rtl" / "files.f", REFERENCE):
+        assert path.is_relative_to(REFERENCE)
+
+
+def test_reference_copy_matches_its_commit():
+    probe = subprocess.run(["git", "cat-file", "-e", f"{COMMIT}^{{commit}}"], cwd=ROOT, capture_output=True)
+    if probe.returncode != 0:
+        pytest.skip("clone without the release commit")
+    listed = subprocess.run(["git", "ls-tree", "-r", "--name-only", COMMIT, "rtl"], cwd=ROOT, capture_output=True,
+                            text=True, check=True).stdout.split()
+    copied = sorted(str(path.relative_to(REFERENCE)) for path in (REFERENCE / "rtl").iterdir())
+    assert copied == sorted(listed)
+    for name in listed:
+        committed = subprocess.run(["git", "show", f"{COMMIT}:{name}"], cwd=ROOT, capture_output=True, check=True).stdout
+        assert (REFERENCE / name).read_bytes() == committed, name
+
+
+def ports(text, module):
+    header = re.search(rf"module {module}\b.*?\((.*?)\);", text, re.S).group(1)
+    return re.findall(r"\b(input|output)\s+logic\s*(\[[^\]]*\])?\s*(\w+)", header)
+
+
+def test_wrapper_compares_every_output():
+    wrapper = WRAPPER.read_text()
+    reference = ports((REFERENCE / "rtl" / "pilotfish.sv").read_text(), "pilotfish")
+    assert ports(wrapper, "pilotfish") == reference
+    outputs = [name for direction, _, name in reference if direction == "output"]
+    assert "scan_out" in outputs
+    design_side = re.search(r"assign design_ports = \{(.*?)\};", wrapper, re.S).group(1).replace(" ", "").split(",")
+    assert design_side == outputs
+    names = re.search(r"string names \[PORTS\] = '\{(.*?)\};", wrapper, re.S).group(1)
+    assert [name.strip().strip('"') for name in names.split(",")] == outputs
+    widths = re.search(r"int widths \[PORTS\] = '\{(.*?)\};", wrapper).group(1).split(",")
+    width = int(re.search(r"localparam int WIDTH = (\d+);", wrapper).group(1))
+    assert sum(int(value) for value in widths) == width
+
+
+# runs
+
+def test_runs_come_from_the_design_file(tmp_path):
+    design = write_design(tmp_path / "design.json", ["+test=workload", "+test=stalls +seed=2"])
+    runs = port_compare.bench_runs(design, ["long_lanes8"])
+    assert list(runs) == ["long_lanes8", "workload", "stalls_seed-2"]
+    assert runs["stalls_seed-2"] == "+test=stalls +seed=2 +period_ns=6.25"
+    assert runs["long_lanes8"] == "+test=long_lanes8 +period_ns=6.25"
+
+
+def test_long_case_already_listed_is_not_doubled(tmp_path):
+    design = write_design(tmp_path / "design.json", ["+test=workload", "+test=long_lanes16"])
+    assert list(port_compare.bench_runs(design, ["long_lanes16"])) == ["workload", "long_lanes16"]
+
+
+def test_project_runs():
+    design = json.loads((ROOT / "design.json").read_text())
+    runs = port_compare.bench_runs(ROOT / "design.json")
+    assert len(runs) == len(design["bench"]["plusargs"])
+    assert all(value.endswith(f"+period_ns={design['clocks'][0]['period_ns']:g}") for value in runs.values())
+
+
+@pytest.mark.parametrize("plusargs", [[], ["+seed=2"], ["+test=a", "+test=a"], ["test=a"]])
+def test_bad_bench_runs_are_refused(tmp_path, plusargs):
+    with pytest.raises(port_compare.CompareError):
+        port_compare.bench_runs(write_design(tmp_path / "design.json", plusargs))
+
+
+# verdicts
+
+def test_clean_run_passes():
+    result = port_compare.Result("workload", log("workload"))
+    assert result.problems() == []
+    assert result.line().startswith("workload: PASS, 10 clk edges")
+    assert result.seconds == 4
+
+
+@pytest.mark.parametrize("text, problem", [
+    (log("workload", compare="FAIL", status=1, mismatches=["PORT MISMATCH workload sampled at 5.000 ns: irq"]),
+     "ports differ"),
+    (log("workload", compare=None), "no port comparison verdict"),
+    (log("other"), "no port comparison verdict"),
+    (log("workload", bench="FAIL"), "the bench failed"),
+    (log("workload", status=124), "simulator exit 124"),
+    (log("workload", status=None), "no simulator exit status"),
+    ("", "the bench gave no verdict"),
+])
+def test_failed_runs(text, problem):
+    assert problem in port_compare.Result("workload", text).problems()
+
+
+def test_summary_counts_runs(tmp_path, capsys):
+    (tmp_path / "workload.sim.log").write_text(log("workload"))
+    (tmp_path / "idle.sim.log").write_text(log("idle", compare="FAIL", status=1,
+                                               mismatches=["PORT MISMATCH idle sampled at 5.000 ns: irq"]))
+    assert port_compare.summary(tmp_path, ["workload"]) == 0
+    assert port_compare.summary(tmp_path, ["workload", "idle", "gaps"]) == 1
+    out = capsys.readouterr().out
+    assert "PORT COMPARE PASS: 1 of 1 runs" in out
+    assert "gaps: FAIL (no log)" in out
+    assert "    PORT MISMATCH idle" in out
+    assert "PORT COMPARE FAIL: 1 of 3 runs" in out
+    assert port_compare.summary(tmp_path, []) == 1
+
+
+# the mutant
+
+def test_mutant_applies_to_the_working_rtl():
+    text = (ROOT / "rtl" / "report_out.sv").read_text()
+    for change in port_compare.MUTANT:
+        text = port_compare.mutate.mutate(text, change)
+    assert text.count("first_read_seen") == 4
+    assert text.index("logic first_read_seen;") < text.index("&& first_read_seen")
+
+
+def test_mutant_needs_its_anchor():
+    with pytest.raises(port_compare.mutate.MutateError):
+        port_compare.mutate.mutate("module report_out; endmodule\n", port_compare.MUTANT[0])
