@@ -236,10 +236,15 @@ def test_latency_one_stage_more(tmp_path):
 
 # clock tree figures
 
-def clock_text(insertion=1.2, skew=0.1, sinks=1, finished=True):
+def clock_text(insertion=1.2, skew=0.1, trunk=0.3, period=7.142, sinks=1, finished=True, with_trunk=True, spread=None):
     text = "UTILIZATION 57.10\n"
-    text += f"CLOCK clk period 7.142000 port_sinks {sinks} registers 7000 earliest {insertion - skew:.4f} latest {insertion:.4f}\n"
-    text += "CLOCK ring_clk period 50.000000 port_sinks 1 registers 100 earliest 0.7000 latest 0.8000\n"
+    spread = skew if spread is None else spread
+    tree = (f" trunk {trunk:.4f} uncommon {insertion - trunk:.4f} pairs 90000 paired {insertion - trunk:.4f}"
+            f" spread {spread:.4f}") if with_trunk else ""
+    text += (f"CLOCK clk period {period:.6f} port_sinks {sinks} registers 7000 earliest {insertion - skew:.4f} "
+             f"latest {insertion:.4f}{tree}\n")
+    tree = " trunk 0.6000 uncommon 0.2000 pairs 500 paired 0.1500 spread 0.0900" if with_trunk else ""
+    text += f"CLOCK ring_clk period 50.000000 port_sinks 1 registers 100 earliest 0.7000 latest 0.8000{tree}\n"
     return text + ("CLOCK END\n" if finished else "")
 
 
@@ -248,10 +253,26 @@ def test_clock_report_within_budget(tmp_path):
     result = run("check_clock_report.py", tmp_path / "clock.rpt")
     assert result.returncode == 0, result.stdout
     assert "CLOCKS PASS" in result.stdout
+    assert "clk skew 0.100 ns insertion 1.200 ns uncommon 0.900 ns" in result.stdout
 
 
 def test_clock_report_skew_over_budget(tmp_path):
     (tmp_path / "clock.rpt").write_text(clock_text(skew=0.2))
+    result = run("check_clock_report.py", tmp_path / "clock.rpt")
+    assert result.returncode == 1
+    assert "skew over budget" in result.stdout
+
+
+def test_clock_report_span_outside_timed_pairs(tmp_path):
+    # registers 0.2 ns apart that no path joins, timed pairs within the budget
+    (tmp_path / "clock.rpt").write_text(clock_text(skew=0.2, spread=0.12, period=6.25))
+    result = run("check_clock_report.py", tmp_path / "clock.rpt")
+    assert result.returncode == 0, result.stdout
+    assert "clk skew 0.120 ns" in result.stdout
+
+
+def test_clock_report_timed_pairs_over_budget(tmp_path):
+    (tmp_path / "clock.rpt").write_text(clock_text(skew=0.2, spread=0.14, period=6.25))
     result = run("check_clock_report.py", tmp_path / "clock.rpt")
     assert result.returncode == 1
     assert "skew over budget" in result.stdout
@@ -265,10 +286,50 @@ def test_clock_report_without_tree(tmp_path):
 
 
 def test_clock_report_insertion_over_budget(tmp_path):
-    (tmp_path / "clock.rpt").write_text(clock_text(insertion=1.7))
+    (tmp_path / "clock.rpt").write_text(clock_text(insertion=1.7, trunk=0.0))
     result = run("check_clock_report.py", tmp_path / "clock.rpt")
     assert result.returncode == 1
     assert "insertion over budget" in result.stdout
+
+
+def test_clock_report_uncommon_over_budget(tmp_path):
+    # budgets at 6.25 ns: 1.375 ns below the trunk, 0.1375 ns of skew
+    (tmp_path / "clock.rpt").write_text(clock_text(insertion=1.6, skew=0.1, trunk=0.2, period=6.25))
+    result = run("check_clock_report.py", tmp_path / "clock.rpt")
+    assert result.returncode == 1
+    assert "CLOCKS FAIL" in result.stdout
+    assert "uncommon insertion over budget" in result.stdout
+    assert "skew over budget" not in result.stdout
+
+
+def test_clock_report_trunk_takes_insertion(tmp_path):
+    (tmp_path / "clock.rpt").write_text(clock_text(insertion=1.622, skew=0.1, trunk=0.4325, period=6.25))
+    result = run("check_clock_report.py", tmp_path / "clock.rpt")
+    assert result.returncode == 0, result.stdout
+    assert "CLOCKS PASS" in result.stdout
+    assert "clk skew 0.100 ns insertion 1.622 ns uncommon 1.190 ns" in result.stdout
+
+
+def test_clock_report_without_trunk(tmp_path):
+    (tmp_path / "clock.rpt").write_text(clock_text(with_trunk=False))
+    result = run("check_clock_report.py", tmp_path / "clock.rpt")
+    assert result.returncode == 1
+    assert "CLOCKS FAIL" in result.stdout
+    assert "no common trunk arrival of clk" in result.stdout
+
+
+def test_clock_report_trunk_after_registers(tmp_path):
+    (tmp_path / "clock.rpt").write_text(clock_text(insertion=1.2, skew=0.1, trunk=1.15))
+    result = run("check_clock_report.py", tmp_path / "clock.rpt")
+    assert result.returncode == 1
+    assert "not between zero and the earliest register" in result.stdout
+
+
+def test_clock_report_unread_line(tmp_path):
+    (tmp_path / "clock.rpt").write_text(clock_text().replace(" pairs 500 paired 0.1500 spread 0.0900", " pairs 500 paired 0.1500"))
+    result = run("check_clock_report.py", tmp_path / "clock.rpt")
+    assert result.returncode == 1
+    assert "unread clock line" in result.stdout
 
 
 def test_clock_report_cut_short(tmp_path):
