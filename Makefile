@@ -48,10 +48,11 @@ $(eval $(call stage,4_scan_swap,scan_swap,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call stage,5_grid,grid,$(FLOW_DIR)/4_scan_swap.odb))
 $(eval $(call stage,6_place,place,$(FLOW_DIR)/5_grid.odb))
 $(eval $(call stage,7_stitch,stitch,$(FLOW_DIR)/6_place.odb))
-$(eval $(call stage,8_cts,cts,$(FLOW_DIR)/7_stitch.odb flow/reports.tcl))
+$(eval $(call stage,7_spares,spares,$(FLOW_DIR)/7_stitch.odb))
+$(eval $(call stage,8_cts,cts,$(FLOW_DIR)/7_spares.odb flow/reports.tcl))
 $(eval $(call stage,9_groute,groute,$(FLOW_DIR)/8_cts.odb flow/reports.tcl))
 $(eval $(call stage,10_route,route,$(FLOW_DIR)/9_groute.odb flow/reports.tcl))
-$(eval $(call stage,11_final,final,$(FLOW_DIR)/10_route.odb flow/reports.tcl))
+$(eval $(call stage,11_final,final,$(FLOW_DIR)/10_route.odb flow/reports.tcl flow/fill.tcl flow/fill.json))
 $(FLOW_DIR)/scan_swap.def: $(FLOW_DIR)/4_scan_swap.odb ;
 $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v: $(FLOW_DIR)/7_stitch.odb ;
 

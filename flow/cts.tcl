@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/open.tcl
 source flow/reports.tcl
-open_stage 7_stitch both
+open_stage 7_spares both
 
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -110,8 +110,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # limits, then setup and hold at both corners
+set_max_transition $repair_max_slew [current_design]
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

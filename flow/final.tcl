@@ -9,6 +9,8 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+source flow/fill.tcl
+
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 save_stage 11_final
 write_def $build_dir/final.def

@@ -3,6 +3,7 @@
 klayout -zz -r flow/gds.py -rd def_path=FINAL.def -rd gds_path=FINAL.gds
 """
 
+import re
 import subprocess
 import sys
 
@@ -53,6 +54,22 @@ top = layout.top_cells()
 if len(top) != 1 or top[0].name != views["design"][0]:
     fail(f"expected the one top cell {views['design'][0]}, found {[cell.name for cell in top]}")
 
+# The reader puts the DEF's fill into a cell of its own, on the fill datatype of the layer map, and
+# sign-off takes fill only in the top cell, so that cell is flattened into the top.
+fill_cell = layout.cell(f"{views['design'][0]}_DEF_FILL")
+if fill_cell is not None:
+    for instance in [instance for instance in top[0].each_inst() if instance.cell_index == fill_cell.cell_index()]:
+        instance.flatten()
+    layout.delete_cell(fill_cell.cell_index())
+
+with open(def_path) as handle:
+    section = re.search(r"^FILLS \d+ ;\n(.*?)^END FILLS$", handle.read(), re.M | re.S)
+expected = len(re.findall(r"\b(?:RECT|POLYGON)\b", section.group(1))) if section else 0
+drawn_fill = sum(top[0].shapes(index).size() for index in layout.layer_indexes()
+                 if layout.get_info(index).datatype == 22)
+if drawn_fill != expected:
+    fail(f"the DEF holds {expected} fill shapes, and the top cell {drawn_fill} on the fill datatype")
+
 # Every placed master must come from a layout library, not from its LEF abstract.
 drawn = {cell.name for library in libraries for cell in library.each_cell()}
 masters = {instance.cell.name for instance in top[0].each_inst() if not instance.cell.name.startswith("VIA_")}
@@ -61,4 +78,4 @@ if abstract:
     fail(f"no layout for {len(abstract)} masters, such as {abstract[:5]}")
 
 layout.write(gds_path)
-print(f"gds: wrote {gds_path} with {layout.cells()} cells")
+print(f"gds: wrote {gds_path} with {layout.cells()} cells and {drawn_fill} fill shapes")

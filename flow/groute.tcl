@@ -14,10 +14,36 @@ global_route -congestion_report_file $build_dir/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing groute_before_repair
 
+# The read flop of each memory sits on the net above its capture gate, which the tree may bring early
+# for the gate's own subtree. One that came 0.09 ns ahead of the mean arrival was the early end of the
+# widest timed pairs. The global routes give its extracted arrival to within 0.04 ns, where the
+# placement estimate after the tree did not, so each read flop more than the window ahead of the
+# mean gets a buffer of its own here.
+set core_mean [mean_arrival clk slow]
+global_route -start_incremental
+foreach wrapper [dict keys [sram_instances]] {
+    set flop [get_pins -quiet $wrapper.read_done*/CLK]
+    if {[llength $flop] != 1} {
+        error "groute: no single read flop in $wrapper"
+    }
+    lassign [clock_arrival $flop slow] early late
+    set ahead [expr {$core_mean - ($early + $late) / 2}]
+    if {$ahead > $read_flop_window} {
+        insert_buffer -load_pins $flop -buffer_cell $read_flop_clock_buffer \
+            -buffer_name ${wrapper}_read_clock -net_name ${wrapper}_read_clock
+    }
+    puts [format "groute: read flop of %s %.3f ns ahead of the mean%s" $wrapper $ahead \
+        [expr {$ahead > $read_flop_window ? ", buffered" : ""}]]
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # repair on the routed wires
 global_route -start_incremental
+set_max_transition $repair_max_slew [current_design]
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

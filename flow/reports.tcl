@@ -82,6 +82,7 @@ proc check_scan_enable_tree {} {
     }
     set enables 0
     foreach inst [[block] getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {[[$inst getMaster] getName] in [concat $::scan_masters [list $::clock_gate_master]]} { incr enables }
     }
     puts "scan enable tree: $buffers buffers and inverters, $sinks of $enables enable pins, widest net $widest loads"

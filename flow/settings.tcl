@@ -120,12 +120,23 @@ set port_buffer sg13g2_buf_4
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_fanout 8
-set clock_max_skew 0.15
+# The builder's bound sits under the skew budget (0.1375 ns at 6.25 ns) by what routing adds to its
+# estimate, which it gave as about 47 ps on this tree.
+set clock_max_skew 0.08
 set small_clock_buffer sg13g2_buf_4
+set read_flop_clock_buffer sg13g2_buf_2
+set read_flop_window 0.05
 set ring_delay_buffer sg13g2_buf_2
 set ring_delay_tolerance 0.05
 set ring_delay_limit 24
 set hold_margin 0.1
+# Setup is repaired past zero, because the flow's extraction with the metal fill read 0.08 to 0.10 ns
+# worse than without it.
+set setup_margin 0.15
+# Slew limit of the flow's own repairs, in ns, under the cells' own. Read muxes across the die kept
+# single small gates on 0.1 pF wires, with slews over 1.5 ns, whose extracted delay came 0.5 ns over
+# the estimate of the global routes.
+set repair_max_slew 0.6
 set hold_buffer sg13g2_dlygate4sd3_1
 
 # routing
