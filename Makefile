@@ -79,7 +79,8 @@ signoff/pilotfish_160.power.toml: scripts/power_sources.py $(FLOW_DIR)/final.def
 # Whole sign-off: the sign-off command and the project's own checks on the layout, side by side.
 # Either failure fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_CONFIG ?= signoff/pilotfish_160.toml
-OWN_CHECKS ?= scan-flush gating reset-xcheck idle-clock isolation latency clock-report power clock-figures shift-phase
+OWN_CHECKS ?= scan-flush gating reset-xcheck idle-clock isolation latency clock-report power clock-figures shift-phase density \
+    fill-timing port-compare
 OWN_CHECK_JOBS ?= 4
 SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/final.gds signoff/pilotfish_160.power.toml

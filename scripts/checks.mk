@@ -162,3 +162,20 @@ $(CHECK_DIR)/density.log: scripts/density.py $(CHECK_FLOW_DIR)/final.gds
 	@mv $@.new $@
 	@cat $@
 density: $(CHECK_DIR)/density.log
+
+# setup and hold on the flow's own extraction, which counts the metal fill, at every corner and mode,
+# and the read paths of each memory at the slow corner
+.PHONY: fill-timing
+FILL_TIMING := $(CHECK_DIR)/fill_timing
+$(FILL_TIMING)/%.log: scripts/extracted_timing.tcl $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SLOW_SPEF)
+	@mkdir -p $(FILL_TIMING)
+	TIMING_DIR=$(CHECK_FLOW_DIR) TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(if $(filter func_slow,$*),TIMING_MEMORIES=1) $(call layout,scripts/extracted_timing.tcl) > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	@mv $@.new $@
+fill-timing: $(foreach mode,func shift,$(foreach corner,slow typical fast,$(FILL_TIMING)/$(mode)_$(corner).log))
+	@grep -q '^FILLS [1-9]' $(CHECK_DEF) || { echo "fill timing: $(CHECK_DEF) holds no metal fill"; exit 1; }
+	@cat $^ | grep '^TIMING\|^MEMORY'
+	@[ $$(cat $^ | grep -c '^TIMING') = 12 ] || { echo "FILL TIMING FAIL: not every mode and corner reported"; exit 1; }
+	@[ $$(cat $^ | grep -c '^MEMORY') = 6 ] || { echo "FILL TIMING FAIL: not every memory's read paths reported"; exit 1; }
+	@! cat $^ | grep '^TIMING' | awk '$$5 < 0 { bad = 1 } END { exit !bad }' || { echo "FILL TIMING FAIL: a negative slack"; exit 1; }
+	@echo "FILL TIMING PASS"

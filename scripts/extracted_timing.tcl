@@ -51,3 +51,26 @@ if {[info exists ::env(TIMING_THROUGH)]} {
         }
     }
 }
+
+# worst read path of each memory, with the clock arrivals at the macro and at the capture register
+if {[info exists ::env(TIMING_MEMORIES)]} {
+    dict for {wrapper inst} [sram_instances] {
+        set outputs [get_pins -quiet "[$inst getName]/A_DOUT*"]
+        set paths [find_timing_paths -path_delay max -through $outputs -group_path_count 1]
+        if {[llength $outputs] == 0 || [llength $paths] == 0} {
+            error "extracted timing: no read path of $wrapper"
+        }
+        set path [lindex $paths 0]
+        set capture [get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "name == CLK"]
+        set inputs [get_pins -quiet "[$inst getName]/A_DIN* [$inst getName]/A_ADDR* [$inst getName]/A_MEN [$inst getName]/A_WEN [$inst getName]/A_REN"]
+        set writes [find_timing_paths -path_delay max -to $inputs -group_path_count 1]
+        set holds [find_timing_paths -path_delay min -to $inputs -group_path_count 1]
+        if {[llength $writes] == 0 || [llength $holds] == 0} {
+            error "extracted timing: no path into the inputs of $wrapper"
+        }
+        puts [format "MEMORY %s %s setup %.3f macro clock %.3f capture clock %.3f at %s, inputs setup %.3f hold %.3f" $mode $wrapper \
+            [get_property $path slack] [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise] \
+            [get_property $capture arrival_max_rise] [get_full_name [get_property $path endpoint]] \
+            [get_property [lindex $writes 0] slack] [get_property [lindex $holds 0] slack]]
+    }
+}
