@@ -43,7 +43,7 @@ $(FLOW_DIR)/$(1).odb: $(call hashes,flow/$(2).tcl $(FLOW_COMMON) $(CONSTRAINTS) 
 endef
 $(eval $(call stage,1_floorplan,floorplan,$(SYNTH_DIR)/pilotfish.v))
 $(eval $(call stage,2_macros,macros,$(FLOW_DIR)/1_floorplan.odb))
-$(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_macros.odb))
+$(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_macros.odb flow/pins_release_1.2.txt))
 $(eval $(call stage,4_scan_swap,scan_swap,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call stage,5_grid,grid,$(FLOW_DIR)/4_scan_swap.odb))
 $(eval $(call stage,6_place,place,$(FLOW_DIR)/5_grid.odb))
@@ -139,13 +139,13 @@ handoff:
 	cp $(HANDOFF_FROM)/final_nominal.spef $(HANDOFF_DIR)/pilotfish_typical.spef
 	cp $(HANDOFF_FROM)/final_fast.spef $(HANDOFF_DIR)/pilotfish_fast.spef
 	for mode in $(HANDOFF_MODES); do cp constraints/handoff_$$mode.sdc $(HANDOFF_DIR)/pilotfish_$$mode.sdc; done
-	[ $(HANDOFF_FROM) = $(FLOW_DIR) ] || $(PYTHON) scripts/spare_map.py $(HANDOFF_FROM)/final.def $(HANDOFF_DIR)/pilotfish_spares.txt
+	$(PYTHON) scripts/spare_map.py $(HANDOFF_FROM)/final.def $(HANDOFF_DIR)/pilotfish_spares.txt
 	@ls -l $(HANDOFF_DIR)
 
 # Every view read back once, as the chip reads it: the port timing of a scratch top built from the LEF
 # and Liberty against the block's own, one corner a session, the slacks of the netlist with each
 # corner's SPEF against the routed database, the LEF's antenna data on one long wire of a scratch top,
-# the pin places against the floorplan chapter, then the GDS, LEF, Liberty and scan netlist. All
+# the pin places against the floorplan chapter and against release 1.2's LEF, then the GDS, LEF, Liberty and scan netlist. All
 # checks run, and any failure fails the target.
 READBACK_DIR := $(HANDOFF_DIR)/readback
 handoff-readback:
@@ -182,6 +182,9 @@ handoff-readback:
 	$(PYTHON) scripts/check_pins.py $(HANDOFF_DIR)/pilotfish.lef --doc doc/floorplan.rst --tech $$lef/sg13g2_tech.lef \
 	    | tee $(READBACK_DIR)/pins.rpt; \
 	grep -q '^PIN PLACES PASS' $(READBACK_DIR)/pins.rpt || status=1; \
+	$(PYTHON) scripts/compare_pins.py check $(HANDOFF_DIR)/pilotfish.lef flow/pins_release_1.2.txt \
+	    | tee $(READBACK_DIR)/pins_1.2.rpt; \
+	grep -q '^PIN COMPARISON PASS' $(READBACK_DIR)/pins_1.2.rpt || status=1; \
 	$(PYTHON) scripts/readback.py views $(HANDOFF_DIR) | tee $(READBACK_DIR)/views.rpt; \
 	grep -q '^VIEWS PASS' $(READBACK_DIR)/views.rpt || status=1; \
 	$(PYTHON) scripts/scan_chains.py check $(HANDOFF_DIR)/pilotfish.v --chains $(HANDOFF_FROM)/chains.txt \

@@ -82,6 +82,7 @@ set pin_sides {
 }
 set pin_layers {horizontal Metal3 vertical Metal2}
 set west_pin_span {380.0 680.0}
+set pin_places flow/pins_release_1.2.txt
 
 # scan
 set scan_chains 8
@@ -120,6 +121,7 @@ set port_buffer sg13g2_buf_4
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_fanout 8
+set clock_cluster_span 60
 # The builder's bound sits under the skew budget (0.1375 ns at 6.25 ns) by what routing adds to its
 # estimate, which it gave as about 47 ps on this tree.
 set clock_max_skew 0.08

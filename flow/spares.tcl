@@ -308,8 +308,8 @@ proc place_cluster {x y} {
 
 # Where the rows near a point are full, the cells scatter, so the point then moves in steps within
 # its tile to the nearest place that holds the whole cluster within the radius.
-set cluster_radius 25.0
-set search_step 10.0
+set cluster_radius 40.0
+set search_step 5.0
 set search_reach 60.0
 set area_before [cell_area]
 set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
