@@ -553,6 +553,174 @@ estimated from the plan before the stages ran:
      - the new wires, and the fill made anew on Metal1 to Metal5;
        TopVia1, TopMetal1 and every base layer unchanged
 
+Release 2.0: the 160 MHz grade
+------------------------------
+
+Release 2.0 is a faster grade of the same block. ``clk`` runs at 160 MHz
+(6.25 ns, setup uncertainty 0.1875 ns), and every other target stays as in
+release 1.2: the register map, the report stream, the interrupt timing, the
+4-register sample latency, the throughput, the outline, the pins, the six
+SRAMs, the ring clock and scan. The function is release 1.2's cycle for
+cycle at every port, which the port comparison shows over every bench run
+(Pilotfish-RTC verification plan, Port comparison). Release 2.0 is a new
+implementation from RTL to GDS. The patches of releases 1.1 and 1.2 are
+folded into the sources, and the 140 MHz releases are rebuilt from their
+release commit.
+
+Timing plan
+~~~~~~~~~~~
+
+The folded RTL was synthesized and placed at 6.25 ns with the flow of
+release 1.2, scan flops, clock gates, on-chip variation and uncertainty in
+(run plan_01). Placement times the clocks as ideal, so the same run was
+taken on through the tree, global routing and detailed routing, and read
+again on the flow's extraction. The endpoints within 0.4 ns of failing fall
+into these groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cause
+     - Endpoints, worst slack (ns)
+     - Fix
+   * - report word of the period processor, after the header decision
+     - fan-out at placement; once routed, the queue count of
+       ``report_out`` compared with 254 and the tail added to it across
+       926 um of the die
+     - 4, -0.014 at placement; 1, +0.346 routed
+     - ``report_out`` registers the room (count at most 254) and the tail
+       from the queue's next state, so the period processor reads two
+       registers that equal the old figures in every cycle
+   * - SRAM reads into the capture registers
+     - SRAM access, 5.2 ns at slow with 5% derate
+     - 64, 64, 64, 32 and 32, +0.294 to +0.323 at zero clock lead
+     - release 1.2's scheme stays: each memory clock pin hangs on the net
+       above its capture gate and leads the capture registers
+   * - ``m_axis_tready`` into the output and skid registers
+     - input port, 3.9 ns of the period outside, fanning out to 130
+       enables
+     - 126, +0.133 at global route; 132, +0.066 routed
+     - the skid register takes every arriving word, so ``m_axis_tready``
+       reaches only the output register's enables
+   * - ring read response
+     - wire across the die: the access decode selects among the read
+       muxes of every register bank and table
+     - 4, +0.042 routed
+     - the response word is loaded one cycle after the acknowledge from
+       candidates taken at its edge
+
+Three groups that were expected from the 140 MHz figures did not appear.
+REPORT's set and clear terms, release 1.2's worst path, placed anew had
++1.27 ns, because their length at 140 MHz came from the ECO's spare room.
+The sample bus with the code chips reached the lane accumulators with
++0.88 ns and the lag accumulators with +0.73 ns inside the four fixed
+registers. The routed layout of plan_01 met setup by +0.035 ns on the
+flow's extraction without fill and +0.079 ns at sign-off, too little for the
+0.08 to 0.10 ns that the fill costs there.
+
+The clock tree of plan_01 had 1.276 ns below the common trunk and a skew of
+0.142 ns over registers joined by a path, over the budget of 0.1375 ns.
+The period processor held 827 registers under one gate, four levels of the
+tree below it, and was the latest unit. Its gate is split in five, one for
+each group of registers, with one enable. The read flop of each memory
+shares the net above its capture gate, which the tree brings early, and
+stood at the early end of the widest pairs. The flow buffers the read
+flops that global routing shows more than 0.05 ns ahead of the mean
+arrival (Pilotfish-RTC floorplan, Clock tree).
+
+RTL changes
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Ports
+   * - ``reg_file``
+     - The response word is loaded one cycle after the acknowledge rises,
+       from its status, the register read value or written data, and the
+       table word or held half, taken at the acknowledge's edge. The ring
+       loads the word only after the acknowledge has passed its two-flop
+       synchronizer, at least one ring cycle (50 ns) later, so it loads
+       the same word at the same ring edge.
+     - unchanged
+   * - ``report_out``
+     - The skid register takes every arriving word. At most two words are
+       held or in flight, so the skid register is empty whenever a word
+       arrives, and a word that both registers take is never read from
+       the skid register.
+     - unchanged
+   * - ``report_out``, ``period_proc``
+     - The queue's room and tail are registered from its next state and
+       replace the count compare and the tail adder at the period
+       processor.
+     - unchanged
+   * - ``period_proc``
+     - Five clock gates with one enable (slot and decisions, slot values,
+       multiplier and sums, memory requests, report words) in place of
+       one.
+     - unchanged
+   * - every unit
+     - The slot schedule stays: a new lane every 12 cycles with the same
+       report and staging steps. ``LANES`` stays 16.
+     - unchanged
+
+Budgets at 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+These budgets replace the 140 MHz ones of the Budgets section for release
+2.0. They are taken at the slow corner with 5% on-chip variation and the
+setup uncertainty of 0.1875 ns, and the port budgets count from the mean
+clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Budget
+   * - SRAM read to capture register
+     - 6.25 - 5.47 (5.21 ns access, derated) - 0.1875 - 0.34 (scan flop
+       setup)
+     - about 0.25 ns for wire and clock skew, about 0.1 ns at zero lead;
+       each memory clock leads its capture registers by at least 0.35 ns,
+       and the write and address paths into the macro are timed against
+       that lead
+   * - input port to first register
+     - 6.25 - 3.2 - 0.1875
+     - about 2.9 ns
+   * - ``m_axis_tready`` to the output register's enables
+     - 6.25 - 3.9 - 0.1875
+     - about 2.2 ns, one enable term and its buffer tree
+   * - output register to ``m_axis``
+     - 6.25 - 3.9 - 0.1875
+     - about 2.2 ns, from a register next to the pin
+   * - output register to ``status`` and ``irq``
+     - 6.25 - 2.9 - 0.1875
+     - about 3.2 ns
+   * - ring ports
+     - 50 - 20 - 1.5
+     - about 28 ns, unchanged
+   * - crossings between ``clk`` and ``ring_clk``
+     - one core period
+     - 6.25 ns
+   * - accumulator, 17-bit add of an isolated operand
+     - one cycle, enables from a register in the lane or lag group
+     - about 6.0 ns
+   * - ``clk`` skew
+     - 3% of the period less the 50 ps hold uncertainty, over registers
+       that a path joins
+     - 0.1375 ns
+   * - ``clk`` insertion below the common trunk
+     - the 5% derate costs on launch and capture below the point that
+       they share: 0.1375 / (2 x 0.05)
+     - 1.375 ns
+   * - period processor
+     - 12 cycles a lane
+     - 192 of 255 cycles at 16 lanes
+
 Power
 -----
 
