@@ -89,12 +89,18 @@ Checks
      - metal density over the outline and in 800 um windows, on the GDS
      - the kit's bounds on Metal1 to Metal5 and TopMetal1
      - 1.5 min
-   * - ``respin-timing``
+   * - ``fill-timing``
      - setup and hold of both modes at the slow, typical and fast corner
        on the flow's own extraction, which counts the metal fill, and the
-       slack through the pins that a metal-only fix drives
-     - no negative slack, twelve figures
+       read and input paths of each memory with its clock arrivals
+     - no negative slack, twelve figures and six memories, a layout with
+       fill
      - 20 s
+   * - ``port-compare``
+     - every output of the RTL against release 1.2's at every clock edge,
+       over the bench runs and the two long cases
+     - no difference in any run
+     - 2 min
 
 Run times are those of run signoff_06 on the routed netlist of 16 lanes,
 with the checks under ``make -j4`` beside the sign-off command, and most of
@@ -106,21 +112,27 @@ written, and the sign-off command 16.5 minutes after. Make deletes each dump onc
 dump of the full-load run (about 7 GB). ``make test-checks`` runs the tests
 of the scripts.
 
-For release 1.1, ``make signoff`` runs every own check on the ECO layout: the netlist, DEF, SPEF,
-chain list and synthesis of ``build/eco``, the patched bench and case files of ``build/eco/src``,
-and the patched RTL for ``reset-xcheck`` and ``idle-clock`` (the ``CHECK_*`` variables of
-``scripts/checks.mk``). The density check reads each layer's drawing and fill datatypes together,
-and judges TopMetal2 as the chip's; it was seen to fail on the GDS of release 1.0 without fill
-(``tests/test_density.py`` holds its bad inputs).
+Releases 1.1 and 1.2 ran these checks on their ECO layouts, with
+``respin-timing`` in place of ``fill-timing`` and the release 1.2 bench
+against the release 1.1 RTL. Those targets stand in release 1.2's commit,
+which ``make release-1.2`` rebuilds. The density check reads each layer's
+drawing and fill datatypes together, and judges TopMetal2 as the chip's;
+it was seen to fail on a layout without fill (``tests/test_density.py``
+holds its bad inputs).
 
-For release 1.2, ``make signoff`` runs the same checks on the respin's layout in ``build/respin``
-and the release 1.2 copy in ``build/respin/src``, and adds ``respin-timing``, since sign-off's
-extraction leaves the floating fill out. CI runs ``respin-bench-1.1``, which runs the release 1.2
-bench over the release 1.1 RTL and passes only if each coalescing run fails there at exactly the
-checks of the new cases and passes on the patched RTL. ``scripts/respin_points.py``, which checks a
-metal-only fix by simulation before the layout stage, and ``scripts/gds_xor.py``, which lists the
-masks that changed, have tests of their own (``tests/test_respin_points.py``,
-``tests/test_gds_xor.py``).
+For release 2.0, ``make signoff`` runs every own check on the layout of
+``build/flow``. ``fill-timing`` stands in for sign-off's extraction, which
+leaves the floating fill out, and stops on a DEF without fill.
+``port-compare`` renames the modules of the working RTL and of the release
+1.2 copy in ``tests/reference/release_1.2`` at build time, puts both under
+a wrapper named ``pilotfish`` that the locked bench drives, and compares
+every output with case equality at both edges of ``clk`` and ``ring_clk``
+and at every output change. ``port-compare-mutant`` holds the first read of
+the report buffer after each reset back by one cycle, so that the first
+report after a reset leaves a cycle late, and passes only if the comparison
+fails there and passes on the unchanged copy. The read-back of the
+hand-off compares the pins of the LEF with release 1.2's pin list in
+``flow/pins_release_1.2.txt`` (``scripts/compare_pins.py``).
 
 Figures for integration
 -----------------------
@@ -229,25 +241,32 @@ every accumulator has made 1,000 steps.
 Clock tree
 ----------
 
-``scripts/clock_report.tcl`` reads the layout with the slow libraries, the
-slow parasitics and the functional constraints, and propagates the clocks.
-It reports the utilization of the core and, for each clock, the late
-arrival of the clock at every flip-flop clock pin. The insertion delay is
-the latest of these arrivals and the skew is the latest less the earliest.
-Memory clock pins are left out, because the tree makes each of them lead
-its capture registers on purpose (Floorplan, Clock tree). Skew at the port
-registers is judged by the sign-off command and is not repeated here.
-``scripts/check_clock_report.py`` holds the figures to the budgets below. A
-clock whose port net still drives more than four sinks has no tree, and
-fails.
+``scripts/clock_report.tcl`` reads the layout with the slow libraries,
+the slow parasitics and the functional constraints, and propagates the
+clocks. It reports the utilization of the core and, for each clock, the
+late arrival of the clock at every flip-flop clock pin. Memory clock pins
+are left out, because the tree makes each of them lead its capture
+registers on purpose (Floorplan, Clock tree). The report follows each
+register's clock path up to the port, through buffers and clock gates, and
+stops on any other cell on a tree. The trunk is the deepest driver that
+every register's path shares. For every pair of registers that a timing
+path joins, the report takes the spread of their arrivals and the arrival
+of the later one above their last shared driver, and it lists the widest
+pairs. Skew at the port registers is judged by the sign-off command and is
+not repeated here. ``scripts/check_clock_report.py`` holds the figures to
+the budgets below. A clock whose port net still drives more than four
+sinks has no tree, and fails, and so does a report without a trunk or a
+line that it cannot read.
 
 The setup uncertainty of each clock is 3% of its period and the hold
 uncertainty is 50 ps. The hold figure covers the jitter of the source
 alone, so the rest of the setup uncertainty is left for the skew of the
-tree. The clock network also carries the 5% derate of on-chip variation on
-the launch and on the capture branch, which can cost up to 10% of the
-insertion delay on a path. That cost is held to the skew budget as well, so
-the insertion delay may reach ten times the skew budget.
+tree. Skew costs only between registers that a path joins, so it is judged
+as the widest spread of arrivals over those pairs. Sign-off removes the
+pessimism of a clock path that launch and capture share, so the 5% derate
+costs on both branches only below their last shared point, up to 10% of
+that part of the tree. That cost is held to the skew budget as well, so the
+part of the tree below the trunk may reach ten times the skew budget.
 
 .. list-table::
    :header-rows: 1
@@ -256,22 +275,24 @@ the insertion delay may reach ten times the skew budget.
      - Period (ns)
      - Setup uncertainty (ps)
      - Skew budget (ps)
-     - Insertion budget (ns)
+     - Budget below the trunk (ns)
    * - ``clk``
-     - 7.142
-     - 214
-     - 164
-     - 1.64
+     - 6.25
+     - 187.5
+     - 137.5
+     - 1.375
    * - ``ring_clk``
      - 50
      - 1,500
      - 1,450
      - 14.5
 
-The skew budget of ``clk`` leaves room for the 0.15 ns bound with which the
-tree is built. The utilization counts cells and macros, without fill, decap
-and tap cells, and is reported against the 56% starting utilization, which
-the floorplan check holds at the scan swap.
+At 7.142 ns the budgets were 164 ps and 1.643 ns of whole insertion
+delay. The tree is built with a skew bound of 80 ps, which the routing's
+addition (about 45 ps in the builder's own estimate) keeps under the
+budget. The utilization counts cells and macros, without fill, decap and
+tap cells, and is reported against the 56% starting utilization, which the
+floorplan check holds at the scan swap.
 
 Power
 -----
@@ -322,8 +343,10 @@ Each script has been seen to fail on a bad input. The tests in
      - accumulators one stage later than the port register allows
      - tests
    * - clock tree
-     - skew or insertion delay over budget, a clock port without a tree, a
-       report cut short; the placed layout, which has no tree yet
+     - skew over budget over timed pairs, the part below the trunk over
+       budget, a spread outside timed pairs that must pass, a missing or
+       late trunk, an unread line, a clock port without a tree, a report
+       cut short; the placed layout, which has no tree yet
      - tests, manual run
    * - power
      - idle at 20% of full load, sparse activity, a report cut short
@@ -333,8 +356,20 @@ Each script has been seen to fail on a bad input. The tests in
      - tests
    * - extracted timing
      - a negative slack at one corner (the flow's SDC read without the
-       built tree's port budgets gave hold of -1.068 ns at slow)
-     - manual run, before the port budgets were set
+       built tree's port budgets gave hold of -1.068 ns at slow); a DEF
+       without metal fill
+     - manual runs
+   * - port comparison
+     - one report a cycle late after each reset (the locked bench passes
+       it); a run that times out; an unknown run name; a hand change to
+       ``ring_out``
+     - ``make port-compare-mutant``, ``tests/test_port_compare.py``,
+       manual runs
+   * - pin comparison
+     - a moved pin, another layer, another outline, a missing list; the
+       first 2.0 layout, whose pins the placer had set anew, differed in
+       115 shapes
+     - ``tests/test_compare_pins.py``, manual run
    * - release 1.2 bench against release 1.1
      - the patched RTL given as release 1.1, a missing simulator, a wrong
        list of failing checks

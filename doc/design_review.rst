@@ -397,3 +397,138 @@ the review of the plan found.
      - The stage checks antennas after routing and stops on any
        violation. No diode was needed.
      - the stage's antenna check and sign-off ``antenna``
+
+Release 2.0 review
+------------------
+
+The 160 MHz grade was reviewed from the requirements, the plan for the
+speed grade, its locked limits and bench, and the released project, before
+any RTL change, and its RTL and flow changes again once the timing plan
+had run (Pilotfish-RTC specification, Release 2.0). The first five rows
+are the cases that the review of the plan found. The make targets named
+in the release 1.1 and 1.2 reviews belong to release 1.2's commit
+(0f30438), which ``make release-1.2`` rebuilds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR1
+     - A period processor that takes more than 12 cycles a lane moves
+       lane k's report header from E0 + 12k + 15 to later cycles, so
+       lane 15's report and ``irq`` leave 45 cycles late. The locked
+       bench compares beats in order, checks ``irq`` against the header
+       and measures throughput between reports, so it would pass.
+     - high
+     - The slot schedule stays: a new lane every 12 cycles with the same
+       report and staging steps. No change of release 2.0 touches the
+       schedule.
+     - ``make port-compare``: every output of the release 1.2 RTL and
+       the release 2.0 RTL compared at every clock edge over the twelve
+       bench runs and the two long cases; ``make port-compare-mutant``
+       shows it failing on one report a cycle late, which the locked
+       bench passes
+   * - GR2
+     - By the 140 MHz rule the ``clk`` budgets at 6.25 ns are 1.375 ns of
+       insertion and 0.1375 ns of skew, against 1.622 and 0.146 ns in
+       release 1.2, with the ``clk`` pin frozen at the middle of the west
+       edge. The period processor's 827 registers sat under one gate,
+       four levels of the tree below it.
+     - high
+     - The budgets hold the part of the tree below the trunk that every
+       register shares, where sign-off charges the derate, and the skew
+       over registers that a path joins. The period processor's gate is
+       split in five, the tree's leaf clusters span at most 60 um, the
+       builder's bound is 80 ps, and read flops that the tree brings
+       early get a buffer of their own.
+     - the clock report (``make clock-report``) in ``make signoff``
+   * - GR3
+     - Sign-off's extraction leaves the floating fill out, and the flow's
+       extraction with the fill read 0.08 to 0.10 ns worse in releases 1.1
+       and 1.2. A layout that signs off at +0.05 ns could fail with its
+       fill.
+     - high
+     - Setup is repaired 0.15 ns past zero. Setup and hold on the flow's
+       extraction with the fill, at every corner and in both modes, is an
+       own check at 0 or better.
+     - ``make fill-timing`` in ``make signoff``
+   * - GR4
+     - Every functional register is a scan flop with a setup of 0.33 to
+       0.34 ns at slow, so an SRAM read leaves about 0.25 ns before wire
+       and clock, and about 0.1 ns with no lead of the memory clock.
+     - high
+     - Release 1.2's scheme stays: each memory clock pin hangs on the net
+       above its capture gate and leads its capture registers by at least
+       0.35 ns at slow, and the write and address paths into the macro
+       are timed against that lead.
+     - the memory lines of ``make fill-timing``: read path slack, input
+       setup and hold, and the clock arrivals at the macro and the
+       capture register
+   * - GR5
+     - The locked pending list holds ``*``, so a row under the bench,
+       gate-level simulation, equivalence or mutants would pass the lock
+       and CI, and ``signoff run --release`` fails on any pending row.
+     - medium
+     - No row is listed under lock, design, bench, gatesim, equiv, rtl,
+       coverage or mutants; a failure there is fixed in the RTL. A release
+       with a listed miss runs ``--release`` once and records its failing
+       rows.
+     - CI's bench, coverage and mutants with ``signoff/pending`` as
+       committed
+   * - GR6
+     - The response word now changes one core cycle after the
+       acknowledge. If the ring loaded it at the acknowledge's edge, it
+       would take the previous word.
+     - high
+     - The ring loads the word only behind the acknowledge's two-flop
+       synchronizer, whose second stage samples at least one ring period
+       (50 ns) after the acknowledge rises, and the crossing stays bounded
+       by one core period. The candidates are taken at the acknowledge's
+       edge, so the word equals release 1.2's.
+     - ``make port-compare`` (``registers``, ``reset_core``,
+       ``reset_ring``); sign-off ``crossings``
+   * - GR7
+     - A core reset in the cycle after an acknowledge keeps the new
+       response word from loading. During reset the word is reloaded every
+       cycle, as in release 1.2, but one cycle later, so a ring that had
+       already caught the acknowledge could read a word a cycle older.
+     - low
+     - No change. The ring answers not ready itself while the core is in
+       reset, and reads a word only behind an acknowledge, which reset
+       clears. A difference needs a reset within one core cycle of the
+       acknowledge and a ring edge between the two.
+     - ``make port-compare`` (``reset_core``); the case is not driven
+       exactly by any run
+   * - GR8
+     - The skid register now takes every arriving word. If a word arrived
+       while the skid register held one, that word would be lost.
+     - high
+     - At most two words are held or in flight (the read is issued only
+       while fewer than two are), so the skid register is empty whenever
+       a word arrives.
+     - ``make port-compare`` (``backpressure``, ``gaps``); sign-off
+       ``bench``
+   * - GR9
+     - The queue's room and tail reach the period processor from
+       registers. If they lagged the count by a cycle, a report would be
+       written over a full queue or dropped with room left.
+     - high
+     - Both are registered from the queue's next state on the queue's own
+       gated clock, so they change on the edge where the count changes,
+       and reset to room and tail 0 with the empty queue.
+     - ``make port-compare`` (``backpressure`` fills the queue and drops);
+       sign-off ``bench``
+   * - GR10
+     - Five gates with one enable: synthesis could merge them, or a gate
+       could be left on a register group that needs another enable.
+     - medium
+     - The gates are instantiated and kept, and each always block of the
+       period processor stands behind exactly one of them with the enable
+       of release 1.2.
+     - own gating check (73 gates in the netlist), ``make idle-clock``,
+       ``make port-compare``

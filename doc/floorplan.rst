@@ -118,8 +118,11 @@ South  scan_en, test_mode, scan_in, scan_out                799.28 to 1243.28
 The east span is the mouth of the report channel, the north span is the gap between the code-phase
 table and the report buffer (with the register file and ring interface below it), and the south span
 is the gap between the two south tables. ``clk`` is placed alone at the middle of the west edge
-(559.44 um), opposite the middle of the core where the trunk of its tree ends, and the pin placer
-places the other ports in their spans. Horizontal pins are on Metal3 and vertical pins on Metal2,
+(559.44 um), opposite the middle of the core where the trunk of its tree ends. Release 1.0 let the
+pin placer place the other ports in their spans. Since release 2.0 every signal pin stands where
+release 1.2 placed it, so that the chip's slots for the block stay as they are: the pin stage reads
+the name, layer and shape of each pin from ``flow/pins_release_1.2.txt``, written from release
+1.2's hand-off LEF by ``scripts/compare_pins.py``, and the read-back compares the new LEF with it. Horizontal pins are on Metal3 and vertical pins on Metal2,
 at least two tracks apart. Every port other than the two clocks meets a buffer (sg13g2_buf_4) next to
 its pin, which the later repairs keep.
 
@@ -153,7 +156,10 @@ Clock tree
 
 ``clk`` and ``ring_clk`` each get a buffer tree of sg13g2_buf_4, _8 and _16. Every clock net drives
 at most 8 pins, the fanout limit of the cells' Liberty, and the tree is built with a skew bound of
-0.15 ns. Every clock net above the registers is routed with the tree builder's non-default rule
+80 ps, under the 137.5 ps budget at 6.25 ns by what routing adds to the builder's estimate (about
+45 ps). Leaf clusters span at most 60 um, so that the leaf wires are short and alike. Left to the
+builder at 6.25 ns, the extracted tree spread over 0.16 ns and reached 1.46 ns below its root, over
+both budgets of the Checks chapter (run cts_04). Every clock net above the registers is routed with the tree builder's non-default rule
 (double spacing), which keeps the coupling capacitance of the long upper wires low. The unit and lane clock gates sit on the root net, so the tree reaches them first and then
 balances the registers behind them against the free ones.
 
@@ -162,6 +168,16 @@ clocks the gate of its capture registers, or the first net above it with room un
 limit, so that it leads its capture registers by at least the gate delay. This keeps the SRAM read
 path of the Memories chapter of the specification within its budget and helps the hold into the
 SRAM inputs.
+
+The read flop of each memory, which drives the capture gate's enable, sits on the net above the
+gate and comes early with it. It stood at the early end of the widest timed pairs, 0.09 ns ahead of
+the mean arrival. The global-route stage therefore gives each read flop more than 0.05 ns ahead of
+the mean a clock buffer (sg13g2_buf_2) of its own. It judges by the arrivals on the global routes,
+which came within 0.04 ns of the extracted ones, where the estimate from placement after the tree
+did not.
+
+The period processor's registers stand behind five clock gates with one enable. Under a single gate
+its 827 registers needed four levels of tree below the gate and were the latest of ``clk``.
 
 In scan shift both clocks come from the tester in phase. The ring tree is about half as deep as the
 core tree, so buffers (sg13g2_buf_2) are added at the ``ring_clk`` root until the two mean arrivals
@@ -218,10 +234,11 @@ scan enable of every scan flop and every clock gate is connected to scan_en.
 Spare cells
 -----------
 
-Release 1.1 carries clusters of spare cells, so that a later logic fix can be made in the metal
-layers alone. The spare stage (``flow/eco_spares.tcl``) adds them to the routed database after the
-logic change has been made and its filler cells removed, and before the route stage wires
-them. Every spare instance is named ``spare_c<cluster>_<kind>_<n>``, such as
+The block carries clusters of spare cells, so that a later logic fix can be made in the metal
+layers alone. Release 1.1 added them to its routed ECO database (``flow/eco_spares.tcl``). Since
+release 2.0 the spare stage (``flow/spares.tcl``) adds them right after the scan stitch, ahead of the
+clock tree and repair, with the same mix, pattern, names and ties; the differences are given at the
+end of this section. Every spare instance is named ``spare_c<cluster>_<kind>_<n>``, such as
 ``spare_c12_nand2_0``, and its tie nets ``spare_c12_low_0`` and ``spare_c12_high_0``.
 
 Each cluster holds the same thirteen spare cells and the tie cells that hold their inputs:
@@ -298,6 +315,14 @@ built, so the flag does no harm. A stage that locks the design's cells around a 
 them PLACED afterwards must leave the ``spare_`` cells out, because a PLACED spare could then be
 moved.
 
+In the release 2.0 flow the port buffers do not exist yet when the spares go in, so the room near
+the ports is kept from the pin places: each edge's pin span with 10 um either side and 15 um into
+the core. The rows at 6.25 ns are fuller, so a cluster may spread over 40 um of its point before the
+point moves, in steps of 5 um. With 25 um and steps of 10 um the cluster of the tile over the
+register file moved 60 um south, and a register of the register file lay 198.8 um from its nearest
+cluster, over the tile bound. The spare flops take no clock and stay off the scan chains, so the
+tree builder and the scan checks pass them over.
+
 The ECO's sign-off compares the clock tree with release 1.0's, and counts each spare flop as a new
 sink; the spare flops are therefore named in its frozen exceptions.
 
@@ -354,11 +379,15 @@ The block carries its own metal fill on Metal1 to Metal5 and TopMetal1, so that 
 kept off those layers over the block. TopMetal2 is left to the chip. The fill stays inside the core,
 so that the core margin keeps it clear of the wires that the chip brings to the block's edge, and the
 long side of each shape runs along the layer's routing direction. The DEF carries the fill in its
-FILLS section, and ``flow/eco_gds.py`` draws it into the top cell of the GDS, where sign-off accepts
+FILLS section, and the GDS writer draws it into the top cell of the GDS, where sign-off accepts
 fill, on datatype 22 of each layer.
 
-Release 1.2 makes the fill on Metal1 to Metal5 anew (``refill_metal`` in ``flow/respin_fill.tcl``),
-down to the kit's least shape and space. TopMetal1 keeps the fill of release 1.1 exactly, since
+Since release 2.0 the final stage draws the fill on every filled layer (``flow/fill.tcl`` with the
+rules of ``flow/fill.json``), after the filler cells, and ``flow/gds.py`` takes it into the GDS.
+The shapes, spaces and clock keep-off are those of release 1.2 below, and TopMetal1 takes release
+1.1's 10 by 5 um shapes. The stage stops on the same faults, and on any violation that the router's
+own check finds after the fill and not before. Release 1.2 made the fill on Metal1 to Metal5 anew
+(``refill_metal`` in ``flow/respin_fill.tcl``), down to the kit's least shape and space. TopMetal1 keeps the fill of release 1.1 exactly, since
 TopVia1 and TopMetal1 are not part of the respin's masks. ``density_fill`` runs twice: first with the
 shapes of ``flow/respin_fill.json``, largest first, then with single squares of 1 um at 0.42 um in
 what the first pass left open. It adds to the fill that is there and keeps its space from it. The
