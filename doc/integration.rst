@@ -2,28 +2,35 @@ Pilotfish-RTC integration
 =========================
 
 Pilotfish-RTC is the range-tracking correlator of one receive channel. It is delivered as one flat
-hard macro, ``pilotfish``, on IHP SG13G2, with a 140 MHz core clock ``clk``, a 20 MHz register-ring
-clock ``ring_clk``, six of the kit's single-port SRAMs and eight scan chains. The chip places four
-copies, one for each receive channel, and every copy is the same GDS with the same views.
+hard macro, ``pilotfish``, on IHP SG13G2, and in release 2.0 it runs its core clock ``clk`` at
+160 MHz. It also has a 20 MHz register-ring clock ``ring_clk``, six of the kit's single-port SRAMs
+and eight scan chains. The chip places four copies, one for each receive channel, and every copy is
+the same GDS with the same views.
 
-The figures in this chapter come from the routed layout of release 1.2, which passed the whole
-sign-off of its respin configuration in run signoff_09 (SIGNOFF PASS, 30 checks passed), and from
+Release 2.0 is a new implementation, from RTL to GDS, of the function of release 1.2, which ran
+``clk`` at 140 MHz, with the logic of releases 1.1 and 1.2 in its RTL and the spare cells and metal
+fill made by the flow itself. Release 1.2 was a metal-only respin of release 1.1, which had added
+report interrupt coalescing, spare cells and metal fill to release 1.0 by an ECO. The 140 MHz
+releases are rebuilt from their release commit 0f30438 (``make release-1.2``), and release 2.0's
+release commit is c6e7258.
+
+The figures in this chapter come from the routed layout of release 2.0, which passed the whole
+sign-off of its 160 MHz configuration in run signoff_12 (SIGNOFF PASS, 29 checks passed), and from
 the project's own checks of that run, unless a table names another source. Its views were written
-and read back in run handoff_05.
-
-Release 1.2 is a metal-only respin of release 1.1 (run signoff_07), which added report interrupt
-coalescing, 864 spare cells and metal fill to release 1.0 (run signoff_06) by an ECO. One spare
-nand2 (``spare_c35_nand2_1``, cluster 35) now gates the clear term of IRQ_STATUS.REPORT, so that a
-write of 1 to REPORT clears REPORT and the coalescing counters only while REPORT is set
-(Pilotfish-RTC interface, Report interrupt coalescing). No cell was added, removed, moved or
-resized, and 16 nets were rerouted. Metal2 to Metal5 and Via1 to Via4 changed, and Metal1 only in
-its fill. The base layers, TopVia1 and TopMetal1 are those of release 1.1, and the pins, outline,
-grid and clock pins are those of release 1.0.
+and read back from the same build in run handoff_06. Where a release 1.2 figure helps the
+comparison, it is given beside the new one with its run, signoff_09 or handoff_05.
 
 Ports, registers and the report format are specified in Pilotfish-RTC interface, and the derivation
-of the outline, macros and grid is in Floorplan. CAPABILITY reads version 0x02 in release 1.2 as in
-release 1.1, and the chip's own revision identifies release 1.2. Software still writes 1 only to the
-IRQ_STATUS bits that it read as set.
+of the outline, macros and grid is in Floorplan. The register map is that of release 1.2, and the
+function at the ports is release 1.2's cycle for cycle, which the port comparison of the two RTL
+versions showed over all 14 of its runs in signoff_12. CAPABILITY still reads version 0x02, as in
+releases 1.1 and 1.2, and the chip's own revision identifies release 2.0. Software still writes 1
+only to the IRQ_STATUS bits that it read as set.
+
+The outline, every signal pin with its name, layer, edge and place, the six SRAMs, the supply grid
+and the supply pins are those of release 1.2, so a chip floorplanned for release 1.2 takes release
+2.0 in the same place. The chip must take anew the clock period, the clock arrival that its own tree
+is balanced to (Clocks), the views and the power figures (Power).
 
 Views
 -----
@@ -32,29 +39,31 @@ Views
 signed-off database as it stands and rebuilds nothing, so it stops if any file of the final stage is
 missing. The layout tool's log of each session is kept in ``logs``.
 
-==========================  ==================================================================
-File                        Content
-==========================  ==================================================================
-pilotfish.gds               layout, with the cells and SRAMs merged in
-pilotfish.lef               abstract: outline, signal pins, VDD and VSS, obstructions
-pilotfish_slow.lib          timing model at slow_1p08V_125C (library ``pilotfish_slow``)
-pilotfish_fast.lib          timing model at fast_1p32V_m40C (library ``pilotfish_fast``)
-pilotfish.v                 netlist with the scan chains stitched
-pilotfish_chains.txt        scan-in port, scan-out port and length of each chain
-pilotfish_spares.txt        master, cluster and place of each unused spare cell
-pilotfish_slow.spef         parasitics at the slow corner (maximum capacitance)
-pilotfish_typical.spef      parasitics at the typical corner
-pilotfish_fast.spef         parasitics at the fast corner (minimum capacitance)
-pilotfish_func.sdc          constraints of functional mode, flat
-pilotfish_shift.sdc         constraints of scan shift, flat
-==========================  ==================================================================
+==========================  ============  ==========================================================
+File                        Size (bytes)  Content
+==========================  ============  ==========================================================
+pilotfish.gds               76,257,714    layout, with the cells and SRAMs merged in
+pilotfish.lef               65,002        abstract: outline, signal pins, VDD and VSS, obstructions
+pilotfish_slow.lib          364,467       timing model at slow_1p08V_125C (library ``pilotfish_slow``)
+pilotfish_fast.lib          366,215       timing model at fast_1p32V_m40C (library ``pilotfish_fast``)
+pilotfish.v                 7,296,627     netlist with the scan chains stitched
+pilotfish_chains.txt        263           scan-in port, scan-out port and length of each chain
+pilotfish_spares.txt        64,139        master, cluster and place of each unused spare cell
+pilotfish_slow.spef         58,737,787    parasitics at the slow corner (maximum capacitance)
+pilotfish_typical.spef      58,737,784    parasitics at the typical corner
+pilotfish_fast.spef         58,737,787    parasitics at the fast corner (minimum capacitance)
+pilotfish_func.sdc          3,774         constraints of functional mode, flat
+pilotfish_shift.sdc         1,932         constraints of scan shift, flat
+==========================  ============  ==========================================================
+
+The sizes are those of the views of run handoff_06.
 
 The abstract has the 120 signal pins on the layers of the pin table below, and VDD and VSS as the
 TopMetal1 straps. Metal1 to TopMetal1 are obstructed over the whole outline, less a notch at each
 signal pin that is one spacing of its layer wider than the pin along the edge, and less the VDD and
-VSS pin shapes on TopMetal1. The layout tool's own
-obstructions follow the block's wiring and leave up to 28% of a layer open between its shapes, so
-they are replaced when the abstract is written.
+VSS pin shapes on TopMetal1. The layout tool's own obstructions follow the block's wiring and leave
+parts of each layer open between its shapes, so they are replaced when the abstract is written. The
+read-back of handoff_06 found no open area on Metal1 to TopMetal1 outside the pin notches.
 
 Each timing model is written in a session that holds only its own corner, so that neither view
 takes delays from the other. The models are written from the clock definitions alone, without port
@@ -67,14 +76,15 @@ greatest insertion delay as clock tree path arcs. The SRAMs are timed by the kit
 which are characterized and not estimated.
 
 ``pilotfish_chains.txt`` begins with the line ``# chain scan_in scan_out flops`` and then has one line
-for each chain, such as ``3 scan_in[3] scan_out[3] 888``. The flops are counted from the scan input
+for each chain, such as ``3 scan_in[3] scan_out[3] 898``. The flops are counted from the scan input
 to the scan output, which is the number of shift cycles. The lockup latch ahead of the ``ring_clk``
 flops is not counted, since it adds no shift cycle.
 
 ``pilotfish_spares.txt`` lists the spare cells that a later fix in the metal layers can use
 (Floorplan, Spare cells). After a comment line and a header it has one line for each cell, with its
-instance, master, cluster and lower-left corner in um. The nand2 that release 1.2 uses is left out,
-so the map holds 863 of the 864 cells, ties included.
+instance, master, cluster and lower-left corner in um. The flow places the spares itself, ahead of
+the clock tree, and release 2.0 uses none of them, since the fix of release 1.2 is part of its RTL.
+The map therefore holds all 864 cells of the 48 clusters, ties included.
 
 Each constraint file is complete in itself and sources no other file. The clocks are defined on the
 block's clock pins. The port delays count from virtual clocks, ``clk_io`` and ``ring_clk_io``, which
@@ -87,10 +97,9 @@ to 1. Both give every input the driver sg13g2_buf_4 and every output a load of 3
 
 Note that a model cannot leave its internal clock latency out of a path, and that its arcs cover
 both modes. The chip therefore reads the two functional paths that are bounded without clock latency
-more pessimistically than the block does. The one port path between the two clocks, from the
-``ring_clk`` flops at the tail of chain 3 to ``scan_out[3]``, lost about 1.6 ns in run handoff_01.
-``rst_n`` lost about 2.8 ns there, since its arc also holds the reset bypass of scan shift. Both are
-left out of the readback's port groups.
+more pessimistically than the block does. These are the one port path between the two clocks, from
+the ``ring_clk`` flops at the tail of chain 3 to ``scan_out[3]``, and ``rst_n``, whose arc also holds
+the reset bypass of scan shift. Both are left out of the read-back's port groups.
 
 Antenna data
 ~~~~~~~~~~~~
@@ -133,7 +142,7 @@ carries no side areas, because the kit has no side-area rule, and no cumulative 
 block (``ANTENNAMAXAREACAR`` and the like), because these need an antenna analysis of the block's
 nets and not their areas alone.
 
-.. list-table:: Antenna figures of the release 1.2 layout, run handoff_05 (the same gate and diffusion areas as release 1.0)
+.. list-table:: Antenna figures of the release 2.0 layout, run handoff_06 (the same gate and diffusion areas as release 1.2)
    :header-rows: 1
 
    * - Pins
@@ -162,14 +171,15 @@ nets and not their areas alone.
      - sg13g2_buf_4
 
 Every one of the 120 signal pins has a figure and metal area. The metal area of a pin, summed over
-its layers, lies between 0.95 and 25.22 um2 (2.27 um2 for the median pin) in the LEF of run
-handoff_05, the same figures as in releases 1.0 and 1.1. The largest is that of
-``clk``, with 21.71 um2 of Metal4 on the way to the root buffer. The gate and diffusion areas that
-the layout tool's own abstract writer gives agree with these at all 120 pins.
+its layers, lies between 0.95 and 33.46 um2 (2.35 um2 for the median pin) in the LEF of run
+handoff_06, against 0.95 to 25.22 um2 in release 1.2. The largest is that of ``clk``, with 29.94 um2
+of Metal4 on the way to the root buffer, which stands about 150 um north of the pin. The gate and
+diffusion areas that the layout tool's own abstract writer gives agree with these at all 120 pins.
 
 ``make handoff-readback`` reads every view back once into ``build/handoff/readback``, and any failure
 fails the target. Besides the port timing of the abstract and the checks of the GDS, LEF, models and
-scan netlist, it reads back the parasitics, the antenna data and the pin places.
+scan netlist, it reads back the parasitics, the antenna data and the pin places, and compares the
+pins with those of release 1.2.
 
 A scratch top with one copy of the macro and its ports wired straight to the top's is timed from the
 LEF and the Liberty of one corner in each session, with the constraint file of each mode, and its
@@ -179,24 +189,35 @@ port of its name. The ports fall into eight groups, the inputs and the outputs o
 and at hold, read at the slow and the fast corner of both modes. A difference above 0.01 ns in any
 of the 32 rows, or a negative slack, fails.
 
-.. list-table:: Port timing read-back of the release 1.2 layout, run handoff_05 (ns)
+.. list-table:: Port timing read-back of the release 2.0 layout, run handoff_06 (ns)
    :header-rows: 1
 
    * - Mode
      - Corner
      - Largest difference, top against block, 8 rows
+     - Release 1.2, handoff_05
    * - functional
      - slow
-     - 0.0030 (outputs of ``clk``, setup)
+     - 0.0038 (outputs of ``clk``, setup)
+     - 0.0030
    * - functional
      - fast
-     - 0.0019 (outputs of ``clk``, setup)
+     - 0.0023 (outputs of ``clk``, setup)
+     - 0.0019
    * - scan shift
      - slow
-     - 0.0029 (outputs of ``clk``, setup)
+     - 0.0040 (outputs of ``clk``, setup)
+     - 0.0029
    * - scan shift
      - fast
-     - 0.0018 (outputs of ``clk``, setup)
+     - 0.0024 (outputs of ``clk``, setup)
+     - 0.0018
+
+Every one of the 32 rows was met. The least setup slack is that of the ``clk`` inputs at the slow
+corner in functional mode, +0.555 ns on the block (``m_axis_tready``) and +0.558 ns on the top. The
+least hold slack is +0.076 ns on both sides, on the ``ring_clk`` inputs in scan shift at the fast
+corner. The report also gives each row of the block under the constraints that it was signed off with,
+for comparison only.
 
 Parasitics
 ~~~~~~~~~~
@@ -221,7 +242,7 @@ block, and the worst setup and hold slack of ten ports, one or two on each inter
 ``ring_out``, ``status[0]``, ``irq``, ``scan_in[0]`` and ``scan_out[0]``). A difference above
 0.01 ns in any of the 24 rows of a session, or a missing number, fails.
 
-.. list-table:: Parasitics read-back of the release 1.2 layout, run handoff_05 (ns)
+.. list-table:: Parasitics read-back of the release 2.0 layout, run handoff_06 (ns)
    :header-rows: 1
 
    * - Mode
@@ -231,45 +252,45 @@ block, and the worst setup and hold slack of ten ports, one or two on each inter
      - Largest difference, 24 rows
    * - functional
      - slow
-     - 0.245
-     - 0.267
+     - 0.418
+     - 0.298
      - 0.0000
    * - functional
      - typical
-     - 1.954
-     - 0.167
+     - 1.178
+     - 0.177
      - 0.0000
    * - functional
      - fast
-     - 2.340
-     - 0.096
+     - 1.539
+     - 0.098
      - 0.0000
    * - scan shift
      - slow
-     - 13.389
-     - 0.254
+     - 12.192
+     - 0.267
      - 0.0000
    * - scan shift
      - typical
-     - 15.565
-     - 0.154
+     - 14.818
+     - 0.156
      - 0.0000
    * - scan shift
      - fast
-     - 16.749
-     - 0.083
+     - 16.336
+     - 0.076
      - 0.0000
 
-These are the flow's own extraction, which counts the metal fill; sign-off's, which leaves it out,
-gives the figures of the README. 624 drivers have no parasitics on either side: the outputs of the
-623 spare cells that are still unused, and one unloaded buffer of release 1.0 (``rebuffer151``).
-The three SPEF files hold the same values and differ only in ``*C_UNIT``, which is
-1.12 PF in the slow file, 1 PF in the typical file and 0.88 PF in the fast file. This is how the
-flow applies its capacitance scale by corner, so a reader that takes the unit without its factor
-times every corner at nominal capacitance. OpenSTA (OpenROAD 26Q2) applies the factor. Run once on
-the netlist side in functional mode, outside the target and before release 1.2, it gave the same
-slacks within 0.0008 ns at the slow corner and 0.0001 ns at the fast corner. It was not run again on
-the views of release 1.2, whose SPEF files carry the same three units.
+These are the flow's own extraction, which counts the metal fill. Sign-off's extraction leaves the
+fill out and gives the figures of the README. 625 drivers have no parasitics on either side: the
+outputs of the 624 spare logic cells and flops (13 in each cluster), which are left open, and one
+unloaded inverter (``rebuffer84``, sg13g2_inv_1). The three SPEF files hold the same values and
+differ only in ``*C_UNIT``, which is 1.12 PF in the slow file, 1 PF in the typical file and 0.88 PF
+in the fast file. This is how the flow applies its capacitance scale by corner, so a reader that
+takes the unit without its factor times every corner at nominal capacitance. OpenSTA (OpenROAD
+26Q2) applies the factor, and agreed with the layout tool's slacks on the netlist side of an
+earlier release. It was not run on the views of release 2.0, whose SPEF files carry the same three
+units.
 
 Antenna data read-back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -281,7 +302,7 @@ with the pin's gate area, 629.54 um for 0.3146 um2, and the checker reads a cumu
 fails.
 
 =================================  ==================================  ===========================
-Session                            Must give                           release 1.2, handoff_05
+Session                            Must give                           release 2.0, handoff_06
 =================================  ==================================  ===========================
 hand-off LEF, ``check_antennas``   a violation                         1 violation
 ``repair_antennas`` with           a diode, then no violation after    1 diode (sg13g2_antennanp),
@@ -299,7 +320,7 @@ signal pin must be a port of the table and lie on the edge of its row, on Metal3
 east edges and Metal2 on the north and south edges, with its centre inside the span of its edge.
 ``clk`` must lie at the middle of the west edge, half the die height (559.44 um), and the figure in
 the text must agree with that. Neighbouring pins on an edge must be at least two tracks apart,
-0.84 um on Metal3 and 0.96 um on Metal2. All 120 pins passed in run handoff_05.
+0.84 um on Metal3 and 0.96 um on Metal2. All 120 pins passed in run handoff_06.
 
 =====  ====  ==========================  ===================
 Edge   Pins  Centres (um)                Closest neighbours
@@ -312,6 +333,10 @@ South  18    799.68 to 1,243.20          0.96 um
 
 A copy of the LEF with ``irq`` moved 200 um east failed, with ``irq`` at 918.08 um outside the north
 span of 688.24 to 875.44 um.
+
+The read-back also compares the LEF with release 1.2's pin list. The outline and all 122 pins, VDD
+and VSS included, must have the same name, direction, use, layer, edge and shapes. In handoff_06 the
+outline and the 122 pins with their 255 shapes were those of release 1.2.
 
 Outline and pins
 ----------------
@@ -326,11 +351,11 @@ Free to the chip                TopMetal2
 
 Every signal pin lies on the die edge and is 0.72 um deep and 0.20 um wide. Positions are pin
 centres, measured along the edge from the south-west corner of the die (x on the south and north
-edges, y on the west and east edges), in the signoff_06 layout, which releases 1.1 and 1.2 keep.
-Sign-off's frozen comparison in run signoff_09 found no pin moved. The bits of a bus are not in
+edges, y on the west and east edges), in the LEF of run handoff_06. They are release 1.2's places,
+as the pin comparison of the read-back shows (Pin places). The bits of a bus are not in
 order along the edge, so a bus is given by its span and each bit's place is in the LEF.
 
-.. list-table:: Pins of the signoff_06 layout, kept by release 1.2 (signoff_09)
+.. list-table:: Pins of release 2.0, run handoff_06 (the places of release 1.2)
    :header-rows: 1
 
    * - Edge
@@ -451,8 +476,10 @@ order along the edge, so a bus is given by its span and each bit's place is in t
 
 The spans are therefore 467.04 to 679.56 um on the west edge (20 pins), 909.72 to 965.16 um on the
 east edge (67 pins, packed at 0.84 um), 688.32 to 872.64 um on the north edge (15 pins) and 799.68
-to 1,243.20 um on the south edge (18 pins). Every port other than the two clocks meets a buffer
-(sg13g2_buf_4) next to its pin inside the block.
+to 1,243.20 um on the south edge (18 pins). Every port meets a buffer inside the block. ``clk``
+drives the root buffer of its tree and ``ring_clk`` the first delay buffer of its root, and every
+other port meets its buffer next to its pin: sg13g2_buf_16 on ``rst_n``, sg13g2_buf_8 on
+``test_mode`` and sg13g2_buf_4 on the rest.
 
 Keep-out
 --------
@@ -495,54 +522,63 @@ block stands 3.78 um inside it.
 The block carries its own metal fill on Metal1 to Metal5 and TopMetal1, inside its core
 (Pilotfish-RTC floorplan, Metal fill), so the chip's fill stays off those layers over the outline,
 as the table above asks. TopMetal2 over the outline is the chip's: its straps and its TopMetal2
-fill, at the kit's TopMetal2 fill rules (TM2Fil); the block has no TopMetal2 and no TopVia2. The device layers (Activ, GatPoly) are the chip's to
-fill outside the outline only; inside it the cells and filler cells stand. The chip's fill is
-generated on the merged layout, never from the abstract.
+fill, at the kit's TopMetal2 fill rules (TM2Fil); the block has no TopMetal2 and no TopVia2. The
+device layers (Activ, GatPoly) are the chip's to fill outside the outline only; inside it the cells
+and filler cells stand. The chip's fill is generated on the merged layout, never from the abstract.
 
-In release 1.2 the fill on Metal1 to Metal5 is made anew, down to the kit's smallest shapes (1 um
-squares at 0.42 um). It keeps 1.0 um from the clock wires on Metal3 to Metal5 and stays off their
-footprint on the layer above. TopMetal1 keeps the fill of release 1.1.
+In release 2.0 the fill is drawn by the flow's own fill stage, after the filler cells, on Metal1 to
+Metal5 down to the kit's smallest shapes (1 um squares at 0.42 um) and on TopMetal1 in 10 by 5 um
+shapes. It keeps 1.0 um from the clock wires on Metal3 to Metal5 and stays off their footprint on
+the layer above, as in release 1.2.
 
-.. list-table:: Metal density over the outline, release 1.2 layout (run signoff_09)
+.. list-table:: Metal density over the outline, release 2.0 layout (run signoff_12)
    :header-rows: 1
 
    * - Layer
      - Outline
      - Lowest 800 um window
+     - Outline, release 1.2
      - Kit's bounds
    * - Metal1
+     - 45.2%
+     - 44.9%
      - 45.4%
-     - 45.3%
      - 35 to 60%, window 25 to 75%
    * - Metal2
-     - 41.2%
+     - 40.8%
      - 38.2%
+     - 41.2%
      - 35 to 60%, window 25 to 75%
    * - Metal3
+     - 38.1%
+     - 34.1%
      - 38.4%
-     - 35.1%
      - 35 to 60%, window 25 to 75%
    * - Metal4
+     - 43.6%
+     - 38.6%
      - 43.5%
-     - 37.9%
      - 35 to 60%, window 25 to 75%
    * - Metal5
+     - 51.2%
+     - 43.9%
      - 50.2%
-     - 43.4%
      - 35 to 60%, window 25 to 75%
    * - TopMetal1
-     - 32.9%
+     - 32.5%
      - no windowed rule
+     - 32.9%
      - 25 to 70%
    * - TopMetal2
      - 0%
      - the chip's
+     - 0%
      - 25 to 70%
 
 Every layer that the block fills meets the kit's global bounds over the outline on its own (35 to
 60% on Metal1 to Metal5, 25 to 70% on TopMetal1), and every window meets the windowed bounds. The
 kit's deck judges the global bounds over the whole die, in which each copy counts with the densities
-above in proportion to its area. The copies bring little margin over the minimum, as little as 3.4
+above in proportion to its area. The copies bring little margin over the minimum, as little as 3.1
 points on Metal3, so the chip's own area outside the four copies must reach the global bounds by
 itself for the die to meet them. Sign-off ran its DRC without the density rules, which judge a whole
 chip (TopMetal2 at 25% among them). The figures above come from the project's own density script.
@@ -553,7 +589,7 @@ Supply
 VDD and VSS are the vertical TopMetal1 straps of the block grid, which the LEF gives as the supply
 pins. Each VDD strap stands 37.8 um east of a VSS strap, so the two nets alternate at half the pitch.
 
-.. list-table:: Supply straps of the signoff_06 layout, kept by release 1.2 (signoff_09)
+.. list-table:: Supply straps of release 2.0, run handoff_06 (those of release 1.2)
    :header-rows: 1
 
    * - Net
@@ -597,25 +633,29 @@ assumes TopMetal2 straps of each net every 150 um (``CHIP_STRAP_PITCH`` in the M
 on each full-height strap (at 75, 225, 375, 525, 675, 825 and 975 um) and one on each short strap, or
 155 on VDD and 156 on VSS. The feed list is written from the routed layout before every sign-off run.
 
-.. list-table:: Static IR drop at the power of the workload run, signoff_09
+.. list-table:: Static IR drop at the power of the workload run, signoff_12
    :header-rows: 1
 
    * - Rail
      - Drop
      - Worst place (um)
+     - Release 1.2, signoff_09
    * - VDD
-     - 0.074% (0.885 mV)
-     - at the ``clk`` root buffer, (10.8, 453.09)
-   * - VSS
      - 0.052% (0.628 mV)
-     - at the ``clk`` root buffer, (10.8, 450.21)
+     - at cell ``_37449_``, (1198.84, 242.319)
+     - 0.074%
+   * - VSS
+     - 0.051% (0.612 mV)
+     - at clock buffer ``clkbuf_0__00375_``, (1142.64, 238.529)
+     - 0.052%
 
 The limit of 3% per rail is shared between the block and the chip, so the chip's grid may drop up to
 3% less these figures from the supply to the feed points. A TopMetal2 pitch above 150 um or a
 missing via array lengthens the current paths in TopMetal1, and these figures do not cover it.
 
-A copy at full load draws about 60.1 mW at the typical corner (56.83 mW of standard cells and an
-estimated 3.27 mW of SRAMs, see Power), which is 50.1 mA at 1.20 V, or about 200 mA for four copies.
+A copy at full load draws about 71.1 mW at the typical corner (67.38 mW of standard cells and an
+estimated 3.73 mW of SRAMs, see Power), which is 59.3 mA at 1.20 V, or about 237 mA for four copies.
+Release 1.2 drew about 60.1 mW.
 
 Clocks
 ------
@@ -629,7 +669,7 @@ Clocks
      - Source
    * - ``clk``
      - functional
-     - 7.142 (140 MHz)
+     - 6.25 (160 MHz)
      - the chip's core clock
    * - ``ring_clk``
      - functional
@@ -640,16 +680,18 @@ Clocks
      - 40 (25 MHz)
      - the tester, in phase
 
-Each copy has its own tree behind each clock pin, and the pin drives one root buffer, so every
-clock pin is one load on the chip's tree. The table gives the arrival of each clock at the flip-flop clock
-pins, measured from the clock pin, for balancing the chip's tree. It was measured on the signoff_09
-layout by ``make clock-figures``, one corner in each session. The slow corner is slow_1p08V_125C with
-the slow parasitics and the fast corner fast_1p32V_m40C with the fast parasitics. The arrivals are
-late arrivals under the functional constraints and carry their 5% derate, so the nominal delays are
-the figures divided by 1.05. The SRAM clock pins are left out, because each leads its capture
-registers on purpose (Floorplan, Clock tree).
+Release 1.2 ran ``clk`` at 7.142 ns (140 MHz). ``ring_clk`` and scan shift are unchanged.
 
-.. list-table:: Clock arrival at the registers, signoff_09 layout (ns)
+Each copy has its own tree behind each clock pin, and the pin drives one root buffer, so every
+clock pin is one load on the chip's tree. The table gives the arrival of each clock at the flip-flop
+clock pins, measured from the clock pin, for balancing the chip's tree. It was measured on the
+signoff_12 layout by ``make clock-figures``, one corner in each session. The slow corner is
+slow_1p08V_125C with the slow parasitics and the fast corner fast_1p32V_m40C with the fast
+parasitics. The arrivals are late arrivals under the functional constraints and carry their 5%
+derate, so the nominal delays are the figures divided by 1.05. The parasitics are the flow's own,
+which count the metal fill.
+
+.. list-table:: Clock arrival at the registers, signoff_12 layout (ns)
    :header-rows: 1
 
    * - Clock
@@ -658,75 +700,83 @@ registers on purpose (Floorplan, Clock tree).
      - Earliest
      - Mean
      - Latest
-     - Skew
+     - Spread
    * - ``clk``
      - slow
-     - 7,002
-     - 1.476
-     - 1.542
-     - 1.622
-     - 0.146
+     - 7,080
+     - 1.518
+     - 1.572
+     - 1.650
+     - 0.132
    * - ``clk``
      - fast
-     - 7,002
-     - 0.607
-     - 0.643
-     - 0.677
-     - 0.070
+     - 7,080
+     - 0.635
+     - 0.660
+     - 0.688
+     - 0.053
    * - ``ring_clk``
      - slow
      - 103
-     - 1.633
-     - 1.670
-     - 1.715
-     - 0.083
+     - 1.671
+     - 1.702
+     - 1.722
+     - 0.051
    * - ``ring_clk``
      - fast
      - 103
-     - 0.673
-     - 0.692
-     - 0.707
-     - 0.033
+     - 0.693
+     - 0.705
+     - 0.712
+     - 0.019
+
+The SRAM clock pins are left out of the table, because each leads its capture registers on purpose
+(Floorplan, Clock tree). At the slow corner they see ``clk`` at 0.846 to 1.026 ns, 0.55 to 0.76 ns
+ahead of their capture registers, and the worst SRAM read path has +0.790 ns (``u_trig_table``), in
+the own fill-timing check of signoff_12.
 
 The port budgets count from the mean arrival at the registers on port paths, which the chip's
-registers on the other side of each port must be balanced to. Sign-off measured it in signoff_09 over
-those registers alone, with every one of them within 0.078 ns of the mean (sign-off's port skew). The timing models carry this latency.
+registers on the other side of each port must be balanced to. Sign-off measured it in signoff_12 over
+those registers alone, with every one of them within 0.070 ns of the mean (sign-off's port skew).
+The timing models carry this latency.
 
-.. list-table:: Mean clock arrival at the port registers, signoff_09 (ns)
+.. list-table:: Mean clock arrival at the port registers, signoff_12 (ns)
    :header-rows: 1
 
    * - Clock
      - Slow
      - Typical
      - Fast
+     - Slow, release 1.2
    * - ``clk``
+     - 1.540
+     - 1.009
+     - 0.697
      - 1.506
-     - 0.976
-     - 0.668
    * - ``ring_clk``
+     - 1.625
+     - 1.024
+     - 0.685
      - 1.593
-     - 1.002
-     - 0.670
 
-The own clock-tree check of signoff_09 holds the ``clk`` insertion delay to 1.643 ns and its skew to
-0.164 ns at the slow corner, and passed with 1.622 ns and 0.146 ns (1.610 ns and 0.147 ns in
-release 1.1). The 32 registers of release 1.1 hang on four new leaf buffers under one new buffer on
-the net above the count bank's parent buffers, so that the tree keeps its depth. Release 1.2 leaves
-the tree as it was, and its insertion rose by 12 ps because of the denser fill beside the clock
-wires. The flow's extraction counts that fill and sign-off's leaves it out, so the mean arrival at
-the port registers did not move.
+The own clock-tree check holds the ``clk`` tree at the slow corner to the budgets at 6.25 ns
+(Pilotfish-RTC own checks, Clock tree). The part of the tree below the trunk that every register
+shares may reach 1.375 ns, and the skew over registers that a timing path joins 0.1375 ns. It passed
+in signoff_12 with 1.224 ns below a trunk of 0.426 ns, or 1.650 ns of whole insertion, and 0.111 ns
+of skew over timed pairs, less than the spread of the table above. ``ring_clk`` passed with 0.706 ns
+below its trunk and 0.051 ns of skew, against 14.5 ns and 1.45 ns.
 
 Scan-shift phase
 ~~~~~~~~~~~~~~~~
 
 In scan shift both clocks come from the tester in phase, and the paths between the two domains are
-timed like any other. The ``ring_clk`` tree is delayed at its root so that its mean arrival
-matches that of ``clk`` (table above), so the two pins of a copy must see the same tester edge. The
-hold slack of the paths between the domains bounds the offset that the chip may add between them.
-It is read from the routed layout in the scan-shift constraints by ``make shift-phase``, one corner
-in each session, and includes the hold uncertainty of 0.05 ns.
+timed like any other. The ``ring_clk`` tree is delayed at its root to bring its mean arrival near
+that of ``clk`` (table above), so the two pins of a copy must see the same tester edge. The hold
+slack of the paths between the domains bounds the offset that the chip may add between them. It is
+read from the routed layout in the scan-shift constraints by ``make shift-phase``, one corner in
+each session, and includes the hold uncertainty of 0.05 ns.
 
-.. list-table:: Hold slack between the domains in scan shift, signoff_09 layout (ns)
+.. list-table:: Hold slack between the domains in scan shift, signoff_12 layout (ns)
    :header-rows: 1
 
    * - Path
@@ -734,17 +784,17 @@ in each session, and includes the hold uncertainty of 0.05 ns.
      - Fast
      - Used up by
    * - ``ring_clk`` flops to ``clk`` flops
-     - +0.596
-     - +0.218
+     - +0.599
+     - +0.199
      - ``ring_clk`` arriving before ``clk``
    * - ``clk`` flops to ``ring_clk`` flops
-     - +0.324
-     - +0.091
+     - +0.284
+     - +0.088
      - ``clk`` arriving before ``ring_clk``
 
-At the pins of each copy, ``ring_clk`` must therefore lead ``clk`` by no more than 0.21 ns and lag it by
-no more than 0.09 ns. The fast corner binds. In functional mode the two clocks are unrelated and need
-no phase relation.
+At the pins of each copy, ``ring_clk`` must therefore lead ``clk`` by no more than 0.19 ns and lag it by
+no more than 0.08 ns (0.21 ns and 0.09 ns in release 1.2). The fast corner binds. In functional mode
+the two clocks are unrelated and need no phase relation.
 
 Resets
 ------
@@ -790,14 +840,19 @@ shift it is high and the tester drives both resets directly.
 Port budgets
 ------------
 
-Each port is timed against a virtual clock that stands for the chip's registers on the other side
-of it, balanced to the mean arrival above. An input delay is the time from that clock edge to the
+Each port is timed against a virtual clock that stands for the chip's registers on the other side of
+it, balanced to the mean arrival above. An input delay is the time from that clock edge to the
 signal at the pin. An output delay is the time that the chip needs from the pin to its capturing
 register, setup included. A minimum of zero asks the chip to launch no input before the edge and
 lets an output change at once after it. Inputs are timed with a sg13g2_buf_4 driver and outputs with
 a load of 30 fF, so the chip's wire and first gate on each output must stay within that load. The
-block's share is derived in Pilotfish-RTC specification (Budgets) with 5% on-chip variation and the
-setup uncertainty of each clock (0.2143 ns on ``clk``, 1.5 ns on ``ring_clk``, 1.2 ns in scan shift).
+block's share is derived in Pilotfish-RTC specification (Release 2.0: the 160 MHz grade, Budgets at
+6.25 ns) with 5% on-chip variation and the setup uncertainty of each clock (0.1875 ns on ``clk``,
+1.5 ns on ``ring_clk``, 1.2 ns in scan shift).
+
+The port delays are those of release 1.2 in ns, so the chip keeps its own side of every port, and
+the 0.892 ns by which the ``clk`` period shrank comes off the block's share of each ``clk`` port.
+Only the scan ports follow the period, at half of it (3.571 ns in release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -813,25 +868,25 @@ setup uncertainty of each clock (0.2143 ns on ``clk``, 1.5 ns on ``ring_clk``, 1
      - ``clk``
      - 3.2, 0
      -
-     - about 3.7 to the first register
+     - about 2.9 to the first register
    * - ``m_axis_tready``
      - east
      - ``clk``
      - 3.9, 0
      -
-     - about 3.0
+     - about 2.2
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
      - east
      - ``clk``
      -
      - 3.9, 0
-     - about 3.0, from a register next to the pin
+     - about 2.2, from a register next to the pin
    * - ``status``, ``irq``
      - north
      - ``clk``
      -
      - 2.9, 0
-     - about 4.0
+     - about 3.2
    * - ``ring_in``, ``ring_shift``, ``ring_update``
      - north
      - ``ring_clk``
@@ -847,9 +902,9 @@ setup uncertainty of each clock (0.2143 ns on ``clk``, 1.5 ns on ``ring_clk``, 1
    * - ``scan_in``, ``scan_out`` in functional mode
      - south
      - ``clk``
-     - 3.571, 0
-     - 3.571, 0
-     - about 3.4
+     - 3.125, 0
+     - 3.125, 0
+     - about 2.9
    * - every port in scan shift
      -
      - tester, 40 ns
@@ -862,9 +917,12 @@ synchronizer stage is held within one period of its clock. ``scan_en`` and ``tes
 functional mode and change only while the clocks run at the tester's 40 ns, and the block times their
 trees for one core period from the clock edge.
 
-Sign-off met every budget in signoff_09 at the slow, typical and fast corner in both modes. The
-worst output setup slack was +1.865 ns (``m_axis_tdata[32]``, functional, slow) and the worst output
-hold slack +0.121 ns (``status[2]``, fast).
+Sign-off met every budget in signoff_12 at the slow, typical and fast corner in both modes. The
+worst output setup slack was +1.130 ns (``m_axis_tdata[18]``, functional, slow) and the worst output
+hold slack +0.163 ns (``status[7]``, fast, in both modes), against +1.865 ns and +0.121 ns in
+release 1.2. ``m_axis_tready``, which reaches the enables of the output registers, is the tightest
+input. It sets the worst setup slack of the whole block at the typical and fast corners (+1.139 ns
+and +1.511 ns), and has +0.555 ns at the slow corner in the flow's own timing with fill (handoff_06).
 
 Register ring
 ~~~~~~~~~~~~~
@@ -896,27 +954,29 @@ to ``clk`` in functional mode.
 Scan
 ----
 
-Every one of the 7,105 flip-flops of the design is a scan flop on one of eight chains, and chain n
-runs from ``scan_in[n]`` to ``scan_out[n]`` on the south edge. The 32 registers of release 1.1 joined
-the chains four to a chain, and release 1.2 adds no register. The 96 spare flops are on no chain
-(Floorplan, Spare cells). The own scan-flush check of signoff_09 shifted a pattern through every
-chain of the routed netlist in exactly its length.
+Every one of the 7,183 flip-flops of the design is a scan flop on one of eight chains, and chain n
+runs from ``scan_in[n]`` to ``scan_out[n]`` on the south edge. Release 2.0 has 78 registers more
+than release 1.2 (7,105), from its RTL changes (Pilotfish-RTC specification, Release 2.0: the
+160 MHz grade), so the chains are longer. The 96 spare flops are on no chain (Floorplan, Spare cells).
+The own scan-flush check of signoff_12 shifted a pattern through every chain of the routed netlist
+in exactly its length, and the read-back of handoff_06 traced the same lengths in the hand-off
+netlist.
 
-.. list-table:: Scan chains, signoff_09
+.. list-table:: Scan chains, signoff_12
    :header-rows: 1
 
    * - Chain
      - Scan in
      - Scan out
      - Flops (shift cycles)
-   * - 0
-     - ``scan_in[0]``
-     - ``scan_out[0]``
-     - 889
-   * - 1 to 7
-     - ``scan_in[1]`` to ``scan_in[7]``
-     - ``scan_out[1]`` to ``scan_out[7]``
-     - 888 each
+   * - 0 to 6
+     - ``scan_in[0]`` to ``scan_in[6]``
+     - ``scan_out[0]`` to ``scan_out[6]``
+     - 898 each
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 897
 
 Chain 3 ends with the 103 ``ring_clk`` flops, behind a lockup latch (sg13g2_dllrq_1, open while
 ``clk`` is low) that adds no shift cycle.
@@ -937,20 +997,20 @@ Chain 3 ends with the 103 ``ring_clk`` flops, behind a lockup latch (sg13g2_dllr
      - from the chip's reset
      - held high by the tester
    * - ``clk``, ``ring_clk``
-     - 7.142 and 50 ns, unrelated
+     - 6.25 and 50 ns, unrelated
      - 40 ns, in phase within the offsets of Scan-shift phase
 
-Loading the longest chain takes 889 cycles, or 35.6 us at 25 MHz. The scan ports of a copy take half
-the shift period on each side (Port budgets).
+Loading the longest chain takes 898 cycles, or 35.9 us at 25 MHz (889 cycles in release 1.2). The
+scan ports of a copy take half the shift period on each side (Port budgets).
 
 Power
 -----
 
 Power is measured at the typical corner (typ_1p20V_25C) with the activity of each workload simulated
 on the routed netlist. Each dump is cut to its streaming window, from the first rise of
-``s_axis_tvalid`` to its last fall. The figures are those of the own power check of signoff_09.
+``s_axis_tvalid`` to its last fall. The figures are those of the own power check of signoff_12.
 
-.. list-table:: Power at the typical corner, own power check of signoff_09
+.. list-table:: Power at the typical corner, own power check of signoff_12
    :header-rows: 1
 
    * - Workload
@@ -963,58 +1023,58 @@ on the routed netlist. Each dump is cut to its streaming window, from the first 
    * - full load
      - coarse sweep on, all 16 lanes tracking, dwell 64, four templates, the hypothesis queue never
        empty
-     - 371.5
-     - 56.83
-     - 13.30
-     - 3.27
+     - 325.1
+     - 67.384
+     - 17.226
+     - 3.734
      - 100%
    * - tracking
      - coarse bank off, every fourth lane (4 of 16) tracking three hypotheses, dwell 64
-     - 353.3
-     - 19.94
-     - 5.75
-     - 2.08
-     - 35.1% (limit 40%)
+     - 309.2
+     - 23.860
+     - 7.424
+     - 2.377
+     - 35.4% (limit 40%)
    * - idle
      - samples streaming, engine never enabled
-     - 36.4
-     - 1.43
-     - 1.20
-     - 0.25
-     - 2.5% (limit 15%)
+     - 31.9
+     - 1.961
+     - 1.693
+     - 0.285
+     - 2.9% (limit 15%)
+
+The windows are those of release 1.2 in clock cycles, since the function is the same cycle for cycle.
+At full load the cells draw 18.6% more than the 56.83 mW of release 1.2 (signoff_09), for a clock
+14.3% faster.
 
 The SRAM power rests on the kit's power model of the macros, which exists at the typical corner
 only, so the SRAM figures and every total that includes them are estimates. The simulations have no
 cell delays, so glitch power is not counted.
 
-The sign-off command reported 43.63 mW for the workload run in signoff_09 (typical corner, functional
-mode), of which 2.40 mW in the SRAMs, the same as in signoff_07. It is lower than the own full-load
-figure because sign-off averages the whole run of 560.1 us, with the configuration through the ring
-before the first sample and the drain of the reports after the last, and counts the SRAMs in its
-total, while the own check averages the 371.5 us of streaming alone and reports the standard cells
-apart from the SRAMs. Both annotate every pin of the block, so the scope of the activity is the same.
-The own power script run on the whole dump of release 1.0, without the window, gave 44.12 mW, of
-which 2.39 mW in the SRAMs, within 1.2% of sign-off's figure (run signoff_06). It was not run again
-on release 1.1 or 1.2.
-
-The own figures of release 1.2 lie 0.19 mW above those of release 1.1 at full load, because the
-flow's extraction, which the own check reads, counts the denser fill. Sign-off's extraction leaves
-the fill out, so its figure did not move.
+The sign-off command reported 50.14 mW for the workload run in signoff_12 (typical corner, functional
+mode), of which 2.65 mW in the SRAMs, against 43.63 mW in release 1.2. It is lower than the own
+full-load figure because sign-off averages the whole run of 513.7 us, with the configuration through
+the ring before the first sample and the drain of the reports after the last, and counts the SRAMs in
+its total, while the own check averages the 325.1 us of streaming alone and reports the standard
+cells apart from the SRAMs. Both annotate every pin of the block, so the scope of the activity is the
+same. The own power script was last compared with sign-off's figure on the whole dump of release
+1.0, without the window, where the two agreed within 1.2%. That comparison was not repeated on
+release 2.0.
 
 Sample latency and range zero
 -----------------------------
 
 A sample passes exactly four registers from the pins to the accumulators: the port register, one
 distribution copy, the operand stage and the accumulator. It is in the accumulators after the fourth
-rising ``clk`` edge, counting the edge that takes it into the port register, which is 28.6 ns at
-140 MHz. ``period_strobe`` travels down the same stages as a first-sample flag, so range cell 0 is the
+rising ``clk`` edge, counting the edge that takes it into the port register, which is 25.0 ns at
+160 MHz. ``period_strobe`` travels down the same stages as a first-sample flag, so range cell 0 is the
 sample that carries the strobe at the pins, whatever the gaps in ``s_axis_tvalid`` (Pilotfish-RTC
 specification, Sample path).
 
 The block therefore adds no offset to the range. A range-zero calibration of the chip covers only its
 own path from the start of the transmitted code to the strobe at the block's pins.
 
-The own latency check of signoff_09 read the full-load run of the routed netlist over 3,821 clock
+The own latency check of signoff_12 read the full-load run of the routed netlist over 3,821 clock
 edges. Each of the 96 accumulators (I and Q of the 16 coarse lags and of both lags of the 16 lanes)
 stepped exactly three edges after the edge at which the port register took the sample, which is four
 registers.

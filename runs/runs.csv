@@ -34,3 +34,9 @@ handoff_05,handoff,,,,,,,views of signoff_09; every port-timing row within 0.01 
 signoff_10,signoff,0.353,0.000,0.043,,0,744980,release 1.1 configuration (signoff/pilotfish_eco.toml) on the release 1.1 database of the empty build of signoff_09; SIGNOFF PASS with 31 checks, record 19 of 19
 release_04,signoff,0.340,0.000,0.043,,0,744980,signoff --release with the respin configuration on 0f30438 with the build of signoff_09; SIGNOFF PASS with 31 checks, record 19 of 19; release 1.2
 signoff_11,signoff,0.742,0.000,0.044,,0,723347,release 1.0 configuration (signoff/pilotfish.toml) on the release 1.0 database of the empty build of signoff_09; SIGNOFF PASS with 30 checks, record 19 of 19
+plan_01,routed,0.035,0.000,0.068,,0,,timing plan at 6.25 ns: release 1.2 folded RTL with release 1.2's flow (8c04a03); endpoint groups at placement and after routing; sign-off slack +0.079
+route_02,routed,0.418,0.000,0.098,,0,,from the plan to a layout that meets 6.25 ns with fill: RTL changes, repair margin and slew limit, spares and pins of release 1.2; setup on the flow's extraction with fill
+cts_04,routed,0.418,0.000,0.098,,0,,clock tree at 6.25 ns: leaf clusters of at most 60 um meet both budgets (1.224 ns below the trunk, 0.111 ns timed skew)
+rebuild12_01,signoff,0.340,0.000,0.043,,0,744980,make release-1.2: release 1.2 rebuilt from 0f30438 in an export; SIGNOFF PASS with 30 checks
+signoff_12,signoff,0.450,0.000,0.044,,0,777233,release 2.0 (signoff/pilotfish_160.toml) from an empty build on a clean clone of 301689f; SIGNOFF PASS with 29 checks; every own check passes
+handoff_06,handoff,,,,,,,views and read-back of release 2.0 from the build of signoff_12; every read-back passes
