@@ -6,104 +6,109 @@ Pilotfish-RTC is the range-tracking correlator of one receive channel of a
 cells above a threshold, and tracks range-rate hypotheses on 16 fine lanes,
 each folded once a period by a shared period processor that interpolates,
 derotates and accumulates over a dwell. It is hardened as one flat macro on
-IHP SG13G2 at 140 MHz, with six single-port SRAMs, and the chip places four
-copies.
+IHP SG13G2, with six single-port SRAMs, and the chip places four copies.
+
+The block comes in two grades with the same function, outline and pins:
+
+- Release 2.0, the 160 MHz grade (`clk` at 6.25 ns), built by this tree.
+  It is a new implementation from RTL to GDS of release 1.2's function,
+  cycle for cycle at every port.
+- Release 1.2, the 140 MHz grade (`clk` at 7.142 ns), commit `0f30438`,
+  rebuilt and signed off from that commit by `make release-1.2`.
 
 ![routed layout](doc/images/layout.png)
 
 ## Targets and results
 
-Release 1.2 makes the acknowledge of IRQ_STATUS.REPORT idempotent, as the
-block's first metal-only change: one spare nand2 of release 1.1 is wired in,
-the touched nets are routed again, and the metal fill is made anew on Metal1
-to Metal5. Every figure below comes from run signoff_09 in [runs/](runs/),
-one `make signoff` from an empty build on a clean checkout of commit
-`4c3f211`, unless the row names another run. That run gave SIGNOFF PASS of
-the respin configuration (`signoff/pilotfish_respin.toml`, 30 checks, with
-the frozen comparison of base layers, both proofs and the fix's own goals),
-and every own check passed. The release 1.1 figure stands beside each that
-moved (run signoff_07).
+Every figure of release 2.0 below comes from run signoff_12 in
+[runs/](runs/), one `make signoff SIGNOFF_ARGS=--record` from an empty
+build on a clean checkout of commit `301689f`, unless the row names another
+run. That run gave SIGNOFF PASS of `signoff/pilotfish_160.toml` (29 checks),
+and every own check passed. The release 1.2 figure (run signoff_09, at
+7.142 ns) stands beside each that moved.
 
-| Target | Specification | Release 1.2 | Release 1.1 | Run |
+| Target | Specification | Release 2.0 | Release 1.2 | Run |
 | --- | --- | --- | --- | --- |
-| Function, bit-exact against the model | every run passes, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level | | signoff_09 |
-| New cases fail on release 1.1 | each coalescing run | 3 of 3 fail at exactly the new checks, pass on 1.2 | | respin_01, CI |
-| Throughput goal | at most 1.0 | 1.000 (1,020 cycles, 16 lanes, dwell 64) | | signoff_09 |
-| Synthesized cells | about 31,000, at most 62,000 | 29,237 | 29,229 | signoff_09 |
-| Fix: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0; one spare used (`spare_c35_nand2_1`) | 2,344, 748, 0, 0 | signoff_09 |
-| Fix: nets rerouted | at most 50 (estimate) | 16 | 4,123 | signoff_09 |
-| Masks changed (XOR with release 1.1) | Metal1 to Metal5, Via1 to Via4 only | Metal1 (fill only), Metal2 to Metal5, Via1 to Via4; base layers, TopVia1 and TopMetal1 unchanged | | signoff_09 |
-| Spare cells | about 1 to 3% | 863 left (2.44% placed), 48 clusters | 864 | handoff_05 |
-| Die area goal (frozen outline) | at most 1,874,000 um2 | 1,873,811 um2 (1,674.72 x 1,118.88 um) | | signoff_09 |
-| Utilization, cells and macros over the core | 56% at the start | 59.93% | | signoff_09 |
-| Setup, slow corner, OCV | met | func +0.340 ns, shift +13.367 ns | +0.353, +13.362 | signoff_09 |
-| Hold, every corner, both modes | met | func +0.235 slow, +0.148 typical, +0.073 fast; shift +0.043 fast | | signoff_09 |
-| Setup and hold on the flow's extraction, fill counted | met | func slow +0.245 / +0.267, fast hold +0.083; shift fast hold +0.061; changed path +2.359 ns | func slow +0.281 | signoff_09 |
-| Static IR drop | at most 3% per rail | VDD 0.074%, VSS 0.052% | | signoff_09 |
-| DRC, LVS | clean | 0 markers, 0 faults, with the metal fill | | signoff_09 |
-| Metal density over the outline | kit's bounds | Metal1 to Metal5 45.4, 41.2, 38.4, 43.5, 50.2%; every 800 um window 35 to 51% | 43.6, 28.6, 30.6, 32.9, 37.3% | signoff_09 |
-| Clock gating | at least 90% of flops | 99.63% of 7,105 (synthesized) | | signoff_09 |
-| Full-load power (estimate) | measured, typical corner | 56.83 mW of standard cells, 3.27 mW of SRAMs | 56.64 mW | signoff_09 |
-| Idle power (estimate) | at most 15% of full load | 2.5% (1.43 mW) | | signoff_09 |
-| Tracking power (estimate) | at most 40% of full load | 35.1% (19.94 mW) | | signoff_09 |
-| Latency, sample to accumulator | at most 4 cycles | 4 registers, fixed, on all 96 accumulators | | signoff_09 |
-| Idle lags and lanes | not clocked, adder inputs still | 0 edges and 0 operand changes, netlist and RTL | | signoff_09 |
-| Scan | eight chains | 8 chains of 889 and 888 flops, flushed | | signoff_09 |
-| Coverage | 90% of lines and branches | 99.1%, 98.1% | | signoff_09 |
-| Mutants | 85% of 30, 70% of 20 | 90% (27), 85% (17) | | signoff_09 |
-| `clk` insertion delay and skew (own budgets) | at most 1.643 ns and 0.164 ns, slow | 1.622 ns, 0.146 ns | 1.610, 0.147 | signoff_09 |
-| Hand-off read-back | every row within 0.01 ns | worst 0.0030 ns (port timing), 0.0000 ns (SPEF) | 0.0131 ns, one row over | handoff_05 |
+| Core clock | 160 MHz grade | 6.25 ns, setup uncertainty 0.1875 ns | 7.142 ns | signoff_12 |
+| Function, bit-exact against the model | every run passes, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level | | signoff_12 |
+| Ports cycle for cycle as release 1.2 | no difference | 14 of 14 runs (12 bench runs, 2 long cases) | | signoff_12, CI |
+| Throughput goal | at most 1.0 | 1.000 (1,020 cycles, 16 lanes, dwell 64) | | signoff_12 |
+| Synthesized cells | about 31,000, at most 62,000 | 29,255 | 29,237 | signoff_12 |
+| Die area goal, outline and pins | release 1.2's | 1,873,811 um2 (1,674.72 x 1,118.88 um); 122 pins, 255 shapes as release 1.2 | | signoff_12, handoff_06 |
+| Utilization, cells and macros over the core | 56% at the start | 61.67% | 59.93% | signoff_12 |
+| Setup, slow corner, OCV | met | func +0.450 ns, shift +12.184 ns | +0.340, +13.367 | signoff_12 |
+| Hold, every corner, both modes | met | func +0.273 slow, +0.164 typical, +0.083 fast; shift +0.044 fast | +0.235, +0.148, +0.073; +0.043 | signoff_12 |
+| Setup and hold on the flow's extraction, fill counted | 0 or better, every corner and mode | func slow +0.418 / +0.298, fast hold +0.098; shift fast hold +0.048 | +0.245 / +0.267 | signoff_12 |
+| SRAM reads | memory clock leads capture by at least 0.35 ns | leads 0.55 to 0.76 ns, worst read path +0.790 ns | | signoff_12 |
+| `clk` tree below the shared trunk, timed skew (own) | at most 1.375 ns and 0.1375 ns, slow | 1.224 ns, 0.111 ns (insertion 1.650 ns) | 1.189, 0.146 | signoff_12 |
+| Static IR drop | at most 3% per rail | VDD 0.052%, VSS 0.051% | 0.074%, 0.052% | signoff_12 |
+| DRC, LVS | clean | 0 markers, 0 faults, with the metal fill | | signoff_12 |
+| Metal density over the outline | kit's bounds | Metal1 to Metal5 45.2, 40.8, 38.1, 43.6, 51.2%, TopMetal1 32.5% | 45.4, 41.2, 38.4, 43.5, 50.2% | signoff_12 |
+| Spare cells | about 2.4%, with a map | 864 in 48 clusters (2.64% of the cells before them) | 863 | signoff_12, handoff_06 |
+| Clock gating | at least 90% of flops | 99.62% of 7,183 (synthesized) | 99.63% of 7,105 | signoff_12 |
+| Full-load power (estimate) | measured, typical corner, 160 MHz | 67.38 mW of standard cells, 3.73 mW of SRAMs | 56.83 mW | signoff_12 |
+| Idle power (estimate) | at most 15% of full load | 2.9% (1.96 mW) | 2.5% | signoff_12 |
+| Tracking power (estimate) | at most 40% of full load | 35.4% (23.86 mW) | 35.1% | signoff_12 |
+| Latency, sample to accumulator | 4 registers | 4 registers, fixed, on all 96 accumulators | | signoff_12 |
+| Idle lags and lanes | not clocked, adder inputs still | 0 edges and 0 operand changes, netlist and RTL | | signoff_12 |
+| Scan | eight chains at 25 MHz | 8 chains of 898 and 897 flops, flushed | 889 and 888 | signoff_12 |
+| Coverage | 90% of lines and branches | 99.1%, 98.2% | 99.1%, 98.1% | signoff_12 |
+| Mutants | 85% of 30, 70% of 20 | 90% (27), 90% (18) | 90%, 85% | signoff_12 |
+| Hand-off read-back | every row within 0.01 ns | worst 0.0040 ns (port timing), 0.0000 ns (SPEF) | 0.0030, 0.0000 | handoff_06 |
+| Release 1.2 rebuilt from its commit | SIGNOFF PASS | SIGNOFF PASS, 30 checks, setup +0.340 ns | | rebuild12_01 |
 
 The power figures rest on the kit's typical-only SRAM power model and are
-estimates. The sign-off command's own power figure of the same workload is
-43.63 mW, as in release 1.1; it averages the whole run with the SRAMs
-included, and its extraction leaves the floating metal fill out, while the
-flow's own extraction, which the own power and timing checks read, counts
-it. Sign-off runs the kit's DRC without its density rules, which judge a
-whole chip (TopMetal2 at 25% among them), so density is measured by the
-project's own script (`make density`). Not checked: the inside of the kit's
-SRAMs, and glitch power.
+estimates; the sign-off command's own figure of its workload run is
+50.14 mW with the SRAMs (43.63 mW at 140 MHz). Sign-off's extraction leaves
+the floating metal fill out, so timing with the fill is the project's own
+check (`make fill-timing`), and sign-off runs the kit's DRC without its
+density rules, so density is the project's own check (`make density`). Not
+checked: the inside of the kit's SRAMs, and glitch power.
 
-The masks, from `make respin-xor` (a per-layer XOR of the release 1.1 and
-release 1.2 GDS of signoff_09's build): Metal1 changed in its fill only
-(datatype 22), and Metal2 to Metal5 and Via1 to Via4 in their drawing and
-fill. Activ, GatPoly, Cont, the wells and implants, Metal1's drawing and
-pins, TopVia1, TopMetal1 and every other layer are unchanged.
+How the grade was reached is in the specification's chapter Release 2.0
+(endpoint groups of the timing plan, run plan_01, and the RTL change for
+each), in runs route_02 and cts_04, and in the design review's rows GR1 to
+GR10. In short: the ring read response is loaded a cycle after its
+acknowledge, the skid register of the report output takes every arriving
+word, the report queue's room and tail reach the period processor
+registered a cycle ahead, and the period processor's clock gate is split in
+five; the flow repairs setup 0.15 ns past zero under a 0.6 ns slew limit,
+builds the tree with leaf clusters of at most 60 um, and places every pin
+where release 1.2 did.
 
 ## Closed and open
 
-Closed: the release 1.2 change (interface, model, RTL patch, testbench
-cases that fail on release 1.1, design review), the metal-only stages on
-spare cells, the fill at the kit's minimums, which brings Metal2 to Metal4
-over the kit's global 35%, the hand-off read-back, whose scratch top had
-left half of the pins open, and the whole sign-off of the respin's layout
-with every own check. The release 1.1 configuration still passes on the
-release 1.1 database (run signoff_10) and the release 1.0 configuration on
-the release 1.0 database (run signoff_11), from the same empty build.
+Closed: release 2.0 at 160 MHz, with SIGNOFF PASS of
+`signoff/pilotfish_160.toml` and every own check, its views and read-back,
+the release run, and the rebuild of release 1.2 from its commit.
 
 Open: nothing is in `signoff/pending`. Weaknesses that stay listed: the
-bench cannot place a write exactly on a period start or a sync error at the
-ports (Pilotfish-RTC verification, Release 1.2 bench), and sign-off's draw
-of mutants did not fall on the new term (the release 1.1 RTL stands in as
-that mutant, and the bench catches it). The six survivors of the draw lie in
-logic that the patches leave unchanged, where the release 1.0 arguments
-hold.
+port comparison covers what the bench drives (scan held off, `LANES` 16 and
+8); a core reset in the cycle after a ring acknowledge could give the ring
+a response word a cycle older than release 1.2 would (design review, GR7),
+a case that no run drives exactly; three surviving mutants are argued port-
+invisible by reasoning, not proved (verification plan, Mutants that
+survive); the clock report's skew is judged over timed pairs, and the span
+over all registers is 0.132 ns.
 
 ## Release
 
-Release 1.2 is commit `0f30438`, which added the rows of run signoff_09 to
-`runs/signoff.csv`. Its views were written and read
-back in run handoff_05, and its release run, release_04, ran
-`signoff run signoff/pilotfish_respin.toml --release` on the build of
-signoff_09. Release 1.1 is commit `52bd0ee` (runs signoff_07, handoff_04
-and release_03) and release 1.0 commit `3bb9c99` (runs signoff_06,
-handoff_03 and release_02); no tag is kept in the repository. Any later
-commit still builds both unchanged, since their sources, patches and layout
-scripts are kept as they were: `make signoff-1.0` signs off the release 1.0
-database with `signoff/pilotfish.toml`, and `make signoff-1.1` the release
-1.1 database with `signoff/pilotfish_eco.toml`. `make handoff
-HANDOFF_FROM=build/eco` writes the views of release 1.1, and
-`HANDOFF_FROM=build/flow` those of release 1.0.
+Release 2.0 is commit `c6e7258`, which added the rows of run signoff_12 to
+`runs/signoff.csv`. Its views were written and read back in run
+handoff_06, and its release run, release_05, ran
+`signoff run signoff/pilotfish_160.toml --release` on that commit with the
+build of signoff_12. Release 1.2 is commit `0f30438` (runs signoff_09,
+handoff_05, release_04), release 1.1 commit `52bd0ee` and release 1.0
+commit `3bb9c99`; no tag is kept in the repository. `make release-1.2`
+exports `0f30438` into `build/release_1.2` and runs that commit's
+`make signoff`, which rebuilds release 1.0, the release 1.1 ECO and the
+release 1.2 metal-only fix and signs off release 1.2 (run rebuild12_01);
+`RELEASE_TARGETS='signoff signoff-1.1 signoff-1.0'` also signs off the two
+earlier releases there. The ECO stages of release 1.1 (`eco/eco.mk`,
+`flow/eco_*.tcl`) and the metal-only stages of release 1.2
+(`eco/respin/respin.mk`, `flow/respin_*.tcl`) stay in the tree as the
+block's method of change after tape-out; as committed they work on release
+1.0's and 1.1's databases, in that commit.
 
 ## Building and testing
 
@@ -113,23 +118,19 @@ The test command, which CI runs, is
 
 It runs the model's self-test and the tests of the project's own checks,
 verifies that the bench case files match the model, runs the sign-off
-command on the bench, coverage and mutants of release 1.0, of the patched
-release 1.1 and of the patched release 1.2, runs both patched models'
-tests, runs the release 1.2 bench against the release 1.1 RTL, runs the
-idle clocking check on the RTL with its mutants, and takes the design
-through placement, the equivalence proof, the early sign-off run and the
-floorplan check (581 s with an empty HOME on a clean clone of `af28d07`).
+command's lock, design, bench, coverage and mutant checks of the 160 MHz
+configuration, runs the idle clocking check on the RTL with its mutants and
+the port comparison with release 1.2 with its mutant, and takes the design
+at 6.25 ns through placement, the equivalence proof, the early sign-off run
+and the floorplan check (6 min 34 s with an empty HOME on a clean clone of
+`c6e7258`, run release_05).
 
-`make signoff` rebuilds release 1.0 to GDS, applies the patches of
-`eco/patches` to a copy of the sources and runs the release 1.1 ECO on the
-routed database, applies the patches of `eco/respin` to a copy of that,
-plans the metal-only fix (`eco/respin/fix.txt`), runs its stages on the
-routed and filled release 1.1 database, and runs the whole sign-off of the
-respin's layout and the own checks side by side (about 25 minutes from an
-empty build). `make handoff` then writes the views for the chip into
-`build/handoff` (GDS, LEF, Liberty at slow and fast, scan netlist, chain
-list and spare map, SPEF at three corners, SDC of both modes), and
-`make handoff-readback` reads each back as a chip would.
+`make signoff` synthesizes the RTL, lays it out to GDS with spares and
+fill, and runs the whole sign-off and the own checks side by side (about
+20 minutes from an empty build). `make handoff` then writes the views for
+the chip into `build/handoff` (GDS, LEF, Liberty at slow and fast, scan
+netlist, chain list and spare map, SPEF at three corners, SDC of both
+modes), and `make handoff-readback` reads each back as a chip would.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
 kit under `$PDK_ROOT`, the OpenROAD flow platform under `$FLOW_HOME`,
@@ -138,7 +139,7 @@ equivalence tools listed in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with clocking, memories and the release 1.1 and 1.2 changes
+- [doc/plan.rst](doc/plan.rst): the specification, with clocking, memories, the release 1.1 and 1.2 changes and the 160 MHz grade of release 2.0
 - [doc/interface.rst](doc/interface.rst): ports, register ring, registers, tables and reports
 - [doc/floorplan.rst](doc/floorplan.rst): outline, macros, pins, grid, spare cells and metal fill
 - [doc/verification.rst](doc/verification.rst): testbench and runs
