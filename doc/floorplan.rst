@@ -396,7 +396,7 @@ shapes stand closer than 0.42 um, if fill enters the clock keep-off, if fill lie
 or if TopMetal1's fill differs from release 1.1's.
 
 ==========  ===============================================  ===========  ============
-Layer       Shapes, um (first pass, then 1 by 1)               Space to     Space to
+Layer       Shapes, um (first pass, then 1 by 1)             Space to     Space to
                                                              fill (um)    metal (um)
 ==========  ===============================================  ===========  ============
 Metal1      5x5, 5x3, 5x2, 5x1, 3x1, 2x1, 1x1                0.42         0.42

@@ -31,7 +31,8 @@ budgets count from the mean clock arrival at the block's registers.
      -
      - west
      -
-     - core clock, 140 MHz (7.142 ns)
+     - core clock, 160 MHz (6.25 ns) in release 2.0, 140 MHz (7.142 ns)
+       before
    * - ``rst_n``
      - in
      - 1

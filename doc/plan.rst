@@ -5,7 +5,8 @@ Pilotfish-RTC is the range-tracking correlator of one receive channel of a
 77 GHz long-range radar. It correlates the decimated sample stream against
 the transmitted 255-chip maximum-length code, finds range cells with a
 coarse sweep, and tracks range-rate hypotheses on fine lanes. It is hardened
-as one flat macro on IHP SG13G2, closed at 140 MHz, and the chip places four
+as one flat macro on IHP SG13G2, closed at 160 MHz in release 2.0 (140 MHz
+in releases 1.0 to 1.2), and the chip places four
 copies, one for each receive channel. The block holds about 31,000 standard
 cells and six single-port SRAMs. Ports, registers and report formats are in
 the interface description (Pilotfish-RTC interface). The floorplan is in
@@ -246,7 +247,8 @@ slot the processor reads the lane's dwell-store words, the cos/sin word and
 the code-phase word for the lag of the period after next, and writes the
 dwell store and, at the end of a dwell, two report words. Every memory read
 goes straight into a capture register at the macro's pins, because the
-slow-corner access time is about 5.2 ns of the 7.142 ns period.
+slow-corner access time is about 5.2 ns of the 6.25 ns period (7.142 ns
+before release 2.0).
 
 Lookahead
 ~~~~~~~~~
@@ -266,7 +268,7 @@ sums, the current hypothesis, the counters and the staged hypothesis.
 Clocks, resets and test
 -----------------------
 
-``clk`` (7.142 ns) and ``ring_clk`` (50 ns) are unrelated in functional
+``clk`` (6.25 ns, 7.142 ns before release 2.0) and ``ring_clk`` (50 ns) are unrelated in functional
 mode. The ring hands a frame to ``reg_file`` with a level handshake through
 a two-stage synchronizer in each direction, and the frame is held stable by
 the protocol while the request is synchronized. The held frame and the
@@ -338,7 +340,9 @@ Budgets
 
 Every budget below is taken at the slow corner (1.08 V, 125 C) with 5%
 on-chip variation on cells and nets and the setup uncertainty of 3% of the
-period (0.2143 ns on ``clk``). Port budgets count from the mean clock
+period (0.2143 ns on ``clk``), at the 140 MHz of releases 1.0 to 1.2.
+Release 2.0 derives them again at 6.25 ns (Release 2.0, Budgets at
+6.25 ns). Port budgets count from the mean clock
 arrival at the registers.
 
 .. list-table::
