@@ -21,3 +21,7 @@ CI (``.ci/run``, ``make ci``) passed on a clean clone of ``c6e7258`` with an emp
 idle clocking check and its mutants, the port comparison (14 of 14 runs, 142 s) and its mutant,
 and the flow at 6.25 ns through placement with the equivalence proof, the early run and the
 floorplan check (21 passed).
+
+The same CI passed on clean clones of the fold commit ``aba3d11`` (release 1.2's sources folded in,
+the flow still at 7.142 ns) in 3 min 33 s, and of ``8642372`` (documents after the release) in
+6 min 14 s.
