@@ -91,3 +91,8 @@ max = 1.0
 [[goal]]
 figure = "die_area_um2"
 max = 1874000
+
+# power of the workload run at the typical corner, SRAMs included: 10% below the first 160 MHz release
+[[goal]]
+figure = "power_mw"
+max = 45.0
