@@ -94,23 +94,29 @@ signoff: $(FLOW_DIR)/final.gds signoff/pilotfish_160.power.toml
 	echo "own checks and sign-off took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-# Releases 1.0, 1.1 and 1.2, rebuilt from release 1.2's commit: an export of that commit into a folder
-# of the build, where its own make signoff rebuilds release 1.0, runs the release-1.1 ECO on it and the
-# release-1.2 metal-only fix on that, and signs off release 1.2 with its own checks. RELEASE_TARGETS may
-# add signoff-1.1 and signoff-1.0, that commit's sign-off of the two earlier releases.
+# Earlier releases, each rebuilt from its release commit: an export of that commit into a folder of
+# the build, where its own make signoff rebuilds and signs it off with its own checks.
+# - release-2.0 (commit c6e7258): the 160 MHz grade as first released.
+# - release-1.2 (commit 0f30438): its make signoff rebuilds release 1.0, runs the release-1.1 ECO on it
+#   and the release-1.2 metal-only fix on that, and signs off release 1.2. RELEASE_TARGETS may add
+#   signoff-1.1 and signoff-1.0, that commit's sign-off of the two earlier releases.
+RELEASE_2_0 := c6e7258
 RELEASE_1_2 := 0f30438
-RELEASE_1_2_DIR := $(BUILD)/release_1.2
 RELEASE_TARGETS ?= signoff
-.PHONY: release-1.2
-release-1.2:
-	git cat-file -e $(RELEASE_1_2)^{commit} || { echo "release-1.2: commit $(RELEASE_1_2) is not in this repository"; exit 1; }
-	rm -rf $(RELEASE_1_2_DIR)
-	mkdir -p $(RELEASE_1_2_DIR)
-	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)
+define release_rule
+.PHONY: release-$(1)
+release-$(1):
+	git cat-file -e $(2)^{commit} || { echo "release-$(1): commit $(2) is not in this repository"; exit 1; }
+	rm -rf $(BUILD)/release_$(1)
+	mkdir -p $(BUILD)/release_$(1)
+	git archive $(2) | tar -x -C $(BUILD)/release_$(1)
 	status=0; for target in $(RELEASE_TARGETS); do \
-	    $(MAKE) -C $(RELEASE_1_2_DIR) $$target SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(RELEASE_1_2_DIR)/$$target.log 2>&1 || status=1; \
-	    grep -h 'SIGNOFF \(PASS\|FAIL\)' $(RELEASE_1_2_DIR)/$$target.log || echo "$$target: no verdict"; \
-	done; exit $$status
+	    $(MAKE) -C $(BUILD)/release_$(1) $$$$target SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(BUILD)/release_$(1)/$$$$target.log 2>&1 || status=1; \
+	    grep -h 'SIGNOFF \(PASS\|FAIL\)' $(BUILD)/release_$(1)/$$$$target.log || echo "$$$$target: no verdict"; \
+	done; exit $$$$status
+endef
+$(eval $(call release_rule,2.0,$(RELEASE_2_0)))
+$(eval $(call release_rule,1.2,$(RELEASE_1_2)))
 
 # Views for the chip, from the signed-off database as it stands. Nothing is rebuilt here, because a
 # rebuilt layout would not be the one that passed sign-off.
