@@ -306,6 +306,20 @@ proc place_cluster {x y} {
     return [list $spread $spots $free]
 }
 
+# centre of a cluster's cells from their rows and sites
+proc spots_centre {spots free} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach spot $spots {
+        lassign $spot suffix master_name row site
+        lassign [lindex $free $row] row_x0 row_y
+        set sites [dict get $::cell_sites $master_name]
+        set sum_x [expr {$sum_x + $row_x0 + ($site + $sites / 2.0) * $::site_width}]
+        set sum_y [expr {$sum_y + $row_y + $::row_height / 2}]
+    }
+    return [list [expr {$sum_x / [llength $spots]}] [expr {$sum_y / [llength $spots]}]]
+}
+
 # Where the rows near a point are full, the cells scatter, so the point then moves in steps within
 # its tile to the nearest place that holds the whole cluster within the radius.
 set cluster_radius 40.0
@@ -346,6 +360,23 @@ foreach point $points {
     }
     if {$placed eq ""} {
         error "spares: no room for $name near ($x $y)"
+    }
+
+    # The free sites around a point are uneven, so a cluster's centre can sit some microns off its
+    # point, which the distance bound below does not allow for. The cluster is placed once more
+    # around the point moved against that offset, and the trial whose centre is nearer is kept.
+    lassign [spots_centre [lindex $placed 1] [lindex $placed 2]] cx cy
+    set offset [expr {abs($cx - $x) + abs($cy - $y)}]
+    set tx [expr {2 * $x - $cx}]
+    set ty [expr {2 * $y - $cy}]
+    if {$offset > $site_width && [inside $tx $ty $tile] && ![blocked $tx $ty]} {
+        set trial [place_cluster $tx $ty]
+        if {$trial ne "" && [lindex $trial 0] <= $cluster_radius} {
+            lassign [spots_centre [lindex $trial 1] [lindex $trial 2]] trial_x trial_y
+            if {abs($trial_x - $x) + abs($trial_y - $y) < $offset} {
+                set placed $trial
+            }
+        }
     }
     lassign $placed spread spots free
     set members {}
