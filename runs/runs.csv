@@ -41,3 +41,4 @@ rebuild12_01,signoff,0.340,0.000,0.043,,0,744980,make release-1.2: release 1.2 r
 signoff_12,signoff,0.450,0.000,0.044,,0,777233,release 2.0 (signoff/pilotfish_160.toml) from an empty build on a clean clone of 301689f; SIGNOFF PASS with 29 checks; every own check passes
 handoff_06,handoff,,,,,,,views and read-back of release 2.0 from the build of signoff_12; every read-back passes
 release_05,signoff,0.450,0.000,0.044,,0,777233,signoff --release with the 160 MHz configuration on c6e7258 with the build of signoff_12; SIGNOFF PASS with 30 checks, record 19 of 19; release 2.0
+rebuild20_01,signoff,0.450,0.000,0.044,,0,777233,make release-2.0: release 2.0 rebuilt from c6e7258 in an export; SIGNOFF PASS with 29 checks, power_mw 50.143
