@@ -117,7 +117,7 @@ $(CHECK_DIR)/power.log: $(foreach name,$(WORKLOADS),$(CHECK_DIR)/$(name).power.r
 power: $(CHECK_DIR)/power.log
 
 test-checks:
-	$(PYTHON) -m pytest -q tests/test_check_clock_gating.py tests/test_checks.py
+	$(PYTHON) -m pytest -q tests/test_check_clock_gating.py tests/test_checks.py tests/test_power_breakdown.py
 
 # no control output unknown after reset, four states from an unknown start
 $(CHECK_DIR)/reset_xcheck.log: tests/reset_xcheck_tb.sv $(CHECK_RTL_LIST) $(CHECK_RTL_FILES)
@@ -179,3 +179,37 @@ fill-timing: $(foreach mode,func shift,$(foreach corner,slow typical fast,$(FILL
 	@[ $$(cat $^ | grep -c '^MEMORY') = 6 ] || { echo "FILL TIMING FAIL: not every memory's read paths reported"; exit 1; }
 	@! cat $^ | grep '^TIMING' | awk '$$5 < 0 { bad = 1 } END { exit !bad }' || { echo "FILL TIMING FAIL: a negative slack"; exit 1; }
 	@echo "FILL TIMING PASS"
+
+# power by unit and by kind, for the full-load and tracking streams and for the workload run
+# before, during and after its stream
+.PHONY: power-breakdown
+BREAKDOWN_SIGNOFF ?= $(wildcard $(BUILD)/signoff/pilotfish_160/power/instances.tsv)
+BREAKDOWN_TABLES := workload.window tracking.window workload.before workload.after workload
+
+$(CHECK_DIR)/%.before.vcd: $(CHECK_DIR)/%.vcd scripts/activity_window.py scripts/vcd.py
+	$(PYTHON) scripts/activity_window.py $< $@ --scope activity_dump.bench.dut --part before > $(CHECK_DIR)/$*.before.log || { cat $(CHECK_DIR)/$*.before.log; rm -f $@; exit 1; }
+
+$(CHECK_DIR)/%.after.vcd: $(CHECK_DIR)/%.vcd scripts/activity_window.py scripts/vcd.py
+	$(PYTHON) scripts/activity_window.py $< $@ --scope activity_dump.bench.dut --part after > $(CHECK_DIR)/$*.after.log || { cat $(CHECK_DIR)/$*.after.log; rm -f $@; exit 1; }
+
+$(CHECK_DIR)/%.instances.tsv: $(CHECK_DIR)/%.vcd scripts/power_instances.tcl $(CHECK_DEF) $(CHECK_SPEF)
+	POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_VCD=$< POWER_SCOPE=activity_dump/bench/dut POWER_TABLE=$@ \
+	    timeout 1800 openroad -no_init -exit scripts/power_instances.tcl > $(CHECK_DIR)/$*.instances.log 2>&1 || { tail -5 $(CHECK_DIR)/$*.instances.log; rm -f $@; exit 1; }
+	@grep -q '^POWER END' $(CHECK_DIR)/$*.instances.log || { tail -5 $(CHECK_DIR)/$*.instances.log; rm -f $@; exit 1; }
+
+# a table and the power report of its own run, so that the breakdown can hold the table to the report
+breakdown_table = --table "$(1)=$(CHECK_DIR)/$(2).instances.tsv" --expect "$(1)=$(CHECK_DIR)/$(2).instances.log"
+
+$(CHECK_DIR)/power_breakdown.rst: $(foreach table,$(BREAKDOWN_TABLES),$(CHECK_DIR)/$(table).instances.tsv) $(BREAKDOWN_SIGNOFF) \
+    scripts/power_breakdown.py scripts/netlist.py $(CHECK_NETLIST)
+	$(PYTHON) scripts/power_breakdown.py $(CHECK_NETLIST) --top pilotfish $(addprefix --lib ,$(TYPICAL_LIBS)) \
+	    $(call breakdown_table,full load,workload.window) --window "full load=$(CHECK_DIR)/workload.window.log" \
+	    $(call breakdown_table,tracking,tracking.window) --window "tracking=$(CHECK_DIR)/tracking.window.log" \
+	    $(call breakdown_table,before,workload.before) --window "before=$(CHECK_DIR)/workload.before.log" \
+	    $(call breakdown_table,after,workload.after) --window "after=$(CHECK_DIR)/workload.after.log" \
+	    $(call breakdown_table,whole run,workload) --whole-run "whole run" \
+	    $(if $(BREAKDOWN_SIGNOFF),--table "sign-off=$(BREAKDOWN_SIGNOFF)" --expect "sign-off=$(dir $(BREAKDOWN_SIGNOFF))../report.json" --whole-run sign-off) \
+	    --split "before,full load,after" > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+power-breakdown: $(CHECK_DIR)/power_breakdown.rst
