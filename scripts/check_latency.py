@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sample latency from the port register to every lane and lag accumulator, from a netlist dump."""
+"""Sample latency from the port register to every lane and lag accumulator, from a netlist or RTL dump."""
 
 import argparse
 import re
@@ -10,44 +10,80 @@ from vcd import Dump
 
 LANE_ACCUMULATOR = re.compile(r"gen_lane\[(\d+)\]\.u_lane\.acc_(early|late)_([iq])\[(\d+)\]")
 LAG_ACCUMULATOR = re.compile(r"u_coarse_bank\.acc_([iq])\[(\d+)\]")
+LANE_VECTOR = re.compile(r"gen_lane\[(\d+)\]\.u_lane")
+LANE_NAME = re.compile(r"acc_(early|late)_([iq])")
+LAG_NAME = re.compile(r"acc_([iq])")
 LANE_BITS = 16
 LAG_BITS = 17
+LAGS = 16
 LONGEST = 8
+UNKNOWN = str.maketrans("xXzZ", "0000")
+
+
+def lane_key(lane, side, part):
+    return (f"lane {lane}", f"{side} {part.upper()}", part, LANE_BITS)
+
+
+def lag_key(lag, part):
+    return (f"lag {lag}", part.upper(), part, LAG_BITS)
 
 
 def registers_of(dump, scope):
+    """Accumulators by name, from the flops of a netlist dump or the vectors of an RTL dump."""
     prefix = scope + "."
     names = {}
     bits = {}
+    vectors = {}
     for variable in dump.variables:
-        if variable.name != "Q" or not variable.scope.startswith(prefix):
+        if not variable.scope.startswith(prefix):
             continue
-        instance = variable.scope[len(prefix):].split("$")[0]
-        lane = LANE_ACCUMULATOR.fullmatch(instance)
-        lag = LAG_ACCUMULATOR.fullmatch(instance)
-        if lane:
-            key = (f"lane {lane.group(1)}", f"{lane.group(2)} {lane.group(3).upper()}", lane.group(3), LANE_BITS)
-            bit = int(lane.group(4))
-        elif lag:
-            index = int(lag.group(2))
-            key = (f"lag {index // LAG_BITS}", lag.group(1).upper(), lag.group(1), LAG_BITS)
-            bit = index % LAG_BITS
+        inside = variable.scope[len(prefix):]
+        if variable.name == "Q":
+            instance = inside.split("$")[0]
+            lane = LANE_ACCUMULATOR.fullmatch(instance)
+            lag = LAG_ACCUMULATOR.fullmatch(instance)
+            if lane:
+                key = lane_key(lane.group(1), lane.group(2), lane.group(3))
+                bit = int(lane.group(4))
+            elif lag:
+                index = int(lag.group(2))
+                key = lag_key(index // LAG_BITS, lag.group(1))
+                bit = index % LAG_BITS
+            else:
+                continue
+            register = names.setdefault(key, len(names))
+            bits.setdefault(variable.code, []).append((register, bit))
+            continue
+
+        # RTL: a lane register is one vector, the coarse bank packs its 16 lags into one
+        lane = LANE_VECTOR.fullmatch(inside)
+        lane_name = LANE_NAME.fullmatch(variable.name)
+        lag_name = LAG_NAME.fullmatch(variable.name)
+        if lane and lane_name and variable.width == LANE_BITS:
+            key = lane_key(lane.group(1), lane_name.group(1), lane_name.group(2))
+            slices = [(names.setdefault(key, len(names)), 0, LANE_BITS)]
+        elif inside == "u_coarse_bank" and lag_name and variable.width == LAGS * LAG_BITS:
+            slices = [(names.setdefault(lag_key(lag, lag_name.group(1)), len(names)), lag * LAG_BITS, LAG_BITS)
+                      for lag in range(LAGS)]
         else:
             continue
-        register = names.setdefault(key, len(names))
-        bits.setdefault(variable.code, []).append((register, bit))
+        vectors.setdefault(variable.code, []).extend(slices)
     if not names:
         raise CheckError(f"{dump.path}: no accumulator registers under {scope}")
-    return [key for key, _ in sorted(names.items(), key=lambda item: item[1])], bits
+    if bits and vectors:
+        raise CheckError(f"{dump.path}: accumulators both as flops and as vectors under {scope}")
+    return [key for key, _ in sorted(names.items(), key=lambda item: item[1])], bits, vectors
 
 
-def sample_edges(dump, scope, bits, count, enough):
+def sample_edges(dump, scope, bits, vectors, count, enough):
     clock = dump.find(scope, "clk").code
     valid = dump.find(scope, "s_axis_tvalid").code
     data = dump.find(scope, "s_axis_tdata").code
+    strobe = dump.find(scope, "period_strobe").code
     values = [0] * count
     sample = 0
     level = 0
+    strobe_level = 0
     edge = False
     started = False
     edges = []
@@ -59,13 +95,13 @@ def sample_edges(dump, scope, bits, count, enough):
             if edge and started:
                 snapshot = tuple(values)
                 if edges:
-                    previous = edges[-1][2]
+                    previous = edges[-1][3]
                     for register in range(count):
                         if snapshot[register] != previous[register]:
                             steps[register] += 1
                             if steps[register] == enough:
                                 short -= 1
-                edges.append((sample, level, snapshot))
+                edges.append((sample, level, strobe_level, snapshot))
                 # the dump of a long run holds far more steps than the judgement needs
                 if short == 0:
                     break
@@ -77,6 +113,13 @@ def sample_edges(dump, scope, bits, count, enough):
             value, code = line[1:].split()
             if code == data:
                 sample = int(value, 2) if set(value) <= {"0", "1"} else -1
+                continue
+            found = vectors.get(code)
+            if found:
+                # unknown bits read as zero
+                word = int(value.translate(UNKNOWN), 2)
+                for register, low, width in found:
+                    values[register] = (word >> low) & ((1 << width) - 1)
             continue
         code = line[1:-1]
         if code == clock:
@@ -84,6 +127,8 @@ def sample_edges(dump, scope, bits, count, enough):
         elif code == valid:
             level = 1 if first == "1" else 0
             started |= level == 1
+        elif code == strobe:
+            strobe_level = 1 if first == "1" else 0
         else:
             found = bits.get(code)
             if found:
@@ -107,8 +152,8 @@ def delays(edges, register, part, width):
     changed = 0
     matched = [0] * (LONGEST + 1)
     for index in range(1, len(edges)):
-        now = edges[index][2][register]
-        before = edges[index - 1][2][register]
+        now = edges[index][3][register]
+        before = edges[index - 1][3][register]
         if now == before:
             continue
         changed += 1
@@ -116,13 +161,15 @@ def delays(edges, register, part, width):
         for delay in range(1, LONGEST + 1):
             if index < delay:
                 continue
-            word, valid, _ = edges[index - delay]
+            word, valid, first, _ = edges[index - delay]
             if not valid or word < 0:
                 continue
             value = signed_byte((word >> shift) & 0xFF)
             plus = value % modulus
             minus = -value % modulus
-            if step in (plus, minus) or now in (plus, minus):
+            # A window restarts only at its first sample, where an accumulator that adds on +1 chips
+            # alone goes to 0 on a -1 chip.
+            if step in (plus, minus) or first and now in (0, plus, minus):
                 matched[delay] += 1
     return changed, [delay for delay in range(1, LONGEST + 1) if changed and matched[delay] == changed]
 
@@ -138,8 +185,8 @@ def main():
 
     try:
         dump = Dump(arguments.dump)
-        keys, bits = registers_of(dump, arguments.scope)
-        edges = sample_edges(dump, arguments.scope, bits, len(keys), arguments.enough)
+        keys, bits, vectors = registers_of(dump, arguments.scope)
+        edges = sample_edges(dump, arguments.scope, bits, vectors, len(keys), arguments.enough)
     except (CheckError, OSError, ValueError) as error:
         print(f"LATENCY FAIL: {error}")
         return 1

@@ -68,6 +68,24 @@ $(CHECK_DIR)/latency.log: $(CHECK_DIR)/workload.vcd scripts/check_latency.py scr
 	@cat $@
 latency: $(CHECK_DIR)/latency.log
 
+# the same check on an RTL workload dump, and on a copy of the RTL with one register more on the sample path
+.PHONY: latency-rtl latency-mutant
+$(CHECK_DIR)/latency_rtl.log: tests/activity_dump.sv $(CHECK_TB) $(CHECK_RTL_LIST) $(CHECK_RTL_FILES) scripts/check_latency.py scripts/vcd.py \
+    $(CHECK_CASES)/workload.prog.hex $(CHECK_CASES)/workload.exp.hex
+	@mkdir -p $(CHECK_DIR)
+	timeout 900 $(call simulate_rtl_job,activity_dump,-f $(CHECK_RTL_LIST) tests/activity_dump.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=workload +period_ns=6.25 +dump=$(CHECK_DIR)/workload_rtl.vcd) \
+	    > $(CHECK_DIR)/workload_rtl.sim.log 2>&1 || { rm -f $(CHECK_DIR)/workload_rtl.vcd; tail -5 $(CHECK_DIR)/workload_rtl.sim.log; exit 1; }
+	@echo "workload bench: $$(grep -h '^BENCH \(PASS\|FAIL\)' $(CHECK_DIR)/workload_rtl.sim.log || echo no verdict)"
+	$(PYTHON) scripts/check_latency.py $(CHECK_DIR)/workload_rtl.vcd > $@.new; status=$$?; \
+	rm -f $(CHECK_DIR)/workload_rtl.vcd; \
+	[ $$status = 0 ] || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+latency-rtl: $(CHECK_DIR)/latency_rtl.log
+
+latency-mutant: scripts/rtl_mutants.py
+	$(PYTHON) scripts/rtl_mutants.py latency --list $(CHECK_RTL_LIST) --scratch $(BUILD)/latency_mutant
+
 # clock tree figures of the layout
 $(CHECK_DIR)/clock.log: scripts/clock_report.tcl scripts/check_clock_report.py $(CHECK_DEF) $(CHECK_SLOW_SPEF)
 	@mkdir -p $(CHECK_DIR)
@@ -128,6 +146,27 @@ $(CHECK_DIR)/reset_xcheck.log: tests/reset_xcheck_tb.sv $(CHECK_RTL_LIST) $(CHEC
 	@mv $@.new $@
 	@tail -1 $@
 reset-xcheck: $(CHECK_DIR)/reset_xcheck.log
+
+# directed bench runs in which a lane period and a coarse group start on a -1 chip
+.PHONY: directed directed-cases directed-mutants
+DIRECTED_CASES := tests/directed
+DIRECTED_RUNS := restart_lanes restart_groups
+DIRECTED_DIR := $(CHECK_DIR)/directed
+directed-cases:
+	$(PYTHON) model/directed.py --check
+
+$(DIRECTED_DIR)/%.sim.log: $(CHECK_TB) $(CHECK_RTL_LIST) $(CHECK_RTL_FILES) $(DIRECTED_CASES)/%.prog.hex $(DIRECTED_CASES)/%.exp.hex
+	@mkdir -p $(DIRECTED_DIR)
+	@rm -f $@ $(DIRECTED_DIR)/$*.failed.log
+	timeout 600 $(call simulate_rtl_job,pilotfish_tb,-f $(CHECK_RTL_LIST) $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=$* +cases=$(DIRECTED_CASES)/ +period_ns=6.25) \
+	    > $@.new 2>&1; status=$$?; \
+	mv $@.new $@; \
+	echo "$*: $$(grep -h '^BENCH \(PASS\|FAIL\)' $@ || echo no verdict)"; \
+	[ $$status = 0 ] && grep -q '^BENCH PASS' $@ || { mv $@ $(DIRECTED_DIR)/$*.failed.log; exit 1; }
+directed: directed-cases $(foreach run,$(DIRECTED_RUNS),$(DIRECTED_DIR)/$(run).sim.log)
+
+directed-mutants: scripts/rtl_mutants.py
+	$(PYTHON) scripts/rtl_mutants.py directed --list $(CHECK_RTL_LIST) --scratch $(BUILD)/directed_mutants --runs $(DIRECTED_RUNS)
 
 .PHONY: idle-clock idle-clock-mutants
 

@@ -17,6 +17,7 @@ PORT_COMPARE_RTL_LIST ?= $(RTL_LIST)
 PORT_COMPARE_JOBS ?= 4
 PORT_COMPARE_TIMEOUT ?= 900
 PORT_COMPARE_LONG ?= long_lanes8 long_lanes16
+PORT_COMPARE_DIRECTED ?= restart_lanes restart_groups
 PORT_COMPARE_ONLY ?=
 PORT_COMPARE_FILES = -f $(PORT_COMPARE_DIR)/design/files.f -f $(PORT_COMPARE_DIR)/reference/files.f \
     tests/port_compare_top.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS)
@@ -27,7 +28,7 @@ port-compare:
 	$(PYTHON) scripts/port_compare.py rename $(PORT_COMPARE_RTL_LIST) --prefix design_ --out $(PORT_COMPARE_DIR)/design
 	$(PYTHON) scripts/port_compare.py rename $(PORT_REFERENCE_DIR)/rtl/files.f --prefix reference_ \
 	    --base $(PORT_REFERENCE_DIR) --inside $(PORT_REFERENCE_DIR) --out $(PORT_COMPARE_DIR)/reference
-	@runs=$$($(PYTHON) scripts/port_compare.py runs design.json $(PORT_COMPARE_LONG) $(if $(PORT_COMPARE_ONLY),--only $(PORT_COMPARE_ONLY))) || exit 1; \
+	@runs=$$($(PYTHON) scripts/port_compare.py runs design.json $(PORT_COMPARE_LONG) --directed $(PORT_COMPARE_DIRECTED) $(if $(PORT_COMPARE_ONLY),--only $(PORT_COMPARE_ONLY))) || exit 1; \
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j$(PORT_COMPARE_JOBS) $$(for run in $$runs; do echo $(PORT_COMPARE_DIR)/$$run.sim.log; done); \
 	status=0; \
@@ -38,7 +39,7 @@ port-compare:
 
 # A long case builds the bench with BENCH_LANES set to the lane count in its name.
 $(PORT_COMPARE_DIR)/%.sim.log:
-	@plusargs=$$($(PYTHON) scripts/port_compare.py plusargs design.json $* --long $(PORT_COMPARE_LONG)) || exit 1; \
+	@plusargs=$$($(PYTHON) scripts/port_compare.py plusargs design.json $* --long $(PORT_COMPARE_LONG) --directed $(PORT_COMPARE_DIRECTED)) || exit 1; \
 	start=$$(date +%s); \
 	timeout $(PORT_COMPARE_TIMEOUT) $(call simulate_rtl_job,pilotfish_tb,$(PORT_COMPARE_FILES),$$plusargs +port_compare_run=$*,$(patsubst long_lanes%,BENCH_LANES=%,$(filter long_lanes%,$*))) \
 	    > $@.new 2>&1; \

@@ -100,7 +100,10 @@ def rename_design(list_path, base, prefix, out, inside=None, top="pilotfish"):
 
 # runs of the bench
 
-def bench_runs(design_path, long_runs=()):
+DIRECTED_CASES = "tests/directed/"
+
+
+def bench_runs(design_path, long_runs=(), directed=()):
     """Run names with their plusargs, the first clock's period added last as the sign-off bench does."""
     design = json.loads(Path(design_path).read_text())
     try:
@@ -112,6 +115,8 @@ def bench_runs(design_path, long_runs=()):
         raise CompareError(f"{design_path}: no bench runs")
     # long cases first, so that they start first in a parallel make
     entries = [f"+test={name}" for name in long_runs if f"+test={name}" not in entries] + list(entries)
+    directed_entries = {f"+test={name} +cases={DIRECTED_CASES}": name for name in directed}
+    entries += list(directed_entries)
     runs = {}
     for entry in entries:
         words = entry.split()
@@ -119,7 +124,7 @@ def bench_runs(design_path, long_runs=()):
         if len(tests) != 1 or not all(word.startswith("+") for word in words):
             raise CompareError(f"bench run '{entry}' has no single +test=NAME")
         others = [re.sub(r"[^A-Za-z0-9_.-]", "-", word[1:]) for word in words if not word.startswith("+test=")]
-        name = "_".join([tests[0]] + others)
+        name = directed_entries.get(entry) or "_".join([tests[0]] + others)
         if name in runs:
             raise CompareError(f"two bench runs named {name}")
         runs[name] = " ".join(words + [f"+period_ns={period:g}"])
@@ -270,12 +275,14 @@ def main():
     command = commands.add_parser("runs", help="run names, one a line")
     command.add_argument("design", type=Path)
     command.add_argument("long", nargs="*", help="long cases to add")
+    command.add_argument("--directed", nargs="*", default=[], help="directed cases to add")
     command.add_argument("--only", nargs="*", help="keep these runs alone")
 
     command = commands.add_parser("plusargs", help="plusargs of one run")
     command.add_argument("design", type=Path)
     command.add_argument("name")
     command.add_argument("--long", nargs="*", default=[], help="long cases beside the bench runs")
+    command.add_argument("--directed", nargs="*", default=[], help="directed cases beside the bench runs")
 
     command = commands.add_parser("summary", help="verdict over the run logs")
     command.add_argument("folder", type=Path)
@@ -293,7 +300,7 @@ def main():
             names = rename_design(arguments.list, arguments.base, arguments.prefix, arguments.out, arguments.inside)
             print(f"{len(names)} modules renamed with prefix {arguments.prefix}")
         elif arguments.command == "runs":
-            runs = list(bench_runs(arguments.design, arguments.long))
+            runs = list(bench_runs(arguments.design, arguments.long, arguments.directed))
             if arguments.only:
                 missing = [name for name in arguments.only if name not in runs]
                 if missing:
@@ -301,7 +308,7 @@ def main():
                 runs = arguments.only
             print("\n".join(runs))
         elif arguments.command == "plusargs":
-            runs = bench_runs(arguments.design, arguments.long)
+            runs = bench_runs(arguments.design, arguments.long, arguments.directed)
             if arguments.name not in runs:
                 raise CompareError(f"no bench run named {arguments.name}")
             print(runs[arguments.name])

@@ -135,8 +135,8 @@ def stream_dump(cycles, first, last, lane_flop=None):
     data = writer.variable(DUT, "s_axis_tdata", 16)
     gate = writer.variable(f"{DUT}.gen_lane[0].u_lane.u_lane_gate.u_cell", "GCLK")
     writer.variable(f"{DUT}.gen_lane[0].u_lane.u_lane_gate.u_cell", "CLK")
-    operand = writer.variable(f"{DUT}.gen_lane[0].u_lane.op_early_i[0]$_DFF_PP0_", "Q")
-    writer.variable(f"{DUT}.gen_lane[0].u_lane.op_early_i[0]$_DFF_PP0_", "CLK")
+    operand = writer.variable(f"{DUT}.gen_lane[0].u_lane.op_i[0]$_DFF_PP0_", "Q")
+    writer.variable(f"{DUT}.gen_lane[0].u_lane.op_i[0]$_DFF_PP0_", "CLK")
     for cycle in range(cycles):
         writer.change(cycle * PERIOD, clock, 1)
         writer.change(cycle * PERIOD + PERIOD // 2, clock, 0)
@@ -190,48 +190,108 @@ def test_isolation_clocked_lane(tmp_path):
 
 # latency
 
-def latency_dump(delay, cycles=400):
+def latency_dump(delay, cycles=400, plus_only=False, vectors=False, window=50, strobe_shift=0):
+    # chips alternate, -1 on every first sample of a window
     writer = DumpWriter()
     clock = writer.variable(DUT, "clk")
     valid = writer.variable(DUT, "s_axis_tvalid")
+    strobe = writer.variable(DUT, "period_strobe")
     data = writer.variable(DUT, "s_axis_tdata", 16)
-    registers = []
-    for name, width in (("gen_lane[0].u_lane.acc_early_i", 16), ("u_coarse_bank.acc_i", 17)):
-        registers.append([writer.variable(f"{DUT}.{name}[{bit}]$_DFF_PP0_", "Q") for bit in range(width)])
+    if vectors:
+        lane = writer.variable(f"{DUT}.gen_lane[0].u_lane", "acc_early_i", 16)
+        bank = writer.variable(f"{DUT}.u_coarse_bank", "acc_i", 16 * 17)
+    else:
+        registers = []
+        for name, width in (("gen_lane[0].u_lane.acc_early_i", 16), ("u_coarse_bank.acc_i", 17)):
+            registers.append([writer.variable(f"{DUT}.{name}[{bit}]$_DFF_PP0_", "Q") for bit in range(width)])
     samples = [((cycle * 73 + 11) % 251) & 0xFF for cycle in range(cycles)]
     sums = [0, 0]
     for cycle in range(cycles):
         time = cycle * PERIOD
         writer.change(time, clock, 1)
         if cycle >= delay + 1:
-            value = samples[cycle - delay]
+            number = cycle - delay
+            value = samples[number]
             value = value - 256 if value >= 128 else value
-            for index, bits in enumerate(registers):
-                width = len(bits)
-                before = sums[index]
-                sums[index] = (sums[index] + (value if cycle % 2 else -value)) % (1 << width)
-                for bit in range(width):
-                    if (before ^ sums[index]) >> bit & 1:
-                        writer.change(time, bits[bit], sums[index] >> bit & 1)
+            plus = number % 2 == 1
+            first = number % window == 0
+            added = (value if plus else 0) if plus_only else (value if plus else -value)
+            before = list(sums)
+            sums = [((0 if first else total) + added) % (1 << width) for total, width in zip(sums, (16, 17))]
+            if vectors:
+                if sums[0] != before[0]:
+                    writer.change(time, lane, sums[0])
+                if sums[1] != before[1]:
+                    writer.change(time, bank, sum(sums[1] << (17 * lag) for lag in range(16)))
+            else:
+                for index, bits in enumerate(registers):
+                    for bit in range(len(bits)):
+                        if (before[index] ^ sums[index]) >> bit & 1:
+                            writer.change(time, bits[bit], sums[index] >> bit & 1)
         writer.change(time + PERIOD // 2, clock, 0)
         if cycle == 0:
             writer.change(time + PERIOD // 2, valid, 1)
+        following = cycle + 1 - strobe_shift
+        writer.change(time + PERIOD // 2, strobe, int(following > 0 and following % window == 0))
         writer.change(time + PERIOD // 2, data, samples[cycle + 1] if cycle + 1 < cycles else 0)
     return writer.text()
 
 
+def latency_run(tmp_path, *arguments, **options):
+    (tmp_path / "run.vcd").write_text(latency_dump(*arguments, **options))
+    return run("check_latency.py", tmp_path / "run.vcd", "--least-changes", 50)
+
+
 def test_latency_fixed(tmp_path):
-    (tmp_path / "run.vcd").write_text(latency_dump(3))
-    result = run("check_latency.py", tmp_path / "run.vcd", "--least-changes", 50)
+    result = latency_run(tmp_path, 3)
     assert result.returncode == 0, result.stdout
     assert "LATENCY PASS" in result.stdout
 
 
 def test_latency_one_stage_more(tmp_path):
-    (tmp_path / "run.vcd").write_text(latency_dump(4))
-    result = run("check_latency.py", tmp_path / "run.vcd", "--least-changes", 50)
+    result = latency_run(tmp_path, 4)
     assert result.returncode == 1
     assert "LATENCY FAIL" in result.stdout
+
+
+def test_latency_plus_chips_restart_to_zero(tmp_path):
+    result = latency_run(tmp_path, 3, plus_only=True)
+    assert result.returncode == 0, result.stdout
+    assert "LATENCY PASS" in result.stdout
+
+
+def test_latency_plus_chips_one_stage_more(tmp_path):
+    result = latency_run(tmp_path, 4, plus_only=True)
+    assert result.returncode == 1
+    assert "LATENCY FAIL" in result.stdout
+
+
+def test_latency_restart_off_the_first_sample(tmp_path):
+    result = latency_run(tmp_path, 3, plus_only=True, strobe_shift=1)
+    assert result.returncode == 1
+    assert "LATENCY FAIL" in result.stdout
+
+
+def test_latency_rtl_vectors(tmp_path):
+    # the lane vector goes from a sum to 0 at each of the seven restarts
+    assert latency_dump(3, plus_only=True, vectors=True).count("b0 v4\n") == 7
+    result = latency_run(tmp_path, 3, plus_only=True, vectors=True)
+    assert result.returncode == 0, result.stdout
+    assert "lag 15" in result.stdout and "LATENCY PASS" in result.stdout
+
+
+def test_latency_rtl_vectors_one_stage_more(tmp_path):
+    result = latency_run(tmp_path, 4, plus_only=True, vectors=True)
+    assert result.returncode == 1
+    assert "LATENCY FAIL" in result.stdout
+
+
+def test_latency_without_strobe(tmp_path):
+    text = latency_dump(3).replace(" period_strobe ", " other_strobe ")
+    (tmp_path / "run.vcd").write_text(text)
+    result = run("check_latency.py", tmp_path / "run.vcd", "--least-changes", 50)
+    assert result.returncode == 1
+    assert "no period_strobe" in result.stdout
 
 
 # clock tree figures

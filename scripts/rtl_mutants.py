@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+"""Runs the sample latency check and the directed runs on copies of the RTL that each carry one fault."""
+
+import argparse
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+class MutantError(Exception):
+    pass
+
+
+class Change:
+    def __init__(self, path, old, new):
+        self.path = path
+        self.old = old
+        self.new = new
+
+
+# one register more between the port register and the copies, taken by the first-sample flag as well
+EXTRA_STAGE = [Change(
+    "sample_in.sv",
+    "    assign forward = {forward_first, forward_valid, port_data};\n",
+    "    always_ff @(posedge clk or negedge rst_n)\n"
+    "        if (!rst_n) forward <= '0;\n"
+    "        else forward <= {forward_first, forward_valid, port_data};\n")]
+
+# a lane window restarts only when its first chip is +1
+LANE_RESTART_ON_PLUS = [
+    Change("fine_lane.sv", "            restart_early <= load;\n", "            restart_early <= load & chips[0];\n"),
+    Change("fine_lane.sv", "            restart_late <= load;\n", "            restart_late <= load & chips[1];\n"),
+]
+
+# a coarse lag restarts only when its first chip is +1
+LAG_RESTART_ON_PLUS = [Change(
+    "coarse_bank.sv",
+    "                    lag_start[lag] <= quad_load;\n",
+    "                    lag_start[lag] <= quad_load & quad_chips[lag - 4 * quad];\n")]
+
+
+def sources(list_path):
+    # entries resolve from the repository root first and from the list's folder second, as make does
+    files = []
+    for line in list_path.read_text().splitlines():
+        entry = line.split("//")[0].split("#")[0].strip()
+        if not entry:
+            continue
+        path = Path(entry)
+        if not path.is_absolute():
+            path = ROOT / entry if (ROOT / entry).exists() else list_path.parent / entry
+        if not path.exists():
+            raise MutantError(f"{list_path}: {entry} does not exist")
+        files.append(path.resolve())
+    if not files:
+        raise MutantError(f"{list_path}: no source files")
+    if len({path.name for path in files}) != len(files):
+        raise MutantError(f"{list_path}: two sources share a file name")
+    return files
+
+
+def prepare(list_path, changes, folder):
+    if folder.exists():
+        shutil.rmtree(folder)
+    (folder / "rtl").mkdir(parents=True)
+    copies = []
+    for path in sources(list_path):
+        copy = folder / "rtl" / path.name
+        shutil.copyfile(path, copy)
+        copies.append(copy)
+    for change in changes:
+        target = folder / "rtl" / change.path
+        if not target.exists():
+            raise MutantError(f"{change.path} is not in {list_path}")
+        text = target.read_text()
+        if text.count(change.old) != 1:
+            raise MutantError(f"{change.path}: '{change.old.strip()}' found {text.count(change.old)} times")
+        target.write_text(text.replace(change.old, change.new))
+    (folder / "files.f").write_text("".join(f"{copy}\n" for copy in copies))
+
+
+def run_make(target, folder, make, extra=()):
+    command = [make, "--no-print-directory", target, f"CHECK_RTL_LIST={folder / 'files.f'}",
+               f"CHECK_DIR={folder / 'checks'}", *extra]
+    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    (folder / "make.log").write_text(result.stdout)
+    return result.returncode, result.stdout
+
+
+def latency(list_path, scratch, make):
+    problems = 0
+    for name, changes in (("unmodified", []), ("extra_stage", EXTRA_STAGE)):
+        folder = scratch / name
+        try:
+            prepare(list_path, changes, folder)
+        except (MutantError, OSError) as error:
+            print(f"{name}: FAIL: {error}")
+            problems += 1
+            continue
+        returncode, output = run_make("latency-rtl", folder, make)
+        log = folder / "checks" / "latency_rtl.log"
+        text = log.read_text() if log.exists() else output
+        lines = text.splitlines()
+        verdicts = [line for line in lines if line.startswith(("LATENCY PASS", "LATENCY FAIL"))]
+        bench = [line for line in output.splitlines() if line.startswith("workload bench:")]
+        for line in bench + [line for line in lines if line.endswith("FAIL")][:6] + verdicts:
+            print(f"{name}: {line}")
+        if len(verdicts) != 1:
+            problem = f"no latency verdict, see {folder / 'make.log'}"
+        elif not changes:
+            problem = None if returncode == 0 and verdicts[0].startswith("LATENCY PASS") else "the unmodified copy fails"
+        elif not verdicts[0].startswith("LATENCY FAIL") or "no accumulator" in verdicts[0]:
+            problem = "not caught"
+        elif returncode == 0:
+            problem = "latency-rtl exits 0 on a failed check"
+        else:
+            problem = None
+        print(f"{name}: {'FAIL: ' + problem if problem else ('fails the check' if changes else 'passes')}")
+        problems += problem is not None
+    print(f"LATENCY MUTANT {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
+def directed(list_path, scratch, make, runs):
+    problems = 0
+    cases = (("unmodified", [], None), ("lane_restart_on_plus", LANE_RESTART_ON_PLUS, "restart_lanes"),
+             ("lag_restart_on_plus", LAG_RESTART_ON_PLUS, "restart_groups"))
+    for name, changes, catcher in cases:
+        folder = scratch / name
+        try:
+            prepare(list_path, changes, folder)
+        except (MutantError, OSError) as error:
+            print(f"{name}: FAIL: {error}")
+            problems += 1
+            continue
+        returncode, output = run_make("directed", folder, make, ["-k"])
+        verdicts = {}
+        for run in runs:
+            logs = [folder / "checks" / "directed" / f"{run}.{kind}.log" for kind in ("sim", "failed")]
+            text = "".join(log.read_text(errors="replace") for log in logs if log.exists())
+            lines = text.splitlines()
+            verdicts[run] = "PASS" if "BENCH PASS" in lines else "FAIL" if "BENCH FAIL" in lines else None
+            shown = [line for line in lines if line.startswith("ERROR ")][:3]
+            print(f"{name} {run}: bench {verdicts[run] or 'gave no verdict'}")
+            for line in shown:
+                print(f"    {line}")
+        if any(verdict is None for verdict in verdicts.values()):
+            problem = f"a run gave no verdict, see {folder / 'make.log'}"
+        elif catcher is None:
+            problem = None if returncode == 0 and all(v == "PASS" for v in verdicts.values()) else "the unmodified copy fails"
+        elif verdicts.get(catcher) != "FAIL":
+            problem = f"not caught by {catcher}"
+        elif returncode == 0:
+            problem = "directed exits 0 on a failed run"
+        else:
+            problem = None
+        caught = [run for run, verdict in verdicts.items() if verdict == "FAIL"]
+        outcome = f"fails {', '.join(caught)}" if changes else "passes"
+        print(f"{name}: {'FAIL: ' + problem if problem else outcome}")
+        problems += problem is not None
+    print(f"DIRECTED MUTANTS {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("check", choices=["latency", "directed"])
+    parser.add_argument("--list", type=Path, required=True, help="file list of the RTL to copy")
+    parser.add_argument("--scratch", type=Path, required=True)
+    parser.add_argument("--runs", nargs="*", default=["restart_lanes", "restart_groups"])
+    parser.add_argument("--make", default="make")
+    arguments = parser.parse_args()
+
+    list_path = arguments.list if arguments.list.is_absolute() else ROOT / arguments.list
+    scratch = arguments.scratch.resolve()
+    if arguments.check == "latency":
+        return latency(list_path, scratch, arguments.make)
+    return directed(list_path, scratch, arguments.make, arguments.runs)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
