@@ -13,6 +13,7 @@
     "rtl/coarse_bank.sv",
     "rtl/scheduler.sv",
     "rtl/fine_lane.sv",
+    "rtl/window_sum.sv",
     "rtl/period_proc.sv",
     "rtl/report_out.sv",
     "rtl/reg_file.sv",

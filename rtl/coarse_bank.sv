@@ -39,14 +39,19 @@ module coarse_bank (
     logic [6:0]       run_sweep;
 
     logic             snapshot_take;
+    logic             op_valid;
     logic [15:0]      lag_start;
-    logic [15:0][7:0] op_i;
-    logic [15:0][7:0] op_q;
-    logic [15:0]      op_carry;
+    logic [15:0]      plus;
+    logic [3:0][7:0]  operand_i;
+    logic [3:0][7:0]  operand_q;
+    logic [16:0]      sum_i;
+    logic [16:0]      sum_q;
     logic [15:0][16:0] acc_i;
     logic [15:0][16:0] acc_q;
     logic [15:0][16:0] snap_i;
     logic [15:0][16:0] snap_q;
+    logic [16:0]      snap_sum_i;
+    logic [16:0]      snap_sum_q;
 
     logic [14:0]      chips;
     logic             window_load;
@@ -146,10 +151,18 @@ module coarse_bank (
         if (!rst_n) begin
             window <= '0;
             snapshot_take <= 1'b0;
+            op_valid <= 1'b0;
+            sum_i <= '0;
+            sum_q <= '0;
         end else begin
             if (sample[0][16])
                 window <= {chips[14:0], ^(poly & chips[7:0])};
             snapshot_take <= window_load;
+            op_valid <= sample[0][16];
+            if (op_valid) begin
+                sum_i <= (lag_start[0] ? 17'd0 : sum_i) + {{9{operand_i[0][7]}}, operand_i[0]};
+                sum_q <= (lag_start[0] ? 17'd0 : sum_q) + {{9{operand_q[0][7]}}, operand_q[0]};
+            end
         end
     end
 
@@ -165,24 +178,49 @@ module coarse_bank (
         assign quad_load = quad_first & quad_valid & next_is_start;
         assign quad_chips = quad_load ? staged[4*quad +: 4] : window[4*quad +: 4];
 
-        // the restart flag is copied for each lag to keep its load on the adders small
+        // one operand for the four lags of a copy, with the chip of each lag beside it
+        always_ff @(posedge bank_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                operand_i[quad] <= '0;
+                operand_q[quad] <= '0;
+            end else if (quad_valid) begin
+                operand_i[quad] <= quad_i;
+                operand_q[quad] <= quad_q;
+            end
+        end
 
+        // the restart flag is copied for each lag to keep its load on the adders small
         for (genvar lag = 4 * quad; lag < 4 * quad + 4; lag++) begin : gen_lag
+            logic lag_clk;
+
             always_ff @(posedge bank_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    op_i[lag] <= '0;
-                    op_q[lag] <= '0;
-                    op_carry[lag] <= 1'b0;
+                    plus[lag] <= 1'b0;
                     lag_start[lag] <= 1'b0;
+                end else begin
+                    plus[lag] <= quad_valid & quad_chips[lag - 4 * quad];
+                    lag_start[lag] <= quad_load;
+                end
+            end
+
+            // Each lag sums the samples of its +1 chips (P) and is clocked only on those and at
+            // the group's first sample, which restarts it whatever its chip. The group's sum
+            // of c x is 2P - S, formed by the judge.
+            clock_gate u_lag_gate (
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .enable      (clock_enable & (plus[lag] | lag_start[lag])),
+                .test_enable (test_enable),
+                .gated_clk   (lag_clk)
+            );
+
+            always_ff @(posedge lag_clk or negedge rst_n) begin
+                if (!rst_n) begin
                     acc_i[lag] <= '0;
                     acc_q[lag] <= '0;
                 end else begin
-                    op_i[lag] <= !quad_valid ? 8'd0 : quad_chips[lag - 4 * quad] ? quad_i : ~quad_i;
-                    op_q[lag] <= !quad_valid ? 8'd0 : quad_chips[lag - 4 * quad] ? quad_q : ~quad_q;
-                    op_carry[lag] <= quad_valid & ~quad_chips[lag - 4 * quad];
-                    lag_start[lag] <= quad_load;
-                    acc_i[lag] <= (lag_start[lag] ? 17'd0 : acc_i[lag]) + {{9{op_i[lag][7]}}, op_i[lag]} + 17'(op_carry[lag]);
-                    acc_q[lag] <= (lag_start[lag] ? 17'd0 : acc_q[lag]) + {{9{op_q[lag][7]}}, op_q[lag]} + 17'(op_carry[lag]);
+                    acc_i[lag] <= (lag_start[lag] ? 17'd0 : acc_i[lag]) + (plus[lag] ? {{9{operand_i[quad][7]}}, operand_i[quad]} : 17'd0);
+                    acc_q[lag] <= (lag_start[lag] ? 17'd0 : acc_q[lag]) + (plus[lag] ? {{9{operand_q[quad][7]}}, operand_q[quad]} : 17'd0);
                 end
             end
         end
@@ -201,9 +239,13 @@ module coarse_bank (
         if (!rst_n) begin
             snap_i <= '0;
             snap_q <= '0;
+            snap_sum_i <= '0;
+            snap_sum_q <= '0;
         end else begin
             snap_i <= acc_i;
             snap_q <= acc_q;
+            snap_sum_i <= sum_i;
+            snap_sum_q <= sum_q;
         end
     end
 
@@ -212,8 +254,6 @@ module coarse_bank (
 
     always_ff @(posedge bank_clk or negedge rst_n) begin
         if (!rst_n) begin
-            judge_index <= '0;
-            judge_valid <= '0;
             lag_select <= '0;
             lag_abs <= '0;
             lag_order <= '0;
@@ -225,6 +265,25 @@ module coarse_bank (
             abs_i <= '0;
             abs_q <= '0;
             magnitude <= '0;
+        end else begin
+            lag_select <= {judge_group, judge_index};
+            select_i <= 17'({snap_i[judge_index], 1'b0}) - snap_sum_i;
+            select_q <= 17'({snap_q[judge_index], 1'b0}) - snap_sum_q;
+            abs_i <= 16'(select_i[16] ? -select_i : select_i);
+            abs_q <= 16'(select_q[16] ? -select_q : select_q);
+            lag_abs <= lag_select;
+            larger <= (abs_i > abs_q) ? abs_i : abs_q;
+            smaller <= (abs_i > abs_q) ? abs_q : abs_i;
+            lag_order <= lag_abs;
+            magnitude <= 17'(larger) + 17'(smaller >> 1);
+            lag_magnitude <= lag_order;
+        end
+    end
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            judge_index <= '0;
+            judge_valid <= '0;
             cand_write <= 1'b0;
             cand_addr <= '0;
             cand_wdata <= '0;
@@ -243,17 +302,6 @@ module coarse_bank (
                 judge_valid <= {judge_valid[2:0], judging};
                 if (judging)
                     judge_index <= judge_index + 4'd1;
-                lag_select <= {judge_group, judge_index};
-                select_i <= snap_i[judge_index];
-                select_q <= snap_q[judge_index];
-                abs_i <= 16'(select_i[16] ? -select_i : select_i);
-                abs_q <= 16'(select_q[16] ? -select_q : select_q);
-                lag_abs <= lag_select;
-                larger <= (abs_i > abs_q) ? abs_i : abs_q;
-                smaller <= (abs_i > abs_q) ? abs_q : abs_i;
-                lag_order <= lag_abs;
-                magnitude <= 17'(larger) + 17'(smaller >> 1);
-                lag_magnitude <= lag_order;
                 if (judge_valid[3] && magnitude > threshold && lag_magnitude != 8'd255) begin
                     if (filled < 10'd256) begin
                         cand_write <= 1'b1;

@@ -10,6 +10,7 @@ rtl/code_gen.sv
 rtl/coarse_bank.sv
 rtl/scheduler.sv
 rtl/fine_lane.sv
+rtl/window_sum.sv
 rtl/period_proc.sv
 rtl/report_out.sv
 rtl/reg_file.sv

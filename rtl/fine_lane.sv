@@ -13,7 +13,12 @@ module fine_lane (
 );
 
     logic        lane_clk;
+    logic        early_clk;
+    logic        late_clk;
     logic        result_clk;
+    logic        lane_enable;
+    logic        early_enable;
+    logic        late_enable;
 
     logic [7:0]  sample_i;
     logic [7:0]  sample_q;
@@ -30,12 +35,10 @@ module fine_lane (
     logic        op_first;
     logic        restart_early;
     logic        restart_late;
-    logic [7:0]  op_early_i;
-    logic [7:0]  op_early_q;
-    logic [7:0]  op_late_i;
-    logic [7:0]  op_late_q;
-    logic        carry_early;
-    logic        carry_late;
+    logic [7:0]  op_i;
+    logic [7:0]  op_q;
+    logic        plus_early;
+    logic        plus_late;
 
     logic [15:0] acc_early_i;
     logic [15:0] acc_early_q;
@@ -46,13 +49,34 @@ module fine_lane (
 
     // clock while staged, tracking, or moving the last sums to the result registers
     assign clock_enable = stage_strobe | staged_active | op_active | op_first;
+    assign lane_enable = clock_enable;
+
+    // each accumulator pair is clocked on its +1 chips and at the first sample of a period
+    assign early_enable = plus_early | restart_early;
+    assign late_enable = plus_late | restart_late;
 
     clock_gate u_lane_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (clock_enable),
+        .enable      (lane_enable),
         .test_enable (test_enable),
         .gated_clk   (lane_clk)
+    );
+
+    clock_gate u_early_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (early_enable),
+        .test_enable (test_enable),
+        .gated_clk   (early_clk)
+    );
+
+    clock_gate u_late_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (late_enable),
+        .test_enable (test_enable),
+        .gated_clk   (late_clk)
     );
 
     clock_gate u_result_gate (
@@ -88,12 +112,10 @@ module fine_lane (
             op_first <= 1'b0;
             restart_early <= 1'b0;
             restart_late <= 1'b0;
-            op_early_i <= '0;
-            op_early_q <= '0;
-            op_late_i <= '0;
-            op_late_q <= '0;
-            carry_early <= 1'b0;
-            carry_late <= 1'b0;
+            op_i <= '0;
+            op_q <= '0;
+            plus_early <= 1'b0;
+            plus_late <= 1'b0;
         end else begin
             if (sample_valid)
                 state <= {chips[6:0], ^(poly & chips)};
@@ -104,31 +126,39 @@ module fine_lane (
             op_first <= load;
             restart_early <= load;
             restart_late <= load;
-            op_early_i <= take ? (chips[0] ? sample_i : ~sample_i) : 8'd0;
-            op_early_q <= take ? (chips[0] ? sample_q : ~sample_q) : 8'd0;
-            op_late_i <= take ? (chips[1] ? sample_i : ~sample_i) : 8'd0;
-            op_late_q <= take ? (chips[1] ? sample_q : ~sample_q) : 8'd0;
-            carry_early <= take & ~chips[0];
-            carry_late <= take & ~chips[1];
+            if (take) begin
+                op_i <= sample_i;
+                op_q <= sample_q;
+            end
+            plus_early <= take & chips[0];
+            plus_late <= take & chips[1];
         end
     end
 
-    // accumulators, restarted by the first sample through copies of the flag, one for each pair
-    always_ff @(posedge lane_clk or negedge rst_n) begin
+    // Each accumulator sums the samples of its +1 chips (P). The period's sum of c x is 2P - S,
+    // with S the sum of every sample of the period, formed where the result is folded. The first
+    // sample restarts the sum even when its chip is -1.
+    always_ff @(posedge early_clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_early_i <= '0;
             acc_early_q <= '0;
-            acc_late_i <= '0;
-            acc_late_q <= '0;
         end else begin
-            acc_early_i <= (restart_early ? 16'd0 : acc_early_i) + {{8{op_early_i[7]}}, op_early_i} + 16'(carry_early);
-            acc_early_q <= (restart_early ? 16'd0 : acc_early_q) + {{8{op_early_q[7]}}, op_early_q} + 16'(carry_early);
-            acc_late_i <= (restart_late ? 16'd0 : acc_late_i) + {{8{op_late_i[7]}}, op_late_i} + 16'(carry_late);
-            acc_late_q <= (restart_late ? 16'd0 : acc_late_q) + {{8{op_late_q[7]}}, op_late_q} + 16'(carry_late);
+            acc_early_i <= (restart_early ? 16'd0 : acc_early_i) + (plus_early ? {{8{op_i[7]}}, op_i} : 16'd0);
+            acc_early_q <= (restart_early ? 16'd0 : acc_early_q) + (plus_early ? {{8{op_q[7]}}, op_q} : 16'd0);
         end
     end
 
-    // result registers, {B_Q, B_I, A_Q, A_I}
+    always_ff @(posedge late_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_late_i <= '0;
+            acc_late_q <= '0;
+        end else begin
+            acc_late_i <= (restart_late ? 16'd0 : acc_late_i) + (plus_late ? {{8{op_i[7]}}, op_i} : 16'd0);
+            acc_late_q <= (restart_late ? 16'd0 : acc_late_q) + (plus_late ? {{8{op_q[7]}}, op_q} : 16'd0);
+        end
+    end
+
+    // result registers, {B_Q, B_I, A_Q, A_I}, as sums of the +1 chips
     always_ff @(posedge result_clk or negedge rst_n) begin
         if (!rst_n)
             result <= '0;

@@ -11,6 +11,8 @@ module period_proc #(
     input  logic [7:0]             hyp_base,
     input  logic [8:0]             hyp_level,
     input  logic [LANES-1:0][63:0] lane_result,
+    input  logic [15:0]            period_sum_i,
+    input  logic [15:0]            period_sum_q,
     output logic [LANES-1:0]       stage_strobe,
     output logic [7:0]             stage_state,
     output logic                   stage_active,
@@ -299,6 +301,13 @@ module period_proc #(
         end else begin
             if (at[0])
                 {res_late_q, res_late_i, res_early_q, res_early_i} <= lane_word;
+            // the lane holds the sums of its +1 chips, so the sums of c x are 2P - S
+            if (at[1]) begin
+                res_early_i <= {res_early_i[14:0], 1'b0} - period_sum_i;
+                res_early_q <= {res_early_q[14:0], 1'b0} - period_sum_q;
+                res_late_i <= {res_late_i[14:0], 1'b0} - period_sum_i;
+                res_late_q <= {res_late_q[14:0], 1'b0} - period_sum_q;
+            end
             if (at[3]) begin
                 phase <= dwell_rdata[15:0];
                 fraction <= dwell_rdata[23:16];

@@ -73,6 +73,9 @@ module pilotfish #(
     logic [LANES-1:0]       lane_clock_enable;
     logic                   coarse_clock_enable;
     logic [LANES-1:0][63:0] lane_result;
+    logic [17:0]            sum_sample;
+    logic [15:0]            period_sum_i;
+    logic [15:0]            period_sum_q;
     logic [LANES-1:0]       stage_strobe;
     logic [7:0]             stage_state;
     logic                   stage_active;
@@ -199,6 +202,7 @@ module pilotfish #(
         .coarse_clock_enable (coarse_clock_enable),
         .lane_sample         (lane_sample),
         .coarse_sample       (coarse_sample),
+        .sum_sample          (sum_sample),
         .active              (active),
         .prepare             (prepare),
         .running             (running),
@@ -295,6 +299,16 @@ module pilotfish #(
         );
     end
 
+    window_sum u_window_sum (
+        .clk         (clk),
+        .rst_n       (rst_core_n),
+        .test_enable (scan_en),
+        .in_use      (|lane_clock_enable),
+        .sample      (sum_sample),
+        .held_i      (period_sum_i),
+        .held_q      (period_sum_q)
+    );
+
     period_proc #(
         .LANES (LANES)
     ) u_period_proc (
@@ -308,6 +322,8 @@ module pilotfish #(
         .hyp_base      (hyp_base),
         .hyp_level     (hyp_level),
         .lane_result   (lane_result),
+        .period_sum_i  (period_sum_i),
+        .period_sum_q  (period_sum_q),
         .stage_strobe  (stage_strobe),
         .stage_state   (stage_state),
         .stage_active  (stage_active),

@@ -13,6 +13,7 @@ module sample_in #(
     input  logic                   coarse_clock_enable,
     output logic [LANES-1:0][17:0] lane_sample,
     output logic [3:0][17:0]       coarse_sample,
+    output logic [17:0]            sum_sample,
     output logic                   active,
     output logic                   prepare,
     output logic                   running,
@@ -33,6 +34,7 @@ module sample_in #(
     logic         front_clk;
     logic         front_enable;
     logic         coarse_clk;
+    logic         sum_clk;
 
     logic [15:0]  port_data;
     logic         port_valid;
@@ -153,6 +155,22 @@ module sample_in #(
         end
 
         assign lane_sample[lane] = copy;
+    end
+
+    // one copy for the period sum of the lanes
+    clock_gate u_sum_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (|lane_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+        if (!rst_n)
+            sum_sample <= '0;
+        else
+            sum_sample <= forward;
     end
 
     // four copies for the coarse bank, four lags each

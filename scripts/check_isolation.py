@@ -12,9 +12,9 @@ from vcd import Dump
 
 LANE = re.compile(r"gen_lane\[(\d+)\]\.u_lane\.(.*)")
 LANE_COPY = re.compile(r"u_sample_in\.gen_lane_copy\[(\d+)\]\.copy\[")
-LANE_OPERAND = re.compile(r"(op_(early|late)_[iq]|carry_(early|late))\b")
+LANE_OPERAND = re.compile(r"(op_[iq]|plus_(early|late))\b")
 COARSE = re.compile(r"u_coarse_bank\.(.*)")
-COARSE_OPERAND = re.compile(r"op_([iq])\[(\d+)\]|op_carry\[(\d+)\]")
+COARSE_OPERAND = re.compile(r"operand_([iq])\[(\d+)\]|plus\[(\d+)\]")
 COARSE_COPY = re.compile(r"u_sample_in\.coarse_sample\[(\d+)\]")
 LAGS = 16
 
@@ -53,8 +53,12 @@ def roles_of(dump, scope):
             roles[clock].append(("coarse clock", 0))
             operand = COARSE_OPERAND.fullmatch(coarse.group(1))
             if operand and "Q" in found:
-                lag = int(operand.group(2)) // 8 if operand.group(2) else int(operand.group(3))
-                roles[found["Q"]].append(("lag operand", lag))
+                # an operand byte serves the four lags of its copy, a chip flag one lag
+                if operand.group(2):
+                    quad = int(operand.group(2)) // 8
+                    roles[found["Q"]].extend(("lag operand", lag) for lag in range(4 * quad, 4 * quad + 4))
+                else:
+                    roles[found["Q"]].append(("lag operand", int(operand.group(3))))
             continue
         quad = COARSE_COPY.match(name)
         if quad and clock and "Q" in found:
