@@ -26,8 +26,10 @@ module coarse_bank (
 );
 
     logic             bank_clk;
+    logic             data_clk;
     logic             snapshot_clk;
     logic             on;
+    logic             data_enable;
 
     logic [15:0]      staged;
     logic [1:0]       read_pending;
@@ -86,6 +88,17 @@ module coarse_bank (
         .enable      (clock_enable),
         .test_enable (test_enable),
         .gated_clk   (bank_clk)
+    );
+
+    // the operand stage and the sums run only while a sample is at the copy or the operand stage
+    assign data_enable = clock_enable & (sample[0][16] | op_valid);
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (data_enable),
+        .test_enable (test_enable),
+        .gated_clk   (data_clk)
     );
 
     // group schedule: window word 16g is read during the period before group g starts
@@ -147,7 +160,7 @@ module coarse_bank (
     assign window_load = sample[0][17] & sample[0][16] & next_is_start;
     assign chips = window_load ? staged[14:0] : window[14:0];
 
-    always_ff @(posedge bank_clk or negedge rst_n) begin
+    always_ff @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             window <= '0;
             snapshot_take <= 1'b0;
@@ -179,7 +192,7 @@ module coarse_bank (
         assign quad_chips = quad_load ? staged[4*quad +: 4] : window[4*quad +: 4];
 
         // one operand for the four lags of a copy, with the chip of each lag beside it
-        always_ff @(posedge bank_clk or negedge rst_n) begin
+        always_ff @(posedge data_clk or negedge rst_n) begin
             if (!rst_n) begin
                 operand_i[quad] <= '0;
                 operand_q[quad] <= '0;
@@ -193,7 +206,7 @@ module coarse_bank (
         for (genvar lag = 4 * quad; lag < 4 * quad + 4; lag++) begin : gen_lag
             logic lag_clk;
 
-            always_ff @(posedge bank_clk or negedge rst_n) begin
+            always_ff @(posedge data_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     plus[lag] <= 1'b0;
                     lag_start[lag] <= 1'b0;

@@ -47,9 +47,12 @@ module fine_lane (
 
     assign {sample_first, sample_valid, sample_q, sample_i} = sample;
 
-    // clock while staged, tracking, or moving the last sums to the result registers
+    // in use while staged, tracking, or moving the last sums to the result registers
     assign clock_enable = stage_strobe | staged_active | op_active | op_first;
-    assign lane_enable = clock_enable;
+
+    // Within that, the lane is clocked only for a sample at its copy, a flag to clear, a new
+    // staged state, or a stop of the engine. Its copy drops the data of invalid cycles.
+    assign lane_enable = clock_enable & (sample_valid | op_first | plus_early | plus_late | stage_strobe | ~running);
 
     // each accumulator pair is clocked on its +1 chips and at the first sample of a period
     assign early_enable = plus_early | restart_early;

@@ -134,7 +134,8 @@ module sample_in #(
     assign active = state != OFF;
     assign running = state == RUN;
 
-    // regional copies of the sample bus, one for each lane
+    // Regional copies of the sample bus, one for each lane. A copy in use loads only while it or
+    // the port side holds a valid sample, so that it stands still between samples.
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_copy
         logic        copy_clk;
         logic [17:0] copy;
@@ -142,7 +143,7 @@ module sample_in #(
         clock_gate u_copy_gate (
             .clk         (clk),
             .rst_n       (rst_n),
-            .enable      (lane_clock_enable[lane]),
+            .enable      (lane_clock_enable[lane] & (forward_valid | copy[16])),
             .test_enable (test_enable),
             .gated_clk   (copy_clk)
         );
@@ -161,7 +162,7 @@ module sample_in #(
     clock_gate u_sum_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (|lane_clock_enable),
+        .enable      ((|lane_clock_enable) & (forward_valid | sum_sample[16])),
         .test_enable (test_enable),
         .gated_clk   (sum_clk)
     );
@@ -177,7 +178,7 @@ module sample_in #(
     clock_gate u_coarse_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (coarse_clock_enable),
+        .enable      (coarse_clock_enable & (forward_valid | coarse_sample[0][16])),
         .test_enable (test_enable),
         .gated_clk   (coarse_clk)
     );

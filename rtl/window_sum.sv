@@ -29,7 +29,7 @@ module window_sum (
     clock_gate u_operand_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (in_use),
+        .enable      (in_use & (sample_valid | op_valid)),
         .test_enable (test_enable),
         .gated_clk   (operand_clk)
     );
