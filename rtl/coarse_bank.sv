@@ -27,9 +27,11 @@ module coarse_bank (
 
     logic             bank_clk;
     logic             data_clk;
+    logic             judge_clk;
     logic             snapshot_clk;
     logic             on;
     logic             data_enable;
+    logic             judge_enable;
 
     logic [15:0]      staged;
     logic [1:0]       read_pending;
@@ -90,8 +92,10 @@ module coarse_bank (
         .gated_clk   (bank_clk)
     );
 
-    // the operand stage and the sums run only while a sample is at the copy or the operand stage
+    // The operand stage and the sums run only while a sample is at the copy or the operand stage,
+    // and the judge pipeline only while a group is judged.
     assign data_enable = clock_enable & (sample[0][16] | op_valid);
+    assign judge_enable = on & (judging | (judge_valid[2:0] != 3'd0));
 
     clock_gate u_data_gate (
         .clk         (clk),
@@ -99,6 +103,14 @@ module coarse_bank (
         .enable      (data_enable),
         .test_enable (test_enable),
         .gated_clk   (data_clk)
+    );
+
+    clock_gate u_judge_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (judge_enable),
+        .test_enable (test_enable),
+        .gated_clk   (judge_clk)
     );
 
     // group schedule: window word 16g is read during the period before group g starts
@@ -265,7 +277,7 @@ module coarse_bank (
     // judge: select, magnitudes, max + min / 2, threshold and room
     assign filled = 10'(cand_level) + 10'(cand_written);
 
-    always_ff @(posedge bank_clk or negedge rst_n) begin
+    always_ff @(posedge judge_clk or negedge rst_n) begin
         if (!rst_n) begin
             lag_select <= '0;
             lag_abs <= '0;

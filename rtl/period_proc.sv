@@ -42,6 +42,11 @@ module period_proc #(
 );
 
     logic               proc_enable;
+    logic               slot_enable;
+    logic               data_enable;
+    logic               multiply_enable;
+    logic               request_enable;
+    logic               report_enable;
     logic               slot_clk;
     logic               data_clk;
     logic               multiply_clk;
@@ -131,14 +136,22 @@ module period_proc #(
     assign tracking = (fold_flag != '0) | (init_flag != '0);
     assign busy = slot_on | report_write | (stage_strobe != '0);
 
-    // One enable gates five groups of registers, each behind its own gate. Under a single gate the
-    // 827 registers needed four levels of tree below it, which made this unit the latest of the clock.
+    // Five groups of registers, each behind its own gate. Under a single gate the 827 registers
+    // needed four levels of tree below it, which made this unit the latest of the clock. Each group
+    // is clocked only in the steps that load it: the slot registers from the period start to the
+    // end of the last slot, the datapath at its load steps, the multiplier through the slots, the
+    // requests through the slots and while a request is out, and the report registers for a report.
     assign proc_enable = running | busy | tracking;
+    assign slot_enable = proc_enable & (period_start | slot_on | ~running);
+    assign data_enable = at[0] | at[1] | at[3] | at[4] | at[6] | at[7] | at[8];
+    assign multiply_enable = slot_on;
+    assign request_enable = slot_on | dwell_enable | trig_read | code_read | hyp_read | (stage_strobe != '0);
+    assign report_enable = (at[15] & dec_final) | report_write | report_commit | report_drop;
 
     clock_gate u_slot_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (proc_enable),
+        .enable      (slot_enable),
         .test_enable (test_enable),
         .gated_clk   (slot_clk)
     );
@@ -146,7 +159,7 @@ module period_proc #(
     clock_gate u_data_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (proc_enable),
+        .enable      (data_enable),
         .test_enable (test_enable),
         .gated_clk   (data_clk)
     );
@@ -154,7 +167,7 @@ module period_proc #(
     clock_gate u_multiply_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (proc_enable),
+        .enable      (multiply_enable),
         .test_enable (test_enable),
         .gated_clk   (multiply_clk)
     );
@@ -162,7 +175,7 @@ module period_proc #(
     clock_gate u_request_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (proc_enable),
+        .enable      (request_enable),
         .test_enable (test_enable),
         .gated_clk   (request_clk)
     );
@@ -170,7 +183,7 @@ module period_proc #(
     clock_gate u_report_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (proc_enable),
+        .enable      (report_enable),
         .test_enable (test_enable),
         .gated_clk   (report_clk)
     );
