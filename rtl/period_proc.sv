@@ -42,6 +42,8 @@ module period_proc #(
 );
 
     logic               proc_enable;
+    logic               lane_work;
+    logic               slot_work;
     logic               slot_enable;
     logic               data_enable;
     logic               multiply_enable;
@@ -91,6 +93,7 @@ module period_proc #(
     // decisions of the slot
     logic [3:0]         dec_lane;
     logic               dec_final;
+    logic               dec_fold;
     logic               dec_init;
     logic               dec_accumulate;
     logic               dec_taken;
@@ -139,12 +142,17 @@ module period_proc #(
     // Five groups of registers, each behind its own gate. Under a single gate the 827 registers
     // needed four levels of tree below it, which made this unit the latest of the clock. Each group
     // is clocked only in the steps that load it: the slot registers from the period start to the
-    // end of the last slot, the datapath at its load steps, the multiplier through the slots, the
-    // requests through the slots and while a request is out, and the report registers for a report.
+    // end of the last slot, the requests through the slots and while a request is out, and the
+    // report registers for a report. The datapath and the multiplier run only in the slots of lanes
+    // with work, because a slot that folds, starts or reports nothing uses none of their values,
+    // and every slot loads them again before it reads them.
     assign proc_enable = running | busy | tracking;
     assign slot_enable = proc_enable & (period_start | slot_on | ~running);
-    assign data_enable = at[0] | at[1] | at[3] | at[4] | at[6] | at[7] | at[8];
-    assign multiply_enable = slot_on;
+    assign lane_work = lane_fold | lane_init | lane_enabled;
+    assign slot_work = dec_accumulate | dec_taken | dec_final;
+    assign data_enable = ((at[0] | at[1]) & lane_fold) | (at[3] & lane_work) | ((at[4] | at[6] | at[7] | at[8]) & slot_work);
+    assign multiply_enable = (current & (cycle < 4'd4) & lane_fold) | (current & (cycle >= 4'd4) & dec_fold) |
+                             (previous & (cycle < 4'd3) & dec_fold);
     assign request_enable = slot_on | dwell_enable | trig_read | code_read | hyp_read | (stage_strobe != '0);
     assign report_enable = (at[15] & dec_final) | report_write | report_commit | report_drop;
 
@@ -256,6 +264,7 @@ module period_proc #(
             taken_count <= '0;
             dec_lane <= '0;
             dec_final <= 1'b0;
+            dec_fold <= 1'b0;
             dec_init <= 1'b0;
             dec_accumulate <= 1'b0;
             dec_taken <= 1'b0;
@@ -266,6 +275,7 @@ module period_proc #(
             init_flag <= '0;
             taken_count <= '0;
             dec_final <= 1'b0;
+            dec_fold <= 1'b0;
             dec_accumulate <= 1'b0;
             dec_taken <= 1'b0;
         end else begin
@@ -276,6 +286,7 @@ module period_proc #(
                 init_flag[lane] <= is_taken;
                 dec_lane <= lane;
                 dec_final <= is_final;
+                dec_fold <= lane_fold;
                 dec_init <= lane_init;
                 dec_accumulate <= is_accumulating;
                 dec_taken <= is_taken;

@@ -39,6 +39,14 @@ module scheduler (
 
     expand_state_t state;
     logic          sched_clk;
+    logic          queue_clk;
+    logic          level_clk;
+    logic          word_clk;
+    logic          sched_enable;
+    logic          queue_enable;
+    logic          level_enable;
+    logic          expand_enable;
+    logic          word_enable;
     logic [4:0]    delay;
     logic [4:0]    consumed;
     logic [6:0]    written;
@@ -57,12 +65,44 @@ module scheduler (
 
     assign busy = (state != IDLE) | hyp_write | cand_read;
 
+    // The queue registers are clocked by their writes, pushes and takes, the period figures at the
+    // boundary, the expansion while it runs, and the hypothesis word only as it is written.
+    assign sched_enable = running | busy | queue_clear | cand_queue_write | hyp_queue_write | cand_push | hyp_take;
+    assign queue_enable = queue_clear | cand_queue_write | hyp_queue_write | cand_push | cand_pop | hyp_push | hyp_take;
+    assign level_enable = period_start & running;
+    assign expand_enable = sched_enable & (~running | period_start | (state != IDLE) | (delay != 5'd0));
+    assign word_enable = running & ~period_start & (state == EXPAND) & write_done & (remaining != 4'd0);
+
     clock_gate u_sched_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (running | busy | queue_clear | cand_queue_write | hyp_queue_write | cand_push | hyp_take),
+        .enable      (expand_enable),
         .test_enable (test_enable),
         .gated_clk   (sched_clk)
+    );
+
+    clock_gate u_queue_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (queue_enable),
+        .test_enable (test_enable),
+        .gated_clk   (queue_clk)
+    );
+
+    clock_gate u_level_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (level_enable),
+        .test_enable (test_enable),
+        .gated_clk   (level_clk)
+    );
+
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (word_enable),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
     );
 
     // The queue registers follow every write and take, while all decisions and addresses of a
@@ -71,7 +111,7 @@ module scheduler (
     assign hyp_push = hyp_write & hyp_grant;
     assign cand_tail_base = cand_base + cand_level[7:0];
 
-    always_ff @(posedge sched_clk or negedge rst_n) begin
+    always_ff @(posedge queue_clk or negedge rst_n) begin
         if (!rst_n) begin
             cand_head <= '0;
             cand_count <= '0;
@@ -96,7 +136,7 @@ module scheduler (
         end
     end
 
-    always_ff @(posedge sched_clk or negedge rst_n) begin
+    always_ff @(posedge level_clk or negedge rst_n) begin
         if (!rst_n) begin
             cand_base <= '0;
             cand_level <= '0;
@@ -132,7 +172,6 @@ module scheduler (
             cand_addr <= '0;
             hyp_write <= 1'b0;
             hyp_addr <= '0;
-            hyp_wdata <= '0;
         end else if (!running) begin
             state <= IDLE;
             consumed <= '0;
@@ -179,7 +218,6 @@ module scheduler (
                         if (remaining != 4'd0) begin
                             hyp_write <= 1'b1;
                             hyp_addr <= hyp_base + hyp_level[7:0] + 8'(written);
-                            hyp_wdata <= {templates[pick], lag, 24'd0};
                             remaining[pick] <= 1'b0;
                             written <= written + 7'd1;
                         end else begin
@@ -191,6 +229,13 @@ module scheduler (
                 end
             endcase
         end
+    end
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n)
+            hyp_wdata <= '0;
+        else
+            hyp_wdata <= {templates[pick], lag, 24'd0};
     end
 
 endmodule
