@@ -40,7 +40,7 @@ dict for {wrapper inst} [sram_instances] {
 # The unit and lane gates sit on the root net, so the tree reaches them first and balances the
 # registers behind them against the free ones. The skew bound keeps the builder from spending skew on
 # timing, which would move the port registers away from the mean arrival.
-# Leaf clusters span at most 60 um, so that the leaf wires are short and alike. Left to the builder,
+# Leaf clusters are bounded in span, so that the leaf wires are short and alike. Left to the builder,
 # the extracted tree spread over 0.16 ns and reached 1.46 ns below its root.
 # Every level above the registers gets the wider spacing of the tree's own rule. With it on the upper
 # half only, the extracted tree came 60 ps later than the builder's estimate.

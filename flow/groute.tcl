@@ -35,6 +35,45 @@ foreach wrapper [dict keys [sram_instances]] {
     puts [format "groute: read flop of %s %.3f ns ahead of the mean%s" $wrapper $ahead \
         [expr {$ahead > $read_flop_window ? ", buffered" : ""}]]
 }
+
+# Registers behind no clock gate hang on chains of single tree buffers, which move in steps of about
+# 0.13 ns at slow, so a leaf of them can come up to 0.10 ns ahead of the mean. One such leaf holds the
+# core reset register, which starts paths to every register. Each leaf of ungated registers alone
+# that comes more than the window ahead gets a buffer.
+set ungated {}
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {
+    set leaf [[[[block] findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet]
+    set net $leaf
+    set gated 0
+    while {!$gated} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set gated [expr {[[$driver getMaster] getName] eq $clock_gate_master}]
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        set net [$input getNet]
+    }
+    if {!$gated} {
+        dict lappend ungated [$leaf getName] $pin
+    }
+}
+dict for {name pins} $ungated {
+    if {[llength [[[block] findNet $name] getITerms]] != [llength $pins] + 1} continue
+    set total 0.0
+    foreach pin $pins {
+        lassign [clock_arrival $pin slow] early late
+        set total [expr {$total + ($early + $late) / 2}]
+    }
+    set ahead [expr {$core_mean - $total / [llength $pins]}]
+    if {$ahead > $free_leaf_window} {
+        insert_buffer -net $name -buffer_cell $free_leaf_buffer -buffer_name ${name}_delay -net_name ${name}_delayed
+    }
+    puts [format "groute: leaf %s of %d ungated registers %.3f ns ahead of the mean%s" $name [llength $pins] $ahead \
+        [expr {$ahead > $free_leaf_window ? ", buffered" : ""}]]
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
