@@ -113,6 +113,9 @@ module reg_file #(
     logic [31:0]   staging;
     logic [31:0]   read_hold;
 
+    logic          pins_clk;
+    logic          pins_enable;
+    logic          irq_next;
     logic [5:0]    irq_status;
     logic [5:0]    irq_enable;
     logic [15:0]   cand_drops;
@@ -288,7 +291,20 @@ module reg_file #(
         answer_pick <= respond_pick;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Flags and pins that change seldom are clocked only when they change, so that no register of
+    // the core clock runs free but the synchronizers.
+    assign irq_next = (irq_status & irq_enable) != 6'd0;
+    assign pins_enable = respond | answer_due | ~core_ready | (status_bits != status) | (irq_next != irq);
+
+    clock_gate u_pins_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (pins_enable),
+        .test_enable (test_enable),
+        .gated_clk   (pins_clk)
+    );
+
+    always_ff @(posedge pins_clk or negedge rst_n) begin
         if (!rst_n)
             answer_due <= 1'b0;
         else
@@ -319,7 +335,7 @@ module reg_file #(
         .gated_clk   (access_clk)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pins_clk or negedge rst_n) begin
         if (!rst_n)
             core_ready <= 1'b0;
         else
@@ -519,13 +535,13 @@ module reg_file #(
     end
 
     // status and interrupt pins
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pins_clk or negedge rst_n) begin
         if (!rst_n) begin
             status <= '0;
             irq <= 1'b0;
         end else begin
             status <= status_bits;
-            irq <= (irq_status & irq_enable) != 6'd0;
+            irq <= irq_next;
         end
     end
 

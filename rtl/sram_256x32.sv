@@ -12,6 +12,7 @@ module sram_256x32 (
     logic [31:0] dout;
     logic        read_done;
     logic        capture_clk;
+    logic        read_clk;
 
     RM_IHPSG13_1P_256x32_c2_bm_bist u_sram (
         .A_CLK       (clk),
@@ -34,7 +35,15 @@ module sram_256x32 (
     );
 
     // capture the word at the edge after the read, straight from the macro pins
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (enable | read_done),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n)
             read_done <= 1'b0;
         else
