@@ -265,17 +265,17 @@ bind sg13g2_slgcp_1 idle_gate_watch u_idle_watch (
 );
 
 bind fine_lane idle_register_watch #(
-    .WIDTH ($bits({op_early_i, op_early_q, op_late_i, op_late_q, carry_early, carry_late}))
+    .WIDTH ($bits({op_i, op_q, plus_early, plus_late}))
 ) u_idle_watch (
     .clk   (clk),
-    .value ({op_early_i, op_early_q, op_late_i, op_late_q, carry_early, carry_late})
+    .value ({op_i, op_q, plus_early, plus_late})
 );
 
 bind coarse_bank idle_register_watch #(
-    .WIDTH ($bits({op_i, op_q, op_carry}))
+    .WIDTH ($bits({operand_i, operand_q, plus}))
 ) u_idle_watch (
     .clk   (clk),
-    .value ({op_i, op_q, op_carry})
+    .value ({operand_i, operand_q, plus})
 );
 
 bind sample_in idle_copy_watch #(
