@@ -14,6 +14,13 @@ module reset_sync (
         held <= meta;
     end
 
-    assign rst_out_n = test_mode ? rst_in_n : held;
+    // The bypass is a mux cell of its own. Synthesis once built it with the consensus term of
+    // held and the raw reset, through which the raw reset reached every register in functional mode.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (held),
+        .A1 (rst_in_n),
+        .S  (test_mode),
+        .X  (rst_out_n)
+    );
 
 endmodule

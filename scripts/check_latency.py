@@ -72,7 +72,16 @@ def registers_of(dump, scope):
         raise CheckError(f"{dump.path}: no accumulator registers under {scope}")
     if bits and vectors:
         raise CheckError(f"{dump.path}: accumulators both as flops and as vectors under {scope}")
-    return [key for key, _ in sorted(names.items(), key=lambda item: item[1])], bits, vectors
+    keys = [key for key, _ in sorted(names.items(), key=lambda item: item[1])]
+    if bits:
+        # Synthesis drops a top bit that nothing reads (a coarse lag's P is read only as 2P modulo
+        # 2^17), so a netlist register wraps at the width of the flops that it kept.
+        kept = [0] * len(keys)
+        for found in bits.values():
+            for register, bit in found:
+                kept[register] = max(kept[register], bit + 1)
+        keys = [(unit, name, part, min(width, kept[register])) for register, (unit, name, part, width) in enumerate(keys)]
+    return keys, bits, vectors
 
 
 def sample_edges(dump, scope, bits, vectors, count, enough):

@@ -190,7 +190,7 @@ def test_isolation_clocked_lane(tmp_path):
 
 # latency
 
-def latency_dump(delay, cycles=400, plus_only=False, vectors=False, window=50, strobe_shift=0):
+def latency_dump(delay, cycles=400, plus_only=False, vectors=False, window=50, strobe_shift=0, lag_bits=17):
     # chips alternate, -1 on every first sample of a window
     writer = DumpWriter()
     clock = writer.variable(DUT, "clk")
@@ -202,7 +202,7 @@ def latency_dump(delay, cycles=400, plus_only=False, vectors=False, window=50, s
         bank = writer.variable(f"{DUT}.u_coarse_bank", "acc_i", 16 * 17)
     else:
         registers = []
-        for name, width in (("gen_lane[0].u_lane.acc_early_i", 16), ("u_coarse_bank.acc_i", 17)):
+        for name, width in (("gen_lane[0].u_lane.acc_early_i", 16), ("u_coarse_bank.acc_i", lag_bits)):
             registers.append([writer.variable(f"{DUT}.{name}[{bit}]$_DFF_PP0_", "Q") for bit in range(width)])
     samples = [((cycle * 73 + 11) % 251) & 0xFF for cycle in range(cycles)]
     sums = [0, 0]
@@ -217,12 +217,12 @@ def latency_dump(delay, cycles=400, plus_only=False, vectors=False, window=50, s
             first = number % window == 0
             added = (value if plus else 0) if plus_only else (value if plus else -value)
             before = list(sums)
-            sums = [((0 if first else total) + added) % (1 << width) for total, width in zip(sums, (16, 17))]
+            sums = [((0 if first else total) + added) % (1 << width) for total, width in zip(sums, (16, lag_bits))]
             if vectors:
                 if sums[0] != before[0]:
                     writer.change(time, lane, sums[0])
                 if sums[1] != before[1]:
-                    writer.change(time, bank, sum(sums[1] << (17 * lag) for lag in range(16)))
+                    writer.change(time, bank, sum(sums[1] << (lag_bits * lag) for lag in range(16)))
             else:
                 for index, bits in enumerate(registers):
                     for bit in range(len(bits)):
@@ -270,6 +270,15 @@ def test_latency_restart_off_the_first_sample(tmp_path):
     result = latency_run(tmp_path, 3, plus_only=True, strobe_shift=1)
     assert result.returncode == 1
     assert "LATENCY FAIL" in result.stdout
+
+
+def test_latency_netlist_without_top_lag_bit(tmp_path):
+    # synthesis keeps 16 flops of a lag whose top bit nothing reads, so its steps wrap at 16 bits
+    (tmp_path / "run.vcd").write_text(latency_dump(3, plus_only=True, lag_bits=16))
+    result = run("check_latency.py", tmp_path / "run.vcd", "--least-changes", 50)
+    assert result.returncode == 0, result.stdout
+    (tmp_path / "late.vcd").write_text(latency_dump(4, plus_only=True, lag_bits=16))
+    assert run("check_latency.py", tmp_path / "late.vcd", "--least-changes", 50).returncode == 1
 
 
 def test_latency_rtl_vectors(tmp_path):
