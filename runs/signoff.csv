@@ -53,17 +53,17 @@ pilotfish-respin,wire_length_um,2.54502e+06
 pilotfish_160,bench_dwell_periods,64
 pilotfish_160,bench_hypothesis_cycles,1020
 pilotfish_160,bench_lanes,16
-pilotfish_160,cell_area_um2,777233
+pilotfish_160,cell_area_um2,749371
 pilotfish_160,core_area_um2,1.85048e+06
 pilotfish_160,die_area_um2,1.87381e+06
-pilotfish_160,excepted_endpoints,1160
+pilotfish_160,excepted_endpoints,1164
 pilotfish_160,exceptions,12
-pilotfish_160,hold_slack_ns,0.044368
+pilotfish_160,hold_slack_ns,0.049206
 pilotfish_160,hypothesis_rate,1
 pilotfish_160,max_delays_ns,56.25
 pilotfish_160,period_ns,6.25
-pilotfish_160,power_mw,50.1432
-pilotfish_160,setup_slack_ns,0.449611
-pilotfish_160,synth_cells,29255
-pilotfish_160,timed_endpoints,43766
-pilotfish_160,wire_length_um,2.47581e+06
+pilotfish_160,power_mw,30.1745
+pilotfish_160,setup_slack_ns,0.607451
+pilotfish_160,synth_cells,29510
+pilotfish_160,timed_endpoints,41794
+pilotfish_160,wire_length_um,2.47057e+06
