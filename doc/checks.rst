@@ -98,9 +98,14 @@ Checks
      - 20 s
    * - ``port-compare``
      - every output of the RTL against release 1.2's at every clock edge,
-       over the bench runs and the two long cases
+       over the bench runs, the two long cases and the two directed runs
      - no difference in any run
-     - 2 min
+     - 4 min
+   * - ``directed``
+     - the bench on the RTL with ``restart_lanes`` and ``restart_groups``,
+       whose lane periods and coarse groups start on a -1 chip
+     - both runs pass, and the case files equal their generator's
+     - 5 s
 
 Run times are those of run signoff_06 on the routed netlist of 16 lanes,
 with the checks under ``make -j4`` beside the sign-off command, and most of
@@ -229,14 +234,23 @@ therefore in the accumulator three edges after the edge at which the port
 register takes it, and the fourth register holds it. The check is run on
 the full-load dump, where every lane and lag accumulates.
 
-``scripts/check_latency.py`` samples ``s_axis_tdata`` and
-``s_axis_tvalid`` at each rising edge of ``clk`` and the accumulators after
-it. For each accumulator (I and Q of both lags of each lane, and I and Q of
-each coarse lag) and each delay d from 1 to 8 edges, it tests whether every
-step of the accumulator equals plus or minus the I or Q byte taken d edges
-earlier, or restarts at that value. Exactly one delay must hold for every
-step, and it must be three edges for every accumulator. Reading stops once
-every accumulator has made 1,000 steps.
+``scripts/check_latency.py`` samples ``s_axis_tdata``, ``s_axis_tvalid``
+and ``period_strobe`` at each rising edge of ``clk`` and the accumulators
+after it. Since release 2.1 an accumulator adds the samples of its +1 chips
+only and restarts at its window's first sample whatever the chip
+(Pilotfish-RTC specification, Conditional accumulation). For each
+accumulator (I and Q of both lags of each lane, and I and Q of each coarse
+lag) and each delay d from 1 to 8 edges, the check therefore accepts a
+change only as a step of plus or minus the I or Q byte taken d edges
+earlier, or as a restart to 0 or to plus or minus that byte where the
+sample d edges earlier was the first of a period. An unchanged accumulator
+is a step of none. Exactly one delay must hold for every change, and it
+must be three edges for every accumulator. Reading stops once every
+accumulator has made 1,000 changes. The check reads the flops of a netlist
+dump and the vectors of an RTL dump; a dump without ``period_strobe``
+fails. ``make latency-mutant`` runs the workload on a copy of the RTL with
+one register more on the sample path and must see the check fail there and
+pass on an unchanged copy.
 
 Clock tree
 ----------
@@ -312,6 +326,22 @@ dump of the wrong scope fails. Macro figures rest on the typical-only power
 model of the SRAMs and are estimates. Until the layout is routed, the
 parasitics are estimated from placement and the report says so.
 
+Power breakdown
+---------------
+
+``make power-breakdown`` is an analysis, not a pass or fail check. For each
+window of a workload (the streams of the full-load and tracking runs, and
+the full-load run before, inside and after its stream), ``scripts/power_instances.tcl``
+writes the power of every instance at the typical corner, and
+``scripts/power_breakdown.py`` attributes it to a unit and a kind. An
+instance is attributed by its name, a clock cell by the registers below it,
+and other cells by the units of their loads, then of their drivers; what
+stays unattributed is listed. The clock network is traced from the clock
+ports through buffers and gates, and the sequential cells are the
+registers and latches. Every table must add up to its own tool's total,
+and sign-off's per-instance table of its workload run can be read the same
+way.
+
 Failing inputs
 --------------
 
@@ -340,8 +370,20 @@ Each script has been seen to fail on a bad input. The tests in
        and a stage strobe in every slot, each in a copy of the RTL
      - ``make idle-clock-mutants``, ``tests/test_mutate.py``
    * - sample latency
-     - accumulators one stage later than the port register allows
-     - tests
+     - accumulators one stage later than the port register allows; a
+       restart away from a first sample; a dump without the strobe; the
+       workload on an RTL with one register more on the sample path
+     - tests, ``make latency-mutant``
+   * - directed first-sample runs
+     - a lane or a coarse lag that restarts only on a +1 first chip, each
+       in a copy of the RTL; a case file changed by hand
+     - ``make directed-mutants``, manual run of ``model/directed.py
+       --check``
+   * - power breakdown
+     - an instance missing from its table or unknown to the netlist, a row
+       whose parts do not add up, a table whose total differs from its
+       report, a dump with no stream
+     - ``tests/test_power_breakdown.py``
    * - clock tree
      - skew over budget over timed pairs, the part below the trunk over
        budget, a spread outside timed pairs that must pass, a missing or

@@ -532,3 +532,116 @@ in the release 1.1 and 1.2 reviews belong to release 1.2's commit
        of release 1.2.
      - own gating check (73 gates in the netlist), ``make idle-clock``,
        ``make port-compare``
+
+Release 2.1 review
+------------------
+
+The power recovery of the 160 MHz grade was reviewed from the requirements, the plan for release
+2.1 (sign-off's workload power at most 45.0 mW, with the function, outline, pins and SRAMs of
+release 2.0), its locked limits and the released project, before any RTL change (Pilotfish-RTC
+specification, Release 2.1: power recovery). The first five rows are the cases that the review of
+the plan found; the others are the changes made since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR1
+     - The goal averages the whole workload run, configuration and drain
+       included, and not the full-load stream. A 10% cut of full-load
+       cell power gives about 45.5 mW and misses, and two layouts of the
+       same RTL differed by 0.6 mW.
+     - high
+     - The measures are sized on the breakdown of the whole run, inside
+       and after the stream, with margin for the layout spread.
+     - run breakdown_01; the release's ``make signoff`` (goal
+       ``power_mw``)
+   * - PR2
+     - The SRAM row was planned on the macros' whole figure, but every
+       access at full load is used. Only the deselected edge can be saved:
+       0.25 to 0.31 pJ with A_REN high, none with it low.
+     - medium
+     - The wrappers assert A_REN only with A_MEN.
+     - the bench and ``make port-compare`` on the wrappers; the SRAM line
+       of the breakdown before and after
+   * - PR3
+     - Conditional accumulation saves mainly in the coarse bank, which is
+       off in tracking, so on its own it raises the tracking ratio above
+       its 40% bound at about 13 mW of saving.
+     - high
+     - The bound is held on the breakdown before a measure is built, and
+       the measure is paired with others that save in tracking (period
+       processor, scheduler).
+     - ``make power`` after each measure (the commit of each measure
+       gives its three figures)
+   * - PR4
+     - An accumulator that holds on -1 chips also holds at its window's
+       first sample when that chip is -1, so the new window starts from
+       the old sum. A single S that restarts each period leaves every
+       coarse sum off by the first period's S.
+     - high
+     - The first sample always clocks the accumulator: acc <= (first ? 0 :
+       acc) + (plus ? x : 0). The lanes' S is held from the end of a
+       period until every lane of the next period is folded, and the coarse
+       bank keeps one S over each group's two periods.
+     - ``make directed`` and ``make port-compare`` with ``restart_lanes``
+       and ``restart_groups``; ``make directed-mutants``
+   * - PR5
+     - The latency check accepts a change only if the step or the new
+       value is plus or minus the sample, so a correct restart to 0 on a
+       -1 first chip would fail it.
+     - medium
+     - The check reads a restart at a first sample (to 0 or plus or minus
+       the sample), then steps of the sample or none.
+     - ``make latency`` in ``make signoff``; ``make latency-mutant``
+   * - PR6
+     - The lane result now holds P, not the sum of c x. A fold that read
+       it as before would be off by S - P.
+     - high
+     - The period processor forms 2P - S at slot step 1, from the lanes'
+       period sum held in ``window_sum``, before any step reads the
+       result. The true sum fits 16 bits, so the modular result is exact.
+     - ``make port-compare``; sign-off ``bench`` and ``gatesim``
+   * - PR7
+     - A copy or operand stage clocked only for valid samples keeps its
+       last data. An accumulator that read a held operand would add a
+       sample twice.
+     - high
+     - Each stage is clocked once more after its last valid sample, so its
+       chip flags clear; an accumulator adds the operand only with its chip
+       flag set.
+     - ``make port-compare`` (``gaps``, every run's end of stream)
+   * - PR8
+     - The period processor's datapath and multiplier no longer load in
+       slots without work. A slot that used a value loaded in an earlier
+       slot would read a stale value.
+     - high
+     - Every value is loaded at a fixed step of the slot that reads it; a
+       slot loads them only if its lane folds, starts, is taken or
+       reports, which decides every read.
+     - ``make port-compare`` (``tracking``, ``lags``, ``registers``)
+   * - PR9
+     - Every new clock gate sits on the root of the tree, which runs in
+       idle, so idle cell power rose with 57 more gates (3.01 mW against
+       release 2.0's 1.96 mW in run measures_01, E).
+     - medium
+     - Flags and pins of the register file and the SRAM wrappers' read
+       flags are gated too, so that only the synchronizers run free and
+       the root needs no balancing chains for them, and the leaf clusters
+       span 90 um. Idle is 2.13 mW; the rest stays open, because gates
+       below the unit gates and smaller root buffers broke the clock
+       budgets.
+     - ``make power`` (idle) and ``make clock-report``; run measures_01
+   * - PR10
+     - Synthesis built the reset bypass mux with the consensus term of the
+       synchronized and the raw reset, so the raw reset reached every
+       register in functional mode, which sign-off's crossing check
+       failed.
+     - high
+     - The bypass is an instantiated mux cell.
+     - sign-off ``crossings`` (run signoff_13)

@@ -157,9 +157,11 @@ Clock tree
 ``clk`` and ``ring_clk`` each get a buffer tree of sg13g2_buf_4, _8 and _16. Every clock net drives
 at most 8 pins, the fanout limit of the cells' Liberty, and the tree is built with a skew bound of
 80 ps, under the 137.5 ps budget at 6.25 ns by what routing adds to the builder's estimate (about
-45 ps). Leaf clusters span at most 60 um, so that the leaf wires are short and alike. Left to the
+45 ps). Leaf clusters span at most 90 um, so that the leaf wires are short and alike. Left to the
 builder at 6.25 ns, the extracted tree spread over 0.16 ns and reached 1.46 ns below its root, over
-both budgets of the Checks chapter (run cts_04). Every clock net above the registers is routed with the tree builder's non-default rule
+both budgets of the Checks chapter (run cts_04). Release 2.0 bounded the span at 60 um. The registers
+of each clock gate are clustered apart from the others', so its leaves held 4.6 registers on
+average; at 90 um they hold about 6.4, with about a quarter fewer leaf buffers. Every clock net above the registers is routed with the tree builder's non-default rule
 (double spacing), which keeps the coupling capacitance of the long upper wires low. The unit and lane clock gates sit on the root net, so the tree reaches them first and then
 balances the registers behind them against the free ones.
 
@@ -176,8 +178,17 @@ the mean a clock buffer (sg13g2_buf_2) of its own. It judges by the arrivals on 
 which came within 0.04 ns of the extracted ones, where the estimate from placement after the tree
 did not.
 
-The period processor's registers stand behind five clock gates with one enable. Under a single gate
-its 827 registers needed four levels of tree below the gate and were the latest of ``clk``.
+Registers behind no clock gate hang on chains of single tree buffers, which move in steps of about
+0.13 ns at slow, so such a leaf could come up to 0.10 ns ahead of the mean. The global-route stage
+gives each leaf of ungated registers that comes more than 0.05 ns ahead a buffer (sg13g2_buf_2). Since
+release 2.1 only the two synchronizers of the core clock, the reset's and the ring request's, run
+free: the register file's flags and pins and the SRAM wrappers' read flags are gated, so the root of
+the tree needs no balancing chains for free registers.
+
+The period processor's registers stand behind five clock gates. Under a single gate its 827
+registers needed four levels of tree below the gate and were the latest of ``clk``. Every clock gate
+sits on the root net, and its registers form a tree of their own below it (Pilotfish-RTC
+specification, Release 2.1, Clock gating).
 
 In scan shift both clocks come from the tester in phase. The ring tree is about half as deep as the
 core tree, so buffers (sg13g2_buf_2) are added at the ``ring_clk`` root until the two mean arrivals
@@ -322,6 +333,12 @@ point moves, in steps of 5 um. With 25 um and steps of 10 um the cluster of the 
 register file moved 60 um south, and a register of the register file lay 198.8 um from its nearest
 cluster, over the tile bound. The spare flops take no clock and stay off the scan chains, so the
 tree builder and the scan checks pass them over.
+
+The free sites around a point are uneven, so a cluster's centre can sit several microns off its
+point, which the tile bound does not allow for. Since release 2.1 each cluster is placed a second
+time around its point moved against that offset, and the placement whose centre lies nearer is kept.
+On the first release 2.1 layout a lane register had lain 197.6 um from its nearest cluster; with the
+second placement it lay 196.3 um away.
 
 The ECO's sign-off compares the clock tree with release 1.0's, and counts each spare flop as a new
 sink; the spare flops are therefore named in its frozen exceptions.

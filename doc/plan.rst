@@ -223,8 +223,9 @@ Sample path
 ~~~~~~~~~~~
 
 A sample passes four registers from the port to the accumulator: the port
-register, one distribution stage, the operand stage (sign chosen by the
-chip, and the isolation of idle lanes and lags) and the accumulator itself.
+register, one distribution stage, the operand stage (the sample with the
+chip flag that decides whether it is added, and the isolation of idle lanes
+and lags) and the accumulator itself.
 The latency is 4 cycles, fixed. The strobe travels down the same stages as
 a first-sample flag. A lane's new code state, the coarse window and the
 isolation enables take effect at the operand stage with the period's first
@@ -724,6 +725,174 @@ clock arrival at the registers.
    * - period processor
      - 12 cycles a lane
      - 192 of 255 cycles at 16 lanes
+
+Release 2.1: power recovery
+---------------------------
+
+Release 2.1 is the 160 MHz grade at lower power. The ports, the register map, the outline, the
+pins, the six SRAMs, ``clk`` at 6.25 ns, the 4-register sample latency and the slot schedule are
+those of release 2.0, and the port comparison shows the function cycle for cycle against release
+1.2 (Pilotfish-RTC verification plan, Port comparison). Sign-off's workload power ``power_mw``
+(typical corner, functional mode, the whole run of the workload test, SRAMs counted) must be at
+most 45.0 mW, against 50.14 mW in release 2.0. Idle and tracking cell power stay within 15% and 40%
+of the new full load, and neither may rise above release 2.0's figure (1.961 and 23.860 mW).
+
+Where the power is
+~~~~~~~~~~~~~~~~~~
+
+The breakdown of release 2.0 (run breakdown_01) attributes each instance's power to a unit and a
+kind. Registers that are clocked in every cycle carry most of it, and the engine stays clocked
+after the last sample.
+
+=========================  =========  ========  =======================
+Unit, mW                   Full load  Tracking  Whole run, sign-off
+=========================  =========  ========  =======================
+lanes, 16 together         30.50      7.57      21.02
+coarse bank                16.45      0.07      11.47
+period processor           9.39       9.05      6.73
+sample distribution        7.05       3.32      4.96
+scheduler                  1.92       1.95      1.39
+SRAM macros                3.73       2.38      2.65
+clock trunk                1.06       1.07      1.02
+rest                       1.00       0.83      0.91
+total                      71.12      26.24     50.14
+=========================  =========  ========  =======================
+
+By kind, the clock network draws 12.95 mW of the whole run, registers 29.32 mW, combinational
+logic 5.23 mW and the SRAMs 2.65 mW. The stream is 63.3% of the run and 87.8% of its energy. The
+11.1% after the last sample holds 10.7% of the energy, because the enabled engine stays clocked
+(49.4 mW with almost no data). Configuration before the stream draws 3.0 mW.
+
+A 10% cut of full-load cell power would give about 45.5 mW and miss the goal, and two layouts of
+the same RTL differed by 0.6 mW, so the measures were sized to take well over 8 mW off the
+stream, and to stop the clocks after it.
+
+Conditional accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a chip c of +1 or -1, the sum of c x over a window equals 2P - S, where P sums x over the
+samples with c = +1 and S sums every x of the window. Each lane and lag accumulator therefore adds
+only the samples of its +1 chips and is clocked only on those and at its window's first sample,
+which always restarts it:
+
+  acc <= (first ? 0 : acc) + (plus ? x : 0)
+
+with ``plus`` the chip registered beside the operand at the operand stage. The operand stage holds
+one sample for each lane (both lags) and one for each coarse copy of four lags, in place of a
+sign-chosen operand for each lag.
+
+All lanes share the period window, so one S for I and Q serves all of them. ``window_sum`` keeps it
+from a copy of the sample bus, with the lanes' latency, and holds each period's S from the edge at
+which the lanes move their sums to their result registers until the next period ends, which is
+after every lane of that period has been folded. The period processor forms 2P - S at step 1 of
+each slot, before any step reads the result. The coarse bank keeps one S over each group's two
+periods beside its accumulators and snapshots it with them, and the judge forms 2P - S as it
+selects a lag. The true sums fit the registers (at most 32,640 in 16 bits and 65,280 in 17 bits),
+so the modular results are exact. A lag's P is read only as 2P modulo 2^17, so synthesis keeps 16
+of its 17 bits.
+
+Clock gating
+~~~~~~~~~~~~
+
+- Copies of the sample bus load only while they or the port side hold a valid sample. A lane's
+  operand stage is clocked for a sample, a flag to clear, a new staged state or a stop of the
+  engine, and the coarse operand stage while a sample is at its copy or operand stage. Each is
+  clocked once more after its last sample, so its chip flags clear and the engine stands still
+  after the stream.
+- Each accumulator pair of a lane, and each coarse lag, stands behind a gate of its own, whose
+  enable is its chip flag or its window's first sample. Every gate sits on the root of the tree,
+  beside the gates of the lane's operand stage and result registers.
+- The period processor's five groups are clocked by step: the slot registers from the period start
+  to the end of the last slot, the requests while a request is out, the report registers for a
+  report, and the datapath and multiplier only in the slots of lanes that fold, start, are taken
+  or report. Every value is loaded at a fixed step of the slot that reads it.
+- The coarse judge pipeline runs only while a group is judged, and the scheduler's queue, period
+  figures, expansion and hypothesis word stand behind gates of their own.
+- The register file's status and interrupt pins, its answer flag and its ready flag, and each SRAM
+  wrapper's read flag, are clocked only when they change. Only the synchronizers run free, so the
+  tree needs no balancing chains for free registers.
+- The SRAM wrappers assert A_REN only with A_MEN, so a deselected macro draws no read energy at its
+  clock edges.
+
+Clock tree
+~~~~~~~~~~
+
+The registers of each gate are clustered apart from the others', so leaf clusters of at most 60 um
+held 4.6 registers on average in release 2.0. The leaves span up to 90 um in release 2.1, and a leaf
+of free registers that comes more than 0.05 ns ahead of the mean clock arrival after global routing
+gets a buffer (Pilotfish-RTC floorplan, Clock tree).
+
+Measures and figures
+~~~~~~~~~~~~~~~~~~~~
+
+Each measure was chosen from the breakdown with an estimate of its saving, built in turn, and
+judged on a routed layout with the own power check's three workloads (run measures_01). The
+estimates scale the breakdown's register and clock power by the clock edges that a measure removes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 16 16
+
+   * - Measure
+     - Estimate, full load / tracking (mW)
+     - Full load (mW)
+     - Tracking (mW)
+     - Idle (mW)
+   * - release 2.0
+     -
+     - 67.38
+     - 23.86
+     - 1.96
+   * - conditional accumulation
+     - 14 / 2
+     - 52.01
+     - 23.32
+     - 2.60
+   * - clocks stopped without samples
+     - 0 / 0 in the stream, about 4.5 mW of the whole run
+     - 52.16
+     - 23.82
+     - 2.93
+   * - period processor by step, coarse judge
+     - 2.5 / 2.5
+     - 47.80
+     - 20.03
+     - 2.77
+   * - SRAMs' A_REN with A_MEN
+     - 0.3 / 0.3 of SRAM power
+     - 47.92
+     - 19.78
+     - 2.38
+   * - scheduler, period processor by slot
+     - 1.5 / 3
+     - 46.97
+     - 16.25
+     - 3.01
+   * - clock tree at 90 um, flags and pins gated
+     - 1.5 / 0.5
+     - 44.20
+     - 15.00
+     - 2.16
+   * - release 2.1 (run signoff_13)
+     -
+     - 43.36
+     - 14.62
+     - 2.13
+
+Sizing recovery after routing was not built. The goal was met by 14.8 mW without it, and
+downsizing would spend the setup margin that the timing with the fill keeps (Pilotfish-RTC design
+review, GR3). The full-load and tracking figures cover each workload's stream, so the stopped
+clocks after the stream show only in the whole run. The SRAM figures of the own check are estimates from the kit's
+typical model and are not in the cell figures above (3.73 to 3.07 mW at full load). Idle moved with
+each layout's clock tree by up to 0.6 mW, because every gate sits on the tree's root.
+
+Sign-off's whole-run figure fell from 50.14 to 30.17 mW (run signoff_13): the clock network from
+12.95 to 7.84 mW, the registers from 29.32 to 16.31 mW, the logic from 5.23 to 3.92 mW and the
+SRAMs from 2.65 to 2.12 mW. Tracking is 33.7% and idle 4.9% of full load, within their bounds of
+40% and 15%. Idle cell power is 2.13 mW against release 2.0's 1.96 mW, and that target stays open:
+the 137 clock gates, against 73 in release 2.0, each load the root of the tree, which runs in idle.
+Gates below the unit gates, so that idle units draw nothing from the root, added a stage to the
+tree, and a tree of smaller buffers lost its skew (run measures_01); both broke the clock budgets.
 
 Power
 -----
