@@ -2,35 +2,41 @@ Pilotfish-RTC integration
 =========================
 
 Pilotfish-RTC is the range-tracking correlator of one receive channel. It is delivered as one flat
-hard macro, ``pilotfish``, on IHP SG13G2, and in release 2.0 it runs its core clock ``clk`` at
+hard macro, ``pilotfish``, on IHP SG13G2, and in release 2.1 it runs its core clock ``clk`` at
 160 MHz. It also has a 20 MHz register-ring clock ``ring_clk``, six of the kit's single-port SRAMs
 and eight scan chains. The chip places four copies, one for each receive channel, and every copy is
 the same GDS with the same views.
 
-Release 2.0 is a new implementation, from RTL to GDS, of the function of release 1.2, which ran
-``clk`` at 140 MHz, with the logic of releases 1.1 and 1.2 in its RTL and the spare cells and metal
-fill made by the flow itself. Release 1.2 was a metal-only respin of release 1.1, which had added
-report interrupt coalescing, spare cells and metal fill to release 1.0 by an ECO. The 140 MHz
-releases are rebuilt from their release commit 0f30438 (``make release-1.2``), and release 2.0's
-release commit is c6e7258.
+Release 2.1 is the 160 MHz grade of release 2.0 at lower power, with more clock gating and a
+different accumulation in its RTL and a new layout. Its release commit is 4f3934a. Release 2.0 was
+a new implementation, from RTL to GDS, of the function of release 1.2, which ran ``clk`` at
+140 MHz, with the logic of releases 1.1 and 1.2 in its RTL and the spare cells and metal fill made
+by the flow itself. Release 1.2 was a metal-only respin of release 1.1, which had added report
+interrupt coalescing, spare cells and metal fill to release 1.0 by an ECO. Release 2.0 is rebuilt
+and signed off from its release commit c6e7258 by ``make release-2.0``, and the 140 MHz releases
+from theirs, 0f30438, by ``make release-1.2``.
 
-The figures in this chapter come from the routed layout of release 2.0, which passed the whole
-sign-off of its 160 MHz configuration in run signoff_12 (SIGNOFF PASS, 29 checks passed), and from
+The figures in this chapter come from the routed layout of release 2.1, which passed the whole
+sign-off of its 160 MHz configuration in run signoff_13 (SIGNOFF PASS, 29 checks passed), and from
 the project's own checks of that run, unless a table names another source. Its views were written
-and read back from the same build in run handoff_06. Where a release 1.2 figure helps the
-comparison, it is given beside the new one with its run, signoff_09 or handoff_05.
+and read back from the same build in run handoff_07, and its release run is release_06. Where a
+release 2.0 figure helps the chip, it is given beside the new one with its run, signoff_12 or
+handoff_06.
 
 Ports, registers and the report format are specified in Pilotfish-RTC interface, and the derivation
 of the outline, macros and grid is in Floorplan. The register map is that of release 1.2, and the
-function at the ports is release 1.2's cycle for cycle, which the port comparison of the two RTL
-versions showed over all 14 of its runs in signoff_12. CAPABILITY still reads version 0x02, as in
-releases 1.1 and 1.2, and the chip's own revision identifies release 2.0. Software still writes 1
+function at the ports is release 1.2's cycle for cycle, and so release 2.0's. The port comparison
+of the release 2.1 RTL with that of release 1.2 showed this over all 16 of its runs in signoff_13
+(12 bench runs, 2 long cases and 2 directed runs). CAPABILITY still reads version 0x02, as in
+releases 1.1 to 2.0, and the chip's own revision identifies release 2.1. Software still writes 1
 only to the IRQ_STATUS bits that it read as set.
 
 The outline, every signal pin with its name, layer, edge and place, the six SRAMs, the supply grid
-and the supply pins are those of release 1.2, so a chip floorplanned for release 1.2 takes release
-2.0 in the same place. The chip must take anew the clock period, the clock arrival that its own tree
-is balanced to (Clocks), the views and the power figures (Power).
+and the supply pins are those of releases 1.2 and 2.0, so a chip floorplanned for release 2.0 takes
+release 2.1 in the same place. The clocks, the scan chains' ports, the port delays and the
+constraint files are release 2.0's. The chip must take anew the views, the clock arrival that its
+own tree is balanced to (Clocks), the offsets allowed between the clocks in scan shift (Scan-shift
+phase), the chain lengths (Scan) and the power figures (Power).
 
 Views
 -----
@@ -42,28 +48,28 @@ missing. The layout tool's log of each session is kept in ``logs``.
 ==========================  ============  ==========================================================
 File                        Size (bytes)  Content
 ==========================  ============  ==========================================================
-pilotfish.gds               76,257,714    layout, with the cells and SRAMs merged in
-pilotfish.lef               65,002        abstract: outline, signal pins, VDD and VSS, obstructions
-pilotfish_slow.lib          364,467       timing model at slow_1p08V_125C (library ``pilotfish_slow``)
-pilotfish_fast.lib          366,215       timing model at fast_1p32V_m40C (library ``pilotfish_fast``)
-pilotfish.v                 7,296,627     netlist with the scan chains stitched
+pilotfish.gds               74,390,178    layout, with the cells and SRAMs merged in
+pilotfish.lef               64,810        abstract: outline, signal pins, VDD and VSS, obstructions
+pilotfish_slow.lib          364,975       timing model at slow_1p08V_125C (library ``pilotfish_slow``)
+pilotfish_fast.lib          365,274       timing model at fast_1p32V_m40C (library ``pilotfish_fast``)
+pilotfish.v                 7,118,348     netlist with the scan chains stitched
 pilotfish_chains.txt        263           scan-in port, scan-out port and length of each chain
 pilotfish_spares.txt        64,139        master, cluster and place of each unused spare cell
-pilotfish_slow.spef         58,737,787    parasitics at the slow corner (maximum capacitance)
-pilotfish_typical.spef      58,737,784    parasitics at the typical corner
-pilotfish_fast.spef         58,737,787    parasitics at the fast corner (minimum capacitance)
+pilotfish_slow.spef         56,286,694    parasitics at the slow corner (maximum capacitance)
+pilotfish_typical.spef      56,286,691    parasitics at the typical corner
+pilotfish_fast.spef         56,286,694    parasitics at the fast corner (minimum capacitance)
 pilotfish_func.sdc          3,774         constraints of functional mode, flat
 pilotfish_shift.sdc         1,932         constraints of scan shift, flat
 ==========================  ============  ==========================================================
 
-The sizes are those of the views of run handoff_06.
+The sizes are those of the views of run handoff_07.
 
 The abstract has the 120 signal pins on the layers of the pin table below, and VDD and VSS as the
 TopMetal1 straps. Metal1 to TopMetal1 are obstructed over the whole outline, less a notch at each
 signal pin that is one spacing of its layer wider than the pin along the edge, and less the VDD and
 VSS pin shapes on TopMetal1. The layout tool's own obstructions follow the block's wiring and leave
 parts of each layer open between its shapes, so they are replaced when the abstract is written. The
-read-back of handoff_06 found no open area on Metal1 to TopMetal1 outside the pin notches.
+read-back of handoff_07 found no open area on Metal1 to TopMetal1 outside the pin notches.
 
 Each timing model is written in a session that holds only its own corner, so that neither view
 takes delays from the other. The models are written from the clock definitions alone, without port
@@ -76,14 +82,14 @@ greatest insertion delay as clock tree path arcs. The SRAMs are timed by the kit
 which are characterized and not estimated.
 
 ``pilotfish_chains.txt`` begins with the line ``# chain scan_in scan_out flops`` and then has one line
-for each chain, such as ``3 scan_in[3] scan_out[3] 898``. The flops are counted from the scan input
+for each chain, such as ``3 scan_in[3] scan_out[3] 855``. The flops are counted from the scan input
 to the scan output, which is the number of shift cycles. The lockup latch ahead of the ``ring_clk``
 flops is not counted, since it adds no shift cycle.
 
 ``pilotfish_spares.txt`` lists the spare cells that a later fix in the metal layers can use
 (Floorplan, Spare cells). After a comment line and a header it has one line for each cell, with its
 instance, master, cluster and lower-left corner in um. The flow places the spares itself, ahead of
-the clock tree, and release 2.0 uses none of them, since the fix of release 1.2 is part of its RTL.
+the clock tree, and release 2.1 uses none of them, since the fix of release 1.2 is part of its RTL.
 The map therefore holds all 864 cells of the 48 clusters, ties included.
 
 Each constraint file is complete in itself and sources no other file. The clocks are defined on the
@@ -142,7 +148,7 @@ carries no side areas, because the kit has no side-area rule, and no cumulative 
 block (``ANTENNAMAXAREACAR`` and the like), because these need an antenna analysis of the block's
 nets and not their areas alone.
 
-.. list-table:: Antenna figures of the release 2.0 layout, run handoff_06 (the same gate and diffusion areas as release 1.2)
+.. list-table:: Antenna figures of the release 2.1 layout, run handoff_07
    :header-rows: 1
 
    * - Pins
@@ -153,12 +159,12 @@ nets and not their areas alone.
      - 32
      - gate 0.3146
      - sg13g2_buf_4
-   * - ``clk`` and ``rst_n``
-     - 2
+   * - ``clk``
+     - 1
      - gate 1.4508
      - sg13g2_buf_16
-   * - ``test_mode``
-     - 1
+   * - ``rst_n`` and ``test_mode``
+     - 2
      - gate 0.7254
      - sg13g2_buf_8
    * - ``ring_clk``
@@ -170,11 +176,14 @@ nets and not their areas alone.
      - diffusion 1.4136
      - sg13g2_buf_4
 
-Every one of the 120 signal pins has a figure and metal area. The metal area of a pin, summed over
-its layers, lies between 0.95 and 33.46 um2 (2.35 um2 for the median pin) in the LEF of run
-handoff_06, against 0.95 to 25.22 um2 in release 1.2. The largest is that of ``clk``, with 29.94 um2
-of Metal4 on the way to the root buffer, which stands about 150 um north of the pin. The gate and
-diffusion areas that the layout tool's own abstract writer gives agree with these at all 120 pins.
+The one change from release 2.0 is ``rst_n``, which now meets a sg13g2_buf_8 in place of a
+sg13g2_buf_16, so its gate area is half that of release 2.0 (1.4508 um2). Every one of the 120
+signal pins has a figure and metal area. The metal area of a pin, summed over its layers, lies
+between 0.95 and 26.54 um2 (2.35 um2 for the median pin) in the LEF of run handoff_07, against 0.95
+to 33.46 um2 in release 2.0. The largest is that of ``clk``, with 8.99 um2 of Metal4 and 17.07 um2
+of Metal5 on the way to the root buffer, which stands about 75 um east and 40 um north of the pin.
+The gate and diffusion areas that the layout tool's own abstract writer gives agree with these at
+all 120 pins.
 
 ``make handoff-readback`` reads every view back once into ``build/handoff/readback``, and any failure
 fails the target. Besides the port timing of the abstract and the checks of the GDS, LEF, models and
@@ -189,35 +198,38 @@ port of its name. The ports fall into eight groups, the inputs and the outputs o
 and at hold, read at the slow and the fast corner of both modes. A difference above 0.01 ns in any
 of the 32 rows, or a negative slack, fails.
 
-.. list-table:: Port timing read-back of the release 2.0 layout, run handoff_06 (ns)
+.. list-table:: Port timing read-back of the release 2.1 layout, run handoff_07 (ns)
    :header-rows: 1
 
    * - Mode
      - Corner
      - Largest difference, top against block, 8 rows
-     - Release 1.2, handoff_05
+     - Release 2.0, handoff_06
    * - functional
      - slow
-     - 0.0038 (outputs of ``clk``, setup)
-     - 0.0030
+     - 0.0036 (outputs of ``clk``, setup)
+     - 0.0038
    * - functional
      - fast
-     - 0.0023 (outputs of ``clk``, setup)
-     - 0.0019
+     - 0.0021 (outputs of ``clk``, setup)
+     - 0.0023
    * - scan shift
      - slow
-     - 0.0040 (outputs of ``clk``, setup)
-     - 0.0029
+     - 0.0037 (outputs of ``clk``, setup)
+     - 0.0040
    * - scan shift
      - fast
-     - 0.0024 (outputs of ``clk``, setup)
-     - 0.0018
+     - 0.0021 (outputs of ``clk``, setup)
+     - 0.0024
 
-Every one of the 32 rows was met. The least setup slack is that of the ``clk`` inputs at the slow
-corner in functional mode, +0.555 ns on the block (``m_axis_tready``) and +0.558 ns on the top. The
-least hold slack is +0.076 ns on both sides, on the ``ring_clk`` inputs in scan shift at the fast
-corner. The report also gives each row of the block under the constraints that it was signed off with,
-for comparison only.
+The ``ring_clk`` rows differ by 0.0008 ns at most. Every one of the 32 rows was met. The least setup
+slack is that of the ``clk`` inputs at the slow corner in functional mode, +0.663 ns on the block
+(``m_axis_tready``) and +0.666 ns on the top, and the ``clk`` outputs follow with +0.886 ns on the
+block and +0.882 ns on the top (``m_axis_tvalid``). The least hold slack is +0.081 ns on both sides,
+on the ``ring_clk`` inputs in scan shift at the fast corner (``ring_rst_n``). The report also gives
+each row of the block under the constraints that it was signed off with, for comparison only. These
+give +0.588 ns on the ``clk`` inputs and +0.853 ns on the ``clk`` outputs at the slow corner in
+functional mode.
 
 Parasitics
 ~~~~~~~~~~
@@ -242,7 +254,7 @@ block, and the worst setup and hold slack of ten ports, one or two on each inter
 ``ring_out``, ``status[0]``, ``irq``, ``scan_in[0]`` and ``scan_out[0]``). A difference above
 0.01 ns in any of the 24 rows of a session, or a missing number, fails.
 
-.. list-table:: Parasitics read-back of the release 2.0 layout, run handoff_06 (ns)
+.. list-table:: Parasitics read-back of the release 2.1 layout, run handoff_07 (ns)
    :header-rows: 1
 
    * - Mode
@@ -252,45 +264,55 @@ block, and the worst setup and hold slack of ten ports, one or two on each inter
      - Largest difference, 24 rows
    * - functional
      - slow
-     - 0.418
-     - 0.298
+     - 0.634
+     - 0.310
      - 0.0000
    * - functional
      - typical
-     - 1.178
-     - 0.177
+     - 1.237
+     - 0.172
      - 0.0000
    * - functional
      - fast
-     - 1.539
-     - 0.098
+     - 1.563
+     - 0.092
      - 0.0000
    * - scan shift
      - slow
-     - 12.192
-     - 0.267
+     - 13.969
+     - 0.238
      - 0.0000
    * - scan shift
      - typical
-     - 14.818
-     - 0.156
+     - 15.893
+     - 0.148
      - 0.0000
    * - scan shift
      - fast
-     - 16.336
-     - 0.076
+     - 16.968
+     - 0.081
      - 0.0000
 
-These are the flow's own extraction, which counts the metal fill. Sign-off's extraction leaves the
-fill out and gives the figures of the README. 625 drivers have no parasitics on either side: the
-outputs of the 624 spare logic cells and flops (13 in each cluster), which are left open, and one
-unloaded inverter (``rebuffer84``, sg13g2_inv_1). The three SPEF files hold the same values and
-differ only in ``*C_UNIT``, which is 1.12 PF in the slow file, 1 PF in the typical file and 0.88 PF
+These are the flow's own extraction, which counts the metal fill, with the virtual clocks at the
+block's mean arrival. The own fill-timing check of signoff_13 reads the same extraction under the
+constraints that the block was signed off with, and gives the worst setup and hold slacks below
+(ns). Sign-off's extraction leaves the fill out and gives the figures of the README.
+
+==========  ==================  ==================  ==================
+Mode        Slow                Typical             Fast
+==========  ==================  ==================  ==================
+functional  +0.602 / +0.310     +1.198 / +0.172     +1.531 / +0.092
+scan shift  +13.908 / +0.163    +15.854 / +0.100    +16.935 / +0.049
+==========  ==================  ==================  ==================
+
+624 drivers have no parasitics on either side: the outputs of the 624 spare logic cells and flops
+(13 in each cluster), which are left open. The three SPEF files hold the same values and differ
+only in ``*C_UNIT``, which is 1.12 PF in the slow file, 1 PF in the typical file and 0.88 PF
 in the fast file. This is how the flow applies its capacitance scale by corner, so a reader that
 takes the unit without its factor times every corner at nominal capacitance. OpenSTA (OpenROAD
 26Q2) applies the factor, and agreed with the layout tool's slacks on the netlist side of an
-earlier release. It was not run on the views of release 2.0, whose SPEF files carry the same three
-units.
+earlier release. It was not run on the views of release 2.0 or 2.1, whose SPEF files carry the
+same three units.
 
 Antenna data read-back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -298,11 +320,11 @@ Antenna data read-back
 The antenna data is read back on a scratch top that holds one copy of the block and one wire on
 Metal3 from a pin of the top into ``s_axis_tvalid``. The wire is twice as long as the rule allows
 with the pin's gate area, 629.54 um for 0.3146 um2, and the checker reads a cumulative ratio of
-405.5 against 200, the block's partial metal included. Three outcomes must occur, and any other
-fails.
+405.8 against 200 in handoff_07, the block's partial metal included. Three outcomes must occur, and
+any other fails.
 
 =================================  ==================================  ===========================
-Session                            Must give                           release 2.0, handoff_06
+Session                            Must give                           release 2.1, handoff_07
 =================================  ==================================  ===========================
 hand-off LEF, ``check_antennas``   a violation                         1 violation
 ``repair_antennas`` with           a diode, then no violation after    1 diode (sg13g2_antennanp),
@@ -320,7 +342,7 @@ signal pin must be a port of the table and lie on the edge of its row, on Metal3
 east edges and Metal2 on the north and south edges, with its centre inside the span of its edge.
 ``clk`` must lie at the middle of the west edge, half the die height (559.44 um), and the figure in
 the text must agree with that. Neighbouring pins on an edge must be at least two tracks apart,
-0.84 um on Metal3 and 0.96 um on Metal2. All 120 pins passed in run handoff_06.
+0.84 um on Metal3 and 0.96 um on Metal2. All 120 pins passed in run handoff_07.
 
 =====  ====  ==========================  ===================
 Edge   Pins  Centres (um)                Closest neighbours
@@ -335,8 +357,8 @@ A copy of the LEF with ``irq`` moved 200 um east failed, with ``irq`` at 918.08 
 span of 688.24 to 875.44 um.
 
 The read-back also compares the LEF with release 1.2's pin list. The outline and all 122 pins, VDD
-and VSS included, must have the same name, direction, use, layer, edge and shapes. In handoff_06 the
-outline and the 122 pins with their 255 shapes were those of release 1.2.
+and VSS included, must have the same name, direction, use, layer, edge and shapes. In handoff_07 the
+outline and the 122 pins with their 255 shapes were those of release 1.2, and so of release 2.0.
 
 Outline and pins
 ----------------
@@ -351,11 +373,11 @@ Free to the chip                TopMetal2
 
 Every signal pin lies on the die edge and is 0.72 um deep and 0.20 um wide. Positions are pin
 centres, measured along the edge from the south-west corner of the die (x on the south and north
-edges, y on the west and east edges), in the LEF of run handoff_06. They are release 1.2's places,
+edges, y on the west and east edges), in the LEF of run handoff_07. They are release 1.2's places,
 as the pin comparison of the read-back shows (Pin places). The bits of a bus are not in
 order along the edge, so a bus is given by its span and each bit's place is in the LEF.
 
-.. list-table:: Pins of release 2.0, run handoff_06 (the places of release 1.2)
+.. list-table:: Pins of release 2.1, run handoff_07 (the places of release 1.2)
    :header-rows: 1
 
    * - Edge
@@ -478,8 +500,8 @@ The spans are therefore 467.04 to 679.56 um on the west edge (20 pins), 909.72 t
 east edge (67 pins, packed at 0.84 um), 688.32 to 872.64 um on the north edge (15 pins) and 799.68
 to 1,243.20 um on the south edge (18 pins). Every port meets a buffer inside the block. ``clk``
 drives the root buffer of its tree and ``ring_clk`` the first delay buffer of its root, and every
-other port meets its buffer next to its pin: sg13g2_buf_16 on ``rst_n``, sg13g2_buf_8 on
-``test_mode`` and sg13g2_buf_4 on the rest.
+other port meets its buffer next to its pin: sg13g2_buf_8 on ``rst_n`` and ``test_mode``, and
+sg13g2_buf_4 on the rest.
 
 Keep-out
 --------
@@ -526,48 +548,48 @@ fill, at the kit's TopMetal2 fill rules (TM2Fil); the block has no TopMetal2 and
 device layers (Activ, GatPoly) are the chip's to fill outside the outline only; inside it the cells
 and filler cells stand. The chip's fill is generated on the merged layout, never from the abstract.
 
-In release 2.0 the fill is drawn by the flow's own fill stage, after the filler cells, on Metal1 to
-Metal5 down to the kit's smallest shapes (1 um squares at 0.42 um) and on TopMetal1 in 10 by 5 um
+As in release 2.0, the fill is drawn by the flow's own fill stage, after the filler cells, on Metal1
+to Metal5 down to the kit's smallest shapes (1 um squares at 0.42 um) and on TopMetal1 in 10 by 5 um
 shapes. It keeps 1.0 um from the clock wires on Metal3 to Metal5 and stays off their footprint on
-the layer above, as in release 1.2.
+the layer above.
 
-.. list-table:: Metal density over the outline, release 2.0 layout (run signoff_12)
+.. list-table:: Metal density over the outline, release 2.1 layout (run signoff_13)
    :header-rows: 1
 
    * - Layer
      - Outline
      - Lowest 800 um window
-     - Outline, release 1.2
+     - Outline, release 2.0
      - Kit's bounds
    * - Metal1
+     - 45.5%
+     - 45.0%
      - 45.2%
-     - 44.9%
-     - 45.4%
      - 35 to 60%, window 25 to 75%
    * - Metal2
+     - 41.4%
+     - 38.5%
      - 40.8%
-     - 38.2%
-     - 41.2%
      - 35 to 60%, window 25 to 75%
    * - Metal3
-     - 38.1%
+     - 38.7%
      - 34.1%
-     - 38.4%
+     - 38.1%
      - 35 to 60%, window 25 to 75%
    * - Metal4
-     - 43.6%
+     - 43.8%
      - 38.6%
-     - 43.5%
+     - 43.6%
      - 35 to 60%, window 25 to 75%
    * - Metal5
+     - 50.6%
+     - 42.3%
      - 51.2%
-     - 43.9%
-     - 50.2%
      - 35 to 60%, window 25 to 75%
    * - TopMetal1
      - 32.5%
      - no windowed rule
-     - 32.9%
+     - 32.5%
      - 25 to 70%
    * - TopMetal2
      - 0%
@@ -578,7 +600,7 @@ the layer above, as in release 1.2.
 Every layer that the block fills meets the kit's global bounds over the outline on its own (35 to
 60% on Metal1 to Metal5, 25 to 70% on TopMetal1), and every window meets the windowed bounds. The
 kit's deck judges the global bounds over the whole die, in which each copy counts with the densities
-above in proportion to its area. The copies bring little margin over the minimum, as little as 3.1
+above in proportion to its area. The copies bring little margin over the minimum, as little as 3.7
 points on Metal3, so the chip's own area outside the four copies must reach the global bounds by
 itself for the die to meet them. Sign-off ran its DRC without the density rules, which judge a whole
 chip (TopMetal2 at 25% among them). The figures above come from the project's own density script.
@@ -589,7 +611,7 @@ Supply
 VDD and VSS are the vertical TopMetal1 straps of the block grid, which the LEF gives as the supply
 pins. Each VDD strap stands 37.8 um east of a VSS strap, so the two nets alternate at half the pitch.
 
-.. list-table:: Supply straps of release 2.0, run handoff_06 (those of release 1.2)
+.. list-table:: Supply straps of release 2.1, run handoff_07 (those of releases 1.2 and 2.0)
    :header-rows: 1
 
    * - Net
@@ -633,29 +655,29 @@ assumes TopMetal2 straps of each net every 150 um (``CHIP_STRAP_PITCH`` in the M
 on each full-height strap (at 75, 225, 375, 525, 675, 825 and 975 um) and one on each short strap, or
 155 on VDD and 156 on VSS. The feed list is written from the routed layout before every sign-off run.
 
-.. list-table:: Static IR drop at the power of the workload run, signoff_12
+.. list-table:: Static IR drop at the power of the workload run, signoff_13
    :header-rows: 1
 
    * - Rail
      - Drop
      - Worst place (um)
-     - Release 1.2, signoff_09
+     - Release 2.0, signoff_12
    * - VDD
-     - 0.052% (0.628 mV)
-     - at cell ``_37449_``, (1198.84, 242.319)
-     - 0.074%
-   * - VSS
-     - 0.051% (0.612 mV)
-     - at clock buffer ``clkbuf_0__00375_``, (1142.64, 238.529)
+     - 0.053% (0.632 mV)
+     - at input buffer ``input6105``, (6.7, 490.908)
      - 0.052%
+   * - VSS
+     - 0.036% (0.433 mV)
+     - at clock buffer ``clkbuf_leaf_9_clk``, (984.72, 246.089)
+     - 0.051%
 
 The limit of 3% per rail is shared between the block and the chip, so the chip's grid may drop up to
 3% less these figures from the supply to the feed points. A TopMetal2 pitch above 150 um or a
 missing via array lengthens the current paths in TopMetal1, and these figures do not cover it.
 
-A copy at full load draws about 71.1 mW at the typical corner (67.38 mW of standard cells and an
-estimated 3.73 mW of SRAMs, see Power), which is 59.3 mA at 1.20 V, or about 237 mA for four copies.
-Release 1.2 drew about 60.1 mW.
+A copy at full load draws about 46.4 mW at the typical corner (43.36 mW of standard cells and an
+estimated 3.07 mW of SRAMs, see Power), which is 38.7 mA at 1.20 V, or about 155 mA for four copies.
+Release 2.0 drew about 71.1 mW, or 59.3 mA for one copy and 237 mA for four.
 
 Clocks
 ------
@@ -680,18 +702,19 @@ Clocks
      - 40 (25 MHz)
      - the tester, in phase
 
-Release 1.2 ran ``clk`` at 7.142 ns (140 MHz). ``ring_clk`` and scan shift are unchanged.
+These are the clocks of release 2.0. Release 1.2 ran ``clk`` at 7.142 ns (140 MHz), with
+``ring_clk`` and scan shift as above.
 
 Each copy has its own tree behind each clock pin, and the pin drives one root buffer, so every
 clock pin is one load on the chip's tree. The table gives the arrival of each clock at the flip-flop
 clock pins, measured from the clock pin, for balancing the chip's tree. It was measured on the
-signoff_12 layout by ``make clock-figures``, one corner in each session. The slow corner is
+signoff_13 layout by ``make clock-figures``, one corner in each session. The slow corner is
 slow_1p08V_125C with the slow parasitics and the fast corner fast_1p32V_m40C with the fast
 parasitics. The arrivals are late arrivals under the functional constraints and carry their 5%
 derate, so the nominal delays are the figures divided by 1.05. The parasitics are the flow's own,
 which count the metal fill.
 
-.. list-table:: Clock arrival at the registers, signoff_12 layout (ns)
+.. list-table:: Clock arrival at the registers, signoff_13 layout (ns)
    :header-rows: 1
 
    * - Clock
@@ -703,68 +726,115 @@ which count the metal fill.
      - Spread
    * - ``clk``
      - slow
-     - 7,080
-     - 1.518
-     - 1.572
-     - 1.650
-     - 0.132
+     - 6,738
+     - 1.519
+     - 1.590
+     - 1.649
+     - 0.130
    * - ``clk``
      - fast
-     - 7,080
-     - 0.635
-     - 0.660
-     - 0.688
-     - 0.053
+     - 6,738
+     - 0.624
+     - 0.659
+     - 0.689
+     - 0.065
    * - ``ring_clk``
      - slow
      - 103
-     - 1.671
-     - 1.702
-     - 1.722
-     - 0.051
+     - 1.627
+     - 1.637
+     - 1.648
+     - 0.021
    * - ``ring_clk``
      - fast
      - 103
-     - 0.693
-     - 0.705
-     - 0.712
-     - 0.019
+     - 0.663
+     - 0.682
+     - 0.687
+     - 0.024
+
+The leaf clusters of the tree span up to 90 um, and only the two synchronizers of ``clk`` stand
+behind no clock gate (Floorplan, Clock tree).
 
 The SRAM clock pins are left out of the table, because each leads its capture registers on purpose
-(Floorplan, Clock tree). At the slow corner they see ``clk`` at 0.846 to 1.026 ns, 0.55 to 0.76 ns
-ahead of their capture registers, and the worst SRAM read path has +0.790 ns (``u_trig_table``), in
-the own fill-timing check of signoff_12.
+(Floorplan, Clock tree). At the slow corner they see ``clk`` at 0.821 to 1.049 ns, 0.55 to 0.77 ns
+ahead of their capture registers (0.55 to 0.76 ns in release 2.0). The figures below come from the
+own fill-timing check of signoff_13.
+
+.. list-table:: SRAM reads at the slow corner, signoff_13 (ns)
+   :header-rows: 1
+
+   * - SRAM
+     - Clock at the macro
+     - Clock at the capture registers
+     - Lead
+     - Read path slack
+   * - ``u_cand_list``
+     - 1.038
+     - 1.589
+     - 0.551
+     - +0.771
+   * - ``u_code_table``
+     - 1.025
+     - 1.577
+     - 0.552
+     - +0.908
+   * - ``u_dwell_store``
+     - 0.821
+     - 1.592
+     - 0.771
+     - +0.944
+   * - ``u_hyp_table``
+     - 0.902
+     - 1.611
+     - 0.709
+     - +0.875
+   * - ``u_report_buf``
+     - 0.846
+     - 1.561
+     - 0.715
+     - +0.880
+   * - ``u_trig_table``
+     - 1.049
+     - 1.609
+     - 0.560
+     - +0.793
+
+The worst read path has +0.771 ns (``u_cand_list``), against +0.790 ns in release 2.0
+(``u_trig_table``). The paths into the macros have at least +1.721 ns of setup and +0.310 ns of hold
+at the slow corner, both at ``u_cand_list``.
 
 The port budgets count from the mean arrival at the registers on port paths, which the chip's
-registers on the other side of each port must be balanced to. Sign-off measured it in signoff_12 over
-those registers alone, with every one of them within 0.070 ns of the mean (sign-off's port skew).
+registers on the other side of each port must be balanced to. Sign-off measured it in signoff_13 over
+those registers alone, with every one of them within 0.069 ns of the mean (sign-off's port skew).
 The timing models carry this latency.
 
-.. list-table:: Mean clock arrival at the port registers, signoff_12 (ns)
+.. list-table:: Mean clock arrival at the port registers, signoff_13 (ns)
    :header-rows: 1
 
    * - Clock
      - Slow
      - Typical
      - Fast
-     - Slow, release 1.2
+     - Slow, release 2.0
    * - ``clk``
+     - 1.563
+     - 1.013
+     - 0.690
      - 1.540
-     - 1.009
-     - 0.697
-     - 1.506
    * - ``ring_clk``
+     - 1.563
+     - 0.984
+     - 0.660
      - 1.625
-     - 1.024
-     - 0.685
-     - 1.593
 
 The own clock-tree check holds the ``clk`` tree at the slow corner to the budgets at 6.25 ns
 (Pilotfish-RTC own checks, Clock tree). The part of the tree below the trunk that every register
 shares may reach 1.375 ns, and the skew over registers that a timing path joins 0.1375 ns. It passed
-in signoff_12 with 1.224 ns below a trunk of 0.426 ns, or 1.650 ns of whole insertion, and 0.111 ns
-of skew over timed pairs, less than the spread of the table above. ``ring_clk`` passed with 0.706 ns
-below its trunk and 0.051 ns of skew, against 14.5 ns and 1.45 ns.
+in signoff_13 with 1.202 ns below a trunk of 0.447 ns, or 1.649 ns of whole insertion, and 0.105 ns
+of skew over timed pairs, less than the spread of 0.130 ns in the table above (release 2.0: 1.224 ns
+and 0.111 ns). ``ring_clk`` passed with 0.663 ns below its trunk, 1.648 ns of whole insertion and
+0.021 ns of skew, against budgets of 14.5 ns and 1.45 ns.
 
 Scan-shift phase
 ~~~~~~~~~~~~~~~~
@@ -776,7 +846,7 @@ slack of the paths between the domains bounds the offset that the chip may add b
 read from the routed layout in the scan-shift constraints by ``make shift-phase``, one corner in
 each session, and includes the hold uncertainty of 0.05 ns.
 
-.. list-table:: Hold slack between the domains in scan shift, signoff_12 layout (ns)
+.. list-table:: Hold slack between the domains in scan shift, signoff_13 layout (ns)
    :header-rows: 1
 
    * - Path
@@ -784,16 +854,16 @@ each session, and includes the hold uncertainty of 0.05 ns.
      - Fast
      - Used up by
    * - ``ring_clk`` flops to ``clk`` flops
-     - +0.599
-     - +0.199
+     - +0.566
+     - +0.210
      - ``ring_clk`` arriving before ``clk``
    * - ``clk`` flops to ``ring_clk`` flops
-     - +0.284
-     - +0.088
+     - +0.354
+     - +0.116
      - ``clk`` arriving before ``ring_clk``
 
-At the pins of each copy, ``ring_clk`` must therefore lead ``clk`` by no more than 0.19 ns and lag it by
-no more than 0.08 ns (0.21 ns and 0.09 ns in release 1.2). The fast corner binds. In functional mode
+At the pins of each copy, ``ring_clk`` must therefore lead ``clk`` by no more than 0.21 ns and lag it by
+no more than 0.11 ns (0.19 ns and 0.08 ns in release 2.0). The fast corner binds. In functional mode
 the two clocks are unrelated and need no phase relation.
 
 Resets
@@ -850,9 +920,10 @@ block's share is derived in Pilotfish-RTC specification (Release 2.0: the 160 MH
 6.25 ns) with 5% on-chip variation and the setup uncertainty of each clock (0.1875 ns on ``clk``,
 1.5 ns on ``ring_clk``, 1.2 ns in scan shift).
 
-The port delays are those of release 1.2 in ns, so the chip keeps its own side of every port, and
-the 0.892 ns by which the ``clk`` period shrank comes off the block's share of each ``clk`` port.
-Only the scan ports follow the period, at half of it (3.571 ns in release 1.2).
+Release 2.1 keeps the constraint files of release 2.0. Their port delays are those of release 1.2
+in ns, so the chip keeps its own side of every port, and the 0.892 ns by which the ``clk`` period
+shrank in release 2.0 comes off the block's share of each ``clk`` port. Only the scan ports follow
+the period, at half of it (3.571 ns in release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -917,12 +988,13 @@ synchronizer stage is held within one period of its clock. ``scan_en`` and ``tes
 functional mode and change only while the clocks run at the tester's 40 ns, and the block times their
 trees for one core period from the clock edge.
 
-Sign-off met every budget in signoff_12 at the slow, typical and fast corner in both modes. The
-worst output setup slack was +1.130 ns (``m_axis_tdata[18]``, functional, slow) and the worst output
-hold slack +0.163 ns (``status[7]``, fast, in both modes), against +1.865 ns and +0.121 ns in
-release 1.2. ``m_axis_tready``, which reaches the enables of the output registers, is the tightest
-input. It sets the worst setup slack of the whole block at the typical and fast corners (+1.139 ns
-and +1.511 ns), and has +0.555 ns at the slow corner in the flow's own timing with fill (handoff_06).
+Sign-off met every budget in signoff_13 at the slow, typical and fast corner in both modes. The
+worst output setup slack was +0.975 ns (``m_axis_tvalid``, functional, slow) and the worst output
+hold slack +0.155 ns (``status[3]``, fast, in both modes), against +1.130 ns and +0.163 ns in
+release 2.0. ``m_axis_tready``, which reaches the enables of the output registers, is the tightest
+input. It sets the worst setup slack of the whole block at every corner in functional mode
+(+0.607 ns at slow, +1.193 ns at typical and +1.533 ns at fast), and has +0.602 ns at the slow
+corner in the flow's own timing with fill.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -954,29 +1026,29 @@ to ``clk`` in functional mode.
 Scan
 ----
 
-Every one of the 7,183 flip-flops of the design is a scan flop on one of eight chains, and chain n
-runs from ``scan_in[n]`` to ``scan_out[n]`` on the south edge. Release 2.0 has 78 registers more
-than release 1.2 (7,105), from its RTL changes (Pilotfish-RTC specification, Release 2.0: the
-160 MHz grade), so the chains are longer. The 96 spare flops are on no chain (Floorplan, Spare cells).
-The own scan-flush check of signoff_12 shifted a pattern through every chain of the routed netlist
-in exactly its length, and the read-back of handoff_06 traced the same lengths in the hand-off
+Every one of the 6,841 flip-flops of the design is a scan flop on one of eight chains, and chain n
+runs from ``scan_in[n]`` to ``scan_out[n]`` on the south edge. Release 2.1 has 342 registers fewer
+than release 2.0 (7,183), from its RTL changes (Pilotfish-RTC specification, Release 2.1: power
+recovery), so the chains are shorter. The 96 spare flops are on no chain (Floorplan, Spare cells).
+The own scan-flush check of signoff_13 shifted a pattern through every chain of the routed netlist
+in exactly its length, and the read-back of handoff_07 traced the same lengths in the hand-off
 netlist.
 
-.. list-table:: Scan chains, signoff_12
+.. list-table:: Scan chains, signoff_13
    :header-rows: 1
 
    * - Chain
      - Scan in
      - Scan out
      - Flops (shift cycles)
-   * - 0 to 6
-     - ``scan_in[0]`` to ``scan_in[6]``
-     - ``scan_out[0]`` to ``scan_out[6]``
-     - 898 each
-   * - 7
-     - ``scan_in[7]``
-     - ``scan_out[7]``
-     - 897
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 856
+   * - 1 to 7
+     - ``scan_in[1]`` to ``scan_in[7]``
+     - ``scan_out[1]`` to ``scan_out[7]``
+     - 855 each
 
 Chain 3 ends with the 103 ``ring_clk`` flops, behind a lockup latch (sg13g2_dllrq_1, open while
 ``clk`` is low) that adds no shift cycle.
@@ -1000,7 +1072,7 @@ Chain 3 ends with the 103 ``ring_clk`` flops, behind a lockup latch (sg13g2_dllr
      - 6.25 and 50 ns, unrelated
      - 40 ns, in phase within the offsets of Scan-shift phase
 
-Loading the longest chain takes 898 cycles, or 35.9 us at 25 MHz (889 cycles in release 1.2). The
+Loading the longest chain takes 856 cycles, or 34.2 us at 25 MHz (898 cycles in release 2.0). The
 scan ports of a copy take half the shift period on each side (Port budgets).
 
 Power
@@ -1008,9 +1080,9 @@ Power
 
 Power is measured at the typical corner (typ_1p20V_25C) with the activity of each workload simulated
 on the routed netlist. Each dump is cut to its streaming window, from the first rise of
-``s_axis_tvalid`` to its last fall. The figures are those of the own power check of signoff_12.
+``s_axis_tvalid`` to its last fall. The figures are those of the own power check of signoff_13.
 
-.. list-table:: Power at the typical corner, own power check of signoff_12
+.. list-table:: Power at the typical corner, own power check of signoff_13
    :header-rows: 1
 
    * - Workload
@@ -1020,46 +1092,177 @@ on the routed netlist. Each dump is cut to its streaming window, from the first 
      - Clock network, within the cells (mW)
      - SRAMs, estimate (mW)
      - Cells against full load
+     - Cells, release 2.0 (mW)
    * - full load
      - coarse sweep on, all 16 lanes tracking, dwell 64, four templates, the hypothesis queue never
        empty
      - 325.1
-     - 67.384
-     - 17.226
-     - 3.734
+     - 43.357
+     - 11.424
+     - 3.073
      - 100%
+     - 67.384
    * - tracking
      - coarse bank off, every fourth lane (4 of 16) tracking three hypotheses, dwell 64
      - 309.2
+     - 14.617
+     - 4.683
+     - 2.029
+     - 33.7% (limit 40%)
      - 23.860
-     - 7.424
-     - 2.377
-     - 35.4% (limit 40%)
    * - idle
      - samples streaming, engine never enabled
      - 31.9
+     - 2.131
+     - 1.987
+     - 0.001
+     - 4.9% (limit 15%)
      - 1.961
-     - 1.693
-     - 0.285
-     - 2.9% (limit 15%)
 
 The windows are those of release 1.2 in clock cycles, since the function is the same cycle for cycle.
-At full load the cells draw 18.6% more than the 56.83 mW of release 1.2 (signoff_09), for a clock
-14.3% faster.
+At full load the cells draw 35.7% less than in release 2.0 (signoff_12), and in tracking 38.7% less.
+In idle they draw 2.13 mW, which is 8.7% more than release 2.0's 1.96 mW. The specification asks
+release 2.1 to stay at or below that figure, so this target remains open. Every clock gate loads
+the root of the tree, which keeps running in idle, and release 2.1 has 137 gates against 73
+(Pilotfish-RTC specification, Release 2.1: power recovery, and run measures_01). The SRAMs draw
+almost nothing in idle, because a deselected macro no longer sees ``A_REN``.
 
 The SRAM power rests on the kit's power model of the macros, which exists at the typical corner
 only, so the SRAM figures and every total that includes them are estimates. The simulations have no
 cell delays, so glitch power is not counted.
 
-The sign-off command reported 50.14 mW for the workload run in signoff_12 (typical corner, functional
-mode), of which 2.65 mW in the SRAMs, against 43.63 mW in release 1.2. It is lower than the own
-full-load figure because sign-off averages the whole run of 513.7 us, with the configuration through
-the ring before the first sample and the drain of the reports after the last, and counts the SRAMs in
-its total, while the own check averages the 325.1 us of streaming alone and reports the standard
-cells apart from the SRAMs. Both annotate every pin of the block, so the scope of the activity is the
-same. The own power script was last compared with sign-off's figure on the whole dump of release
-1.0, without the window, where the two agreed within 1.2%. That comparison was not repeated on
-release 2.0.
+The sign-off command reported 30.17 mW for the workload run in signoff_13 (typical corner, functional
+mode), of which 2.12 mW in the SRAMs, against 50.14 mW and 2.65 mW in release 2.0. It is lower than
+the own full-load figure because sign-off averages the whole run of 513.7 us, with the configuration
+through the ring before the first sample and the drain of the reports after the last, and counts the
+SRAMs in its total, while the own check averages the 325.1 us of streaming alone and reports the
+standard cells apart from the SRAMs. Both annotate every pin of the block, so the scope of the
+activity is the same.
+
+Breakdown
+~~~~~~~~~
+
+``make power-breakdown`` splits the power of the signoff_13 layout by unit and by kind (run
+breakdown_02). Each table adds up to its own tool's total, the own full-load and tracking figures
+with the SRAMs included, and sign-off's figure for the whole run. The release 2.0 column comes from
+run breakdown_01.
+
+.. list-table:: Power by unit at the typical corner, run breakdown_02 (mW, SRAMs included)
+   :header-rows: 1
+
+   * - Unit
+     - Full load
+     - Tracking
+     - Whole run, sign-off
+     - Whole run, release 2.0
+   * - lanes, 16 together
+     - 18.649
+     - 4.825
+     - 11.687
+     - 21.024
+   * - coarse bank
+     - 8.924
+     - 0.117
+     - 5.705
+     - 11.465
+   * - sample distribution
+     - 6.949
+     - 3.593
+     - 4.465
+     - 4.964
+   * - period processor
+     - 6.460
+     - 3.903
+     - 4.046
+     - 6.728
+   * - scheduler
+     - 0.083
+     - 0.072
+     - 0.055
+     - 1.393
+   * - SRAM macros
+     - 3.073
+     - 2.029
+     - 2.116
+     - 2.646
+   * - clock trunk, above the unit gates
+     - 1.561
+     - 1.543
+     - 1.454
+     - 1.017
+   * - rest (register file and ring, SRAM wrappers, report output, code generator, ports)
+     - 0.732
+     - 0.564
+     - 0.646
+     - 0.906
+   * - total
+     - 46.431
+     - 16.646
+     - 30.174
+     - 50.143
+
+.. list-table:: Power by kind at the typical corner, run breakdown_02 (mW)
+   :header-rows: 1
+
+   * - Kind
+     - Full load
+     - Tracking
+     - Whole run, sign-off
+     - Whole run, release 2.0
+   * - clock network
+     - 11.424
+     - 4.683
+     - 7.837
+     - 12.950
+   * - registers and latches
+     - 25.569
+     - 7.579
+     - 16.306
+     - 29.320
+   * - combinational logic
+     - 6.365
+     - 2.355
+     - 3.916
+     - 5.227
+   * - SRAM macros
+     - 3.073
+     - 2.029
+     - 2.116
+     - 2.646
+
+Leakage is 0.010 mW in every workload and is counted within the kinds. The breakdown also cuts the
+workload run, which sign-off averages as a whole, into three parts at the first rise and the last
+fall of ``s_axis_tvalid``, on the flow's parasitics.
+
+.. list-table:: The workload run before, inside and after its stream, run breakdown_02
+   :header-rows: 1
+
+   * - Part
+     - Time
+     - Power (mW)
+     - Energy
+     - Release 2.0, power and energy
+   * - before the stream, configuration through the ring
+     - 25.6%
+     - 2.624
+     - 2.2%
+     - 3.000 mW, 1.5%
+   * - stream
+     - 63.3%
+     - 46.431
+     - 96.3%
+     - 71.117 mW, 87.8%
+   * - after the stream, drain of the reports
+     - 11.1%
+     - 4.188
+     - 1.5%
+     - 49.421 mW, 10.7%
+
+The engine's clocks now stop after the last sample, so a copy draws about 4.2 mW while it drains
+its reports, against 49.4 mW in release 2.0. The clock trunk, which runs whenever ``clk`` does,
+draws 1.36 mW of that, and about half of the power before the stream. The breakdown's own whole-run
+table, on the flow's parasitics with the metal fill, gives 30.70 mW, 1.8% above sign-off's figure,
+as in release 2.0 (51.04 against 50.14 mW).
 
 Sample latency and range zero
 -----------------------------
@@ -1074,10 +1277,10 @@ specification, Sample path).
 The block therefore adds no offset to the range. A range-zero calibration of the chip covers only its
 own path from the start of the transmitted code to the strobe at the block's pins.
 
-The own latency check of signoff_12 read the full-load run of the routed netlist over 3,821 clock
+The own latency check of signoff_13 read the full-load run of the routed netlist over 4,825 clock
 edges. Each of the 96 accumulators (I and Q of the 16 coarse lags and of both lags of the 16 lanes)
-stepped exactly three edges after the edge at which the port register took the sample, which is four
-registers.
+stepped or restarted exactly three edges after the edge at which the port register took the sample,
+which is four registers.
 
 Placing four copies
 -------------------

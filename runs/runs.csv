@@ -42,3 +42,9 @@ signoff_12,signoff,0.450,0.000,0.044,,0,777233,release 2.0 (signoff/pilotfish_16
 handoff_06,handoff,,,,,,,views and read-back of release 2.0 from the build of signoff_12; every read-back passes
 release_05,signoff,0.450,0.000,0.044,,0,777233,signoff --release with the 160 MHz configuration on c6e7258 with the build of signoff_12; SIGNOFF PASS with 30 checks, record 19 of 19; release 2.0
 rebuild20_01,signoff,0.450,0.000,0.044,,0,777233,make release-2.0: release 2.0 rebuilt from c6e7258 in an export; SIGNOFF PASS with 29 checks, power_mw 50.143
+breakdown_01,analysis,,,,,,,release 2.0's power by unit and kind at full load and tracking and over sign-off's whole run; the stream holds 87.8% of the energy and the time after it 10.7%
+measures_01,routed,0.446,0.000,,,,,power measures one at a time on routed layouts (runs A to F) and six clock-tree trials; full load 67.38 -> 44.20 mW and tracking 23.86 -> 15.00 mW; idle 2.16 mW above release 2.0's 1.96 mW
+signoff_13,signoff,0.607,0.000,0.049,,0,749370,release 2.1 (signoff/pilotfish_160.toml with the power goal) from an empty build on a clean clone of 69c0a91; SIGNOFF PASS with 29 checks; power_mw 30.174; every own check passes
+handoff_07,handoff,,,,,,,views and read-back of release 2.1 from the build of signoff_13; every read-back passes
+release_06,signoff,0.607,0.000,0.049,,0,749370,signoff --release with the 160 MHz configuration on 4f3934a with the build of signoff_13; SIGNOFF PASS with 30 checks, record 19 of 19; release 2.1
+breakdown_02,analysis,,,,,,,release 2.1's power by unit and kind; after the stream 4.19 mW against 49.42 mW in release 2.0
