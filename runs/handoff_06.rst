@@ -23,10 +23,10 @@ Worst difference of each row, top from the LEF and Liberty against the block, in
 Mode, corner            inputs_clk         outputs_clk        inputs_ring_clk    outputs_ring_clk
                         setup / hold       setup / hold       setup / hold       setup / hold
 ======================  =================  =================  =================  =================
-func slow               +0.0028 / -0.0031  -0.0038 / +0.0028  0.0000 / 0.0000   -0.0010 / -0.0001
-func fast               +0.0016 / -0.0018  -0.0023 / +0.0015  0.0000 / 0.0000   -0.0006 / 0.0000
-shift slow              +0.0015 / -0.0031  -0.0040 / +0.0025  0.0000 / 0.0000   -0.0006 / 0.0000
-shift fast              +0.0011 / -0.0018  -0.0024 / +0.0015  0.0000 / 0.0000   -0.0006 / -0.0001
+func slow               +0.0028 / -0.0031  -0.0038 / +0.0028  0.0000 / 0.0000    -0.0010 / -0.0001
+func fast               +0.0016 / -0.0018  -0.0023 / +0.0015  0.0000 / 0.0000    -0.0006 / 0.0000
+shift slow              +0.0015 / -0.0031  -0.0040 / +0.0025  0.0000 / 0.0000    -0.0006 / 0.0000
+shift fast              +0.0011 / -0.0018  -0.0024 / +0.0015  0.0000 / 0.0000    -0.0006 / -0.0001
 ======================  =================  =================  =================  =================
 
 The block's own worst port slacks at func slow are +0.555 ns on the ``clk`` inputs (setup) and

@@ -23,10 +23,10 @@ Worst difference of each row, top from the LEF and Liberty against the block, in
 Mode, corner            inputs_clk         outputs_clk        inputs_ring_clk    outputs_ring_clk
                         setup / hold       setup / hold       setup / hold       setup / hold
 ======================  =================  =================  =================  =================
-func slow               +0.0025 / -0.0028  -0.0036 / +0.0026  0.0000 / 0.0000   -0.0008 / -0.0001
-func fast               +0.0014 / -0.0015  -0.0021 / +0.0013  0.0000 / 0.0000   -0.0006 / 0.0000
-shift slow              +0.0021 / -0.0028  -0.0037 / +0.0023  0.0000 / 0.0000   -0.0007 / 0.0000
-shift fast              +0.0013 / -0.0015  -0.0021 / +0.0013  0.0000 / 0.0000   -0.0006 / 0.0000
+func slow               +0.0025 / -0.0028  -0.0036 / +0.0026  0.0000 / 0.0000    -0.0008 / -0.0001
+func fast               +0.0014 / -0.0015  -0.0021 / +0.0013  0.0000 / 0.0000    -0.0006 / 0.0000
+shift slow              +0.0021 / -0.0028  -0.0037 / +0.0023  0.0000 / 0.0000    -0.0007 / 0.0000
+shift fast              +0.0013 / -0.0015  -0.0021 / +0.0013  0.0000 / 0.0000    -0.0006 / 0.0000
 ======================  =================  =================  =================  =================
 
 At func slow the block's own timing gives setup slacks of +0.588 ns on the ``clk`` inputs and

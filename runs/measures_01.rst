@@ -19,8 +19,7 @@ C           + period processor by step, coarse judge       47.80    20.03     2.
 D           + A_REN only with A_MEN                        47.92    19.78     2.38   1.360 / 0.110     +0.538
 E           + scheduler, period processor by slot          46.97    16.25     3.01   1.566 / 0.125 F   -0.052
 E90         E, leaves up to 90 um, ungated-leaf buffers                       2.79   1.358 / 0.103     +0.326
-F           E90, register file flags and SRAM read flags   44.20    15.00     2.16   1.189 / 0.134     +0.446
-           gated
+F           E90, register file and SRAM read flags gated   44.20    15.00     2.16   1.189 / 0.134     +0.446
 G           F, lane and lag gates below the unit gates                               1.672 / 0.117 F   +0.263
 B48         E, tree of buf_4 and buf_8 only                                   2.21   1.406 / 0.242 F   +0.428
 E90B48      E90, tree of buf_4 and buf_8 only                                 2.21   1.458 / 0.288 F   +0.234
