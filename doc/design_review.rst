@@ -637,6 +637,19 @@ the plan found; the others are the changes made since.
        below the unit gates and smaller root buffers broke the clock
        budgets.
      - ``make power`` (idle) and ``make clock-report``; run measures_01
+   * - PR11
+     - The period processor's groups are clocked by step, the coarse judge
+       pipeline only while a group is judged, and the scheduler's queue,
+       period figures, expansion and hypothesis word by their own
+       enables. A register that changed in a cycle outside its enable
+       would now hold a stale value.
+     - high
+     - Each enable is the union of every condition under which its
+       registers load in the RTL (the load steps, a pulse to clear, a push
+       or take, the boundary), and a judge stage is read only after the
+       stage before it loaded under the same chain of valid flags.
+     - ``make port-compare`` (16 runs), ``make idle-clock``; sign-off
+       ``bench``, ``gatesim`` and ``equiv``
    * - PR10
      - Synthesis built the reset bypass mux with the consensus term of the
        synchronized and the raw reset, so the raw reset reached every
