@@ -70,7 +70,7 @@ checked: the inside of the kit's SRAMs, and glitch power.
 
 How the power came down is in the specification's chapter Release 2.1
 (the breakdown of run breakdown_01, the measures and their figures), in
-run measures_01, and in the design review's rows PR1 to PR10. In short:
+run measures_01, and in the design review's rows PR1 to PR11. In short:
 each lane and lag accumulator adds only the samples of its +1 chips and is
 clocked only on those and at its window's first sample, with the sum of
 c x formed as 2P - S where it is read; copies and operand stages stand
