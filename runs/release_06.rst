@@ -24,3 +24,6 @@ breakdown_02: the bench, coverage and mutants of the 160 MHz configuration, the 
 and its mutants, the port comparison (16 of 16 runs, 267 s) and its mutant, the directed runs and
 their mutants, the latency check's mutant, and the flow at 6.25 ns through placement with the
 equivalence proof, the early run and the floorplan check (21 passed).
+
+The same CI passed again on a clean clone of ``a686edd``, after the documents of the release, in
+10 min 6 s with nothing else running.
