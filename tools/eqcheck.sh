@@ -34,7 +34,12 @@ cp -r "$hints" "$work/in/hints"
 
 # The scan outputs are tied low in the RTL and driven by the chains in the layout, so neither side
 # keeps them.
-gatesyn ref --top pilotfish $lib_args --remove-port scan_out --threads "$threads" \
+# the configuration's macros, NAME=VALUE words in PROOF_DEFINES
+define_args=""
+for define in ${PROOF_DEFINES:-}; do
+    define_args="$define_args -D $define"
+done
+gatesyn ref --top pilotfish $lib_args --remove-port scan_out --threads "$threads" $define_args \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" $sources
 python3 "$(dirname "$0")/drop_port.py" scan_out "$netlist" "$work/in/net.v"
 

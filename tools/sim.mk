@@ -11,9 +11,10 @@ simulate_gates = $(SIMULATOR) sim -nospecify -DFUNCTIONAL --top $(1) $(2) $(3)
 simulate_workload = $(SIMULATOR) sim -nospecify -DFUNCTIONAL --two-state=0 --two-state-module pilotfish --top $(1) $(2) $(3)
 
 # $(call simulate_rtl,TOP,FILES[,PLUSARGS])
-# four states from an unknown start, so that a register left out of reset shows as X
-simulate_rtl = $(SIMULATOR) sim -DFUNCTIONAL --top $(1) $(2) $(3)
+# four states from an unknown start, so that a register left out of reset shows as X, with the
+# configuration's RTL_DEFINES
+simulate_rtl = $(SIMULATOR) sim -DFUNCTIONAL $(addprefix -D,$(RTL_DEFINES)) --top $(1) $(2) $(3)
 
 # $(call simulate_rtl_job,TOP,FILES,PLUSARGS[,DEFINES])
 # simulate_rtl on one thread, for runs that go side by side, with NAME=VALUE words as macros
-simulate_rtl_job = $(SIMULATOR) sim --threads 1 --build-threads 1 -DFUNCTIONAL $(addprefix -D,$(4)) --top $(1) $(2) $(3)
+simulate_rtl_job = $(SIMULATOR) sim --threads 1 --build-threads 1 -DFUNCTIONAL $(addprefix -D,$(RTL_DEFINES) $(4)) --top $(1) $(2) $(3)

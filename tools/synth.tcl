@@ -34,7 +34,14 @@ foreach line [split [read $handle] \n] {
     }
 }
 close $handle
-read_rtl -top pilotfish {*}$sources
+# the configuration's macros (NAME=VALUE words), from its design file
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top pilotfish {*}$defines {*}$sources
 
 # Registers stay as written, so that the register check at sign-off can pair every flop with the source.
 set_register_policy keep

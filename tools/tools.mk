@@ -3,14 +3,14 @@ SYNTHESIS := gatesyn
 LAYOUT := laypnr
 EQUIVALENCE := eqcheck
 
-# $(call synthesize,FILELIST,OUTDIR)
-synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2)
+# $(call synthesize,FILELIST,OUTDIR), with the configuration's RTL_DEFINES
+synthesize = SYNTH_DEFINES="$(RTL_DEFINES)" $(SYNTHESIS) tools/synth.tcl $(1) $(2)
 
 # $(call layout,SCRIPT)
 layout = $(LAYOUT) -exit $(1)
 
-# $(call prove,FILELIST,NETLIST,HINTS,OUTDIR)
-prove = sh tools/eqcheck.sh $(1) $(2) $(3) $(4) $(THREADS)
+# $(call prove,FILELIST,NETLIST,HINTS,OUTDIR), with the configuration's RTL_DEFINES
+prove = PROOF_DEFINES="$(RTL_DEFINES)" sh tools/eqcheck.sh $(1) $(2) $(3) $(4) $(THREADS)
 
 # options of the layout tool's own, sourced by every layout stage
 export LAYOUT_HOOKS := tools/layout.tcl
