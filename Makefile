@@ -1,11 +1,36 @@
 # Layout runs repeat exactly only at a fixed thread count.
 override THREADS := 8
-BUILD := build
+PYTHON ?= python3
+
+# Configurations, each with its design file, signoff configuration, flow settings and build folder:
+# pilotfish_160, the 16-lane grade (the default, in build/), and pilotfish_l12, the 12-lane derivative
+# (in build/l12/). make l12-TARGET is make CONFIG=pilotfish_l12 TARGET.
+CONFIGS := pilotfish_160 pilotfish_l12
+CONFIG ?= pilotfish_160
+ifeq ($(filter $(CONFIG),$(CONFIGS)),)
+$(error CONFIG is one of $(CONFIGS))
+endif
+DESIGN_JSON_pilotfish_160 := design.json
+DESIGN_JSON_pilotfish_l12 := design_l12.json
+BUILD_pilotfish_160 := build
+BUILD_pilotfish_l12 := build/l12
+DESIGN_JSON := $(DESIGN_JSON_$(CONFIG))
+BUILD := $(BUILD_$(CONFIG))
+SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
+POWER_SETTINGS := signoff/$(CONFIG).power.toml
+export FLOW_CONFIG := flow/configs/$(CONFIG).tcl
+# the RTL's macros and the bench's case folder, as the design file gives them
+RTL_DEFINES := $(shell $(PYTHON) scripts/design_file.py defines $(DESIGN_JSON))
+CASES := $(shell $(PYTHON) scripts/design_file.py cases $(DESIGN_JSON))
+LANES := $(shell $(PYTHON) scripts/design_file.py lanes $(DESIGN_JSON))
+
+l12-%:
+	$(MAKE) CONFIG=pilotfish_l12 $*
+
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 HASH_DIR := $(BUILD)/hash
 RTL_LIST ?= rtl/files.f
-PYTHON ?= python3
 
 include tools/tools.mk
 
@@ -27,10 +52,10 @@ hashes = $(addprefix $(HASH_DIR)/,$(addsuffix .sha,$(1)))
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null | \
     while read -r file; do [ -n "$$file" ] && { [ -e "$$file" ] && echo "$$file" || echo "$(dir $(RTL_LIST))$$file"; }; done)
 CONSTRAINTS := constraints/clocks.sdc constraints/drivers.sdc constraints/ports.sdc constraints/flow.sdc
-FLOW_COMMON := flow/settings.tcl flow/open.tcl $(LAYOUT_HOOKS)
+FLOW_COMMON := flow/settings.tcl $(FLOW_CONFIG) flow/open.tcl $(LAYOUT_HOOKS)
 
 # synthesis
-$(SYNTH_DIR)/pilotfish.v: $(call hashes,$(SYNTH_SCRIPTS) tools/tools.mk flow/settings.tcl $(CONSTRAINTS) $(RTL_LIST) $(RTL_FILES))
+$(SYNTH_DIR)/pilotfish.v: $(call hashes,$(SYNTH_SCRIPTS) tools/tools.mk flow/settings.tcl $(FLOW_CONFIG) $(CONSTRAINTS) $(RTL_LIST) $(RTL_FILES) $(DESIGN_JSON))
 	@mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(RTL_LIST),$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 synth: $(SYNTH_DIR)/pilotfish.v
@@ -73,17 +98,20 @@ route: $(FLOW_DIR)/final.gds
 
 # feed points of the static IR check, where the chip's TopMetal2 straps cross the block's TopMetal1
 CHIP_STRAP_PITCH := 150
-signoff/pilotfish_160.power.toml: scripts/power_sources.py $(FLOW_DIR)/final.def
-	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def $(CHIP_STRAP_PITCH) $@
+# the workload run as sign-off names it
+POWER_WORKLOAD_pilotfish_160 := test=workload
+POWER_WORKLOAD_pilotfish_l12 := test=workload,cases=tests/cases/l12/
+$(POWER_SETTINGS): scripts/power_sources.py $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def $(CHIP_STRAP_PITCH) $@ --workload "$(POWER_WORKLOAD_$(CONFIG))"
+
 
 # Whole sign-off: the sign-off command and the project's own checks on the layout, side by side.
 # Either failure fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_CONFIG ?= signoff/pilotfish_160.toml
 OWN_CHECKS ?= scan-flush gating reset-xcheck idle-clock isolation latency clock-report power clock-figures shift-phase density \
     fill-timing port-compare
 OWN_CHECK_JOBS ?= 4
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/final.gds signoff/pilotfish_160.power.toml
+signoff: $(FLOW_DIR)/final.gds $(POWER_SETTINGS)
 	@mkdir -p $(BUILD)
 	status=0; start=$$(date +%s); \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & command=$$!; \

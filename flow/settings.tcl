@@ -41,10 +41,7 @@ set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constrai
 set synth_dir [expr {[info exists ::env(SYNTH_BUILD)] ? $::env(SYNTH_BUILD) : "build/synth"}]
 
 # floorplan
-# The outline is derived in the floorplan chapter of the documentation and frozen with the RTL.
 set site CoreSite
-set core_width 1665.12
-set core_height 1111.32
 set core_margin {3.78 3.78 4.80 4.80}
 set target_utilization 0.56
 # about two lanes of RTL change either way
@@ -81,8 +78,8 @@ set pin_sides {
     south {scan_en test_mode scan_in* scan_out*}
 }
 set pin_layers {horizontal Metal3 vertical Metal2}
-set west_pin_span {380.0 680.0}
-set pin_places flow/pins_release_1.2.txt
+# release 1.2's spans (floorplan chapter), from which the spans of another outline are derived
+set reference_pin_spans {west {380.0 680.0} east {906.32 986.32} north {688.24 875.44} south {799.28 1243.28}}
 
 # scan
 set scan_chains 8
@@ -161,3 +158,7 @@ set capacitance_scale {slow 1.12 fast 0.88}
 # hand-off
 # The views are timed without a driving cell on the inputs, since the chip's own drivers time them.
 set abstract_sdc constraints/abstract.sdc
+
+# the configuration's own outline and pins (flow/configs/NAME.tcl), last, so that it may set anything above
+set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/configs/pilotfish_160.tcl"}]
+source $config_file

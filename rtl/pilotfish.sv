@@ -1,5 +1,10 @@
+// The lane count is 16 unless the configuration defines PILOTFISH_LANES (the 12-lane derivative sets 12).
 module pilotfish #(
+`ifdef PILOTFISH_LANES
+    parameter int LANES = `PILOTFISH_LANES
+`else
     parameter int LANES = 16
+`endif
 ) (
     input  logic        clk,
     input  logic        rst_n,
