@@ -98,9 +98,10 @@ route: $(FLOW_DIR)/final.gds
 
 # feed points of the static IR check, where the chip's TopMetal2 straps cross the block's TopMetal1
 CHIP_STRAP_PITCH := 150
-# the workload run as sign-off names it
+# the workload run as sign-off names it. Sign-off names the derivative's run test=workload,cases=,
+# without the folder, so its file leaves the key to the default, the run whose name holds workload.
 POWER_WORKLOAD_pilotfish_160 := test=workload
-POWER_WORKLOAD_pilotfish_l12 := test=workload,cases=tests/cases/l12/
+POWER_WORKLOAD_pilotfish_l12 :=
 $(POWER_SETTINGS): scripts/power_sources.py $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def $(CHIP_STRAP_PITCH) $@ --workload "$(POWER_WORKLOAD_$(CONFIG))"
 
