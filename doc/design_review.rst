@@ -658,3 +658,107 @@ the plan found; the others are the changes made since.
      - high
      - The bypass is an instantiated mux cell.
      - sign-off ``crossings`` (run signoff_13)
+
+Release 3.0 review
+------------------
+
+The 12-lane derivative was reviewed from the requirements, the plan for release 3.0 (release 2.1's
+RTL at ``LANES`` = 12 and 160 MHz on an outline sized again at 56%, with the 16-lane grade's limits
+but for at most 53,000 cells, a die of at most 1,780,000 um2 and ``power_mw`` at most 30.0 mW), the
+locked bench and the released project (Pilotfish-RTC specification, Release 3.0: the 12-lane
+derivative). The first four rows are the cases that the review of the plan found; the others are
+the changes made since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - At 3:2 and 56% the code-phase table still ends at 678.24 um and the
+       dwell store moves west with the east edge, so the crossroad west of
+       the report channel's mouth, where release 2.1 already reaches its
+       routing capacity, narrows from 147 to 81 um between the halos,
+       while none of its nets scale with ``LANES``. An outline frozen at
+       once would overflow there.
+     - high
+     - The outline is chosen at global route: 3:2 at 56% first, then 41.76
+       um wider at 54.5% (die 1,771,566 um2). The first overflowed at every
+       crossroad density tried; the second routes without overflow with
+       the crossroad at 35%, and its tightest area is at 101% against
+       release 2.1's 106%.
+     - runs outline_01 and outline_02; the floorplan check
+   * - L2
+     - Every program reads CAPABILITY and several count reports, so the
+       16-lane cases fail at 12 lanes: the workload waits for 48 reports
+       (36 at 12), backpressure never fills the report buffer (108 of 144
+       reports), and coalesce_count looks for report 13 by period 76.
+     - high
+     - All twelve programs are generated from the model at 12 lanes by the
+       generator of the 16-lane cases, into ``tests/cases/l12``; the
+       workload keeps its configuration, stream, dwell and reads;
+       backpressure streams 780 periods; coalesce_count is retimed. The
+       generator lists each difference with its reason and refuses to
+       write the 16-lane folder at another lane count.
+     - sign-off ``bench`` of ``signoff/pilotfish_l12.toml``; ``make
+       cases-check`` (both folders); ``model/test_cases.py``
+   * - L3
+     - Release 2.1's power settings name the workload ``test=workload``,
+       which matches no run of the derivative, whose runs carry
+       ``+cases=tests/cases/l12/``. ``power_mw`` and the IR drop could not
+       be measured.
+     - high
+     - The derivative's power file, written from its final DEF by
+       ``scripts/power_sources.py``, leaves the workload to sign-off's
+       default, the run whose name holds workload. Named as the plan
+       named it, ``test=workload,cases=tests/cases/l12/``, it matched no
+       run either: sign-off names the run ``test=workload,cases=``, and
+       the first whole run of the derivative stopped power and IR drop on
+       that.
+     - the whole sign-off runs of the derivative, whose report names the
+       run (run signoff_l12_01)
+   * - L4
+     - ``power_mw`` averages the whole workload run, so a shorter stream or
+       a longer tail of register reads would lower it without a change to
+       the design, and the 12-lane case files were nobody's to lock.
+     - medium
+     - The workload keeps the 16-lane workload's configuration, stream
+       length, dwell and reads. The 12-lane case files are final at commit
+       e50fc1e and are locked beside the derivative's limits before the
+       sign-off runs that count.
+     - sign-off ``lock`` of ``signoff/pilotfish_l12.toml``, once the files
+       are locked
+   * - L5
+     - One tree builds both configurations, so a change for the derivative
+       could move the 16-lane grade's netlist or layout.
+     - high
+     - The lane count is 16 unless the derivative's design file defines
+       ``PILOTFISH_LANES``; each configuration has its own design file,
+       sign-off configuration, flow settings and build folder, and shares
+       the rest.
+     - run synth_l12_01 (the 16-lane netlist's SHA-256 unchanged); the
+       16-lane pins equal release 1.2's list
+   * - L6
+     - On another outline, pins placed freely could leave their edge or
+       their order, or two could come closer than two tracks.
+     - medium
+     - The pin stage keeps release 1.2's edge and order of every pin,
+       moves each edge's pins into the span derived from the new macro
+       places, and stops if a span is empty or its pins do not fit at two
+       tracks.
+     - the pin stage (it stopped once on the south span before the fit
+       was made), the floorplan check's pin sides
+   * - L7
+     - The plan expected the coalescing runs to be retimed to three
+       reports a burst. The model gives bursts of four reports at 12 lanes
+       too; what changes is that a round of dwells holds three bursts, so
+       coalesce_count's report 13 arrives at period 133.
+     - low
+     - Only coalesce_count is retimed, by its streams between bursts;
+       coalesce_timeout and coalesce_meet use lanes 0 and 1 and change only
+       in the CAPABILITY read.
+     - sign-off ``bench`` (coalesce_count at 12 lanes)

@@ -4,8 +4,11 @@ Floorplan
 Pilotfish-RTC is placed as one flat macro with six single-port SRAMs along its north and south
 edges and the logic in a band between them. Samples enter on the west edge, reports leave on the
 east edge, the register ring and the status outputs use the north edge and the scan pins the south
-edge. The outline, the macro places, the halos and the pin spans below are set in
-``flow/settings.tcl`` and applied by the floorplan, macro and pin stages.
+edge. The halos and the macro rules below are set in ``flow/settings.tcl``, and each
+configuration's outline and pins in its own file, ``flow/configs/pilotfish_160.tcl`` for the 16-lane
+grade and ``flow/configs/pilotfish_l12.tcl`` for the 12-lane derivative (section 12-lane derivative).
+The floorplan, macro and pin stages apply them. The sections before that one describe the 16-lane
+grade.
 
 Outline
 -------
@@ -148,7 +151,7 @@ at most 37.8 um from a via stack of its own net.
 Static IR drop is checked at sign-off against the limit of 3% per rail, at the power of the workload
 run. The block is fed where the chip's TopMetal2 straps cross its TopMetal1 straps. The sign-off
 figure assumes horizontal TopMetal2 straps every 150 um, with one feed point on each TopMetal1 strap
-at each crossing (``signoff/pilotfish.power.toml``, written by ``scripts/power_sources.py`` from the
+at each crossing (``signoff/pilotfish_160.power.toml``, written by ``scripts/power_sources.py`` from the
 final DEF).
 
 Clock tree
@@ -461,3 +464,94 @@ TopMetal2   0%                25 to 70% (TM2.c, d)   none        none         fi
 
 Every layer of the block meets the kit's global and windowed bounds over its own outline. Sign-off
 runs the kit's deck without its density rules, which judge a whole chip.
+
+12-lane derivative
+------------------
+
+The derivative ``pilotfish_l12`` (``make l12-TARGET``) runs the same stages with its own outline,
+pins and crossroad density. Everything else in this chapter holds for it as written.
+
+Outline
+~~~~~~~
+
+The outline is sized as the 16-lane grade's was, and chosen at global route (runs outline_01 and
+outline_02):
+
+=============================================  ==============
+Item                                           Area (um2)
+=============================================  ==============
+Standard cells after synthesis (26,519 cells)  491,222
+Scan flops in place of 6,085 flops             88,325
+Hold padding at the SRAM inputs                10,500
+Macros (six SRAMs)                             363,954
+Total                                          954,001
+=============================================  ==============
+
+954,001 um2 at 56% asks for 1,703,573 um2, a core of 1,598.88 x 1,065.96 um at 3:2 in whole sites
+and rows. On that outline the code-phase table still ends at 678.24 um and the dwell store starts at
+779.20 um, so the crossroad west of the report channel's mouth, which the register file's paths to
+all six memories cross and whose nets do not scale with ``LANES``, narrows from 147 to 81 um between
+the halos. Global routing overflowed there at every cell density tried (run outline_01). The frozen
+outline keeps the height and is 41.76 um wider, all of which goes to the crossroad:
+
+=============================  =====================================
+Core                           1,640.64 x 1,065.96 um (3,418 sites x 282 rows)
+Core area                      1,748,857 um2
+Die                            1,650.24 x 1,073.52 um (aspect ratio 1.537)
+Die area                       1,771,566 um2 (limit 1,780,000)
+Starting utilization           54.5%
+=============================  =====================================
+
+The floorplan check holds it to 56% within 3 points, as the 16-lane grade.
+
+Macros
+~~~~~~
+
+The macros keep their corners, edges and orientations:
+
+================  ===============================  ===============  ======  ============================
+Instance          Macro                            Place (um)       Orient  Rule
+================  ===============================  ===============  ======  ============================
+u_cand_list       RM_IHPSG13_1P_256x32_c2_bm_bist  4.80, 950.96     R0      north-west corner
+u_code_table      RM_IHPSG13_1P_256x16_c2_bm_bist  441.44, 950.96   R0      20 um east of u_cand_list
+u_report_buf      RM_IHPSG13_1P_256x64_c2_bm_bist  860.96, 950.96   R0      north-east corner, flush
+u_dwell_store     RM_IHPSG13_1P_64x64_c2_bm_bist   820.96, 786.60   R0      100 um below u_report_buf,
+                                                                            40 um off the east edge
+u_hyp_table       RM_IHPSG13_1P_256x64_c2_bm_bist  4.80, 3.78       MX      south-west corner
+u_trig_table      RM_IHPSG13_1P_256x32_c2_bm_bist  1228.80, 3.78    MX      south-east corner
+================  ===============================  ===============  ======  ============================
+
+The halos, the report channel and the rule for narrow gaps are the 16-lane grade's.
+
+Crossroad
+~~~~~~~~~
+
+The crossroad runs from 688.24 to 810.96 um across and from 766.60 to 930.96 um up, 122.72 um wide
+between the halos against 147 um at 16 lanes. It carries the same nets in less width, and three
+of the TopMetal1 straps (721.0, 758.8 and 796.6 um), which stand every 37.8 um, drop their via
+stacks to the rails through it. At a cell density of 55% and 45% one gcell edge at the dwell store's north-west corner stayed
+over capacity; at 35% global routing ends without overflow, and its tightest area, south of the
+dwell store's west end, is at 101% of what detailed routing can fill, against 106% in release 2.1.
+The derivative therefore holds the crossroad to 35%.
+
+Pins
+~~~~
+
+Every signal pin keeps release 1.2's edge and its order along the edge. The pin stage reads both
+from ``flow/pins_release_1.2.txt`` and moves each edge's pins from their span on release 1.2's
+outline into the span that the same rule gives here, at least two tracks apart:
+
+=====  =================================================  =====================  =====================
+Edge   Rule                                               Span (um)              Release 1.2 (um)
+=====  =================================================  =====================  =====================
+West   moved with the middle of the edge, where ``clk``   357.32 to 657.32       380 to 680
+       stands (536.76 um)
+East   mouth of the report channel                        860.96 to 940.96       906.32 to 986.32
+North  gap between the code-phase table and the report    688.24 to 850.96       688.24 to 875.44
+       buffer
+South  gap between the two south tables                   799.28 to 1,218.80     799.28 to 1,243.28
+=====  =================================================  =====================  =====================
+
+The grid keeps its strap pitch, and the feed points of the static IR check are written from the
+derivative's final DEF by ``scripts/power_sources.py`` into ``signoff/pilotfish_l12.power.toml``.
+

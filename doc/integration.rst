@@ -31,6 +31,14 @@ of the release 2.1 RTL with that of release 1.2 showed this over all 16 of its r
 releases 1.1 to 2.0, and the chip's own revision identifies release 2.1. Software still writes 1
 only to the IRQ_STATUS bits that it read as set.
 
+A 12-lane derivative, ``pilotfish_l12`` (release 3.0), is being built from the same tree and is not
+released yet; the rest of this chapter is release 2.1's. Its module, LEF macro, Liberty cell and GDS
+top are also named ``pilotfish``, and its views carry ``l12`` in their folder and file names. A chip
+that uses both grades keeps the two in separate libraries and never reads both into one session,
+since both define ``pilotfish``. The derivative has its own, smaller outline with the same pins in
+the same order along the same edges (Floorplan, 12-lane derivative), and its CAPABILITY reads
+0x5046_020C.
+
 The outline, every signal pin with its name, layer, edge and place, the six SRAMs, the supply grid
 and the supply pins are those of releases 1.2 and 2.0, so a chip floorplanned for release 2.0 takes
 release 2.1 in the same place. The clocks, the scan chains' ports, the port delays and the

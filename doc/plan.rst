@@ -45,8 +45,9 @@ and one range cell is one chip.
    * - ``ring_if``
      - the frame register in the ``ring_clk`` domain and the handshake
 
-``LANES`` is a parameter of the top, 12 by default and accepted from 8 to
-16. It sets the block's size most. With hypotheses queued, one hypothesis
+``LANES`` is a parameter of the top, accepted from 8 to 16. It is 16 unless
+the configuration defines ``PILOTFISH_LANES``, as the 12-lane derivative does
+(Release 3.0). It sets the block's size most. With hypotheses queued, one hypothesis
 completes every 255 x dwell / ``LANES`` cycles, 1,360 at a dwell of 64
 periods and 12 lanes.
 
@@ -893,6 +894,68 @@ SRAMs from 2.65 to 2.12 mW. Tracking is 33.7% and idle 4.9% of full load, within
 the 137 clock gates, against 73 in release 2.0, each load the root of the tree, which runs in idle.
 Gates below the unit gates, so that idle units draw nothing from the root, added a stage to the
 tree, and a tree of smaller buffers lost its skew (run measures_01); both broke the clock budgets.
+
+Release 3.0: the 12-lane derivative
+-----------------------------------
+
+Release 3.0 adds a derivative, ``pilotfish_l12``: release 2.1's RTL at ``LANES`` = 12 and 160 MHz,
+on an outline of its own, built from the same tree as the 16-lane grade ``pilotfish_160``. The
+16-lane grade stays as release 2.1 signed it off. The derivative defines ``PILOTFISH_LANES=12`` in
+its design file (``design_l12.json``); the RTL's default stays 16 without it, and the 16-lane
+netlist is the same file as before (run synth_l12_01).
+
+Ports and names
+~~~~~~~~~~~~~~~
+
+The ports, their widths and timing, the clocks (``clk`` at 6.25 ns, ``ring_clk`` at 50 ns), the
+modes (``func``, and ``shift`` at 40 ns), the six SRAMs and the instance names are release 2.1's.
+The module, and with it the LEF macro, the Liberty cell and the GDS top, stays ``pilotfish``. The
+derivative's views carry ``l12`` in their folder and file names, and a chip that uses both grades
+keeps them in separate libraries, since both define ``pilotfish``.
+
+Registers
+~~~~~~~~~
+
+Everything that differs at the registers comes from ``LANES``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - 16 lanes
+     - 12 lanes
+   * - CAPABILITY (0x0000)
+     - 0x5046_0210
+     - 0x5046_020C
+   * - LANE_MASK (0x0007)
+     - 16 bits, reset 0xFFFF
+     - bits 11:0, reset 0x0FFF; bits 15:12 read 0 and writes to them are dropped
+   * - A quarter of the lanes (tracking)
+     - 4 lanes
+     - 3 lanes
+   * - One hypothesis completes every 255 x 64 / ``LANES`` cycles at a dwell of 64
+     - 1,020 cycles
+     - 1,360 cycles
+
+The period processor's pass over the lanes covers ``LANES`` lane windows, so report timing within
+a period follows from the lane count, as the model gives it.
+
+Targets
+~~~~~~~
+
+The limits are those of the 16-lane grade except three: at most 53,000 cells, a die of at most
+1,780,000 um2 (5% below the 16-lane block), and sign-off's workload power ``power_mw`` (typical
+corner, functional mode, the whole run of the derivative's workload run, SRAMs counted) at most
+30.0 mW, release 2.1's 30.17 mW rounded down. The own checks hold release 2.1's bounds at 12 lanes:
+``clk`` below the trunk at most 1.375 ns and timed skew at most 0.1375 ns, SRAM clocks leading
+capture by at least 0.35 ns, idle within 15% and tracking (3 of 12 lanes busy) within 40% of full
+load, at least 90% of the flops behind clock gates, eight scan chains, spares, fill and density at
+the kit's bounds, and IR drop.
+
+The bench runs the derivative's twelve runs from ``tests/cases/l12/``, generated from the model at
+12 lanes (Pilotfish-RTC verification plan). The workload keeps the 16-lane workload's configuration,
+stream of 204 periods, dwell of 64 and reads, so the two grades' power figures compare. The outline,
+1,650.24 x 1,073.52 um at 54.5% starting utilization, is derived in the floorplan chapter.
 
 Power
 -----
