@@ -342,6 +342,109 @@ registers and latches. Every table must add up to its own tool's total,
 and sign-off's per-instance table of its workload run can be read the same
 way.
 
+The 12-lane derivative
+----------------------
+
+The own checks run on the 12-lane derivative with ``make l12-TARGET``,
+which is ``make CONFIG=pilotfish_l12 TARGET``. The configuration's build
+folder is ``build/l12``, so every default of the first table moves below
+it, and the checks write into ``build/l12/checks``. Every testbench run of
+a check reads its cases from the folder that the design file names
+(``CHECK_CASES``, ``tests/cases/l12``) through ``+cases=``, and every RTL
+run is built with the configuration's ``RTL_DEFINES``
+(``PILOTFISH_LANES=12``). The limits are those of release 2.1: idle within
+15% and tracking within 40% of full load. The tracking run keeps every
+fourth lane busy (lanes 0, 4 and 8 of 12).
+
+A check also holds the lane count that it sees to the configuration's
+(``CHECK_LANES``, from the design file), so that a build or a dump at
+another count fails instead of passing on the lanes that it has. The 16
+lags of the coarse bank do not depend on ``LANES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Lane count given by
+     - Fails when
+   * - ``idle-clock``
+     - ``+lanes=N`` to ``tests/idle_clock_tb.sv``
+     - ``lane_mask`` of the design is not N bits wide, or ``+lanes`` is
+       missing
+   * - ``reset-xcheck``
+     - ``+lanes=N`` to ``tests/reset_xcheck_tb.sv``
+     - the same
+   * - ``isolation``
+     - ``--lanes N`` to ``scripts/check_isolation.py``
+     - the dump holds another number of lanes
+   * - ``latency``, ``latency-rtl``
+     - ``--lanes N`` to ``scripts/check_latency.py``
+     - the same
+
+``tests/idle_clock_tb.sv`` watches up to 16 lanes, the most that the RTL
+accepts, and counts the coarse bank as the unit after them. The copies of
+``idle-clock-mutants``, ``latency-mutant`` and ``directed-mutants`` are
+run with the configuration of the make command that started them. The
+drawn instances of ``idle-clock-mutants`` (the gate of lane 9 and the copy
+gate of lane 4) exist at 12 lanes. Each lane check was seen to fail once at
+the wrong count: ``idle-clock`` and ``reset-xcheck`` on the 12-lane RTL with
+``CHECK_LANES=16``, and the two scripts on dumps with one lane against
+``--lanes 12`` (``tests/test_checks.py``).
+
+Results at 12 lanes
+~~~~~~~~~~~~~~~~~~~
+
+The RTL checks ran on the working RTL at 12 lanes. The netlist checks ran on
+the routed layout of ``build/l12/flow`` at the frozen outline (1,650.24 x
+1,073.52 um) with the typical parasitics of the final stage. Its netlist,
+DEF and parasitics were copied aside and named by ``CHECK_NETLIST``,
+``CHECK_DEF``, ``CHECK_SPEF`` and ``CHECK_SYNTH``, so that a new layout run
+could not change them under the simulations. The checks ran one at a time
+on four cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - ``l12-reset-xcheck``
+     - ``XCHECK 12 lanes, 2000 clk cycles``, pass
+     - 2 s
+   * - ``l12-idle-clock``
+     - idle: 12 idle lanes, 14,268 cycles watched; tracking: 9 idle and
+       3 busy lanes, 85,084 cycles watched; no fault
+     - 15 s
+   * - ``l12-idle-clock-mutants``
+     - all three mutants fail the check, the unchanged copy passes
+     - 64 s
+   * - ``l12-latency-rtl``
+     - 12 lanes and 16 lags at 4 registers
+     - 22 s
+   * - ``l12-latency-mutant``
+     - the extra stage fails the check, the unchanged copy passes
+     - 44 s
+   * - ``l12-gating``
+     - 99.84% of 6,085 flip-flops after synthesis, 98.29% of 6,181 in
+       the layout (the spare flops are ungated), 117 gates
+     - 1 min
+   * - ``l12-isolation``
+     - idle: 12 idle lanes and 16 idle lags; tracking: lanes 0, 4 and 8
+       busy, 9 idle lanes and 16 idle lags
+     - 8 min
+   * - ``l12-latency``
+     - 12 lanes and 16 lags at 4 registers
+     - 13 min
+   * - ``l12-power``
+     - full load 36.116 mW of cells, tracking 11.782 mW (32.6%), idle
+       1.969 mW (5.5%), every pin annotated
+     - 8 min
+
+The SRAM figures of the power check were 2.471 mW at full load, 1.663 mW
+in tracking and 0.001 mW idle, estimates from the kit's typical model. The
+dump of the full-load run (3.8 GB at 12 lanes) was deleted after the
+check.
+
 Failing inputs
 --------------
 

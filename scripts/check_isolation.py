@@ -120,11 +120,14 @@ def main():
     parser.add_argument("--program", required=True, help="the run's case program")
     parser.add_argument("--name", required=True)
     parser.add_argument("--scope", default="activity_dump.bench.dut")
+    parser.add_argument("--lanes", type=int, help="lane count that the dump must hold")
     arguments = parser.parse_args()
 
     try:
         dump = Dump(arguments.dump)
         roles, lanes = roles_of(dump, arguments.scope)
+        if arguments.lanes is not None and lanes != arguments.lanes:
+            raise CheckError(f"{dump.path}: {lanes} lanes under {arguments.scope}, {arguments.lanes} expected")
         enabled, coarse_on, mask = settings(arguments.program, lanes)
         edges, changes, bus = count(dump, roles, arguments.scope)
     except (CheckError, OSError, ValueError) as error:

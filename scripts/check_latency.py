@@ -190,6 +190,7 @@ def main():
     parser.add_argument("--registers", type=int, default=4, help="registers from the pins to the accumulator")
     parser.add_argument("--least-changes", type=int, default=100)
     parser.add_argument("--enough", type=int, default=1000, help="steps of every register after which reading stops")
+    parser.add_argument("--lanes", type=int, help="lane count that the dump must hold")
     arguments = parser.parse_args()
 
     try:
@@ -215,14 +216,18 @@ def main():
         for name, changed, found, good in units[unit]:
             shown = ",".join(str(delay) for delay in found) or "none"
             print(f"{unit:<8} {name:<9} {changed:>6} {shown:>17}{'' if good else '  FAIL'}")
+    fixed = not failed
     lanes = sum(1 for unit in units if unit.startswith("lane"))
     lags = sum(1 for unit in units if unit.startswith("lag"))
     if lanes == 0 or lags == 0:
         print("lanes or lags missing from the dump")
         failed = True
+    elif arguments.lanes is not None and lanes != arguments.lanes:
+        print(f"{lanes} lanes in the dump, {arguments.lanes} expected")
+        failed = True
     verdict = "FAIL" if failed else "PASS"
     print(f"LATENCY {verdict}: {lanes} lanes and {lags} lags, "
-          f"{'fixed at ' + str(arguments.registers) if not failed else 'not fixed at ' + str(arguments.registers)} "
+          f"{'fixed at ' + str(arguments.registers) if fixed else 'not fixed at ' + str(arguments.registers)} "
           f"registers from the port pins to the accumulator")
     return 1 if failed else 0
 

@@ -9,7 +9,8 @@ CHECK_SYNTH ?= $(SYNTH_DIR)/pilotfish.v
 CHECK_TIMEOUT ?= 5400
 CHECK_FLOW_DIR ?= $(FLOW_DIR)
 CHECK_TB ?= tb/pilotfish_tb.sv
-CHECK_CASES ?= tests/cases
+CHECK_CASES ?= $(CASES)
+CHECK_LANES ?= $(LANES)
 CHECK_PLUSARGS ?=
 CHECK_RTL_LIST ?= $(RTL_LIST)
 CHECK_RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(CHECK_RTL_LIST) 2>/dev/null)
@@ -50,20 +51,20 @@ gating: scripts/check_clock_gating.py scripts/netlist.py $(CHECK_SYNTH) $(CHECK_
 # workload dumps of the netlist
 $(CHECK_DIR)/%.vcd: tests/activity_dump.sv $(CHECK_TB) $(CHECK_CASES)/%.prog.hex $(CHECK_CASES)/%.exp.hex $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)
-	timeout $(CHECK_TIMEOUT) $(call simulate_workload,activity_dump,tests/activity_dump.sv $(CHECK_TB) $(GATE_FILES),+test=$* +period_ns=6.25 +dump=$@ $(CHECK_PLUSARGS)) \
+	timeout $(CHECK_TIMEOUT) $(call simulate_workload,activity_dump,tests/activity_dump.sv $(CHECK_TB) $(GATE_FILES),+test=$* +cases=$(CHECK_CASES)/ +period_ns=6.25 +dump=$@ $(CHECK_PLUSARGS)) \
 	    > $(CHECK_DIR)/$*.sim.log 2>&1 || { rm -f $@; tail -5 $(CHECK_DIR)/$*.sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(CHECK_DIR)/$*.sim.log || { rm -f $@; tail -5 $(CHECK_DIR)/$*.sim.log; exit 1; }
 
 # idle lanes and lags
 $(CHECK_DIR)/isolation_%.log: $(CHECK_DIR)/%.vcd scripts/check_isolation.py scripts/program.py scripts/vcd.py
-	$(PYTHON) scripts/check_isolation.py $< --program $(CHECK_CASES)/$*.prog.hex --name $* > $@.new || { cat $@.new; exit 1; }
+	$(PYTHON) scripts/check_isolation.py $< --program $(CHECK_CASES)/$*.prog.hex --name $* --lanes $(CHECK_LANES) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 isolation: $(CHECK_DIR)/isolation_idle.log $(CHECK_DIR)/isolation_tracking.log
 
 # sample latency to the accumulators
 $(CHECK_DIR)/latency.log: $(CHECK_DIR)/workload.vcd scripts/check_latency.py scripts/vcd.py
-	$(PYTHON) scripts/check_latency.py $< > $@.new || { cat $@.new; exit 1; }
+	$(PYTHON) scripts/check_latency.py $< --lanes $(CHECK_LANES) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 latency: $(CHECK_DIR)/latency.log
@@ -73,10 +74,10 @@ latency: $(CHECK_DIR)/latency.log
 $(CHECK_DIR)/latency_rtl.log: tests/activity_dump.sv $(CHECK_TB) $(CHECK_RTL_LIST) $(CHECK_RTL_FILES) scripts/check_latency.py scripts/vcd.py \
     $(CHECK_CASES)/workload.prog.hex $(CHECK_CASES)/workload.exp.hex
 	@mkdir -p $(CHECK_DIR)
-	timeout 900 $(call simulate_rtl_job,activity_dump,-f $(CHECK_RTL_LIST) tests/activity_dump.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=workload +period_ns=6.25 +dump=$(CHECK_DIR)/workload_rtl.vcd) \
+	timeout 900 $(call simulate_rtl_job,activity_dump,-f $(CHECK_RTL_LIST) tests/activity_dump.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=workload +cases=$(CHECK_CASES)/ +period_ns=6.25 +dump=$(CHECK_DIR)/workload_rtl.vcd) \
 	    > $(CHECK_DIR)/workload_rtl.sim.log 2>&1 || { rm -f $(CHECK_DIR)/workload_rtl.vcd; tail -5 $(CHECK_DIR)/workload_rtl.sim.log; exit 1; }
 	@echo "workload bench: $$(grep -h '^BENCH \(PASS\|FAIL\)' $(CHECK_DIR)/workload_rtl.sim.log || echo no verdict)"
-	$(PYTHON) scripts/check_latency.py $(CHECK_DIR)/workload_rtl.vcd > $@.new; status=$$?; \
+	$(PYTHON) scripts/check_latency.py $(CHECK_DIR)/workload_rtl.vcd --lanes $(CHECK_LANES) > $@.new; status=$$?; \
 	rm -f $(CHECK_DIR)/workload_rtl.vcd; \
 	[ $$status = 0 ] || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
@@ -84,7 +85,7 @@ $(CHECK_DIR)/latency_rtl.log: tests/activity_dump.sv $(CHECK_TB) $(CHECK_RTL_LIS
 latency-rtl: $(CHECK_DIR)/latency_rtl.log
 
 latency-mutant: scripts/rtl_mutants.py
-	$(PYTHON) scripts/rtl_mutants.py latency --list $(CHECK_RTL_LIST) --scratch $(BUILD)/latency_mutant
+	$(PYTHON) scripts/rtl_mutants.py latency --list $(CHECK_RTL_LIST) --scratch $(BUILD)/latency_mutant --config $(CONFIG)
 
 # clock tree figures of the layout
 $(CHECK_DIR)/clock.log: scripts/clock_report.tcl scripts/check_clock_report.py $(CHECK_DEF) $(CHECK_SLOW_SPEF)
@@ -135,25 +136,28 @@ $(CHECK_DIR)/power.log: $(foreach name,$(WORKLOADS),$(CHECK_DIR)/$(name).power.r
 power: $(CHECK_DIR)/power.log
 
 test-checks:
-	$(PYTHON) -m pytest -q tests/test_check_clock_gating.py tests/test_checks.py tests/test_power_breakdown.py
+	$(PYTHON) -m pytest -q tests/test_check_clock_gating.py tests/test_checks.py tests/test_power_breakdown.py \
+	    tests/test_port_compare.py tests/test_mutate.py tests/test_rtl_mutants.py tests/test_directed.py
 
 # no control output unknown after reset, four states from an unknown start
 $(CHECK_DIR)/reset_xcheck.log: tests/reset_xcheck_tb.sv $(CHECK_RTL_LIST) $(CHECK_RTL_FILES)
 	@mkdir -p $(CHECK_DIR)
-	timeout 600 $(call simulate_rtl,reset_xcheck_tb,-f $(CHECK_RTL_LIST) tests/reset_xcheck_tb.sv $(SRAM_MODELS) $(CELL_MODELS)) \
+	timeout 600 $(call simulate_rtl,reset_xcheck_tb,-f $(CHECK_RTL_LIST) tests/reset_xcheck_tb.sv $(SRAM_MODELS) $(CELL_MODELS),+lanes=$(CHECK_LANES)) \
 	    > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
 	@grep -q '^XCHECK PASS' $@.new || { tail -5 $@.new; exit 1; }
 	@mv $@.new $@
-	@tail -1 $@
+	@grep '^XCHECK' $@
 reset-xcheck: $(CHECK_DIR)/reset_xcheck.log
 
 # directed bench runs in which a lane period and a coarse group start on a -1 chip
 .PHONY: directed directed-cases directed-mutants
-DIRECTED_CASES := tests/directed
+DIRECTED_CASES_pilotfish_160 := tests/directed
+DIRECTED_CASES_pilotfish_l12 := tests/directed/l12
+DIRECTED_CASES := $(DIRECTED_CASES_$(CONFIG))
 DIRECTED_RUNS := restart_lanes restart_groups
 DIRECTED_DIR := $(CHECK_DIR)/directed
 directed-cases:
-	$(PYTHON) model/directed.py --check
+	$(PYTHON) model/directed.py --lanes $(LANES) --out $(DIRECTED_CASES) --check
 
 $(DIRECTED_DIR)/%.sim.log: $(CHECK_TB) $(CHECK_RTL_LIST) $(CHECK_RTL_FILES) $(DIRECTED_CASES)/%.prog.hex $(DIRECTED_CASES)/%.exp.hex
 	@mkdir -p $(DIRECTED_DIR)
@@ -166,7 +170,8 @@ $(DIRECTED_DIR)/%.sim.log: $(CHECK_TB) $(CHECK_RTL_LIST) $(CHECK_RTL_FILES) $(DI
 directed: directed-cases $(foreach run,$(DIRECTED_RUNS),$(DIRECTED_DIR)/$(run).sim.log)
 
 directed-mutants: scripts/rtl_mutants.py
-	$(PYTHON) scripts/rtl_mutants.py directed --list $(CHECK_RTL_LIST) --scratch $(BUILD)/directed_mutants --runs $(DIRECTED_RUNS)
+	$(PYTHON) scripts/rtl_mutants.py directed --list $(CHECK_RTL_LIST) --scratch $(BUILD)/directed_mutants --runs $(DIRECTED_RUNS) \
+	    --config $(CONFIG)
 
 .PHONY: idle-clock idle-clock-mutants
 
@@ -179,7 +184,7 @@ $(CHECK_DIR)/idle_clock.log: tests/idle_clock_tb.sv $(CHECK_TB) $(CHECK_RTL_LIST
 	status=0; \
 	for run in $(IDLE_CLOCK_RUNS); do \
 	    log=$(CHECK_DIR)/idle_clock_$$run.sim.log; \
-	    timeout 600 $(call simulate_rtl,idle_clock_tb,-f $(CHECK_RTL_LIST) tests/idle_clock_tb.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=$$run +period_ns=6.25 $(CHECK_PLUSARGS)) \
+	    timeout 600 $(call simulate_rtl,idle_clock_tb,-f $(CHECK_RTL_LIST) tests/idle_clock_tb.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=$$run +cases=$(CHECK_CASES)/ +lanes=$(CHECK_LANES) +period_ns=6.25 $(CHECK_PLUSARGS)) \
 	        > $$log 2>&1 || status=1; \
 	    grep -q '^BENCH PASS' $$log || { echo "$$run: no BENCH PASS in $$log" >> $@.new; status=1; }; \
 	    grep -E "^IDLE CLOCK ERROR|^$$run: |^IDLE CLOCK (PASS|FAIL)" $$log >> $@.new || { echo "$$run: no verdict in $$log" >> $@.new; status=1; }; \
@@ -191,7 +196,7 @@ idle-clock: $(CHECK_DIR)/idle_clock.log
 
 # the check must fail on each power-only survivor of the mutant draw
 idle-clock-mutants: scripts/mutate.py
-	$(PYTHON) scripts/mutate.py --scratch $(BUILD)/idle_clock_mutants
+	$(PYTHON) scripts/mutate.py --scratch $(BUILD)/idle_clock_mutants --config $(CONFIG)
 
 # metal density of the layout over its outline, against the kit's bounds
 .PHONY: density
@@ -222,7 +227,7 @@ fill-timing: $(foreach mode,func shift,$(foreach corner,slow typical fast,$(FILL
 # power by unit and by kind, for the full-load and tracking streams and for the workload run
 # before, during and after its stream
 .PHONY: power-breakdown
-BREAKDOWN_SIGNOFF ?= $(wildcard $(BUILD)/signoff/pilotfish_160/power/instances.tsv)
+BREAKDOWN_SIGNOFF ?= $(wildcard build/signoff/$(CONFIG)/power/instances.tsv)
 BREAKDOWN_TABLES := workload.window tracking.window workload.before workload.after workload
 
 $(CHECK_DIR)/%.before.vcd: $(CHECK_DIR)/%.vcd scripts/activity_window.py scripts/vcd.py

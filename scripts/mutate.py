@@ -82,8 +82,8 @@ def prepare(mutant, folder):
     (folder / "files.f").write_text(file_list(RTL / "files.f", folder))
 
 
-def run_check(folder, make):
-    command = [make, "--no-print-directory", "idle-clock",
+def run_check(folder, make, config=None):
+    command = [make, "--no-print-directory", "idle-clock", *([f"CONFIG={config}"] if config else []),
                f"RTL_LIST={folder / 'files.f'}", f"CHECK_DIR={folder / 'checks'}"]
     result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (folder / "make.log").write_text(result.stdout)
@@ -125,6 +125,7 @@ def main():
     parser.add_argument("--scratch", type=Path, required=True, help="folder for the copies")
     parser.add_argument("--make", default="make")
     parser.add_argument("--runs", type=int, default=2, help="runs of the check")
+    parser.add_argument("--config", help="configuration of the make runs")
     arguments = parser.parse_args()
     scratch = arguments.scratch if arguments.scratch.is_absolute() else ROOT / arguments.scratch
 
@@ -138,7 +139,7 @@ def main():
             print(f"{name}: FAIL: {error}")
             problems += 1
             continue
-        returncode, logs = run_check(folder, arguments.make)
+        returncode, logs = run_check(folder, arguments.make, arguments.config)
         problem = judge(mutant, returncode, logs, arguments.runs)
         where = "" if mutant is None else f" (draw {mutant.draw}, {mutant.path})"
         outcome = "passes" if mutant is None else "fails the check"

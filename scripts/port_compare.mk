@@ -16,9 +16,12 @@ PORT_COMPARE_DIR ?= $(BUILD)/port_compare
 PORT_COMPARE_RTL_LIST ?= $(RTL_LIST)
 PORT_COMPARE_JOBS ?= 4
 PORT_COMPARE_TIMEOUT ?= 900
-PORT_COMPARE_LONG ?= long_lanes8 long_lanes16
+PORT_COMPARE_LONG_pilotfish_160 := long_lanes8 long_lanes16
+PORT_COMPARE_LONG_pilotfish_l12 := long_lanes12
+PORT_COMPARE_LONG ?= $(PORT_COMPARE_LONG_$(CONFIG))
 PORT_COMPARE_DIRECTED ?= restart_lanes restart_groups
 PORT_COMPARE_ONLY ?=
+PORT_COMPARE_DIRECTED_ARGS = --directed $(PORT_COMPARE_DIRECTED) --directed-cases $(DIRECTED_CASES)/
 PORT_COMPARE_FILES = -f $(PORT_COMPARE_DIR)/design/files.f -f $(PORT_COMPARE_DIR)/reference/files.f \
     tests/port_compare_top.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS)
 
@@ -28,20 +31,24 @@ port-compare:
 	$(PYTHON) scripts/port_compare.py rename $(PORT_COMPARE_RTL_LIST) --prefix design_ --out $(PORT_COMPARE_DIR)/design
 	$(PYTHON) scripts/port_compare.py rename $(PORT_REFERENCE_DIR)/rtl/files.f --prefix reference_ \
 	    --base $(PORT_REFERENCE_DIR) --inside $(PORT_REFERENCE_DIR) --out $(PORT_COMPARE_DIR)/reference
-	@runs=$$($(PYTHON) scripts/port_compare.py runs design.json $(PORT_COMPARE_LONG) --directed $(PORT_COMPARE_DIRECTED) $(if $(PORT_COMPARE_ONLY),--only $(PORT_COMPARE_ONLY))) || exit 1; \
+	@runs=$$($(PYTHON) scripts/port_compare.py runs $(DESIGN_JSON) $(PORT_COMPARE_LONG) $(PORT_COMPARE_DIRECTED_ARGS) $(if $(PORT_COMPARE_ONLY),--only $(PORT_COMPARE_ONLY))) || exit 1; \
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j$(PORT_COMPARE_JOBS) $$(for run in $$runs; do echo $(PORT_COMPARE_DIR)/$$run.sim.log; done); \
 	status=0; \
-	$(PYTHON) scripts/port_compare.py summary $(PORT_COMPARE_DIR) $$runs > $(PORT_COMPARE_DIR)/summary.log || status=1; \
+	$(PYTHON) scripts/port_compare.py summary $(PORT_COMPARE_DIR) $$runs --lanes $(LANES) > $(PORT_COMPARE_DIR)/summary.log || status=1; \
 	cat $(PORT_COMPARE_DIR)/summary.log; \
 	echo "port comparison took $$(( $$(date +%s) - start )) s with $(PORT_COMPARE_JOBS) jobs"; \
 	exit $$status
 
-# A long case builds the bench with BENCH_LANES set to the lane count in its name.
+# BENCH_LANES sets the wrapper's LANES, which it passes to both sides. A long case takes the lane
+# count in its name. Every other run of a configuration below 16 lanes takes the configuration's,
+# because the wrapper and release 1.2 default to 16 and release 1.2 has no lane macro.
+bench_lanes = $(or $(patsubst long_lanes%,%,$(filter long_lanes%,$(1))),$(filter-out 16,$(LANES)))
+
 $(PORT_COMPARE_DIR)/%.sim.log:
-	@plusargs=$$($(PYTHON) scripts/port_compare.py plusargs design.json $* --long $(PORT_COMPARE_LONG) --directed $(PORT_COMPARE_DIRECTED)) || exit 1; \
+	@plusargs=$$($(PYTHON) scripts/port_compare.py plusargs $(DESIGN_JSON) $* --long $(PORT_COMPARE_LONG) $(PORT_COMPARE_DIRECTED_ARGS)) || exit 1; \
 	start=$$(date +%s); \
-	timeout $(PORT_COMPARE_TIMEOUT) $(call simulate_rtl_job,pilotfish_tb,$(PORT_COMPARE_FILES),$$plusargs +port_compare_run=$*,$(patsubst long_lanes%,BENCH_LANES=%,$(filter long_lanes%,$*))) \
+	timeout $(PORT_COMPARE_TIMEOUT) $(call simulate_rtl_job,pilotfish_tb,$(PORT_COMPARE_FILES),$$plusargs +port_compare_run=$*,$(addprefix BENCH_LANES=,$(call bench_lanes,$*))) \
 	    > $@.new 2>&1; \
 	echo "simulator exit $$? after $$(( $$(date +%s) - start )) s" >> $@.new; \
 	mv $@.new $@; \
@@ -51,4 +58,4 @@ $(PORT_COMPARE_DIR)/%.sim.log:
 PORT_COMPARE_MUTANT_RUNS ?= workload
 port-compare-mutant:
 	$(PYTHON) scripts/port_compare.py mutant --scratch $(PORT_COMPARE_DIR)/mutant --build $(BUILD) \
-	    --runs $(PORT_COMPARE_MUTANT_RUNS)
+	    --runs $(PORT_COMPARE_MUTANT_RUNS) --config $(CONFIG) --lanes $(LANES)

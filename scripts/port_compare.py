@@ -101,9 +101,20 @@ def rename_design(list_path, base, prefix, out, inside=None, top="pilotfish"):
 # runs of the bench
 
 DIRECTED_CASES = "tests/directed/"
+LONG_LANES = re.compile(r"long_lanes(\d+)")
 
 
-def bench_runs(design_path, long_runs=(), directed=()):
+def shared_cases(entries):
+    """The +cases= word that every bench run carries, or None."""
+    found = {tuple(word for word in entry.split() if word.startswith("+cases=")) for entry in entries}
+    if len(found) == 1:
+        words = found.pop()
+        if len(words) == 1:
+            return words[0]
+    return None
+
+
+def bench_runs(design_path, long_runs=(), directed=(), directed_cases=DIRECTED_CASES):
     """Run names with their plusargs, the first clock's period added last as the sign-off bench does."""
     design = json.loads(Path(design_path).read_text())
     try:
@@ -113,9 +124,13 @@ def bench_runs(design_path, long_runs=(), directed=()):
         raise CompareError(f"{design_path}: no bench plusargs or clock period ({error})")
     if not entries:
         raise CompareError(f"{design_path}: no bench runs")
+    # A case folder that every bench run names is the configuration's: the long cases read from it
+    # too, and it stays out of the run names.
+    cases = shared_cases(entries)
+    suffix = f" {cases}" if cases else ""
     # long cases first, so that they start first in a parallel make
-    entries = [f"+test={name}" for name in long_runs if f"+test={name}" not in entries] + list(entries)
-    directed_entries = {f"+test={name} +cases={DIRECTED_CASES}": name for name in directed}
+    entries = [f"+test={name}{suffix}" for name in long_runs if f"+test={name}{suffix}" not in entries] + list(entries)
+    directed_entries = {f"+test={name} +cases={directed_cases}": name for name in directed}
     entries += list(directed_entries)
     runs = {}
     for entry in entries:
@@ -123,7 +138,8 @@ def bench_runs(design_path, long_runs=(), directed=()):
         tests = [word[len("+test="):] for word in words if word.startswith("+test=")]
         if len(tests) != 1 or not all(word.startswith("+") for word in words):
             raise CompareError(f"bench run '{entry}' has no single +test=NAME")
-        others = [re.sub(r"[^A-Za-z0-9_.-]", "-", word[1:]) for word in words if not word.startswith("+test=")]
+        others = [re.sub(r"[^A-Za-z0-9_.-]", "-", word[1:]) for word in words
+                  if not word.startswith("+test=") and word != cases]
         name = directed_entries.get(entry) or "_".join([tests[0]] + others)
         if name in runs:
             raise CompareError(f"two bench runs named {name}")
@@ -131,12 +147,25 @@ def bench_runs(design_path, long_runs=(), directed=()):
     return runs
 
 
+def run_lanes(name, lanes):
+    """Lane count that a run must show: a long case's own, else the configuration's."""
+    match = LONG_LANES.fullmatch(name)
+    return int(match.group(1)) if match else lanes
+
+
 # verdicts
 
 class Result:
-    def __init__(self, name, text):
+    def __init__(self, name, text, lanes=None):
         lines = text.splitlines()
         self.name = name
+        self.lanes = lanes
+        sides = [re.fullmatch(rf"PORT COMPARE LANES {re.escape(name)}: design (\d+), release 1\.2 (\d+)", line)
+                 for line in lines]
+        self.sides = [(int(match.group(1)), int(match.group(2))) for match in sides if match]
+        capability = [re.search(r": CAPABILITY ([0-9a-fA-F]{8}), (\d+) lanes$", line) for line in lines
+                      if line.startswith("NOTE ")]
+        self.capability = [(int(match.group(1), 16), int(match.group(2))) for match in capability if match]
         self.mismatches = [line for line in lines if line.startswith("PORT MISMATCH")]
         verdicts = [line.split() for line in lines if re.match(r"PORT COMPARE (PASS|FAIL) ", line)]
         counts = [line for line in lines if line.startswith(f"PORT COMPARE {name}: ")]
@@ -162,23 +191,43 @@ class Result:
             problems.append("no simulator exit status")
         elif self.exit != 0:
             problems.append(f"simulator exit {self.exit}")
+        if self.lanes is not None:
+            problems += self.lane_problems()
+        return problems
+
+    def lane_problems(self):
+        # Both sides elaborate at the lane count, and the bench reads it back through the ring, whose
+        # output is compared, so the reference answered the same CAPABILITY.
+        problems = []
+        if len(self.sides) != 1:
+            problems.append("no lane count of the two sides")
+        elif self.sides[0] != (self.lanes, self.lanes):
+            problems.append(f"design at {self.sides[0][0]} lanes and release 1.2 at {self.sides[0][1]}, "
+                            f"{self.lanes} wanted")
+        if not self.capability:
+            problems.append("no CAPABILITY read")
+        elif any(value & 0xFF != self.lanes or count != self.lanes for value, count in self.capability):
+            problems.append(f"CAPABILITY {self.capability[0][0]:08x}, {self.lanes} lanes wanted")
         return problems
 
     def line(self):
         problems = self.problems()
         verdict = "PASS" if not problems else f"FAIL ({', '.join(problems)})"
         seconds = "" if self.seconds is None else f", {self.seconds} s"
-        return f"{self.name}: {verdict}{', ' if self.counts else ''}{self.counts}{seconds}"
+        lanes = ""
+        if self.lanes is not None and self.capability:
+            lanes = f", CAPABILITY {self.capability[0][0]:08x}"
+        return f"{self.name}: {verdict}{lanes}{', ' if self.counts else ''}{self.counts}{seconds}"
 
 
-def summary(folder, names):
+def summary(folder, names, lanes=None):
     passed = 0
     for name in names:
         log = folder / f"{name}.sim.log"
         if not log.exists():
             print(f"{name}: FAIL (no log)")
             continue
-        result = Result(name, log.read_text(errors="replace"))
+        result = Result(name, log.read_text(errors="replace"), None if lanes is None else run_lanes(name, lanes))
         print(result.line())
         for line in result.mismatches[:MESSAGE_LINES]:
             print(f"    {line}")
@@ -213,8 +262,8 @@ def prepare(changes, folder):
         target.write_text(mutate.mutate(target.read_text(), change))
 
 
-def run_copy(folder, runs, make, build):
-    command = [make, "--no-print-directory", "port-compare", f"BUILD={build}",
+def run_copy(folder, runs, make, build, config=None):
+    command = [make, "--no-print-directory", "port-compare", *([f"CONFIG={config}"] if config else []), f"BUILD={build}",
                f"PORT_COMPARE_RTL_LIST={folder / 'files.f'}", f"PORT_COMPARE_DIR={folder / 'compare'}",
                "PORT_COMPARE_LONG=", f"PORT_COMPARE_ONLY={' '.join(runs)}"]
     result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -223,7 +272,7 @@ def run_copy(folder, runs, make, build):
     return result.returncode, {name: path.read_text(errors="replace") for name, path in logs.items() if path.exists()}
 
 
-def mutant_check(scratch, runs, make, build):
+def mutant_check(scratch, runs, make, build, config=None, lanes=None):
     problems = 0
     for name, changes in (("unmodified", []), ("first_report_late", MUTANT)):
         folder = scratch / name
@@ -233,8 +282,8 @@ def mutant_check(scratch, runs, make, build):
             print(f"{name}: FAIL: {error}")
             problems += 1
             continue
-        returncode, logs = run_copy(folder, runs, make, build)
-        results = [Result(run, text) for run, text in logs.items()]
+        returncode, logs = run_copy(folder, runs, make, build, config)
+        results = [Result(run, text, None if lanes is None else run_lanes(run, lanes)) for run, text in logs.items()]
         for result in results:
             bench = {"PASS": "bench passes", "FAIL": "bench fails", None: "no bench verdict"}[result.bench]
             compare = {"PASS": "ports equal", "FAIL": "ports differ", None: "no comparison verdict"}[result.compare]
@@ -276,6 +325,7 @@ def main():
     command.add_argument("design", type=Path)
     command.add_argument("long", nargs="*", help="long cases to add")
     command.add_argument("--directed", nargs="*", default=[], help="directed cases to add")
+    command.add_argument("--directed-cases", default=DIRECTED_CASES, help="folder of the directed cases")
     command.add_argument("--only", nargs="*", help="keep these runs alone")
 
     command = commands.add_parser("plusargs", help="plusargs of one run")
@@ -283,16 +333,20 @@ def main():
     command.add_argument("name")
     command.add_argument("--long", nargs="*", default=[], help="long cases beside the bench runs")
     command.add_argument("--directed", nargs="*", default=[], help="directed cases beside the bench runs")
+    command.add_argument("--directed-cases", default=DIRECTED_CASES, help="folder of the directed cases")
 
     command = commands.add_parser("summary", help="verdict over the run logs")
     command.add_argument("folder", type=Path)
     command.add_argument("names", nargs="*")
+    command.add_argument("--lanes", type=int, help="lane count that every run but a long case must show")
 
     command = commands.add_parser("mutant", help="the comparison must pass on a copy and fail on the mutant")
     command.add_argument("--scratch", type=Path, required=True)
     command.add_argument("--build", type=Path, required=True)
     command.add_argument("--runs", nargs="+", required=True)
     command.add_argument("--make", default="make")
+    command.add_argument("--config", help="configuration of the make runs")
+    command.add_argument("--lanes", type=int, help="lane count that every run must show")
 
     arguments = parser.parse_args()
     try:
@@ -300,7 +354,7 @@ def main():
             names = rename_design(arguments.list, arguments.base, arguments.prefix, arguments.out, arguments.inside)
             print(f"{len(names)} modules renamed with prefix {arguments.prefix}")
         elif arguments.command == "runs":
-            runs = list(bench_runs(arguments.design, arguments.long, arguments.directed))
+            runs = list(bench_runs(arguments.design, arguments.long, arguments.directed, arguments.directed_cases))
             if arguments.only:
                 missing = [name for name in arguments.only if name not in runs]
                 if missing:
@@ -308,15 +362,16 @@ def main():
                 runs = arguments.only
             print("\n".join(runs))
         elif arguments.command == "plusargs":
-            runs = bench_runs(arguments.design, arguments.long, arguments.directed)
+            runs = bench_runs(arguments.design, arguments.long, arguments.directed, arguments.directed_cases)
             if arguments.name not in runs:
                 raise CompareError(f"no bench run named {arguments.name}")
             print(runs[arguments.name])
         elif arguments.command == "summary":
-            return summary(arguments.folder, arguments.names)
+            return summary(arguments.folder, arguments.names, arguments.lanes)
         elif arguments.command == "mutant":
             scratch = arguments.scratch.resolve()
-            return mutant_check(scratch, arguments.runs, arguments.make, arguments.build.resolve())
+            return mutant_check(scratch, arguments.runs, arguments.make, arguments.build.resolve(), arguments.config,
+                                arguments.lanes)
     except (CompareError, OSError) as error:
         print(f"port compare: {error}", file=sys.stderr)
         return 1

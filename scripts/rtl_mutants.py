@@ -82,15 +82,15 @@ def prepare(list_path, changes, folder):
     (folder / "files.f").write_text("".join(f"{copy}\n" for copy in copies))
 
 
-def run_make(target, folder, make, extra=()):
-    command = [make, "--no-print-directory", target, f"CHECK_RTL_LIST={folder / 'files.f'}",
-               f"CHECK_DIR={folder / 'checks'}", *extra]
+def run_make(target, folder, make, extra=(), config=None):
+    command = [make, "--no-print-directory", target, *([f"CONFIG={config}"] if config else []),
+               f"CHECK_RTL_LIST={folder / 'files.f'}", f"CHECK_DIR={folder / 'checks'}", *extra]
     result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (folder / "make.log").write_text(result.stdout)
     return result.returncode, result.stdout
 
 
-def latency(list_path, scratch, make):
+def latency(list_path, scratch, make, config=None):
     problems = 0
     for name, changes in (("unmodified", []), ("extra_stage", EXTRA_STAGE)):
         folder = scratch / name
@@ -100,7 +100,7 @@ def latency(list_path, scratch, make):
             print(f"{name}: FAIL: {error}")
             problems += 1
             continue
-        returncode, output = run_make("latency-rtl", folder, make)
+        returncode, output = run_make("latency-rtl", folder, make, config=config)
         log = folder / "checks" / "latency_rtl.log"
         text = log.read_text() if log.exists() else output
         lines = text.splitlines()
@@ -124,7 +124,7 @@ def latency(list_path, scratch, make):
     return 1 if problems else 0
 
 
-def directed(list_path, scratch, make, runs):
+def directed(list_path, scratch, make, runs, config=None):
     problems = 0
     cases = (("unmodified", [], None), ("lane_restart_on_plus", LANE_RESTART_ON_PLUS, "restart_lanes"),
              ("lag_restart_on_plus", LAG_RESTART_ON_PLUS, "restart_groups"))
@@ -136,7 +136,7 @@ def directed(list_path, scratch, make, runs):
             print(f"{name}: FAIL: {error}")
             problems += 1
             continue
-        returncode, output = run_make("directed", folder, make, ["-k"])
+        returncode, output = run_make("directed", folder, make, ["-k"], config)
         verdicts = {}
         for run in runs:
             logs = [folder / "checks" / "directed" / f"{run}.{kind}.log" for kind in ("sim", "failed")]
@@ -172,13 +172,14 @@ def main():
     parser.add_argument("--scratch", type=Path, required=True)
     parser.add_argument("--runs", nargs="*", default=["restart_lanes", "restart_groups"])
     parser.add_argument("--make", default="make")
+    parser.add_argument("--config", help="configuration of the make runs")
     arguments = parser.parse_args()
 
     list_path = arguments.list if arguments.list.is_absolute() else ROOT / arguments.list
     scratch = arguments.scratch.resolve()
     if arguments.check == "latency":
-        return latency(list_path, scratch, arguments.make)
-    return directed(list_path, scratch, arguments.make, arguments.runs)
+        return latency(list_path, scratch, arguments.make, arguments.config)
+    return directed(list_path, scratch, arguments.make, arguments.runs, arguments.config)
 
 
 if __name__ == "__main__":

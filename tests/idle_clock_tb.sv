@@ -2,7 +2,9 @@
 
 module idle_clock_tb;
 
-  localparam int COARSE = 16;
+  // the RTL takes 8 to 16 lanes, and the coarse bank is the unit after the last lane it can have
+  localparam int MOST_LANES = 16;
+  localparam int COARSE = MOST_LANES;
   localparam int UNITS = COARSE + 1;
   localparam int MESSAGE_LIMIT = 10;
 
@@ -14,12 +16,13 @@ module idle_clock_tb;
 
   string test_name = "";
   int lanes = 0;
+  int expected_lanes = 0;
   int messages = 0;
   bit reset_seen = 1'b0;
   longint sample_changes = 0;
   logic [15:0] last_sample;
 
-  // lanes 0 to 15, then the coarse bank
+  // lanes from 0, then the coarse bank
   int quiet [UNITS];
   bit ever_busy [UNITS];
   bit gate_found [UNITS];
@@ -33,6 +36,7 @@ module idle_clock_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("lanes=%d", expected_lanes));
     foreach (quiet[unit]) quiet[unit] = DRAIN;
   end
 
@@ -131,9 +135,11 @@ module idle_clock_tb;
     busy_lanes = 0;
     faults = 0;
     longest = 0;
-    failed = lanes == 0 || lanes > COARSE || sample_changes == 0;
+    failed = lanes == 0 || lanes > MOST_LANES || lanes != expected_lanes || sample_changes == 0;
     if (lanes == 0) $display("IDLE CLOCK ERROR %s: the run never reached a clock edge", test_name);
-    else if (lanes > COARSE) $display("IDLE CLOCK ERROR %s: %0d lanes, at most %0d watched", test_name, lanes, COARSE);
+    else if (lanes > MOST_LANES) $display("IDLE CLOCK ERROR %s: %0d lanes, at most %0d watched", test_name, lanes, MOST_LANES);
+    else if (expected_lanes == 0) $display("IDLE CLOCK ERROR %s: no +lanes=N given", test_name);
+    else if (lanes != expected_lanes) $display("IDLE CLOCK ERROR %s: %0d lanes, %0d expected", test_name, lanes, expected_lanes);
     else if (sample_changes == 0) $display("IDLE CLOCK ERROR %s: s_axis_tdata never changed", test_name);
     for (int unit = 0; unit < UNITS; unit++) begin
       if (unit >= lanes && unit != COARSE) continue;

@@ -108,8 +108,11 @@ module pilotfish #(
     longint changes = 0;
     realtime last_report = -1.0;
 
+    // lane counts as each side elaborated them, since release 1.2 takes LANES from this wrapper alone
     initial begin
         if (!$value$plusargs("port_compare_run=%s", run) && !$value$plusargs("test=%s", run)) run = "unnamed";
+        $display("PORT COMPARE LANES %s: design %0d, release 1.2 %0d", run, $bits(u_design.lane_mask),
+                 $bits(u_reference.lane_mask));
     end
 
     always @(clk) clk_edges++;

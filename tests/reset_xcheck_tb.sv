@@ -84,13 +84,22 @@ module reset_xcheck_tb;
     ring_rst_n = 1'b1;
   end
 
+  // the lane count of the configuration, so that a run at the wrong one fails
+  int lanes = 0;
+
   initial begin
+    void'($value$plusargs("lanes=%d", lanes));
     repeat (RUN_CYCLES) @(posedge clk);
+    $display("XCHECK %0d lanes, %0d clk cycles", $bits(dut.lane_mask), RUN_CYCLES);
+    if ($bits(dut.lane_mask) != lanes) begin
+      errors++;
+      $display("ERROR %0d lanes, %0d expected (+lanes=N)", $bits(dut.lane_mask), lanes);
+    end
     if (errors == 0) begin
       $display("XCHECK PASS");
     end else begin
-      $display("XCHECK FAIL: %0d unknown outputs", errors);
-      $error("unknown control outputs after reset");
+      $display("XCHECK FAIL: %0d faults", errors);
+      $error("unknown control outputs after reset, or the wrong lane count");
     end
     $finish;
   end

@@ -181,6 +181,15 @@ def test_isolation_quiet_lane(tmp_path):
     assert "ISOLATION PASS" in result.stdout
 
 
+def test_isolation_lane_count(tmp_path):
+    (tmp_path / "run.vcd").write_text(stream_dump(40, 10, 30))
+    program = idle_program(tmp_path)
+    assert run("check_isolation.py", tmp_path / "run.vcd", "--program", program, "--name", "idle", "--lanes", 1).returncode == 0
+    result = run("check_isolation.py", tmp_path / "run.vcd", "--program", program, "--name", "idle", "--lanes", 12)
+    assert result.returncode == 1
+    assert "ISOLATION FAIL" in result.stdout and "1 lanes" in result.stdout and "12 expected" in result.stdout
+
+
 def test_isolation_clocked_lane(tmp_path):
     (tmp_path / "run.vcd").write_text(stream_dump(40, 10, 30, lane_flop=True))
     result = run("check_isolation.py", tmp_path / "run.vcd", "--program", idle_program(tmp_path), "--name", "idle")
@@ -293,6 +302,15 @@ def test_latency_rtl_vectors_one_stage_more(tmp_path):
     result = latency_run(tmp_path, 4, plus_only=True, vectors=True)
     assert result.returncode == 1
     assert "LATENCY FAIL" in result.stdout
+
+
+def test_latency_lane_count(tmp_path):
+    (tmp_path / "run.vcd").write_text(latency_dump(3))
+    assert run("check_latency.py", tmp_path / "run.vcd", "--least-changes", 50, "--lanes", 1).returncode == 0
+    result = run("check_latency.py", tmp_path / "run.vcd", "--least-changes", 50, "--lanes", 12)
+    assert result.returncode == 1
+    assert "1 lanes in the dump, 12 expected" in result.stdout
+    assert "LATENCY FAIL: 1 lanes and 1 lags, fixed at 4 registers" in result.stdout
 
 
 def test_latency_without_strobe(tmp_path):

@@ -65,3 +65,24 @@ def test_bench_failure_or_missing_run_is_no_catch():
     assert mutate.judge(mutant, 1, logs(broken, PASSED), 2) is not None
     assert mutate.judge(mutant, 1, logs("IDLE CLOCK FAIL\n"), 2) is not None
     assert mutate.judge(mutant, 1, logs("BENCH PASS\n", PASSED), 2) is not None
+
+
+def test_configuration_reaches_make(tmp_path, monkeypatch):
+    seen = []
+
+    class Finished:
+        returncode = 0
+        stdout = ""
+
+    monkeypatch.setattr(mutate.subprocess, "run", lambda command, **options: seen.append(command) or Finished())
+    (tmp_path / "checks").mkdir()
+    mutate.run_check(tmp_path, "make", "pilotfish_l12")
+    mutate.run_check(tmp_path, "make")
+    assert "CONFIG=pilotfish_l12" in seen[0]
+    assert not any(word.startswith("CONFIG=") for word in seen[1])
+
+
+@pytest.mark.parametrize("mutant", [mutant for mutant in mutate.MUTANTS if mutant.instance], ids=lambda mutant: mutant.name)
+def test_drawn_instances_exist_at_12_lanes(mutant):
+    lane = int(mutant.instance.split("[")[1].split("]")[0])
+    assert lane < 12

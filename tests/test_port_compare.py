@@ -21,8 +21,11 @@ def write_design(path, plusargs, period=6.25):
     return path
 
 
-def log(name, compare="PASS", bench="PASS", status=0, mismatches=()):
-    lines = ["NOTE start", *mismatches, f"BENCH {bench}",
+def log(name, compare="PASS", bench="PASS", status=0, mismatches=(), lanes=16, reference_lanes=None, capability=None):
+    sides = [] if lanes is None else [f"PORT COMPARE LANES {name}: design {lanes}, release 1.2 {reference_lanes or lanes}"]
+    value = 0x50460200 | (capability or lanes or 0)
+    lines = [*sides, "NOTE start", f"NOTE {name} cycle 120: CAPABILITY {value:08x}, {capability or lanes} lanes",
+             *mismatches, f"BENCH {bench}",
              f"PORT COMPARE {name}: 10 clk edges, 2 ring_clk edges, 3 output changes, {len(mismatches)} port mismatches"]
     if compare:
         lines.append(f"PORT COMPARE {compare} {name}")
@@ -137,6 +140,12 @@ def test_wrapper_compares_every_output():
     assert sum(int(value) for value in widths) == width
 
 
+def test_wrapper_shows_both_lane_counts():
+    wrapper = WRAPPER.read_text()
+    assert "$bits(u_design.lane_mask)" in wrapper and "$bits(u_reference.lane_mask)" in wrapper
+    assert re.search(r"reference_pilotfish #\(\s*\.LANES \(LANES\)\s*\)", wrapper)
+
+
 # runs
 
 def test_runs_come_from_the_design_file(tmp_path):
@@ -150,6 +159,36 @@ def test_runs_come_from_the_design_file(tmp_path):
 def test_long_case_already_listed_is_not_doubled(tmp_path):
     design = write_design(tmp_path / "design.json", ["+test=workload", "+test=long_lanes16"])
     assert list(port_compare.bench_runs(design, ["long_lanes16"])) == ["workload", "long_lanes16"]
+
+
+def test_configuration_cases_stay_out_of_the_names(tmp_path):
+    cases = "+cases=tests/cases/l12/"
+    design = write_design(tmp_path / "design.json", [f"+test=workload {cases}", f"+test=idle {cases}"])
+    runs = port_compare.bench_runs(design, ["long_lanes12"], ["restart_lanes"], "tests/directed/l12/")
+    assert list(runs) == ["long_lanes12", "workload", "idle", "restart_lanes"]
+    assert runs["long_lanes12"] == f"+test=long_lanes12 {cases} +period_ns=6.25"
+    assert runs["workload"] == f"+test=workload {cases} +period_ns=6.25"
+    assert runs["restart_lanes"] == "+test=restart_lanes +cases=tests/directed/l12/ +period_ns=6.25"
+
+
+def test_mixed_case_folders_stay_in_the_names(tmp_path):
+    design = write_design(tmp_path / "design.json", ["+test=workload +cases=a/", "+test=idle"])
+    assert list(port_compare.bench_runs(design)) == ["workload_cases-a-", "idle"]
+
+
+def test_l12_project_runs():
+    design = json.loads((ROOT / "design_l12.json").read_text())
+    runs = port_compare.bench_runs(ROOT / "design_l12.json", ["long_lanes12"], ["restart_lanes", "restart_groups"],
+                                   "tests/directed/l12/")
+    assert len(runs) == len(design["bench"]["plusargs"]) + 3
+    assert "workload" in runs and "coalesce_meet" in runs
+    assert all("+cases=tests/cases/l12/" in value for name, value in runs.items() if not name.startswith("restart_"))
+
+
+def test_run_lanes():
+    assert port_compare.run_lanes("long_lanes8", 16) == 8
+    assert port_compare.run_lanes("long_lanes12", 12) == 12
+    assert port_compare.run_lanes("workload", 12) == 12
 
 
 def test_project_runs():
@@ -188,6 +227,36 @@ def test_failed_runs(text, problem):
     assert problem in port_compare.Result("workload", text).problems()
 
 
+def test_lane_counts_pass():
+    result = port_compare.Result("workload", log("workload", lanes=12), 12)
+    assert result.problems() == []
+    assert "CAPABILITY 5046020c" in result.line()
+
+
+@pytest.mark.parametrize("options, problem", [
+    ({"lanes": 12, "reference_lanes": 16}, "release 1.2 at 16"),
+    ({"lanes": 16}, "design at 16 lanes"),
+    ({"lanes": None}, "no lane count of the two sides"),
+    ({"lanes": 12, "capability": 16}, "CAPABILITY 50460210"),
+])
+def test_wrong_lane_counts_fail(options, problem):
+    problems = port_compare.Result("workload", log("workload", **options), 12).problems()
+    assert any(problem in text for text in problems), problems
+
+
+def test_lanes_unchecked_without_a_count():
+    assert port_compare.Result("workload", log("workload", lanes=None)).problems() == []
+
+
+def test_summary_takes_a_long_case_at_its_own_count(tmp_path, capsys):
+    (tmp_path / "long_lanes8.sim.log").write_text(log("long_lanes8", lanes=8))
+    (tmp_path / "workload.sim.log").write_text(log("workload", lanes=16))
+    assert port_compare.summary(tmp_path, ["long_lanes8", "workload"], 16) == 0
+    (tmp_path / "workload.sim.log").write_text(log("workload", lanes=12))
+    assert port_compare.summary(tmp_path, ["long_lanes8", "workload"], 16) == 1
+    assert "PORT COMPARE FAIL: 1 of 2 runs" in capsys.readouterr().out
+
+
 def test_summary_counts_runs(tmp_path, capsys):
     (tmp_path / "workload.sim.log").write_text(log("workload"))
     (tmp_path / "idle.sim.log").write_text(log("idle", compare="FAIL", status=1,
@@ -215,3 +284,16 @@ def test_mutant_applies_to_the_working_rtl():
 def test_mutant_needs_its_anchor():
     with pytest.raises(port_compare.mutate.MutateError):
         port_compare.mutate.mutate("module report_out; endmodule\n", port_compare.MUTANT[0])
+
+
+def test_mutant_copy_runs_in_its_configuration(tmp_path, monkeypatch):
+    seen = []
+
+    class Finished:
+        returncode = 0
+        stdout = ""
+
+    monkeypatch.setattr(port_compare.subprocess, "run", lambda command, **options: seen.append(command) or Finished())
+    port_compare.run_copy(tmp_path, ["workload"], "make", tmp_path / "build", "pilotfish_l12")
+    assert seen[0][:4] == ["make", "--no-print-directory", "port-compare", "CONFIG=pilotfish_l12"]
+    assert "PORT_COMPARE_ONLY=workload" in seen[0] and "PORT_COMPARE_LONG=" in seen[0]
