@@ -1,17 +1,37 @@
-# continuous integration: model and own-check tests, case files, the sign-off bench and mutants,
-# the idle clocking check with its mutants, the port comparison with release 1.2 and its mutant, the directed
-# first-sample runs and their mutants, the latency check on an RTL with one register more, and the flow
-# through placement with its proof, early sign-off and floorplan check
-.PHONY: ci test-python cases-check signoff-ci
+# continuous integration: model and own-check tests and both case folders against the model, then
+# each configuration side by side: the sign-off command's lock, design, bench and coverage checks
+# (mutants too for the 16-lane grade), the idle clocking check with its mutants, the port
+# comparison with release 1.2 and its mutant, the directed first-sample runs and their mutants, the
+# latency check on an RTL with one register more, and the flow through placement with its proof,
+# early sign-off and floorplan check
+.PHONY: ci ci-configs ci-config ci-pilotfish_160 ci-pilotfish_l12 test-python cases-check signoff-ci
 
 test-python:
 	$(PYTHON) -m pytest -q model tests
 
 cases-check:
 	$(PYTHON) model/cases.py --check
+	$(PYTHON) model/cases.py --lanes 12 --out tests/cases/l12 --check
+	$(PYTHON) model/cases.py --lanes 12 --differences > /dev/null
 
+SIGNOFF_CI_CHECKS_pilotfish_160 := lock,design,bench,coverage,mutants
+SIGNOFF_CI_CHECKS_pilotfish_l12 := lock,design,bench,coverage
 signoff-ci:
-	signoff run signoff/pilotfish_160.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS_$(CONFIG)) --out $(BUILD)/signoff_ci
 
-ci: test-python cases-check signoff-ci idle-clock idle-clock-mutants port-compare port-compare-mutant directed directed-mutants \
+CI_CONFIG_TARGETS := signoff-ci idle-clock idle-clock-mutants port-compare port-compare-mutant directed directed-mutants \
     latency-mutant ci-flow
+ci-config: $(CI_CONFIG_TARGETS)
+
+# each configuration in a make of its own, its targets one after the other, the two configurations
+# side by side, each log printed whole when it ends
+ci-pilotfish_160 ci-pilotfish_l12: ci-%:
+	$(MAKE) --no-print-directory -j1 CONFIG=$* ci-config > $(BUILD_$*)/ci.log 2>&1; status=$$?; \
+	cat $(BUILD_$*)/ci.log; echo "ci of $*: exit $$status"; exit $$status
+
+ci-configs: ci-pilotfish_160 ci-pilotfish_l12
+
+ci: test-python cases-check
+	@mkdir -p $(BUILD_pilotfish_160) $(BUILD_pilotfish_l12)
+	start=$$(date +%s); $(MAKE) --no-print-directory -k -j2 ci-configs; status=$$?; \
+	echo "both configurations took $$(( $$(date +%s) - start )) s"; exit $$status
