@@ -4,7 +4,7 @@
 # comparison with release 1.2 and its mutant, the directed first-sample runs and their mutants, the
 # latency check on an RTL with one register more, and the flow through placement with its proof,
 # early sign-off and floorplan check
-.PHONY: ci ci-configs ci-config ci-pilotfish_160 ci-pilotfish_l12 test-python cases-check signoff-ci
+.PHONY: ci ci-parts ci-python ci-config ci-pilotfish_160 ci-pilotfish_l12 test-python cases-check signoff-ci
 
 test-python:
 	$(PYTHON) -m pytest -q model tests
@@ -23,15 +23,18 @@ CI_CONFIG_TARGETS := signoff-ci idle-clock idle-clock-mutants port-compare port-
     latency-mutant ci-flow
 ci-config: $(CI_CONFIG_TARGETS)
 
-# each configuration in a make of its own, its targets one after the other, the two configurations
-# side by side, each log printed whole when it ends
+# each configuration in a make of its own, three of its targets at a time, the tests of the model
+# and the case folders beside them; each log is printed whole when it ends
+CI_JOBS ?= 3
 ci-pilotfish_160 ci-pilotfish_l12: ci-%:
-	$(MAKE) --no-print-directory -j1 CONFIG=$* ci-config > $(BUILD_$*)/ci.log 2>&1; status=$$?; \
+	@mkdir -p $(BUILD_$*)
+	$(MAKE) --no-print-directory -j$(CI_JOBS) -O CONFIG=$* ci-config > $(BUILD_$*)/ci.log 2>&1; status=$$?; \
 	cat $(BUILD_$*)/ci.log; echo "ci of $*: exit $$status"; exit $$status
 
-ci-configs: ci-pilotfish_160 ci-pilotfish_l12
+ci-python: test-python cases-check
 
-ci: test-python cases-check
-	@mkdir -p $(BUILD_pilotfish_160) $(BUILD_pilotfish_l12)
-	start=$$(date +%s); $(MAKE) --no-print-directory -k -j2 ci-configs; status=$$?; \
-	echo "both configurations took $$(( $$(date +%s) - start )) s"; exit $$status
+ci-parts: ci-python ci-pilotfish_160 ci-pilotfish_l12
+
+ci:
+	start=$$(date +%s); $(MAKE) --no-print-directory -k -j3 -O ci-parts; status=$$?; \
+	echo "ci took $$(( $$(date +%s) - start )) s"; exit $$status
