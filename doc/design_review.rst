@@ -719,8 +719,8 @@ the changes made since.
        run either: sign-off names the run ``test=workload,cases=``, and
        the first whole run of the derivative stopped power and IR drop on
        that.
-     - the whole sign-off runs of the derivative, whose report names the
-       run (run signoff_l12_01)
+     - runs signoff_l12_01 (no run matched) and signoff_l12_02 (power
+       from ``test=workload,cases=``, 36 reports at 12 lanes)
    * - L4
      - ``power_mw`` averages the whole workload run, so a shorter stream or
        a longer tail of register reads would lower it without a change to

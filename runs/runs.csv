@@ -48,3 +48,8 @@ signoff_13,signoff,0.607,0.000,0.049,,0,749370,release 2.1 (signoff/pilotfish_16
 handoff_07,handoff,,,,,,,views and read-back of release 2.1 from the build of signoff_13; every read-back passes
 release_06,signoff,0.607,0.000,0.049,,0,749370,signoff --release with the 160 MHz configuration on 4f3934a with the build of signoff_13; SIGNOFF PASS with 30 checks, record 19 of 19; release 2.1
 breakdown_02,analysis,,,,,,,release 2.1's power by unit and kind; after the stream 4.19 mW against 49.42 mW in release 2.0
+synth_l12_01,synthesized,,,,,,491088,both configurations synthesized; 16-lane netlist unchanged by SHA-256; 26525 cells and 6085 flops at 12 lanes
+outline_01,global route,0.504,0.000,0.236,1,,,12-lane 3:2 outline at 56% (1608.48 x 1073.52 um); 4 tracks over at crossroad density 55% and 1 at best (45%); tightest 100 to 103% against release 2.1's 106%
+outline_02,global route,0.433,0.000,0.209,0,,,12-lane outline 41.76 um wider at 54.5% (1650.24 x 1073.52 um); no overflow with the crossroad at 35%; tightest 101%; frozen
+signoff_l12_01,signoff,0.431,0.000,0.051,,0,674267,first whole sign-off of pilotfish_l12; FAIL on power and ir (workload name) and on the figure and record that follow from them; 26 checks passed
+signoff_l12_02,signoff,0.431,0.000,0.051,,0,674267,make l12-signoff --record on 000f1b3; SIGNOFF PASS with 29 checks; power_mw 25.232; every own check passes; own full load 36.12 mW tracking 32.6% idle 5.5%
