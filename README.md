@@ -8,7 +8,8 @@ each folded once a period by a shared period processor that interpolates,
 derotates and accumulates over a dwell. It is hardened as one flat macro on
 IHP SG13G2, with six single-port SRAMs, and the chip places four copies.
 
-The block comes in three releases with the same function, outline and pins:
+The block comes in three releases with the same function, outline and pins,
+and a 12-lane derivative is in progress:
 
 - Release 2.1, the 160 MHz grade at lower power (`clk` at 6.25 ns), built by
   this tree. Its function is release 2.0's, cycle for cycle at every port.
@@ -16,6 +17,10 @@ The block comes in three releases with the same function, outline and pins:
   off from that commit by `make release-2.0`.
 - Release 1.2, the 140 MHz grade (`clk` at 7.142 ns), commit `0f30438`,
   rebuilt and signed off from that commit by `make release-1.2`.
+- Release 3.0 (in progress), the derivative `pilotfish_l12`: release
+  2.1's RTL at `LANES` = 12 and 160 MHz on a smaller outline, built by this
+  tree beside the 16-lane grade (`make l12-TARGET`). Its first full pass
+  signs off; closure and its release follow.
 
 ![routed layout](doc/images/layout.png)
 
@@ -81,13 +86,52 @@ flags are gated; the SRAMs see A_REN only with A_MEN; and the tree's leaf
 clusters span up to 90 um. Sign-off's workload power fell by 40%, the
 clock network's share of it by 40% and the registers' by 44%.
 
+## 12-lane derivative (release 3.0, in progress)
+
+The derivative `pilotfish_l12` is built from the same tree by
+`make CONFIG=pilotfish_l12 TARGET`, or `make l12-TARGET`, into `build/l12`:
+`design_l12.json` defines `PILOTFISH_LANES=12`, the bench runs the twelve
+runs of `tests/cases/l12`, the layout reads `flow/configs/pilotfish_l12.tcl`
+and sign-off `signoff/pilotfish_l12.toml` with its locked limits. Its
+first full pass, run signoff_l12_02 (`make l12-signoff SIGNOFF_ARGS=--record`
+on commit `000f1b3`), gave SIGNOFF PASS (29 checks), and every own check
+passed.
+
+| Target | Specification | First pass | Run |
+| --- | --- | --- | --- |
+| Power of sign-off's workload run | at most 30.0 mW | 25.23 mW (release 2.1: 30.17) | signoff_l12_02 |
+| Synthesized cells | at most 53,000 | 26,519 (6,085 flops) | synth_l12_01 |
+| Die area | at most 1,780,000 um2 | 1,771,566 um2 (1,650.24 x 1,073.52 um), 54.5% at the start | outline_02 |
+| Throughput | at most 1.0 | 1.000 (1,360 cycles, 12 lanes, dwell 64) | signoff_l12_02 |
+| Setup, slow corner | met | func +0.431 ns, shift +13.884 ns | signoff_l12_02 |
+| Hold, every corner | met | func +0.076 fast, shift +0.051 fast | signoff_l12_02 |
+| `clk` below the trunk, timed skew (own) | at most 1.375 and 0.1375 ns | 1.176 ns, 0.107 ns | signoff_l12_02 |
+| Idle, tracking power (own) | at most 15%, 40% of full load | 5.5% (1.97 mW), 32.6% (11.78 mW) of 36.12 mW | signoff_l12_02 |
+| Ports cycle for cycle as release 1.2 at 12 lanes | no difference | 15 of 15 runs (12 bench runs, long case, 2 directed runs) | signoff_l12_02, CI |
+| IR drop | at most 3% | 0.049% | signoff_l12_02 |
+| Spares | about 2.4% | 2.92% (864 cells): open | signoff_l12_02 |
+
+The outline was chosen at global route: the 3:2 outline at 56% overflowed
+at the crossroad west of the report channel's mouth (run outline_01), and
+the frozen one is 41.76 um wider with that crossroad held to 35% cell
+density (run outline_02). The 16-lane synthesis is unchanged by the
+configurations (run synth_l12_01). The differences at the ports and
+registers are in the specification's chapter Release 3.0, the case-file
+differences in the verification plan, the outline in the floorplan
+chapter, and the review in the design review's rows L1 to L7.
+
 ## Closed and open
 
 Closed: release 2.1, with SIGNOFF PASS of `signoff/pilotfish_160.toml`
 including the power goal, every own check, its views and read-back, the
 release run, and the rebuild of release 2.0 from its commit.
 
-Open: nothing is in `signoff/pending`. Idle cell power is 2.13 mW against
+Open for release 3.0, the 12-lane derivative: its case files are final at
+commit `e50fc1e` and wait to be locked beside its limits; its spares stand
+at 2.92% of the cells against about 2.4%; it has no hand-off views and no
+release run yet. Its first full pass is signed off (run signoff_l12_02).
+
+Open for release 2.1: nothing is in `signoff/pending`. Idle cell power is 2.13 mW against
 release 2.0's 1.96 mW: within its 15% of full load, but above release
 2.0's figure, which release 2.1 was to keep. Every
 clock gate loads the root of the tree, which runs in idle, and release 2.1
@@ -132,15 +176,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test and the tests of the project's own checks,
-verifies that the bench case files match the model, runs the sign-off
-command's lock, design, bench, coverage and mutant checks of the 160 MHz
-configuration, runs the idle clocking check on the RTL with its mutants,
-the port comparison with release 1.2 with its mutant, the directed
+It runs the model's self-test and the tests of the project's own checks and
+verifies that both case folders (`tests/cases`, `tests/cases/l12`) match
+the model, and beside them, for each configuration (`pilotfish_160` and
+`pilotfish_l12`) in a make of its own, runs the sign-off command's lock,
+design, bench and coverage checks (mutants too for the 16-lane grade), the
+idle clocking check on the RTL with its mutants, the port comparison with
+release 1.2 at the configuration's lane count with its mutant, the directed
 first-sample runs with their mutants and the latency check on an RTL with
 one register more, and takes the design at 6.25 ns through placement, the
 equivalence proof, the early sign-off run and the floorplan check
-(11 min 31 s with an empty HOME on a clean clone of `88ab1e9`, run release_06).
+(10 min 37 s with an empty HOME on a clean clone of `2b4a93f`). The 12-lane
+mutant draw runs in its whole sign-off (run signoff_l12_02), not in CI.
+
+`make l12-TARGET` runs any target for the 12-lane derivative in
+`build/l12`.
 
 `make signoff` synthesizes the RTL, lays it out to GDS with spares and
 fill, and runs the whole sign-off and the own checks side by side (about
@@ -157,7 +207,7 @@ equivalence tools listed in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with clocking, memories, the release 1.1 and 1.2 changes, the 160 MHz grade of release 2.0 and the power recovery of release 2.1
+- [doc/plan.rst](doc/plan.rst): the specification, with clocking, memories, the release 1.1 and 1.2 changes, the 160 MHz grade of release 2.0, the power recovery of release 2.1 and the 12-lane derivative of release 3.0
 - [doc/interface.rst](doc/interface.rst): ports, register ring, registers, tables and reports
 - [doc/floorplan.rst](doc/floorplan.rst): outline, macros, pins, grid, spare cells and metal fill
 - [doc/verification.rst](doc/verification.rst): testbench and runs
