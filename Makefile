@@ -125,10 +125,12 @@ signoff: $(FLOW_DIR)/final.gds $(POWER_SETTINGS)
 
 # Earlier releases, each rebuilt from its release commit: an export of that commit into a folder of
 # the build, where its own make signoff rebuilds and signs it off with its own checks.
+# - release-2.1 (commit 4f3934a): the 160 MHz grade at lower power, with its power goal.
 # - release-2.0 (commit c6e7258): the 160 MHz grade as first released.
 # - release-1.2 (commit 0f30438): its make signoff rebuilds release 1.0, runs the release-1.1 ECO on it
 #   and the release-1.2 metal-only fix on that, and signs off release 1.2. RELEASE_TARGETS may add
 #   signoff-1.1 and signoff-1.0, that commit's sign-off of the two earlier releases.
+RELEASE_2_1 := 4f3934a
 RELEASE_2_0 := c6e7258
 RELEASE_1_2 := 0f30438
 RELEASE_TARGETS ?= signoff
@@ -144,6 +146,7 @@ release-$(1):
 	    grep -h 'SIGNOFF \(PASS\|FAIL\)' $(BUILD)/release_$(1)/$$$$target.log || echo "$$$$target: no verdict"; \
 	done; exit $$$$status
 endef
+$(eval $(call release_rule,2.1,$(RELEASE_2_1)))
 $(eval $(call release_rule,2.0,$(RELEASE_2_0)))
 $(eval $(call release_rule,1.2,$(RELEASE_1_2)))
 
