@@ -106,13 +106,14 @@ $(POWER_SETTINGS): scripts/power_sources.py $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def $(CHIP_STRAP_PITCH) $@ --workload "$(POWER_WORKLOAD_$(CONFIG))"
 
 
-# Whole sign-off: the sign-off command and the project's own checks on the layout, side by side.
-# Either failure fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Whole sign-off of one configuration: the sign-off command and the project's own checks on the
+# layout, side by side. Either failure fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS ?= scan-flush gating reset-xcheck idle-clock isolation latency clock-report power clock-figures shift-phase density \
     fill-timing port-compare
 OWN_CHECK_JOBS ?= 4
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/final.gds $(POWER_SETTINGS)
+.PHONY: signoff-config layouts
+signoff-config: $(FLOW_DIR)/final.gds $(POWER_SETTINGS)
 	@mkdir -p $(BUILD)
 	status=0; start=$$(date +%s); \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & command=$$!; \
@@ -120,8 +121,28 @@ signoff: $(FLOW_DIR)/final.gds $(POWER_SETTINGS)
 	wait $$command || status=1; \
 	tail -n 60 $(BUILD)/own_checks.log; \
 	tail -n 50 $(BUILD)/signoff.log; \
-	echo "own checks and sign-off took $$(( $$(date +%s) - start )) s"; \
+	echo "$(CONFIG): own checks and sign-off took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# Every level of the tree: the layouts of all configurations side by side, then each one's sign-off
+# and own checks, one configuration at a time. SIGNOFF_CONFIGS picks some; make l12-signoff is the
+# derivative alone.
+SIGNOFF_CONFIGS ?= $(CONFIGS)
+layouts:
+	$(MAKE) --no-print-directory -j$(words $(SIGNOFF_CONFIGS)) $(addprefix layout-,$(SIGNOFF_CONFIGS))
+$(addprefix layout-,$(CONFIGS)): layout-%:
+	@mkdir -p $(BUILD_$*)
+	$(MAKE) --no-print-directory CONFIG=$* route signoff/$*.power.toml > $(BUILD_$*)/layout.log 2>&1 || { tail -20 $(BUILD_$*)/layout.log; exit 1; }
+signoff: layouts
+	status=0; start=$$(date +%s); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    $(MAKE) --no-print-directory CONFIG=$$config signoff-config || status=1; \
+	done; \
+	$(foreach config,$(SIGNOFF_CONFIGS),echo "$(config): $$(grep -h 'SIGNOFF \(PASS\|FAIL\|OPEN\|ERROR\)' $(BUILD_$(config))/signoff.log || echo no verdict)";) \
+	echo "sign-off of $(SIGNOFF_CONFIGS) took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+l12-signoff:
+	$(MAKE) SIGNOFF_CONFIGS=pilotfish_l12 signoff
 
 # Earlier releases, each rebuilt from its release commit: an export of that commit into a folder of
 # the build, where its own make signoff rebuilds and signs it off with its own checks.
