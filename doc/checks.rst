@@ -98,13 +98,14 @@ Checks
      - 20 s
    * - ``port-compare``
      - every output of the RTL against release 1.2's at every clock edge,
-       over the bench runs, the two long cases and the two directed runs
+       over the bench runs, the long cases and the directed runs
      - no difference in any run
      - 4 min
    * - ``directed``
      - the bench on the RTL with ``restart_lanes`` and ``restart_groups``,
-       whose lane periods and coarse groups start on a -1 chip
-     - both runs pass, and the case files equal their generator's
+       whose lane periods and coarse groups start on a -1 chip, and at 12
+       lanes ``restart_top``, in which lane 11 does the same
+     - every run passes, and the case files equal their generator's
      - 5 s
 
 Run times are those of run signoff_06 on the routed netlist of 16 lanes,
@@ -138,6 +139,17 @@ report after a reset leaves a cycle late, and passes only if the comparison
 fails there and passes on the unchanged copy. The read-back of the
 hand-off compares the pins of the LEF with release 1.2's pin list in
 ``flow/pins_release_1.2.txt`` (``scripts/compare_pins.py``).
+
+``directed-mutants`` runs the directed runs on copies of the RTL whose lane
+windows or coarse lags restart only on a +1 first chip, and passes only if
+each copy fails the run meant for it and an unchanged copy passes. At 12
+lanes ``restart_top`` takes lane 11 into LANE_MASK through bit 11 and
+tracks it on lags that start every period on a -1 chip, and a further copy
+breaks the restart of lane 11 alone. That copy failed ``restart_top`` with
+one check, the sums of lane 11's report, and passed ``restart_lanes`` and
+``restart_groups``, which never use lane 11. The target also fails if
+either of those two fails on it. The figures of these runs are given in
+Pilotfish-RTC verification (Port comparison and directed runs at 12 lanes).
 
 Figures for integration
 -----------------------

@@ -1,6 +1,7 @@
 import argparse
 import re
 import sys
+from itertools import compress
 from pathlib import Path
 
 import pilotfish as pf
@@ -28,7 +29,7 @@ class Counter:
         self.minus_after_sum = 0
 
 
-def feed_counting_lanes(program, periods, counter):
+def feed_counting_lanes(program, periods, counter, numbers=None):
     # a restart matters when the lane accumulated in the period before
     table = program.block.code_table
     tracked = set()
@@ -36,7 +37,7 @@ def feed_counting_lanes(program, periods, counter):
         program.feed(1)
         now = set()
         for lane in program.block.active:
-            if lane.state != Lane.TRACKING:
+            if lane.state != Lane.TRACKING or (numbers is not None and lane.number not in numbers):
                 continue
             lag = lane.delay >> 24
             for side, chip_lag in (("early", lag), ("late", (lag + 1) % PERIOD)):
@@ -148,7 +149,121 @@ def restart_groups(lanes):
     return p, after_target
 
 
+class KeptWindow(pf.Pilotfish):
+    """The block with one lane whose windows keep their sum, not restart, on a -1 first chip."""
+
+    def __init__(self, lanes, number):
+        super().__init__(lanes)
+        self.number = number
+        self.kept = [0, 0, 0, 0]
+
+    def _accumulate(self, samples_i, samples_q):
+        lane = self.lane[self.number]
+        active = self.active
+        self.active = [other for other in active if other is not lane]
+        super()._accumulate(samples_i, samples_q)
+        self.active = active
+        if lane not in active or lane.state != Lane.TRACKING:
+            return
+
+        # windows as sums of the +1 chips, 16 bits wide as in the lane
+        k = lane.delay >> 24
+        fraction = (lane.delay >> 16) & 0xFF
+        history = self.chips.history(self.code_table[k] & 0xFF, 8, PERIOD)
+        sums = []
+        for side, chips in enumerate((history[7:7 + PERIOD], history[6:6 + PERIOD])):
+            for part, samples in enumerate((samples_i, samples_q)):
+                slot = 2 * side + part
+                plus = sum(compress(samples, chips)) + (0 if chips[0] else self.kept[slot])
+                self.kept[slot] = plus & 0xFFFF
+                sums.append(pf.signed(2 * plus - sum(samples), 16))
+
+        # fold and report as the model does
+        a_i, a_q, b_i, b_q = sums
+        rotated_i, rotated_q = pf.derotate(pf.interpolate(a_i, b_i, fraction), pf.interpolate(a_q, b_q, fraction),
+                                           self.trig_table[lane.phase >> 8])
+        lane.si = pf.signed(lane.si + rotated_i, 32)
+        lane.sq = pf.signed(lane.sq + rotated_q, 32)
+        if lane.m == self.dwell_periods - 1:
+            hypothesis = lane.hypothesis
+            self.pending.append(pf.Report(
+                self.run_count, self.period + 1, lane.number, hypothesis.index,
+                pf.advance_delay(lane.delay, hypothesis.rate), self.dwell_periods, lane.si, lane.sq))
+
+
+# lanes take hypotheses in order of their number, so the top lane takes the fifth, after the
+# four lanes of restart_lanes
+TOP_LOWER_LANES = 4
+TOP_HYPOTHESES = [13.5, 14.25, 28.5, 53.75, 29.25]
+
+
+def top_program(lanes, block=None):
+    top = lanes - 1
+    p = Program("restart_top", lanes)
+    if block is not None:
+        p.block = block
+    p.code(0xB8, 0x01)
+    for delay, amplitude_i, amplitude_q in LANE_TARGETS:
+        p.target(delay, amplitude_i, amplitude_q)
+    p.noise(2, 0x9E3779B9)
+    p.wait_fill()
+    p.read(CAPABILITY)
+
+    p.load_trig([0])
+    p.preload_hypotheses(0, [(delay_word(chips), 0, 0) for chips in TOP_HYPOTHESES])
+    p.write(LANE_MASK, (1 << TOP_LOWER_LANES) - 1 | 1 << top)
+    p.read(LANE_MASK)
+    p.write(CONTROL, ENABLE)
+    p.wait_fill()
+
+    counter = Counter()
+    p.stream(p.block.dwell_periods + 3, feed=0)
+    feed_counting_lanes(p, p.stream_left, counter, {top})
+    p.wait_stream()
+    p.wait_reports()
+    for address in (REPORTS, PERIODS, HYP_QUEUE, STATUS):
+        p.read(address)
+    p.write(CONTROL, 0)
+    p.end()
+    return p, counter
+
+
+def restart_top(lanes):
+    # the top lane on a -1 chip lag with a target, one dwell, beside the four lanes of restart_lanes
+    top = lanes - 1
+    table = pf.code_table(0xB8, 0x01)
+    lag = int(TOP_HYPOTHESES[-1])
+    if first_chip(table, lag) or first_chip(table, lag + 1):
+        raise CaseError("top lane lag %d does not start on a -1 chip" % lag)
+    if not {delay for delay, _, _ in LANE_TARGETS} & {lag, lag + 1}:
+        raise CaseError("top lane lag %d sums no target" % lag)
+
+    p, counter = top_program(lanes)
+    dwells = p.block.lane[top].dwells
+    if [index for _, index in dwells] != [len(TOP_HYPOTHESES) - 1]:
+        raise CaseError("lane %d took hypotheses %s" % (top, [index for _, index in dwells]))
+    if counter.minus_after_sum == 0:
+        raise CaseError("lane %d never restarts on a -1 chip after a tracked period" % top)
+    if len(p.block.delivered) != len(TOP_HYPOTHESES):
+        raise CaseError("expected a report for every hypothesis")
+
+    # the top lane's report must change if its windows keep their sums
+    kept, _ = top_program(lanes, KeptWindow(lanes, top))
+    reports = [report.sums for report in p.block.delivered if report.lane == top]
+    kept_reports = [report.sums for report in kept.block.delivered if report.lane == top]
+    if not reports or reports == kept_reports:
+        raise CaseError("lane %d reports the same sums with its windows kept" % top)
+    p.counts = "lane %d restarts %d, on a -1 chip %d, of those after a tracked period %d" % (
+        top, counter.restarts, counter.minus, counter.minus_after_sum)
+    return p, counter.minus_after_sum
+
+
 SCENARIOS = [restart_lanes, restart_groups]
+
+
+def scenarios(lanes):
+    # the 16-lane set stays as released, a smaller derivative adds its top lane
+    return SCENARIOS + ([restart_top] if lanes < pf.LANES else [])
 
 
 def banner(lanes):
@@ -199,7 +314,7 @@ def main():
         return 1
 
     different = []
-    for scenario in SCENARIOS:
+    for scenario in scenarios(arguments.lanes):
         try:
             program, matters = scenario(arguments.lanes)
         except (CaseError, pf.ModelError) as error:

@@ -149,12 +149,15 @@ $(CHECK_DIR)/reset_xcheck.log: tests/reset_xcheck_tb.sv $(CHECK_RTL_LIST) $(CHEC
 	@grep '^XCHECK' $@
 reset-xcheck: $(CHECK_DIR)/reset_xcheck.log
 
-# directed bench runs in which a lane period and a coarse group start on a -1 chip
+# directed bench runs in which a lane period and a coarse group start on a -1 chip, and at 12 lanes
+# the periods of the top lane
 .PHONY: directed directed-cases directed-mutants
 DIRECTED_CASES_pilotfish_160 := tests/directed
 DIRECTED_CASES_pilotfish_l12 := tests/directed/l12
 DIRECTED_CASES := $(DIRECTED_CASES_$(CONFIG))
-DIRECTED_RUNS := restart_lanes restart_groups
+DIRECTED_RUNS_pilotfish_160 := restart_lanes restart_groups
+DIRECTED_RUNS_pilotfish_l12 := restart_lanes restart_groups restart_top
+DIRECTED_RUNS := $(DIRECTED_RUNS_$(CONFIG))
 DIRECTED_DIR := $(CHECK_DIR)/directed
 directed-cases:
 	$(PYTHON) model/directed.py --lanes $(LANES) --out $(DIRECTED_CASES) --check

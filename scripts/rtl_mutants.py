@@ -35,6 +35,16 @@ LANE_RESTART_ON_PLUS = [
     Change("fine_lane.sv", "            restart_late <= load;\n", "            restart_late <= load & chips[1];\n"),
 ]
 
+# lane 11 alone restarts its windows only when their first chip is +1, the other lanes as designed
+LANE11_RESTART_ON_PLUS = [
+    Change("pilotfish.sv", "        fine_lane u_lane (\n", "        fine_lane #(.NUMBER (i)) u_lane (\n"),
+    Change("fine_lane.sv", "module fine_lane (\n", "module fine_lane #(\n    parameter int NUMBER = 0\n) (\n"),
+    Change("fine_lane.sv", "            restart_early <= load;\n",
+           "            restart_early <= load & (NUMBER != 11 || chips[0]);\n"),
+    Change("fine_lane.sv", "            restart_late <= load;\n",
+           "            restart_late <= load & (NUMBER != 11 || chips[1]);\n"),
+]
+
 # a coarse lag restarts only when its first chip is +1
 LAG_RESTART_ON_PLUS = [Change(
     "coarse_bank.sv",
@@ -124,11 +134,20 @@ def latency(list_path, scratch, make, config=None):
     return 1 if problems else 0
 
 
+DIRECTED_MUTANTS = (
+    ("unmodified", [], None, ()),
+    ("lane_restart_on_plus", LANE_RESTART_ON_PLUS, "restart_lanes", ()),
+    ("lag_restart_on_plus", LAG_RESTART_ON_PLUS, "restart_groups", ()),
+    ("lane11_restart_on_plus", LANE11_RESTART_ON_PLUS, "restart_top", ("restart_lanes", "restart_groups")),
+)
+
+
 def directed(list_path, scratch, make, runs, config=None):
+    # A mutant is tried only when the run meant to catch it is among the runs. The runs that it spares
+    # must pass on it, since its fault lies in a lane that they never use.
     problems = 0
-    cases = (("unmodified", [], None), ("lane_restart_on_plus", LANE_RESTART_ON_PLUS, "restart_lanes"),
-             ("lag_restart_on_plus", LAG_RESTART_ON_PLUS, "restart_groups"))
-    for name, changes, catcher in cases:
+    cases = [case for case in DIRECTED_MUTANTS if case[2] is None or case[2] in runs]
+    for name, changes, catcher, spared in cases:
         folder = scratch / name
         try:
             prepare(list_path, changes, folder)
@@ -155,10 +174,14 @@ def directed(list_path, scratch, make, runs, config=None):
             problem = f"not caught by {catcher}"
         elif returncode == 0:
             problem = "directed exits 0 on a failed run"
+        elif any(verdicts.get(run) != "PASS" for run in spared if run in runs):
+            problem = f"fails {', '.join(run for run in spared if verdicts.get(run) != 'PASS')} as well"
         else:
             problem = None
         caught = [run for run, verdict in verdicts.items() if verdict == "FAIL"]
+        passed = [run for run in spared if verdicts.get(run) == "PASS"]
         outcome = f"fails {', '.join(caught)}" if changes else "passes"
+        outcome += f", passes {', '.join(passed)}" if passed else ""
         print(f"{name}: {'FAIL: ' + problem if problem else outcome}")
         problems += problem is not None
     print(f"DIRECTED MUTANTS {'FAIL' if problems else 'PASS'}")
