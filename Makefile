@@ -178,6 +178,11 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_INPUTS := $(addprefix $(HANDOFF_FROM)/,11_final.odb final.gds final.v final_slow.spef final_nominal.spef \
     final_fast.spef chains.txt)
 HANDOFF_MODES := func shift
+# Both grades name the cell pilotfish, which one chip library never holds twice. Their views differ
+# in file and Liberty library names, which the scripts take from VIEW_NAME.
+VIEW_NAME_pilotfish_160 := pilotfish
+VIEW_NAME_pilotfish_l12 := pilotfish_l12
+export VIEW_NAME := $(VIEW_NAME_$(CONFIG))
 handoff:
 	@for file in $(HANDOFF_INPUTS) $(HANDOFF_FROM)/final.def; do [ -f $$file ] || { echo "handoff: $$file is missing"; exit 1; }; done
 	rm -rf $(HANDOFF_DIR)
@@ -187,18 +192,18 @@ handoff:
 	        || { tail -5 $(HANDOFF_DIR)/logs/$$corner.log; exit 1; }; \
 	done
 	lef=$(FLOW_HOME)/platforms/ihp-sg13g2/lef; \
-	$(PYTHON) scripts/lef_antenna.py $(HANDOFF_DIR)/pilotfish.lef --def $(HANDOFF_FROM)/final.def \
+	$(PYTHON) scripts/lef_antenna.py $(HANDOFF_DIR)/$(VIEW_NAME).lef --def $(HANDOFF_FROM)/final.def \
 	    --lef $$lef/sg13g2_tech.lef --lef $$lef/sg13g2_stdcell.lef --macro-folder $$lef --macro-folder $(KIT)/sg13g2_sram/lef \
 	    > $(HANDOFF_DIR)/logs/antenna.log || { cat $(HANDOFF_DIR)/logs/antenna.log; exit 1; }
 	@cat $(HANDOFF_DIR)/logs/antenna.log
-	cp $(HANDOFF_FROM)/final.gds $(HANDOFF_DIR)/pilotfish.gds
-	cp $(HANDOFF_FROM)/final.v $(HANDOFF_DIR)/pilotfish.v
-	$(PYTHON) scripts/scan_chains.py write $(HANDOFF_FROM)/chains.txt $(HANDOFF_DIR)/pilotfish_chains.txt
-	cp $(HANDOFF_FROM)/final_slow.spef $(HANDOFF_DIR)/pilotfish_slow.spef
-	cp $(HANDOFF_FROM)/final_nominal.spef $(HANDOFF_DIR)/pilotfish_typical.spef
-	cp $(HANDOFF_FROM)/final_fast.spef $(HANDOFF_DIR)/pilotfish_fast.spef
-	for mode in $(HANDOFF_MODES); do cp constraints/handoff_$$mode.sdc $(HANDOFF_DIR)/pilotfish_$$mode.sdc; done
-	$(PYTHON) scripts/spare_map.py $(HANDOFF_FROM)/final.def $(HANDOFF_DIR)/pilotfish_spares.txt
+	cp $(HANDOFF_FROM)/final.gds $(HANDOFF_DIR)/$(VIEW_NAME).gds
+	cp $(HANDOFF_FROM)/final.v $(HANDOFF_DIR)/$(VIEW_NAME).v
+	$(PYTHON) scripts/scan_chains.py write $(HANDOFF_FROM)/chains.txt $(HANDOFF_DIR)/$(VIEW_NAME)_chains.txt
+	cp $(HANDOFF_FROM)/final_slow.spef $(HANDOFF_DIR)/$(VIEW_NAME)_slow.spef
+	cp $(HANDOFF_FROM)/final_nominal.spef $(HANDOFF_DIR)/$(VIEW_NAME)_typical.spef
+	cp $(HANDOFF_FROM)/final_fast.spef $(HANDOFF_DIR)/$(VIEW_NAME)_fast.spef
+	for mode in $(HANDOFF_MODES); do cp constraints/handoff_$$mode.sdc $(HANDOFF_DIR)/$(VIEW_NAME)_$$mode.sdc; done
+	$(PYTHON) scripts/spare_map.py $(HANDOFF_FROM)/final.def $(HANDOFF_DIR)/$(VIEW_NAME)_spares.txt
 	@ls -l $(HANDOFF_DIR)
 
 # Every view read back once, as the chip reads it: the port timing of a scratch top built from the LEF
@@ -207,9 +212,15 @@ handoff:
 # the pin places against the floorplan chapter and against release 1.2's LEF, then the GDS, LEF, Liberty and scan netlist. All
 # checks run, and any failure fails the target.
 READBACK_DIR := $(HANDOFF_DIR)/readback
+# The derivative's pins keep release 1.2's edges and order but not its places, so its LEF is held to
+# its own section of the floorplan chapter and compared with release 1.2's pin list in order alone.
+PIN_RULES_pilotfish_160 := --doc doc/floorplan.rst
+PIN_RULES_pilotfish_l12 := --doc doc/floorplan.rst --section '12-lane derivative'
+PIN_COMPARISON_pilotfish_160 := check
+PIN_COMPARISON_pilotfish_l12 := order
 handoff-readback:
-	@for view in pilotfish.lef pilotfish_slow.lib pilotfish_fast.lib pilotfish.v pilotfish_chains.txt \
-	    pilotfish_slow.spef pilotfish_typical.spef pilotfish_fast.spef $(foreach mode,$(HANDOFF_MODES),pilotfish_$(mode).sdc); do \
+	@for view in $(VIEW_NAME).lef $(VIEW_NAME)_slow.lib $(VIEW_NAME)_fast.lib $(VIEW_NAME).v $(VIEW_NAME)_chains.txt \
+	    $(VIEW_NAME)_slow.spef $(VIEW_NAME)_typical.spef $(VIEW_NAME)_fast.spef $(foreach mode,$(HANDOFF_MODES),$(VIEW_NAME)_$(mode).sdc); do \
 	    [ -f $(HANDOFF_DIR)/$$view ] || { echo "handoff-readback: $(HANDOFF_DIR)/$$view is missing, run make handoff"; exit 1; }; \
 	done
 	rm -rf $(READBACK_DIR)
@@ -238,16 +249,16 @@ handoff-readback:
 	done; \
 	$(PYTHON) scripts/readback.py antenna $(READBACK_DIR)/antenna | tee $(READBACK_DIR)/antenna.rpt; \
 	grep -q '^ANTENNA PASS' $(READBACK_DIR)/antenna.rpt || status=1; \
-	$(PYTHON) scripts/check_pins.py $(HANDOFF_DIR)/pilotfish.lef --doc doc/floorplan.rst --tech $$lef/sg13g2_tech.lef \
+	$(PYTHON) scripts/check_pins.py $(HANDOFF_DIR)/$(VIEW_NAME).lef $(PIN_RULES_$(CONFIG)) --tech $$lef/sg13g2_tech.lef \
 	    | tee $(READBACK_DIR)/pins.rpt; \
 	grep -q '^PIN PLACES PASS' $(READBACK_DIR)/pins.rpt || status=1; \
-	$(PYTHON) scripts/compare_pins.py check $(HANDOFF_DIR)/pilotfish.lef flow/pins_release_1.2.txt \
+	$(PYTHON) scripts/compare_pins.py $(PIN_COMPARISON_$(CONFIG)) $(HANDOFF_DIR)/$(VIEW_NAME).lef flow/pins_release_1.2.txt \
 	    | tee $(READBACK_DIR)/pins_1.2.rpt; \
 	grep -q '^PIN COMPARISON PASS' $(READBACK_DIR)/pins_1.2.rpt || status=1; \
 	$(PYTHON) scripts/readback.py views $(HANDOFF_DIR) | tee $(READBACK_DIR)/views.rpt; \
 	grep -q '^VIEWS PASS' $(READBACK_DIR)/views.rpt || status=1; \
-	$(PYTHON) scripts/scan_chains.py check $(HANDOFF_DIR)/pilotfish.v --chains $(HANDOFF_FROM)/chains.txt \
-	    --list $(HANDOFF_DIR)/pilotfish_chains.txt $(addprefix --lib ,$(TYPICAL_LIBS)) | tee $(READBACK_DIR)/scan.rpt; \
+	$(PYTHON) scripts/scan_chains.py check $(HANDOFF_DIR)/$(VIEW_NAME).v --chains $(HANDOFF_FROM)/chains.txt \
+	    --list $(HANDOFF_DIR)/$(VIEW_NAME)_chains.txt $(addprefix --lib ,$(TYPICAL_LIBS)) | tee $(READBACK_DIR)/scan.rpt; \
 	grep -q '^SCAN NETLIST PASS' $(READBACK_DIR)/scan.rpt || status=1; \
 	exit $$status
 

@@ -2,6 +2,8 @@ source flow/settings.tcl
 source flow/open.tcl
 set corner $::env(ABSTRACT_CORNER)
 set out_dir $::env(HANDOFF_DIR)
+# file names of the views, while the cell keeps the design's name
+set view [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $design}]
 file mkdir $out_dir
 set_thread_count $threads
 
@@ -16,7 +18,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 read_spef $build_dir/final_$corner.spef
 
-write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+write_timing_model -library_name ${view}_$corner $out_dir/${view}_$corner.lib
 
 proc gaps {low high notches} {
     set found {}
@@ -47,7 +49,7 @@ proc lef_number {dbu} {
 # outline, less a notch at each signal pin that is one spacing wider than the pin along the edge,
 # and less the supply pins on the top layer.
 if {$corner eq "slow"} {
-    write_abstract_lef $out_dir/$design.lef
+    write_abstract_lef $out_dir/$view.lef
 
     set die [[block] getDieArea]
     set die_left [$die xMin]
@@ -151,16 +153,16 @@ if {$corner eq "slow"} {
     }
     append obstruction "  END\n"
 
-    set handle [open $out_dir/$design.lef]
+    set handle [open $out_dir/$view.lef]
     set text [read $handle]
     close $handle
     set start [string first "\n  OBS\n" $text]
     set end [string first "\nEND $design\n" $text]
     if {$start < 0 || $end < $start || [string range $text $end-6 $end] ne "\n  END\n"} {
-        error "abstract: no obstruction section at the end of $design in $out_dir/$design.lef"
+        error "abstract: no obstruction section at the end of $design in $out_dir/$view.lef"
     }
     set text [string replace $text [expr {$start + 1}] $end $obstruction]
-    set handle [open $out_dir/$design.lef w]
+    set handle [open $out_dir/$view.lef w]
     puts -nonewline $handle $text
     close $handle
     puts "abstract: [llength $obstruction_layers] layers closed, [llength [concat {*}[dict values $notches]]] pin notches"

@@ -2,12 +2,13 @@ source flow/settings.tcl
 source flow/open.tcl
 set case $::env(ANTENNA_CASE)
 set top_dir $::env(ANTENNA_DIR)
+set view [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $design}]
 set_thread_count $threads
 
 # The data case reads the hand-off LEF, the bare case a copy of it without any antenna statement.
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef [dict get [list data $::env(HANDOFF_DIR)/$design.lef bare $top_dir/${design}_bare.lef] $case]
+read_lef [dict get [list data $::env(HANDOFF_DIR)/$view.lef bare $top_dir/${view}_bare.lef] $case]
 read_def $top_dir/antenna_top.def
 make_tracks
 

@@ -14,55 +14,101 @@ COUNTS = {"one": 1, "two": 2, "three": 3, "four": 4}
 GRID = 0.005
 
 
-def section(text, title):
-    match = re.search(rf"^{re.escape(title)}\n-+\n(.*?)(?=^\S[^\n]*\n[-=~]+\n|\Z)", text, re.S | re.M)
+def section(text, title, underline="-"):
+    """Body of the section with the title and underline, up to the next heading of the same level."""
+    level = re.escape(underline)
+    match = re.search(rf"^{re.escape(title)}\n{level}+\n(.*?)(?=^\S[^\n]*\n{level}+\n|\Z)", text, re.S | re.M)
     if not match:
         raise ValueError(f"no section {title}")
     return match.group(1)
 
 
 def simple_table(text):
-    """Rows of the first simple table in text, continuation lines joined to their row."""
+    """Rows of the first simple table in text, keyed by the header, continuation lines joined to their row."""
     lines = text.splitlines()
     rules = [index for index, line in enumerate(lines) if re.fullmatch(r"=+( +=+)+", line.strip())]
     if len(rules) < 3:
         raise ValueError("no table")
     columns = [(match.start(), match.end()) for match in re.finditer(r"=+", lines[rules[0]])]
+
+    def cells(line):
+        return [line[start:end if index + 1 < len(columns) else None].strip()
+                for index, (start, end) in enumerate(columns)]
+
+    header = [" ".join(parts).strip() for parts in zip(*(cells(line) for line in lines[rules[0] + 1:rules[1]]))]
     rows = []
     for line in lines[rules[1] + 1:rules[2]]:
-        cells = [line[start:end if index + 1 < len(columns) else None].strip()
-                 for index, (start, end) in enumerate(columns)]
-        if cells[0]:
-            rows.append(cells)
+        row = cells(line)
+        if row[0]:
+            rows.append(row)
         elif rows:
-            rows[-1] = [f"{old} {new}".strip() for old, new in zip(rows[-1], cells)]
-    return rows
+            rows[-1] = [f"{old} {new}".strip() for old, new in zip(rows[-1], row)]
+    return [dict(zip(header, row)) for row in rows]
 
 
-def read_rules(path):
-    text = section(open(path).read(), "Pins")
-    rules = {"ports": {}, "spans": {}}
-    for edge, ports, span in simple_table(text):
-        edge = edge.lower()
+def number(text):
+    return float(text.replace(",", ""))
+
+
+def edge_spans(rows):
+    spans = {}
+    for row in rows:
+        edge = row.get("Edge", "").lower()
         if edge not in EDGES:
             raise ValueError(f"pin table: edge {edge}")
-        low_high = re.fullmatch(r"([\d.,]+) to ([\d.,]+)", span)
+        low_high = re.fullmatch(r"([\d.,]+) to ([\d.,]+)", row.get("Span (um)", ""))
         if not low_high:
-            raise ValueError(f"pin table: span {span!r} of the {edge} edge")
-        rules["spans"][edge] = tuple(float(value.replace(",", "")) for value in low_high.groups())
-        for port in ports.split(","):
+            raise ValueError(f"pin table: span {row.get('Span (um)')!r} of the {edge} edge")
+        spans[edge] = tuple(number(value) for value in low_high.groups())
+    return spans
+
+
+def read_rules(path, derivative=None):
+    """Pin rules of the floorplan chapter, or of a derivative's Pins subsection over them."""
+    text = open(path).read()
+    pins = section(text, "Pins")
+    rows = simple_table(pins)
+    rules = {"ports": {}, "spans": edge_spans(rows)}
+    for row in rows:
+        for port in row.get("Ports", "").split(","):
             if port.strip():
-                rules["ports"][port.strip()] = edge
-    prose = " ".join(text.split())
+                rules["ports"][port.strip()] = row["Edge"].lower()
+    if not rules["ports"]:
+        raise ValueError("pin table: no Ports column")
+    prose = " ".join(pins.split())
     middle = re.search(r"``(\w+)`` is placed alone at the middle of the (\w+) edge \(([\d.,]+) um\)", prose)
     layers = re.search(r"Horizontal pins are on (\w+) and vertical pins on (\w+)", prose)
     spacing = re.search(r"at least (\w+) tracks apart", prose)
     if not middle or not layers or not spacing or spacing.group(1) not in COUNTS:
         raise ValueError("pin rules: the middle pin, the pin layers or the spacing not found")
-    rules["middle"] = (middle.group(1), middle.group(2), float(middle.group(3).replace(",", "")))
+    rules["middle"] = (middle.group(1), middle.group(2), number(middle.group(3)))
     horizontal, vertical = layers.groups()
     rules["layers"] = {"west": horizontal, "east": horizontal, "north": vertical, "south": vertical}
     rules["tracks"] = COUNTS[spacing.group(1)]
+    if derivative is None:
+        return rules
+
+    # A derivative's pins keep the edges of the main table, and its own table gives new spans and the
+    # place of the middle pin. Whatever its subsection leaves unsaid holds as in the main section.
+    own = section(section(text, derivative), "Pins", "~")
+    rows = simple_table(own)
+    spans = edge_spans(rows)
+    if set(spans) != set(EDGES):
+        raise ValueError(f"{derivative} pin table: spans of {', '.join(sorted(spans))} only")
+    rules["spans"] = spans
+    middle = None
+    for row in rows:
+        found = re.search(r"middle of the edge, where ``(\w+)`` stands \(([\d.,]+) um\)", " ".join(row.values()))
+        if found:
+            middle = (found.group(1), row["Edge"].lower(), number(found.group(2)))
+    if middle is None:
+        raise ValueError(f"{derivative} pin rules: no middle pin in the pin table")
+    rules["middle"] = middle
+    spacing = re.search(r"at least (\w+) tracks apart", " ".join(own.split()))
+    if spacing:
+        if spacing.group(1) not in COUNTS:
+            raise ValueError(f"{derivative} pin rules: spacing {spacing.group(1)}")
+        rules["tracks"] = COUNTS[spacing.group(1)]
     return rules
 
 
@@ -150,11 +196,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef", help="hand-off LEF")
     parser.add_argument("--doc", required=True, help="floorplan chapter with the pin table")
+    parser.add_argument("--section", help="section of a derivative whose Pins subsection gives its own spans")
     parser.add_argument("--tech", required=True, help="technology LEF, for the track pitch")
     arguments = parser.parse_args()
     findings = Findings()
     try:
-        rules = read_rules(arguments.doc)
+        rules = read_rules(arguments.doc, arguments.section)
         layers = read_kit([arguments.tech])["layers"]
         pitches = {layer: layers[layer]["pitch"] for layer in set(rules["layers"].values())}
         if None in pitches.values():

@@ -4,6 +4,7 @@
 import argparse
 import collections
 import math
+import os
 import re
 import sys
 from pathlib import Path
@@ -22,6 +23,12 @@ PIN_CLEARANCE = 1.0
 ANTENNA_PIN = "s_axis_tvalid"
 ANTENNA_OVERSHOOT = 2.0
 SPEF_CORNERS = ("slow", "typical", "fast")
+CELL = "pilotfish"
+
+
+def view_name():
+    """Stem of the views' file and Liberty library names, which differs between grades of one cell."""
+    return os.environ.get("VIEW_NAME") or CELL
 
 
 class Findings:
@@ -101,7 +108,7 @@ def region(boxes):
 def check_lef(findings, path, ports):
     macro = read_lef(path)
     width, height = macro["size"] or (0.0, 0.0)
-    findings.check(macro["name"] == "pilotfish" and width > 0, f"LEF macro {macro['name']}, {width} x {height} um")
+    findings.check(macro["name"] == CELL and width > 0, f"LEF macro {macro['name']}, {width} x {height} um")
 
     signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     findings.check(set(signals) == set(ports),
@@ -207,9 +214,9 @@ def read_model(path):
     return {"library": library.group(1) if library else None, "cell": cell.group(1) if cell else None, "pins": pins}
 
 
-def check_model(findings, path, corner, ports):
+def check_model(findings, path, corner, ports, view=CELL):
     model = read_model(path)
-    findings.check(model["library"] == f"pilotfish_{corner}" and model["cell"] == "pilotfish",
+    findings.check(model["library"] == f"{view}_{corner}" and model["cell"] == CELL,
                    f"{corner} model: library {model['library']}, cell {model['cell']}")
     pins = model["pins"]
     findings.check(set(pins) == set(ports), f"{corner} model has {len(pins)} pins, the netlist {len(ports)} ports")
@@ -246,12 +253,12 @@ def corner_figures(model):
 
 def views(arguments):
     findings = Findings()
-    handoff = arguments.handoff
-    ports = netlist_ports(f"{handoff}/pilotfish.v", "pilotfish")
-    macro = check_lef(findings, f"{handoff}/pilotfish.lef", ports)
-    check_gds(findings, f"{handoff}/pilotfish.gds", macro, f"{handoff}/pilotfish.v")
-    slow = corner_figures(check_model(findings, f"{handoff}/pilotfish_slow.lib", "slow", ports))
-    fast = corner_figures(check_model(findings, f"{handoff}/pilotfish_fast.lib", "fast", ports))
+    stem = f"{arguments.handoff}/{view_name()}"
+    ports = netlist_ports(f"{stem}.v", CELL)
+    macro = check_lef(findings, f"{stem}.lef", ports)
+    check_gds(findings, f"{stem}.gds", macro, f"{stem}.v")
+    slow = corner_figures(check_model(findings, f"{stem}_slow.lib", "slow", ports, view_name()))
+    fast = corner_figures(check_model(findings, f"{stem}_fast.lib", "fast", ports, view_name()))
     ratios = {name: fast[name] / slow[name] for name in slow if name in fast and slow[name] > 0}
     worst = max(ratios, key=ratios.get) if ratios else None
     findings.check(bool(ratios) and len(ratios) == len(slow) and ratios[worst] <= FAST_TO_SLOW_LIMIT,
@@ -306,7 +313,8 @@ def antenna_top(arguments):
     """Scratch top with one long wire into one input of the block, and a copy of the LEF without antenna data."""
     handoff, out_dir = Path(arguments.handoff), Path(arguments.directory)
     out_dir.mkdir(parents=True, exist_ok=True)
-    macro = read_lef(handoff / "pilotfish.lef")
+    view = view_name()
+    macro = read_lef(handoff / f"{view}.lef")
     pin = macro["pins"].get(ANTENNA_PIN)
     if pin is None or not pin["shapes"]:
         raise ValueError(f"no pin {ANTENNA_PIN} in the LEF")
@@ -334,16 +342,16 @@ def antenna_top(arguments):
     for index in range(20):
         lines.append(f"ROW row_{index} CoreSite 0 {first_row + index * row_height} {'FS' if index % 2 else 'N'} "
                      f"DO {(block_x - 10000) // site_width} BY 1 STEP {site_width} 0 ;")
-    lines += ["COMPONENTS 1 ;", f"- u_block pilotfish + FIXED ( {block_x} 0 ) N ;", "END COMPONENTS",
+    lines += ["COMPONENTS 1 ;", f"- u_block {CELL} + FIXED ( {block_x} 0 ) N ;", "END COMPONENTS",
               "PINS 1 ;", f"- far_end + NET far_end + DIRECTION INPUT + USE SIGNAL + LAYER {layer} ( -100 -100 ) "
               f"( 100 100 ) + FIXED ( 100 {pin_y} ) N ;", "END PINS",
               "NETS 1 ;", f"- far_end ( PIN far_end ) ( u_block {ANTENNA_PIN} ) + USE SIGNAL",
               f"  + ROUTED {layer} ( 100 {pin_y} ) ( {pin_x} * ) ;", "END NETS", "END DESIGN"]
     (out_dir / "antenna_top.def").write_text("\n".join(lines) + "\n")
 
-    text = (handoff / "pilotfish.lef").read_text()
+    text = (handoff / f"{view}.lef").read_text()
     bare = [line for line in text.splitlines(keepends=True) if not line.lstrip().startswith("ANTENNA")]
-    (out_dir / "pilotfish_bare.lef").write_text("".join(bare))
+    (out_dir / f"{view}_bare.lef").write_text("".join(bare))
     wire = (pin_x - 100) / 1000
     print(f"antenna top: {wire:.2f} um of {layer} into {ANTENNA_PIN} (gate area {gate} um2), ratio "
           f"{wire * rules['width'] / gate:.1f} against {rules['cumulative_ratio']:g}")

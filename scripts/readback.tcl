@@ -3,6 +3,7 @@ set side $::env(READBACK_SIDE)
 set mode $::env(READBACK_MODE)
 set corner $::env(READBACK_CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
+set view [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $design}]
 set out_dir $handoff_dir/readback
 file mkdir $out_dir
 set_thread_count $threads
@@ -17,14 +18,14 @@ if {$side in {block own}} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     read_spef $build_dir/final_$corner.spef
     set ::clock_tree_built 1
-    read_sdc [expr {$side eq "own" ? "constraints/$mode.sdc" : "$handoff_dir/${design}_$mode.sdc"}]
+    read_sdc [expr {$side eq "own" ? "constraints/$mode.sdc" : "$handoff_dir/${view}_$mode.sdc"}]
     set_propagated_clock [get_clocks {clk ring_clk}]
 } elseif {$side eq "top"} {
     read_lef $tech_lef
-    read_lef $handoff_dir/$design.lef
+    read_lef $handoff_dir/$view.lef
     # cells, for the driving cell of the constraints
     read_liberty [lindex [set ${corner}_libs] 0]
-    read_liberty $handoff_dir/${design}_$corner.lib
+    read_liberty $handoff_dir/${view}_$corner.lib
 
     # scratch top: one copy with every port wired straight to the top's
     set signals {}
@@ -81,7 +82,7 @@ if {$side in {block own}} {
     }
     puts "readback: [llength $signals] pins of u_$design on the top's ports"
 
-    read_sdc $handoff_dir/${design}_$mode.sdc
+    read_sdc $handoff_dir/${view}_$mode.sdc
     set_propagated_clock [get_clocks {clk ring_clk}]
 } else {
     error "readback: side $side is none of block, own and top"

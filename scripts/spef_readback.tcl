@@ -4,6 +4,7 @@ set side $::env(READBACK_SIDE)
 set mode $::env(READBACK_MODE)
 set corner $::env(READBACK_CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
+set view [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $design}]
 set out_dir $handoff_dir/readback
 file mkdir $out_dir
 set_thread_count $threads
@@ -26,15 +27,15 @@ if {$side eq "routed"} {
     read_db $build_dir/11_final.odb
 } elseif {$side eq "netlist"} {
     read_physical_libraries
-    read_verilog $handoff_dir/$design.v
+    read_verilog $handoff_dir/$view.v
     link_design $design
 } else {
     error "spef readback: side $side is neither routed nor netlist"
 }
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-read_spef [expr {$side eq "routed" ? "$build_dir/$flow_spef.spef" : "$handoff_dir/${design}_$corner.spef"}]
+read_spef [expr {$side eq "routed" ? "$build_dir/$flow_spef.spef" : "$handoff_dir/${view}_$corner.spef"}]
 set ::clock_tree_built 1
-read_sdc $handoff_dir/${design}_$mode.sdc
+read_sdc $handoff_dir/${view}_$mode.sdc
 set_propagated_clock [get_clocks {clk ring_clk}]
 
 # neighbours' clocks
