@@ -40,7 +40,7 @@ export FLOW_THREADS := $(THREADS)
 export QT_QPA_PLATFORM := offscreen
 export XDG_RUNTIME_DIR ?= /tmp/runtime-$(shell id -u)
 
-.PHONY: synth floorplan place cts groute route signoff handoff handoff-readback check-flow check-floorplan equivalence early ci-flow pictures pictures-routed test-flow clean-flow FORCE
+.PHONY: synth floorplan place cts groute route signoff handoff handoff-readback check-flow check-floorplan equivalence early ci-flow pictures pictures-routed pictures-spares test-flow clean-flow FORCE
 
 # A stage reruns when the content of an input changes: each input has a hash file that is only
 # rewritten when the hash differs, and stages depend on the hash files.
@@ -285,6 +285,14 @@ pictures: $(FLOW_DIR)/placed.def
 	openroad -exit scripts/pictures.tcl
 pictures-routed: $(FLOW_DIR)/final.def
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PREFIX=routed_ PICTURE_ROUTED=1 openroad -exit scripts/pictures.tcl
+
+# spare clusters over the outline, macros and tiles, from the spare map of the final DEF
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+pictures-spares: $(FLOW_DIR)/final.def
+	@mkdir -p $(FLOW_DIR)/pictures
+	$(PYTHON) scripts/spare_map.py $(FLOW_DIR)/final.def $(FLOW_DIR)/pictures/spares.txt
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py $(FLOW_DIR)/pictures/spares.txt $(FLOW_DIR)/final.def \
+	    $(FLOW_DIR)/pictures/spares.png --macro-folder $(KIT)/sg13g2_sram/lef
 
 test-flow:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py

@@ -555,3 +555,22 @@ South  gap between the two south tables                   799.28 to 1,218.80    
 The grid keeps its strap pitch, and the feed points of the static IR check are written from the
 derivative's final DEF by ``scripts/power_sources.py`` into ``signoff/pilotfish_l12.power.toml``.
 
+Spare cells
+~~~~~~~~~~~
+
+The spare stage runs unchanged, 48 clusters of the same mix in 8 columns by 6 rows of tiles, because
+the specification sizes spares by their reach (Release 3.0, Targets). On the derivative's core the
+tiles are 205.08 x 177.66 um, so no point of a tile lies more than 191.4 um from its centre. The
+figures are those of the spare stage of run signoff_l12_02:
+
+=================================================  ============================================
+Clusters                                           48, one moved 10 um and one 5 um for room
+Spare cells, ties included                         864 (18 a cluster)
+Share of the 29,579 standard cells before them     2.92%
+Area added                                         12,802 um2
+Worst register from the nearest cluster            188.4 um, ``gen_lane[11].u_lane`` (bound 191.4)
+=================================================  ============================================
+
+``make pictures-spares`` draws the clusters over the outline, the macros and the tiles from the spare
+map of the final DEF.
+

@@ -952,6 +952,17 @@ capture by at least 0.35 ns, idle within 15% and tracking (3 of 12 lanes busy) w
 load, at least 90% of the flops behind clock gates, eight scan chains, spares, fill and density at
 the kit's bounds, and IR drop.
 
+Spare cells are sized by their reach, not by their share of the cells. Every register must lie
+within half a tile's perimeter of the centre of a cluster that holds the whole mix of the floorplan
+chapter (Spare cells), measured along x and y, with tiles of at most 208.14 x 185.22 um, so that a
+fix in the metal layers finds every kind of spare cell as near as on the 16-lane grade. The share
+then follows from the cell count: the 48 clusters of 18 cells were 2.44% of release 1.1's cells and
+2.63% of release 2.1's, and are 2.92% of the derivative's, whose core is nearly as large. About 2.4%
+at 12 lanes would take either 35 clusters, whose tiles of 234.38 x 213.19 um put a register up to
+223.8 um from a cluster, or clusters of 13 cells, which lose the pairs of NAND2, NOR2 and inverters
+that give every two-input AND and OR in either polarity. The derivative therefore keeps 48 clusters
+and 864 cells.
+
 The bench runs the derivative's twelve runs from ``tests/cases/l12/``, generated from the model at
 12 lanes (Pilotfish-RTC verification plan). The workload keeps the 16-lane workload's configuration,
 stream of 204 periods, dwell of 64 and reads, so the two grades' power figures compare. The outline,
