@@ -32,7 +32,8 @@ releases 1.1 to 2.0, and the chip's own revision identifies release 2.1. Softwar
 only to the IRQ_STATUS bits that it read as set.
 
 A 12-lane derivative, ``pilotfish_l12`` (release 3.0), is being built from the same tree and is not
-released yet; the rest of this chapter is release 2.1's. Its module, LEF macro, Liberty cell and GDS
+released yet. Its figures are in the last section (12-lane derivative), and the rest of this chapter
+is release 2.1's. Its module, LEF macro, Liberty cell and GDS
 top are also named ``pilotfish``, and its views carry ``l12`` in their folder and file names. A chip
 that uses both grades keeps the two in separate libraries and never reads both into one session,
 since both define ``pilotfish``. The derivative has its own, smaller outline with the same pins in
@@ -1329,3 +1330,370 @@ The row is 6,891.12 x 1,118.88 um, with a gap of 64.08 um between neighbours. Th
 A copy may also be placed mirrored about its vertical axis, and its pins move with it. Its straps
 keep the same alternation of VDD and VSS, because the two nets are half a pitch apart, and they stay
 on the grid of copy 0 when the origin of the mirrored copy lies 1.92 um west of a multiple of 75.6 um.
+
+12-lane derivative
+------------------
+
+The derivative ``pilotfish_l12`` is the same block with 12 lanes in place of 16, built from the same
+tree by ``make l12-TARGET``. Its routed layout passed the whole sign-off of its configuration in run
+signoff_l12_02 (commit 000f1b3, SIGNOFF PASS, 29 checks passed) together with every own check, and its
+views were written from that database and read back in run handoff_l12_01. Its ports, clocks and
+constraint files are those of release 2.1. The derivative is not released yet.
+
+Views
+~~~~~
+
+``make l12-handoff`` writes the views into ``build/l12/handoff`` and ``make l12-handoff-readback`` reads
+them back, as for the 16-lane grade (Views). Every file name carries ``l12``, and so do the Liberty
+libraries. The module, LEF macro, Liberty cell and GDS top keep the name ``pilotfish``, which they
+share with the 16-lane grade. One chip library therefore never holds both grades, and a chip that
+uses both reads them in separate sessions.
+
+==============================  ============  ==============================================================
+File                            Size (bytes)  Content
+==============================  ============  ==============================================================
+pilotfish_l12.gds               68,901,774    layout, with the cells and SRAMs merged in
+pilotfish_l12.lef               65,807        abstract: outline, signal pins, VDD and VSS, obstructions
+pilotfish_l12_slow.lib          364,245       timing model at slow_1p08V_125C (library ``pilotfish_l12_slow``)
+pilotfish_l12_fast.lib          363,785       timing model at fast_1p32V_m40C (library ``pilotfish_l12_fast``)
+pilotfish_l12.v                 6,551,573     netlist with the scan chains stitched
+pilotfish_l12_chains.txt        263           scan-in port, scan-out port and length of each chain
+pilotfish_l12_spares.txt        64,143        master, cluster and place of each unused spare cell
+pilotfish_l12_slow.spef         48,999,133    parasitics at the slow corner (maximum capacitance)
+pilotfish_l12_typical.spef      48,999,130    parasitics at the typical corner
+pilotfish_l12_fast.spef         48,999,133    parasitics at the fast corner (minimum capacitance)
+pilotfish_l12_func.sdc          3,774         constraints of functional mode, flat
+pilotfish_l12_shift.sdc         1,932         constraints of scan shift, flat
+==============================  ============  ==============================================================
+
+The sizes are those of run handoff_l12_01. The two constraint files are those of release 2.1 byte for
+byte. They name the buses with wildcards and hold no lane count, and the derivative keeps every port
+and bus width of the 16-lane grade, 120 signal pins in all. The eight scan chains hold 6,085 flops,
+761 on chains 0 to 4 and 760 on chains 5 to 7, and the spare map holds all 864 cells of the 48
+clusters.
+
+The read-back of handoff_l12_01 ran every check of the 16-lane grade's read-back, with the pin places
+held to the derivative's own pin rules (Floorplan, 12-lane derivative, Pins). Since the derivative's
+pins do not stand at release 1.2's places, the comparison with release 1.2's pin list covers the edge,
+layer, direction, shape size and order along the edge of every signal pin, and not their places or
+the supply pins.
+
+=====================================  ===================================================================
+Read-back                              handoff_l12_01
+=====================================  ===================================================================
+Port timing, 32 rows                   largest difference 0.0052 ns (outputs of ``clk``, setup, scan
+                                       shift, slow), every row met
+Parasitics, 6 sessions of 24 rows      largest difference 0.0000 ns, 624 drivers without parasitics on
+                                       both sides (the spare cells)
+Antenna data                           1 violation, mended by 1 diode, and none without the data
+Pin places                             120 pins within the derivative's spans, ``clk`` at 536.76 um
+Release 1.2's edges and order          120 pins on release 1.2's edges and layers, in its order
+Views, scan netlist                    passed, 8 chains traced at their listed lengths
+=====================================  ===================================================================
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+==============================  ====================================================
+Die, the outline of the LEF     1,650.24 x 1,073.52 um (1,771,566 um2)
+Core                            1,640.64 x 1,065.96 um, from (4.80, 3.78) um
+Signal routing                  Metal2 to Metal5, with the cells' own Metal1
+Supply grid                     Metal1 rails, Metal5 over the SRAMs, TopMetal1 straps
+Free to the chip                TopMetal2
+==============================  ====================================================
+
+Every signal pin keeps release 1.2's edge, layer and shape, and its order along the edge, at a place
+of its own (Floorplan, 12-lane derivative). A pin is 0.72 um deep and 0.20 um wide, and ``clk``, as in
+release 1.2, is 0.20 um deep and 0.72 um wide. Places are pin centres, measured along the edge from
+the south-west corner of the die (x on the south and north edges, y on the west and east edges), in
+the LEF of run handoff_l12_01.
+
+=====  ====  ==========================  ===================
+Edge   Pins  Centres (um)                Closest neighbours
+=====  ====  ==========================  ===================
+West   20    444.36 to 656.88            0.84 um
+East   67    864.36 to 919.80            0.84 um
+North  15    688.32 to 848.64            1.44 um
+South  18    799.68 to 1,218.72          0.96 um
+=====  ====  ==========================  ===================
+
+====================  =====  ======  ==========
+Pin                   Edge   Layer   Place (um)
+====================  =====  ======  ==========
+``s_axis_tdata[8]``   West   Metal3  444.36
+``s_axis_tdata[0]``   West   Metal3  445.20
+``s_axis_tdata[11]``  West   Metal3  446.04
+``s_axis_tdata[2]``   West   Metal3  447.72
+``s_axis_tdata[1]``   West   Metal3  448.56
+``s_axis_tdata[3]``   West   Metal3  453.60
+``s_axis_tdata[9]``   West   Metal3  456.12
+``s_axis_tdata[10]``  West   Metal3  456.96
+``s_axis_tdata[12]``  West   Metal3  457.80
+``s_axis_tdata[4]``   West   Metal3  465.36
+``s_axis_tdata[13]``  West   Metal3  466.20
+``s_axis_tdata[5]``   West   Metal3  467.88
+``s_axis_tdata[14]``  West   Metal3  469.56
+``s_axis_tdata[15]``  West   Metal3  476.28
+``s_axis_tdata[6]``   West   Metal3  478.80
+``s_axis_tdata[7]``   West   Metal3  481.32
+``clk``               West   Metal3  536.76
+``rst_n``             West   Metal3  576.24
+``period_strobe``     West   Metal3  656.04
+``s_axis_tvalid``     West   Metal3  656.88
+``m_axis_tdata[3]``   East   Metal3  864.36
+``m_axis_tdata[36]``  East   Metal3  865.20
+``m_axis_tdata[2]``   East   Metal3  866.04
+``m_axis_tdata[21]``  East   Metal3  866.88
+``m_axis_tdata[56]``  East   Metal3  867.72
+``m_axis_tdata[52]``  East   Metal3  868.56
+``m_axis_tdata[34]``  East   Metal3  869.40
+``m_axis_tdata[50]``  East   Metal3  870.24
+``m_axis_tdata[42]``  East   Metal3  871.08
+``m_axis_tdata[24]``  East   Metal3  871.92
+``m_axis_tdata[19]``  East   Metal3  872.76
+``m_axis_tdata[37]``  East   Metal3  873.60
+``m_axis_tdata[11]``  East   Metal3  874.44
+``m_axis_tdata[1]``   East   Metal3  875.28
+``m_axis_tdata[35]``  East   Metal3  876.12
+``m_axis_tdata[53]``  East   Metal3  876.96
+``m_axis_tdata[51]``  East   Metal3  877.80
+``m_axis_tdata[43]``  East   Metal3  878.64
+``m_axis_tdata[32]``  East   Metal3  879.48
+``m_axis_tdata[16]``  East   Metal3  880.32
+``m_axis_tdata[33]``  East   Metal3  881.16
+``m_axis_tdata[58]``  East   Metal3  882.00
+``m_axis_tdata[26]``  East   Metal3  882.84
+``m_axis_tdata[40]``  East   Metal3  883.68
+``m_axis_tdata[20]``  East   Metal3  884.52
+``m_axis_tdata[45]``  East   Metal3  885.36
+``m_axis_tdata[8]``   East   Metal3  886.20
+``m_axis_tdata[39]``  East   Metal3  887.04
+``m_axis_tdata[23]``  East   Metal3  887.88
+``m_axis_tdata[28]``  East   Metal3  888.72
+``m_axis_tdata[4]``   East   Metal3  889.56
+``m_axis_tlast``      East   Metal3  890.40
+``m_axis_tdata[30]``  East   Metal3  891.24
+``m_axis_tdata[12]``  East   Metal3  892.08
+``m_axis_tdata[57]``  East   Metal3  892.92
+``m_axis_tdata[5]``   East   Metal3  893.76
+``m_axis_tdata[55]``  East   Metal3  894.60
+``m_axis_tready``     East   Metal3  895.44
+``m_axis_tvalid``     East   Metal3  896.28
+``m_axis_tdata[18]``  East   Metal3  897.12
+``m_axis_tdata[61]``  East   Metal3  897.96
+``m_axis_tdata[41]``  East   Metal3  898.80
+``m_axis_tdata[46]``  East   Metal3  899.64
+``m_axis_tdata[49]``  East   Metal3  900.48
+``m_axis_tdata[17]``  East   Metal3  901.32
+``m_axis_tdata[13]``  East   Metal3  902.16
+``m_axis_tdata[7]``   East   Metal3  903.00
+``m_axis_tdata[29]``  East   Metal3  903.84
+``m_axis_tdata[10]``  East   Metal3  904.68
+``m_axis_tdata[22]``  East   Metal3  905.52
+``m_axis_tdata[54]``  East   Metal3  906.36
+``m_axis_tdata[0]``   East   Metal3  907.20
+``m_axis_tdata[44]``  East   Metal3  908.04
+``m_axis_tdata[15]``  East   Metal3  908.88
+``m_axis_tdata[25]``  East   Metal3  909.72
+``m_axis_tdata[59]``  East   Metal3  910.56
+``m_axis_tdata[47]``  East   Metal3  911.40
+``m_axis_tdata[60]``  East   Metal3  912.24
+``m_axis_tdata[38]``  East   Metal3  913.08
+``m_axis_tdata[31]``  East   Metal3  913.92
+``m_axis_tdata[9]``   East   Metal3  914.76
+``m_axis_tdata[48]``  East   Metal3  915.60
+``m_axis_tdata[14]``  East   Metal3  916.44
+``m_axis_tdata[63]``  East   Metal3  917.28
+``m_axis_tdata[6]``   East   Metal3  918.12
+``m_axis_tdata[27]``  East   Metal3  918.96
+``m_axis_tdata[62]``  East   Metal3  919.80
+``status[5]``         North  Metal2  688.32
+``status[6]``         North  Metal2  694.08
+``status[3]``         North  Metal2  699.36
+``status[2]``         North  Metal2  703.20
+``status[0]``         North  Metal2  705.60
+``irq``               North  Metal2  714.24
+``status[7]``         North  Metal2  755.04
+``ring_rst_n``        North  Metal2  787.68
+``ring_shift``        North  Metal2  799.20
+``status[1]``         North  Metal2  808.32
+``ring_in``           North  Metal2  811.20
+``ring_out``          North  Metal2  813.60
+``ring_update``       North  Metal2  815.04
+``ring_clk``          North  Metal2  820.32
+``status[4]``         North  Metal2  848.64
+``test_mode``         South  Metal2  799.68
+``scan_in[0]``        South  Metal2  800.64
+``scan_out[0]``       South  Metal2  874.08
+``scan_out[2]``       South  Metal2  875.04
+``scan_out[3]``       South  Metal2  876.00
+``scan_out[5]``       South  Metal2  876.96
+``scan_out[6]``       South  Metal2  879.36
+``scan_out[7]``       South  Metal2  880.32
+``scan_out[1]``       South  Metal2  883.20
+``scan_out[4]``       South  Metal2  884.16
+``scan_en``           South  Metal2  896.64
+``scan_in[1]``        South  Metal2  1,206.72
+``scan_in[2]``        South  Metal2  1,213.92
+``scan_in[3]``        South  Metal2  1,214.88
+``scan_in[4]``        South  Metal2  1,215.84
+``scan_in[5]``        South  Metal2  1,216.80
+``scan_in[6]``        South  Metal2  1,217.76
+``scan_in[7]``        South  Metal2  1,218.72
+====================  =====  ======  ==========
+
+The antenna figures of the pins show the cells of release 2.1 behind them (Antenna data), and their
+gate and diffusion areas are release 2.1's. The metal area of a pin, summed over its layers, lies
+between 0.95 and 54.00 um2 (2.31 um2 for the median pin). The largest is again that of ``clk``, with
+41.37 um2 of Metal4 and 12.15 um2 of Metal5 on the way to the root buffer.
+
+Supply
+~~~~~~
+
+The supply pins are the TopMetal1 straps of the block grid, at the pitch and offsets of the 16-lane
+grade, so each VDD strap stands 37.8 um east of a VSS strap.
+
+.. list-table:: Supply straps of the derivative, run handoff_l12_01
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres from the west edge (um)
+     - Extent (um)
+   * - VSS
+     - 22
+     - 4.0
+     - 75.6
+     - 42.6 to 1,630.2
+     - full height, 0 to 1,073.52
+   * - VDD
+     - 21
+     - 4.0
+     - 75.6
+     - 80.4 to 1,592.4
+     - full height, 0 to 1,073.52
+   * - VDD
+     - 2
+     - 4.0
+     -
+     - 428.64 and 1,616.52
+     - 944.37 to 1,069.96 and 778.05 to 854.91
+   * - VSS
+     - 1
+     - 4.0
+     -
+     - 435.48
+     - 944.78 to 1,070.37
+
+The three short straps come from the SRAM grids and are pins as well. The feed points of the static
+IR check follow the rule of the 16-lane grade (Supply): the chip's TopMetal2 straps of each net every
+150 um, the first 75 um above the south edge, with a TopVia2 array at each crossing of a TopMetal1
+strap of the same net. At this height that gives 7 feed points on each full-height strap (at 75, 225,
+375, 525, 675, 825 and 975 um) and one on each short strap (at 1,019.37 and 853.05 um on VDD and at
+1,019.78 um on VSS), or 149 on VDD and 155 on VSS. They are written from the derivative's final DEF
+into ``signoff/pilotfish_l12.power.toml``. With them sign-off gave a static IR drop of 0.049%
+(0.586 mV) in run signoff_l12_02, against the limit of 3%.
+
+Power
+~~~~~
+
+POWER FIGURES: to be filled
+
+Placing four copies
+~~~~~~~~~~~~~~~~~~~
+
+The row of four copies from west to east, all in R0 at one height, is kept, for the reasons given for
+the 16-lane grade (Placing four copies). The derivative has the same 67 report signals on its east
+edge and 20 signals on its west edge, so the gap between neighbours must again hold the 20 um
+keep-out bands in front of the east span of one copy and the west span of the next, and
+87 x 0.48 / 2 = 20.9 um for their turned wires.
+
+The smallest multiple of the strap pitch above the width, 22 x 75.6 = 1,663.20 um, leaves a gap of
+12.96 um, which is too narrow. The pitch is therefore 23 strap pitches, 1,738.80 um, the same as for
+the 16-lane grade, with a gap of 88.56 um:
+
+==========  ======================================  ============
+Copy        Origin, relative to copy 0 (um)         Orientation
+==========  ======================================  ============
+0           0, 0                                    R0
+1           1,738.80, 0                             R0
+2           3,477.60, 0                             R0
+3           5,216.40, 0                             R0
+==========  ======================================  ============
+
+The row is 6,866.64 x 1,073.52 um. Its first VSS strap lies 42.6 um and its first VDD strap 80.4 um
+from the west edge of each copy, as in the 16-lane grade, so the straps of all four copies lie on one
+75.6 um grid, and the feed points of all four lie at the same heights. A copy placed mirrored about its
+vertical axis keeps its straps on that grid when its origin lies 22.56 um east of a multiple of
+75.6 um, which is twice 42.6 um less the width, modulo 75.6 um.
+
+Clocks
+~~~~~~
+
+The clocks and their periods are those of release 2.1 (Clocks). Each copy has its own trees, and each
+clock pin drives one root buffer, so every clock pin is one load on the chip's tree. In the row above,
+the clock pins of each copy stand here:
+
+==========  ==================================  ==================================
+Copy        ``clk``, west edge (um)             ``ring_clk``, north edge (um)
+==========  ==================================  ==================================
+0           0, 536.76                           820.32, 1,073.52
+1           1,738.80, 536.76                    2,559.12, 1,073.52
+2           3,477.60, 536.76                    4,297.92, 1,073.52
+3           5,216.40, 536.76                    6,036.72, 1,073.52
+==========  ==================================  ==================================
+
+The arrival of each clock at the flip-flop clock pins, measured from the clock pin, comes from the own
+clock-figures check of signoff_l12_02, taken as for release 2.1 (late arrivals under the functional
+constraints with their 5% derate, on the flow's parasitics with the metal fill).
+
+.. list-table:: Clock arrival at the registers, signoff_l12_02 layout (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Earliest
+     - Mean
+     - Latest
+     - Spread
+   * - ``clk``
+     - slow
+     - 5,982
+     - 1.490
+     - 1.561
+     - 1.609
+     - 0.119
+   * - ``clk``
+     - fast
+     - 5,982
+     - 0.621
+     - 0.649
+     - 0.677
+     - 0.056
+   * - ``ring_clk``
+     - slow
+     - 103
+     - 1.599
+     - 1.607
+     - 1.616
+     - 0.017
+   * - ``ring_clk``
+     - fast
+     - 103
+     - 0.651
+     - 0.664
+     - 0.668
+     - 0.018
+
+The read-back of handoff_l12_01 gave the virtual clocks the block's mean clock arrival, which the
+views carry: 1.486 ns on ``clk`` and 1.530 ns on ``ring_clk`` at the slow corner, 0.933 and 0.955 ns at
+the typical corner and 0.618 and 0.632 ns at the fast corner.
+
+In scan shift the two pins of each copy must see the same tester edge. The hold slack between the
+domains in the scan-shift constraints (own shift-phase check of signoff_l12_02) was +0.198 ns from
+the ``ring_clk`` flops to the ``clk`` flops and +0.110 ns the other way at the fast corner (+0.564
+and +0.348 ns at slow). At the pins of each copy ``ring_clk`` must therefore lead ``clk`` by no more
+than 0.19 ns and lag it by no more than 0.11 ns.
