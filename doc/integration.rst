@@ -31,9 +31,9 @@ of the release 2.1 RTL with that of release 1.2 showed this over all 16 of its r
 releases 1.1 to 2.0, and the chip's own revision identifies release 2.1. Software still writes 1
 only to the IRQ_STATUS bits that it read as set.
 
-A 12-lane derivative, ``pilotfish_l12`` (release 3.0), is being built from the same tree and is not
-released yet. Its figures are in the last section (12-lane derivative), and the rest of this chapter
-is release 2.1's. Its module, LEF macro, Liberty cell and GDS
+Release 3.0 adds a 12-lane derivative, ``pilotfish_l12``, built from the same tree, with release
+commit 5f7e3f6. Its figures are in the last section (12-lane derivative), and the rest of this
+chapter is release 2.1's. Its module, LEF macro, Liberty cell and GDS
 top are also named ``pilotfish``, and its views carry ``l12`` in their folder and file names. A chip
 that uses both grades keeps the two in separate libraries and never reads both into one session,
 since both define ``pilotfish``. The derivative has its own, smaller outline with the same pins in
@@ -1337,8 +1337,11 @@ on the grid of copy 0 when the origin of the mirrored copy lies 1.92 um west of 
 The derivative ``pilotfish_l12`` is the same block with 12 lanes in place of 16, built from the same
 tree by ``make l12-TARGET``. Its routed layout passed the whole sign-off of its configuration in run
 signoff_l12_02 (commit 000f1b3, SIGNOFF PASS, 29 checks passed) together with every own check, and its
-views were written from that database and read back in run handoff_l12_01. Its ports, clocks and
-constraint files are those of release 2.1. The derivative is not released yet.
+views were written from that database and read back in run handoff_l12_01. Release 3.0 (commit
+5f7e3f6) signed off the same layout again, beside the 16-lane grade, from a clean checkout in run
+signoff_14, whose final DEF equals that of signoff_l12_02; its views were written again in run
+handoff_l12_02 and equal those of handoff_l12_01 in every file but the GDS. Its release run is
+release_07. Its ports, clocks and constraint files are those of release 2.1.
 
 Views
 ~~~~~
@@ -1599,7 +1602,24 @@ into ``signoff/pilotfish_l12.power.toml``. With them sign-off gave a static IR d
 Power
 ~~~~~
 
-POWER FIGURES: to be filled
+The derivative's power, at the typical corner with both clocks running:
+
+====================================================  ===============  ===============
+Figure                                                12 lanes         16 lanes
+                                                      (signoff_14)     (signoff_13)
+====================================================  ===============  ===============
+Sign-off's workload run, SRAMs counted                25.23 mW         30.17 mW
+Full load, standard cells (own check, estimate)       36.12 mW         43.36 mW
+Full load, SRAMs (own check, estimate)                2.47 mW          3.07 mW
+Tracking, 3 of 12 or 4 of 16 lanes busy (own check)   11.78 mW         14.62 mW
+Idle, samples streaming, engine off (own check)       1.97 mW          2.13 mW
+====================================================  ===============  ===============
+
+A lane completes one hypothesis every 255 x 64 / ``LANES`` cycles at a dwell of 64, which is 1,360
+cycles (8.5 us at 160 MHz) at 12 lanes against 1,020 at 16, so the derivative tracks three quarters
+of the hypotheses in the same time. Software sees the difference in two registers: CAPABILITY reads
+0x5046020C, and LANE_MASK has 12 bits (reset 0x0FFF), whose bits 15 to 12 read 0 and ignore writes.
+A driver takes the lane count from CAPABILITY bits 7:0 (``LANES``).
 
 Placing four copies
 ~~~~~~~~~~~~~~~~~~~

@@ -8,19 +8,20 @@ each folded once a period by a shared period processor that interpolates,
 derotates and accumulates over a dwell. It is hardened as one flat macro on
 IHP SG13G2, with six single-port SRAMs, and the chip places four copies.
 
-The block comes in three releases with the same function, outline and pins,
-and a 12-lane derivative is in progress:
+The block comes in two grades built by this tree, and earlier releases are
+rebuilt from their commits:
 
-- Release 2.1, the 160 MHz grade at lower power (`clk` at 6.25 ns), built by
-  this tree. Its function is release 2.0's, cycle for cycle at every port.
+- Release 3.0, the 12-lane derivative `pilotfish_l12`: release 2.1's RTL
+  at `LANES` = 12 and 160 MHz on a smaller outline, release commit
+  `5f7e3f6`, built beside the 16-lane grade (`make l12-TARGET`).
+- Release 2.1, the 160 MHz grade at lower power (`clk` at 6.25 ns), release
+  commit `4f3934a`, built by this tree as `pilotfish_160` and rebuilt from
+  its commit by `make release-2.1`. Its function is release 2.0's, cycle
+  for cycle at every port.
 - Release 2.0, the first 160 MHz grade, commit `c6e7258`, rebuilt and signed
   off from that commit by `make release-2.0`.
 - Release 1.2, the 140 MHz grade (`clk` at 7.142 ns), commit `0f30438`,
   rebuilt and signed off from that commit by `make release-1.2`.
-- Release 3.0 (in progress), the derivative `pilotfish_l12`: release
-  2.1's RTL at `LANES` = 12 and 160 MHz on a smaller outline, built by this
-  tree beside the 16-lane grade (`make l12-TARGET`). Its first full pass
-  signs off; closure and its release follow.
 
 ![routed layout](doc/images/layout.png)
 
@@ -31,7 +32,9 @@ Every figure of release 2.1 below comes from run signoff_13 in
 build on a clean checkout of commit `69c0a91`, unless the row names another
 run. That run gave SIGNOFF PASS of `signoff/pilotfish_160.toml` (29 checks),
 whose locked limits hold the power goal, and every own check passed. The
-release 2.0 figure (run signoff_12) stands beside each that moved.
+release 2.0 figure (run signoff_12) stands beside each that moved. Run
+signoff_14, which signed off both grades from one clean checkout of
+`5f7e3f6`, gave the 16-lane grade the same figures and own checks.
 
 | Target | Specification | Release 2.1 | Release 2.0 | Run |
 | --- | --- | --- | --- | --- |
@@ -51,7 +54,7 @@ release 2.0 figure (run signoff_12) stands beside each that moved.
 | Static IR drop | at most 3% per rail | VDD 0.053%, VSS 0.036% | 0.052%, 0.051% | signoff_13 |
 | DRC, LVS | clean | 0 markers, 0 faults, with the metal fill | | signoff_13 |
 | Metal density over the outline | kit's bounds | Metal1 to Metal5 45.5, 41.4, 38.7, 43.8, 50.6%, TopMetal1 32.5% | 45.2, 40.8, 38.1, 43.6, 51.2% | signoff_13 |
-| Spare cells | about 2.4%, with a map | 864 in 48 clusters (2.63% of the cells before them) | 2.64% | signoff_13, handoff_07 |
+| Spare cells | sized by reach, with a map | 864 in 48 clusters (2.63% of the cells before them), worst register 193.7 um (bound 196.7) | 2.64% | signoff_13, handoff_07 |
 | Clock gating | at least 90% of flops | 99.85% of 6,841 behind 137 gates (synthesized) | 99.62% of 7,183, 73 gates | signoff_13 |
 | Full-load power (estimate) | measured, typical corner, 160 MHz | 43.36 mW of standard cells, 3.07 mW of SRAMs | 67.38, 3.73 mW | signoff_13 |
 | Idle power (estimate) | at most 15% of full load, and not above release 2.0's | 4.9% (2.13 mW), above release 2.0's 1.96 mW: open | 2.9% (1.96 mW) | signoff_13 |
@@ -86,83 +89,116 @@ flags are gated; the SRAMs see A_REN only with A_MEN; and the tree's leaf
 clusters span up to 90 um. Sign-off's workload power fell by 40%, the
 clock network's share of it by 40% and the registers' by 44%.
 
-## 12-lane derivative (release 3.0, in progress)
+## 12-lane derivative (release 3.0)
 
 The derivative `pilotfish_l12` is built from the same tree by
 `make CONFIG=pilotfish_l12 TARGET`, or `make l12-TARGET`, into `build/l12`:
 `design_l12.json` defines `PILOTFISH_LANES=12`, the bench runs the twelve
 runs of `tests/cases/l12`, the layout reads `flow/configs/pilotfish_l12.tcl`
-and sign-off `signoff/pilotfish_l12.toml` with its locked limits. Its
-first full pass, run signoff_l12_02 (`make l12-signoff SIGNOFF_ARGS=--record`
-on commit `000f1b3`), gave SIGNOFF PASS (29 checks), and every own check
-passed.
+and sign-off `signoff/pilotfish_l12.toml` with its locked limits. Every
+figure below comes from run signoff_14, one `make signoff
+SIGNOFF_ARGS=--record` from an empty build on a clean checkout of
+`5f7e3f6`, which signed off both grades, unless the row names another run.
+It gave SIGNOFF PASS of `signoff/pilotfish_l12.toml` (29 checks), and every
+own check passed. Release 2.1's figure (run signoff_13) stands beside each.
 
-| Target | Specification | First pass | Run |
-| --- | --- | --- | --- |
-| Power of sign-off's workload run | at most 30.0 mW | 25.23 mW (release 2.1: 30.17) | signoff_l12_02 |
-| Synthesized cells | at most 53,000 | 26,519 (6,085 flops) | synth_l12_01 |
-| Die area | at most 1,780,000 um2 | 1,771,566 um2 (1,650.24 x 1,073.52 um), 54.5% at the start | outline_02 |
-| Throughput | at most 1.0 | 1.000 (1,360 cycles, 12 lanes, dwell 64) | signoff_l12_02 |
-| Setup, slow corner | met | func +0.431 ns, shift +13.884 ns | signoff_l12_02 |
-| Hold, every corner | met | func +0.076 fast, shift +0.051 fast | signoff_l12_02 |
-| `clk` below the trunk, timed skew (own) | at most 1.375 and 0.1375 ns | 1.176 ns, 0.107 ns | signoff_l12_02 |
-| Idle, tracking power (own) | at most 15%, 40% of full load | 5.5% (1.97 mW), 32.6% (11.78 mW) of 36.12 mW | signoff_l12_02 |
-| Ports cycle for cycle as release 1.2 at 12 lanes | no difference | 15 of 15 runs (12 bench runs, long case, 2 directed runs) | signoff_l12_02, CI |
-| IR drop | at most 3% | 0.049% | signoff_l12_02 |
-| Spares | about 2.4% | 2.92% (864 cells): open | signoff_l12_02 |
+![routed layout of the derivative](doc/images/layout_l12.png)
+
+| Target | Specification | Release 3.0 (12 lanes) | Release 2.1 (16 lanes) | Run |
+| --- | --- | --- | --- | --- |
+| Power of sign-off's workload run | at most 30.0 mW (release 2.1: 45.0) | 25.23 mW | 30.17 mW | signoff_14 |
+| Synthesized cells | at most 53,000 (release 2.1: 62,000) | 26,519 (6,085 flops) | 29,510 (6,841) | signoff_14 |
+| Die area | at most 1,780,000 um2 (release 2.1: release 1.2's outline) | 1,771,566 um2 (1,650.24 x 1,073.52 um) | 1,873,811 um2 | signoff_14 |
+| Utilization, cells and macros over the core | 56% at the start, within 3 points | 54.5% at the start, 59.37% routed | 60.16% routed | outline_02, signoff_14 |
+| Throughput goal | at most 1.0 | 1.000 (1,360 cycles a hypothesis, dwell 64) | 1.000 (1,020 cycles) | signoff_14 |
+| Function, bit-exact against the model | every run passes, RTL and netlists | 12 of 12 on RTL, gate-level at every corner | 12 of 12, 24 of 24 | signoff_14 |
+| Ports cycle for cycle as release 1.2 | no difference | 16 of 16 runs at 12 lanes (12 bench runs, long case, 3 directed runs) | 16 of 16 | signoff_14, CI |
+| Top lane (lane 11, LANE_MASK bit 11) | a directed run and a mutant | restart_top passes; its mutant fails it, and only it | | signoff_14, CI |
+| Setup, slow corner, OCV | met | func +0.431 ns, shift +13.884 ns | +0.607, +13.967 | signoff_14 |
+| Hold, every corner, both modes | met | func +0.254 slow, +0.140 typical, +0.076 fast; shift +0.051 fast | +0.225, +0.128, +0.067; +0.049 | signoff_14 |
+| Timing on the flow's extraction with fill | 0 or better | func slow +0.314 / +0.290, fast hold +0.091; shift fast hold +0.045 | +0.602 / +0.310, +0.092; +0.049 | signoff_14 |
+| `clk` below the trunk, timed skew (own) | at most 1.375 and 0.1375 ns | 1.176 ns, 0.107 ns (insertion 1.609 ns) | 1.202, 0.105 | signoff_14 |
+| Full-load power (own, estimate) | measured | 36.12 mW of cells, 2.47 mW of SRAMs | 43.36, 3.07 | signoff_14 |
+| Idle, tracking power (own) | at most 15%, 40% of full load | 5.5% (1.97 mW), 32.6% (11.78 mW, 3 of 12 lanes) | 4.9%, 33.7% | signoff_14 |
+| Clock gating | at least 90% of flops | 99.84% of 6,085 behind 117 gates | 99.85% of 6,841 | signoff_14 |
+| Scan | eight chains | 8 chains of 760 and 761 flops, flushed | 855 and 856 | signoff_14 |
+| Static IR drop | at most 3% | 0.049% | 0.053% | signoff_14 |
+| DRC, LVS, metal density | clean, kit's bounds | 0 markers; Metal1 to Metal5 45.6, 42.0, 39.5, 45.0, 51.7%, TopMetal1 33.0% | 0; 45.5 to 50.6% | signoff_14 |
+| Spare cells | sized by reach, with a map | 864 in 48 clusters (2.92%), worst register 188.4 um (bound 191.4) | 2.63%, 193.7 um | signoff_14, handoff_l12_02 |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.1%, 97.8%; 27 of 30, 19 of 20 | same | signoff_14 |
+| Hand-off read-back | every row within 0.01 ns | worst 0.0052 ns (port timing), 0.0000 ns (SPEF) | 0.0037, 0.0000 | handoff_l12_02 |
+| Release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, record 19 of 19 | SIGNOFF PASS, 30 checks (again on `5f7e3f6`) | release_07 |
 
 The outline was chosen at global route: the 3:2 outline at 56% overflowed
 at the crossroad west of the report channel's mouth (run outline_01), and
 the frozen one is 41.76 um wider with that crossroad held to 35% cell
 density (run outline_02). The 16-lane synthesis is unchanged by the
-configurations (run synth_l12_01). The differences at the ports and
-registers are in the specification's chapter Release 3.0, the case-file
-differences in the verification plan, the outline in the floorplan
-chapter, and the review in the design review's rows L1 to L7.
+configurations (run synth_l12_01). Spares are sized by their reach, not by
+their share of the cells: the derivative keeps release 2.1's 48 clusters
+of the whole mix, because about 2.4% would take either tiles that put a
+register up to 223.8 um from a cluster or clusters without the pairs of
+gates that make any two-input AND or OR (specification, Release 3.0,
+Targets). The differences at the ports and registers are in the
+specification's chapter Release 3.0, the case-file differences in the
+verification plan, the outline in the floorplan chapter, the views in the
+integration notes' section 12-lane derivative, and the review in the
+design review's rows L1 to L7.
 
 ## Closed and open
 
-Closed: release 2.1, with SIGNOFF PASS of `signoff/pilotfish_160.toml`
-including the power goal, every own check, its views and read-back, the
-release run, and the rebuild of release 2.0 from its commit.
+Closed: release 3.0, the 12-lane derivative, with SIGNOFF PASS of
+`signoff/pilotfish_l12.toml`, every own check, its views and read-back and
+its release run; release 2.1, signed off again beside it from the same
+checkout, with its views and read-back and its release run; and the
+rebuilds of releases 2.1 and 2.0 from their commits. `signoff/pending` is
+empty.
 
-Open for release 3.0, the 12-lane derivative: its case files are final at
-commit `e50fc1e` and wait to be locked beside its limits; its spares stand
-at 2.92% of the cells against about 2.4%; it has no hand-off views and no
-release run yet. Its first full pass is signed off (run signoff_l12_02).
+Open and weaknesses that stay listed:
 
-Open for release 2.1: nothing is in `signoff/pending`. Idle cell power is 2.13 mW against
-release 2.0's 1.96 mW: within its 15% of full load, but above release
-2.0's figure, which release 2.1 was to keep. Every
-clock gate loads the root of the tree, which runs in idle, and release 2.1
-has 137 gates against 73; the two ways tried to take the gates off the
-root in idle broke the clock budgets (run measures_01). Weaknesses that
-stay listed: the port comparison covers what the bench drives (scan held
-off, `LANES` 16 and 8); a core reset in the cycle after a ring
-acknowledge could give the ring a response word a cycle older than release
-1.2 would (design review, GR7), a case that no run drives exactly; three
-surviving mutants are argued port-invisible by reasoning, not proved
-(verification plan, Mutants that survive); the clock report's skew is
-judged over timed pairs, and the span over all registers is 0.130 ns.
+- The rebuild of release 2.1 from its commit (run rebuild21_01) gave
+  SIGNOFF PASS and passed every own check, but its port comparison's two
+  long cases first ran into their 900 s time-out on a loaded machine and
+  passed only when that check was run again alone. The long cases take
+  560 to 720 s beside a sign-off run, so the time-out depends on the load.
+- Idle cell power of release 2.1 is 2.13 mW against release 2.0's 1.96 mW:
+  within 15% of full load, but above release 2.0's figure, which release
+  2.1 was to keep. Every clock gate loads the root of the tree, which runs
+  in idle; the two ways tried to take the gates off the root broke the
+  clock budgets (run measures_01).
+- The port comparison covers what the bench drives (scan held off, `LANES`
+  16, 12 and 8). A core reset in the cycle after a ring acknowledge could
+  give the ring a response word a cycle older than release 1.2 would
+  (design review, GR7), a case that no run drives exactly.
+- Surviving mutants (3, 5, 16 and 108 or 109) are argued port-invisible by
+  reasoning, not proved (verification plan, Mutants that survive).
+- The clock report's skew is judged over timed pairs; the span over all
+  registers is 0.130 ns at 16 lanes.
+- No run writes LANE_MASK bit 11 alone: restart_top enables lanes 0 to 3
+  and 11, and no mutant breaks the mask bit itself.
 
 ## Release
 
+Release 3.0 is commit `5f7e3f6`, the commit that run signoff_14 signed off
+from a clean checkout; its records add no figure, since every recorded
+figure of both grades came out as recorded. Its views were written and
+read back in runs handoff_l12_02 (12 lanes) and handoff_08 (16 lanes), and
+its release run, release_07, ran `signoff run --release` of both
+configurations on that commit with the build of signoff_14.
+
 Release 2.1 is commit `4f3934a`, which added the rows of run signoff_13 to
-`runs/signoff.csv`. Its views were written and read back in run
-handoff_07, and its release run, release_06, ran
-`signoff run signoff/pilotfish_160.toml --release` on that commit with the
-build of signoff_13. Release 2.0 is commit `c6e7258` (runs signoff_12,
-handoff_06, release_05), release 1.2 commit `0f30438` (runs signoff_09,
-handoff_05, release_04), release 1.1 commit `52bd0ee` and release 1.0
-commit `3bb9c99`; no tag is kept in the repository.
+`runs/signoff.csv` (runs handoff_07, release_06). Release 2.0 is commit
+`c6e7258` (runs signoff_12, handoff_06, release_05), release 1.2 commit
+`0f30438` (runs signoff_09, handoff_05, release_04), release 1.1 commit
+`52bd0ee` and release 1.0 commit `3bb9c99`; no tag is kept in the
+repository.
 
 Each earlier release is built by its own scripts at its release commit.
-`make release-2.0` exports `c6e7258` into `build/release_2.0` and runs that
-commit's `make signoff`, which signs off release 2.0 with its own flow and
-checks (run rebuild20_01). `make release-1.2` exports `0f30438` into
-`build/release_1.2` and runs that commit's `make signoff`, which rebuilds
-release 1.0, the release 1.1 ECO and the release 1.2 metal-only fix and
-signs off release 1.2 (run rebuild12_01);
+`make release-2.1` exports `4f3934a` into `build/release_2.1` and runs that
+commit's `make signoff` (run rebuild21_01), and `make release-2.0` does the
+same for `c6e7258` (run rebuild20_01). `make release-1.2` exports `0f30438`
+into `build/release_1.2` and runs that commit's `make signoff`, which
+rebuilds release 1.0, the release 1.1 ECO and the release 1.2 metal-only
+fix and signs off release 1.2 (run rebuild12_01);
 `RELEASE_TARGETS='signoff signoff-1.1 signoff-1.0'` also signs off the two
 earlier releases there. The ECO stages of release 1.1 (`eco/eco.mk`,
 `flow/eco_*.tcl`) and the metal-only stages of release 1.2
@@ -183,22 +219,28 @@ the model, and beside them, for each configuration (`pilotfish_160` and
 design, bench and coverage checks (mutants too for the 16-lane grade), the
 idle clocking check on the RTL with its mutants, the port comparison with
 release 1.2 at the configuration's lane count with its mutant, the directed
-first-sample runs with their mutants and the latency check on an RTL with
-one register more, and takes the design at 6.25 ns through placement, the
-equivalence proof, the early sign-off run and the floorplan check
-(10 min 37 s with an empty HOME on a clean clone of `2b4a93f`). The 12-lane
-mutant draw runs in its whole sign-off (run signoff_l12_02), not in CI.
+first-sample runs with their mutants (at 12 lanes the top-lane run
+restart_top and its lane-11 mutant too) and the latency check on an RTL
+with one register more, and takes the design at 6.25 ns through placement,
+the equivalence proof, the early sign-off run and the floorplan check
+(15 min 9 s with an empty HOME on a clean clone of `5f7e3f6`, beside a
+sign-off run of release 2.1). The 12-lane mutant draw runs in its whole
+sign-off (run signoff_14), not in CI.
 
 `make l12-TARGET` runs any target for the 12-lane derivative in
 `build/l12`.
 
-`make signoff` synthesizes the RTL, lays it out to GDS with spares and
-fill, and runs the whole sign-off and the own checks side by side (about
-22 minutes from an empty build). `make power-breakdown` then splits the
+`make signoff` synthesizes the RTL and lays it out to GDS with spares and
+fill for both configurations side by side, then runs each one's whole
+sign-off and own checks, one configuration at a time (77 minutes from an
+empty build in run signoff_14); `make l12-signoff` or
+`SIGNOFF_CONFIGS=pilotfish_160` picks one. `make power-breakdown` then splits the
 layout's power by unit and kind. `make handoff` then writes the views for
 the chip into `build/handoff` (GDS, LEF, Liberty at slow and fast, scan
 netlist, chain list and spare map, SPEF at three corners, SDC of both
-modes), and `make handoff-readback` reads each back as a chip would.
+modes), and `make handoff-readback` reads each back as a chip would;
+`make l12-handoff` writes the derivative's into `build/l12/handoff`, with
+`l12` in every file name. `make pictures-spares` draws the spare map.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
 kit under `$PDK_ROOT`, the OpenROAD flow platform under `$FLOW_HOME`,
