@@ -127,7 +127,9 @@ it was seen to fail on a layout without fill (``tests/test_density.py``
 holds its bad inputs).
 
 For release 2.0, ``make signoff`` runs every own check on the layout of
-``build/flow``. ``fill-timing`` stands in for sign-off's extraction, which
+``build/flow``. Since release 3.0 it lays out both configurations and then
+runs each one's sign-off with its own checks beside it, the derivative's in
+``build/l12``. ``fill-timing`` stands in for sign-off's extraction, which
 leaves the floating fill out, and stops on a DEF without fill.
 ``port-compare`` renames the modules of the working RTL and of the release
 1.2 copy in ``tests/reference/release_1.2`` at build time, puts both under
