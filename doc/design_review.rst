@@ -727,11 +727,10 @@ the changes made since.
        the design, and the 12-lane case files were nobody's to lock.
      - medium
      - The workload keeps the 16-lane workload's configuration, stream
-       length, dwell and reads. The 12-lane case files are final at commit
-       e50fc1e and are locked beside the derivative's limits before the
-       sign-off runs that count.
-     - sign-off ``lock`` of ``signoff/pilotfish_l12.toml``, once the files
-       are locked
+       length, dwell and reads. The 26 12-lane case files, final at commit
+       e50fc1e, are locked beside the derivative's limits.
+     - sign-off ``lock`` of ``signoff/pilotfish_l12.toml`` (59 locked
+       files, none changed, on main and in run release_07)
    * - L5
      - One tree builds both configurations, so a change for the derivative
        could move the 16-lane grade's netlist or layout.
