@@ -761,3 +761,23 @@ the changes made since.
        coalesce_timeout and coalesce_meet use lanes 0 and 1 and change only
        in the CAPABILITY read.
      - sign-off ``bench`` (coalesce_count at 12 lanes)
+   * - L8
+     - The 12-lane directed runs drive lanes 0 to 3, as at 16 lanes, so no
+       run drives lane 11 or LANE_MASK bit 11, and a fault there would pass.
+     - medium
+     - The directed run restart_top enables lanes 0 to 3 and 11 (LANE_MASK
+       0x80F, read back), and lane 11 restarts on a -1 chip after tracked
+       periods 126 times. Its mutant restarts lane 11 alone on a +1 chip;
+       restart_top fails on it, and the other directed runs pass.
+     - ``make l12-directed``, ``make l12-directed-mutants`` and the 12-lane
+       port comparison (16 of 16), in CI and in run signoff_14
+   * - L9
+     - The 48 spare clusters of the 16-lane grade are 2.92% of the
+       derivative's cells, against about 2.4% in the plan.
+     - low
+     - Spares are sized by reach (specification, Release 3.0, Targets):
+       every register within the tile bound of a cluster of the whole mix.
+       About 2.4% would stretch the bound to 223.8 um or drop cells from
+       the mix.
+     - spare stage of run signoff_14 (worst register 188.4 um, bound
+       191.4 um), spare map in the run record
