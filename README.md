@@ -142,7 +142,7 @@ Targets). The differences at the ports and registers are in the
 specification's chapter Release 3.0, the case-file differences in the
 verification plan, the outline in the floorplan chapter, the views in the
 integration notes' section 12-lane derivative, and the review in the
-design review's rows L1 to L7.
+design review's rows L1 to L9.
 
 ## Closed and open
 
