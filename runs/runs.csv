@@ -54,8 +54,10 @@ outline_02,global route,0.433,0.000,0.209,0,,,12-lane outline 41.76 um wider at 
 signoff_l12_01,signoff,0.431,0.000,0.051,,0,674267,first whole sign-off of pilotfish_l12; FAIL on power and ir (workload name) and on the figure and record that follow from them; 26 checks passed
 signoff_l12_02,signoff,0.431,0.000,0.051,,0,674267,make l12-signoff --record on 000f1b3; SIGNOFF PASS with 29 checks; power_mw 25.232; every own check passes; own full load 36.12 mW tracking 32.6% idle 5.5%
 handoff_l12_01,handoff,,,,,,,views of pilotfish_l12 with l12 in every name from the build of signoff_l12_02; every read-back passes; worst port row -0.0052 ns
+rebuild21_01,signoff,0.607,0.000,0.049,,0,749370,make release-2.1: release 2.1 rebuilt from 4f3934a in an export; SIGNOFF PASS with 29 checks, power_mw 30.174; port comparison timed out on two long cases under load and passed 16 of 16 when run again alone
 signoff_14,signoff,0.607,0.000,0.049,,0,749370,pilotfish_160 in make signoff of both grades from an empty build on a clean clone of 5f7e3f6; SIGNOFF PASS with 28 checks (lock not applicable outside the project folder); every own check passes; figures as signoff_13
 signoff_14,signoff,0.431,0.000,0.051,,0,674267,pilotfish_l12 in the same run; SIGNOFF PASS with 28 checks; power_mw 25.232; every own check passes; figures as signoff_l12_02
 handoff_08,handoff,,,,,,,views and read-back of the 16-lane grade on main and from the build of signoff_14; names and verdicts as handoff_07
 handoff_l12_02,handoff,,,,,,,views of both grades from the build of signoff_14; every read-back passes; worst port row -0.0052 ns (12 lanes) and -0.0037 ns (16 lanes)
 release_07,signoff,0.431,0.000,0.051,,0,674267,signoff --release of pilotfish_l12 and then pilotfish_160 on 5f7e3f6 with the build of signoff_14; SIGNOFF PASS with 30 checks each, lock 59 files, record 19 of 19; release 3.0
+rebuild21_02,signoff,0.607,0.000,0.049,,0,749370,make release-2.1 again on a quiet machine: SIGNOFF PASS with 29 checks, power_mw 30.174, every own check passes (long cases 324 and 428 s); 33 min 49 s

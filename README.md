@@ -65,6 +65,7 @@ signoff_14, which signed off both grades from one clean checkout of
 | Coverage | 90% of lines and branches | 99.1%, 97.8% | 99.1%, 98.2% | signoff_13 |
 | Mutants | 85% of 30, 70% of 20 | 90% (27), 95% (19) | 90%, 90% | signoff_13 |
 | Hand-off read-back | every row within 0.01 ns | worst 0.0037 ns (port timing), 0.0000 ns (SPEF) | 0.0040, 0.0000 | handoff_07 |
+| Release 2.1 rebuilt from its commit | SIGNOFF PASS, every own check | SIGNOFF PASS, 29 checks, power_mw 30.174, every own check | | rebuild21_02 |
 | Release 2.0 rebuilt from its commit | SIGNOFF PASS | SIGNOFF PASS, 29 checks, power_mw 50.143 | | rebuild20_01 |
 
 The own power figures cover the stream of each workload and rest on the
@@ -155,11 +156,11 @@ empty.
 
 Open and weaknesses that stay listed:
 
-- The rebuild of release 2.1 from its commit (run rebuild21_01) gave
-  SIGNOFF PASS and passed every own check, but its port comparison's two
-  long cases first ran into their 900 s time-out on a loaded machine and
-  passed only when that check was run again alone. The long cases take
-  560 to 720 s beside a sign-off run, so the time-out depends on the load.
+- The port comparison's long cases take 560 to 720 s beside a sign-off
+  run, against a 900 s time-out, so they depend on the machine's load: the
+  first rebuild of release 2.1 (run rebuild21_01) gave SIGNOFF PASS but
+  timed out on both long cases, and passed in full when run again on a
+  quiet machine (run rebuild21_02).
 - Idle cell power of release 2.1 is 2.13 mW against release 2.0's 1.96 mW:
   within 15% of full load, but above release 2.0's figure, which release
   2.1 was to keep. Every clock gate loads the root of the tree, which runs
@@ -194,7 +195,7 @@ repository.
 
 Each earlier release is built by its own scripts at its release commit.
 `make release-2.1` exports `4f3934a` into `build/release_2.1` and runs that
-commit's `make signoff` (run rebuild21_01), and `make release-2.0` does the
+commit's `make signoff` (runs rebuild21_01 and rebuild21_02), and `make release-2.0` does the
 same for `c6e7258` (run rebuild20_01). `make release-1.2` exports `0f30438`
 into `build/release_1.2` and runs that commit's `make signoff`, which
 rebuilds release 1.0, the release 1.1 ECO and the release 1.2 metal-only
