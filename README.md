@@ -100,8 +100,9 @@ and sign-off `signoff/pilotfish_l12.toml` with its locked limits. Every
 figure below comes from run signoff_14, one `make signoff
 SIGNOFF_ARGS=--record` from an empty build on a clean checkout of
 `5f7e3f6`, which signed off both grades, unless the row names another run.
-It gave SIGNOFF PASS of `signoff/pilotfish_l12.toml` (29 checks), and every
-own check passed. Release 2.1's figure (run signoff_13) stands beside each.
+It gave SIGNOFF PASS of `signoff/pilotfish_l12.toml` (28 checks; the lock
+check, not applicable in a clone outside the project's folder, passed on
+main), and every own check passed. Release 2.1's figure (run signoff_13) stands beside each.
 
 ![routed layout of the derivative](doc/images/layout_l12.png)
 
@@ -112,7 +113,7 @@ own check passed. Release 2.1's figure (run signoff_13) stands beside each.
 | Die area | at most 1,780,000 um2 (release 2.1: release 1.2's outline) | 1,771,566 um2 (1,650.24 x 1,073.52 um) | 1,873,811 um2 | signoff_14 |
 | Utilization, cells and macros over the core | 56% at the start, within 3 points | 54.5% at the start, 59.37% routed | 60.16% routed | outline_02, signoff_14 |
 | Throughput goal | at most 1.0 | 1.000 (1,360 cycles a hypothesis, dwell 64) | 1.000 (1,020 cycles) | signoff_14 |
-| Function, bit-exact against the model | every run passes, RTL and netlists | 12 of 12 on RTL, gate-level at every corner | 12 of 12, 24 of 24 | signoff_14 |
+| Function, bit-exact against the model | every run passes, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level | 12 of 12, 24 of 24 | signoff_14 |
 | Ports cycle for cycle as release 1.2 | no difference | 16 of 16 runs at 12 lanes (12 bench runs, long case, 3 directed runs) | 16 of 16 | signoff_14, CI |
 | Top lane (lane 11, LANE_MASK bit 11) | a directed run and a mutant | restart_top passes; its mutant fails it, and only it | | signoff_14, CI |
 | Setup, slow corner, OCV | met | func +0.431 ns, shift +13.884 ns | +0.607, +13.967 | signoff_14 |
