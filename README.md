@@ -225,8 +225,8 @@ first-sample runs with their mutants (at 12 lanes the top-lane run
 restart_top and its lane-11 mutant too) and the latency check on an RTL
 with one register more, and takes the design at 6.25 ns through placement,
 the equivalence proof, the early sign-off run and the floorplan check
-(15 min 9 s with an empty HOME on a clean clone of `5f7e3f6`, beside a
-sign-off run of release 2.1). The 12-lane mutant draw runs in its whole
+(7 min 56 s with an empty HOME on a clean clone of `4cb1751`, and
+15 min 9 s on `5f7e3f6` beside a sign-off run of release 2.1). The 12-lane mutant draw runs in its whole
 sign-off (run signoff_14), not in CI.
 
 `make l12-TARGET` runs any target for the 12-lane derivative in
