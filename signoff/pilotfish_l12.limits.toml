@@ -87,10 +87,10 @@ figure = "hypothesis_rate"
 value = "bench_hypothesis_cycles * bench_lanes / (255.0 * bench_dwell_periods)"
 max = 1.0
 
-# the 12-lane outline at 56% starting utilization: at least 5% below the 16-lane block
+# the 12-lane outline at 3:2 and 56% starting utilization, as the 16-lane block
 [[goal]]
 figure = "die_area_um2"
-max = 1780000
+max = 1730000
 
 # power of the workload run at the typical corner, SRAMs included: not above the 16-lane grade at lower power
 [[goal]]
