@@ -151,6 +151,10 @@ l12-signoff:
 # - release-1.2 (commit 0f30438): its make signoff rebuilds release 1.0, runs the release-1.1 ECO on it
 #   and the release-1.2 metal-only fix on that, and signs off release 1.2. RELEASE_TARGETS may add
 #   signoff-1.1 and signoff-1.0, that commit's sign-off of the two earlier releases.
+# - release-3.0 (commit 5f7e3f6): both grades, the 12-lane derivative on its release 3.0 outline.
+# Each gets this tree's port-comparison time-out on its command line. The run's log ends with the
+# SHA-256 of each configuration's synthesized netlist and final DEF.
+RELEASE_3_0 := 5f7e3f6
 RELEASE_2_1 := 4f3934a
 RELEASE_2_0 := c6e7258
 RELEASE_1_2 := 0f30438
@@ -163,10 +167,15 @@ release-$(1):
 	mkdir -p $(BUILD)/release_$(1)
 	git archive $(2) | tar -x -C $(BUILD)/release_$(1)
 	status=0; for target in $(RELEASE_TARGETS); do \
-	    $(MAKE) -C $(BUILD)/release_$(1) $$$$target SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(BUILD)/release_$(1)/$$$$target.log 2>&1 || status=1; \
+	    $(MAKE) -C $(BUILD)/release_$(1) $$$$target SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
+	        PORT_COMPARE_TIMEOUT=$(PORT_COMPARE_TIMEOUT) > $(BUILD)/release_$(1)/$$$$target.log 2>&1 || status=1; \
 	    grep -h 'SIGNOFF \(PASS\|FAIL\)' $(BUILD)/release_$(1)/$$$$target.log || echo "$$$$target: no verdict"; \
-	done; exit $$$$status
+	done; \
+	echo "port-comparison time-out: $(PORT_COMPARE_TIMEOUT) s"; \
+	cd $(BUILD)/release_$(1) && find build -path '*/synth/pilotfish.v' -o -path '*/flow/final.def' | sort | xargs -r sha256sum; \
+	exit $$$$status
 endef
+$(eval $(call release_rule,3.0,$(RELEASE_3_0)))
 $(eval $(call release_rule,2.1,$(RELEASE_2_1)))
 $(eval $(call release_rule,2.0,$(RELEASE_2_0)))
 $(eval $(call release_rule,1.2,$(RELEASE_1_2)))

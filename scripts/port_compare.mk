@@ -16,7 +16,19 @@ reference-1.2:
 PORT_COMPARE_DIR ?= $(BUILD)/port_compare
 PORT_COMPARE_RTL_LIST ?= $(RTL_LIST)
 PORT_COMPARE_JOBS ?= 4
-PORT_COMPARE_TIMEOUT ?= 900
+# Time-out of each run, derived from the longest case's measured time, not set by hand: long_lanes16
+# took 428 s on one simulator thread on a quiet machine (run rebuild21_02), the longest run of either
+# configuration. Under make signoff it shares the cores with sign-off's THREADS and the own checks'
+# jobs, so a run may take the measured time times the jobs per core (at least 1). Beside sign-off it
+# took up to 1.69 times its quiet time (run signoff_14), and above 2.1 times with a second build
+# beside it (run rebuild21_01), so the time-out is three times that figure. A release rule passes it
+# on the exported commit's command line, where it overrides that commit's own setting.
+PORT_COMPARE_MEASURED_S := 428
+PORT_COMPARE_MARGIN := 3
+PORT_COMPARE_CORES := $(shell nproc)
+PORT_COMPARE_LOAD_JOBS = $(THREADS) + $(OWN_CHECK_JOBS) + $(PORT_COMPARE_JOBS)
+PORT_COMPARE_TIMEOUT ?= $(shell jobs=$$(( $(PORT_COMPARE_LOAD_JOBS) )); cores=$(PORT_COMPARE_CORES); \
+    [ $$jobs -gt $$cores ] || jobs=$$cores; echo $$(( ($(PORT_COMPARE_MEASURED_S) * $(PORT_COMPARE_MARGIN) * jobs + cores - 1) / cores )))
 PORT_COMPARE_LONG_pilotfish_160 := long_lanes8 long_lanes16
 PORT_COMPARE_LONG_pilotfish_l12 := long_lanes12
 PORT_COMPARE_LONG ?= $(PORT_COMPARE_LONG_$(CONFIG))
@@ -35,8 +47,9 @@ port-compare:
 	$(PYTHON) scripts/port_compare.py rename $(PORT_REFERENCE_DIR)/rtl/files.f --prefix reference_ \
 	    --base $(PORT_REFERENCE_DIR) --inside $(PORT_REFERENCE_DIR) --out $(PORT_COMPARE_DIR)/reference
 	@runs=$$($(PYTHON) scripts/port_compare.py runs $(DESIGN_JSON) $(PORT_COMPARE_LONG) $(PORT_COMPARE_DIRECTED_ARGS) $(if $(PORT_COMPARE_ONLY),--only $(PORT_COMPARE_ONLY))) || exit 1; \
-	start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j$(PORT_COMPARE_JOBS) $$(for run in $$runs; do case $$run in long_*) echo $(PORT_COMPARE_DIR)/$$run.sim.log;; esac; done) \
+	start=$$(date +%s); timeout=$(PORT_COMPARE_TIMEOUT); \
+	echo "each run's time-out: $$timeout s"; \
+	$(MAKE) --no-print-directory -k -j$(PORT_COMPARE_JOBS) PORT_COMPARE_TIMEOUT=$$timeout $$(for run in $$runs; do case $$run in long_*) echo $(PORT_COMPARE_DIR)/$$run.sim.log;; esac; done) \
 	    $$(for run in $$runs; do case $$run in long_*) ;; *) echo $(PORT_COMPARE_DIR)/$$run.sim.log;; esac; done); \
 	status=0; \
 	$(PYTHON) scripts/port_compare.py summary $(PORT_COMPARE_DIR) $$runs --lanes $(LANES) > $(PORT_COMPARE_DIR)/summary.log || status=1; \
