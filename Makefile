@@ -168,10 +168,10 @@ release-$(1):
 	git archive $(2) | tar -x -C $(BUILD)/release_$(1)
 	status=0; for target in $(RELEASE_TARGETS); do \
 	    $(MAKE) -C $(BUILD)/release_$(1) $$$$target SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
-	        PORT_COMPARE_TIMEOUT=$(PORT_COMPARE_TIMEOUT) > $(BUILD)/release_$(1)/$$$$target.log 2>&1 || status=1; \
+	        PORT_COMPARE_TIMEOUT=$$(PORT_COMPARE_TIMEOUT) > $(BUILD)/release_$(1)/$$$$target.log 2>&1 || status=1; \
 	    grep -h 'SIGNOFF \(PASS\|FAIL\)' $(BUILD)/release_$(1)/$$$$target.log || echo "$$$$target: no verdict"; \
 	done; \
-	echo "port-comparison time-out: $(PORT_COMPARE_TIMEOUT) s"; \
+	echo "port-comparison time-out: $$(PORT_COMPARE_TIMEOUT) s"; \
 	cd $(BUILD)/release_$(1) && find build -path '*/synth/pilotfish.v' -o -path '*/flow/final.def' | sort | xargs -r sha256sum; \
 	exit $$$$status
 endef
