@@ -126,9 +126,7 @@ foreach first $wrappers {
 
 # The register file's paths to all six memories cross the mouth of the report channel west of the
 # dwell store. Global routing overflowed there at full density, so the cells are thinned out.
-lassign [dict get $halos u_code_table] - north_bottom code_east -
-lassign [dict get $halos u_dwell_store] dwell_west dwell_bottom - -
-set crossroad [list $code_east $dwell_bottom $dwell_west $north_bottom]
+set crossroad [crossroad_region $halos]
 create_blockage -region $crossroad -max_density $crossroad_density
 puts "macros: density held to $crossroad_density% at $crossroad"
 

@@ -75,3 +75,34 @@ proc sram_instances {} {
 proc microns {dbu} {
     return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
 }
+
+# Halo of each memory as the macro stage left it in the layout: the hard placement blockage that
+# holds the macro's box, in microns, keyed by wrapper.
+proc macro_halos {} {
+    set halos {}
+    foreach {wrapper inst} [sram_instances] {
+        set box [$inst getBBox]
+        set found {}
+        foreach blockage [[block] getBlockages] {
+            if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+            set halo [$blockage getBBox]
+            if {[$halo xMin] <= [$box xMin] && [$halo yMin] <= [$box yMin] &&
+                [$halo xMax] >= [$box xMax] && [$halo yMax] >= [$box yMax]} {
+                set found [list [microns [$halo xMin]] [microns [$halo yMin]] [microns [$halo xMax]] [microns [$halo yMax]]]
+            }
+        }
+        if {$found eq ""} {
+            error "no halo holds the memory of $wrapper"
+        }
+        dict set halos $wrapper $found
+    }
+    return $halos
+}
+
+# The crossroad west of the report channel's mouth: between the code-phase table's halo and the
+# dwell store's, from the dwell store's lower halo edge up to the code-phase table's.
+proc crossroad_region {halos} {
+    lassign [dict get $halos u_code_table] - north_bottom code_east -
+    lassign [dict get $halos u_dwell_store] dwell_west dwell_bottom - -
+    return [list $code_east $dwell_bottom $dwell_west $north_bottom]
+}

@@ -103,6 +103,10 @@ set top_strap_width 4.0
 set top_strap_pitch 75.6
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
+# Regions where the via stacks from the rails to TopMetal1 are left out (flow/grid.tcl), and the
+# farthest that a point of a rail may then lie from its nearest stack. None in the 16-lane grade.
+set stack_free_regions {}
+set rail_feed_reach 250.0
 
 # placement
 set signal_layers {Metal2 Metal5}

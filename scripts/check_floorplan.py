@@ -102,7 +102,7 @@ def check_utilization(check, block, settings, areas):
         "utilization",
         abs(utilization - target) <= tolerance,
         f"{utilization:.3f} of the core ({cells:.0f} um2 cells after scan, {padding:.0f} um2 hold padding, "
-        f"{macros:.0f} um2 macros), target {target:.2f} +- {tolerance:.2f}",
+        f"{macros:.0f} um2 macros), target {target:.2f} +- {tolerance:g}",
     )
 
 
