@@ -144,6 +144,29 @@ signoff: layouts
 l12-signoff:
 	$(MAKE) SIGNOFF_CONFIGS=pilotfish_l12 signoff
 
+# The grid stage's rule for via stacks, on copies of the derivative's grid stage with a lower bound:
+# at 100 um, below the 129.72 um that the crossroad's rails reach when fed from one side, it must keep
+# the stacks of some rails and end within the bound; at 60 um, below the 75.6 um that the rails at
+# the core's west edge reach from the first strap, it must stop the layout with the rule's message.
+STACK_RULE_DIR = $(BUILD)/stack_rule
+stack_rule_grid = mkdir -p $(STACK_RULE_DIR)/$(1) && cp $(FLOW_DIR)/4_scan_swap.odb $(STACK_RULE_DIR)/$(1)/ && \
+    printf 'source $(FLOW_CONFIG)\nset rail_feed_reach $(1)\n' > $(STACK_RULE_DIR)/$(1)/config.tcl && \
+    FLOW_BUILD=$(STACK_RULE_DIR)/$(1) FLOW_CONFIG=$(STACK_RULE_DIR)/$(1)/config.tcl $(call layout,flow/grid.tcl) \
+    > $(STACK_RULE_DIR)/$(1)/grid.log 2>&1
+.PHONY: stack-rule-check
+stack-rule-check: $(FLOW_DIR)/4_scan_swap.odb
+	@rm -rf $(STACK_RULE_DIR)
+	@$(call stack_rule_grid,100.0) || { echo "STACK RULE FAIL: the grid stage stopped at a bound of 100 um"; \
+	    tail -5 $(STACK_RULE_DIR)/100.0/grid.log; exit 1; }; \
+	grep -h "^grid: .*left out" $(STACK_RULE_DIR)/100.0/grid.log; \
+	grep -q "left out, [1-9][0-9]* rails kept theirs" $(STACK_RULE_DIR)/100.0/grid.log || \
+	    { echo "STACK RULE FAIL: at a bound of 100 um no rail kept its stacks"; exit 1; }; \
+	if $(call stack_rule_grid,60.0); then echo "STACK RULE FAIL: the grid stage took a bound of 60 um"; exit 1; fi; \
+	grep -h "^grid: .*left out" $(STACK_RULE_DIR)/60.0/grid.log; \
+	grep -q "farther than 60.0 um from its nearest via stack" $(STACK_RULE_DIR)/60.0/grid.log || \
+	    { echo "STACK RULE FAIL: at 60 um the grid stage failed for another reason"; tail -5 $(STACK_RULE_DIR)/60.0/grid.log; exit 1; }; \
+	echo "STACK RULE PASS: at 100 um rails kept their stacks, and a bound of 60 um was refused"
+
 # Earlier releases, each rebuilt from its release commit: an export of that commit into a folder of
 # the build, where its own make signoff rebuilds and signs it off with its own checks.
 # - release-2.1 (commit 4f3934a): the 160 MHz grade at lower power, with its power goal.

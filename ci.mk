@@ -3,7 +3,7 @@
 # (mutants too for the 16-lane grade), the idle clocking check with its mutants, the port
 # comparison with release 1.2 and its mutant, the directed first-sample runs and their mutants, the
 # latency check on an RTL with one register more, and the flow through placement with its proof,
-# early sign-off and floorplan check
+# early sign-off and floorplan check, and for the derivative the grid's rule for via stacks
 .PHONY: ci ci-parts ci-python ci-config ci-pilotfish_160 ci-pilotfish_l12 test-python cases-check signoff-ci
 
 test-python:
@@ -21,7 +21,9 @@ signoff-ci:
 
 CI_CONFIG_TARGETS := signoff-ci idle-clock idle-clock-mutants port-compare port-compare-mutant directed directed-mutants \
     latency-mutant ci-flow
-ci-config: $(CI_CONFIG_TARGETS)
+# the derivative's grid leaves via stacks out, and its rule must refuse a bound below its rails' reach
+CI_CONFIG_TARGETS_pilotfish_l12 := stack-rule-check
+ci-config: $(CI_CONFIG_TARGETS) $(CI_CONFIG_TARGETS_$(CONFIG))
 
 # each configuration in a make of its own, three of its targets at a time, the tests of the model
 # and the case folders beside them; each log is printed whole when it ends
