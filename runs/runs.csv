@@ -61,3 +61,5 @@ handoff_08,handoff,,,,,,,views and read-back of the 16-lane grade on main and fr
 handoff_l12_02,handoff,,,,,,,views of both grades from the build of signoff_14; every read-back passes; worst port row -0.0052 ns (12 lanes) and -0.0037 ns (16 lanes)
 release_07,signoff,0.431,0.000,0.051,,0,674267,signoff --release of pilotfish_l12 and then pilotfish_160 on 5f7e3f6 with the build of signoff_14; SIGNOFF PASS with 30 checks each, lock 59 files, record 19 of 19; release 3.0
 rebuild21_02,signoff,0.607,0.000,0.049,,0,749370,make release-2.1 again on a quiet machine: SIGNOFF PASS with 29 checks, power_mw 30.174, every own check passes (long cases 324 and 428 s); 33 min 49 s
+outline_03,groute,0.514,0.000,0.236,0,,,3:2 outline at 56% with the via stacks left out of the crossroad (44 stacks); crossroad density 45%: no overflow; tightest area 99%; 55%: 1 track at the end
+rebuild30_01,signoff,0.431,0.000,0.051,,0,674267,make release-3.0: SIGNOFF PASS of both grades of 5f7e3f6 with 29 checks each; record 19 of 19; every own check passes; port-comparison time-out 1370 s; 47 min 29 s
