@@ -153,6 +153,23 @@ one check, the sums of lane 11's report, and passed ``restart_lanes`` and
 either of those two fails on it. The figures of these runs are given in
 Pilotfish-RTC verification (Port comparison and directed runs at 12 lanes).
 
+Each run of the port comparison has a time-out, derived rather than set by hand
+(``scripts/port_compare.mk``): the longest case, ``long_lanes16``, took 428 s on one
+simulator thread on a quiet machine (run rebuild21_02). Under ``make signoff`` it shares the
+cores with sign-off's threads (8), the own checks' jobs (4) and the comparison's jobs (4), so the
+measured time is scaled by those 16 jobs over the machine's cores, at least 1, and by a margin of
+3: beside sign-off the long cases took up to 1.69 times their quiet time (run signoff_14), and over
+2.1 times with a second build beside them (run rebuild21_01). On 15 cores that is 1,370 s. The
+release rules pass the figure on the exported commit's make command line, where it overrides the
+900 s that the commits of releases 2.1 and 3.0 set.
+
+``stack-rule-check`` (derivative only, in CI) holds the grid stage's rule for via stacks
+(Floorplan, 12-lane derivative, Grid). On copies of the derivative's grid stage it passes only if
+a bound of 100 um, below the 129.72 um that the crossroad's rails reach from one side, keeps the
+stacks of some rails and ends within the bound, and if a bound of 60 um, below the 75.6 um of the
+rails at the core's west edge, stops the layout with the rule's message. At 100 um the stacks of 9
+rails stayed and the farthest rail point was 91.92 um from a stack.
+
 Figures for integration
 -----------------------
 
@@ -524,6 +541,9 @@ Each script has been seen to fail on a bad input. The tests in
        ``ring_out``
      - ``make port-compare-mutant``, ``tests/test_port_compare.py``,
        manual runs
+   * - grid rule for via stacks
+     - a bound below the reach of the rails at the core's edge (60 um)
+     - ``make l12-stack-rule-check``
    * - pin comparison
      - a moved pin, another layer, another outline, a missing list; the
        first 2.0 layout, whose pins the placer had set anew, differed in

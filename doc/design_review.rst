@@ -781,3 +781,89 @@ the changes made since.
        the mix.
      - spare stage of run signoff_14 (worst register 188.4 um, bound
        191.4 um), spare map in the run record
+
+Release 3.1 review
+------------------
+
+The area recovery of the derivative was reviewed from the requirements, the plan for release 3.1
+(the same derivative on the 3:2 outline at 56%, die 1,608.48 x 1,073.52 um, with ``die_area_um2`` at
+most 1,730,000 um2), the floorplan chapter, runs outline_01, outline_02 and signoff_14, and the
+flow's grid, macro and pin scripts (Pilotfish-RTC specification, Release 3.1: area recovery on the
+12-lane derivative). The review worked the outline's budgets by arithmetic; the rows below are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A via stack left out only where a rail is fed from both sides keeps
+       both crossroad stacks (VSS at 721.0 to 725.0 um, VDD at 758.8 to
+       762.8 um), because the rails in the dwell store's band end at its
+       west end and these straps are their easternmost feeds. The edge
+       (756.0, 842.4) to (763.2, 849.6), which overflowed in run
+       outline_01, then keeps 8 of its 21 tracks. The two edges at x 777.6
+       um lie 15 um or more from any strap, out of reach of any via rule.
+     - high
+     - The rule is set by IR drop: in the regions that
+       ``stack_free_regions`` names, found from the macro halos, a stack
+       is left out wherever every point of its rail stays within
+       ``rail_feed_reach`` (250 um) of a remaining stack, so a rail ending
+       at a macro may be fed from one side. The derivative names the
+       crossroad: 44 stacks are left out, farthest rail point 129.72 um
+       from a feed. The edges at x 777.6 um were left to the density lever.
+     - run outline_03 (no overflow at 45%, tightest area 99%, and neither
+       edge at x 777.6 um overflowed), ``make l12-stack-rule-check``, and
+       sign-off's ``ir`` in run signoff_15
+   * - A2
+     - The plan let only the derivative's settings change, but the grid
+       script made one Metal1 to TopMetal1 connection at every crossing,
+       the macro script had one halo for every pinless edge and no anchor
+       for a moved code-phase table, and the pin script built the north
+       span from the code-phase table's east edge.
+     - medium
+     - The grid stage takes ``stack_free_regions`` (empty by default) and
+       ``rail_feed_reach``; the crossroad is one procedure that the macro
+       and grid stages share. The grid lever alone cleared the overflow,
+       so the macro places, halos and pin rules kept their scripts and no
+       setting was added to them. The floorplan check takes the
+       derivative's own tolerance (half a point about 56%), which release
+       3.0's outline (54.5%) would fail.
+     - 16-lane final DEF equal to that of run rebuild30_01 (SHA-256 in its
+       record), and the floorplan check of run signoff_15
+   * - A3
+     - Sign-off's IR check runs at the workload run's power, 25.23 mW in
+       run signoff_14 with cells at 23.51 mW against 36.12 mW at full load,
+       so 1.0% measured there is about 1.5% at full load, and nothing held
+       the share of 3% that the block may take.
+     - low
+     - The share is stated at full-load power: sign-off's IR figure times
+       the ratio of full-load to workload cell power (static drop is linear
+       in current), in the floorplan chapter and the integration notes. No
+       IR analysis of the project's own is written.
+     - run signoff_15 (``ir``, ``power``) and the own power check
+   * - A4
+     - The release rule passed only ``SIGNOFF_ARGS`` to the exported
+       commit's make, and 5f7e3f6 and 4f3934a set
+       ``PORT_COMPARE_TIMEOUT ?= 900``, so a time-out derived in the tree
+       would reach neither rebuild, where the failure under load occurred
+       (run rebuild21_01).
+     - low
+     - The time-out is derived from the longest case's measured time, 428
+       s on one simulator thread (run rebuild21_02), times the jobs per
+       core under ``make signoff``, times 3 (1,370 s on 15 cores). The
+       release rule passes it on the sub-make's command line.
+     - run rebuild30_01 (the exported make's command line and log)
+   * - A5
+     - No SHA-256 of the 12-lane netlist or of either final DEF was
+       recorded, so "unchanged" had nothing to be compared against.
+     - low
+     - ``make release-3.0`` lists the SHA-256 of both netlists and both
+       final DEFs of its rebuild of 5f7e3f6, and the tree's are compared
+       with them.
+     - runs rebuild30_01 and signoff_15

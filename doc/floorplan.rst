@@ -469,13 +469,14 @@ runs the kit's deck without its density rules, which judge a whole chip.
 ------------------
 
 The derivative ``pilotfish_l12`` (``make l12-TARGET``) runs the same stages with its own outline,
-pins and crossroad density. Everything else in this chapter holds for it as written.
+pins, crossroad density and grid rule (``flow/configs/pilotfish_l12.tcl``). Everything else in this
+chapter holds for it as written. Release 3.0 froze it on a wider outline; release 3.1 puts it on the
+3:2 outline at 56%.
 
 Outline
 ~~~~~~~
 
-The outline is sized as the 16-lane grade's was, and chosen at global route (runs outline_01 and
-outline_02):
+The outline is sized as the 16-lane grade's was:
 
 =============================================  ==============
 Item                                           Area (um2)
@@ -488,51 +489,98 @@ Total                                          954,001
 =============================================  ==============
 
 954,001 um2 at 56% asks for 1,703,573 um2, a core of 1,598.88 x 1,065.96 um at 3:2 in whole sites
-and rows. On that outline the code-phase table still ends at 678.24 um and the dwell store starts at
-779.20 um, so the crossroad west of the report channel's mouth, which the register file's paths to
-all six memories cross and whose nets do not scale with ``LANES``, narrows from 147 to 81 um between
-the halos. Global routing overflowed there at every cell density tried (run outline_01). The frozen
-outline keeps the height and is 41.76 um wider, all of which goes to the crossroad:
+and rows:
 
-=============================  =====================================
-Core                           1,640.64 x 1,065.96 um (3,418 sites x 282 rows)
-Core area                      1,748,857 um2
-Die                            1,650.24 x 1,073.52 um (aspect ratio 1.537)
-Die area                       1,771,566 um2 (limit 1,780,000)
-Starting utilization           54.5%
-=============================  =====================================
+=============================  ==============================================================
+Core                           1,598.88 x 1,065.96 um (3,331 sites x 282 rows)
+Core area                      1,704,342 um2
+Die                            1,608.48 x 1,073.52 um (aspect ratio 1.498)
+Die area                       1,726,736 um2 (limit 1,730,000)
+Starting utilization           56.0% (floorplan check, held to 56% within half a point)
+Routed utilization             60.5% of the core, cells and macros (sign-off, run signoff_15)
+=============================  ==============================================================
 
-The floorplan check holds it to 56% within 3 points, as the 16-lane grade.
+Release 3.0 (runs outline_01 and outline_02) first tried this outline, found that global routing
+overflowed at the crossroad west of the report channel's mouth at every cell density, and froze an
+outline 41.76 um wider (1,650.24 x 1,073.52 um, 1,771,566 um2, 54.5%). The cause and its cure are
+in the next two sections; the wider outline is no longer built.
 
 Macros
 ~~~~~~
 
-The macros keep their corners, edges and orientations:
+The macros keep their corners, edges, orientations and the rules of the 16-lane grade:
 
 ================  ===============================  ===============  ======  ============================
 Instance          Macro                            Place (um)       Orient  Rule
 ================  ===============================  ===============  ======  ============================
 u_cand_list       RM_IHPSG13_1P_256x32_c2_bm_bist  4.80, 950.96     R0      north-west corner
 u_code_table      RM_IHPSG13_1P_256x16_c2_bm_bist  441.44, 950.96   R0      20 um east of u_cand_list
-u_report_buf      RM_IHPSG13_1P_256x64_c2_bm_bist  860.96, 950.96   R0      north-east corner, flush
-u_dwell_store     RM_IHPSG13_1P_64x64_c2_bm_bist   820.96, 786.60   R0      100 um below u_report_buf,
+u_report_buf      RM_IHPSG13_1P_256x64_c2_bm_bist  819.20, 950.96   R0      north-east corner, flush
+u_dwell_store     RM_IHPSG13_1P_64x64_c2_bm_bist   779.20, 786.60   R0      100 um below u_report_buf,
                                                                             40 um off the east edge
 u_hyp_table       RM_IHPSG13_1P_256x64_c2_bm_bist  4.80, 3.78       MX      south-west corner
-u_trig_table      RM_IHPSG13_1P_256x32_c2_bm_bist  1228.80, 3.78    MX      south-east corner
+u_trig_table      RM_IHPSG13_1P_256x32_c2_bm_bist  1187.04, 3.78    MX      south-east corner
 ================  ===============================  ===============  ======  ============================
 
-The halos, the report channel and the rule for narrow gaps are the 16-lane grade's.
+The halos, the report channel and the rule for narrow gaps are the 16-lane grade's. The 40 um strip
+east of the dwell store stays: a dwell store flush with the east edge overflowed at both of its ends
+(run route_01), and moving it east only moves width from one end to the other.
 
 Crossroad
 ~~~~~~~~~
 
-The crossroad runs from 688.24 to 810.96 um across and from 766.60 to 930.96 um up, 122.72 um wide
-between the halos against 147 um at 16 lanes. It carries the same nets in less width, and three
-of the TopMetal1 straps (721.0, 758.8 and 796.6 um), which stand every 37.8 um, drop their via
-stacks to the rails through it. At a cell density of 55% and 45% one gcell edge at the dwell store's north-west corner stayed
-over capacity; at 35% global routing ends without overflow, and its tightest area, south of the
-dwell store's west end, is at 101% of what detailed routing can fill, against 106% in release 2.1.
-The derivative therefore holds the crossroad to 35%.
+The dwell store closes Metal1 to Metal4 over 784.48 um, so every vertical wire between the report
+channel and the south of the core passes one of its two ends: the crossroad at its west end, or the
+40 um strip at the east edge, which the narrow-gap rule keeps for wires alone. The register file's
+paths to all six memories, the report buffer's write data and the scan links cross there, and none
+of them scale with ``LANES``. On the 3:2 outline the crossroad runs from 688.24 to 769.20 um across
+and from 766.60 to 930.96 um up, 80.96 um wide between the halos against 147 um at 16 lanes, and two
+of the TopMetal1 straps pass through it: VSS at 721.0 to 725.0 um and VDD at 758.8 to 762.8 um.
+
+With a via stack from each strap to every rail of its net, the last overflowing gcell edge of run
+outline_01, (756.0, 842.4) to (763.2, 849.6), had 8 tracks of vertical capacity against 21 beside it.
+Cell density in the crossroad moved the overflow by a few tracks and never cleared it, because the
+blockage was the grid and the macro ends, not the cells. Release 3.1 leaves those stacks out (next
+section). At a crossroad density of 45%, global routing then ends without overflow after the first
+route and after the repairs, and the tightest area, at the dwell store's north-west corner, (763.2,
+849.6) to (792.0, 878.4), is at 99% of what detailed routing can fill, against release 3.0's 101%
+(run outline_03). At 55% one horizontal edge at the same corner stayed one track over its adjusted
+capacity, so the derivative holds the crossroad to 45%. The two edges on the dwell store's west side
+at x 777.6 um, which overflowed at 35% in run outline_01 and lie 15 um or more from any strap, did
+not overflow.
+
+Grid
+~~~~
+
+The derivative keeps the grid of the 16-lane grade, TopMetal1 straps of each net every 75.6 um and
+Metal5 straps over the SRAMs, with one change: in the regions that ``stack_free_regions`` names, the
+grid stage removes the via stacks from the rails to TopMetal1 wherever every point of each rail
+stays within ``rail_feed_reach`` of a remaining stack of its own net. A rail with no stack outside
+the regions keeps its own. The derivative names one region, the crossroad, which the grid stage finds
+from the macro halos in the layout (the same procedure gives the macro stage its density blockage).
+The Metal5 straps and their via stacks over the SRAMs stay, because the SRAMs' own supply pins are on
+Metal4. The 16-lane grade names no region, and its final DEF is unchanged.
+
+The bound follows from the IR budget. The block takes at most 1% of the supply per rail at full-load
+power, and the chip's own grid the rest of the 3% limit. A Metal1 rail is 0.44 um wide at 0.135 ohm a
+square, 0.307 ohm/um. At full load the cells draw 35.6 mW (own power check, run signoff_15), 29.7 mA at 1.2 V,
+over about 1.33 mm2 of rows, 3.78 um high, so a rail carries about 84 nA per um on average; a rail fed from
+one end over a length L drops r i L^2 / 2. With twice the average current for the densest logic, a
+rail of 250 um fed from one side drops 1.6 mV, 0.14% of the supply, leaving most of the 1% to the
+straps and stacks, and ``rail_feed_reach`` is set to 250 um. In the crossroad the grid stage left out
+44 stacks, 22 of each net, and no rail kept its own; the farthest rail point from a stack is
+129.72 um, in the dwell store's band, where the rails are now fed from the west alone (0.44 mV or
+0.04% at full load by the same arithmetic). The rails at the core's west edge already reached 75.6 um from
+the first strap. ``make l12-stack-rule-check`` runs the grid stage with bounds of 100 um, where the
+stacks of 9 rails stay, and 60 um, which stops the layout.
+
+Sign-off's IR check measures the drop at the workload run's power, and static drop is linear in
+current, so the block's share at full load is the measured figure times the ratio of full-load to
+workload cell power. Run signoff_15 measured VDD 0.0653% (0.783 mV, at the clock root buffer by the
+west edge) and VSS 0.0384% (0.461 mV, in lane 9). The workload's cells drew 23.11 mW of its 24.83 mW
+and the own power check gives 35.62 mW at full load, a ratio of 1.54, so at full load the block drops
+about 0.10% on VDD and 0.06% on VSS, a tenth of its 1% and about a thirtieth of the 3% limit. The
+worst points are not in the crossroad. Release 3.0 measured 0.049% at the workload's power.
 
 Pins
 ~~~~
@@ -547,28 +595,28 @@ Edge   Rule                                               Span (um)             
 West   moved with the middle of the edge, where ``clk``   357.32 to 657.32       380 to 680
        stands (536.76 um)
 East   mouth of the report channel                        860.96 to 940.96       906.32 to 986.32
-North  gap between the code-phase table and the report    688.24 to 850.96       688.24 to 875.44
+North  gap between the code-phase table and the report    688.24 to 809.20       688.24 to 875.44
        buffer
-South  gap between the two south tables                   799.28 to 1,218.80     799.28 to 1,243.28
+South  gap between the two south tables                   799.28 to 1,177.04     799.28 to 1,243.28
 =====  =================================================  =====================  =====================
 
-The grid keeps its strap pitch, and the feed points of the static IR check are written from the
-derivative's final DEF by ``scripts/power_sources.py`` into ``signoff/pilotfish_l12.power.toml``.
+The feed points of the static IR check are written from the derivative's final DEF by
+``scripts/power_sources.py`` into ``signoff/pilotfish_l12.power.toml``.
 
 Spare cells
 ~~~~~~~~~~~
 
 The spare stage runs unchanged, 48 clusters of the same mix in 8 columns by 6 rows of tiles, because
 the specification sizes spares by their reach (Release 3.0, Targets). On the derivative's core the
-tiles are 205.08 x 177.66 um, so no point of a tile lies more than 191.4 um from its centre. The
-figures are those of the spare stage of run signoff_l12_02:
+tiles are 199.86 x 177.66 um, so no point of a tile lies more than 188.8 um from its centre. The
+figures are those of the spare stage of run signoff_15:
 
 =================================================  ============================================
-Clusters                                           48, one moved 10 um and one 5 um for room
+Clusters                                           48, six moved 5 to 30 um for room
 Spare cells, ties included                         864 (18 a cluster)
-Share of the 29,579 standard cells before them     2.92%
+Share of the 29,535 standard cells before them     2.93%
 Area added                                         12,802 um2
-Worst register from the nearest cluster            188.4 um, ``gen_lane[11].u_lane`` (bound 191.4)
+Worst register from the nearest cluster            186.8 um, ``u_period_proc.cycle[1]`` (bound 188.8)
 =================================================  ============================================
 
 ``make pictures-spares`` draws the clusters over the outline, the macros and the tiles from the spare

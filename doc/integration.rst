@@ -1335,13 +1335,13 @@ on the grid of copy 0 when the origin of the mirrored copy lies 1.92 um west of 
 ------------------
 
 The derivative ``pilotfish_l12`` is the same block with 12 lanes in place of 16, built from the same
-tree by ``make l12-TARGET``. Its routed layout passed the whole sign-off of its configuration in run
-signoff_l12_02 (commit 000f1b3, SIGNOFF PASS, 29 checks passed) together with every own check, and its
-views were written from that database and read back in run handoff_l12_01. Release 3.0 (commit
-5f7e3f6) signed off the same layout again, beside the 16-lane grade, from a clean checkout in run
-signoff_14, whose final DEF equals that of signoff_l12_02; its views were written again in run
-handoff_l12_02 and equal those of handoff_l12_01 in every file but the GDS. Its release run is
-release_07. Its ports, clocks and constraint files are those of release 2.1.
+tree by ``make l12-TARGET``. Release 3.1 puts it on the 3:2 outline at 56%, 1,608.48 x 1,073.52 um,
+41.76 um narrower than release 3.0 (commit 5f7e3f6), with the same RTL, netlist, ports, clocks and
+constraint files. Its routed layout passed the whole sign-off of its configuration beside the 16-lane
+grade in run signoff_15, from a clean checkout, together with every own check, and its views were
+written from that build and read back in run handoff_l12_03. Release 3.0's views (runs handoff_l12_01
+and handoff_l12_02) are superseded; a chip that already holds them changes the outline, the pin
+places and the supply straps, and nothing in the timing views' interface.
 
 Views
 ~~~~~
@@ -1355,37 +1355,37 @@ uses both reads them in separate sessions.
 ==============================  ============  ==============================================================
 File                            Size (bytes)  Content
 ==============================  ============  ==============================================================
-pilotfish_l12.gds               68,901,774    layout, with the cells and SRAMs merged in
-pilotfish_l12.lef               65,807        abstract: outline, signal pins, VDD and VSS, obstructions
-pilotfish_l12_slow.lib          364,245       timing model at slow_1p08V_125C (library ``pilotfish_l12_slow``)
-pilotfish_l12_fast.lib          363,785       timing model at fast_1p32V_m40C (library ``pilotfish_l12_fast``)
-pilotfish_l12.v                 6,551,573     netlist with the scan chains stitched
+pilotfish_l12.gds               67,509,646    layout, with the cells and SRAMs merged in
+pilotfish_l12.lef               64,971        abstract: outline, signal pins, VDD and VSS, obstructions
+pilotfish_l12_slow.lib          364,258       timing model at slow_1p08V_125C (library ``pilotfish_l12_slow``)
+pilotfish_l12_fast.lib          364,359       timing model at fast_1p32V_m40C (library ``pilotfish_l12_fast``)
+pilotfish_l12.v                 6,397,261     netlist with the scan chains stitched
 pilotfish_l12_chains.txt        263           scan-in port, scan-out port and length of each chain
 pilotfish_l12_spares.txt        64,143        master, cluster and place of each unused spare cell
-pilotfish_l12_slow.spef         48,999,133    parasitics at the slow corner (maximum capacitance)
-pilotfish_l12_typical.spef      48,999,130    parasitics at the typical corner
-pilotfish_l12_fast.spef         48,999,133    parasitics at the fast corner (minimum capacitance)
+pilotfish_l12_slow.spef         49,144,383    parasitics at the slow corner (maximum capacitance)
+pilotfish_l12_typical.spef      49,144,380    parasitics at the typical corner
+pilotfish_l12_fast.spef         49,144,383    parasitics at the fast corner (minimum capacitance)
 pilotfish_l12_func.sdc          3,774         constraints of functional mode, flat
 pilotfish_l12_shift.sdc         1,932         constraints of scan shift, flat
 ==============================  ============  ==============================================================
 
-The sizes are those of run handoff_l12_01. The two constraint files are those of release 2.1 byte for
+The sizes are those of run handoff_l12_03. The two constraint files are those of release 2.1 byte for
 byte. They name the buses with wildcards and hold no lane count, and the derivative keeps every port
 and bus width of the 16-lane grade, 120 signal pins in all. The eight scan chains hold 6,085 flops,
 761 on chains 0 to 4 and 760 on chains 5 to 7, and the spare map holds all 864 cells of the 48
 clusters.
 
-The read-back of handoff_l12_01 ran every check of the 16-lane grade's read-back, with the pin places
+The read-back of handoff_l12_03 ran every check of the 16-lane grade's read-back, with the pin places
 held to the derivative's own pin rules (Floorplan, 12-lane derivative, Pins). Since the derivative's
 pins do not stand at release 1.2's places, the comparison with release 1.2's pin list covers the edge,
 layer, direction, shape size and order along the edge of every signal pin, and not their places or
 the supply pins.
 
 =====================================  ===================================================================
-Read-back                              handoff_l12_01
+Read-back                              handoff_l12_03
 =====================================  ===================================================================
-Port timing, 32 rows                   largest difference 0.0052 ns (outputs of ``clk``, setup, scan
-                                       shift, slow), every row met
+Port timing, 32 rows                   largest difference 0.0019 ns (outputs of ``clk``, setup, slow),
+                                       every row met
 Parasitics, 6 sessions of 24 rows      largest difference 0.0000 ns, 624 drivers without parasitics on
                                        both sides (the spare cells)
 Antenna data                           1 violation, mended by 1 diode, and none without the data
@@ -1398,8 +1398,9 @@ Outline and pins
 ~~~~~~~~~~~~~~~~
 
 ==============================  ====================================================
-Die, the outline of the LEF     1,650.24 x 1,073.52 um (1,771,566 um2)
-Core                            1,640.64 x 1,065.96 um, from (4.80, 3.78) um
+Die, the outline of the LEF     1,608.48 x 1,073.52 um (1,726,736 um2); release 3.0:
+                                1,650.24 x 1,073.52 um
+Core                            1,598.88 x 1,065.96 um, from (4.80, 3.78) um
 Signal routing                  Metal2 to Metal5, with the cells' own Metal1
 Supply grid                     Metal1 rails, Metal5 over the SRAMs, TopMetal1 straps
 Free to the chip                TopMetal2
@@ -1409,15 +1410,16 @@ Every signal pin keeps release 1.2's edge, layer and shape, and its order along 
 of its own (Floorplan, 12-lane derivative). A pin is 0.72 um deep and 0.20 um wide, and ``clk``, as in
 release 1.2, is 0.20 um deep and 0.72 um wide. Places are pin centres, measured along the edge from
 the south-west corner of the die (x on the south and north edges, y on the west and east edges), in
-the LEF of run handoff_l12_01.
+the LEF of run handoff_l12_03. The west and east pins stand where release 3.0 put them; the north
+and south pins moved west with the macros on the narrower outline.
 
 =====  ====  ==========================  ===================
 Edge   Pins  Centres (um)                Closest neighbours
 =====  ====  ==========================  ===================
 West   20    444.36 to 656.88            0.84 um
 East   67    864.36 to 919.80            0.84 um
-North  15    688.32 to 848.64            1.44 um
-South  18    799.68 to 1,218.72          0.96 um
+North  15    688.32 to 807.36            0.96 um
+South  18    799.68 to 1,176.96          0.96 um
 =====  ====  ==========================  ===================
 
 ====================  =====  ======  ==========
@@ -1511,52 +1513,55 @@ Pin                   Edge   Layer   Place (um)
 ``m_axis_tdata[27]``  East   Metal3  918.96
 ``m_axis_tdata[62]``  East   Metal3  919.80
 ``status[5]``         North  Metal2  688.32
-``status[6]``         North  Metal2  694.08
-``status[3]``         North  Metal2  699.36
-``status[2]``         North  Metal2  703.20
-``status[0]``         North  Metal2  705.60
-``irq``               North  Metal2  714.24
-``status[7]``         North  Metal2  755.04
-``ring_rst_n``        North  Metal2  787.68
-``ring_shift``        North  Metal2  799.20
-``status[1]``         North  Metal2  808.32
-``ring_in``           North  Metal2  811.20
-``ring_out``          North  Metal2  813.60
-``ring_update``       North  Metal2  815.04
-``ring_clk``          North  Metal2  820.32
-``status[4]``         North  Metal2  848.64
+``status[6]``         North  Metal2  692.64
+``status[3]``         North  Metal2  696.48
+``status[2]``         North  Metal2  699.36
+``status[0]``         North  Metal2  701.28
+``irq``               North  Metal2  707.52
+``status[7]``         North  Metal2  737.76
+``ring_rst_n``        North  Metal2  762.24
+``ring_shift``        North  Metal2  770.88
+``status[1]``         North  Metal2  777.60
+``ring_in``           North  Metal2  779.52
+``ring_out``          North  Metal2  781.44
+``ring_update``       North  Metal2  782.40
+``ring_clk``          North  Metal2  786.24
+``status[4]``         North  Metal2  807.36
 ``test_mode``         South  Metal2  799.68
 ``scan_in[0]``        South  Metal2  800.64
-``scan_out[0]``       South  Metal2  874.08
-``scan_out[2]``       South  Metal2  875.04
-``scan_out[3]``       South  Metal2  876.00
-``scan_out[5]``       South  Metal2  876.96
-``scan_out[6]``       South  Metal2  879.36
-``scan_out[7]``       South  Metal2  880.32
-``scan_out[1]``       South  Metal2  883.20
-``scan_out[4]``       South  Metal2  884.16
-``scan_en``           South  Metal2  896.64
-``scan_in[1]``        South  Metal2  1,206.72
-``scan_in[2]``        South  Metal2  1,213.92
-``scan_in[3]``        South  Metal2  1,214.88
-``scan_in[4]``        South  Metal2  1,215.84
-``scan_in[5]``        South  Metal2  1,216.80
-``scan_in[6]``        South  Metal2  1,217.76
-``scan_in[7]``        South  Metal2  1,218.72
+``scan_out[0]``       South  Metal2  866.40
+``scan_out[2]``       South  Metal2  867.36
+``scan_out[3]``       South  Metal2  868.32
+``scan_out[5]``       South  Metal2  869.28
+``scan_out[6]``       South  Metal2  871.68
+``scan_out[7]``       South  Metal2  872.64
+``scan_out[1]``       South  Metal2  874.56
+``scan_out[4]``       South  Metal2  875.52
+``scan_en``           South  Metal2  887.04
+``scan_in[1]``        South  Metal2  1,166.40
+``scan_in[2]``        South  Metal2  1,172.16
+``scan_in[3]``        South  Metal2  1,173.12
+``scan_in[4]``        South  Metal2  1,174.08
+``scan_in[5]``        South  Metal2  1,175.04
+``scan_in[6]``        South  Metal2  1,176.00
+``scan_in[7]``        South  Metal2  1,176.96
 ====================  =====  ======  ==========
 
 The antenna figures of the pins show the cells of release 2.1 behind them (Antenna data), and their
 gate and diffusion areas are release 2.1's. The metal area of a pin, summed over its layers, lies
-between 0.95 and 54.00 um2 (2.31 um2 for the median pin). The largest is again that of ``clk``, with
-41.37 um2 of Metal4 and 12.15 um2 of Metal5 on the way to the root buffer.
+between 0.95 and 6.11 um2 (2.38 um2 for the median pin). The largest is that of
+``m_axis_tdata[29]``, 6.11 um2, mostly Metal3. ``clk`` has 3.64 um2, where release 3.0 had 54.00 um2
+on its way to a root buffer further in.
 
 Supply
 ~~~~~~
 
 The supply pins are the TopMetal1 straps of the block grid, at the pitch and offsets of the 16-lane
-grade, so each VDD strap stands 37.8 um east of a VSS strap.
+grade, so each VDD strap stands 37.8 um east of a VSS strap. Inside the block, the via stacks from the
+rails to the two straps that cross the crossroad west of the report channel's mouth are left out
+(Floorplan, 12-lane derivative, Grid); the straps and pins themselves are unchanged.
 
-.. list-table:: Supply straps of the derivative, run handoff_l12_01
+.. list-table:: Supply straps of the derivative, run handoff_l12_03
    :header-rows: 1
 
    * - Net
@@ -1566,10 +1571,10 @@ grade, so each VDD strap stands 37.8 um east of a VSS strap.
      - Centres from the west edge (um)
      - Extent (um)
    * - VSS
-     - 22
+     - 21
      - 4.0
      - 75.6
-     - 42.6 to 1,630.2
+     - 42.6 to 1,554.6
      - full height, 0 to 1,073.52
    * - VDD
      - 21
@@ -1578,42 +1583,54 @@ grade, so each VDD strap stands 37.8 um east of a VSS strap.
      - 80.4 to 1,592.4
      - full height, 0 to 1,073.52
    * - VDD
-     - 2
-     - 4.0
-     -
-     - 428.64 and 1,616.52
-     - 944.37 to 1,069.96 and 778.05 to 854.91
-   * - VSS
      - 1
      - 4.0
      -
-     - 435.48
-     - 944.78 to 1,070.37
+     - 428.64
+     - 944.37 to 1,069.96
+   * - VSS
+     - 2
+     - 4.0
+     -
+     - 435.48 and 1,584.60
+     - 944.78 to 1,070.37 and 781.83 to 858.69
 
 The three short straps come from the SRAM grids and are pins as well. The feed points of the static
 IR check follow the rule of the 16-lane grade (Supply): the chip's TopMetal2 straps of each net every
 150 um, the first 75 um above the south edge, with a TopVia2 array at each crossing of a TopMetal1
 strap of the same net. At this height that gives 7 feed points on each full-height strap (at 75, 225,
-375, 525, 675, 825 and 975 um) and one on each short strap (at 1,019.37 and 853.05 um on VDD and at
-1,019.78 um on VSS), or 149 on VDD and 155 on VSS. They are written from the derivative's final DEF
-into ``signoff/pilotfish_l12.power.toml``. With them sign-off gave a static IR drop of 0.049%
-(0.586 mV) in run signoff_l12_02, against the limit of 3%.
+375, 525, 675, 825 and 975 um) and one on each short strap (at 1,019.37 um on VDD and at 1,019.78
+and 856.83 um on VSS), or 148 on VDD and 149 on VSS. They are written from the derivative's final
+DEF into ``signoff/pilotfish_l12.power.toml``.
+
+With them sign-off gave a static IR drop of 0.0653% on VDD (0.783 mV, at the clock root buffer by the
+west edge) and 0.0384% on VSS (0.461 mV) in run signoff_15, at the power of the workload run. Static
+drop is linear in current, and the workload's cells drew 23.11 mW against 35.62 mW at full load (own
+power check), a ratio of 1.54, so at full load the block takes about 0.10% on VDD and 0.06% on VSS. Of the 3% limit
+per rail, the block's own grid is allowed 1% (Pilotfish-RTC specification, Release 3.1), and at
+least 2.9% is left to the chip's grid above the feed points. Release 3.0 measured 0.049% at the
+workload's power.
 
 Power
 ~~~~~
 
 The derivative's power, at the typical corner with both clocks running:
 
-====================================================  ===============  ===============
-Figure                                                12 lanes         16 lanes
-                                                      (signoff_14)     (signoff_13)
-====================================================  ===============  ===============
-Sign-off's workload run, SRAMs counted                25.23 mW         30.17 mW
-Full load, standard cells (own check, estimate)       36.12 mW         43.36 mW
-Full load, SRAMs (own check, estimate)                2.47 mW          3.07 mW
-Tracking, 3 of 12 or 4 of 16 lanes busy (own check)   11.78 mW         14.62 mW
-Idle, samples streaming, engine off (own check)       1.97 mW          2.13 mW
-====================================================  ===============  ===============
+====================================================  ===============  ===============  ===============
+Figure                                                12 lanes, 3.1    12 lanes, 3.0    16 lanes
+                                                      (signoff_15)     (signoff_14)     (signoff_13)
+====================================================  ===============  ===============  ===============
+Sign-off's workload run, SRAMs counted                24.83 mW         25.23 mW         30.17 mW
+Full load, standard cells (own check, estimate)       35.62 mW         36.12 mW         43.36 mW
+Full load, SRAMs (own check, estimate)                2.47 mW          2.47 mW          3.07 mW
+Tracking, 3 of 12 or 4 of 16 lanes busy (own check)   11.54 mW         11.78 mW         14.62 mW
+Idle, samples streaming, engine off (own check)       1.73 mW          1.97 mW          2.13 mW
+====================================================  ===============  ===============  ===============
+
+The narrower core shortened the clock tree (``clk`` 1.494 ns from the pin to the latest register at
+slow, against 1.609 ns), and the clock network accounts for the whole drop: 0.52 mW at full load
+(cells 0.49 mW lower), 0.24 mW in idle (0.24 mW) and 0.41 mW in sign-off's run (0.40 mW), from the
+clock columns of the own power check and sign-off's clock power in runs signoff_14 and signoff_15.
 
 A lane completes one hypothesis every 255 x 64 / ``LANES`` cycles at a dwell of 64, which is 1,360
 cycles (8.5 us at 160 MHz) at 12 lanes against 1,020 at 16, so the derivative tracks three quarters
@@ -1628,26 +1645,36 @@ The row of four copies from west to east, all in R0 at one height, is kept, for 
 the 16-lane grade (Placing four copies). The derivative has the same 67 report signals on its east
 edge and 20 signals on its west edge, so the gap between neighbours must again hold the 20 um
 keep-out bands in front of the east span of one copy and the west span of the next, and
-87 x 0.48 / 2 = 20.9 um for their turned wires.
+87 x 0.48 / 2 = 20.9 um for their turned wires: at least 60.9 um.
 
-The smallest multiple of the strap pitch above the width, 22 x 75.6 = 1,663.20 um, leaves a gap of
-12.96 um, which is too narrow. The pitch is therefore 23 strap pitches, 1,738.80 um, the same as for
-the 16-lane grade, with a gap of 88.56 um:
+Release 3.1 recommends the pitch of the narrowest gap, 1,669.44 um (width 1,608.48 um and a gap of
+60.96 um, 127 Metal2 tracks):
 
 ==========  ======================================  ============
 Copy        Origin, relative to copy 0 (um)         Orientation
 ==========  ======================================  ============
 0           0, 0                                    R0
-1           1,738.80, 0                             R0
-2           3,477.60, 0                             R0
-3           5,216.40, 0                             R0
+1           1,669.44, 0                             R0
+2           3,338.88, 0                             R0
+3           5,008.32, 0                             R0
 ==========  ======================================  ============
 
-The row is 6,866.64 x 1,073.52 um. Its first VSS strap lies 42.6 um and its first VDD strap 80.4 um
-from the west edge of each copy, as in the 16-lane grade, so the straps of all four copies lie on one
-75.6 um grid, and the feed points of all four lie at the same heights. A copy placed mirrored about its
-vertical axis keeps its straps on that grid when its origin lies 22.56 um east of a multiple of
-75.6 um, which is twice 42.6 um less the width, modulo 75.6 um.
+The row is 6,616.80 x 1,073.52 um, 7,103,267 um2, against 6,866.64 x 1,073.52 um (7,371,475 um2) for
+release 3.0 at its pitch of 23 strap pitches; that is 268,208 um2 less. At release 3.0's width, the
+same narrowest gap would have given 6,783.84 um, so the narrower outline alone saves 4 x 41.76 um of
+the row, 179,321 um2. At this pitch the straps of the copies do not lie on one 75.6 um grid: each
+copy's straps stand 6.24 um further east on that grid than its western neighbour's (1,669.44 um is
+22 strap pitches and 6.24 um). The chip's horizontal TopMetal2 straps cross every TopMetal1 strap of
+every copy wherever it stands, and the feed points of all four copies lie at the same heights, so the
+IR figure above holds for each copy; only the x places of the TopVia2 arrays differ from copy to copy.
+
+A chip that keeps one strap grid over the whole row takes the next multiple of 75.6 um above the
+width and the gap, 23 strap pitches or 1,738.80 um (22 pitches, 1,663.20 um, leave a gap of 54.72 um,
+too narrow). Its gap is then 130.32 um and its row 6,824.88 um, 41.76 um shorter than release 3.0's.
+Its first VSS strap lies 42.6 um and its first VDD strap 80.4 um from the west edge of each copy, as
+in the 16-lane grade. A copy placed mirrored about its vertical axis keeps its straps on that grid
+when its origin lies 11.28 um west of a multiple of 75.6 um (twice 42.6 um less the width, modulo
+75.6 um).
 
 Clocks
 ~~~~~~
@@ -1659,17 +1686,17 @@ the clock pins of each copy stand here:
 ==========  ==================================  ==================================
 Copy        ``clk``, west edge (um)             ``ring_clk``, north edge (um)
 ==========  ==================================  ==================================
-0           0, 536.76                           820.32, 1,073.52
-1           1,738.80, 536.76                    2,559.12, 1,073.52
-2           3,477.60, 536.76                    4,297.92, 1,073.52
-3           5,216.40, 536.76                    6,036.72, 1,073.52
+0           0, 536.76                           786.24, 1,073.52
+1           1,669.44, 536.76                    2,455.68, 1,073.52
+2           3,338.88, 536.76                    4,125.12, 1,073.52
+3           5,008.32, 536.76                    5,794.56, 1,073.52
 ==========  ==================================  ==================================
 
 The arrival of each clock at the flip-flop clock pins, measured from the clock pin, comes from the own
-clock-figures check of signoff_l12_02, taken as for release 2.1 (late arrivals under the functional
+clock-figures check of signoff_15, taken as for release 2.1 (late arrivals under the functional
 constraints with their 5% derate, on the flow's parasitics with the metal fill).
 
-.. list-table:: Clock arrival at the registers, signoff_l12_02 layout (ns)
+.. list-table:: Clock arrival at the registers, signoff_15 layout (ns)
    :header-rows: 1
 
    * - Clock
@@ -1682,38 +1709,40 @@ constraints with their 5% derate, on the flow's parasitics with the metal fill).
    * - ``clk``
      - slow
      - 5,982
-     - 1.490
-     - 1.561
-     - 1.609
-     - 0.119
+     - 1.378
+     - 1.436
+     - 1.494
+     - 0.117
    * - ``clk``
      - fast
      - 5,982
-     - 0.621
-     - 0.649
-     - 0.677
-     - 0.056
+     - 0.573
+     - 0.603
+     - 0.633
+     - 0.060
    * - ``ring_clk``
      - slow
      - 103
-     - 1.599
-     - 1.607
-     - 1.616
-     - 0.017
+     - 1.413
+     - 1.419
+     - 1.432
+     - 0.019
    * - ``ring_clk``
      - fast
      - 103
-     - 0.651
-     - 0.664
-     - 0.668
-     - 0.018
+     - 0.575
+     - 0.583
+     - 0.588
+     - 0.013
 
-The read-back of handoff_l12_01 gave the virtual clocks the block's mean clock arrival, which the
-views carry: 1.486 ns on ``clk`` and 1.530 ns on ``ring_clk`` at the slow corner, 0.933 and 0.955 ns at
-the typical corner and 0.618 and 0.632 ns at the fast corner.
+The read-back of handoff_l12_03 gave the virtual clocks the block's mean clock arrival, which the
+views carry: 1.367 ns on ``clk`` and 1.352 ns on ``ring_clk`` at the slow corner, 0.862 and 0.843 ns at
+the typical corner and 0.574 and 0.555 ns at the fast corner. Release 3.0's views carried 1.486 and
+1.530 ns at slow: a chip whose tree was balanced to those must now reach each copy's clock pins
+about 0.12 ns (``clk``) and 0.18 ns (``ring_clk``) later, or balance it to the new figures.
 
 In scan shift the two pins of each copy must see the same tester edge. The hold slack between the
-domains in the scan-shift constraints (own shift-phase check of signoff_l12_02) was +0.198 ns from
-the ``ring_clk`` flops to the ``clk`` flops and +0.110 ns the other way at the fast corner (+0.564
-and +0.348 ns at slow). At the pins of each copy ``ring_clk`` must therefore lead ``clk`` by no more
-than 0.19 ns and lag it by no more than 0.11 ns.
+domains in the scan-shift constraints (own shift-phase check of signoff_15) was +0.155 ns from
+the ``ring_clk`` flops to the ``clk`` flops and +0.170 ns the other way at the fast corner (+0.465
+and +0.453 ns at slow). At the pins of each copy ``ring_clk`` must therefore lead ``clk`` by no more
+than 0.15 ns and lag it by no more than 0.16 ns.

@@ -968,6 +968,30 @@ The bench runs the derivative's twelve runs from ``tests/cases/l12/``, generated
 stream of 204 periods, dwell of 64 and reads, so the two grades' power figures compare. The outline,
 1,650.24 x 1,073.52 um at 54.5% starting utilization, is derived in the floorplan chapter.
 
+Release 3.1: area recovery on the 12-lane derivative
+----------------------------------------------------
+
+Release 3.1 is the same derivative, ``pilotfish_l12``, on the 3:2 outline at 56% starting
+utilization: 1,608.48 x 1,073.52 um, 1,726,736 um2, in place of release 3.0's 1,650.24 x 1,073.52 um.
+The chip places four copies on a cost-driven die, so the 44,830 um2 that release 3.0 gave one
+crossroad cost about 0.18 mm2 of the chip. The RTL, both netlists, the bench and its cases, the
+ports, clocks, modes, names and register map are release 3.0's, and so is the 16-lane grade's
+layout. Release 3.0 stays buildable from its commit 5f7e3f6 (``make release-3.0``).
+
+Targets
+~~~~~~~
+
+The limits are release 3.0's but one: a die of at most 1,730,000 um2, which the 3:2 outline at 56%
+meets and a wider one does not. Power stays at most 30.0 mW and cells at most 53,000. The own
+checks keep release 3.0's bounds; the floorplan check holds the starting utilization at 56% to half
+a point, and the routed utilization is reported. The block's static IR drop is held to 1% of the
+supply per rail at full-load power, so that the chip's own grid keeps the rest of the 3% limit; that
+figure is sign-off's IR result scaled by the ratio of full-load to workload cell power. Spares keep
+the rule by reach on the new core. Hold margins below release 3.0's (func fast +0.076 ns, shift fast
++0.051 ns) are recorded with their cause.
+
+The floorplan chapter derives the outline, the grid's rule for via stacks and the drops.
+
 Power
 -----
 

@@ -70,17 +70,17 @@ pilotfish_160,wire_length_um,2.47057e+06
 pilotfish_l12,bench_dwell_periods,64
 pilotfish_l12,bench_hypothesis_cycles,1360
 pilotfish_l12,bench_lanes,12
-pilotfish_l12,cell_area_um2,674267
-pilotfish_l12,core_area_um2,1.74886e+06
-pilotfish_l12,die_area_um2,1.77157e+06
+pilotfish_l12,cell_area_um2,667411
+pilotfish_l12,core_area_um2,1.70434e+06
+pilotfish_l12,die_area_um2,1.72674e+06
 pilotfish_l12,excepted_endpoints,1158
 pilotfish_l12,exceptions,12
-pilotfish_l12,hold_slack_ns,0.051223
+pilotfish_l12,hold_slack_ns,0.049302
 pilotfish_l12,hypothesis_rate,1
 pilotfish_l12,max_delays_ns,56.25
 pilotfish_l12,period_ns,6.25
-pilotfish_l12,power_mw,25.2321
-pilotfish_l12,setup_slack_ns,0.430874
+pilotfish_l12,power_mw,24.83
+pilotfish_l12,setup_slack_ns,0.523976
 pilotfish_l12,synth_cells,26519
 pilotfish_l12,timed_endpoints,37218
-pilotfish_l12,wire_length_um,2.12198e+06
+pilotfish_l12,wire_length_um,2.12703e+06

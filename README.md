@@ -11,9 +11,15 @@ IHP SG13G2, with six single-port SRAMs, and the chip places four copies.
 The block comes in two grades built by this tree, and earlier releases are
 rebuilt from their commits:
 
-- Release 3.0, the 12-lane derivative `pilotfish_l12`: release 2.1's RTL
-  at `LANES` = 12 and 160 MHz on a smaller outline, release commit
-  `5f7e3f6`, built beside the 16-lane grade (`make l12-TARGET`).
+- Release 3.1, the 12-lane derivative `pilotfish_l12` on the 3:2 outline
+  at 56% (1,608.48 x 1,073.52 um): release 3.0's netlist on an outline
+  41.76 um narrower, released by the commit that records its sign-off (see
+Release), built beside the 16-lane
+  grade (`make l12-TARGET`).
+- Release 3.0, the 12-lane derivative as first released: release 2.1's RTL
+  at `LANES` = 12 and 160 MHz on an outline of 1,650.24 x 1,073.52 um,
+  release commit `5f7e3f6`, rebuilt and signed off from that commit by
+  `make release-3.0`.
 - Release 2.1, the 160 MHz grade at lower power (`clk` at 6.25 ns), release
   commit `4f3934a`, built by this tree as `pilotfish_160` and rebuilt from
   its commit by `make release-2.1`. Its function is release 2.0's, cycle
@@ -32,9 +38,11 @@ Every figure of release 2.1 below comes from run signoff_13 in
 build on a clean checkout of commit `69c0a91`, unless the row names another
 run. That run gave SIGNOFF PASS of `signoff/pilotfish_160.toml` (29 checks),
 whose locked limits hold the power goal, and every own check passed. The
-release 2.0 figure (run signoff_12) stands beside each that moved. Run
-signoff_14, which signed off both grades from one clean checkout of
-`5f7e3f6`, gave the 16-lane grade the same figures and own checks.
+release 2.0 figure (run signoff_12) stands beside each that moved. Runs
+signoff_14 and signoff_15, which signed off both grades from one clean
+checkout each (`5f7e3f6` and `8c31226`), gave the 16-lane grade the same
+figures and own checks, and signoff_15 the same final DEF as release 3.0's
+rebuild (run rebuild30_01).
 
 | Target | Specification | Release 2.1 | Release 2.0 | Run |
 | --- | --- | --- | --- | --- |
@@ -90,78 +98,86 @@ flags are gated; the SRAMs see A_REN only with A_MEN; and the tree's leaf
 clusters span up to 90 um. Sign-off's workload power fell by 40%, the
 clock network's share of it by 40% and the registers' by 44%.
 
-## 12-lane derivative (release 3.0)
+## 12-lane derivative (release 3.1)
 
 The derivative `pilotfish_l12` is built from the same tree by
 `make CONFIG=pilotfish_l12 TARGET`, or `make l12-TARGET`, into `build/l12`:
 `design_l12.json` defines `PILOTFISH_LANES=12`, the bench runs the twelve
 runs of `tests/cases/l12`, the layout reads `flow/configs/pilotfish_l12.tcl`
-and sign-off `signoff/pilotfish_l12.toml` with its locked limits. Every
-figure below comes from run signoff_14, one `make signoff
-SIGNOFF_ARGS=--record` from an empty build on a clean checkout of
-`5f7e3f6`, which signed off both grades, unless the row names another run.
-It gave SIGNOFF PASS of `signoff/pilotfish_l12.toml` (28 checks; the lock
-check, not applicable in a clone outside the project's folder, passed on
-main), and every own check passed. Release 2.1's figure (run signoff_13) stands beside each.
+and sign-off `signoff/pilotfish_l12.toml` with its locked limits. Release
+3.1 puts release 3.0's netlist on the 3:2 outline at 56%, 41.76 um
+narrower. Every release 3.1 figure below comes from run signoff_15, one
+`make signoff SIGNOFF_ARGS=--record` from an empty build on a clean
+checkout of `8c31226` beside the project, which signed off both grades,
+unless the row names another run. It gave SIGNOFF PASS of
+`signoff/pilotfish_l12.toml` (29 checks, the lock check included), and
+every own check passed. Release 3.0's figure (run signoff_14) stands
+beside each.
 
 ![routed layout of the derivative](doc/images/layout_l12.png)
 
-| Target | Specification | Release 3.0 (12 lanes) | Release 2.1 (16 lanes) | Run |
+| Target | Specification | Release 3.1 (12 lanes) | Release 3.0 (12 lanes) | Run |
 | --- | --- | --- | --- | --- |
-| Power of sign-off's workload run | at most 30.0 mW (release 2.1: 45.0) | 25.23 mW | 30.17 mW | signoff_14 |
-| Synthesized cells | at most 53,000 (release 2.1: 62,000) | 26,519 (6,085 flops) | 29,510 (6,841) | signoff_14 |
-| Die area | at most 1,780,000 um2 (release 2.1: release 1.2's outline) | 1,771,566 um2 (1,650.24 x 1,073.52 um) | 1,873,811 um2 | signoff_14 |
-| Utilization, cells and macros over the core | 56% at the start, within 3 points | 54.5% at the start, 59.37% routed | 60.16% routed | outline_02, signoff_14 |
-| Throughput goal | at most 1.0 | 1.000 (1,360 cycles a hypothesis, dwell 64) | 1.000 (1,020 cycles) | signoff_14 |
-| Function, bit-exact against the model | every run passes, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level | 12 of 12, 24 of 24 | signoff_14 |
-| Ports cycle for cycle as release 1.2 | no difference | 16 of 16 runs at 12 lanes (12 bench runs, long case, 3 directed runs) | 16 of 16 | signoff_14, CI |
-| Top lane (lane 11, LANE_MASK bit 11) | a directed run and a mutant | restart_top passes; its mutant fails it, and only it | | signoff_14, CI |
-| Setup, slow corner, OCV | met | func +0.431 ns, shift +13.884 ns | +0.607, +13.967 | signoff_14 |
-| Hold, every corner, both modes | met | func +0.254 slow, +0.140 typical, +0.076 fast; shift +0.051 fast | +0.225, +0.128, +0.067; +0.049 | signoff_14 |
-| Timing on the flow's extraction with fill | 0 or better | func slow +0.314 / +0.290, fast hold +0.091; shift fast hold +0.045 | +0.602 / +0.310, +0.092; +0.049 | signoff_14 |
-| `clk` below the trunk, timed skew (own) | at most 1.375 and 0.1375 ns | 1.176 ns, 0.107 ns (insertion 1.609 ns) | 1.202, 0.105 | signoff_14 |
-| Full-load power (own, estimate) | measured | 36.12 mW of cells, 2.47 mW of SRAMs | 43.36, 3.07 | signoff_14 |
-| Idle, tracking power (own) | at most 15%, 40% of full load | 5.5% (1.97 mW), 32.6% (11.78 mW, 3 of 12 lanes) | 4.9%, 33.7% | signoff_14 |
-| Clock gating | at least 90% of flops | 99.84% of 6,085 behind 117 gates | 99.85% of 6,841 | signoff_14 |
-| Scan | eight chains | 8 chains of 760 and 761 flops, flushed | 855 and 856 | signoff_14 |
-| Static IR drop | at most 3% | 0.049% | 0.053% | signoff_14 |
-| DRC, LVS, metal density | clean, kit's bounds | 0 markers; Metal1 to Metal5 45.6, 42.0, 39.5, 45.0, 51.7%, TopMetal1 33.0% | 0; 45.5 to 50.6% | signoff_14 |
-| Spare cells | sized by reach, with a map | 864 in 48 clusters (2.92%), worst register 188.4 um (bound 191.4) | 2.63%, 193.7 um | signoff_14, handoff_l12_02 |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.1%, 97.8%; 27 of 30, 19 of 20 | same | signoff_14 |
-| Hand-off read-back | every row within 0.01 ns | worst 0.0052 ns (port timing), 0.0000 ns (SPEF) | 0.0037, 0.0000 | handoff_l12_02 |
-| Release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, record 19 of 19 | SIGNOFF PASS, 30 checks (again on `5f7e3f6`) | release_07 |
+| Die area | at most 1,730,000 um2 (release 3.0: 1,780,000) | 1,726,736 um2 (1,608.48 x 1,073.52 um) | 1,771,566 um2 (1,650.24 x 1,073.52 um) | signoff_15 |
+| Utilization, cells and macros over the core | 56% at the start, within half a point | 56.0% at the start, 60.51% routed | 54.5%, 59.37% | signoff_15 |
+| Global route at the crossroad | no overflow | no overflow, tightest area 99% | none, 101% | outline_03 |
+| Power of sign-off's workload run | at most 30.0 mW | 24.83 mW | 25.23 mW | signoff_15 |
+| Synthesized cells | at most 53,000 | 26,519 (6,085 flops), netlist of release 3.0 | 26,519 | signoff_15, rebuild30_01 |
+| Throughput goal | at most 1.0 | 1.000 (1,360 cycles a hypothesis, dwell 64) | 1.000 | signoff_15 |
+| Function, bit-exact against the model | every run passes, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level | same | signoff_15 |
+| Ports cycle for cycle as release 1.2 | no difference | 16 of 16 runs at 12 lanes (12 bench runs, long case, 3 directed runs) | 16 of 16 | signoff_15, CI |
+| Setup, slow corner, OCV | met | func +0.524 ns, shift +14.151 ns | +0.431, +13.884 | signoff_15 |
+| Hold, every corner, both modes | met; a figure below release 3.0's with its cause | func +0.217 slow, +0.130 typical, +0.063 fast; shift +0.049 fast (causes in signoff_15) | +0.254, +0.140, +0.076; +0.051 | signoff_15 |
+| Timing on the flow's extraction with fill | 0 or better | func slow +0.472 / +0.263, fast hold +0.084; shift fast hold +0.044 | +0.314 / +0.290, +0.091; +0.045 | signoff_15 |
+| `clk` below the trunk, timed skew (own) | at most 1.375 and 0.1375 ns | 1.140 ns, 0.091 ns (insertion 1.494 ns) | 1.176, 0.107 | signoff_15 |
+| Full-load power (own, estimate) | measured | 35.62 mW of cells, 2.47 mW of SRAMs | 36.12, 2.47 | signoff_15 |
+| Idle, tracking power (own) | at most 15%, 40% of full load | 4.9% (1.73 mW), 32.4% (11.54 mW, 3 of 12 lanes) | 5.5%, 32.6% | signoff_15 |
+| Static IR drop | at most 3%; the block's own grid at most 1% at full load | VDD 0.065%, VSS 0.038% at the workload's power; 0.10% and 0.06% at full load | 0.049% | signoff_15 |
+| DRC, LVS, metal density | clean, kit's bounds | 0 markers; Metal1 to Metal5 45.3, 41.5, 38.9, 44.7, 51.6%, TopMetal1 32.5% | 0; 45.6 to 51.7% | signoff_15 |
+| Clock gating, scan | at least 90%; eight chains | 99.84% of 6,085 behind 117 gates; 8 chains of 760 and 761 flops, flushed | same | signoff_15 |
+| Spare cells | sized by reach, with a map | 864 in 48 clusters (2.93%), worst register 186.8 um (bound 188.8) | 2.92%, 188.4 um (191.4) | signoff_15 |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.1%, 97.8%; 27 of 30, 19 of 20 | same | signoff_15 |
+| Hand-off read-back | every row within 0.01 ns | worst 0.0019 ns (port timing), 0.0000 ns (SPEF) | 0.0052, 0.0000 | handoff_l12_03 |
+| Netlists and 16-lane layout unchanged | SHA-256 equal to release 3.0's rebuild | both netlists and the 16-lane final DEF equal | | signoff_15, rebuild30_01 |
+| Release run | SIGNOFF PASS with `--release` | see release_08 | SIGNOFF PASS, 30 checks | release_08, release_07 |
 
-The outline was chosen at global route: the 3:2 outline at 56% overflowed
-at the crossroad west of the report channel's mouth (run outline_01), and
-the frozen one is 41.76 um wider with that crossroad held to 35% cell
-density (run outline_02). The 16-lane synthesis is unchanged by the
-configurations (run synth_l12_01). Spares are sized by their reach, not by
-their share of the cells: the derivative keeps release 2.1's 48 clusters
-of the whole mix, because about 2.4% would take either tiles that put a
-register up to 223.8 um from a cluster or clusters without the pairs of
-gates that make any two-input AND or OR (specification, Release 3.0,
-Targets). The differences at the ports and registers are in the
-specification's chapter Release 3.0, the case-file differences in the
-verification plan, the outline in the floorplan chapter, the views in the
-integration notes' section 12-lane derivative, and the review in the
-design review's rows L1 to L9.
+Release 3.0 gave the 3:2 outline up because global routing overflowed at
+the crossroad west of the report channel's mouth (run outline_01): the
+dwell store closes Metal1 to Metal4 over 784 um, every vertical wire from
+the report channel to the south of the core passes one of its ends, and
+the two TopMetal1 straps in the 81 um crossroad dropped via stacks to every
+rail there, leaving 8 of 21 tracks on the last overflowing edge. Release
+3.1 sets the grid's via stacks by IR drop: in the crossroad, found from the
+macro halos, the stacks are left out wherever every rail keeps a feed
+within 250 um (44 stacks; the farthest rail point is 129.72 um from one),
+and the 3:2 outline then routes globally without overflow at a crossroad
+density of 45% (run outline_03). The block's own IR drop at full load is a
+tenth of the 1% that it may take of the 3% limit. The 16-lane grade's
+final DEF is release 3.0's. The outline, grid rule and drops are in the
+floorplan chapter, the views, pins, feed points and the row of four copies
+in the integration notes' section 12-lane derivative, and the review in
+the design review's rows A1 to A5 (release 3.0's in L1 to L9).
 
 ## Closed and open
 
-Closed: release 3.0, the 12-lane derivative, with SIGNOFF PASS of
-`signoff/pilotfish_l12.toml`, every own check, its views and read-back and
-its release run; release 2.1, signed off again beside it from the same
-checkout, with its views and read-back and its release run; and the
-rebuilds of releases 2.1 and 2.0 from their commits. `signoff/pending` is
-empty.
+Closed: release 3.1, the 12-lane derivative on the 3:2 outline at 56%,
+with SIGNOFF PASS of `signoff/pilotfish_l12.toml` under its new area goal,
+every own check, its views and read-back; the 16-lane grade signed off
+again beside it from the same checkout, unchanged; and the rebuilds of
+releases 3.0, 2.1 and 2.0 from their commits. `signoff/pending` is empty.
 
 Open and weaknesses that stay listed:
 
-- The port comparison's long cases take 560 to 720 s beside a sign-off
-  run, against a 900 s time-out, so they depend on the machine's load: the
-  first rebuild of release 2.1 (run rebuild21_01) gave SIGNOFF PASS but
-  timed out on both long cases, and passed in full when run again on a
-  quiet machine (run rebuild21_02).
+- Two hold margins of the derivative are below release 3.0's, both met:
+  func fast +0.063 ns (+0.076), a memory write-data input behind a clock
+  gate, and shift fast +0.049 ns (+0.051), +0.044 ns with fill (+0.045),
+  the `ring_rst_n` input to its synchronizer (run signoff_15).
+- The derivative's static IR drop rose from 0.049% to 0.065% at the
+  workload's power, at the clock root buffer by the west edge, not in the
+  crossroad; 0.10% at full load against the 1% allowed.
+- The port comparison's time-out is derived from one measured case and the
+  machine's cores; a machine loaded by work outside `make signoff` beyond
+  three times the measured time would still time out.
 - Idle cell power of release 2.1 is 2.13 mW against release 2.0's 1.96 mW:
   within 15% of full load, but above release 2.0's figure, which release
   2.1 was to keep. Every clock gate loads the root of the tree, which runs
@@ -177,17 +193,20 @@ Open and weaknesses that stay listed:
   registers is 0.130 ns at 16 lanes.
 - No run writes LANE_MASK bit 11 alone: restart_top enables lanes 0 to 3
   and 11, and no mutant breaks the mask bit itself.
+- The GDS files of the hand-offs written twice from the same DEF (runs
+  handoff_l12_02 and handoff_l12_03 against the views written on main)
+  differ in their bytes and were not compared shape by shape.
 
 ## Release
 
-Release 3.0 is commit `5f7e3f6`, the commit that run signoff_14 signed off
-from a clean checkout; its records add no figure, since every recorded
-figure of both grades came out as recorded. Its views were written and
-read back in runs handoff_l12_02 (12 lanes) and handoff_08 (16 lanes), and
-its release run, release_07, ran `signoff run --release` of both
-configurations on that commit with the build of signoff_14.
+Release 3.1 is the commit that adds run signoff_15's rows to
+`runs/signoff.csv` (see release_08 for its `signoff run --release`). Its
+views were written and read back in run handoff_l12_03; the 16-lane views
+of run handoff_08 stand, since that layout is unchanged.
 
-Release 2.1 is commit `4f3934a`, which added the rows of run signoff_13 to
+Release 3.0 is commit `5f7e3f6`, which run signoff_14 signed off from a
+clean checkout (runs handoff_l12_02, handoff_08, release_07). Release 2.1
+is commit `4f3934a`, which added the rows of run signoff_13 to
 `runs/signoff.csv` (runs handoff_07, release_06). Release 2.0 is commit
 `c6e7258` (runs signoff_12, handoff_06, release_05), release 1.2 commit
 `0f30438` (runs signoff_09, handoff_05, release_04), release 1.1 commit
@@ -195,12 +214,15 @@ Release 2.1 is commit `4f3934a`, which added the rows of run signoff_13 to
 repository.
 
 Each earlier release is built by its own scripts at its release commit.
-`make release-2.1` exports `4f3934a` into `build/release_2.1` and runs that
-commit's `make signoff` (runs rebuild21_01 and rebuild21_02), and `make release-2.0` does the
-same for `c6e7258` (run rebuild20_01). `make release-1.2` exports `0f30438`
-into `build/release_1.2` and runs that commit's `make signoff`, which
-rebuilds release 1.0, the release 1.1 ECO and the release 1.2 metal-only
-fix and signs off release 1.2 (run rebuild12_01);
+`make release-3.0` exports `5f7e3f6` into `build/release_3.0`, runs that
+commit's `make signoff` and lists the SHA-256 of both netlists and both
+final DEFs (run rebuild30_01). `make release-2.1` does the same for
+`4f3934a` (runs rebuild21_01 and rebuild21_02), and `make release-2.0` for
+`c6e7258` (run rebuild20_01). Each passes this tree's port-comparison
+time-out on the exported make's command line. `make release-1.2` exports
+`0f30438` into `build/release_1.2` and runs that commit's `make signoff`,
+which rebuilds release 1.0, the release 1.1 ECO and the release 1.2
+metal-only fix and signs off release 1.2 (run rebuild12_01);
 `RELEASE_TARGETS='signoff signoff-1.1 signoff-1.0'` also signs off the two
 earlier releases there. The ECO stages of release 1.1 (`eco/eco.mk`,
 `flow/eco_*.tcl`) and the metal-only stages of release 1.2
@@ -224,18 +246,20 @@ release 1.2 at the configuration's lane count with its mutant, the directed
 first-sample runs with their mutants (at 12 lanes the top-lane run
 restart_top and its lane-11 mutant too) and the latency check on an RTL
 with one register more, and takes the design at 6.25 ns through placement,
-the equivalence proof, the early sign-off run and the floorplan check
-(7 min 56 s with an empty HOME on a clean clone of `4cb1751`, and
-15 min 9 s on `5f7e3f6` beside a sign-off run of release 2.1). The 12-lane mutant draw runs in its whole
-sign-off (run signoff_14), not in CI.
+the equivalence proof, the early sign-off run and the floorplan check,
+and for the derivative the grid's rule for via stacks
+(`stack-rule-check`); 7 min 56 s with an empty HOME on a clean clone of
+`4cb1751`, before that check was added. The 12-lane mutant draw runs in its whole
+sign-off (run signoff_15), not in CI.
 
 `make l12-TARGET` runs any target for the 12-lane derivative in
 `build/l12`.
 
 `make signoff` synthesizes the RTL and lays it out to GDS with spares and
 fill for both configurations side by side, then runs each one's whole
-sign-off and own checks, one configuration at a time (77 minutes from an
-empty build in run signoff_14); `make l12-signoff` or
+sign-off and own checks, one configuration at a time (44 min 44 s from an
+empty build on a quiet machine in run signoff_15, 77 minutes in run
+signoff_14); `make l12-signoff` or
 `SIGNOFF_CONFIGS=pilotfish_160` picks one. `make power-breakdown` then splits the
 layout's power by unit and kind. `make handoff` then writes the views for
 the chip into `build/handoff` (GDS, LEF, Liberty at slow and fast, scan
@@ -251,7 +275,7 @@ equivalence tools listed in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with clocking, memories, the release 1.1 and 1.2 changes, the 160 MHz grade of release 2.0, the power recovery of release 2.1 and the 12-lane derivative of release 3.0
+- [doc/plan.rst](doc/plan.rst): the specification, with clocking, memories, the release 1.1 and 1.2 changes, the 160 MHz grade of release 2.0, the power recovery of release 2.1, the 12-lane derivative of release 3.0 and its area recovery in release 3.1
 - [doc/interface.rst](doc/interface.rst): ports, register ring, registers, tables and reports
 - [doc/floorplan.rst](doc/floorplan.rst): outline, macros, pins, grid, spare cells and metal fill
 - [doc/verification.rst](doc/verification.rst): testbench and runs
