@@ -16,7 +16,7 @@ SECTION = "12-lane derivative"
 
 pytest.importorskip("klayout.db")
 
-WIDTH, HEIGHT = 1650.24, 1073.52
+WIDTH, HEIGHT = 1608.48, 1073.52
 BUSES = {"s_axis_tdata": 16, "m_axis_tdata": 64, "status": 8, "scan_in": 8, "scan_out": 8}
 TECH = """LAYER Metal2
   TYPE ROUTING ;
@@ -107,7 +107,7 @@ def moved(name, shift):
 
 @pytest.mark.parametrize("pins, message", [
     (moved("m_axis_tready", 40.0), "m_axis_tready at 957.240, outside 860.96 to 940.96"),
-    (moved("irq", 160.0), "irq at 862.640, outside 688.24 to 850.96"),
+    (moved("irq", 160.0), "irq at 862.640, outside 688.24 to 809.2"),
     (moved("clk", 22.68), "clk at the middle of the west edge, 536.760 um"),
 ])
 def test_moved_pin_fails(tmp_path, pins, message):
@@ -156,7 +156,7 @@ def derivative(**changes):
 def test_same_edges_and_order_on_another_outline_pass(tmp_path):
     code, output = compare(tmp_path, REFERENCE, derivative(), WIDTH)
     assert code == 0, output
-    assert "PIN COMPARISON PASS: 4 signal pins" in output and "outline 1650.240 x 1073.520" in output
+    assert "PIN COMPARISON PASS: 4 signal pins" in output and "outline 1608.480 x 1073.520" in output
 
 
 @pytest.mark.parametrize("changes, message", [
