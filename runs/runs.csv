@@ -65,3 +65,4 @@ outline_03,groute,0.514,0.000,0.236,0,,,3:2 outline at 56% with the via stacks l
 rebuild30_01,signoff,0.431,0.000,0.051,,0,674267,make release-3.0: SIGNOFF PASS of both grades of 5f7e3f6 with 29 checks each; record 19 of 19; every own check passes; port-comparison time-out 1370 s; 47 min 29 s
 signoff_15,signoff,0.524,0.000,0.049,,0,667411,make signoff --record on a clean clone of 8c31226: SIGNOFF PASS of both grades with 29 checks each (lock passed); pilotfish_l12 on the 3:2 outline: die 1726736 um2; power_mw 24.830; every own check passes; 16-lane rows unchanged; 44 min 44 s
 handoff_l12_03,handoff,,,,,,,views of the derivative from the build of signoff_15; every read-back passes; worst port row -0.0019 ns
+release_08,signoff,0.524,0.000,0.049,,0,667411,signoff --release of pilotfish_l12 and then pilotfish_160 on c974022 with the build of signoff_15; SIGNOFF PASS with 30 checks each, lock 59 files, record 19 of 19; release 3.1

@@ -13,8 +13,7 @@ rebuilt from their commits:
 
 - Release 3.1, the 12-lane derivative `pilotfish_l12` on the 3:2 outline
   at 56% (1,608.48 x 1,073.52 um): release 3.0's netlist on an outline
-  41.76 um narrower, released by the commit that records its sign-off (see
-Release), built beside the 16-lane
+  41.76 um narrower, release commit `c974022`, built beside the 16-lane
   grade (`make l12-TARGET`).
 - Release 3.0, the 12-lane derivative as first released: release 2.1's RTL
   at `LANES` = 12 and 160 MHz on an outline of 1,650.24 x 1,073.52 um,
@@ -139,7 +138,7 @@ beside each.
 | Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.1%, 97.8%; 27 of 30, 19 of 20 | same | signoff_15 |
 | Hand-off read-back | every row within 0.01 ns | worst 0.0019 ns (port timing), 0.0000 ns (SPEF) | 0.0052, 0.0000 | handoff_l12_03 |
 | Netlists and 16-lane layout unchanged | SHA-256 equal to release 3.0's rebuild | both netlists and the 16-lane final DEF equal | | signoff_15, rebuild30_01 |
-| Release run | SIGNOFF PASS with `--release` | see release_08 | SIGNOFF PASS, 30 checks | release_08, release_07 |
+| Release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, record 19 of 19 (16-lane grade too) | SIGNOFF PASS, 30 checks | release_08, release_07 |
 
 Release 3.0 gave the 3:2 outline up because global routing overflowed at
 the crossroad west of the report channel's mouth (run outline_01): the
@@ -199,8 +198,11 @@ Open and weaknesses that stay listed:
 
 ## Release
 
-Release 3.1 is the commit that adds run signoff_15's rows to
-`runs/signoff.csv` (see release_08 for its `signoff run --release`). Its
+Release 3.1 is commit `c974022`: run signoff_15's rows in
+`runs/signoff.csv` and the derivative's pin tests on the new outline, on
+the flow of `8c31226`, which signoff_15 signed off from a clean checkout.
+Its release run, release_08, ran `signoff run --release` of both
+configurations on that commit with the build of signoff_15. Its
 views were written and read back in run handoff_l12_03; the 16-lane views
 of run handoff_08 stand, since that layout is unchanged.
 
@@ -248,8 +250,8 @@ restart_top and its lane-11 mutant too) and the latency check on an RTL
 with one register more, and takes the design at 6.25 ns through placement,
 the equivalence proof, the early sign-off run and the floorplan check,
 and for the derivative the grid's rule for via stacks
-(`stack-rule-check`); 7 min 56 s with an empty HOME on a clean clone of
-`4cb1751`, before that check was added. The 12-lane mutant draw runs in its whole
+(`stack-rule-check`): 6 min 31 s with an empty HOME on a clean clone of
+`c974022`, beside a release run of the sign-off command. The 12-lane mutant draw runs in its whole
 sign-off (run signoff_15), not in CI.
 
 `make l12-TARGET` runs any target for the 12-lane derivative in
