@@ -431,7 +431,9 @@ the routed layout of ``build/l12/flow`` at the frozen outline (1,650.24 x
 DEF and parasitics were copied aside and named by ``CHECK_NETLIST``,
 ``CHECK_DEF``, ``CHECK_SPEF`` and ``CHECK_SYNTH``, so that a new layout run
 could not change them under the simulations. The checks ran one at a time
-on four cores.
+on four cores. The table is release 3.0's; run signoff_15 ran every check
+again on release 3.1's layout on the 3:2 outline, and all passed with the
+figures of its record (full load 35.622 mW, tracking 32.4%, idle 4.9%).
 
 .. list-table::
    :header-rows: 1
