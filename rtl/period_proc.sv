@@ -1,5 +1,7 @@
 module period_proc #(
-    parameter int LANES = 12
+    parameter int LANES = 12,
+    parameter int REPORT_WORDS = 256,
+    parameter int REPORT_AW = $clog2(REPORT_WORDS)
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
@@ -31,9 +33,9 @@ module period_proc #(
     output logic [7:0]             hyp_addr,
     input  logic [63:0]            hyp_rdata,
     output logic                   report_write,
-    output logic [7:0]             report_addr,
+    output logic [REPORT_AW-1:0]   report_addr,
     output logic [63:0]            report_wdata,
-    input  logic [7:0]             report_tail,
+    input  logic [REPORT_AW-1:0]   report_tail,
     input  logic                   report_room,
     output logic                   report_commit,
     output logic                   report_drop,
@@ -532,7 +534,7 @@ module period_proc #(
             report_drop <= 1'b0;
             if (report_write && report_header) begin
                 report_write <= 1'b1;
-                report_addr <= report_addr + 8'd1;
+                report_addr <= report_addr + REPORT_AW'(1);
                 report_wdata <= {8'h5a, sat_q, sat_i};
             end else if (report_write) begin
                 report_commit <= 1'b1;

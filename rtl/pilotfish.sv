@@ -1,9 +1,16 @@
 // The lane count is 16 unless the configuration defines PILOTFISH_LANES (the 12-lane derivative sets 12).
+// The report buffer holds 256 words unless the configuration defines PILOTFISH_REPORT_WORDS (the
+// 512-word derivative sets 512, on the deeper macro's wrapper).
 module pilotfish #(
 `ifdef PILOTFISH_LANES
-    parameter int LANES = `PILOTFISH_LANES
+    parameter int LANES = `PILOTFISH_LANES,
 `else
-    parameter int LANES = 16
+    parameter int LANES = 16,
+`endif
+`ifdef PILOTFISH_REPORT_WORDS
+    parameter int REPORT_WORDS = `PILOTFISH_REPORT_WORDS
+`else
+    parameter int REPORT_WORDS = 256
 `endif
 ) (
     input  logic        clk,
@@ -32,7 +39,17 @@ module pilotfish #(
     initial begin
         assert (LANES >= 8 && LANES <= 16)
         else $error("LANES must lie in 8 to 16");
+`ifdef PILOTFISH_REPORT_WORDS
+        assert (REPORT_WORDS == 512)
+        else $error("the deeper report buffer's wrapper holds 512 words");
+`else
+        assert (REPORT_WORDS == 256)
+        else $error("the report buffer's wrapper holds 256 words");
+`endif
     end
+
+    localparam int REPORT_AW = $clog2(REPORT_WORDS);
+    localparam int TABLE_AW = (REPORT_AW > 8) ? REPORT_AW : 8;
 
     logic                   rst_core_n;
     logic                   rst_ring_n;
@@ -94,10 +111,10 @@ module pilotfish #(
     logic [8:0]             cand_level;
     logic [7:0]             hyp_base;
     logic [8:0]             hyp_level;
-    logic [7:0]             report_head;
-    logic [8:0]             report_count;
+    logic [REPORT_AW-1:0]   report_head;
+    logic [REPORT_AW:0]     report_count;
     logic                   report_room;
-    logic [7:0]             report_tail;
+    logic [REPORT_AW-1:0]   report_tail;
 
     // ring handshake
     logic                   ring_request;
@@ -131,14 +148,14 @@ module pilotfish #(
     logic [5:0]             proc_dwell_addr;
     logic [63:0]            proc_dwell_wdata;
     logic                   proc_report_write;
-    logic [7:0]             proc_report_addr;
+    logic [REPORT_AW-1:0]   proc_report_addr;
     logic [63:0]            proc_report_wdata;
     logic                   out_report_read;
-    logic [7:0]             out_report_addr;
+    logic [REPORT_AW-1:0]   out_report_addr;
     logic                   table_valid;
     logic                   table_write;
     logic [2:0]             table_select;
-    logic [7:0]             table_addr;
+    logic [TABLE_AW-1:0]    table_addr;
     logic [63:0]            table_wdata;
     logic [5:0]             ring_table;
 
@@ -169,10 +186,12 @@ module pilotfish #(
     logic [63:0]            dwell_rdata;
     logic                   report_enable;
     logic                   report_write;
-    logic [7:0]             report_addr;
+    logic [REPORT_AW-1:0]   report_addr;
     logic [63:0]            report_wdata;
     logic [63:0]            report_rdata;
     logic                   report_grant;
+    logic                   report_reading;
+    logic                   report_read_last;
 
     assign scan_out = 8'd0;
 
@@ -315,7 +334,8 @@ module pilotfish #(
     );
 
     period_proc #(
-        .LANES (LANES)
+        .LANES        (LANES),
+        .REPORT_WORDS (REPORT_WORDS)
     ) u_period_proc (
         .clk           (clk),
         .rst_n         (rst_core_n),
@@ -357,7 +377,9 @@ module pilotfish #(
         .busy          (proc_busy)
     );
 
-    report_out u_report_out (
+    report_out #(
+        .WORDS (REPORT_WORDS)
+    ) u_report_out (
         .clk           (clk),
         .rst_n         (rst_core_n),
         .test_enable   (scan_en),
@@ -381,7 +403,8 @@ module pilotfish #(
     assign engine_busy = active | filling | coarse_busy | sched_busy | proc_busy;
 
     reg_file #(
-        .LANES (LANES)
+        .LANES        (LANES),
+        .REPORT_WORDS (REPORT_WORDS)
     ) u_reg_file (
         .clk              (clk),
         .rst_n            (rst_core_n),
@@ -415,6 +438,7 @@ module pilotfish #(
         .hyp_count        (hyp_count),
         .report_head      (report_head),
         .report_count     (report_count),
+        .report_reading   (report_reading),
         .sync_error       (sync_error),
         .report_commit    (report_commit),
         .cand_drop        (cand_drop),
@@ -460,32 +484,36 @@ module pilotfish #(
 
     assign code_enable = fill_write | coarse_code_read | proc_code_read | ring_table[0];
     assign code_write = fill_write | (ring_table[0] & table_write);
-    assign code_addr = fill_write ? fill_addr : coarse_code_read ? coarse_code_addr : proc_code_read ? proc_code_addr : table_addr;
+    assign code_addr = fill_write ? fill_addr : coarse_code_read ? coarse_code_addr : proc_code_read ? proc_code_addr : table_addr[7:0];
     assign code_wdata = fill_write ? fill_wdata : table_wdata[15:0];
 
     assign cand_enable = coarse_cand_write | sched_cand_read | ring_table[1];
     assign cand_write = coarse_cand_write | (ring_table[1] & table_write);
-    assign cand_addr = coarse_cand_write ? coarse_cand_addr : sched_cand_read ? sched_cand_addr : table_addr;
+    assign cand_addr = coarse_cand_write ? coarse_cand_addr : sched_cand_read ? sched_cand_addr : table_addr[7:0];
     assign cand_wdata = coarse_cand_write ? coarse_cand_wdata : table_wdata[31:0];
 
     assign hyp_enable = proc_hyp_read | sched_hyp_write | ring_table[2];
     assign hyp_write = ~proc_hyp_read & (sched_hyp_write | (ring_table[2] & table_write));
-    assign hyp_addr = proc_hyp_read ? proc_hyp_addr : sched_hyp_write ? sched_hyp_addr : table_addr;
+    assign hyp_addr = proc_hyp_read ? proc_hyp_addr : sched_hyp_write ? sched_hyp_addr : table_addr[7:0];
     assign hyp_wdata = sched_hyp_write ? sched_hyp_wdata : table_wdata;
 
     assign trig_enable = proc_trig_read | ring_table[3];
     assign trig_write = ~proc_trig_read & ring_table[3] & table_write;
-    assign trig_addr = proc_trig_read ? proc_trig_addr : table_addr;
+    assign trig_addr = proc_trig_read ? proc_trig_addr : table_addr[7:0];
 
     assign dwell_enable = proc_dwell_enable | ring_table[4];
     assign dwell_write = proc_dwell_enable ? proc_dwell_write : table_write;
     assign dwell_addr = proc_dwell_enable ? proc_dwell_addr : table_addr[5:0];
     assign dwell_wdata = proc_dwell_enable ? proc_dwell_wdata : table_wdata;
 
-    assign report_grant = ~proc_report_write & ~ring_table[5];
-    assign report_enable = proc_report_write | ring_table[5] | out_report_read;
+    // The 512-word buffer is never read in the cycle after a read (its wrapper), so the output stage
+    // also waits while the buffer was read at the last edge, and the ring's access waits for a cycle
+    // in which the buffer is not read (reg_file).
+    assign report_grant = ~proc_report_write & ~ring_table[5] & ~report_read_last;
+    assign report_enable = proc_report_write | ring_table[5] | (out_report_read & ~report_read_last);
     assign report_write = proc_report_write | (ring_table[5] & table_write);
-    assign report_addr = proc_report_write ? proc_report_addr : ring_table[5] ? table_addr : out_report_addr;
+    assign report_reading = report_enable & ~report_write;
+    assign report_addr = proc_report_write ? proc_report_addr : ring_table[5] ? table_addr[REPORT_AW-1:0] : out_report_addr;
     assign report_wdata = proc_report_write ? proc_report_wdata : table_wdata;
 
     // memories
@@ -544,6 +572,19 @@ module pilotfish #(
         .rdata       (dwell_rdata)
     );
 
+`ifdef PILOTFISH_REPORT_WORDS
+    sram_512x64 u_report_buf (
+        .clk         (clk),
+        .rst_n       (rst_core_n),
+        .test_enable (scan_en),
+        .enable      (report_enable),
+        .write       (report_write),
+        .addr        (report_addr),
+        .wdata       (report_wdata),
+        .rdata       (report_rdata),
+        .reading     (report_read_last)
+    );
+`else
     sram_256x64 u_report_buf (
         .clk         (clk),
         .rst_n       (rst_core_n),
@@ -554,5 +595,8 @@ module pilotfish #(
         .wdata       (report_wdata),
         .rdata       (report_rdata)
     );
+
+    assign report_read_last = 1'b0;
+`endif
 
 endmodule

@@ -1,5 +1,10 @@
+// The 512-word report buffer's derivative widens REPORT_QUEUE, opens words 256 to 511 of the report
+// buffer's window and adds REPORT_DEPTH (0x18).
 module reg_file #(
-    parameter int LANES = 12
+    parameter int LANES = 12,
+    parameter int REPORT_WORDS = 256,
+    parameter int REPORT_AW = $clog2(REPORT_WORDS),
+    parameter int TABLE_AW = (REPORT_AW > 8) ? REPORT_AW : 8
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -31,8 +36,9 @@ module reg_file #(
     input  logic [8:0]            cand_count,
     input  logic [7:0]            hyp_head,
     input  logic [8:0]            hyp_count,
-    input  logic [7:0]            report_head,
-    input  logic [8:0]            report_count,
+    input  logic [REPORT_AW-1:0]  report_head,
+    input  logic [REPORT_AW:0]    report_count,
+    input  logic                  report_reading,
     input  logic                  sync_error,
     input  logic                  report_commit,
     input  logic                  cand_drop,
@@ -44,7 +50,7 @@ module reg_file #(
     output logic                  table_valid,
     output logic                  table_write,
     output logic [2:0]            table_select,
-    output logic [7:0]            table_addr,
+    output logic [TABLE_AW-1:0]   table_addr,
     output logic [63:0]           table_wdata,
     input  logic [15:0]           code_rdata,
     input  logic [31:0]           cand_rdata,
@@ -64,6 +70,9 @@ module reg_file #(
     localparam logic [1:0] PICK_MAIN = 2'd0;
     localparam logic [1:0] PICK_SIDE = 2'd1;
     localparam logic [1:0] PICK_ZERO = 2'd2;
+
+    localparam bit DEEP = REPORT_WORDS > 256;
+    localparam logic [4:0] LAST_REGISTER = DEEP ? 5'h18 : 5'h17;
 
     typedef enum logic [1:0] {
         IDLE,
@@ -109,6 +118,9 @@ module reg_file #(
     logic          reg_write;
     logic [31:0]   reg_value;
     logic [63:0]   table_value;
+    logic [1:0]    table_wait;
+    logic          table_hold;
+    logic [31:0]   depth_value;
 
     logic [31:0]   staging;
     logic [31:0]   read_hold;
@@ -168,9 +180,10 @@ module reg_file #(
     assign half = addr[0];
     assign locked = enable | filling;
     assign wide = (select == 3'd2) | (select == 3'd4) | (select == 3'd5);
-    assign table_ok = (select <= 3'd5) & ~word[8] & ((select != 3'd4) | (word[7:6] == 2'd0)) & (wide | ~half) & ~locked;
-    assign reg_mapped = (addr[13:5] == 9'd0) & (addr[4:0] <= 5'h17);
-    assign reg_readonly = (addr[4:0] == 5'h00) | (addr[4:0] == 5'h02) | (addr[4:0] == 5'h0f);
+    assign table_ok = (select <= 3'd5) & (~word[8] | (DEEP & (select == 3'd5))) & ((select != 3'd4) | (word[7:6] == 2'd0)) &
+                      (wide | ~half) & ~locked;
+    assign reg_mapped = (addr[13:5] == 9'd0) & (addr[4:0] <= LAST_REGISTER);
+    assign reg_readonly = (addr[4:0] == 5'h00) | (addr[4:0] == 5'h02) | (addr[4:0] == 5'h0f) | (DEEP & (addr[4:0] == 5'h18));
     assign reg_locked = locked & (addr[4:0] >= 5'h03) & (addr[4:0] <= 5'h0e);
     assign reg_write = execute & is_write & ~is_table & reg_mapped & ~reg_readonly & ~reg_locked;
 
@@ -208,11 +221,11 @@ module reg_file #(
                     end
                 end
                 WAIT_TABLES: begin
-                    if (!engine_busy) begin
+                    if (!engine_busy && !table_hold) begin
                         table_valid <= 1'b1;
                         table_write <= is_write;
                         table_select <= select;
-                        table_addr <= word[7:0];
+                        table_addr <= word[TABLE_AW-1:0];
                         table_wdata <= wide ? {data, staging} : {32'd0, data};
                         read_wait <= '0;
                         state <= READ_TABLE;
@@ -220,7 +233,7 @@ module reg_file #(
                 end
                 READ_TABLE: begin
                     read_wait <= read_wait + 2'd1;
-                    if (read_wait == 2'd2) begin
+                    if (read_wait == table_wait) begin
                         state <= IDLE;
                         if (!table_write && wide)
                             read_hold <= table_value[63:32];
@@ -230,6 +243,12 @@ module reg_file #(
             endcase
         end
     end
+
+    // The 512-word report buffer is read in two cycles and never in the cycle after a read, so an
+    // access to it waits for a cycle in which the output stage does not read, and its word comes a
+    // cycle later.
+    assign table_hold = DEEP & (select == 3'd5) & report_reading;
+    assign table_wait = (DEEP && table_select == 3'd5) ? 2'd3 : 2'd2;
 
     always_comb begin
         case (table_select)
@@ -265,7 +284,7 @@ module reg_file #(
             end else if (is_write && wide && !half) begin
                 respond = 1'b1;
             end
-        end else if (state == READ_TABLE && read_wait == 2'd2) begin
+        end else if (state == READ_TABLE && read_wait == table_wait) begin
             respond = 1'b1;
             if (!table_write)
                 respond_pick = PICK_SIDE;
@@ -501,7 +520,7 @@ module reg_file #(
     end
 
     // register read
-    assign status_bits = {report_count != 9'd0, hyp_count != 9'd0, cand_count != 9'd0,
+    assign status_bits = {report_count != '0, hyp_count != 9'd0, cand_count != 9'd0,
                           tracking, sweeping, filling, running, enable};
 
     always_comb begin
@@ -521,7 +540,7 @@ module reg_file #(
             5'h0c: reg_value = {28'd0, template_mask};
             5'h0d: reg_value = {15'd0, cand_count, cand_head};
             5'h0e: reg_value = {15'd0, hyp_count, hyp_head};
-            5'h0f: reg_value = {15'd0, report_count, report_head};
+            5'h0f: reg_value = 32'({report_count, report_head});
             5'h10: reg_value = {26'd0, irq_status};
             5'h11: reg_value = {26'd0, irq_enable};
             5'h12: reg_value = {16'd0, cand_drops};
@@ -530,9 +549,11 @@ module reg_file #(
             5'h15: reg_value = {16'd0, sweeps};
             5'h16: reg_value = {8'd0, periods};
             5'h17: reg_value = {16'd0, coalesce_timeout, coalesce_count};
-            default: reg_value = '0;
+            default: reg_value = depth_value;
         endcase
     end
+
+    assign depth_value = (DEEP && addr[4:0] == 5'h18) ? 32'(REPORT_WORDS) : 32'd0;
 
     // status and interrupt pins
     always_ff @(posedge pins_clk or negedge rst_n) begin

@@ -1,44 +1,57 @@
-module report_out (
+// A read of the 256-word buffer arrives one cycle after it, of the 512-word buffer two cycles after.
+module report_out #(
+    parameter int WORDS = 256,
+    parameter int AW = $clog2(WORDS)
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_enable,
     input  logic        commit,
     output logic        buffer_read,
-    output logic [7:0]  buffer_addr,
+    output logic [AW-1:0] buffer_addr,
     input  logic        buffer_grant,
     input  logic [63:0] buffer_rdata,
-    output logic [7:0]  head,
-    output logic [8:0]  count,
+    output logic [AW-1:0] head,
+    output logic [AW:0] count,
     output logic        room,
-    output logic [7:0]  tail,
+    output logic [AW-1:0] tail,
     output logic [63:0] m_axis_tdata,
     output logic        m_axis_tvalid,
     output logic        m_axis_tlast,
     input  logic        m_axis_tready
 );
 
+    localparam int READ_CYCLES = (WORDS > 256) ? 2 : 1;
+
     logic        out_clk;
     logic        granted;
-    logic [1:0]  pending;
-    logic [1:0]  pending_last;
+    logic [READ_CYCLES:0] pending;
+    logic [READ_CYCLES:0] pending_last;
     logic        arriving;
+    logic        arriving_last;
     logic        skid_valid;
     logic [63:0] skid_data;
     logic        skid_last;
     logic        pop;
     logic [2:0]  held;
+    logic [2:0]  held_deep;
+    logic        skid_take;
+    logic        skid_refill;
+    logic [63:0] skid_next_data;
+    logic        skid_next_last;
     logic        busy;
-    logic [8:0]  count_next;
-    logic [7:0]  head_next;
+    logic [AW:0] count_next;
+    logic [AW-1:0] head_next;
 
     assign granted = buffer_read & buffer_grant;
-    assign arriving = pending[1];
+    assign arriving = pending[READ_CYCLES];
+    assign arriving_last = pending_last[READ_CYCLES];
     assign pop = m_axis_tvalid & m_axis_tready;
-    assign held = 3'(m_axis_tvalid) + 3'(skid_valid) + 3'(buffer_read) + 3'(pending[0]) + 3'(pending[1]);
-    assign busy = (count != 9'd0) | commit | (held != 3'd0);
+    assign held = 3'(m_axis_tvalid) + 3'(skid_valid) + 3'(buffer_read) + 3'(pending[0]) + 3'(pending[1]) + held_deep;
+    assign busy = (count != '0) | commit | (held != 3'd0);
 
-    assign head_next = head + 8'(granted);
-    assign count_next = count - 9'(granted) + (commit ? 9'd2 : 9'd0);
+    assign head_next = head + AW'(granted);
+    assign count_next = count - (AW+1)'(granted) + (commit ? (AW+1)'(2) : '0);
 
     // The period processor across the die reads the room and the tail of the queue. Both are
     // registered here from the queue's next state, so that they equal the figures of the current
@@ -48,8 +61,8 @@ module report_out (
             room <= 1'b1;
             tail <= '0;
         end else begin
-            room <= count_next <= 9'd254;
-            tail <= head_next + count_next[7:0];
+            room <= count_next <= (AW+1)'(WORDS - 2);
+            tail <= head_next + count_next[AW-1:0];
         end
     end
 
@@ -61,7 +74,7 @@ module report_out (
         .gated_clk   (out_clk)
     );
 
-    // buffer queue and reads, at most two words held or in flight
+    // buffer queue and reads, at most two words held or in flight, three with the 512-word buffer
     always_ff @(posedge out_clk or negedge rst_n) begin
         if (!rst_n) begin
             head <= '0;
@@ -71,12 +84,12 @@ module report_out (
             pending <= '0;
             pending_last <= '0;
         end else begin
-            pending <= {pending[0], granted};
-            pending_last <= {pending_last[0], buffer_addr[0]};
+            pending <= {pending[READ_CYCLES-1:0], granted};
+            pending_last <= {pending_last[READ_CYCLES-1:0], buffer_addr[0]};
             if (granted) begin
                 head <= head_next;
                 buffer_read <= 1'b0;
-            end else if (!buffer_read && count != 9'd0 && held < 3'd2) begin
+            end else if (!buffer_read && count != '0 && held < 3'(READ_CYCLES + 1)) begin
                 buffer_read <= 1'b1;
                 buffer_addr <= head;
             end
@@ -96,10 +109,10 @@ module report_out (
                 m_axis_tdata <= skid_data;
                 m_axis_tlast <= skid_last;
                 m_axis_tvalid <= 1'b1;
-                skid_valid <= arriving;
+                skid_valid <= skid_refill;
             end else begin
                 m_axis_tdata <= buffer_rdata;
-                m_axis_tlast <= pending_last[1];
+                m_axis_tlast <= arriving_last;
                 m_axis_tvalid <= arriving;
             end
         end else if (arriving) begin
@@ -115,10 +128,49 @@ module report_out (
         if (!rst_n) begin
             skid_data <= '0;
             skid_last <= 1'b0;
-        end else if (arriving) begin
-            skid_data <= buffer_rdata;
-            skid_last <= pending_last[1];
+        end else if (skid_take) begin
+            skid_data <= skid_next_data;
+            skid_last <= skid_next_last;
         end
+    end
+
+    // With the 512-word buffer three words may be held or in flight, so that a word leaves every
+    // second cycle, and a second skid register takes a word that arrives while the first is full.
+    if (READ_CYCLES > 1) begin : gen_second_skid
+        logic        shift;
+        logic        skid2_valid;
+        logic [63:0] skid2_data;
+        logic        skid2_last;
+
+        assign shift = (~m_axis_tvalid | pop) & skid_valid;
+        assign held_deep = 3'(pending[2]) + 3'(skid2_valid);
+        assign skid_refill = skid2_valid | arriving;
+        assign skid_take = shift ? (skid2_valid | arriving) : (arriving & ~skid_valid);
+        assign skid_next_data = (shift & skid2_valid) ? skid2_data : buffer_rdata;
+        assign skid_next_last = (shift & skid2_valid) ? skid2_last : arriving_last;
+
+        always_ff @(posedge out_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                skid2_valid <= 1'b0;
+                skid2_data <= '0;
+                skid2_last <= 1'b0;
+            end else begin
+                if (shift)
+                    skid2_valid <= skid2_valid & arriving;
+                else if (arriving & skid_valid)
+                    skid2_valid <= 1'b1;
+                if (arriving & skid_valid) begin
+                    skid2_data <= buffer_rdata;
+                    skid2_last <= arriving_last;
+                end
+            end
+        end
+    end else begin : gen_one_skid
+        assign held_deep = 3'd0;
+        assign skid_refill = arriving;
+        assign skid_take = arriving;
+        assign skid_next_data = buffer_rdata;
+        assign skid_next_last = arriving_last;
     end
 
 endmodule
