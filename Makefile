@@ -3,17 +3,20 @@ override THREADS := 8
 PYTHON ?= python3
 
 # Configurations, each with its design file, signoff configuration, flow settings and build folder:
-# pilotfish_160, the 16-lane grade (the default, in build/), and pilotfish_l12, the 12-lane derivative
-# (in build/l12/). make l12-TARGET is make CONFIG=pilotfish_l12 TARGET.
-CONFIGS := pilotfish_160 pilotfish_l12
+# pilotfish_160, the 16-lane grade (the default, in build/), pilotfish_l12, the 12-lane derivative
+# (in build/l12/), and pilotfish_rb512, the 16-lane grade with the 512-word report buffer (in
+# build/rb512/). make l12-TARGET is make CONFIG=pilotfish_l12 TARGET, make rb512-TARGET likewise.
+CONFIGS := pilotfish_160 pilotfish_l12 pilotfish_rb512
 CONFIG ?= pilotfish_160
 ifeq ($(filter $(CONFIG),$(CONFIGS)),)
 $(error CONFIG is one of $(CONFIGS))
 endif
 DESIGN_JSON_pilotfish_160 := design.json
 DESIGN_JSON_pilotfish_l12 := design_l12.json
+DESIGN_JSON_pilotfish_rb512 := design_rb512.json
 BUILD_pilotfish_160 := build
 BUILD_pilotfish_l12 := build/l12
+BUILD_pilotfish_rb512 := build/rb512
 DESIGN_JSON := $(DESIGN_JSON_$(CONFIG))
 BUILD := $(BUILD_$(CONFIG))
 SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
@@ -26,11 +29,15 @@ LANES := $(shell $(PYTHON) scripts/design_file.py lanes $(DESIGN_JSON))
 
 l12-%:
 	$(MAKE) CONFIG=pilotfish_l12 $*
+rb512-%:
+	$(MAKE) CONFIG=pilotfish_rb512 $*
 
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 HASH_DIR := $(BUILD)/hash
-RTL_LIST ?= rtl/files.f
+# the 512-word derivative's list adds the deeper report buffer's wrapper
+RTL_LIST_pilotfish_rb512 := rtl/files_rb512.f
+RTL_LIST ?= $(or $(RTL_LIST_$(CONFIG)),rtl/files.f)
 
 include tools/tools.mk
 
@@ -102,6 +109,7 @@ CHIP_STRAP_PITCH := 150
 # without the folder, so its file leaves the key to the default, the run whose name holds workload.
 POWER_WORKLOAD_pilotfish_160 := test=workload
 POWER_WORKLOAD_pilotfish_l12 :=
+POWER_WORKLOAD_pilotfish_rb512 :=
 $(POWER_SETTINGS): scripts/power_sources.py $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def $(CHIP_STRAP_PITCH) $@ --workload "$(POWER_WORKLOAD_$(CONFIG))"
 
@@ -143,6 +151,8 @@ signoff: layouts
 	exit $$status
 l12-signoff:
 	$(MAKE) SIGNOFF_CONFIGS=pilotfish_l12 signoff
+rb512-signoff:
+	$(MAKE) SIGNOFF_CONFIGS=pilotfish_rb512 signoff
 
 # The grid stage's rule for via stacks, on copies of the derivative's grid stage with a lower bound:
 # at 100 um, below the 129.72 um that the crossroad's rails reach when fed from one side, it must keep
@@ -214,6 +224,7 @@ HANDOFF_MODES := func shift
 # in file and Liberty library names, which the scripts take from VIEW_NAME.
 VIEW_NAME_pilotfish_160 := pilotfish
 VIEW_NAME_pilotfish_l12 := pilotfish_l12
+VIEW_NAME_pilotfish_rb512 := pilotfish_rb512
 export VIEW_NAME := $(VIEW_NAME_$(CONFIG))
 handoff:
 	@for file in $(HANDOFF_INPUTS) $(HANDOFF_FROM)/final.def; do [ -f $$file ] || { echo "handoff: $$file is missing"; exit 1; }; done
@@ -248,8 +259,10 @@ READBACK_DIR := $(HANDOFF_DIR)/readback
 # its own section of the floorplan chapter and compared with release 1.2's pin list in order alone.
 PIN_RULES_pilotfish_160 := --doc doc/floorplan.rst
 PIN_RULES_pilotfish_l12 := --doc doc/floorplan.rst --section '12-lane derivative'
+PIN_RULES_pilotfish_rb512 := --doc doc/floorplan.rst --section '512-word report buffer derivative'
 PIN_COMPARISON_pilotfish_160 := check
 PIN_COMPARISON_pilotfish_l12 := order
+PIN_COMPARISON_pilotfish_rb512 := order
 handoff-readback:
 	@for view in $(VIEW_NAME).lef $(VIEW_NAME)_slow.lib $(VIEW_NAME)_fast.lib $(VIEW_NAME).v $(VIEW_NAME)_chains.txt \
 	    $(VIEW_NAME)_slow.spef $(VIEW_NAME)_typical.spef $(VIEW_NAME)_fast.spef $(foreach mode,$(HANDOFF_MODES),$(VIEW_NAME)_$(mode).sdc); do \
