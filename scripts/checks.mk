@@ -21,7 +21,9 @@ include tools/sim.mk
 
 # kit views
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_SIZES := 256x16 256x32 256x64 64x64
+# the 512-word derivative's report buffer is the deeper macro
+SRAM_SIZES_pilotfish_rb512 := 512x64
+SRAM_SIZES := 256x16 256x32 256x64 64x64 $(SRAM_SIZES_$(CONFIG))
 SRAM_MODELS := $(foreach size,$(SRAM_SIZES),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -211,9 +213,12 @@ $(CHECK_DIR)/density.log: scripts/density.py $(CHECK_FLOW_DIR)/final.gds
 density: $(CHECK_DIR)/density.log
 
 # setup and hold on the flow's own extraction, which counts the metal fill, at every corner and mode,
-# and the read paths of each memory at the slow corner
+# and the read paths of each memory at the slow corner with each memory's clock lead over its capture
+# registers: at least 0.35 ns for a read in one cycle; the 512-word report buffer, read in two cycles,
+# may lag its capture registers by up to 5.1 ns (Pilotfish-RTC specification, Release 4.0)
 .PHONY: fill-timing
 FILL_TIMING := $(CHECK_DIR)/fill_timing
+MEMORY_LEAD_BOUNDS_pilotfish_rb512 := u_report_buf=-5.1
 $(FILL_TIMING)/%.log: scripts/extracted_timing.tcl $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SLOW_SPEF)
 	@mkdir -p $(FILL_TIMING)
 	TIMING_DIR=$(CHECK_FLOW_DIR) TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -225,6 +230,8 @@ fill-timing: $(foreach mode,func shift,$(foreach corner,slow typical fast,$(FILL
 	@[ $$(cat $^ | grep -c '^TIMING') = 12 ] || { echo "FILL TIMING FAIL: not every mode and corner reported"; exit 1; }
 	@[ $$(cat $^ | grep -c '^MEMORY') = 6 ] || { echo "FILL TIMING FAIL: not every memory's read paths reported"; exit 1; }
 	@! cat $^ | grep '^TIMING' | awk '$$5 < 0 { bad = 1 } END { exit !bad }' || { echo "FILL TIMING FAIL: a negative slack"; exit 1; }
+	@$(PYTHON) scripts/check_memory_leads.py $(FILL_TIMING)/func_slow.log $(addprefix --bound ,$(MEMORY_LEAD_BOUNDS_$(CONFIG))) \
+	    || { echo "FILL TIMING FAIL: a memory clock's lead"; exit 1; }
 	@echo "FILL TIMING PASS"
 
 # power by unit and by kind, for the full-load and tracking streams and for the workload run

@@ -512,3 +512,66 @@ def test_power_report_cut_short(tmp_path):
     result = power_run(tmp_path, 10e-3, 3.5e-3, 1.2e-3, idle_finished=False)
     assert result.returncode == 1
     assert "did not finish" in result.stdout
+
+
+# memory clock leads
+
+MEMORY_LINE = ("MEMORY func {wrapper} setup {setup:.3f} macro clock {macro:.3f} capture clock {capture:.3f} "
+               "at {wrapper}.rdata[0]$_DFF_PN0_/D, inputs setup 1.200 hold 0.150\n")
+WRAPPERS = ("u_cand_list", "u_code_table", "u_dwell_store", "u_hyp_table", "u_report_buf", "u_trig_table")
+
+
+def memory_log(path, leads):
+    lines = ["TIMING func slow setup 0.500\n"]
+    for wrapper in WRAPPERS:
+        lines.append(MEMORY_LINE.format(wrapper=wrapper, setup=0.8, macro=1.0, capture=1.0 + leads.get(wrapper, 0.6)))
+    path.write_text("".join(lines))
+    return path
+
+
+def test_memory_leads_met(tmp_path):
+    result = run("check_memory_leads.py", memory_log(tmp_path / "func_slow.log", {}))
+    assert result.returncode == 0, result.stdout
+    assert "MEMORY LEADS PASS" in result.stdout
+
+
+def test_memory_lead_below_bound(tmp_path):
+    result = run("check_memory_leads.py", memory_log(tmp_path / "func_slow.log", {"u_cand_list": 0.30}))
+    assert result.returncode == 1
+    assert "u_cand_list +0.300 ns against +0.35 ns" in result.stdout
+
+
+def test_memory_lag_within_two_cycle_bound(tmp_path):
+    log = memory_log(tmp_path / "func_slow.log", {"u_report_buf": -0.8})
+    assert run("check_memory_leads.py", log).returncode == 1
+    result = run("check_memory_leads.py", log, "--bound", "u_report_buf=-5.1")
+    assert result.returncode == 0, result.stdout
+
+
+def test_memory_lag_beyond_two_cycle_bound(tmp_path):
+    log = memory_log(tmp_path / "func_slow.log", {"u_report_buf": -5.2})
+    result = run("check_memory_leads.py", log, "--bound", "u_report_buf=-5.1")
+    assert result.returncode == 1
+    assert "MEMORY LEADS FAIL" in result.stdout
+
+
+def test_memory_leads_missing_memory(tmp_path):
+    log = memory_log(tmp_path / "func_slow.log", {})
+    log.write_text("".join(line for line in log.read_text().splitlines(True) if "u_trig_table" not in line))
+    result = run("check_memory_leads.py", log)
+    assert result.returncode == 1
+    assert "5 memories, expected 6" in result.stdout
+
+
+def test_memory_leads_unread_line(tmp_path):
+    log = memory_log(tmp_path / "func_slow.log", {})
+    log.write_text(log.read_text() + "MEMORY func u_extra setup x\n")
+    result = run("check_memory_leads.py", log)
+    assert result.returncode == 1
+    assert "unread memory line" in result.stdout
+
+
+def test_memory_leads_bound_of_absent_memory(tmp_path):
+    result = run("check_memory_leads.py", memory_log(tmp_path / "func_slow.log", {}), "--bound", "u_report=-5.1")
+    assert result.returncode == 1
+    assert "no memory line of u_report" in result.stdout
