@@ -242,7 +242,8 @@ The dwell sums are 32 bits inside the block. A report saturates each to the
 order in which they are written into the report buffer. The output stage
 takes the oldest report out of the buffer as soon as it is free and holds
 both of its beats, so a stalled receiver finds 128 reports waiting in the
-buffer and one more in the output stage. A report that finds fewer than two
+buffer and one more in the output stage (256 and one in the 512-word
+derivative, below). A report that finds fewer than two
 free words in the buffer is dropped whole and counted in REPORT_DROPS. The
 engine never waits for the receiver.
 
@@ -399,7 +400,8 @@ filled. Reads are always accepted.
      - REPORT_QUEUE
      - read only
      - 0
-     - 7:0 head word, 16:8 count of words in the report buffer
+     - 7:0 head word, 16:8 count of words in the report buffer (the 512-word
+       derivative: 8:0 and 18:9, see below)
    * - 0x0010
      - IRQ_STATUS
      - write 1 to clear
@@ -744,3 +746,73 @@ Concurrent requests
    * - CONTROL write and sync error in one cycle
      - the sync error wins: ENABLE' is 0, SYNC_ERROR is set, and REPORT is
        set if P' is not 0
+
+512-word report buffer derivative
+---------------------------------
+
+The derivative ``pilotfish_rb512`` (Pilotfish-RTC specification, Release 4.0) has the ports, clocks,
+modes and register map above, with these differences. Everything not listed here is as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 512-word derivative
+   * - report buffer
+     - 512 words, 256 reports; a stalled receiver finds 256 reports in the buffer and one more in the
+       output stage; a report that finds fewer than two free words is dropped whole and counted in
+       REPORT_DROPS
+   * - REPORT_QUEUE (0x000F), read only
+     - 8:0 head word, 18:9 count of words waiting (0 to 512), 31:19 read 0
+   * - REPORT_DEPTH (0x0018), read only
+     - reads 0x0000_0200 (512 words); a write is rejected. The 256-word grades reject a read or write
+       of 0x0018, which they do not map
+   * - table window, select 5
+     - words 0 to 511; the response of a read comes one core cycle later, within the same ring frame
+   * - report stream
+     - beats in the same order with the same contents and ``m_axis_tlast``; a header beat is taken 8
+       cycles after its word is written (256-word grades: 7), its sums 2 cycles later; in a drain a
+       report leaves every 4 cycles (256-word grades: 5)
+   * - STATUS.REPORTS (bit 7)
+     - set while words wait in the buffer, so it falls when the output stage has read the last word,
+       at the derivative's drain rate
+
+Reset with reports waiting
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` low with more than 128 reports waiting
+     - the queue and the output stage are emptied (REPORT_QUEUE reads 0) and the waiting reports are
+       lost; the memory keeps its words, which the table window still reads once the engine is
+       disabled
+   * - ``ring_rst_n`` low with more than 128 reports waiting
+     - the core keeps its queue; the reports keep draining to a ready receiver, and the ring answers
+       not ready until it leaves reset
+
+Requests that meet on the report buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro is read in two cycles and never in the cycle after a read. The period processor's writes
+go first, then the ring's table access, then the output stage's reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - report write and an output stage read in one cycle
+     - the write; the read waits
+   * - ring access and an output stage read in one cycle
+     - the ring access; the output stage waits, and then waits one cycle more after a ring read
+   * - output stage read in the cycle after a ring read or after its own read
+     - waits one cycle
+   * - ring access in the cycle after an output stage read
+     - waits one cycle
+   * - ring access to the report buffer while reports are being sent
+     - served; the report stream waits up to two cycles
+   * - ring access to a table while the engine runs
+     - rejected, as above

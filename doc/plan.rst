@@ -992,6 +992,176 @@ the rule by reach on the new core. Hold margins below release 3.0's (func fast +
 
 The floorplan chapter derives the outline, the grid's rule for via stacks and the drops.
 
+Release 4.0: the 512-word report buffer derivative
+--------------------------------------------------
+
+A chip whose interconnect serves four copies of the block beside other masters may hold
+``m_axis_tready`` low for longer than the block absorbs. The report buffer of 256 words holds 128
+reports, which at 16 lanes, a dwell of 64 periods and 160 MHz is 128 x 1,020 cycles, about 0.82 ms.
+Release 4.0 adds a derivative, ``pilotfish_rb512``: the 16-lane grade of release 3.1 (release 2.1's
+RTL at 160 MHz) with the report buffer on the kit's RM_IHPSG13_1P_512x64_c2_bm_bist, which holds
+256 reports, about 1.6 ms. The other five memories, every unit, port, clock and mode are the 16-lane
+grade's. The 16-lane and 12-lane grades stay in the same tree and build the same netlists and
+layouts as before.
+
+The derivative defines ``PILOTFISH_REPORT_WORDS=512`` in its design file (``design_rb512.json``),
+which sets the RTL's ``REPORT_WORDS`` parameter; without it the parameter stays 256. The report
+buffer keeps its instance name ``u_report_buf`` on the new macro, behind the wrapper
+``sram_512x64``.
+
+Ports and names
+~~~~~~~~~~~~~~~
+
+The ports, their widths, the clocks (``clk`` at 6.25 ns, ``ring_clk`` at 50 ns), the modes (``func``,
+and ``shift`` at 40 ns) and the instance names are release 2.1's. The module, and with it the LEF
+macro, the Liberty cell and the GDS top, stays ``pilotfish``; the derivative's views carry ``rb512``
+in their file and library names (``pilotfish_rb512``), and a chip that uses two grades keeps them in
+separate libraries.
+
+Report buffer
+~~~~~~~~~~~~~
+
+The report buffer holds 512 words, 256 reports. The output stage takes the oldest report out of the
+buffer as soon as it is free and holds both of its beats, so a stalled receiver finds 256 reports
+waiting in the buffer and one more in the output stage, 257 in all. A report that finds fewer than
+two free words in the buffer is dropped whole and counted in REPORT_DROPS, and sets
+IRQ_STATUS.REPORT_DROP, as in the 256-word grades. The engine never waits for the receiver.
+
+Registers
+~~~~~~~~~
+
+Everything that differs at the registers comes from the depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - 256-word grades
+     - 512-word derivative
+   * - CAPABILITY (0x0000)
+     - 0x5046_0210 (16 lanes), 0x5046_020C (12 lanes)
+     - 0x5046_0210: bits 31:8 keep the value that software and the bench check, so the depth is
+       read from REPORT_DEPTH
+   * - REPORT_QUEUE (0x000F), read-only
+     - 7:0 head word, 16:8 count of words waiting (0 to 256)
+     - 8:0 head word, 18:9 count of words waiting (0 to 512); bits 31:19 read 0
+   * - REPORT_DEPTH (0x0018), read-only
+     - not mapped: a read or write is rejected (status 3)
+     - reads 0x0000_0200, the buffer's depth in words; a write is rejected (status 3)
+   * - table window, select 5 (report buffer)
+     - words 0 to 255; word 256 and above rejected
+     - words 0 to 511 (address bits 9:1)
+
+Software that reads REPORT_DEPTH and gets a rejection is on a 256-word grade.
+
+Reads of the report buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512x64 macro's access at the slow corner (1.08 V, 125 C) is 6.42 ns at the lightest load, 6.74 ns
+with 5% on-chip variation, against the 6.25 ns period; the 256x64 macro's is 5.15 ns. In run
+signoff_12 the report buffer's read path had +0.890 ns at a clock lead of 0.709 ns, an effective
+capture setup and wire of about 0.40 ns (the capture registers are scan flops), so a read in one
+cycle would need the memory's clock to lead its capture registers by about 1.14 ns. The tree reaches
+the end of its trunk at about 0.43 ns and the report buffer's clock pin lies about 830 um from it, so
+that lead would need the macro's clock at the trunk itself; delaying the capture registers instead
+would break the clock budgets (1.375 ns below the trunk, 0.1375 ns of timed skew).
+
+The derivative therefore reads the report buffer in two cycles:
+
+- the wrapper captures the word on the second rising edge after the edge that reads the macro;
+- the macro is never read in the cycle after a read. A write may follow a read, because the macro's
+  output changes only on a read or a write-through (the kit's datasheet of the macro, "Operation
+  Tables" and "Timing Diagrams"), and the wrapper never writes through;
+- the path from the macro to its capture registers is a multicycle path of 2 for setup, with hold
+  checked at the launch edge (constraints), and an assertion in the wrapper,
+  ``read_spacing_kept``, checks the rule in every simulation of the RTL.
+
+The read then has 12.5 - 6.81 (access with the derate and the load of the capture registers) - 0.40
+(capture setup and wire) - 0.19 (setup uncertainty) = about 5.1 ns to spare, so the report buffer's
+clock needs no lead: its clock may arrive up to 5.1 ns after its capture registers' at the slow
+corner, which is the bound of the own lead check for ``u_report_buf``. The other five memories are
+read in one cycle and keep a lead of at least 0.35 ns. The write side (address, data and enables into
+the macro) and the hold of the read side keep release 2.1's budgets; the read side's hold rests on
+the macro's minimum access of 2.316 ns at the fast corner.
+
+Three users meet at the buffer. The period processor's writes go first; the ring's table access and
+the output stage's reads share what is left, and neither reads in the cycle after a read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests in one cycle
+     - Outcome
+   * - report write and a read of the output stage
+     - the write; the output stage reads at the next cycle free of writes and of a read at the last
+       edge
+   * - ring access (read or write) and a read of the output stage
+     - the ring access; the output stage waits
+   * - read of the output stage in the cycle after a ring read, or after its own read
+     - the output stage waits one cycle
+   * - ring access in the cycle after a read of the output stage
+     - the ring access waits one cycle; its word comes one core cycle later than in the 256-word
+       grades, which the ring's frame timing absorbs (the response frame is the same)
+   * - ring access while the engine runs
+     - rejected, as in the 256-word grades
+
+Report stream timing
+~~~~~~~~~~~~~~~~~~~~
+
+Beats leave in the same order, with the same contents and the same ``m_axis_tlast``, as from the
+256-word grades; only their cycles differ. The output stage keeps up to three words held or in
+flight (two skid registers behind the output register), so that a read every second cycle keeps the
+stream full. With the receiver ready and the output stage empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - 256-word grades
+     - 512-word derivative
+   * - from the cycle in which a report's header word is written into the buffer to the cycle in
+       which its header beat is taken
+     - 7 cycles
+     - 8 cycles
+   * - from the header beat to the sums beat of one report
+     - 2 cycles
+     - 2 cycles
+   * - between header beats of successive reports in a drain (the buffer holds several)
+     - 5 cycles
+     - 4 cycles, a beat every second cycle
+
+A stalled receiver that takes beats again finds the beats held in the output stage on consecutive
+cycles, then one every second cycle. The drain rate, 64 bits every second cycle, is about four times
+the largest rate at which reports are written (32 words in a period of 255 cycles at 16 lanes). The
+interval figures are from simulations of the RTL of both depths under the bench with a probe of the
+header writes and beats (workload and backpressure runs).
+
+Resets with more than 128 reports waiting
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rst_n``: the report queue and the output stage are emptied (head 0, count 0), so every waiting
+  report is lost; the receiver sees no further beat of them, and one cut in mid-transfer is not
+  resumed. The memory keeps its words. REPORT_QUEUE reads 0 after the reset.
+- ``ring_rst_n``: the core keeps running and keeps its queue, so the waiting reports stay and drain
+  to a ready receiver; the ring answers not ready until it leaves reset, as in the 256-word grades.
+
+Targets
+~~~~~~~
+
+The limits are those of the 16-lane grade except two: a die of at most 1,965,000 um2 (the 3:2
+outline at 56% starting utilization with the taller macro), and sign-off's workload power
+``power_mw`` (typical corner, functional mode, the whole run of the derivative's workload run, SRAMs
+counted) at most 31.5 mW: release 2.1's 30.17 mW with room for an outline about 4% larger, whose
+wires and tree grow with it, and for the deeper macro. Cells stay at most 62,000. The own checks keep
+release 2.1's bounds, with the report buffer's clock held to the bound of its two-cycle read above
+and the other five memories' leads to 0.35 ns; the IR share of release 3.1 (1% of the supply per rail
+at full-load power, sign-off's figure scaled by the ratio of full-load to workload cell power);
+spares by reach; fill, density, antennas and LVS.
+
+The bench runs the derivative's twelve runs from ``tests/cases/rb512/``, generated from the model at
+512 words (Pilotfish-RTC verification plan); the port comparison with release 1.2 lists every
+difference with its cause. The outline is derived in the floorplan chapter.
+
 Power
 -----
 
