@@ -156,9 +156,11 @@ reset-xcheck: $(CHECK_DIR)/reset_xcheck.log
 .PHONY: directed directed-cases directed-mutants
 DIRECTED_CASES_pilotfish_160 := tests/directed
 DIRECTED_CASES_pilotfish_l12 := tests/directed/l12
+DIRECTED_CASES_pilotfish_rb512 := tests/directed
 DIRECTED_CASES := $(DIRECTED_CASES_$(CONFIG))
 DIRECTED_RUNS_pilotfish_160 := restart_lanes restart_groups
 DIRECTED_RUNS_pilotfish_l12 := restart_lanes restart_groups restart_top
+DIRECTED_RUNS_pilotfish_rb512 := restart_lanes restart_groups
 DIRECTED_RUNS := $(DIRECTED_RUNS_$(CONFIG))
 DIRECTED_DIR := $(CHECK_DIR)/directed
 directed-cases:
@@ -201,7 +203,7 @@ idle-clock: $(CHECK_DIR)/idle_clock.log
 
 # the check must fail on each power-only survivor of the mutant draw
 idle-clock-mutants: scripts/mutate.py
-	$(PYTHON) scripts/mutate.py --scratch $(BUILD)/idle_clock_mutants --config $(CONFIG)
+	$(PYTHON) scripts/mutate.py --scratch $(BUILD)/idle_clock_mutants --config $(CONFIG) --list $(RTL_LIST)
 
 # metal density of the layout over its outline, against the kit's bounds
 .PHONY: density

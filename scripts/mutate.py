@@ -72,14 +72,14 @@ def file_list(source, scratch):
     return "\n".join(lines) + "\n"
 
 
-def prepare(mutant, folder):
+def prepare(mutant, folder, list_path):
     if folder.exists():
         shutil.rmtree(folder)
     shutil.copytree(RTL, folder / "rtl")
     if mutant is not None:
         target = folder / "rtl" / mutant.path
         target.write_text(mutate(target.read_text(), mutant))
-    (folder / "files.f").write_text(file_list(RTL / "files.f", folder))
+    (folder / "files.f").write_text(file_list(list_path, folder))
 
 
 def run_check(folder, make, config=None):
@@ -126,7 +126,9 @@ def main():
     parser.add_argument("--make", default="make")
     parser.add_argument("--runs", type=int, default=2, help="runs of the check")
     parser.add_argument("--config", help="configuration of the make runs")
+    parser.add_argument("--list", type=Path, default=RTL / "files.f", help="the configuration's RTL file list")
     arguments = parser.parse_args()
+    list_path = arguments.list if arguments.list.is_absolute() else ROOT / arguments.list
     scratch = arguments.scratch if arguments.scratch.is_absolute() else ROOT / arguments.scratch
 
     problems = 0
@@ -134,7 +136,7 @@ def main():
         name = "unmodified" if mutant is None else mutant.name
         folder = scratch / name
         try:
-            prepare(mutant, folder)
+            prepare(mutant, folder, list_path)
         except (MutateError, OSError) as error:
             print(f"{name}: FAIL: {error}")
             problems += 1
