@@ -1022,10 +1022,18 @@ Report buffer
 ~~~~~~~~~~~~~
 
 The report buffer holds 512 words, 256 reports. The output stage takes the oldest report out of the
-buffer as soon as it is free and holds both of its beats, so a stalled receiver finds 256 reports
-waiting in the buffer and one more in the output stage, 257 in all. A report that finds fewer than
-two free words in the buffer is dropped whole and counted in REPORT_DROPS, and sets
-IRQ_STATUS.REPORT_DROP, as in the 256-word grades. The engine never waits for the receiver.
+buffer as soon as it is free and holds both of its beats, so a stalled receiver finds 257 reports
+kept: one in the output stage and 256 behind it. A report that finds fewer than two free words in
+the buffer is dropped whole and counted in REPORT_DROPS, and sets IRQ_STATUS.REPORT_DROP, as in the
+256-word grades. The engine never waits for the receiver.
+
+The output stage of the derivative holds up to three words (see Report stream timing), so behind a
+stalled receiver it also holds the header of the next report, and the buffer holds that report's
+sums and 255 whole reports: REPORT_QUEUE then counts 511 words, with the head one word past a
+report's start. In general, with n reports waiting behind the one in the output stage, the count
+reads 2n - 1 words. A report is dropped when fewer than two words are free, so the 512th word stays
+empty behind a full stall. The 256-word grades' output stage holds two words, and their count stays
+even.
 
 Registers
 ~~~~~~~~~

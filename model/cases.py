@@ -4,7 +4,7 @@ import difflib
 import math
 import re
 import sys
-from contextlib import contextmanager
+from contextlib import contextmanager, nullcontext
 from pathlib import Path
 
 import pilotfish as pf
@@ -12,7 +12,7 @@ from pilotfish import (
     CAPABILITY, CONTROL, STATUS, POLY, SEED, THRESHOLD, DWELL, LANE_MASK,
     TEMPLATE0, TEMPLATE_MASK, CAND_QUEUE, HYP_QUEUE, REPORT_QUEUE, IRQ_STATUS,
     IRQ_ENABLE, CAND_DROPS, REPORT_DROPS, REPORTS, SWEEPS, PERIODS,
-    IRQ_COALESCE, REPORT_IRQ, SYNC_ERROR, ENABLE, COARSE_EN, CODE_TABLE, CAND_LIST,
+    IRQ_COALESCE, REPORT_DEPTH, REPORT_IRQ, SYNC_ERROR, ENABLE, COARSE_EN, CODE_TABLE, CAND_LIST,
     HYP_TABLE, TRIG_TABLE, DWELL_STORE, REPORT_BUFFER, DONE, NOT_READY, ANY,
     PERIOD,
     table_address, hypothesis_word,
@@ -71,7 +71,7 @@ MARK_LIMIT = 2000
 # registers whose value a running engine never changes
 STATIC = {CAPABILITY, POLY, SEED, THRESHOLD, DWELL, LANE_MASK, TEMPLATE0,
           TEMPLATE0 + 1, TEMPLATE0 + 2, TEMPLATE0 + 3, TEMPLATE_MASK,
-          IRQ_ENABLE, IRQ_COALESCE}
+          IRQ_ENABLE, IRQ_COALESCE, REPORT_DEPTH}
 
 # registers whose reads follow LANES directly
 LANE_REGISTERS = {
@@ -104,7 +104,7 @@ def delay_word(chips):
     return round(chips * (1 << 24)) % pf.DELAY_MODULUS
 
 
-def name_of(address):
+def name_of(address, registers=pf.REGISTER_NAMES):
     if address >= pf.TABLE_BASE:
         names = {CODE_TABLE: "code", CAND_LIST: "cand", HYP_TABLE: "hyp",
                  TRIG_TABLE: "trig", DWELL_STORE: "dwell",
@@ -113,17 +113,17 @@ def name_of(address):
         word = (address >> 1) & 0x1FF
         return "%s[%d].%d" % (names.get(table, "table%d" % table), word,
                               address & 1)
-    return pf.REGISTER_NAMES.get(address, "0x%04x" % address)
+    return registers.get(address, "0x%04x" % address)
 
 
 class Program:
-    def __init__(self, name, lanes=pf.LANES):
+    def __init__(self, name, lanes=pf.LANES, depth=pf.REPORT_WORDS):
         self.name = name
         self.banner = BANNER
         self.lines = []
         self.reasons = []
         self.reason = None
-        self.block = pf.Pilotfish(lanes)
+        self.block = pf.Pilotfish(lanes, depth)
         self.stimulus = None
         self.strobe_errors = {}
         self.period_cycles = PERIOD
@@ -145,9 +145,12 @@ class Program:
         self.lines.append((op << 56 | arg << 32 | data, note))
         self.reasons.append(reason or self.reason)
 
+    def named(self, address):
+        return name_of(address, self.block.register_names)
+
     @contextmanager
     def because(self, reason):
-        # lines emitted inside carry the reason, for the list of differences between lane counts
+        # lines emitted inside carry the reason, for the list of differences between configurations
         outer = self.reason
         self.reason = reason
         try:
@@ -193,10 +196,10 @@ class Program:
         table = address >= pf.TABLE_BASE
         if self.filling is True and (table or (write and address in pf.LOCKED)
                                      or address in (STATUS, IRQ_STATUS)):
-            raise CaseError("%s needs the fill to end first" % name_of(address))
+            raise CaseError("%s needs the fill to end first" % self.named(address))
         if (not write and self.streaming and self.block.state != "disabled"
                 and address not in STATIC):
-            raise CaseError("%s changes while the engine runs" % name_of(address))
+            raise CaseError("%s changes while the engine runs" % self.named(address))
 
     def _after_access(self, address, status):
         if self.filling == "write":
@@ -207,7 +210,7 @@ class Program:
     def write(self, address, data, note=None):
         self._check_access(address, True)
         status = self.block.ring_write(address, data)
-        note = note or "write %s" % name_of(address)
+        note = note or "write %s" % self.named(address)
         if status is ANY:
             self.emit(WRITE_START, DONE << 16 | address, data, note)
             self.emit(COLLECT, 1 << 21, 0, "any status")
@@ -219,13 +222,13 @@ class Program:
     def read(self, address, note=None, frame_data=None):
         self._check_access(address, False)
         status, value = self.block.ring_read(address)
-        note = note or "read %s" % name_of(address)
+        note = note or "read %s" % self.named(address)
         if frame_data is not None:
             # the data field of a read request carries no meaning, so the read is not compared
             self.emit(READ, status << 16 | address, frame_data, note)
         elif status == DONE:
             if value is None:
-                raise CaseError("%s holds no known value" % name_of(address))
+                raise CaseError("%s holds no known value" % self.named(address))
             self.emit(READ, 1 << 20 | status << 16 | address, value, note,
                       LANE_REGISTERS.get(address))
         else:
@@ -238,7 +241,7 @@ class Program:
         nominal = self.block.ring_write(address, data)
         status = nominal if status is None else status
         self.emit(WRITE_START, status << 16 | address, data,
-                  "write %s in flight" % name_of(address))
+                  "write %s in flight" % self.named(address))
         self.cycles += RING_LEAD
 
     def read_start(self, address, status=None):
@@ -246,7 +249,7 @@ class Program:
         nominal, value = self.block.ring_read(address)
         status = nominal if status is None else status
         self.emit(READ_START, 1 << 20 | status << 16 | address, value,
-                  "read %s in flight" % name_of(address), LANE_REGISTERS.get(address))
+                  "read %s in flight" % self.named(address), LANE_REGISTERS.get(address))
         self.cycles += RING_LEAD
 
     def preload(self, address, data=0, write=True):
@@ -255,7 +258,7 @@ class Program:
             raise CaseError("a request is already loaded")
         self.loaded = (len(self.lines), address, data, write)
         self.emit(PRELOAD, note="%s %s loaded" % ("write" if write else "read",
-                                                  name_of(address)))
+                                                  self.named(address)))
         self.cycles += RING_SHIFT
 
     def idle_update(self):
@@ -283,7 +286,7 @@ class Program:
         else:
             nominal, data = self.block.ring_read(address)
             if data is None:
-                raise CaseError("%s holds no known value" % name_of(address))
+                raise CaseError("%s holds no known value" % self.named(address))
             arg = 1 << 20 | nominal << 16 | address
         status = nominal if status is None else status
         word, note = self.lines[line]
@@ -621,10 +624,26 @@ def steady_window(program, dwells=2):
 
 WORKLOAD_TARGETS = [(9, 40, -24), (23, -30, 36), (37, 28, 30), (51, -24, -20)]
 
-# a stalled receiver leaves 129 reports kept, 128 in the buffer and one in the output stage
-KEPT_REPORTS = 129
 BACKPRESSURE_DROPS = 15
 BACKPRESSURE_TAIL = 2
+
+# more reports than the 256-word buffer holds, waiting behind a stalled receiver
+WAITING_REPORTS = 130
+STALL_TEMPLATES = [(0x0400, 0), (-0x0400, 0), (0x2000, 0), (-0x2000, 0)]
+
+# drain cycles before the update of a ring read of the buffer, and after it
+DRAIN_LEAD = 8
+DRAIN_TAIL = 12
+DRAIN_READS = 8
+
+DEPTH_REGISTER_REASON = "REPORT_DEPTH (0x0018) is a register of the 512-word buffer alone"
+
+# words of the 512-word buffer above 255, with each of their address bits
+UPPER_WORDS = (266, 256, 341, 426, 511)
+
+
+def upper_word(word):
+    return 0xC3000000_00000000 | word << 40 | (0xFFFF ^ word) << 16 | word
 
 # quiet periods before the burst that ends the stream after the drops in coalesce_count
 DROP_LEAD = 4
@@ -633,12 +652,58 @@ BURST_REASON = ("each stream ends at the next burst of four reports, and a round
                 "holds LANES / 4 bursts")
 
 
-def workload(lanes=pf.LANES):
+def kept_reports(depth):
+    # a stalled receiver finds the buffer full and one report more in the output stage
+    return depth // 2 + 1
+
+
+def deep(p):
+    return p.block.depth > pf.REPORT_WORDS
+
+
+def stall_templates(p):
+    if p.block.trig_table[0] != trig_word(0):
+        p.load_trig([0])
+    for number, (rate, step) in enumerate(STALL_TEMPLATES):
+        p.write(TEMPLATE0 + number, template(rate, step))
+    p.write(TEMPLATE_MASK, 0xF)
+
+
+def stall_reports(p, count=WAITING_REPORTS):
+    # full load with the receiver stalled until count reports are kept, ending on a quiet period
+    p.tready(0)
+    p.write(CONTROL, ENABLE | COARSE_EN)
+    p.wait_fill()
+    p.stream(p.periods_to_reports(count) + 1)
+    p.wait_stream()
+    if p.block.period_reports or len(p.block.held) < count - 1:
+        raise CaseError("%d reports kept, the last period writing %d" % (
+            len(p.block.held) + 1, p.block.period_reports))
+
+
+def drain_reads(p, words):
+    # Each read is loaded with the receiver stalled, which then drains until after the update.
+    # The wait before tready rises moves the drain against the ring edge of the update, one
+    # cycle a read, so the reads meet every phase of the output stage's reads.
+    for phase, word in enumerate(words):
+        p.preload(table_address(REPORT_BUFFER, word), write=False)
+        if phase:
+            p.wait(phase, "drain %d cycle%s later" % (phase, "s" if phase > 1 else ""))
+        p.tready(1)
+        p.wait(DRAIN_LEAD, "drain")
+        p.update()
+        p.wait(DRAIN_TAIL, "drain")
+        p.tready(0)
+        p.collect()
+    p.tready(1)
+
+
+def workload(lanes=pf.LANES, depth=pf.REPORT_WORDS):
     # full load
     # coarse sweep, every lane, dwell of 64 periods, four templates
     # four targets in groups 0 to 3 give 16 hypotheses a sweep, so the queue never runs dry
     # goal figure over two whole dwells once every lane hands over
-    p = Program("workload", lanes)
+    p = Program("workload", lanes, depth)
     p.code(0xB8, 0x01)
     for delay, amplitude_i, amplitude_q in WORKLOAD_TARGETS:
         p.target(delay, amplitude_i, amplitude_q)
@@ -672,12 +737,12 @@ def workload(lanes=pf.LANES):
     return p
 
 
-def tracking(lanes=pf.LANES):
+def tracking(lanes=pf.LANES, depth=pf.REPORT_WORDS):
     # tracking only
     # coarse bank off, every fourth lane in the mask, dwell of 64 periods
     # three hypotheses a lane preloaded from word 250, so the queue wraps
     # three dwells on each lane, handed over at the boundary
-    p = Program("tracking", lanes)
+    p = Program("tracking", lanes, depth)
     p.code(0xB8, 0x01)
     p.target(30, 35, 10)
     p.target(100, -20, 30)
@@ -719,11 +784,11 @@ def tracking(lanes=pf.LANES):
     return p
 
 
-def idle(lanes=pf.LANES):
+def idle(lanes=pf.LANES, depth=pf.REPORT_WORDS):
     # idle
     # samples stream for 20 periods and the engine is never enabled
     # no report, registers read before and after
-    p = Program("idle", lanes)
+    p = Program("idle", lanes, depth)
     p.code(0xB8, 0x01)
     p.target(9, 40, -24)
     p.target(23, -30, 36)
@@ -741,7 +806,7 @@ def idle(lanes=pf.LANES):
     return p
 
 
-def registers(lanes=pf.LANES):
+def registers(lanes=pf.LANES, depth=pf.REPORT_WORDS):
     # reset values of every register
     # unused bits, read-only, write-clear and write-one-to-clear fields
     # unmapped addresses and table words rejected
@@ -749,7 +814,7 @@ def registers(lanes=pf.LANES):
     # locked registers and tables rejected while enabled, polynomial too
     # enable written right after a polynomial and seed change
     # short sweep on the new code, candidate and code words read back
-    p = Program("registers", lanes)
+    p = Program("registers", lanes, depth)
     p.code(0x8E, 0x5A)
     p.target(7, 40, 25)
     p.noise(2, 0x1F2E3D4C)
@@ -758,10 +823,16 @@ def registers(lanes=pf.LANES):
     # reset values
     for address in sorted(pf.REGISTER_NAMES):
         p.read(address)
+    if deep(p):
+        with p.because(DEPTH_REGISTER_REASON):
+            p.read(REPORT_DEPTH)
 
     # unmapped
-    p.read(0x0018)
-    p.write(0x0018, 0x1)
+    with p.because("0x0018 holds REPORT_DEPTH at 512 words, so the unmapped register there is "
+                   "0x0019"):
+        unmapped = 0x0019 if deep(p) else 0x0018
+        p.read(unmapped)
+        p.write(unmapped, 0x1)
     p.read(0x1FFF)
     p.write(0x1FFF, 0x1)
     p.read(pf.TABLE_BASE | 6 << 10)
@@ -790,6 +861,10 @@ def registers(lanes=pf.LANES):
     for address in (CAPABILITY, STATUS, REPORT_QUEUE):
         p.write(address, 0xFFFFFFFF)
         p.read(address)
+    if deep(p):
+        with p.because("REPORT_DEPTH rejects a write"):
+            p.write(REPORT_DEPTH, 0xFFFFFFFF)
+            p.read(REPORT_DEPTH)
 
     # write one to clear
     p.write(IRQ_STATUS, 0x1F)
@@ -841,7 +916,16 @@ def registers(lanes=pf.LANES):
     # report buffer
     p.write_wide(REPORT_BUFFER, 10, 0xA5000000DEADBEEF)
     p.read_wide(REPORT_BUFFER, 10)
-    p.write(table_address(REPORT_BUFFER, 256), 0x1)
+    with p.because("at 512 words the window takes words 256 to 511, so none lies beyond the "
+                   "depth, and words with each address bit above 255 are written and read back"):
+        if deep(p):
+            # word 266 would alias word 10 in a buffer that ignored address bit 9
+            for word in UPPER_WORDS:
+                p.write_wide(REPORT_BUFFER, word, upper_word(word))
+            for word in (10,) + UPPER_WORDS:
+                p.read_wide(REPORT_BUFFER, word)
+        else:
+            p.write(table_address(REPORT_BUFFER, 256), 0x1)
 
     # locked while enabled
     p.write(CONTROL, ENABLE)
@@ -885,11 +969,28 @@ def registers(lanes=pf.LANES):
     for address in (PERIODS, CAND_DROPS, REPORTS):
         p.write(address, 0x1234)
         p.read(address)
+
+    # more than 128 reports waiting, then ring reads of the buffer while the receiver drains them
+    if deep(p):
+        with p.because("a queue of more than 256 words shows in REPORT_QUEUE bits 18:9, and "
+                       "ring reads of the buffer meet the output stage's reads while it drains"):
+            for delay, amplitude_i, amplitude_q in WORKLOAD_TARGETS[1:]:
+                p.target(delay, amplitude_i, amplitude_q)
+            p.write(DWELL, 0)
+            p.write(LANE_MASK, (1 << p.block.lanes) - 1)
+            stall_templates(p)
+            stall_reports(p)
+            p.read(REPORT_QUEUE)
+            p.write(CONTROL, 0)
+            kept = len(p.block.held) + 1
+            drain_reads(p, [2 * (kept - 1 - number) for number in range(DRAIN_READS)])
+            p.wait_reports(kept)
+            p.read(REPORT_QUEUE)
     p.end()
     return p
 
 
-def lags(lanes=pf.LANES):
+def lags(lanes=pf.LANES, depth=pf.REPORT_WORDS):
     # targets at delay 0 and 254, found by the sweep
     # a third target at lag 12 of group 6, whose coarse sums show in the candidate word
     # lag 255 of group 15 is lag 0 and gives no candidate
@@ -898,7 +999,7 @@ def lags(lanes=pf.LANES):
     # a delay crosses an integer at a boundary
     # four lanes hand over at period 64 to swept hypotheses
     # swept lag 0 with a negative rate wraps at once
-    p = Program("lags", lanes)
+    p = Program("lags", lanes, depth)
     p.code(0xB8, 0x01)
     p.target(0, 36, -22)
     p.target(254, -28, 30)
@@ -943,16 +1044,17 @@ def lags(lanes=pf.LANES):
     return p
 
 
-def backpressure(lanes=pf.LANES):
+def backpressure(lanes=pf.LANES, depth=pf.REPORT_WORDS):
     # receiver holds tready low from the start
-    # the buffer keeps 128 reports, the output stage one more, later reports drop
+    # the buffer fills, the output stage keeps one report more, later reports drop
     # queue register, drop counter and interrupt read while full
+    # at 512 words a sums beat stalls as well
     # tready high, the kept reports drain in order
     # first and last kept report read back from the buffer
     # both queues preloaded near full over the words that this run left in the tables
     # the sweep finds the list full and drops, a candidate waits until four hypotheses fit
     # software disable in mid-stream empties both queues, the dwells in flight give no report
-    p = Program("backpressure", lanes)
+    p = Program("backpressure", lanes, depth)
     p.code(0xB8, 0x01)
     for delay, amplitude_i, amplitude_q in WORKLOAD_TARGETS:
         p.target(delay, amplitude_i, amplitude_q)
@@ -970,26 +1072,32 @@ def backpressure(lanes=pf.LANES):
     p.write(CONTROL, ENABLE | COARSE_EN)
     p.wait_fill()
 
+    kept = kept_reports(depth)
     with p.because("the stream runs until %d reports are written or dropped, and %d periods "
                    "more, so that %d are kept and %d drop" % (
-                       KEPT_REPORTS + BACKPRESSURE_DROPS, BACKPRESSURE_TAIL, KEPT_REPORTS,
-                       BACKPRESSURE_DROPS)):
-        p.stream(p.periods_to_reports(KEPT_REPORTS + BACKPRESSURE_DROPS) + BACKPRESSURE_TAIL)
+                       kept + BACKPRESSURE_DROPS, BACKPRESSURE_TAIL, kept, BACKPRESSURE_DROPS)):
+        p.stream(p.periods_to_reports(kept + BACKPRESSURE_DROPS) + BACKPRESSURE_TAIL)
     p.wait_stream()
     for address in (REPORT_QUEUE, REPORTS, REPORT_DROPS, STATUS, IRQ_STATUS):
         p.read(address)
 
+    if deep(p):
+        with p.because("the 512-word output stage holds a stalled sums beat in its second skid "
+                       "register"):
+            p.stall_sums()
     p.tready(1)
-    p.wait_reports(KEPT_REPORTS)
-    p.check_count(KEPT_REPORTS)
+    p.wait_reports(kept)
+    p.check_count(kept)
     p.read(REPORT_QUEUE)
     p.write(REPORT_DROPS, 0)
     p.read(REPORT_DROPS)
     p.write(CONTROL, 0)
     p.read_wide(REPORT_BUFFER, 0)
     p.read_wide(REPORT_BUFFER, 1)
-    p.read_wide(REPORT_BUFFER, 254)
-    p.read_wide(REPORT_BUFFER, 255)
+    with p.because("the last two words of the buffer are %d and %d" % (depth - 2, depth - 1)) \
+            if deep(p) else nullcontext():
+        p.read_wide(REPORT_BUFFER, depth - 2)
+        p.read_wide(REPORT_BUFFER, depth - 1)
 
     # near-full queues
     p.write(IRQ_STATUS, 0x3F)
@@ -1017,13 +1125,13 @@ def backpressure(lanes=pf.LANES):
     return p
 
 
-def gaps(lanes=pf.LANES):
+def gaps(lanes=pf.LANES, depth=pf.REPORT_WORDS):
     # valid gaps on about one cycle in six, strobe noise on gap cycles
     # sweep and lanes bit-exact through two dwells
     # misplaced strobe in a quiet period, sync error disables
     # control, status and interrupt read after the error, templates kept
     # re-enabled without the sweep, aligned again, then a missing strobe
-    p = Program("gaps", lanes)
+    p = Program("gaps", lanes, depth)
     p.code(0xB8, 0x01)
     p.target(12, 30, 30)
     p.target(40, -36, 20)
@@ -1075,7 +1183,7 @@ def reset_core_setup(p):
     p.wait_fill()
 
 
-def reset_core(lanes=pf.LANES):
+def reset_core(lanes=pf.LANES, depth=pf.REPORT_WORDS):
     # a write updated in the first ring cycle after a core reset is refused
     # enable updated during the fill after a core reset
     # the engine waits for the fill and starts at the next strobe
@@ -1085,7 +1193,9 @@ def reset_core(lanes=pf.LANES):
     # two reports, then a short core reset with a register write in flight
     # the beat after the cut is the next run's header
     # registers at reset values, cos/sin words kept
-    p = Program("reset_core", lanes)
+    # at 512 words: a core reset with more than 128 reports waiting, the ring and the receiver
+    # acting at once after it; the reports are lost, the buffer keeps their words
+    p = Program("reset_core", lanes, depth)
     p.code(0xB8, 0x01)
     p.target(5, 40, -20)
     p.target(20, -30, 34)
@@ -1167,19 +1277,44 @@ def reset_core(lanes=pf.LANES):
     # reset values and kept memory
     for address in sorted(pf.REGISTER_NAMES):
         p.read(address)
+    if deep(p):
+        with p.because(DEPTH_REGISTER_REASON):
+            p.read(REPORT_DEPTH)
     for index in kept:
         p.read(table_address(TRIG_TABLE, index))
+
+    # waiting reports lost, the first ring cycle refused
+    if deep(p):
+        with p.because("a core reset empties a queue of more than 128 waiting reports, which only "
+                       "the 512-word buffer holds"):
+            stall_templates(p)
+            p.write(THRESHOLD, 9000)
+            stall_reports(p)
+            waiting = len(p.block.held)
+            p.read(REPORT_QUEUE)
+            p.preload(IRQ_ENABLE, 0x3F)
+            p.core_reset(20)
+            p.tready(1)
+            p.wait(2, "core out of reset")
+            p.update(status=NOT_READY, refused=True)
+            p.collect()
+            p.wait_fill()
+            for address in (REPORT_QUEUE, REPORTS, IRQ_ENABLE, STATUS):
+                p.read(address)
+            for word in (2, 2 * waiting):
+                p.read_wide(REPORT_BUFFER, word)
     p.end()
     return p
 
 
-def reset_ring(lanes=pf.LANES):
+def reset_ring(lanes=pf.LANES, depth=pf.REPORT_WORDS):
     # ring reset with a write in flight, the core still takes the write
     # ring reset with a read in flight
     # both answer not ready, the next access works
     # an update over the idle no-op frame changes nothing
     # the core runs on, its reports after the resets stay bit-exact
-    p = Program("reset_ring", lanes)
+    # at 512 words: a ring reset with more than 128 reports waiting, which are kept and drain
+    p = Program("reset_ring", lanes, depth)
     p.code(0xB8, 0x01)
     p.target(50, 32, 32)
     p.noise(3, 0x51ED270B)
@@ -1213,6 +1348,21 @@ def reset_ring(lanes=pf.LANES):
     p.wait_reports()
     for address in (REPORTS, PERIODS, SWEEPS, HYP_QUEUE, IRQ_STATUS):
         p.read(address)
+
+    # waiting reports kept through a ring reset
+    if deep(p):
+        with p.because("a ring reset keeps a queue of more than 128 waiting reports, which only "
+                       "the 512-word buffer holds"):
+            p.target(20, -30, 34)
+            p.write(CONTROL, 0)
+            stall_templates(p)
+            stall_reports(p)
+            p.read(REPORT_QUEUE)
+            p.ring_reset(4)
+            p.read(REPORT_QUEUE)
+            p.tready(1)
+            p.wait_reports()
+            p.read(REPORT_QUEUE)
     p.end()
     return p
 
@@ -1226,7 +1376,7 @@ def next_burst(p):
         p.stream(p.periods_to_reports())
 
 
-def coalesce_count(lanes=pf.LANES):
+def coalesce_count(lanes=pf.LANES, depth=pf.REPORT_WORDS):
     # full load as in workload, REPORT alone in IRQ_ENABLE, four reports every other period
     # streams run to the next burst, so the report numbers below hold at any LANES
     # reset value: every report sets REPORT, seen at the header of the first
@@ -1235,11 +1385,12 @@ def coalesce_count(lanes=pf.LANES):
     # COUNT 0 acts as 1
     # acknowledge repeated after four reports: they stay counted, so the second report of the
     # next group reaches COUNT 6
-    # receiver stalled until reports drop: 129 written and counted, the dropped ones not
+    # receiver stalled until reports drop: the kept ones written and counted, the dropped ones
+    # not; at 512 words an acknowledge halfway keeps the count within COUNT
     # sync error with reports counted sets REPORT, its irq rise marked
     # a write of 1 to REPORT while it is clear, in the cycle of a sync error with four reports
     # counted: REPORT is set at that edge
-    p = Program("coalesce_count", lanes)
+    p = Program("coalesce_count", lanes, depth)
     p.code(0xB8, 0x01)
     for delay, amplitude_i, amplitude_q in WORKLOAD_TARGETS:
         p.target(delay, amplitude_i, amplitude_q)
@@ -1337,9 +1488,31 @@ def coalesce_count(lanes=pf.LANES):
     p.read(IRQ_STATUS)
     clear_report(p)
 
-    # dropped reports: the buffer and the output stage keep 129
-    p.write(IRQ_COALESCE, KEPT_REPORTS + 1)
-    p.tready(0)
+    # dropped reports: the buffer and the output stage keep half the depth in reports and one more
+    kept = kept_reports(depth)
+    with p.because("COUNT reaches at most %d, so at 512 words, where %d reports are kept, an "
+                   "acknowledge after %d of them starts a new batch" % (
+                       pf.COALESCE_LIMIT, kept_reports(512), kept_reports(512) // 2)):
+        if kept > pf.COALESCE_LIMIT:
+            before = p.block.reports
+            p.write(IRQ_COALESCE, pf.COALESCE_LIMIT)
+            p.tready(0)
+            p.stream(p.periods_to_reports(kept // 2))
+            p.wait_stream()
+            p.irq()
+            written = p.block.reports - before
+            if p.block.pending_reports != written:
+                raise CaseError("%d reports counted, %d written" % (p.block.pending_reports,
+                                                                   written))
+            p.write(IRQ_COALESCE, written)
+            p.irq()
+            clear_report(p)
+            p.irq()
+            kept -= written
+            p.write(IRQ_COALESCE, kept + 1)
+        else:
+            p.write(IRQ_COALESCE, kept + 1)
+            p.tready(0)
     with p.because("the stream runs on past the first dropped report to %d periods before the "
                    "first burst of the next round" % DROP_LEAD):
         p.stream(p.periods_past_drop(DROP_LEAD))
@@ -1347,7 +1520,7 @@ def coalesce_count(lanes=pf.LANES):
     p.irq()
     for address in (IRQ_STATUS, REPORT_DROPS, REPORTS):
         p.read(address)
-    p.write(IRQ_COALESCE, KEPT_REPORTS)
+    p.write(IRQ_COALESCE, kept)
     p.irq()
     p.tready(1)
     p.wait_reports()
@@ -1400,7 +1573,7 @@ def tracking_lanes(p, lanes, dwells, queued):
     p.write(HYP_QUEUE, queued << 8)
 
 
-def coalesce_timeout(lanes=pf.LANES):
+def coalesce_timeout(lanes=pf.LANES, depth=pf.REPORT_WORDS):
     # tracking on lanes 0 and 1, two reports every 64 periods from period 65
     # TIMEOUT 1: the period in which the first report is written is not counted
     # TIMEOUT written while it runs, above the periods counted and then reached at the write
@@ -1412,7 +1585,7 @@ def coalesce_timeout(lanes=pf.LANES):
     # a write of 1 to REPORT while it is clear, in the cycle of the period start that reaches
     # TIMEOUT 2: nothing is cleared, and REPORT is set at that edge
     # software disable with reports counted
-    p = Program("coalesce_timeout", lanes)
+    p = Program("coalesce_timeout", lanes, depth)
     p.code(0xB8, 0x01)
     p.target(30, 35, -20)
     p.noise(3, 0x1B873593)
@@ -1548,7 +1721,7 @@ def coalesce_timeout(lanes=pf.LANES):
     return p
 
 
-def coalesce_meet(lanes=pf.LANES):
+def coalesce_meet(lanes=pf.LANES, depth=pf.REPORT_WORDS):
     # tracking on lanes 0 and 1, two reports every 64 periods from period 65
     # marks: the irq fall of a clear after its update edge, the irq rise of lane 1's report
     # after the first sample of its stream (COUNT 2)
@@ -1560,7 +1733,7 @@ def coalesce_meet(lanes=pf.LANES):
     # ring reset alone with a write of IRQ_COALESCE in flight, counters kept
     # core reset alone with a write of IRQ_COALESCE updated in the first ring cycle after it,
     # counters cleared
-    p = Program("coalesce_meet", lanes)
+    p = Program("coalesce_meet", lanes, depth)
     p.code(0xB8, 0x01)
     p.target(30, 35, -20)
     p.noise(3, 0x7F4A7C15)
@@ -1729,6 +1902,8 @@ SCENARIOS = [workload, tracking, idle, registers, lags, backpressure, gaps,
              reset_core, reset_ring, coalesce_count, coalesce_timeout, coalesce_meet]
 
 LONG_REASON = "a long case runs only in a bench built with BENCH_LANES at its own lane count"
+LONG_DEPTH_REASON = ("the long cases time the dwell of 2,048 periods, which the buffer depth does "
+                     "not change, so the folder holds the twelve sign-off runs alone")
 
 
 def long_lanes(lanes):
@@ -1736,30 +1911,81 @@ def long_lanes(lanes):
     return [8, 16] if lanes == pf.LANES else [lanes]
 
 
-def build(lanes=pf.LANES, long=True):
-    programs = [scenario(lanes) for scenario in SCENARIOS]
-    if long:
-        programs += [long_dwell(count) for count in long_lanes(lanes)]
+def options(lanes, depth):
+    # the generator's options for a configuration, as its banner names them
+    words = []
     if lanes != pf.LANES:
+        words.append("--lanes %d" % lanes)
+    if depth != pf.REPORT_WORDS:
+        words.append("--depth %d" % depth)
+    return " ".join(words)
+
+
+def build(lanes=pf.LANES, long=True, depth=pf.REPORT_WORDS):
+    programs = [scenario(lanes, depth) for scenario in SCENARIOS]
+    if long and depth == pf.REPORT_WORDS:
+        programs += [long_dwell(count) for count in long_lanes(lanes)]
+    if options(lanes, depth):
         for program in programs:
-            program.banner = BANNER.replace("cases.py", "cases.py --lanes %d" % lanes)
+            program.banner = BANNER.replace("cases.py", "cases.py " + options(lanes, depth))
     return programs
 
 
 # case folders
 
-def default_folder(lanes):
+BANNER_OPTIONS = re.compile(r"// generated by model/cases\.py(?: --lanes (\d+))?"
+                            r"(?: --depth (\d+))?, do not edit")
+
+
+def default_folder(lanes, depth=pf.REPORT_WORDS):
+    if depth != pf.REPORT_WORDS:
+        return CASE_DIR / ("rb%d" % depth)
     return CASE_DIR if lanes == pf.LANES else CASE_DIR / ("l%d" % lanes)
+
+
+def folder_configuration(folder):
+    # (lanes, depth) of a case folder of the repository, None outside them
+    folder = Path(folder).resolve()
+    if folder == CASE_DIR:
+        return pf.LANES, pf.REPORT_WORDS
+    if folder.parent != CASE_DIR:
+        return None
+    match = re.fullmatch(r"l(\d+)", folder.name)
+    if match:
+        return int(match.group(1)), pf.REPORT_WORDS
+    match = re.fullmatch(r"rb(\d+)", folder.name)
+    if match:
+        return pf.LANES, int(match.group(1))
+    return None
 
 
 def folder_lanes(folder):
     # the lane count that a case folder of the repository holds, None outside them
-    folder = Path(folder).resolve()
-    if folder == CASE_DIR:
-        return pf.LANES
-    match = re.fullmatch(r"l(\d+)", folder.name)
-    if folder.parent == CASE_DIR and match:
-        return int(match.group(1))
+    held = folder_configuration(folder)
+    return None if held is None else held[0]
+
+
+def described(lanes, depth):
+    if depth == pf.REPORT_WORDS:
+        return "%d-lane" % lanes
+    return "%d-lane %d-word" % (lanes, depth)
+
+
+def folder_problem(folder, lanes, depth):
+    # why the cases of this configuration must not go into the folder, or None
+    held = folder_configuration(folder)
+    if held is not None and held != (lanes, depth):
+        return "%s holds the %s cases, not the %s ones" % (folder, described(*held),
+                                                           described(lanes, depth))
+    for path in sorted(Path(folder).glob("*.hex")) if Path(folder).is_dir() else []:
+        with open(path) as handle:
+            match = BANNER_OPTIONS.fullmatch(handle.readline().rstrip("\n"))
+        if match is None:
+            continue
+        found = (int(match.group(1) or pf.LANES), int(match.group(2) or pf.REPORT_WORDS))
+        if found != (lanes, depth):
+            return "%s holds a case of the %s cases, not of the %s ones" % (
+                path, described(*found), described(lanes, depth))
     return None
 
 
@@ -1785,19 +2011,20 @@ def shown(path):
     return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
 
 
-# differences between lane counts
+# differences between configurations
 
-# reasons of lines that the scenarios leave without one
+# reasons of lines that the scenarios leave without one, for a derivative by lane count or by
+# buffer depth
 DEFAULT_REASONS = {
-    READ: "the model's value after the run at this lane count",
-    READ_START: "the model's value after the run at this lane count",
-    PRELOAD: "the model's value after the run at this lane count",
-    WAIT_REPORTS: "the reports that the run writes at this lane count",
-    CHECK_COUNT: "the reports that the run writes at this lane count",
+    READ: "the model's value after the run at this %s",
+    READ_START: "the model's value after the run at this %s",
+    PRELOAD: "the model's value after the run at this %s",
+    WAIT_REPORTS: "the reports that the run writes at this %s",
+    CHECK_COUNT: "the reports that the run writes at this %s",
     STROBE_ERROR: "a strobe error is placed by sample number, which moves with the streams "
                   "before it",
 }
-TABLE_NOTE = re.compile(r"(read|write) (\w+)\[(\d+)\]\.\d( in flight)?$")
+TABLE_NOTE = re.compile(r"(read|write) (\w+)\[(\d+)\]\.\d( in flight| loaded)?$")
 STREAMS = object()
 UNEXPLAINED = "no reason recorded"
 
@@ -1850,7 +2077,7 @@ def line_items(lines):
             continue
         match = TABLE_NOTE.match(note)
         if match:
-            key = (match.group(1), match.group(2))
+            key = (match.group(1), match.group(2), match.group(4) or "")
             if key not in words:
                 words[key] = []
                 order.append(key)
@@ -1865,7 +2092,7 @@ def line_items(lines):
     texts = []
     for item in order:
         if isinstance(item, tuple):
-            texts.append("%s %s words %s" % (item[0], item[1], spans(words[item])))
+            texts.append("%s %s words %s%s" % (item[0], item[1], spans(words[item]), item[2]))
         elif item is STREAMS:
             texts.append("stream%s of %s periods" % ("s" if len(streams) > 1 else "",
                                                      listed(streams)))
@@ -1878,11 +2105,22 @@ def line_items(lines):
 
 def report_summary(program):
     reports = program.block.delivered
+    if not reports:
+        return "empty expected file"
     return "expected file of %d reports from lanes %s" % (
         len(reports), spans(sorted({report.lane for report in reports})))
 
 
-def program_differences(base, other):
+def line_reason(program, line, scope):
+    op = program.lines[line][0] >> 56
+    if program.reasons[line] is not None:
+        return program.reasons[line]
+    if op in DEFAULT_REASONS:
+        return DEFAULT_REASONS[op].replace("%s", scope)
+    return UNEXPLAINED
+
+
+def program_differences(base, other, scope="lane count"):
     # rows (reason, base lines, other lines) for the lines that differ, one row for each reason
     rows = {}
     sequence = difflib.SequenceMatcher(None, [word for word, _ in base.lines],
@@ -1890,22 +2128,33 @@ def program_differences(base, other):
     for tag, base_start, base_end, other_start, other_end in sequence.get_opcodes():
         if tag == "equal":
             continue
-        block = [(base, line, "base") for line in range(base_start, base_end)]
-        block += [(other, line, "other") for line in range(other_start, other_end)]
-        for program, line, side in block:
-            word, note = program.lines[line]
-            reason = program.reasons[line] or DEFAULT_REASONS.get(word >> 56) or UNEXPLAINED
+        # a base line replaced one for one takes the reason of the line that replaces it
+        paired = tag == "replace" and base_end - base_start == other_end - other_start
+        block = []
+        for offset, line in enumerate(range(base_start, base_end)):
+            reason = line_reason(base, line, scope)
+            if paired and other.reasons[other_start + offset] is not None:
+                reason = other.reasons[other_start + offset]
+            block.append((reason, base.lines[line], "base"))
+        block += [(line_reason(other, line, scope), other.lines[line], "other")
+                  for line in range(other_start, other_end)]
+        for reason, line, side in block:
             row = rows.setdefault(reason, {"base": [], "other": []})
-            row[side].append(program.lines[line])
+            row[side].append(line)
     return [(reason, line_items(row["base"]), line_items(row["other"]))
             for reason, row in rows.items()]
 
 
-def differences(lanes, base_programs=None, other_programs=None):
-    # every difference of the programs at lanes from those at 16, as (runs, 16, lanes, reason),
-    # with the runs of equal rows together
+def scope_of(lanes, depth):
+    return "lane count" if depth == pf.REPORT_WORDS else "buffer depth"
+
+
+def differences(lanes, base_programs=None, other_programs=None, depth=pf.REPORT_WORDS):
+    # every difference of the programs of a derivative from the 16-lane ones, as
+    # (runs, 16-lane items, derivative items, reason), with the runs of equal rows together
+    scope = scope_of(lanes, depth)
     base_programs = base_programs or build(pf.LANES, long=False)
-    other_programs = other_programs or build(lanes, long=False)
+    other_programs = other_programs or build(lanes, long=False, depth=depth)
     rows = {}
     if base_programs[0].banner != other_programs[0].banner:
         rows[(("first line ``%s``" % base_programs[0].banner,),
@@ -1914,15 +2163,19 @@ def differences(lanes, base_programs=None, other_programs=None):
     for base, other in zip(base_programs[:len(SCENARIOS)], other_programs[:len(SCENARIOS)]):
         if base.name != other.name:
             raise CaseError("%s compared with %s" % (base.name, other.name))
-        found = program_differences(base, other)
+        found = program_differences(base, other, scope)
         if base.expected_text().split("\n", 1)[1] != other.expected_text().split("\n", 1)[1]:
-            found.append(("the reports that the model writes for the program at this lane count",
+            found.append(("the reports that the model writes for the program at this %s" % scope,
                           [report_summary(base)], [report_summary(other)]))
         for reason, base_items, other_items in found:
             rows.setdefault((tuple(base_items), tuple(other_items), reason), []).append(base.name)
-    rows[(tuple("long_lanes%d" % count for count in long_lanes(pf.LANES)),
-          tuple("long_lanes%d" % count for count in long_lanes(lanes)), LONG_REASON)] = [
-              "long cases"]
+    if depth == pf.REPORT_WORDS:
+        rows[(tuple("long_lanes%d" % count for count in long_lanes(pf.LANES)),
+              tuple("long_lanes%d" % count for count in long_lanes(lanes)), LONG_REASON)] = [
+                  "long cases"]
+    else:
+        rows[(tuple("long_lanes%d" % count for count in long_lanes(pf.LANES)), (),
+              LONG_DEPTH_REASON)] = ["long cases"]
     return [(runs, list(base_items), list(other_items), reason)
             for (base_items, other_items, reason), runs in rows.items()]
 
@@ -1938,12 +2191,15 @@ def rst_cell(items, first):
     return lines
 
 
-def differences_rst(lanes, base_programs=None, other_programs=None):
+def differences_rst(lanes, base_programs=None, other_programs=None, depth=pf.REPORT_WORDS):
+    if depth == pf.REPORT_WORDS:
+        columns = ["%d lanes" % pf.LANES, "%d lanes" % lanes]
+    else:
+        columns = ["%d words" % pf.REPORT_WORDS, "%d words" % depth]
     lines = [".. list-table::", "   :header-rows: 1", "   :widths: 14 30 30 26", "",
-             "   * - Run", "     - %d lanes" % pf.LANES, "     - %d lanes" % lanes,
-             "     - Reason"]
+             "   * - Run", "     - " + columns[0], "     - " + columns[1], "     - Reason"]
     for runs, base_items, other_items, reason in differences(lanes, base_programs,
-                                                             other_programs):
+                                                             other_programs, depth):
         lines += rst_cell([", ".join(runs)], True) + rst_cell(base_items, False)
         lines += rst_cell(other_items, False) + rst_cell([reason], False)
     return "\n".join(lines) + "\n"
@@ -1953,8 +2209,11 @@ def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, default=pf.LANES,
                         help="LANES of the build that runs the cases (default 16)")
+    parser.add_argument("--depth", type=int, default=pf.REPORT_WORDS, choices=pf.DEPTHS,
+                        help="report buffer words of the build that runs the cases (default 256)")
     parser.add_argument("--out", type=Path,
-                        help="case folder (default tests/cases at 16 lanes, else tests/cases/lN)")
+                        help="case folder (default tests/cases at 16 lanes, else tests/cases/lN, "
+                             "or tests/cases/rbN at N words)")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in the case folder")
     parser.add_argument("--differences", action="store_true",
@@ -1962,22 +2221,24 @@ def main(argv=None):
     args = parser.parse_args(argv)
     if not 8 <= args.lanes <= 16:
         parser.error("--lanes must lie between 8 and 16")
+    if args.lanes != pf.LANES and args.depth != pf.REPORT_WORDS:
+        parser.error("a derivative changes either --lanes or --depth")
 
     if args.differences:
-        if args.lanes == pf.LANES:
-            parser.error("--differences compares another lane count with %d" % pf.LANES)
-        text = differences_rst(args.lanes)
+        if args.lanes == pf.LANES and args.depth == pf.REPORT_WORDS:
+            parser.error("--differences compares another lane count or depth with the %d-lane "
+                         "grade" % pf.LANES)
+        text = differences_rst(args.lanes, depth=args.depth)
         sys.stdout.write(text)
         return 1 if UNEXPLAINED in text else 0
 
-    folder = Path(args.out) if args.out is not None else default_folder(args.lanes)
-    held = folder_lanes(folder)
-    if held is not None and held != args.lanes:
-        print("cases.py: %s holds the %d-lane cases, not those of %d lanes" % (
-            folder, held, args.lanes), file=sys.stderr)
+    folder = Path(args.out) if args.out is not None else default_folder(args.lanes, args.depth)
+    problem = folder_problem(folder, args.lanes, args.depth)
+    if problem is not None:
+        print("cases.py: %s" % problem, file=sys.stderr)
         return 2
 
-    programs = build(args.lanes)
+    programs = build(args.lanes, depth=args.depth)
     files = case_files(programs, folder)
     for program in programs:
         print("%-16s %5d ops %4d reports  about %7d cycles" % (

@@ -6,6 +6,7 @@ PERIOD = 255
 DELAY_MODULUS = 255 << 24
 QUEUE_DEPTH = 256
 REPORT_WORDS = 256
+DEPTHS = (256, 512)
 HEADER_TYPE = 0xA5
 SUMS_TYPE = 0x5A
 
@@ -31,6 +32,7 @@ REPORTS = 0x14
 SWEEPS = 0x15
 PERIODS = 0x16
 IRQ_COALESCE = 0x17
+REPORT_DEPTH = 0x18
 
 REGISTER_NAMES = {
     CAPABILITY: "capability", CONTROL: "control", STATUS: "status",
@@ -44,6 +46,9 @@ REGISTER_NAMES = {
     REPORTS: "reports", SWEEPS: "sweeps", PERIODS: "periods",
     IRQ_COALESCE: "irq_coalesce",
 }
+
+# registers of the 512-word report buffer only
+DEEP_REGISTER_NAMES = {REPORT_DEPTH: "report_depth"}
 
 LOCKED = {POLY, SEED, THRESHOLD, DWELL, LANE_MASK, TEMPLATE0, TEMPLATE0 + 1,
           TEMPLATE0 + 2, TEMPLATE0 + 3, TEMPLATE_MASK, CAND_QUEUE, HYP_QUEUE}
@@ -334,16 +339,29 @@ class Lane:
 class Pilotfish:
     """Period-exact model of the block, seen through its ring and its streams."""
 
-    def __init__(self, lanes=LANES):
+    def __init__(self, lanes=LANES, depth=REPORT_WORDS):
         if not 8 <= lanes <= 16:
             raise ModelError("LANES must lie between 8 and 16")
+        if depth not in DEPTHS:
+            raise ModelError("the report buffer holds 256 or 512 words")
         self.lanes = lanes
+        self.depth = depth
+        self.head_bits = depth.bit_length() - 1
+        self.register_names = dict(REGISTER_NAMES)
+        if depth > REPORT_WORDS:
+            self.register_names.update(DEEP_REGISTER_NAMES)
+        self.shapes = dict(TABLE_SHAPES)
+        self.shapes[REPORT_BUFFER] = (depth, 64)
+
+        # The 512-word output stage holds three words, so behind a stalled receiver it has taken
+        # the next report's header out of the buffer as well.
+        self.stage_words = 2 if depth == REPORT_WORDS else 3
         self.code_table = [None] * 256
         self.cand_list = [None] * 256
         self.hyp_table = [None] * 256
         self.trig_table = [None] * 256
         self.dwell_store = [None] * 64
-        self.report_buffer = [None] * REPORT_WORDS
+        self.report_buffer = [None] * depth
         self.tables = {
             CODE_TABLE: self.code_table,
             CAND_LIST: self.cand_list,
@@ -482,7 +500,9 @@ class Pilotfish:
         if address == HYP_QUEUE:
             return self.hyp_count << 8 | self.hyp_head
         if address == REPORT_QUEUE:
-            return 2 * len(self.held) << 8 | self.report_head
+            taken = self._taken()
+            head = (self.report_head + taken) % self.depth
+            return (2 * len(self.held) - taken) << self.head_bits | head
         if address == IRQ_STATUS:
             return self.irq_status
         if address == IRQ_ENABLE:
@@ -497,19 +517,23 @@ class Pilotfish:
             return self.sweeps
         if address == IRQ_COALESCE:
             return self.irq_coalesce
+        if address == REPORT_DEPTH:
+            return self.depth
         return self.periods
 
     def ring_read(self, address):
         if address >= TABLE_BASE:
             return self._table_read(address)
-        if address not in REGISTER_NAMES:
+        if address not in self.register_names:
             return REJECTED, 0
         return DONE, self.register(address)
 
     def ring_write(self, address, data):
         if address >= TABLE_BASE:
             return self._table_write(address, data)
-        if address not in REGISTER_NAMES:
+        if address not in self.register_names:
+            return REJECTED
+        if address == REPORT_DEPTH:
             return REJECTED
         if address in READ_ONLY:
             return ANY
@@ -581,9 +605,9 @@ class Pilotfish:
         table = (address >> 10) & 0x7
         word = (address >> 1) & 0x1FF
         half = address & 1
-        if table not in TABLE_SHAPES:
+        if table not in self.shapes:
             return None
-        depth, width = TABLE_SHAPES[table]
+        depth, width = self.shapes[table]
         if word >= depth or (half and width <= 32):
             return None
         return table, word, half, width
@@ -632,14 +656,20 @@ class Pilotfish:
             self.outgoing = None
         for report in self.held:
             self.delivered.append(report)
-            self.report_head = (self.report_head + 2) % REPORT_WORDS
+            self.report_head = (self.report_head + 2) % self.depth
         self.held = []
+
+    def _taken(self):
+        # words of the waiting reports that the output stage holds
+        if self.outgoing is None or not self.held:
+            return 0
+        return self.stage_words - 2
 
     def _fetch(self):
         # the output stage takes the oldest report out of the buffer as soon as it is free
         if self.outgoing is None and self.held:
             self.outgoing = self.held.pop(0)
-            self.report_head = (self.report_head + 2) % REPORT_WORDS
+            self.report_head = (self.report_head + 2) % self.depth
 
     # engine
 
@@ -742,9 +772,9 @@ class Pilotfish:
         if len(reports) > keep:
             if not lost_ok:
                 raise ModelError("run cut in a period with a report due")
-            tail = (self.report_head + 2 * len(self.held)) % REPORT_WORDS
+            tail = (self.report_head + 2 * len(self.held)) % self.depth
             for offset in range(2 * (len(reports) - keep)):
-                self.report_buffer[(tail + offset) % REPORT_WORDS] = None
+                self.report_buffer[(tail + offset) % self.depth] = None
 
         # writes of the cut period may or may not have happened
         cand_tail = (self.cand_head + self.cand_count) % QUEUE_DEPTH
@@ -851,13 +881,13 @@ class Pilotfish:
         return written_cand, written_hyp
 
     def _write_report(self, report):
-        if REPORT_WORDS - 2 * len(self.held) < 2:
+        if self.depth - 2 * len(self.held) + self._taken() < 2:
             self.report_drops = min(self.report_drops + 1, 0xFFFF)
             self._flag(REPORT_DROP)
             return
-        tail = (self.report_head + 2 * len(self.held)) % REPORT_WORDS
+        tail = (self.report_head + 2 * len(self.held)) % self.depth
         self.report_buffer[tail] = report.header
-        self.report_buffer[(tail + 1) % REPORT_WORDS] = report.sums
+        self.report_buffer[(tail + 1) % self.depth] = report.sums
         self.reports = min(self.reports + 1, 0xFFFF)
         self._count_report()
         report.flagged = self.irq_status is not None and bool(self.irq_status & REPORT_IRQ)
@@ -939,7 +969,7 @@ class Result:
     lanes: list = field(default_factory=list)
 
 
-def run(config, periods, lanes=LANES, receiver="drain"):
+def run(config, periods, lanes=LANES, receiver="drain", depth=REPORT_WORDS):
     """Run one enable of the engine over a list of periods of (I, Q) samples.
 
     config holds register values by lower-case name (poly, seed, threshold,
@@ -948,7 +978,7 @@ def run(config, periods, lanes=LANES, receiver="drain"):
     hyp_head, candidates: candidate words queued from cand_head).
     receiver is "drain" (takes every beat at once) or "hold" (never takes).
     """
-    block = Pilotfish(lanes)
+    block = Pilotfish(lanes, depth)
     block.poly = config.get("poly", 0xB8)
     block.seed = config.get("seed", 0x01)
     block.fill()

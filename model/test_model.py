@@ -249,6 +249,90 @@ def test_report_dropped_with_fewer_than_two_free_words():
     assert block.register(pf.REPORT_QUEUE) == 2
 
 
+def stalled_block(depth, count):
+    block = pf.Pilotfish(depth=depth)
+    block.set_ready(False)
+    for number in range(count):
+        block._write_report(pf.Report(1, 0, number % 16, number, 0, 64, 0, 0))
+    return block
+
+
+def test_deep_buffer_keeps_257_reports():
+    block = stalled_block(512, 260)
+    assert block.reports == 257
+    assert block.report_drops == 3
+    assert block.irq_status & pf.REPORT_DROP
+
+    # the output stage holds report 0 and the header of report 1
+    assert block.register(pf.REPORT_QUEUE) == 511 << 9 | 3
+    block.set_ready(True)
+    assert [report.index for report in block.delivered] == list(range(257))
+    assert block.register(pf.REPORT_QUEUE) == 2
+
+
+def test_report_queue_fields_at_both_depths():
+    # 131 reports: 130 waiting, one in the output stage
+    shallow = stalled_block(256, 131)
+    deep = stalled_block(512, 131)
+    assert shallow.register(pf.REPORT_QUEUE) == 256 << 8 | 2
+    assert shallow.report_drops == 2
+    assert deep.register(pf.REPORT_QUEUE) == 259 << 9 | 3
+    assert (deep.register(pf.REPORT_QUEUE) >> 9) & 0x3FF == 259
+    assert deep.report_drops == 0
+
+    # a lone report leaves nothing in the buffer
+    single = stalled_block(512, 1)
+    assert single.register(pf.REPORT_QUEUE) == 2
+    assert not single.status() & pf.REPORTS_PENDING
+
+
+def test_report_depth_register():
+    deep = pf.Pilotfish(depth=512)
+    assert deep.ring_read(pf.REPORT_DEPTH) == (pf.DONE, 0x200)
+    assert deep.ring_write(pf.REPORT_DEPTH, 0x400) == pf.REJECTED
+    assert deep.ring_read(pf.REPORT_DEPTH) == (pf.DONE, 0x200)
+    assert deep.ring_read(0x19) == (pf.REJECTED, 0)
+
+    shallow = pf.Pilotfish()
+    assert shallow.ring_read(pf.REPORT_DEPTH) == (pf.REJECTED, 0)
+    assert shallow.ring_write(pf.REPORT_DEPTH, 0x1) == pf.REJECTED
+    assert pf.REPORT_DEPTH not in shallow.register_names
+
+
+@pytest.mark.parametrize("depth", pf.DEPTHS)
+def test_report_window_depth(depth):
+    block = pf.Pilotfish(depth=depth)
+    for word in (0, 255, 256, 511):
+        status = block.ring_write(pf.table_address(pf.REPORT_BUFFER, word), word)
+        assert status == (pf.DONE if word < depth else pf.REJECTED)
+        block.ring_write(pf.table_address(pf.REPORT_BUFFER, word, 1), 0xA5)
+        status, value = block.ring_read(pf.table_address(pf.REPORT_BUFFER, word))
+        assert (status, value) == ((pf.DONE, word) if word < depth else (pf.REJECTED, 0))
+    assert len(block.report_buffer) == depth
+
+
+def test_deep_buffer_wraps_and_core_reset_keeps_its_words():
+    block = stalled_block(512, 200)
+    block.set_ready(True)
+    for number in range(200, 300):
+        block._write_report(pf.Report(1, 0, number % 16, number, 0, 64, 0, 0))
+    assert block.register(pf.REPORT_QUEUE) == (600 % 512)
+    assert block.report_buffer[600 % 512 - 2] == block.delivered[-1].header
+
+    block.set_ready(False)
+    for number in range(300, 440):
+        block._write_report(pf.Report(1, 0, number % 16, number, 0, 64, 0, 0))
+    words = list(block.report_buffer)
+    block.reset()
+    assert block.register(pf.REPORT_QUEUE) == 0
+    assert block.report_buffer == words
+
+
+def test_depth_is_256_or_512():
+    with pytest.raises(pf.ModelError):
+        pf.Pilotfish(depth=384)
+
+
 def test_report_fields_saturate():
     report = pf.Report(1, 65, 11, 0x7F, 0xFE123456, 2048, 1 << 30, -(1 << 30))
     assert report.header == 0xA5FE123456800B7F
