@@ -10,7 +10,7 @@ threads=$5
 # the same views as synthesis and layout: the platform's cells and the kit's memories
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 libs="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-for name in 256x16 256x32 256x64 64x64; do
+for name in 256x16 256x32 256x64 64x64 512x64; do
     libs="$libs $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_${name}_c2_bm_bist_slow_1p08V_125C.lib"
 done
 
