@@ -6,9 +6,10 @@ edges and the logic in a band between them. Samples enter on the west edge, repo
 east edge, the register ring and the status outputs use the north edge and the scan pins the south
 edge. The halos and the macro rules below are set in ``flow/settings.tcl``, and each
 configuration's outline and pins in its own file, ``flow/configs/pilotfish_160.tcl`` for the 16-lane
-grade and ``flow/configs/pilotfish_l12.tcl`` for the 12-lane derivative (section 12-lane derivative).
-The floorplan, macro and pin stages apply them. The sections before that one describe the 16-lane
-grade.
+grade, ``flow/configs/pilotfish_l12.tcl`` for the 12-lane derivative (section 12-lane derivative) and
+``flow/configs/pilotfish_rb512.tcl`` for the 512-word report buffer derivative (section of that
+name). The floorplan, macro and pin stages apply them. The sections before the derivatives' describe
+the 16-lane grade.
 
 Outline
 -------
@@ -66,6 +67,11 @@ u_dwell_store     RM_IHPSG13_1P_64x64_c2_bm_bist   845.44, 831.96   R0      100 
 u_hyp_table       RM_IHPSG13_1P_256x64_c2_bm_bist  4.80, 3.78       MX      south-west corner
 u_trig_table      RM_IHPSG13_1P_256x32_c2_bm_bist  1253.28, 3.78    MX      south-east corner
 ================  ===============================  ===============  ======  ============================
+
+The macro stage places each macro from the core edges, its neighbours and its own size, and the
+floorplan check holds every macro to the same rules: the edges on the core boundary that its corner
+names, 20 um east of the candidate list for the code-phase table, and for the dwell store a top edge
+one report channel below the report buffer and an east edge 40 um inside the core.
 
 The places follow the data flow. The candidate list and the code-phase table are read by the coarse
 bank and the scheduler in the west half. The report buffer and the dwell store serve the period
@@ -290,7 +296,8 @@ Pattern
 
 The core is divided into equal tiles of about 200 um, 8 columns by 6 rows of 208.14 x 185.22 um, and
 each tile gets one cluster at its centre. A centre inside a keep-out moves to the nearest free point
-of its tile. The keep-outs are the macro halos, the partial blockage at the mouth of the report
+of its tile, a point with open rows beside it. A tile that a macro and its halo cover whole gets no
+cluster. The keep-outs are the macro halos, the partial blockage at the mouth of the report
 channel, and the port buffers' rows and columns along the die edges with 10 um around them. The
 strips between the macros' halos and the next tile centre therefore keep their clusters, which puts
 clusters in the report channel and in the rows under the north macros.
@@ -622,3 +629,124 @@ Worst register from the nearest cluster            186.8 um, ``u_period_proc.cyc
 ``make pictures-spares`` draws the clusters over the outline, the macros and the tiles from the spare
 map of the final DEF.
 
+512-word report buffer derivative
+---------------------------------
+
+The derivative ``pilotfish_rb512`` (``make rb512-TARGET``) is the 16-lane grade with the report
+buffer on RM_IHPSG13_1P_512x64_c2_bm_bist, which is 784.48 x 191.34 um, 72.56 um taller than the
+256x64 macro. It runs the same stages with its own outline, pins and crossroad density
+(``flow/configs/pilotfish_rb512.tcl``), which adds the macro's views after those of the shared
+memories with ``add_sram_master``. Everything else in this chapter holds for it as written.
+
+Outline
+~~~~~~~
+
+The outline is sized as the other grades' were, from the first synthesis of the derivative:
+
+=============================================  ==============
+Item                                           Area (um2)
+=============================================  ==============
+Standard cells after synthesis (29,763 cells)  555,698
+Scan flops in place of 6,916 flops             100,387
+Hold padding at the SRAM inputs                10,500
+Macros (six SRAMs)                             420,876
+Total                                          1,087,461
+=============================================  ==============
+
+1,087,461 um2 at 56% asks for 1,941,895 um2, a core of 1,706.7 x 1,137.8 um at 3:2. Rounded up to
+whole sites and rows (3,556 x 301) it gives a die of 1,965,938 um2, over the limit of 1,965,000 um2.
+The core is therefore the largest one near 3:2 under the limit, in whole sites and an even number
+of rows. With an odd number of rows the middle of the west edge, where ``clk`` stands, falls between
+two Metal3 tracks, because half the die height is 3.78 um plus 1.89 um (4.5 tracks) a row.
+
+=============================  ==============================================================
+Core                           1,711.68 x 1,134.00 um (3,566 sites x 300 rows)
+Core area                      1,941,045 um2
+Die                            1,721.28 x 1,141.56 um (aspect ratio 1.508)
+Die area                       1,964,944 um2 (limit 1,965,000)
+Starting utilization           56.0% (floorplan check, held to 56% within half a point)
+Routed utilization             60.6% of the core, cells and macros (final DEF)
+=============================  ==============================================================
+
+Macros
+~~~~~~
+
+The macros keep the corners, edges, orientations and rules of the 16-lane grade. The macro stage
+places each one from the core edges and its own size, so the dwell store follows the taller report
+buffer down and the report channel keeps its 100 um:
+
+================  ===============================  ===============  ======  ============================
+Instance          Macro                            Place (um)       Orient  Rule
+================  ===============================  ===============  ======  ============================
+u_cand_list       RM_IHPSG13_1P_256x32_c2_bm_bist  4.80, 1,019.00   R0      north-west corner
+u_code_table      RM_IHPSG13_1P_256x16_c2_bm_bist  441.44, 1,019.00 R0      20 um east of u_cand_list
+u_report_buf      RM_IHPSG13_1P_512x64_c2_bm_bist  932.00, 946.44   R0      north-east corner, flush
+u_dwell_store     RM_IHPSG13_1P_64x64_c2_bm_bist   892.00, 782.08   R0      100 um below u_report_buf,
+                                                                            40 um off the east edge
+u_hyp_table       RM_IHPSG13_1P_256x64_c2_bm_bist  4.80, 3.78       MX      south-west corner
+u_trig_table      RM_IHPSG13_1P_256x32_c2_bm_bist  1,299.84, 3.78   MX      south-east corner
+================  ===============================  ===============  ======  ============================
+
+The halos, the report channel and the rule for narrow gaps are the 16-lane grade's. The report
+channel runs from 846.44 to 946.44 um up, and the m_axis pins stand at its mouth.
+
+Crossroad
+~~~~~~~~~
+
+The crossroad, found from the macro halos, runs from 688.24 to 882.00 um across (193.76 um against
+147 um at 16 lanes) and from 762.08 to 999.00 um up. Its top is the code-phase table's halo, which
+now lies 52.56 um above the report buffer's, so a strip 40 um wide (882.00 to 922.00 um) is left
+between the crossroad and the report buffer's halo, from the report channel up to 999.00 um.
+
+The crossroad holds no cells at any partial density: the global placer puts some there, and the
+legalizer moves every one of them out to the nearest free rows. At the 16-lane grade's 55%, on the
+first outline tried, 739 cells lay in the crossroad after global placement and none after
+legalization, and the strip filled to 97% of its area (run outline_rb512_01). Global routing then
+overflowed in the strip and, on the frozen outline, along the crossroad's west edge, with hot spots
+of 108% and 111% (runs outline_rb512_01 and outline_rb512_02).
+The derivative holds the crossroad to 0%, a blockage that global placement sees too. The cells then
+spread at the placer's target density, the strip holds 58%, and global routing ends without
+overflow after the first route and after the repairs, with the tightest area, (806.4, 662.4) to
+(835.2, 691.2), at 95% of what detailed routing can fill, against 106% for the 16-lane grade.
+
+Grid
+~~~~
+
+The derivative keeps the 16-lane grade's grid and names no region for ``stack_free_regions``. On the
+frozen outline global routing needed no via stacks left out (run outline_rb512_02).
+
+Pins
+~~~~
+
+Every signal pin keeps release 1.2's edge and its order along the edge, in the spans that the rule
+of the 12-lane derivative gives on this outline, at least two tracks apart:
+
+=====  =================================================  =====================  =====================
+Edge   Rule                                               Span (um)              Release 1.2 (um)
+=====  =================================================  =====================  =====================
+West   moved with the middle of the edge, where ``clk``   391.34 to 691.34       380 to 680
+       stands (570.78 um)
+East   mouth of the report channel                        856.44 to 936.44       906.32 to 986.32
+North  gap between the code-phase table and the report    688.24 to 922.00       688.24 to 875.44
+       buffer
+South  gap between the two south tables                   799.28 to 1,289.84     799.28 to 1,243.28
+=====  =================================================  =====================  =====================
+
+The feed points of the static IR check are written from the derivative's final DEF by
+``scripts/power_sources.py`` into ``signoff/pilotfish_rb512.power.toml``.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare stage runs unchanged on tiles of 213.96 x 189.00 um. The report buffer and its halo cover
+the three tiles of the top row east of 1,074.60 um whole, so those tiles get no cluster. The figures
+are those of the spare stage of the frozen layout:
+
+=================================================  ============================================
+Clusters                                           45
+Spare cells, ties included                         810 (18 a cluster)
+Share of the 33,170 standard cells before them     2.44%
+Area added                                         12,002 um2
+Worst register from the nearest cluster            198.5 um, ``gen_lane[0].u_lane.result[20]``
+                                                   (bound 201.5)
+=================================================  ============================================

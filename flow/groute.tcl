@@ -18,14 +18,39 @@ report_stage_timing groute_before_repair
 # for the gate's own subtree. One that came 0.09 ns ahead of the mean arrival was the early end of the
 # widest timed pairs. The global routes give its extracted arrival to within 0.04 ns, where the
 # placement estimate after the tree did not, so each read flop more than the window ahead of the
-# mean gets a buffer of its own here.
+# mean gets a buffer of its own here. The read flop is found back from the capture gate's enable,
+# because the two-cycle wrapper of the 512-word buffer drives the gate from a second flop.
+proc read_flop {wrapper} {
+    set gate [[block] findInst $wrapper.u_capture_gate.u_cell]
+    if {$gate eq "NULL"} {
+        error "groute: no capture gate in $wrapper"
+    }
+    set nets [list [[$gate findITerm GATE] getNet]]
+    set found {}
+    for {set index 0} {$index < [llength $nets] && $index < 32} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $::scan_masters} {
+                if {[regexp "^\\\\?${wrapper}\\." [$inst getName]]} { lappend found [$inst getName] }
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+            }
+        }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] != 1} {
+        error "groute: no single read flop in $wrapper ($found)"
+    }
+    return [get_pins [string trimleft [lindex $found 0] \\]/CLK]
+}
+
 set core_mean [mean_arrival clk slow]
 global_route -start_incremental
 foreach wrapper [dict keys [sram_instances]] {
-    set flop [get_pins -quiet $wrapper.read_done*/CLK]
-    if {[llength $flop] != 1} {
-        error "groute: no single read flop in $wrapper"
-    }
+    set flop [read_flop $wrapper]
     lassign [clock_arrival $flop slow] early late
     set ahead [expr {$core_mean - ($early + $late) / 2}]
     if {$ahead > $read_flop_window} {

@@ -10,12 +10,10 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
-set sram_masters {
-    RM_IHPSG13_1P_256x16_c2_bm_bist
-    RM_IHPSG13_1P_256x32_c2_bm_bist
-    RM_IHPSG13_1P_256x64_c2_bm_bist
-    RM_IHPSG13_1P_64x64_c2_bm_bist
-}
+set cell_gds $platform/gds/sg13g2_stdcell.gds
+set layer_map $platform/sg13g2.map
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 proc view_of {kind name} {
     set folders [list $::platform/$kind $::kit/sg13g2_sram/$kind]
     if {$kind eq "lib"} {
@@ -26,15 +24,26 @@ proc view_of {kind name} {
     }
     error "settings: no $kind view $name"
 }
-set sram_lefs [lmap master $sram_masters {view_of lef $master.lef}]
-set sram_gds [lmap master $sram_masters {view_of gds $master.gds}]
-set cell_gds $platform/gds/sg13g2_stdcell.gds
-set layer_map $platform/sg13g2.map
-set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach master $sram_masters {
-    lappend slow_libs [view_of lib ${master}_slow_1p08V_125C.lib]
-    lappend fast_libs [view_of lib ${master}_fast_1p32V_m55C.lib]
+
+# Each memory's views follow those of the memories before it. A configuration that adds a memory with
+# add_sram_master leaves the views of the shared ones where they are.
+set sram_masters {}
+set sram_lefs {}
+set sram_gds {}
+proc add_sram_master {master} {
+    lappend ::sram_masters $master
+    lappend ::sram_lefs [view_of lef $master.lef]
+    lappend ::sram_gds [view_of gds $master.gds]
+    lappend ::slow_libs [view_of lib ${master}_slow_1p08V_125C.lib]
+    lappend ::fast_libs [view_of lib ${master}_fast_1p32V_m55C.lib]
+}
+foreach master {
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+} {
+    add_sram_master $master
 }
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_antennanp}
 set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]

@@ -206,6 +206,20 @@ proc blocked {x y} {
     return 0
 }
 
+# A point on the edge of a keep-out is free only where open rows lie beside it. The point where a macro
+# as tall as its tile meets the core edge touches no row.
+proc open_at {x y} {
+    if {[blocked $x $y]} { return 0 }
+    foreach {dx dy} {0.01 0 -0.01 0 0 0.01 0 -0.01} {
+        set px [expr {$x + $dx}]
+        set py [expr {$y + $dy}]
+        if {[inside $px $py [list $::core_llx $::core_lly $::core_urx $::core_ury]] && ![blocked $px $py]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # A tile centre in a keep-out moves to the nearest free point of its tile, so that the strips between
 # the macros' halos still get a cluster. A tile with no free point gets none.
 proc free_point {x y tile} {
@@ -224,7 +238,7 @@ proc free_point {x y tile} {
         foreach py $ys {
             if {$py < $ty0 || $py > $ty1} continue
             set cost [expr {abs($px - $x) + abs($py - $y)}]
-            if {$cost < $best_cost && ![blocked $px $py]} {
+            if {$cost < $best_cost && [open_at $px $py]} {
                 set best_cost $cost
                 set best [list $px $py]
             }

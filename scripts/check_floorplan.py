@@ -177,6 +177,42 @@ def check_macros(check, block, settings):
         check.expect(f"pin edge {inst.getName()}", facing, f"{inst.getOrient()} at y {microns(block, box.yMin()):.2f}")
 
 
+def check_macro_places(check, block, settings):
+    # the macro stage's rules, from the core edges and the sizes of the macros as placed
+    plan = settings.pairs("macro_plan")
+    unit = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    boxes = {}
+    for inst in block.getInsts():
+        wrapper = wrapper_of(inst.getName(), plan) if inst.getMaster().isBlock() else None
+        if wrapper is not None:
+            boxes[wrapper] = inst.getBBox()
+    gap = settings.number("macro_gap") * unit
+    channel = settings.number("report_channel") * unit
+    east_gap = settings.number("dwell_store_east_gap") * unit
+    for wrapper, box in sorted(boxes.items()):
+        anchor = plan[wrapper][0]
+        west = ("west edge", box.xMin(), core.xMin())
+        east = ("east edge", box.xMax(), core.xMax())
+        north = ("top edge", box.yMax(), core.yMax())
+        south = ("bottom edge", box.yMin(), core.yMin())
+        corners = {"north_west": [west, north], "north_east": [east, north],
+                   "south_west": [west, south], "south_east": [east, south]}
+        if anchor in corners:
+            edges = corners[anchor]
+        elif anchor == "north_after_cand_list" and "u_cand_list" in boxes:
+            edges = [("west edge", box.xMin(), boxes["u_cand_list"].xMax() + gap), north]
+        elif anchor == "below_report_channel" and "u_report_buf" in boxes:
+            edges = [("top edge", box.yMax(), boxes["u_report_buf"].yMin() - channel),
+                     ("east edge", box.xMax(), core.xMax() - east_gap)]
+        else:
+            check.expect(f"place {wrapper}", False, f"no rule for {anchor}")
+            continue
+        wrong = [f"{what} at {microns(block, actual):.2f}, planned {microns(block, expected):.2f}"
+                 for what, actual, expected in edges if abs(actual - expected) > 0.01 * unit]
+        check.expect(f"place {wrapper}", not wrong, f"{anchor}, {'; '.join(wrong) if wrong else 'as planned'}")
+
+
 def edge_of(block, bterm):
     die = block.getDieArea()
     placed, x, y = bterm.getFirstPinLocation()
@@ -345,6 +381,7 @@ def main(arguments):
     check_utilization(check, block, settings, areas)
     check_keepouts(check, block, settings)
     check_macros(check, block, settings)
+    check_macro_places(check, block, settings)
     check_pins(check, block, settings)
     check_chains(check, block, settings)
     check_layers(check, block, settings)

@@ -1,5 +1,5 @@
 # The 16-lane grade with the 512-word report buffer, built in build/rb512/.
-include = ["signoff/pilotfish_rb512.limits.toml", "signoff/pilotfish_block.toml"]
+include = ["signoff/pilotfish_rb512.limits.toml", "signoff/pilotfish_rb512.power.toml", "signoff/pilotfish_block.toml"]
 design = "design_rb512.json"
 
 [files]

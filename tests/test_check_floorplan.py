@@ -1,4 +1,4 @@
-"""The floorplan check must reject a turned macro and a cell inside a halo.
+"""The floorplan check must reject a turned macro, a cell inside a halo and a macro off its planned place.
 
 Each test writes a small DEF with the six memories where the floorplan puts them and runs the check on it.
 """
@@ -30,10 +30,12 @@ needs_tools = pytest.mark.skipif(
 )
 
 
-def write_def(path, orientations=None, cells=()):
+def write_def(path, orientations=None, cells=(), places=None):
     orientations = orientations or {}
+    places = places or {}
     components = [
-        f"- {name} {master} + FIXED ( {x} {y} ) {orientations.get(name, orient)} ;"
+        f"- {name} {master} + FIXED ( {places.get(name, (x, y))[0]} {places.get(name, (x, y))[1]} ) "
+        f"{orientations.get(name, orient)} ;"
         for name, master, x, y, orient in MACROS
     ]
     components += [f"- {name} sg13g2_inv_1 + PLACED ( {x} {y} ) N ;" for name, x, y in cells]
@@ -47,6 +49,7 @@ def write_def(path, orientations=None, cells=()):
                 "UNITS DISTANCE MICRONS 1000 ;",
                 "DIEAREA ( 0 0 ) ( 1674720 1118880 ) ;",
                 "ROW ROW_0 CoreSite 4800 3780 N DO 3469 BY 1 STEP 480 0 ;",
+                "ROW ROW_293 CoreSite 4800 1111320 FS DO 3469 BY 1 STEP 480 0 ;",
                 f"COMPONENTS {len(components)} ;",
                 *components,
                 "END COMPONENTS",
@@ -97,3 +100,16 @@ def test_planned_macros_pass_their_checks(tmp_path):
         assert f"PASS orientation {name}" in output
         assert f"PASS pin edge {name}" in output
     assert "PASS keep-outs" in output
+    for name, *_ in MACROS:
+        assert f"PASS place {name.split('.')[0]}" in output
+
+
+@needs_tools
+def test_dwell_store_off_the_report_channel_fails(tmp_path):
+    layout = tmp_path / "channel.def"
+    # the dwell store 100 um below where a report buffer 72.56 um taller would end
+    write_def(layout, places={"u_dwell_store.u_sram": (845440, 831960 - 72560)})
+    status, output = run_check(layout)
+    assert status == 1
+    assert "FAIL place u_dwell_store: below_report_channel, top edge at 823.76, planned 896.32" in output, output
+    assert "PASS place u_report_buf: north_east, as planned" in output

@@ -1,4 +1,4 @@
-"""The 12-lane derivative's pins: the rules of its own floorplan section, and release 1.2's edges and order.
+"""The derivatives' pins: the rules of their own floorplan sections, and release 1.2's edges and order.
 
 The pin check runs against the floorplan chapter itself, on an abstract of the derivative's outline
 with every port placed by its section's spans.
@@ -47,10 +47,10 @@ def shape(edge, centre, width=WIDTH, height=HEIGHT):
             "north": (low, height - 0.72, high, height), "south": (low, 0, high, 0.72)}[edge]
 
 
-def placed():
+def placed(edges=EDGES, width=WIDTH, height=HEIGHT):
     """Every pin by the derivative's rules: two tracks apart from the start of its span, clk at the middle."""
     pins = {}
-    for edge, (ports, layer, start) in EDGES.items():
+    for edge, (ports, layer, start) in edges.items():
         pitch = 0.42 if layer == "Metal3" else 0.48
         names = []
         for port in ports:
@@ -58,9 +58,9 @@ def placed():
         slot = 1
         for name in names:
             if name == "clk":
-                pins[name] = (layer, shape(edge, HEIGHT / 2))
+                pins[name] = (layer, shape(edge, height / 2, width, height))
                 continue
-            pins[name] = (layer, shape(edge, round(start + 2 * pitch * slot, 2)))
+            pins[name] = (layer, shape(edge, round(start + 2 * pitch * slot, 2), width, height))
             slot += 1
     return pins
 
@@ -75,9 +75,9 @@ def lef_text(pins, width=WIDTH, height=HEIGHT):
     return "\n".join(lines) + "\n"
 
 
-def check(tmp_path, pins, doc=DOC, section=SECTION):
+def check(tmp_path, pins, doc=DOC, section=SECTION, width=WIDTH, height=HEIGHT):
     (tmp_path / "tech.lef").write_text(TECH)
-    (tmp_path / "pilotfish_l12.lef").write_text(lef_text(pins))
+    (tmp_path / "pilotfish_l12.lef").write_text(lef_text(pins, width, height))
     options = ["--section", section] if section else []
     result = subprocess.run([sys.executable, ROOT / "scripts" / "check_pins.py", tmp_path / "pilotfish_l12.lef",
                              "--doc", doc, *options, "--tech", tmp_path / "tech.lef"], capture_output=True, text=True)
@@ -126,6 +126,45 @@ def test_chapter_without_the_derivative_pins_fails(tmp_path):
 def test_unknown_section_fails(tmp_path):
     code, output = check(tmp_path, placed(), section="8-lane derivative")
     assert code == 1 and "FAIL: no section 8-lane derivative" in output, output
+
+
+# the 512-word report buffer derivative, on its own outline
+
+RB512_SECTION = "512-word report buffer derivative"
+RB512_WIDTH, RB512_HEIGHT = 1721.28, 1141.56
+RB512_EDGES = {edge: (ports, layer, start) for (edge, (ports, layer, _)), start
+               in zip(EDGES.items(), (391.34, 856.44, 688.24, 799.28))}
+
+
+def rb512_check(tmp_path, pins, section=RB512_SECTION):
+    return check(tmp_path, pins, section=section, width=RB512_WIDTH, height=RB512_HEIGHT)
+
+
+def test_rb512_pins_placed_by_its_rules_pass(tmp_path):
+    code, output = rb512_check(tmp_path, placed(RB512_EDGES, RB512_WIDTH, RB512_HEIGHT))
+    assert code == 0 and "PIN PLACES PASS" in output, output
+
+
+def test_rb512_pins_fail_the_12_lane_rules(tmp_path):
+    code, output = rb512_check(tmp_path, placed(RB512_EDGES, RB512_WIDTH, RB512_HEIGHT), section=SECTION)
+    assert code == 1 and "clk at the middle of the west edge, 570.780 um (text 536.76" in output, output
+
+
+@pytest.mark.parametrize("name, shift, message", [
+    ("irq", 220.0, "irq at 922.640, outside 688.24 to 922"),
+    ("m_axis_tready", 80.0, "m_axis_tready at 992.720, outside 856.44 to 936.44"),
+    ("clk", 0.42, "clk at the middle of the west edge, 570.780 um (text 570.78, LEF west 571.200)"),
+])
+def test_rb512_moved_pin_fails(tmp_path, name, shift, message):
+    pins = placed(RB512_EDGES, RB512_WIDTH, RB512_HEIGHT)
+    layer, box = pins[name]
+    if box[0] == 0 or box[2] == RB512_WIDTH:
+        box = (box[0], box[1] + shift, box[2], box[3] + shift)
+    else:
+        box = (box[0] + shift, box[1], box[2] + shift, box[3])
+    pins[name] = (layer, box)
+    code, output = rb512_check(tmp_path, pins)
+    assert code == 1 and "PIN PLACES FAIL: 1 failed" in output and message in output, output
 
 
 # release 1.2's edges and order on another outline
