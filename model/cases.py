@@ -626,6 +626,9 @@ WORKLOAD_TARGETS = [(9, 40, -24), (23, -30, 36), (37, 28, 30), (51, -24, -20)]
 
 BACKPRESSURE_DROPS = 15
 BACKPRESSURE_TAIL = 2
+# the receiver's ready, cycle by cycle from a xorshift state, while the 512-word output stage drains
+DRAIN_CYCLES = 640
+DRAIN_SEED = 0x2545F491
 
 # more reports than the 256-word buffer holds, waiting behind a stalled receiver
 WAITING_REPORTS = 130
@@ -650,6 +653,20 @@ DROP_LEAD = 4
 
 BURST_REASON = ("each stream ends at the next burst of four reports, and a round of dwells "
                 "holds LANES / 4 bursts")
+
+
+def ready_runs(seed, cycles):
+    # runs of equal ready levels, one level a cycle from bit 0 of a xorshift state
+    state = seed
+    runs = []
+    for _ in range(cycles):
+        state = pf.xorshift32(state)
+        level = state & 1
+        if runs and runs[-1][0] == level:
+            runs[-1][1] += 1
+        else:
+            runs.append([level, 1])
+    return [tuple(run) for run in runs]
 
 
 def kept_reports(depth):
@@ -1086,6 +1103,14 @@ def backpressure(lanes=pf.LANES, depth=pf.REPORT_WORDS):
                        "register"):
             p.stall_sums()
     p.tready(1)
+    if deep(p):
+        with p.because("the 512-word output stage drains to a receiver that is ready in about half "
+                       "of the cycles, at random, so that its skid registers fill and empty while "
+                       "words arrive"):
+            for level, cycles in ready_runs(DRAIN_SEED, DRAIN_CYCLES):
+                p.tready(level)
+                p.wait(cycles)
+            p.tready(1)
     p.wait_reports(kept)
     p.check_count(kept)
     p.read(REPORT_QUEUE)
