@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Runs the sample latency check and the directed runs on copies of the RTL that each carry one fault."""
+"""Runs the sample latency check, the directed runs and the report buffer's bench runs on copies of the RTL
+that each carry one fault."""
 
 import argparse
 import shutil
@@ -50,6 +51,29 @@ LAG_RESTART_ON_PLUS = [Change(
     "coarse_bank.sv",
     "                    lag_start[lag] <= quad_load;\n",
     "                    lag_start[lag] <= quad_load & quad_chips[lag - 4 * quad];\n")]
+
+
+# The 512-word report buffer is never read in the cycle after a read. Without the output stage's term
+# the stage reads in the cycle after a ring read of the buffer; its grant and its read enable carry
+# the same term, so both lose it.
+READ_GRANT_UNSPACED = [
+    Change("pilotfish.sv",
+           "    assign report_grant = ~proc_report_write & ~ring_table[5] & ~report_read_last;\n",
+           "    assign report_grant = ~proc_report_write & ~ring_table[5];\n"),
+    Change("pilotfish.sv",
+           "    assign report_enable = proc_report_write | ring_table[5] | (out_report_read & ~report_read_last);\n",
+           "    assign report_enable = proc_report_write | ring_table[5] | out_report_read;\n"),
+]
+
+# the ring's access to the report buffer no longer waits for a cycle without an output stage read
+TABLE_UNHELD = [Change("reg_file.sv", "                    if (!engine_busy && !table_hold) begin\n",
+                       "                    if (!engine_busy) begin\n")]
+
+# the output stage's room at the 256-word limit
+ROOM_AT_256 = [Change("report_out.sv", "            room <= count_next <= (AW+1)'(WORDS - 2);\n",
+                      "            room <= count_next <= (AW+1)'(254);\n")]
+
+SPACING_MESSAGE = "u_report_buf: the macro was read in the cycle after a read"
 
 
 def sources(list_path):
@@ -188,20 +212,118 @@ def directed(list_path, scratch, make, runs, config=None):
     return 1 if problems else 0
 
 
+def bench_verdicts(folder, runs):
+    """Bench verdict, spacing assertions and failed checks of each run of a copy."""
+    verdicts = {}
+    for run in runs:
+        log = folder / f"{run}.sim.log"
+        lines = log.read_text(errors="replace").splitlines() if log.exists() else []
+        bench = "PASS" if "BENCH PASS" in lines else "FAIL" if "BENCH FAIL" in lines else None
+        exits = [line.split()[2] for line in lines if line.startswith("simulator exit ")]
+        verdicts[run] = {
+            "bench": bench,
+            "exit": int(exits[-1]) if exits else None,
+            "spacing": sum(SPACING_MESSAGE in line for line in lines),
+            "errors": [line for line in lines if line.startswith("ERROR ")],
+        }
+    return verdicts
+
+
+def describe(verdict):
+    if verdict["bench"] is None:
+        return "no bench verdict"
+    words = [f"bench {verdict['bench']}"]
+    if verdict["errors"]:
+        words.append(f"{len(verdict['errors'])} checks failed")
+    if verdict["spacing"]:
+        words.append(f"{verdict['spacing']} read spacing assertions")
+    if verdict["exit"]:
+        words.append(f"simulator exit {verdict['exit']}")
+    return ", ".join(words)
+
+
+def run_bench(scratch, logs, make, config=None, jobs=4):
+    # one make for every copy and run, so that the runs share the jobs
+    command = [make, "--no-print-directory", "-k", f"-j{jobs}", *([f"CONFIG={config}"] if config else []),
+               f"REPORT_MUTANT_DIR={scratch}", *[str(log) for log in logs]]
+    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    (scratch / "make.log").write_text(result.stdout)
+    return result.returncode
+
+
+REPORT_BUFFER_MUTANTS = (
+    ("read_grant_unspaced", READ_GRANT_UNSPACED, "spacing"),
+    ("table_unheld", TABLE_UNHELD, "spacing"),
+    ("room_at_256", ROOM_AT_256, "depth"),
+)
+
+
+def report_buffer(list_path, scratch, make, spacing_runs, depth_runs, catcher, config=None, jobs=4):
+    # A read spacing mutant must fail its runs through the wrapper's assertion; the room mutant must
+    # fail the catcher run, and every run that it fails is shown.
+    problems = 0
+    copies = [(name, changes, rule, spacing_runs if rule == "spacing" else depth_runs)
+              for name, changes, rule in REPORT_BUFFER_MUTANTS]
+    copies.append(("unmodified", [], "none", list(dict.fromkeys(spacing_runs + depth_runs))))
+    prepared = []
+    for name, changes, rule, runs in copies:
+        try:
+            prepare(list_path, changes, scratch / name)
+            prepared.append((name, changes, rule, runs))
+        except (MutantError, OSError) as error:
+            print(f"{name}: FAIL: {error}")
+            problems += 1
+    run_bench(scratch, [scratch / name / f"{run}.sim.log" for name, _, _, runs in prepared for run in runs], make,
+              config, jobs)
+
+    for name, changes, rule, runs in sorted(prepared, key=lambda copy: copy[2] != "none"):
+        verdicts = bench_verdicts(scratch / name, runs)
+        for run, verdict in verdicts.items():
+            print(f"{name} {run}: {describe(verdict)}")
+            for line in verdict["errors"][:3]:
+                print(f"    {line}")
+        failed = [run for run, verdict in verdicts.items() if verdict["bench"] != "PASS" or verdict["exit"]]
+        if any(verdict["bench"] is None for verdict in verdicts.values()):
+            problem = f"a run gave no verdict, see {scratch / 'make.log'}"
+        elif rule == "none":
+            spaced = all(verdict["spacing"] == 0 for verdict in verdicts.values())
+            problem = None if not failed and spaced else "the unmodified copy fails"
+        elif rule == "spacing":
+            unasserted = [run for run, verdict in verdicts.items() if verdict["spacing"] == 0]
+            problem = f"{', '.join(unasserted)} without the read spacing assertion" if unasserted else None
+        elif catcher not in failed:
+            problem = f"not caught by {catcher}"
+        else:
+            problem = None
+        outcome = "passes" if not changes else f"fails {', '.join(failed) or 'nothing'}"
+        print(f"{name}: {'FAIL: ' + problem if problem else outcome}")
+        problems += problem is not None
+    print(f"REPORT BUFFER MUTANTS {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["latency", "directed"])
+    parser.add_argument("check", choices=["latency", "directed", "report-buffer"])
     parser.add_argument("--list", type=Path, required=True, help="file list of the RTL to copy")
     parser.add_argument("--scratch", type=Path, required=True)
     parser.add_argument("--runs", nargs="*", default=["restart_lanes", "restart_groups"])
     parser.add_argument("--make", default="make")
     parser.add_argument("--config", help="configuration of the make runs")
+    parser.add_argument("--spacing-runs", nargs="*", default=["registers"], help="runs of the read spacing mutants")
+    parser.add_argument("--depth-runs", nargs="*", default=[], help="runs of the room mutant")
+    parser.add_argument("--catcher", default="backpressure", help="run that must fail the room mutant")
+    parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
     list_path = arguments.list if arguments.list.is_absolute() else ROOT / arguments.list
     scratch = arguments.scratch.resolve()
     if arguments.check == "latency":
         return latency(list_path, scratch, arguments.make, arguments.config)
+    if arguments.check == "report-buffer":
+        return report_buffer(list_path, scratch, arguments.make, arguments.spacing_runs,
+                             arguments.depth_runs or [arguments.catcher], arguments.catcher, arguments.config,
+                             arguments.jobs)
     return directed(list_path, scratch, arguments.make, arguments.runs, arguments.config)
 
 

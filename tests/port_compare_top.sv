@@ -29,6 +29,17 @@ module pilotfish #(
     localparam int MESSAGE_LIMIT = 20;
     localparam int PORTS = 7;
     localparam int WIDTH = 84;
+    localparam int STREAM_PORTS = 3;
+
+    // PORT_COMPARE_STREAM compares the report stream beat by beat in order instead of cycle for
+    // cycle, for a design whose output stage has timing of its own, and counts every difference
+    // by port and kind
+`ifdef PORT_COMPARE_STREAM
+    localparam bit STREAM = 1'b1;
+`else
+    localparam bit STREAM = 1'b0;
+`endif
+    localparam logic [WIDTH-1:0] CYCLE_FIELDS = STREAM ? {{(WIDTH - 18){1'b0}}, 18'h3ffff} : '1;
 
     logic [63:0] reference_tdata;
     logic        reference_tvalid;
@@ -119,6 +130,34 @@ module pilotfish #(
     always @(ring_clk) ring_edges++;
     always @(design_ports or reference_ports) changes++;
 
+    // differences by port and kind, with their count and first time
+    longint class_count [string];
+    realtime class_first [string];
+
+    function automatic void classify(string name);
+        if (!class_count.exists(name)) begin
+            class_count[name] = 0;
+            class_first[name] = $realtime;
+        end
+        class_count[name]++;
+    endfunction
+
+    // the ring access whose response the frame register holds: the last request that was updated
+    logic [47:0] ring_shadow;
+    logic [15:0] ring_access;
+    bit ring_access_seen = 1'b0;
+
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            ring_shadow <= '0;
+        end else if (ring_shift) begin
+            ring_shadow <= {ring_shadow[46:0], ring_in};
+        end else if (ring_update && ring_shadow[47] != ring_shadow[46]) begin
+            ring_access <= {2'b00, ring_shadow[45:32]};
+            ring_access_seen <= 1'b1;
+        end
+    end
+
     function automatic void report(logic [WIDTH-1:0] design_value, logic [WIDTH-1:0] reference_value);
         int low = WIDTH;
         for (int p = 0; p < PORTS; p++) begin
@@ -131,11 +170,23 @@ module pilotfish #(
                 design_field[b] = design_value[low + b];
                 reference_field[b] = reference_value[low + b];
             end
+            if (STREAM && p < STREAM_PORTS) continue;
             if (design_field !== reference_field) begin
+                string name = "";
                 mismatches++;
+                if (STREAM && names[p] == "status") begin
+                    for (int b = 0; b < widths[p]; b++)
+                        if (design_field[b] !== reference_field[b]) classify($sformatf("status[%0d]", b));
+                end else if (STREAM && names[p] == "ring_out") begin
+                    name = ring_access_seen ? $sformatf("ring_out %04h", ring_access) : "ring_out none";
+                    classify(name);
+                    name = {" (", name, ")"};
+                end else if (STREAM) begin
+                    classify(names[p]);
+                end
                 if (mismatches <= MESSAGE_LIMIT)
-                    $display("PORT MISMATCH %s sampled at %0.3f ns: %s is %0h in the design and %0h in release 1.2",
-                             run, $realtime, names[p], design_field, reference_field);
+                    $display("PORT MISMATCH %s sampled at %0.3f ns: %s is %0h in the design and %0h in release 1.2%s",
+                             run, $realtime, names[p], design_field, reference_field, name);
                 else if (mismatches == MESSAGE_LIMIT + 1)
                     $display("PORT MISMATCH %s: further mismatches are counted only", run);
             end
@@ -146,7 +197,8 @@ module pilotfish #(
     // settled value that lasted to a clock edge or to a change of either side is compared once
     // it ends, and two sides that settle in different delta cycles of one step never race.
     property same_ports;
-        @(clk or ring_clk or design_ports or reference_ports) design_ports === reference_ports;
+        @(clk or ring_clk or design_ports or reference_ports)
+            STREAM ? (design_ports & CYCLE_FIELDS) === (reference_ports & CYCLE_FIELDS) : design_ports === reference_ports;
     endproperty
 
     assert property (same_ports)
@@ -155,10 +207,77 @@ module pilotfish #(
         report($sampled(design_ports), $sampled(reference_ports));
     end
 
+    // Report beats (taken with tvalid and tready) pair up in order, whenever they were taken. After
+    // the first dropped report of either side the two streams may part, so a later beat that differs
+    // is counted apart.
+    longint design_taken = 0;
+    longint reference_taken = 0;
+    longint design_drops = 0;
+    longint reference_drops = 0;
+    longint paired = 0;
+
+    if (STREAM) begin : gen_stream
+        logic [64:0] design_beats [$];
+        logic [64:0] reference_beats [$];
+
+        always @(posedge clk) begin
+            logic [64:0] design_beat;
+            logic [64:0] reference_beat;
+            string name;
+            if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+                design_beats.push_back({m_axis_tlast, m_axis_tdata});
+                design_taken++;
+            end
+            if (reference_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+                reference_beats.push_back({reference_tlast, reference_tdata});
+                reference_taken++;
+            end
+            if (u_design.report_drop === 1'b1) design_drops++;
+            if (u_reference.report_drop === 1'b1) reference_drops++;
+
+            while (design_beats.size() > 0 && reference_beats.size() > 0) begin
+                design_beat = design_beats.pop_front();
+                reference_beat = reference_beats.pop_front();
+                if (design_beat !== reference_beat) begin
+                    name = (design_drops + reference_drops > 0) ? "stream beat_after_drop" : "stream beat";
+                    mismatches++;
+                    classify(name);
+                    if (mismatches <= MESSAGE_LIMIT)
+                        $display("PORT MISMATCH %s taken by %0.3f ns: beat %0d is %016h/%0b in the design and %016h/%0b in release 1.2 (%s)",
+                                 run, $realtime, paired, design_beat[63:0], design_beat[64], reference_beat[63:0],
+                                 reference_beat[64], name);
+                    else if (mismatches == MESSAGE_LIMIT + 1)
+                        $display("PORT MISMATCH %s: further mismatches are counted only", run);
+                end
+                paired++;
+            end
+        end
+    end
+
     final begin
+        // every report written is either sent or dropped on both sides
+        if (STREAM) begin
+            $display("PORT STREAM %s: %0d beats paired, design %0d beats and %0d drops, release 1.2 %0d beats and %0d drops",
+                     run, paired, design_taken, design_drops, reference_taken, reference_drops);
+            if (design_taken != reference_taken) begin
+                mismatches++;
+                classify("stream count");
+            end
+            if (design_taken + 2 * design_drops != reference_taken + 2 * reference_drops) begin
+                mismatches++;
+                classify("stream reports");
+            end
+        end
+
         $display("PORT COMPARE %s: %0d clk edges, %0d ring_clk edges, %0d output changes, %0d port mismatches",
                  run, clk_edges, ring_edges, changes, mismatches);
-        if (mismatches == 0) begin
+        if (STREAM) begin
+            // the summary judges the differences against the expected list, so no error here
+            foreach (class_count[name])
+                $display("PORT DIFFERENCE %s: %s, %0d mismatches, first at %0.3f ns", run, name, class_count[name],
+                         class_first[name]);
+            $display("PORT COMPARE %s %s", mismatches == 0 ? "PASS" : "FAIL", run);
+        end else if (mismatches == 0) begin
             $display("PORT COMPARE PASS %s", run);
         end else begin
             $display("PORT COMPARE FAIL %s", run);

@@ -297,3 +297,171 @@ def test_mutant_copy_runs_in_its_configuration(tmp_path, monkeypatch):
     port_compare.run_copy(tmp_path, ["workload"], "make", tmp_path / "build", "pilotfish_l12")
     assert seen[0][:4] == ["make", "--no-print-directory", "port-compare", "CONFIG=pilotfish_l12"]
     assert "PORT_COMPARE_ONLY=workload" in seen[0] and "PORT_COMPARE_LONG=" in seen[0]
+
+
+# the 512-word derivative, compared in stream mode
+
+def stream_log(name, differences=(), bench="PASS", compare=None, stream=True):
+    lines = [f"PORT COMPARE LANES {name}: design 16, release 1.2 16", f"NOTE {name} cycle 120: CAPABILITY 50460210, 16 lanes",
+             f"BENCH {bench}"]
+    if stream:
+        lines.append(f"PORT STREAM {name}: 8 beats paired, design 8 beats and 0 drops, release 1.2 8 beats and 0 drops")
+    lines.append(f"PORT COMPARE {name}: 10 clk edges, 2 ring_clk edges, 3 output changes, {len(differences)} port mismatches")
+    lines += [f"PORT DIFFERENCE {name}: {difference}, 3 mismatches, first at 1000.000 ns" for difference in differences]
+    lines.append(f"PORT COMPARE {compare or ('FAIL' if differences else 'PASS')} {name}")
+    lines.append("simulator exit 0 after 4 s")
+    return "\n".join(lines) + "\n"
+
+
+@pytest.mark.parametrize("address, name", [
+    (0x000F, "REPORT_QUEUE"), (0x0018, "REPORT_DEPTH"), (0x0013, "REPORT_DROPS"), (0x0019, "REGISTER_0019"),
+    (0x3400, "REPORT_BUFFER"), (0x35FF, "REPORT_BUFFER"), (0x3600, "REPORT_BUFFER_HIGH"), (0x37FF, "REPORT_BUFFER_HIGH"),
+    (0x2A58, "HYP_TABLE"), (0x2000, "CODE_TABLE"), (0x3800, "TABLE6"),
+])
+def test_ring_classes(address, name):
+    assert port_compare.ring_class(address) == name
+
+
+def test_differences_are_classified_by_port_and_kind():
+    lines = stream_log("registers", ["ring_out 000f", "ring_out 3600", "ring_out 37fe", "status[7]", "irq",
+                                     "stream beat_after_drop", "ring_out none"]).splitlines()
+    found = port_compare.differences("registers", lines)
+    assert found == {("ring_out", "REPORT_QUEUE"): (3, "1000.000"), ("ring_out", "REPORT_BUFFER_HIGH"): (6, "1000.000"),
+                     ("status[7]", "value"): (3, "1000.000"), ("irq", "value"): (3, "1000.000"),
+                     ("stream", "beat_after_drop"): (3, "1000.000"), ("ring_out", "NONE"): (3, "1000.000")}
+
+
+@pytest.mark.parametrize("difference", ["stream late", "status[8]", "ring_out 00zz", "m_axis_tvalid"])
+def test_unknown_differences_are_refused(difference):
+    with pytest.raises(port_compare.CompareError):
+        port_compare.differences("workload", stream_log("workload", [difference]).splitlines())
+
+
+def test_unparsed_difference_line_is_refused():
+    with pytest.raises(port_compare.CompareError, match="unparsed"):
+        port_compare.differences("workload", ["PORT DIFFERENCE workload: irq, many mismatches"])
+
+
+LIST = """# run port kind cause
+registers     ring_out  REPORT_DEPTH        reads 0x200 in the derivative, unmapped in release 1.2
+registers     ring_out  REPORT_BUFFER_HIGH  words 256 to 511 exist in the derivative alone
+backpressure  stream    beat_after_drop     release 1.2 drops reports that the derivative keeps
+backpressure  status[7] value               the REPORTS bit falls after the longer drain
+"""
+
+
+def test_differences_list_is_read(tmp_path):
+    (tmp_path / "list.txt").write_text(LIST)
+    expected = port_compare.read_differences(tmp_path / "list.txt")
+    assert set(expected) == {"registers", "backpressure"}
+    assert expected["backpressure"][("stream", "beat_after_drop")].startswith("release 1.2 drops")
+    assert ("status[7]", "value") in expected["backpressure"]
+
+
+@pytest.mark.parametrize("row, problem", [
+    ("registers ring_out REPORT_DEPTH", "cause wanted"),
+    ("registers stream late the stream is late", "no difference class"),
+    ("registers status[7] REPORT_QUEUE cause", "no difference class"),
+    ("registers ring_out report_queue cause", "no difference class"),
+    ("registers ring_out REPORT_DEPTH again", "listed twice"),
+])
+def test_bad_differences_lists_are_refused(tmp_path, row, problem):
+    (tmp_path / "list.txt").write_text(LIST + row + "\n")
+    with pytest.raises(port_compare.CompareError, match=problem):
+        port_compare.read_differences(tmp_path / "list.txt")
+
+
+def expected_of(text, tmp_path):
+    (tmp_path / "list.txt").write_text(text)
+    return port_compare.read_differences(tmp_path / "list.txt")
+
+
+def test_listed_differences_pass(tmp_path):
+    expected = expected_of(LIST, tmp_path)
+    text = stream_log("registers", ["ring_out 0018", "ring_out 3602", "ring_out 3603"])
+    assert port_compare.Result("registers", text, 16, expected["registers"]).problems() == []
+    assert port_compare.Result("workload", stream_log("workload"), 16, {}).problems() == []
+
+
+@pytest.mark.parametrize("text, problem", [
+    (stream_log("registers", ["ring_out 0018", "ring_out 3602", "ring_out 000f"]),
+     "unlisted difference ring_out REPORT_QUEUE"),
+    (stream_log("registers", ["ring_out 0018"]), "listed difference ring_out REPORT_BUFFER_HIGH did not occur"),
+    (stream_log("registers", ["ring_out 0018", "ring_out 3602"], stream=False), "not compared in stream mode"),
+    (stream_log("registers", [], compare="FAIL"), "ports differ in no class"),
+    (stream_log("registers", ["ring_out 0018", "ring_out 3602"], bench="FAIL"), "the bench failed"),
+])
+def test_differences_other_than_listed_fail(tmp_path, text, problem):
+    expected = expected_of(LIST, tmp_path)
+    problems = port_compare.Result("registers", text, 16, expected["registers"]).problems()
+    assert any(problem in line for line in problems), problems
+
+
+def test_stream_summary(tmp_path, capsys):
+    expected = expected_of(LIST, tmp_path)
+    (tmp_path / "registers.sim.log").write_text(stream_log("registers", ["ring_out 0018", "ring_out 3602"]))
+    (tmp_path / "workload.sim.log").write_text(stream_log("workload"))
+    known = ["workload", "registers", "backpressure"]
+    assert port_compare.summary(tmp_path, ["workload", "registers"], 16, expected, known) == 0
+    out = capsys.readouterr().out
+    assert "    ring_out REPORT_DEPTH: 3 mismatches from 1000.000 ns, listed" in out
+    assert "PORT COMPARE PASS: 2 of 2 runs" in out
+
+    (tmp_path / "workload.sim.log").write_text(stream_log("workload", ["status[7]"]))
+    assert port_compare.summary(tmp_path, ["workload", "registers"], 16, expected, known) == 1
+    assert "    status[7] value: 3 mismatches from 1000.000 ns, NOT LISTED" in capsys.readouterr().out
+
+
+def test_list_naming_no_run_fails(tmp_path, capsys):
+    expected = expected_of(LIST, tmp_path)
+    (tmp_path / "registers.sim.log").write_text(stream_log("registers", ["ring_out 0018", "ring_out 3602"]))
+    assert port_compare.summary(tmp_path, ["registers"], 16, expected, ["registers", "workload"]) == 1
+    assert "names backpressure, which is no run" in capsys.readouterr().out
+
+
+def test_derivative_runs(tmp_path):
+    cases = "+cases=tests/cases/rb512/"
+    design = write_design(tmp_path / "design.json", [f"+test=workload {cases}", f"+test=registers {cases}"])
+    runs = port_compare.bench_runs(design, ["long_lanes16"], ["restart_lanes"], "tests/directed/", "tests/cases/")
+    assert list(runs) == ["long_lanes16", "workload", "registers", "restart_lanes"]
+    assert runs["long_lanes16"] == "+test=long_lanes16 +cases=tests/cases/ +period_ns=6.25"
+    assert runs["registers"] == f"+test=registers {cases} +period_ns=6.25"
+    runs = port_compare.bench_runs(design, ["long_lanes16"], [], long_cases="tests/cases/", cases="tests/cases/")
+    assert list(runs) == ["long_lanes16", "workload", "registers"]
+    assert runs["workload"] == "+test=workload +cases=tests/cases/ +period_ns=6.25"
+
+
+def test_rb512_project_runs():
+    runs = port_compare.bench_runs(ROOT / "design_rb512.json", ["long_lanes16"], ["restart_lanes", "restart_groups"],
+                                   "tests/directed/", "tests/cases/")
+    assert len(runs) == 15
+    assert all("+cases=tests/cases/rb512/" in runs[name] for name in list(runs)[1:13])
+
+
+def test_committed_list_names_runs_of_the_derivative():
+    expected = port_compare.read_differences(ROOT / "tests" / "port_compare_rb512.txt")
+    runs = port_compare.bench_runs(ROOT / "design_rb512.json", ["long_lanes16"], ["restart_lanes", "restart_groups"],
+                                   "tests/directed/", "tests/cases/")
+    assert expected and set(expected) <= set(runs)
+
+
+def test_mutant_copy_takes_the_configuration_list(tmp_path):
+    port_compare.prepare(port_compare.MUTANT, tmp_path / "copy", ROOT / "rtl" / "files_rb512.f")
+    listed = [pathlib.Path(entry) for entry in (tmp_path / "copy" / "files.f").read_text().split()]
+    assert tmp_path / "copy" / "rtl" / "sram_512x64.sv" in listed
+    assert "first_read_seen" in (tmp_path / "copy" / "rtl" / "report_out.sv").read_text()
+
+
+def test_stream_mutant_is_caught_by_an_unlisted_difference(tmp_path, monkeypatch, capsys):
+    # the unmodified copy differs from release 1.2 as listed, so only a difference off the list catches
+    expected = expected_of(LIST, tmp_path)
+    listed = ["ring_out 0018", "ring_out 3602"]
+    texts = {"unmodified": stream_log("registers", listed), "first_report_late": stream_log("registers", listed + ["status[7]"])}
+    monkeypatch.setattr(port_compare, "prepare", lambda changes, folder, list_path=None: None)
+    monkeypatch.setattr(port_compare, "run_copy", lambda folder, runs, *rest: (1 if folder.name != "unmodified" else 0,
+                                                                               {"registers": texts[folder.name]}))
+    assert port_compare.mutant_check(tmp_path, ["registers"], "make", tmp_path, "pilotfish_rb512", 16, None, expected) == 0
+    assert "first_report_late registers: unlisted difference status[7] value" in capsys.readouterr().out
+    texts["first_report_late"] = stream_log("registers", listed)
+    assert port_compare.mutant_check(tmp_path, ["registers"], "make", tmp_path, "pilotfish_rb512", 16, None, expected) == 1
+    assert "first_report_late: FAIL: not caught" in capsys.readouterr().out
