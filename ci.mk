@@ -27,6 +27,8 @@ CI_CONFIG_TARGETS := signoff-ci idle-clock idle-clock-mutants port-compare port-
     latency-mutant ci-flow
 # the derivative's grid leaves via stacks out, and its rule must refuse a bound below its rails' reach
 CI_CONFIG_TARGETS_pilotfish_l12 := stack-rule-check
+# the 512-word derivative's read-spacing and room mutants must fail its runs
+CI_CONFIG_TARGETS_pilotfish_rb512 := report-buffer-mutants
 ci-config: $(CI_CONFIG_TARGETS) $(CI_CONFIG_TARGETS_$(CONFIG))
 
 # each configuration in a make of its own, three of its targets at a time, the tests of the model
