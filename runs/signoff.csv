@@ -84,3 +84,21 @@ pilotfish_l12,setup_slack_ns,0.523976
 pilotfish_l12,synth_cells,26519
 pilotfish_l12,timed_endpoints,37218
 pilotfish_l12,wire_length_um,2.12703e+06
+pilotfish_rb512,bench_dwell_periods,64
+pilotfish_rb512,bench_hypothesis_cycles,1020
+pilotfish_rb512,bench_lanes,16
+pilotfish_rb512,cell_area_um2,755173
+pilotfish_rb512,core_area_um2,1.94105e+06
+pilotfish_rb512,die_area_um2,1.96494e+06
+pilotfish_rb512,excepted_endpoints,1430
+pilotfish_rb512,exceptions,16
+pilotfish_rb512,hold_slack_ns,0.048661
+pilotfish_rb512,hypothesis_rate,1
+pilotfish_rb512,max_delays_ns,56.25
+pilotfish_rb512,multicycles,3
+pilotfish_rb512,period_ns,6.25
+pilotfish_rb512,power_mw,30.6111
+pilotfish_rb512,setup_slack_ns,0.397338
+pilotfish_rb512,synth_cells,29763
+pilotfish_rb512,timed_endpoints,42246
+pilotfish_rb512,wire_length_um,2.48661e+06
