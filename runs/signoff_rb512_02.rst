@@ -5,9 +5,8 @@ Two whole sign-off runs of ``pilotfish_rb512`` on the layout of run outline_rb51
 1,134.00 um, die 1,721.28 x 1,141.56 um, 56.0% at the start), at 8 threads, in the working build of
 main (``build/rb512``). Neither was from an empty build on a clean clone: that is the release's run.
 
-- signoff_rb512_01: ``signoff run signoff/pilotfish_rb512.toml`` alone, on commit 596212b with the
-  layout files of d1673eb (both before the backpressure run's random drain, 584c245). 22 min 52 s,
-  exit 1::
+- signoff_rb512_01: ``signoff run signoff/pilotfish_rb512.toml`` alone, on commit d1673eb, before
+  the backpressure run's random drain (584c245). 22 min 52 s, exit 1::
 
      SIGNOFF FAIL pilotfish_rb512 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
