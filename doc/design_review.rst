@@ -867,3 +867,151 @@ findings.
        final DEFs of its rebuild of 5f7e3f6, and the tree's are compared
        with them.
      - runs rebuild30_01 and signoff_15
+
+Release 4.0 review
+------------------
+
+The plan of the 512-word report buffer derivative was reviewed from the requirements, the plan for
+release 4.0, the kit's views of RM_IHPSG13_1P_512x64_c2_bm_bist, runs signoff_12, signoff_13 and
+signoff_15, the floorplan and interface chapters, the report buffer's wrapper, the bench's capability
+check and the derivatives' design files (Pilotfish-RTC specification, Release 4.0). Rows B1 to B5
+are its findings; rows B6 to B11 are the changes and weaknesses that the first step brought, with
+their checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A one-cycle read of the 512x64 macro: its access at slow is 6.42 ns
+       (6.74 ns with 5% OCV) against 6.25 ns, and with the effective capture
+       setup and wire of about 0.40 ns that run signoff_12 showed, the read
+       path reads about -0.43 ns at release 2.1's lead and needs a lead of
+       about 1.14 ns.
+     - high
+     - The two-cycle read of B2.
+     - own fill-timing check in run signoff_rb512_02: read slack +5.734 ns
+       under the multicycle at a lead of +0.758 ns
+   * - B2
+     - The tree cannot give that lead: the report buffer's clock pin is
+       about 830 um from the end of the trunk, and delaying the capture
+       registers breaks the 1.375 ns and 0.1375 ns clock budgets.
+     - high
+     - ``sram_512x64`` captures the word on the second edge after the read
+       and the buffer is never read in the cycle after a read: the output
+       stage's grant waits while the buffer was read at the last edge, and
+       the ring's table access waits for a cycle without a read. The path
+       from the macro to its capture registers is a multicycle path of 2
+       for setup with hold at the launch edge (``constraints/clocks.sdc``,
+       ``shift.sdc`` and the hand-off files, only where the 512x64 macro is
+       the report buffer). The assertion ``read_spacing_kept`` in the
+       wrapper checks the rule in every simulation. The own lead check
+       holds the report buffer to -5.1 ns and the other five memories to
+       0.35 ns.
+     - ``make rb512-report-buffer-mutants`` (in CI): the grant without the
+       last read and the table access without its hold both fail the
+       registers run through the assertion; sign-off's ``sdc``,
+       ``exceptions`` and ``slack`` in run signoff_rb512_02 (16 exceptions,
+       3 multicycles); ``check_memory_leads.py`` and its tests
+   * - B3
+     - A backpressure run of about 1,050 periods ends only 16 rounds of 16
+       reports at a dwell of 64, 256 reports, all kept, so nothing drops.
+     - medium
+     - 1,102 periods: 17 rounds, 272 reports, 257 kept and 15 dropped; its
+       stall passes the 128 waiting reports where the 256-word block drops.
+     - the derivative's backpressure run (REPORT_DROPS reads 15, from the
+       model), run function_rb512_01 and signoff_rb512_02
+   * - B4
+     - Sign-off takes twelve bench runs at most, under 40 s together, and
+       each grade already lists twelve, so new cases cannot be new runs.
+     - medium
+     - The new cases go into the twelve programs: both stalls into
+       backpressure, words 256 to 511, the new fields, REPORT_DEPTH and the
+       reads during a drain into registers, each domain's reset with 132
+       reports waiting into reset_core and reset_ring.
+     - run function_rb512_01: bench 16 of 16, 21.0 s for the twelve runs
+   * - B5
+     - The plan kept the crossroad at 147 um, but on the wider outline the
+       dwell store's west halo moves east, widening the crossroad and the
+       north pin gap.
+     - low
+     - Derived from the halos by query: on the frozen outline the crossroad
+       runs from 688.24 to 882.00 um (193.76 um) and the north pin span to
+       922.00 um. Its cells are kept out (density 0%), since the legalizer
+       moved all 739 cells that global placement put there at 55% onto its
+       edges, and the report channel's mouth overflowed.
+     - runs outline_rb512_01 and outline_rb512_02 (no overflow, hot spot
+       95% against release 2.1's 106%); floorplan chapter, 512-word report
+       buffer derivative
+   * - B6
+     - The plan's drain of a word every second cycle needs three words in
+       flight after a two-cycle read, and the output stage of release 2.1
+       holds two.
+     - medium
+     - A second skid register: up to three words are held or in flight, a
+       report leaves every 4 cycles in a drain (5 on the 256-word grades),
+       and its header is taken 8 cycles after its write (7). Behind a
+       stalled receiver the output stage then holds the next report's
+       header, so REPORT_QUEUE counts 2n - 1 words for n reports waiting
+       (511 behind a full stall); 257 reports are kept as planned.
+     - the derivative's registers, backpressure and reset runs
+       (REPORT_QUEUE reads from the model); the backpressure run's random
+       drain, which the second skid register's mutant 102 fails
+   * - B7
+     - A ring read of the report buffer answers at a fixed count of core
+       cycles, one less than the two-cycle read takes.
+     - low
+     - The ring's access to select 5 waits one more cycle for its word in
+       the derivative; the response frame is the same.
+     - the registers run's reads of words 0 to 511 and its eight reads
+       during a drain; the port comparison shows no ring difference but the
+       listed register and table rows
+   * - B8
+     - The specification asked each memory clock to lead its capture
+       registers by 0.35 ns, but no own check held that figure: the layout's
+       stage check only stopped a memory clock later than its capture
+       registers.
+     - low
+     - ``make fill-timing`` reads each memory's lead at the slow corner and
+       holds it to 0.35 ns, or to the configuration's own bound (the report
+       buffer of the derivative: -5.1 ns).
+     - ``tests/test_checks.py`` (a lead below bound, a missing memory and an
+       unread line each fail); run signoff_rb512_02 (leads +0.560 to
+       +0.758 ns)
+   * - B9
+     - Three layout scripts assumed the 256-word wrapper: the global-route
+       stage found each memory's read flop by the name ``read_done``, the
+       spare stage put clusters on the core edge of tiles that the taller
+       macro covers whole, and the floorplan check did not hold the macros'
+       places.
+     - low
+     - The read flop is found from the capture gate's enable; a tile that a
+       macro and its halo cover whole gets no cluster (45 clusters in the
+       derivative, worst register 198.5 um against 201.5); the floorplan
+       check holds every macro's corner, edges and the dwell store's place.
+     - runs outline_rb512_02 and signoff_rb512_02; the 16-lane and 12-lane
+       final DEFs keep their SHA-256 (22bf9cfb..., 0c50081a...)
+   * - B10
+     - The plan's outline of 3,545 sites by 300 rows rests on an estimate of
+       the cells after scan (about 649,300 um2).
+     - low
+     - The first synthesis gives 656,085 um2 after scan, so 56% asks for the
+       largest core near 3:2 under the die-area limit: 3,566 sites by 300
+       rows, a die of 1,964,944 um2, 56 um2 under 1,965,000 um2. An even
+       number of rows keeps ``clk`` on a Metal3 track at the middle of the
+       west edge.
+     - run outline_rb512_02 and the floorplan check (56.0% within half a
+       point)
+   * - B11
+     - In the derivative's port comparison the report stream is compared in
+       order, so a report late but in order shows only through the REPORTS
+       status bit's fall.
+     - low
+     - Stays listed: the one-report-late mutant fails the comparison on
+       ``status[7]``, which no run lists, and would pass a run that lists it.
+     - ``make rb512-port-compare-mutant`` (in CI)
