@@ -29,7 +29,7 @@ CI_CONFIG_TARGETS := signoff-ci idle-clock idle-clock-mutants port-compare port-
 CI_CONFIG_TARGETS_pilotfish_l12 := stack-rule-check
 # the 512-word derivative's read-spacing and room mutants must fail its runs
 CI_CONFIG_TARGETS_pilotfish_rb512 := report-buffer-mutants
-ci-config: $(CI_CONFIG_TARGETS) $(CI_CONFIG_TARGETS_$(CONFIG))
+ci-config: $(CI_CONFIG_TARGETS_$(CONFIG)) $(CI_CONFIG_TARGETS)
 
 # each configuration in a make of its own, three of its targets at a time, the tests of the model
 # and the case folders beside them; each log is printed whole when it ends

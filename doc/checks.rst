@@ -94,7 +94,9 @@ Checks
        on the flow's own extraction, which counts the metal fill, and the
        read and input paths of each memory with its clock arrivals
      - no negative slack, twelve figures and six memories, a layout with
-       fill
+       fill; each memory's clock leads its capture registers by at least
+       0.35 ns (the 512-word derivative's report buffer, read in two
+       cycles: lags by at most 5.1 ns)
      - 20 s
    * - ``port-compare``
      - every output of the RTL against release 1.2's at every clock edge,
@@ -125,6 +127,17 @@ which ``make release-1.2`` rebuilds. The density check reads each layer's
 drawing and fill datatypes together, and judges TopMetal2 as the chip's;
 it was seen to fail on a layout without fill (``tests/test_density.py``
 holds its bad inputs).
+
+Release 4.0 adds the memory leads to ``fill-timing``
+(``scripts/check_memory_leads.py``, whose tests in ``tests/test_checks.py``
+fail on a lead below its bound, a missing memory and an unread line), and
+for the 512-word derivative ``report-buffer-mutants``: copies of the RTL
+whose output stage reads in the cycle after a read, whose ring access to the
+buffer does not wait, and whose room test keeps the 256-word limit, each of
+which must fail the derivative's runs, the first two through the wrapper's
+assertion (Pilotfish-RTC verification plan, Port comparison of the 512-word
+derivative). The derivative's port comparison compares the report stream in
+order and holds each run's differences to ``tests/port_compare_rb512.txt``.
 
 For release 2.0, ``make signoff`` runs every own check on the layout of
 ``build/flow``. Since release 3.0 it lays out both configurations and then

@@ -8,9 +8,15 @@ each folded once a period by a shared period processor that interpolates,
 derotates and accumulates over a dwell. It is hardened as one flat macro on
 IHP SG13G2, with six single-port SRAMs, and the chip places four copies.
 
-The block comes in two grades built by this tree, and earlier releases are
-rebuilt from their commits:
+The block comes in two released grades built by this tree, a derivative in
+progress, and earlier releases rebuilt from their commits:
 
+- Release 4.0, in progress: the 512-word report buffer derivative
+  `pilotfish_rb512`, the 16-lane grade with the report buffer on the
+  kit's 512x64 memory (256 reports, about 1.6 ms behind a stalled
+  receiver), built beside the two grades (`make rb512-TARGET`). Its first
+  full pass signs off (run signoff_rb512_02); closure, views and the
+  release are the next step.
 - Release 3.1, the 12-lane derivative `pilotfish_l12` on the 3:2 outline
   at 56% (1,608.48 x 1,073.52 um): release 3.0's netlist on an outline
   41.76 um narrower, release commit `c974022`, built beside the 16-lane
@@ -157,6 +163,49 @@ floorplan chapter, the views, pins, feed points and the row of four copies
 in the integration notes' section 12-lane derivative, and the review in
 the design review's rows A1 to A5 (release 3.0's in L1 to L9).
 
+## 512-word report buffer derivative (release 4.0, in progress)
+
+The derivative `pilotfish_rb512` is built by `make rb512-TARGET` into
+`build/rb512`: `design_rb512.json` defines `PILOTFISH_REPORT_WORDS=512`,
+the RTL list adds the wrapper `sram_512x64` (`rtl/files_rb512.f`), the bench
+runs the twelve runs of `tests/cases/rb512`, the layout reads
+`flow/configs/pilotfish_rb512.tcl` and sign-off
+`signoff/pilotfish_rb512.toml` with its locked limits. The macro's access
+at the slow corner is longer than the 6.25 ns period, so the buffer is read
+in two cycles, never in the cycle after a read (an assertion in the wrapper
+checks it in every simulation), with a multicycle path of 2 from the macro
+to its capture registers. The specification's chapter Release 4.0 gives the
+registers (REPORT_QUEUE widened, REPORT_DEPTH at 0x0018, window words 256 to
+511), the report stream's new timing and the resets; the design review's
+rows B1 to B11 give the review and the changes. The derivative's case files
+are final at commit `584c245`.
+
+Figures of the first full pass, run signoff_rb512_02 (`make rb512-signoff
+SIGNOFF_ARGS=--record` on `5e52a88` in the working build, not a clean
+checkout), unless the row names another run:
+
+![routed layout of the 512-word derivative](runs/signoff_rb512_02_layout.png)
+
+| Target | Specification | Release 4.0, first pass | Run |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS, every own check | SIGNOFF PASS, 29 checks; every own check passes | signoff_rb512_02 |
+| Die area | at most 1,965,000 um2 | 1,964,944 um2 (1,721.28 x 1,141.56 um), 56.0% at the start, 60.59% routed | signoff_rb512_02, outline_rb512_02 |
+| Global route | no overflow, hot spot no worse than release 2.1's (106%) | no overflow, 95% | outline_rb512_02 |
+| Power of sign-off's workload run | at most 31.5 mW | 30.61 mW | signoff_rb512_02 |
+| Synthesized cells | at most 62,000 | 29,763 (6,916 flops); 256-word netlists unchanged | synth_rb512_01 |
+| Setup, slow corner, OCV | met | func +0.397 ns, shift +14.404 ns | signoff_rb512_02 |
+| Hold, every corner, both modes | met | func +0.216, +0.125, +0.071; shift fast +0.049 ns | signoff_rb512_02 |
+| Report buffer read, two cycles | met, clock within -5.1 ns of its capture registers | +5.734 ns, lead +0.758 ns; write side +2.159 / +0.295 ns | signoff_rb512_02 |
+| Other memories' leads | at least 0.35 ns | +0.560 to +0.718 ns | signoff_rb512_02 |
+| Function | every run passes, RTL and netlists | 12 of 12 on RTL (21.0 s), 24 of 24 gate-level | function_rb512_01, signoff_rb512_02 |
+| Ports against release 1.2 | stream in order, other ports cycle for cycle, each difference listed | 15 of 15 runs with only the listed differences | signoff_rb512_02, CI |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.17%, 98.27%; 26 of 30, 19 of 20 | signoff_rb512_02 |
+| Full-load, tracking, idle power (own) | idle at most 15%, tracking 40% | 44.03 mW of cells; 33.9%; 4.9% | signoff_rb512_02 |
+| Static IR drop | at most 3%; 1% at full load | VDD 0.058%, VSS 0.050%; about 0.09% and 0.08% at full load | signoff_rb512_02 |
+| DRC, LVS, density | clean, kit's bounds | 0 markers, LVS 14 of 14, density within bounds | signoff_rb512_02 |
+| Spares | by reach | 810 in 45 clusters, worst register 198.5 um (bound 201.5) | signoff_rb512_02 |
+| 256-word grades | netlists and final DEFs unchanged | SHA-256 of both netlists and both final DEFs equal to run signoff_15's | synth_rb512_01, outline_rb512_02 |
+
 ## Closed and open
 
 Closed: release 3.1, the 12-lane derivative on the 3:2 outline at 56%,
@@ -165,7 +214,28 @@ every own check, its views and read-back; the 16-lane grade signed off
 again beside it from the same checkout, unchanged; and the rebuilds of
 releases 3.0, 2.1 and 2.0 from their commits. `signoff/pending` is empty.
 
+Release 4.0's first step is closed: the derivative's specification, RTL,
+case files (final at `584c245`), port comparison, configuration, frozen
+outline and a first full pass that signs off. Open for its second step:
+closure margins, the views and their read-back, the integration notes'
+section, one `make signoff` of the three grades from an empty build of a
+clean checkout, and `--release` of all three.
+
 Open and weaknesses that stay listed:
+
+- Derivative: mutant survivor 29 (STATUS.REPORTS with exactly 8 words
+  waiting) has no test; behind a stall the count is odd and in a drain
+  8 words last a cycle or two (run function_rb512_01).
+- Derivative: the stream comparison is in order, so a report late but in
+  order shows only through `status[7]` (design review B11).
+- Derivative: the registers run's ring reads meet the output stage's reads
+  at both phases only because the ring clock is 8 core cycles at 6.25 ns; a
+  change of that ratio could lose the phases without a failing test.
+- Derivative: its die is 56 um2 under the area limit, and REPORT_QUEUE
+  reads odd counts behind a stalled receiver (specification, Release 4.0).
+- Derivative: the read-side hold of the report buffer was read at
+  +5.438 / +1.945 ns (slow / fast) with a scratch script, not a committed
+  check; sign-off's slack check holds every hold path at +0.049 ns or more.
 
 - Two hold margins of the derivative are below release 3.0's, both met:
   func fast +0.063 ns (+0.076), a memory write-data input behind a clock
@@ -239,29 +309,35 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's self-test and the tests of the project's own checks and
-verifies that both case folders (`tests/cases`, `tests/cases/l12`) match
-the model, and beside them, for each configuration (`pilotfish_160` and
-`pilotfish_l12`) in a make of its own, runs the sign-off command's lock,
-design, bench and coverage checks (mutants too for the 16-lane grade), the
+verifies that the three case folders (`tests/cases`, `tests/cases/l12`,
+`tests/cases/rb512`) match the model, and beside them, for each
+configuration (`pilotfish_160`, `pilotfish_l12` and `pilotfish_rb512`) in a
+make of its own, runs the sign-off command's lock, design, bench and
+coverage checks (mutants too for the 16-lane grade and the 512-word
+derivative), the
 idle clocking check on the RTL with its mutants, the port comparison with
 release 1.2 at the configuration's lane count with its mutant, the directed
 first-sample runs with their mutants (at 12 lanes the top-lane run
 restart_top and its lane-11 mutant too) and the latency check on an RTL
 with one register more, and takes the design at 6.25 ns through placement,
 the equivalence proof, the early sign-off run and the floorplan check,
-and for the derivative the grid's rule for via stacks
-(`stack-rule-check`): 6 min 31 s with an empty HOME on a clean clone of
-`c974022`, beside a release run of the sign-off command. The 12-lane mutant draw runs in its whole
-sign-off (run signoff_15), not in CI.
+for the 12-lane derivative the grid's rule for via stacks
+(`stack-rule-check`), and for the 512-word derivative the mutants of its
+report buffer's rules (`report-buffer-mutants`, about 10 minutes, most of
+it runs that end at the bench's report time-out): 17 min 14 s with an empty
+HOME on a clean clone of `210cea9`. The 12-lane mutant draw runs in its
+whole sign-off (run signoff_15), not in CI.
 
 `make l12-TARGET` runs any target for the 12-lane derivative in
-`build/l12`.
+`build/l12`, `make rb512-TARGET` for the 512-word derivative in
+`build/rb512`.
 
 `make signoff` synthesizes the RTL and lays it out to GDS with spares and
-fill for both configurations side by side, then runs each one's whole
-sign-off and own checks, one configuration at a time (44 min 44 s from an
-empty build on a quiet machine in run signoff_15, 77 minutes in run
-signoff_14); `make l12-signoff` or
+fill for every configuration side by side, then runs each one's whole
+sign-off and own checks, one configuration at a time (for the two grades,
+44 min 44 s from an empty build on a quiet machine in run signoff_15; the
+512-word derivative's sign-off and own checks took 21 min 18 s in run
+signoff_rb512_02); `make l12-signoff`, `make rb512-signoff` or
 `SIGNOFF_CONFIGS=pilotfish_160` picks one. `make power-breakdown` then splits the
 layout's power by unit and kind. `make handoff` then writes the views for
 the chip into `build/handoff` (GDS, LEF, Liberty at slow and fast, scan
