@@ -66,7 +66,7 @@ rebuild30_01,signoff,0.431,0.000,0.051,,0,674267,make release-3.0: SIGNOFF PASS 
 signoff_15,signoff,0.524,0.000,0.049,,0,667411,make signoff --record on a clean clone of 8c31226: SIGNOFF PASS of both grades with 29 checks each (lock passed); pilotfish_l12 on the 3:2 outline: die 1726736 um2; power_mw 24.830; every own check passes; 16-lane rows unchanged; 44 min 44 s
 handoff_l12_03,handoff,,,,,,,views of the derivative from the build of signoff_15; every read-back passes; worst port row -0.0019 ns
 release_08,signoff,0.524,0.000,0.049,,0,667411,signoff --release of pilotfish_l12 and then pilotfish_160 on c974022 with the build of signoff_15; SIGNOFF PASS with 30 checks each, lock 59 files, record 19 of 19; release 3.1
-outline_rb512_01,groute,,,,1,,,512-word derivative on 3554 x 301 sites: crossroad 55% with via stacks 23 tracks over at the end; stacks left out of the crossroad and channel mouth 1 track; crossroad 0% no overflow (hot spot 96 to 102%)
+outline_rb512_01,groute,,,,,,,512-word derivative on 3554 x 301 sites: crossroad 55% with via stacks 12/23 tracks over (first route/end) hot spot 108%; stacks out of crossroad and mouth 4/1 107%; crossroad 0% 0/0 at 96 to 102%; after the spare fix 1/1 97%
 outline_rb512_02,groute,0.509,0.000,0.233,0,,,512-word derivative frozen on 3566 x 300 sites (die 1964944 um2); crossroad 0% with via stacks kept: no overflow; hot spot 95% against release 2.1's 106%
 synth_rb512_01,synth,,,,,,,make synth l12-synth rb512-synth on a clean clone of 5e52a88: both 256-word netlists keep signoff_15's SHA-256; derivative 29769 cells and 6916 registers
 function_rb512_01,function,,,,,,,signoff --only lock design bench coverage mutants of pilotfish_rb512 on 596212b: all pass; bench 21.0 s; mutants 26 of 30 and 18 of 20
