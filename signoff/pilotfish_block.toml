@@ -1,5 +1,6 @@
-# Modes, memories, scan and crossings of the block, shared by the 16-lane grade and the 12-lane
-# derivative: the two differ only in their limits, power settings, design file and build folder.
+# Modes, memories, scan and crossings of the block, shared by the 16-lane grade and the two
+# derivatives: they differ in their limits, power settings, design file and build folder, and the
+# 512-word derivative adds its report buffer's memory in its own file.
 
 [[mode]]
 name = "func"
