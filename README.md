@@ -324,8 +324,9 @@ the equivalence proof, the early sign-off run and the floorplan check,
 for the 12-lane derivative the grid's rule for via stacks
 (`stack-rule-check`), and for the 512-word derivative the mutants of its
 report buffer's rules (`report-buffer-mutants`, about 10 minutes, most of
-it runs that end at the bench's report time-out): 17 min 14 s with an empty
-HOME on a clean clone of `210cea9`. The 12-lane mutant draw runs in its
+it runs that end at the bench's report time-out): 14 min 51 s with an empty
+HOME on a clean clone of `dc3a921` (17 min 14 s on `210cea9`, before the
+configuration's own long target was started first). The 12-lane mutant draw runs in its
 whole sign-off (run signoff_15), not in CI.
 
 `make l12-TARGET` runs any target for the 12-lane derivative in
