@@ -519,6 +519,8 @@ class Program:
 
     def stall_sums(self):
         self.stall_count = len(self.block.delivered)
+        if not self.block.ready:
+            self.block.stall_sums()
         self.emit(STALL_SUMS, note="stall the next sums beat")
 
     def expect_cut(self):
@@ -638,6 +640,10 @@ STALL_TEMPLATES = [(0x0400, 0), (-0x0400, 0), (0x2000, 0), (-0x2000, 0)]
 DRAIN_LEAD = 8
 DRAIN_TAIL = 12
 DRAIN_READS = 8
+
+# words waiting behind a stalled sums beat in the registers run, and the lanes that write them
+EVEN_WORDS = 8
+EVEN_LANES = 0x003F
 
 DEPTH_REGISTER_REASON = "REPORT_DEPTH (0x0018) is a register of the 512-word buffer alone"
 
@@ -1003,6 +1009,24 @@ def registers(lanes=pf.LANES, depth=pf.REPORT_WORDS):
             drain_reads(p, [2 * (kept - 1 - number) for number in range(DRAIN_READS)])
             p.wait_reports(kept)
             p.read(REPORT_QUEUE)
+
+    # an even queue behind a stalled sums beat
+    if deep(p):
+        with p.because("behind a stalled header the 512-word queue holds an odd count, so STATUS is "
+                       "read with the sums beat stalled and exactly %d words waiting" % EVEN_WORDS):
+            p.write(CONTROL, 0)
+            p.write(LANE_MASK, EVEN_LANES)
+            stall_reports(p, EVEN_WORDS // 2 + 1)
+            if p.block.register(REPORT_QUEUE) >> p.block.head_bits != EVEN_WORDS + 1:
+                raise CaseError("%d reports waiting, not %d" % (len(p.block.held) + 1,
+                                                                EVEN_WORDS // 2 + 1))
+            p.read(REPORT_QUEUE)
+            p.stall_sums()
+            p.read(STATUS)
+            p.read(REPORT_QUEUE)
+            p.tready(1)
+            p.wait_reports()
+            p.read(STATUS)
     p.end()
     return p
 

@@ -393,6 +393,7 @@ class Pilotfish:
         self.report_head = 0
         self.held = []
         self.outgoing = None
+        self.header_sent = False
         self.irq_status = 0
         self.irq_enable = 0
         self.cand_drops = 0
@@ -470,7 +471,7 @@ class Pilotfish:
             value |= CANDIDATES
         if self.hyp_count:
             value |= HYPOTHESES
-        if self.held:
+        if self._queue_words():
             value |= REPORTS_PENDING
         return value
 
@@ -500,9 +501,8 @@ class Pilotfish:
         if address == HYP_QUEUE:
             return self.hyp_count << 8 | self.hyp_head
         if address == REPORT_QUEUE:
-            taken = self._taken()
-            head = (self.report_head + taken) % self.depth
-            return (2 * len(self.held) - taken) << self.head_bits | head
+            head = (self.report_head + self._taken()) % self.depth
+            return self._queue_words() << self.head_bits | head
         if address == IRQ_STATUS:
             return self.irq_status
         if address == IRQ_ENABLE:
@@ -650,20 +650,30 @@ class Pilotfish:
         if ready:
             self._drain()
 
+    def stall_sums(self):
+        # the receiver takes the next header and stalls its sums
+        if self.ready or self.outgoing is None or self.header_sent:
+            raise ModelError("no stalled header to take")
+        self.header_sent = True
+
     def _drain(self):
         if self.outgoing is not None:
             self.delivered.append(self.outgoing)
             self.outgoing = None
+        self.header_sent = False
         for report in self.held:
             self.delivered.append(report)
             self.report_head = (self.report_head + 2) % self.depth
         self.held = []
 
     def _taken(self):
-        # words of the waiting reports that the output stage holds
+        # words of the waiting reports that the output stage holds beside the outgoing report's
         if self.outgoing is None or not self.held:
             return 0
-        return self.stage_words - 2
+        return self.stage_words - (1 if self.header_sent else 2)
+
+    def _queue_words(self):
+        return 2 * len(self.held) - self._taken()
 
     def _fetch(self):
         # the output stage takes the oldest report out of the buffer as soon as it is free

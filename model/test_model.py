@@ -286,6 +286,31 @@ def test_report_queue_fields_at_both_depths():
     assert not single.status() & pf.REPORTS_PENDING
 
 
+def test_stalled_sums_beat_leaves_an_even_queue():
+    # six reports: the receiver takes the header of report 0 and holds its sums
+    block = stalled_block(512, 6)
+    assert block.register(pf.REPORT_QUEUE) == 9 << 9 | 3
+    block.stall_sums()
+    assert block.register(pf.REPORT_QUEUE) == 8 << 9 | 4
+    assert block.status() & pf.REPORTS_PENDING
+    with pytest.raises(pf.ModelError):
+        block.stall_sums()
+    block.set_ready(True)
+    assert [report.index for report in block.delivered] == list(range(6))
+    assert not block.status() & pf.REPORTS_PENDING
+
+    # two reports: the output stage holds all three words that are left
+    pair = stalled_block(512, 2)
+    pair.stall_sums()
+    assert pair.register(pf.REPORT_QUEUE) == 4
+    assert not pair.status() & pf.REPORTS_PENDING
+
+    # a ready receiver has no stalled header
+    ready = pf.Pilotfish(depth=512)
+    with pytest.raises(pf.ModelError):
+        ready.stall_sums()
+
+
 def test_report_depth_register():
     deep = pf.Pilotfish(depth=512)
     assert deep.ring_read(pf.REPORT_DEPTH) == (pf.DONE, 0x200)
