@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Clock lead of each memory over its capture registers, from the slow corner's memory lines.
+"""Clock lead of each memory over its capture registers, and the hold of its read paths.
 
 A memory read in one cycle needs its clock to lead its capture registers by at least the default
 bound (0.35 ns, Pilotfish-RTC specification, Budgets at 6.25 ns). A memory read in two cycles has a
-bound of its own, which may be negative (a lag): --bound WRAPPER=NS.
+bound of its own, which may be negative (a lag): --bound WRAPPER=NS. The leads come from the slow
+corner. Every read path must meet hold at the slow and fast corners at the launch edge, which for a
+two-cycle read is the multicycle's hold: a capture edge a period later would hide a race.
 """
 
 import argparse
@@ -12,7 +14,7 @@ import sys
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 MEMORY = re.compile(rf"^MEMORY (\S+) (\S+) setup {NUMBER} macro clock {NUMBER} capture clock {NUMBER} at (\S+), "
-                    rf"inputs setup {NUMBER} hold {NUMBER}$")
+                    rf"inputs setup {NUMBER} hold {NUMBER}, read hold {NUMBER} required {NUMBER} capture clock {NUMBER}$")
 
 
 class LeadError(Exception):
@@ -30,7 +32,7 @@ def bounds_of(words):
     return bounds
 
 
-def read(path):
+def read(path, memories):
     rows = {}
     with open(path) as handle:
         for line in handle:
@@ -39,48 +41,65 @@ def read(path):
             match = MEMORY.match(line.rstrip("\n"))
             if not match:
                 raise LeadError(f"{path}: unread memory line: {line.strip()}")
-            mode, wrapper, setup, macro, capture, endpoint, _, _ = match.groups()
+            mode, wrapper, setup, macro, capture, endpoint, _, _, hold, required, hold_capture = match.groups()
             if mode != "func":
                 raise LeadError(f"{path}: memory line of mode {mode}, expected func")
-            rows[wrapper] = (float(setup), float(macro), float(capture), endpoint)
-    if not rows:
-        raise LeadError(f"{path}: no memory lines")
+            if wrapper in rows:
+                raise LeadError(f"{path}: two memory lines of {wrapper}")
+            rows[wrapper] = {"setup": float(setup), "macro": float(macro), "capture": float(capture),
+                             "hold": float(hold), "edge": float(required) - float(hold_capture)}
+    if len(rows) != memories:
+        raise LeadError(f"{path}: {len(rows)} memories, expected {memories}")
     return rows
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log", help="fill-timing log of the functional mode at the slow corner")
+    parser.add_argument("--fast", required=True, help="fill-timing log of the functional mode at the fast corner")
     parser.add_argument("--default", type=float, default=0.35, help="lead bound of a memory read in one cycle, ns")
     parser.add_argument("--bound", action="append", default=[], metavar="WRAPPER=NS")
-    parser.add_argument("--memories", type=int, default=6, help="memories that the log must hold")
+    parser.add_argument("--memories", type=int, default=6, help="memories that each log must hold")
+    parser.add_argument("--period", type=float, default=6.25, help="clock period, ns")
     arguments = parser.parse_args()
     try:
         bounds = bounds_of(arguments.bound)
-        rows = read(arguments.log)
-        if len(rows) != arguments.memories:
-            raise LeadError(f"{arguments.log}: {len(rows)} memories, expected {arguments.memories}")
-        missing = sorted(set(bounds) - set(rows))
+        slow = read(arguments.log, arguments.memories)
+        fast = read(arguments.fast, arguments.memories)
+        if set(slow) != set(fast):
+            raise LeadError("the slow and fast logs name different memories")
+        missing = sorted(set(bounds) - set(slow))
         if missing:
             raise LeadError(f"{arguments.log}: no memory line of {', '.join(missing)}")
     except (LeadError, OSError) as error:
         print(f"MEMORY LEADS FAIL: {error}")
         return 1
 
-    failed = []
-    print(f"{'memory':<14} {'macro clock':>11} {'capture':>8} {'lead':>7} {'bound':>7} {'read slack':>10}")
-    for wrapper, (setup, macro, capture, _) in sorted(rows.items()):
-        lead = capture - macro
+    leads_failed = []
+    holds_failed = []
+    print(f"{'memory':<14} {'macro clock':>11} {'capture':>8} {'lead':>7} {'bound':>7} {'read slack':>10} "
+          f"{'hold slow':>9} {'hold fast':>9}")
+    for wrapper, row in sorted(slow.items()):
+        lead = row["capture"] - row["macro"]
         bound = bounds.get(wrapper, arguments.default)
-        mark = "" if lead >= bound else "  below bound"
-        print(f"{wrapper:<14} {macro:>11.3f} {capture:>8.3f} {lead:>+7.3f} {bound:>+7.2f} {setup:>+10.3f}{mark}")
+        marks = []
         if lead < bound:
-            failed.append(f"{wrapper} {lead:+.3f} ns against {bound:+.2f} ns")
-    if failed:
-        print(f"MEMORY LEADS FAIL: {'; '.join(failed)}")
-        return 1
-    print("MEMORY LEADS PASS")
-    return 0
+            marks.append("below bound")
+            leads_failed.append(f"{wrapper} {lead:+.3f} ns against {bound:+.2f} ns")
+        for corner, rows in (("slow", slow), ("fast", fast)):
+            hold, edge = rows[wrapper]["hold"], rows[wrapper]["edge"]
+            if abs(edge) >= arguments.period / 2:
+                marks.append(f"{corner} hold not at the launch edge")
+                holds_failed.append(f"{wrapper} {corner} hold captured {edge:+.3f} ns from the launch edge")
+            elif hold < 0:
+                marks.append(f"{corner} hold missed")
+                holds_failed.append(f"{wrapper} {corner} read hold {hold:+.3f} ns")
+        mark = f"  {', '.join(marks)}" if marks else ""
+        print(f"{wrapper:<14} {row['macro']:>11.3f} {row['capture']:>8.3f} {lead:>+7.3f} {bound:>+7.2f} {row['setup']:>+10.3f} "
+              f"{row['hold']:>+9.3f} {fast[wrapper]['hold']:>+9.3f}{mark}")
+    print(f"MEMORY LEADS {'FAIL: ' + '; '.join(leads_failed) if leads_failed else 'PASS'}")
+    print(f"MEMORY READ HOLD {'FAIL: ' + '; '.join(holds_failed) if holds_failed else 'PASS'}")
+    return 1 if leads_failed or holds_failed else 0
 
 
 if __name__ == "__main__":

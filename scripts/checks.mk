@@ -224,17 +224,40 @@ MEMORY_LEAD_BOUNDS_pilotfish_rb512 := u_report_buf=-5.1
 $(FILL_TIMING)/%.log: scripts/extracted_timing.tcl $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SLOW_SPEF)
 	@mkdir -p $(FILL_TIMING)
 	TIMING_DIR=$(CHECK_FLOW_DIR) TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
-	    $(if $(filter func_slow,$*),TIMING_MEMORIES=1) $(call layout,scripts/extracted_timing.tcl) > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	    $(if $(filter func_slow func_fast,$*),TIMING_MEMORIES=1) $(call layout,scripts/extracted_timing.tcl) > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
 	@mv $@.new $@
 fill-timing: $(foreach mode,func shift,$(foreach corner,slow typical fast,$(FILL_TIMING)/$(mode)_$(corner).log))
 	@grep -q '^FILLS [1-9]' $(CHECK_DEF) || { echo "fill timing: $(CHECK_DEF) holds no metal fill"; exit 1; }
 	@cat $^ | grep '^TIMING\|^MEMORY'
 	@[ $$(cat $^ | grep -c '^TIMING') = 12 ] || { echo "FILL TIMING FAIL: not every mode and corner reported"; exit 1; }
-	@[ $$(cat $^ | grep -c '^MEMORY') = 6 ] || { echo "FILL TIMING FAIL: not every memory's read paths reported"; exit 1; }
+	@[ $$(cat $^ | grep -c '^MEMORY') = 12 ] || { echo "FILL TIMING FAIL: not every memory's read paths reported at the slow and fast corners"; exit 1; }
 	@! cat $^ | grep '^TIMING' | awk '$$5 < 0 { bad = 1 } END { exit !bad }' || { echo "FILL TIMING FAIL: a negative slack"; exit 1; }
-	@$(PYTHON) scripts/check_memory_leads.py $(FILL_TIMING)/func_slow.log $(addprefix --bound ,$(MEMORY_LEAD_BOUNDS_$(CONFIG))) \
-	    || { echo "FILL TIMING FAIL: a memory clock's lead"; exit 1; }
+	@$(PYTHON) scripts/check_memory_leads.py $(FILL_TIMING)/func_slow.log --fast $(FILL_TIMING)/func_fast.log \
+	    $(addprefix --bound ,$(MEMORY_LEAD_BOUNDS_$(CONFIG))) || { echo "FILL TIMING FAIL: a memory clock's lead or read hold"; exit 1; }
 	@echo "FILL TIMING PASS"
+
+# The read-hold check on a bad input: the functional constraints without the report buffer's hold
+# multicycle, on a copy of the scripts and constraints, must be refused at the slow and fast corners.
+.PHONY: read-hold-mutant
+READ_HOLD_MUTANT := $(CHECK_DIR)/read_hold_mutant
+read-hold-mutant: $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SLOW_SPEF)
+	@rm -rf $(READ_HOLD_MUTANT)
+	@mkdir -p $(READ_HOLD_MUTANT)
+	cp -r flow scripts constraints tools $(READ_HOLD_MUTANT)/
+	grep -q 'set_multicycle_path -hold 1 -from $$report_macro' $(READ_HOLD_MUTANT)/constraints/clocks.sdc \
+	    || { echo "READ HOLD MUTANT FAIL: no hold multicycle of the report buffer to take out"; exit 1; }
+	sed -i '/set_multicycle_path -hold 1 -from $$report_macro/d' $(READ_HOLD_MUTANT)/constraints/clocks.sdc
+	for corner in slow fast; do \
+	    (cd $(READ_HOLD_MUTANT) && TIMING_DIR=$(abspath $(CHECK_FLOW_DIR)) TIMING_MODE=func TIMING_CORNER=$$corner TIMING_MEMORIES=1 \
+	        FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) $(call layout,scripts/extracted_timing.tcl)) > $(READ_HOLD_MUTANT)/func_$$corner.log 2>&1 \
+	        || { tail -5 $(READ_HOLD_MUTANT)/func_$$corner.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/check_memory_leads.py $(READ_HOLD_MUTANT)/func_slow.log --fast $(READ_HOLD_MUTANT)/func_fast.log \
+	    $(addprefix --bound ,$(MEMORY_LEAD_BOUNDS_$(CONFIG))) > $(READ_HOLD_MUTANT)/check.log; \
+	status=$$?; cat $(READ_HOLD_MUTANT)/check.log; \
+	if [ $$status = 1 ] && grep -q '^MEMORY READ HOLD FAIL: u_report_buf slow hold captured .* u_report_buf fast hold captured' $(READ_HOLD_MUTANT)/check.log; \
+	then echo "READ HOLD MUTANT PASS: the check refused the constraints without the hold multicycle"; \
+	else echo "READ HOLD MUTANT FAIL: the check took the constraints without the hold multicycle"; exit 1; fi
 
 # power by unit and by kind, for the full-load and tracking streams and for the workload run
 # before, during and after its stream

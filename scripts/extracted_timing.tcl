@@ -68,9 +68,19 @@ if {[info exists ::env(TIMING_MEMORIES)]} {
         if {[llength $writes] == 0 || [llength $holds] == 0} {
             error "extracted timing: no path into the inputs of $wrapper"
         }
-        puts [format "MEMORY %s %s setup %.3f macro clock %.3f capture clock %.3f at %s, inputs setup %.3f hold %.3f" $mode $wrapper \
+
+        # read-side hold, with the capture clock's arrival so that the capture edge can be told
+        set read_holds [find_timing_paths -path_delay min -through $outputs -group_path_count 1]
+        if {[llength $read_holds] == 0} {
+            error "extracted timing: no read hold path of $wrapper"
+        }
+        set read_hold [lindex $read_holds 0]
+        set hold_capture [get_pins -of_objects [get_cells -of_objects [get_property $read_hold endpoint]] -filter "name == CLK"]
+        puts [format "MEMORY %s %s setup %.3f macro clock %.3f capture clock %.3f at %s, inputs setup %.3f hold %.3f, read hold %.3f required %.3f capture clock %.3f" \
+            $mode $wrapper \
             [get_property $path slack] [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise] \
             [get_property $capture arrival_max_rise] [get_full_name [get_property $path endpoint]] \
-            [get_property [lindex $writes 0] slack] [get_property [lindex $holds 0] slack]]
+            [get_property [lindex $writes 0] slack] [get_property [lindex $holds 0] slack] \
+            [get_property $read_hold slack] [get_property $read_hold required] [get_property $hold_capture arrival_min_rise]]
     }
 }

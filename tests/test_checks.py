@@ -514,64 +514,96 @@ def test_power_report_cut_short(tmp_path):
     assert "did not finish" in result.stdout
 
 
-# memory clock leads
+# memory clock leads and read holds
 
 MEMORY_LINE = ("MEMORY func {wrapper} setup {setup:.3f} macro clock {macro:.3f} capture clock {capture:.3f} "
-               "at {wrapper}.rdata[0]$_DFF_PN0_/D, inputs setup 1.200 hold 0.150\n")
+               "at {wrapper}.rdata[0]$_DFF_PN0_/D, inputs setup 1.200 hold 0.150, read hold {hold:.3f} "
+               "required {required:.3f} capture clock 0.700\n")
 WRAPPERS = ("u_cand_list", "u_code_table", "u_dwell_store", "u_hyp_table", "u_report_buf", "u_trig_table")
 
 
-def memory_log(path, leads):
+def memory_log(path, leads, holds=None, edges=None):
+    holds = holds or {}
+    edges = edges or {}
     lines = ["TIMING func slow setup 0.500\n"]
     for wrapper in WRAPPERS:
-        lines.append(MEMORY_LINE.format(wrapper=wrapper, setup=0.8, macro=1.0, capture=1.0 + leads.get(wrapper, 0.6)))
+        lines.append(MEMORY_LINE.format(wrapper=wrapper, setup=0.8, macro=1.0, capture=1.0 + leads.get(wrapper, 0.6),
+                                        hold=holds.get(wrapper, 1.5), required=0.6 + edges.get(wrapper, 0.0)))
     path.write_text("".join(lines))
     return path
 
 
+def leads_run(tmp_path, leads, *arguments, holds=None, edges=None, fast_holds=None):
+    slow = memory_log(tmp_path / "func_slow.log", leads, holds, edges)
+    fast = memory_log(tmp_path / "func_fast.log", leads, fast_holds, edges)
+    return run("check_memory_leads.py", slow, "--fast", fast, *arguments)
+
+
 def test_memory_leads_met(tmp_path):
-    result = run("check_memory_leads.py", memory_log(tmp_path / "func_slow.log", {}))
+    result = leads_run(tmp_path, {})
     assert result.returncode == 0, result.stdout
     assert "MEMORY LEADS PASS" in result.stdout
+    assert "MEMORY READ HOLD PASS" in result.stdout
 
 
 def test_memory_lead_below_bound(tmp_path):
-    result = run("check_memory_leads.py", memory_log(tmp_path / "func_slow.log", {"u_cand_list": 0.30}))
+    result = leads_run(tmp_path, {"u_cand_list": 0.30})
     assert result.returncode == 1
     assert "u_cand_list +0.300 ns against +0.35 ns" in result.stdout
 
 
 def test_memory_lag_within_two_cycle_bound(tmp_path):
-    log = memory_log(tmp_path / "func_slow.log", {"u_report_buf": -0.8})
-    assert run("check_memory_leads.py", log).returncode == 1
-    result = run("check_memory_leads.py", log, "--bound", "u_report_buf=-5.1")
+    assert leads_run(tmp_path, {"u_report_buf": -0.8}).returncode == 1
+    result = leads_run(tmp_path, {"u_report_buf": -0.8}, "--bound", "u_report_buf=-5.1")
     assert result.returncode == 0, result.stdout
 
 
 def test_memory_lag_beyond_two_cycle_bound(tmp_path):
-    log = memory_log(tmp_path / "func_slow.log", {"u_report_buf": -5.2})
-    result = run("check_memory_leads.py", log, "--bound", "u_report_buf=-5.1")
+    result = leads_run(tmp_path, {"u_report_buf": -5.2}, "--bound", "u_report_buf=-5.1")
     assert result.returncode == 1
     assert "MEMORY LEADS FAIL" in result.stdout
+
+
+def test_memory_read_hold_missed_fast(tmp_path):
+    result = leads_run(tmp_path, {}, "--bound", "u_report_buf=-5.1", fast_holds={"u_report_buf": -0.02})
+    assert result.returncode == 1
+    assert "MEMORY READ HOLD FAIL: u_report_buf fast read hold -0.020 ns" in result.stdout
+
+
+def test_memory_read_hold_at_the_next_edge(tmp_path):
+    # a two-cycle read whose hold is checked a period after the launch edge, as without the
+    # multicycle's hold, is refused even where its slack reads positive
+    result = leads_run(tmp_path, {}, "--bound", "u_report_buf=-5.1", edges={"u_report_buf": 6.25})
+    assert result.returncode == 1
+    assert "u_report_buf slow hold captured +6.150 ns from the launch edge" in result.stdout
 
 
 def test_memory_leads_missing_memory(tmp_path):
     log = memory_log(tmp_path / "func_slow.log", {})
     log.write_text("".join(line for line in log.read_text().splitlines(True) if "u_trig_table" not in line))
-    result = run("check_memory_leads.py", log)
+    fast = memory_log(tmp_path / "func_fast.log", {})
+    result = run("check_memory_leads.py", log, "--fast", fast)
     assert result.returncode == 1
     assert "5 memories, expected 6" in result.stdout
+
+
+def test_memory_leads_missing_fast_log(tmp_path):
+    log = memory_log(tmp_path / "func_slow.log", {})
+    result = run("check_memory_leads.py", log, "--fast", tmp_path / "func_fast.log")
+    assert result.returncode == 1
+    assert "MEMORY LEADS FAIL" in result.stdout
 
 
 def test_memory_leads_unread_line(tmp_path):
     log = memory_log(tmp_path / "func_slow.log", {})
     log.write_text(log.read_text() + "MEMORY func u_extra setup x\n")
-    result = run("check_memory_leads.py", log)
+    fast = memory_log(tmp_path / "func_fast.log", {})
+    result = run("check_memory_leads.py", log, "--fast", fast)
     assert result.returncode == 1
     assert "unread memory line" in result.stdout
 
 
 def test_memory_leads_bound_of_absent_memory(tmp_path):
-    result = run("check_memory_leads.py", memory_log(tmp_path / "func_slow.log", {}), "--bound", "u_report=-5.1")
+    result = leads_run(tmp_path, {}, "--bound", "u_report=-5.1")
     assert result.returncode == 1
     assert "no memory line of u_report" in result.stdout
