@@ -131,6 +131,15 @@ holds its bad inputs).
 Release 4.0 adds the memory leads to ``fill-timing``
 (``scripts/check_memory_leads.py``, whose tests in ``tests/test_checks.py``
 fail on a lead below its bound, a missing memory and an unread line), and
+the hold of every memory's read paths at the slow and fast corners, which
+must be met at the launch edge. For the 512-word report buffer that is the
+hold of its multicycle, and a hold captured half a period or more from the
+launch edge is refused even with a positive slack.
+``make rb512-read-hold-mutant`` runs the extraction with a copy of the
+constraints that lacks the report buffer's hold multicycle and must see the
+check refuse it; on the layout of run signoff_rb512_02 it did, with the
+hold captured 6.147 ns (slow) and 6.236 ns (fast) from the launch edge.
+Release 4.0 also adds
 for the 512-word derivative ``report-buffer-mutants``: copies of the RTL
 whose output stage reads in the cycle after a read, whose ring access to the
 buffer does not wait, and whose room test keeps the 256-word limit, each of

@@ -875,8 +875,8 @@ The plan of the 512-word report buffer derivative was reviewed from the requirem
 release 4.0, the kit's views of RM_IHPSG13_1P_512x64_c2_bm_bist, runs signoff_12, signoff_13 and
 signoff_15, the floorplan and interface chapters, the report buffer's wrapper, the bench's capability
 check and the derivatives' design files (Pilotfish-RTC specification, Release 4.0). Rows B1 to B5
-are its findings; rows B6 to B11 are the changes and weaknesses that the first step brought, with
-their checks.
+are its findings; rows B6 to B11 are the changes and weaknesses that the first step brought, and
+B12 and B13 those of the second, with their checks.
 
 .. list-table::
    :header-rows: 1
@@ -1015,3 +1015,25 @@ their checks.
      - Stays listed: the one-report-late mutant fails the comparison on
        ``status[7]``, which no run lists, and would pass a run that lists it.
      - ``make rb512-port-compare-mutant`` (in CI)
+   * - B12
+     - No run read STATUS while exactly 8 words waited, so sign-off's mutant
+       29 (``report_count[3]`` stuck at 0 in STATUS.REPORTS) survived.
+       Behind a stalled header the 512-word queue holds an odd count.
+     - low
+     - The registers run stalls six reports, lets the receiver take one
+       header and hold its sums beat, which leaves exactly 8 words, and
+       reads STATUS and REPORT_QUEUE there. The model keeps the taken
+       header, so REPORT_QUEUE counts 2n - 2 words in that state.
+     - run function_rb512_02: the mutants check caught 27 of 30 and 19 of
+       20, without survivor 29; a copy of the RTL with the mutant fails the
+       registers run at its STATUS read (0x7B against 0xFB)
+   * - B13
+     - The report buffer's read-side hold, which rests on the multicycle's
+       hold at the launch edge, was read only by a scratch script.
+     - low
+     - ``fill-timing`` reports every memory's read hold at the slow and
+       fast corners and refuses a miss or a hold captured away from the
+       launch edge.
+     - ``make rb512-read-hold-mutant`` (the constraints without the hold
+       multicycle are refused); ``tests/test_checks.py``; run
+       signoff_rb512_02's layout: +5.438 / +1.945 ns

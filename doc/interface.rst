@@ -762,7 +762,8 @@ modes and register map above, with these differences. Everything not listed here
      - 512 words, 256 reports; a stalled receiver finds 257 reports kept, one in the output stage
        and 256 behind it; a report that finds fewer than two free words is dropped whole and counted
        in REPORT_DROPS. Behind a stalled receiver the output stage also holds the next report's header,
-       so REPORT_QUEUE counts 2n - 1 words for n reports waiting (511 behind a full stall)
+       so REPORT_QUEUE counts 2n - 1 words for n reports waiting (511 behind a full stall), and 2n - 2
+       while the receiver, having taken a header, holds its sums beat
    * - REPORT_QUEUE (0x000F), read only
      - 8:0 head word, 18:9 count of words waiting (0 to 512), 31:19 read 0
    * - REPORT_DEPTH (0x0018), read only
