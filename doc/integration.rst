@@ -32,13 +32,15 @@ releases 1.1 to 2.0, and the chip's own revision identifies release 2.1. Softwar
 only to the IRQ_STATUS bits that it read as set.
 
 Release 3.0 adds a 12-lane derivative, ``pilotfish_l12``, built from the same tree, with release
-commit 5f7e3f6. Its figures are in the last section (12-lane derivative), and the rest of this
-chapter is release 2.1's. Its module, LEF macro, Liberty cell and GDS
+commit 5f7e3f6. Its figures are in the section 12-lane derivative, and the rest of this chapter up
+to that section is release 2.1's. Its module, LEF macro, Liberty cell and GDS
 top are also named ``pilotfish``, and its views carry ``l12`` in their folder and file names. A chip
 that uses both grades keeps the two in separate libraries and never reads both into one session,
 since both define ``pilotfish``. The derivative has its own, smaller outline with the same pins in
 the same order along the same edges (Floorplan, 12-lane derivative), and its CAPABILITY reads
-0x5046_020C.
+0x5046_020C. Release 4.0 adds a third grade, the 512-word report buffer derivative
+``pilotfish_rb512``, which also defines ``pilotfish`` and whose figures follow those of the 12-lane
+derivative in a section of their own (512-word report buffer derivative).
 
 The outline, every signal pin with its name, layer, edge and place, the six SRAMs, the supply grid
 and the supply pins are those of releases 1.2 and 2.0, so a chip floorplanned for release 2.0 takes
@@ -1746,3 +1748,525 @@ domains in the scan-shift constraints (own shift-phase check of signoff_15) was 
 the ``ring_clk`` flops to the ``clk`` flops and +0.170 ns the other way at the fast corner (+0.465
 and +0.453 ns at slow). At the pins of each copy ``ring_clk`` must therefore lead ``clk`` by no more
 than 0.15 ns and lag it by no more than 0.16 ns.
+
+512-word report buffer derivative
+---------------------------------
+
+The derivative ``pilotfish_rb512`` is the 16-lane grade of release 3.1 with its report buffer on the
+kit's RM_IHPSG13_1P_512x64_c2_bm_bist, which holds 512 words (256 reports) in place of 256 words
+(Pilotfish-RTC specification, Release 4.0). It is built from the same tree by ``make rb512-TARGET``,
+on an outline and pin places of its own (Floorplan, 512-word report buffer derivative). Its ports,
+clocks, modes and other five memories are those of the 16-lane grade. Its routed layout passed the
+whole sign-off of its configuration together with every own check in run signoff_rb512_02 (SIGNOFF
+PASS, 29 checks passed), on commit 5e52a88 in the working build and not from a clean checkout. The
+views were written from that build and read back in run handoff_rb512_01. The figures of this
+section come from these two runs unless a table names another source.
+
+Views
+~~~~~
+
+``make rb512-handoff`` writes the views into ``build/rb512/handoff`` and ``make rb512-handoff-readback``
+reads them back, as for the 16-lane grade (Views). Every file name carries ``rb512``, and so do the
+Liberty libraries. The module, LEF macro, Liberty cell and GDS top keep the name ``pilotfish``, which
+all three grades share. One chip library therefore holds at most one of the grades, and a chip that
+uses two of them reads each in a session of its own.
+
+==============================  ============  ==================================================================
+File                            Size (bytes)  Content
+==============================  ============  ==================================================================
+pilotfish_rb512.gds             76,403,246    layout, with the cells and SRAMs merged in
+pilotfish_rb512.lef             65,480        abstract: outline, signal pins, VDD and VSS, obstructions
+pilotfish_rb512_slow.lib        364,555       timing model at slow_1p08V_125C (library ``pilotfish_rb512_slow``)
+pilotfish_rb512_fast.lib        365,043       timing model at fast_1p32V_m40C (library ``pilotfish_rb512_fast``)
+pilotfish_rb512.v               7,217,551     netlist with the scan chains stitched
+pilotfish_rb512_chains.txt      263           scan-in port, scan-out port and length of each chain
+pilotfish_rb512_spares.txt      60,149        master, cluster and place of each unused spare cell
+pilotfish_rb512_slow.spef       56,098,426    parasitics at the slow corner (maximum capacitance)
+pilotfish_rb512_typical.spef    56,098,423    parasitics at the typical corner
+pilotfish_rb512_fast.spef       56,098,426    parasitics at the fast corner (minimum capacitance)
+pilotfish_rb512_func.sdc        4,596         constraints of functional mode, flat
+pilotfish_rb512_shift.sdc       2,754         constraints of scan shift, flat
+==============================  ============  ==================================================================
+
+The sizes are those of run handoff_rb512_01. The derivative keeps every port and bus width of the
+16-lane grade, 120 signal pins in all. The eight scan chains hold 6,916 flops, 865 on chains 0 to 3
+and 864 on chains 4 to 7, and the spare map holds all 810 cells of the 45 clusters. The three SPEF
+files differ only in ``*C_UNIT`` (1.12, 1 and 0.88 PF), as in the 16-lane grade (Parasitics).
+
+Each constraint file is the 16-lane grade's with one group added for the report buffer's read. In
+both modes the path from the 512x64 macro (``u_report_buf.u_sram``) to its capture registers
+(``u_report_buf.rdata*``) is a multicycle path with a setup multiplier of 2 and a hold multiplier of
+1, which moves the hold check back to the launch edge. The macro's access at the slow corner, 6.74 ns
+with the 5% derate, is longer than the 6.25 ns period, so its wrapper captures the word at the second
+edge after the read and never reads the macro in the cycle after a read (Pilotfish-RTC
+specification, Release 4.0, Reads of the report buffer). The group finds the macro by its master
+name, and in the 256-word grades it matches nothing and leaves their timing unchanged. The timing
+models hold no internal path and need no exception, but a chip that times the block flat from the
+netlist and SPEF must apply the multicycle path, as the two files do. Under it the read had +5.734 ns
+of setup slack at the slow corner in signoff_rb512_02 (own fill-timing check), where a read in one
+cycle at the same clock lead would fail by about 0.5 ns.
+
+The read-back of handoff_rb512_01 ran every check of the 16-lane grade's read-back. The pin places
+were held to the derivative's own pin rules (Floorplan, 512-word report buffer derivative, Pins), and
+the comparison with release 1.2's pin list covered the edge, layer, direction, shape size and order
+along the edge of every signal pin, as for the 12-lane derivative.
+
+=====================================  ===================================================================
+Read-back                              handoff_rb512_01
+=====================================  ===================================================================
+Port timing, 32 rows                   largest difference 0.0036 ns (outputs of ``clk``, setup, scan
+                                       shift, slow), every row met
+Parasitics, 6 sessions of 24 rows      largest difference 0.0000 ns, 585 drivers without parasitics on
+                                       both sides (the spare cells)
+Antenna data                           1 violation, mended by 1 diode, and none without the data
+Pin places                             120 pins within the derivative's spans, ``clk`` at 570.78 um
+Release 1.2's edges and order          120 pins on release 1.2's edges and layers, in its order, with its
+                                       shape sizes
+Views, scan netlist                    passed, 8 chains traced at their listed lengths
+=====================================  ===================================================================
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+==============================  =====================================================  ======================
+Item                            Derivative                                             Release 1.2
+==============================  =====================================================  ======================
+Die, the outline of the LEF     1,721.28 x 1,141.56 um (1,964,944 um2)                 1,674.72 x 1,118.88 um
+Core                            1,711.68 x 1,134.00 um, from (4.80, 3.78) um           1,665.12 x 1,111.32 um
+Signal routing                  Metal2 to Metal5, with the cells' own Metal1
+Supply grid                     Metal1 rails, Metal5 over the SRAMs, TopMetal1 straps
+Free to the chip                TopMetal2
+==============================  =====================================================  ======================
+
+The die is 46.56 um wider and 22.68 um taller than release 1.2's, to hold the taller report buffer
+at a starting utilization of 56% (Floorplan, 512-word report buffer derivative, Outline). Every
+signal pin keeps release 1.2's edge, layer, direction and shape, and its order along the edge, at a
+place of its own. A pin is 0.72 um deep and 0.20 um wide, and ``clk``, as in release 1.2, is 0.20 um
+deep and 0.72 um wide. Places are pin centres, measured along the edge from the south-west corner of
+the die (x on the south and north edges, y on the west and east edges), in the LEF of run
+handoff_rb512_01. The west pins stand 11.34 um higher than in release 1.2, which keeps ``clk`` at the
+middle of the edge, and the east pins 49.98 um lower, at the mouth of the report channel. The north
+and south pins lie between 0 and 46.08 um east of their places in release 1.2.
+
+=====  ====  ==========================  ===================  ==========================
+Edge   Pins  Centres (um)                Closest neighbours   Release 1.2 centres (um)
+=====  ====  ==========================  ===================  ==========================
+West   20    478.38 to 690.90            0.84 um              467.04 to 679.56
+East   67    859.74 to 915.18            0.84 um              909.72 to 965.16
+North  15    688.32 to 918.72            2.40 um              688.32 to 872.64
+South  18    799.68 to 1,289.76          0.96 um              799.68 to 1,243.20
+=====  ====  ==========================  ===================  ==========================
+
+====================  =====  ======  ==========  ================
+Pin                   Edge   Layer   Place (um)  Release 1.2 (um)
+====================  =====  ======  ==========  ================
+``s_axis_tdata[8]``   West   Metal3  478.38      467.04
+``s_axis_tdata[0]``   West   Metal3  479.22      467.88
+``s_axis_tdata[11]``  West   Metal3  480.06      468.72
+``s_axis_tdata[2]``   West   Metal3  481.74      470.40
+``s_axis_tdata[1]``   West   Metal3  482.58      471.24
+``s_axis_tdata[3]``   West   Metal3  487.62      476.28
+``s_axis_tdata[9]``   West   Metal3  490.14      478.80
+``s_axis_tdata[10]``  West   Metal3  490.98      479.64
+``s_axis_tdata[12]``  West   Metal3  491.82      480.48
+``s_axis_tdata[4]``   West   Metal3  499.38      488.04
+``s_axis_tdata[13]``  West   Metal3  500.22      488.88
+``s_axis_tdata[5]``   West   Metal3  501.90      490.56
+``s_axis_tdata[14]``  West   Metal3  503.58      492.24
+``s_axis_tdata[15]``  West   Metal3  510.30      498.96
+``s_axis_tdata[6]``   West   Metal3  512.82      501.48
+``s_axis_tdata[7]``   West   Metal3  515.34      504.00
+``clk``               West   Metal3  570.78      559.44
+``rst_n``             West   Metal3  610.26      598.92
+``period_strobe``     West   Metal3  690.06      678.72
+``s_axis_tvalid``     West   Metal3  690.90      679.56
+``m_axis_tdata[3]``   East   Metal3  859.74      909.72
+``m_axis_tdata[36]``  East   Metal3  860.58      910.56
+``m_axis_tdata[2]``   East   Metal3  861.42      911.40
+``m_axis_tdata[21]``  East   Metal3  862.26      912.24
+``m_axis_tdata[56]``  East   Metal3  863.10      913.08
+``m_axis_tdata[52]``  East   Metal3  863.94      913.92
+``m_axis_tdata[34]``  East   Metal3  864.78      914.76
+``m_axis_tdata[50]``  East   Metal3  865.62      915.60
+``m_axis_tdata[42]``  East   Metal3  866.46      916.44
+``m_axis_tdata[24]``  East   Metal3  867.30      917.28
+``m_axis_tdata[19]``  East   Metal3  868.14      918.12
+``m_axis_tdata[37]``  East   Metal3  868.98      918.96
+``m_axis_tdata[11]``  East   Metal3  869.82      919.80
+``m_axis_tdata[1]``   East   Metal3  870.66      920.64
+``m_axis_tdata[35]``  East   Metal3  871.50      921.48
+``m_axis_tdata[53]``  East   Metal3  872.34      922.32
+``m_axis_tdata[51]``  East   Metal3  873.18      923.16
+``m_axis_tdata[43]``  East   Metal3  874.02      924.00
+``m_axis_tdata[32]``  East   Metal3  874.86      924.84
+``m_axis_tdata[16]``  East   Metal3  875.70      925.68
+``m_axis_tdata[33]``  East   Metal3  876.54      926.52
+``m_axis_tdata[58]``  East   Metal3  877.38      927.36
+``m_axis_tdata[26]``  East   Metal3  878.22      928.20
+``m_axis_tdata[40]``  East   Metal3  879.06      929.04
+``m_axis_tdata[20]``  East   Metal3  879.90      929.88
+``m_axis_tdata[45]``  East   Metal3  880.74      930.72
+``m_axis_tdata[8]``   East   Metal3  881.58      931.56
+``m_axis_tdata[39]``  East   Metal3  882.42      932.40
+``m_axis_tdata[23]``  East   Metal3  883.26      933.24
+``m_axis_tdata[28]``  East   Metal3  884.10      934.08
+``m_axis_tdata[4]``   East   Metal3  884.94      934.92
+``m_axis_tlast``      East   Metal3  885.78      935.76
+``m_axis_tdata[30]``  East   Metal3  886.62      936.60
+``m_axis_tdata[12]``  East   Metal3  887.46      937.44
+``m_axis_tdata[57]``  East   Metal3  888.30      938.28
+``m_axis_tdata[5]``   East   Metal3  889.14      939.12
+``m_axis_tdata[55]``  East   Metal3  889.98      939.96
+``m_axis_tready``     East   Metal3  890.82      940.80
+``m_axis_tvalid``     East   Metal3  891.66      941.64
+``m_axis_tdata[18]``  East   Metal3  892.50      942.48
+``m_axis_tdata[61]``  East   Metal3  893.34      943.32
+``m_axis_tdata[41]``  East   Metal3  894.18      944.16
+``m_axis_tdata[46]``  East   Metal3  895.02      945.00
+``m_axis_tdata[49]``  East   Metal3  895.86      945.84
+``m_axis_tdata[17]``  East   Metal3  896.70      946.68
+``m_axis_tdata[13]``  East   Metal3  897.54      947.52
+``m_axis_tdata[7]``   East   Metal3  898.38      948.36
+``m_axis_tdata[29]``  East   Metal3  899.22      949.20
+``m_axis_tdata[10]``  East   Metal3  900.06      950.04
+``m_axis_tdata[22]``  East   Metal3  900.90      950.88
+``m_axis_tdata[54]``  East   Metal3  901.74      951.72
+``m_axis_tdata[0]``   East   Metal3  902.58      952.56
+``m_axis_tdata[44]``  East   Metal3  903.42      953.40
+``m_axis_tdata[15]``  East   Metal3  904.26      954.24
+``m_axis_tdata[25]``  East   Metal3  905.10      955.08
+``m_axis_tdata[59]``  East   Metal3  905.94      955.92
+``m_axis_tdata[47]``  East   Metal3  906.78      956.76
+``m_axis_tdata[60]``  East   Metal3  907.62      957.60
+``m_axis_tdata[38]``  East   Metal3  908.46      958.44
+``m_axis_tdata[31]``  East   Metal3  909.30      959.28
+``m_axis_tdata[9]``   East   Metal3  910.14      960.12
+``m_axis_tdata[48]``  East   Metal3  910.98      960.96
+``m_axis_tdata[14]``  East   Metal3  911.82      961.80
+``m_axis_tdata[63]``  East   Metal3  912.66      962.64
+``m_axis_tdata[6]``   East   Metal3  913.50      963.48
+``m_axis_tdata[27]``  East   Metal3  914.34      964.32
+``m_axis_tdata[62]``  East   Metal3  915.18      965.16
+``status[5]``         North  Metal2  688.32      688.32
+``status[6]``         North  Metal2  696.96      695.04
+``status[3]``         North  Metal2  704.16      700.80
+``status[2]``         North  Metal2  709.92      705.60
+``status[0]``         North  Metal2  713.28      708.48
+``irq``               North  Metal2  725.28      718.08
+``status[7]``         North  Metal2  784.32      765.12
+``ring_rst_n``        North  Metal2  830.88      802.56
+``ring_shift``        North  Metal2  847.68      816.00
+``status[1]``         North  Metal2  861.12      826.56
+``ring_in``           North  Metal2  864.48      829.44
+``ring_out``          North  Metal2  868.32      832.32
+``ring_update``       North  Metal2  870.72      834.24
+``ring_clk``          North  Metal2  877.92      840.00
+``status[4]``         North  Metal2  918.72      872.64
+``test_mode``         South  Metal2  799.68      799.68
+``scan_in[0]``        South  Metal2  800.64      800.64
+``scan_out[0]``       South  Metal2  886.56      878.40
+``scan_out[2]``       South  Metal2  887.52      879.36
+``scan_out[3]``       South  Metal2  888.96      880.32
+``scan_out[5]``       South  Metal2  889.92      881.28
+``scan_out[6]``       South  Metal2  893.28      884.16
+``scan_out[7]``       South  Metal2  894.24      885.12
+``scan_out[1]``       South  Metal2  897.12      888.00
+``scan_out[4]``       South  Metal2  898.56      888.96
+``scan_en``           South  Metal2  913.44      902.40
+``scan_in[1]``        South  Metal2  1,275.84    1,230.72
+``scan_in[2]``        South  Metal2  1,284.48    1,238.40
+``scan_in[3]``        South  Metal2  1,285.44    1,239.36
+``scan_in[4]``        South  Metal2  1,286.40    1,240.32
+``scan_in[5]``        South  Metal2  1,287.84    1,241.28
+``scan_in[6]``        South  Metal2  1,288.80    1,242.24
+``scan_in[7]``        South  Metal2  1,289.76    1,243.20
+====================  =====  ======  ==========  ================
+
+The pins' antenna data give a gate area of 0.3146 um2 on 33 inputs, 0.7254 um2 on ``rst_n``, 1.4508
+um2 on ``clk`` and 0.2132 um2 on ``ring_clk``, and a diffusion area of 1.4136 um2 on the 84 outputs.
+Note that ``test_mode`` is among the 33. It meets a sg13g2_buf_4 here where release 2.1 has a
+sg13g2_buf_8 (Antenna data), so the chip's antenna check allows a shorter wire on it.
+The metal area of a pin, summed over its layers, lies between 0.95 and 26.62 um2 (2.45 um2 for the
+median pin). The largest is that of ``clk``, mostly Metal4 and Metal5 on the way to its root buffer.
+
+Supply
+~~~~~~
+
+The supply pins are the TopMetal1 straps of the block grid, at the pitch and offsets of the 16-lane
+grade, so each VDD strap stands 37.8 um east of a VSS strap. The wider outline holds 23 VSS straps and
+22 VDD straps over its full height.
+
+.. list-table:: Supply straps of the derivative, run handoff_rb512_01
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres from the west edge (um)
+     - Extent (um)
+   * - VSS
+     - 23
+     - 4.0
+     - 75.6
+     - 42.6 to 1,705.8
+     - full height, 0 to 1,141.56
+   * - VDD
+     - 22
+     - 4.0
+     - 75.6
+     - 80.4 to 1,668.0
+     - full height, 0 to 1,141.56
+   * - VDD
+     - 2
+     - 4.0
+     -
+     - 428.64 and 1,696.32
+     - 1,012.41 to 1,138.00 and 778.05 to 854.91
+   * - VSS
+     - 1
+     - 4.0
+     -
+     - 435.48
+     - 1,012.82 to 1,138.41
+
+The three short straps come from the SRAM grids and are pins as well. The feed points of the static
+IR check follow the rule of the 16-lane grade (Supply), which assumes the chip's TopMetal2 straps of
+each net every 150 um, the first 75 um above the south edge, with a TopVia2 array at each crossing of
+a TopMetal1 strap of the same net. At this height that gives 8 feed points on each full-height strap
+(at 75, 225, 375, 525, 675, 825, 975 and 1,125 um) and one on each short strap, 75 um above its south
+end (at 1,087.41 and 853.05 um on VDD and at 1,087.82 um on VSS), or 178 on VDD and 185 on VSS. They
+are written from the derivative's final DEF into ``signoff/pilotfish_rb512.power.toml``.
+
+.. list-table:: Static IR drop of the derivative, signoff_rb512_02
+   :header-rows: 1
+
+   * - Rail
+     - Workload power (sign-off)
+     - Worst place (um)
+     - Full load, scaled
+     - 16 lanes, workload power (signoff_13)
+   * - VDD
+     - 0.058% (0.698 mV)
+     - ``hold10424``, (24.022, 506.855)
+     - 0.090%
+     - 0.053%
+   * - VSS
+     - 0.050% (0.595 mV)
+     - ``clkbuf_leaf_22_clk``, (982.8, 162.15)
+     - 0.077%
+     - 0.036%
+
+Static drop is linear in current. The cells drew 28.495 mW in the workload run (30.611 mW less
+2.116 mW in the SRAMs) and 44.025 mW at full load (own power check), a ratio of 1.545, which scales
+the drop to the full-load column. Of the 3% limit per rail, the block's own grid is allowed 1% at
+full-load power (Pilotfish-RTC specification, Release 4.0, Targets), and at least 2.9% is left to the
+chip's grid above the feed points.
+
+Power
+~~~~~
+
+The derivative's power, at the typical corner with both clocks running:
+
+====================================================  ====================  ====================
+Figure                                                512 words             16 lanes, 256 words
+                                                      (signoff_rb512_02)    (signoff_13)
+====================================================  ====================  ====================
+Sign-off's workload run, SRAMs counted                30.611 mW             30.174 mW
+Sign-off's workload run, clock network                8.22 mW               7.84 mW
+Sign-off's workload run, SRAMs                        2.12 mW               2.12 mW
+Full load, standard cells (own check)                 44.025 mW             43.357 mW
+Full load, SRAMs (own check, estimate)                3.074 mW              3.073 mW
+Tracking, 4 of 16 lanes busy (own check)              14.904 mW (33.9%)     14.617 mW (33.7%)
+Idle, samples streaming, engine off (own check)       2.172 mW (4.9%)       2.131 mW (4.9%)
+====================================================  ====================  ====================
+
+Sign-off's figure lies within the derivative's limit of 31.5 mW (Pilotfish-RTC specification,
+Release 4.0, Targets). It is 0.44 mW above the 16-lane grade's, of which 0.38 mW is in the clock
+network, while the SRAMs draw the same. At full load the cells draw 0.67 mW more, 0.59 mW of it in
+the clock network (12.016 against 11.424 mW in the clock columns of the own power check). The
+percentages are those of full load, against the limits of 40% in tracking and 15% in idle. The
+SRAM figures rest on the kit's power model of the macros at the typical corner alone and are
+estimates.
+
+Placing four copies
+~~~~~~~~~~~~~~~~~~~
+
+The row of four copies from west to east, all in R0 at one height, is kept, for the reasons given for
+the 16-lane grade (Placing four copies). The derivative has the same 67 report signals on its east
+edge and 20 signals on its west edge, so the gap between neighbours must again hold the 20 um
+keep-out bands in front of the east span of one copy and the west span of the next, and
+87 x 0.48 / 2 = 20.9 um for their turned wires. That is at least 60.9 um.
+
+The recommended pitch is that of the narrowest gap, 1,782.24 um (width 1,721.28 um and a gap of
+60.96 um, 127 Metal2 tracks). A chip that keeps one strap grid over the whole row takes instead the
+next multiple of 75.6 um above the width and the gap, 24 strap pitches or 1,814.40 um, because 23
+pitches (1,738.80 um, the 16-lane grade's pitch) leave a gap of 17.52 um, which is too narrow.
+
+==========  ==========================  ==========================  ============
+Copy        Origin at 1,782.24 um (um)  Origin at 1,814.40 um (um)  Orientation
+==========  ==========================  ==========================  ============
+0           0, 0                        0, 0                        R0
+1           1,782.24, 0                 1,814.40, 0                 R0
+2           3,564.48, 0                 3,628.80, 0                 R0
+3           5,346.72, 0                 5,443.20, 0                 R0
+==========  ==========================  ==========================  ============
+
+At the recommended pitch the row is 7,068.00 x 1,141.56 um (8,068,546 um2), against 6,891.12 x
+1,118.88 um (7,710,336 um2) for the 16-lane grade. The straps of the copies then do not lie on one
+75.6 um grid. Each copy's straps stand 43.44 um further east on that grid than those of its western
+neighbour, because 1,782.24 um is 23 strap pitches and 43.44 um. The chip's horizontal TopMetal2
+straps cross every TopMetal1 strap of every copy wherever it stands, and the feed points of all four
+copies lie at the same heights, so the IR figures above hold for each copy. Only the x places of the
+TopVia2 arrays differ from copy to copy.
+
+At the pitch of 1,814.40 um the gap is 93.12 um and the row 7,164.48 x 1,141.56 um (8,178,684 um2).
+The first VSS strap lies 42.6 um and the first VDD strap 80.4 um from the west edge of each copy, as
+in the 16-lane grade. A copy placed mirrored about its vertical axis keeps its straps on that grid
+when its origin lies 27.12 um east of a multiple of 75.6 um (twice 42.6 um less the width, modulo
+75.6 um).
+
+Clocks
+~~~~~~
+
+The clocks and their periods are those of release 2.1 (Clocks). Each copy has its own trees, and each
+clock pin drives one root buffer, so every clock pin is one load on the chip's tree. In the row at
+the recommended pitch, the clock pins of each copy stand here:
+
+==========  ==================================  ==================================
+Copy        ``clk``, west edge (um)             ``ring_clk``, north edge (um)
+==========  ==================================  ==================================
+0           0, 570.78                           877.92, 1,141.56
+1           1,782.24, 570.78                    2,660.16, 1,141.56
+2           3,564.48, 570.78                    4,442.40, 1,141.56
+3           5,346.72, 570.78                    6,224.64, 1,141.56
+==========  ==================================  ==================================
+
+At the pitch of 1,814.40 um the ``clk`` pins stand at x = 0, 1,814.40, 3,628.80 and 5,443.20 um and
+the ``ring_clk`` pins at x = 877.92, 2,692.32, 4,506.72 and 6,321.12 um, at the same heights.
+
+The arrival of each clock at the flip-flop clock pins, measured from the clock pin, comes from the own
+clock-figures check of signoff_rb512_02, taken as for release 2.1 (late arrivals under the functional
+constraints with their 5% derate, on the flow's parasitics with the metal fill).
+
+.. list-table:: Clock arrival at the registers, signoff_rb512_02 layout (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Earliest
+     - Mean
+     - Latest
+     - Spread
+   * - ``clk``
+     - slow
+     - 6,813
+     - 1.486
+     - 1.555
+     - 1.644
+     - 0.157
+   * - ``clk``
+     - fast
+     - 6,813
+     - 0.631
+     - 0.655
+     - 0.686
+     - 0.055
+   * - ``ring_clk``
+     - slow
+     - 103
+     - 1.519
+     - 1.542
+     - 1.555
+     - 0.036
+   * - ``ring_clk``
+     - fast
+     - 103
+     - 0.615
+     - 0.635
+     - 0.639
+     - 0.024
+
+The read-back of handoff_rb512_01 gave the virtual clocks the block's mean clock arrival, which the
+views carry: 1.480 ns on ``clk`` and 1.468 ns on ``ring_clk`` at the slow corner, 0.937 and 0.915 ns
+at the typical corner and 0.623 and 0.604 ns at the fast corner. These are the means of the table
+above without their 5% derate, within 0.001 ns. Against the 16-lane grade (signoff_13, Clocks), the
+mean arrival at slow is 0.035 ns earlier on ``clk`` (1.555 against 1.590 ns) and 0.095 ns earlier on
+``ring_clk`` (1.542 against 1.637 ns), so a chip whose tree was balanced to the 16-lane grade must
+balance it to the derivative's views.
+
+In scan shift the two pins of each copy must see the same tester edge. The hold slack between the
+domains in the scan-shift constraints (own shift-phase check of signoff_rb512_02) was +0.134 ns from
+the ``ring_clk`` flops to the ``clk`` flops and +0.161 ns the other way at the fast corner (+0.432
+and +0.444 ns at slow). At the pins of each copy ``ring_clk`` must therefore lead ``clk`` by no more
+than 0.13 ns and lag it by no more than 0.16 ns, against 0.21 ns and 0.11 ns for the 16-lane grade
+(Scan-shift phase).
+
+Registers
+~~~~~~~~~
+
+Software sees the register map of the 16-lane grade with the differences below (Pilotfish-RTC
+interface, 512-word report buffer derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - 256-word grades
+     - 512-word derivative
+   * - CAPABILITY (0x0000)
+     - 0x5046_0210 (16 lanes), 0x5046_020C (12 lanes)
+     - 0x5046_0210, unchanged
+   * - REPORT_QUEUE (0x000F), read only
+     - 7:0 head word, 16:8 count of words waiting (0 to 256)
+     - 8:0 head word, 18:9 count of words waiting (0 to 512), 31:19 read 0
+   * - REPORT_DEPTH (0x0018), read only
+     - not mapped, a read or write is rejected
+     - reads 0x0000_0200 (512 words), a write is rejected
+   * - table window, select 5 (report buffer)
+     - words 0 to 255
+     - words 0 to 511
+
+Behind a stalled receiver the derivative's output stage holds the next report's header beside the
+report that it is sending, so REPORT_QUEUE shows an odd count. With n reports waiting behind the one
+in the output stage it counts 2n - 1 words, and its head is the sums word of the first waiting
+report. A full stall that began at head 0 reads 0x0003_FE03 (511 words). While the receiver has taken
+a header and holds off its sums beat, the output stage holds one word more and the count reads
+2n - 2.
+
+A driver tells the grades apart by reading REPORT_DEPTH. The derivative answers 0x0000_0200, and the
+256-word grades reject the read. CAPABILITY does not tell the derivative from the 16-lane grade,
+because its bits 31:8 keep the value that software and the bench check. The lane count is still read
+from CAPABILITY bits 7:0.
+
+Report stream
+~~~~~~~~~~~~~
+
+The receiver sees the same beats, in the same order, with the same contents and the same
+``m_axis_tlast``, as from the 256-word grades. Only their cycles differ, because the derivative reads
+its buffer in two cycles and its output stage keeps up to three words in flight (Pilotfish-RTC
+specification, Release 4.0, Report stream timing).
+
+.. list-table:: Report stream timing, receiver ready and output stage empty (core cycles)
+   :header-rows: 1
+
+   * - Interval
+     - 256-word grades
+     - 512-word derivative
+   * - from the write of a report's header word into the buffer to its header beat taken
+     - 7
+     - 8
+   * - from the header beat to the sums beat of one report
+     - 2
+     - 2
+   * - between header beats of successive reports in a drain
+     - 5
+     - 4
+
+A stalled receiver finds 257 reports kept, one in the output stage and 256 in the buffer, against
+129 in the 256-word grades. At 16 lanes and a dwell of 64 that is about 1.6 ms of reports at 160 MHz,
+against about 0.82 ms. A report that finds fewer than two free words in the buffer is dropped whole,
+counted in REPORT_DROPS and flagged in IRQ_STATUS.REPORT_DROP, as in the 256-word grades, and the
+engine never waits for the receiver. When the receiver takes beats again, it finds the beats held in
+the output stage on consecutive cycles and then one beat every second cycle.
