@@ -347,3 +347,4 @@ clean-flow:
 include ci.mk
 include scripts/checks.mk
 include scripts/port_compare.mk
+include scripts/stream_timing.mk

@@ -4,7 +4,8 @@
 # with its mutants, the port comparison with release 1.2 and its mutant, the directed first-sample
 # runs and their mutants, the latency check on an RTL with one register more, and the flow through
 # placement with its proof, early sign-off and floorplan check; for the 12-lane derivative the grid's
-# rule for via stacks, for the 512-word derivative the mutants of its report buffer's rules
+# rule for via stacks, for the 512-word derivative the mutants of its report buffer's rules and the
+# report stream's timing with its mutant
 .PHONY: ci ci-parts ci-python ci-config ci-pilotfish_160 ci-pilotfish_l12 ci-pilotfish_rb512 test-python cases-check signoff-ci
 
 test-python:
@@ -27,8 +28,9 @@ CI_CONFIG_TARGETS := signoff-ci idle-clock idle-clock-mutants port-compare port-
     latency-mutant ci-flow
 # the derivative's grid leaves via stacks out, and its rule must refuse a bound below its rails' reach
 CI_CONFIG_TARGETS_pilotfish_l12 := stack-rule-check
-# the 512-word derivative's read-spacing and room mutants must fail its runs
-CI_CONFIG_TARGETS_pilotfish_rb512 := report-buffer-mutants
+# the 512-word derivative's read-spacing and room mutants must fail its runs, and its report stream
+# must keep the specified cycles, which a copy with the first report late must miss
+CI_CONFIG_TARGETS_pilotfish_rb512 := report-buffer-mutants stream-timing stream-timing-mutant
 ci-config: $(CI_CONFIG_TARGETS_$(CONFIG)) $(CI_CONFIG_TARGETS)
 
 # each configuration in a make of its own, three of its targets at a time, the tests of the model

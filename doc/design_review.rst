@@ -1012,9 +1012,13 @@ B12 and B13 those of the second, with their checks.
        order, so a report late but in order shows only through the REPORTS
        status bit's fall.
      - low
-     - Stays listed: the one-report-late mutant fails the comparison on
-       ``status[7]``, which no run lists, and would pass a run that lists it.
-     - ``make rb512-port-compare-mutant`` (in CI)
+     - ``make rb512-stream-timing`` times the stream against the
+       specification's cycles in the twelve runs: a header taken 8 cycles
+       after its write, its sums 2 cycles later, 4 cycles between headers
+       in a drain. The one-report-late mutant misses the first of them on
+       the header beat itself (9 cycles).
+     - ``make rb512-port-compare-mutant`` and
+       ``make rb512-stream-timing-mutant`` (both in CI)
    * - B12
      - No run read STATUS while exactly 8 words waited, so sign-off's mutant
        29 (``report_count[3]`` stuck at 0 in STATUS.REPORTS) survived.
