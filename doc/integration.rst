@@ -1549,9 +1549,12 @@ Pin                   Edge   Layer   Place (um)
 ``scan_in[7]``        South  Metal2  1,176.96
 ====================  =====  ======  ==========
 
-The antenna figures of the pins show the cells of release 2.1 behind them (Antenna data), and their
-gate and diffusion areas are release 2.1's. The metal area of a pin, summed over its layers, lies
-between 0.95 and 6.11 um2 (2.38 um2 for the median pin). The largest is that of
+The antenna figures of the pins follow the same rules (Antenna data). Their gate and diffusion areas
+are those of the 16-lane grade's views, except on two inputs whose nets reach other cells in this
+layout: ``rst_n`` has 1.4508 um2 of gate on Metal3 (16 lanes: 0.7254 um2) and
+``ring_shift`` 0.1807 um2 on Metal2 (0.3146 um2), read from the LEF of run handoff_l12_03's build
+against that of the 16-lane layout of run signoff_15. The metal area of a pin, summed over its layers,
+lies between 0.95 and 6.11 um2 (2.38 um2 for the median pin). The largest is that of
 ``m_axis_tdata[29]``, 6.11 um2, mostly Metal3. ``clk`` has 3.64 um2, where release 3.0 had 54.00 um2
 on its way to a root buffer further in.
 
