@@ -6,7 +6,7 @@ from pathlib import Path
 
 import pilotfish as pf
 from pilotfish import CAPABILITY, CONTROL, STATUS, LANE_MASK, THRESHOLD, TEMPLATE_MASK
-from pilotfish import CAND_QUEUE, HYP_QUEUE, REPORTS, SWEEPS, PERIODS, CAND_DROPS, ENABLE, COARSE_EN
+from pilotfish import CAND_QUEUE, HYP_QUEUE, REPORT_QUEUE, REPORTS, SWEEPS, PERIODS, CAND_DROPS, ENABLE, COARSE_EN
 from pilotfish import CAND_LIST, PERIOD, Lane, table_address
 from cases import Program, CaseError, delay_word
 
@@ -50,6 +50,8 @@ def feed_counting_lanes(program, periods, counter, numbers=None):
         tracked = now
 
 
+NO_RESTART = "no restart on a -1 chip follows a sum"
+
 # lane lags where both lags of the lane start a period on a -1 chip
 LANE_TARGETS = [(14, 32, -30), (29, -30, 31), (54, 31, 30), (55, -31, -32)]
 LANE_HYPOTHESES = [13.5, 14.25, 28.5, 53.75, 54.5, 29.25, 13.125, 53.5]
@@ -92,9 +94,12 @@ def restart_lanes(lanes):
     p.end()
     if len(p.block.delivered) != len(LANE_HYPOTHESES):
         raise CaseError("expected a report for every hypothesis")
+    if counter.minus_after_sum == 0:
+        raise CaseError(NO_RESTART)
     p.counts = "lane restarts %d, on a -1 chip %d, of those after a tracked period %d" % (
         counter.restarts, counter.minus, counter.minus_after_sum)
-    return p, counter.minus_after_sum
+    p.restarts_after_sum = counter.minus_after_sum
+    return p
 
 
 # target pairs on the same lag j of two neighbouring groups, the later lag starting on a -1 chip
@@ -144,9 +149,12 @@ def restart_groups(lanes):
     starts = list(range(16)) + [0]
     minus = [sum(1 for j in range(16) if not (table[16 * group] >> j) & 1) for group in starts]
     after_target = sum(1 for group, j, _, _ in GROUP_TARGETS if not (table[16 * (group + 1)] >> j) & 1)
+    if after_target == 0:
+        raise CaseError(NO_RESTART)
     p.counts = "lag restarts %d, on a -1 chip %d, of those after a group %d, after a target %d" % (
         16 * len(starts), sum(minus), sum(minus[1:]), after_target)
-    return p, after_target
+    p.restarts_after_sum = after_target
+    return p
 
 
 class KeptWindow(pf.Pilotfish):
@@ -255,15 +263,57 @@ def restart_top(lanes):
         raise CaseError("lane %d reports the same sums with its windows kept" % top)
     p.counts = "lane %d restarts %d, on a -1 chip %d, of those after a tracked period %d" % (
         top, counter.restarts, counter.minus, counter.minus_after_sum)
-    return p, counter.minus_after_sum
+    p.restarts_after_sum = counter.minus_after_sum
+    return p
 
 
-SCENARIOS = [restart_lanes, restart_groups]
+# words waiting behind the outgoing report at the STATUS read, a count with bit 3 alone set
+QUEUE_WORDS = 8
+
+
+def status_queue(lanes):
+    # receiver stalled, one report for each of five lanes at the end of one dwell
+    # the output stage holds the first, the buffer the other four
+    # STATUS read with exactly 8 words waiting, and again after the drain
+    p = Program("status_queue", lanes)
+    p.code(0xB8, 0x01)
+    for delay, amplitude_i, amplitude_q in LANE_TARGETS:
+        p.target(delay, amplitude_i, amplitude_q)
+    p.noise(2, 0x510E527F)
+    p.tready(0)
+    p.wait_fill()
+    p.read(CAPABILITY)
+
+    hypotheses = LANE_HYPOTHESES[:QUEUE_WORDS // 2 + 1]
+    p.load_trig([0])
+    p.preload_hypotheses(0, [(delay_word(chips), 0, 0) for chips in hypotheses])
+    p.write(LANE_MASK, (1 << len(hypotheses)) - 1)
+    p.write(CONTROL, ENABLE)
+    p.wait_fill()
+    p.stream(p.block.dwell_periods + 3)
+    p.wait_stream()
+
+    p.read(REPORT_QUEUE)
+    words = p.block.register(REPORT_QUEUE) >> p.block.head_bits
+    if words != QUEUE_WORDS:
+        raise CaseError("%d words waiting at the status read, not %d" % (words, QUEUE_WORDS))
+    p.read(STATUS)
+
+    p.tready(1)
+    p.wait_reports()
+    p.read(REPORT_QUEUE)
+    p.read(STATUS)
+    p.write(CONTROL, 0)
+    p.end()
+    if len(p.block.delivered) != len(hypotheses):
+        raise CaseError("expected a report for every hypothesis")
+    p.counts = "%d words waiting at the status read" % words
+    return p
 
 
 def scenarios(lanes):
-    # the 16-lane set stays as released, a smaller derivative adds its top lane
-    return SCENARIOS + ([restart_top] if lanes < pf.LANES else [])
+    # the 16-lane set keeps its released runs, a smaller derivative adds its top lane
+    return [restart_lanes, restart_groups] + ([restart_top] if lanes < pf.LANES else []) + [status_queue]
 
 
 def banner(lanes):
@@ -316,12 +366,9 @@ def main():
     different = []
     for scenario in scenarios(arguments.lanes):
         try:
-            program, matters = scenario(arguments.lanes)
+            program = scenario(arguments.lanes)
         except (CaseError, pf.ModelError) as error:
             print("%s: %s" % (scenario.__name__, error))
-            return 1
-        if matters == 0:
-            print("%s: no restart on a -1 chip follows a sum" % program.name)
             return 1
         program_text, expected_text = texts(program, arguments.lanes)
         files = {

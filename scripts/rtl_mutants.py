@@ -52,6 +52,12 @@ LAG_RESTART_ON_PLUS = [Change(
     "                    lag_start[lag] <= quad_load;\n",
     "                    lag_start[lag] <= quad_load & quad_chips[lag - 4 * quad];\n")]
 
+# STATUS.REPORTS blind to bit 3 of the queue's word count, so it reads 0 with exactly 8 words waiting
+STATUS_REPORTS_BIT3 = [Change(
+    "reg_file.sv",
+    "    assign status_bits = {report_count != '0,",
+    "    assign status_bits = {{report_count[REPORT_AW:4], 1'b0, report_count[2:0]} != '0,")]
+
 
 # The 512-word report buffer is never read in the cycle after a read. Without the output stage's term
 # the stage reads in the cycle after a ring read of the buffer; its grant and its read enable carry
@@ -163,12 +169,13 @@ DIRECTED_MUTANTS = (
     ("lane_restart_on_plus", LANE_RESTART_ON_PLUS, "restart_lanes", ()),
     ("lag_restart_on_plus", LAG_RESTART_ON_PLUS, "restart_groups", ()),
     ("lane11_restart_on_plus", LANE11_RESTART_ON_PLUS, "restart_top", ("restart_lanes", "restart_groups")),
+    ("status_reports_bit3", STATUS_REPORTS_BIT3, "status_queue", ("restart_lanes", "restart_groups", "restart_top")),
 )
 
 
 def directed(list_path, scratch, make, runs, config=None):
     # A mutant is tried only when the run meant to catch it is among the runs. The runs that it spares
-    # must pass on it, since its fault lies in a lane that they never use.
+    # must pass on it, since they never meet its fault.
     problems = 0
     cases = [case for case in DIRECTED_MUTANTS if case[2] is None or case[2] in runs]
     for name, changes, catcher, spared in cases:
@@ -199,7 +206,7 @@ def directed(list_path, scratch, make, runs, config=None):
         elif returncode == 0:
             problem = "directed exits 0 on a failed run"
         elif any(verdicts.get(run) != "PASS" for run in spared if run in runs):
-            problem = f"fails {', '.join(run for run in spared if verdicts.get(run) != 'PASS')} as well"
+            problem = f"fails {', '.join(run for run in spared if run in runs and verdicts.get(run) != 'PASS')} as well"
         else:
             problem = None
         caught = [run for run, verdict in verdicts.items() if verdict == "FAIL"]

@@ -6,10 +6,13 @@ import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "scripts"))
 
 import directed  # noqa: E402
+import rtl_mutants  # noqa: E402
 
-NAMES = ["restart_lanes.prog.hex", "restart_lanes.exp.hex", "restart_groups.prog.hex", "restart_groups.exp.hex"]
+NAMES = ["restart_lanes.prog.hex", "restart_lanes.exp.hex", "restart_groups.prog.hex", "restart_groups.exp.hex",
+         "status_queue.prog.hex", "status_queue.exp.hex"]
 TOP_NAMES = ["restart_top.prog.hex", "restart_top.exp.hex"]
 
 
@@ -92,11 +95,11 @@ def test_lane_count_outside_the_model_fails(tmp_path):
 
 
 def test_top_lane_takes_its_hypothesis_through_mask_bit_11():
-    program, matters = directed.restart_top(12)
+    program = directed.restart_top(12)
     assert "010100070000080f // write lane_mask" in program.program_text()
     assert [index for _, index in program.block.lane[11].dwells] == [4]
     assert [report.lane for report in program.block.delivered] == [0, 1, 2, 3, 11]
-    assert matters == 126
+    assert program.restarts_after_sum == 126
 
 
 def test_kept_window_with_every_restart_is_the_model():
@@ -132,3 +135,124 @@ def test_report_blind_to_kept_windows_is_refused(monkeypatch, tmp_path, capsys):
     assert directed.main() == 1
     assert "restart_top: lane 11 reports the same sums with its windows kept" in capsys.readouterr().out
     assert not (tmp_path / "restart_top.prog.hex").exists()
+
+
+def register_reads(program, address):
+    # compared reads of one register, as (line, value)
+    reads = []
+    for line, (word, _) in enumerate(program.lines):
+        if word >> 56 == 0x02 and (word >> 52) & 1 and (word >> 32) & 0xFFFF == address:
+            reads.append((line, word & 0xFFFFFFFF))
+    return reads
+
+
+@pytest.mark.parametrize("lanes", [16, 12])
+def test_status_is_read_with_eight_words_waiting(lanes):
+    program = directed.status_queue(lanes)
+    block = program.block
+    queue = register_reads(program, directed.REPORT_QUEUE)
+    status = register_reads(program, directed.STATUS)
+    assert [value >> block.head_bits for _, value in queue] == [8, 0]
+    assert [bool(value & directed.pf.REPORTS_PENDING) for _, value in status] == [True, False]
+    assert queue[0][0] < status[0][0] < queue[1][0] < status[1][0]
+    assert len(block.delivered) == 5 and not block.held
+
+
+@pytest.mark.parametrize("lanes", [16, 12])
+def test_status_queue_files_in_both_folders(lanes):
+    folder = directed.default_folder(lanes)
+    for name in ("status_queue.prog.hex", "status_queue.exp.hex"):
+        assert (folder / name).read_text().startswith(directed.banner(lanes) + "\n")
+    assert "0211000f00000802 // read report_queue\n0211000200000083 // read status\n" in \
+        (folder / "status_queue.prog.hex").read_text()
+
+
+def test_queue_of_six_words_is_refused(monkeypatch, tmp_path, capsys):
+    # four hypotheses leave six words behind the outgoing report
+    monkeypatch.setattr(directed, "LANE_HYPOTHESES", directed.LANE_HYPOTHESES[:4])
+    with pytest.raises(directed.CaseError, match="6 words waiting at the status read, not 8"):
+        directed.status_queue(16)
+    monkeypatch.setattr(sys, "argv", ["directed.py", "--out", str(tmp_path)])
+    assert directed.main() == 1
+    assert "status_queue: 6 words waiting" in capsys.readouterr().out
+    assert not (tmp_path / "status_queue.prog.hex").exists()
+
+
+def test_restart_scenario_without_a_telling_restart_is_refused(monkeypatch):
+    # without targets no lag restarts after a target's sum
+    monkeypatch.setattr(directed, "GROUP_TARGETS", [])
+    with pytest.raises(directed.CaseError, match=directed.NO_RESTART):
+        directed.restart_groups(16)
+
+
+def directed_runs(config):
+    text = (ROOT / "scripts" / "checks.mk").read_text()
+    for line in text.splitlines():
+        if line.startswith("DIRECTED_RUNS_%s :=" % config):
+            return line.split(":=")[1].split()
+    raise AssertionError("no DIRECTED_RUNS_%s" % config)
+
+
+def test_status_queue_runs_in_the_256_word_grades_alone():
+    assert "status_queue" in directed_runs("pilotfish_160")
+    assert "status_queue" in directed_runs("pilotfish_l12")
+    assert "status_queue" not in directed_runs("pilotfish_rb512")
+
+
+def test_status_mutant_masks_bit_3_of_the_count(tmp_path):
+    entry = [case for case in rtl_mutants.DIRECTED_MUTANTS if case[0] == "status_reports_bit3"]
+    assert len(entry) == 1
+    _, changes, catcher, spared = entry[0]
+    assert catcher == "status_queue"
+    assert set(spared) == {"restart_lanes", "restart_groups", "restart_top"}
+    rtl_mutants.prepare(ROOT / "rtl" / "files.f", changes, tmp_path / "copy")
+    text = (tmp_path / "copy" / "rtl" / "reg_file.sv").read_text()
+    assert "assign status_bits = {{report_count[REPORT_AW:4], 1'b0, report_count[2:0]} != '0," in text
+    # the masked count is zero at 8 words alone
+    assert [count for count in range(1, 257) if count & ~0x8 == 0] == [8]
+
+
+def fake_directed(monkeypatch, runs, failing):
+    seen = []
+
+    def run_make(target, folder, make, extra=(), config=None):
+        seen.append(folder.name)
+        logs = folder / "checks" / "directed"
+        logs.mkdir(parents=True)
+        for run in runs:
+            fails = run in failing.get(folder.name, ())
+            (logs / f"{run}.{'failed' if fails else 'sim'}.log").write_text("BENCH FAIL\n" if fails else "BENCH PASS\n")
+        return (1 if failing.get(folder.name) else 0), ""
+
+    monkeypatch.setattr(rtl_mutants, "run_make", run_make)
+    return seen
+
+
+RUNS_16 = ["restart_lanes", "restart_groups", "status_queue"]
+CAUGHT = {"lane_restart_on_plus": ["restart_lanes", "status_queue"], "lag_restart_on_plus": ["restart_groups"],
+          "status_reports_bit3": ["status_queue"]}
+
+
+def test_status_mutant_fails_status_queue_alone(tmp_path, monkeypatch, capsys):
+    seen = fake_directed(monkeypatch, RUNS_16, CAUGHT)
+    assert rtl_mutants.directed(ROOT / "rtl" / "files.f", tmp_path, "make", RUNS_16) == 0
+    assert seen[-1] == "status_reports_bit3"
+    assert "status_reports_bit3: fails status_queue, passes restart_lanes, restart_groups" in capsys.readouterr().out
+
+
+@pytest.mark.parametrize("failing, problem", [
+    ([], "status_reports_bit3: FAIL: not caught by status_queue"),
+    (["status_queue", "restart_groups"], "status_reports_bit3: FAIL: fails restart_groups as well"),
+])
+def test_status_mutant_that_escapes_fails_the_target(tmp_path, monkeypatch, capsys, failing, problem):
+    fake_directed(monkeypatch, RUNS_16, {**CAUGHT, "status_reports_bit3": failing})
+    assert rtl_mutants.directed(ROOT / "rtl" / "files.f", tmp_path, "make", RUNS_16) == 1
+    assert problem in capsys.readouterr().out
+
+
+def test_status_mutant_is_left_out_without_status_queue(tmp_path, monkeypatch, capsys):
+    runs = directed_runs("pilotfish_rb512")
+    seen = fake_directed(monkeypatch, runs, CAUGHT)
+    assert rtl_mutants.directed(ROOT / "rtl" / "files_rb512.f", tmp_path, "make", runs) == 0
+    assert "status_reports_bit3" not in seen
+    assert "status_reports_bit3" not in capsys.readouterr().out

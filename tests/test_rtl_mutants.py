@@ -10,7 +10,8 @@ import rtl_mutants  # noqa: E402
 
 
 @pytest.mark.parametrize("changes", [rtl_mutants.EXTRA_STAGE, rtl_mutants.LANE_RESTART_ON_PLUS,
-                                     rtl_mutants.LAG_RESTART_ON_PLUS, rtl_mutants.LANE11_RESTART_ON_PLUS])
+                                     rtl_mutants.LAG_RESTART_ON_PLUS, rtl_mutants.LANE11_RESTART_ON_PLUS,
+                                     rtl_mutants.STATUS_REPORTS_BIT3])
 def test_each_change_applies_once(tmp_path, changes):
     rtl_mutants.prepare(ROOT / "rtl" / "files.f", changes, tmp_path / "copy")
     for change in changes:
