@@ -876,7 +876,7 @@ release 4.0, the kit's views of RM_IHPSG13_1P_512x64_c2_bm_bist, runs signoff_12
 signoff_15, the floorplan and interface chapters, the report buffer's wrapper, the bench's capability
 check and the derivatives' design files (Pilotfish-RTC specification, Release 4.0). Rows B1 to B5
 are its findings; rows B6 to B11 are the changes and weaknesses that the first step brought, and
-B12 and B13 those of the second, with their checks.
+B12 to B14 those of the second, with their checks.
 
 .. list-table::
    :header-rows: 1
@@ -1041,3 +1041,14 @@ B12 and B13 those of the second, with their checks.
      - ``make rb512-read-hold-mutant`` (the constraints without the hold
        multicycle are refused); ``tests/test_checks.py``; run
        signoff_rb512_02's layout: +5.438 / +1.945 ns
+   * - B14
+     - Release 4.0's RTL text moved the 16-lane and 12-lane mutant draws,
+       which then left the same STATUS.REPORTS mutant as a survivor (16
+       lanes 28, 12 lanes 27): 26 of 30, above the bar, and unnoticed in CI,
+       whose check passes at 85%. Their bench programs are locked.
+     - low
+     - The directed run ``status_queue`` reads STATUS with five reports
+       behind a stalled receiver (8 words) in both grades; the draw still
+       counts the mutant, since it runs the twelve programs alone.
+     - ``make directed-mutants`` and ``make l12-directed-mutants`` (in CI):
+       the mutant copy fails ``status_queue``; run signoff_16's draws
