@@ -1761,9 +1761,12 @@ kit's RM_IHPSG13_1P_512x64_c2_bm_bist, which holds 512 words (256 reports) in pl
 on an outline and pin places of its own (Floorplan, 512-word report buffer derivative). Its ports,
 clocks, modes and other five memories are those of the 16-lane grade. Its routed layout passed the
 whole sign-off of its configuration together with every own check in run signoff_rb512_02 (SIGNOFF
-PASS, 29 checks passed), on commit 5e52a88 in the working build and not from a clean checkout. The
-views were written from that build and read back in run handoff_rb512_01. The figures of this
-section come from these two runs unless a table names another source.
+PASS, 29 checks passed), on commit 5e52a88 in the working build. The views were written from that
+build and read back in run handoff_rb512_01. The figures of this section come from these two runs
+unless a table names another source. Runs signoff_16 and signoff_17 laid the derivative out again
+from clean checkouts, beside the two other grades, with the same final DEF and sign-off figures, and
+the views written from the clean build of signoff_16 (run handoff_rb512_02) are the same files, but
+for the dates inside the GDS, whose per-layer XOR found no layer changed.
 
 Views
 ~~~~~
