@@ -2041,8 +2041,10 @@ IR check follow the rule of the 16-lane grade (Supply), which assumes the chip's
 each net every 150 um, the first 75 um above the south edge, with a TopVia2 array at each crossing of
 a TopMetal1 strap of the same net. At this height that gives 8 feed points on each full-height strap
 (at 75, 225, 375, 525, 675, 825, 975 and 1,125 um) and one on each short strap, 75 um above its south
-end (at 1,087.41 and 853.05 um on VDD and at 1,087.82 um on VSS), or 178 on VDD and 185 on VSS. They
-are written from the derivative's final DEF into ``signoff/pilotfish_rb512.power.toml``.
+end (at 1,087.41 and 853.05 um on VDD and at 1,087.82 um on VSS), or 178 on VDD and 185 on VSS,
+against 155 and 156 on the outline of releases 1.2 to 2.1 (Supply), whose height takes 7 on each
+full-height strap. They are written from the derivative's final DEF into
+``signoff/pilotfish_rb512.power.toml``.
 
 .. list-table:: Static IR drop of the derivative, signoff_rb512_02
    :header-rows: 1
