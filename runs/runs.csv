@@ -77,3 +77,4 @@ handoff_rb512_01,handoff,,,,,,,make rb512-handoff and rb512-handoff-readback on 
 stream_timing_01,function,,,,,,,make rb512-stream-timing and rb512-stream-timing-mutant with the RTL and cases of 487ea4d: 12 of 12 runs pass (179 headers at 8 cycles, 178 sums at 2, 614 drain intervals at 4) in 123 s; the one-report-late copy misses by a cycle in workload and reset_ring
 signoff_16,signoff,0.397,0.000,0.049,,0,755173,figures of pilotfish_rb512; make signoff --record on a clean clone of 01114df: SIGNOFF PASS of all three configurations; the 512-word derivative's port comparison failed registers on an unlisted expected class (listed in fae31e0); 81 min 54 s
 handoff_rb512_02,handoff,,,,,,,make rb512-handoff and rb512-handoff-readback on the clean build of signoff_16: every view but the GDS and every read-back report byte-identical to handoff_rb512_01; GDS XOR 0 of 39 layers changed
+signoff_17,signoff,0.397,0.000,0.049,,0,755173,figures of pilotfish_rb512; make signoff --record on a clean clone of fae31e0: SIGNOFF PASS of all three configurations with 29 checks each (lock passed) and every own check; record rows unchanged; netlists and final DEFs as signoff_15 and signoff_rb512_02; 75 min 30 s
