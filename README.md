@@ -8,15 +8,14 @@ each folded once a period by a shared period processor that interpolates,
 derotates and accumulates over a dwell. It is hardened as one flat macro on
 IHP SG13G2, with six single-port SRAMs, and the chip places four copies.
 
-The block comes in two released grades built by this tree, a derivative in
-progress, and earlier releases rebuilt from their commits:
+The block comes in three released grades built by this tree, and earlier
+releases rebuilt from their commits:
 
-- Release 4.0, in progress: the 512-word report buffer derivative
-  `pilotfish_rb512`, the 16-lane grade with the report buffer on the
-  kit's 512x64 memory (256 reports, about 1.6 ms behind a stalled
-  receiver), built beside the two grades (`make rb512-TARGET`). Its first
-  full pass signs off (run signoff_rb512_02); closure, views and the
-  release are the next step.
+- Release 4.0, the 512-word report buffer derivative `pilotfish_rb512`:
+  the 16-lane grade with the report buffer on the kit's 512x64 memory (256
+  reports, about 1.6 ms behind a stalled receiver), built beside the two
+  other grades (`make rb512-TARGET`); its release commit is given under
+  Release.
 - Release 3.1, the 12-lane derivative `pilotfish_l12` on the 3:2 outline
   at 56% (1,608.48 x 1,073.52 um): release 3.0's netlist on an outline
   41.76 um narrower, release commit `c974022`, built beside the 16-lane
@@ -47,7 +46,10 @@ release 2.0 figure (run signoff_12) stands beside each that moved. Runs
 signoff_14 and signoff_15, which signed off both grades from one clean
 checkout each (`5f7e3f6` and `8c31226`), gave the 16-lane grade the same
 figures and own checks, and signoff_15 the same final DEF as release 3.0's
-rebuild (run rebuild30_01).
+rebuild (run rebuild30_01). Run signoff_17, which signed off all three
+grades from a clean checkout of `fae31e0`, wrote the same record rows and
+kept the netlist and final DEF; only the mutant draw moved with release
+4.0's RTL text, to 26 of 30 (Closed and open).
 
 | Target | Specification | Release 2.1 | Release 2.0 | Run |
 | --- | --- | --- | --- | --- |
@@ -117,7 +119,9 @@ checkout of `8c31226` beside the project, which signed off both grades,
 unless the row names another run. It gave SIGNOFF PASS of
 `signoff/pilotfish_l12.toml` (29 checks, the lock check included), and
 every own check passed. Release 3.0's figure (run signoff_14) stands
-beside each.
+beside each. Run signoff_17 signed it off again from a clean checkout of
+`fae31e0` with the same record rows, netlist and final DEF; its mutant draw
+moved with release 4.0's RTL text, to 26 of 30 (Closed and open).
 
 ![routed layout of the derivative](doc/images/layout_l12.png)
 
@@ -163,7 +167,7 @@ floorplan chapter, the views, pins, feed points and the row of four copies
 in the integration notes' section 12-lane derivative, and the review in
 the design review's rows A1 to A5 (release 3.0's in L1 to L9).
 
-## 512-word report buffer derivative (release 4.0, in progress)
+## 512-word report buffer derivative (release 4.0)
 
 The derivative `pilotfish_rb512` is built by `make rb512-TARGET` into
 `build/rb512`: `design_rb512.json` defines `PILOTFISH_REPORT_WORDS=512`,
@@ -174,74 +178,100 @@ runs the twelve runs of `tests/cases/rb512`, the layout reads
 at the slow corner is longer than the 6.25 ns period, so the buffer is read
 in two cycles, never in the cycle after a read (an assertion in the wrapper
 checks it in every simulation), with a multicycle path of 2 from the macro
-to its capture registers. The specification's chapter Release 4.0 gives the
-registers (REPORT_QUEUE widened, REPORT_DEPTH at 0x0018, window words 256 to
-511), the report stream's new timing and the resets; the design review's
-rows B1 to B11 give the review and the changes. The derivative's case files
-are final at commit `584c245`.
+to its capture registers and its hold at the launch edge. The
+specification's chapter Release 4.0 gives the registers (REPORT_QUEUE
+widened, REPORT_DEPTH at 0x0018, window words 256 to 511), the report
+stream's new timing and the resets; the design review's rows B1 to B13
+give the review and the changes, and the integration notes' section
+512-word report buffer derivative the views, pins, supply, four copies,
+clocks and what software sees. The derivative's case files are final at
+commit `fddba3c`.
 
-Figures of the first full pass, run signoff_rb512_02 (`make rb512-signoff
-SIGNOFF_ARGS=--record` on `5e52a88` in the working build, not a clean
-checkout), unless the row names another run:
+Every figure below comes from run signoff_17, one `make signoff
+SIGNOFF_ARGS=--record` from an empty build on a clean checkout of
+`fae31e0` beside the project, which signed off all three grades, unless
+the row names another run. It gave SIGNOFF PASS of
+`signoff/pilotfish_rb512.toml` (29 checks, the lock check included), and
+every own check passed. Its final DEF is that of the first full pass
+(signoff_rb512_02) and of run signoff_16, so the views of run
+handoff_rb512_01 and those written again from signoff_16's clean build
+(handoff_rb512_02) are the same files but for the GDS dates.
 
-![routed layout of the 512-word derivative](runs/signoff_rb512_02_layout.png)
+![routed layout of the 512-word derivative](doc/images/layout_rb512.png)
 
-| Target | Specification | Release 4.0, first pass | Run |
+| Target | Specification | Release 4.0 | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, every own check | SIGNOFF PASS, 29 checks; every own check passes | signoff_rb512_02 |
-| Die area | at most 1,965,000 um2 | 1,964,944 um2 (1,721.28 x 1,141.56 um), 56.0% at the start, 60.59% routed | signoff_rb512_02, outline_rb512_02 |
+| Sign-off | SIGNOFF PASS, every own check | SIGNOFF PASS, 29 checks; every own check passes | signoff_17 |
+| Die area | at most 1,965,000 um2 | 1,964,944 um2 (1,721.28 x 1,141.56 um), 56.0% at the start, 60.59% routed | signoff_17, outline_rb512_02 |
 | Global route | no overflow, hot spot no worse than release 2.1's (106%) | no overflow, 95% | outline_rb512_02 |
-| Power of sign-off's workload run | at most 31.5 mW | 30.61 mW | signoff_rb512_02 |
-| Synthesized cells | at most 62,000 | 29,763 (6,916 flops); 256-word netlists unchanged | synth_rb512_01 |
-| Setup, slow corner, OCV | met | func +0.397 ns, shift +14.404 ns | signoff_rb512_02 |
-| Hold, every corner, both modes | met | func +0.216, +0.125, +0.071; shift fast +0.049 ns | signoff_rb512_02 |
-| Report buffer read, two cycles | met, clock within -5.1 ns of its capture registers | +5.734 ns, lead +0.758 ns; write side +2.159 / +0.295 ns | signoff_rb512_02 |
-| Other memories' leads | at least 0.35 ns | +0.560 to +0.718 ns | signoff_rb512_02 |
-| Function | every run passes, RTL and netlists | 12 of 12 on RTL (21.0 s), 24 of 24 gate-level | function_rb512_01, signoff_rb512_02 |
-| Ports against release 1.2 | stream in order, other ports cycle for cycle, each difference listed | 15 of 15 runs with only the listed differences | signoff_rb512_02, CI |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.17%, 98.27%; 26 of 30, 19 of 20 | signoff_rb512_02 |
-| Full-load, tracking, idle power (own) | idle at most 15%, tracking 40% | 44.03 mW of cells; 33.9%; 4.9% | signoff_rb512_02 |
-| Static IR drop | at most 3%; 1% at full load | VDD 0.058%, VSS 0.050%; about 0.09% and 0.08% at full load | signoff_rb512_02 |
-| DRC, LVS, density | clean, kit's bounds | 0 markers, LVS 14 of 14, density within bounds | signoff_rb512_02 |
-| Spares | by reach | 810 in 45 clusters, worst register 198.5 um (bound 201.5) | signoff_rb512_02 |
-| 256-word grades | netlists and final DEFs unchanged | SHA-256 of both netlists and both final DEFs equal to run signoff_15's | synth_rb512_01, outline_rb512_02 |
+| Power of sign-off's workload run | at most 31.5 mW | 30.61 mW (clock 8.22, registers 16.30, logic 3.98, SRAMs 2.12 mW) | signoff_17 |
+| Synthesized cells | at most 62,000 | 29,763 (6,916 flops) | signoff_17 |
+| Throughput goal | at most 1.0 | 1.000 (1,020 cycles, 16 lanes, dwell 64) | signoff_17 |
+| Setup, slow corner, OCV | met, not below the first pass's | func +0.397 ns, shift +14.404 ns | signoff_17 |
+| Hold, every corner, both modes | met, not below the first pass's | func +0.216 slow, +0.125 typical, +0.071 fast; shift +0.201, +0.124, +0.049 | signoff_17 |
+| Timing on the flow's extraction with fill | 0 or better | func slow +0.374 / +0.281, fast hold +0.084; shift fast hold +0.061 | signoff_17 |
+| Report buffer read, two cycles | met; clock within -5.1 ns of its capture registers | +5.734 ns, lead +0.758 ns; write side +2.159 / +0.295 ns | signoff_17 |
+| Report buffer read hold, at the launch edge | met at slow and fast | +5.438 ns slow, +1.945 ns fast | signoff_17 |
+| Other memories' leads | at least 0.35 ns | +0.560 to +0.718 ns | signoff_17 |
+| `clk` below the trunk, timed skew (own) | at most 1.375 and 0.1375 ns | 1.209 ns, 0.113 ns (insertion 1.644 ns) | signoff_17 |
+| Function, bit-exact against the model | every run passes, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level | signoff_17 |
+| Report stream timing | header 8 cycles after its write, sums 2 later, 4 between reports in a drain | every timed interval as specified (179, 178 and 614 timed); the one-report-late mutant fails on the header beat | stream_timing_01, CI |
+| Ports against release 1.2 | stream in order, other ports cycle for cycle, each difference listed | 15 of 15 runs with only the listed differences | signoff_17, CI |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.17%, 98.27%; 27 of 30, 19 of 20 | signoff_17 |
+| Full-load, tracking, idle power (own) | idle at most 15%, tracking 40% | 44.03 mW of cells (3.07 mW of SRAMs, estimate); 33.9%; 4.9% | signoff_17 |
+| Static IR drop | at most 3%; the block's own grid 1% at full load | VDD 0.058%, VSS 0.050% at the workload's power; 0.09% and 0.08% at full load | signoff_17 |
+| DRC, LVS, metal density | clean, kit's bounds | 0 markers; Metal1 to Metal5 45.3, 41.6, 38.8, 43.7, 50.4%, TopMetal1 32.1% | signoff_17 |
+| Clock gating, scan | at least 90%; eight chains | 99.86% of 6,916 behind 137 gates; 8 chains of 864 and 865 flops, flushed | signoff_17 |
+| Spare cells | sized by reach, with a map | 810 in 45 clusters, worst register 198.5 um (bound 201.5) | signoff_17 |
+| Hand-off read-back | every row within 0.01 ns | worst 0.0036 ns (port timing), 0.0000 ns (SPEF) | handoff_rb512_02 |
+| 256-word grades unchanged | netlists and final DEFs of signoff_15 | SHA-256 of both netlists and both final DEFs equal | signoff_17 |
 
 ## Closed and open
 
-Closed: release 3.1, the 12-lane derivative on the 3:2 outline at 56%,
-with SIGNOFF PASS of `signoff/pilotfish_l12.toml` under its new area goal,
-every own check, its views and read-back; the 16-lane grade signed off
-again beside it from the same checkout, unchanged; and the rebuilds of
-releases 3.0, 2.1 and 2.0 from their commits. `signoff/pending` is empty.
-
-Release 4.0's first step is closed: the derivative's specification, RTL,
-case files (final at `584c245`), port comparison, configuration, frozen
-outline and a first full pass that signs off. Open for its second step:
-closure margins, the views and their read-back, the integration notes'
-section, one `make signoff` of the three grades from an empty build of a
-clean checkout, and `--release` of all three.
+Closed: release 4.0, the 512-word report buffer derivative, with SIGNOFF
+PASS of `signoff/pilotfish_rb512.toml` and every own check from an empty
+build of a clean checkout beside the 16-lane grade and the 12-lane
+derivative, which signed off again there with their netlists and final
+DEFs unchanged; its views and their read-back, and the integration
+notes' section. `--release` of all three configurations runs on the
+release commit (Release). The first step's
+missing tests are in: the registers run reads STATUS with exactly 8 words
+waiting (sign-off's mutant 29 now fails it), the report stream is timed
+against its specified cycles in CI, and the report buffer's read-side hold
+is an own check at the slow and fast corners. Release 3.1 and the
+rebuilds of releases 3.0, 2.1 and 2.0 from their commits stay closed.
+`signoff/pending` is empty.
 
 Open and weaknesses that stay listed:
 
-- Derivative: mutant survivor 29 (STATUS.REPORTS with exactly 8 words
-  waiting) has no test; behind a stall the count is odd and in a drain
-  8 words last a cycle or two (run function_rb512_01).
-- Derivative: the stream comparison is in order, so a report late but in
-  order shows only through `status[7]` (design review B11).
+- The 16-lane and 12-lane sign-off draws changed with release 4.0's RTL
+  text (their netlists did not) and now leave STATUS.REPORTS at exactly 8
+  words as a survivor (16 lanes: 28, 12 lanes: 27): 26 of 30 (86.7%,
+  bar 85%) and 19 of 20 in run signoff_17, against 27 of 30 in signoff_15.
+  Their bench programs are locked, so the test is the directed run
+  `status_queue`, which sign-off's draw does not run (verification plan,
+  Mutants that survive).
 - Derivative: the registers run's ring reads meet the output stage's reads
-  at both phases only because the ring clock is 8 core cycles at 6.25 ns; a
-  change of that ratio could lose the phases without a failing test.
+  at both phases only at the bench's ratio of 8 core cycles to a ring
+  cycle; that ratio is the run's condition (verification plan, Runs at 512
+  words), and another ratio could lose the phases without a failing test.
+- Derivative: the stream timing check times a header's write only into an
+  empty queue, the drain only in the four runs that drain a queue, and the
+  256-word grades' 7 and 5 cycles not at all (their stream is compared
+  cycle for cycle with release 1.2). A ring write into a queued report word
+  would fail its data pairing without a timing fault; no run makes one.
+  Its time-out of 900 s a run is set by hand.
 - Derivative: its die is 56 um2 under the area limit, and REPORT_QUEUE
-  reads odd counts behind a stalled receiver (specification, Release 4.0).
-- Derivative: the read-side hold of the report buffer was read at
-  +5.438 / +1.945 ns (slow / fast) with a scratch script, not a committed
-  check; sign-off's slack check holds every hold path at +0.049 ns or more.
-
-- Two hold margins of the derivative are below release 3.0's, both met:
+  reads odd counts behind a stalled receiver (2n - 1 words, 2n - 2 with a
+  sums beat held), as specified.
+- The IR check's feed point on a short SRAM strap stands 75 um above the
+  strap's south end, not where the chip's 150 um TopMetal2 grid would cross
+  it; at most one point a strap, in every grade.
+- Two hold margins of the 12-lane derivative are below release 3.0's, both met:
   func fast +0.063 ns (+0.076), a memory write-data input behind a clock
   gate, and shift fast +0.049 ns (+0.051), +0.044 ns with fill (+0.045),
   the `ring_rst_n` input to its synchronizer (run signoff_15).
-- The derivative's static IR drop rose from 0.049% to 0.065% at the
+- The 12-lane derivative's static IR drop rose from 0.049% to 0.065% at the
   workload's power, at the clock root buffer by the west edge, not in the
   crossroad; 0.10% at full load against the 1% allowed.
 - The port comparison's time-out is derived from one measured case and the
@@ -256,17 +286,32 @@ Open and weaknesses that stay listed:
   16, 12 and 8). A core reset in the cycle after a ring acknowledge could
   give the ring a response word a cycle older than release 1.2 would
   (design review, GR7), a case that no run drives exactly.
-- Surviving mutants (3, 5, 16 and 108 or 109) are argued port-invisible by
-  reasoning, not proved (verification plan, Mutants that survive).
+- The other survivors of sign-off's draws (16 lanes 4, 6, 16 and 108; 12
+  lanes 4, 6, 16 and 107; 512 words 4, 6, 18 and 110, the same four places)
+  are argued port-invisible by reasoning, not proved (verification plan,
+  Mutants that survive).
 - The clock report's skew is judged over timed pairs; the span over all
   registers is 0.130 ns at 16 lanes.
 - No run writes LANE_MASK bit 11 alone: restart_top enables lanes 0 to 3
   and 11, and no mutant breaks the mask bit itself.
-- The GDS files of the hand-offs written twice from the same DEF (runs
-  handoff_l12_02 and handoff_l12_03 against the views written on main)
-  differ in their bytes and were not compared shape by shape.
+- The GDS files of the 12-lane hand-offs written twice from the same DEF
+  (runs handoff_l12_02 and handoff_l12_03 against the views written on
+  main) differ in their bytes and were not compared shape by shape. The
+  512-word derivative's two GDS files differ only in their dates: a
+  per-layer XOR found none of 39 layers changed (run handoff_rb512_02).
 
 ## Release
+
+Release 4.0 is the commit that brings this paragraph: the flow of
+`fae31e0`, which run signoff_17 signed off from a clean checkout for all
+three grades, with that run's record and documents, the directed run
+`status_queue` of the 256-word grades and the stream timing check; no file
+that the layout or sign-off reads changed between the two. Its release run,
+release_09, runs `signoff run --release` of the three configurations on
+that commit with the build of signoff_17. The derivative's views were written and read back in runs
+handoff_rb512_01 and handoff_rb512_02; the views of the 16-lane grade
+(handoff_08) and the 12-lane derivative (handoff_l12_03) stand, since
+their layouts are unchanged.
 
 Release 3.1 is commit `c974022`: run signoff_15's rows in
 `runs/signoff.csv` and the derivative's pin tests on the new outline, on
@@ -324,10 +369,11 @@ the equivalence proof, the early sign-off run and the floorplan check,
 for the 12-lane derivative the grid's rule for via stacks
 (`stack-rule-check`), and for the 512-word derivative the mutants of its
 report buffer's rules (`report-buffer-mutants`, about 10 minutes, most of
-it runs that end at the bench's report time-out): 14 min 51 s with an empty
-HOME on a clean clone of `dc3a921` (17 min 14 s on `210cea9`, before the
-configuration's own long target was started first). The 12-lane mutant draw runs in its
-whole sign-off (run signoff_15), not in CI.
+it runs that end at the bench's report time-out) and the report stream's
+timing with its mutant (`stream-timing`, `stream-timing-mutant`): 14 min 51 s with an empty HOME
+on a clean clone of `dc3a921`, before the stream timing check and the
+directed run `status_queue` were added. The 12-lane mutant draw
+runs in its whole sign-off (run signoff_17), not in CI.
 
 `make l12-TARGET` runs any target for the 12-lane derivative in
 `build/l12`, `make rb512-TARGET` for the 512-word derivative in
@@ -335,17 +381,18 @@ whole sign-off (run signoff_15), not in CI.
 
 `make signoff` synthesizes the RTL and lays it out to GDS with spares and
 fill for every configuration side by side, then runs each one's whole
-sign-off and own checks, one configuration at a time (for the two grades,
-44 min 44 s from an empty build on a quiet machine in run signoff_15; the
-512-word derivative's sign-off and own checks took 21 min 18 s in run
-signoff_rb512_02); `make l12-signoff`, `make rb512-signoff` or
+sign-off and own checks, one configuration at a time (for the three
+grades, 75 min 30 s from an empty build in run signoff_17, beside other
+runs; the two 256-word grades took 44 min 44 s on a quiet machine in run
+signoff_15); `make l12-signoff`, `make rb512-signoff` or
 `SIGNOFF_CONFIGS=pilotfish_160` picks one. `make power-breakdown` then splits the
 layout's power by unit and kind. `make handoff` then writes the views for
 the chip into `build/handoff` (GDS, LEF, Liberty at slow and fast, scan
 netlist, chain list and spare map, SPEF at three corners, SDC of both
 modes), and `make handoff-readback` reads each back as a chip would;
-`make l12-handoff` writes the derivative's into `build/l12/handoff`, with
-`l12` in every file name. `make pictures-spares` draws the spare map.
+`make l12-handoff` writes the 12-lane derivative's into `build/l12/handoff`,
+with `l12` in every file name, and `make rb512-handoff` the 512-word
+derivative's into `build/rb512/handoff`, with `rb512`. `make pictures-spares` draws the spare map.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
 kit under `$PDK_ROOT`, the OpenROAD flow platform under `$FLOW_HOME`,
@@ -354,7 +401,7 @@ equivalence tools listed in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with clocking, memories, the release 1.1 and 1.2 changes, the 160 MHz grade of release 2.0, the power recovery of release 2.1, the 12-lane derivative of release 3.0 and its area recovery in release 3.1
+- [doc/plan.rst](doc/plan.rst): the specification, with clocking, memories, the release 1.1 and 1.2 changes, the 160 MHz grade of release 2.0, the power recovery of release 2.1, the 12-lane derivative of release 3.0, its area recovery in release 3.1, and the 512-word report buffer derivative of release 4.0
 - [doc/interface.rst](doc/interface.rst): ports, register ring, registers, tables and reports
 - [doc/floorplan.rst](doc/floorplan.rst): outline, macros, pins, grid, spare cells and metal fill
 - [doc/verification.rst](doc/verification.rst): testbench and runs
