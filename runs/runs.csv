@@ -78,3 +78,4 @@ stream_timing_01,function,,,,,,,make rb512-stream-timing and rb512-stream-timing
 signoff_16,signoff,0.397,0.000,0.049,,0,755173,figures of pilotfish_rb512; make signoff --record on a clean clone of 01114df: SIGNOFF PASS of all three configurations; the 512-word derivative's port comparison failed registers on an unlisted expected class (listed in fae31e0); 81 min 54 s
 handoff_rb512_02,handoff,,,,,,,make rb512-handoff and rb512-handoff-readback on the clean build of signoff_16: every view but the GDS and every read-back report byte-identical to handoff_rb512_01; GDS XOR 0 of 39 layers changed
 signoff_17,signoff,0.397,0.000,0.049,,0,755173,figures of pilotfish_rb512; make signoff --record on a clean clone of fae31e0: SIGNOFF PASS of all three configurations with 29 checks each (lock passed) and every own check; record rows unchanged; netlists and final DEFs as signoff_15 and signoff_rb512_02; 75 min 30 s
+release_09,release,0.397,0.000,0.049,,0,755173,signoff run --release of pilotfish_rb512 pilotfish_160 pilotfish_l12 on 8c1dec5 with signoff_17's build: SIGNOFF PASS of each with 30 checks; lock 60 files; record 20/20 19/19 19/19

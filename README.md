@@ -14,8 +14,7 @@ releases rebuilt from their commits:
 - Release 4.0, the 512-word report buffer derivative `pilotfish_rb512`:
   the 16-lane grade with the report buffer on the kit's 512x64 memory (256
   reports, about 1.6 ms behind a stalled receiver), built beside the two
-  other grades (`make rb512-TARGET`); its release commit is given under
-  Release.
+  other grades (`make rb512-TARGET`), release commit `8c1dec5`.
 - Release 3.1, the 12-lane derivative `pilotfish_l12` on the 3:2 outline
   at 56% (1,608.48 x 1,073.52 um): release 3.0's netlist on an outline
   41.76 um narrower, release commit `c974022`, built beside the 16-lane
@@ -224,6 +223,7 @@ handoff_rb512_01 and those written again from signoff_16's clean build
 | Clock gating, scan | at least 90%; eight chains | 99.86% of 6,916 behind 137 gates; 8 chains of 864 and 865 flops, flushed | signoff_17 |
 | Spare cells | sized by reach, with a map | 810 in 45 clusters, worst register 198.5 um (bound 201.5) | signoff_17 |
 | Hand-off read-back | every row within 0.01 ns | worst 0.0036 ns (port timing), 0.0000 ns (SPEF) | handoff_rb512_02 |
+| Release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, record 20 of 20 (the other two grades too) | release_09 |
 | 256-word grades unchanged | netlists and final DEFs of signoff_15 | SHA-256 of both netlists and both final DEFs equal | signoff_17 |
 
 ## Closed and open
@@ -232,9 +232,9 @@ Closed: release 4.0, the 512-word report buffer derivative, with SIGNOFF
 PASS of `signoff/pilotfish_rb512.toml` and every own check from an empty
 build of a clean checkout beside the 16-lane grade and the 12-lane
 derivative, which signed off again there with their netlists and final
-DEFs unchanged; its views and their read-back, and the integration
-notes' section. `--release` of all three configurations runs on the
-release commit (Release). The first step's
+DEFs unchanged; its views and their read-back, the integration notes'
+section, and `--release` of all three configurations on the release
+commit `8c1dec5` (run release_09). The first step's
 missing tests are in: the registers run reads STATUS with exactly 8 words
 waiting (sign-off's mutant 29 now fails it), the report stream is timed
 against its specified cycles in CI, and the report buffer's read-side hold
@@ -302,13 +302,14 @@ Open and weaknesses that stay listed:
 
 ## Release
 
-Release 4.0 is the commit that brings this paragraph: the flow of
-`fae31e0`, which run signoff_17 signed off from a clean checkout for all
-three grades, with that run's record and documents, the directed run
-`status_queue` of the 256-word grades and the stream timing check; no file
-that the layout or sign-off reads changed between the two. Its release run,
-release_09, runs `signoff run --release` of the three configurations on
-that commit with the build of signoff_17. The derivative's views were written and read back in runs
+Release 4.0 is commit `8c1dec5`: the flow of `fae31e0`, which run
+signoff_17 signed off from a clean checkout for all three grades, with that
+run's record and documents, the directed run `status_queue` of the 256-word
+grades and the README; no file that the layout or sign-off reads changed
+between the two. Its release run, release_09, ran `signoff run --release`
+of the three configurations on that commit with the build of signoff_17:
+SIGNOFF PASS of each (30 checks; lock over 60 files; record 20 of 20, 19
+of 19 and 19 of 19). The derivative's views were written and read back in runs
 handoff_rb512_01 and handoff_rb512_02; the views of the 16-lane grade
 (handoff_08) and the 12-lane derivative (handoff_l12_03) stand, since
 their layouts are unchanged.
@@ -370,9 +371,9 @@ for the 12-lane derivative the grid's rule for via stacks
 (`stack-rule-check`), and for the 512-word derivative the mutants of its
 report buffer's rules (`report-buffer-mutants`, about 10 minutes, most of
 it runs that end at the bench's report time-out) and the report stream's
-timing with its mutant (`stream-timing`, `stream-timing-mutant`): 14 min 51 s with an empty HOME
-on a clean clone of `dc3a921`, before the stream timing check and the
-directed run `status_queue` were added. The 12-lane mutant draw
+timing with its mutant (`stream-timing`, `stream-timing-mutant`): 18 min 39 s with an empty HOME
+on a clean clone of `8c1dec5`, beside that commit's release run. The
+12-lane mutant draw
 runs in its whole sign-off (run signoff_17), not in CI.
 
 `make l12-TARGET` runs any target for the 12-lane derivative in
