@@ -180,7 +180,7 @@ checks it in every simulation), with a multicycle path of 2 from the macro
 to its capture registers and its hold at the launch edge. The
 specification's chapter Release 4.0 gives the registers (REPORT_QUEUE
 widened, REPORT_DEPTH at 0x0018, window words 256 to 511), the report
-stream's new timing and the resets; the design review's rows B1 to B13
+stream's new timing and the resets; the design review's rows B1 to B14
 give the review and the changes, and the integration notes' section
 512-word report buffer derivative the views, pins, supply, four copies,
 clocks and what software sees. The derivative's case files are final at
