@@ -1032,8 +1032,9 @@ stalled receiver it also holds the header of the next report, and the buffer hol
 sums and 255 whole reports: REPORT_QUEUE then counts 511 words, with the head one word past a
 report's start. In general, with n reports waiting behind the one in the output stage, the count
 reads 2n - 1 words. A report is dropped when fewer than two words are free, so the 512th word stays
-empty behind a full stall. The 256-word grades' output stage holds two words, and their count stays
-even.
+empty behind a full stall. While the receiver, having taken a header, holds off its sums beat, the
+output stage holds that sums word and the whole next report, and the count reads 2n - 2 words. The
+256-word grades' output stage holds two words, so behind a stalled receiver their count is even.
 
 Registers
 ~~~~~~~~~
