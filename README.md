@@ -371,8 +371,9 @@ for the 12-lane derivative the grid's rule for via stacks
 (`stack-rule-check`), and for the 512-word derivative the mutants of its
 report buffer's rules (`report-buffer-mutants`, about 10 minutes, most of
 it runs that end at the bench's report time-out) and the report stream's
-timing with its mutant (`stream-timing`, `stream-timing-mutant`): 18 min 39 s with an empty HOME
-on a clean clone of `8c1dec5`, beside that commit's release run. The
+timing with its mutant (`stream-timing`, `stream-timing-mutant`): 17 min 24 s with an empty HOME
+on a clean clone of `210cb70` (18 min 39 s on `8c1dec5`, beside that
+commit's release run). The
 12-lane mutant draw
 runs in its whole sign-off (run signoff_17), not in CI.
 
