@@ -185,8 +185,11 @@ stack-rule-check: $(FLOW_DIR)/4_scan_swap.odb
 #   and the release-1.2 metal-only fix on that, and signs off release 1.2. RELEASE_TARGETS may add
 #   signoff-1.1 and signoff-1.0, that commit's sign-off of the two earlier releases.
 # - release-3.0 (commit 5f7e3f6): both grades, the 12-lane derivative on its release 3.0 outline.
+# - release-4.0 (commit 8c1dec5): the 160 MHz grade, the 12-lane derivative on its 3:2 outline and the
+#   512-word report buffer derivative.
 # Each gets this tree's port-comparison time-out on its command line. The run's log ends with the
 # SHA-256 of each configuration's synthesized netlist and final DEF.
+RELEASE_4_0 := 8c1dec5
 RELEASE_3_0 := 5f7e3f6
 RELEASE_2_1 := 4f3934a
 RELEASE_2_0 := c6e7258
@@ -208,6 +211,7 @@ release-$(1):
 	cd $(BUILD)/release_$(1) && find build -path '*/synth/pilotfish.v' -o -path '*/flow/final.def' | sort | xargs -r sha256sum; \
 	exit $$$$status
 endef
+$(eval $(call release_rule,4.0,$(RELEASE_4_0)))
 $(eval $(call release_rule,3.0,$(RELEASE_3_0)))
 $(eval $(call release_rule,2.1,$(RELEASE_2_1)))
 $(eval $(call release_rule,2.0,$(RELEASE_2_0)))
