@@ -2,21 +2,16 @@
 override THREADS := 8
 PYTHON ?= python3
 
-# Configurations, each with its design file, signoff configuration, flow settings and build folder:
-# pilotfish_160, the 16-lane grade (the default, in build/), pilotfish_l12, the 12-lane derivative
-# (in build/l12/), and pilotfish_rb512, the 16-lane grade with the 512-word report buffer (in
-# build/rb512/). make l12-TARGET is make CONFIG=pilotfish_l12 TARGET, make rb512-TARGET likewise.
-CONFIGS := pilotfish_160 pilotfish_l12 pilotfish_rb512
-CONFIG ?= pilotfish_160
+# The configuration, with its design file, signoff configuration, flow settings and build folder:
+# pilotfish_180, the 16-lane grade at 180 MHz, in build/. Release 4.0's grades are rebuilt from their
+# release commit (make release-4.0).
+CONFIGS := pilotfish_180
+CONFIG ?= pilotfish_180
 ifeq ($(filter $(CONFIG),$(CONFIGS)),)
 $(error CONFIG is one of $(CONFIGS))
 endif
-DESIGN_JSON_pilotfish_160 := design.json
-DESIGN_JSON_pilotfish_l12 := design_l12.json
-DESIGN_JSON_pilotfish_rb512 := design_rb512.json
-BUILD_pilotfish_160 := build
-BUILD_pilotfish_l12 := build/l12
-BUILD_pilotfish_rb512 := build/rb512
+DESIGN_JSON_pilotfish_180 := design.json
+BUILD_pilotfish_180 := build
 DESIGN_JSON := $(DESIGN_JSON_$(CONFIG))
 BUILD := $(BUILD_$(CONFIG))
 SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
@@ -26,18 +21,12 @@ export FLOW_CONFIG := flow/configs/$(CONFIG).tcl
 RTL_DEFINES := $(shell $(PYTHON) scripts/design_file.py defines $(DESIGN_JSON))
 CASES := $(shell $(PYTHON) scripts/design_file.py cases $(DESIGN_JSON))
 LANES := $(shell $(PYTHON) scripts/design_file.py lanes $(DESIGN_JSON))
-
-l12-%:
-	$(MAKE) CONFIG=pilotfish_l12 $*
-rb512-%:
-	$(MAKE) CONFIG=pilotfish_rb512 $*
+CORE_PERIOD := $(shell $(PYTHON) scripts/design_file.py period $(DESIGN_JSON))
 
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 HASH_DIR := $(BUILD)/hash
-# the 512-word derivative's list adds the deeper report buffer's wrapper
-RTL_LIST_pilotfish_rb512 := rtl/files_rb512.f
-RTL_LIST ?= $(or $(RTL_LIST_$(CONFIG)),rtl/files.f)
+RTL_LIST ?= rtl/files.f
 
 include tools/tools.mk
 
@@ -105,11 +94,8 @@ route: $(FLOW_DIR)/final.gds
 
 # feed points of the static IR check, where the chip's TopMetal2 straps cross the block's TopMetal1
 CHIP_STRAP_PITCH := 150
-# the workload run as sign-off names it. Sign-off names the derivative's run test=workload,cases=,
-# without the folder, so its file leaves the key to the default, the run whose name holds workload.
-POWER_WORKLOAD_pilotfish_160 := test=workload
-POWER_WORKLOAD_pilotfish_l12 :=
-POWER_WORKLOAD_pilotfish_rb512 :=
+# the workload run as sign-off names it
+POWER_WORKLOAD_pilotfish_180 := test=workload
 $(POWER_SETTINGS): scripts/power_sources.py $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/final.def $(CHIP_STRAP_PITCH) $@ --workload "$(POWER_WORKLOAD_$(CONFIG))"
 
@@ -133,8 +119,7 @@ signoff-config: $(FLOW_DIR)/final.gds $(POWER_SETTINGS)
 	exit $$status
 
 # Every level of the tree: the layouts of all configurations side by side, then each one's sign-off
-# and own checks, one configuration at a time. SIGNOFF_CONFIGS picks some; make l12-signoff is the
-# derivative alone.
+# and own checks, one configuration at a time. SIGNOFF_CONFIGS picks some.
 SIGNOFF_CONFIGS ?= $(CONFIGS)
 layouts:
 	$(MAKE) --no-print-directory -j$(words $(SIGNOFF_CONFIGS)) $(addprefix layout-,$(SIGNOFF_CONFIGS))
@@ -149,34 +134,6 @@ signoff: layouts
 	$(foreach config,$(SIGNOFF_CONFIGS),echo "$(config): $$(grep -h 'SIGNOFF \(PASS\|FAIL\|OPEN\|ERROR\)' $(BUILD_$(config))/signoff.log || echo no verdict)";) \
 	echo "sign-off of $(SIGNOFF_CONFIGS) took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
-l12-signoff:
-	$(MAKE) SIGNOFF_CONFIGS=pilotfish_l12 signoff
-rb512-signoff:
-	$(MAKE) SIGNOFF_CONFIGS=pilotfish_rb512 signoff
-
-# The grid stage's rule for via stacks, on copies of the derivative's grid stage with a lower bound:
-# at 100 um, below the 129.72 um that the crossroad's rails reach when fed from one side, it must keep
-# the stacks of some rails and end within the bound; at 60 um, below the 75.6 um that the rails at
-# the core's west edge reach from the first strap, it must stop the layout with the rule's message.
-STACK_RULE_DIR = $(BUILD)/stack_rule
-stack_rule_grid = mkdir -p $(STACK_RULE_DIR)/$(1) && cp $(FLOW_DIR)/4_scan_swap.odb $(STACK_RULE_DIR)/$(1)/ && \
-    printf 'source $(FLOW_CONFIG)\nset rail_feed_reach $(1)\n' > $(STACK_RULE_DIR)/$(1)/config.tcl && \
-    FLOW_BUILD=$(STACK_RULE_DIR)/$(1) FLOW_CONFIG=$(STACK_RULE_DIR)/$(1)/config.tcl $(call layout,flow/grid.tcl) \
-    > $(STACK_RULE_DIR)/$(1)/grid.log 2>&1
-.PHONY: stack-rule-check
-stack-rule-check: $(FLOW_DIR)/4_scan_swap.odb
-	@rm -rf $(STACK_RULE_DIR)
-	@$(call stack_rule_grid,100.0) || { echo "STACK RULE FAIL: the grid stage stopped at a bound of 100 um"; \
-	    tail -5 $(STACK_RULE_DIR)/100.0/grid.log; exit 1; }; \
-	grep -h "^grid: .*left out" $(STACK_RULE_DIR)/100.0/grid.log; \
-	grep -q "left out, [1-9][0-9]* rails kept theirs" $(STACK_RULE_DIR)/100.0/grid.log || \
-	    { echo "STACK RULE FAIL: at a bound of 100 um no rail kept its stacks"; exit 1; }; \
-	if $(call stack_rule_grid,60.0); then echo "STACK RULE FAIL: the grid stage took a bound of 60 um"; exit 1; fi; \
-	grep -h "^grid: .*left out" $(STACK_RULE_DIR)/60.0/grid.log; \
-	grep -q "farther than 60.0 um from its nearest via stack" $(STACK_RULE_DIR)/60.0/grid.log || \
-	    { echo "STACK RULE FAIL: at 60 um the grid stage failed for another reason"; tail -5 $(STACK_RULE_DIR)/60.0/grid.log; exit 1; }; \
-	echo "STACK RULE PASS: at 100 um rails kept their stacks, and a bound of 60 um was refused"
-
 # Earlier releases, each rebuilt from its release commit: an export of that commit into a folder of
 # the build, where its own make signoff rebuilds and signs it off with its own checks.
 # - release-2.1 (commit 4f3934a): the 160 MHz grade at lower power, with its power goal.
@@ -224,11 +181,9 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_INPUTS := $(addprefix $(HANDOFF_FROM)/,11_final.odb final.gds final.v final_slow.spef final_nominal.spef \
     final_fast.spef chains.txt)
 HANDOFF_MODES := func shift
-# Both grades name the cell pilotfish, which one chip library never holds twice. Their views differ
-# in file and Liberty library names, which the scripts take from VIEW_NAME.
-VIEW_NAME_pilotfish_160 := pilotfish
-VIEW_NAME_pilotfish_l12 := pilotfish_l12
-VIEW_NAME_pilotfish_rb512 := pilotfish_rb512
+# Every grade names the cell pilotfish, which one chip library never holds twice. The views differ in
+# file and Liberty library names, which the scripts take from VIEW_NAME.
+VIEW_NAME_pilotfish_180 := pilotfish_180
 export VIEW_NAME := $(VIEW_NAME_$(CONFIG))
 handoff:
 	@for file in $(HANDOFF_INPUTS) $(HANDOFF_FROM)/final.def; do [ -f $$file ] || { echo "handoff: $$file is missing"; exit 1; }; done
@@ -259,14 +214,8 @@ handoff:
 # the pin places against the floorplan chapter and against release 1.2's LEF, then the GDS, LEF, Liberty and scan netlist. All
 # checks run, and any failure fails the target.
 READBACK_DIR := $(HANDOFF_DIR)/readback
-# The derivative's pins keep release 1.2's edges and order but not its places, so its LEF is held to
-# its own section of the floorplan chapter and compared with release 1.2's pin list in order alone.
-PIN_RULES_pilotfish_160 := --doc doc/floorplan.rst
-PIN_RULES_pilotfish_l12 := --doc doc/floorplan.rst --section '12-lane derivative'
-PIN_RULES_pilotfish_rb512 := --doc doc/floorplan.rst --section '512-word report buffer derivative'
-PIN_COMPARISON_pilotfish_160 := check
-PIN_COMPARISON_pilotfish_l12 := order
-PIN_COMPARISON_pilotfish_rb512 := order
+PIN_RULES_pilotfish_180 := --doc doc/floorplan.rst
+PIN_COMPARISON_pilotfish_180 := check
 handoff-readback:
 	@for view in $(VIEW_NAME).lef $(VIEW_NAME)_slow.lib $(VIEW_NAME)_fast.lib $(VIEW_NAME).v $(VIEW_NAME)_chains.txt \
 	    $(VIEW_NAME)_slow.spef $(VIEW_NAME)_typical.spef $(VIEW_NAME)_fast.spef $(foreach mode,$(HANDOFF_MODES),$(VIEW_NAME)_$(mode).sdc); do \
@@ -351,4 +300,3 @@ clean-flow:
 include ci.mk
 include scripts/checks.mk
 include scripts/port_compare.mk
-include scripts/stream_timing.mk

@@ -24,16 +24,3 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # no hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-
-# report buffer read
-# The 512-word report buffer's wrapper captures the word on the second edge after the read, and
-# never reads the macro in the cycle after a read (assertion read_spacing_kept, in every bench run),
-# so the word holds for two cycles. The 256-word buffers are read in one cycle and have no such macro.
-set report_macro [get_cells -quiet -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" u_report_buf.u_sram]
-if {[llength $report_macro]} {
-    set report_captures [get_cells u_report_buf.rdata*]
-    # two-cycle read: setup at the second edge after the read
-    set_multicycle_path -setup 2 -from $report_macro -to $report_captures
-    # two-cycle read: hold at the launch edge, since the word changes only at the next read
-    set_multicycle_path -hold 1 -from $report_macro -to $report_captures
-}

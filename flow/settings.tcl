@@ -173,5 +173,5 @@ set capacitance_scale {slow 1.12 fast 0.88}
 set abstract_sdc constraints/abstract.sdc
 
 # the configuration's own outline and pins (flow/configs/NAME.tcl), last, so that it may set anything above
-set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/configs/pilotfish_160.tcl"}]
+set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/configs/pilotfish_180.tcl"}]
 source $config_file

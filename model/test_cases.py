@@ -107,11 +107,11 @@ def test_no_configuration_writes_another_folder(arguments, held, monkeypatch, ca
     assert locked_files() == before
 
 
-def test_scratch_folder_of_another_configuration_is_refused(monkeypatch, tmp_path, capsys):
+def test_scratch_folder_of_another_configuration_is_refused(programs512, monkeypatch, tmp_path, capsys):
     monkeypatch.setattr(cases, "build", lambda *args, **kwargs: pytest.fail("built"))
     folder = tmp_path / "scratch"
     folder.mkdir()
-    shutil.copy(RB512_DIR / "registers.prog.hex", folder)
+    (folder / "registers.prog.hex").write_text(by_name(programs512)["registers"].program_text())
     assert cases.main(["--out", str(folder)]) == 2
     assert "holds a case of the 16-lane 512-word cases" in capsys.readouterr().err
     assert cases.main(["--lanes", "12", "--out", str(folder), "--check"]) == 2
@@ -171,18 +171,13 @@ def test_writes_a_scratch_folder(programs12, monkeypatch, tmp_path):
     assert cases.main(["--lanes", "12", "--out", str(folder), "--check"]) == 0
 
 
-# rb512 folder
-
-def test_rb512_folder_is_up_to_date(programs512, monkeypatch, capsys):
-    monkeypatch.setattr(cases, "build", lambda *args, **kwargs: programs512)
-    assert cases.main(["--depth", "512", "--out", str(RB512_DIR), "--check"]) == 0
-    output = capsys.readouterr().out
-    assert "differs" not in output and "unexpected" not in output
-
+# 512-word cases
 
 def test_rb512_check_fails_on_a_changed_file(programs512, monkeypatch, tmp_path, capsys):
     folder = tmp_path / "rb512"
-    shutil.copytree(RB512_DIR, folder)
+    folder.mkdir()
+    for path, text in cases.case_files(programs512, folder).items():
+        path.write_text(text)
     monkeypatch.setattr(cases, "build", lambda *args, **kwargs: programs512)
     assert cases.main(["--depth", "512", "--out", str(folder), "--check"]) == 0
 

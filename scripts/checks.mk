@@ -21,9 +21,7 @@ include tools/sim.mk
 
 # kit views
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-# the 512-word derivative's report buffer is the deeper macro
-SRAM_SIZES_pilotfish_rb512 := 512x64
-SRAM_SIZES := 256x16 256x32 256x64 64x64 $(SRAM_SIZES_$(CONFIG))
+SRAM_SIZES := 256x16 256x32 256x64 64x64
 SRAM_MODELS := $(foreach size,$(SRAM_SIZES),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -53,7 +51,7 @@ gating: scripts/check_clock_gating.py scripts/netlist.py $(CHECK_SYNTH) $(CHECK_
 # workload dumps of the netlist
 $(CHECK_DIR)/%.vcd: tests/activity_dump.sv $(CHECK_TB) $(CHECK_CASES)/%.prog.hex $(CHECK_CASES)/%.exp.hex $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)
-	timeout $(CHECK_TIMEOUT) $(call simulate_workload,activity_dump,tests/activity_dump.sv $(CHECK_TB) $(GATE_FILES),+test=$* +cases=$(CHECK_CASES)/ +period_ns=6.25 +dump=$@ $(CHECK_PLUSARGS)) \
+	timeout $(CHECK_TIMEOUT) $(call simulate_workload,activity_dump,tests/activity_dump.sv $(CHECK_TB) $(GATE_FILES),+test=$* +cases=$(CHECK_CASES)/ +period_ns=$(CORE_PERIOD) +dump=$@ $(CHECK_PLUSARGS)) \
 	    > $(CHECK_DIR)/$*.sim.log 2>&1 || { rm -f $@; tail -5 $(CHECK_DIR)/$*.sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(CHECK_DIR)/$*.sim.log || { rm -f $@; tail -5 $(CHECK_DIR)/$*.sim.log; exit 1; }
 
@@ -76,7 +74,7 @@ latency: $(CHECK_DIR)/latency.log
 $(CHECK_DIR)/latency_rtl.log: tests/activity_dump.sv $(CHECK_TB) $(CHECK_RTL_LIST) $(CHECK_RTL_FILES) scripts/check_latency.py scripts/vcd.py \
     $(CHECK_CASES)/workload.prog.hex $(CHECK_CASES)/workload.exp.hex
 	@mkdir -p $(CHECK_DIR)
-	timeout 900 $(call simulate_rtl_job,activity_dump,-f $(CHECK_RTL_LIST) tests/activity_dump.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=workload +cases=$(CHECK_CASES)/ +period_ns=6.25 +dump=$(CHECK_DIR)/workload_rtl.vcd) \
+	timeout 900 $(call simulate_rtl_job,activity_dump,-f $(CHECK_RTL_LIST) tests/activity_dump.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=workload +cases=$(CHECK_CASES)/ +period_ns=$(CORE_PERIOD) +dump=$(CHECK_DIR)/workload_rtl.vcd) \
 	    > $(CHECK_DIR)/workload_rtl.sim.log 2>&1 || { rm -f $(CHECK_DIR)/workload_rtl.vcd; tail -5 $(CHECK_DIR)/workload_rtl.sim.log; exit 1; }
 	@echo "workload bench: $$(grep -h '^BENCH \(PASS\|FAIL\)' $(CHECK_DIR)/workload_rtl.sim.log || echo no verdict)"
 	$(PYTHON) scripts/check_latency.py $(CHECK_DIR)/workload_rtl.vcd --lanes $(CHECK_LANES) > $@.new; status=$$?; \
@@ -151,17 +149,11 @@ $(CHECK_DIR)/reset_xcheck.log: tests/reset_xcheck_tb.sv $(CHECK_RTL_LIST) $(CHEC
 	@grep '^XCHECK' $@
 reset-xcheck: $(CHECK_DIR)/reset_xcheck.log
 
-# directed bench runs in which a lane period and a coarse group start on a -1 chip, and at 12 lanes
-# the periods of the top lane
+# directed bench runs: a lane period and a coarse group that start on a -1 chip, and STATUS read with
+# exactly 8 words waiting
 .PHONY: directed directed-cases directed-mutants
-DIRECTED_CASES_pilotfish_160 := tests/directed
-DIRECTED_CASES_pilotfish_l12 := tests/directed/l12
-DIRECTED_CASES_pilotfish_rb512 := tests/directed
-DIRECTED_CASES := $(DIRECTED_CASES_$(CONFIG))
-DIRECTED_RUNS_pilotfish_160 := restart_lanes restart_groups status_queue
-DIRECTED_RUNS_pilotfish_l12 := restart_lanes restart_groups restart_top status_queue
-DIRECTED_RUNS_pilotfish_rb512 := restart_lanes restart_groups
-DIRECTED_RUNS := $(DIRECTED_RUNS_$(CONFIG))
+DIRECTED_CASES := tests/directed
+DIRECTED_RUNS := restart_lanes restart_groups status_queue
 DIRECTED_DIR := $(CHECK_DIR)/directed
 directed-cases:
 	$(PYTHON) model/directed.py --lanes $(LANES) --out $(DIRECTED_CASES) --check
@@ -169,7 +161,7 @@ directed-cases:
 $(DIRECTED_DIR)/%.sim.log: $(CHECK_TB) $(CHECK_RTL_LIST) $(CHECK_RTL_FILES) $(DIRECTED_CASES)/%.prog.hex $(DIRECTED_CASES)/%.exp.hex
 	@mkdir -p $(DIRECTED_DIR)
 	@rm -f $@ $(DIRECTED_DIR)/$*.failed.log
-	timeout 600 $(call simulate_rtl_job,pilotfish_tb,-f $(CHECK_RTL_LIST) $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=$* +cases=$(DIRECTED_CASES)/ +period_ns=6.25) \
+	timeout 600 $(call simulate_rtl_job,pilotfish_tb,-f $(CHECK_RTL_LIST) $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=$* +cases=$(DIRECTED_CASES)/ +period_ns=$(CORE_PERIOD)) \
 	    > $@.new 2>&1; status=$$?; \
 	mv $@.new $@; \
 	echo "$*: $$(grep -h '^BENCH \(PASS\|FAIL\)' $@ || echo no verdict)"; \
@@ -191,7 +183,7 @@ $(CHECK_DIR)/idle_clock.log: tests/idle_clock_tb.sv $(CHECK_TB) $(CHECK_RTL_LIST
 	status=0; \
 	for run in $(IDLE_CLOCK_RUNS); do \
 	    log=$(CHECK_DIR)/idle_clock_$$run.sim.log; \
-	    timeout 600 $(call simulate_rtl,idle_clock_tb,-f $(CHECK_RTL_LIST) tests/idle_clock_tb.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=$$run +cases=$(CHECK_CASES)/ +lanes=$(CHECK_LANES) +period_ns=6.25 $(CHECK_PLUSARGS)) \
+	    timeout 600 $(call simulate_rtl,idle_clock_tb,-f $(CHECK_RTL_LIST) tests/idle_clock_tb.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),+test=$$run +cases=$(CHECK_CASES)/ +lanes=$(CHECK_LANES) +period_ns=$(CORE_PERIOD) $(CHECK_PLUSARGS)) \
 	        > $$log 2>&1 || status=1; \
 	    grep -q '^BENCH PASS' $$log || { echo "$$run: no BENCH PASS in $$log" >> $@.new; status=1; }; \
 	    grep -E "^IDLE CLOCK ERROR|^$$run: |^IDLE CLOCK (PASS|FAIL)" $$log >> $@.new || { echo "$$run: no verdict in $$log" >> $@.new; status=1; }; \
@@ -236,28 +228,6 @@ fill-timing: $(foreach mode,func shift,$(foreach corner,slow typical fast,$(FILL
 	    $(addprefix --bound ,$(MEMORY_LEAD_BOUNDS_$(CONFIG))) || { echo "FILL TIMING FAIL: a memory clock's lead or read hold"; exit 1; }
 	@echo "FILL TIMING PASS"
 
-# The read-hold check on a bad input: the functional constraints without the report buffer's hold
-# multicycle, on a copy of the scripts and constraints, must be refused at the slow and fast corners.
-.PHONY: read-hold-mutant
-READ_HOLD_MUTANT := $(CHECK_DIR)/read_hold_mutant
-read-hold-mutant: $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SLOW_SPEF)
-	@rm -rf $(READ_HOLD_MUTANT)
-	@mkdir -p $(READ_HOLD_MUTANT)
-	cp -r flow scripts constraints tools $(READ_HOLD_MUTANT)/
-	grep -q 'set_multicycle_path -hold 1 -from $$report_macro' $(READ_HOLD_MUTANT)/constraints/clocks.sdc \
-	    || { echo "READ HOLD MUTANT FAIL: no hold multicycle of the report buffer to take out"; exit 1; }
-	sed -i '/set_multicycle_path -hold 1 -from $$report_macro/d' $(READ_HOLD_MUTANT)/constraints/clocks.sdc
-	for corner in slow fast; do \
-	    (cd $(READ_HOLD_MUTANT) && TIMING_DIR=$(abspath $(CHECK_FLOW_DIR)) TIMING_MODE=func TIMING_CORNER=$$corner TIMING_MEMORIES=1 \
-	        FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) $(call layout,scripts/extracted_timing.tcl)) > $(READ_HOLD_MUTANT)/func_$$corner.log 2>&1 \
-	        || { tail -5 $(READ_HOLD_MUTANT)/func_$$corner.log; exit 1; }; \
-	done
-	@$(PYTHON) scripts/check_memory_leads.py $(READ_HOLD_MUTANT)/func_slow.log --fast $(READ_HOLD_MUTANT)/func_fast.log \
-	    $(addprefix --bound ,$(MEMORY_LEAD_BOUNDS_$(CONFIG))) > $(READ_HOLD_MUTANT)/check.log; \
-	status=$$?; cat $(READ_HOLD_MUTANT)/check.log; \
-	if [ $$status = 1 ] && grep -q '^MEMORY READ HOLD FAIL: u_report_buf slow hold captured .* u_report_buf fast hold captured' $(READ_HOLD_MUTANT)/check.log; \
-	then echo "READ HOLD MUTANT PASS: the check refused the constraints without the hold multicycle"; \
-	else echo "READ HOLD MUTANT FAIL: the check took the constraints without the hold multicycle"; exit 1; fi
 
 # power by unit and by kind, for the full-load and tracking streams and for the workload run
 # before, during and after its stream

@@ -1,7 +1,7 @@
-"""Reads a design file for make: design_file.py defines|cases|lanes DESIGN.json
+"""Reads a design file for make: design_file.py defines|cases|lanes|period DESIGN.json
 
 defines: the RTL's macros as NAME=VALUE words; cases: the bench's case folder (+cases=, else
-tests/cases); lanes: PILOTFISH_LANES, else the RTL's default of 16.
+tests/cases); lanes: PILOTFISH_LANES, else the RTL's default of 16; period: the period of clk in ns.
 """
 
 import json
@@ -38,13 +38,20 @@ def lanes(design):
     return DEFAULT_LANES
 
 
+def period(design):
+    found = [clock.get("period_ns") for clock in design.get("clocks", []) if clock.get("port") == "clk"]
+    if len(found) != 1 or not isinstance(found[0], (int, float)) or found[0] <= 0:
+        raise SystemExit("design_file: no single period of clk")
+    return found[0]
+
+
 def main(argv):
-    if len(argv) != 3 or argv[1] not in ("defines", "cases", "lanes"):
+    if len(argv) != 3 or argv[1] not in ("defines", "cases", "lanes", "period"):
         raise SystemExit(__doc__.strip().splitlines()[0])
     with open(argv[2]) as handle:
         design = json.load(handle)
     value = {"defines": lambda: " ".join(defines(design)), "cases": lambda: cases(design),
-             "lanes": lambda: lanes(design)}[argv[1]]()
+             "lanes": lambda: lanes(design), "period": lambda: period(design)}[argv[1]]()
     print(value)
 
 

@@ -1,4 +1,4 @@
-.PHONY: reference-1.2 port-compare port-compare-mutant report-buffer-mutants
+.PHONY: reference-1.2 port-compare port-compare-mutant
 
 # release 1.2 RTL, kept in the tree because a clone without history can't export it
 PORT_REFERENCE_COMMIT := aba3d11
@@ -29,28 +29,15 @@ PORT_COMPARE_CORES := $(shell nproc)
 PORT_COMPARE_LOAD_JOBS = $(THREADS) + $(OWN_CHECK_JOBS) + $(PORT_COMPARE_JOBS)
 PORT_COMPARE_TIMEOUT ?= $(shell jobs=$$(( $(PORT_COMPARE_LOAD_JOBS) )); cores=$(PORT_COMPARE_CORES); \
     [ $$jobs -gt $$cores ] || jobs=$$cores; echo $$(( ($(PORT_COMPARE_MEASURED_S) * $(PORT_COMPARE_MARGIN) * jobs + cores - 1) / cores )))
-PORT_COMPARE_LONG_pilotfish_160 := long_lanes8 long_lanes16
-PORT_COMPARE_LONG_pilotfish_l12 := long_lanes12
-PORT_COMPARE_LONG_pilotfish_rb512 := long_lanes16
-PORT_COMPARE_LONG ?= $(PORT_COMPARE_LONG_$(CONFIG))
-PORT_COMPARE_DIRECTED_pilotfish_160 := restart_lanes restart_groups status_queue
-PORT_COMPARE_DIRECTED_pilotfish_l12 := restart_lanes restart_groups restart_top status_queue
-PORT_COMPARE_DIRECTED_pilotfish_rb512 := restart_lanes restart_groups
-PORT_COMPARE_DIRECTED ?= $(PORT_COMPARE_DIRECTED_$(CONFIG))
+PORT_COMPARE_LONG ?= long_lanes8 long_lanes16
+PORT_COMPARE_DIRECTED ?= restart_lanes restart_groups status_queue
 PORT_COMPARE_ONLY ?=
 
-# The 512-word derivative runs the 16-lane grade's long case, and its report stream is compared beat
-# by beat in order, since its output stage has timing of its own. Its differences must be exactly
-# those listed in PORT_COMPARE_DIFFERENCES. PORT_COMPARE_CASES=DIR takes the bench runs from another
-# case folder.
-PORT_COMPARE_LONG_CASES_pilotfish_rb512 := tests/cases/
-PORT_COMPARE_DEFINES_pilotfish_rb512 := PORT_COMPARE_STREAM
-PORT_COMPARE_DIFFERENCES_pilotfish_rb512 := tests/port_compare_rb512.txt
-PORT_COMPARE_DIFFERENCES ?= $(PORT_COMPARE_DIFFERENCES_$(CONFIG))
+# PORT_COMPARE_CASES=DIR takes the bench runs from another case folder.
 PORT_COMPARE_CASES ?=
 
 PORT_COMPARE_DIRECTED_ARGS = --directed $(PORT_COMPARE_DIRECTED) --directed-cases $(DIRECTED_CASES)/ \
-    $(addprefix --long-cases ,$(PORT_COMPARE_LONG_CASES_$(CONFIG))) $(addprefix --cases ,$(PORT_COMPARE_CASES))
+    $(addprefix --cases ,$(PORT_COMPARE_CASES))
 PORT_COMPARE_FILES = -f $(PORT_COMPARE_DIR)/design/files.f -f $(PORT_COMPARE_DIR)/reference/files.f \
     tests/port_compare_top.sv $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS)
 
@@ -61,14 +48,12 @@ port-compare:
 	$(PYTHON) scripts/port_compare.py rename $(PORT_REFERENCE_DIR)/rtl/files.f --prefix reference_ \
 	    --base $(PORT_REFERENCE_DIR) --inside $(PORT_REFERENCE_DIR) --out $(PORT_COMPARE_DIR)/reference
 	@runs=$$($(PYTHON) scripts/port_compare.py runs $(DESIGN_JSON) $(PORT_COMPARE_LONG) $(PORT_COMPARE_DIRECTED_ARGS) $(if $(PORT_COMPARE_ONLY),--only $(PORT_COMPARE_ONLY))) || exit 1; \
-	$(if $(PORT_COMPARE_DIFFERENCES),known=$$($(PYTHON) scripts/port_compare.py runs $(DESIGN_JSON) $(PORT_COMPARE_LONG) $(PORT_COMPARE_DIRECTED_ARGS)) || exit 1;) \
 	start=$$(date +%s); timeout=$(PORT_COMPARE_TIMEOUT); \
 	echo "each run's time-out: $$timeout s"; \
 	$(MAKE) --no-print-directory -k -j$(PORT_COMPARE_JOBS) PORT_COMPARE_TIMEOUT=$$timeout $$(for run in $$runs; do case $$run in long_*) echo $(PORT_COMPARE_DIR)/$$run.sim.log;; esac; done) \
 	    $$(for run in $$runs; do case $$run in long_*) ;; *) echo $(PORT_COMPARE_DIR)/$$run.sim.log;; esac; done); \
 	status=0; \
 	$(PYTHON) scripts/port_compare.py summary $(PORT_COMPARE_DIR) $$runs --lanes $(LANES) \
-	    $(if $(PORT_COMPARE_DIFFERENCES),--differences $(PORT_COMPARE_DIFFERENCES) --known $$known) \
 	    > $(PORT_COMPARE_DIR)/summary.log || status=1; \
 	cat $(PORT_COMPARE_DIR)/summary.log; \
 	echo "port comparison took $$(( $$(date +%s) - start )) s with $(PORT_COMPARE_JOBS) jobs"; \
@@ -82,7 +67,7 @@ bench_lanes = $(or $(patsubst long_lanes%,%,$(filter long_lanes%,$(1))),$(filter
 $(PORT_COMPARE_DIR)/%.sim.log:
 	@plusargs=$$($(PYTHON) scripts/port_compare.py plusargs $(DESIGN_JSON) $* --long $(PORT_COMPARE_LONG) $(PORT_COMPARE_DIRECTED_ARGS)) || exit 1; \
 	start=$$(date +%s); \
-	timeout $(PORT_COMPARE_TIMEOUT) $(call simulate_rtl_job,pilotfish_tb,$(PORT_COMPARE_FILES),$$plusargs +port_compare_run=$*,$(addprefix BENCH_LANES=,$(call bench_lanes,$*)) $(PORT_COMPARE_DEFINES_$(CONFIG))) \
+	timeout $(PORT_COMPARE_TIMEOUT) $(call simulate_rtl_job,pilotfish_tb,$(PORT_COMPARE_FILES),$$plusargs +port_compare_run=$*,$(addprefix BENCH_LANES=,$(call bench_lanes,$*))) \
 	    > $@.new 2>&1; \
 	echo "simulator exit $$? after $$(( $$(date +%s) - start )) s" >> $@.new; \
 	mv $@.new $@; \
@@ -92,25 +77,4 @@ $(PORT_COMPARE_DIR)/%.sim.log:
 PORT_COMPARE_MUTANT_RUNS ?= workload
 port-compare-mutant:
 	$(PYTHON) scripts/port_compare.py mutant --scratch $(PORT_COMPARE_DIR)/mutant --build $(BUILD) \
-	    --runs $(PORT_COMPARE_MUTANT_RUNS) --config $(CONFIG) --lanes $(LANES) --list $(RTL_LIST) \
-	    $(addprefix --differences ,$(PORT_COMPARE_DIFFERENCES))
-
-# The 512-word report buffer's rules on mutant copies: the read spacing mutants in the registers run,
-# which reads the buffer through the ring while the output stage drains, and the room at the 256-word
-# limit in every bench run. Each log is a copy's folder and a run name.
-REPORT_MUTANT_DIR ?= $(BUILD)/report_mutants
-REPORT_MUTANT_SPACING_RUNS ?= registers
-REPORT_MUTANT_DEPTH_RUNS ?= $(shell $(PYTHON) scripts/port_compare.py runs $(DESIGN_JSON))
-$(REPORT_MUTANT_DIR)/%.sim.log:
-	@plusargs=$$($(PYTHON) scripts/port_compare.py plusargs $(DESIGN_JSON) $(notdir $*)) || exit 1; \
-	start=$$(date +%s); \
-	timeout 1200 $(call simulate_rtl_job,pilotfish_tb,-f $(REPORT_MUTANT_DIR)/$(dir $*)files.f $(CHECK_TB) $(SRAM_MODELS) $(CELL_MODELS),$$plusargs) \
-	    > $@.new 2>&1; \
-	status=$$?; echo "simulator exit $$status after $$(( $$(date +%s) - start )) s" >> $@.new; mv $@.new $@; \
-	echo "$*: $$(grep -h '^BENCH \(PASS\|FAIL\)' $@ || echo no verdict)"; \
-	[ $$status = 0 ] && grep -q '^BENCH PASS' $@
-
-report-buffer-mutants:
-	$(PYTHON) scripts/rtl_mutants.py report-buffer --list $(RTL_LIST) --scratch $(REPORT_MUTANT_DIR) --config $(CONFIG) \
-	    --spacing-runs $(REPORT_MUTANT_SPACING_RUNS) --depth-runs $(REPORT_MUTANT_DEPTH_RUNS) --catcher backpressure \
-	    --jobs $(PORT_COMPARE_JOBS)
+	    --runs $(PORT_COMPARE_MUTANT_RUNS) --config $(CONFIG) --lanes $(LANES) --list $(RTL_LIST)

@@ -176,15 +176,6 @@ def test_mixed_case_folders_stay_in_the_names(tmp_path):
     assert list(port_compare.bench_runs(design)) == ["workload_cases-a-", "idle"]
 
 
-def test_l12_project_runs():
-    design = json.loads((ROOT / "design_l12.json").read_text())
-    runs = port_compare.bench_runs(ROOT / "design_l12.json", ["long_lanes12"], ["restart_lanes", "restart_groups"],
-                                   "tests/directed/l12/")
-    assert len(runs) == len(design["bench"]["plusargs"]) + 3
-    assert "workload" in runs and "coalesce_meet" in runs
-    assert all("+cases=tests/cases/l12/" in value for name, value in runs.items() if not name.startswith("restart_"))
-
-
 def test_run_lanes():
     assert port_compare.run_lanes("long_lanes8", 16) == 8
     assert port_compare.run_lanes("long_lanes12", 12) == 12
@@ -431,24 +422,10 @@ def test_derivative_runs(tmp_path):
     assert runs["workload"] == "+test=workload +cases=tests/cases/ +period_ns=6.25"
 
 
-def test_rb512_project_runs():
-    runs = port_compare.bench_runs(ROOT / "design_rb512.json", ["long_lanes16"], ["restart_lanes", "restart_groups"],
-                                   "tests/directed/", "tests/cases/")
-    assert len(runs) == 15
-    assert all("+cases=tests/cases/rb512/" in runs[name] for name in list(runs)[1:13])
-
-
-def test_committed_list_names_runs_of_the_derivative():
-    expected = port_compare.read_differences(ROOT / "tests" / "port_compare_rb512.txt")
-    runs = port_compare.bench_runs(ROOT / "design_rb512.json", ["long_lanes16"], ["restart_lanes", "restart_groups"],
-                                   "tests/directed/", "tests/cases/")
-    assert expected and set(expected) <= set(runs)
-
-
 def test_mutant_copy_takes_the_configuration_list(tmp_path):
-    port_compare.prepare(port_compare.MUTANT, tmp_path / "copy", ROOT / "rtl" / "files_rb512.f")
+    port_compare.prepare(port_compare.MUTANT, tmp_path / "copy", ROOT / "rtl" / "files.f")
     listed = [pathlib.Path(entry) for entry in (tmp_path / "copy" / "files.f").read_text().split()]
-    assert tmp_path / "copy" / "rtl" / "sram_512x64.sv" in listed
+    assert tmp_path / "copy" / "rtl" / "sram_256x64.sv" in listed
     assert "first_read_seen" in (tmp_path / "copy" / "rtl" / "report_out.sv").read_text()
 
 

@@ -1,6 +1,6 @@
-# The 16-lane grade. Its outline is derived in the floorplan chapter of the documentation and frozen
-# with the RTL.
-set config pilotfish_160
+# The 16-lane grade at 180 MHz, on release 2.1's outline, which the floorplan chapter of the
+# documentation derives.
+set config pilotfish_180
 set core_width 1665.12
 set core_height 1111.32
 # Every signal pin stands where release 1.2 placed it.
