@@ -47,7 +47,8 @@ hashes = $(addprefix $(HASH_DIR)/,$(addsuffix .sha,$(1)))
 
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null | \
     while read -r file; do [ -n "$$file" ] && { [ -e "$$file" ] && echo "$$file" || echo "$(dir $(RTL_LIST))$$file"; }; done)
-CONSTRAINTS := constraints/clocks.sdc constraints/drivers.sdc constraints/ports.sdc constraints/flow.sdc
+CONSTRAINTS := constraints/clocks.sdc constraints/drivers.sdc constraints/ports.sdc constraints/flow.sdc \
+    constraints/planned_latency.sdc constraints/planned_tree.tcl
 FLOW_COMMON := flow/settings.tcl $(FLOW_CONFIG) flow/open.tcl $(LAYOUT_HOOKS)
 
 # synthesis
@@ -169,6 +170,18 @@ release-$(1):
 	exit $$$$status
 endef
 $(eval $(call release_rule,4.0,$(RELEASE_4_0)))
+
+# Clock latencies before the tree (constraints/planned_tree.tcl), from the routed 16-lane layout of
+# release 4.0, whose tree gives release 2.1's clock figures. Run make release-4.0 first.
+PLANNED_TREE_FROM := $(BUILD)/release_4.0/build/flow
+.PHONY: planned-tree
+planned-tree:
+	test -s $(PLANNED_TREE_FROM)/final.def -a -s $(PLANNED_TREE_FROM)/final_slow.spef || \
+	    { echo "planned-tree: no routed layout in $(PLANNED_TREE_FROM), run make release-4.0"; exit 1; }
+	TREE_DEF=$(PLANNED_TREE_FROM)/final.def TREE_SPEF=$(PLANNED_TREE_FROM)/final_slow.spef \
+	    TREE_OUT=constraints/planned_tree.tcl \
+	    TREE_SOURCE="release 4.0's 16-lane layout, final.def sha256 $$(sha256sum $(PLANNED_TREE_FROM)/final.def | cut -c1-12)" \
+	    $(call layout,scripts/tree_latencies.tcl) > $(BUILD)/planned_tree.log 2>&1 || { tail -20 $(BUILD)/planned_tree.log; exit 1; }
 $(eval $(call release_rule,3.0,$(RELEASE_3_0)))
 $(eval $(call release_rule,2.1,$(RELEASE_2_1)))
 $(eval $(call release_rule,2.0,$(RELEASE_2_0)))

@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.25,
-      "target_ns": 6.25
+      "period_ns": 5.555,
+      "target_ns": 5.555
     },
     {
       "port": "ring_clk",
@@ -68,7 +68,8 @@
       "+test=coalesce_count",
       "+test=coalesce_timeout",
       "+test=coalesce_meet"
-    ]
+    ],
+    "timescale": "1ns/100fs"
   },
   "spec": "doc/plan.rst",
   "model": "model/pilotfish.py",

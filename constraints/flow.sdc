@@ -1,6 +1,7 @@
 source constraints/clocks.sdc
 source constraints/drivers.sdc
 source constraints/ports.sdc
+source constraints/planned_latency.sdc
 
 # test controls
 # scan_en and test_mode are left free here, so that placement and repair also see the shift paths and

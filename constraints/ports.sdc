@@ -31,9 +31,9 @@ set_output_delay {*}$core_clock -max 2.9 $status_outputs
 set_output_delay {*}$core_clock -min 0.0 $status_outputs
 
 # south edge: scan data at half the core period
-set_input_delay {*}$core_clock -max 3.125 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -max 2.7775 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 3.125 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max 2.7775 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # reset start points
@@ -44,7 +44,7 @@ set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
 # Both resets are sampled by a two-flop synchronizer in their own domain on assertion and release,
 # so no register sees them asynchronously. The bound keeps the wire from the pin to the first stage
 # within one period of the clock that samples it.
-set_max_delay 6.25 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 5.555 -ignore_clock_latency -from [get_ports rst_n]
 # an asynchronous input has no hold relation to the clock
 set_false_path -hold -from [get_ports rst_n]
 # the ring reset, bounded by the ring clock period for the same reason

@@ -92,7 +92,12 @@ foreach port {clk ring_clk} {
 
 # In scan shift both clocks come from the tester in phase, and the ring tree is half as deep as the
 # core tree, so paths from the ring flops to the core missed hold by up to 0.29 ns. The ring tree is
-# delayed at its root until its mean arrival meets the core tree's.
+# delayed at its root until its mean arrival meets the core tree's. The latencies planned before the
+# tree must be gone by then: measured with them, the core tree read 0.9 ns early and the ring tree
+# got no delay.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set core_mean [mean_arrival clk slow]
 set root [[[block] findBTerm ring_clk] getNet]

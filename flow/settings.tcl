@@ -135,9 +135,9 @@ set clock_fanout 8
 # lane lie interleaved, so leaves of at most 60 um held 4.6 registers on average. At 90 um they hold
 # about 6.2, with a quarter fewer leaf buffers.
 set clock_cluster_span 90
-# The builder's bound sits under the skew budget (0.1375 ns at 6.25 ns) by what routing adds to its
+# The builder's bound sits under the skew budget (0.1167 ns at 5.555 ns) by what routing adds to its
 # estimate, which it gave as about 47 ps on this tree.
-set clock_max_skew 0.08
+set clock_max_skew 0.07
 set small_clock_buffer sg13g2_buf_4
 set read_flop_clock_buffer sg13g2_buf_2
 set read_flop_window 0.05

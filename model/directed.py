@@ -7,6 +7,7 @@ from pathlib import Path
 import pilotfish as pf
 from pilotfish import CAPABILITY, CONTROL, STATUS, LANE_MASK, THRESHOLD, TEMPLATE_MASK
 from pilotfish import CAND_QUEUE, HYP_QUEUE, REPORT_QUEUE, REPORTS, SWEEPS, PERIODS, CAND_DROPS, ENABLE, COARSE_EN
+from pilotfish import REPORT_DROPS
 from pilotfish import CAND_LIST, PERIOD, Lane, table_address
 from cases import Program, CaseError, delay_word
 
@@ -311,9 +312,145 @@ def status_queue(lanes):
     return p
 
 
+def spread_hypotheses(count, first=0):
+    # lags a quarter chip apart from one hypothesis to the next, spread over the period
+    return [(delay_word((7.25 + 15.75 * number) % PERIOD), 0, 0) for number in range(first, first + count)]
+
+
+def dwell_round(p, head, count, ready, periods=None):
+    # count hypotheses from table word head on the lowest lanes, one stream, the engine left enabled
+    lanes = min(count, p.block.lanes)
+    p.preload_hypotheses(head, spread_hypotheses(count, head))
+    p.write(LANE_MASK, (1 << lanes) - 1)
+    p.tready(ready)
+    p.write(CONTROL, ENABLE)
+    p.wait_fill()
+    p.stream(periods or p.block.dwell_periods + 3)
+    p.wait_stream()
+
+
+def beat_waiting(p):
+    # the model's output stage holds a report that the receiver has not taken
+    return not p.block.ready and p.block.outgoing is not None
+
+
+# reports of each dwell round: taken, stalled and reset, taken, stalled and reset, taken
+STALL_ROUNDS = [(3, 1), (5, 0), (4, 1), (1, 0), (2, 1)]
+
+
+def reset_stall(lanes):
+    # receiver stalled with reports waiting, the output stage holding a header with m_axis_tvalid high
+    # core reset in the stall, then tready high and more reports taken
+    # once with reports behind the header, once with the header's report alone
+    p = Program("reset_stall", lanes)
+    p.code(0xB8, 0x01)
+    for delay, amplitude_i, amplitude_q in LANE_TARGETS:
+        p.target(delay, amplitude_i, amplitude_q)
+    p.noise(2, 0x1F83D9AB)
+    p.wait_fill()
+    p.read(CAPABILITY)
+    p.load_trig([0])
+
+    head = 0
+    lost = []
+    for count, ready in STALL_ROUNDS:
+        dwell_round(p, head, count, ready)
+        head += count
+        if ready:
+            p.wait_reports()
+            p.read(REPORTS)
+            p.write(CONTROL, 0)
+            continue
+
+        p.read(REPORT_QUEUE)
+        p.read(STATUS)
+        if not beat_waiting(p):
+            raise CaseError("no beat waits when the core reset comes")
+        waiting = 1 + len(p.block.held)
+        if waiting != count:
+            raise CaseError("%d of %d reports wait when the core reset comes" % (waiting, count))
+        p.check_count()
+        p.core_reset(20)
+        if p.block.outgoing is not None or p.block.held:
+            raise CaseError("reports still wait after the core reset")
+        lost.append(waiting)
+        p.tready(1)
+        p.wait_fill()
+        p.check_count()
+        p.read(REPORT_QUEUE)
+        p.read(STATUS)
+        p.read(REPORTS)
+
+    p.read(REPORT_QUEUE)
+    p.read(STATUS)
+    p.end()
+    taken = sum(count for count, ready in STALL_ROUNDS if ready)
+    if len(p.block.delivered) != taken:
+        raise CaseError("%d reports taken, expected those of the ready rounds, %d" % (len(p.block.delivered), taken))
+    if not lost or STALL_ROUNDS[-1][1] != 1:
+        raise CaseError("no reports taken after a core reset in a stall")
+    p.counts = "%d reports taken, %s lost at the core resets" % (taken, " and ".join(map(str, lost)))
+    return p
+
+
+# hypotheses of the rounds: 16 reports queued behind a receiver that waits for tvalid, one report
+# alone, then two dwells on every lane with tready left high
+LATE_QUEUED = 16
+LATE_ALONE = 1
+LATE_DWELLS = 2
+
+
+def late_ready(lanes):
+    # tready low while idle, tvalid rises, tready rises some time later, the beats are taken, tready
+    # falls again, for many reports
+    # a queue of reports and a report alone, each taken only once it waits with tvalid high
+    # two dwells of every lane with tready high, where a receiver beside the bench may wait for
+    # tvalid before each beat
+    p = Program("late_ready", lanes)
+    p.code(0xB8, 0x01)
+    for delay, amplitude_i, amplitude_q in LANE_TARGETS:
+        p.target(delay, amplitude_i, amplitude_q)
+    p.noise(2, 0x5BE0CD19)
+    p.tready(0)
+    p.wait_fill()
+    p.read(CAPABILITY)
+    p.load_trig([0])
+
+    head = 0
+    for count in (LATE_QUEUED, LATE_ALONE):
+        dwell_round(p, head, count, 0)
+        head += count
+        if not beat_waiting(p):
+            raise CaseError("tvalid is not high before tready rises")
+        if 1 + len(p.block.held) != count:
+            raise CaseError("%d of %d reports wait before tready rises" % (1 + len(p.block.held), count))
+        p.check_count()
+        p.read(REPORT_QUEUE)
+        p.tready(1)
+        p.wait_reports()
+        p.tready(0)
+        p.write(CONTROL, 0)
+
+    before = len(p.block.delivered)
+    count = LATE_DWELLS * p.block.lanes
+    dwell_round(p, head, count, 1, LATE_DWELLS * p.block.dwell_periods + 3)
+    p.wait_reports()
+    if len(p.block.delivered) - before != count:
+        raise CaseError("%d of %d reports in the ready rounds" % (len(p.block.delivered) - before, count))
+    for address in (REPORTS, REPORT_DROPS, REPORT_QUEUE, STATUS):
+        p.read(address)
+    p.write(CONTROL, 0)
+    p.end()
+    if p.block.report_drops:
+        raise CaseError("reports dropped")
+    p.counts = "%d reports queued, %d alone, %d with tready high" % (LATE_QUEUED, LATE_ALONE, count)
+    return p
+
+
 def scenarios(lanes):
-    # the 16-lane set keeps its released runs, a smaller derivative adds its top lane
-    return [restart_lanes, restart_groups] + ([restart_top] if lanes < pf.LANES else []) + [status_queue]
+    # the 16-lane set keeps its released runs and adds the stall runs, a smaller derivative adds its top lane
+    return ([restart_lanes, restart_groups] + ([restart_top] if lanes < pf.LANES else []) + [status_queue]
+            + ([reset_stall, late_ready] if lanes == pf.LANES else []))
 
 
 def banner(lanes):

@@ -65,6 +65,8 @@ module period_proc #(
     logic               previous;
     logic [3:0]         lane;
     logic [16:0]        at;
+    logic               load_step;
+    logic               fold_step;
 
     logic [LANES-1:0]   fold_flag;
     logic [LANES-1:0]   init_flag;
@@ -152,7 +154,7 @@ module period_proc #(
     assign slot_enable = proc_enable & (period_start | slot_on | ~running);
     assign lane_work = lane_fold | lane_init | lane_enabled;
     assign slot_work = dec_accumulate | dec_taken | dec_final;
-    assign data_enable = ((at[0] | at[1]) & lane_fold) | (at[3] & lane_work) | ((at[4] | at[6] | at[7] | at[8]) & slot_work);
+    assign data_enable = ((load_step | fold_step) & lane_fold) | (at[3] & lane_work) | ((at[4] | at[6] | at[7] | at[8]) & slot_work);
     assign multiply_enable = (current & (cycle < 4'd4) & lane_fold) | (current & (cycle >= 4'd4) & dec_fold) |
                              (previous & (cycle < 4'd3) & dec_fold);
     assign request_enable = slot_on | dwell_enable | trig_read | code_read | hyp_read | (stage_strobe != '0);
@@ -216,20 +218,37 @@ module period_proc #(
             slot_on <= 1'b0;
             window <= '0;
             cycle <= '0;
+            load_step <= 1'b0;
+            fold_step <= 1'b0;
         end else if (!running) begin
             slot_on <= 1'b0;
+            load_step <= 1'b0;
+            fold_step <= 1'b0;
         end else if (period_start) begin
             slot_on <= 1'b1;
             window <= '0;
             cycle <= '0;
+            load_step <= 1'b1;
+            fold_step <= 1'b0;
         end else if (slot_on) begin
             cycle <= (cycle == 4'd11) ? 4'd0 : cycle + 4'd1;
             if (cycle == 4'd11)
                 window <= window + 5'd1;
             if (window == 5'(LANES) && cycle == 4'd5)
                 slot_on <= 1'b0;
+            load_step <= (cycle == 4'd11) && (window + 5'd1 < 5'(LANES));
+            fold_step <= (cycle == 4'd0) && (window < 5'(LANES));
         end
     end
+
+    // Steps 0 and 1 load and fold the lane's sums into 64 registers across the die. Their flags are
+    // registered from the sequencer's next state, so those loads start at a register, not at the
+    // step decode. They equal at[0] and at[1] in every cycle.
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (rst_n === 1'b1 && (load_step !== at[0] || fold_step !== at[1]))
+            $error("period_proc: step flags %b%b differ from steps 0 and 1 %b%b", load_step, fold_step, at[0], at[1]);
+`endif
 
     // lane selection
     always_comb begin
@@ -325,10 +344,10 @@ module period_proc #(
             sum_delay <= '0;
             delay_next <= '0;
         end else begin
-            if (at[0])
+            if (load_step)
                 {res_late_q, res_late_i, res_early_q, res_early_i} <= lane_word;
             // the lane holds the sums of its +1 chips, so the sums of c x are 2P - S
-            if (at[1]) begin
+            if (fold_step) begin
                 res_early_i <= {res_early_i[14:0], 1'b0} - period_sum_i;
                 res_early_q <= {res_early_q[14:0], 1'b0} - period_sum_q;
                 res_late_i <= {res_late_i[14:0], 1'b0} - period_sum_i;

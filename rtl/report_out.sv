@@ -97,24 +97,49 @@ module report_out #(
         end
     end
 
-    // output register and skid register
-    always_ff @(posedge out_clk or negedge rst_n) begin
+    // Output bank. m_axis_tready must act at the edge that takes a beat, so it cannot pass through a
+    // register first. It reaches the bank only through the enable of the bank's own clock gate, which
+    // stands at the channel's mouth: the bank takes its next word whenever the queue is busy and no
+    // beat waits or the waiting one is taken. The gate also opens while the core is in reset (the
+    // clock_gate cell's own term), so that the bank is cleared with a stalled beat in it, and with no
+    // beat waiting it opens whatever m_axis_tready does, so that m_axis_tvalid rises while the
+    // receiver waits for it.
+    logic beat_clk;
+    logic beat_advance;
+
+    assign beat_advance = busy & (~m_axis_tvalid | m_axis_tready);
+
+    clock_gate u_beat_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (beat_advance),
+        .test_enable (test_enable),
+        .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk or negedge rst_n) begin
         if (!rst_n) begin
             m_axis_tdata <= '0;
             m_axis_tvalid <= 1'b0;
             m_axis_tlast <= 1'b0;
+        end else if (skid_valid) begin
+            m_axis_tdata <= skid_data;
+            m_axis_tlast <= skid_last;
+            m_axis_tvalid <= 1'b1;
+        end else begin
+            m_axis_tdata <= buffer_rdata;
+            m_axis_tlast <= arriving_last;
+            m_axis_tvalid <= arriving;
+        end
+    end
+
+    // skid register's valid bit
+    always_ff @(posedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
             skid_valid <= 1'b0;
         end else if (!m_axis_tvalid || pop) begin
-            if (skid_valid) begin
-                m_axis_tdata <= skid_data;
-                m_axis_tlast <= skid_last;
-                m_axis_tvalid <= 1'b1;
+            if (skid_valid)
                 skid_valid <= skid_refill;
-            end else begin
-                m_axis_tdata <= buffer_rdata;
-                m_axis_tlast <= arriving_last;
-                m_axis_tvalid <= arriving;
-            end
         end else if (arriving) begin
             skid_valid <= 1'b1;
         end
@@ -123,7 +148,7 @@ module report_out #(
     // The skid register takes every arriving word, whatever m_axis_tready does. At most two words are
     // held or in flight, so the skid register is empty whenever a word arrives, and a word it takes
     // that the output register also takes is never read. m_axis_tready then reaches only the output
-    // register's enables.
+    // bank's clock gate and the skid register's valid bit.
     always_ff @(posedge out_clk or negedge rst_n) begin
         if (!rst_n) begin
             skid_data <= '0;

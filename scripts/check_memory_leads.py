@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 """Clock lead of each memory over its capture registers, and the hold of its read paths.
 
-A memory read in one cycle needs its clock to lead its capture registers by at least the default
-bound (0.35 ns, Pilotfish-RTC specification, Budgets at 6.25 ns). A memory read in two cycles has a
-bound of its own, which may be negative (a lag): --bound WRAPPER=NS. The leads come from the slow
-corner. Every read path must meet hold at the slow and fast corners at the launch edge, which for a
-two-cycle read is the multicycle's hold: a capture edge a period later would hide a race.
+A memory read in one cycle needs its clock to lead its capture registers by the bound of its macro,
+given as --bound WRAPPER=NS (Pilotfish-RTC specification, Release 5.0, Budgets at 5.555 ns); a memory
+without a bound fails. The leads come from the slow corner. Every read path must meet hold at the slow
+and fast corners at the launch edge: a capture edge a period later would hide a race.
 """
 
 import argparse
@@ -57,10 +56,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log", help="fill-timing log of the functional mode at the slow corner")
     parser.add_argument("--fast", required=True, help="fill-timing log of the functional mode at the fast corner")
-    parser.add_argument("--default", type=float, default=0.35, help="lead bound of a memory read in one cycle, ns")
     parser.add_argument("--bound", action="append", default=[], metavar="WRAPPER=NS")
     parser.add_argument("--memories", type=int, default=6, help="memories that each log must hold")
-    parser.add_argument("--period", type=float, default=6.25, help="clock period, ns")
+    parser.add_argument("--period", type=float, required=True, help="clock period, ns")
     arguments = parser.parse_args()
     try:
         bounds = bounds_of(arguments.bound)
@@ -71,6 +69,9 @@ def main():
         missing = sorted(set(bounds) - set(slow))
         if missing:
             raise LeadError(f"{arguments.log}: no memory line of {', '.join(missing)}")
+        unbounded = sorted(set(slow) - set(bounds))
+        if unbounded:
+            raise LeadError(f"no lead bound for {', '.join(unbounded)}")
     except (LeadError, OSError) as error:
         print(f"MEMORY LEADS FAIL: {error}")
         return 1
@@ -81,7 +82,7 @@ def main():
           f"{'hold slow':>9} {'hold fast':>9}")
     for wrapper, row in sorted(slow.items()):
         lead = row["capture"] - row["macro"]
-        bound = bounds.get(wrapper, arguments.default)
+        bound = bounds[wrapper]
         marks = []
         if lead < bound:
             marks.append("below bound")

@@ -153,7 +153,7 @@ reset-xcheck: $(CHECK_DIR)/reset_xcheck.log
 # exactly 8 words waiting
 .PHONY: directed directed-cases directed-mutants
 DIRECTED_CASES := tests/directed
-DIRECTED_RUNS := restart_lanes restart_groups status_queue
+DIRECTED_RUNS := restart_lanes restart_groups status_queue reset_stall late_ready
 DIRECTED_DIR := $(CHECK_DIR)/directed
 directed-cases:
 	$(PYTHON) model/directed.py --lanes $(LANES) --out $(DIRECTED_CASES) --check
@@ -208,11 +208,12 @@ density: $(CHECK_DIR)/density.log
 
 # setup and hold on the flow's own extraction, which counts the metal fill, at every corner and mode,
 # and the read paths of each memory at the slow corner with each memory's clock lead over its capture
-# registers: at least 0.35 ns for a read in one cycle; the 512-word report buffer, read in two cycles,
-# may lag its capture registers by up to 5.1 ns (Pilotfish-RTC specification, Release 4.0)
+# registers, at least the bound of its macro (Pilotfish-RTC specification, Release 5.0, Budgets at
+# 5.555 ns)
 .PHONY: fill-timing
 FILL_TIMING := $(CHECK_DIR)/fill_timing
-MEMORY_LEAD_BOUNDS_pilotfish_rb512 := u_report_buf=-5.1
+MEMORY_LEAD_BOUNDS_pilotfish_180 := u_code_table=0.34 u_cand_list=0.48 u_trig_table=0.48 u_hyp_table=0.50 \
+    u_report_buf=0.50 u_dwell_store=0.50
 $(FILL_TIMING)/%.log: scripts/extracted_timing.tcl $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SLOW_SPEF)
 	@mkdir -p $(FILL_TIMING)
 	TIMING_DIR=$(CHECK_FLOW_DIR) TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -225,7 +226,7 @@ fill-timing: $(foreach mode,func shift,$(foreach corner,slow typical fast,$(FILL
 	@[ $$(cat $^ | grep -c '^MEMORY') = 12 ] || { echo "FILL TIMING FAIL: not every memory's read paths reported at the slow and fast corners"; exit 1; }
 	@! cat $^ | grep '^TIMING' | awk '$$5 < 0 { bad = 1 } END { exit !bad }' || { echo "FILL TIMING FAIL: a negative slack"; exit 1; }
 	@$(PYTHON) scripts/check_memory_leads.py $(FILL_TIMING)/func_slow.log --fast $(FILL_TIMING)/func_fast.log \
-	    $(addprefix --bound ,$(MEMORY_LEAD_BOUNDS_$(CONFIG))) || { echo "FILL TIMING FAIL: a memory clock's lead or read hold"; exit 1; }
+	    --period $(CORE_PERIOD) $(addprefix --bound ,$(MEMORY_LEAD_BOUNDS_$(CONFIG))) || { echo "FILL TIMING FAIL: a memory clock's lead or read hold"; exit 1; }
 	@echo "FILL TIMING PASS"
 
 

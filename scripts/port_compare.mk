@@ -30,7 +30,7 @@ PORT_COMPARE_LOAD_JOBS = $(THREADS) + $(OWN_CHECK_JOBS) + $(PORT_COMPARE_JOBS)
 PORT_COMPARE_TIMEOUT ?= $(shell jobs=$$(( $(PORT_COMPARE_LOAD_JOBS) )); cores=$(PORT_COMPARE_CORES); \
     [ $$jobs -gt $$cores ] || jobs=$$cores; echo $$(( ($(PORT_COMPARE_MEASURED_S) * $(PORT_COMPARE_MARGIN) * jobs + cores - 1) / cores )))
 PORT_COMPARE_LONG ?= long_lanes8 long_lanes16
-PORT_COMPARE_DIRECTED ?= restart_lanes restart_groups status_queue
+PORT_COMPARE_DIRECTED ?= restart_lanes restart_groups status_queue reset_stall late_ready
 PORT_COMPARE_ONLY ?=
 
 # PORT_COMPARE_CASES=DIR takes the bench runs from another case folder.

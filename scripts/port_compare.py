@@ -103,6 +103,13 @@ def rename_design(list_path, base, prefix, out, inside=None, top="pilotfish"):
 DIRECTED_CASES = "tests/directed/"
 LONG_LANES = re.compile(r"long_lanes(\d+)")
 
+# Directed runs whose receiver is the wrapper's own, which raises tready only after it has seen tvalid.
+# Such a run must show that receiver at work: headers taken in the cycle after tvalid rose, and headers
+# that waited behind the sums of the report before.
+LATE_READY_RUNS = {"late_ready"}
+RECEIVER = re.compile(r"PORT RECEIVER (\S+): late, (\d+) beats, (\d+) headers, (\d+) after one cycle, (\d+) back to back, "
+                      r"(\d+) sums kept, longest wait (\d+)")
+
 
 def shared_cases(entries):
     """The +cases= word that every bench run carries, or None."""
@@ -144,7 +151,8 @@ def bench_runs(design_path, long_runs=(), directed=(), directed_cases=DIRECTED_C
         long_entries = [f"+test={name}{suffix}" for name in long_runs if f"+test={name}{suffix}" not in entries]
     # long cases first, so that they start first in a parallel make
     entries = long_entries + list(entries)
-    directed_entries = {f"+test={name} +cases={directed_cases}": name for name in directed}
+    directed_entries = {f"+test={name} +cases={directed_cases}{' +late_ready' if name in LATE_READY_RUNS else ''}": name
+                        for name in directed}
     entries += list(directed_entries)
     named.update(directed_entries)
     runs = {}
@@ -185,6 +193,9 @@ class Result:
                       if line.startswith("NOTE ")]
         self.capability = [(int(match.group(1), 16), int(match.group(2))) for match in capability if match]
         self.mismatches = [line for line in lines if line.startswith("PORT MISMATCH")]
+        self.receiver = [[int(field) for field in match.groups()[1:]] for match in map(RECEIVER.fullmatch, lines)
+                         if match and match.group(1) == name]
+        self.receiver_lines = [line for line in lines if line.startswith("PORT RECEIVER ")]
         verdicts = [line.split() for line in lines if re.match(r"PORT COMPARE (PASS|FAIL) ", line)]
         counts = [line for line in lines if line.startswith(f"PORT COMPARE {name}: ")]
         bench = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL")]
@@ -213,6 +224,22 @@ class Result:
             problems.append(f"simulator exit {self.exit}")
         if self.lanes is not None:
             problems += self.lane_problems()
+        problems += self.receiver_problems()
+        return problems
+
+    def receiver_problems(self):
+        if self.name not in LATE_READY_RUNS:
+            return ["a late receiver in a run without it"] if self.receiver_lines else []
+        if len(self.receiver) != 1 or len(self.receiver_lines) != 1:
+            return ["no figures of the late receiver"]
+        beats, headers, next_cycle, queued, _, _ = self.receiver[0]
+        problems = []
+        if headers == 0 or beats < 2 * headers:
+            problems.append(f"the late receiver took {beats} beats and {headers} headers")
+        if next_cycle == 0:
+            problems.append("no header taken in the cycle after tvalid rose")
+        if queued == 0:
+            problems.append("no header waited behind the sums before it")
         return problems
 
     def difference_problems(self):
@@ -249,7 +276,12 @@ class Result:
         lanes = ""
         if self.lanes is not None and self.capability:
             lanes = f", CAPABILITY {self.capability[0][0]:08x}"
-        return f"{self.name}: {verdict}{lanes}{', ' if self.counts else ''}{self.counts}{seconds}"
+        receiver = ""
+        if self.receiver:
+            beats, headers, next_cycle, queued, kept, longest = self.receiver[0]
+            receiver = (f", late receiver {beats} beats, {headers} headers, {next_cycle} after one cycle, "
+                        f"{queued} back to back, {kept} sums kept, longest wait {longest}")
+        return f"{self.name}: {verdict}{lanes}{', ' if self.counts else ''}{self.counts}{receiver}{seconds}"
 
 
 def summary(folder, names, lanes=None, expected=None, known=None):

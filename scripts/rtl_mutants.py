@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the sample latency check, the directed runs and the report buffer's bench runs on copies of the RTL
-that each carry one fault."""
+"""Runs the sample latency check and the directed runs on copies of the RTL that each carry one fault."""
 
 import argparse
 import shutil
@@ -58,28 +57,25 @@ STATUS_REPORTS_BIT3 = [Change(
     "    assign status_bits = {report_count != '0,",
     "    assign status_bits = {{report_count[REPORT_AW:4], 1'b0, report_count[2:0]} != '0,")]
 
+# The output bank clears asynchronously, so a beat gate without its reset term changes nothing in
+# simulation. The bank of these copies is cleared only at an edge of its own clock, from zeros at
+# power-up as the netlist starts in two states, so that only the gate's reset term clears a stalled
+# beat. The first copy keeps the reset term and must pass every run.
+BEAT_BANK_CLEARED_AT_EDGE = [Change(
+    "report_out.sv",
+    "    always_ff @(posedge beat_clk or negedge rst_n) begin\n",
+    "    initial {m_axis_tdata, m_axis_tvalid, m_axis_tlast} = '0;\n\n"
+    "    always @(posedge beat_clk) begin\n")]
 
-# The 512-word report buffer is never read in the cycle after a read. Without the output stage's term
-# the stage reads in the cycle after a ring read of the buffer; its grant and its read enable carry
-# the same term, so both lose it.
-READ_GRANT_UNSPACED = [
-    Change("pilotfish.sv",
-           "    assign report_grant = ~proc_report_write & ~ring_table[5] & ~report_read_last;\n",
-           "    assign report_grant = ~proc_report_write & ~ring_table[5];\n"),
-    Change("pilotfish.sv",
-           "    assign report_enable = proc_report_write | ring_table[5] | (out_report_read & ~report_read_last);\n",
-           "    assign report_enable = proc_report_write | ring_table[5] | out_report_read;\n"),
-]
+BEAT_GATE_WITHOUT_RESET = [Change(
+    "report_out.sv",
+    "    clock_gate u_beat_gate (\n        .clk         (clk),\n        .rst_n       (rst_n),\n",
+    "    clock_gate u_beat_gate (\n        .clk         (clk),\n        .rst_n       (1'b1),\n")] + BEAT_BANK_CLEARED_AT_EDGE
 
-# the ring's access to the report buffer no longer waits for a cycle without an output stage read
-TABLE_UNHELD = [Change("reg_file.sv", "                    if (!engine_busy && !table_hold) begin\n",
-                       "                    if (!engine_busy) begin\n")]
-
-# the output stage's room at the 256-word limit
-ROOM_AT_256 = [Change("report_out.sv", "            room <= count_next <= (AW+1)'(WORDS - 2);\n",
-                      "            room <= count_next <= (AW+1)'(254);\n")]
-
-SPACING_MESSAGE = "u_report_buf: the macro was read in the cycle after a read"
+# the bank takes a word only while the receiver is ready, so m_axis_tvalid never rises to a receiver
+# that waits for it
+READY_ALONE = [Change("report_out.sv", "    assign beat_advance = busy & (~m_axis_tvalid | m_axis_tready);\n",
+                      "    assign beat_advance = busy & m_axis_tready;\n")]
 
 
 def sources(list_path):
@@ -170,14 +166,21 @@ DIRECTED_MUTANTS = (
     ("lag_restart_on_plus", LAG_RESTART_ON_PLUS, "restart_groups", ()),
     ("lane11_restart_on_plus", LANE11_RESTART_ON_PLUS, "restart_top", ("restart_lanes", "restart_groups")),
     ("status_reports_bit3", STATUS_REPORTS_BIT3, "status_queue", ("restart_lanes", "restart_groups", "restart_top")),
+    ("beat_bank_cleared_at_edge", BEAT_BANK_CLEARED_AT_EDGE, None, ()),
+    ("beat_gate_without_reset", BEAT_GATE_WITHOUT_RESET, "reset_stall",
+     ("restart_lanes", "restart_groups", "status_queue", "late_ready")),
+    ("ready_alone", READY_ALONE, "late_ready", ("restart_lanes", "restart_groups")),
 )
 
 
 def directed(list_path, scratch, make, runs, config=None):
     # A mutant is tried only when the run meant to catch it is among the runs. The runs that it spares
-    # must pass on it, since they never meet its fault.
+    # must pass on it, since they never meet its fault. A copy without a catcher must pass every run,
+    # and one with changes is tried beside the mutants that are built on it.
     problems = 0
-    cases = [case for case in DIRECTED_MUTANTS if case[2] is None or case[2] in runs]
+    tried = [case for case in DIRECTED_MUTANTS if case[2] in runs]
+    cases = [case for case in DIRECTED_MUTANTS if case in tried or case[2] is None and (
+        not case[1] or any(all(change in other[1] for change in case[1]) for other in tried))]
     for name, changes, catcher, spared in cases:
         folder = scratch / name
         try:
@@ -186,7 +189,7 @@ def directed(list_path, scratch, make, runs, config=None):
             print(f"{name}: FAIL: {error}")
             problems += 1
             continue
-        returncode, output = run_make("directed", folder, make, ["-k"], config)
+        returncode, output = run_make("directed", folder, make, ["-k", f"DIRECTED_RUNS={' '.join(runs)}"], config)
         verdicts = {}
         for run in runs:
             logs = [folder / "checks" / "directed" / f"{run}.{kind}.log" for kind in ("sim", "failed")]
@@ -200,7 +203,7 @@ def directed(list_path, scratch, make, runs, config=None):
         if any(verdict is None for verdict in verdicts.values()):
             problem = f"a run gave no verdict, see {folder / 'make.log'}"
         elif catcher is None:
-            problem = None if returncode == 0 and all(v == "PASS" for v in verdicts.values()) else "the unmodified copy fails"
+            problem = None if returncode == 0 and all(v == "PASS" for v in verdicts.values()) else f"the {name} copy fails"
         elif verdicts.get(catcher) != "FAIL":
             problem = f"not caught by {catcher}"
         elif returncode == 0:
@@ -211,7 +214,7 @@ def directed(list_path, scratch, make, runs, config=None):
             problem = None
         caught = [run for run, verdict in verdicts.items() if verdict == "FAIL"]
         passed = [run for run in spared if verdicts.get(run) == "PASS"]
-        outcome = f"fails {', '.join(caught)}" if changes else "passes"
+        outcome = f"fails {', '.join(caught)}" if catcher else "passes"
         outcome += f", passes {', '.join(passed)}" if passed else ""
         print(f"{name}: {'FAIL: ' + problem if problem else outcome}")
         problems += problem is not None
@@ -219,118 +222,20 @@ def directed(list_path, scratch, make, runs, config=None):
     return 1 if problems else 0
 
 
-def bench_verdicts(folder, runs):
-    """Bench verdict, spacing assertions and failed checks of each run of a copy."""
-    verdicts = {}
-    for run in runs:
-        log = folder / f"{run}.sim.log"
-        lines = log.read_text(errors="replace").splitlines() if log.exists() else []
-        bench = "PASS" if "BENCH PASS" in lines else "FAIL" if "BENCH FAIL" in lines else None
-        exits = [line.split()[2] for line in lines if line.startswith("simulator exit ")]
-        verdicts[run] = {
-            "bench": bench,
-            "exit": int(exits[-1]) if exits else None,
-            "spacing": sum(SPACING_MESSAGE in line for line in lines),
-            "errors": [line for line in lines if line.startswith("ERROR ")],
-        }
-    return verdicts
-
-
-def describe(verdict):
-    if verdict["bench"] is None:
-        return "no bench verdict"
-    words = [f"bench {verdict['bench']}"]
-    if verdict["errors"]:
-        words.append(f"{len(verdict['errors'])} checks failed")
-    if verdict["spacing"]:
-        words.append(f"{verdict['spacing']} read spacing assertions")
-    if verdict["exit"]:
-        words.append(f"simulator exit {verdict['exit']}")
-    return ", ".join(words)
-
-
-def run_bench(scratch, logs, make, config=None, jobs=4):
-    # one make for every copy and run, so that the runs share the jobs
-    command = [make, "--no-print-directory", "-k", f"-j{jobs}", *([f"CONFIG={config}"] if config else []),
-               f"REPORT_MUTANT_DIR={scratch}", *[str(log) for log in logs]]
-    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    (scratch / "make.log").write_text(result.stdout)
-    return result.returncode
-
-
-REPORT_BUFFER_MUTANTS = (
-    ("read_grant_unspaced", READ_GRANT_UNSPACED, "spacing"),
-    ("table_unheld", TABLE_UNHELD, "spacing"),
-    ("room_at_256", ROOM_AT_256, "depth"),
-)
-
-
-def report_buffer(list_path, scratch, make, spacing_runs, depth_runs, catcher, config=None, jobs=4):
-    # A read spacing mutant must fail its runs through the wrapper's assertion; the room mutant must
-    # fail the catcher run, and every run that it fails is shown.
-    problems = 0
-    copies = [(name, changes, rule, spacing_runs if rule == "spacing" else depth_runs)
-              for name, changes, rule in REPORT_BUFFER_MUTANTS]
-    copies.append(("unmodified", [], "none", list(dict.fromkeys(spacing_runs + depth_runs))))
-    prepared = []
-    for name, changes, rule, runs in copies:
-        try:
-            prepare(list_path, changes, scratch / name)
-            prepared.append((name, changes, rule, runs))
-        except (MutantError, OSError) as error:
-            print(f"{name}: FAIL: {error}")
-            problems += 1
-    run_bench(scratch, [scratch / name / f"{run}.sim.log" for name, _, _, runs in prepared for run in runs], make,
-              config, jobs)
-
-    for name, changes, rule, runs in sorted(prepared, key=lambda copy: copy[2] != "none"):
-        verdicts = bench_verdicts(scratch / name, runs)
-        for run, verdict in verdicts.items():
-            print(f"{name} {run}: {describe(verdict)}")
-            for line in verdict["errors"][:3]:
-                print(f"    {line}")
-        failed = [run for run, verdict in verdicts.items() if verdict["bench"] != "PASS" or verdict["exit"]]
-        if any(verdict["bench"] is None for verdict in verdicts.values()):
-            problem = f"a run gave no verdict, see {scratch / 'make.log'}"
-        elif rule == "none":
-            spaced = all(verdict["spacing"] == 0 for verdict in verdicts.values())
-            problem = None if not failed and spaced else "the unmodified copy fails"
-        elif rule == "spacing":
-            unasserted = [run for run, verdict in verdicts.items() if verdict["spacing"] == 0]
-            problem = f"{', '.join(unasserted)} without the read spacing assertion" if unasserted else None
-        elif catcher not in failed:
-            problem = f"not caught by {catcher}"
-        else:
-            problem = None
-        outcome = "passes" if not changes else f"fails {', '.join(failed) or 'nothing'}"
-        print(f"{name}: {'FAIL: ' + problem if problem else outcome}")
-        problems += problem is not None
-    print(f"REPORT BUFFER MUTANTS {'FAIL' if problems else 'PASS'}")
-    return 1 if problems else 0
-
-
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["latency", "directed", "report-buffer"])
+    parser.add_argument("check", choices=["latency", "directed"])
     parser.add_argument("--list", type=Path, required=True, help="file list of the RTL to copy")
     parser.add_argument("--scratch", type=Path, required=True)
     parser.add_argument("--runs", nargs="*", default=["restart_lanes", "restart_groups"])
     parser.add_argument("--make", default="make")
     parser.add_argument("--config", help="configuration of the make runs")
-    parser.add_argument("--spacing-runs", nargs="*", default=["registers"], help="runs of the read spacing mutants")
-    parser.add_argument("--depth-runs", nargs="*", default=[], help="runs of the room mutant")
-    parser.add_argument("--catcher", default="backpressure", help="run that must fail the room mutant")
-    parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
     list_path = arguments.list if arguments.list.is_absolute() else ROOT / arguments.list
     scratch = arguments.scratch.resolve()
     if arguments.check == "latency":
         return latency(list_path, scratch, arguments.make, arguments.config)
-    if arguments.check == "report-buffer":
-        return report_buffer(list_path, scratch, arguments.make, arguments.spacing_runs,
-                             arguments.depth_runs or [arguments.catcher], arguments.catcher, arguments.config,
-                             arguments.jobs)
     return directed(list_path, scratch, arguments.make, arguments.runs, arguments.config)
 
 

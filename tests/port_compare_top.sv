@@ -41,6 +41,8 @@ module pilotfish #(
 `endif
     localparam logic [WIDTH-1:0] CYCLE_FIELDS = STREAM ? {{(WIDTH - 18){1'b0}}, 18'h3ffff} : '1;
 
+    logic        design_tvalid;
+    logic        tready;
     logic [63:0] reference_tdata;
     logic        reference_tvalid;
     logic        reference_tlast;
@@ -58,9 +60,9 @@ module pilotfish #(
         .s_axis_tvalid (s_axis_tvalid),
         .period_strobe (period_strobe),
         .m_axis_tdata  (m_axis_tdata),
-        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tvalid (design_tvalid),
         .m_axis_tlast  (m_axis_tlast),
-        .m_axis_tready (m_axis_tready),
+        .m_axis_tready (tready),
         .ring_clk      (ring_clk),
         .ring_rst_n    (ring_rst_n),
         .ring_in       (ring_in),
@@ -86,7 +88,7 @@ module pilotfish #(
         .m_axis_tdata  (reference_tdata),
         .m_axis_tvalid (reference_tvalid),
         .m_axis_tlast  (reference_tlast),
-        .m_axis_tready (m_axis_tready),
+        .m_axis_tready (tready),
         .ring_clk      (ring_clk),
         .ring_rst_n    (ring_rst_n),
         .ring_in       (ring_in),
@@ -101,11 +103,94 @@ module pilotfish #(
         .scan_out      (reference_scan_out)
     );
 
+    // With +late_ready a receiver in this wrapper raises tready for both sides only after it has seen
+    // tvalid for the next number of edges in waits, and drops it after each beat, or after the sums
+    // beat when it keeps tready for a whole report. The bench sees tvalid only while this receiver is
+    // ready, so it takes the same beats as both sides.
+    bit late = 1'b0;
+    logic receiver_ready = 1'b0;
+    int waits [12] = '{1, 2, 1, 5, 1, 1, 9, 3, 1, 17, 1, 4};
+    int wait_index = 0;
+    int seen = 0;
+    int stalled = 0;
+    bit keep = 1'b0;
+    bit drop = 1'b0;
+    bit valid_before = 1'b0;
+    bit taken_before = 1'b0;
+    bit sums_before = 1'b0;
+    bit beat_rose = 1'b0;
+    bit beat_queued = 1'b0;
+    longint late_beats = 0;
+    longint late_headers = 0;
+    longint next_cycle_headers = 0;
+    longint queued_headers = 0;
+    longint kept_sums = 0;
+    int longest_wait = 0;
+
+    initial late = $test$plusargs("late_ready");
+
+    assign tready = late ? m_axis_tready & receiver_ready : m_axis_tready;
+    assign m_axis_tvalid = late ? design_tvalid & receiver_ready : design_tvalid;
+
+    // seen counts the edges at which the receiver found tvalid high with its tready low, stalled the
+    // edges at which the beat waited for either tready
+    always @(posedge clk) begin
+        if (late) begin
+            bit valid;
+            bit taken;
+            valid = design_tvalid === 1'b1;
+            taken = valid && tready === 1'b1;
+
+            if (!valid || taken_before) begin
+                seen = 0;
+                stalled = 0;
+            end
+            if (valid && (!valid_before || taken_before)) begin
+                beat_rose = !valid_before;
+                beat_queued = sums_before;
+            end
+            if (valid && receiver_ready !== 1'b1) seen++;
+
+            if (taken) begin
+                late_beats++;
+                if (stalled > longest_wait) longest_wait = stalled;
+                if (m_axis_tlast !== 1'b1) begin
+                    late_headers++;
+                    if (beat_rose && stalled == 1) next_cycle_headers++;
+                    if (beat_queued) queued_headers++;
+                    keep = late_headers % 3 == 0;
+                    drop = !keep;
+                end else begin
+                    if (keep) kept_sums++;
+                    keep = 1'b0;
+                    drop = 1'b1;
+                end
+            end else if (valid) begin
+                stalled++;
+            end
+            valid_before = valid;
+            taken_before = taken;
+            sums_before = taken && m_axis_tlast === 1'b1;
+        end
+    end
+
+    always @(negedge clk) begin
+        if (late) begin
+            if (drop) begin
+                receiver_ready <= 1'b0;
+                drop = 1'b0;
+                wait_index = (wait_index + 1) % $size(waits);
+            end else if (receiver_ready !== 1'b1 && seen >= waits[wait_index]) begin
+                receiver_ready <= 1'b1;
+            end
+        end
+    end
+
     // outputs side by side, one field a port
     logic [WIDTH-1:0] design_ports;
     logic [WIDTH-1:0] reference_ports;
 
-    assign design_ports = {m_axis_tdata, m_axis_tvalid, m_axis_tlast, ring_out, status, irq, scan_out};
+    assign design_ports = {m_axis_tdata, design_tvalid, m_axis_tlast, ring_out, status, irq, scan_out};
     assign reference_ports = {reference_tdata, reference_tvalid, reference_tlast, reference_ring_out,
                               reference_status, reference_irq, reference_scan_out};
 
@@ -224,11 +309,11 @@ module pilotfish #(
             logic [64:0] design_beat;
             logic [64:0] reference_beat;
             string name;
-            if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+            if (design_tvalid === 1'b1 && tready === 1'b1) begin
                 design_beats.push_back({m_axis_tlast, m_axis_tdata});
                 design_taken++;
             end
-            if (reference_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+            if (reference_tvalid === 1'b1 && tready === 1'b1) begin
                 reference_beats.push_back({reference_tlast, reference_tdata});
                 reference_taken++;
             end
@@ -269,6 +354,9 @@ module pilotfish #(
             end
         end
 
+        if (late)
+            $display("PORT RECEIVER %s: late, %0d beats, %0d headers, %0d after one cycle, %0d back to back, %0d sums kept, longest wait %0d",
+                     run, late_beats, late_headers, next_cycle_headers, queued_headers, kept_sums, longest_wait);
         $display("PORT COMPARE %s: %0d clk edges, %0d ring_clk edges, %0d output changes, %0d port mismatches",
                  run, clk_edges, ring_edges, changes, mismatches);
         if (STREAM) begin

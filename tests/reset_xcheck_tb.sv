@@ -2,7 +2,7 @@
 
 module reset_xcheck_tb;
 
-  localparam real CLK_PERIOD = 6.25;
+  localparam real CLK_PERIOD = 5.555;
   localparam real RING_PERIOD = 50.0;
   localparam int RUN_CYCLES = 2000;
 

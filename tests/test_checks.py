@@ -533,10 +533,15 @@ def memory_log(path, leads, holds=None, edges=None):
     return path
 
 
-def leads_run(tmp_path, leads, *arguments, holds=None, edges=None, fast_holds=None):
+BOUNDS = ["--period", "5.555", "--bound", "u_code_table=0.34", "--bound", "u_cand_list=0.48",
+          "--bound", "u_trig_table=0.48", "--bound", "u_hyp_table=0.50", "--bound", "u_report_buf=0.50",
+          "--bound", "u_dwell_store=0.50"]
+
+
+def leads_run(tmp_path, leads, *arguments, holds=None, edges=None, fast_holds=None, bounds=BOUNDS):
     slow = memory_log(tmp_path / "func_slow.log", leads, holds, edges)
     fast = memory_log(tmp_path / "func_fast.log", leads, fast_holds, edges)
-    return run("check_memory_leads.py", slow, "--fast", fast, *arguments)
+    return run("check_memory_leads.py", slow, "--fast", fast, *bounds, *arguments)
 
 
 def test_memory_leads_met(tmp_path):
@@ -547,49 +552,53 @@ def test_memory_leads_met(tmp_path):
 
 
 def test_memory_lead_below_bound(tmp_path):
-    result = leads_run(tmp_path, {"u_cand_list": 0.30})
+    result = leads_run(tmp_path, {"u_cand_list": 0.45})
     assert result.returncode == 1
-    assert "u_cand_list +0.300 ns against +0.35 ns" in result.stdout
+    assert "u_cand_list +0.450 ns against +0.48 ns" in result.stdout
 
 
-def test_memory_lag_within_two_cycle_bound(tmp_path):
-    assert leads_run(tmp_path, {"u_report_buf": -0.8}).returncode == 1
-    result = leads_run(tmp_path, {"u_report_buf": -0.8}, "--bound", "u_report_buf=-5.1")
-    assert result.returncode == 0, result.stdout
+def test_memory_lead_bound_is_the_macros(tmp_path):
+    # the 256x16 macro's shorter access lets the code table lead by less than the others
+    assert leads_run(tmp_path, {"u_code_table": 0.36}).returncode == 0
+    assert leads_run(tmp_path, {"u_hyp_table": 0.36}).returncode == 1
 
 
-def test_memory_lag_beyond_two_cycle_bound(tmp_path):
-    result = leads_run(tmp_path, {"u_report_buf": -5.2}, "--bound", "u_report_buf=-5.1")
+def test_memory_without_bound(tmp_path):
+    result = leads_run(tmp_path, {}, bounds=BOUNDS[:-2])
     assert result.returncode == 1
-    assert "MEMORY LEADS FAIL" in result.stdout
+    assert "no lead bound for u_dwell_store" in result.stdout
+
+
+def test_memory_period_required(tmp_path):
+    result = leads_run(tmp_path, {}, bounds=BOUNDS[2:])
+    assert result.returncode != 0
 
 
 def test_memory_read_hold_missed_fast(tmp_path):
-    result = leads_run(tmp_path, {}, "--bound", "u_report_buf=-5.1", fast_holds={"u_report_buf": -0.02})
+    result = leads_run(tmp_path, {}, fast_holds={"u_report_buf": -0.02})
     assert result.returncode == 1
     assert "MEMORY READ HOLD FAIL: u_report_buf fast read hold -0.020 ns" in result.stdout
 
 
 def test_memory_read_hold_at_the_next_edge(tmp_path):
-    # a two-cycle read whose hold is checked a period after the launch edge, as without the
-    # multicycle's hold, is refused even where its slack reads positive
-    result = leads_run(tmp_path, {}, "--bound", "u_report_buf=-5.1", edges={"u_report_buf": 6.25})
+    # a hold checked a period after the launch edge is refused even where its slack reads positive
+    result = leads_run(tmp_path, {}, edges={"u_report_buf": 5.555})
     assert result.returncode == 1
-    assert "u_report_buf slow hold captured +6.150 ns from the launch edge" in result.stdout
+    assert "u_report_buf slow hold captured +5.455 ns from the launch edge" in result.stdout
 
 
 def test_memory_leads_missing_memory(tmp_path):
     log = memory_log(tmp_path / "func_slow.log", {})
     log.write_text("".join(line for line in log.read_text().splitlines(True) if "u_trig_table" not in line))
     fast = memory_log(tmp_path / "func_fast.log", {})
-    result = run("check_memory_leads.py", log, "--fast", fast)
+    result = run("check_memory_leads.py", log, "--fast", fast, *BOUNDS)
     assert result.returncode == 1
     assert "5 memories, expected 6" in result.stdout
 
 
 def test_memory_leads_missing_fast_log(tmp_path):
     log = memory_log(tmp_path / "func_slow.log", {})
-    result = run("check_memory_leads.py", log, "--fast", tmp_path / "func_fast.log")
+    result = run("check_memory_leads.py", log, "--fast", tmp_path / "func_fast.log", *BOUNDS)
     assert result.returncode == 1
     assert "MEMORY LEADS FAIL" in result.stdout
 
@@ -598,12 +607,12 @@ def test_memory_leads_unread_line(tmp_path):
     log = memory_log(tmp_path / "func_slow.log", {})
     log.write_text(log.read_text() + "MEMORY func u_extra setup x\n")
     fast = memory_log(tmp_path / "func_fast.log", {})
-    result = run("check_memory_leads.py", log, "--fast", fast)
+    result = run("check_memory_leads.py", log, "--fast", fast, *BOUNDS)
     assert result.returncode == 1
     assert "unread memory line" in result.stdout
 
 
 def test_memory_leads_bound_of_absent_memory(tmp_path):
-    result = leads_run(tmp_path, {}, "--bound", "u_report=-5.1")
+    result = leads_run(tmp_path, {}, "--bound", "u_report=0.50")
     assert result.returncode == 1
     assert "no memory line of u_report" in result.stdout

@@ -1,4 +1,5 @@
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -8,12 +9,14 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "scripts"))
 
+import cases as pf_ops  # noqa: E402
 import directed  # noqa: E402
 import rtl_mutants  # noqa: E402
 
 NAMES = ["restart_lanes.prog.hex", "restart_lanes.exp.hex", "restart_groups.prog.hex", "restart_groups.exp.hex",
          "status_queue.prog.hex", "status_queue.exp.hex"]
 TOP_NAMES = ["restart_top.prog.hex", "restart_top.exp.hex"]
+STALL_NAMES = ["reset_stall.prog.hex", "reset_stall.exp.hex", "late_ready.prog.hex", "late_ready.exp.hex"]
 
 
 def generate(*arguments, cwd=ROOT):
@@ -26,10 +29,13 @@ def test_folders_by_lane_count():
     assert directed.default_folder(12) == ROOT / "tests" / "directed" / "l12"
 
 
-@pytest.mark.parametrize("lanes", [16, 12])
-def test_committed_cases_match(lanes):
-    result = generate("--lanes", lanes, "--check")
+def test_committed_cases_match():
+    result = generate("--check")
     assert result.returncode == 0, result.stdout
+    assert [line.split()[0] for line in result.stdout.splitlines()] == [
+        "restart_lanes", "restart_groups", "status_queue", "reset_stall", "late_ready"]
+    committed = sorted(path.name for path in directed.DIRECTED_DIR.glob("*.hex"))
+    assert committed == sorted(NAMES + STALL_NAMES)
 
 
 def test_banner_names_the_lane_count(tmp_path):
@@ -43,7 +49,7 @@ def test_banner_names_the_lane_count(tmp_path):
 
 def test_16_lane_banner_is_unchanged(tmp_path):
     assert generate("--out", tmp_path).returncode == 0
-    assert sorted(path.name for path in tmp_path.iterdir()) == sorted(NAMES)
+    assert sorted(path.name for path in tmp_path.iterdir()) == sorted(NAMES + STALL_NAMES)
     text = (tmp_path / "restart_lanes.prog.hex").read_text()
     assert text.startswith(directed.BANNER + "\n")
     assert "0211000050460210 // read capability" in text
@@ -159,8 +165,12 @@ def test_status_is_read_with_eight_words_waiting(lanes):
 
 
 @pytest.mark.parametrize("lanes", [16, 12])
-def test_status_queue_files_in_both_folders(lanes):
+def test_status_queue_files_at_both_lane_counts(lanes, tmp_path):
+    # the 16-lane files are the committed ones, the 12-lane ones are generated here
     folder = directed.default_folder(lanes)
+    if lanes != directed.pf.LANES:
+        folder = tmp_path
+        assert generate("--lanes", lanes, "--out", folder).returncode == 0
     for name in ("status_queue.prog.hex", "status_queue.exp.hex"):
         assert (folder / name).read_text().startswith(directed.banner(lanes) + "\n")
     assert "0211000f00000802 // read report_queue\n0211000200000083 // read status\n" in \
@@ -185,18 +195,19 @@ def test_restart_scenario_without_a_telling_restart_is_refused(monkeypatch):
         directed.restart_groups(16)
 
 
-def directed_runs(config):
-    text = (ROOT / "scripts" / "checks.mk").read_text()
-    for line in text.splitlines():
-        if line.startswith("DIRECTED_RUNS_%s :=" % config):
-            return line.split(":=")[1].split()
-    raise AssertionError("no DIRECTED_RUNS_%s" % config)
+def make_list(path, variable):
+    for line in (ROOT / "scripts" / path).read_text().splitlines():
+        match = re.match(r"%s [?:]= (.*)" % variable, line)
+        if match:
+            return match.group(1).split()
+    raise AssertionError("no %s in %s" % (variable, path))
 
 
-def test_status_queue_runs_in_the_256_word_grades_alone():
-    assert "status_queue" in directed_runs("pilotfish_160")
-    assert "status_queue" in directed_runs("pilotfish_l12")
-    assert "status_queue" not in directed_runs("pilotfish_rb512")
+def test_make_runs_every_16_lane_case():
+    names = [scenario.__name__ for scenario in directed.scenarios(directed.pf.LANES)]
+    assert "status_queue" in names and "reset_stall" in names and "late_ready" in names
+    assert make_list("checks.mk", "DIRECTED_RUNS") == names
+    assert make_list("port_compare.mk", "PORT_COMPARE_DIRECTED") == names
 
 
 def test_status_mutant_masks_bit_3_of_the_count(tmp_path):
@@ -251,8 +262,69 @@ def test_status_mutant_that_escapes_fails_the_target(tmp_path, monkeypatch, caps
 
 
 def test_status_mutant_is_left_out_without_status_queue(tmp_path, monkeypatch, capsys):
-    runs = directed_runs("pilotfish_rb512")
+    runs = ["restart_lanes", "restart_groups"]
     seen = fake_directed(monkeypatch, runs, CAUGHT)
-    assert rtl_mutants.directed(ROOT / "rtl" / "files_rb512.f", tmp_path, "make", runs) == 0
+    assert rtl_mutants.directed(ROOT / "rtl" / "files.f", tmp_path, "make", runs) == 0
     assert "status_reports_bit3" not in seen
     assert "status_reports_bit3" not in capsys.readouterr().out
+
+
+# core reset in a stall, and a receiver that waits for tvalid
+
+def ops(program, op):
+    return [line for line, (word, _) in enumerate(program.lines) if word >> 56 == op]
+
+
+def tready_before(program, line):
+    levels = [(word >> 32) & 1 for word, _ in program.lines[:line] if word >> 56 == pf_ops.TREADY]
+    return levels[-1] if levels else 1
+
+
+def test_reset_stall_resets_with_a_beat_waiting():
+    program = directed.reset_stall(16)
+    resets = ops(program, pf_ops.CORE_RESET)
+    assert len(resets) == 2
+    assert [tready_before(program, line) for line in resets] == [0, 0]
+    assert [tready_before(program, line + 2) for line in resets] == [1, 1]
+    assert [value >> 8 for _, value in register_reads(program, directed.REPORT_QUEUE)] == [8, 0, 0, 0, 0]
+    assert [report.run for report in program.block.delivered] == [1, 1, 1, 3, 3, 3, 3, 5, 5]
+    assert "5 and 1 lost at the core resets" in program.counts
+
+
+def test_reset_stall_without_a_waiting_beat_is_refused(monkeypatch, tmp_path, capsys):
+    # a stalled round without hypotheses leaves the output stage empty at the reset
+    monkeypatch.setattr(directed, "STALL_ROUNDS", [(3, 1), (0, 0), (2, 1)])
+    with pytest.raises(directed.CaseError, match="no beat waits when the core reset comes"):
+        directed.reset_stall(16)
+    monkeypatch.setattr(sys, "argv", ["directed.py", "--out", str(tmp_path)])
+    assert directed.main() == 1
+    assert "reset_stall: no beat waits when the core reset comes" in capsys.readouterr().out
+    assert not (tmp_path / "reset_stall.prog.hex").exists()
+
+
+def test_reset_stall_must_end_on_reports_taken(monkeypatch):
+    monkeypatch.setattr(directed, "STALL_ROUNDS", [(3, 1), (5, 0)])
+    with pytest.raises(directed.CaseError, match="no reports taken after a core reset"):
+        directed.reset_stall(16)
+
+
+def test_late_ready_raises_tready_with_reports_waiting():
+    program = directed.late_ready(16)
+    queue = [value >> 8 for _, value in register_reads(program, directed.REPORT_QUEUE)]
+    assert queue == [2 * directed.LATE_QUEUED - 2, 2 * directed.LATE_ALONE - 2, 0]
+    rises = [line for line in ops(program, pf_ops.TREADY) if (program.lines[line][0] >> 32) & 1]
+    assert len(rises) == 3
+    assert [value for _, value in register_reads(program, directed.REPORT_DROPS)] == [0]
+    assert len(program.block.delivered) == directed.LATE_QUEUED + directed.LATE_ALONE + 2 * 16
+
+
+def test_late_ready_without_a_waiting_report_is_refused(monkeypatch):
+    monkeypatch.setattr(directed, "LATE_ALONE", 0)
+    with pytest.raises(directed.CaseError, match="tvalid is not high before tready rises"):
+        directed.late_ready(16)
+
+
+def test_stall_runs_are_16_lane_only(tmp_path):
+    assert generate("--lanes", 12, "--out", tmp_path).returncode == 0
+    assert not any(name in STALL_NAMES for name in (path.name for path in tmp_path.iterdir()))
+

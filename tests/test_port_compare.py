@@ -131,8 +131,10 @@ def test_wrapper_compares_every_output():
     assert ports(wrapper, "pilotfish") == reference
     outputs = [name for direction, _, name in reference if direction == "output"]
     assert "scan_out" in outputs
+    # the design's tvalid is compared before the late receiver masks it for the bench
     design_side = re.search(r"assign design_ports = \{(.*?)\};", wrapper, re.S).group(1).replace(" ", "").split(",")
-    assert design_side == outputs
+    assert design_side == ["design_tvalid" if name == "m_axis_tvalid" else name for name in outputs]
+    assert ".m_axis_tvalid (design_tvalid)," in wrapper
     names = re.search(r"string names \[PORTS\] = '\{(.*?)\};", wrapper, re.S).group(1)
     assert [name.strip().strip('"') for name in names.split(",")] == outputs
     widths = re.search(r"int widths \[PORTS\] = '\{(.*?)\};", wrapper).group(1).split(",")
@@ -442,3 +444,54 @@ def test_stream_mutant_is_caught_by_an_unlisted_difference(tmp_path, monkeypatch
     texts["first_report_late"] = stream_log("registers", listed)
     assert port_compare.mutant_check(tmp_path, ["registers"], "make", tmp_path, "pilotfish_rb512", 16, None, expected) == 1
     assert "first_report_late: FAIL: not caught" in capsys.readouterr().out
+
+
+# the late receiver
+
+def receiver_log(name, figures="98 beats, 49 headers, 15 after one cycle, 15 back to back, 16 sums kept, longest wait 1388"):
+    lines = [f"PORT COMPARE LANES {name}: design 16, release 1.2 16", f"NOTE {name} cycle 9: CAPABILITY 50460210, 16 lanes",
+             "BENCH PASS", f"PORT RECEIVER {name}: late, {figures}" if figures else None,
+             f"PORT COMPARE {name}: 10 clk edges, 2 ring_clk edges, 3 output changes, 0 port mismatches",
+             f"PORT COMPARE PASS {name}", "simulator exit 0 after 26 s"]
+    return "\n".join(line for line in lines if line) + "\n"
+
+
+def test_late_receiver_goes_to_late_ready_alone(tmp_path):
+    design = write_design(tmp_path / "design.json", ["+test=workload"], 5.555)
+    runs = port_compare.bench_runs(design, [], ["reset_stall", "late_ready"])
+    assert runs["late_ready"] == "+test=late_ready +cases=tests/directed/ +late_ready +period_ns=5.555"
+    assert runs["reset_stall"] == "+test=reset_stall +cases=tests/directed/ +period_ns=5.555"
+    assert "+late_ready" not in runs["workload"]
+
+
+def test_late_receiver_figures_pass():
+    result = port_compare.Result("late_ready", receiver_log("late_ready"), 16)
+    assert result.problems() == []
+    assert "late receiver 98 beats, 49 headers, 15 after one cycle, 15 back to back" in result.line()
+
+
+@pytest.mark.parametrize("figures, problem", [
+    (None, "no figures of the late receiver"),
+    ("0 beats, 0 headers, 0 after one cycle, 0 back to back, 0 sums kept, longest wait 0", "took 0 beats and 0 headers"),
+    ("98 beats, 49 headers, 0 after one cycle, 15 back to back, 16 sums kept, longest wait 9",
+     "no header taken in the cycle after tvalid rose"),
+    ("98 beats, 49 headers, 15 after one cycle, 0 back to back, 16 sums kept, longest wait 9",
+     "no header waited behind the sums before it"),
+    ("98 beats, 49 headers, 15 after one cycle, 15 back to back, 16 sums kept", "no figures of the late receiver"),
+])
+def test_late_receiver_that_did_not_act_fails(figures, problem):
+    problems = port_compare.Result("late_ready", receiver_log("late_ready", figures), 16).problems()
+    assert any(problem in found for found in problems), problems
+
+
+def test_late_receiver_in_another_run_fails():
+    problems = port_compare.Result("reset_stall", receiver_log("reset_stall"), 16).problems()
+    assert problems == ["a late receiver in a run without it"]
+    assert port_compare.Result("reset_stall", receiver_log("reset_stall", None), 16).problems() == []
+
+
+def test_wrapper_gives_both_sides_one_tready():
+    wrapper = WRAPPER.read_text()
+    assert wrapper.count(".m_axis_tready (tready),") == 2
+    assert "assign tready = late ? m_axis_tready & receiver_ready : m_axis_tready;" in wrapper
+    assert 'late = $test$plusargs("late_ready");' in wrapper

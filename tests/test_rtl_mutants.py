@@ -11,32 +11,14 @@ import rtl_mutants  # noqa: E402
 
 @pytest.mark.parametrize("changes", [rtl_mutants.EXTRA_STAGE, rtl_mutants.LANE_RESTART_ON_PLUS,
                                      rtl_mutants.LAG_RESTART_ON_PLUS, rtl_mutants.LANE11_RESTART_ON_PLUS,
-                                     rtl_mutants.STATUS_REPORTS_BIT3])
+                                     rtl_mutants.STATUS_REPORTS_BIT3, rtl_mutants.BEAT_BANK_CLEARED_AT_EDGE,
+                                     rtl_mutants.BEAT_GATE_WITHOUT_RESET, rtl_mutants.READY_ALONE])
 def test_each_change_applies_once(tmp_path, changes):
     rtl_mutants.prepare(ROOT / "rtl" / "files.f", changes, tmp_path / "copy")
     for change in changes:
         assert change.new in (tmp_path / "copy" / "rtl" / change.path).read_text()
     listed = (tmp_path / "copy" / "files.f").read_text().split()
     assert all(pathlib.Path(entry).parent == tmp_path / "copy" / "rtl" for entry in listed)
-
-
-REPORT_BUFFER_CHANGES = [rtl_mutants.READ_GRANT_UNSPACED, rtl_mutants.TABLE_UNHELD, rtl_mutants.ROOM_AT_256]
-
-
-@pytest.mark.parametrize("changes", REPORT_BUFFER_CHANGES)
-def test_report_buffer_changes_apply_once(tmp_path, changes):
-    for change in changes:
-        assert (ROOT / "rtl" / change.path).read_text().count(change.old) == 1, change.old
-    rtl_mutants.prepare(ROOT / "rtl" / "files_rb512.f", changes, tmp_path / "copy")
-    for change in changes:
-        text = (tmp_path / "copy" / "rtl" / change.path).read_text()
-        assert change.new in text and change.old not in text
-    listed = (tmp_path / "copy" / "files.f").read_text().split()
-    assert str(tmp_path / "copy" / "rtl" / "sram_512x64.sv") in listed
-
-
-def test_spacing_message_is_the_wrappers():
-    assert f'$error("{rtl_mutants.SPACING_MESSAGE}")' in (ROOT / "rtl" / "sram_512x64.sv").read_text()
 
 
 def test_missing_anchor_is_refused(tmp_path):
@@ -53,25 +35,11 @@ def test_configuration_reaches_make(tmp_path, monkeypatch):
         stdout = ""
 
     monkeypatch.setattr(rtl_mutants.subprocess, "run", lambda command, **options: seen.append(command) or Finished())
-    rtl_mutants.run_make("directed", tmp_path, "make", ["-k"], "pilotfish_l12")
+    rtl_mutants.run_make("directed", tmp_path, "make", ["-k"], "pilotfish_180")
     rtl_mutants.run_make("latency-rtl", tmp_path, "make")
-    assert seen[0][:4] == ["make", "--no-print-directory", "directed", "CONFIG=pilotfish_l12"]
+    assert seen[0][:4] == ["make", "--no-print-directory", "directed", "CONFIG=pilotfish_180"]
     assert seen[0][-1] == "-k"
     assert not any(word.startswith("CONFIG=") for word in seen[1])
-
-
-def test_bench_runs_share_one_make(tmp_path, monkeypatch):
-    seen = []
-
-    class Finished:
-        returncode = 0
-        stdout = ""
-
-    monkeypatch.setattr(rtl_mutants.subprocess, "run", lambda command, **options: seen.append(command) or Finished())
-    logs = [tmp_path / "table_unheld" / "registers.sim.log", tmp_path / "unmodified" / "registers.sim.log"]
-    rtl_mutants.run_bench(tmp_path, logs, "make", "pilotfish_rb512", 4)
-    assert seen == [["make", "--no-print-directory", "-k", "-j4", "CONFIG=pilotfish_rb512",
-                     f"REPORT_MUTANT_DIR={tmp_path}", *[str(log) for log in logs]]]
 
 
 RUNS_12 = ["restart_lanes", "restart_groups", "restart_top"]
@@ -124,65 +92,73 @@ def test_lane11_mutant_that_fails_restart_lanes_fails_the_target(tmp_path, monke
     assert "lane11_restart_on_plus: FAIL: fails restart_lanes as well" in capsys.readouterr().out
 
 
-def fake_bench(monkeypatch, outcomes):
-    # outcomes[copy][run] is the log's verdict: "pass", "fail", "spacing" (assertion and failed checks), "asserted"
-    # (assertion alone) or "none"
-    seen = {}
+# the report stream's output bank: its gate's reset term and its enable
 
-    def run_bench(scratch, logs, make, config=None, jobs=4):
-        for log in logs:
-            copy, run = log.parent.name, log.name.split(".")[0]
-            seen.setdefault(copy, []).append(run)
-            outcome = outcomes.get(copy, {}).get(run, "pass")
-            lines = {"pass": ["BENCH PASS", "simulator exit 0 after 3 s"],
-                     "fail": ["ERROR backpressure cycle 9 word 20: ring read of 0013 gave data 8f", "BENCH FAIL",
-                              "simulator exit 1 after 3 s"],
-                     "spacing": [f"ERROR: sram_512x64.sv:85: {rtl_mutants.SPACING_MESSAGE}",
-                                 "ERROR registers cycle 9 word 2: beat 9", "BENCH FAIL", "simulator exit 1 after 3 s"],
-                     "asserted": [f"ERROR: sram_512x64.sv:85: {rtl_mutants.SPACING_MESSAGE}", "BENCH PASS",
-                                  "simulator exit 0 after 3 s"],
-                     "none": ["simulator exit 124 after 600 s"]}[outcome]
-            log.write_text("\n".join(lines) + "\n")
-        return 0
+RUNS_STALL = ["restart_lanes", "restart_groups", "status_queue", "reset_stall", "late_ready"]
+CAUGHT_STALL = {"lane_restart_on_plus": ["restart_lanes", "status_queue", "reset_stall", "late_ready"],
+                "lag_restart_on_plus": ["restart_groups"], "status_reports_bit3": ["status_queue", "reset_stall"],
+                "beat_gate_without_reset": ["reset_stall"], "ready_alone": ["status_queue", "reset_stall", "late_ready"]}
 
-    monkeypatch.setattr(rtl_mutants, "run_bench", run_bench)
+
+def fake_stall_runs(monkeypatch, failing):
+    seen = []
+
+    def run_make(target, folder, make, extra=(), config=None):
+        seen.append((folder.name, list(extra)))
+        logs = folder / "checks" / "directed"
+        logs.mkdir(parents=True)
+        for run in RUNS_STALL:
+            fails = run in failing.get(folder.name, ())
+            (logs / f"{run}.{'failed' if fails else 'sim'}.log").write_text("BENCH FAIL\n" if fails else "BENCH PASS\n")
+        return (1 if failing.get(folder.name) else 0), ""
+
+    monkeypatch.setattr(rtl_mutants, "run_make", run_make)
     return seen
 
 
-BENCH_RUNS = ["workload", "registers", "backpressure"]
-KILLED = {"read_grant_unspaced": {"registers": "spacing"}, "table_unheld": {"registers": "spacing"},
-          "room_at_256": {"backpressure": "fail", "registers": "fail"}}
+def test_beat_gate_copy_loses_the_reset_term_alone(tmp_path):
+    rtl_mutants.prepare(ROOT / "rtl" / "files.f", rtl_mutants.BEAT_GATE_WITHOUT_RESET, tmp_path / "copy")
+    text = (tmp_path / "copy" / "rtl" / "report_out.sv").read_text()
+    beat_gate = text[text.index("clock_gate u_beat_gate ("):]
+    assert beat_gate[:beat_gate.index(");")].count(".rst_n       (1'b1)") == 1
+    assert text.count(".rst_n       (rst_n)") == 1
+    assert "always @(posedge beat_clk) begin" in text and "posedge beat_clk or negedge rst_n" not in text
+    assert "assign beat_advance = busy & (~m_axis_tvalid | m_axis_tready);" in text
+    control = tmp_path / "control"
+    rtl_mutants.prepare(ROOT / "rtl" / "files.f", rtl_mutants.BEAT_BANK_CLEARED_AT_EDGE, control)
+    assert (control / "rtl" / "report_out.sv").read_text().count(".rst_n       (rst_n)") == 2
 
 
-def report_buffer(tmp_path, capsys):
-    status = rtl_mutants.report_buffer(ROOT / "rtl" / "files_rb512.f", tmp_path, "make", ["registers"], BENCH_RUNS,
-                                       "backpressure", "pilotfish_rb512")
-    return status, capsys.readouterr().out
+def test_beat_mutants_fail_their_runs(tmp_path, monkeypatch, capsys):
+    seen = fake_stall_runs(monkeypatch, CAUGHT_STALL)
+    assert rtl_mutants.directed(ROOT / "rtl" / "files.f", tmp_path, "make", RUNS_STALL) == 0
+    out = capsys.readouterr().out
+    assert [name for name, _ in seen] == ["unmodified", "lane_restart_on_plus", "lag_restart_on_plus", "status_reports_bit3",
+                                          "beat_bank_cleared_at_edge", "beat_gate_without_reset", "ready_alone"]
+    assert all(extra == ["-k", "DIRECTED_RUNS=" + " ".join(RUNS_STALL)] for _, extra in seen)
+    assert "beat_bank_cleared_at_edge: passes\n" in out
+    assert ("beat_gate_without_reset: fails reset_stall, passes restart_lanes, restart_groups, status_queue, late_ready"
+            in out)
+    assert "ready_alone: fails status_queue, reset_stall, late_ready, passes restart_lanes, restart_groups" in out
+    assert "DIRECTED MUTANTS PASS" in out
 
 
-def test_report_buffer_mutants_are_killed(tmp_path, monkeypatch, capsys):
-    seen = fake_bench(monkeypatch, KILLED)
-    status, out = report_buffer(tmp_path, capsys)
-    assert status == 0, out
-    assert seen == {"unmodified": ["registers", "workload", "backpressure"], "read_grant_unspaced": ["registers"],
-                    "table_unheld": ["registers"], "room_at_256": BENCH_RUNS}
-    assert list(seen)[-1] == "unmodified"
-    assert "room_at_256: fails registers, backpressure" in out
-    assert "read_grant_unspaced registers: bench FAIL, 1 checks failed, 1 read spacing assertions, simulator exit 1" in out
-    assert "REPORT BUFFER MUTANTS PASS" in out
-
-
-@pytest.mark.parametrize("outcomes, problem", [
-    ({**KILLED, "table_unheld": {}}, "table_unheld: FAIL: registers without the read spacing assertion"),
-    ({**KILLED, "read_grant_unspaced": {"registers": "fail"}},
-     "read_grant_unspaced: FAIL: registers without the read spacing assertion"),
-    ({**KILLED, "room_at_256": {"registers": "fail"}}, "room_at_256: FAIL: not caught by backpressure"),
-    ({**KILLED, "unmodified": {"workload": "fail"}}, "unmodified: FAIL: the unmodified copy fails"),
-    ({**KILLED, "unmodified": {"registers": "asserted"}}, "unmodified: FAIL: the unmodified copy fails"),
-    ({**KILLED, "room_at_256": {"backpressure": "none"}}, "room_at_256: FAIL: a run gave no verdict"),
+@pytest.mark.parametrize("failing, problem", [
+    ({"beat_gate_without_reset": []}, "beat_gate_without_reset: FAIL: not caught by reset_stall"),
+    ({"beat_gate_without_reset": ["reset_stall", "late_ready"]}, "beat_gate_without_reset: FAIL: fails late_ready as well"),
+    ({"beat_bank_cleared_at_edge": ["reset_stall"]},
+     "beat_bank_cleared_at_edge: FAIL: the beat_bank_cleared_at_edge copy fails"),
+    ({"ready_alone": ["status_queue"]}, "ready_alone: FAIL: not caught by late_ready"),
+    ({"ready_alone": ["late_ready", "restart_lanes"]}, "ready_alone: FAIL: fails restart_lanes as well"),
 ])
-def test_report_buffer_mutant_that_survives_fails_the_target(tmp_path, monkeypatch, capsys, outcomes, problem):
-    fake_bench(monkeypatch, outcomes)
-    status, out = report_buffer(tmp_path, capsys)
-    assert status == 1
-    assert problem in out and "REPORT BUFFER MUTANTS FAIL" in out
+def test_beat_mutant_that_escapes_fails_the_target(tmp_path, monkeypatch, capsys, failing, problem):
+    fake_stall_runs(monkeypatch, {**CAUGHT_STALL, **failing})
+    assert rtl_mutants.directed(ROOT / "rtl" / "files.f", tmp_path, "make", RUNS_STALL) == 1
+    out = capsys.readouterr().out
+    assert problem in out and "DIRECTED MUTANTS FAIL" in out
+
+
+def test_beat_copies_wait_for_their_runs(tmp_path, monkeypatch):
+    seen = fake_stall_runs(monkeypatch, CAUGHT_STALL)
+    assert rtl_mutants.directed(ROOT / "rtl" / "files.f", tmp_path, "make", RUNS_STALL[:3]) == 0
+    assert [name for name, _ in seen] == ["unmodified", "lane_restart_on_plus", "lag_restart_on_plus", "status_reports_bit3"]
