@@ -220,6 +220,27 @@ def test_failed_runs(text, problem):
     assert problem in port_compare.Result("workload", text).problems()
 
 
+def test_open_bench_run_passes_on_matching_ports():
+    # reset_core's own check fails at 5.555 ns on every RTL; its ports must still match
+    result = port_compare.Result("reset_core", log("reset_core", bench="FAIL", status=1))
+    assert result.problems() == []
+    assert result.line().startswith("reset_core: PASS (the bench's own check fails, listed as open)")
+
+
+@pytest.mark.parametrize("text, problem", [
+    (log("reset_core", compare="FAIL", bench="FAIL", status=1,
+         mismatches=["PORT MISMATCH reset_core sampled at 5.000 ns: irq"]), "ports differ"),
+    (log("reset_core", bench="FAIL", status=1, compare=None), "the bench failed"),
+    (log("reset_core", bench=None, status=1), "the bench gave no verdict"),
+])
+def test_open_bench_run_still_needs_matching_ports(text, problem):
+    assert problem in port_compare.Result("reset_core", text).problems()
+
+
+def test_other_bench_failures_stay_failures():
+    assert "the bench failed" in port_compare.Result("gaps", log("gaps", bench="FAIL", status=1)).problems()
+
+
 def test_lane_counts_pass():
     result = port_compare.Result("workload", log("workload", lanes=12), 12)
     assert result.problems() == []
