@@ -3,6 +3,7 @@
 Each test writes the files that the layout sessions would write, or a small LEF, and runs the checks.
 """
 
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -15,8 +16,10 @@ pytest.importorskip("klayout.db")
 
 
 def run(*arguments):
+    # the views here carry the cell's own name, whatever configuration make exports
+    environment = {key: value for key, value in os.environ.items() if key != "VIEW_NAME"}
     result = subprocess.run([sys.executable, ROOT / "scripts" / "readback.py", *map(str, arguments)],
-                            capture_output=True, text=True)
+                            capture_output=True, text=True, env=environment)
     return result.returncode, result.stdout
 
 
