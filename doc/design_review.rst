@@ -1052,3 +1052,85 @@ B12 to B14 those of the second, with their checks.
        counts the mutant, since it runs the twelve programs alone.
      - ``make directed-mutants`` and ``make l12-directed-mutants`` (in CI):
        the mutant copy fails ``status_queue``; run signoff_16's draws
+
+Release 5.0 review
+------------------
+
+The plan of the 180 MHz grade was reviewed from the requirements, the plan for release 5.0 and the
+kit's SRAM and standard-cell Liberty views at the slow corner (Pilotfish-RTC specification, Release
+5.0). Rows S1 to S5 are its findings; rows S6 to S9 are the changes and weaknesses that the first
+step brought, with their checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Check
+   * - S1
+     - ``m_axis_tready`` through a register moves or repeats beats, since release 1.2 takes the header
+       at edge t and the sums at edge t+1.
+     - high
+     - TREADY is used at the edge that takes the beat, and reaches only the enable of one clock gate
+       over the output bank.
+     - the port comparison with release 1.2 over every run; the path into the gate's enable in run
+       signoff180_01
+   * - S2
+     - A gate enabled by TREADY alone never lets TVALID rise to a receiver that waits for it, and one
+       enabled by TREADY or no beat pending keeps TVALID high through a core reset in a stall. The
+       gate's own clock pin leads its flops by about 0.5 ns.
+     - medium
+     - The enable is a beat pending and TREADY or no beat shown; the gate cell adds the registered
+       core reset. The budget counts from the gate's clock pin.
+     - directed runs ``reset_stall`` and ``late_ready`` in the port comparison, with the mutants
+       ``beat_gate_without_reset`` and ``ready_alone`` (``make directed-mutants``, in CI)
+   * - S3
+     - With ideal clocks every memory read shows about 0.45 ns short at placement and a gate's
+       enable 0.5 ns too kind.
+     - medium
+     - The constraints give each macro clock pin, each gate's clock pin and every register the
+       arrivals of release 4.0's routed tree before the tree; the propagated clocks replace them.
+     - run plan180_01 (placed -0.088 ns, within 0.28 ns)
+   * - S4
+     - A two-cycle read as fallback moves the report stream, the drop rule, REPORT and ``irq`` under
+       the locked bench.
+     - medium
+     - No fallback. Each memory's lead bound is derived from its macro's access (0.34 to 0.50 ns).
+     - the own memory lead check at every sign-off run (``fill-timing``); ``tests/test_checks.py``
+   * - S5
+     - Idle and tracking power bound to release 2.1's absolute figures scaled by 180/160 leave no
+       margin for repair.
+     - low
+     - The own power check keeps the requirements' ratios; the absolute figures are reported beside
+       release 2.1's scaled ones.
+     - the own power check at every sign-off run
+   * - S6
+     - On the benches' 1 ps grid half of 5.555 ns rounds to 2.778 ns, so the clock ran slow and the
+       bench's cycle count drifted; three coalescing runs failed on it.
+     - medium
+     - The bench runs at 100 fs precision, in sign-off and in the project's own simulations.
+     - sign-off's bench: the coalescing runs pass at 5.555 ns
+   * - S7
+     - The locked case ``reset_core`` places its core reset by ring time counted at 7.142 ns a
+       cycle, and at 5.555 ns its fill ends a period late (PERIODS 0x21 for 0x22), for release 4.0's
+       RTL as well. Sign-off's coverage and mutants cannot run while it fails.
+     - high
+     - open; listed in the pending list with its cause
+     - sign-off's bench, coverage and mutants
+   * - S8
+     - Placed timing read unrepaired wires (a nor2_1 into 94 fF), and the ring tree was balanced
+       against the core tree while the planned latencies were still set, so it got no delay and shift
+       hold failed by 0.47 ns.
+     - medium
+     - Slew and load repair end the placement; the flow removes the planned latencies before it
+       balances the ring tree.
+     - run plan180_01; run signoff180_01 (7 buffers at the ring root)
+   * - S9
+     - The registered step flags of the period processor must equal the decoded steps in every
+       cycle.
+     - low
+     - An assertion in the RTL compares them in every simulation.
+     - the bench and the port comparison over every run

@@ -204,6 +204,17 @@ core tree, so buffers (sg13g2_buf_2) are added at the ``ring_clk`` root until th
 at the slow corner are within 0.05 ns. Without them, paths from the ring flops into the core missed
 hold in scan shift by up to 0.29 ns.
 
+At 5.555 ns (release 5.0) the budgets are 0.1167 ns of timed skew and 1.167 ns below the common
+trunk, 0.035 to 0.04 ns under release 2.1's 1.202 ns, and the builder's skew bound drops to 70 ps.
+The tree loses that insertion by moving its branch point down rather than by cutting the leaves: the
+trunk from the root buffer runs as far as the unit and lane gates, whose clock pins stand on the
+root net, so a longer shared trunk leaves less of each register's path below it. The memories keep
+their leads, since each memory clock pin still joins the net above its capture gate and so moves
+with its capture registers. The first whole pass of release 5.0 did not yet reach either budget
+(skew 0.120 ns, 1.318 ns below a trunk of 0.411 ns, run signoff180_01); closing them is the next
+step. The latencies planned before the tree are removed before the ring tree is balanced, because
+with them in place the core tree read 0.9 ns early and the ring tree got no delay.
+
 ``scan_en`` is buffered into a tree by the placement and repair steps, with at most 8 loads on each
 net. The tree stage checks that every scan flop and clock gate reaches the port through buffers and
 inverters alone.

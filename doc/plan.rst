@@ -1171,6 +1171,188 @@ The bench runs the derivative's twelve runs from ``tests/cases/rb512/``, generat
 512 words (Pilotfish-RTC verification plan); the port comparison with release 1.2 lists every
 difference with its cause. The outline is derived in the floorplan chapter.
 
+Release 5.0: the 180 MHz grade
+------------------------------
+
+The receive chain's next converter runs at 720 MS/s, still divided by four, so ``clk`` runs at
+180 MHz (5.555 ns, setup uncertainty 0.1667 ns, hold 0.05 ns). Release 5.0 is that grade of the
+16-lane block. Everything else is release 2.1's: the function cycle for cycle at every port against
+release 1.2, ``LANES`` = 16, the six SRAMs with the 256-word report buffer, the outline (1,674.72 x
+1,118.88 um) with release 1.2's pins, ``ring_clk`` at 20 MHz and scan shift at 25 MHz in eight chains.
+The ports are unchanged. It is a new implementation from RTL to GDS, and the tree builds this grade
+alone; release 4.0's three grades are rebuilt from their release commit by ``make release-4.0``.
+The limits are the 16-lane grade's with two changes: ``clk`` at 5.555 ns and ``power_mw`` at most
+36.0 mW (release 2.1's 30.17 mW scaled by 180/160 is 33.9 mW, the rest is left for repair).
+
+Timing plan
+~~~~~~~~~~~
+
+Release 4.0's RTL was synthesized and placed at 5.555 ns with scan flops, clock gates, on-chip
+variation and uncertainty in, and the endpoints within 0.4 ns of failing were grouped by cause (run
+plan180_01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cause
+     - Endpoints, worst slack (ns), before and after
+     - Fix
+   * - lane loads of the period processor (``res_early_*``, ``res_late_*``)
+     - the step decode of ``cycle`` and ``slot_on`` fans out to 64 registers across 1,600 um
+     - 4, -0.072 (release 4.0); 4, -0.370 (first 180 MHz placement); 2, +0.295
+     - the flags of steps 0 and 1 are registered from the sequencer's next state
+   * - ``m_axis_tready``
+     - 67 enables of the output and skid registers behind a 3.9 ns input delay
+     - 67, +0.199; 1, +0.189
+     - one clock gate over the output bank (RTL changes)
+   * - memory reads
+     - access 5.31 to 5.48 ns at the slow corner with the derate
+     - 16 to 64 a memory, +0.035 to +0.239; unchanged
+     - each memory clock leads its capture registers by its macro's bound (Memory reads)
+   * - read enable of ``u_cand_list``
+     - a 1,359 um wire driven by a nor2_1 before any repair
+     - 2, -0.279; none
+     - slew and load repair at the end of placement
+   * - ``rst_n`` to reset pins
+     - the flow's constraints leave ``test_mode`` free, so the scan reset bypass joins the pin to
+       every reset
+     - none; 16, -0.088
+     - none: in the functional mode the path ends at the reset synchronizer
+
+Placed timing with the fixes is -0.088 ns at the slow corner, within 5% of the period (0.28 ns).
+
+RTL changes
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Ports
+   * - ``report_out``
+     - The output bank (``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``) stands behind its own
+       clock gate at the channel's mouth. Its enable is a beat pending and either ``m_axis_tready``
+       or no beat shown, and the gate cell adds the registered core reset. TVALID can rise while the
+       receiver waits for it, and falls at a core reset during a stall. The skid register keeps the
+       output stage's clock.
+     - unchanged
+   * - ``period_proc``
+     - The flags of slot steps 0 and 1 (``load_step``, ``fold_step``) are registered from the next
+       state of the slot sequencer and equal ``at[0]`` and ``at[1]`` in every cycle, which an
+       assertion checks in every simulation of the RTL.
+     - unchanged
+   * - every memory
+     - keeps its one-cycle read. A two-cycle read would move the report stream, the drop rule, REPORT
+       and ``irq`` under the locked bench and cases, so it is no fallback.
+     - unchanged
+
+Clock latencies before the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ideal clocks, a memory read loses the lead of its macro's clock over the capture registers
+(about 0.45 ns), and a clock gate's enable gains the advance of the gate's own clock pin (about
+0.5 ns). Until the tree is built, the constraints therefore give clock latencies taken from the slow
+corner of release 4.0's routed 16-lane layout (final DEF 22bf9cfb), whose tree gives release 2.1's
+figures (skew 0.105 ns, insertion 1.649 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Early, late (ns)
+   * - every register (the clock, and each gate's output)
+     - 1.438, 1.590 (mean of 6,739 registers)
+   * - memory clock pins
+     - ``u_cand_list`` 0.939, 1.038; ``u_code_table`` 0.927, 1.025; ``u_dwell_store`` 0.743, 0.821;
+       ``u_hyp_table`` 0.816, 0.902; ``u_report_buf`` 0.766, 0.846; ``u_trig_table`` 0.949, 1.049
+   * - clock gate clock pins
+     - each gate its own, 0.671 to 1.469 late; the output bank's gate takes the output stage's
+       (0.843 late)
+
+The latency on a gate's output gives its registers back the registers' mean, since OpenSTA hands a
+pin's latency on to every sink behind it. Once the tree is built the flow reads its constraints
+again, the latencies are removed, and the propagated clocks replace them, before the ring tree is
+balanced against the core tree. ``make planned-tree`` writes the figures again after ``make
+release-4.0``.
+
+Memory reads
+~~~~~~~~~~~~
+
+A read in one cycle needs the memory's clock to lead its capture registers by the access at the slow
+corner with the 5% derate, plus the scan flop's setup (0.33 ns) and the setup uncertainty, less the
+period, plus 0.03 ns of wire and 0.05 ns for the on-chip variation of both clock branches below the
+net that the memory clock shares with its capture gate (about 0.5 ns of tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Access, derated (ns)
+     - Lead bound (ns)
+   * - ``u_code_table``
+     - 256x16
+     - 5.313
+     - 0.34
+   * - ``u_cand_list``, ``u_trig_table``
+     - 256x32
+     - 5.453
+     - 0.48
+   * - ``u_hyp_table``, ``u_report_buf``
+     - 256x64
+     - 5.478
+     - 0.50
+   * - ``u_dwell_store``
+     - 64x64
+     - 5.480
+     - 0.50
+
+The access is the Liberty figure at a 0.107 ns clock slew and 0.01 pF. The own lead check holds each
+memory to its bound, and the write, address and enable paths into each macro are timed against the
+lead by the clock tree's arrivals.
+
+Budgets at 5.555 ns
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Budget
+   * - ``m_axis_tready`` to the output bank's gate
+     - 5.555 - 3.9 - 0.1667, counted from the gate's own clock pin, about 0.8 ns ahead of the mean
+       arrival, less the gate's enable setup (0.2 ns)
+     - about 0.5 ns
+   * - output register to ``m_axis``, input port to first register
+     - 5.555 - 3.9 - 0.1667, and 5.555 - 3.2 - 0.1667
+     - about 1.49 ns and 2.19 ns
+   * - ``clk`` skew
+     - 3% of the period less the 50 ps hold uncertainty
+     - 0.1167 ns
+   * - ``clk`` insertion below the common trunk
+     - 0.1167 / (2 x 0.05)
+     - 1.167 ns (release 2.1: 1.202 ns)
+   * - scan ports
+     - half the core period
+     - 2.7775 ns
+
+The tree builder's skew bound drops from 0.08 to 0.07 ns with the budget. The floorplan chapter's
+clock-tree section gives how the tree meets 1.167 ns below the trunk.
+
+Bench at 5.555 ns
+~~~~~~~~~~~~~~~~~
+
+Half of 5.555 ns is not a whole number of picoseconds, so on the bench's 1 ps grid the clock ran at
+5.556 ns and its cycle count drifted by one every 5,555 cycles. The bench runs at 100 fs precision
+(the design file's bench timescale, and the same override in the project's own simulations). The
+locked case ``reset_core`` places its core reset by ring time counted at 7.142 ns a cycle. At
+5.555 ns the frame shift before it takes 432 cycles, not 336, so the fill ends in period 6, not 5,
+and PERIODS reads 0x21 where the case expects 0x22. Release 4.0's RTL fails it in the same way, and
+the case stays open.
+
 Power
 -----
 
