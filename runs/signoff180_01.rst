@@ -48,7 +48,7 @@ func    typical                          +0.609 / +0.163      +0.598 / +0.118
 func    fast        +0.912 / +0.082      +0.904 / +0.082      +0.900 / +0.068
 shift   slow                             +14.657 / +0.164     +14.660 / +0.164
 shift   typical                          +16.250 / +0.095     +16.239 / +0.097
-shift   fast                                      / +0.038    +17.117 / +0.043
+shift   fast                     +17.136 / +0.038     +17.117 / +0.043
 ======  ==========  ===================  ===================  ===================
 
 Each pair is setup / hold. The flow's stages gave setup at the slow corner of +0.108 ns after the

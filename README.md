@@ -8,24 +8,29 @@ each folded once a period by a shared period processor that interpolates,
 derotates and accumulates over a dwell. It is hardened as one flat macro on
 IHP SG13G2, with six single-port SRAMs, and the chip places four copies.
 
-The block comes in three released grades built by this tree, and earlier
-releases rebuilt from their commits:
+This tree builds release 5.0, the 180 MHz grade `pilotfish_180` (`clk` at
+5.555 ns), which is in progress: its timing plan, RTL changes and first
+whole sign-off run are in, and closure follows (Release 5.0 below). The
+released grades are rebuilt from their release commits:
 
-- Release 4.0, the 512-word report buffer derivative `pilotfish_rb512`:
-  the 16-lane grade with the report buffer on the kit's 512x64 memory (256
-  reports, about 1.6 ms behind a stalled receiver), built beside the two
-  other grades (`make rb512-TARGET`), release commit `8c1dec5`.
+- Release 4.0, commit `8c1dec5`: the 160 MHz grade `pilotfish_160`, the
+  12-lane derivative `pilotfish_l12` and the 512-word report buffer
+  derivative `pilotfish_rb512` (the 16-lane grade with the report buffer on
+  the kit's 512x64 memory), rebuilt and signed off from that commit by
+  `make release-4.0` (run rebuild40_01: three SIGNOFF PASS verdicts, the
+  netlists and final DEFs of run signoff_17). Their limits files and
+  `tests/cases/l12` stay in this tree, and CI checks the 12-lane cases
+  against the model.
 - Release 3.1, the 12-lane derivative `pilotfish_l12` on the 3:2 outline
   at 56% (1,608.48 x 1,073.52 um): release 3.0's netlist on an outline
-  41.76 um narrower, release commit `c974022`, built beside the 16-lane
-  grade (`make l12-TARGET`).
+  41.76 um narrower, release commit `c974022`, part of release 4.0.
 - Release 3.0, the 12-lane derivative as first released: release 2.1's RTL
   at `LANES` = 12 and 160 MHz on an outline of 1,650.24 x 1,073.52 um,
   release commit `5f7e3f6`, rebuilt and signed off from that commit by
   `make release-3.0`.
 - Release 2.1, the 160 MHz grade at lower power (`clk` at 6.25 ns), release
-  commit `4f3934a`, built by this tree as `pilotfish_160` and rebuilt from
-  its commit by `make release-2.1`. Its function is release 2.0's, cycle
+  commit `4f3934a`, rebuilt from its commit by `make release-2.1` (and as
+  `pilotfish_160` by `make release-4.0`). Its function is release 2.0's, cycle
   for cycle at every port.
 - Release 2.0, the first 160 MHz grade, commit `c6e7258`, rebuilt and signed
   off from that commit by `make release-2.0`.
@@ -33,6 +38,42 @@ releases rebuilt from their commits:
   rebuilt and signed off from that commit by `make release-1.2`.
 
 ![routed layout](doc/images/layout.png)
+
+## Release 5.0, the 180 MHz grade (in progress)
+
+`pilotfish_180` is release 2.1's block at `clk` 5.555 ns: the same ports,
+function (cycle for cycle against release 1.2), outline, pins and SRAMs, with
+two RTL changes (one clock gate over the output bank for `m_axis_tready`, and
+registered step flags in the period processor) and clock latencies from
+release 4.0's tree before the tree is built (Pilotfish-RTC specification,
+Release 5.0). Its limits are `signoff/pilotfish_180.limits.toml`. Figures
+come from run signoff180_01 on commit `d944740` and run plan180_01 in
+[runs/](runs/).
+
+| Item | Target | Figure | Run |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench, coverage, mutants, gatesim and record open | signoff180_01 |
+| Setup, hold | at least 0 | +0.074 ns (func slow, `m_axis_tready`), +0.043 ns (shift fast) | signoff180_01 |
+| `power_mw` | at most 36.0 mW | 32.96 mW | signoff180_01 |
+| Placed timing, slow | within 0.28 ns | -0.088 ns | plan180_01 |
+| Memory leads | 0.34 to 0.50 ns by macro | 0.545 to 0.761 ns, read slack +0.128 ns or more | signoff180_01 |
+| `clk` skew, below the trunk | 0.1167 ns, 1.167 ns | 0.120 ns, 1.318 ns (missed) | signoff180_01 |
+| Ports as release 1.2 | no difference | 0 mismatches in 19 runs | signoff180_01, CI |
+| Starting utilization | 56% | 55.5% | signoff180_01 |
+
+Closed in this step: the locked limits, release 4.0 rebuilt by `make
+release-4.0` with three SIGNOFF PASS verdicts and signoff_17's SHA-256 (run
+rebuild40_01), the timing plan, the RTL changes with the directed runs
+`reset_stall` and `late_ready` and their mutants, and the first whole pass.
+
+Open:
+- the locked case `reset_core` fails at 5.555 ns on every RTL, release
+  4.0's too: it places its core reset by ring time counted at 7.142 ns a
+  cycle, and its fill then ends a period late. Sign-off's coverage and
+  mutants cannot run while it fails. All are in `tb/pending`.
+- the own clock budgets (skew and insertion below the trunk).
+- the sign-off record row and the release.
+
 
 ## Targets and results
 
@@ -228,6 +269,9 @@ handoff_rb512_01 and those written again from signoff_16's clean build
 
 ## Closed and open
 
+Release 5.0 is in progress; its closed and open items stand under Release
+5.0 above. What follows is release 4.0's, built by its release commit.
+
 Closed: release 4.0, the 512-word report buffer derivative, with SIGNOFF
 PASS of `signoff/pilotfish_rb512.toml` and every own check from an empty
 build of a clean checkout beside the 16-lane grade and the 12-lane
@@ -355,46 +399,24 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's self-test and the tests of the project's own checks and
-verifies that the three case folders (`tests/cases`, `tests/cases/l12`,
-`tests/cases/rb512`) match the model, and beside them, for each
-configuration (`pilotfish_160`, `pilotfish_l12` and `pilotfish_rb512`) in a
-make of its own, runs the sign-off command's lock, design, bench and
-coverage checks (mutants too for the 16-lane grade and the 512-word
-derivative), the
-idle clocking check on the RTL with its mutants, the port comparison with
-release 1.2 at the configuration's lane count with its mutant, the directed
-first-sample runs with their mutants (at 12 lanes the top-lane run
-restart_top and its lane-11 mutant too) and the latency check on an RTL
-with one register more, and takes the design at 6.25 ns through placement,
-the equivalence proof, the early sign-off run and the floorplan check,
-for the 12-lane derivative the grid's rule for via stacks
-(`stack-rule-check`), and for the 512-word derivative the mutants of its
-report buffer's rules (`report-buffer-mutants`, about 10 minutes, most of
-it runs that end at the bench's report time-out) and the report stream's
-timing with its mutant (`stream-timing`, `stream-timing-mutant`): 17 min 24 s with an empty HOME
-on a clean clone of `210cb70` (18 min 39 s on `8c1dec5`, beside that
-commit's release run). The
-12-lane mutant draw
-runs in its whole sign-off (run signoff_17), not in CI.
+verifies that the case folders (`tests/cases`, `tests/cases/l12`) match the
+model, and for `pilotfish_180` runs the sign-off command's lock, design,
+bench, coverage and mutants checks, the idle clocking check on the RTL with
+its mutants, the port comparison with release 1.2 over the twelve bench
+runs, the two long cases and the five directed runs with its mutant, the
+directed runs with their mutants, and the latency check on an RTL with one
+register more, and takes the design at 5.555 ns through placement, the
+equivalence proof, the early sign-off run and the floorplan check. Its time
+on a clean clone with an empty HOME is given under Release 5.0.
 
-`make l12-TARGET` runs any target for the 12-lane derivative in
-`build/l12`, `make rb512-TARGET` for the 512-word derivative in
-`build/rb512`.
-
-`make signoff` synthesizes the RTL and lays it out to GDS with spares and
-fill for every configuration side by side, then runs each one's whole
-sign-off and own checks, one configuration at a time (for the three
-grades, 75 min 30 s from an empty build in run signoff_17, beside other
-runs; the two 256-word grades took 44 min 44 s on a quiet machine in run
-signoff_15); `make l12-signoff`, `make rb512-signoff` or
-`SIGNOFF_CONFIGS=pilotfish_160` picks one. `make power-breakdown` then splits the
-layout's power by unit and kind. `make handoff` then writes the views for
-the chip into `build/handoff` (GDS, LEF, Liberty at slow and fast, scan
-netlist, chain list and spare map, SPEF at three corners, SDC of both
-modes), and `make handoff-readback` reads each back as a chip would;
-`make l12-handoff` writes the 12-lane derivative's into `build/l12/handoff`,
-with `l12` in every file name, and `make rb512-handoff` the 512-word
-derivative's into `build/rb512/handoff`, with `rb512`. `make pictures-spares` draws the spare map.
+`make signoff` synthesizes the RTL, lays it out to GDS with spares and fill,
+and runs the whole sign-off and the own checks. `make power-breakdown` then
+splits the layout's power by unit and kind, `make handoff` writes the views
+for the chip into `build/handoff`, and `make handoff-readback` reads each
+back as a chip would. `make release-4.0` rebuilds and signs off release
+4.0's three grades from their commit into `build/release_4.0`, and `make
+planned-tree` then writes the clock latencies used before the tree from its
+16-lane layout.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
 kit under `$PDK_ROOT`, the OpenROAD flow platform under `$FLOW_HOME`,
