@@ -147,6 +147,9 @@ clock network's share of it by 40% and the registers' by 44%.
 
 ## 12-lane derivative (release 3.1)
 
+This configuration left the tree with release 5.0; `make release-4.0`
+builds it from commit `8c1dec5`, whose targets this section names.
+
 The derivative `pilotfish_l12` is built from the same tree by
 `make CONFIG=pilotfish_l12 TARGET`, or `make l12-TARGET`, into `build/l12`:
 `design_l12.json` defines `PILOTFISH_LANES=12`, the bench runs the twelve
@@ -208,6 +211,9 @@ in the integration notes' section 12-lane derivative, and the review in
 the design review's rows A1 to A5 (release 3.0's in L1 to L9).
 
 ## 512-word report buffer derivative (release 4.0)
+
+This configuration left the tree with release 5.0; `make release-4.0`
+builds it from commit `8c1dec5`, whose targets this section names.
 
 The derivative `pilotfish_rb512` is built by `make rb512-TARGET` into
 `build/rb512`: `design_rb512.json` defines `PILOTFISH_REPORT_WORDS=512`,
