@@ -61,6 +61,13 @@ come from run signoff180_01 on commit `d944740` and run plan180_01 in
 | Ports as release 1.2 | no difference | 0 mismatches in 19 runs | signoff180_01, CI |
 | Starting utilization | 56% | 55.5% | signoff180_01 |
 
+CI (`make ci`) took 7 min 26 s with an empty HOME on a clean clone of
+`4103de0`, and passed: port comparison 19 of 19 runs, its mutant, the
+directed runs' mutants, idle clocking and latency with their mutants, and
+the flow through placement, proof, early sign-off and floorplan check, with
+sign-off's lock and design passing and bench, coverage and mutants open on
+`reset_core`.
+
 Closed in this step: the locked limits, release 4.0 rebuilt by `make
 release-4.0` with three SIGNOFF PASS verdicts and signoff_17's SHA-256 (run
 rebuild40_01), the timing plan, the RTL changes with the directed runs
