@@ -1058,7 +1058,7 @@ Release 5.0 review
 
 The plan of the 180 MHz grade was reviewed from the requirements, the plan for release 5.0 and the
 kit's SRAM and standard-cell Liberty views at the slow corner (Pilotfish-RTC specification, Release
-5.0). Rows S1 to S5 are its findings; rows S6 to S9 are the changes and weaknesses that the first
+5.0). Rows S1 to S5 are its findings; rows S6 to S11 are the changes and weaknesses that the first
 step brought, with their checks.
 
 .. list-table::
@@ -1134,3 +1134,19 @@ step brought, with their checks.
      - low
      - An assertion in the RTL compares them in every simulation.
      - the bench and the port comparison over every run
+   * - S10
+     - The mutant ``ready_alone`` (a beat taken only while TREADY is high) fails ``late_ready``
+       through a wrong REPORT_QUEUE read and a wait that ends at the bench's watchdog, since the
+       locked bench drives TREADY from its program. The port comparison's late receiver catches it
+       directly (no beat taken), but no make target runs that copy through the comparison. Two of
+       its runs end at the 3 M-cycle watchdog, about 220 s each against a 600 s time-out.
+     - low
+     - open
+     - ``make directed-mutants`` (in CI)
+   * - S11
+     - ``beat_gate_without_reset`` can only fail in a copy whose output bank clears at a clock edge,
+       because the bank's asynchronous reset clears it anyway. The copy without the mutant
+       (``beat_bank_cleared_at_edge``) passes every run.
+     - low
+     - kept as is: the gate's reset term is what the copy tests
+     - ``make directed-mutants`` (in CI)
