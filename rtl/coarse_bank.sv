@@ -80,7 +80,9 @@ module coarse_bank (
     logic [4:0]       cand_written;
 
     assign on = active & coarse_enable;
-    assign busy = judging | (judge_valid != 4'd0) | (read_pending != 2'd0) | cand_write;
+    // a table read raised as the bank turns off keeps the gate open until it has cleared, since the
+    // bank's address takes the code-phase table's port ahead of the others
+    assign busy = judging | (judge_valid != 4'd0) | code_read | (read_pending != 2'd0) | cand_write;
     assign clock_enable = on | busy;
     assign sweeping = running & coarse_enable;
 

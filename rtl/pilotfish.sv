@@ -599,4 +599,44 @@ module pilotfish #(
     assign report_read_last = 1'b0;
 `endif
 
+`ifndef SYNTHESIS
+    // Handshake words in simulation. The response word changes only at its load behind an
+    // acknowledge, and never while the ring may still load the previous word (until the ring's
+    // synchronized acknowledge has fallen). The held request frame changes only at an accepted
+    // update, and never while the core may still read it.
+    logic [33:0] response_seen;
+    logic        response_load = 1'b0;
+    logic        response_open = 1'b0;
+    logic [47:0] frame_seen;
+    logic        frame_load = 1'b0;
+    logic        frame_open = 1'b0;
+
+    always @(posedge clk) begin
+        if (response !== response_seen && !response_load)
+            $error("pilotfish: response word changed from %h to %h with no acknowledge", response_seen, response);
+        else if (response !== response_seen && response_open)
+            $error("pilotfish: response word changed from %h to %h while the ring may still load it", response_seen, response);
+        response_seen <= response;
+        response_load <= u_reg_file.answer_due === 1'b1;
+        if (response_load)
+            response_open <= 1'b1;
+        else if (ring_ack !== 1'b1 && u_ring_if.u_ack_sync.meta !== 1'b1 && u_ring_if.ack_sync !== 1'b1)
+            response_open <= 1'b0;
+    end
+
+    always @(posedge ring_clk) begin
+        if (request_frame !== frame_seen && !frame_load)
+            $error("pilotfish: held request frame changed from %h to %h with no accepted update", frame_seen, request_frame);
+        else if (request_frame !== frame_seen && frame_open)
+            $error("pilotfish: held request frame changed from %h to %h while the core may still read it", frame_seen, request_frame);
+        frame_seen <= request_frame;
+        frame_load <= u_ring_if.accept === 1'b1 && rst_ring_n === 1'b1;
+        if (frame_load)
+            frame_open <= 1'b1;
+        else if (ring_request !== 1'b1 && u_reg_file.u_request_sync.meta !== 1'b1 && u_reg_file.request_sync !== 1'b1 &&
+                 u_reg_file.state === u_reg_file.IDLE)
+            frame_open <= 1'b0;
+    end
+`endif
+
 endmodule

@@ -63,13 +63,11 @@ module reg_file #(
 );
 
     localparam logic [1:0] DONE = 2'b01;
-    localparam logic [1:0] NOT_READY = 2'b10;
     localparam logic [1:0] REJECTED = 2'b11;
 
     // source of the response word
-    localparam logic [1:0] PICK_MAIN = 2'd0;
-    localparam logic [1:0] PICK_SIDE = 2'd1;
-    localparam logic [1:0] PICK_ZERO = 2'd2;
+    localparam logic PICK_MAIN = 1'b0;
+    localparam logic PICK_SIDE = 1'b1;
 
     localparam bit DEEP = REPORT_WORDS > 256;
     localparam logic [4:0] LAST_REGISTER = DEEP ? 5'h18 : 5'h17;
@@ -92,11 +90,11 @@ module reg_file #(
     logic          execute;
     logic          respond;
     logic [1:0]    respond_status;
-    logic [1:0]    respond_pick;
+    logic          respond_pick;
     logic          candidate_clk;
     logic          answer_due;
     logic [1:0]    answer_status;
-    logic [1:0]    answer_pick;
+    logic          answer_pick;
     logic [31:0]   answer_main;
     logic [31:0]   answer_side;
 
@@ -261,16 +259,15 @@ module reg_file #(
         endcase
     end
 
-    // response word, never reset: the ring may be sampling it across a core reset
+    // Response word, never reset: the ring may be sampling it across a core reset. A request that
+    // a reset left raised gets no answer here, since a new word could meet a ring that still loads
+    // the old one behind the cleared acknowledge. The core shows itself ready only once it has seen
+    // the request low, so the ring answers such a request not ready itself.
     always_comb begin
         respond = 1'b0;
         respond_status = DONE;
         respond_pick = PICK_MAIN;
-        if (state == IDLE && request_sync && !ring_ack && !armed) begin
-            respond = 1'b1;
-            respond_status = NOT_READY;
-            respond_pick = PICK_ZERO;
-        end else if (execute && !is_table) begin
+        if (execute && !is_table) begin
             respond = 1'b1;
             if (!reg_mapped || (is_write && (reg_readonly || reg_locked)))
                 respond_status = REJECTED;
@@ -294,11 +291,12 @@ module reg_file #(
     // The response word is loaded one cycle after the acknowledge rises, from its candidates taken at
     // the acknowledge's edge, so that the access decode and the read muxes across the die do not share
     // a cycle. The ring loads the word only once the acknowledge has passed its synchronizer, two ring
-    // clock cycles later, so it reads the same word at the same ring edge.
+    // clock cycles later, so it reads the same word at the same ring edge. Neither gate opens for a
+    // reset, because the ring may still load the word behind an acknowledge that the reset cleared.
     clock_gate u_candidate_gate (
         .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (respond),
+        .rst_n       (1'b1),
+        .enable      (respond & rst_n),
         .test_enable (test_enable),
         .gated_clk   (candidate_clk)
     );
@@ -332,18 +330,14 @@ module reg_file #(
 
     clock_gate u_response_gate (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (1'b1),
         .enable      (answer_due),
         .test_enable (test_enable),
         .gated_clk   (response_clk)
     );
 
     always_ff @(posedge response_clk) begin
-        case (answer_pick)
-            PICK_ZERO: response <= {answer_status, 32'd0};
-            PICK_SIDE: response <= {answer_status, answer_side};
-            default:   response <= {answer_status, answer_main};
-        endcase
+        response <= {answer_status, (answer_pick == PICK_SIDE) ? answer_side : answer_main};
     end
 
     clock_gate u_access_gate (
@@ -358,7 +352,7 @@ module reg_file #(
         if (!rst_n)
             core_ready <= 1'b0;
         else
-            core_ready <= 1'b1;
+            core_ready <= armed;
     end
 
     // configuration bank

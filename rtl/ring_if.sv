@@ -77,11 +77,12 @@ module ring_if (
             request <= 1'b0;
     end
 
-    // held request, never reset: the core may be sampling it across a ring reset
+    // held request, never reset and never clocked in reset: the core may be sampling it across a
+    // ring reset
     clock_gate u_held_gate (
         .clk         (ring_clk),
-        .rst_n       (rst_n),
-        .enable      (accept),
+        .rst_n       (1'b1),
+        .enable      (accept & rst_n),
         .test_enable (test_enable),
         .gated_clk   (held_clk)
     );

@@ -61,14 +61,16 @@ module scheduler (
     logic          write_done;
     logic [7:0]    cand_base;
     logic          cand_pop;
+    logic          cand_added;
     logic          hyp_push;
+    logic          hyp_taken;
 
     assign busy = (state != IDLE) | hyp_write | cand_read;
 
     // The queue registers are clocked by their writes, pushes and takes, the period figures at the
     // boundary, the expansion while it runs, and the hypothesis word only as it is written.
     assign sched_enable = running | busy | queue_clear | cand_queue_write | hyp_queue_write | cand_push | hyp_take;
-    assign queue_enable = queue_clear | cand_queue_write | hyp_queue_write | cand_push | cand_pop | hyp_push | hyp_take;
+    assign queue_enable = queue_clear | cand_queue_write | hyp_queue_write | cand_added | cand_pop | hyp_push | hyp_taken;
     assign level_enable = period_start & running;
     assign expand_enable = sched_enable & (~running | period_start | (state != IDLE) | (delay != 5'd0));
     assign word_enable = running & ~period_start & (state == EXPAND) & write_done & (remaining != 4'd0);
@@ -106,9 +108,12 @@ module scheduler (
     );
 
     // The queue registers follow every write and take, while all decisions and addresses of a
-    // period use the figures latched at its boundary.
-    assign cand_pop = (state == EXPAND) & write_done & (remaining == 4'd0);
-    assign hyp_push = hyp_write & hyp_grant;
+    // period use the figures latched at its boundary. A disable clears the queues a cycle before the
+    // engine stops, so an update that lands once the engine has stopped is dropped.
+    assign cand_pop = running & (state == EXPAND) & write_done & (remaining == 4'd0);
+    assign cand_added = running & cand_push;
+    assign hyp_push = running & hyp_write & hyp_grant;
+    assign hyp_taken = running & hyp_take;
     assign cand_tail_base = cand_base + cand_level[7:0];
 
     always_ff @(posedge queue_clk or negedge rst_n) begin
@@ -130,9 +135,9 @@ module scheduler (
             hyp_count <= queue_wdata[16:8];
         end else begin
             cand_head <= cand_head + 8'(cand_pop);
-            cand_count <= cand_count + 9'(cand_push) - 9'(cand_pop);
-            hyp_head <= hyp_head + 8'(hyp_take);
-            hyp_count <= hyp_count + 9'(hyp_push) - 9'(hyp_take);
+            cand_count <= cand_count + 9'(cand_added) - 9'(cand_pop);
+            hyp_head <= hyp_head + 8'(hyp_taken);
+            hyp_count <= hyp_count + 9'(hyp_push) - 9'(hyp_taken);
         end
     end
 
