@@ -1020,7 +1020,8 @@ most significant bit first. The frame formats and status codes are in Pilotfish-
 
    * - Step of one access
      - ``ring_clk`` cycles
-   * - shift the request in, ``ring_shift`` high
+   * - shift a whole new request in, ``ring_shift`` high (before every
+       update, a retry included)
      - 48
    * - update, ``ring_update`` high and ``ring_shift`` low
      - 1
@@ -1029,10 +1030,10 @@ most significant bit first. The frame formats and status codes are in Pilotfish-
    * - shift the response out while the next request goes in
      - 48
 
-One access thus takes 57 cycles, or 2.85 us at 20 MHz. It ends within the 8 cycles only while ``clk``
-runs and the core is out of reset, and otherwise answers not ready. The frame crosses into the core
-through a handshake with a two-stage synchronizer in each direction, so ``ring_clk`` needs no relation
-to ``clk`` in functional mode.
+One access thus takes 57 cycles, or 2.85 us at 20 MHz. A core reset ends it with not ready. While
+``clk`` is stopped it stays busy, and it ends once ``clk`` runs again. The frame crosses into the
+core through a handshake with a two-stage synchronizer in each direction, so ``ring_clk`` needs no
+relation to ``clk`` in functional mode.
 
 Scan
 ----

@@ -186,12 +186,15 @@ sample that carries ``period_strobe`` high is chip 0 of a period, and
 ``s_axis_tvalid`` lengthens a period and never shortens one.
 
 Samples are ignored while the engine is disabled or filling the code-phase
-table. Once the engine is enabled it waits for the first strobe (state
-*seeking*) and starts period 0 at that sample (state *running*). From then
-on every 255th valid sample must carry the strobe. A strobe on any other
-sample (misplaced) or a chip-0 sample without it (missing) is a sync error.
-The error clears CONTROL.ENABLE, sets IRQ_STATUS.SYNC_ERROR and disables
-the engine as a software disable does (see Disabling the engine).
+table. Once the engine is enabled it seeks the strobe (state *seeking*).
+The first strobe taken into the port register at the fifth rising edge of
+``clk`` after the edge that sets CONTROL.ENABLE (or the edge that ends the
+fill), or at a later edge, starts period 0 (state *running*). An earlier
+strobe is ignored. From then on every 255th valid sample must carry the
+strobe. A strobe on any other sample (misplaced) or a chip-0 sample without
+it (missing) is a sync error. The error clears CONTROL.ENABLE, sets
+IRQ_STATUS.SYNC_ERROR and disables the engine as a software disable does
+(see Disabling the engine).
 
 A sample passes exactly four registers, so it is in the accumulators after
 the fourth rising edge of ``clk``, counting the edge that takes it into the
@@ -247,6 +250,13 @@ derivative, below). A report that finds fewer than two
 free words in the buffer is dropped whole and counted in REPORT_DROPS. The
 engine never waits for the receiver.
 
+The interval between a header beat and its sums beat is not part of the
+interface, and a receiver must take the sums beat whenever it comes. The
+stream timing figures of the specification hold with the output stage
+empty. After a stall the interval depends on what waited in the output
+stage and on report writes and ring accesses that meet the read of the sums
+word.
+
 Register ring
 -------------
 
@@ -271,9 +281,11 @@ in.
 
 At a rising edge with ``ring_update`` high and ``ring_shift`` low, a read
 or write is handed to the core and bits 47:46 of the frame register become
-00 (busy). An update while an access is still open, or with ``ring_shift``
-high, is ignored. When the access ends, at the first edge with
-``ring_shift`` low, the frame register is loaded with the response.
+00 (busy). An update of a frame whose operation is 00 or 11 is ignored,
+and the frame register keeps its contents. An update while an access is
+still open, or with ``ring_shift`` high, is also ignored. When the access
+ends, at the first edge with ``ring_shift`` low, the frame register is
+loaded with the response.
 
 .. list-table:: Response frame
    :header-rows: 1
@@ -285,8 +297,8 @@ high, is ignored. When the access ends, at the first edge with
    * - 45:32
      - address of the access
    * - 31:0
-     - read data; for a write, the data written; zero when not ready; no
-       meaning when rejected
+     - read data; for a write, the write data of the request, all 32 bits
+       as sent; zero when not ready; no meaning for a rejected read
 
 An access ends within 8 ``ring_clk`` cycles of its update while ``clk``
 runs and the core is out of reset. The host waits that long with
@@ -305,10 +317,16 @@ mean:
        a cut write to a register is lost with the reset, and a cut write to
        a table may or may not have taken effect
    * - 11 rejected
-     - the address is not mapped, or is locked in the engine's present
-       state; nothing changed
+     - the address is not mapped, is read only (a write), or is locked in
+       the engine's present state; nothing changed
    * - 00 busy
      - no response yet
+
+The status codes share their values with the operations, so an update of a
+frame that still holds a response executes it. A done response is taken as
+a read of its address, and a not ready response as a write of zero to its
+address. The host therefore shifts a whole new request in before every
+update, a retry included.
 
 The request frame that the core reads, and the response word that the ring
 reads, are held stable by the handshake and are never reset, so a reset of
@@ -437,7 +455,8 @@ filled. Reads are always accepted.
      - PERIODS
      - read, write clears
      - 0
-     - 23:0 periods started since the engine began running, saturating
+     - 23:0 periods started in every run since the last write or core
+       reset, saturating; an enable does not clear it
    * - 0x0017
      - IRQ_COALESCE
      - read, write
@@ -467,7 +486,8 @@ events below and stay set until software clears them.
    * - SWEEP
      - a coarse sweep of 16 groups completes
    * - FILL_DONE
-     - a code-phase table fill completes
+     - a code-phase table fill completes, one cycle after STATUS.FILL
+       clears
 
 Report interrupt coalescing
 ---------------------------
@@ -608,11 +628,14 @@ fewer, is rejected.
    * - 3
      - cos/sin table
      - 256 x 32
-     - 11:0 cos, 27:16 sin, each Q1.10 two's complement; other bits unused
+     - 11:0 cos, 27:16 sin, each Q1.10 two's complement; other bits are
+       stored and read back, and the engine ignores them
    * - 4
      - dwell store
      - 64 x 64
-     - four words for each lane; the layout is internal
+     - four words for each lane; the layout is internal, and words written
+       through the window do not affect later dwells, which start from
+       their hypotheses
    * - 5
      - report buffer
      - 256 x 64
@@ -621,8 +644,10 @@ fewer, is rejected.
 For a 64-bit table a write of half 0 is held in a staging register and a
 write of half 1 writes the whole word, so half 0 is written first. A read
 of half 0 reads the whole word and returns bits 31:0, and a read of half 1
-returns bits 63:32 of the word that the last half-0 read fetched. For the
-smaller tables half 0 reads and writes the word directly.
+returns bits 63:32 of the word that the last half-0 read fetched. All three
+64-bit tables share one staging register and one fetch register, and a read
+of half 0 leaves the staging register unchanged. For the smaller tables
+half 0 reads and writes the word directly.
 
 Memory contents are never reset. The code-phase table is filled by the
 block itself after every core reset and every POLY or SEED write, which
@@ -701,6 +726,9 @@ Concurrent requests
      - accepted; the engine starts when the fill ends
    * - ring access to the report buffer while reports are being sent
      - served; the report stream waits a cycle
+   * - report write and an output-stage read of the report buffer in one
+       cycle
+     - the write; the read waits a cycle
    * - a lane whose dwell ends at the boundary where it is reassigned
      - the next hypothesis starts at that boundary with no idle period
    * - several lanes need a hypothesis at one boundary

@@ -1145,6 +1145,10 @@ the largest rate at which reports are written (32 words in a period of 255 cycle
 interval figures are from simulations of the RTL of both depths under the bench with a probe of the
 header writes and beats (workload and backpressure runs).
 
+The interval between a header that waited in the output stage during a stall and its sums, with the
+receiver ready, is free in every grade. It is not part of the interface, and a receiver must take the
+sums beat whenever it comes.
+
 Resets with more than 128 reports waiting
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
