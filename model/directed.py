@@ -8,8 +8,8 @@ import pilotfish as pf
 from pilotfish import CAPABILITY, CONTROL, STATUS, LANE_MASK, THRESHOLD, TEMPLATE_MASK
 from pilotfish import CAND_QUEUE, HYP_QUEUE, REPORT_QUEUE, REPORTS, SWEEPS, PERIODS, CAND_DROPS, ENABLE, COARSE_EN
 from pilotfish import REPORT_DROPS
-from pilotfish import CAND_LIST, PERIOD, Lane, table_address
-from cases import Program, CaseError, delay_word
+from pilotfish import CAND_LIST, CODE_TABLE, PERIOD, Lane, table_address
+from cases import Program, CaseError, delay_word, MID_PERIOD, RING_NS
 
 ROOT = Path(__file__).resolve().parent.parent
 DIRECTED_DIR = ROOT / "tests" / "directed"
@@ -447,10 +447,218 @@ def late_ready(lanes):
     return p
 
 
+# The ring clock of 50 ns is nine core cycles of 5.555 ns and 5 ps, and a ring access lands at nearly
+# the same core cycle of every ring period. A round of 10000 core cycles spans exactly 1111 ring
+# cycles and starts at the same phase of the two clocks as the round before. Delaying the stream of
+# each round by one more cycle moves the disable one cycle earlier in the period until it slips to
+# the next ring edge, and nine rounds place it on nine neighbouring cycles.
+CORE_NS = 5.555
+ROUND_CYCLES = 10000
+ROUND_SHIFTS = 9
+ACCESS_CYCLES = round(114 * RING_NS / CORE_NS)
+
+# a write executes 48.5 ring cycles after the first ring edge of its frame, then passes the request
+# synchronizer and the decode
+WRITE_LEAD = round(48.5 * RING_NS / CORE_NS) + 3
+
+# the engine sees the strobe five cycles after the testbench drives it
+START_DELAY = 5
+
+
+def round_wait(rounds, accesses, cycles):
+    # core cycles left in a whole number of rounds after the ring accesses and the other waits
+    left = rounds * ROUND_CYCLES - accesses * ACCESS_CYCLES - cycles
+    if left <= 0:
+        raise CaseError("a round takes more than %d cycles" % (rounds * ROUND_CYCLES))
+    return left
+
+
+def disable_lead(cycle):
+    # wait from the first sample to the disable write, so that the rounds centre on the cycle
+    return cycle - WRITE_LEAD - ROUND_SHIFTS // 2
+
+
+# period of each round in which the disable lands, the first that expands candidates
+EXPAND_PERIOD = 3
+
+
+def disable_queues(lanes):
+    # every lag a candidate, four templates, every lane
+    # in each round the disable lands in the middle of the first period that expands candidates, so
+    # that some rounds meet the last template of a candidate
+    # CAND_QUEUE, HYP_QUEUE and STATUS read after each disable
+    p = Program("disable_queues", lanes)
+    p.code(0xB8, 0x01)
+    for delay, amplitude_i, amplitude_q in LANE_TARGETS:
+        p.target(delay, amplitude_i, amplitude_q)
+    p.noise(2, 0x9B05688C)
+    p.wait_fill()
+    p.read(CAPABILITY)
+    p.write(THRESHOLD, 0)
+    p.write(TEMPLATE_MASK, 0xF)
+
+    cycle = PERIOD * EXPAND_PERIOD + START_DELAY + MID_PERIOD
+    lead = disable_lead(cycle)
+    for shift in range(ROUND_SHIFTS):
+        p.write(CONTROL, ENABLE | COARSE_EN)
+        p.wait_fill()
+        if shift:
+            p.wait(shift, "delay the stream by %d cycle%s" % (shift, "s" if shift > 1 else ""))
+        p.stream(EXPAND_PERIOD + 1, feed=EXPAND_PERIOD)
+        if p.block.cand_count < 16:
+            raise CaseError("%d candidates queued for the period of the disable" % p.block.cand_count)
+        p.wait(lead)
+        p.disable_in_period()
+        for address in (CAND_QUEUE, HYP_QUEUE, STATUS):
+            p.read(address)
+        p.wait_stream()
+        p.wait(round_wait(1, 5, shift + lead), "wait for the end of the round")
+    p.end()
+    p.counts = "%d disables near cycle %d of period %d" % (ROUND_SHIFTS, cycle - PERIOD * EXPAND_PERIOD,
+                                                           EXPAND_PERIOD)
+    return p
+
+
+class StuckWord(pf.Pilotfish):
+    """The block with every tracking lane loading one code-phase word as its lag state."""
+
+    def __init__(self, lanes, word):
+        super().__init__(lanes)
+        self.word = word
+
+    def _accumulate(self, samples_i, samples_q):
+        if self.coarse:
+            super()._accumulate(samples_i, samples_q)
+            return
+        table = self.code_table
+        self.code_table = [table[self.word]] * len(table)
+        try:
+            super()._accumulate(samples_i, samples_q)
+        finally:
+            self.code_table = table
+
+
+# odd period of each round whose start the disable precedes by one cycle, the second of group 1
+TABLE_PERIOD = 3
+TABLE_WORDS = (1, 200)
+TABLE_HYPOTHESES = [13.5, 54.5]
+
+
+def table_word():
+    # window word of the next group, read by the bank at the start of the second period of a group
+    group = (TABLE_PERIOD % 32 - 1) // 2
+    return 16 * (group + 1) % 256
+
+
+def table_program(lanes, block=None):
+    p = Program("disable_table", lanes)
+    if block is not None:
+        p.block = block
+    p.code(0xB8, 0x01)
+    for delay, amplitude_i, amplitude_q in LANE_TARGETS:
+        p.target(delay, amplitude_i, amplitude_q)
+    p.noise(2, 0x1F83D9AC)
+    p.wait_fill()
+    p.read(CAPABILITY)
+    p.load_trig([0])
+    p.write(THRESHOLD, 0x1FFFF)
+    p.write(LANE_MASK, (1 << len(TABLE_HYPOTHESES)) - 1)
+
+    lead = disable_lead(PERIOD * TABLE_PERIOD + START_DELAY - 1)
+    tracked = p.block.dwell_periods + 3
+    accesses = 5 + len(TABLE_WORDS) + 2 * len(TABLE_HYPOTHESES)
+    for shift in range(ROUND_SHIFTS):
+        # sweep with no candidate, disabled one cycle before the period start
+        p.write(CONTROL, ENABLE | COARSE_EN)
+        p.wait_fill()
+        if shift:
+            p.wait(shift, "delay the stream by %d cycle%s" % (shift, "s" if shift > 1 else ""))
+        p.stream(TABLE_PERIOD + 1, feed=TABLE_PERIOD)
+        if p.block.period % 2 == 0:
+            raise CaseError("disable before the start of even period %d" % p.block.period)
+        p.wait(lead)
+        p.disable_in_period()
+        for word in TABLE_WORDS:
+            p.read(table_address(CODE_TABLE, word))
+        p.wait_stream()
+
+        # one dwell of tracking with the coarse bank off
+        p.preload_hypotheses(0, [(delay_word(chips), 0, 0) for chips in TABLE_HYPOTHESES])
+        p.write(CONTROL, ENABLE)
+        p.wait_fill()
+        p.stream(tracked)
+        p.wait_stream()
+        p.wait_reports()
+        p.write(CONTROL, 0)
+        p.wait(round_wait(3, accesses, shift + lead + PERIOD * tracked), "wait for the end of the round")
+    p.end()
+    return p
+
+
+def disable_table(lanes):
+    # no candidate, two lanes
+    # in each round the disable lands near the cycle before the bank sees the start of an odd
+    # period, where it reads the window word of the next group
+    # code-phase words read after each disable, then one dwell of tracking on the two lanes
+    stuck = table_word()
+    table = pf.code_table(0xB8, 0x01)
+    for word in TABLE_WORDS:
+        if table[word] == table[stuck]:
+            raise CaseError("code-phase word %d equals word %d" % (word, stuck))
+
+    p = table_program(lanes)
+    if len(p.block.delivered) != ROUND_SHIFTS * len(TABLE_HYPOTHESES):
+        raise CaseError("expected a report for every hypothesis of every round")
+
+    # every report must change if the lanes load the bank's word
+    stuck_program = table_program(lanes, StuckWord(lanes, stuck))
+    same = [number for number, (report, other) in enumerate(zip(p.block.delivered, stuck_program.block.delivered))
+            if report.sums == other.sums]
+    if same:
+        raise CaseError("reports %s keep their sums with word %d loaded" % (same, stuck))
+    p.counts = "%d disables near the start of period %d, word %d read by the bank" % (
+        ROUND_SHIFTS, TABLE_PERIOD, stuck)
+    return p
+
+
+# core resets of the bench's lengths from the acknowledge of a read to two ring_clk cycles after it,
+# then ring resets from the update of a read to past its acknowledge
+HANDSHAKE_CORE_LEADS = range(15)
+HANDSHAKE_CORE_CYCLES = (3, 4)
+HANDSHAKE_RING_LEADS = range(0, 12, 2)
+
+
+def reset_handshake(lanes):
+    # a cut access is collected whatever its status, but a done read must carry its data
+    # the RTL's own assertion checks both handshake words in every cycle
+    p = Program("reset_handshake", lanes)
+    p.wait_fill()
+    p.read(CAPABILITY)
+    for cycles in HANDSHAKE_CORE_CYCLES:
+        for lead in HANDSHAKE_CORE_LEADS:
+            p.read_start(CAPABILITY)
+            if lead:
+                p.wait(lead)
+            p.core_reset(cycles)
+            p.collect(any_status=True)
+    p.wait_fill()
+    for lead in HANDSHAKE_RING_LEADS:
+        p.read_start(CAPABILITY)
+        if lead:
+            p.wait(lead)
+        p.ring_reset(3)
+        p.collect(any_status=True)
+    p.read(CAPABILITY)
+    p.end()
+    p.counts = "%d core resets, %d ring resets" % (len(HANDSHAKE_CORE_CYCLES) * len(HANDSHAKE_CORE_LEADS),
+                                                  len(HANDSHAKE_RING_LEADS))
+    return p
+
+
 def scenarios(lanes):
     # the 16-lane set keeps its released runs and adds the stall runs, a smaller derivative adds its top lane
     return ([restart_lanes, restart_groups] + ([restart_top] if lanes < pf.LANES else []) + [status_queue]
-            + ([reset_stall, late_ready] if lanes == pf.LANES else []))
+            + ([reset_stall, late_ready, disable_queues, disable_table, reset_handshake] if lanes == pf.LANES else []))
 
 
 def banner(lanes):

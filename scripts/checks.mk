@@ -153,7 +153,7 @@ reset-xcheck: $(CHECK_DIR)/reset_xcheck.log
 # exactly 8 words waiting
 .PHONY: directed directed-cases directed-mutants
 DIRECTED_CASES := tests/directed
-DIRECTED_RUNS := restart_lanes restart_groups status_queue reset_stall late_ready
+DIRECTED_RUNS := restart_lanes restart_groups status_queue reset_stall late_ready disable_queues disable_table reset_handshake
 DIRECTED_DIR := $(CHECK_DIR)/directed
 directed-cases:
 	$(PYTHON) model/directed.py --lanes $(LANES) --out $(DIRECTED_CASES) --check

@@ -77,6 +77,44 @@ BEAT_GATE_WITHOUT_RESET = [Change(
 READY_ALONE = [Change("report_out.sv", "    assign beat_advance = busy & (~m_axis_tvalid | m_axis_tready);\n",
                       "    assign beat_advance = busy & m_axis_tready;\n")]
 
+# the queues take the updates of the cycle after a disable's clear
+QUEUE_UPDATES_AFTER_STOP = [
+    Change("scheduler.sv", "    assign cand_pop = running & (state == EXPAND)", "    assign cand_pop = (state == EXPAND)"),
+    Change("scheduler.sv", "    assign cand_added = running & cand_push;", "    assign cand_added = cand_push;"),
+    Change("scheduler.sv", "    assign hyp_push = running & hyp_write & hyp_grant;", "    assign hyp_push = hyp_write & hyp_grant;"),
+    Change("scheduler.sv", "    assign hyp_taken = running & hyp_take;", "    assign hyp_taken = hyp_take;"),
+]
+
+# the coarse bank's gate may close on a raised code-phase table read
+CODE_READ_OUTSIDE_BUSY = [Change(
+    "coarse_bank.sv", "(judge_valid != 4'd0) | code_read | (read_pending", "(judge_valid != 4'd0) | (read_pending")]
+
+# the response word and its candidates are clocked through a core reset
+ANSWER_GATES_IN_RESET = [
+    Change("reg_file.sv", "        .rst_n       (1'b1),\n        .enable      (respond & rst_n),\n",
+           "        .rst_n       (rst_n),\n        .enable      (respond),\n"),
+    Change("reg_file.sv", "        .rst_n       (1'b1),\n        .enable      (answer_due),\n",
+           "        .rst_n       (rst_n),\n        .enable      (answer_due),\n"),
+]
+
+# the held request frame is clocked through a ring reset
+HELD_GATE_IN_RESET = [Change(
+    "ring_if.sv", "        .rst_n       (1'b1),\n        .enable      (accept & rst_n),\n",
+    "        .rst_n       (rst_n),\n        .enable      (accept),\n")]
+
+# the core answers a request left raised by a reset with a not-ready word of its own, and shows itself
+# ready at once
+ANSWER_AFTER_RESET = [
+    Change("reg_file.sv", "        if (execute && !is_table) begin\n",
+           "        if (state == IDLE && request_sync && !ring_ack && !armed) begin\n"
+           "            respond = 1'b1;\n"
+           "            respond_status = 2'b10;\n"
+           "        end else if (execute && !is_table) begin\n"),
+    Change("reg_file.sv", "        response <= {answer_status, (answer_pick == PICK_SIDE) ? answer_side : answer_main};",
+           "        response <= {answer_status, (answer_status == 2'b10) ? 32'd0 : (answer_pick == PICK_SIDE) ? answer_side : answer_main};"),
+    Change("reg_file.sv", "            core_ready <= armed;", "            core_ready <= 1'b1;"),
+]
+
 
 def sources(list_path):
     # entries resolve from the repository root first and from the list's folder second, as make does
@@ -170,6 +208,13 @@ DIRECTED_MUTANTS = (
     ("beat_gate_without_reset", BEAT_GATE_WITHOUT_RESET, "reset_stall",
      ("restart_lanes", "restart_groups", "status_queue", "late_ready")),
     ("ready_alone", READY_ALONE, "late_ready", ("restart_lanes", "restart_groups")),
+    ("queue_updates_after_stop", QUEUE_UPDATES_AFTER_STOP, "disable_queues",
+     ("restart_lanes", "restart_groups", "status_queue", "disable_table", "reset_handshake")),
+    ("code_read_outside_busy", CODE_READ_OUTSIDE_BUSY, "disable_table",
+     ("restart_lanes", "restart_groups", "status_queue", "disable_queues", "reset_handshake")),
+    ("answer_gates_in_reset", ANSWER_GATES_IN_RESET, "reset_handshake", ()),
+    ("held_gate_in_reset", HELD_GATE_IN_RESET, "reset_handshake", ()),
+    ("answer_after_reset", ANSWER_AFTER_RESET, "reset_handshake", ("restart_lanes", "restart_groups", "status_queue")),
 )
 
 
@@ -189,15 +234,19 @@ def directed(list_path, scratch, make, runs, config=None):
             print(f"{name}: FAIL: {error}")
             problems += 1
             continue
-        returncode, output = run_make("directed", folder, make, ["-k", f"DIRECTED_RUNS={' '.join(runs)}"], config)
+        returncode, output = run_make("directed", folder, make, ["-k", "-j4", f"DIRECTED_RUNS={' '.join(runs)}"], config)
         verdicts = {}
         for run in runs:
-            logs = [folder / "checks" / "directed" / f"{run}.{kind}.log" for kind in ("sim", "failed")]
-            text = "".join(log.read_text(errors="replace") for log in logs if log.exists())
-            lines = text.splitlines()
-            verdicts[run] = "PASS" if "BENCH PASS" in lines else "FAIL" if "BENCH FAIL" in lines else None
-            shown = [line for line in lines if line.startswith("ERROR ")][:3]
-            print(f"{name} {run}: bench {verdicts[run] or 'gave no verdict'}")
+            # a run that the make rule moved aside failed, on the bench's checks or on an assertion in
+            # the RTL, which leaves the bench's own verdict standing
+            passed = folder / "checks" / "directed" / f"{run}.sim.log"
+            failed = folder / "checks" / "directed" / f"{run}.failed.log"
+            log = failed if failed.exists() else passed
+            lines = log.read_text(errors="replace").splitlines() if log.exists() else []
+            judged = "BENCH PASS" in lines or "BENCH FAIL" in lines
+            verdicts[run] = None if not judged else "FAIL" if log == failed else "PASS"
+            shown = [line for line in lines if line.startswith(("ERROR ", "ERROR:"))][:3]
+            print(f"{name} {run}: run {verdicts[run] or 'gave no verdict'}")
             for line in shown:
                 print(f"    {line}")
         if any(verdict is None for verdict in verdicts.values()):

@@ -17,6 +17,8 @@ NAMES = ["restart_lanes.prog.hex", "restart_lanes.exp.hex", "restart_groups.prog
          "status_queue.prog.hex", "status_queue.exp.hex"]
 TOP_NAMES = ["restart_top.prog.hex", "restart_top.exp.hex"]
 STALL_NAMES = ["reset_stall.prog.hex", "reset_stall.exp.hex", "late_ready.prog.hex", "late_ready.exp.hex"]
+FAULT_RUNS = ["disable_queues", "disable_table", "reset_handshake"]
+FAULT_NAMES = [run + suffix for run in FAULT_RUNS for suffix in (".prog.hex", ".exp.hex")]
 
 
 def generate(*arguments, cwd=ROOT):
@@ -33,9 +35,9 @@ def test_committed_cases_match():
     result = generate("--check")
     assert result.returncode == 0, result.stdout
     assert [line.split()[0] for line in result.stdout.splitlines()] == [
-        "restart_lanes", "restart_groups", "status_queue", "reset_stall", "late_ready"]
+        "restart_lanes", "restart_groups", "status_queue", "reset_stall", "late_ready"] + FAULT_RUNS
     committed = sorted(path.name for path in directed.DIRECTED_DIR.glob("*.hex"))
-    assert committed == sorted(NAMES + STALL_NAMES)
+    assert committed == sorted(NAMES + STALL_NAMES + FAULT_NAMES)
 
 
 def test_banner_names_the_lane_count(tmp_path):
@@ -49,7 +51,7 @@ def test_banner_names_the_lane_count(tmp_path):
 
 def test_16_lane_banner_is_unchanged(tmp_path):
     assert generate("--out", tmp_path).returncode == 0
-    assert sorted(path.name for path in tmp_path.iterdir()) == sorted(NAMES + STALL_NAMES)
+    assert sorted(path.name for path in tmp_path.iterdir()) == sorted(NAMES + STALL_NAMES + FAULT_NAMES)
     text = (tmp_path / "restart_lanes.prog.hex").read_text()
     assert text.startswith(directed.BANNER + "\n")
     assert "0211000050460210 // read capability" in text
@@ -207,7 +209,8 @@ def test_make_runs_every_16_lane_case():
     names = [scenario.__name__ for scenario in directed.scenarios(directed.pf.LANES)]
     assert "status_queue" in names and "reset_stall" in names and "late_ready" in names
     assert make_list("checks.mk", "DIRECTED_RUNS") == names
-    assert make_list("port_compare.mk", "PORT_COMPARE_DIRECTED") == names
+    # release 1.2 has the faults that these runs catch, so its ports differ there
+    assert make_list("port_compare.mk", "PORT_COMPARE_DIRECTED") == [name for name in names if name not in FAULT_RUNS]
 
 
 def test_status_mutant_masks_bit_3_of_the_count(tmp_path):

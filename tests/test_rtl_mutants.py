@@ -135,7 +135,7 @@ def test_beat_mutants_fail_their_runs(tmp_path, monkeypatch, capsys):
     out = capsys.readouterr().out
     assert [name for name, _ in seen] == ["unmodified", "lane_restart_on_plus", "lag_restart_on_plus", "status_reports_bit3",
                                           "beat_bank_cleared_at_edge", "beat_gate_without_reset", "ready_alone"]
-    assert all(extra == ["-k", "DIRECTED_RUNS=" + " ".join(RUNS_STALL)] for _, extra in seen)
+    assert all(extra == ["-k", "-j4", "DIRECTED_RUNS=" + " ".join(RUNS_STALL)] for _, extra in seen)
     assert "beat_bank_cleared_at_edge: passes\n" in out
     assert ("beat_gate_without_reset: fails reset_stall, passes restart_lanes, restart_groups, status_queue, late_ready"
             in out)
@@ -162,3 +162,53 @@ def test_beat_copies_wait_for_their_runs(tmp_path, monkeypatch):
     seen = fake_stall_runs(monkeypatch, CAUGHT_STALL)
     assert rtl_mutants.directed(ROOT / "rtl" / "files.f", tmp_path, "make", RUNS_STALL[:3]) == 0
     assert [name for name, _ in seen] == ["unmodified", "lane_restart_on_plus", "lag_restart_on_plus", "status_reports_bit3"]
+
+
+FAULT_COPIES = {
+    "queue_updates_after_stop": ("scheduler.sv", "    assign cand_added = cand_push;"),
+    "code_read_outside_busy": ("coarse_bank.sv", "(judge_valid != 4'd0) | (read_pending"),
+    "answer_gates_in_reset": ("reg_file.sv", "        .rst_n       (rst_n),\n        .enable      (respond),"),
+    "held_gate_in_reset": ("ring_if.sv", "        .rst_n       (rst_n),\n        .enable      (accept),"),
+    "answer_after_reset": ("reg_file.sv", "            core_ready <= 1'b1;"),
+}
+
+
+@pytest.mark.parametrize("name", sorted(FAULT_COPIES))
+def test_fault_copy_carries_its_fault(tmp_path, name):
+    entry = [case for case in rtl_mutants.DIRECTED_MUTANTS if case[0] == name]
+    assert len(entry) == 1
+    path, text = FAULT_COPIES[name]
+    rtl_mutants.prepare(ROOT / "rtl" / "files.f", entry[0][1], tmp_path / "copy")
+    assert text in (tmp_path / "copy" / "rtl" / path).read_text()
+    assert text not in (ROOT / "rtl" / path).read_text()
+
+
+def test_assertion_fails_a_run_that_the_bench_passed(tmp_path, monkeypatch, capsys):
+    # the make rule moves a run aside on a non-zero exit, with the bench's own pass in its log
+    runs = ["reset_handshake"]
+
+    def run_make(target, folder, make, extra=(), config=None):
+        logs = folder / "checks" / "directed"
+        logs.mkdir(parents=True)
+        caught = folder.name in ("answer_gates_in_reset", "held_gate_in_reset", "answer_after_reset")
+        text = "ERROR: pilotfish.sv:1: pilotfish: response word changed\nBENCH PASS\n" if caught else "BENCH PASS\n"
+        (logs / f"reset_handshake.{'failed' if caught else 'sim'}.log").write_text(text)
+        return (1 if caught else 0), ""
+
+    monkeypatch.setattr(rtl_mutants, "run_make", run_make)
+    assert rtl_mutants.directed(ROOT / "rtl" / "files.f", tmp_path, "make", runs) == 0
+    out = capsys.readouterr().out
+    assert "answer_after_reset: fails reset_handshake" in out
+    assert "    ERROR: pilotfish.sv:1: pilotfish: response word changed" in out
+
+
+def test_assertion_missed_fails_the_target(tmp_path, monkeypatch, capsys):
+    def run_make(target, folder, make, extra=(), config=None):
+        logs = folder / "checks" / "directed"
+        logs.mkdir(parents=True)
+        (logs / "reset_handshake.sim.log").write_text("BENCH PASS\n")
+        return 0, ""
+
+    monkeypatch.setattr(rtl_mutants, "run_make", run_make)
+    assert rtl_mutants.directed(ROOT / "rtl" / "files.f", tmp_path, "make", ["reset_handshake"]) == 1
+    assert "held_gate_in_reset: FAIL: not caught by reset_handshake" in capsys.readouterr().out
