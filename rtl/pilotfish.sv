@@ -634,7 +634,7 @@ module pilotfish #(
         if (frame_load)
             frame_open <= 1'b1;
         else if (ring_request !== 1'b1 && u_reg_file.u_request_sync.meta !== 1'b1 && u_reg_file.request_sync !== 1'b1 &&
-                 u_reg_file.state === u_reg_file.IDLE)
+                 u_reg_file.state === 2'd0)
             frame_open <= 1'b0;
     end
 `endif
