@@ -104,11 +104,13 @@ Checks
      - no difference in any run
      - 4 min
    * - ``directed``
-     - the bench on the RTL with ``restart_lanes`` and ``restart_groups``,
-       whose lane periods and coarse groups start on a -1 chip, and at 12
-       lanes ``restart_top``, in which lane 11 does the same
-     - every run passes, and the case files equal their generator's
-     - 5 s
+     - the bench on the RTL with the directed runs of ``tests/directed``
+       (Pilotfish-RTC verification, Directed first-sample runs and the
+       sections after it), and at 12 lanes ``restart_top``, in which lane
+       11 restarts on a -1 chip
+     - every run passes with no assertion of the RTL raised, and the case
+       files equal their generator's
+     - 1 min
 
 Run times are those of run signoff_06 on the routed netlist of 16 lanes,
 with the checks under ``make -j4`` beside the sign-off command, and most of
@@ -164,9 +166,12 @@ fails there and passes on the unchanged copy. The read-back of the
 hand-off compares the pins of the LEF with release 1.2's pin list in
 ``flow/pins_release_1.2.txt`` (``scripts/compare_pins.py``).
 
-``directed-mutants`` runs the directed runs on copies of the RTL whose lane
-windows or coarse lags restart only on a +1 first chip, and passes only if
-each copy fails the run meant for it and an unchanged copy passes. At 12
+``directed-mutants`` runs the directed runs on copies of the RTL that each
+carry one fault, and passes only if each copy fails the run meant for it,
+the runs listed as spared pass on it, and an unchanged copy passes every
+run. A run fails on the bench's verdict or on an assertion of the RTL,
+which ends the simulation with a non-zero status while the bench may still
+print its own pass. At 12
 lanes ``restart_top`` takes lane 11 into LANE_MASK through bit 11 and
 tracks it on lags that start every period on a -1 chip, and a further copy
 breaks the restart of lane 11 alone. That copy failed ``restart_top`` with
@@ -532,11 +537,18 @@ Each script has been seen to fail on a bad input. The tests in
        restart away from a first sample; a dump without the strobe; the
        workload on an RTL with one register more on the sample path
      - tests, ``make latency-mutant``
-   * - directed first-sample runs
+   * - directed runs
      - a lane or a coarse lag that restarts only on a +1 first chip, each
-       in a copy of the RTL; a case file changed by hand
+       in a copy of the RTL; a case file changed by hand; the copies of the
+       RTL listed under Directed runs of the disable and handshake faults
+       in Pilotfish-RTC verification
      - ``make directed-mutants``, manual run of ``model/directed.py
        --check``
+   * - handshake words in the RTL
+     - the response word and the held request frame clocked in reset, and
+       a not-ready word of the core's own after a short core reset, each in
+       a copy of the RTL
+     - ``make directed-mutants`` (``reset_handshake``)
    * - power breakdown
      - an instance missing from its table or unknown to the netlist, a row
        whose parts do not add up, a table whose total differs from its

@@ -493,17 +493,23 @@ in the release 1.1 and 1.2 reviews belong to release 1.2's commit
      - ``make port-compare`` (``registers``, ``reset_core``,
        ``reset_ring``); sign-off ``crossings``
    * - GR7
-     - A core reset in the cycle after an acknowledge keeps the new
-       response word from loading. During reset the word is reloaded every
-       cycle, as in release 1.2, but one cycle later, so a ring that had
-       already caught the acknowledge could read a word a cycle older.
-     - low
-     - No change. The ring answers not ready itself while the core is in
-       reset, and reads a word only behind an acknowledge, which reset
-       clears. A difference needs a reset within one core cycle of the
-       acknowledge and a ring edge between the two.
-     - ``make port-compare`` (``reset_core``); the case is not driven
-       exactly by any run
+     - A core reset clears the acknowledge while the ring's synchronizer
+       may still carry it, for up to two ``ring_clk`` cycles, and the ring
+       loads the response word behind it in that time.
+     - medium
+     - The response word and its candidates are never clocked in a core
+       reset, and the core gives no answer of its own to a request that the
+       reset left raised (the ring answers it not ready), so the word holds
+       until the ring's synchronized acknowledge has fallen. A reset
+       asserted at the edge that raises the acknowledge clears it within
+       that cycle, before the word is loaded, and a ring synchronizer that
+       catches that short pulse in a netlist loads the word of the access
+       before.
+     - an RTL assertion in every simulation; the directed run
+       ``reset_handshake`` (core resets from the acknowledge to two
+       ``ring_clk`` cycles after it) and its mutants
+       ``answer_gates_in_reset`` and ``answer_after_reset``. The short
+       pulse at the acknowledge's own edge is not simulated: open
    * - GR8
      - The skid register now takes every arriving word. If a word arrived
        while the skid register held one, that word would be lost.
@@ -1059,7 +1065,8 @@ Release 5.0 review
 The plan of the 180 MHz grade was reviewed from the requirements, the plan for release 5.0 and the
 kit's SRAM and standard-cell Liberty views at the slow corner (Pilotfish-RTC specification, Release
 5.0). Rows S1 to S5 are its findings; rows S6 to S11 are the changes and weaknesses that the first
-step brought, with their checks.
+step brought, with their checks. Rows S12 to S14 are faults of the RTL that the locked programs do
+not reach, with their mends (row GR7 holds the fourth).
 
 .. list-table::
    :header-rows: 1
@@ -1150,3 +1157,26 @@ step brought, with their checks.
      - low
      - kept as is: the gate's reset term is what the copy tests
      - ``make directed-mutants`` (in CI)
+   * - S12
+     - A disable clears both queues one edge before the engine leaves RUN, and the scheduler's last
+       push and pop, a coarse candidate write or a period-processor take of that cycle then landed
+       after the clear (CAND_QUEUE head 1, count 511, with the engine disabled).
+     - high
+     - Every queue update is qualified with ``running``, so nothing updates a queue after its
+       clear.
+     - directed run ``disable_queues`` and its mutant ``queue_updates_after_stop``
+   * - S13
+     - The coarse bank's clock gate could close with a code-phase table read raised at the edge at
+       which the bank turns off, and the table's address multiplexer, which puts the bank first,
+       then sent every later access to that window word.
+     - high
+     - The raised read counts as busy and keeps the gate open until it clears. The other units'
+       requests to shared ports already keep their gates open.
+     - directed run ``disable_table`` and its mutant ``code_read_outside_busy``
+   * - S14
+     - The held request frame sat behind a gate that opens in reset, so a ring reset loaded it with
+       the reset frame while the core could still read it.
+     - medium
+     - The gate opens only for an accepted update out of reset. An RTL assertion checks in every
+       simulation that the frame changes only at an accepted update.
+     - directed run ``reset_handshake`` (six ring resets) and its mutant ``held_gate_in_reset``

@@ -899,7 +899,8 @@ behaviour).
        with not ready
      - the core leaves reset at the second rising edge after the rise and takes its inputs from
        the third. It then fills the code-phase table (about 280 cycles), and the ring refuses
-       updates with not ready for at most three ``ring_clk`` cycles
+       updates with not ready for at most three ``ring_clk`` cycles, counted from the ring's
+       answer to a request that the reset left raised if there was one
      - keep ``clk`` running and hold ``rst_n`` low over at least three rising ``clk`` edges
    * - ``ring_rst_n``
      - ``ring_shift`` and ``ring_update`` are ignored and the frame reads not ready. The core keeps
@@ -1030,10 +1031,11 @@ most significant bit first. The frame formats and status codes are in Pilotfish-
    * - shift the response out while the next request goes in
      - 48
 
-One access thus takes 57 cycles, or 2.85 us at 20 MHz. A core reset ends it with not ready. While
-``clk`` is stopped it stays busy, and it ends once ``clk`` runs again. The frame crosses into the
-core through a handshake with a two-stage synchronizer in each direction, so ``ring_clk`` needs no
-relation to ``clk`` in functional mode.
+One access thus takes 57 cycles, or 2.85 us at 20 MHz. A core reset ends it with not ready, unless
+the core acknowledged it just before, when it ends with its own response. While ``clk`` is stopped
+it stays busy, and it ends once ``clk`` runs again. The frame crosses into the core through a
+handshake with a two-stage synchronizer in each direction, so ``ring_clk`` needs no relation to
+``clk`` in functional mode.
 
 Scan
 ----

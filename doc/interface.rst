@@ -330,11 +330,17 @@ update, a retry included.
 
 The request frame that the core reads, and the response word that the ring
 reads, are held stable by the handshake and are never reset, so a reset of
-one domain alone never changes data that the other side is sampling. Only
-the request and acknowledge registers are reset. After a core reset the
-core answers a request that it finds already raised with not ready, without
-executing it, and takes requests only after it has seen the request line
-low once. An access that the core has taken is executed exactly once.
+one domain alone never changes data that the other side is sampling. The
+frame is loaded only by an accepted update and the response word only
+behind an acknowledge, and neither is clocked while its domain is in reset.
+Only the request, acknowledge and ready registers are reset. A core reset
+clears the acknowledge while the ring's synchronizer may still carry it, so
+an access acknowledged just before the reset can still end with its own
+response. After a core reset the core shows itself ready, and takes
+requests, only after it has seen the request line low once. A request that
+the reset left raised is therefore answered not ready by the ring itself,
+and the core never executes it. An access that the core has taken is
+executed exactly once.
 
 Registers
 ---------
@@ -695,13 +701,16 @@ clock after its reset input rises, and takes its inputs from the third.
      - samples are ignored, ``m_axis_tvalid``, ``status`` and ``irq`` are
        low, every register returns to its reset value (IRQ_COALESCE to
        0x0001, and both coalescing counters to 0), ring accesses end with
-       not ready. The ring keeps running
+       not ready unless the core acknowledged them just before. The ring
+       keeps running
    * - ``rst_n`` rises
      - the core starts a table fill; a report cut in mid-transfer is not
        resumed, so the receiver sees a header beat where it expected sums.
        The ring learns that the core is ready through a synchronizer, and
-       until then (at most three ``ring_clk`` cycles) it refuses an update
-       with not ready and without passing it to the core
+       until then it refuses an update with not ready and without passing it
+       to the core. That takes at most three ``ring_clk`` cycles, counted
+       from the ring's answer to a request that the reset left raised if
+       there was one
    * - ``ring_rst_n`` low
      - ``ring_shift`` and ``ring_update`` are ignored and the frame register
        reads not ready (0b10 in bits 47:46, zeros below). The core keeps its

@@ -274,8 +274,10 @@ Clocks, resets and test
 mode. The ring hands a frame to ``reg_file`` with a level handshake through
 a two-stage synchronizer in each direction, and the frame is held stable by
 the protocol while the request is synchronized. The held frame and the
-response word have no reset. The core also passes a ready flag to the ring,
-so that a request raised while the core is in reset ends with not ready.
+response word have no reset and are not clocked in reset. The core also
+passes a ready flag to the ring, so that a request raised while the core is
+in reset, or left raised by a core reset, ends with not ready from the ring
+itself and no response word changes under a pending capture.
 
 Both resets are active low and are synchronized to their own clock on both
 edges, so that assertion is as clean as release. Every core register, and in
@@ -1181,8 +1183,9 @@ Release 5.0: the 180 MHz grade
 The receive chain's next converter runs at 720 MS/s, still divided by four, so ``clk`` runs at
 180 MHz (5.555 ns, setup uncertainty 0.1667 ns, hold 0.05 ns). Release 5.0 is that grade of the
 16-lane block. Everything else is release 2.1's: the function cycle for cycle at every port against
-release 1.2, ``LANES`` = 16, the six SRAMs with the 256-word report buffer, the outline (1,674.72 x
-1,118.88 um) with release 1.2's pins, ``ring_clk`` at 20 MHz and scan shift at 25 MHz in eight chains.
+release 1.2 (except where release 5.0 mends a fault of release 1.2, RTL changes below), ``LANES`` =
+16, the six SRAMs with the 256-word report buffer, the outline (1,674.72 x 1,118.88 um) with release
+1.2's pins, ``ring_clk`` at 20 MHz and scan shift at 25 MHz in eight chains.
 The ports are unchanged. It is a new implementation from RTL to GDS, and the tree builds this grade
 alone; release 4.0's three grades are rebuilt from their release commit by ``make release-4.0``.
 The limits are the 16-lane grade's with two changes: ``clk`` at 5.555 ns and ``power_mw`` at most
@@ -1251,6 +1254,21 @@ RTL changes
      - keeps its one-cycle read. A two-cycle read would move the report stream, the drop rule, REPORT
        and ``irq`` under the locked bench and cases, so it is no fallback.
      - unchanged
+   * - ``scheduler``
+     - Every update of the candidate and hypothesis queues is qualified with ``running``. A disable
+       clears the queues one edge before the engine stops, so nothing updates a queue after its
+       clear.
+     - CAND_QUEUE, HYP_QUEUE and ``status`` read 0 after every disable
+   * - ``coarse_bank``
+     - A raised code-phase table read counts as busy, so the bank's gate stays open until the read
+       has cleared, and the table is released when the bank turns off.
+     - lanes and the table window keep their addressed words after a disable
+   * - ``reg_file``, ``ring_if``
+     - The gates of the response word, its candidates and the held request frame open only for a
+       load, never for a reset. The core shows itself ready to the ring only once it has seen the
+       request low after a reset, and gives no answer of its own to a request that the reset left
+       raised, which the ring answers not ready.
+     - ``ring_out`` after a core or ring reset that cuts an access
 
 Clock latencies before the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

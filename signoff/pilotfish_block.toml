@@ -80,9 +80,9 @@ reason = "core-ready flag to the ring through sync_2ff"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_if.request_frame"]
-reason = "held frame, stable while the request passes its synchronizer; the core reads it only behind the synchronized request"
+reason = "held frame, loaded only by an accepted update and never clocked in a ring reset, so it holds while the request passes its synchronizer; the core reads it only behind the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_file.response"]
-reason = "response word, stable while the acknowledge passes its synchronizer; the ring loads it only behind the synchronized acknowledge"
+reason = "response word, loaded only behind an acknowledge and never clocked in a core reset, so it holds until the ring's synchronized acknowledge has fallen; the ring loads it only behind that acknowledge"
