@@ -628,26 +628,44 @@ HANDSHAKE_CORE_CYCLES = (3, 4)
 HANDSHAKE_RING_LEADS = range(0, 12, 2)
 
 
+# a register address that nothing maps, so a write to it is rejected
+UNMAPPED = 0x001E
+
+
+def handshake_access(p, turn):
+    # a register read, a rejected write and a table read in turn, whose response words differ from
+    # what the access logic shows while the core is in reset
+    if turn % 3 == 0:
+        p.read_start(CAPABILITY)
+    elif turn % 3 == 1:
+        p.write_start(UNMAPPED, 0x5A5A0000 + turn)
+    else:
+        p.read_start(table_address(CODE_TABLE, turn))
+
+
 def reset_handshake(lanes):
     # a cut access is collected whatever its status, but a done read must carry its data
     # the RTL's own assertion checks both handshake words in every cycle
     p = Program("reset_handshake", lanes)
     p.wait_fill()
     p.read(CAPABILITY)
+    turn = 0
     for cycles in HANDSHAKE_CORE_CYCLES:
         for lead in HANDSHAKE_CORE_LEADS:
-            p.read_start(CAPABILITY)
+            handshake_access(p, turn)
             if lead:
                 p.wait(lead)
             p.core_reset(cycles)
             p.collect(any_status=True)
-    p.wait_fill()
+            p.wait_fill()
+            turn += 1
     for lead in HANDSHAKE_RING_LEADS:
-        p.read_start(CAPABILITY)
+        handshake_access(p, turn)
         if lead:
             p.wait(lead)
         p.ring_reset(3)
         p.collect(any_status=True)
+        turn += 1
     p.read(CAPABILITY)
     p.end()
     p.counts = "%d core resets, %d ring resets" % (len(HANDSHAKE_CORE_CYCLES) * len(HANDSHAKE_CORE_LEADS),
