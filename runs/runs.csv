@@ -79,3 +79,6 @@ signoff_16,signoff,0.397,0.000,0.049,,0,755173,figures of pilotfish_rb512; make 
 handoff_rb512_02,handoff,,,,,,,make rb512-handoff and rb512-handoff-readback on the clean build of signoff_16: every view but the GDS and every read-back report byte-identical to handoff_rb512_01; GDS XOR 0 of 39 layers changed
 signoff_17,signoff,0.397,0.000,0.049,,0,755173,figures of pilotfish_rb512; make signoff --record on a clean clone of fae31e0: SIGNOFF PASS of all three configurations with 29 checks each (lock passed) and every own check; record rows unchanged; netlists and final DEFs as signoff_15 and signoff_rb512_02; 75 min 30 s
 release_09,release,0.397,0.000,0.049,,0,755173,signoff run --release of pilotfish_rb512 pilotfish_160 pilotfish_l12 on 8c1dec5 with signoff_17's build: SIGNOFF PASS of each with 30 checks; lock 60 files; record 20/20 19/19 19/19
+signoff180_01,signoff,0.074,0.000,0.043,,0,,make signoff on main at d944740 (180 MHz RTL and flow): SIGNOFF OPEN with 25 passed; bench/coverage/mutants/gatesim open on reset_core; record open; own CLOCKS failed (skew 0.120 ns; 1.318 ns below the trunk)
+signoff180_02,signoff,0.079,0.000,0.045,,0,760390,make signoff on main at 6011c26 (queue/coarse-bank/handshake mends): SIGNOFF FAIL; the sign-off bench did not build on an enum item named through the hierarchy in the RTL assertion (fixed in ba5b7af); netlist and DEF as signoff180_03
+signoff180_03,signoff,0.079,0.000,0.045,,0,760390,make signoff SIGNOFF_ARGS=--record on a clean clone of c9293e9: 24 passed; record failed only on its pending row (removed in 5b92500); bench/coverage/mutants/gatesim open on reset_core; own CLOCKS failed on 1.332 ns below the trunk (skew 0.103 ns met); 22 min 32 s
