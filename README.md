@@ -9,8 +9,9 @@ derotates and accumulates over a dwell. It is hardened as one flat macro on
 IHP SG13G2, with six single-port SRAMs, and the chip places four copies.
 
 This tree builds release 5.0, the 180 MHz grade `pilotfish_180` (`clk` at
-5.555 ns), which is in progress: its timing plan, RTL changes and first
-whole sign-off run are in, and closure follows (Release 5.0 below). The
+5.555 ns), which is in progress: its timing plan, RTL changes, the mends of
+three faults that the locked programs do not reach and a recorded whole
+sign-off run are in, and closure follows (Release 5.0 below). The
 released grades are rebuilt from their release commits:
 
 - Release 4.0, commit `8c1dec5`: the 160 MHz grade `pilotfish_160`, the
@@ -42,44 +43,63 @@ released grades are rebuilt from their release commits:
 ## Release 5.0, the 180 MHz grade (in progress)
 
 `pilotfish_180` is release 2.1's block at `clk` 5.555 ns: the same ports,
-function (cycle for cycle against release 1.2), outline, pins and SRAMs, with
-two RTL changes (one clock gate over the output bank for `m_axis_tready`, and
-registered step flags in the period processor) and clock latencies from
-release 4.0's tree before the tree is built (Pilotfish-RTC specification,
-Release 5.0). Its limits are `signoff/pilotfish_180.limits.toml`. Figures
-come from run signoff180_01 on commit `d944740` and run plan180_01 in
-[runs/](runs/).
+outline, pins and SRAMs, and release 1.2's function cycle for cycle except
+where it mends a fault of release 1.2. Its RTL changes are one clock gate
+over the output bank for `m_axis_tready`, registered step flags in the
+period processor, and the mends of three faults: queue updates that landed
+after a disable's clear, a code-phase table read left raised behind the
+coarse bank's closed gate, and handshake words clocked in a reset or
+reloaded while the other side could still load them. Clock latencies come
+from release 4.0's tree before the tree is built (Pilotfish-RTC
+specification, Release 5.0). Its limits are
+`signoff/pilotfish_180.limits.toml`. Figures come from run signoff180_03, a
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `c9293e9`,
+and run plan180_01, in [runs/](runs/). The commits after `c9293e9` change
+only the directed run `reset_handshake`, the documents, the record and the
+pending list. Run signoff180_04, `make signoff` on `5b92500` with the same
+netlist and final DEF, gave the verdict with the record row in place.
 
 | Item | Target | Figure | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench, coverage, mutants, gatesim and record open | signoff180_01 |
-| Setup, hold | at least 0 | +0.074 ns (func slow, `m_axis_tready`), +0.043 ns (shift fast) | signoff180_01 |
-| `power_mw` | at most 36.0 mW | 32.96 mW | signoff180_01 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed (lock and record too); bench, coverage, mutants and gatesim open on `reset_core` | signoff180_04 |
+| Setup, hold | at least 0 | +0.079 ns (func slow, `m_axis_tready`), +0.045 ns (shift fast) | signoff180_03 |
+| `power_mw` | at most 36.0 mW | 33.10 mW | signoff180_03 |
+| Synthesized cells | about 31,000, at most 62,000 | 29,753 | signoff180_03 |
 | Placed timing, slow | within 0.28 ns | -0.088 ns | plan180_01 |
-| Memory leads | 0.34 to 0.50 ns by macro | 0.545 to 0.761 ns, read slack +0.128 ns or more | signoff180_01 |
-| `clk` skew, below the trunk | 0.1167 ns, 1.167 ns | 0.120 ns, 1.318 ns (missed) | signoff180_01 |
-| Ports as release 1.2 | no difference | 0 mismatches in 19 runs | signoff180_01, CI |
-| Starting utilization | 56% | 55.5% | signoff180_01 |
+| Memory leads | 0.34 to 0.50 ns by macro | 0.536 to 0.719 ns, read slack +0.110 ns or more | signoff180_03 |
+| `clk` skew, below the trunk | 0.1167 ns, 1.167 ns | 0.103 ns, 1.332 ns (missed) | signoff180_03 |
+| Ports as release 1.2 | no difference | 0 mismatches in 19 runs | signoff180_03, CI |
+| Faults of the disable and the handshake | a directed run each, failing before the mend | `disable_queues`, `disable_table`, `reset_handshake` pass; five copies of the RTL, one for each fault, fail them | CI |
+| Starting utilization | 56% | 55.5% | CI |
 
-CI (`make ci`) took 7 min 26 s with an empty HOME on a clean clone of
-`4103de0`, and passed: port comparison 19 of 19 runs, its mutant, the
-directed runs' mutants, idle clocking and latency with their mutants, and
-the flow through placement, proof, early sign-off and floorplan check, with
-sign-off's lock and design passing and bench, coverage and mutants open on
-`reset_core`.
+CI (`make ci`) took 15 min 53 s (953 s) with an empty HOME on a clean clone
+of `5b92500`, and passed: the model's and the checks' tests (411), the port
+comparison 19 of 19 runs with its mutant, the eight directed runs on twelve
+copies of the RTL (one unchanged), idle clocking and latency with their mutants,
+and the flow through placement, proof, early sign-off and floorplan check,
+with sign-off's lock and design passing and bench, coverage and mutants
+open on `reset_core`.
 
-Closed in this step: the locked limits, release 4.0 rebuilt by `make
-release-4.0` with three SIGNOFF PASS verdicts and signoff_17's SHA-256 (run
-rebuild40_01), the timing plan, the RTL changes with the directed runs
-`reset_stall` and `late_ready` and their mutants, and the first whole pass.
+Closed: the locked limits, release 4.0 rebuilt by `make release-4.0` with
+three SIGNOFF PASS verdicts and signoff_17's SHA-256 (run rebuild40_01),
+the timing plan, the RTL changes with the directed runs `reset_stall`,
+`late_ready`, `disable_queues`, `disable_table` and `reset_handshake` and
+their mutants, the RTL assertion over both handshake words in every
+simulation, the `clk` skew budget, and the sign-off record row.
 
 Open:
 - the locked case `reset_core` fails at 5.555 ns on every RTL, release
   4.0's too: it places its core reset by ring time counted at 7.142 ns a
   cycle, and its fill then ends a period late. Sign-off's coverage and
   mutants cannot run while it fails. All are in `tb/pending`.
-- the own clock budgets (skew and insertion below the trunk).
-- the sign-off record row and the release.
+- the own budget of the `clk` insertion below the trunk (1.332 ns against
+  1.167 ns).
+- a core reset asserted at the very edge that raises the ring acknowledge
+  clears it within that cycle, before the response word is loaded, so a
+  ring synchronizer that catches the short pulse loads the word of the
+  access before. The simulations have no delays and cannot show it
+  (Pilotfish-RTC design review, row GR7).
+- closure and the release.
 
 
 ## Targets and results
@@ -401,9 +421,10 @@ metal-only fix and signs off release 1.2 (run rebuild12_01);
 `RELEASE_TARGETS='signoff signoff-1.1 signoff-1.0'` also signs off the two
 earlier releases there. The ECO stages of release 1.1 (`eco/eco.mk`,
 `flow/eco_*.tcl`) and the metal-only stages of release 1.2
-(`eco/respin/respin.mk`, `flow/respin_*.tcl`) stay in the tree as the
-block's method of change after tape-out; as committed they work on release
-1.0's and 1.1's databases, in that commit.
+(`eco/respin/respin.mk`, `flow/respin_*.tcl`) stay in the tree, outside the
+build and CI, as the block's method of change after tape-out; they run at
+commit `0f30438` (`make release-1.2`) on release 1.0's and 1.1's databases.
+Release 5.0's mends go into a new layout from synthesis, so it needs no ECO.
 
 ## Building and testing
 
@@ -416,7 +437,7 @@ verifies that the case folders (`tests/cases`, `tests/cases/l12`) match the
 model, and for `pilotfish_180` runs the sign-off command's lock, design,
 bench, coverage and mutants checks, the idle clocking check on the RTL with
 its mutants, the port comparison with release 1.2 over the twelve bench
-runs, the two long cases and the five directed runs with its mutant, the
+runs, the two long cases and five directed runs with its mutant, the eight
 directed runs with their mutants, and the latency check on an RTL with one
 register more, and takes the design at 5.555 ns through placement, the
 equivalence proof, the early sign-off run and the floorplan check. Its time
