@@ -1125,8 +1125,12 @@ not reach, with their mends (row GR7 holds the fourth).
        cycle, and at 5.555 ns its fill ends a period late (PERIODS 0x21 for 0x22), for release 4.0's
        RTL as well. Sign-off's coverage and mutants cannot run while it fails.
      - high
-     - open; listed in the pending list with its cause
-     - sign-off's bench, coverage and mutants
+     - The case waits 716 cycles before the CONTROL preload of its second part, counting the frame
+       shift ahead of the reset at 5.555 ns (432 cycles), so the core reset lands in period 4 and
+       the fill ends in period 5 at 5.555, 6.25 and 7.142 ns; its expected file is unchanged. The
+       case generator writes the file so, and the derivatives' cases keep their count at 7.142 ns.
+     - sign-off's bench, coverage, mutants and gate simulation on every locked case; the case
+       generator's check of the case folder (``make ci``)
    * - S8
      - Placed timing read unrepaired wires (a nor2_1 into 94 fF), and the ring tree was balanced
        against the core tree while the planned latencies were still set, so it got no delay and shift

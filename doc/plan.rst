@@ -1370,10 +1370,9 @@ Bench at 5.555 ns
 Half of 5.555 ns is not a whole number of picoseconds, so on the bench's 1 ps grid the clock ran at
 5.556 ns and its cycle count drifted by one every 5,555 cycles. The bench runs at 100 fs precision
 (the design file's bench timescale, and the same override in the project's own simulations). The
-locked case ``reset_core`` places its core reset by ring time counted at 7.142 ns a cycle. At
-5.555 ns the frame shift before it takes 432 cycles, not 336, so the fill ends in period 6, not 5,
-and PERIODS reads 0x21 where the case expects 0x22. Release 4.0's RTL fails it in the same way, and
-the case stays open.
+case ``reset_core`` places a core reset by ring time: it counts the frame shift ahead of the reset
+at 5.555 ns (432 cycles) and waits 716 cycles before the CONTROL preload of its second part, so the
+reset lands in period 4 and the fill ends in period 5 at 5.555, 6.25 and 7.142 ns.
 
 Power
 -----

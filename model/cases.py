@@ -64,6 +64,22 @@ RING_LEAD = round(49 * RING_NS / CLK_NS)
 RING_TAIL = round(64 * RING_NS / CLK_NS)
 RING_SHIFT = round(48 * RING_NS / CLK_NS)
 RING_PULSE = round(1.5 * RING_NS / CLK_NS)
+# The 16-lane cases are the 180 MHz grade's, whose core cycle is 5.555 ns. reset_core counts the
+# frame shift ahead of its timed core reset at that cycle, so that the reset lands in period 4 and
+# the fill ends in period 5 at 5.555, 6.25 and 7.142 ns. The derivatives' cases keep the count at
+# CLK_NS, as their files hold it.
+GRADE_CLK_NS = 5.555
+GRADE_SHIFT_REASON = ("the 16-lane cases count the frame shift ahead of the timed core reset at the "
+                      "180 MHz grade's 5.555 ns cycle; the derivatives' cases keep 7.142 ns")
+
+
+def timed_shift(lanes, depth):
+    # clk cycles of the frame shift ahead of reset_core's timed core reset
+    if (lanes, depth) == (pf.LANES, pf.REPORT_WORDS):
+        return round(48 * RING_NS / GRADE_CLK_NS)
+    return RING_SHIFT
+
+
 FILL_CYCLES = 300
 MID_PERIOD = 128
 MARK_LIMIT = 2000
@@ -1269,7 +1285,8 @@ def reset_core(lanes=pf.LANES, depth=pf.REPORT_WORDS):
     p.write(SEED, 0x5A)
     p.wait_fill()
     p.stream(40, feed=4)
-    p.wait_into_period(4, RING_SHIFT)
+    with p.because(GRADE_SHIFT_REASON):
+        p.wait_into_period(4, timed_shift(lanes, depth))
     p.preload(CONTROL, ENABLE | COARSE_EN)
     p.core_reset(4)
     p.fill_ends_in(5)

@@ -341,14 +341,19 @@ def test_coalesce_count_is_retimed(programs12):
 
 
 def test_other_runs_differ_only_in_capability_and_lane_mask(programs12, programs16):
+    # and reset_core in the wait ahead of its timed core reset, counted at the grade's cycle
     lane_registers = {pf.CAPABILITY, pf.LANE_MASK}
     for name in ("idle", "registers", "lags", "gaps", "reset_core", "reset_ring",
                  "coalesce_timeout", "coalesce_meet"):
         program12 = by_name(programs12)[name]
         program16 = by_name(programs16)[name]
         assert len(program12.lines) == len(program16.lines)
-        for (word12, _), (word16, _) in zip(program12.lines, program16.lines):
-            if word12 != word16:
+        for line, ((word12, _), (word16, _)) in enumerate(zip(program12.lines, program16.lines)):
+            if word12 != word16 and program16.reasons[line] == cases.GRADE_SHIFT_REASON:
+                assert name == "reset_core"
+                assert (word12 & 0xFFFFFFFF) - (word16 & 0xFFFFFFFF) == \
+                    cases.timed_shift(pf.LANES, pf.REPORT_WORDS) - cases.RING_SHIFT
+            elif word12 != word16:
                 assert word12 >> 56 in (cases.READ, cases.READ_START), name
                 assert (word12 >> 32) & 0x3FFF in lane_registers, name
         assert program12.expected_text().split("\n", 1)[1] == \

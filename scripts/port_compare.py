@@ -102,10 +102,6 @@ def rename_design(list_path, base, prefix, out, inside=None, top="pilotfish"):
 
 DIRECTED_CASES = "tests/directed/"
 
-# Bench runs that fail on every RTL at this clock, listed as open in sign-off's pending list: the
-# locked case reset_core places its core reset by ring time counted at 7.142 ns a cycle. Their ports
-# must still match release 1.2's in every cycle.
-BENCH_OPEN = {"reset_core"}
 LONG_LANES = re.compile(r"long_lanes(\d+)")
 
 # Directed runs whose receiver is the wrapper's own, which raises tready only after it has seen tvalid.
@@ -219,14 +215,13 @@ class Result:
             problems += self.difference_problems()
         elif self.compare != "PASS":
             problems.append("ports differ")
-        bench_open = self.name in BENCH_OPEN and self.bench == "FAIL" and self.compare == "PASS"
         if self.bench is None:
             problems.append("the bench gave no verdict")
-        elif self.bench != "PASS" and not bench_open:
+        elif self.bench != "PASS":
             problems.append("the bench failed")
         if self.exit is None:
             problems.append("no simulator exit status")
-        elif self.exit != 0 and not bench_open:
+        elif self.exit != 0:
             problems.append(f"simulator exit {self.exit}")
         if self.lanes is not None:
             problems += self.lane_problems()
@@ -278,8 +273,6 @@ class Result:
     def line(self):
         problems = self.problems()
         verdict = "PASS" if not problems else f"FAIL ({', '.join(problems)})"
-        if not problems and self.name in BENCH_OPEN and self.bench == "FAIL":
-            verdict = "PASS (the bench's own check fails, listed as open)"
         seconds = "" if self.seconds is None else f", {self.seconds} s"
         lanes = ""
         if self.lanes is not None and self.capability:

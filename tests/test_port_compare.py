@@ -220,21 +220,13 @@ def test_failed_runs(text, problem):
     assert problem in port_compare.Result("workload", text).problems()
 
 
-def test_open_bench_run_passes_on_matching_ports():
-    # reset_core's own check fails at 5.555 ns on every RTL; its ports must still match
-    result = port_compare.Result("reset_core", log("reset_core", bench="FAIL", status=1))
-    assert result.problems() == []
-    assert result.line().startswith("reset_core: PASS (the bench's own check fails, listed as open)")
-
-
-@pytest.mark.parametrize("text, problem", [
-    (log("reset_core", compare="FAIL", bench="FAIL", status=1,
-         mismatches=["PORT MISMATCH reset_core sampled at 5.000 ns: irq"]), "ports differ"),
-    (log("reset_core", bench="FAIL", status=1, compare=None), "the bench failed"),
-    (log("reset_core", bench=None, status=1), "the bench gave no verdict"),
-])
-def test_open_bench_run_still_needs_matching_ports(text, problem):
-    assert problem in port_compare.Result("reset_core", text).problems()
+@pytest.mark.parametrize("name", ["reset_core"])
+def test_bench_failures_fail_with_matching_ports(name):
+    # every run's own check counts, reset_core's too
+    result = port_compare.Result(name, log(name, bench="FAIL", status=1))
+    assert "the bench failed" in result.problems()
+    assert "simulator exit 1" in result.problems()
+    assert result.line().startswith(f"{name}: FAIL")
 
 
 def test_other_bench_failures_stay_failures():
