@@ -545,9 +545,10 @@ Each script has been seen to fail on a bad input. The tests in
      - ``make directed-mutants``, manual run of ``model/directed.py
        --check``
    * - handshake words in the RTL
-     - the response word and the held request frame clocked in reset, and
-       a not-ready word of the core's own after a short core reset, each in
-       a copy of the RTL
+     - the response word and the held request frame clocked in reset, a
+       not-ready word of the core's own after a short core reset, and the
+       acknowledge raised a cycle before the response word, each in a copy
+       of the RTL
      - ``make directed-mutants`` (``reset_handshake``)
    * - power breakdown
      - an instance missing from its table or unknown to the netlist, a row

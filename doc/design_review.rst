@@ -481,35 +481,40 @@ in the release 1.1 and 1.2 reviews belong to release 1.2's commit
      - CI's bench, coverage and mutants with ``signoff/pending`` as
        committed
    * - GR6
-     - The response word now changes one core cycle after the
-       acknowledge. If the ring loaded it at the acknowledge's edge, it
-       would take the previous word.
+     - The response word is loaded one core cycle after the access is
+       answered. If the acknowledge rose at the answer, the ring could load
+       the previous word behind it.
      - high
-     - The ring loads the word only behind the acknowledge's two-flop
-       synchronizer, whose second stage samples at least one ring period
-       (50 ns) after the acknowledge rises, and the crossing stays bounded
-       by one core period. The candidates are taken at the acknowledge's
-       edge, so the word equals release 1.2's.
-     - ``make port-compare`` (``registers``, ``reset_core``,
+     - The acknowledge rises at the edge that loads the word, so whenever
+       it is high the word holds the access's answer. The ring loads the
+       word only behind the acknowledge's two-flop synchronizer, at least
+       one ring period (50 ns) later. The candidates are taken at the
+       answer, so the word equals release 1.2's.
+     - an RTL assertion in every simulation (acknowledge high with the
+       word of another answer) and its mutant ``ack_before_word``;
+       ``make port-compare`` (``registers``, ``reset_core``,
        ``reset_ring``); sign-off ``crossings``
    * - GR7
      - A core reset clears the acknowledge while the ring's synchronizer
        may still carry it, for up to two ``ring_clk`` cycles, and the ring
-       loads the response word behind it in that time.
+       loads the response word behind it in that time. A reset that
+       asserts at the edge that raises the acknowledge cuts it to a pulse
+       as wide as the reset's path to it.
      - medium
      - The response word and its candidates are never clocked in a core
        reset, and the core gives no answer of its own to a request that the
        reset left raised (the ring answers it not ready), so the word holds
-       until the ring's synchronized acknowledge has fallen. A reset
-       asserted at the edge that raises the acknowledge clears it within
-       that cycle, before the word is loaded, and a ring synchronizer that
-       catches that short pulse in a netlist loads the word of the access
-       before.
-     - an RTL assertion in every simulation; the directed run
-       ``reset_handshake`` (core resets from the acknowledge to two
-       ``ring_clk`` cycles after it) and its mutants
-       ``answer_gates_in_reset`` and ``answer_after_reset``. The short
-       pulse at the acknowledge's own edge is not simulated: open
+       until the ring's synchronized acknowledge has fallen. The word is
+       loaded at the edge that raises the acknowledge, and its gate takes
+       that edge on an enable latched before it, so a synchronizer that
+       catches the pulse of a reset at that edge loads the access's own
+       word. A reset one edge earlier clears the answer before the
+       acknowledge rises, and the access ends not ready.
+     - the RTL assertions in every simulation; the directed run
+       ``reset_handshake`` (core resets from the update to two
+       ``ring_clk`` cycles after the acknowledge) and its mutants
+       ``answer_gates_in_reset``, ``answer_after_reset`` and
+       ``ack_before_word``
    * - GR8
      - The skid register now takes every arriving word. If a word arrived
        while the skid register held one, that word would be lost.

@@ -331,12 +331,13 @@ update, a retry included.
 The request frame that the core reads, and the response word that the ring
 reads, are held stable by the handshake and are never reset, so a reset of
 one domain alone never changes data that the other side is sampling. The
-frame is loaded only by an accepted update and the response word only
-behind an acknowledge, and neither is clocked while its domain is in reset.
-Only the request, acknowledge and ready registers are reset. A core reset
-clears the acknowledge while the ring's synchronizer may still carry it, so
-an access acknowledged just before the reset can still end with its own
-response. After a core reset the core shows itself ready, and takes
+frame is loaded only by an accepted update, and the response word only at
+the edge that raises the acknowledge, so whenever the acknowledge is high
+the word holds the access's answer. Neither is clocked while its domain is
+in reset. Only the request, acknowledge and ready registers are reset. A
+core reset clears the acknowledge while the ring's synchronizer may still
+carry it, so an access acknowledged just before the reset, or at the edge
+at which the reset asserts, can still end with its own response. After a core reset the core shows itself ready, and takes
 requests, only after it has seen the request line low once. A request that
 the reset left raised is therefore answered not ready by the ring itself,
 and the core never executes it. An access that the core has taken is
@@ -701,8 +702,8 @@ clock after its reset input rises, and takes its inputs from the third.
      - samples are ignored, ``m_axis_tvalid``, ``status`` and ``irq`` are
        low, every register returns to its reset value (IRQ_COALESCE to
        0x0001, and both coalescing counters to 0), ring accesses end with
-       not ready unless the core acknowledged them just before. The ring
-       keeps running
+       not ready unless the core acknowledged them just before, when they
+       end with their own response. The ring keeps running
    * - ``rst_n`` rises
      - the core starts a table fill; a report cut in mid-transfer is not
        resumed, so the receiver sees a header beat where it expected sums.

@@ -615,8 +615,8 @@ into these groups.
      - wire across the die: the access decode selects among the read
        muxes of every register bank and table
      - 4, +0.042 routed
-     - the response word is loaded one cycle after the acknowledge from
-       candidates taken at its edge
+     - the response word is loaded one cycle after the answer from
+       candidates taken at the answer
 
 Three groups that were expected from the 140 MHz figures did not appear.
 REPORT's set and clear terms, release 1.2's worst path, placed anew had
@@ -647,13 +647,16 @@ RTL changes
      - Change
      - Ports
    * - ``reg_file``
-     - The response word is loaded one cycle after the acknowledge rises,
+     - The response word is loaded one cycle after the access is answered,
        from its status, the register read value or written data, and the
-       table word or held half, taken at the acknowledge's edge. The ring
-       loads the word only after the acknowledge has passed its two-flop
-       synchronizer, at least one ring cycle (50 ns) later, so it loads
-       the same word at the same ring edge.
-     - unchanged
+       table word or held half, taken at the answer. The acknowledge rises
+       at the edge that loads the word, one core cycle later than in
+       release 1.2, and the ring loads the word only after the acknowledge
+       has passed its two-flop synchronizer, at least one ring cycle
+       (50 ns) later.
+     - unchanged in every compared run; the later acknowledge can move the
+       ring's answer one ``ring_clk`` cycle later, inside the access's
+       wait
    * - ``report_out``
      - The skid register takes every arriving word. At most two words are
        held or in flight, so the skid register is empty whenever a word

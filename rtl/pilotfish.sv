@@ -624,6 +624,20 @@ module pilotfish #(
             response_open <= 1'b0;
     end
 
+    // Whenever the acknowledge is high, at either clock's edges, the response word already holds the
+    // answer of the access that it acknowledges, the answer taken when the access was answered.
+    logic [33:0] answer_word;
+    assign answer_word = {u_reg_file.answer_status,
+                          (u_reg_file.answer_pick === 1'b1) ? u_reg_file.answer_side : u_reg_file.answer_main};
+
+    always @(posedge clk)
+        if (ring_ack === 1'b1 && response !== answer_word)
+            $error("pilotfish: acknowledge high at a clk edge with response word %h, the access answered %h", response, answer_word);
+
+    always @(posedge ring_clk)
+        if (ring_ack === 1'b1 && response !== answer_word)
+            $error("pilotfish: acknowledge high at a ring_clk edge with response word %h, the access answered %h", response, answer_word);
+
     always @(posedge ring_clk) begin
         if (request_frame !== frame_seen && !frame_load)
             $error("pilotfish: held request frame changed from %h to %h with no accepted update", frame_seen, request_frame);

@@ -186,7 +186,7 @@ module reg_file #(
     assign reg_write = execute & is_write & ~is_table & reg_mapped & ~reg_readonly & ~reg_locked;
 
     // access sequencing
-    assign execute = (state == IDLE) & request_sync & ~ring_ack & armed & (is_read | is_write);
+    assign execute = (state == IDLE) & request_sync & ~ring_ack & ~answer_due & armed & (is_read | is_write);
 
     always_ff @(posedge access_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -207,7 +207,7 @@ module reg_file #(
                 armed <= 1'b1;
                 ring_ack <= 1'b0;
             end
-            if (respond)
+            if (answer_due && request_sync)
                 ring_ack <= 1'b1;
             case (state)
                 IDLE: begin
@@ -288,11 +288,11 @@ module reg_file #(
         end
     end
 
-    // The response word is loaded one cycle after the acknowledge rises, from its candidates taken at
-    // the acknowledge's edge, so that the access decode and the read muxes across the die do not share
-    // a cycle. The ring loads the word only once the acknowledge has passed its synchronizer, two ring
-    // clock cycles later, so it reads the same word at the same ring edge. Neither gate opens for a
-    // reset, because the ring may still load the word behind an acknowledge that the reset cleared.
+    // The response word is loaded a cycle after the access is answered, from candidates taken at the
+    // answer, so that the access decode and the read muxes across the die do not share a cycle. The
+    // acknowledge rises at the edge that loads the word, so a reset that cuts it to a pulse at that
+    // edge still leaves the ring the access's own word. Neither gate opens for a reset, because the
+    // ring may still load the word behind an acknowledge that the reset cleared.
     clock_gate u_candidate_gate (
         .clk         (clk),
         .rst_n       (1'b1),

@@ -115,6 +115,12 @@ ANSWER_AFTER_RESET = [
     Change("reg_file.sv", "            core_ready <= armed;", "            core_ready <= 1'b1;"),
 ]
 
+# the acknowledge raised at the answer, a cycle before the response word is loaded
+ACK_BEFORE_WORD = [
+    Change("reg_file.sv", "            if (answer_due && request_sync)\n", "            if (respond)\n"),
+    Change("reg_file.sv", " & ~ring_ack & ~answer_due & armed", " & ~ring_ack & armed"),
+]
+
 
 def sources(list_path):
     # entries resolve from the repository root first and from the list's folder second, as make does
@@ -215,6 +221,7 @@ DIRECTED_MUTANTS = (
     ("answer_gates_in_reset", ANSWER_GATES_IN_RESET, "reset_handshake", ()),
     ("held_gate_in_reset", HELD_GATE_IN_RESET, "reset_handshake", ()),
     ("answer_after_reset", ANSWER_AFTER_RESET, "reset_handshake", ("restart_lanes", "restart_groups", "status_queue")),
+    ("ack_before_word", ACK_BEFORE_WORD, "reset_handshake", ()),
 )
 
 

@@ -85,4 +85,4 @@ reason = "held frame, loaded only by an accepted update and never clocked in a r
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_file.response"]
-reason = "response word, loaded only behind an acknowledge and never clocked in a core reset, so it holds until the ring's synchronized acknowledge has fallen; the ring loads it only behind that acknowledge"
+reason = "response word, loaded only at the edge that raises the acknowledge and never clocked in a core reset, so it holds until the ring's synchronized acknowledge has fallen; the ring loads it only behind that acknowledge"

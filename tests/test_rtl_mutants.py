@@ -170,6 +170,7 @@ FAULT_COPIES = {
     "answer_gates_in_reset": ("reg_file.sv", "        .rst_n       (rst_n),\n        .enable      (respond),"),
     "held_gate_in_reset": ("ring_if.sv", "        .rst_n       (rst_n),\n        .enable      (accept),"),
     "answer_after_reset": ("reg_file.sv", "            core_ready <= 1'b1;"),
+    "ack_before_word": ("reg_file.sv", "            if (respond)\n                ring_ack <= 1'b1;"),
 }
 
 
@@ -190,7 +191,8 @@ def test_assertion_fails_a_run_that_the_bench_passed(tmp_path, monkeypatch, caps
     def run_make(target, folder, make, extra=(), config=None):
         logs = folder / "checks" / "directed"
         logs.mkdir(parents=True)
-        caught = folder.name in ("answer_gates_in_reset", "held_gate_in_reset", "answer_after_reset")
+        caught = folder.name in ("answer_gates_in_reset", "held_gate_in_reset", "answer_after_reset",
+                                 "ack_before_word")
         text = "ERROR: pilotfish.sv:1: pilotfish: response word changed\nBENCH PASS\n" if caught else "BENCH PASS\n"
         (logs / f"reset_handshake.{'failed' if caught else 'sim'}.log").write_text(text)
         return (1 if caught else 0), ""
