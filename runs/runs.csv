@@ -83,3 +83,5 @@ signoff180_01,signoff,0.074,0.000,0.043,,0,,make signoff on main at d944740 (180
 signoff180_02,signoff,0.079,0.000,0.045,,0,760390,make signoff on main at 6011c26 (queue/coarse-bank/handshake mends): SIGNOFF FAIL; the sign-off bench did not build on an enum item named through the hierarchy in the RTL assertion (fixed in ba5b7af); netlist and DEF as signoff180_03
 signoff180_03,signoff,0.079,0.000,0.045,,0,760390,make signoff SIGNOFF_ARGS=--record on a clean clone of c9293e9: 24 passed; record failed only on its pending row (removed in 5b92500); bench/coverage/mutants/gatesim open on reset_core; own CLOCKS failed on 1.332 ns below the trunk (skew 0.103 ns met); 22 min 32 s
 signoff180_04,signoff,0.079,0.000,0.045,,0,760390,make signoff on main at 5b92500 with the build of signoff180_02: SIGNOFF OPEN with 26 passed (lock and record pass); bench/coverage/mutants/gatesim open on reset_core; own CLOCKS failed on 1.332 ns below the trunk
+signoff180_05,signoff,0.022,0.000,0.031,,0,754406,make signoff SIGNOFF_ARGS=--record on a clean clone of 0fd4861 (acknowledge raised with the response word; reset_core corrected): SIGNOFF PASS with 28 passed; own CLOCKS failed (skew 0.188 ns; 1.500 ns below a trunk of 0.203 ns); 22 min 59 s
+signoff180_06,signoff,0.022,0.000,0.031,,0,754406,make signoff on main at 3d0f846 with the build of signoff180_05: SIGNOFF PASS with 30 passed (lock and record pass); own CLOCKS failed as in signoff180_05
