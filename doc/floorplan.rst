@@ -210,9 +210,10 @@ The tree loses that insertion by moving its branch point down rather than by cut
 trunk from the root buffer runs as far as the unit and lane gates, whose clock pins stand on the
 root net, so a longer shared trunk leaves less of each register's path below it. The memories keep
 their leads, since each memory clock pin still joins the net above its capture gate and so moves
-with its capture registers. The first whole pass of release 5.0 did not yet reach either budget
-(skew 0.120 ns, 1.318 ns below a trunk of 0.411 ns, run signoff180_01); closing them is the next
-step. The latencies planned before the tree are removed before the ring tree is balanced, because
+with its capture registers. The builder does not hold the branch point where it is wanted: the
+layouts of release 5.0 met the skew budget once (0.103 ns, 1.332 ns below a trunk of 0.378 ns, run
+signoff180_03), and the present one reaches neither budget (skew 0.188 ns, 1.500 ns below a trunk of
+0.203 ns, run signoff180_05). Closing them is the next step. The latencies planned before the tree are removed before the ring tree is balanced, because
 with them in place the core tree read 0.9 ns early and the ring tree got no delay.
 
 ``scan_en`` is buffered into a tree by the placement and repair steps, with at most 8 loads on each

@@ -10,8 +10,9 @@ IHP SG13G2, with six single-port SRAMs, and the chip places four copies.
 
 This tree builds release 5.0, the 180 MHz grade `pilotfish_180` (`clk` at
 5.555 ns), which is in progress: its timing plan, RTL changes, the mends of
-three faults that the locked programs do not reach and a recorded whole
-sign-off run are in, and closure follows (Release 5.0 below). The
+four faults that the locked programs do not reach and a whole sign-off run
+with SIGNOFF PASS are in, and the own clock budgets and the release follow
+(Release 5.0 below). The
 released grades are rebuilt from their release commits:
 
 - Release 4.0, commit `8c1dec5`: the 160 MHz grade `pilotfish_160`, the
@@ -46,61 +47,55 @@ released grades are rebuilt from their release commits:
 outline, pins and SRAMs, and release 1.2's function cycle for cycle except
 where it mends a fault of release 1.2. Its RTL changes are one clock gate
 over the output bank for `m_axis_tready`, registered step flags in the
-period processor, and the mends of three faults: queue updates that landed
+period processor, and the mends of four faults: queue updates that landed
 after a disable's clear, a code-phase table read left raised behind the
-coarse bank's closed gate, and handshake words clocked in a reset or
-reloaded while the other side could still load them. Clock latencies come
-from release 4.0's tree before the tree is built (Pilotfish-RTC
-specification, Release 5.0). Its limits are
-`signoff/pilotfish_180.limits.toml`. Figures come from run signoff180_03, a
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `c9293e9`,
-and run plan180_01, in [runs/](runs/). The commits after `c9293e9` change
-only the directed run `reset_handshake`, the documents, the record and the
-pending list. Run signoff180_04, `make signoff` on `5b92500` with the same
-netlist and final DEF, gave the verdict with the record row in place.
+coarse bank's closed gate, handshake words clocked in a reset or reloaded
+while the other side could still load them, and a ring acknowledge raised
+a cycle before its response word, which a core reset at that edge could cut
+to a pulse that announced the previous word. Clock latencies come from
+release 4.0's tree before the tree is built (Pilotfish-RTC specification,
+Release 5.0). Its limits are `signoff/pilotfish_180.limits.toml`. Figures
+come from run signoff180_05, a `make signoff SIGNOFF_ARGS=--record` on a
+clean clone of commit `0fd4861`, and run plan180_01, in [runs/](runs/).
+Commit `3d0f846` adds only the record. Run signoff180_06, `make signoff` on
+`3d0f846` with the same netlist and final DEF, gave the verdict with the
+lock and the record compared.
 
 | Item | Target | Figure | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed (lock and record too); bench, coverage, mutants and gatesim open on `reset_core` | signoff180_04 |
-| Setup, hold | at least 0 | +0.079 ns (func slow, `m_axis_tready`), +0.045 ns (shift fast) | signoff180_03 |
-| `power_mw` | at most 36.0 mW | 33.10 mW | signoff180_03 |
-| Synthesized cells | about 31,000, at most 62,000 | 29,753 | signoff180_03 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock and record too) | signoff180_06 |
+| Setup, hold | at least 0 | +0.022 ns (func slow, `m_axis_tready`), +0.031 ns (shift fast) | signoff180_05 |
+| `power_mw` | at most 36.0 mW | 32.84 mW | signoff180_05 |
+| Synthesized cells | about 31,000, at most 62,000 | 29,601 | signoff180_05 |
 | Placed timing, slow | within 0.28 ns | -0.088 ns | plan180_01 |
-| Memory leads | 0.34 to 0.50 ns by macro | 0.536 to 0.719 ns, read slack +0.110 ns or more | signoff180_03 |
-| `clk` skew, below the trunk | 0.1167 ns, 1.167 ns | 0.103 ns, 1.332 ns (missed) | signoff180_03 |
-| Ports as release 1.2 | no difference | 0 mismatches in 19 runs | signoff180_03, CI |
-| Faults of the disable and the handshake | a directed run each, failing before the mend | `disable_queues`, `disable_table`, `reset_handshake` pass; five copies of the RTL, one for each fault, fail them | CI |
+| Memory leads | 0.34 to 0.50 ns by macro | 0.557 to 0.883 ns, read slack +0.125 ns or more | signoff180_05 |
+| `clk` skew, below the trunk | 0.1167 ns, 1.167 ns | 0.188 ns, 1.500 ns (both missed) | signoff180_05 |
+| Ports as release 1.2 | no difference | 0 mismatches in 19 runs | signoff180_05, CI |
+| Faults of the disable and the handshake | a directed run or assertion each, failing before the mend | `disable_queues`, `disable_table`, `reset_handshake` pass, and the acknowledge assertion holds in every simulation; six copies of the RTL that put the faults back fail them | CI |
 | Starting utilization | 56% | 55.5% | CI |
 
-CI (`make ci`) took 15 min 53 s (953 s) with an empty HOME on a clean clone
-of `5b92500`, and passed: the model's and the checks' tests (411), the port
-comparison 19 of 19 runs with its mutant, the eight directed runs on twelve
-copies of the RTL (one unchanged), idle clocking and latency with their mutants,
-and the flow through placement, proof, early sign-off and floorplan check,
-with sign-off's lock and design passing and bench, coverage and mutants
-open on `reset_core`.
+CI (`make ci`) took 13 min 48 s (828 s) with an empty HOME on a clean clone
+of `970414c`, and passed: the model's and the checks' tests (409), the port
+comparison 19 of 19 runs with its mutant, the eight directed runs on
+thirteen copies of the RTL (one unchanged), idle clocking and latency with
+their mutants, and the flow through placement, proof, early sign-off and
+floorplan check, with sign-off's design, bench, coverage and mutants
+passing.
 
 Closed: the locked limits, release 4.0 rebuilt by `make release-4.0` with
 three SIGNOFF PASS verdicts and signoff_17's SHA-256 (run rebuild40_01),
 the timing plan, the RTL changes with the directed runs `reset_stall`,
 `late_ready`, `disable_queues`, `disable_table` and `reset_handshake` and
-their mutants, the RTL assertion over both handshake words in every
-simulation, the `clk` skew budget, and the sign-off record row.
+their mutants, the RTL assertions over both handshake words and the
+acknowledge in every simulation, the locked case `reset_core` at 5.555 ns,
+and sign-off with SIGNOFF PASS and an empty pending list.
 
 Open:
-- the locked case `reset_core` fails at 5.555 ns on every RTL, release
-  4.0's too: it places its core reset by ring time counted at 7.142 ns a
-  cycle, and its fill then ends a period late. Sign-off's coverage and
-  mutants cannot run while it fails. All are in `tb/pending`.
-- the own budget of the `clk` insertion below the trunk (1.332 ns against
-  1.167 ns).
-- a core reset asserted at the very edge that raises the ring acknowledge
-  clears it within that cycle, before the response word is loaded, so a
-  ring synchronizer that catches the short pulse loads the word of the
-  access before. The simulations have no delays and cannot show it
-  (Pilotfish-RTC design review, row GR7).
-- closure and the release.
-
+- the own budgets of the `clk` tree: timed skew 0.188 ns against 0.1167 ns
+  and 1.500 ns below the trunk against 1.167 ns. The layout of run
+  signoff180_03 met the skew (0.103 ns); in this one the tree's common
+  trunk ends 0.203 ns after the root, not 0.378 ns.
+- closure of the clock budgets and the release.
 
 ## Targets and results
 
@@ -360,9 +355,10 @@ Open and weaknesses that stay listed:
   in idle; the two ways tried to take the gates off the root broke the
   clock budgets (run measures_01).
 - The port comparison covers what the bench drives (scan held off, `LANES`
-  16, 12 and 8). A core reset in the cycle after a ring acknowledge could
-  give the ring a response word a cycle older than release 1.2 would
-  (design review, GR7), a case that no run drives exactly.
+  16, 12 and 8). In release 4.0 a core reset in the cycle after a ring
+  acknowledge could give the ring a response word a cycle older than
+  release 1.2 would, a case that no run drives exactly; release 5.0 raises
+  the acknowledge with the word (design review, GR6 and GR7).
 - The other survivors of sign-off's draws (16 lanes 4, 6, 16 and 108; 12
   lanes 4, 6, 16 and 107; 512 words 4, 6, 18 and 110, the same four places)
   are argued port-invisible by reasoning, not proved (verification plan,
