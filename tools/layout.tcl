@@ -10,3 +10,8 @@ proc tool_options {command} {
     }
     return {}
 }
+
+# laypnr's estimates follow the extraction rules once they are given (set_extraction_rules_file).
+proc estimate_from_extraction_rules {rules} {
+    set_extraction_rules_file $rules
+}
