@@ -36,8 +36,39 @@ dict for {wrapper inst} [sram_instances] {
     $pin disconnect
 }
 
+# The trunk of clk is set here, not left to the tree builder: a buffer at the port and a buffer at
+# the branch point, the middle of the box of the clock's sinks, joined by one wire. Every register's
+# path shares the way across the core, and the tree is built below the branch point. Left to the
+# builder, the trunk of one netlist ended at the first buffer beside the port (0.20 ns) and the part
+# below it reached 1.50 ns; of another it ended two levels lower (0.38 ns).
+set clock_port_net [[[block] findBTerm clk] getNet]
+set x_low ""
+set x_high ""
+set y_low ""
+set y_high ""
+foreach iterm [$clock_port_net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x_low eq "" || $x < $x_low} { set x_low $x }
+    if {$x_high eq "" || $x > $x_high} { set x_high $x }
+    if {$y_low eq "" || $y < $y_low} { set y_low $y }
+    if {$y_high eq "" || $y > $y_high} { set y_high $y }
+}
+set branch_point [list [microns [expr {($x_low + $x_high) / 2}]] [microns [expr {($y_low + $y_high) / 2}]]]
+set pin_box [lindex [[lindex [[[block] findBTerm clk] getBPins] 0] getBoxes] 0]
+set root_point [list [expr {[microns [$pin_box xMax]] + 10.0}] [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+set trunk_buffers [list \
+    [insert_buffer -net [$clock_port_net getName] -buffer_cell $clock_trunk_buffer -location $branch_point \
+        -buffer_name clk_branch -net_name clk_branch] \
+    [insert_buffer -net [$clock_port_net getName] -buffer_cell $clock_trunk_buffer -location $root_point \
+        -buffer_name clk_root -net_name clk_trunk]]
+set_dont_touch $trunk_buffers
+puts [format "cts: clk trunk from (%.1f, %.1f) to the branch point (%.1f, %.1f)" {*}$root_point {*}$branch_point]
+detailed_placement
+
 # clock trees
-# The unit and lane gates sit on the root net, so the tree reaches them first and balances the
+# The unit and lane gates sit on the branch net, so the tree reaches them first and balances the
 # registers behind them against the free ones. The skew bound keeps the builder from spending skew on
 # timing, which would move the port registers away from the mean arrival.
 # Leaf clusters are bounded in span, so that the leaf wires are short and alike. Left to the builder,

@@ -3,6 +3,10 @@ source flow/open.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
 open_stage 8_cts both
+# Wire estimates from the extraction rules: on the global routes they came within 0.02 ns of the
+# extracted clock arrivals, apart from an offset common to all registers. Without them, registers of
+# one tree read 0.04 ns early to 0.10 ns late.
+estimate_from_extraction_rules $extraction_rules
 
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -45,6 +49,53 @@ proc read_flop {wrapper} {
         error "groute: no single read flop in $wrapper ($found)"
     }
     return [get_pins [string trimleft [lindex $found 0] \\]/CLK]
+}
+
+# The builder balances in steps of whole buffers, and its leaves of up to 8 registers lay up to
+# 0.14 ns apart on the extracted wires. A leaf buffer whose registers come later than the mean of all
+# leaves by more than the window takes the next larger size, in rounds, so that the latest leaves
+# close in on the rest.
+proc leaf_arrivals {clock} {
+    set leaves [dict create]
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "name == CLK"] {
+        set net [[[[block] findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+        dict lappend leaves [$driver getName] [lindex [clock_arrival $pin slow] 1]
+    }
+    return $leaves
+}
+for {set round 0} {$round < $late_leaf_rounds} {incr round} {
+    set leaves [leaf_arrivals clk]
+    set total 0.0
+    set count 0
+    dict for {name arrivals} $leaves {
+        foreach arrival $arrivals {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    set leaf_mean [expr {$total / $count}]
+    global_route -start_incremental
+    set sized 0
+    dict for {name arrivals} $leaves {
+        set total 0.0
+        foreach arrival $arrivals { set total [expr {$total + $arrival}] }
+        set mean [expr {$total / [llength $arrivals]}]
+        set index [lsearch -exact $late_leaf_sizes [[[[block] findInst $name] getMaster] getName]]
+        if {$mean > $leaf_mean + $late_leaf_window && $index >= 0 && $index < [llength $late_leaf_sizes] - 1} {
+            replace_cell [get_cells $name] [lindex $late_leaf_sizes [expr {$index + 1}]]
+            incr sized
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts [format "groute: round %d, %d of %d leaves more than %.3f ns after their mean of %.3f ns sized up" \
+        $round $sized [dict size $leaves] $late_leaf_window $leaf_mean]
 }
 
 set core_mean [mean_arrival clk slow]

@@ -5,6 +5,8 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     proc tool_options {command} {
         return {}
     }
+    proc estimate_from_extraction_rules {rules} {
+    }
 }
 
 proc read_libraries {} {

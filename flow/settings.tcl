@@ -130,6 +130,9 @@ set port_buffer sg13g2_buf_4
 # The fanout limit of the cells' Liberty (8) holds on clock nets too.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+# The trunk of clk, from a buffer at the port to a buffer at the branch point in the middle of the
+# clock's sinks (flow/cts.tcl).
+set clock_trunk_buffer sg13g2_buf_16
 set clock_fanout 8
 # The registers of each clock gate are clustered apart from the others', and the gated groups of a
 # lane lie interleaved, so leaves of at most 60 um held 4.6 registers on average. At 90 um they hold
@@ -140,9 +143,14 @@ set clock_cluster_span 90
 set clock_max_skew 0.07
 set small_clock_buffer sg13g2_buf_4
 set read_flop_clock_buffer sg13g2_buf_2
-set read_flop_window 0.05
+set read_flop_window 0.03
 set free_leaf_buffer sg13g2_buf_2
-set free_leaf_window 0.05
+set free_leaf_window 0.03
+# Leaf buffers whose registers come later than the mean of all leaves by more than the window take
+# the next larger size, in rounds on the global routes (flow/groute.tcl).
+set late_leaf_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set late_leaf_window 0.04
+set late_leaf_rounds 2
 set ring_delay_buffer sg13g2_buf_2
 set ring_delay_tolerance 0.05
 set ring_delay_limit 24
