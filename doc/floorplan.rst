@@ -164,15 +164,29 @@ Clock tree
 ----------
 
 ``clk`` and ``ring_clk`` each get a buffer tree of sg13g2_buf_4, _8 and _16. Every clock net drives
-at most 8 pins, the fanout limit of the cells' Liberty, and the tree is built with a skew bound of
-80 ps, under the 137.5 ps budget at 6.25 ns by what routing adds to the builder's estimate (about
-45 ps). Leaf clusters span at most 90 um, so that the leaf wires are short and alike. Left to the
-builder at 6.25 ns, the extracted tree spread over 0.16 ns and reached 1.46 ns below its root, over
-both budgets of the Checks chapter (run cts_04). Release 2.0 bounded the span at 60 um. The registers
-of each clock gate are clustered apart from the others', so its leaves held 4.6 registers on
-average; at 90 um they hold about 6.4, with about a quarter fewer leaf buffers. Every clock net above the registers is routed with the tree builder's non-default rule
-(double spacing), which keeps the coupling capacitance of the long upper wires low. The unit and lane clock gates sit on the root net, so the tree reaches them first and then
-balances the registers behind them against the free ones.
+at most 8 pins, the fanout limit of the cells' Liberty. Leaf clusters span at most 90 um, so that the
+leaf wires are short and alike; the registers of each clock gate are clustered apart from the
+others', and at 90 um a leaf holds about 6 registers. Every clock net above the registers is routed
+with the tree builder's non-default rule (double spacing), which keeps the coupling capacitance of
+the long upper wires low. The tree builder's skew bound is 70 ps, under the 0.1167 ns budget at
+5.555 ns by what routing adds to its estimate.
+
+The trunk of ``clk`` is set by the clock-tree step, not left to the tree builder. The step inserts a
+buffer (sg13g2_buf_16) beside the ``clk`` pin and another at the branch point, the middle of the box
+that holds the clock's sinks (800.9, 572.7 um in this floorplan), joined by one wire, and the
+builder then builds the tree below the branch point. Every register's clock path shares the way from
+the pin to the middle of the core, so that the part of the tree below the common trunk, which pays
+the on-chip variation on both branches of a path, is only what the branch point needs to reach each
+register. The unit and lane clock gates sit on the branch net, so the tree reaches them first and
+then balances the registers behind them against the free ones.
+
+Below the branch point a register's clock passes about six stages: two tree levels to its clock gate,
+the gate (sg13g2_slgcp_1), and the gate's own subtree, up to three levels for a gate with more than 64
+registers. At the slow corner each stage takes about 0.19 ns. The part below the trunk therefore
+stays over the 1.167 ns budget (1.225 ns in run signoff180_07, with the trunk ending 0.494 ns after
+the pin), and the miss is on the pending list; the timed skew meets its 0.1167 ns budget
+(0.114 ns). A tree of inverters, whose stages are shorter, came to 1.108 ns below the trunk but left
+0.130 ns of timed skew (run clocktree180_01), so the tree stays one of buffers.
 
 The memories are left out while the tree is built. Each memory clock pin then joins the net that
 clocks the gate of its capture registers, or the first net above it with room under the fanout
@@ -180,41 +194,32 @@ limit, so that it leads its capture registers by at least the gate delay. This k
 path of the Memories chapter of the specification within its budget and helps the hold into the
 SRAM inputs.
 
-The read flop of each memory, which drives the capture gate's enable, sits on the net above the
-gate and comes early with it. It stood at the early end of the widest timed pairs, 0.09 ns ahead of
-the mean arrival. The global-route stage therefore gives each read flop more than 0.05 ns ahead of
-the mean a clock buffer (sg13g2_buf_2) of its own. It judges by the arrivals on the global routes,
-which came within 0.04 ns of the extracted ones, where the estimate from placement after the tree
-did not.
+The builder balances in steps of whole buffers, and its leaves lay up to 0.14 ns apart on the
+extracted wires. The global-route stage therefore estimates the wires from the extraction rules,
+which put the clock arrivals within 0.02 ns of the extracted ones apart from an offset common to all
+registers, and closes the tree in three steps:
 
-Registers behind no clock gate hang on chains of single tree buffers, which move in steps of about
-0.13 ns at slow, so such a leaf could come up to 0.10 ns ahead of the mean. The global-route stage
-gives each leaf of ungated registers that comes more than 0.05 ns ahead a buffer (sg13g2_buf_2). Since
-release 2.1 only the two synchronizers of the core clock, the reset's and the ring request's, run
-free: the register file's flags and pins and the SRAM wrappers' read flags are gated, so the root of
-the tree needs no balancing chains for free registers.
+- Each leaf buffer whose registers come more than 0.04 ns after the mean of all leaves takes the
+  next larger size (sg13g2_buf_4 to _8 to _16), in two rounds.
+- The read flop of each memory, which drives the capture gate's enable, sits on the net above the
+  gate and comes early with it. Each read flop more than 0.03 ns ahead of the mean arrival gets a
+  clock buffer (sg13g2_buf_2) of its own.
+- Registers behind no clock gate hang on chains of single tree buffers, which move in steps of about
+  0.13 ns at slow. Each leaf of ungated registers more than 0.03 ns ahead of the mean gets a buffer
+  (sg13g2_buf_2). Only the two synchronizers of the core clock, the reset's and the ring request's,
+  run free: the register file's flags and pins and the SRAM wrappers' read flags are gated.
 
 The period processor's registers stand behind five clock gates. Under a single gate its 827
 registers needed four levels of tree below the gate and were the latest of ``clk``. Every clock gate
-sits on the root net, and its registers form a tree of their own below it (Pilotfish-RTC
+sits on the branch net, and its registers form a tree of their own below it (Pilotfish-RTC
 specification, Release 2.1, Clock gating).
 
 In scan shift both clocks come from the tester in phase. The ring tree is about half as deep as the
 core tree, so buffers (sg13g2_buf_2) are added at the ``ring_clk`` root until the two mean arrivals
 at the slow corner are within 0.05 ns. Without them, paths from the ring flops into the core missed
-hold in scan shift by up to 0.29 ns.
-
-At 5.555 ns (release 5.0) the budgets are 0.1167 ns of timed skew and 1.167 ns below the common
-trunk, 0.035 to 0.04 ns under release 2.1's 1.202 ns, and the builder's skew bound drops to 70 ps.
-The tree loses that insertion by moving its branch point down rather than by cutting the leaves: the
-trunk from the root buffer runs as far as the unit and lane gates, whose clock pins stand on the
-root net, so a longer shared trunk leaves less of each register's path below it. The memories keep
-their leads, since each memory clock pin still joins the net above its capture gate and so moves
-with its capture registers. The builder does not hold the branch point where it is wanted: the
-layouts of release 5.0 met the skew budget once (0.103 ns, 1.332 ns below a trunk of 0.378 ns, run
-signoff180_03), and the present one reaches neither budget (skew 0.188 ns, 1.500 ns below a trunk of
-0.203 ns, run signoff180_05). Closing them is the next step. The latencies planned before the tree are removed before the ring tree is balanced, because
-with them in place the core tree read 0.9 ns early and the ring tree got no delay.
+hold in scan shift by up to 0.29 ns. The latencies planned before the tree are removed before the
+ring tree is balanced, because with them in place the core tree read 0.9 ns early and the ring tree
+got no delay.
 
 ``scan_en`` is buffered into a tree by the placement and repair steps, with at most 8 loads on each
 net. The tree stage checks that every scan flop and clock gate reaches the port through buffers and

@@ -1365,7 +1365,7 @@ Budgets at 5.555 ns
      - 2.7775 ns
 
 The tree builder's skew bound drops from 0.08 to 0.07 ns with the budget. The floorplan chapter's
-clock-tree section gives how the tree meets 1.167 ns below the trunk.
+clock-tree section gives how the tree is built against these budgets and what it reaches.
 
 Bench at 5.555 ns
 ~~~~~~~~~~~~~~~~~

@@ -85,3 +85,6 @@ signoff180_03,signoff,0.079,0.000,0.045,,0,760390,make signoff SIGNOFF_ARGS=--re
 signoff180_04,signoff,0.079,0.000,0.045,,0,760390,make signoff on main at 5b92500 with the build of signoff180_02: SIGNOFF OPEN with 26 passed (lock and record pass); bench/coverage/mutants/gatesim open on reset_core; own CLOCKS failed on 1.332 ns below the trunk
 signoff180_05,signoff,0.022,0.000,0.031,,0,754406,make signoff SIGNOFF_ARGS=--record on a clean clone of 0fd4861 (acknowledge raised with the response word; reset_core corrected): SIGNOFF PASS with 28 passed; own CLOCKS failed (skew 0.188 ns; 1.500 ns below a trunk of 0.203 ns); 22 min 59 s
 signoff180_06,signoff,0.022,0.000,0.031,,0,754406,make signoff on main at 3d0f846 with the build of signoff180_05: SIGNOFF PASS with 30 passed (lock and record pass); own CLOCKS failed as in signoff180_05
+clocktree180_01,route,0.078,,,,,,make route and make clock-report on 16 variants of the clock and global-route steps over the netlist of signoff180_05: trunk set by the script 0.203 -> 0.494 ns; below the trunk 1.500 -> 1.223 to 1.239 ns (budget 1.167 missed in every row); timed skew 0.188 -> 0.103 to 0.128 ns; eb25dce's form gives 1.225 ns and 0.114 ns
+signoff180_07,signoff,0.100,0.000,0.047,,0,758102,make signoff SIGNOFF_ARGS=--record on a clean clone of eb25dce (trunk of clk set by the script; late leaves sized up): SIGNOFF PASS with 28 passed; own CLOCKS failed on 1.225 ns below a trunk of 0.494 ns (listed in tb/pending); skew 0.114 ns met; 19 min 24 s
+signoff180_08,signoff,0.100,0.000,0.047,,0,758102,make signoff on main at c9893f5 with the build of signoff180_07: SIGNOFF PASS with 30 passed (lock and record pass); own CLOCKS failed on 1.225 ns below the trunk (listed in tb/pending)

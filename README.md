@@ -9,9 +9,11 @@ derotates and accumulates over a dwell. It is hardened as one flat macro on
 IHP SG13G2, with six single-port SRAMs, and the chip places four copies.
 
 This tree builds release 5.0, the 180 MHz grade `pilotfish_180` (`clk` at
-5.555 ns), which is in progress: its timing plan, RTL changes, the mends of
-four faults that the locked programs do not reach and a whole sign-off run
-with SIGNOFF PASS are in, and the own clock budgets and the release follow
+5.555 ns), which is in progress and not signed off: its timing plan, RTL
+changes, the mends of four faults that the locked programs do not reach, a
+clock tree whose trunk the flow sets and a whole sign-off run with SIGNOFF
+PASS are in, but the own clock check misses the budget below the tree's
+common trunk, which stands in the pending list, and the release follows
 (Release 5.0 below). The
 released grades are rebuilt from their release commits:
 
@@ -55,22 +57,24 @@ a cycle before its response word, which a core reset at that edge could cut
 to a pulse that announced the previous word. Clock latencies come from
 release 4.0's tree before the tree is built (Pilotfish-RTC specification,
 Release 5.0). Its limits are `signoff/pilotfish_180.limits.toml`. Figures
-come from run signoff180_05, a `make signoff SIGNOFF_ARGS=--record` on a
-clean clone of commit `0fd4861`, and run plan180_01, in [runs/](runs/).
-Commit `3d0f846` adds only the record. Run signoff180_06, `make signoff` on
-`3d0f846` with the same netlist and final DEF, gave the verdict with the
-lock and the record compared.
+come from run signoff180_07, a `make signoff SIGNOFF_ARGS=--record` on a
+clean clone of commit `eb25dce`, and run plan180_01, in [runs/](runs/).
+Commit `c9893f5` adds only the record. Run signoff180_08, `make signoff` on
+`c9893f5` with the same netlist and final DEF, gave the verdict with the
+lock and the record compared. How the clock step was chosen is in run
+clocktree180_01.
 
 | Item | Target | Figure | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock and record too) | signoff180_06 |
-| Setup, hold | at least 0 | +0.022 ns (func slow, `m_axis_tready`), +0.031 ns (shift fast) | signoff180_05 |
-| `power_mw` | at most 36.0 mW | 32.84 mW | signoff180_05 |
-| Synthesized cells | about 31,000, at most 62,000 | 29,601 | signoff180_05 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock and record too) | signoff180_08 |
+| Setup, hold | at least 0 | +0.100 ns (func slow, `m_axis_tready`), +0.047 ns (shift fast) | signoff180_07 |
+| `power_mw` | at most 36.0 mW | 33.20 mW | signoff180_07 |
+| Synthesized cells | about 31,000, at most 62,000 | 29,601 | signoff180_07 |
 | Placed timing, slow | within 0.28 ns | -0.088 ns | plan180_01 |
-| Memory leads | 0.34 to 0.50 ns by macro | 0.557 to 0.883 ns, read slack +0.125 ns or more | signoff180_05 |
-| `clk` skew, below the trunk | 0.1167 ns, 1.167 ns | 0.188 ns, 1.500 ns (both missed) | signoff180_05 |
-| Ports as release 1.2 | no difference | 0 mismatches in 19 runs | signoff180_05, CI |
+| Memory leads | 0.34 to 0.50 ns by macro | 0.547 to 0.729 ns, read slack +0.104 ns or more | signoff180_07 |
+| `clk` timed skew | at most 0.1167 ns | 0.114 ns | signoff180_07 |
+| `clk` below the common trunk | at most 1.167 ns | 1.225 ns, below a trunk of 0.494 ns (missed, pending) | signoff180_07 |
+| Ports as release 1.2 | no difference | 0 mismatches in 19 runs | signoff180_07, CI |
 | Faults of the disable and the handshake | a directed run or assertion each, failing before the mend | `disable_queues`, `disable_table`, `reset_handshake` pass, and the acknowledge assertion holds in every simulation; six copies of the RTL that put the faults back fail them | CI |
 | Starting utilization | 56% | 55.5% | CI |
 
@@ -88,14 +92,22 @@ the timing plan, the RTL changes with the directed runs `reset_stall`,
 `late_ready`, `disable_queues`, `disable_table` and `reset_handshake` and
 their mutants, the RTL assertions over both handshake words and the
 acknowledge in every simulation, the locked case `reset_core` at 5.555 ns,
-and sign-off with SIGNOFF PASS and an empty pending list.
+sign-off with SIGNOFF PASS, and the `clk` tree's timed skew (0.114 ns
+against 0.1167 ns), with the tree's trunk set by the clock step from the
+`clk` pin to the middle of the core (Pilotfish-RTC floorplan, Clock tree).
 
 Open:
-- the own budgets of the `clk` tree: timed skew 0.188 ns against 0.1167 ns
-  and 1.500 ns below the trunk against 1.167 ns. The layout of run
-  signoff180_03 met the skew (0.103 ns); in this one the tree's common
-  trunk ends 0.203 ns after the root, not 0.378 ns.
-- closure of the clock budgets and the release.
+- the own budget below the `clk` tree's common trunk: 1.225 ns against
+  1.167 ns, in `tb/pending`, so the grade is not signed off. Below the
+  branch point a register's clock passes about six stages of about
+  0.19 ns at the slow corner. The tree left to the builder reached 1.500 ns
+  (run signoff180_05), copies of the largest clock gates 1.227 ns, and a
+  tree of inverters 1.108 ns but with 0.130 ns of timed skew (run
+  clocktree180_01).
+- the timed skew meets its budget by 2.8 ps; the global-route stage's
+  windows decide it, and one read flop at 0.050 ns ahead of the mean made
+  the difference between 0.128 and 0.114 ns (run clocktree180_01).
+- the release.
 
 ## Targets and results
 
@@ -440,7 +452,9 @@ equivalence proof, the early sign-off run and the floorplan check. Its time
 on a clean clone with an empty HOME is given under Release 5.0.
 
 `make signoff` synthesizes the RTL, lays it out to GDS with spares and fill,
-and runs the whole sign-off and the own checks. `make power-breakdown` then
+and runs the whole sign-off and the own checks; it ends with a non-zero
+status while an own check fails, as the clock check does now (Release 5.0,
+Open). `make power-breakdown` then
 splits the layout's power by unit and kind, `make handoff` writes the views
 for the chip into `build/handoff`, and `make handoff-readback` reads each
 back as a chip would. `make release-4.0` rebuilds and signs off release
