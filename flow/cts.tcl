@@ -78,8 +78,9 @@ detailed_placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_fanout -sink_clustering_max_diameter $clock_cluster_span -apply_ndr full {*}[tool_options clock_tree_synthesis]
 
-# Each memory clock joins the net that clocks the gate of its capture registers, or the first net
-# above it with room under the fanout limit, so it leads them by at least the gate delay.
+# Each memory clock joins the tree the given steps of like polarity above the net that clocks the gate
+# of its capture registers, or higher where a net has no room under the fanout limit, so that it
+# leads them by the gate delay and more.
 proc load_count {net} {
     set loads 0
     foreach iterm [$net getITerms] {
@@ -87,21 +88,43 @@ proc load_count {net} {
     }
     return $loads
 }
+# The nearest net above a clock net with the same polarity: across one buffer or two inverters.
+proc clock_net_above {net} {
+    set inverters 0
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^sg13g2_buf_} $master]} {
+            return [expr {$inverters ? "" : [[$driver findITerm A] getNet]}]
+        }
+        if {![regexp {^sg13g2_inv_} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {[incr inverters] == 2} {
+            return $net
+        }
+    }
+}
 dict for {wrapper pin} $memory_clocks {
     set gate [[block] findInst $wrapper.u_capture_gate.u_cell]
     if {$gate eq "NULL"} {
         error "cts: no capture gate in $wrapper"
     }
     set net [[$gate findITerm CLK] getNet]
-    while {[load_count $net] >= $clock_fanout} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    set steps 0
+    while {$steps < $memory_clock_steps || [load_count $net] >= $clock_fanout} {
+        set net [clock_net_above $net]
+        if {$net eq ""} {
+            error "cts: no clock net of like polarity with room for the clock of $wrapper"
         }
-        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
-            error "cts: no clock net with room for the clock of $wrapper"
-        }
-        set net [[$driver findITerm A] getNet]
+        incr steps
     }
     $pin connect $net
     puts "cts: $wrapper clocked from [$net getName]"

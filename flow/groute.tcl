@@ -51,53 +51,6 @@ proc read_flop {wrapper} {
     return [get_pins [string trimleft [lindex $found 0] \\]/CLK]
 }
 
-# The builder balances in steps of whole buffers, and its leaves of up to 8 registers lay up to
-# 0.14 ns apart on the extracted wires. A leaf buffer whose registers come later than the mean of all
-# leaves by more than the window takes the next larger size, in rounds, so that the latest leaves
-# close in on the rest.
-proc leaf_arrivals {clock} {
-    set leaves [dict create]
-    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "name == CLK"] {
-        set net [[[[block] findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
-        dict lappend leaves [$driver getName] [lindex [clock_arrival $pin slow] 1]
-    }
-    return $leaves
-}
-for {set round 0} {$round < $late_leaf_rounds} {incr round} {
-    set leaves [leaf_arrivals clk]
-    set total 0.0
-    set count 0
-    dict for {name arrivals} $leaves {
-        foreach arrival $arrivals {
-            set total [expr {$total + $arrival}]
-            incr count
-        }
-    }
-    set leaf_mean [expr {$total / $count}]
-    global_route -start_incremental
-    set sized 0
-    dict for {name arrivals} $leaves {
-        set total 0.0
-        foreach arrival $arrivals { set total [expr {$total + $arrival}] }
-        set mean [expr {$total / [llength $arrivals]}]
-        set index [lsearch -exact $late_leaf_sizes [[[[block] findInst $name] getMaster] getName]]
-        if {$mean > $leaf_mean + $late_leaf_window && $index >= 0 && $index < [llength $late_leaf_sizes] - 1} {
-            replace_cell [get_cells $name] [lindex $late_leaf_sizes [expr {$index + 1}]]
-            incr sized
-        }
-    }
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    puts [format "groute: round %d, %d of %d leaves more than %.3f ns after their mean of %.3f ns sized up" \
-        $round $sized [dict size $leaves] $late_leaf_window $leaf_mean]
-}
-
 set core_mean [mean_arrival clk slow]
 global_route -start_incremental
 foreach wrapper [dict keys [sram_instances]] {
@@ -150,6 +103,119 @@ dict for {name pins} $ungated {
     puts [format "groute: leaf %s of %d ungated registers %.3f ns ahead of the mean%s" $name [llength $pins] $ahead \
         [expr {$ahead > $free_leaf_window ? ", buffered" : ""}]]
 }
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# The tree builder balances in whole cells, and its registers lay 0.16 to 0.18 ns apart on the
+# extracted wires. Here the tree is evened out on the global routes, whose estimates from the
+# extraction rules come within 0.02 ns of the extracted arrivals apart from a common offset. In each
+# round the cells on the clock paths of the latest registers of clk try one size larger, and those
+# of the earliest one size smaller, from the leaf up across the clock gates; a change stays only
+# if the spread between the mean of the latest and the mean of the earliest registers shrinks and
+# the whole span does not grow. The rounds end when no change pays.
+proc clock_pins {clock} {
+    return [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "name == CLK"]
+}
+proc arrival_tails {pins tail} {
+    set list {}
+    foreach pin $pins {
+        lappend list [list [get_property $pin arrival_max_rise] $pin]
+    }
+    set list [lsort -real -index 0 $list]
+    set early [lrange $list 0 [expr {$tail - 1}]]
+    set late [lreverse [lrange $list end-[expr {$tail - 1}] end]]
+    set early_sum 0.0
+    set late_sum 0.0
+    foreach item $early { set early_sum [expr {$early_sum + [lindex $item 0]}] }
+    foreach item $late { set late_sum [expr {$late_sum + [lindex $item 0]}] }
+    return [dict create early [expr {$early_sum / $tail}] late [expr {$late_sum / $tail}] \
+        early_pins [lmap item $early {lindex $item 1}] late_pins [lmap item $late {lindex $item 1}] \
+        first [lindex $list 0 0] last [lindex $list end 0]]
+}
+proc size_chain {master} {
+    foreach chain $::balance_chains {
+        set index [lsearch -exact $chain $master]
+        if {$index >= 0} {
+            return [list $chain $index]
+        }
+    }
+    return {}
+}
+# the sizable cells on a register's clock path, from its leaf up, across clock gates, short of the
+# trunk
+proc path_cells {pin} {
+    set net [[[[block] findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet]
+    set cells {}
+    while {[llength $cells] < $::balance_depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [$driver getName] in $::trunk_names} break
+        set master [[$driver getMaster] getName]
+        if {$master eq $::clock_gate_master} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
+        }
+        if {![llength [size_chain $master]]} break
+        lappend cells $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $cells
+}
+proc balance_tree {clock} {
+    set pins [clock_pins $clock]
+    set tails [arrival_tails $pins $::balance_tail]
+    set start $tails
+    set tried [dict create]
+    set kept 0
+    for {set round 0} {$round < $::balance_rounds} {incr round} {
+        set improved 0
+        foreach {side step} {late 1 early -1} {
+            set cells {}
+            foreach pin [dict get $tails ${side}_pins] {
+                foreach cell [path_cells $pin] {
+                    if {$cell ni $cells} { lappend cells $cell }
+                }
+            }
+            foreach cell $cells {
+                set name [$cell getName]
+                lassign [size_chain [[$cell getMaster] getName]] chain index
+                set next [expr {$index + $step}]
+                if {$next < 0 || $next >= [llength $chain] || [dict exists $tried "$name $next"]} continue
+                dict set tried "$name $next" 1
+                replace_cell [get_cells $name] [lindex $chain $next]
+                set trial [arrival_tails $pins $::balance_tail]
+                if {[dict get $trial late] - [dict get $trial early] < [dict get $tails late] - [dict get $tails early] - 0.0005
+                    && [dict get $trial last] - [dict get $trial first] <= [dict get $tails last] - [dict get $tails first] + 0.002} {
+                    set tails $trial
+                    incr kept
+                    set improved 1
+                    break
+                }
+                replace_cell [get_cells $name] [lindex $chain $index]
+            }
+        }
+        if {!$improved} break
+    }
+    puts [format "groute: %s evened out by %d sizes in %d rounds: %.3f to %.3f ns (tails %.3f to %.3f), was %.3f to %.3f (tails %.3f to %.3f)" \
+        $clock $kept $round [dict get $tails first] [dict get $tails last] [dict get $tails early] [dict get $tails late] \
+        [dict get $start first] [dict get $start last] [dict get $start early] [dict get $start late]]
+}
+set trunk_names {}
+set net [[[block] findBTerm clk] getNet]
+while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} break
+    lappend trunk_names [[[lindex $loads 0] getInst] getName]
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+}
+global_route -start_incremental
+balance_tree clk
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -128,12 +128,19 @@ set place_seed 1
 # clock tree
 set port_buffer sg13g2_buf_4
 # The fanout limit of the cells' Liberty (8) holds on clock nets too.
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# A buffer is two inverters, so a tree of inverters passes half as many cell stages for the same
+# fanout: with buffers the part of the clk tree below its trunk came to 1.225 ns, over the 1.167 ns
+# budget, and with inverters to 1.08 to 1.11 ns.
+set clock_buffers {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set clock_root_buffer sg13g2_buf_16
 # The trunk of clk, from a buffer at the port to a buffer at the branch point in the middle of the
 # clock's sinks (flow/cts.tcl).
 set clock_trunk_buffer sg13g2_buf_16
 set clock_fanout 8
+# Each memory clock joins the tree this many steps of like polarity (a buffer or two inverters) above
+# the net that clocks its capture gate. On the capture gate's own net the memories of the tree of
+# inverters led their capture registers by 0.37 to 0.45 ns, under the bounds of four macros.
+set memory_clock_steps 1
 # The registers of each clock gate are clustered apart from the others', and the gated groups of a
 # lane lie interleaved, so leaves of at most 60 um held 4.6 registers on average. At 90 um they hold
 # about 6.2, with a quarter fewer leaf buffers.
@@ -146,11 +153,16 @@ set read_flop_clock_buffer sg13g2_buf_2
 set read_flop_window 0.03
 set free_leaf_buffer sg13g2_buf_2
 set free_leaf_window 0.03
-# Leaf buffers whose registers come later than the mean of all leaves by more than the window take
-# the next larger size, in rounds on the global routes (flow/groute.tcl).
-set late_leaf_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set late_leaf_window 0.04
-set late_leaf_rounds 2
+# The clock tree evened out on the global routes (flow/groute.tcl): the cells on the clock paths of
+# the latest and the earliest registers move along these size chains, one step at a time, while the
+# spread between the means of the latest and the earliest registers shrinks.
+set balance_chains {
+    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+}
+set balance_tail 40
+set balance_depth 10
+set balance_rounds 300
 set ring_delay_buffer sg13g2_buf_2
 set ring_delay_tolerance 0.05
 set ring_delay_limit 24

@@ -36,8 +36,9 @@ puts [format "UTILIZATION %.2f" [expr {100.0 * $used / $core_area}]]
 puts "CORNER $corner"
 
 # Clock tree above the registers. Each clock pin is followed up to the port, driver by driver, and a
-# cell is crossed at its clock input (a clock gate) or at its only input (a buffer). Any other cell
-# stops the report, because the netlist alone does not tell which input carries the clock.
+# cell is crossed at its clock input (a clock gate) or at its only input (a buffer or an inverter).
+# Any other cell stops the report, because the netlist alone does not tell which input carries the
+# clock.
 set crossings {}
 set branches {}
 set nodes {}
@@ -51,12 +52,13 @@ proc clock_input {cell} {
             lappend inputs [get_name $port]
             if {[get_property $port is_clock]} { lappend clocks [get_name $port] }
         }
-        if {[get_property [get_lib_cells */$master] is_buffer] && [llength $inputs] == 1} {
+        set lib_cell [get_lib_cells */$master]
+        if {([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]) && [llength $inputs] == 1} {
             dict set ::crossings $master [lindex $inputs 0]
         } elseif {[llength $clocks] == 1} {
             dict set ::crossings $master [lindex $clocks 0]
         } else {
-            error "clock_report: $master ([get_full_name $cell]) on a clock tree is neither a buffer nor a clock gate"
+            error "clock_report: $master ([get_full_name $cell]) on a clock tree is neither a buffer, an inverter nor a clock gate"
         }
     }
     foreach pin [get_pins -of_objects $cell] {
