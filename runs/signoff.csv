@@ -70,20 +70,20 @@ pilotfish_160,wire_length_um,2.47057e+06
 pilotfish_180,bench_dwell_periods,64
 pilotfish_180,bench_hypothesis_cycles,1020
 pilotfish_180,bench_lanes,16
-pilotfish_180,cell_area_um2,758102
+pilotfish_180,cell_area_um2,758200
 pilotfish_180,core_area_um2,1.85048e+06
 pilotfish_180,die_area_um2,1.87381e+06
 pilotfish_180,excepted_endpoints,1162
 pilotfish_180,exceptions,12
-pilotfish_180,hold_slack_ns,0.046684
+pilotfish_180,hold_slack_ns,0.036593
 pilotfish_180,hypothesis_rate,1
 pilotfish_180,max_delays_ns,55.555
 pilotfish_180,period_ns,5.555
-pilotfish_180,power_mw,33.2045
-pilotfish_180,setup_slack_ns,0.10044
+pilotfish_180,power_mw,32.6956
+pilotfish_180,setup_slack_ns,0.176532
 pilotfish_180,synth_cells,29601
 pilotfish_180,timed_endpoints,41804
-pilotfish_180,wire_length_um,2.39273e+06
+pilotfish_180,wire_length_um,2.45236e+06
 pilotfish_l12,bench_dwell_periods,64
 pilotfish_l12,bench_hypothesis_cycles,1360
 pilotfish_l12,bench_lanes,12
