@@ -319,7 +319,7 @@ clocks. It reports the utilization of the core and, for each clock, the
 late arrival of the clock at every flip-flop clock pin. Memory clock pins
 are left out, because the tree makes each of them lead its capture
 registers on purpose (Floorplan, Clock tree). The report follows each
-register's clock path up to the port, through buffers and clock gates, and
+register's clock path up to the port, through buffers, inverters and clock gates, and
 stops on any other cell on a tree. The trunk is the deepest driver that
 every register's path shares. For every pair of registers that a timing
 path joins, the report takes the spread of their arrivals and the arrival
@@ -349,20 +349,20 @@ part of the tree below the trunk may reach ten times the skew budget.
      - Skew budget (ps)
      - Budget below the trunk (ns)
    * - ``clk``
-     - 6.25
-     - 187.5
-     - 137.5
-     - 1.375
+     - 5.555
+     - 166.65
+     - 116.65
+     - 1.1665
    * - ``ring_clk``
      - 50
      - 1,500
      - 1,450
      - 14.5
 
-At 7.142 ns the budgets were 164 ps and 1.643 ns of whole insertion
-delay. The tree is built with a skew bound of 80 ps, which the routing's
-addition (about 45 ps in the builder's own estimate) keeps under the
-budget. The utilization counts cells and macros, without fill, decap and
+At 6.25 ns the budgets were 137.5 ps and 1.375 ns, and at 7.142 ns 164 ps
+and 1.643 ns of whole insertion delay. The tree is built with a skew bound
+of 70 ps, which the routing's addition (about 32 to 48 ps in the builder's
+own estimate) keeps under the budget. The utilization counts cells and macros, without fill, decap and
 tap cells, and is reported against the 56% starting utilization, which the
 floorplan check holds at the scan swap.
 

@@ -163,13 +163,15 @@ final DEF).
 Clock tree
 ----------
 
-``clk`` and ``ring_clk`` each get a buffer tree of sg13g2_buf_4, _8 and _16. Every clock net drives
-at most 8 pins, the fanout limit of the cells' Liberty. Leaf clusters span at most 90 um, so that the
-leaf wires are short and alike; the registers of each clock gate are clustered apart from the
-others', and at 90 um a leaf holds about 6 registers. Every clock net above the registers is routed
-with the tree builder's non-default rule (double spacing), which keeps the coupling capacitance of
-the long upper wires low. The tree builder's skew bound is 70 ps, under the 0.1167 ns budget at
-5.555 ns by what routing adds to its estimate.
+``clk`` and ``ring_clk`` each get a tree of inverters (sg13g2_inv_4, _8 and _16) below a root buffer
+(sg13g2_buf_16). A buffer is two inverters, so a tree of inverters passes half as many cell stages
+for the same fanout; its leaf stages took 0.04 to 0.11 ns at the slow corner (run clocktree180_01).
+Every clock net drives at most 8 pins, the fanout limit of the cells' Liberty. Leaf clusters span at
+most 90 um, so that the leaf wires are short and alike; the registers of each clock gate are clustered apart from the
+others'. Every clock net above the registers is routed with the tree builder's non-default rule
+(double spacing), which keeps the coupling capacitance of the long upper wires low. The tree
+builder's skew bound is 70 ps, under the 0.1167 ns budget at 5.555 ns by what routing adds to its
+estimate.
 
 The trunk of ``clk`` is set by the clock-tree step, not left to the tree builder. The step inserts a
 buffer (sg13g2_buf_16) beside the ``clk`` pin and another at the branch point, the middle of the box
@@ -178,36 +180,36 @@ builder then builds the tree below the branch point. Every register's clock path
 the pin to the middle of the core, so that the part of the tree below the common trunk, which pays
 the on-chip variation on both branches of a path, is only what the branch point needs to reach each
 register. The unit and lane clock gates sit on the branch net, so the tree reaches them first and
-then balances the registers behind them against the free ones.
+then balances the registers behind them against the free ones. In run signoff180_09 the trunk ends
+0.467 ns after the pin and the tree reaches 1.083 ns below it (budget 1.167 ns), with 0.089 ns of
+timed skew (budget 0.1167 ns). Left to the builder, one netlist's trunk ended at the first buffer
+beside the pin (0.203 ns) with 1.500 ns below it; a tree of buffers below the set trunk reached
+1.225 ns (run clocktree180_01).
 
-Below the branch point a register's clock passes about six stages: two tree levels to its clock gate,
-the gate (sg13g2_slgcp_1), and the gate's own subtree, up to three levels for a gate with more than 64
-registers. At the slow corner each stage takes about 0.19 ns. The part below the trunk therefore
-stays over the 1.167 ns budget (1.225 ns in run signoff180_07, with the trunk ending 0.494 ns after
-the pin), and the miss is on the pending list; the timed skew meets its 0.1167 ns budget
-(0.114 ns). A tree of inverters, whose stages are shorter, came to 1.108 ns below the trunk but left
-0.130 ns of timed skew (run clocktree180_01), so the tree stays one of buffers.
+The memories are left out while the tree is built. Each memory clock pin then joins the net one
+step of like polarity (two inverters) above the net that clocks the gate of its capture registers,
+or higher where a net has no room under the fanout limit, so that it leads its capture registers by
+the gate delay and two inverters. On the capture gate's own net the memories led by only 0.37 to
+0.45 ns at the clock step, under the bounds of four macros. This keeps the SRAM read path of the
+Memories chapter of the specification within its budget and helps the hold into the SRAM inputs.
 
-The memories are left out while the tree is built. Each memory clock pin then joins the net that
-clocks the gate of its capture registers, or the first net above it with room under the fanout
-limit, so that it leads its capture registers by at least the gate delay. This keeps the SRAM read
-path of the Memories chapter of the specification within its budget and helps the hold into the
-SRAM inputs.
+The global-route stage estimates the wires from the extraction rules, which put the clock arrivals
+within 0.02 ns of the extracted ones apart from an offset common to all registers, and closes the
+tree in three steps:
 
-The builder balances in steps of whole buffers, and its leaves lay up to 0.14 ns apart on the
-extracted wires. The global-route stage therefore estimates the wires from the extraction rules,
-which put the clock arrivals within 0.02 ns of the extracted ones apart from an offset common to all
-registers, and closes the tree in three steps:
-
-- Each leaf buffer whose registers come more than 0.04 ns after the mean of all leaves takes the
-  next larger size (sg13g2_buf_4 to _8 to _16), in two rounds.
 - The read flop of each memory, which drives the capture gate's enable, sits on the net above the
   gate and comes early with it. Each read flop more than 0.03 ns ahead of the mean arrival gets a
   clock buffer (sg13g2_buf_2) of its own.
-- Registers behind no clock gate hang on chains of single tree buffers, which move in steps of about
-  0.13 ns at slow. Each leaf of ungated registers more than 0.03 ns ahead of the mean gets a buffer
-  (sg13g2_buf_2). Only the two synchronizers of the core clock, the reset's and the ring request's,
-  run free: the register file's flags and pins and the SRAM wrappers' read flags are gated.
+- Registers behind no clock gate hang on chains of single tree cells. Each leaf of ungated registers
+  more than 0.03 ns ahead of the mean gets a buffer (sg13g2_buf_2). Only the two synchronizers of the
+  core clock, the reset's and the ring request's, run free: the register file's flags and pins and
+  the SRAM wrappers' read flags are gated.
+- The builder balances in whole cells, and its registers lay 0.16 to 0.18 ns apart on the extracted
+  wires. The tree is evened out: in rounds, the cells on the clock paths of the 40 latest registers
+  try one size larger, and those of the 40 earliest one size smaller (sg13g2_inv_2 to _16,
+  sg13g2_buf_2 to _16), from the leaf up across the clock gates, short of the trunk. A change stays
+  only if the spread between the means of the two tails shrinks and the whole span does not grow.
+  In run signoff180_09 17 sizes stayed, and the estimated span went from 0.164 to 0.111 ns.
 
 The period processor's registers stand behind five clock gates. Under a single gate its 827
 registers needed four levels of tree below the gate and were the latest of ``clk``. Every clock gate

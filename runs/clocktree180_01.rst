@@ -75,7 +75,8 @@ Trees of inverters
 
 A buffer is two inverters, so a tree of inverters passes half as many cell stages for the same
 fanout. The same flow, with the tree builder given sg13g2_inv_4, _8 and _16 and the own clock report
-crossing inverters as it crosses buffers (both changes made only in the copies of these runs):
+crossing inverters as it crosses buffers (in the copies of these runs, and in the flow from commit
+9cb8d6e):
 
 =====  ==========================================================  =====  =====  =====  =====  ======
 Row    Clock step                                                  Trunk  Below  Skew   Span   Setup
@@ -94,15 +95,24 @@ I6     row I3, the builder given buffers and inverters             0.464  1.322 
 I7     row I3, each gated group moved to a net of like polarity    0.459  1.208  0.177  0.178  +0.054
        within 60 um or padded, for the target of least spread,
        three rounds
-I8     row I7 with the median of the registers as target           0.459  1.123  0.156  0.178  +0.069
+I8     row I7 with the median of the registers as target, the      0.459  1.123  0.156  0.178  +0.069
+       global-route step run without the extraction rules'
+       estimates
 I9     row I3, groups more than 0.03 ns after the median moved to  0.459  1.152  0.164  0.203  +0.139
        nets up to 200 um away, three rounds
 I10    row I3, the trees under the gates built first of buffers,   0.457  1.446  0.231  0.261  +0.097
        then the tree above them of inverters
+I11    row I3, then the cells on the clock paths of the 40 latest  0.467  1.083  0.089  0.113  +0.053
+       and 40 earliest registers sized one step at a time, kept
+       where the two tails close in, after the read-flop and
+       ungated-leaf buffers (9cb8d6e, run signoff180_09)
+I12    row I11 with the sizing ahead of the read-flop and          0.469  1.104  0.116  0.136  +0.172
+       ungated-leaf buffers
 =====  ==========================================================  =====  =====  =====  =====  ======
 
 - The part below the trunk came under its budget (rows I1, I3, I8, I9: 1.108 to 1.152 ns), since
-  leaf stages took 0.04 to 0.11 ns, but no row brought the timed skew under 0.1167 ns. The spread
+  leaf stages took 0.04 to 0.11 ns, but no row from I1 to I10 brought the timed skew under
+  0.1167 ns. The spread
   lies above the leaves: the clock pins of the gates arrived 0.77 to 0.96 ns after the pin, and the
   groups in the north-east (the output bank, the dwell store's and report buffer's capture
   registers) came 0.06 to 0.1 ns after the rest. The output bank's group alone spread over 0.076 ns.
@@ -111,7 +121,14 @@ I10    row I3, the trees under the gates built first of buffers,   0.457  1.446 
   inverters higher (row I3) they led by 0.53 to 0.59 ns.
 - Moving gates to other nets loaded those nets, so that groups moved in one round came 0.15 to
   0.30 ns late in the next (rows I7 to I9). Sizing each gate's root buffer (sg13g2_buf_4, _8 or
-  _16) moved its group by -0.05 to +0.29 ns on the global-route estimates, but left the output
+  _16) moved its group by -0.05 to +0.29 ns on global-route estimates made without the extraction
+  rules, but left the output
   bank's group the latest; it was not carried to a layout.
-- The committed flow keeps the tree of buffers of row 12, whose timed skew meets its budget.
+- Sizing against the two tails (row I11) met both budgets: 1.083 ns below the trunk and 0.089 ns of
+  timed skew. It tries each cell on the paths of the 40 latest and the 40 earliest registers one
+  size up or down, from the leaf across the clock gates to the branch net, and keeps a change only
+  where the means of the two tails close in and the whole span does not grow; 17 sizes stayed, and
+  the estimated span went from 0.164 to 0.111 ns. Run ahead of the read-flop and ungated-leaf
+  buffers (row I12), the buffers came after it and a read flop became the latest register. The
+  committed flow is row I11.
 

@@ -88,3 +88,5 @@ signoff180_06,signoff,0.022,0.000,0.031,,0,754406,make signoff on main at 3d0f84
 clocktree180_01,route,0.078,,,,,,make route and make clock-report on 16 variants of the clock and global-route steps over the netlist of signoff180_05: trunk set by the script 0.203 -> 0.494 ns; below the trunk 1.500 -> 1.223 to 1.239 ns (budget 1.167 missed in every row); timed skew 0.188 -> 0.103 to 0.128 ns; eb25dce's form gives 1.225 ns and 0.114 ns
 signoff180_07,signoff,0.100,0.000,0.047,,0,758102,make signoff SIGNOFF_ARGS=--record on a clean clone of eb25dce (trunk of clk set by the script; late leaves sized up): SIGNOFF PASS with 28 passed; own CLOCKS failed on 1.225 ns below a trunk of 0.494 ns (listed in tb/pending); skew 0.114 ns met; 19 min 24 s
 signoff180_08,signoff,0.100,0.000,0.047,,0,758102,make signoff on main at c9893f5 with the build of signoff180_07: SIGNOFF PASS with 30 passed (lock and record pass); own CLOCKS failed on 1.225 ns below the trunk (listed in tb/pending)
+signoff180_09,signoff,0.177,0.000,0.037,,0,758200,make signoff SIGNOFF_ARGS=--record on a clean clone of 9cb8d6e (clock tree of inverters; memory clocks two inverters above their capture gates; tree evened out on the global routes): SIGNOFF PASS with 28 passed; every own check passed; clk 1.083 ns below a trunk of 0.467 ns and 0.089 ns of timed skew; 19 min 37 s
+signoff180_10,signoff,0.177,0.000,0.037,,0,758200,make signoff on main at ca0b1d7 with the build of signoff180_09: SIGNOFF PASS with 30 passed (lock and record pass); every own check passed; status 0

@@ -9,11 +9,10 @@ derotates and accumulates over a dwell. It is hardened as one flat macro on
 IHP SG13G2, with six single-port SRAMs, and the chip places four copies.
 
 This tree builds release 5.0, the 180 MHz grade `pilotfish_180` (`clk` at
-5.555 ns), which is in progress and not signed off: its timing plan, RTL
-changes, the mends of four faults that the locked programs do not reach, a
-clock tree whose trunk the flow sets and a whole sign-off run with SIGNOFF
-PASS are in, but the own clock check misses the budget below the tree's
-common trunk, which stands in the pending list, and the release follows
+5.555 ns), which is in progress: its timing plan, RTL changes, the mends of
+four faults that the locked programs do not reach, a clock tree of
+inverters whose trunk the flow sets, and a whole sign-off run with SIGNOFF
+PASS and every own check passing are in, and the release follows
 (Release 5.0 below). The
 released grades are rebuilt from their release commits:
 
@@ -57,29 +56,30 @@ a cycle before its response word, which a core reset at that edge could cut
 to a pulse that announced the previous word. Clock latencies come from
 release 4.0's tree before the tree is built (Pilotfish-RTC specification,
 Release 5.0). Its limits are `signoff/pilotfish_180.limits.toml`. Figures
-come from run signoff180_07, a `make signoff SIGNOFF_ARGS=--record` on a
-clean clone of commit `eb25dce`, and run plan180_01, in [runs/](runs/).
-Commit `c9893f5` adds only the record. Run signoff180_08, `make signoff` on
-`c9893f5` with the same netlist and final DEF, gave the verdict with the
+come from run signoff180_09, a `make signoff SIGNOFF_ARGS=--record` on a
+clean clone of commit `9cb8d6e`, and run plan180_01, in [runs/](runs/).
+Commit `ca0b1d7` adds only the record. Run signoff180_10, `make signoff` on
+`ca0b1d7` with the same netlist and final DEF, gave the verdict with the
 lock and the record compared. How the clock step was chosen is in run
 clocktree180_01.
 
 | Item | Target | Figure | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock and record too) | signoff180_08 |
-| Setup, hold | at least 0 | +0.100 ns (func slow, `m_axis_tready`), +0.047 ns (shift fast) | signoff180_07 |
-| `power_mw` | at most 36.0 mW | 33.20 mW | signoff180_07 |
-| Synthesized cells | about 31,000, at most 62,000 | 29,601 | signoff180_07 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock and record too) | signoff180_10 |
+| Own checks | every one passes | all pass, the clock check with them | signoff180_09, signoff180_10 |
+| Setup, hold | at least 0 | +0.177 ns (func slow, `m_axis_tready`), +0.037 ns (shift fast) | signoff180_09 |
+| `power_mw` | at most 36.0 mW | 32.70 mW | signoff180_09 |
+| Synthesized cells | about 31,000, at most 62,000 | 29,601 | signoff180_09 |
 | Placed timing, slow | within 0.28 ns | -0.088 ns | plan180_01 |
-| Memory leads | 0.34 to 0.50 ns by macro | 0.547 to 0.729 ns, read slack +0.104 ns or more | signoff180_07 |
-| `clk` timed skew | at most 0.1167 ns | 0.114 ns | signoff180_07 |
-| `clk` below the common trunk | at most 1.167 ns | 1.225 ns, below a trunk of 0.494 ns (missed, pending) | signoff180_07 |
-| Ports as release 1.2 | no difference | 0 mismatches in 19 runs | signoff180_07, CI |
+| Memory leads | 0.34 to 0.50 ns by macro | 0.671 to 0.747 ns, read slack +0.191 ns or more | signoff180_09 |
+| `clk` timed skew | at most 0.1167 ns | 0.089 ns | signoff180_09 |
+| `clk` below the common trunk | at most 1.167 ns | 1.083 ns, below a trunk of 0.467 ns | signoff180_09 |
+| Ports as release 1.2 | no difference | 0 mismatches in 19 runs | signoff180_09, CI |
 | Faults of the disable and the handshake | a directed run or assertion each, failing before the mend | `disable_queues`, `disable_table`, `reset_handshake` pass, and the acknowledge assertion holds in every simulation; six copies of the RTL that put the faults back fail them | CI |
 | Starting utilization | 56% | 55.5% | CI |
 
-CI (`make ci`) took 13 min 48 s (828 s) with an empty HOME on a clean clone
-of `970414c`, and passed: the model's and the checks' tests (409), the port
+CI (`make ci`) took 14 min 33 s (873 s) with an empty HOME on a clean clone
+of `f42e437`, which has the flow of `eb25dce`, and passed: the model's and the checks' tests (409), the port
 comparison 19 of 19 runs with its mutant, the eight directed runs on
 thirteen copies of the RTL (one unchanged), idle clocking and latency with
 their mutants, and the flow through placement, proof, early sign-off and
@@ -92,22 +92,15 @@ the timing plan, the RTL changes with the directed runs `reset_stall`,
 `late_ready`, `disable_queues`, `disable_table` and `reset_handshake` and
 their mutants, the RTL assertions over both handshake words and the
 acknowledge in every simulation, the locked case `reset_core` at 5.555 ns,
-sign-off with SIGNOFF PASS, and the `clk` tree's timed skew (0.114 ns
-against 0.1167 ns), with the tree's trunk set by the clock step from the
-`clk` pin to the middle of the core (Pilotfish-RTC floorplan, Clock tree).
+the `clk` tree's budgets (0.089 ns of timed skew against 0.1167 ns, 1.083
+ns below the trunk against 1.167 ns) with a tree of inverters whose trunk
+the clock step sets from the `clk` pin to the middle of the core
+(Pilotfish-RTC floorplan, Clock tree), and sign-off with SIGNOFF PASS,
+every own check passing and an empty pending list.
 
 Open:
-- the own budget below the `clk` tree's common trunk: 1.225 ns against
-  1.167 ns, in `tb/pending`, so the grade is not signed off. Below the
-  branch point a register's clock passes about six stages of about
-  0.19 ns at the slow corner. The tree left to the builder reached 1.500 ns
-  (run signoff180_05), copies of the largest clock gates 1.227 ns, and a
-  tree of inverters 1.108 ns but with 0.130 ns of timed skew (run
-  clocktree180_01).
-- the timed skew meets its budget by 2.8 ps; the global-route stage's
-  windows decide it, and one read flop at 0.050 ns ahead of the mean made
-  the difference between 0.128 and 0.114 ns (run clocktree180_01).
-- the release.
+- the release (`signoff run --release` and the hand-off views of the
+  grade).
 
 ## Targets and results
 
@@ -453,8 +446,7 @@ on a clean clone with an empty HOME is given under Release 5.0.
 
 `make signoff` synthesizes the RTL, lays it out to GDS with spares and fill,
 and runs the whole sign-off and the own checks; it ends with a non-zero
-status while an own check fails, as the clock check does now (Release 5.0,
-Open). `make power-breakdown` then
+status if an own check fails. `make power-breakdown` then
 splits the layout's power by unit and kind, `make handoff` writes the views
 for the chip into `build/handoff`, and `make handoff-readback` reads each
 back as a chip would. `make release-4.0` rebuilds and signs off release
