@@ -78,8 +78,8 @@ clocktree180_01.
 | Faults of the disable and the handshake | a directed run or assertion each, failing before the mend | `disable_queues`, `disable_table`, `reset_handshake` pass, and the acknowledge assertion holds in every simulation; six copies of the RTL that put the faults back fail them | CI |
 | Starting utilization | 56% | 55.5% | CI |
 
-CI (`make ci`) took 14 min 33 s (873 s) with an empty HOME on a clean clone
-of `f42e437`, which has the flow of `eb25dce`, and passed: the model's and the checks' tests (409), the port
+CI (`make ci`) took 12 min 35 s (755 s) with an empty HOME on a clean clone
+of `0fe579d`, and passed: the model's and the checks' tests (409), the port
 comparison 19 of 19 runs with its mutant, the eight directed runs on
 thirteen copies of the RTL (one unchanged), idle clocking and latency with
 their mutants, and the flow through placement, proof, early sign-off and
